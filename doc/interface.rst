@@ -1,0 +1,501 @@
+Mainsheet-L2C interfaces
+========================
+
+The slice has one clock, ``clk``, and one synchronous active-low reset,
+``rst_n``. Every port is sampled or driven at the rising edge of ``clk``.
+A transfer on a valid/ready channel happens at an edge where both are
+high. A credit is one pulse of one cycle. Widths and constants come from
+``l2c_pkg``.
+
+Slice ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock, 943 ps in functional mode, 10 ns in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``req_valid``
+     - in
+     - 1
+     - request valid
+   * - ``req_ready``
+     - out
+     - 1
+     - request ready, a register ANDed with ``rst_n``
+   * - ``req_op``
+     - in
+     - 3
+     - operation (table below)
+   * - ``req_addr``
+     - in
+     - 40
+     - byte address; bits 5 to 0 are ignored for data operations
+   * - ``req_mask``
+     - in
+     - 64
+     - byte mask of a write, bit ``b`` for byte ``b`` of the beat
+   * - ``req_data``
+     - in
+     - 512
+     - write data; byte ``b`` of the beat is ``req_data[8b+7:8b]``
+   * - ``req_id``
+     - in
+     - 12
+     - request identifier, returned with the response
+   * - ``rsp_valid``
+     - out
+     - 1
+     - response valid
+   * - ``rsp_ready``
+     - in
+     - 1
+     - response ready
+   * - ``rsp_data``
+     - out
+     - 512
+     - read data; zero for writes and configuration writes
+   * - ``rsp_id``
+     - out
+     - 12
+     - identifier of the request answered
+   * - ``fill_valid``
+     - in
+     - 1
+     - fill beat valid; the fabric sends it only with a credit
+   * - ``fill_addr``
+     - in
+     - 34
+     - ``[39:6]``, address of the beat; bit 6 is the half of the line
+   * - ``fill_data``
+     - in
+     - 512
+     - fill data, byte order as ``req_data``
+   * - ``fill_credit``
+     - out
+     - 1
+     - returns one fill credit to the fabric
+   * - ``wb_valid``
+     - out
+     - 1
+     - memory request valid, sent only with a credit
+   * - ``wb_op``
+     - out
+     - 1
+     - 0 reads a line, 1 writes one sector
+   * - ``wb_addr``
+     - out
+     - 34
+     - ``[39:6]``, beat address; bit 6 is zero for a line read
+   * - ``wb_sector``
+     - out
+     - 2
+     - one-hot sector of a write within the beat; zero for a read
+   * - ``wb_data``
+     - out
+     - 512
+     - the whole beat of a write; zero for a read
+   * - ``wb_credit``
+     - in
+     - 1
+     - returns one memory request credit to the slice
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, held low in functional mode
+   * - ``scan_in``
+     - in
+     - 40
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 40
+     - scan chain outputs
+
+Operations
+~~~~~~~~~~
+
+Every request is one 64-byte beat, and gets exactly one response beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``req_op``
+     - Name
+     - Effect
+     - Response
+   * - 0
+     - read
+     - none
+     - the 64 bytes of beat ``req_addr[39:6]``
+   * - 1
+     - write
+     - bytes of beat ``req_addr[39:6]`` whose ``req_mask`` bit is set take ``req_data``
+     - zero data, once the write has taken effect
+   * - 2
+     - configuration read
+     - none
+     - the register at ``req_addr[11:3]`` in ``rsp_data[63:0]``, other bits zero
+   * - 3
+     - configuration write
+     - the register at ``req_addr[11:3]`` takes ``req_data[63:0]``; ``req_mask`` is ignored
+     - zero data, once the register has its new value
+   * - 4 to 7
+     - reserved
+     - none
+     - zero data
+
+A write with an empty mask is a legal write that changes no byte. It still
+allocates and marks nothing dirty.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers are 64 bits wide and addressed by ``req_addr[11:0]``; address bits
+above 11 are ignored. Unlisted offsets read as zero and ignore writes.
+Unimplemented bits read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``CTRL``
+     - 0
+     - 1
+     - compression enable
+   * - 0x000
+     - ``CTRL``
+     - 31:16
+     - 0
+     - window enable, bit ``16+i`` for window ``i``
+   * - 0x100 + 16i
+     - ``WIN_BASE[i]``
+     - 39:7
+     - 0
+     - line address base of window ``i`` (0 to 15)
+   * - 0x108 + 16i
+     - ``WIN_MASK[i]``
+     - 39:7
+     - 0
+     - compare mask of window ``i``; a set bit is compared
+
+Line address ``A`` (``addr[39:7]``) falls in window ``i`` when window ``i``
+is enabled and ``((A ^ WIN_BASE[i]) & WIN_MASK[i]) == 0``. A line is stored
+uncompressed when compression is disabled or its address falls in any
+window. The choice is made when the tag pipeline handles the fill or write
+that stores the line, so a configuration write affects the lines stored
+by requests accepted after it. Configuration never changes the data that a
+read returns.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+Requests to one 128-byte line take effect in the order in which they were
+accepted. A read returns every byte as written by the last write to that
+byte accepted before it, or as the fabric supplied it where no such write
+exists. Responses can return in any order. The crossbar keeps ``req_id``
+unique among outstanding requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - read and write to one line, both outstanding
+     - each sees exactly the writes accepted before it
+   * - two writes to one line or one byte
+     - the later accepted write wins byte by byte
+   * - requests to different lines of one set, one super-block or one bank
+     - no visible interaction; response order is free
+   * - requests that compete for one MSHR, write buffer or bank queue
+     - ``req_ready`` falls, or the request waits inside the slice; no request is dropped
+   * - a configuration write and data traffic
+     - requests accepted after the write use the new register values for storage; data returned is unchanged
+   * - a configuration read and a configuration write
+     - the read returns the value written by the last configuration write accepted before it
+   * - a fill and a write to the same line
+     - the write's bytes are merged over the fill before the line is stored
+   * - an eviction and a later miss to the same line
+     - the eviction's writes reach ``wb`` before the read of that line
+
+Flow control
+~~~~~~~~~~~~
+
+``req_ready`` is a register ANDed with ``rst_n``. It can fall whenever
+resources are short and is low during reset and initialization.
+``rsp_valid`` stays high with its data unchanged until ``rsp_ready`` is
+sampled high.
+
+The memory fabric holds a fill credit counter that starts at
+``FILL_CREDITS`` (4) beats. It sends a fill beat only while the counter is
+above zero and decrements it with each beat. The slice pulses
+``fill_credit`` once for each fill beat that it has passed on. The slice
+holds a memory request counter that starts at ``WB_CREDITS`` (4). It sends a
+request (``wb_valid`` for one cycle) only while the counter is above zero.
+The fabric pulses ``wb_credit`` for each request that it has taken, and does
+so whatever the state of the fill channel. The crossbar takes responses
+whatever the state of the request channel.
+
+A line read is answered by two fill beats on consecutive cycles, half 0
+first (``fill_addr[6]`` = 0, then 1). Beats of two fills never interleave.
+Fills can return in any order relative to the order of the reads. The slice
+never has two reads of one line outstanding.
+
+Memory requests leave in the order in which the tag pipeline issued them.
+An evicted line gives one write request for each dirty 32-byte sector, in
+sector order. Sector ``s`` of a line is bytes ``32s`` to ``32s+31``; its
+request has ``wb_addr[6]`` = ``s/2`` and ``wb_sector`` = ``1 << (s%2)``. The
+fabric writes only the selected sector. A write marks dirty every sector in
+which its mask has a bit set.
+
+Reset
+~~~~~
+
+``rst_n`` is sampled at every edge. A reset of any length, one cycle
+included, resets the whole slice. While ``rst_n`` is low, ``req_ready``,
+``rsp_valid``, ``wb_valid`` and ``fill_credit`` are low. After ``rst_n``
+rises the slice clears its tag and state storage, which takes 128 cycles
+plus a few cycles of reset stretching. ``req_ready`` stays low until then.
+The first request can be accepted at the first edge where ``req_ready`` is
+high. A reset loses every line, dirty ones included, and every outstanding
+request, which gets no response.
+
+The crossbar and the fabric take the same reset. Their credit counters
+return to their initial values. The fabric never delivers, after a reset, a
+fill for a read sent before it, and never returns a credit for a request
+taken before it.
+
+Timing
+~~~~~~
+
+A read hit without contention takes at most 11 cycles from the accepting
+edge to the edge where its response is accepted (9 planned). With reads
+spread over the four banks the slice accepts one request and returns 64
+bytes of hit data per cycle.
+
+Bank ports
+----------
+
+The bank is instantiated four times as ``u_bank0`` to ``u_bank3``. Bank
+``b`` holds sets ``b``, ``b+4``, ... (``addr[10:9]`` = ``b``), and its own
+set index is ``addr[15:11]``. Every input is taken into a register in the
+bank, and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``cmd_valid``
+     - in
+     - 1
+     - command valid; sent only with a command credit
+   * - ``cmd_op``
+     - in
+     - 3
+     - read 0, write 1, store 2, evict 3
+   * - ``cmd_set``
+     - in
+     - 5
+     - set within the bank
+   * - ``cmd_ptr``
+     - in
+     - 5
+     - first segment of the line
+   * - ``cmd_enc``
+     - in
+     - 4
+     - encoding of the stored line (read, write, evict) or of the slot's line (store)
+   * - ``cmd_dirty``
+     - in
+     - 4
+     - dirty sectors (evict)
+   * - ``cmd_half``
+     - in
+     - 1
+     - half of the line to return (read)
+   * - ``cmd_id``
+     - in
+     - 12
+     - request identifier (read)
+   * - ``cmd_line``
+     - in
+     - 33
+     - ``[39:7]``, line address (evict)
+   * - ``cmd_slot``
+     - in
+     - 3
+     - line buffer (write, store)
+   * - ``cmd_raw``
+     - in
+     - 1
+     - store uncompressed (write)
+   * - ``cmd_credit``
+     - out
+     - 1
+     - one pulse for each command taken out of the queue
+   * - ``wdata_valid``
+     - in
+     - 1
+     - write data valid
+   * - ``wdata_slot``
+     - in
+     - 3
+     - write buffer, 0 to 3
+   * - ``wdata_half``
+     - in
+     - 1
+     - half of the line that the beat belongs to
+   * - ``wdata_data``
+     - in
+     - 512
+     - write data
+   * - ``wdata_mask``
+     - in
+     - 64
+     - byte mask
+   * - ``ret_valid``
+     - out
+     - 1
+     - read return valid
+   * - ``ret_ready``
+     - in
+     - 1
+     - read return ready
+   * - ``ret_data``
+     - out
+     - 512
+     - returned beat
+   * - ``ret_id``
+     - out
+     - 12
+     - ``cmd_id`` of the read
+   * - ``msg_valid``
+     - out
+     - 1
+     - message valid, one cycle, no backpressure
+   * - ``msg_kind``
+     - out
+     - 2
+     - fill size 0, write done 1, write grow 2, store done 3
+   * - ``msg_slot``
+     - out
+     - 3
+     - line buffer that the message is about
+   * - ``msg_enc``
+     - out
+     - 4
+     - encoding chosen (fill size, write done, write grow)
+   * - ``msg_size``
+     - out
+     - 3
+     - segments of the encoded line, 0 to 4
+   * - ``fill_valid``
+     - in
+     - 1
+     - fill beat valid
+   * - ``fill_slot``
+     - in
+     - 3
+     - line buffer: the write's own slot for a write miss, else 4 or 5
+   * - ``fill_half``
+     - in
+     - 1
+     - half of the line; half 0 comes first
+   * - ``fill_data``
+     - in
+     - 512
+     - fill data
+   * - ``fill_raw``
+     - in
+     - 1
+     - store the line uncompressed
+   * - ``fill_merge``
+     - in
+     - 1
+     - keep the slot's masked write bytes over the fill
+   * - ``wb_valid``
+     - out
+     - 1
+     - writeback beat valid
+   * - ``wb_ready``
+     - in
+     - 1
+     - writeback beat ready
+   * - ``wb_addr``
+     - out
+     - 34
+     - ``[39:6]``, beat address
+   * - ``wb_sector``
+     - out
+     - 2
+     - one-hot dirty sector within the beat
+   * - ``wb_data``
+     - out
+     - 512
+     - the beat
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 
+     - 1, 8, 8
+     - scan
+
+Line buffers
+~~~~~~~~~~~~
+
+Each bank has six line buffers (slots) of 128 bytes with a 128-bit byte
+mask. Slots 0 to 3 take writes and slots 4 and 5 take fills of read misses.
+The top hands them out and takes them back. A write beat on ``wdata_*``
+fills one half of its slot and its mask and clears the mask of the other
+half. A fill beat writes its half of the slot; with ``fill_merge`` it keeps
+every byte whose mask bit is set.
+
+Commands
+~~~~~~~~
+
+The bank queues up to ``CMD_DEPTH`` (8) commands and runs them in order.
+The top starts with ``CMD_DEPTH`` credits for each bank. Segment ``j`` of a
+line at pointer ``p`` is segment ``(p+j) mod 32`` of the set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Action
+     - Result
+   * - read
+     - reads the line's segments (none for a zero line), decompresses half ``cmd_half``
+     - one beat on ``ret_*`` with ``cmd_id``
+   * - write
+     - reads and decompresses the line, merges the slot's masked bytes, compresses (``cmd_raw`` forces encoding 0)
+     - if the new line needs no more segments than the old one, it is written at ``cmd_ptr`` and the message is write done; otherwise it stays in the slot and the message is write grow
+   * - store
+     - writes the slot's encoded line, ``enc_segments(cmd_enc)`` segments from ``cmd_ptr``
+     - store done
+   * - evict
+     - reads and decompresses the line
+     - one beat on ``wb_*`` for each set bit of ``cmd_dirty``, lowest sector first
+
+When the second fill beat (half 1) of a slot has arrived, the bank
+compresses the slot's line (``fill_raw`` forces encoding 0) and sends a fill
+size message. The line stays in the slot until a store. This work does not
+pass through the command queue. A bank never waits for the top inside an
+operation, and every message needs no answer before the bank goes on. At
+most one message is outstanding for each slot, so the top can queue every
+message without backpressure.

@@ -1,0 +1,23 @@
+// Behavioural model of the fakeram_256x128 macro, with the LEF's pins.
+// One port: a write stores wd_in, and every enabled access returns the word
+// as it was before the edge.
+module fakeram_256x128 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [127:0] wd_in,
+  output reg  [127:0] rd_out
+);
+
+  reg [127:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
