@@ -1,0 +1,56 @@
+# Murphi models of the tag pipeline, bank and fabric protocol (outside CI)
+
+MODEL_SRC := model/murphi
+MODEL_OUT := build/model
+MODEL_THREADS := 4
+MODEL_TIMEOUT := 300
+
+# Each plan variant sets one rule back to the plan as first written and must
+# fail with the given message: name, model, constant, expected message.
+MODEL_PLAN := \
+  message-grow:l2c_message:GROW_RELEASE:deadlock \
+  message-wake:l2c_message:SET_WAKE:deadlock \
+  pipeline-forward:l2c_pipeline:FORWARD:stale \
+  pipeline-grow:l2c_pipeline:GROW_RELEASE:answered \
+  pipeline-wake:l2c_pipeline:SET_WAKE:answered \
+  pipeline-hold:l2c_pipeline:HOLD_REPLAY:order
+
+.PHONY: model model-check model-plan
+
+model: model-check model-plan
+
+model-check:
+	@command -v rumur >/dev/null || { echo "rumur is missing: apt-get update && apt-get install -y rumur"; exit 1; }
+	@mkdir -p $(MODEL_OUT)
+	@for name in l2c_message l2c_pipeline; do \
+	  rumur --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuck \
+	    --output $(MODEL_OUT)/$$name.c $(MODEL_SRC)/$$name.m || exit 1; \
+	  cc -O2 -mcx16 -o $(MODEL_OUT)/$$name $(MODEL_OUT)/$$name.c -lpthread || exit 1; \
+	  timeout $(MODEL_TIMEOUT) $(MODEL_OUT)/$$name > $(MODEL_OUT)/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep -A2 "^State Space Explored" $(MODEL_OUT)/$$name.log | tail -1; \
+	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_OUT)/$$name.log; then \
+	    echo "FAIL $$name (status $$status, see $(MODEL_OUT)/$$name.log)"; exit 1; \
+	  fi; \
+	  echo "PASS $$name"; \
+	done
+
+# The plan variant is made by setting the constant to 0, or FORWARD to 1.
+model-plan:
+	@command -v rumur >/dev/null || { echo "rumur is missing: apt-get update && apt-get install -y rumur"; exit 1; }
+	@mkdir -p $(MODEL_OUT)
+	@for entry in $(MODEL_PLAN); do \
+	  IFS=: read name model const expect <<< "$$entry"; \
+	  value=0; [ $$const = FORWARD ] && value=1; \
+	  sed -E "s/^  $$const : [0-9]+;/  $$const : $$value;/" $(MODEL_SRC)/$$model.m > $(MODEL_OUT)/$$name.m; \
+	  grep -q "^  $$const : $$value;" $(MODEL_OUT)/$$name.m || { echo "FAIL $$name: no constant $$const"; exit 1; }; \
+	  rumur --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuck \
+	    --output $(MODEL_OUT)/$$name.c $(MODEL_OUT)/$$name.m || exit 1; \
+	  cc -O2 -mcx16 -o $(MODEL_OUT)/$$name $(MODEL_OUT)/$$name.c -lpthread || exit 1; \
+	  timeout $(MODEL_TIMEOUT) $(MODEL_OUT)/$$name > $(MODEL_OUT)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 124 ] || [ $$status -eq 0 ] || ! grep -qi "$$expect" $(MODEL_OUT)/$$name.log; then \
+	    echo "FAIL $$name: expected a counterexample with '$$expect' (status $$status)"; exit 1; \
+	  fi; \
+	  echo "COUNTEREXAMPLE $$name: $$(grep -m1 -i "$$expect" $(MODEL_OUT)/$$name.log | sed 's/^[[:space:]]*//')"; \
+	done

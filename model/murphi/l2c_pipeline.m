@@ -1,0 +1,581 @@
+-- Mainsheet-L2C tag pipeline model, one rule per clock cycle
+
+const
+  LINES : 2;
+  SEGS : 4;
+  REQUESTS : 3;
+  MSHRS : 1;
+
+  -- updates forwarded over the RAM read data at E2
+  FORWARD : 2;
+
+  -- corrections, each set to 0 in turn by make model-plan
+  GROW_RELEASE : 1;
+  SET_WAKE : 1;
+  HOLD_REPLAY : 1;
+
+type
+  Line : 0..LINES-1;
+  Req : 0..REQUESTS-1;
+  ReqCount : 0..REQUESTS;
+  Size : 0..SEGS;
+  Version : 0..REQUESTS;
+
+  -- one row of the tag and state RAMs
+  Row : record
+    valid : array [Line] of boolean;
+    dirty : array [Line] of boolean;
+    size : array [Line] of Size;
+    free : Size;
+  end;
+
+  Update : record
+    valid : boolean;
+    row : Row;
+  end;
+
+  SlotKind : enum { Empty, Lookup, BankMessage };
+  MsgKind : enum { FillSize, WriteDone, WriteGrow, StoreDone };
+
+  Stage : record
+    kind : SlotKind;
+    req : Req;
+    msg : MsgKind;
+    line : Line;
+    size : Size;
+    read : Row;
+  end;
+
+  Message : record
+    kind : MsgKind;
+    line : Line;
+    size : Size;
+  end;
+
+  ReqState : enum { Unissued, Input, LineWait, MshrWait, InFlight, BankWait, Done };
+  Op : enum { Read, Write };
+
+  Request : record
+    state : ReqState;
+    op : Op;
+    line : Line;
+    version : Version;
+    woken : boolean;
+  end;
+
+  -- an operation of the bank or the fabric that will end in a message
+  BankKind : enum { BankIdle, BankFill, BankWrite, BankStore };
+  BankOp : record
+    kind : BankKind;
+    req : Req;
+    old : Size;
+  end;
+
+  LineLock : record
+    locked : boolean;
+    owner : Req;
+    miss : boolean;
+    waiters : array [Req] of Req;
+    count : ReqCount;
+    need : Size;
+    window : boolean;
+    windowWoken : boolean;
+  end;
+
+var
+  ram : Row;
+  write1 : Update;
+  write2 : Update;
+  shadow : Row;
+  e1 : Stage;
+  e2 : Stage;
+  input : ReqCount;
+  req : array [Req] of Request;
+  issued : ReqCount;
+  lock : array [Line] of LineLock;
+  mshrs : 0..MSHRS;
+  replay : array [Req] of Req;
+  replays : ReqCount;
+  msg : array [0..3] of Message;
+  msgs : 0..4;
+  bank : array [Line] of BankOp;
+  golden : array [Line] of Version;
+  cached : array [Line] of Version;
+  memory : array [Line] of Version;
+  passed : array [Line] of -1..REQUESTS-1;
+
+-- queues
+
+procedure SendMsg(kind : MsgKind; a : Line; n : Size);
+begin
+  assert msgs < 4 "message queue overflow";
+  msg[msgs].kind := kind;
+  msg[msgs].line := a;
+  if kind != StoreDone then
+    msg[msgs].size := n;
+  endif;
+  msgs := msgs + 1;
+end;
+
+procedure PopMsg();
+begin
+  for i := 0 to 2 do
+    if i + 1 < msgs then
+      msg[i] := msg[i + 1];
+    endif;
+  end;
+  msgs := msgs - 1;
+  undefine msg[msgs];
+end;
+
+procedure PushReplay(r : Req);
+begin
+  replay[replays] := r;
+  replays := replays + 1;
+end;
+
+procedure PopReplay();
+begin
+  for i := 0 to REQUESTS - 2 do
+    if i + 1 < replays then
+      replay[i] := replay[i + 1];
+    endif;
+  end;
+  replays := replays - 1;
+  undefine replay[replays];
+end;
+
+procedure Append(a : Line; r : Req);
+begin
+  lock[a].waiters[lock[a].count] := r;
+  lock[a].count := lock[a].count + 1;
+end;
+
+procedure PushFront(a : Line; r : Req);
+begin
+  for i := REQUESTS - 1 to 1 by -1 do
+    if i <= lock[a].count then
+      lock[a].waiters[i] := lock[a].waiters[i - 1];
+    endif;
+  end;
+  lock[a].waiters[0] := r;
+  lock[a].count := lock[a].count + 1;
+end;
+
+procedure PopFront(a : Line);
+begin
+  for i := 0 to REQUESTS - 2 do
+    if i + 1 < lock[a].count then
+      lock[a].waiters[i] := lock[a].waiters[i + 1];
+    endif;
+  end;
+  lock[a].count := lock[a].count - 1;
+  undefine lock[a].waiters[lock[a].count];
+end;
+
+-- wake events
+
+procedure WakeHead(a : Line);
+var r : Req;
+begin
+  if lock[a].count > 0 & !lock[a].locked then
+    r := lock[a].waiters[0];
+    if !req[r].woken & (req[r].state = LineWait | SET_WAKE = 1) then
+      req[r].woken := true;
+      PushReplay(r);
+    endif;
+  endif;
+end;
+
+procedure WakeWindows();
+begin
+  if SET_WAKE = 1 then
+    for a : Line do
+      if lock[a].window then
+        lock[a].windowWoken := true;
+      endif;
+    end;
+  endif;
+end;
+
+procedure Unlock(a : Line);
+begin
+  lock[a].locked := false;
+  undefine lock[a].owner;
+  undefine lock[a].miss;
+  WakeHead(a);
+  WakeWindows();
+end;
+
+procedure Finish(r : Req);
+begin
+  undefine req[r];
+  req[r].state := Done;
+end;
+
+-- lookup of a request at E2, on the forwarded row
+procedure LookupAtE2(r : Req; var row : Row);
+var a : Line; front : boolean;
+begin
+  a := req[r].line;
+  front := lock[a].count > 0 & lock[a].waiters[0] = r & req[r].woken;
+  req[r].woken := false;
+
+  -- locked or held line
+  if lock[a].locked | (!front & lock[a].count > 0) then
+    if !front then
+      Append(a, r);
+    endif;
+    req[r].state := LineWait;
+    return;
+  endif;
+  if front then
+    PopFront(a);
+  endif;
+
+  -- hit
+  if row.valid[a] then
+    assert passed[a] <= r "line order broken";
+    passed[a] := r;
+    if req[r].op = Read then
+      if cached[a] != req[r].version then
+        error "read hit returns stale data";
+      endif;
+      Finish(r);
+      WakeHead(a);
+    else
+      cached[a] := req[r].version;
+      lock[a].locked := true;
+      lock[a].owner := r;
+      lock[a].miss := false;
+      req[r].state := BankWait;
+      bank[a].kind := BankWrite;
+      bank[a].req := r;
+      bank[a].old := row.size[a];
+    endif;
+    return;
+  endif;
+
+  -- miss
+  if mshrs = MSHRS then
+    req[r].state := MshrWait;
+    if HOLD_REPLAY = 1 then
+      PushFront(a, r);
+    endif;
+    return;
+  endif;
+  assert passed[a] <= r "line order broken";
+  passed[a] := r;
+  mshrs := mshrs + 1;
+  lock[a].locked := true;
+  lock[a].owner := r;
+  lock[a].miss := true;
+  req[r].state := BankWait;
+  bank[a].kind := BankFill;
+  bank[a].req := r;
+end;
+
+-- segments for the line, evicting unlocked lines when the set is short
+procedure Allocate(a : Line; n : Size; var row : Row);
+var spare : 0..SEGS * LINES;
+begin
+  spare := row.free;
+  for x : Line do
+    if x != a & row.valid[x] & !lock[x].locked then
+      spare := spare + row.size[x];
+    endif;
+  end;
+  if spare < n then
+    lock[a].window := true;
+    lock[a].windowWoken := false;
+    lock[a].need := n;
+    return;
+  endif;
+  lock[a].window := false;
+  lock[a].windowWoken := false;
+  undefine lock[a].need;
+  for x : Line do
+    if row.free < n & x != a & row.valid[x] & !lock[x].locked then
+      if row.dirty[x] then
+        memory[x] := cached[x];
+      endif;
+      row.free := row.free + row.size[x];
+      row.valid[x] := false;
+      row.dirty[x] := false;
+      row.size[x] := 0;
+    endif;
+  end;
+  row.free := row.free + row.size[a] - n;
+  row.size[a] := n;
+  if !row.valid[a] then
+    row.valid[a] := true;
+    row.dirty[a] := req[lock[a].owner].op = Write;
+  else
+    row.dirty[a] := true;
+  endif;
+  bank[a].kind := BankStore;
+  bank[a].req := lock[a].owner;
+end;
+
+procedure MessageAtE2(k : MsgKind; a : Line; n : Size; var row : Row);
+var r : Req;
+begin
+  r := lock[a].owner;
+  switch k
+  case FillSize:
+    if !lock[a].locked | !lock[a].miss | row.valid[a] then
+      error "fill size in an unexpected state";
+    endif;
+    Allocate(a, n, row);
+  case WriteGrow:
+    if !lock[a].locked | lock[a].miss then
+      error "write grow in an unexpected state";
+    endif;
+    if GROW_RELEASE = 1 then
+      row.free := row.free + row.size[a];
+      row.size[a] := 0;
+    endif;
+    Allocate(a, n, row);
+  case WriteDone:
+    if !lock[a].locked | lock[a].miss then
+      error "write done in an unexpected state";
+    endif;
+    row.free := row.free + row.size[a] - n;
+    row.size[a] := n;
+    row.dirty[a] := true;
+    Finish(r);
+    Unlock(a);
+  case StoreDone:
+    if !lock[a].locked then
+      error "store done in an unexpected state";
+    endif;
+    if lock[a].miss then
+      mshrs := mshrs - 1;
+      if SET_WAKE = 1 then
+        for x : Req do
+          if req[x].state = MshrWait & !req[x].woken then
+            req[x].woken := true;
+            PushReplay(x);
+          endif;
+        end;
+      endif;
+    endif;
+    if req[r].op = Read then
+      req[r].state := LineWait;
+      req[r].woken := false;
+      PushFront(a, r);
+    else
+      Finish(r);
+    endif;
+    Unlock(a);
+  endswitch;
+end;
+
+-- row seen at E2: the latest forwarded update, else the RAM read data
+function Forwarded() : Row;
+begin
+  if FORWARD >= 1 & write1.valid then
+    return write1.row;
+  elsif FORWARD >= 2 & write2.valid then
+    return write2.row;
+  else
+    return e2.read;
+  endif;
+end;
+
+startstate
+begin
+  for a : Line do
+    ram.valid[a] := false;
+    ram.dirty[a] := false;
+    ram.size[a] := 0;
+    undefine lock[a];
+    lock[a].locked := false;
+    lock[a].count := 0;
+    lock[a].window := false;
+    lock[a].windowWoken := false;
+    undefine bank[a];
+    bank[a].kind := BankIdle;
+    golden[a] := 0;
+    cached[a] := 0;
+    memory[a] := 0;
+    passed[a] := -1;
+  end;
+  ram.free := SEGS;
+  shadow := ram;
+  undefine write1;
+  write1.valid := false;
+  undefine write2;
+  write2.valid := false;
+  undefine e1;
+  e1.kind := Empty;
+  undefine e2;
+  e2.kind := Empty;
+  input := REQUESTS;
+  for r : Req do
+    undefine req[r];
+    req[r].state := Unissued;
+  end;
+  issued := 0;
+  mshrs := 0;
+  undefine replay;
+  replays := 0;
+  undefine msg;
+  msgs := 0;
+end;
+
+-- crossbar offers a request to the input register
+ruleset a : Line; op : Op do
+  rule "request"
+    issued < REQUESTS & input = REQUESTS
+  ==>
+  var r : Req;
+  begin
+    r := issued;
+    issued := issued + 1;
+    req[r].state := Input;
+    req[r].op := op;
+    req[r].line := a;
+    req[r].woken := false;
+    if op = Write then
+      golden[a] := golden[a] + 1;
+    endif;
+    req[r].version := golden[a];
+    input := r;
+  end;
+end;
+
+-- bank or fabric ends an operation; n is the compressed size
+ruleset a : Line; n : Size do
+  rule "bank"
+    bank[a].kind != BankIdle & msgs < 4
+    & (bank[a].kind = BankStore ? n = 0 : n > 0)
+  ==>
+  begin
+    switch bank[a].kind
+    case BankFill:
+      if req[bank[a].req].op = Read then
+        cached[a] := memory[a];
+      else
+        cached[a] := req[bank[a].req].version;
+      endif;
+      SendMsg(FillSize, a, n);
+    case BankWrite:
+      if n <= bank[a].old then
+        SendMsg(WriteDone, a, n);
+      else
+        SendMsg(WriteGrow, a, n);
+      endif;
+    case BankStore:
+      SendMsg(StoreDone, a, 0);
+    endswitch;
+    undefine bank[a];
+    bank[a].kind := BankIdle;
+  end;
+end;
+
+rule "clock"
+  true
+==>
+var row : Row; made : boolean; next : Stage; r : Req;
+begin
+  -- E2: compare and update on the forwarded row
+  made := false;
+  if e2.kind != Empty then
+    row := Forwarded();
+    if row != shadow then
+      error "E2 sees a stale tag or free map";
+    endif;
+    if e2.kind = Lookup then
+      LookupAtE2(e2.req, row);
+    else
+      MessageAtE2(e2.msg, e2.line, e2.size, row);
+    endif;
+    made := true;
+    shadow := row;
+  endif;
+
+  -- E1: bank messages, woken replays, woken grants, new requests
+  undefine next;
+  next.kind := Empty;
+  if msgs > 0 then
+    next.kind := BankMessage;
+    next.msg := msg[0].kind;
+    next.line := msg[0].line;
+    if msg[0].kind != StoreDone then
+      next.size := msg[0].size;
+    endif;
+    PopMsg();
+  elsif replays > 0 then
+    next.kind := Lookup;
+    next.req := replay[0];
+    req[replay[0]].state := InFlight;
+    PopReplay();
+  else
+    for a : Line do
+      if next.kind = Empty & lock[a].window & lock[a].windowWoken then
+        next.kind := BankMessage;
+        next.msg := FillSize;
+        next.line := a;
+        next.size := lock[a].need;
+      endif;
+    end;
+    if next.kind = Empty & input != REQUESTS then
+      next.kind := Lookup;
+      next.req := input;
+      req[input].state := InFlight;
+      input := REQUESTS;
+    endif;
+  endif;
+
+  -- window replays reuse the grant path of their own message
+  if next.kind = BankMessage & next.msg = FillSize & lock[next.line].window then
+    if !lock[next.line].miss then
+      next.msg := WriteGrow;
+    endif;
+    lock[next.line].window := false;
+    lock[next.line].windowWoken := false;
+  endif;
+
+  -- pipeline registers and RAM write port
+  e2 := e1;
+  if e2.kind != Empty then
+    e2.read := ram;
+  endif;
+  e1 := next;
+  if write1.valid then
+    ram := write1.row;
+  endif;
+  write2 := write1;
+  if made then
+    write1.valid := true;
+    write1.row := row;
+  else
+    undefine write1;
+    write1.valid := false;
+  endif;
+end;
+
+-- properties
+
+function SegmentsOk() : boolean;
+var total : 0..SEGS * (LINES + 1);
+begin
+  total := shadow.free;
+  for a : Line do
+    if shadow.valid[a] then
+      total := total + shadow.size[a];
+    elsif shadow.size[a] != 0 then
+      return false;
+    endif;
+  end;
+  return total = SEGS;
+end;
+
+invariant "no segment has two owners" SegmentsOk();
+
+invariant "MSHRs match the misses"
+  mshrs = (lock[0].locked & lock[0].miss ? 1 : 0) + (lock[1].locked & lock[1].miss ? 1 : 0);
+
+liveness "every request is answered"
+  issued = REQUESTS & forall r : Req do req[r].state = Done end;
