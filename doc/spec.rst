@@ -1,6 +1,36 @@
 Mainsheet-L2C specification
 ===========================
 
+Mainsheet-L2C is one slice of the GPU's L2 cache, and the chip carries 32 of
+them. A slice holds 128 KB of data in four identical bank partitions and tags
+for up to 256 KB of compressed lines. The chip thus has 4 MB of physical
+storage and up to 8 MB of lines. Requests arrive from the crossbar on the north
+edge and their responses go back there. Line reads and writebacks go to the
+memory fabric on the south edge. The slice runs on one clock, ``clk``, with a
+period of 943 ps in ASAP7.
+
+Lines are 128 bytes in four 32-byte sectors, and four neighbouring lines
+share one super-block tag that carries each line's valid bit, dirty sectors,
+compression encoding and segment pointer. A set has four super-block ways and
+owns 32 segments of 32 bytes in one bank. A line takes zero to four segments,
+depending on how well it compresses. The tag is read and compared first, and
+only then is the data array accessed, once.
+
+These conventions follow *Elastic-Cache: GPU Cache Architecture for Efficient
+Fine- and Coarse-Grained Cache-Line Management*. The 128-byte line in 32-byte
+sectors and the tag split into a part common to neighbours and a per-line part
+are from its section 4.1 (Chunk- and Common-Tags). Serial tag-then-data access
+is from section 2.1 (On-Chip Memory Architecture), and dirty sectors written
+back as separate requests are from section 7.6.3 (Write Back).
+
+The design has two levels. ``l2c_slice`` is the top. It owns the tags, the
+segment allocator, miss handling, the configuration registers and all the
+ports. ``l2c_bank`` is hardened once and placed four times as ``u_bank0`` to
+``u_bank3``. A bank owns the data array of its 32 sets, the compressor, the
+decompressor and the line buffers. What the ports and registers do is fixed in
+*Mainsheet-L2C interfaces*. This document says how the slice does it, and how
+it is floorplanned, clocked and powered.
+
 Address map
 -----------
 
@@ -32,12 +62,22 @@ Address map
      - 39:16
      - 24 bits
 
+The set index is ``addr[15:9]``, and consecutive super-blocks rotate over the
+banks. The slice keeps the full tag above bit 15, and the crossbar can
+therefore pick slices by any hash of the higher address bits.
+
+For example, address ``0x3A_5C71_2BC8`` is byte 8 of sector 0 in half 1 of
+line 3 of its super-block. It falls in bank 1, set 5 of that bank (set index
+21), with tag ``0x3A5C71``.
+
 Tag and state storage
 ---------------------
 
-Way ``w`` of set ``k`` is row ``k`` of tag macros ``2w`` (bits 63:0 of the
-way) and ``2w+1`` (bits 127:64). Line ``l`` of the super-block has a 14-bit
-field at bit ``24 + 14l``. Bits 127:80 are written as zero.
+Tags live in eight ``fakeregfile_128x64`` macros at the top, each with one
+read port and one bit-masked write port. Way ``w`` of set ``k`` is row ``k``
+of tag macros ``2w`` (bits 63:0 of the way) and ``2w+1`` (bits 127:64). Line
+``l`` of the super-block has a 14-bit field at bit ``24 + 14l``. Bits 127:80
+are written as zero.
 
 .. list-table::
    :header-rows: 1
@@ -55,18 +95,25 @@ field at bit ``24 + 14l``. Bits 127:80 are written as zero.
    * - 37 + 14l : 33 + 14l
      - segment pointer of line ``l``
 
-A way is valid while any of its lines is valid. Row ``k`` of the state macro
-holds the set's free map in bits 31:0 (bit ``s`` set when segment ``s`` is
-used) and its tree pseudo-LRU state in bits 34:32. Other bits are zero.
+A way is valid while any of its lines is valid. Row ``k`` of the ninth macro,
+the state macro, holds the set's free map in bits 31:0 (bit ``s`` set when
+segment ``s`` is used) and its tree pseudo-LRU state over the four ways in
+bits 34:32. Other bits are zero.
 
 Data storage
 ------------
 
-Segment ``s`` of bank set ``k`` lives in segment column ``s mod 4`` at row
-``8k + s/4``. Column ``c`` is data macro ``2c`` (segment bits 127:0) and
+A bank holds its 32 sets in eight ``fakeram_256x128`` macros with one port
+each. Segment ``s`` of bank set ``k`` lives in segment column ``s mod 4`` at
+row ``8k + s/4``. Column ``c`` is data macro ``2c`` (segment bits 127:0) and
 ``2c+1`` (bits 255:128). A line of ``n`` segments at pointer ``p`` holds
-segments ``p`` to ``p+n-1`` modulo 32, so its segments fall in ``n``
-different columns and move in one access.
+segments ``p`` to ``p+n-1`` modulo 32, so its segments fall in ``n`` different
+columns. Each column gets its own row address, and a line of one to four
+segments moves in one access.
+
+For example, a three-segment line of bank set 5 at pointer 30 holds segments
+30, 31 and 0. They are read from columns 2, 3 and 0 at rows 47, 47 and 40 in
+the same cycle.
 
 Compression
 -----------
@@ -87,23 +134,23 @@ All multi-byte values are little-endian.
      - Segments
    * - 0
      - uncompressed
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 128
      - 4
    * - 1
      - zero line
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 0
      - 0
    * - 2
      - repeated 8-byte value
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 8
      - 1
    * - 3
@@ -149,7 +196,7 @@ All multi-byte values are little-endian.
      - 74
      - 3
 
-Codes 9 to 15 are never written; the decompressor treats them as code 0.
+Codes 9 to 15 are not written, and the decompressor treats them as code 0.
 
 Element ``e`` of a base-delta encoding is bytes ``Be`` to ``Be+B-1`` of the
 line, read as a B-byte unsigned value. An element fits the immediate when
@@ -164,7 +211,7 @@ The encoded image holds, from byte 0 on:
 #. the base, B bytes;
 #. the selection mask, E/8 bytes, bit ``e`` set when element ``e`` is a
    delta from the base and clear when it is an immediate;
-#. the deltas, D bytes each, in element order: the low D bytes of
+#. the deltas, D bytes each, in element order, which are the low D bytes of
    ``e - base`` for a base element and of ``e`` for an immediate.
 
 A repeated line (code 2) holds the 8-byte word in bytes 0 to 7. An
@@ -179,5 +226,850 @@ bit is set and as ``sext(delta)`` when it is clear, both modulo
 The compressor picks the encoding with the fewest segments that fits, and
 the lower code on a tie. A zero line is code 1. The order of preference is
 therefore 1, 2, 3, 4, 6, 5, 7, 8, 0. With ``raw`` set (compression disabled,
-or the line in an uncompressible window) it picks code 0, and code 1 for a
-zero line is not used either.
+or the line in an uncompressible window) it picks code 0, and code 1 is not
+used for a zero line either. The decompressor reads every code whatever the
+current configuration, and a configuration change cannot strand a stored
+line.
+
+Two examples
+~~~~~~~~~~~~
+
+Take a line of sixteen 8-byte words in which words 0 to 13 are
+``0x0000_0040_0000_1000 + 8w`` and words 14 and 15 are 5 and -2. It is
+neither zero nor repeated, and code 3 fits. Word 0 does not fit the
+immediate and becomes the base. Words 0 to 13 are base elements with
+deltas ``0x00`` to ``0x68``, and words 14 and 15 are immediates. The image is
+26 bytes in one segment, and bytes 26 to 31 of the segment are zero.
+
+.. code-block:: text
+
+   bytes  0-7    00 10 00 00 40 00 00 00     base
+   bytes  8-9    ff 3f                       mask, elements 0 to 13
+   bytes 10-25   00 08 10 ... 68 05 fe       deltas
+
+A line of thirty-two 4-byte counters ``0x1234_5600 + e`` fails codes 3 and 4,
+because two neighbouring counters form 8-byte elements that differ by
+``0x2_0000_0002``. Code 6 fits with base ``0x1234_5600``, a mask of all ones
+and deltas 0 to 31. The image is 40 bytes (``00 56 34 12``, ``ff ff ff ff``,
+``00 01 ... 1f``). Segment 0 holds bytes 0 to 31 and segment 1 holds bytes 32
+to 39 followed by zeros.
+
+If a write then puts ``0x0000_0040_0000_2234`` into word 3 of the first line,
+that word's delta from the base becomes ``0x1234``. Code 3 no longer fits, code
+4 does, and the line grows from one segment to two.
+
+Datapath width
+~~~~~~~~~~~~~~
+
+The compressor and decompressor have ``LANES`` delta lanes of 8 bytes, a
+constant of ``l2c_pkg`` (8 planned, 4 to 16 allowed). A lane handles one
+8-byte word, or its two 4-byte or four 2-byte elements, per cycle. A read of
+one beat takes 8/LANES cycles of the decompressor (at least one), and a
+whole-line operation (fill, merge, eviction) takes 16/LANES.
+
+Operations
+----------
+
+Every request is one 64-byte beat. A read returns one beat. A write carries
+one beat with a byte mask and gets one response beat with no data. The top
+answers writes, configuration packets and reserved operations itself,
+through a fifth input of the response merge beside the four bank returns.
+The table lists what each operation sends to a bank and what ends it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Bank commands and messages
+     - Response or end
+   * - read hit
+     - read
+     - the return beat of the bank
+   * - read miss
+     - evictions of a victim way if needed, fill beats, fill size, store, store done
+     - the read is replayed as a hit
+   * - write hit that fits
+     - write, write done
+     - top response after the tag update
+   * - write hit that grows
+     - write, write grow, evictions if needed, store, store done
+     - top response after the tag update
+   * - write miss
+     - as a read miss, with the fill merged into the write's slot
+     - top response after the tag update
+   * - eviction
+     - evict, then one ``wb`` write beat for each dirty sector
+     - no response, and a clean line needs no command
+   * - configuration read or write, reserved op
+     - none
+     - top response
+
+Read hit
+~~~~~~~~
+
+The lookup finds the super-block in a way with the line valid and not
+locked. The top sends a read command with the set, pointer, encoding, half
+and request ID. The bank reads the segments of the line in one access, rotates
+them into line order, decompresses the requested half and returns the beat
+with its ID. A zero line is answered without an array access. The read hit
+pipeline below gives the cycles.
+
+Read miss and fill
+~~~~~~~~~~~~~~~~~~
+
+A miss takes one of the 8 MSHRs, locks the line and queues a line read for the
+memory fabric. If the super-block has no way in the set, an unused way is
+taken, or else the pseudo-LRU way among the unpinned ones is the victim. All of
+its valid lines are evicted first (dirty ones written back), and the way takes
+the new tag. The line read leaves the slice after those writebacks, because the
+memory queue keeps the order of the tag pipeline.
+
+The two fill beats come back to back, half 0 first. ``l2c_fill_in`` matches
+them to the MSHR by line address and passes them to a fill slot (4 or 5) of
+the line's bank, with the raw bit that the miss got from the window check at
+its lookup. The slice pulses ``fill_credit`` for each beat passed on. When
+half 1 has arrived, the bank compresses the line, keeps it in the slot and
+sends a fill size message with the slot, encoding and size. This work does
+not pass through the command queue of the bank.
+
+Grant and store
+~~~~~~~~~~~~~~~
+
+A fill size or write grow message asks the allocator for a run of ``n``
+free segments in the set's circular free map, searched first fit from segment
+0. The grant writes the line's
+new pointer, encoding and the free map in the same update, and the top then
+sends a store command naming the slot. The bank writes ``n`` segments from
+the pointer and sends store done. The line stays locked from the grant to
+store done, so nothing else can use those segments or read the line in
+between. At store done the top unlocks the line, frees the slot and, for a
+miss, the MSHR. A zero line needs no segments. Its grant only writes the tag,
+and its store command writes nothing. Slots are then freed the same way for
+all lines.
+
+Write hit
+~~~~~~~~~
+
+The write beat goes from the input stage straight to one of the four write
+slots (0 to 3) of its bank, since the bank is known from the address. The
+write command follows through the tag pipeline and names the slot. The bank
+reads the line, decompresses it, merges the masked bytes and recompresses it.
+Three cases follow.
+
+* The line keeps its size. It is written in place, and the bank sends write
+  done with the encoding and size.
+* The line shrinks. It is written at the same pointer, and the top frees the
+  tail segments when write done arrives. A line that becomes zero frees all
+  of its segments.
+* The line grows. The bank keeps the new line in the write's slot, sends
+  write grow with the new size and encoding, and ends the operation. The top
+  first releases the line's old segments and then searches for a run, which
+  lets the line reuse its old space. A grant and a store follow as above.
+
+The write marks dirty every sector in which its mask has a bit set. It
+retires when the line is written and the tag shows its new pointer, encoding
+and dirty bits, and only then does the top send the response. A write with an
+empty mask is legal. It is handled the same way and marks nothing dirty.
+
+Write miss
+~~~~~~~~~~
+
+A write miss is handled as a read miss. The fill beats go to the write's own
+slot with ``fill_merge`` set. The slot keeps the write's masked bytes over
+the fill, and the merged line is compressed, granted and stored. The response
+follows store done.
+
+Eviction window
+~~~~~~~~~~~~~~~
+
+When the set has no free run of ``n`` segments, the allocator looks for a
+window of ``n`` segments in which each segment is free or belongs to an
+unlocked line. The search starts at the pointer of the first valid line in
+the way that the pseudo-LRU state points to, and goes forward around the free
+map to the first window that qualifies. The lines that overlap the window are
+evicted, and its segments go straight to the grant. That is safe because the
+store that overwrites them reaches the in-order queue of the bank after the
+eviction commands and after any read already queued for those lines. When
+every window overlaps a locked line, the message waits in the replay queue.
+
+For example, a write grow needs three segments in a set whose free segments
+are 6 and 20 to 21, and the pseudo-LRU way has its first valid line at segment
+12. If segments 12 to 14 hold no locked line, the lines that overlap them are
+evicted and the write gets segments 12 to 14.
+
+Eviction
+~~~~~~~~
+
+A clean line is dropped by clearing its valid bit and freeing its segments,
+with no bank access. A dirty line gets an evict command with its dirty bits and
+line address. The bank reads and decompresses the line and sends one ``wb``
+write beat for each dirty sector, lowest sector first. Sector ``s`` goes in
+beat ``s/2`` with ``wb_sector`` set to ``1 << (s mod 2)``. A half with both
+sectors dirty still gives two requests.
+
+An evicted line is not locked. The top clears its tag bits and frees its
+segments when it sends the evict command, and the bank sends no message when
+the eviction ends, so nothing would release a lock. Order is kept by the two
+queues instead. The in-order queue of the bank runs any earlier read of the
+line before a store into its old segments, and the memory queue keeps the
+writebacks ahead of any later read of the line.
+
+Configuration and reserved operations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``l2c_req_in`` decodes configuration packets (``req_op`` 2 and 3) and hands
+them to ``l2c_cfg``. A configuration write updates its register as it passes
+the window check stage, and the request behind it already sees the new value.
+A configuration read returns the register in the low 64 bits. Reserved
+operations (``req_op`` 4 to 7) have no effect and get a response with zero
+data. The register map is in *Mainsheet-L2C interfaces*, section
+Configuration registers.
+
+The window check at E1 gives each data request its raw bit, which is set when
+compression is disabled or the line address falls in an enabled window. A
+write carries it to the bank in ``cmd_raw``, and a miss keeps it in its MSHR
+for the fill. A configuration write therefore changes how lines are stored
+only for requests accepted after it. It does not change the data that a read
+returns.
+
+Ordering and hazards
+--------------------
+
+In-order pipeline
+~~~~~~~~~~~~~~~~~
+
+The tag pipeline handles one lookup per cycle, in order. A set's tag,
+free-map and replacement update must be visible to the next request to that
+set in the following cycle. The RAMs are read at E1 and an update is written
+at the edge after the lookup register, and a read at the same edge as a write
+returns the old word. A lookup can therefore miss the updates of the two
+requests ahead of it, so the lookup stage compares set indices and forwards
+the newer of the last two updates over the RAM read data. The
+read-modify-write of a set then closes in one cycle.
+
+Bank messages take the lookup slot first, then woken replays, then woken window
+waiters, then new requests. Bank command credits are checked at the lookup. A
+command without a credit holds the lookup until one returns, which can't
+deadlock because a bank empties its queue without any answer from the top.
+
+Line locks and pinned ways
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line with a miss, a write or a store in flight is locked in a small table in
+the top. A way that holds a locked line or a pending fill is pinned.
+Replacement picks only unpinned ways, and the eviction window never covers a
+locked line. Reads take no lock, because a read already in the queue
+of a bank runs before any later command for that bank.
+
+Waiters and the replay queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request that can't proceed at the lookup waits in the replay queue and
+costs no lookup slot while it waits. Waiters are woken by events, not by
+polling. Requests to one line take effect in the order accepted. A locked
+line keeps its waiters in that order, a new request to a line with waiters
+joins behind them, and the line is held until its last waiter has passed the
+lookup. A miss that waits for a way or an MSHR is placed at the head of the
+waiter list of its own line, so that a later request to that line can't take
+the way or MSHR ahead of it.
+
+Waiters of a line are woken one at a time. The next one is woken when the
+previous one has passed the lookup without locking the line again, and
+otherwise at the next unlock. After the store done of a read miss, the read
+is replayed as the head waiter of its line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Waiter
+     - Waits for
+     - Woken by
+   * - line waiter
+     - a locked line, or a line with waiters ahead
+     - the unlock of that line, one waiter at a time in order
+   * - way waiter
+     - a miss that finds all four ways pinned
+     - any unpin or unlock in the set
+   * - window waiter
+     - a fill size or write grow message with no run and no window
+     - any unpin or unlock in the set
+   * - MSHR waiter
+     - a miss with no free MSHR
+     - any MSHR release
+   * - slot waiter
+     - a free write or fill slot in a bank
+     - a slot release in that bank
+
+The condition is checked again when the request enters the replay queue. An
+event that happens between the lookup and the entry would otherwise be lost,
+and the request would not wake. This is done by reading the line locks,
+waiter lists and MSHR count at E2 as they stand, after every earlier event,
+rather than at E1.
+
+Request flow control
+~~~~~~~~~~~~~~~~~~~~
+
+``req_ready`` is a register ANDed with ``rst_n``. Because it is a register,
+requests already between the port and the lookup, and the one accepted at
+the edge where it falls, still arrive. It therefore falls while the free
+MSHRs, the free replay entries, or the free write slots of any bank are fewer
+than the requests that can still reach the lookup. A request that still finds
+no room takes a replay entry kept spare for it. No request is dropped.
+
+Memory and response order
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``l2c_wb_out`` is an ordered memory queue. It reserves room for each memory
+operation when the tag pipeline decides on it (one entry for a line read, one
+for each dirty sector of an eviction) and sends strictly from its head. Memory
+operations thus leave in the order of the tag pipeline, and a read of a line
+cannot overtake the writeback of the same line. Requests leave only with a
+``wb`` credit.
+
+Responses from different banks can return out of order, and the crossbar
+keeps request IDs unique among outstanding requests. The crossbar sinks
+responses whatever the state of the request channel, and the fabric returns
+``wb`` credits whatever the state of the fill channel.
+
+No output port is driven combinationally from an input port, except
+``req_ready``. Every other ready, valid and credit output comes from a
+register, with a skid buffer where needed.
+
+Bank side
+~~~~~~~~~
+
+A bank does not wait inside an operation for the top. A fill or a write that
+needs a new run keeps its line in its slot and ends, and the grant comes
+back as a store through the in-order command queue of the bank, after any
+evictions. A store therefore always runs after every command that the top
+sent to that bank before it, and a queued read of a victim line still finds
+its old data. A bank has at most one message outstanding for each slot, and
+the top queues all messages without backpressure.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The protocol between the tag pipeline, the banks and the memory fabric is
+model-checked in Murphi before its RTL is written. One model covers the
+messages, with one set of four segments, so that a set can run out of space.
+The other covers the tag pipeline cycle by cycle with its forwarding, locks
+and replay queue. ``make model`` runs both outside CI. Their sizes, what they
+leave out and their runs are in *Protocol models*. They found three faults in
+the plan as first written, and the rules above contain the fixes. A run with
+one forwarded update instead of two confirms the forwarding depth.
+
+* A line of two segments in a set of four that grows to three deadlocks,
+  because every window of three covers one of its own locked segments. The
+  old segments are therefore released on write grow.
+* Way, window and MSHR waiters were never woken, and they now have their own
+  wake events.
+* A miss waiting for an MSHR was overtaken by a later request to its own line,
+  and a later read could then miss a write. The waiting miss now holds its
+  line as the head waiter.
+* With one forwarded update, a request that follows two back-to-back updates
+  to its set sees a stale row.
+
+The models also fixed points that the plan left open, and the rules above
+follow them: an evicted line is not locked, the memory queue reserves one
+entry per dirty sector when the eviction is sent, the MSHR is held until
+store done, waiters are woken one at a time, the wait decision reads the
+tables at E2, a zero line still gets a store command, the window search tries
+every start, and a victim way is an unused way if there is one.
+
+Reset and initialization
+------------------------
+
+``rst_n`` is synchronous, active low, and comes with the clock from the
+north. A reset of any length, one cycle included, resets the whole slice,
+which is its only clock domain.
+
+* The port registers behind ``req_ready``, ``rsp_valid``, ``wb_valid`` and
+  ``fill_credit`` are cleared directly by ``rst_n`` at the first edge where it
+  is sampled low. ``req_ready`` is also ANDed with ``rst_n``, so no request is
+  accepted at an edge where ``rst_n`` is low.
+* The internal reset is registered from ``rst_n`` at the slice boundary and
+  stretched so that it lasts at least four cycles, however short the pulse on
+  ``rst_n``. The top drives each bank's ``rst_n`` from it, and the bank
+  registers it once more.
+* ``req_ready`` stays low while the internal reset is active and until
+  initialization ends. Each bank leaves reset long before the first command
+  can reach it.
+* ``l2c_init`` then writes zero to the 128 rows of the nine tag and state
+  macros, one row per cycle, which takes 128 cycles. The data macros are not
+  cleared, since a segment is only read through a valid tag.
+
+A one-cycle pulse would otherwise leave ``req_ready`` high at the edge after
+``rst_n`` rises while the logic behind it is still in its registered reset,
+and a request accepted there would be lost. With the rules above, the first
+request is accepted at the first edge where ``req_ready`` is high, and it is
+handled normally.
+
+A reset loses all lines, dirty ones included, and all outstanding requests,
+which get no response. The crossbar and the fabric take the same reset, and
+credit counters on both sides return to their initial values. After a reset
+the fabric delivers no fill for a read sent before it, and returns no credit
+for a request taken before it. The slice relies on this, because a fill
+carries no tag that would tell an old read from a new one.
+
+Configuration registers
+-----------------------
+
+The registers are ``CTRL`` (compression enable, reset to 1, and one enable
+bit for each window) and ``WIN_BASE[i]`` and ``WIN_MASK[i]`` for the 16
+uncompressible windows. Their offsets, bits and reset values are in
+*Mainsheet-L2C interfaces*, section Configuration registers. ``l2c_cfg``
+holds them and matches the line address of each data request against the
+16 windows in the E1 stage.
+
+Read hit pipeline
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Step
+   * - E0
+     - top
+     - request accepted into the input register
+   * - E1
+     - top
+     - tag and state RAMs take the set index, window check
+   * - E2
+     - top
+     - compare, forwarding, line state registered
+   * - E3
+     - bank
+     - command input register, fed from the lookup register through the steering
+   * - E4
+     - bank
+     - data RAMs take the four row addresses
+   * - E5
+     - bank
+     - RAM data registered beside each macro
+   * - E6
+     - bank
+     - segments rotated into line order at the decompressor
+   * - E7
+     - bank
+     - requested half decompressed into the return register
+   * - E8
+     - top
+     - response merge into the output register
+   * - E9
+     - crossbar
+     - first beat accepted
+
+A read hit takes 9 cycles from E0 to E9 with ``LANES`` of 8 or more, against
+the limit of 11. With ``LANES`` of 4 the decompressor takes one more cycle.
+The other spare cycle is kept for a register between the lookup and the far
+banks, or in the response merge, if timing needs it. The macros' access time
+is 218 ps in their typical-only Liberty view, well inside the E4 to E5 cycle,
+but that figure is an estimate at SS.
+
+Throughput follows from the same pipeline. The tag pipeline takes one lookup
+per cycle and the response port returns one 64-byte beat per cycle. Reads
+spread over the banks therefore give 64 bytes of hit data per cycle. A bank
+with ``LANES`` of 8 can return one beat per cycle, and the four banks together
+can deliver four times what the port needs, and twice with ``LANES`` of 4. The
+spread still matters, because fills, merges and evictions hold a bank for
+16/LANES cycles each.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Job
+   * - top
+     - ``l2c_req_in``
+     - request skid buffer, op decode, configuration packets
+   * - top
+     - ``l2c_cfg``
+     - compression enable and 16 windows (base and mask), window match
+   * - top
+     - ``l2c_tag_pipe``
+     - lookup, compare, forwarding, replacement, line locks, replay queue
+   * - top
+     - ``l2c_seg_alloc``
+     - run search in the circular free map, eviction window
+   * - top
+     - ``l2c_mshr``
+     - 8 miss entries, fill matching
+   * - top
+     - ``l2c_bank_steer``
+     - commands, write data and queue credits for the four banks
+   * - top
+     - ``l2c_rsp_merge``
+     - four bank returns and the top's own responses into the response port
+   * - top
+     - ``l2c_fill_in``
+     - fill registers, fill credits, fill steering
+   * - top
+     - ``l2c_wb_out``
+     - ordered memory queue, ``wb`` credits
+   * - top
+     - ``l2c_init``
+     - clears the tag and state RAMs after reset
+   * - bank
+     - ``l2c_bank_ctrl``
+     - command queue, operation sequencing, messages to the top
+   * - bank
+     - ``l2c_seg_array``
+     - four segment columns, row addresses
+   * - bank
+     - ``l2c_seg_rotate``
+     - segment rotation on read and write
+   * - bank
+     - ``l2c_decomp``
+     - decompressor, ``LANES`` lanes
+   * - bank
+     - ``l2c_comp``
+     - compressor, ``LANES`` lanes, encoding choice
+   * - bank
+     - ``l2c_merge``
+     - byte merge of writes, write and fill slots
+   * - both
+     - ``l2c_tag_ram``, ``l2c_data_ram``, ``l2c_clock_gate``
+     - wrappers of the macros and the clock gate
+
+The hardest unit is ``l2c_tag_pipe`` together with ``l2c_seg_alloc``, and then
+``l2c_comp``.
+
+Clocks, modes and corners
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Period
+     - Case analysis
+   * - ``func``
+     - ``clk``
+     - 0.943 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - ``clk``
+     - 10 ns
+     - ``scan_en`` = 1
+
+Timing is closed at SS (0.63 V, 100 C) for setup and hold and at FF (0.77 V,
+0 C) for hold, with 5% OCV and an uncertainty of 30 ps for setup and 10 ps for
+hold. Hold is closed flat at both corners, and hold buffers stay under 10% of
+the cell area. The macros have only a typical Liberty view, and any figure
+that rests on their timing is an estimate. LVT is the main flavour, and SLVT
+is kept to at most 28% of the cells of each level.
+
+Clock gates are ``ICGx*`` cells behind ``l2c_clock_gate``, with ``scan_en`` on
+the test enable. Scan is full scan with 8 chains in each bank and 8 in the top
+(40 at the slice ports), and flops are swapped to ``SDFH`` cells after
+synthesis.
+
+The crossbar ports have input and output delays of 380 ps and the fabric
+ports 470 ps, since the fabric's neighbour sits farther away. In shift mode
+all ports get 40% of the 10 ns period.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is about 350 um wide and 430 um tall. The four banks stand two by
+two in the middle, ``u_bank0`` and ``u_bank1`` in the north row and
+``u_bank2`` and ``u_bank3`` in the south row, west first, with channels of at
+most 12 um between them. All four are placed unmirrored so that their pins
+face the same way. Channels hold only repeaters and clock buffers of the top.
+
+A north band of about 45 um holds the request and response registers along
+the north edge, the nine tag and state macros, the tag pipeline and the
+response merge. The tag macros stand in facing pairs, pins towards each
+other, to one side of the middle of the band. A south band of about 35 um
+holds the fill and writeback registers and the test ports. The outline is
+fixed at RTL freeze from the measured bank area.
+
+This follows the data flow. Each bank has its command, write data, return
+and message pins on its north edge, and its fill and writeback pins on its
+south edge. The north row meets the north band directly and the south row
+meets the south band directly. The top reaches the far row over the near one
+on M7, which the banks leave free, and drops to the pins in the channel
+between the rows. That puts about 1,200 wires over each bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north, middle
+     - ``clk``
+   * - north
+     - ``rst_n``, ``req_*``, ``rsp_*`` (1,160 signals)
+   * - south
+     - ``fill_*``, ``wb_*``, ``scan_*`` (1,180 signals)
+
+Bank
+~~~~
+
+A bank is about 166 um wide and 172 um tall. Its eight data macros stand in
+four columns of two, and each column is a segment column. From west to east
+the bank holds a macro column, a logic strip of about 50 um, two macro
+columns back to back, a second strip and the last column. Each macro has
+its pins on one long side (M4), and the columns are mirrored so that the pins
+face a strip. The rotation crosses between the strips on M6 over the macros,
+which block only M1 to M4. The decompressor and the return register sit near
+the north edge, and the compressor and the fill slots near the south edge.
+
+The pins of the bank are planned on M5, on the north edge for the command,
+write data, return and message ports (1,212 pins with clock, reset and scan)
+and on the south edge for fill and writeback (1,069 pins). The 166 um edge has
+about 3,450 M5 tracks, of which the north pins use about a third.
+
+Layers
+~~~~~~
+
+Banks route signals on M1 to M6 and have their supply pins on M6. The top
+routes signals on M1 to M7 and owns a power mesh on M8 and M9. Clock nets are
+routed on M5 and above.
+
+Clock plan
+----------
+
+The clock enters at the middle of the north edge. The top's tree feeds the four
+bank clock pins at the middle of the north edge of each bank and a trunk to the
+south band. The bank pins of both rows are balanced to each other. The top's
+own flops and its 18 SRAM clock pins (nine macros with a read and a write clock
+each) are balanced to the bank flops. Each bank has 8 more SRAM clock pins, 50
+in the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Plan
+     - Limit
+   * - clock port to each bank clock pin
+     - 150 ps
+     -
+   * - bank clock pin to its flops and SRAM clock pins
+     - 250 ps
+     - 350 ps
+   * - clock port to the bank flops
+     - 400 ps
+     - 595 ps
+   * - clock port to the top flops and the 18 top SRAM clock pins
+     - 400 ps
+     - 595 ps
+   * - skew within a level
+     -
+     - 80 ps
+   * - skew across the hierarchy
+     -
+     - 100 ps
+
+The plan leaves 195 ps of the insertion limit and 100 ps of the limit inside
+a bank. The
+crossbar and the neighbouring slices balance to the same spine tap. Hold at
+the boundary registers is closed with the balanced trees and, where needed,
+with buffers in the data path, because the insertion limit leaves little room
+to delay the clock of the top further.
+
+Power plan
+----------
+
+Sign-off feeds the M8 and M9 mesh of the top at bump sites on a 50 um pitch,
+each modelled as the footprint of its pad on the M9 straps. The mesh reaches
+the M6 supply pins of each bank through M7. The static IR-drop limit of 3% of
+the supply is split into 0.5% inside a bank and 2.5% in the top, since the
+drops of the two levels add. At the typical supply of 0.7 V that is 3.5 mV in a
+bank and 17.5 mV in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power at full access rate
+     - Count
+     - Total
+   * - ``fakeram_256x128``
+     - 2.5 mW
+     - 8 in each bank, 32
+     - 80 mW
+   * - ``fakeregfile_128x64``
+     - 1.0 mW
+     - 9 in the top
+     - 9 mW
+
+These macro figures are estimates. The standard cells' power comes from the
+activity of the workload run.
+
+Bank port budgets
+-----------------
+
+Each bank input comes from a register in the top and is registered at once
+in the bank, and each bank output comes from a bank register. The top
+therefore owns the long wires, and the bank needs only a short path at each
+pin. The worst path is to the far row, which the top reaches over a 172 um
+bank and a 12 um channel. We estimate it at SS from the kit's Liberty tables
+and the M7 wire resistance and capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input path, top register to far bank pin
+     - ps
+   * - top register clock to output (``SDFHx1``, light load)
+     - 85
+   * - steering logic and band wiring to the drop point
+     - 60
+   * - flight over 184 um of M7, two ``BUFx4`` stages of about 59 ps each
+     - 120
+   * - skew across the hierarchy
+     - 100
+   * - total
+     - 365
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output path, far bank pin to top register
+     - ps
+   * - flight over 184 um of M7
+     - 120
+   * - band wiring and the response merge
+     - 100
+   * - setup of the top register
+     - 40
+   * - skew across the hierarchy
+     - 100
+   * - total
+     - 360
+
+These are the project's own budgets. Delays count from the mean clock
+arrival at the registers of the bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank ports
+     - Mode
+     - Input delay min, max
+     - Output delay min, max
+     - Left for the bank
+   * - all data ports
+     - ``func``
+     - 0.0 ns, 0.45 ns
+     - 0.0 ns, 0.50 ns
+     - 463 ps in, 413 ps out
+   * - all ports
+     - ``shift``
+     - 0.0, 40% of 10 ns
+     - 0.0, 40% of 10 ns
+     - 60% of the period
+
+The maximum delays leave the top about 85 ps on inputs and 140 ps on
+outputs above the estimates. What is left for the bank is the period less the
+budget and 30 ps of setup uncertainty, against about 100 ps that a pin
+buffer, a short wire and a register need. The minimum is 0.0 ns on both sides
+because the near row sits right against the north band, where the top's
+fastest path has almost no wire. Each level therefore closes hold at its
+boundary registers for data that changes at the mean clock arrival.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - cells in a bank
+     - planned with ``LANES`` = 8, which the first synthesis sets within 4 to 16
+       to come nearest
+     - 26,000
+   * - placed cells in the slice
+     - 4 x 26,000 + 16,000 of the top
+     - 120,000 (42,000 unique)
+   * - macros
+     - 4 x 8 data + 8 tag + 1 state
+     - 41
+   * - data macro area of a bank
+     - 8 x 16.72 x 84.0 um
+     - 11,236 um2
+   * - tag and state macro area
+     - 9 x 8.36 x 33.6 um
+     - 2,528 um2
+   * - cell area of a bank
+     - 26,000 x 0.33 um2
+     - 8,670 um2
+   * - bank area at 53%
+     - 11,236 + 8,670 / 0.53
+     - 27,600 um2
+   * - bank outline
+     - 4 x 16.72 + 2 x 50 wide, 2 x 84 + 4 tall
+     - 166 x 172 um, 28,550 um2
+   * - slice width
+     - 2 x 166 + 12 + 2 x 3 at the edges
+     - 350 um
+   * - slice height
+     - 45 + 172 + 12 + 172 + 35
+     - 436 um
+   * - wires over each bank
+     - up to 1,212 pins of the far bank, 166 / 0.064 M7 tracks
+     - 47% of 2,590 tracks
+   * - north band
+     - 1,200 wires, M4 and M6 tracks in 45 um
+     - 73% of 1,640 tracks
+   * - north band beside the tag macros
+     - M6 over 45 um, M4 over 11.4 um
+     - 940 tracks
+   * - south band
+     - 1,100 wires, M4 and M6 tracks in 35 um
+     - 86% of 1,275 tracks
+   * - top cells in the bands
+     - 16,000 x 0.33 um2 in 350 x 80 um less the tag macros
+     - 5,280 um2 in 25,470 um2, 21%
+   * - read hit latency
+     - E0 to E9
+     - 9 cycles, limit 11
+   * - hit throughput
+     - one lookup and one 64-byte beat per cycle
+     - 64 bytes per cycle
+   * - insertion delay
+     - 150 + 250 ps against 595 ps
+     - 195 ps left
+
+Utilization here means standard-cell area over the bank area less the
+macros and their keep-outs. The average of 0.33 um2 per cell is on the high
+side, since many cells of the bank are scan flops of the line buffers
+(``SDFHx1`` is 0.36 um2), and it is replaced by the measured area at the
+first synthesis. The outline is about 950 um2 larger than 27,600 um2. That is
+what a keep-out of about 1.5 um along the pin side of the four macro columns
+takes, so the placeable area stays at 53%.
+
+The heights add up to 436 um, which against a width of 350 um gives an aspect
+of 1.25. The slice column sets the final outline at RTL freeze. With a channel
+of 6 um between the rows the height is 430 um (1.23).
+
+The bands hold few cells (21%), and their heights are set by horizontal
+wiring. The north band needs its full height at the middle, and beside the tag
+macros it has only 940 tracks on M4 and M6. The macros therefore stand to one
+side, away from the busiest crossing. The south band is the tighter one
+at 86% of its M4 and M6 tracks. Both rely on some M2 between the cells, and
+the slice's global route decides whether the heights hold.
+
+Verification
+------------
+
+The specification and a Python reference model come before the RTL. The
+self-checking testbench is written from this document and *Mainsheet-L2C
+interfaces*. Its sustained workload prints ``FIGURE hit_bytes_per_cycle`` and
+``FIGURE hit_latency_cycles``, which sign-off holds to at least 64 and at most
+11. The findings of the design review, each with the test or run that covers
+it, are in *Mainsheet-L2C design review*.

@@ -1,0 +1,241 @@
+Mainsheet-L2C design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had taken no
+part in it and were given only the requirements and the plan. Each worked
+concrete cases through it and reported a fault only with a failing case that
+showed it. A second round on the revised plan added R14 to R18, and the
+Murphi models added R19 to R22. Every fix below is part of *Mainsheet-L2C
+specification*, and each finding is covered by a testbench run
+(``+test=NAME``), a Murphi model or a layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A write hit in a full set grows from one segment to four. If the bank
+       held the line and waited for a grant, the evictions that the grant
+       needs would sit behind the write in the same bank's command queue, and
+       neither could go on. A fill that needs space does the same.
+     - serious
+     - A bank does not wait inside an operation. The new line stays in the
+       write's or fill's slot, the operation ends with a write grow or fill
+       size message, and the grant comes back as a store command after the
+       evictions.
+     - Murphi message model, ``+test=partial_writes`` (a line grows in a full
+       set)
+   * - R2
+     - A read of clean line E waits in bank 0's queue. A growing write's
+       window covers E, E is dropped, and a grant sent on a side path writes
+       the new line into E's segments before the read runs. In a second case
+       a run that is granted but not yet stored is granted again.
+     - serious
+     - Stores go through the in-order command queue, so earlier reads run
+       first. A grant writes the pointer, encoding and free map in one update,
+       the line stays locked until store done, and the window never covers a
+       locked line.
+     - Murphi message model, ``+test=partial_writes`` (reads queued behind a
+       growing write), ``+test=random``
+   * - R3
+     - Five super-blocks miss in one set. Pseudo-LRU picks a way whose fill is
+       still pending, and two fills target one way. A victim choice can also
+       drop a clean line that has a write in flight.
+     - serious
+     - Ways with a locked line or a pending fill are pinned, and replacement
+       skips them. A miss that finds all four ways pinned waits without
+       taking an MSHR.
+     - Murphi message model, ``+test=set_thrash``, ``+test=set_update``
+       (misses to one set in consecutive cycles)
+   * - R4
+     - Read R1 of line A misses, then write W2 and read R3 to A wait. If
+       replays polled the lock, R3 could run before W2, or a newer write could
+       take the line as it unlocks, ahead of R1. Polling also takes the lookup
+       slot in every cycle of a miss.
+     - serious
+     - Waiters are kept per line in acceptance order and woken by the unlock.
+       A new request to a line with waiters joins behind them, and the line is
+       held until the last one has passed the lookup.
+     - Murphi message and pipeline models, ``+test=same_line``
+   * - R5
+     - Seven MSHRs are busy and misses arrive one per cycle. The registered
+       ``req_ready`` falls three requests too late, and those requests find
+       no MSHR at the lookup. They either block the slot that would free one
+       or overflow the replay queue. A bank with all four write slots taken
+       does the same.
+     - serious
+     - ``req_ready`` falls while free MSHRs, replay entries or write slots of
+       any bank are fewer than the requests that can still reach the lookup.
+       A request that still finds no room takes a spare replay entry.
+     - ``+test=saturate``, ``+test=backpressure``
+   * - R6
+     - The bank reported only sizes, so the top could not tell a code 6 fill
+       from a code 4 fill of the same size. An evict command lacked the dirty
+       bits, and a fill could not be tied to its slot or its raw bit.
+     - serious
+     - ``msg_*`` carries the encoding and the slot. ``cmd_*`` carries the
+       dirty bits, the slot and the store-uncompressed bit, and the bank's
+       fill port names the slot and the raw bit.
+     - ``+test=encodings``, ``+test=evict_dirty``
+   * - R7
+     - In an 80 um wide bank with four rows of macros, the middle of the logic
+       strip needs about 2,090 vertical wires against about 2,000
+       global-route tracks on M3 and M5.
+     - serious
+     - Banks stand two by two, each about 166 by 172 um, with four macro
+       columns of two whose pins face two logic strips. The top reaches the
+       far row over the near one on M7.
+     - Bank placement and global route with its congestion map
+       (``runs/bank_place.rst``), and the slice's (``runs/slice_place.rst``)
+   * - R8
+     - The north band was sized for 600 horizontal wires but carries about
+       1,200 (write data, returns and commands), and the tag macros block M1
+       to M4 across most of its height.
+     - serious
+     - The bands are sized by their horizontal wiring (45 um north, 35 um
+       south), and the tag macros stand to one side of the middle.
+     - Slice placement and global route with its congestion map
+       (``runs/slice_place.rst``)
+   * - R9
+     - ``req_ready`` was a register cleared by the registered reset. It stayed
+       high for one edge after ``rst_n`` fell, and a request accepted there
+       was lost.
+     - minor
+     - ``req_ready`` is ANDed with ``rst_n`` itself.
+     - ``+test=reset`` (a request at the edge where reset falls)
+   * - R10
+     - Configuration packets are answered like writes, but the response merge
+       had only bank inputs.
+     - minor
+     - The merge has a fifth input from the top, which also carries the
+       responses to writes and reserved operations.
+     - ``+test=config``
+   * - R11
+     - With ``LANES`` of 4 the decompressor takes two cycles, and a 10-cycle
+       hit path reaches the limit of 11 with nothing left.
+     - minor
+     - The bank's command register is fed from the lookup register with no
+       register between them. The plan is 9 cycles with one spare.
+     - ``+test=workload`` (``hit_latency_cycles``), and the placed timing of
+       the lookup-to-bank path (``runs/slice_place.rst``)
+   * - R12
+     - A bank's own drop is about 0.2%, while a top share of 2% holds only up
+       to about 1.2 W/mm2 with each bump modelled as a single point.
+     - minor
+     - The 3% limit is split into 0.5% in a bank and 2.5% in the top, and each
+       bump is modelled as its pad's footprint.
+     - ``ir`` at both levels, and their sum
+   * - R13
+     - The far sinks of a tall bank need about 280 to 355 ps, above the
+       planned 250 ps, and a lookup-to-bank register pair with no logic
+       between had 14 ps of hold slack before skew.
+     - minor
+     - Banks are 172 um tall, the top's share is about 150 ps, clock nets use
+       M5 and above, and the pair without logic is gone.
+     - Clock report per bank instance and top SRAM group, with hold at both
+       corners (not built yet)
+   * - R14
+     - In a set of four segments, lines A and B hold two each. Writes to both
+       grow to three segments. Each keeps its old segments while it waits,
+       and no window exists because both lines are locked, so both wait
+       forever.
+     - serious
+     - On write grow the top releases the line's old segments before it
+       searches for a run. The second write then finds room, and its unlock
+       wakes the first.
+     - Murphi message and pipeline models, ``+test=partial_writes`` (two
+       growing writes in one set)
+   * - R15
+     - A miss finds all four ways pinned, or no free MSHR, and waits in the
+       replay queue. Only the unlock of its own line would wake it, but the
+       pins and MSHRs belong to other lines, and it sleeps forever.
+     - serious
+     - Way and window waiters wake on any unpin or unlock in the set, MSHR
+       waiters on any MSHR release, and slot waiters on a slot release. The
+       condition is checked again as the request enters the replay queue, so
+       an event between the lookup and the entry is not lost.
+     - Murphi message and pipeline models, ``+test=set_thrash``,
+       ``+test=saturate``
+   * - R16
+     - A read miss sends a line read, and a reset comes before the fill.
+       After the reset a new miss to the same line takes an MSHR and sends
+       its own read. The old fill arrives first and completes that MSHR, and
+       the new fill then finds no MSHR to take it.
+     - serious
+     - None in the slice, because a fill carries no tag that tells an old
+       read from a new one. The interface requires the fabric, which takes
+       the same reset, to deliver no fill for a read sent before a reset and
+       to return no credit for a request taken before it.
+     - ``+test=reset`` (the fabric model drops the reads outstanding at the
+       reset)
+   * - R17
+     - An evicted line has sectors 0 and 1 dirty. Sending each dirty half as
+       one beat gives a single write with ``wb_sector`` of 2'b11, which the
+       interface does not allow (one-hot, one sector per request).
+     - serious
+     - One write request for each dirty sector, lowest sector first. The evict
+       command carries the dirty bits.
+     - ``+test=evict_dirty``, ``+test=partial_writes``
+   * - R18
+     - ``rst_n`` is low for one cycle. The registered reset clears the port
+       registers one edge late, so ``req_ready`` is high again at the edge
+       after ``rst_n`` rises while the logic behind it is still in reset. A
+       request accepted there is lost and gets no response.
+     - serious
+     - The port ready, valid and credit registers are cleared directly by
+       ``rst_n``. The internal reset is stretched to at least four cycles, and
+       ``req_ready`` stays low while it is active and until initialization
+       ends.
+     - ``+test=reset`` (a one-cycle reset, then a request at the first edge
+       where ``req_ready`` is high)
+   * - R19
+     - A line of two segments in a set of four takes a write that makes it
+       need three. The line is locked, so every window of three covers one of
+       its own segments, and no grant is possible (message and pipeline
+       models, deadlock).
+     - serious
+     - As R14, write grow releases the old segments before the run search.
+     - ``+test=partial_writes`` (set 0 filled with 16 lines of code 4, then
+       16 back-to-back full-line writes of random data)
+   * - R20
+     - A write miss takes the only MSHR, and a write miss to another line
+       waits for an MSHR. The store done that frees the MSHR wakes nothing,
+       and the second miss waits forever (pipeline model, deadlock).
+     - serious
+     - As R15, MSHR waiters wake on any MSHR release, and way and window
+       waiters on any unpin or unlock in the set.
+     - ``+test=saturate`` (eight misses with their fills held, then a
+       ninth), ``+test=set_thrash`` (misses to four super-blocks of set 0
+       with fills held, then a fifth)
+   * - R21
+     - A read of Y waits for an MSHR. A second read of Y is already in E1
+       when the store done frees the MSHR, reaches E2 first and takes the
+       MSHR ahead of the older read. With a write in place of the first read,
+       the later read misses and returns memory data without the write
+       (message and pipeline models, order and data).
+     - serious
+     - A miss that waits for a way or an MSHR is placed at the head of the
+       waiter list of its line, so the line is held until it passes.
+     - ``+test=same_line`` (eight misses with their fills held, then a write
+       to X and a read of X in the next cycle, which must return the written
+       bytes)
+   * - R22
+     - With only the last update forwarded, a request that follows two
+       back-to-back updates to its set reads a row without the older one
+       (pipeline model with one forwarded update, stale row at E2).
+     - serious in that variant
+     - None needed, since the plan forwards the last two updates. The
+       counterexample confirms that depth.
+     - ``+test=set_update`` (a read miss to X with a write and a read of X
+       right behind it, so that the grant, the store done and both replays
+       pass the lookup in consecutive cycles)
+
+R19 to R22 are the counterexamples that the Murphi models found in the plan
+as first written. Their sizes, what they leave out and their runs are in
+*Protocol models*. The testbench runs and the layout runs named here have not
+been run yet, and the clock report is not built yet.

@@ -1,0 +1,302 @@
+Protocol models
+===============
+
+The protocol between the tag pipeline, the banks and the memory fabric is
+checked with two Murphi models, run by rumur. The message model treats every
+top-level step as one atomic action and lets the bank, the fabric and the top
+interleave freely. The tag pipeline model runs the top cycle by cycle, with the
+lookup stage, its forwarding and its tables, and treats the bank and the fabric
+as operations that end after any delay. Both live in ``model/murphi`` and are
+run by ``make model``, which is not part of CI.
+
+Each model has constants that switch off one rule at a time, so that the specification
+as first written can be checked next to the corrected one. ``make model``
+checks the corrected models, which must report no error, and then each plan
+variant, which must fail with its counterexample.
+
+Message model
+-------------
+
+``l2c_message.m`` holds one set with its tag ways, free map, line locks and
+waiter lists, the MSHRs, one bank with its in-order command queue, line
+buffers and segment array, the bank's message queue to the top, the ordered
+memory queue and the fabric's memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size in the model
+   * - segments in the set
+     - 4 (circular, as in the slice)
+   * - ways
+     - 2
+   * - super-blocks addressed
+     - 3, one line each, so that two pinned ways can block a third miss
+   * - sectors per line
+     - 2, each holding one data bit
+   * - requests
+     - 3, reads and writes (a write to sector 0 or to both sectors)
+   * - MSHRs
+     - 2
+   * - line sizes
+     - 0, 1, 2 and 4 segments, chosen freely by the compressor
+
+A write flips the bits of the sectors in its mask, so every write changes the
+line and a stale read is always visible. Every segment of the array carries the
+line that owns it and its data, so a bank access that reads segments owned by
+another line is caught at once.
+
+The bank runs the four commands of the interface (read, write, store, evict)
+and sends the four messages (fill size, write done, write grow, store done).
+A read of the fabric leaves the memory queue in order, and its fill arrives
+with the memory data at that time, is merged with a write miss's bytes,
+compressed and reported. Every message is checked against the state of its
+request, and a message that the state does not expect is an error.
+
+Checks:
+
+* ownership: no segment is covered by two lines, the free map matches the tags,
+  a granted run is never granted again before it is released (the grant
+  asserts that every segment is free after the window eviction), and a bank
+  access finds its own line in every segment that it reads;
+* data: a read returns the value of the last write accepted before it, a fill
+  after merging holds the line's current value, and at rest every line in the
+  cache holds its last written value while memory holds every clean sector;
+* order: requests to one line pass the lookup in acceptance order, every
+  writeback beat of an eviction fills the memory queue entry that the top
+  reserved for that line and sector, and a memory read leaves only after the
+  writebacks issued before it;
+* deadlock: with every request issued, a state with no enabled rule that is
+  not at rest is reported (rumur's ``stuck`` detection, with an idle rule
+  enabled only at rest).
+
+The model leaves out credits (bank command credits, memory credits, fill
+credits), the response port, configuration packets and the uncompressible
+windows (they only change the size, which is free here), more than one set and
+more than one bank, and the line buffer count (each request has its own).
+Each super-block has one line, so a way eviction never drops more than one line
+and two lines of one super-block never pin a way together.
+Lines of three segments are left out to keep the run under five minutes.
+
+Tag pipeline model
+------------------
+
+``l2c_pipeline.m`` has one rule per clock edge. A request is taken into the
+input register, and the lookup slot goes to a bank message first, then a woken
+replay, then a woken grant, then the input register. At E1 the slot reads the
+tag and state row. At E2 it takes the latest of the last two updates over the
+RAM read data, compares, and writes its update, which reaches the RAM one cycle
+later. The line locks, waiter lists, replay queue and MSHR count are flops and
+are read at E2 as they stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size in the model
+   * - lines
+     - 2, in one super-block that always has its way
+   * - segments
+     - 4, kept as a count of free segments
+   * - requests
+     - 3, reads and whole-line writes
+   * - MSHRs
+     - 1
+   * - forwarded updates
+     - 2
+
+The bank and the fabric are one pending operation per line (a fill, a write or
+a store) that ends in its message after any number of cycles. Data are kept as
+versions: each write gives its line a new version at acceptance, and a read
+must find the version of the last write accepted before it.
+
+Checks: at E2 the forwarded row must equal the set's true state, the segments
+of the valid lines and the free count must add up to the set, requests to one
+line pass the lookup in acceptance order, reads return the right version, every
+message must match the line's lock state, and every request must be answered
+(a rumur liveness property, since the clock rule is always enabled).
+
+The model leaves out ways and their pinning, segment positions and the
+eviction window (all three are in the message model), the bank's command
+queue, memory ordering and the ``req_ready`` throttle.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time on 4 threads
+     - Result
+   * - message
+     - 14,146,531
+     - 141 to 157 s
+     - no error
+   * - tag pipeline
+     - 206,461
+     - 2 s
+     - no error
+   * - message, no release on grow
+     - 76,914
+     - under 1 s
+     - deadlock
+   * - message, wake by own line only
+     - 10,301
+     - under 1 s
+     - deadlock
+   * - tag pipeline, one forwarded update
+     - 2,404
+     - under 1 s
+     - stale row at E2
+   * - tag pipeline, no release on grow
+     - 203,135
+     - 3 s
+     - a request is never answered
+   * - tag pipeline, wake by own line only
+     - 206,773
+     - 5 s
+     - a request is never answered
+   * - tag pipeline, waiting miss does not hold its line
+     - 14,133
+     - under 1 s
+     - line order broken
+
+A whole ``make model`` took 239 s, most of it the message model and the
+compilation of the generated C. The first version of the message model, with
+two lines per super-block, two lines loaded before the first request and every
+allocation choice left free, ran past ten minutes and was cut to the sizes
+above. Rumur's liveness check is used only in the tag pipeline model, because
+on the message model it did not finish.
+
+
+Findings
+--------
+
+Each finding below was first shown by a counterexample of the specification as first written
+and then passes with the rule added. Addresses in the test sequences are for
+set 0 (``addr[15:9]`` = 0). Line X is ``0x00000_0000``, line Y is
+``0x00001_0000`` and line Z is ``0x00002_0000``, which are in three
+different super-blocks of that set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Shown by
+     - Rule that fixes it
+   * - A growing line cannot use its own segments
+     - message and pipeline models, deadlock
+     - write grow releases the line's old segments before the run search
+   * - Way, window and MSHR waiters are never woken
+     - message and pipeline models, deadlock
+     - every unlock or unpin in a set wakes its way and window waiters, and every MSHR release wakes the MSHR waiters
+   * - A waiting miss is overtaken on its own line
+     - pipeline model, line order
+     - a miss that waits for a way or an MSHR holds its line as the head waiter
+   * - One forwarded update is not enough
+     - pipeline model, stale row at E2
+     - the lookup forwards the last two updates
+
+Growing line
+~~~~~~~~~~~~
+
+In the message model a write miss to X leaves a line of one segment in an
+otherwise empty set, a second write to X makes it need four segments, and a
+read of X waits behind it. The first specification searched for a free run and then for a
+window of unlocked lines, but X itself is locked, so every window of four
+covers its own segment and no grant is possible. The pipeline model shows the
+same with a line of two segments growing to three. In the
+slice the same happens when the locked lines fill the set, for example six
+lines of four segments growing together. The fix releases the old segments
+when the write grow message arrives, and the line's data are safe in the write
+buffer until the store.
+
+Test: write 16 lines of set 0 (four super-blocks of four lines) with data that
+compress to two segments each (code 4), so that the set is full. Then send 16
+back-to-back full-line writes of random data, one to each line, while the bank
+is still busy with the first. Every write must be answered and every line must
+read back its last data.
+
+Waiters never woken
+~~~~~~~~~~~~~~~~~~~
+
+The first specification woke replays only by the unlock of their own line. A miss that waits
+for an MSHR, for an unpinned way or for a window has no line lock to wait on, so
+nothing wakes it. In the message model a read miss to Y gets a fill of four
+segments while a write to X holds X's two segments locked, so the grant waits
+for a window. The write done unlocks X, but the grant is never retried. In the
+pipeline model the only MSHR is taken by a write miss to one line, a write
+miss to the other line waits for it, and when the store done releases the MSHR
+the waiting miss stays asleep.
+
+Test: send eight read misses to different lines with the fills held back by
+the fabric, then a ninth read miss to X. Release the fills one at a time. The
+ninth read must be answered. For the ways, send read misses to four
+super-blocks of set 0 with fills held, then a read of a fifth super-block of
+set 0, and release the fills.
+
+Overtaken waiting miss
+~~~~~~~~~~~~~~~~~~~~~~
+
+A miss that waits in the replay queue for an MSHR or a way is not a waiter of
+its line, so a later request to the same line finds the line free. In the
+pipeline model a read of Y waits for the MSHR, a second read of Y is already in
+E1 when the store done frees the MSHR, reaches E2 first and takes the MSHR
+ahead of the older request. With a write in place of the first read, the later
+read misses and returns memory data without the write. The fix parks the
+waiting miss at the head of its line's waiter list, so the line is held until
+it passes. The message model has the same rule, but with three requests and
+two MSHRs it cannot reach the case, which needs a fourth request.
+
+Test: fill the eight MSHRs with read misses whose fills are held, then send a
+write to X and, on the next cycle, a read of X. Release one fill. The read must
+return the written bytes.
+
+Forwarding depth
+~~~~~~~~~~~~~~~~
+
+The tag RAM is written one cycle after the update is made at E2, and its read
+data were taken one cycle before E2, so the update of the previous cycle and
+the one before it are both missing from the read data. With only the last
+update forwarded, a request that follows two back-to-back updates to its set
+sees a row without the older one. This confirms the specification's two forwarded
+updates.
+
+Test: a read miss to X with a write to X and a read of X right behind it, then
+let the fill return, so that the grant, the store done and both replays pass
+the lookup in consecutive cycles.
+
+Decisions
+---------
+
+The specification left these points open. The models take the choice given here, and
+the RTL should take the same one or have it checked.
+
+* A line whose eviction is in flight is not locked. Its segments are freed and
+  its tag cleared when the eviction is issued. The bank's in-order queue keeps
+  any earlier read ahead of a store into those segments, and the memory queue
+  keeps the eviction's writebacks ahead of a later read of the line. The bank
+  sends no message when an eviction ends, so a lock could not be released
+  anyway.
+* The memory queue reserves one write entry for each dirty sector when the top
+  issues an eviction, in issue order, and the bank's writeback beats fill those
+  entries. The head leaves only when its data are in, so a read queued behind
+  it never overtakes it.
+* The MSHR is held until the store done of the fill.
+* After the store done of a read miss, the read is replayed as the head waiter
+  of its line.
+* The waiters of a line are woken one at a time. The next one is woken when
+  the previous one has passed the lookup without locking the line again.
+* Line locks, waiter lists and the MSHR count are read at E2, not at E1, so the
+  decision to wait is made on the state after every earlier event. This is the
+  recheck of the wait condition on entering the replay queue.
+* A grant of zero segments (a zero line) still sends a store command, so that
+  every fill and every growing write ends with a store done.
+* The run search may take any free run, and the window search must try every
+  start, beginning at the replacement victim's pointer, so that "no window"
+  means that every window covers a locked line. The message model takes the
+  first free run and then the first clear window from segment 0.
+* A victim way is any unpinned way, an unused way first.
