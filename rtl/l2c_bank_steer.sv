@@ -1,0 +1,84 @@
+// Bank command register and command queue credits
+//
+// The tag pipeline issues at most one command per cycle. It is registered
+// once here and the register drives the command ports of all four banks, with
+// a valid bit per bank, so the bank's own input register is the next stage.
+module l2c_bank_steer
+  import l2c_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          scan_en,
+
+  // from the tag pipeline
+  input  logic                          issue,
+  input  logic [1:0]                    issue_bank,
+  input  logic [2:0]                    issue_op,
+  input  logic [4:0]                    issue_set,
+  input  logic [4:0]                    issue_ptr,
+  input  logic [3:0]                    issue_enc,
+  input  logic [3:0]                    issue_dirty,
+  input  logic                          issue_half,
+  input  logic [ID_W-1:0]               issue_id,
+  input  logic [39:7]                   issue_line,
+  input  logic [SLOT_W-1:0]             issue_slot,
+  input  logic                          issue_raw,
+  output logic [BANKS-1:0]              credit_ok,
+
+  // bank command ports
+  output logic [BANKS-1:0]              cmd_valid,
+  output logic [2:0]                    cmd_op,
+  output logic [4:0]                    cmd_set,
+  output logic [4:0]                    cmd_ptr,
+  output logic [3:0]                    cmd_enc,
+  output logic [3:0]                    cmd_dirty,
+  output logic                          cmd_half,
+  output logic [ID_W-1:0]               cmd_id,
+  output logic [39:7]                   cmd_line,
+  output logic [SLOT_W-1:0]             cmd_slot,
+  output logic                          cmd_raw,
+  input  logic [BANKS-1:0]              cmd_credit
+);
+
+  logic [BANKS-1:0][3:0] credits;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      credit_ok[b] = credits[b] != 4'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credits <= {BANKS{4'(CMD_DEPTH)}};
+      cmd_valid <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        cmd_valid[b] <= issue && issue_bank == 2'(b);
+        credits[b] <= credits[b] - 4'(issue && issue_bank == 2'(b)) + 4'(cmd_credit[b]);
+      end
+    end
+  end
+
+  logic command_clk;
+
+  l2c_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    cmd_op <= issue_op;
+    cmd_set <= issue_set;
+    cmd_ptr <= issue_ptr;
+    cmd_enc <= issue_enc;
+    cmd_dirty <= issue_dirty;
+    cmd_half <= issue_half;
+    cmd_id <= issue_id;
+    cmd_line <= issue_line;
+    cmd_slot <= issue_slot;
+    cmd_raw <= issue_raw;
+  end
+
+endmodule

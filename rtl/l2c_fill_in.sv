@@ -1,0 +1,77 @@
+// Fill beats from the fabric: port registers, steering to the banks, fill credits
+module l2c_fill_in
+  import l2c_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          reset,
+  input  logic                          scan_en,
+
+  // slice port
+  input  logic                          fill_valid,
+  input  logic [39:6]                   fill_addr,
+  input  logic [BEAT_W-1:0]             fill_data,
+  output logic                          fill_credit,
+
+  // MSHR match
+  output logic [39:7]                   match_line,
+  input  logic                          match,
+  input  logic [SLOT_W-1:0]             match_slot,
+  input  logic                          match_raw,
+  input  logic                          match_merge,
+
+  // bank fill ports
+  output logic [BANKS-1:0]              bank_fill_valid,
+  output logic [SLOT_W-1:0]             bank_fill_slot,
+  output logic                          bank_fill_half,
+  output logic [BEAT_W-1:0]             bank_fill_data,
+  output logic                          bank_fill_raw,
+  output logic                          bank_fill_merge
+);
+
+  logic        beat_valid;
+  logic [39:6] beat_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || reset)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= fill_valid;
+  end
+
+  logic data_clk;
+
+  l2c_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (fill_valid),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    beat_addr <= fill_addr;
+    bank_fill_data <= fill_data;
+  end
+
+  // steering
+  always_comb begin
+    match_line = beat_addr[39:7];
+    for (int b = 0; b < BANKS; b++)
+      bank_fill_valid[b] = beat_valid && match && beat_addr[10:9] == 2'(b);
+    bank_fill_slot = match_slot;
+    bank_fill_half = beat_addr[6];
+    bank_fill_raw = match_raw;
+    bank_fill_merge = match_merge;
+  end
+
+  // One credit goes back for every beat passed on. A beat without a miss
+  // entry cannot occur, because the fabric drops fills across a reset, and is
+  // dropped here with its credit returned.
+  always_ff @(posedge clk) begin
+    if (!rst_n || reset)
+      fill_credit <= 1'b0;
+    else
+      fill_credit <= beat_valid;
+  end
+
+endmodule

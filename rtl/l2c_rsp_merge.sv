@@ -1,0 +1,303 @@
+// Response merge: four bank returns and the top's own responses onto the response port
+//
+// The top's responses (write retirements, configuration and reserved
+// operations) wait in two small queues and are staged in a register, so all
+// five inputs come from registers. A round-robin arbiter grants one input per
+// cycle while the skid register is empty, and the winner moves into the
+// response register, or into the skid register when the crossbar is stalling.
+module l2c_rsp_merge
+  import l2c_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          reset,
+  input  logic                          scan_en,
+
+  // bank returns
+  input  logic [BANKS-1:0]              ret_valid,
+  output logic [BANKS-1:0]              ret_ready,
+  input  logic [BANKS-1:0][BEAT_W-1:0]  ret_data,
+  input  logic [BANKS-1:0][ID_W-1:0]    ret_id,
+
+  // configuration and reserved responses
+  input  logic                          cfg_push,
+  input  logic [ID_W-1:0]               cfg_id,
+  input  logic [63:0]                   cfg_data,
+  output logic [2:0]                    cfg_free,
+
+  // write retirements
+  input  logic                          write_push,
+  input  logic [ID_W-1:0]               write_id,
+  input  logic [1:0]                    write_bank,
+  input  logic [1:0]                    write_slot,
+  output logic                          slot_release,
+  output logic [1:0]                    slot_release_bank,
+  output logic [1:0]                    slot_release_slot,
+
+  // slice port
+  output logic                          rsp_valid,
+  input  logic                          rsp_ready,
+  output logic [BEAT_W-1:0]             rsp_data,
+  output logic [ID_W-1:0]               rsp_id
+);
+
+  localparam int CFG_DEPTH = 2;
+  localparam int WRITE_DEPTH = BANKS * WRITE_SLOTS;
+
+  // configuration queue
+  logic [ID_W-1:0] cfg_entry_id [CFG_DEPTH];
+  logic [63:0]     cfg_entry_data [CFG_DEPTH];
+  logic            cfg_head;
+  logic            cfg_tail;
+  logic [1:0]      cfg_count;
+  logic            cfg_pop;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cfg_head <= '0;
+      cfg_tail <= '0;
+      cfg_count <= '0;
+    end else begin
+      if (cfg_push)
+        cfg_tail <= !cfg_tail;
+      if (cfg_pop)
+        cfg_head <= !cfg_head;
+      cfg_count <= cfg_count + 2'(cfg_push) - 2'(cfg_pop);
+    end
+  end
+
+  for (genvar i = 0; i < CFG_DEPTH; i++) begin : g_cfg_entry
+    logic            entry_clk;
+    logic [ID_W-1:0] id_q;
+    logic [63:0]     data_q;
+
+    l2c_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (cfg_push && cfg_tail == 1'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      id_q <= cfg_id;
+      data_q <= cfg_data;
+    end
+
+    assign cfg_entry_id[i] = id_q;
+    assign cfg_entry_data[i] = data_q;
+  end
+
+  // write retirement queue, one entry per write slot of the slice
+  logic [ID_W-1:0] write_entry_id [WRITE_DEPTH];
+  logic [3:0]      write_entry_slot [WRITE_DEPTH];
+  logic [3:0]      write_head;
+  logic [3:0]      write_tail;
+  logic [4:0]      write_count;
+  logic            write_pop;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_head <= '0;
+      write_tail <= '0;
+      write_count <= '0;
+    end else begin
+      if (write_push)
+        write_tail <= write_tail + 4'd1;
+      if (write_pop)
+        write_head <= write_head + 4'd1;
+      write_count <= write_count + 5'(write_push) - 5'(write_pop);
+    end
+  end
+
+  for (genvar i = 0; i < WRITE_DEPTH; i++) begin : g_write_entry
+    logic            entry_clk;
+    logic [ID_W-1:0] id_q;
+    logic [3:0]      slot_q;
+
+    l2c_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_push && write_tail == 4'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      id_q <= write_id;
+      slot_q <= {write_bank, write_slot};
+    end
+
+    assign write_entry_id[i] = id_q;
+    assign write_entry_slot[i] = slot_q;
+  end
+
+  // Staging register of the top's responses. A write slot is handed back as
+  // soon as its identifier has left the queue.
+  logic              top_valid;
+  logic [ID_W-1:0]   top_id;
+  logic [63:0]       top_data;
+  logic              top_taken;
+  logic              top_load;
+  logic              prefer_cfg;
+
+  always_comb begin
+    top_load = !top_valid || top_taken;
+    cfg_pop = top_load && cfg_count != 2'd0 && (prefer_cfg || write_count == 5'd0);
+    write_pop = top_load && write_count != 5'd0 && !cfg_pop;
+    slot_release = write_pop;
+    slot_release_bank = write_entry_slot[write_head][3:2];
+    slot_release_slot = write_entry_slot[write_head][1:0];
+    cfg_free = 3'(CFG_DEPTH) - 3'(cfg_count);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      top_valid <= 1'b0;
+      prefer_cfg <= 1'b0;
+    end else begin
+      if (top_load)
+        top_valid <= cfg_pop || write_pop;
+      if (cfg_pop || write_pop)
+        prefer_cfg <= !cfg_pop;
+    end
+  end
+
+  logic top_clk;
+
+  l2c_clock_gate u_top_gate (
+    .clk       (clk),
+    .enable    (cfg_pop || write_pop),
+    .scan_en   (scan_en),
+    .gated_clk (top_clk)
+  );
+
+  always_ff @(posedge top_clk) begin
+    top_id <= cfg_pop ? cfg_entry_id[cfg_head] : write_entry_id[write_head];
+    top_data <= cfg_pop ? cfg_entry_data[cfg_head] : 64'd0;
+  end
+
+  // round-robin among the four banks and the top
+  localparam int INPUTS = BANKS + 1;
+
+  logic [INPUTS-1:0] request;
+  logic [INPUTS-1:0] grant;
+  logic [INPUTS-1:0] last;
+  logic              skid_valid;
+  logic              accept;
+
+  always_comb begin
+    request = {top_valid, ret_valid};
+    accept = !skid_valid;
+    grant = round_robin(request, last) & {INPUTS{accept}};
+    ret_ready = grant[BANKS-1:0];
+    top_taken = grant[BANKS];
+  end
+
+  function automatic logic [INPUTS-1:0] round_robin(input logic [INPUTS-1:0] req, input logic [INPUTS-1:0] prev);
+    logic [INPUTS-1:0] pick;
+    logic              found;
+    pick = '0;
+    found = 1'b0;
+    // first requester above the previous winner, then from the bottom
+    for (int i = 0; i < INPUTS; i++) begin
+      if (!found && req[i] && (prev & ((INPUTS'(1) << i) - INPUTS'(1))) != '0) begin
+        pick[i] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    for (int i = 0; i < INPUTS; i++) begin
+      if (!found && req[i]) begin
+        pick[i] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    round_robin = pick;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      last <= INPUTS'(1) << (INPUTS - 1);
+    else if (grant != '0)
+      last <= grant;
+  end
+
+  // winner's beat
+  logic [BEAT_W-1:0] in_data;
+  logic [ID_W-1:0]   in_id;
+  logic              in_valid;
+
+  always_comb begin
+    in_valid = grant != '0;
+    in_data = '0;
+    in_id = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (grant[b]) begin
+        in_data = in_data | ret_data[b];
+        in_id = in_id | ret_id[b];
+      end
+    end
+    if (grant[BANKS]) begin
+      in_data = in_data | BEAT_W'(top_data);
+      in_id = in_id | top_id;
+    end
+  end
+
+  // response and skid registers
+  logic              load_main;
+  logic              load_skid;
+  logic              main_from_skid;
+  logic [BEAT_W-1:0] skid_data;
+  logic [ID_W-1:0]   skid_id;
+
+  always_comb begin
+    main_from_skid = skid_valid && rsp_ready;
+    load_main = main_from_skid || (in_valid && (!rsp_valid || rsp_ready));
+    load_skid = in_valid && rsp_valid && !rsp_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || reset) begin
+      rsp_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (load_main)
+        rsp_valid <= 1'b1;
+      else if (rsp_ready)
+        rsp_valid <= 1'b0;
+      if (load_skid)
+        skid_valid <= 1'b1;
+      else if (main_from_skid)
+        skid_valid <= 1'b0;
+    end
+  end
+
+  logic main_clk;
+  logic skid_clk;
+
+  l2c_clock_gate u_main_gate (
+    .clk       (clk),
+    .enable    (load_main || reset),
+    .scan_en   (scan_en),
+    .gated_clk (main_clk)
+  );
+
+  l2c_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (load_skid),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    rsp_data <= main_from_skid ? skid_data : in_data;
+    if (reset)
+      rsp_id <= '0;
+    else
+      rsp_id <= main_from_skid ? skid_id : in_id;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
+    skid_id <= in_id;
+  end
+
+endmodule

@@ -1,0 +1,1253 @@
+// Tag pipeline: lookup, line locks, request table and replay, grants and evictions
+//
+// One operation per cycle is selected (bank messages, then woken requests,
+// then new ones) and its set is read from the tag and state macros at E1. At
+// E2 we compare, forward the last two set updates over the read data, and
+// decide: a hit issues its bank command through the command register, a miss
+// takes an MSHR, and a request that cannot go on parks in the request table
+// until an event wakes it. Grants and whole-way replacements run in a small
+// sequencer that holds the lookup and writes one way per step.
+module l2c_tag_pipe
+  import l2c_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  reset,
+  input  logic                                  scan_en,
+
+  // clearing of the macros after reset
+  input  logic                                  clearing,
+  input  logic [6:0]                            clear_index,
+
+  // new requests from the input stage
+  input  logic                                  new_valid,
+  input  logic                                  new_write,
+  input  logic [39:6]                           new_addr,
+  input  logic [ID_W-1:0]                       new_id,
+  input  logic [1:0]                            new_slot,
+  input  logic [3:0]                            new_dirty,
+  output logic [4:0]                            table_free,
+
+  // bank messages
+  input  logic [BANKS-1:0]                      msg_valid,
+  input  logic [BANKS-1:0][1:0]                 msg_kind,
+  input  logic [BANKS-1:0][SLOT_W-1:0]          msg_slot,
+  input  logic [BANKS-1:0][3:0]                 msg_enc,
+
+  // storage choice of the line at E2
+  output logic [39:7]                           raw_line,
+  input  logic                                  raw,
+
+  // tag and state macros
+  output logic [6:0]                            ram_read_index,
+  input  logic [8:0][63:0]                      ram_read_data,
+  output logic [8:0]                            ram_write,
+  output logic [6:0]                            ram_write_index,
+  output logic [8:0][63:0]                      ram_write_data,
+
+  // MSHRs
+  output logic                                  mshr_alloc,
+  output logic [39:7]                           mshr_alloc_line,
+  output logic [1:0]                            mshr_alloc_way,
+  output logic [SLOT_W-1:0]                     mshr_alloc_slot,
+  output logic                                  mshr_alloc_merge,
+  output logic                                  mshr_alloc_raw,
+  input  logic [2:0]                            mshr_alloc_index,
+  input  logic                                  mshr_any_free,
+  output logic                                  mshr_release,
+  output logic [2:0]                            mshr_release_index,
+  input  logic [MSHRS-1:0]                      mshr_busy,
+  input  logic [39:7]                           mshr_line [MSHRS],
+  input  logic [1:0]                            mshr_way [MSHRS],
+
+  // bank commands
+  input  logic [BANKS-1:0]                      credit_ok,
+  output logic                                  cmd_issue,
+  output logic [1:0]                            cmd_bank,
+  output logic [2:0]                            cmd_op,
+  output logic [4:0]                            cmd_set,
+  output logic [4:0]                            cmd_ptr,
+  output logic [3:0]                            cmd_enc,
+  output logic [3:0]                            cmd_dirty,
+  output logic                                  cmd_half,
+  output logic [ID_W-1:0]                       cmd_id,
+  output logic [39:7]                           cmd_line,
+  output logic [SLOT_W-1:0]                     cmd_slot,
+  output logic                                  cmd_raw,
+
+  // memory queue
+  input  logic                                  wbq_room,
+  output logic                                  wbq_push,
+  output logic                                  wbq_evict,
+  output logic [39:7]                           wbq_line,
+  output logic [1:0]                            wbq_bank,
+  output logic [2:0]                            wbq_beats,
+
+  // write retirement
+  output logic                                  write_push,
+  output logic [ID_W-1:0]                       write_id,
+  output logic [1:0]                            write_bank,
+  output logic [1:0]                            write_slot
+);
+
+  localparam int ENTRIES = 8;
+  localparam int ENTRY_W = $clog2(ENTRIES);
+  localparam int WAY_W = 80;
+  localparam int STATE_W = 35;
+
+  // request table states
+  localparam logic [2:0] ST_QUEUED = 3'd0;
+  localparam logic [2:0] ST_ORDER = 3'd1;
+  localparam logic [2:0] ST_LOCK = 3'd2;
+  localparam logic [2:0] ST_WAY = 3'd3;
+  localparam logic [2:0] ST_MSHR = 3'd4;
+  localparam logic [2:0] ST_SLOT = 3'd5;
+
+  // sequencer states
+  localparam logic [3:0] SQ_IDLE = 4'd0;
+  localparam logic [3:0] SQ_FETCH = 4'd1;
+  localparam logic [3:0] SQ_SEARCH = 4'd2;
+  localparam logic [3:0] SQ_SCAN = 4'd3;
+  localparam logic [3:0] SQ_WINDOW = 4'd4;
+  localparam logic [3:0] SQ_VICTIM = 4'd5;
+  localparam logic [3:0] SQ_EVICT = 4'd6;
+  localparam logic [3:0] SQ_STORE = 4'd7;
+  localparam logic [3:0] SQ_FINAL = 4'd8;
+
+  // way layout
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [TAG_W-1:0] way_tag(input logic [WAY_W-1:0] way);
+    way_tag = way[TAG_W-1:0];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic line_valid(input logic [WAY_W-1:0] way, input logic [1:0] l);
+    line_valid = way[24 + 14 * l];
+  endfunction
+
+  function automatic logic [3:0] line_dirty(input logic [WAY_W-1:0] way, input logic [1:0] l);
+    line_dirty = way[25 + 14 * l +: 4];
+  endfunction
+
+  function automatic logic [3:0] line_enc(input logic [WAY_W-1:0] way, input logic [1:0] l);
+    line_enc = way[29 + 14 * l +: 4];
+  endfunction
+
+  function automatic logic [4:0] line_ptr(input logic [WAY_W-1:0] way, input logic [1:0] l);
+    line_ptr = way[33 + 14 * l +: 5];
+  endfunction
+
+  function automatic logic [WAY_W-1:0] set_line(input logic [WAY_W-1:0] way, input logic [1:0] l,
+                                                input logic valid, input logic [3:0] dirty,
+                                                input logic [3:0] enc, input logic [4:0] ptr);
+    logic [WAY_W-1:0] result;
+    result = way;
+    result[24 + 14 * l +: 14] = {ptr, enc, dirty, valid};
+    set_line = result;
+  endfunction
+
+  // tree pseudo-LRU: bit 0 picks the pair, bits 1 and 2 the way in each pair
+  function automatic logic [2:0] plru_touch(input logic [2:0] plru, input logic [1:0] w);
+    logic [2:0] result;
+    result = plru;
+    result[0] = !w[1];
+    if (w[1])
+      result[2] = !w[0];
+    else
+      result[1] = !w[0];
+    plru_touch = result;
+  endfunction
+
+  function automatic logic [1:0] plru_pick(input logic [2:0] plru, input logic [3:0] allowed);
+    logic upper;
+    logic odd;
+    upper = plru[0] ? (allowed[3:2] != 2'b00) : (allowed[1:0] == 2'b00);
+    if (upper)
+      odd = plru[2] ? allowed[3] : !allowed[2];
+    else
+      odd = plru[1] ? allowed[1] : !allowed[0];
+    plru_pick = {upper, odd};
+  endfunction
+
+  function automatic logic [4:0] rotate_pick(input logic [31:0] request, input logic [4:0] last);
+    logic [4:0] pick;
+    logic       found;
+    pick = 5'd0;
+    found = 1'b0;
+    for (int i = 0; i < 32; i++) begin
+      if (!found && request[i] && 5'(i) > last) begin
+        pick = 5'(i);
+        found = 1'b1;
+      end
+    end
+    for (int i = 0; i < 32; i++) begin
+      if (!found && request[i]) begin
+        pick = 5'(i);
+        found = 1'b1;
+      end
+    end
+    rotate_pick = pick;
+  endfunction
+
+  // segments j of a run at ptr with keep <= j < size
+  function automatic logic [SEGS-1:0] tail_mask(input logic [4:0] ptr, input logic [2:0] keep, input logic [2:0] size);
+    logic [SEGS-1:0] first;
+    logic [SEGS-1:0] mask;
+    first = '0;
+    first[ptr] = 1'b1;
+    mask = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (3'(j) >= keep && 3'(j) < size)
+        mask = mask | SEGS'({first, first} >> (SEGS - j));
+    end
+    tail_mask = mask;
+  endfunction
+
+  // Request table, contexts of the line buffers, pending messages
+
+  logic [ENTRIES-1:0]                 rt_valid;
+  logic                               rt_write [ENTRIES];
+  logic [39:6]                        rt_addr [ENTRIES];
+  logic [ID_W-1:0]                    rt_id [ENTRIES];
+  logic [1:0]                         rt_slot [ENTRIES];
+  logic [ENTRIES-1:0][ENTRIES-1:0]    rt_order;
+  logic [ENTRIES-1:0][2:0]            rt_state;
+  logic [ENTRIES-1:0][4:0]            rt_owner;
+  logic [ENTRIES-1:0]                 rt_woken;
+
+  // new requests not yet looked up, in acceptance order
+  logic [ENTRIES-1:0][ENTRY_W-1:0]    fifo_entry;
+  logic [ENTRY_W-1:0]                 fifo_head;
+  logic [ENTRY_W-1:0]                 fifo_tail;
+  logic [ENTRY_W:0]                   fifo_count;
+
+  // write slots, numbered 4 * bank + slot
+  logic [39:7]                        ws_line [16];
+  logic [ID_W-1:0]                    ws_id [16];
+  logic [3:0]                         ws_dirty [16];
+  logic [15:0]                        ws_issued;
+  logic [15:0]                        ws_miss;
+  logic [15:0][1:0]                   ws_way;
+  logic [15:0][2:0]                   ws_mshr;
+
+  // fill slots 4 and 5, numbered 2 * bank + slot - 4
+  logic [7:0]                         fs_busy;
+  logic [7:0][1:0]                    fs_way;
+  logic [7:0][2:0]                    fs_mshr;
+  logic [7:0][4:0]                    fs_set;
+
+  // pending bank messages, one per slot at 8 * bank + slot, where a grant
+  // without a window also sleeps
+  logic [31:0]                        mq_pending;
+  logic [31:0]                        mq_sleep;
+  logic [1:0]                         mq_kind [32];
+  logic [3:0]                         mq_enc [32];
+
+  logic [ENTRY_W-1:0]                 alloc_entry;
+
+  always_comb begin
+    alloc_entry = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (!rt_valid[i])
+        alloc_entry = ENTRY_W'(i);
+    end
+    table_free = '0;
+    for (int i = 0; i < ENTRIES; i++)
+      table_free = table_free + 5'(!rt_valid[i]);
+  end
+
+  // E1 register
+
+  logic              e1_valid;
+  logic              e1_message;
+  logic [ENTRY_W-1:0] e1_entry;
+  logic              e1_write;
+  logic [39:6]       e1_addr;
+  logic [ID_W-1:0]   e1_id;
+  logic [SLOT_W-1:0] e1_slot;
+  logic [1:0]        e1_kind;
+  logic [3:0]        e1_enc;
+  logic [1:0]        e1_way;
+
+  logic              advance;
+  logic              load_e1;
+  logic [6:0]        read_set;
+
+  // sequencer registers
+  logic [3:0]        sq_state;
+  logic              sq_busy;
+  logic [6:0]        sq_set;
+  logic [15:0]       sq_locked;
+  logic [1:0]        sq_target_way;
+  logic [1:0]        sq_target_line;
+  logic [3:0]        sq_enc;
+  logic [3:0]        sq_dirty;
+  logic [SLOT_W-1:0] sq_slot;
+  logic [39:7]       sq_line;
+  logic              sq_replace;
+  logic [15:0]       sq_pending;
+  logic [4:0]        sq_ptr;
+  logic [1:0]        sq_scan;
+  logic [SEGS-1:0]   sq_lockmap;
+  logic              sq_start_grant;
+  logic              sq_start_replace;
+  logic [1:0]        sq_bank;
+
+  assign sq_busy = sq_state != SQ_IDLE;
+
+  // Selection: bank messages, woken requests, queued new requests, the input stage
+
+  logic [31:0]       message_ready;
+  logic [31:0]       message_left;
+  logic              message_found;
+  logic [4:0]        message_pick;
+  logic [4:0]        message_last;
+  logic [1:0]        message_bank;
+  logic [2:0]        message_slot;
+  logic [3:0]        message_write_index;
+  logic [2:0]        message_fill_index;
+  logic [4:0]        woken_pick;
+  logic [4:0]        woken_last;
+  logic [ENTRY_W-1:0] fifo_pick;
+
+  logic              cand_message;
+  logic              cand_woken;
+  logic              cand_fifo;
+  logic              cand_new;
+  logic              take_message;
+  logic              take_woken;
+  logic              take_fifo;
+  logic              take_new;
+  logic              sel_valid;
+  logic [ENTRY_W-1:0] sel_entry;
+  logic              sel_write;
+  logic [39:6]       sel_addr;
+  logic [ID_W-1:0]   sel_id;
+  logic [SLOT_W-1:0] sel_slot;
+  logic [1:0]        sel_way;
+
+  always_comb begin
+    message_ready = mq_pending & ~mq_sleep;
+    message_bank = message_pick[4:3];
+    message_slot = message_pick[2:0];
+    message_write_index = {message_bank, message_slot[1:0]};
+    message_fill_index = {message_bank, message_slot[0]};
+    woken_pick = rotate_pick(32'(rt_woken), woken_last);
+    fifo_pick = fifo_entry[fifo_head];
+
+    // The candidate is chosen without waiting for E1 to move, which only
+    // gates the final choice of the read index and the removal from its source.
+    cand_message = message_found && message_ready[message_pick];
+    cand_woken = !cand_message && rt_woken != '0;
+    cand_fifo = !cand_message && !cand_woken && fifo_count != '0;
+    cand_new = !cand_message && !cand_woken && fifo_count == '0 && new_valid;
+    take_message = load_e1 && cand_message;
+    take_woken = load_e1 && cand_woken;
+    take_fifo = load_e1 && cand_fifo;
+    take_new = load_e1 && cand_new;
+    sel_valid = take_message || take_woken || take_fifo || take_new;
+
+    sel_entry = cand_woken ? woken_pick[ENTRY_W-1:0] : cand_fifo ? fifo_pick : alloc_entry;
+    if (cand_new) begin
+      sel_write = new_write;
+      sel_addr = new_addr;
+      sel_id = new_id;
+      sel_slot = {1'b0, new_slot};
+    end else begin
+      sel_write = rt_write[sel_entry];
+      sel_addr = rt_addr[sel_entry];
+      sel_id = rt_id[sel_entry];
+      sel_slot = {1'b0, rt_slot[sel_entry]};
+    end
+    sel_way = message_slot[2] ? fs_way[message_fill_index] : ws_way[message_write_index];
+    if (cand_message) begin
+      if (message_slot[2])
+        sel_addr = {mshr_line[fs_mshr[message_fill_index]], 1'b0};
+      else
+        sel_addr = {ws_line[message_write_index], 1'b0};
+      sel_slot = message_slot;
+      sel_write = 1'b0;
+    end
+
+    if (sq_busy)
+      ram_read_index = sq_set;
+    else if (load_e1 && sel_valid)
+      ram_read_index = sel_addr[15:9];
+    else
+      ram_read_index = e1_addr[15:9];
+  end
+
+  always_ff @(posedge clk) begin
+    read_set <= ram_read_index;
+  end
+
+  // The message arbiter runs a cycle ahead, so the read index starts from a
+  // registered pick. A message that arrives waits one cycle longer for it.
+  always_comb begin
+    message_left = message_ready;
+    if (take_message)
+      message_left[message_pick] = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      e1_valid <= 1'b0;
+      message_last <= 5'd31;
+      message_found <= 1'b0;
+      message_pick <= 5'd0;
+      woken_last <= 5'(ENTRIES - 1);
+    end else begin
+      if (load_e1)
+        e1_valid <= sel_valid;
+      if (take_message)
+        message_last <= message_pick;
+      message_found <= message_left != '0;
+      message_pick <= rotate_pick(message_left, take_message ? message_pick : message_last);
+      if (take_woken)
+        woken_last <= woken_pick;
+    end
+  end
+
+  logic e1_clk;
+
+  l2c_clock_gate u_e1_gate (
+    .clk       (clk),
+    .enable    (load_e1 && sel_valid),
+    .scan_en   (scan_en),
+    .gated_clk (e1_clk)
+  );
+
+  always_ff @(posedge e1_clk) begin
+    e1_message <= cand_message;
+    e1_entry <= sel_entry;
+    e1_write <= sel_write;
+    e1_addr <= sel_addr;
+    e1_id <= sel_id;
+    e1_slot <= sel_slot;
+    e1_kind <= mq_kind[message_pick];
+    e1_enc <= mq_enc[message_pick];
+    e1_way <= sel_way;
+  end
+
+  // E2: forwarding over the read data
+
+  logic               u1_valid;
+  logic [6:0]         u1_set;
+  logic               u1_way_write;
+  logic [1:0]         u1_way_index;
+  logic [WAY_W-1:0]   u1_way;
+  logic               u1_state_write;
+  logic [STATE_W-1:0] u1_state;
+  logic               u2_valid;
+  logic [6:0]         u2_set;
+  logic               u2_way_write;
+  logic [1:0]         u2_way_index;
+  logic [WAY_W-1:0]   u2_way;
+  logic               u2_state_write;
+  logic [STATE_W-1:0] u2_state;
+
+  logic [6:0]            e1_set;
+  logic [1:0]            e1_bank;
+  logic [1:0]            e1_line;
+  logic [3:0][WAY_W-1:0] cur_way;
+  logic [STATE_W-1:0]    cur_state;
+  logic                  u1_here;
+  logic                  u2_here;
+  logic [WAY_W-65:0]     ram_high;
+
+  always_comb begin
+    e1_set = e1_addr[15:9];
+    e1_bank = e1_addr[10:9];
+    e1_line = e1_addr[8:7];
+    u1_here = u1_valid && u1_set == read_set;
+    u2_here = u2_valid && u2_set == read_set;
+    for (int w = 0; w < WAYS; w++) begin
+      ram_high = (WAY_W - 64)'(ram_read_data[2 * w + 1]);
+      if (u1_here && u1_way_write && u1_way_index == 2'(w))
+        cur_way[w] = u1_way;
+      else if (u2_here && u2_way_write && u2_way_index == 2'(w))
+        cur_way[w] = u2_way;
+      else
+        cur_way[w] = {ram_high, ram_read_data[2 * w]};
+    end
+    if (u1_here && u1_state_write)
+      cur_state = u1_state;
+    else if (u2_here && u2_state_write)
+      cur_state = u2_state;
+    else
+      cur_state = ram_read_data[8][STATE_W-1:0];
+  end
+
+  // locks and pinned ways of the set
+  logic              locked;
+  logic [4:0]        lock_owner;
+  logic [3:0]        pinned;
+  logic [15:0]       locked_lines;
+
+  always_comb begin
+    locked = 1'b0;
+    lock_owner = 5'd0;
+    pinned = '0;
+    locked_lines = '0;
+    for (int m = 0; m < MSHRS; m++) begin
+      if (mshr_busy[m] && mshr_line[m] == e1_addr[39:7]) begin
+        locked = 1'b1;
+        lock_owner = {2'b00, 3'(m)};
+      end
+      if (mshr_busy[m] && mshr_line[m][15:9] == e1_set) begin
+        pinned[mshr_way[m]] = 1'b1;
+        locked_lines[{mshr_way[m], mshr_line[m][8:7]}] = 1'b1;
+      end
+    end
+    // only the write slots of the set's own bank can hold its lines
+    for (int s = 0; s < WRITE_SLOTS; s++) begin
+      if (ws_issued[4 * e1_bank + s] && ws_line[4 * e1_bank + s] == e1_addr[39:7]) begin
+        locked = 1'b1;
+        lock_owner = {1'b1, e1_bank, 2'(s)};
+      end
+      if (ws_issued[4 * e1_bank + s] && ws_line[4 * e1_bank + s][15:11] == e1_set[6:2]) begin
+        pinned[ws_way[4 * e1_bank + s]] = 1'b1;
+        locked_lines[{ws_way[4 * e1_bank + s], ws_line[4 * e1_bank + s][8:7]}] = 1'b1;
+      end
+    end
+  end
+
+  // E2: the decision
+
+  logic [3:0]   present;
+  logic [3:0]   tag_hit;
+  logic         block_hit;
+  logic [1:0]   hit_way;
+  logic         line_hit;
+  logic [3:0]   hit_enc;
+  logic [4:0]   hit_ptr;
+  logic         order_wait;
+  logic         fill_free;
+  logic         fill_slot_index;
+  logic         victim_found;
+  logic         victim_empty;
+  logic [1:0]   victim_way;
+  logic [3:0]   empty;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      present[w] = pinned[w];
+      for (int l = 0; l < LINES_PER_WAY; l++)
+        present[w] = present[w] | line_valid(cur_way[w], 2'(l));
+      tag_hit[w] = present[w] && way_tag(cur_way[w]) == e1_addr[39:16];
+    end
+    block_hit = tag_hit != '0;
+    hit_way = 2'd0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (tag_hit[w])
+        hit_way = 2'(w);
+    end
+    line_hit = block_hit && line_valid(cur_way[hit_way], e1_line);
+    hit_enc = line_enc(cur_way[hit_way], e1_line);
+    hit_ptr = line_ptr(cur_way[hit_way], e1_line);
+
+    order_wait = rt_order[e1_entry] != '0;
+    fill_free = !(fs_busy[2 * e1_bank] && fs_busy[2 * e1_bank + 1]);
+    fill_slot_index = fs_busy[2 * e1_bank];
+
+    empty = ~present;
+    victim_empty = empty != '0;
+    victim_found = victim_empty || pinned != 4'b1111;
+    victim_way = plru_pick(cur_state[34:32], ~pinned);
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (empty[w])
+        victim_way = 2'(w);
+    end
+  end
+
+  // outcomes of a request
+  logic         request_step;
+  logic         out_order;
+  logic         out_lock;
+  logic         out_read_hit;
+  logic         out_write_hit;
+  logic         out_miss;
+  logic         out_replace;
+  logic         out_wait_mshr;
+  logic         out_wait_slot;
+  logic         out_wait_way;
+  logic         proceed;
+  logic [1:0]   miss_way;
+
+  always_comb begin
+    request_step = advance && !e1_message;
+    proceed = request_step && !order_wait && !locked;
+    out_order = request_step && order_wait;
+    out_lock = request_step && !order_wait && locked;
+    out_read_hit = proceed && line_hit && !e1_write;
+    out_write_hit = proceed && line_hit && e1_write;
+    out_wait_mshr = proceed && !line_hit && !mshr_any_free;
+    out_wait_slot = proceed && !line_hit && mshr_any_free && !e1_write && !fill_free;
+    out_wait_way = proceed && !line_hit && mshr_any_free && (e1_write || fill_free)
+                && !block_hit && !victim_found;
+    out_miss = proceed && !line_hit && mshr_any_free && (e1_write || fill_free)
+            && (block_hit || victim_found);
+    out_replace = out_miss && !block_hit && !victim_empty;
+    miss_way = block_hit ? hit_way : victim_way;
+  end
+
+  // outcomes of a message
+  logic         message_step;
+  logic         out_fill_size;
+  logic         out_write_done;
+  logic         out_write_grow;
+  logic         out_store_done;
+  logic         write_slot_message;
+  logic [3:0]   message_write;
+  logic [2:0]   message_fill;
+  logic [3:0]   message_dirty;
+  logic         message_miss;
+  logic [2:0]   message_mshr;
+
+  always_comb begin
+    message_step = advance && e1_message;
+    out_fill_size = message_step && e1_kind == MSG_FILL_SIZE;
+    out_write_done = message_step && e1_kind == MSG_WRITE_DONE;
+    out_write_grow = message_step && e1_kind == MSG_WRITE_GROW;
+    out_store_done = message_step && e1_kind == MSG_STORE_DONE;
+    write_slot_message = !e1_slot[2];
+    message_write = {e1_bank, e1_slot[1:0]};
+    message_fill = {e1_bank, e1_slot[0]};
+    message_dirty = write_slot_message ? ws_dirty[message_write] : 4'd0;
+    message_miss = write_slot_message && ws_miss[message_write];
+    message_mshr = write_slot_message ? ws_mshr[message_write] : fs_mshr[message_fill];
+  end
+
+  // update of one way and the state word
+  logic                  upd_way_write;
+  logic [1:0]            upd_way_index;
+  logic [WAY_W-1:0]      upd_way;
+  logic                  upd_state_write;
+  logic [STATE_W-1:0]    upd_state;
+  logic [3:0]            old_enc;
+  logic [4:0]            old_ptr;
+  logic [3:0]            old_dirty;
+
+  always_comb begin
+    upd_way_write = 1'b0;
+    upd_way_index = e1_way;
+    upd_state_write = 1'b0;
+    upd_state = cur_state;
+    old_enc = line_enc(cur_way[e1_way], e1_line);
+    old_ptr = line_ptr(cur_way[e1_way], e1_line);
+    old_dirty = line_dirty(cur_way[e1_way], e1_line);
+    upd_way = set_line(cur_way[e1_way], e1_line, 1'b1, old_dirty | message_dirty, e1_enc, old_ptr);
+
+    if (out_read_hit || out_write_hit || (out_miss && block_hit)) begin
+      upd_state[34:32] = plru_touch(cur_state[34:32], hit_way);
+      upd_state_write = 1'b1;
+    end
+
+    // a miss that takes an empty way only writes the new tag
+    if (out_miss && !block_hit && victim_empty) begin
+      upd_way_write = 1'b1;
+      upd_way_index = victim_way;
+      upd_way = {{(WAY_W - TAG_W){1'b0}}, e1_addr[39:16]};
+      upd_state[34:32] = plru_touch(cur_state[34:32], victim_way);
+      upd_state_write = 1'b1;
+    end
+
+    // A growing line gives its segments back before the search, and keeps
+    // none while it waits for a run, so that it never blocks a window.
+    if (out_write_grow) begin
+      upd_way_write = 1'b1;
+      upd_way = set_line(cur_way[e1_way], e1_line, 1'b1, old_dirty, ENC_ZERO, old_ptr);
+      upd_state[31:0] = cur_state[31:0] & ~tail_mask(old_ptr, 3'd0, enc_segments(old_enc));
+      upd_state_write = 1'b1;
+    end
+
+    // a write that fits frees the tail of its old run
+    if (out_write_done) begin
+      upd_way_write = 1'b1;
+      upd_state[31:0] = cur_state[31:0] & ~tail_mask(old_ptr, enc_segments(e1_enc), enc_segments(old_enc));
+      upd_state_write = 1'b1;
+    end
+  end
+
+  // Sequencer: grants and whole-way replacement, one way written per step
+  //
+  // The sequencer keeps no copy of the set. While it is busy the macros are
+  // read at its own set every cycle, so each step sees the steps before it
+  // through the same forwarding as E2. Its first cycle only fetches the set.
+
+
+  assign sq_start_grant = out_fill_size || out_write_grow;
+  assign sq_start_replace = out_replace;
+  assign sq_bank = sq_set[1:0];
+
+  logic sq_clk;
+
+  l2c_clock_gate u_sq_gate (
+    .clk       (clk),
+    .enable    (sq_start_grant || sq_start_replace),
+    .scan_en   (scan_en),
+    .gated_clk (sq_clk)
+  );
+
+  always_ff @(posedge sq_clk) begin
+    sq_set <= e1_set;
+    sq_locked <= locked_lines;
+    sq_target_way <= sq_start_grant ? e1_way : miss_way;
+    sq_target_line <= e1_line;
+    sq_enc <= e1_enc;
+    sq_dirty <= out_write_grow ? (old_dirty | message_dirty) : message_dirty;
+    sq_slot <= e1_slot;
+    sq_line <= e1_addr[39:7];
+    sq_replace <= sq_start_replace;
+  end
+
+  // lines of the set
+  logic [15:0]            line_valids;
+  logic [15:0][4:0]       line_ptrs;
+  logic [15:0][2:0]       line_sizes;
+  logic [2:0]             need;
+  logic [1:0]             hint_way;
+  logic [4:0]             hint_ptr;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      for (int l = 0; l < LINES_PER_WAY; l++) begin
+        line_valids[4 * w + l] = line_valid(cur_way[w], 2'(l));
+        line_ptrs[4 * w + l] = line_ptr(cur_way[w], 2'(l));
+        line_sizes[4 * w + l] = enc_segments(line_enc(cur_way[w], 2'(l)));
+      end
+    end
+    need = enc_segments(sq_enc);
+    hint_way = plru_pick(cur_state[34:32], 4'b1111);
+    hint_ptr = 5'd0;
+    for (int l = LINES_PER_WAY - 1; l >= 0; l--) begin
+      if (line_valids[4 * hint_way + l] && !sq_locked[4 * hint_way + l])
+        hint_ptr = line_ptrs[4 * hint_way + l];
+    end
+  end
+
+  // allocator
+  logic                   run_found;
+  logic [4:0]             run_ptr;
+  logic                   window_found;
+  logic [4:0]             window_ptr;
+  logic [15:0]            victims;
+
+  l2c_seg_alloc u_seg_alloc (
+    .need         (need),
+    .used         (cur_state[31:0]),
+    .run_found    (run_found),
+    .run_ptr      (run_ptr),
+    .locked_segs  (sq_lockmap),
+    .hint_ptr     (hint_ptr),
+    .window_found (window_found),
+    .window_ptr   (window_ptr),
+    .chosen_ptr   (sq_ptr),
+    .line_valid   (line_valids),
+    .line_locked  (sq_locked),
+    .line_ptr     (line_ptrs),
+    .line_size    (line_sizes),
+    .victims      (victims)
+  );
+
+  // segments of the locked lines of one way per scan step
+  logic [SEGS-1:0] scan_segs;
+
+  always_comb begin
+    scan_segs = '0;
+    for (int l = 0; l < LINES_PER_WAY; l++) begin
+      if (line_valids[4 * sq_scan + l] && sq_locked[4 * sq_scan + l])
+        scan_segs = scan_segs | tail_mask(line_ptrs[4 * sq_scan + l], 3'd0, line_sizes[4 * sq_scan + l]);
+    end
+  end
+
+  // one victim per evict step, clean ones dropped without a command
+  logic [3:0]         victim_pick;
+  logic [1:0]         victim_way_index;
+  logic [3:0]         victim_dirty;
+  logic [15:0]        victim_left;
+  logic               evict_step;
+  logic               evict_go;
+  logic               store_go;
+  logic               read_go;
+
+  always_comb begin
+    victim_pick = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (sq_pending[i])
+        victim_pick = 4'(i);
+    end
+    victim_way_index = victim_pick[3:2];
+    victim_dirty = line_dirty(cur_way[victim_way_index], victim_pick[1:0]);
+    victim_left = sq_pending & ~(16'd1 << victim_pick);
+    evict_step = sq_state == SQ_EVICT && (victim_dirty == 4'd0 || (credit_ok[sq_bank] && wbq_room));
+    evict_go = evict_step && victim_dirty != 4'd0;
+    store_go = sq_state == SQ_STORE && credit_ok[sq_bank];
+    read_go = sq_state == SQ_FINAL && wbq_room;
+  end
+
+  // the sequencer's update of the set
+  logic               sq_update;
+  logic [1:0]         sq_update_way;
+  logic [WAY_W-1:0]   sq_update_data;
+  logic [STATE_W-1:0] sq_update_state;
+  logic               sq_sleep;
+  logic [4:0]         step_ptr;
+  logic [2:0]         step_size;
+  logic [SEGS-1:0]    step_segs;
+
+  always_comb begin
+    step_ptr = sq_state == SQ_EVICT ? line_ptrs[victim_pick] : sq_ptr;
+    step_size = sq_state == SQ_EVICT ? line_sizes[victim_pick] : need;
+    step_segs = tail_mask(step_ptr, 3'd0, step_size);
+    sq_update = evict_step || store_go || read_go;
+    sq_update_way = sq_target_way;
+    sq_update_data = set_line(cur_way[sq_target_way], sq_target_line, 1'b1, sq_dirty, sq_enc, sq_ptr);
+    sq_update_state = {cur_state[34:32], cur_state[31:0] | step_segs};
+    if (sq_state == SQ_EVICT) begin
+      sq_update_way = victim_way_index;
+      sq_update_data = set_line(cur_way[victim_way_index], victim_pick[1:0], 1'b0, 4'd0, 4'd0, 5'd0);
+      sq_update_state = {cur_state[34:32], cur_state[31:0] & ~step_segs};
+    end
+    if (sq_state == SQ_FINAL) begin
+      sq_update_data = {{(WAY_W - TAG_W){1'b0}}, sq_line[39:16]};
+      sq_update_state = {plru_touch(cur_state[34:32], sq_target_way), cur_state[31:0]};
+    end
+    sq_sleep = sq_state == SQ_WINDOW && !window_found;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sq_state <= SQ_IDLE;
+    end else begin
+      case (sq_state)
+        SQ_IDLE: begin
+          if (sq_start_grant || sq_start_replace)
+            sq_state <= SQ_FETCH;
+        end
+        SQ_FETCH:
+          sq_state <= sq_replace ? SQ_VICTIM : SQ_SEARCH;
+        SQ_SEARCH:
+          sq_state <= run_found ? SQ_STORE : SQ_SCAN;
+        SQ_SCAN: begin
+          if (sq_scan == 2'd3)
+            sq_state <= SQ_WINDOW;
+        end
+        SQ_WINDOW:
+          sq_state <= window_found ? SQ_VICTIM : SQ_IDLE;
+        SQ_VICTIM: begin
+          if (sq_replace)
+            sq_state <= SQ_EVICT;
+          else
+            sq_state <= victims != '0 ? SQ_EVICT : SQ_STORE;
+        end
+        SQ_EVICT: begin
+          if (evict_step && victim_left == '0)
+            sq_state <= sq_replace ? SQ_FINAL : SQ_STORE;
+        end
+        SQ_STORE: begin
+          if (store_go)
+            sq_state <= SQ_IDLE;
+        end
+        SQ_FINAL: begin
+          if (read_go)
+            sq_state <= SQ_IDLE;
+        end
+        default:
+          sq_state <= SQ_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sq_state == SQ_SEARCH) begin
+      sq_ptr <= run_ptr;
+      sq_scan <= 2'd0;
+      sq_lockmap <= '0;
+    end
+    if (sq_state == SQ_SCAN) begin
+      sq_scan <= sq_scan + 2'd1;
+      sq_lockmap <= sq_lockmap | scan_segs;
+    end
+    if (sq_state == SQ_WINDOW)
+      sq_ptr <= window_ptr;
+    if (sq_state == SQ_VICTIM)
+      sq_pending <= sq_replace ? (line_valids & (16'hf << (4 * sq_target_way))) : victims;
+    if (evict_step)
+      sq_pending <= victim_left;
+  end
+
+  // Set updates, forwarded for two cycles and written to the macros
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      u1_valid <= 1'b0;
+      u2_valid <= 1'b0;
+    end else begin
+      u1_valid <= sq_update || (advance && (upd_way_write || upd_state_write));
+      u2_valid <= u1_valid;
+    end
+  end
+
+  // zeros are loaded during reset and clearing, and the clearing writes them
+  always_ff @(posedge clk) begin
+    if (reset || clearing) begin
+      u1_set <= '0;
+      u1_way_write <= 1'b0;
+      u1_way_index <= '0;
+      u1_way <= '0;
+      u1_state_write <= 1'b0;
+      u1_state <= '0;
+    end else if (sq_update) begin
+      u1_set <= sq_set;
+      u1_way_write <= 1'b1;
+      u1_way_index <= sq_update_way;
+      u1_way <= sq_update_data;
+      u1_state_write <= 1'b1;
+      u1_state <= sq_update_state;
+    end else begin
+      u1_set <= e1_set;
+      u1_way_write <= upd_way_write;
+      u1_way_index <= upd_way_index;
+      u1_way <= upd_way;
+      u1_state_write <= upd_state_write;
+      u1_state <= upd_state;
+    end
+    u2_set <= u1_set;
+    u2_way_write <= u1_way_write;
+    u2_way_index <= u1_way_index;
+    u2_way <= u1_way;
+    u2_state_write <= u1_state_write;
+    u2_state <= u1_state;
+  end
+
+  always_comb begin
+    ram_write_index = clearing ? clear_index : u1_set;
+    for (int w = 0; w < WAYS; w++) begin
+      ram_write[2 * w] = clearing || (u1_valid && u1_way_write && u1_way_index == 2'(w));
+      ram_write[2 * w + 1] = ram_write[2 * w];
+      ram_write_data[2 * w] = u1_way[63:0];
+      ram_write_data[2 * w + 1] = {{(128 - WAY_W){1'b0}}, u1_way[WAY_W-1:64]};
+    end
+    ram_write[8] = clearing || (u1_valid && u1_state_write);
+    ram_write_data[8] = {{(64 - STATE_W){1'b0}}, u1_state};
+  end
+
+  // Commands, memory queue, MSHRs, retirement
+
+  always_comb begin
+    advance = e1_valid && !sq_busy && read_set == e1_set && (e1_message || (credit_ok[e1_bank] && wbq_room));
+    load_e1 = !e1_valid || advance;
+    raw_line = e1_addr[39:7];
+
+    cmd_issue = out_read_hit || out_write_hit || evict_go || store_go;
+    cmd_bank = sq_busy ? sq_bank : e1_bank;
+    cmd_set = sq_busy ? sq_set[6:2] : e1_set[6:2];
+    cmd_op = CMD_READ;
+    cmd_ptr = hit_ptr;
+    cmd_enc = hit_enc;
+    cmd_dirty = 4'd0;
+    cmd_half = e1_addr[6];
+    cmd_id = e1_id;
+    cmd_line = e1_addr[39:7];
+    cmd_slot = e1_slot;
+    cmd_raw = raw;
+    if (out_write_hit)
+      cmd_op = CMD_WRITE;
+    if (sq_state == SQ_EVICT) begin
+      cmd_op = CMD_EVICT;
+      cmd_ptr = line_ptrs[victim_pick];
+      cmd_enc = line_enc(cur_way[victim_way_index], victim_pick[1:0]);
+      cmd_dirty = victim_dirty;
+      cmd_line = {way_tag(cur_way[victim_way_index]), sq_set, victim_pick[1:0]};
+    end
+    if (sq_state == SQ_STORE) begin
+      cmd_op = CMD_STORE;
+      cmd_ptr = sq_ptr;
+      cmd_enc = sq_enc;
+      cmd_line = sq_line;
+      cmd_slot = sq_slot;
+    end
+
+    wbq_push = (out_miss && !out_replace) || evict_go || read_go;
+    wbq_evict = evict_go;
+    wbq_line = sq_busy ? sq_line : e1_addr[39:7];
+    wbq_bank = sq_bank;
+    wbq_beats = 3'(victim_dirty[0]) + 3'(victim_dirty[1]) + 3'(victim_dirty[2]) + 3'(victim_dirty[3]);
+
+    mshr_alloc = out_miss;
+    mshr_alloc_line = e1_addr[39:7];
+    mshr_alloc_way = miss_way;
+    mshr_alloc_slot = e1_write ? e1_slot : {2'b10, fill_slot_index};
+    mshr_alloc_merge = e1_write;
+    mshr_alloc_raw = raw;
+    mshr_release = out_store_done && (!write_slot_message || message_miss);
+    mshr_release_index = message_mshr;
+
+    write_push = out_write_done || (out_store_done && write_slot_message);
+    write_id = ws_id[message_write];
+    write_bank = e1_bank;
+    write_slot = e1_slot[1:0];
+  end
+
+  // Wake events
+
+  logic               wake_owner_valid;
+  logic [4:0]         wake_owner;
+  logic               wake_set_valid;
+  logic               wake_mshr;
+  logic               wake_slot_valid;
+  logic               pass_valid;
+  logic               pass_locks;
+  logic [4:0]         pass_owner;
+  logic [ENTRIES-1:0] pass_mask;
+
+  always_comb begin
+    wake_owner_valid = out_write_done || out_store_done;
+    wake_owner = mshr_release ? {2'b00, message_mshr} : {1'b1, message_write};
+    wake_set_valid = out_write_done || out_store_done || out_write_grow;
+    wake_mshr = mshr_release;
+    wake_slot_valid = out_store_done && !write_slot_message;
+
+    // a request leaves the table once it has passed the lookup for good
+    pass_valid = out_read_hit || out_write_hit || (out_miss && e1_write);
+    pass_locks = out_write_hit || out_miss;
+    pass_owner = out_miss ? {2'b00, mshr_alloc_index} : {1'b1, e1_bank, e1_slot[1:0]};
+    pass_mask = pass_valid ? (ENTRIES'(1) << e1_entry) : '0;
+  end
+
+  // Request table
+
+  logic [ENTRIES-1:0] new_order;
+  logic [ENTRIES-1:0] order_last;
+  logic [ENTRIES-1:0] wake;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      new_order[i] = rt_valid[i] && rt_addr[i][39:7] == new_addr[39:7] && !pass_mask[i];
+      order_last[i] = rt_state[i] == ST_ORDER && (rt_order[i] & pass_mask) != '0
+                   && (rt_order[i] & ~pass_mask) == '0;
+      wake[i] = rt_valid[i]
+             && ((rt_state[i] == ST_LOCK && wake_owner_valid && rt_owner[i] == wake_owner)
+              || (rt_state[i] == ST_WAY && wake_set_valid && rt_addr[i][15:9] == e1_set)
+              || (rt_state[i] == ST_MSHR && wake_mshr)
+              || (rt_state[i] == ST_SLOT && wake_slot_valid && rt_addr[i][10:9] == e1_bank)
+              || (order_last[i] && !pass_locks));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rt_valid <= '0;
+      rt_woken <= '0;
+      fifo_head <= '0;
+      fifo_tail <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (new_valid && !take_new)
+        fifo_tail <= fifo_tail + 1'b1;
+      if (take_fifo)
+        fifo_head <= fifo_head + 1'b1;
+      fifo_count <= fifo_count + (ENTRY_W + 1)'(new_valid && !take_new) - (ENTRY_W + 1)'(take_fifo);
+
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (wake[i])
+          rt_woken[i] <= 1'b1;
+        if (take_woken && woken_pick[ENTRY_W-1:0] == ENTRY_W'(i))
+          rt_woken[i] <= 1'b0;
+        if (pass_mask[i])
+          rt_valid[i] <= 1'b0;
+        if (new_valid && alloc_entry == ENTRY_W'(i)) begin
+          rt_valid[i] <= 1'b1;
+          rt_woken[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (new_valid && !take_new)
+      fifo_entry[fifo_tail] <= alloc_entry;
+
+    for (int i = 0; i < ENTRIES; i++) begin
+      // the column of a request that has passed is cleared everywhere
+      rt_order[i] <= rt_order[i] & ~pass_mask;
+
+      if (wake[i])
+        rt_state[i] <= ST_QUEUED;
+      if (order_last[i] && pass_locks) begin
+        rt_state[i] <= ST_LOCK;
+        rt_owner[i] <= pass_owner;
+      end
+
+      // The request at E2 decides to wait against tables that already hold every
+  // earlier event, and every later event finds it waiting, so no wake is lost.
+      if (request_step && e1_entry == ENTRY_W'(i)) begin
+        if (out_order)
+          rt_state[i] <= ST_ORDER;
+        if (out_lock) begin
+          rt_state[i] <= ST_LOCK;
+          rt_owner[i] <= lock_owner;
+        end
+        if (out_miss && !e1_write) begin
+          rt_state[i] <= ST_LOCK;
+          rt_owner[i] <= {2'b00, mshr_alloc_index};
+        end
+        if (out_wait_mshr)
+          rt_state[i] <= ST_MSHR;
+        if (out_wait_slot)
+          rt_state[i] <= ST_SLOT;
+        if (out_wait_way)
+          rt_state[i] <= ST_WAY;
+      end
+
+      if (new_valid && alloc_entry == ENTRY_W'(i)) begin
+        rt_order[i] <= new_order;
+        rt_state[i] <= ST_QUEUED;
+      end
+    end
+  end
+
+  // fields written once when a request enters the table
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic entry_clk;
+
+    l2c_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (new_valid && alloc_entry == ENTRY_W'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic            write_q;
+    logic [39:6]     addr_q;
+    logic [ID_W-1:0] id_q;
+    logic [1:0]      slot_q;
+
+    always_ff @(posedge entry_clk) begin
+      write_q <= new_write;
+      addr_q <= new_addr;
+      id_q <= new_id;
+      slot_q <= new_slot;
+    end
+
+    assign rt_write[i] = write_q;
+    assign rt_addr[i] = addr_q;
+    assign rt_id[i] = id_q;
+    assign rt_slot[i] = slot_q;
+  end
+
+  // Line buffer contexts
+
+  logic [3:0] new_write_index;
+
+  assign new_write_index = {new_addr[10:9], new_slot};
+
+  for (genvar i = 0; i < 16; i++) begin : g_write_slot
+    logic slot_clk;
+
+    l2c_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (new_valid && new_write && new_write_index == 4'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    logic [39:7]     line_q;
+    logic [ID_W-1:0] id_q;
+    logic [3:0]      dirty_q;
+
+    always_ff @(posedge slot_clk) begin
+      line_q <= new_addr[39:7];
+      id_q <= new_id;
+      dirty_q <= new_dirty;
+    end
+
+    assign ws_line[i] = line_q;
+    assign ws_id[i] = id_q;
+    assign ws_dirty[i] = dirty_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ws_issued <= '0;
+      ws_miss <= '0;
+      fs_busy <= '0;
+    end else begin
+      if (out_write_hit)
+        ws_issued[{e1_bank, e1_slot[1:0]}] <= 1'b1;
+      if (out_miss && e1_write)
+        ws_miss[{e1_bank, e1_slot[1:0]}] <= 1'b1;
+      if (out_miss && !e1_write)
+        fs_busy[{e1_bank, fill_slot_index}] <= 1'b1;
+      if (out_write_done || (out_store_done && write_slot_message && !message_miss))
+        ws_issued[message_write] <= 1'b0;
+      if (out_store_done && message_miss)
+        ws_miss[message_write] <= 1'b0;
+      if (out_store_done && !write_slot_message)
+        fs_busy[message_fill] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_write_hit)
+      ws_way[{e1_bank, e1_slot[1:0]}] <= hit_way;
+    if (out_miss && e1_write) begin
+      ws_way[{e1_bank, e1_slot[1:0]}] <= miss_way;
+      ws_mshr[{e1_bank, e1_slot[1:0]}] <= mshr_alloc_index;
+    end
+    if (out_miss && !e1_write) begin
+      fs_way[{e1_bank, fill_slot_index}] <= miss_way;
+      fs_mshr[{e1_bank, fill_slot_index}] <= mshr_alloc_index;
+      fs_set[{e1_bank, fill_slot_index}] <= e1_set[6:2];
+    end
+  end
+
+  // Messages
+
+  logic [4:0] slot_set [32];
+
+  always_comb begin
+    for (int i = 0; i < 32; i++)
+      slot_set[i] = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < WRITE_SLOTS; s++)
+        slot_set[8 * b + s] = ws_line[4 * b + s][15:11];
+      for (int f = 0; f < FILL_SLOTS; f++)
+        slot_set[8 * b + WRITE_SLOTS + f] = fs_set[2 * b + f];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mq_pending <= '0;
+      mq_sleep <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (msg_valid[b]) begin
+          mq_pending[8 * b + 32'(msg_slot[b])] <= 1'b1;
+          mq_sleep[8 * b + 32'(msg_slot[b])] <= 1'b0;
+        end
+        for (int s = 0; s < SLOTS; s++) begin
+          if (mq_sleep[8 * b + s] && wake_set_valid && e1_bank == 2'(b) && slot_set[8 * b + s] == e1_set[6:2])
+            mq_sleep[8 * b + s] <= 1'b0;
+        end
+      end
+      if (take_message)
+        mq_pending[message_pick] <= 1'b0;
+      if (sq_sleep) begin
+        mq_pending[{sq_bank, sq_slot}] <= 1'b1;
+        mq_sleep[{sq_bank, sq_slot}] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (msg_valid[b]) begin
+        mq_kind[8 * b + 32'(msg_slot[b])] <= msg_kind[b];
+        mq_enc[8 * b + 32'(msg_slot[b])] <= msg_enc[b];
+      end
+    end
+  end
+
+endmodule

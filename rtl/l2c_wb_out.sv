@@ -1,0 +1,184 @@
+// Ordered memory queue toward the fabric: line reads and eviction writebacks
+//
+// The tag pipeline pushes one entry for every line read and one placeholder
+// for every dirty eviction, in lookup order. A placeholder names the bank and
+// the number of sector writes that its evict command will produce, and the
+// head of the queue takes exactly that many beats from that bank before
+// anything behind it leaves, so a read of a line never overtakes the
+// writeback of the same line. Every request spends one memory credit.
+module l2c_wb_out
+  import l2c_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          reset,
+  input  logic                          scan_en,
+
+  // pushes from the tag pipeline
+  input  logic                          push,
+  input  logic                          push_evict,
+  input  logic [39:7]                   push_line,
+  input  logic [1:0]                    push_bank,
+  input  logic [2:0]                    push_beats,
+  output logic                          room,
+
+  // eviction beats from the banks
+  input  logic [BANKS-1:0]              bank_wb_valid,
+  output logic [BANKS-1:0]              bank_wb_ready,
+  input  logic [BANKS-1:0][39:6]        bank_wb_addr,
+  input  logic [BANKS-1:0][1:0]         bank_wb_sector,
+  input  logic [BANKS-1:0][BEAT_W-1:0]  bank_wb_data,
+
+  // slice port
+  output logic                          wb_valid,
+  output logic                          wb_op,
+  output logic [39:6]                   wb_addr,
+  output logic [1:0]                    wb_sector,
+  output logic [BEAT_W-1:0]             wb_data,
+  input  logic                          wb_credit
+);
+
+  localparam int DEPTH = 8;
+
+  logic                    entry_evict [DEPTH];
+  logic [39:7]             entry_line [DEPTH];
+  logic [1:0]              entry_bank [DEPTH];
+  logic [2:0]              entry_beats [DEPTH];
+  logic [2:0]              head_taken;
+  logic [2:0]              head;
+  logic [2:0]              tail;
+  logic [3:0]              count;
+
+  // credits
+  logic       credit_in;
+  logic [2:0] credits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || reset)
+      credit_in <= 1'b0;
+    else
+      credit_in <= wb_credit;
+  end
+
+  // head of the queue
+  logic       head_valid;
+  logic       head_evict;
+  logic [1:0] head_bank;
+  logic       send_read;
+  logic       take_beat;
+  logic       send;
+  logic       pop;
+
+  always_comb begin
+    head_valid = count != 4'd0;
+    head_evict = entry_evict[head];
+    head_bank = entry_bank[head];
+    send_read = head_valid && !head_evict && credits != 3'd0;
+    for (int b = 0; b < BANKS; b++)
+      bank_wb_ready[b] = head_valid && head_evict && head_bank == 2'(b) && credits != 3'd0;
+    take_beat = (bank_wb_valid & bank_wb_ready) != '0;
+    send = send_read || take_beat;
+    pop = send_read || (take_beat && entry_beats[head] == head_taken + 3'd1);
+    room = count != 4'(DEPTH);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || reset)
+      credits <= 3'(WB_CREDITS);
+    else
+      credits <= credits - 3'(send) + 3'(credit_in);
+  end
+
+  // queue
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      if (push)
+        tail <= tail + 3'd1;
+      if (pop)
+        head <= head + 3'd1;
+      count <= count + 4'(push) - 4'(pop);
+    end
+  end
+
+  // beats already taken for the placeholder at the head
+  always_ff @(posedge clk) begin
+    if (reset || pop)
+      head_taken <= 3'd0;
+    else if (take_beat)
+      head_taken <= head_taken + 3'd1;
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic        evict_q;
+    logic [39:7] line_q;
+    logic [1:0]  bank_q;
+    logic [2:0]  beats_q;
+
+    l2c_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && tail == 3'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      evict_q <= push_evict;
+      line_q <= push_line;
+      bank_q <= push_bank;
+      beats_q <= push_beats;
+    end
+
+    assign entry_evict[i] = evict_q;
+    assign entry_line[i] = line_q;
+    assign entry_bank[i] = bank_q;
+    assign entry_beats[i] = beats_q;
+  end
+
+  // port registers
+  always_ff @(posedge clk) begin
+    if (!rst_n || reset)
+      wb_valid <= 1'b0;
+    else
+      wb_valid <= send;
+  end
+
+  // the request registers only change when a request is sent
+  logic data_clk;
+
+  l2c_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (send || reset),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  logic [BANKS-1:0] beat_select;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      beat_select[b] = head_evict && head_bank == 2'(b);
+  end
+
+  // the request fields are cleared by reset, the data is not
+  always_ff @(posedge data_clk) begin
+    if (reset) begin
+      wb_op <= WB_READ;
+      wb_addr <= '0;
+      wb_sector <= '0;
+    end else begin
+      wb_op <= head_evict ? WB_WRITE : WB_READ;
+      wb_addr <= head_evict ? bank_wb_addr[head_bank] : {entry_line[head], 1'b0};
+      wb_sector <= head_evict ? bank_wb_sector[head_bank] : 2'b00;
+    end
+    wb_data <= ({BEAT_W{beat_select[0]}} & bank_wb_data[0])
+             | ({BEAT_W{beat_select[1]}} & bank_wb_data[1])
+             | ({BEAT_W{beat_select[2]}} & bank_wb_data[2])
+             | ({BEAT_W{beat_select[3]}} & bank_wb_data[3]);
+  end
+
+endmodule
