@@ -60,4 +60,222 @@ module l2c_bank
   output logic [7:0]           scan_out
 );
 
+  // reset
+  logic rst;
+
+  always_ff @(posedge clk)
+    rst <= !rst_n;
+
+  // The chains are stitched after placement, so the RTL ties scan_out low and
+  // leaves scan_in open.
+  assign scan_out = '0;
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0] unused_scan;
+  assign unused_scan = scan_in;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // control
+  logic                  ram_access;
+  logic                  ram_write;
+  logic [4:0]            ram_set;
+  logic [4:0]            ram_ptr;
+  logic [2:0]            ram_size;
+  logic                  array_load;
+  logic                  line_load;
+  logic                  rotate_write;
+  logic [1:0]            rotate_amount;
+  logic [3:0]            decomp_enc;
+  logic [3:0]            decomp_chunk;
+  logic                  decomp_half;
+  logic                  decomp_hold;
+  logic                  merge_valid;
+  logic [SLOT_W-1:0]     merge_slot;
+  logic [3:0]            merge_chunk;
+  logic                  merge_grant;
+  logic                  fill_done;
+  logic [SLOT_W-1:0]     fill_done_slot;
+  logic                  fill_done_raw;
+  logic [SLOT_W-1:0]     read_slot;
+  logic                  comp_start;
+  logic                  comp_encode;
+  logic                  comp_raw;
+  logic [3:0]            comp_enc;
+  logic                  comp_done;
+  logic [3:0]            comp_chosen;
+  logic                  ret_push;
+  logic [ID_W-1:0]       ret_push_id;
+  logic                  ret_full;
+  logic                  wb_push;
+  logic [39:6]           wb_push_addr;
+  logic [1:0]            wb_push_sector;
+  logic                  wb_busy;
+
+  l2c_bank_ctrl u_ctrl (
+    .clk            (clk),
+    .rst            (rst),
+    .rst_n          (rst_n),
+    .cmd_valid      (cmd_valid),
+    .cmd_op         (cmd_op),
+    .cmd_set        (cmd_set),
+    .cmd_ptr        (cmd_ptr),
+    .cmd_enc        (cmd_enc),
+    .cmd_dirty      (cmd_dirty),
+    .cmd_half       (cmd_half),
+    .cmd_id         (cmd_id),
+    .cmd_line       (cmd_line),
+    .cmd_slot       (cmd_slot),
+    .cmd_raw        (cmd_raw),
+    .cmd_credit     (cmd_credit),
+    .msg_valid      (msg_valid),
+    .msg_kind       (msg_kind),
+    .msg_slot       (msg_slot),
+    .msg_enc        (msg_enc),
+    .msg_size       (msg_size),
+    .ram_access     (ram_access),
+    .ram_write      (ram_write),
+    .ram_set        (ram_set),
+    .ram_ptr        (ram_ptr),
+    .ram_size       (ram_size),
+    .array_load     (array_load),
+    .line_load      (line_load),
+    .rotate_write   (rotate_write),
+    .rotate_amount  (rotate_amount),
+    .decomp_enc     (decomp_enc),
+    .decomp_chunk   (decomp_chunk),
+    .decomp_half    (decomp_half),
+    .decomp_hold    (decomp_hold),
+    .merge_valid    (merge_valid),
+    .merge_slot     (merge_slot),
+    .merge_chunk    (merge_chunk),
+    .merge_grant    (merge_grant),
+    .fill_done      (fill_done),
+    .fill_done_slot (fill_done_slot),
+    .fill_done_raw  (fill_done_raw),
+    .read_slot      (read_slot),
+    .comp_start     (comp_start),
+    .comp_encode    (comp_encode),
+    .comp_raw       (comp_raw),
+    .comp_enc       (comp_enc),
+    .comp_done      (comp_done),
+    .comp_chosen    (comp_chosen),
+    .ret_push       (ret_push),
+    .ret_push_id    (ret_push_id),
+    .ret_full       (ret_full),
+    .wb_push        (wb_push),
+    .wb_push_addr   (wb_push_addr),
+    .wb_push_sector (wb_push_sector),
+    .wb_busy        (wb_busy)
+  );
+
+  // segment columns and rotation
+  logic [SEG_W-1:0]      write_column [4];
+  logic [SEG_W-1:0]      read_column [4];
+  logic [LINE_W-1:0]     line;
+  logic [LINE_W-1:0]     image;
+
+  l2c_seg_array u_array (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .access       (ram_access),
+    .write        (ram_write),
+    .set          (ram_set),
+    .ptr          (ram_ptr),
+    .size         (ram_size),
+    .write_column (write_column),
+    .load         (array_load),
+    .read_column  (read_column)
+  );
+
+  l2c_seg_rotate u_rotate (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write        (rotate_write),
+    .amount       (rotate_amount),
+    .read_column  (read_column),
+    .load         (line_load),
+    .line         (line),
+    .image        (image),
+    .write_column (write_column)
+  );
+
+  // decompressor and outputs
+  logic [64*LANES-1:0]   decomp_words;
+
+  l2c_decomp u_decomp (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .image          (line),
+    .enc            (decomp_enc),
+    .chunk          (decomp_chunk),
+    .half           (decomp_half),
+    .hold_load      (decomp_hold),
+    .words          (decomp_words),
+    .ret_push       (ret_push),
+    .ret_push_id    (ret_push_id),
+    .ret_full       (ret_full),
+    .ret_valid      (ret_valid),
+    .ret_ready      (ret_ready),
+    .ret_data       (ret_data),
+    .ret_id         (ret_id),
+    .wb_push        (wb_push),
+    .wb_push_addr   (wb_push_addr),
+    .wb_push_sector (wb_push_sector),
+    .wb_busy        (wb_busy),
+    .wb_valid       (wb_valid),
+    .wb_ready       (wb_ready),
+    .wb_addr        (wb_addr),
+    .wb_sector      (wb_sector),
+    .wb_data        (wb_data)
+  );
+
+  // line buffers and compressor
+  logic [3:0]            comp_chunk;
+  logic [64*LANES-1:0]   slot_chunk;
+
+  l2c_merge u_merge (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .wdata_valid    (wdata_valid),
+    .wdata_slot     (wdata_slot),
+    .wdata_half     (wdata_half),
+    .wdata_data     (wdata_data),
+    .wdata_mask     (wdata_mask),
+    .fill_valid     (fill_valid),
+    .fill_slot      (fill_slot),
+    .fill_half      (fill_half),
+    .fill_data      (fill_data),
+    .fill_raw       (fill_raw),
+    .fill_merge     (fill_merge),
+    .fill_done      (fill_done),
+    .fill_done_slot (fill_done_slot),
+    .fill_done_raw  (fill_done_raw),
+    .merge_valid    (merge_valid),
+    .merge_slot     (merge_slot),
+    .merge_chunk    (merge_chunk),
+    .merge_words    (decomp_words),
+    .merge_grant    (merge_grant),
+    .read_slot      (read_slot),
+    .read_chunk     (comp_chunk),
+    .read_data      (slot_chunk)
+  );
+
+  l2c_comp u_comp (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .start      (comp_start),
+    .encode     (comp_encode),
+    .raw        (comp_raw),
+    .encode_enc (comp_enc),
+    .chunk      (comp_chunk),
+    .chunk_data (slot_chunk),
+    .done       (comp_done),
+    .chosen_enc (comp_chosen),
+    .image      (image)
+  );
+
 endmodule

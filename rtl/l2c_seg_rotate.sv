@@ -1,0 +1,56 @@
+// Segment rotation between the columns and line order, used both by reads into
+// the line register in front of the decompressor and by writes to the array
+module l2c_seg_rotate
+  import l2c_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  scan_en,
+
+  input  logic                  write,
+  input  logic [1:0]            amount,
+
+  // read side
+  input  logic [SEG_W-1:0]      read_column [4],
+  input  logic                  load,
+  output logic [LINE_W-1:0]     line,
+
+  // write side
+  input  logic [LINE_W-1:0]     image,
+  output logic [SEG_W-1:0]      write_column [4]
+);
+
+  // output j takes input (j + amount) mod 4, so segment j of a read comes
+  // from column (ptr + j) and column c of a write takes segment (c - ptr)
+  logic [SEG_W-1:0] source [4];
+  logic [SEG_W-1:0] half_turn [4];
+  logic [SEG_W-1:0] rotated [4];
+
+  for (genvar index = 0; index < 4; index++) begin : g_source
+    assign source[index] = write ? image[SEG_W*index +: SEG_W] : read_column[index];
+  end
+
+  // two steps of two segments and of one
+  for (genvar index = 0; index < 4; index++) begin : g_rotate
+    assign half_turn[index] = amount[1] ? source[(index + 2) % 4] : source[index];
+    assign rotated[index] = amount[0] ? half_turn[(index + 1) % 4] : half_turn[index];
+    assign write_column[index] = rotated[index];
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_line
+    logic             segment_clk;
+    logic [SEG_W-1:0] segment_q;
+
+    l2c_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (segment_clk)
+    );
+
+    always_ff @(posedge segment_clk)
+      segment_q <= rotated[index];
+
+    assign line[SEG_W*index +: SEG_W] = segment_q;
+  end
+
+endmodule
