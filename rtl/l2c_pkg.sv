@@ -2,7 +2,7 @@
 package l2c_pkg;
 
   // datapath width of the compressor and decompressor, in 8-byte lanes
-  localparam int LANES = 8;
+  localparam int LANES = 4;
 
   // address fields
   localparam int ADDR_W = 40;
