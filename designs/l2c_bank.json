@@ -1,0 +1,84 @@
+{
+  "top": "l2c_bank",
+  "files": [
+    "rtl/l2c_pkg.sv",
+    "rtl/l2c_clock_gate.sv",
+    "rtl/l2c_data_ram.sv",
+    "rtl/l2c_seg_array.sv",
+    "rtl/l2c_seg_rotate.sv",
+    "rtl/l2c_decomp.sv",
+    "rtl/l2c_comp.sv",
+    "rtl/l2c_merge.sv",
+    "rtl/l2c_bank_ctrl.sv",
+    "rtl/l2c_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "l2c_tb",
+    "files": [
+      "rtl/l2c_tag_ram.sv",
+      "rtl/l2c_req_in.sv",
+      "rtl/l2c_cfg.sv",
+      "rtl/l2c_seg_alloc.sv",
+      "rtl/l2c_tag_pipe.sv",
+      "rtl/l2c_mshr.sv",
+      "rtl/l2c_bank_steer.sv",
+      "rtl/l2c_rsp_merge.sv",
+      "rtl/l2c_fill_in.sv",
+      "rtl/l2c_wb_out.sv",
+      "rtl/l2c_init.sv",
+      "rtl/l2c_slice.sv",
+      "tb/l2c_tb_pkg.sv",
+      "tb/l2c_fabric_model.sv",
+      "tb/l2c_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random_set +seed=2",
+      "+test=encodings",
+      "+test=partial",
+      "+test=conflict",
+      "+test=saturate",
+      "+test=config",
+      "+test=backpressure",
+      "+test=reset"
+    ],
+    "instance": "dut.u_bank0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/l2c_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/l2c_bank/config.mk",
+    "sdc": [
+      "constraints/l2c_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

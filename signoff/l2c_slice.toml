@@ -1,0 +1,47 @@
+# Sign-off of the slice top, with the four banks as hardened partitions
+include = "signoff/l2c_slice.limits.toml"
+design = "designs/l2c_slice.json"
+patience = 4
+
+[files]
+synth = "build/l2c_slice/synth.v"
+odb = "build/l2c_slice/final.odb"
+gds = "build/l2c_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l2c_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2c_slice.shift.sdc"]
+
+# The scan ports sit on the south edge beside the fabric ports, so in
+# functional mode they take the fabric's budget.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "l2c_bank"
+lef = "build/l2c_bank/l2c_bank.lef"
+gds = "build/l2c_bank/final.gds"
+lib = { slow = "build/l2c_bank/l2c_bank_slow.lib", fast = "build/l2c_bank/l2c_bank_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"

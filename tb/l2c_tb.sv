@@ -1,0 +1,1473 @@
+// Self-checking testbench of the slice against its port contract
+module l2c_tb;
+  import l2c_pkg::*;
+  import l2c_tb_pkg::*;
+
+  localparam int KIND_PLAIN = 0;
+  localparam int KIND_PROBE = 1;
+  localparam int KIND_STEADY = 2;
+
+  typedef struct {
+    longint            seq;
+    logic              half;
+    logic [MASK_W-1:0] mask;
+    beat_t             data;
+  } write_t;
+
+  typedef struct {
+    logic [39:7] line;
+    int          sector;
+  } wb_entry_t;
+
+  // Expected contents of one line. current holds every accepted write,
+  // committed holds the writes known to have taken effect, and writes keeps
+  // the others in order.
+  class line_record;
+    line_t      current;
+    line_t      committed;
+    write_t     writes [$];
+    logic [3:0] written_sectors;
+
+    function new(input line_t data);
+      current = data;
+      committed = data;
+      written_sectors = '0;
+    endfunction
+  endclass
+
+  // clock and reset
+  real  period_ns;
+  logic clk = 0;
+  logic rst_n = 0;
+
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(high_ns) clk = 1;
+      #(period_ns - high_ns) clk = 0;
+    end
+  end
+
+  // slice ports
+  logic              req_valid = 0;
+  logic              req_ready;
+  logic [2:0]        req_op = '0;
+  logic [39:0]       req_addr = '0;
+  logic [MASK_W-1:0] req_mask = '0;
+  beat_t             req_data = '0;
+  logic [ID_W-1:0]   req_id = '0;
+  logic              rsp_valid;
+  logic              rsp_ready = 0;
+  beat_t             rsp_data;
+  logic [ID_W-1:0]   rsp_id;
+  logic              fill_valid;
+  logic [39:6]       fill_addr;
+  beat_t             fill_data;
+  logic              fill_credit;
+  logic              wb_valid;
+  logic              wb_op;
+  logic [39:6]       wb_addr;
+  logic [1:0]        wb_sector;
+  beat_t             wb_data;
+  logic              wb_credit;
+  logic              scan_en = 0;
+  logic [39:0]       scan_in = '0;
+  logic [39:0]       scan_out;
+
+  l2c_slice dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .req_valid   (req_valid),
+    .req_ready   (req_ready),
+    .req_op      (req_op),
+    .req_addr    (req_addr),
+    .req_mask    (req_mask),
+    .req_data    (req_data),
+    .req_id      (req_id),
+    .rsp_valid   (rsp_valid),
+    .rsp_ready   (rsp_ready),
+    .rsp_data    (rsp_data),
+    .rsp_id      (rsp_id),
+    .fill_valid  (fill_valid),
+    .fill_addr   (fill_addr),
+    .fill_data   (fill_data),
+    .fill_credit (fill_credit),
+    .wb_valid    (wb_valid),
+    .wb_op       (wb_op),
+    .wb_addr     (wb_addr),
+    .wb_sector   (wb_sector),
+    .wb_data     (wb_data),
+    .wb_credit   (wb_credit),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // traffic knobs, changed by the tests
+  int          latency_min = 8;
+  int          latency_max = 40;
+  int          credit_delay_max = 2;
+  bit          out_of_order = 1;
+  int          rsp_ready_percent = 100;
+  int          issue_percent = 100;
+  logic [63:0] seed = 64'd1;
+  int          fabric_errors;
+
+  l2c_fabric_model fabric (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .fill_valid       (fill_valid),
+    .fill_addr        (fill_addr),
+    .fill_data        (fill_data),
+    .fill_credit      (fill_credit),
+    .wb_valid         (wb_valid),
+    .wb_op            (wb_op),
+    .wb_addr          (wb_addr),
+    .wb_sector        (wb_sector),
+    .wb_data          (wb_data),
+    .wb_credit        (wb_credit),
+    .latency_min      (latency_min),
+    .latency_max      (latency_max),
+    .credit_delay_max (credit_delay_max),
+    .out_of_order     (out_of_order),
+    .errors           (fabric_errors)
+  );
+
+  // bench state
+  string             test_name;
+  random_source      source;
+  longint            cycle = 0;
+  longint            cycle_limit = 400000;
+  longint            idle_deadline = 0;
+  int                errors = 0;
+  request_fifo       pending;
+  request_t          offer;
+  bit                offering = 0;
+  request_t          outstanding [logic [ID_W-1:0]];
+  line_record        lines [logic [39:7]];
+  logic [63:0]       config_regs [512];
+  logic [ID_W-1:0]   next_id = '0;
+  longint            seq = 0;
+
+  // reset and initialization
+  bit                power_on = 1;
+  bit                reset_prev = 1;
+  int                reset_edges = 0;
+  int                init_edges = 0;
+  bit                ready_seen = 0;
+  longint            first_ready_cycle = 0;
+  longint            first_accept_cycle = 0;
+  int                resets_seen = 0;
+  int                offers_at_reset = 0;
+
+  // response channel
+  bit                rsp_held = 0;
+  beat_t             held_data;
+  logic [ID_W-1:0]   held_id;
+  longint            last_progress = 0;
+
+  // figures
+  longint            worst_latency = 0;
+  int                probes = 0;
+  longint            steady_first = 0;
+  longint            steady_last = 0;
+  int                steady_count = 0;
+  longint            accepted_count = 0;
+  longint            answered_count = 0;
+  longint            memory_reads = 0;
+  longint            memory_writes = 0;
+  longint            other_sector_differs = 0;
+
+  // memory reads of each line and sector writes of each set since reset
+  int                line_reads [logic [39:7]];
+  int                set_writes [128];
+
+  // sector writes seen on wb, kept while a test asks for them
+  bit                wb_log_enable = 0;
+  wb_entry_t         wb_log [$];
+
+  // +trace=ADDR prints every event of that line
+  logic [39:7]       trace_line = '1;
+  bit                tracing = 0;
+
+  function automatic void trace(input logic [39:7] line, input string text);
+    if (tracing && line == trace_line)
+      $display("TRACE cycle %0d: %s", cycle, text);
+  endfunction
+
+  // error reporting
+  function automatic void stop_run();
+    $display("BENCH FAIL: %0d errors (%0d in the fabric model), test %s, cycle %0d",
+             errors + fabric_errors, fabric_errors, test_name, cycle);
+    $finish;
+  endfunction
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors + fabric_errors >= 12)
+      stop_run();
+  endfunction
+
+  function automatic string op_name(input logic [2:0] op);
+    /*verilator no_inline_task*/
+    case (op)
+      OP_READ: return "read";
+      OP_WRITE: return "write";
+      OP_CFG_READ: return "config read";
+      OP_CFG_WRITE: return "config write";
+      default: return $sformatf("reserved op %0d", op);
+    endcase
+  endfunction
+
+  function automatic string describe(input request_t r);
+    /*verilator no_inline_task*/
+    return $sformatf("%s id %h addr %h accepted at cycle %0d", op_name(r.op), r.id, r.addr, r.accepted);
+  endfunction
+
+  // configuration registers
+  function automatic logic [63:0] writable_bits(input int index);
+    /*verilator no_inline_task*/
+    if (index == 0)
+      return 64'h0000_0000_ffff_0001;
+    if (index >= 32 && index < 64)
+      return 64'h0000_00ff_ffff_ff80;
+    return '0;
+  endfunction
+
+  function automatic void reset_config();
+    foreach (config_regs[i])
+      config_regs[i] = '0;
+    config_regs[0] = 64'd1;
+  endfunction
+
+  // scoreboard
+  function automatic line_record line_of(input logic [39:7] line);
+    if (!lines.exists(line))
+      lines[line] = new(fabric.read_line(line));
+    return lines[line];
+  endfunction
+
+  function automatic void accept_request();
+    request_t r;
+    line_record record;
+    write_t entry;
+    int index;
+    r = offer;
+    seq++;
+    r.seq = seq;
+    r.accepted = cycle;
+    r.expected = '0;
+    index = int'(r.addr[11:3]);
+    case (r.op)
+      OP_READ: begin
+        record = line_of(r.addr[39:7]);
+        r.expected = half_of(record.current, r.addr[6]);
+      end
+      OP_WRITE: begin
+        record = line_of(r.addr[39:7]);
+        record.current = merge_beat(record.current, r.addr[6], r.mask, r.data);
+        record.written_sectors |= sectors_of(r.addr[6], r.mask);
+        entry.seq = r.seq;
+        entry.half = r.addr[6];
+        entry.mask = r.mask;
+        entry.data = r.data;
+        record.writes.push_back(entry);
+      end
+      OP_CFG_READ:
+        r.expected[63:0] = config_regs[index];
+      OP_CFG_WRITE:
+        config_regs[index] = r.data[63:0] & writable_bits(index);
+      default: ;
+    endcase
+    if (outstanding.exists(r.id))
+      fail($sformatf("bench reused id %h", r.id));
+    if (r.op == OP_READ || r.op == OP_WRITE)
+      trace(r.addr[39:7], $sformatf("accepted %s mask %h data %h", describe(r), r.mask, r.data));
+    outstanding[r.id] = r;
+    offering = 0;
+    accepted_count++;
+    if (first_accept_cycle == 0)
+      first_accept_cycle = cycle;
+  endfunction
+
+  function automatic void commit_write(input request_t r);
+    line_record record;
+    record = lines[r.addr[39:7]];
+    while (record.writes.size() > 0 && record.writes[0].seq <= r.seq) begin
+      record.committed = merge_beat(record.committed, record.writes[0].half,
+                                    record.writes[0].mask, record.writes[0].data);
+      void'(record.writes.pop_front());
+    end
+  endfunction
+
+  function automatic void report_mismatch(input request_t r, input beat_t seen);
+    int first;
+    first = -1;
+    for (int b = 0; b < 64; b++)
+      if (first < 0 && seen[8*b +: 8] != r.expected[8*b +: 8])
+        first = b;
+    fail($sformatf("%s returned wrong data: first bad byte %0d, expected %h, got %h (bytes %0d to %0d)",
+                   describe(r), first, r.expected[8*(first/8*8) +: 64], seen[8*(first/8*8) +: 64],
+                   first / 8 * 8, first / 8 * 8 + 7));
+  endfunction
+
+  function automatic void take_response();
+    request_t r;
+    longint latency;
+    if (!outstanding.exists(rsp_id)) begin
+      fail($sformatf("response with id %h, which no outstanding request has", rsp_id));
+      return;
+    end
+    r = outstanding[rsp_id];
+    outstanding.delete(rsp_id);
+    if (r.op == OP_READ || r.op == OP_WRITE)
+      trace(r.addr[39:7], $sformatf("response to %s data %h", describe(r), rsp_data));
+    if (rsp_data != r.expected)
+      report_mismatch(r, rsp_data);
+    if (r.op == OP_WRITE)
+      commit_write(r);
+    latency = cycle - r.accepted;
+    if (r.kind == KIND_PROBE) begin
+      probes++;
+      if (latency > worst_latency)
+        worst_latency = latency;
+    end
+    if (r.kind == KIND_STEADY) begin
+      if (steady_count == 0)
+        steady_first = cycle;
+      steady_last = cycle;
+      steady_count++;
+    end
+    answered_count++;
+    last_progress = cycle;
+  endfunction
+
+  // A written-back sector must be the line as it stood after a prefix of its
+  // accepted writes, and that prefix must hold every write already answered.
+  function automatic bit writeback_matches(input line_record record, input int sector, input logic [255:0] data);
+    line_t image;
+    image = record.committed;
+    if (image[256*sector +: 256] == data)
+      return 1;
+    foreach (record.writes[w]) begin
+      image = merge_beat(image, record.writes[w].half, record.writes[w].mask, record.writes[w].data);
+      if (image[256*sector +: 256] == data)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_memory_request();
+    logic [39:7] line;
+    int sector;
+    line_record record;
+    logic [255:0] selected;
+    logic [255:0] latest;
+    int first;
+    line = wb_addr[39:7];
+    trace(line, $sformatf("memory %s addr %h sector %b data %h", wb_op ? "write" : "read", {wb_addr, 6'b0}, wb_sector, wb_data));
+    if (wb_op == WB_READ) begin
+      memory_reads++;
+      line_reads[line] = line_reads.exists(line) ? line_reads[line] + 1 : 1;
+      if (!lines.exists(line))
+        fail($sformatf("memory read of line %h, which no request has touched since reset", {line, 7'b0}));
+      return;
+    end
+    memory_writes++;
+    set_writes[wb_addr[15:9]]++;
+    if (!$onehot(wb_sector))
+      return;
+    sector = 2 * int'(wb_addr[6]) + (wb_sector == 2'b10 ? 1 : 0);
+    if (wb_log_enable) begin
+      wb_entry_t entry;
+      entry.line = line;
+      entry.sector = sector;
+      wb_log.push_back(entry);
+    end
+    if (!lines.exists(line)) begin
+      fail($sformatf("writeback of line %h, which no request has touched since reset", {line, 7'b0}));
+      return;
+    end
+    record = lines[line];
+    if (!record.written_sectors[sector])
+      fail($sformatf("writeback of sector %0d of line %h, which no write has dirtied", sector, {line, 7'b0}));
+    selected = wb_data[256*(sector % 2) +: 256];
+    if (!writeback_matches(record, sector, selected)) begin
+      latest = record.current[256*sector +: 256];
+      first = 0;
+      for (int b = 31; b >= 0; b--)
+        if (latest[8*b +: 8] != selected[8*b +: 8])
+          first = b;
+      fail($sformatf("writeback of sector %0d of line %h carries data that the sector never held (bytes %0d to %0d of the sector are %h, latest %h)",
+                     sector, {line, 7'b0}, first / 8 * 8, first / 8 * 8 + 7,
+                     selected[64*(first/8) +: 64], latest[64*(first/8) +: 64]));
+    end
+
+    // the other sector of the beat is not written, so it is only counted
+    if (!writeback_matches(record, sector ^ 1, wb_data[256*(1 - sector % 2) +: 256]))
+      other_sector_differs++;
+  endfunction
+
+  function automatic logic [ID_W-1:0] fresh_id();
+    do
+      next_id++;
+    while (outstanding.exists(next_id));
+    return next_id;
+  endfunction
+
+  // port monitor, scoreboard and crossbar driver
+  always @(posedge clk) begin
+    cycle++;
+
+    if (!rst_n) begin
+      if (req_ready)
+        fail("req_ready high while rst_n is low");
+      if (req_valid)
+        offers_at_reset++;
+      if (reset_prev && (!power_on || reset_edges >= 2))
+        check_quiet("in reset");
+      if (!reset_prev)
+        resets_seen++;
+      reset_edges++;
+      reset_prev = 1;
+      pending.items.delete();
+      outstanding.delete();
+      lines.delete();
+      line_reads.delete();
+      foreach (set_writes[i])
+        set_writes[i] = 0;
+      offering = 0;
+      rsp_held = 0;
+      init_edges = 0;
+      ready_seen = 0;
+      first_accept_cycle = 0;
+      reset_config();
+      req_valid <= 0;
+      rsp_ready <= source.chance(rsp_ready_percent);
+    end else begin
+      if (reset_prev && (!power_on || reset_edges >= 2))
+        check_quiet("at the first edge after reset");
+      if (reset_prev)
+        power_on = 0;
+      reset_prev = 0;
+      reset_edges = 0;
+
+      // initialization after reset
+      if (!ready_seen) begin
+        init_edges++;
+        if (req_ready) begin
+          ready_seen = 1;
+          first_ready_cycle = cycle;
+          if (init_edges <= 128)
+            fail($sformatf("req_ready high %0d cycles after reset, before the tag and state storage can be cleared",
+                           init_edges));
+        end else if (init_edges > 1000) begin
+          fail("req_ready still low 1000 cycles after reset");
+          stop_run();
+        end
+      end
+
+      // response channel
+      if (rsp_held && (!rsp_valid || rsp_data != held_data || rsp_id != held_id))
+        fail($sformatf("response id %h changed or dropped before rsp_ready", held_id));
+      if (rsp_valid && rsp_ready)
+        take_response();
+      rsp_held = rsp_valid && !rsp_ready;
+      held_data = rsp_data;
+      held_id = rsp_id;
+
+      if (fill_valid)
+        trace(fill_addr[39:7], $sformatf("fill half %0d data %h", fill_addr[6], fill_data));
+
+      // memory channel
+      if (wb_valid)
+        check_memory_request();
+
+      // request channel
+      if (req_valid && req_ready)
+        accept_request();
+
+      // next offer, held until accepted
+      if (!offering && pending.items.size() > 0 && source.chance(issue_percent)) begin
+        offer = pending.items.pop_front();
+        offer.id = fresh_id();
+        offering = 1;
+      end
+      req_valid <= offering;
+      req_op <= offer.op;
+      req_addr <= offer.addr;
+      req_mask <= offer.mask;
+      req_data <= offer.data;
+      req_id <= offer.id;
+      rsp_ready <= source.chance(rsp_ready_percent);
+
+      // watchdogs
+      if (outstanding.size() == 0)
+        last_progress = cycle;
+      else if (cycle - last_progress > 6000) begin
+        fail($sformatf("no response for 6000 cycles with %0d requests outstanding", outstanding.size()));
+        list_outstanding();
+        stop_run();
+      end
+    end
+
+    if (fabric_errors >= 12)
+      stop_run();
+    if (idle_deadline != 0 && cycle > idle_deadline) begin
+      fail($sformatf("%0d requests still outstanding after the test waited for all", outstanding.size()));
+      list_outstanding();
+      stop_run();
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("run did not end within %0d cycles", cycle_limit));
+      stop_run();
+    end
+  end
+
+  // outputs driven at an edge where rst_n was low must be idle
+  function automatic void check_quiet(input string when);
+    if (rsp_valid)
+      fail($sformatf("rsp_valid high %s", when));
+    if (wb_valid)
+      fail($sformatf("wb_valid high %s", when));
+    if (fill_credit)
+      fail($sformatf("fill_credit high %s", when));
+  endfunction
+
+  function automatic void list_outstanding();
+    int shown;
+    shown = 0;
+    foreach (outstanding[id])
+      if (shown < 8) begin
+        $display("  outstanding: %s", describe(outstanding[id]));
+        shown++;
+      end
+  endfunction
+
+  // sequencing; the tests act at the falling edge
+  task automatic settle(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic throttle(input int depth);
+    while (pending.items.size() >= depth)
+      @(negedge clk);
+  endtask
+
+  // the monitor enforces the deadline
+  task automatic wait_idle(input int limit = 30000);
+    idle_deadline = cycle + limit;
+    while (pending.items.size() > 0 || offering || outstanding.size() > 0)
+      @(negedge clk);
+    idle_deadline = 0;
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (!ready_seen || !rst_n) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("req_ready never rose after reset");
+        stop_run();
+      end
+    end
+  endtask
+
+  // Idle means no request outstanding and nothing left in the fabric, after
+  // which every fill credit and memory request credit must be back.
+  task automatic drain();
+    int waited;
+    wait_idle();
+    settle(40);
+    waited = 0;
+    while (!fabric.idle()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 5000) begin
+        fail("the fabric model still has reads or credits pending at the end");
+        stop_run();
+      end
+    end
+    settle(40);
+    if (fabric.fill_credits != FILL_CREDITS)
+      fail($sformatf("slice holds %0d fill credits when idle", FILL_CREDITS - fabric.fill_credits));
+    if (fabric.slice_credits != WB_CREDITS)
+      fail($sformatf("memory request credits at %0d when idle, expected %0d", fabric.slice_credits, WB_CREDITS));
+    if (outstanding.size() > 0)
+      fail("requests outstanding after the drain");
+  endtask
+
+  task automatic reset_slice(input int cycles);
+    rst_n = 0;
+    settle(cycles);
+    rst_n = 1;
+  endtask
+
+  // reads of every line touched since reset, both halves
+  task automatic read_back();
+    logic [39:7] keys [$];
+    foreach (lines[line])
+      keys.push_back(line);
+    foreach (keys[k]) begin
+      throttle(8);
+      pending.read({keys[k], 7'h00});
+      pending.read({keys[k], 7'h40});
+    end
+    wait_idle();
+  endtask
+
+  // random traffic
+  function automatic line_t current_line(input logic [39:7] line);
+    if (lines.exists(line))
+      return lines[line].current;
+    return fabric.read_line(line);
+  endfunction
+
+  // one window over a line, a super-block, a whole tag or everything
+  task automatic random_window(input int tags [$], input int sets [$]);
+    logic [39:0] base;
+    logic [63:0] mask;
+    int window;
+    window = source.below(16);
+    base = source.data_addr(tags[source.below(tags.size())], sets[source.below(sets.size())], source.below(4), 0);
+    case (source.below(5))
+      0: mask = 64'h0000_00ff_ffff_ff80;
+      1: mask = 64'h0000_00ff_ffff_fe00;
+      2: mask = 64'h0000_00ff_ffff_0000;
+      3: mask = 64'h0000_00ff_ffff_ff80 & source.next();
+      default: mask = '0;
+    endcase
+    pending.config_write(256 + 16 * window, {24'b0, base[39:7], 7'b0});
+    pending.config_write(264 + 16 * window, mask);
+  endtask
+
+  task automatic random_config(input int tags [$], input int sets [$]);
+    logic [63:0] control;
+    case (source.below(6))
+      0: begin
+        control = '0;
+        control[0] = source.chance(70);
+        control[31:16] = source.chance(50) ? 16'(source.next()) : 16'h0;
+        pending.config_write(0, control | (source.next() & 64'hffff_ffff_0000_fffe));
+      end
+      1, 2: random_window(tags, sets);
+      3: pending.config_read(0);
+      4: pending.config_read(256 + 8 * source.below(32));
+      default: pending.config_read(8 * source.below(512));
+    endcase
+  endtask
+
+  // One process generates all random traffic, and the tests hand it their
+  // settings. This keeps a single copy of the generator in the compiled bench.
+  int                traffic_count;
+  int                traffic_tags [$];
+  int                traffic_sets [$];
+  int                traffic_write_percent;
+  int                traffic_config_percent;
+  int                traffic_reset_at;
+  int                traffic_reset_cycles;
+  bit                traffic_busy = 0;
+
+  // With reset_at set, rst_n falls at an edge where a request is offered,
+  // after that many requests, and the traffic goes on after the reset.
+  task automatic random_traffic(input int count, input int tags [$], input int sets [$],
+                                input int write_percent, input int config_percent,
+                                input int reset_at = -1, input int reset_cycles = 1);
+    traffic_count = count;
+    traffic_tags = tags;
+    traffic_sets = sets;
+    traffic_write_percent = write_percent;
+    traffic_config_percent = config_percent;
+    traffic_reset_at = reset_at;
+    traffic_reset_cycles = reset_cycles;
+    traffic_busy = 1;
+    wait (!traffic_busy);
+  endtask
+
+  initial begin : traffic
+    logic [39:0] addr;
+    int pick;
+    int offers_before;
+    forever begin
+      wait (traffic_busy);
+      for (int n = 0; n < traffic_count; n++) begin
+        throttle(4);
+        if (n == traffic_reset_at) begin
+          while (!req_valid)
+            @(negedge clk);
+          offers_before = offers_at_reset;
+          reset_slice(traffic_reset_cycles);
+          if (offers_at_reset == offers_before)
+            fail("bench did not offer a request at the edge where reset fell");
+        end
+        pick = source.below(100);
+        addr = source.data_addr(traffic_tags[source.below(traffic_tags.size())],
+                                traffic_sets[source.below(traffic_sets.size())],
+                                source.below(4), source.below(2));
+        if (pick < traffic_config_percent)
+          random_config(traffic_tags, traffic_sets);
+        else if (pick < traffic_config_percent + 1)
+          pending.reserved();
+        else if (pick < traffic_config_percent + 1 + traffic_write_percent)
+          pending.write(addr, source.write_mask(), source.write_data(addr[6], current_line(addr[39:7])));
+        else
+          pending.read(addr);
+      end
+      traffic_busy = 0;
+    end
+  end
+
+  // address pools
+  typedef int int_queue_t [$];
+
+  function automatic int_queue_t span(input int first, input int count, input int step = 1);
+    /*verilator no_inline_task*/
+    int_queue_t list;
+    for (int i = 0; i < count; i++)
+      list.push_back(first + i * step);
+    return list;
+  endfunction
+
+  // tests
+
+  task automatic test_workload();
+    int tags [$];
+    int sets [$];
+    logic [39:0] addr;
+
+    // warm a working set of 32 sets, one super-block each, some lines written
+    latency_min = 20;
+    latency_max = 60;
+    credit_delay_max = 1;
+    for (int set = 0; set < 32; set++)
+      for (int line = 0; line < 4; line++)
+        for (int half = 0; half < 2; half++) begin
+          throttle(8);
+          addr = source.data_addr(24'h00a5c, set, line, half);
+          if ((set + line) % 4 == 0)
+            pending.write(addr, source.write_mask(), source.write_data(addr[6], current_line(addr[39:7])));
+          else
+            pending.read(addr);
+        end
+    wait_idle();
+
+    // isolated hits, every bank and both halves
+    for (int probe = 0; probe < 16; probe++) begin
+      wait_idle();
+      settle(6);
+      pending.read(source.data_addr(24'h00a5c, probe * 5 % 32, probe % 4, probe / 8), KIND_PROBE);
+    end
+    wait_idle();
+    settle(6);
+
+    // steady hits, one per cycle, rotating over the banks
+    for (int n = 0; n < 2400; n++) begin
+      throttle(16);
+      pending.read(source.data_addr(24'h00a5c, n % 32, (n / 32) % 4, (n / 128) % 2), KIND_STEADY);
+    end
+    wait_idle();
+
+    // mixed traffic with misses and writebacks
+    tags = span(24'h00a5c, 3, 24'h101);
+    sets = span(0, 32);
+    random_traffic(800, tags, sets, 30, 0);
+    drain();
+
+    $display("FIGURE hit_bytes_per_cycle %0.2f",
+             64.0 * steady_count / real'(steady_last - steady_first + 1));
+    $display("FIGURE hit_latency_cycles %0d", worst_latency);
+    $display("FIGURE cycles %0d", cycle);
+    if (steady_count < 2000)
+      fail($sformatf("only %0d steady hit beats measured", steady_count));
+    if (probes != 16)
+      fail($sformatf("only %0d latency probes answered", probes));
+  endtask
+
+  task automatic test_random(input int shape);
+    int tags [$];
+    int sets [$];
+    latency_min = 2;
+    latency_max = 90;
+    credit_delay_max = 6;
+    out_of_order = 1;
+    rsp_ready_percent = 85;
+    issue_percent = 90;
+    if (shape == 0) begin
+      tags = span(24'h01234, 5, 24'h11);
+      sets = span(3, 8, 9);
+    end else begin
+      tags = span(24'h7ff00, 9, 24'h3);
+      sets = span(66, 2, 1);
+    end
+    random_traffic(shape == 0 ? 700 : 550, tags, sets, 40, 4);
+    rsp_ready_percent = 100;
+    issue_percent = 100;
+    latency_min = 1;
+    latency_max = 12;
+    random_traffic(shape == 0 ? 700 : 550, tags, sets, 50, 2);
+    wait_idle();
+    read_back();
+    drain();
+  endtask
+
+  // both halves of the lines that one pass of test_encodings stores
+  task automatic read_pass(input int pass);
+    for (int bank = 0; bank < 4; bank++)
+      for (int e = 0; e < 9; e++)
+        for (int half = 0; half < 2; half++) begin
+          throttle(8);
+          pending.read(source.data_addr(24'h0e000 + pass * 4 + e / 4, 40 + bank, e % 4, half));
+          pending.read(source.data_addr(24'h0f000 + pass * 4 + e / 4, 48 + bank, e % 4, half));
+        end
+    wait_idle();
+  endtask
+
+  task automatic test_encodings();
+    logic [3:0] encodings [9] = '{ENC_ZERO, ENC_REP8, ENC_B8D1, ENC_B8D2, ENC_B8D4, ENC_B4D1, ENC_B4D2, ENC_B2D1, ENC_RAW};
+    line_t image;
+    int set;
+    int line;
+    latency_min = 4;
+    latency_max = 30;
+
+    for (int pass = 0; pass < 3; pass++) begin
+      // pass 1 stores everything uncompressed, pass 2 through a window
+      if (pass == 1)
+        pending.config_write(0, 64'h0);
+      if (pass == 2) begin
+        pending.config_write(256, {24'b0, 24'h0e008, 16'b0});
+        pending.config_write(264, 64'h0000_00ff_fffe_0000);
+        pending.config_write(272, {24'b0, 24'h0f008, 16'b0});
+        pending.config_write(280, 64'h0000_00ff_ffff_0000);
+        pending.config_write(0, 64'h0003_0001);
+      end
+
+      // each encoding in every bank, written whole and read back as hits
+      for (int bank = 0; bank < 4; bank++) begin
+        set = 40 + bank;
+        for (int e = 0; e < 9; e++) begin
+          image = source.make_line(encodings[e]);
+          line = e % 4;
+          throttle(8);
+          pending.write(source.data_addr(24'h0e000 + pass * 4 + e / 4, set, line, 0), '1, image[511:0]);
+          pending.write(source.data_addr(24'h0e000 + pass * 4 + e / 4, set, line, 1), '1, image[1023:512]);
+          pending.read(source.data_addr(24'h0e000 + pass * 4 + e / 4, set, line, 0));
+          pending.read(source.data_addr(24'h0e000 + pass * 4 + e / 4, set, line, 1));
+        end
+      end
+      wait_idle();
+
+      // fills of each encoding from memory
+      for (int bank = 0; bank < 4; bank++)
+        for (int e = 0; e < 9; e++) begin
+          logic [39:0] addr;
+          addr = source.data_addr(24'h0f000 + pass * 4 + e / 4, 48 + bank, e % 4, 0);
+          fabric.preset_line(addr[39:7], source.make_line(encodings[e]));
+          throttle(8);
+          pending.read(addr);
+          pending.read(addr | 40'h40);
+        end
+      wait_idle();
+
+      // evict both groups with clean super-blocks, then read everything again
+      for (int other = 0; other < 6; other++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          pending.read(source.data_addr(24'h0d000 + 16 * pass + other, 40 + bank, other % 4, 0));
+          pending.read(source.data_addr(24'h0d000 + 16 * pass + other, 48 + bank, other % 4, 0));
+        end
+        wait_idle();
+      end
+      read_pass(pass);
+
+      // partial writes to the compressed lines, then another round of evictions
+      if (pass == 0) begin
+        for (int bank = 0; bank < 4; bank++)
+          for (int e = 0; e < 9; e++) begin
+            logic [39:0] addr;
+            throttle(8);
+            addr = source.data_addr(24'h0f000 + pass * 4 + e / 4, 48 + bank, e % 4, source.below(2));
+            pending.write(addr, source.write_mask(), source.write_data(addr[6], current_line(addr[39:7])));
+          end
+        wait_idle();
+        for (int other = 8; other < 14; other++) begin
+          for (int bank = 0; bank < 4; bank++)
+            pending.read(source.data_addr(24'h0d000 + 16 * pass + other, 48 + bank, other % 4, 1));
+          wait_idle();
+        end
+        read_pass(pass);
+      end
+    end
+    pending.config_write(0, 64'h1);
+    drain();
+  endtask
+
+  // a write beat that keeps the line in the same number of segments
+  function automatic void keeping_write(input logic [39:0] addr, output logic [MASK_W-1:0] mask, output beat_t data);
+    line_t image;
+    line_t merged;
+    int word;
+    image = lines[addr[39:7]].current;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      word = source.below(8);
+      data = half_of(image, addr[6]);
+      data[64*word +: 64] = data[64*word +: 64] + 64'(source.range(1, 40));
+      mask = '0;
+      mask[8*word +: 8] = 8'hff;
+      merged = merge_beat(image, addr[6], mask, data);
+      if (enc_segments(best_encoding(merged, 0)) == enc_segments(best_encoding(image, 0)) && merged != image)
+        return;
+    end
+    fail("bench found no write that keeps the line's size");
+  endfunction
+
+  // sixteen lines of one set, each of a given encoding, read into the cache
+  task automatic fill_set(input int tag, input int set, input logic [3:0] encoding, input int zero_line);
+    logic [39:0] addr;
+    for (int block = 0; block < 4; block++)
+      for (int line = 0; line < 4; line++) begin
+        addr = source.data_addr(tag + block, set, line, 0);
+        fabric.preset_line(addr[39:7], (block * 4 + line == zero_line) ? '0 : source.make_line(encoding));
+        throttle(8);
+        pending.read(addr);
+      end
+    wait_idle();
+  endtask
+
+  task automatic test_partial();
+    logic [39:0] addr;
+    logic [MASK_W-1:0] mask;
+    beat_t data;
+    int tag;
+    latency_min = 6;
+    latency_max = 40;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      tag = 24'h20000 + 16 * bank;
+
+      // a full set: sixteen lines of two segments
+      fill_set(tag, 20 + bank, ENC_B8D2, -1);
+
+      // small changes that keep the size
+      for (int n = 0; n < 4; n++) begin
+        addr = source.data_addr(tag + n, 20 + bank, n, n % 2);
+        keeping_write(addr, mask, data);
+        pending.write(addr, mask, data);
+        wait_idle();
+        pending.read(addr);
+      end
+      wait_idle();
+
+      // grow in the full set, with reads of the other lines queued right behind
+      addr = source.data_addr(tag + 1, 20 + bank, 2, 0);
+      pending.write(addr, '1, source.beat());
+      for (int block = 0; block < 4; block++)
+        for (int line = 0; line < 4; line++) begin
+          pending.read(source.data_addr(tag + block, 20 + bank, line, 0));
+          pending.read(source.data_addr(tag + block, 20 + bank, line, 1));
+        end
+      wait_idle();
+
+      // shrink to a zero line, and from uncompressed to one segment
+      pending.write(source.data_addr(tag + 2, 20 + bank, 1, 0), '1, '0);
+      pending.write(source.data_addr(tag + 2, 20 + bank, 1, 1), '1, '0);
+      pending.read(source.data_addr(tag + 2, 20 + bank, 1, 1));
+      data = half_of(source.make_line(ENC_REP8), 0);
+      pending.write(source.data_addr(tag + 1, 20 + bank, 2, 0), '1, data);
+      pending.write(source.data_addr(tag + 1, 20 + bank, 2, 1), '1, data);
+      pending.read(source.data_addr(tag + 1, 20 + bank, 2, 0));
+      wait_idle();
+
+      // grow a zero line to one, then three, then four segments, back to back
+      addr = source.data_addr(tag + 2, 20 + bank, 1, 0);
+      data = '0;
+      data[7:0] = 8'h5;
+      pending.write(addr, 64'h1, data);
+      pending.write(addr, 64'hffff_ff00, {256'b0, 64'h1234_5678_9abc_def0 + 64'h1234_5678, 64'h1234_5678_9abc_def0 + 64'h1234,
+                                  64'h1234_5678_9abc_def0, 64'h0});
+      pending.write(addr | 40'h40, 64'hffff_0000_0000_0000, source.beat());
+      pending.read(addr);
+      pending.read(addr | 40'h40);
+      wait_idle();
+
+      // six lines of a nearly full set grow to four segments, all in flight at once
+      fill_set(tag + 8, 24 + bank, ENC_B8D2, 5);
+      pending.write(source.data_addr(tag + 8, 24 + bank, 0, 0), '1, source.beat());
+      pending.write(source.data_addr(tag + 8, 24 + bank, 1, 1), '1, source.beat());
+      pending.write(source.data_addr(tag + 9, 24 + bank, 0, 0), '1, source.beat());
+      pending.write(source.data_addr(tag + 10, 24 + bank, 3, 1), '1, source.beat());
+      pending.write(source.data_addr(tag + 11, 24 + bank, 1, 0), source.next(), source.beat());
+      pending.write(source.data_addr(tag + 9, 24 + bank, 1, 0), '1, source.beat());
+      for (int block = 0; block < 4; block++)
+        for (int line = 0; line < 4; line++)
+          pending.read(source.data_addr(tag + 8 + block, 24 + bank, line, source.below(2)));
+      wait_idle();
+    end
+
+    // a code 3 line that grows to code 4 when word 3 is written, and
+    // thirty-two 4-byte counters in code 6
+    begin
+      line_t example;
+      line_t counters;
+      logic [39:0] example_addr;
+      logic [39:0] counters_addr;
+      for (int w = 0; w < 14; w++)
+        example[64*w +: 64] = 64'h0000_0040_0000_1000 + 64'(8 * w);
+      example[64*14 +: 64] = 64'd5;
+      example[64*15 +: 64] = -64'sd2;
+      for (int e = 0; e < 32; e++)
+        counters[32*e +: 32] = 32'h1234_5600 + 32'(e);
+      if (best_encoding(example, 0) != ENC_B8D1 || best_encoding(counters, 0) != ENC_B4D1
+          || best_encoding(merge_beat(example, 0, 64'hff00_0000, {256'b0, 64'h0000_0040_0000_2234, 192'b0}), 0) != ENC_B8D2)
+        fail("bench encoder picks the wrong code for the example lines");
+      example_addr = source.data_addr(24'h2f000, 28, 0, 0);
+      counters_addr = source.data_addr(24'h2f000, 28, 1, 0);
+      fabric.preset_line(example_addr[39:7], example);
+      fabric.preset_line(counters_addr[39:7], counters);
+      pending.read(example_addr);
+      pending.read(counters_addr | 40'h40);
+      pending.write(example_addr, 64'hff00_0000, {256'b0, 64'h0000_0040_0000_2234, 192'b0});
+      pending.read(example_addr);
+      pending.read(example_addr | 40'h40);
+      pending.write(counters_addr | 40'h40, 64'h0f00, {416'b0, 32'h1234_5703, 64'b0});
+      pending.read(counters_addr | 40'h40);
+      wait_idle();
+    end
+
+    // the same sets under random partial writes
+    begin
+      int tags [$];
+      int sets [$];
+      tags = span(24'h20000, 12, 1);
+      sets = span(20, 8);
+      latency_min = 2;
+      latency_max = 20;
+      random_traffic(300, tags, sets, 60, 0);
+    end
+    wait_idle();
+    read_back();
+    drain();
+  endtask
+
+  task automatic test_conflict();
+    int tags [$];
+    int sets [$];
+    logic [39:0] addr;
+    logic [MASK_W-1:0] mask;
+
+    // more misses in one set than it has ways, fills slower than the requests
+    latency_min = 150;
+    latency_max = 200;
+    for (int block = 0; block < 6; block++)
+      pending.read(source.data_addr(24'h30000 + block, 5, 0, 0));
+    for (int block = 0; block < 6; block++)
+      pending.read(source.data_addr(24'h30000 + block, 5, 1, 1));
+    wait_idle();
+
+    // the same with write misses, and with dirty ways in the set
+    for (int block = 0; block < 6; block++)
+      pending.write(source.data_addr(24'h30010 + block, 6, block % 4, 0), source.write_mask(), source.beat());
+    wait_idle();
+    for (int block = 0; block < 6; block++)
+      pending.read(source.data_addr(24'h30020 + block, 6, 2, 1));
+    for (int block = 0; block < 6; block++)
+      pending.read(source.data_addr(24'h30010 + block, 6, block % 4, 0));
+    wait_idle();
+
+    // a fifth super-block while four are pinned by misses, in every bank
+    latency_min = 120;
+    latency_max = 120;
+    for (int bank = 0; bank < 4; bank++)
+      for (int block = 0; block < 5; block++)
+        pending.read(source.data_addr(24'h30040 + block, 8 + bank, block % 4, block % 2));
+    wait_idle();
+
+    // read, write, read to one line during its miss
+    latency_min = 100;
+    latency_max = 140;
+    for (int n = 0; n < 4; n++) begin
+      addr = source.data_addr(24'h30080 + n, 9 + 4 * n, n, 0);
+      mask = source.write_mask();
+      if (n % 2 == 1)
+        pending.write(addr, mask, source.beat());
+      pending.read(addr);
+      pending.write(addr, mask, source.beat());
+      pending.read(addr);
+      pending.write(addr | 40'h40, source.write_mask(), source.beat());
+      pending.read(addr | 40'h40);
+      pending.write(addr, source.write_mask(), source.beat());
+      pending.read(addr);
+      pending.read(source.data_addr(24'h30080 + n, 9 + 4 * n, (n + 1) % 4, 1));
+      pending.write(source.data_addr(24'h30080 + n, 9 + 4 * n, (n + 2) % 4, 0), source.write_mask(), source.beat());
+      pending.read(addr | 40'h40);
+    end
+    wait_idle();
+
+    // back-to-back requests to one set, with fills and grants arriving close behind
+    latency_min = 1;
+    latency_max = 6;
+    tags = span(24'h30100, 6, 1);
+    sets = span(13, 1);
+    random_traffic(250, tags, sets, 55, 0);
+    sets = span(77, 1);
+    rsp_ready_percent = 70;
+    random_traffic(250, tags, sets, 55, 0);
+    wait_idle();
+    read_back();
+    drain();
+  endtask
+
+  function automatic void check_dirty_log(input logic [39:7] line, input logic [3:0] dirty);
+    string expected;
+    string seen;
+    expected = "";
+    seen = "";
+    for (int s = 0; s < 4; s++)
+      if (dirty[s])
+        expected = {expected, $sformatf(" %0d", s)};
+    foreach (wb_log[w])
+      if (wb_log[w].line == line)
+        seen = {seen, $sformatf(" %0d", wb_log[w].sector)};
+    if (seen != expected)
+      fail($sformatf("eviction of line %h wrote sectors [%s ], expected exactly [%s ] in this order",
+                     {line, 7'b0}, seen, expected));
+  endfunction
+
+  task automatic test_saturate();
+    logic [39:0] addr;
+    logic [39:0] block_addr;
+    beat_t data;
+
+    // more misses than MSHRs, back to back, over all banks
+    latency_min = 200;
+    latency_max = 260;
+    for (int n = 0; n < 48; n++)
+      pending.read(source.data_addr(24'h40000 + n / 16, n % 16, n % 4, n % 2));
+    wait_idle();
+
+    // write misses and hits that fill the write buffers of one bank
+    latency_min = 60;
+    latency_max = 120;
+    for (int n = 0; n < 32; n++) begin
+      addr = source.data_addr(24'h40000 + n % 5, 4 * (n % 4), (n / 4) % 4, n % 2);
+      pending.write(addr, source.write_mask(), source.write_data(addr[6], current_line(addr[39:7])));
+    end
+    for (int n = 0; n < 24; n++) begin
+      addr = source.data_addr(24'h40000 + n % 3, 4 * (n % 8), n % 4, 0);
+      if (n % 3 == 0)
+        pending.read(addr);
+      else
+        pending.write(addr, source.write_mask(), source.beat());
+    end
+    wait_idle();
+
+    // writebacks with credits returned slowly while misses keep coming
+    credit_delay_max = 40;
+    latency_min = 20;
+    latency_max = 80;
+    for (int n = 0; n < 60; n++) begin
+      addr = source.data_addr(24'h40100 + n % 10, 4 * (n % 3), n % 4, n % 2);
+      pending.write(addr, source.write_mask(), source.beat());
+    end
+    wait_idle();
+    credit_delay_max = 2;
+
+    // eviction with partial dirty masks: each dirty sector once, in order, clean ones never
+    latency_min = 10;
+    latency_max = 30;
+    wb_log.delete();
+    wb_log_enable = 1;
+    block_addr = source.data_addr(24'h41000, 70, 0, 0);
+    data = source.beat();
+    pending.write(block_addr, 64'h8, data);
+    pending.write(block_addr | 40'h40, 64'h400, data);
+    pending.write(block_addr | 40'h080 | 40'h40, 64'h100_0000_0000, data);
+    pending.write(block_addr | 40'h100, '1, data);
+    pending.write(block_addr | 40'h100 | 40'h40, '1, source.beat());
+    pending.write(block_addr | 40'h180, '0, data);
+    pending.write(block_addr | 40'h180 | 40'h40, '0, data);
+    pending.read(block_addr | 40'h180);
+    wait_idle();
+    for (int other = 1; other <= 8; other++) begin
+      pending.read(source.data_addr(24'h41000 + other, 70, 0, 0));
+      pending.read(source.data_addr(24'h41000 + other, 70, 3, 1));
+      wait_idle();
+    end
+    drain();
+    check_dirty_log(block_addr[39:7], 4'b0101);
+    check_dirty_log(block_addr[39:7] + 33'd1, 4'b1000);
+    check_dirty_log(block_addr[39:7] + 33'd2, 4'b1111);
+    check_dirty_log(block_addr[39:7] + 33'd3, 4'b0000);
+    if (line_reads[block_addr[39:7] + 33'd3] != 1)
+      fail($sformatf("line %h read from memory %0d times; a write with an empty mask must still allocate it",
+                     {block_addr[39:7] + 33'd3, 7'b0}, line_reads[block_addr[39:7] + 33'd3]));
+    wb_log_enable = 0;
+    for (int line = 0; line < 4; line++) begin
+      pending.read(block_addr | 40'(line << 7));
+      pending.read(block_addr | 40'(line << 7) | 40'h40);
+    end
+    wait_idle();
+    read_back();
+    drain();
+  endtask
+
+  task automatic test_config();
+    int tags [$];
+    int sets [$];
+    logic [63:0] value;
+
+    // reset values, then every register written and read back
+    for (int offset = 0; offset < 4096; offset += (offset < 512 ? 8 : 504))
+      pending.config_read(offset);
+    wait_idle();
+    for (int offset = 0; offset < 512; offset += 8) begin
+      pending.config_write(offset, source.next());
+      pending.config_read(offset);
+    end
+    pending.config_write(4088, source.next());
+    pending.config_read(4088);
+    pending.config_write(0, 64'hffff_ffff_ffff_ffff);
+    pending.config_read(0);
+    wait_idle();
+
+    // writes and reads back to back on one register
+    for (int n = 0; n < 16; n++) begin
+      value = source.next();
+      pending.config_read(256 + 8 * n);
+      pending.config_write(256 + 8 * n, value);
+      pending.config_read(256 + 8 * n);
+      pending.config_write(256 + 8 * n, ~value);
+      pending.config_read(256 + 8 * n);
+    end
+    wait_idle();
+
+    // windows and compression enable changing under data traffic
+    pending.config_write(0, 64'h1);
+    latency_min = 2;
+    latency_max = 50;
+    tags = span(24'h50000, 4, 1);
+    sets = span(30, 8, 1);
+    for (int round = 0; round < 4; round++) begin
+      random_traffic(150, tags, sets, 45, 12);
+      pending.config_write(0, round % 2 == 0 ? 64'h0 : 64'hffff_0001);
+      random_traffic(100, tags, sets, 45, 0);
+    end
+    for (int n = 0; n < 32; n++)
+      pending.reserved();
+    wait_idle();
+    read_back();
+    for (int offset = 0; offset < 512; offset += 8)
+      pending.config_read(offset);
+    wait_idle();
+
+    // storage under each setting, seen through the capacity of a fresh set
+    pending.config_write(0, 64'h1);
+    capacity_case(100, 0);
+    pending.config_write(256 + 16 * 5, {24'b0, 24'h58000, 7'd101, 9'b0});
+    pending.config_write(264 + 16 * 5, 64'h0000_00ff_fffc_fe00);
+    pending.config_write(0, 64'h1 | (64'h1 << 21));
+    capacity_case(101, 1);
+    capacity_case(102, 0);
+    pending.config_write(256 + 16 * 5, {24'b0, 24'h58000, 7'd103, 9'b0});
+    pending.config_write(256 + 16 * 6, {24'b0, 24'h58000, 7'd3, 9'b0});
+    pending.config_write(264 + 16 * 6, 64'h0000_00ff_fffc_fe00);
+    pending.config_write(0, 64'h1 | (64'h1 << 22));
+    capacity_case(103, 0);
+    pending.config_write(0, 64'h0);
+    capacity_case(104, 1);
+    pending.config_write(0, 64'h1);
+    capacity_case(105, 0);
+    drain();
+  endtask
+
+  // Sixteen zero lines of four super-blocks fit a set in no segments when
+  // compressed and need 64 of its 32 when not, so only then are dirty ones
+  // written back. The lines are zero in memory too, so that no write makes
+  // a line grow on its way.
+  task automatic capacity_case(input int set, input bit uncompressed);
+    logic [39:0] addr;
+    int writes_before;
+    writes_before = set_writes[set];
+    for (int block = 0; block < 4; block++)
+      for (int line = 0; line < 4; line++) begin
+        addr = source.data_addr(24'h58000 + block, set, line, 0);
+        fabric.preset_line(addr[39:7], '0);
+        pending.write(addr, '1, '0);
+        pending.write(addr | 40'h40, '1, '0);
+      end
+    wait_idle();
+    for (int block = 0; block < 4; block++)
+      for (int line = 0; line < 4; line++) begin
+        pending.read(source.data_addr(24'h58000 + block, set, line, 0));
+        pending.read(source.data_addr(24'h58000 + block, set, line, 1));
+      end
+    wait_idle();
+    if (uncompressed && set_writes[set] == writes_before)
+      fail($sformatf("set %0d kept sixteen dirty lines that the configuration stores uncompressed", set));
+    if (!uncompressed && set_writes[set] != writes_before)
+      fail($sformatf("set %0d wrote back %0d sectors of sixteen zero lines that the configuration stores compressed",
+                     set, set_writes[set] - writes_before));
+  endtask
+
+  task automatic test_backpressure();
+    int tags [$];
+    int sets [$];
+    rsp_ready_percent = 30;
+    credit_delay_max = 40;
+    latency_min = 1;
+    latency_max = 300;
+    out_of_order = 1;
+    tags = span(24'h60000, 6, 1);
+    sets = span(0, 12, 11);
+    random_traffic(420, tags, sets, 45, 3);
+    rsp_ready_percent = 5;
+    random_traffic(120, tags, sets, 45, 3);
+    rsp_ready_percent = 60;
+    latency_min = 1;
+    latency_max = 3;
+    random_traffic(250, tags, sets, 45, 3);
+    wait_idle();
+    rsp_ready_percent = 50;
+    read_back();
+    drain();
+  endtask
+
+  // Resets during traffic. The slice may lose what it held, so the scoreboard
+  // starts again from the fabric's memory after each one.
+  task automatic test_reset();
+    int tags [$];
+    int sets [$];
+    tags = span(24'h70000, 5, 1);
+    sets = span(0, 8, 5);
+    latency_min = 2;
+    latency_max = 60;
+    credit_delay_max = 8;
+
+    issue_percent = 100;
+    for (int round = 0; round < 4; round++) begin
+      rsp_ready_percent = round % 2 == 0 ? 100 : 40;
+      // Traffic with a reset at an edge where a request is offered. The
+      // requests queued during initialization go in at the first ready edge.
+      random_traffic(220, tags, sets, 50, 3, 120 + 29 * round, round == 1 ? 1 : 1 + 3 * round);
+      wait_idle();
+      if (first_accept_cycle != first_ready_cycle)
+        fail($sformatf("first request after reset taken at cycle %0d, req_ready first high at cycle %0d",
+                       first_accept_cycle, first_ready_cycle));
+      pending.config_read(0);
+      random_traffic(60, tags, sets, 50, 3);
+      wait_idle();
+      if (round % 2 == 1)
+        read_back();
+    end
+
+    // a reset while the slice is idle and a request is offered
+    rsp_ready_percent = 100;
+    pending.read(source.data_addr(tags[0], sets[0], 0, 0));
+    while (!req_valid)
+      @(negedge clk);
+    reset_slice(1);
+    pending.read(source.data_addr(tags[0], sets[0], 0, 0));
+    wait_ready();
+    wait_idle();
+
+    // a reset while a response waits for rsp_ready
+    rsp_ready_percent = 0;
+    for (int n = 0; n < 6; n++)
+      pending.read(source.data_addr(tags[n % 5], sets[n], n % 4, 1));
+    while (!rsp_valid)
+      @(negedge clk);
+    settle(3);
+    reset_slice(3);
+    rsp_ready_percent = 100;
+    wait_ready();
+    wait_idle();
+
+    // fills outstanding across a reset, with memory slower than reset and initialization
+    latency_min = 400;
+    latency_max = 450;
+    credit_delay_max = 60;
+    for (int n = 0; n < 12; n++)
+      pending.read(source.data_addr(24'h71000 + n, n, n % 4, 0));
+    for (int n = 0; n < 6; n++)
+      pending.write(source.data_addr(24'h71100 + n, n, n % 4, 1), '1, source.beat());
+    settle(60);
+    reset_slice(2);
+    latency_min = 2;
+    latency_max = 30;
+    credit_delay_max = 2;
+    for (int n = 0; n < 12; n++)
+      pending.read(source.data_addr(24'h71000 + n, n, n % 4, 0));
+    wait_ready();
+    for (int n = 0; n < 6; n++)
+      pending.read(source.data_addr(24'h71100 + n, n, n % 4, 1));
+    wait_idle();
+
+    // a one-cycle reset in traffic
+    random_traffic(300, tags, sets, 50, 0, 160, 1);
+    wait_idle();
+    if (first_accept_cycle != first_ready_cycle)
+      fail($sformatf("first request after reset taken at cycle %0d, req_ready first high at cycle %0d",
+                     first_accept_cycle, first_ready_cycle));
+    read_back();
+    drain();
+    if (resets_seen != 8)
+      fail($sformatf("bench saw %0d resets, expected 8", resets_seen));
+  endtask
+
+  // run control
+  initial begin : main
+    logic [63:0] seed_arg;
+    logic [39:0] trace_addr;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed_arg))
+      seed = seed_arg;
+    if ($value$plusargs("trace=%h", trace_addr)) begin
+      trace_line = trace_addr[39:7];
+      tracing = 1;
+    end
+    source = new(mix64(seed ^ 64'h12c5));
+    fabric.reseed(seed);
+    pending = new(source);
+    reset_config();
+
+    settle(1);
+    rst_n = 0;
+    settle(10);
+    rst_n = 1;
+    wait_ready();
+    $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random(0);
+      "random_set": test_random(1);
+      "encodings": test_encodings();
+      "partial": test_partial();
+      "conflict": test_conflict();
+      "saturate": test_saturate();
+      "config": test_config();
+      "backpressure": test_backpressure();
+      "reset": test_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("requests %0d, responses %0d, memory reads %0d, memory writes %0d, cycles %0d",
+             accepted_count, answered_count, memory_reads, memory_writes, cycle);
+    if (other_sector_differs > 0)
+      $display("note: %0d sector writes carried, in the unselected sector of wb_data, data that the line never held",
+               other_sector_differs);
+    if (errors + fabric_errors > 0)
+      stop_run();
+    else begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
