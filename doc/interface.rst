@@ -161,8 +161,8 @@ allocates and marks nothing dirty.
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Registers are 64 bits wide and addressed by ``req_addr[11:0]``; address bits
-above 11 are ignored. Unlisted offsets read as zero and ignore writes.
+Registers are 64 bits wide and selected by ``req_addr[11:3]``; address bits
+2 to 0 and above 11 are ignored, so offset 0x1F4 reads ``WIN_BASE[15]``. Unlisted offsets read as zero and ignore writes.
 Unimplemented bits read as zero.
 
 .. list-table::
@@ -194,13 +194,19 @@ Unimplemented bits read as zero.
      - 0
      - compare mask of window ``i``; a set bit is compared
 
-Line address ``A`` (``addr[39:7]``) falls in window ``i`` when window ``i``
-is enabled and ``((A ^ WIN_BASE[i]) & WIN_MASK[i]) == 0``. A line is stored
+A line falls in window ``i`` when window ``i`` is enabled and its address
+agrees with ``WIN_BASE[i]`` in every bit 39 to 7 that is set in
+``WIN_MASK[i]``. Bits 6 to 0 of both registers read as zero. Note that a
+window enabled with its mask still zero matches every line. A line is stored
 uncompressed when compression is disabled or its address falls in any
-window. The choice is made when the tag pipeline handles the fill or write
-that stores the line, so a configuration write affects the lines stored
-by requests accepted after it. Configuration never changes the data that a
-read returns.
+window. The choice is made when the tag pipeline looks up the miss or the
+write hit that stores the line. A configuration write takes effect one cycle
+after it is accepted, so every request accepted after it stores with the new
+setting, and a request accepted before it that is still waiting inside the
+slice may store with either. A write hit always stores the line again with
+the setting of its lookup, so an empty-mask write can turn a compressed line
+into an uncompressed one. Configuration never changes the data that a read
+returns.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -225,7 +231,9 @@ unique among outstanding requests.
    * - requests that compete for one MSHR, write buffer or bank queue
      - ``req_ready`` falls, or the request waits inside the slice; no request is dropped
    * - a configuration write and data traffic
-     - requests accepted after the write use the new register values for storage; data returned is unchanged
+     - requests accepted after the write use the new register values for storage, earlier ones still waiting may use either; data returned is unchanged
+   * - a request waiting for an MSHR, a fill buffer or a way, and a later request to the same line
+     - the later request never overtakes the waiting one
    * - a configuration read and a configuration write
      - the read returns the value written by the last configuration write accepted before it
    * - a fill and a write to the same line
@@ -257,20 +265,28 @@ Fills can return in any order relative to the order of the reads. The slice
 never has two reads of one line outstanding.
 
 Memory requests leave in the order in which the tag pipeline issued them.
+Which lines are evicted, and when, is the slice's choice. Each dirty sector
+of an evicted line is written exactly once, with its latest data, before any
+later read of that line. Writes of different lines can come in any order
+relative to each other.
 An evicted line gives one write request for each dirty 32-byte sector, in
 sector order. Sector ``s`` of a line is bytes ``32s`` to ``32s+31``; its
 request has ``wb_addr[6]`` = ``s/2`` and ``wb_sector`` = ``1 << (s%2)``. The
-fabric writes only the selected sector. A write marks dirty every sector in
+fabric writes only the selected sector; the other half of ``wb_data`` carries
+the line's current data and is to be ignored. A write marks dirty every sector in
 which its mask has a bit set.
 
 Reset
 ~~~~~
 
 ``rst_n`` is sampled at every edge. A reset of any length, one cycle
-included, resets the whole slice. While ``rst_n`` is low, ``req_ready``,
-``rsp_valid``, ``wb_valid`` and ``fill_credit`` are low. After ``rst_n``
-rises the slice clears its tag and state storage, which takes 128 cycles
-plus a few cycles of reset stretching. ``req_ready`` stays low until then.
+included, resets the whole slice. ``req_ready`` is low in every cycle in
+which ``rst_n`` is low. ``rsp_valid``, ``wb_valid`` and ``fill_credit`` are
+registers cleared directly by ``rst_n``, so they are low from the first edge
+that samples ``rst_n`` low. The internal reset is stretched to five cycles,
+and the slice then clears its tag and state storage in 128 cycles.
+``req_ready`` stays low until then: it is first high after the 135th edge
+that samples ``rst_n`` high.
 The first request can be accepted at the first edge where ``req_ready`` is
 high. A reset loses every line, dirty ones included, and every outstanding
 request, which gets no response.
@@ -294,7 +310,12 @@ Bank ports
 The bank is instantiated four times as ``u_bank0`` to ``u_bank3``. Bank
 ``b`` holds sets ``b``, ``b+4``, ... (``addr[10:9]`` = ``b``), and its own
 set index is ``addr[15:11]``. Every input is taken into a register in the
-bank, and every output comes from a register.
+bank, and every output comes from a register. ``ret_ready`` and
+``wb_ready`` only enable the bank's output registers. The bank registers
+its reset once more, so its outputs clear one cycle after the top's internal
+reset, and it takes commands, write data and fills from the first edge at
+which its reset input is high. ``scan_out`` is tied low until the chains are
+stitched.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +427,7 @@ bank, and every output comes from a register.
    * - ``msg_size``
      - out
      - 3
-     - segments of the encoded line, 0 to 4
+     - segments of the encoded line, 0 to 4; equal to ``enc_segments(msg_enc)``
    * - ``fill_valid``
      - in
      - 1
@@ -486,7 +507,7 @@ line at pointer ``p`` is segment ``(p+j) mod 32`` of the set.
      - reads and decompresses the line, merges the slot's masked bytes, compresses (``cmd_raw`` forces encoding 0)
      - if the new line needs no more segments than the old one, it is written at ``cmd_ptr`` and the message is write done; otherwise it stays in the slot and the message is write grow
    * - store
-     - writes the slot's encoded line, ``enc_segments(cmd_enc)`` segments from ``cmd_ptr``
+     - encodes the slot's line as ``cmd_enc`` and writes its ``enc_segments(cmd_enc)`` segments from ``cmd_ptr``
      - store done
    * - evict
      - reads and decompresses the line

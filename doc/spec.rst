@@ -21,7 +21,8 @@ Fine- and Coarse-Grained Cache-Line Management*. The 128-byte line in 32-byte
 sectors and the tag split into a part common to neighbours and a per-line part
 are from its section 4.1 (Chunk- and Common-Tags). Serial tag-then-data access
 is from section 2.1 (On-Chip Memory Architecture), and dirty sectors written
-back as separate requests are from section 7.6.3 (Write Back).
+back as separate requests are from section 7.6 (Write Policies, under Write
+Back).
 
 The design has two levels. ``l2c_slice`` is the top. It owns the tags, the
 segment allocator, miss handling, the configuration registers and all the
@@ -77,7 +78,8 @@ Tags live in eight ``fakeregfile_128x64`` macros at the top, each with one
 read port and one bit-masked write port. Way ``w`` of set ``k`` is row ``k``
 of tag macros ``2w`` (bits 63:0 of the way) and ``2w+1`` (bits 127:64). Line
 ``l`` of the super-block has a 14-bit field at bit ``24 + 14l``. Bits 127:80
-are written as zero.
+are written as zero, and so are the fields of an invalid line and the
+pointer of a zero line.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +91,7 @@ are written as zero.
    * - 24 + 14l
      - valid of line ``l``
    * - 28 + 14l : 25 + 14l
-     - dirty sectors of line ``l``
+     - dirty sectors of line ``l``, bit ``25 + 14l + s`` for sector ``s``
    * - 32 + 14l : 29 + 14l
      - encoding of line ``l``
    * - 37 + 14l : 33 + 14l
@@ -204,7 +206,8 @@ it equals the sign extension of its own low D bytes. The explicit base is
 the first element, in element order, that does not fit the immediate, or
 zero when all fit. An element fits the base when ``(e - base) mod 2^(8B)``
 equals the sign extension of its own low D bytes. A line fits the encoding
-when every element fits the immediate or the base.
+when every element fits the immediate or the base. An element that fits
+both is stored as an immediate.
 
 The encoded image holds, from byte 0 on:
 
@@ -963,16 +966,16 @@ arrival at the registers of the bank.
      - Left for the bank
    * - all data ports
      - ``func``
-     - 0.0 ns, 0.45 ns
-     - 0.0 ns, 0.50 ns
-     - 463 ps in, 413 ps out
+     - 0.0 ns, 0.40 ns
+     - 0.0 ns, 0.40 ns
+     - 513 ps in, 513 ps out
    * - all ports
      - ``shift``
      - 0.0, 40% of 10 ns
      - 0.0, 40% of 10 ns
      - 60% of the period
 
-The maximum delays leave the top about 85 ps on inputs and 140 ps on
+The maximum delays leave the top about 35 ps on inputs and 40 ps on
 outputs above the estimates. What is left for the bank is the period less the
 budget and 30 ps of setup uncertainty, against about 100 ps that a pin
 buffer, a short wire and a register need. The minimum is 0.0 ns on both sides
