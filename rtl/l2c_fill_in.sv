@@ -30,7 +30,9 @@ module l2c_fill_in
 );
 
   logic        beat_valid;
-  logic [39:6] beat_addr;
+  logic [10:9] beat_bank;
+  logic        beat_half;
+  logic        beat_match;
 
   always_ff @(posedge clk) begin
     if (!rst_n || reset)
@@ -48,20 +50,27 @@ module l2c_fill_in
     .gated_clk (data_clk)
   );
 
+  // The MSHRs sit beside the tag pipeline, far from this port, so the port
+  // address is matched before the beat register and every bank fill input
+  // leaves from a register. An MSHR cannot change between the two edges for
+  // a line whose read is outstanding.
+  assign match_line = fill_addr[39:7];
+
   always_ff @(posedge data_clk) begin
-    beat_addr <= fill_addr;
+    beat_bank <= fill_addr[10:9];
+    beat_half <= fill_addr[6];
+    beat_match <= match;
+    bank_fill_slot <= match_slot;
+    bank_fill_raw <= match_raw;
+    bank_fill_merge <= match_merge;
     bank_fill_data <= fill_data;
   end
 
   // steering
   always_comb begin
-    match_line = beat_addr[39:7];
     for (int b = 0; b < BANKS; b++)
-      bank_fill_valid[b] = beat_valid && match && beat_addr[10:9] == 2'(b);
-    bank_fill_slot = match_slot;
-    bank_fill_half = beat_addr[6];
-    bank_fill_raw = match_raw;
-    bank_fill_merge = match_merge;
+      bank_fill_valid[b] = beat_valid && beat_match && beat_bank == 2'(b);
+    bank_fill_half = beat_half;
   end
 
   // One credit goes back for every beat passed on. A beat without a miss

@@ -2,9 +2,10 @@
 //
 // The top's responses (write retirements, configuration and reserved
 // operations) wait in two small queues and are staged in a register, so all
-// five inputs come from registers. A round-robin arbiter grants one input per
-// cycle while the skid register is empty, and the winner moves into the
-// response register, or into the skid register when the crossbar is stalling.
+// five inputs come from registers. A round-robin arbiter picks one input per
+// cycle for the next cycle while the skid register stays empty, and the beat
+// taken moves into the response register, or into the skid register when the
+// crossbar is stalling.
 module l2c_rsp_merge
   import l2c_pkg::*;
 (
@@ -13,7 +14,8 @@ module l2c_rsp_merge
   input  logic                          reset,
   input  logic                          scan_en,
 
-  // bank returns
+  // read commands sent, and bank returns
+  input  logic [BANKS-1:0]              read_sent,
   input  logic [BANKS-1:0]              ret_valid,
   output logic [BANKS-1:0]              ret_ready,
   input  logic [BANKS-1:0][BEAT_W-1:0]  ret_data,
@@ -175,22 +177,50 @@ module l2c_rsp_merge
     top_data <= cfg_pop ? cfg_entry_data[cfg_head] : 64'd0;
   end
 
-  // round-robin among the four banks and the top
+  // Round-robin among the four banks and the top. The grant is registered and
+  // drives ret_ready directly, because a bank's ret_valid arrives too late in
+  // the cycle to reach another bank's input through an arbiter. We grant only
+  // when the skid register will be empty, so a granted beat always has room.
+  // With no input waiting, a bank that still owes read returns is granted
+  // ahead of its next beat, so an uncontended hit loses no cycle here.
   localparam int INPUTS = BANKS + 1;
+
+  logic [BANKS-1:0][4:0] reads;
+  logic [BANKS-1:0][4:0] reads_next;
+  logic [BANKS-1:0]      owed;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      reads_next[b] = reads[b] + 5'(read_sent[b]) - 5'(ret_valid[b] && ret_ready[b]);
+      owed[b] = reads_next[b] != 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reads <= '0;
+    else
+      reads <= reads_next;
+  end
 
   logic [INPUTS-1:0] request;
   logic [INPUTS-1:0] grant;
+  logic [INPUTS-1:0] grant_next;
+  logic [INPUTS-1:0] take;
+  logic [INPUTS-1:0] waiting;
   logic [INPUTS-1:0] last;
   logic              skid_valid;
-  logic              accept;
+  logic              skid_next;
 
   always_comb begin
     request = {top_valid, ret_valid};
-    accept = !skid_valid;
-    grant = round_robin(request, last) & {INPUTS{accept}};
+    take = grant & request;
+    waiting = request & ~grant;
     ret_ready = grant[BANKS-1:0];
-    top_taken = grant[BANKS];
+    top_taken = take[BANKS];
   end
+
+  assign grant_next = skid_next ? '0 : waiting != '0 ? round_robin(waiting, last) : round_robin({1'b0, owed}, last);
 
   function automatic logic [INPUTS-1:0] round_robin(input logic [INPUTS-1:0] req, input logic [INPUTS-1:0] prev);
     logic [INPUTS-1:0] pick;
@@ -214,10 +244,14 @@ module l2c_rsp_merge
   endfunction
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
+      grant <= '0;
       last <= INPUTS'(1) << (INPUTS - 1);
-    else if (grant != '0)
-      last <= grant;
+    end else begin
+      grant <= grant_next;
+      if (grant_next != '0)
+        last <= grant_next;
+    end
   end
 
   // winner's beat
@@ -226,7 +260,7 @@ module l2c_rsp_merge
   logic              in_valid;
 
   always_comb begin
-    in_valid = grant != '0;
+    in_valid = take != '0;
     in_data = '0;
     in_id = '0;
     for (int b = 0; b < BANKS; b++) begin
@@ -252,6 +286,7 @@ module l2c_rsp_merge
     main_from_skid = skid_valid && rsp_ready;
     load_main = main_from_skid || (in_valid && (!rsp_valid || rsp_ready));
     load_skid = in_valid && rsp_valid && !rsp_ready;
+    skid_next = load_skid || (skid_valid && !main_from_skid);
   end
 
   always_ff @(posedge clk) begin

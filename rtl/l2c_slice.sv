@@ -425,16 +425,20 @@ module l2c_slice
   );
 
   // responses
+  logic [BANKS-1:0]               read_sent;
   logic [BANKS-1:0]               ret_valid;
   logic [BANKS-1:0]               ret_ready;
   logic [BANKS-1:0][BEAT_W-1:0]   ret_data;
   logic [BANKS-1:0][ID_W-1:0]     ret_id;
+
+  assign read_sent = cmd_op == CMD_READ ? cmd_valid : '0;
 
   l2c_rsp_merge u_rsp_merge (
     .clk               (clk),
     .rst_n             (rst_n),
     .reset             (reset),
     .scan_en           (scan_en),
+    .read_sent         (read_sent),
     .ret_valid         (ret_valid),
     .ret_ready         (ret_ready),
     .ret_data          (ret_data),

@@ -271,6 +271,8 @@ module l2c_tag_pipe
   logic              advance;
   logic              load_e1;
   logic [6:0]        read_set;
+  logic              read_same_set;
+  logic [BANKS-1:0]  e1_bank_hot;
 
   // sequencer registers
   logic [3:0]        sq_state;
@@ -288,6 +290,7 @@ module l2c_tag_pipe
   logic [4:0]        sq_ptr;
   logic [1:0]        sq_scan;
   logic [SEGS-1:0]   sq_lockmap;
+  logic [4:0]        sq_hint;
   logic              sq_start_grant;
   logic              sq_start_replace;
   logic [1:0]        sq_bank;
@@ -305,6 +308,13 @@ module l2c_tag_pipe
   logic [2:0]        message_slot;
   logic [3:0]        message_write_index;
   logic [2:0]        message_fill_index;
+  logic              pay_valid;
+  logic              pay_load;
+  logic [39:7]       pay_line;
+  logic [SLOT_W-1:0] pay_slot;
+  logic [1:0]        pay_way;
+  logic [1:0]        pay_kind;
+  logic [3:0]        pay_enc;
   logic [4:0]        woken_pick;
   logic [4:0]        woken_last;
   logic [ENTRY_W-1:0] fifo_pick;
@@ -323,7 +333,6 @@ module l2c_tag_pipe
   logic [39:6]       sel_addr;
   logic [ID_W-1:0]   sel_id;
   logic [SLOT_W-1:0] sel_slot;
-  logic [1:0]        sel_way;
 
   always_comb begin
     message_ready = mq_pending & ~mq_sleep;
@@ -336,7 +345,7 @@ module l2c_tag_pipe
 
     // The candidate is chosen without waiting for E1 to move, which only
     // gates the final choice of the read index and the removal from its source.
-    cand_message = message_found && message_ready[message_pick];
+    cand_message = pay_valid;
     cand_woken = !cand_message && rt_woken != '0;
     cand_fifo = !cand_message && !cand_woken && fifo_count != '0;
     cand_new = !cand_message && !cand_woken && fifo_count == '0 && new_valid;
@@ -358,13 +367,9 @@ module l2c_tag_pipe
       sel_id = rt_id[sel_entry];
       sel_slot = {1'b0, rt_slot[sel_entry]};
     end
-    sel_way = message_slot[2] ? fs_way[message_fill_index] : ws_way[message_write_index];
     if (cand_message) begin
-      if (message_slot[2])
-        sel_addr = {mshr_line[fs_mshr[message_fill_index]], 1'b0};
-      else
-        sel_addr = {ws_line[message_write_index], 1'b0};
-      sel_slot = message_slot;
+      sel_addr = {pay_line, 1'b0};
+      sel_slot = pay_slot;
       sel_write = 1'b0;
     end
 
@@ -376,15 +381,21 @@ module l2c_tag_pipe
       ram_read_index = e1_addr[15:9];
   end
 
+  // Whether the set read at this edge is the set of the next E1 content is
+  // decided here, so that the E2 advance does not wait on a set compare.
   always_ff @(posedge clk) begin
     read_set <= ram_read_index;
+    read_same_set <= ram_read_index == (load_e1 && sel_valid ? sel_addr[15:9] : e1_addr[15:9]);
   end
 
-  // The message arbiter runs a cycle ahead, so the read index starts from a
-  // registered pick. A message that arrives waits one cycle longer for it.
+  // The message arbiter runs two cycles ahead. Its pick is registered, and the
+  // picked message's line, way and code are registered again in the payload
+  // register, so the read index never waits on the wide slot muxes. A message
+  // leaves the pending set when it enters the payload register.
   always_comb begin
+    pay_load = message_found && (!pay_valid || take_message);
     message_left = message_ready;
-    if (take_message)
+    if (pay_load)
       message_left[message_pick] = 1'b0;
   end
 
@@ -394,17 +405,39 @@ module l2c_tag_pipe
       message_last <= 5'd31;
       message_found <= 1'b0;
       message_pick <= 5'd0;
+      pay_valid <= 1'b0;
       woken_last <= 5'(ENTRIES - 1);
     end else begin
       if (load_e1)
         e1_valid <= sel_valid;
-      if (take_message)
+      if (pay_load)
         message_last <= message_pick;
       message_found <= message_left != '0;
-      message_pick <= rotate_pick(message_left, take_message ? message_pick : message_last);
+      message_pick <= rotate_pick(message_left, pay_load ? message_pick : message_last);
+      if (pay_load)
+        pay_valid <= 1'b1;
+      else if (take_message)
+        pay_valid <= 1'b0;
       if (take_woken)
         woken_last <= woken_pick;
     end
+  end
+
+  logic pay_clk;
+
+  l2c_clock_gate u_pay_gate (
+    .clk       (clk),
+    .enable    (pay_load),
+    .scan_en   (scan_en),
+    .gated_clk (pay_clk)
+  );
+
+  always_ff @(posedge pay_clk) begin
+    pay_line <= message_slot[2] ? mshr_line[fs_mshr[message_fill_index]] : ws_line[message_write_index];
+    pay_slot <= message_slot;
+    pay_way <= message_slot[2] ? fs_way[message_fill_index] : ws_way[message_write_index];
+    pay_kind <= mq_kind[message_pick];
+    pay_enc <= mq_enc[message_pick];
   end
 
   logic e1_clk;
@@ -421,11 +454,12 @@ module l2c_tag_pipe
     e1_entry <= sel_entry;
     e1_write <= sel_write;
     e1_addr <= sel_addr;
+    e1_bank_hot <= BANKS'(1) << sel_addr[10:9];
     e1_id <= sel_id;
     e1_slot <= sel_slot;
-    e1_kind <= mq_kind[message_pick];
-    e1_enc <= mq_enc[message_pick];
-    e1_way <= sel_way;
+    e1_kind <= pay_kind;
+    e1_enc <= pay_enc;
+    e1_way <= pay_way;
   end
 
   // E2: forwarding over the read data
@@ -498,15 +532,18 @@ module l2c_tag_pipe
         locked_lines[{mshr_way[m], mshr_line[m][8:7]}] = 1'b1;
       end
     end
-    // only the write slots of the set's own bank can hold its lines
-    for (int s = 0; s < WRITE_SLOTS; s++) begin
-      if (ws_issued[4 * e1_bank + s] && ws_line[4 * e1_bank + s] == e1_addr[39:7]) begin
-        locked = 1'b1;
-        lock_owner = {1'b1, e1_bank, 2'(s)};
-      end
-      if (ws_issued[4 * e1_bank + s] && ws_line[4 * e1_bank + s][15:11] == e1_set[6:2]) begin
-        pinned[ws_way[4 * e1_bank + s]] = 1'b1;
-        locked_lines[{ws_way[4 * e1_bank + s], ws_line[4 * e1_bank + s][8:7]}] = 1'b1;
+    // Only the write slots of the set's own bank can hold its lines. Every
+    // slot is compared and the bank is applied last, off the compare path.
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < WRITE_SLOTS; s++) begin
+        if (e1_bank_hot[b] && ws_issued[4 * b + s] && ws_line[4 * b + s] == e1_addr[39:7]) begin
+          locked = 1'b1;
+          lock_owner = {1'b1, 2'(b), 2'(s)};
+        end
+        if (e1_bank_hot[b] && ws_issued[4 * b + s] && ws_line[4 * b + s][15:11] == e1_set[6:2]) begin
+          pinned[ws_way[4 * b + s]] = 1'b1;
+          locked_lines[{ws_way[4 * b + s], ws_line[4 * b + s][8:7]}] = 1'b1;
+        end
       end
     end
   end
@@ -546,8 +583,14 @@ module l2c_tag_pipe
     hit_ptr = line_ptr(cur_way[hit_way], e1_line);
 
     order_wait = rt_order[e1_entry] != '0;
-    fill_free = !(fs_busy[2 * e1_bank] && fs_busy[2 * e1_bank + 1]);
-    fill_slot_index = fs_busy[2 * e1_bank];
+    fill_free = 1'b0;
+    fill_slot_index = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (e1_bank_hot[b]) begin
+        fill_free = !(fs_busy[2 * b] && fs_busy[2 * b + 1]);
+        fill_slot_index = fs_busy[2 * b];
+      end
+    end
 
     empty = ~present;
     victim_empty = empty != '0;
@@ -738,7 +781,7 @@ module l2c_tag_pipe
     .run_found    (run_found),
     .run_ptr      (run_ptr),
     .locked_segs  (sq_lockmap),
-    .hint_ptr     (hint_ptr),
+    .hint_ptr     (sq_hint),
     .window_found (window_found),
     .window_ptr   (window_ptr),
     .chosen_ptr   (sq_ptr),
@@ -864,9 +907,12 @@ module l2c_tag_pipe
       sq_scan <= 2'd0;
       sq_lockmap <= '0;
     end
+    // The set cannot change while the sequencer scans, so the window search
+    // starts from a hint registered here rather than from the forwarded set.
     if (sq_state == SQ_SCAN) begin
       sq_scan <= sq_scan + 2'd1;
       sq_lockmap <= sq_lockmap | scan_segs;
+      sq_hint <= hint_ptr;
     end
     if (sq_state == SQ_WINDOW)
       sq_ptr <= window_ptr;
@@ -935,7 +981,7 @@ module l2c_tag_pipe
   // Commands, memory queue, MSHRs, retirement
 
   always_comb begin
-    advance = e1_valid && !sq_busy && read_set == e1_set && (e1_message || (credit_ok[e1_bank] && wbq_room));
+    advance = e1_valid && !sq_busy && read_same_set && (e1_message || ((credit_ok & e1_bank_hot) != '0 && wbq_room));
     load_e1 = !e1_valid || advance;
     raw_line = e1_addr[39:7];
 
@@ -1232,7 +1278,7 @@ module l2c_tag_pipe
             mq_sleep[8 * b + s] <= 1'b0;
         end
       end
-      if (take_message)
+      if (pay_load)
         mq_pending[message_pick] <= 1'b0;
       if (sq_sleep) begin
         mq_pending[{sq_bank, sq_slot}] <= 1'b1;

@@ -60,6 +60,38 @@ module l2c_wb_out
       credit_in <= wb_credit;
   end
 
+  // Pushes are registered here before they enter the queue, because the tag
+  // pipeline sits at the far end of the slice. The room check counts the
+  // staged push.
+  logic        stage_valid;
+  logic        stage_evict;
+  logic [39:7] stage_line;
+  logic [1:0]  stage_bank;
+  logic [2:0]  stage_beats;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= push;
+  end
+
+  logic stage_clk;
+
+  l2c_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (push),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_evict <= push_evict;
+    stage_line <= push_line;
+    stage_bank <= push_bank;
+    stage_beats <= push_beats;
+  end
+
   // head of the queue
   logic       head_valid;
   logic       head_evict;
@@ -74,34 +106,43 @@ module l2c_wb_out
     head_evict = entry_evict[head];
     head_bank = entry_bank[head];
     send_read = head_valid && !head_evict && credits != 3'd0;
-    for (int b = 0; b < BANKS; b++)
-      bank_wb_ready[b] = head_valid && head_evict && head_bank == 2'(b) && credits != 3'd0;
     take_beat = (bank_wb_valid & bank_wb_ready) != '0;
     send = send_read || take_beat;
     pop = send_read || (take_beat && entry_beats[head] == head_taken + 3'd1);
-    room = count != 4'(DEPTH);
+    room = count + 4'(stage_valid) < 4'(DEPTH);
+  end
+
+  // next state of the queue and the credits
+  logic [2:0] credits_next;
+  logic [2:0] head_next;
+  logic [2:0] tail_next;
+  logic [3:0] count_next;
+  logic       next_staged;
+  logic       next_evict;
+  logic [1:0] next_bank;
+
+  always_comb begin
+    credits_next = (!rst_n || reset) ? 3'(WB_CREDITS) : credits - 3'(send) + 3'(credit_in);
+    head_next = reset ? 3'd0 : head + 3'(pop);
+    tail_next = reset ? 3'd0 : tail + 3'(stage_valid);
+    count_next = reset ? 4'd0 : count + 4'(stage_valid) - 4'(pop);
+    next_staged = stage_valid && tail == head_next;
+    next_evict = next_staged ? stage_evict : entry_evict[head_next];
+    next_bank = next_staged ? stage_bank : entry_bank[head_next];
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || reset)
-      credits <= 3'(WB_CREDITS);
-    else
-      credits <= credits - 3'(send) + 3'(credit_in);
+    credits <= credits_next;
+    head <= head_next;
+    tail <= tail_next;
+    count <= count_next;
   end
 
-  // queue
+  // The bank ready is registered from the next state of the head, so it
+  // reaches the far banks from a register and equals the old decode.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      head <= '0;
-      tail <= '0;
-      count <= '0;
-    end else begin
-      if (push)
-        tail <= tail + 3'd1;
-      if (pop)
-        head <= head + 3'd1;
-      count <= count + 4'(push) - 4'(pop);
-    end
+    for (int b = 0; b < BANKS; b++)
+      bank_wb_ready[b] <= count_next != 4'd0 && next_evict && next_bank == 2'(b) && credits_next != 3'd0;
   end
 
   // beats already taken for the placeholder at the head
@@ -121,16 +162,16 @@ module l2c_wb_out
 
     l2c_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && tail == 3'(i)),
+      .enable    (stage_valid && tail == 3'(i)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      evict_q <= push_evict;
-      line_q <= push_line;
-      bank_q <= push_bank;
-      beats_q <= push_beats;
+      evict_q <= stage_evict;
+      line_q <= stage_line;
+      bank_q <= stage_bank;
+      beats_q <= stage_beats;
     end
 
     assign entry_evict[i] = evict_q;
