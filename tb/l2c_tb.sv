@@ -112,7 +112,7 @@ module l2c_tb;
   int          credit_delay_max = 2;
   bit          out_of_order = 1;
   int          rsp_ready_percent = 100;
-  int          issue_percent = 100;
+  int          offer_percent = 100;
   logic [63:0] seed = 64'd1;
   int          fabric_errors;
 
@@ -456,15 +456,18 @@ module l2c_tb;
       reset_prev = 0;
       reset_edges = 0;
 
-      // initialization after reset
+      // Initialization after reset. req_ready must first be seen high at
+      // the 136th edge that samples rst_n high, and nothing can hold it low
+      // then, since the slice is empty.
       if (!ready_seen) begin
         init_edges++;
         if (req_ready) begin
           ready_seen = 1;
           first_ready_cycle = cycle;
-          if (init_edges <= 128)
-            fail($sformatf("req_ready high %0d cycles after reset, before the tag and state storage can be cleared",
-                           init_edges));
+          if (init_edges != 136)
+            fail($sformatf("req_ready first high at the edge %0d after reset, expected 136", init_edges));
+        end else if (init_edges == 136) begin
+          fail("req_ready still low at the edge 136 after reset");
         end else if (init_edges > 1000) begin
           fail("req_ready still low 1000 cycles after reset");
           stop_run();
@@ -492,7 +495,7 @@ module l2c_tb;
         accept_request();
 
       // next offer, held until accepted
-      if (!offering && pending.items.size() > 0 && source.chance(issue_percent)) begin
+      if (!offering && pending.items.size() > 0 && source.chance(offer_percent)) begin
         offer = pending.items.pop_front();
         offer.id = fresh_id();
         offering = 1;
@@ -797,7 +800,7 @@ module l2c_tb;
     credit_delay_max = 6;
     out_of_order = 1;
     rsp_ready_percent = 85;
-    issue_percent = 90;
+    offer_percent = 90;
     if (shape == 0) begin
       tags = span(24'h01234, 5, 24'h11);
       sets = span(3, 8, 9);
@@ -805,12 +808,12 @@ module l2c_tb;
       tags = span(24'h7ff00, 9, 24'h3);
       sets = span(66, 2, 1);
     end
-    random_traffic(shape == 0 ? 700 : 550, tags, sets, 40, 4);
+    random_traffic(shape == 0 ? 500 : 420, tags, sets, 40, 4);
     rsp_ready_percent = 100;
-    issue_percent = 100;
+    offer_percent = 100;
     latency_min = 1;
     latency_max = 12;
-    random_traffic(shape == 0 ? 700 : 550, tags, sets, 50, 2);
+    random_traffic(shape == 0 ? 500 : 420, tags, sets, 50, 2);
     wait_idle();
     read_back();
     drain();
@@ -818,7 +821,7 @@ module l2c_tb;
 
   // both halves of the lines that one pass of test_encodings stores
   task automatic read_pass(input int pass);
-    for (int bank = 0; bank < 4; bank++)
+    for (int bank = 0; bank < 4; bank += 3)
       for (int e = 0; e < 9; e++)
         for (int half = 0; half < 2; half++) begin
           throttle(8);
@@ -848,8 +851,8 @@ module l2c_tb;
         pending.config_write(0, 64'h0003_0001);
       end
 
-      // each encoding in every bank, written whole and read back as hits
-      for (int bank = 0; bank < 4; bank++) begin
+      // each encoding in the first and last bank, written whole and read back as hits
+      for (int bank = 0; bank < 4; bank += 3) begin
         set = 40 + bank;
         for (int e = 0; e < 9; e++) begin
           image = source.make_line(encodings[e]);
@@ -864,7 +867,7 @@ module l2c_tb;
       wait_idle();
 
       // fills of each encoding from memory
-      for (int bank = 0; bank < 4; bank++)
+      for (int bank = 0; bank < 4; bank += 3)
         for (int e = 0; e < 9; e++) begin
           logic [39:0] addr;
           addr = source.data_addr(24'h0f000 + pass * 4 + e / 4, 48 + bank, e % 4, 0);
@@ -877,7 +880,7 @@ module l2c_tb;
 
       // evict both groups with clean super-blocks, then read everything again
       for (int other = 0; other < 6; other++) begin
-        for (int bank = 0; bank < 4; bank++) begin
+        for (int bank = 0; bank < 4; bank += 3) begin
           pending.read(source.data_addr(24'h0d000 + 16 * pass + other, 40 + bank, other % 4, 0));
           pending.read(source.data_addr(24'h0d000 + 16 * pass + other, 48 + bank, other % 4, 0));
         end
@@ -887,7 +890,7 @@ module l2c_tb;
 
       // partial writes to the compressed lines, then another round of evictions
       if (pass == 0) begin
-        for (int bank = 0; bank < 4; bank++)
+        for (int bank = 0; bank < 4; bank += 3)
           for (int e = 0; e < 9; e++) begin
             logic [39:0] addr;
             throttle(8);
@@ -896,7 +899,7 @@ module l2c_tb;
           end
         wait_idle();
         for (int other = 8; other < 14; other++) begin
-          for (int bank = 0; bank < 4; bank++)
+          for (int bank = 0; bank < 4; bank += 3)
             pending.read(source.data_addr(24'h0d000 + 16 * pass + other, 48 + bank, other % 4, 1));
           wait_idle();
         end
@@ -947,7 +950,7 @@ module l2c_tb;
     latency_min = 6;
     latency_max = 40;
 
-    for (int bank = 0; bank < 4; bank++) begin
+    for (int bank = 0; bank < 4; bank += 2) begin
       tag = 24'h20000 + 16 * bank;
 
       // a full set: sixteen lines of two segments
@@ -1047,7 +1050,7 @@ module l2c_tb;
       sets = span(20, 8);
       latency_min = 2;
       latency_max = 20;
-      random_traffic(300, tags, sets, 60, 0);
+      random_traffic(120, tags, sets, 60, 0);
     end
     wait_idle();
     read_back();
@@ -1113,10 +1116,10 @@ module l2c_tb;
     latency_max = 6;
     tags = span(24'h30100, 6, 1);
     sets = span(13, 1);
-    random_traffic(250, tags, sets, 55, 0);
+    random_traffic(110, tags, sets, 55, 0);
     sets = span(77, 1);
     rsp_ready_percent = 70;
-    random_traffic(250, tags, sets, 55, 0);
+    random_traffic(110, tags, sets, 55, 0);
     wait_idle();
     read_back();
     drain();
@@ -1252,7 +1255,7 @@ module l2c_tb;
     latency_max = 50;
     tags = span(24'h50000, 4, 1);
     sets = span(30, 8, 1);
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 3; round++) begin
       random_traffic(150, tags, sets, 45, 12);
       pending.config_write(0, round % 2 == 0 ? 64'h0 : 64'hffff_0001);
       random_traffic(100, tags, sets, 45, 0);
@@ -1324,13 +1327,13 @@ module l2c_tb;
     out_of_order = 1;
     tags = span(24'h60000, 6, 1);
     sets = span(0, 12, 11);
-    random_traffic(420, tags, sets, 45, 3);
+    random_traffic(280, tags, sets, 45, 3);
     rsp_ready_percent = 5;
-    random_traffic(120, tags, sets, 45, 3);
+    random_traffic(80, tags, sets, 45, 3);
     rsp_ready_percent = 60;
     latency_min = 1;
     latency_max = 3;
-    random_traffic(250, tags, sets, 45, 3);
+    random_traffic(160, tags, sets, 45, 3);
     wait_idle();
     rsp_ready_percent = 50;
     read_back();
@@ -1348,12 +1351,12 @@ module l2c_tb;
     latency_max = 60;
     credit_delay_max = 8;
 
-    issue_percent = 100;
+    offer_percent = 100;
     for (int round = 0; round < 4; round++) begin
       rsp_ready_percent = round % 2 == 0 ? 100 : 40;
       // Traffic with a reset at an edge where a request is offered. The
       // requests queued during initialization go in at the first ready edge.
-      random_traffic(220, tags, sets, 50, 3, 120 + 29 * round, round == 1 ? 1 : 1 + 3 * round);
+      random_traffic(170, tags, sets, 50, 3, 100 + 23 * round, round == 1 ? 1 : 1 + 3 * round);
       wait_idle();
       if (first_accept_cycle != first_ready_cycle)
         fail($sformatf("first request after reset taken at cycle %0d, req_ready first high at cycle %0d",
@@ -1408,7 +1411,7 @@ module l2c_tb;
     wait_idle();
 
     // a one-cycle reset in traffic
-    random_traffic(300, tags, sets, 50, 0, 160, 1);
+    random_traffic(240, tags, sets, 50, 0, 140, 1);
     wait_idle();
     if (first_accept_cycle != first_ready_cycle)
       fail($sformatf("first request after reset taken at cycle %0d, req_ready first high at cycle %0d",

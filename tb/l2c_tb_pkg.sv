@@ -1,13 +1,13 @@
-// Bench helpers for random stimulus, line images of each encoding and a reference encoder
+// Random stimulus, line images of each encoding and a reference encoder for the slice bench
 package l2c_tb_pkg;
   import l2c_pkg::*;
 
   typedef logic [LINE_W-1:0] line_t;
   typedef logic [BEAT_W-1:0] beat_t;
 
-  // Functions are copied into every caller when the bench is compiled, which
-  // made the test processes take minutes to build. Helpers that touch only
-  // their arguments or their object are marked no_inline_task to stop that.
+  // Functions are copied into every caller when the bench is compiled, and
+  // the test processes would then take minutes to build. Functions that touch
+  // only their arguments or their object are marked no_inline_task to avoid it.
 
   // splitmix64, so every run repeats from its seed whatever the simulator
   function automatic logic [63:0] mix64(input logic [63:0] value);
@@ -353,8 +353,8 @@ package l2c_tb_pkg;
     request_t items [$];
     random_source source;
 
-    function new(input random_source shared_source);
-      source = shared_source;
+    function new(input random_source stimulus);
+      source = stimulus;
     endfunction
 
     function void push(input logic [2:0] op, input logic [39:0] addr, input logic [MASK_W-1:0] mask,
