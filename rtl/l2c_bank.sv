@@ -85,14 +85,15 @@ module l2c_bank
   logic                  line_load;
   logic                  rotate_write;
   logic [1:0]            rotate_amount;
-  logic [3:0]            decomp_enc;
-  logic [3:0]            decomp_chunk;
+  logic [3:0]            line_enc_next;
+  logic [3:0]            decomp_chunk_next;
   logic                  decomp_half;
   logic                  decomp_hold;
   logic                  merge_valid;
   logic [SLOT_W-1:0]     merge_slot;
   logic [3:0]            merge_chunk;
   logic                  merge_grant;
+  logic                  merge_busy;
   logic                  fill_done;
   logic [SLOT_W-1:0]     fill_done_slot;
   logic                  fill_done_raw;
@@ -141,14 +142,15 @@ module l2c_bank
     .line_load      (line_load),
     .rotate_write   (rotate_write),
     .rotate_amount  (rotate_amount),
-    .decomp_enc     (decomp_enc),
-    .decomp_chunk   (decomp_chunk),
+    .line_enc_next     (line_enc_next),
+    .decomp_chunk_next (decomp_chunk_next),
     .decomp_half    (decomp_half),
     .decomp_hold    (decomp_hold),
     .merge_valid    (merge_valid),
     .merge_slot     (merge_slot),
     .merge_chunk    (merge_chunk),
     .merge_grant    (merge_grant),
+    .merge_busy     (merge_busy),
     .fill_done      (fill_done),
     .fill_done_slot (fill_done_slot),
     .fill_done_raw  (fill_done_raw),
@@ -189,12 +191,9 @@ module l2c_bank
   );
 
   l2c_seg_rotate u_rotate (
-    .clk          (clk),
-    .scan_en      (scan_en),
     .write        (rotate_write),
     .amount       (rotate_amount),
     .read_column  (read_column),
-    .load         (line_load),
     .line         (line),
     .image        (image),
     .write_column (write_column)
@@ -207,9 +206,10 @@ module l2c_bank
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .image          (line),
-    .enc            (decomp_enc),
-    .chunk          (decomp_chunk),
+    .line           (line),
+    .line_load      (line_load),
+    .line_enc_next  (line_enc_next),
+    .chunk_next     (decomp_chunk_next),
     .half           (decomp_half),
     .hold_load      (decomp_hold),
     .words          (decomp_words),
@@ -258,6 +258,7 @@ module l2c_bank
     .merge_chunk    (merge_chunk),
     .merge_words    (decomp_words),
     .merge_grant    (merge_grant),
+    .merge_busy     (merge_busy),
     .read_slot      (read_slot),
     .read_chunk     (comp_chunk),
     .read_data      (slot_chunk)

@@ -43,8 +43,8 @@ module l2c_bank_ctrl
   output logic [1:0]            rotate_amount,
 
   // decompressor
-  output logic [3:0]            decomp_enc,
-  output logic [3:0]            decomp_chunk,
+  output logic [3:0]            line_enc_next,
+  output logic [3:0]            decomp_chunk_next,
   output logic                  decomp_half,
   output logic                  decomp_hold,
 
@@ -53,6 +53,7 @@ module l2c_bank_ctrl
   output logic [SLOT_W-1:0]     merge_slot,
   output logic [3:0]            merge_chunk,
   input  logic                  merge_grant,
+  input  logic                  merge_busy,
   input  logic                  fill_done,
   input  logic [SLOT_W-1:0]     fill_done_slot,
   input  logic                  fill_done_raw,
@@ -102,6 +103,7 @@ module l2c_bank_ctrl
   typedef enum logic [2:0] {
     ENGINE_IDLE,
     ENGINE_MERGE,
+    ENGINE_SETTLE,
     ENGINE_CHOOSE,
     ENGINE_ENCODE,
     ENGINE_RAM_WRITE
@@ -212,7 +214,6 @@ module l2c_bank_ctrl
   kind_t  e6_kind;
   logic [3:0]        e4_enc;
   logic [3:0]        e5_enc;
-  logic [3:0]        e6_enc;
   logic [1:0]        e4_ptr;
   logic [1:0]        e5_ptr;
   logic              e4_half;
@@ -326,9 +327,10 @@ module l2c_bank_ctrl
   logic write_access;
 
   assign read_access = issue_read || issue_evict || (queue_go && head_write);
-  // reads and writes use one rotation, so a write waits for a cycle without a
-  // line load
-  assign write_access = engine_state == ENGINE_RAM_WRITE && ram_free && !e5_move;
+  // Reads and writes use one rotation, so a write waits until no read is left
+  // in E4 or E5. The condition comes from registers only, because it selects
+  // the source of the whole 1,024-bit rotation.
+  assign write_access = engine_state == ENGINE_RAM_WRITE && !e4_valid && !e5_valid;
   assign ram_access = read_access || write_access;
   assign ram_write = write_access;
   assign ram_set = write_access ? job_set : head.set;
@@ -428,18 +430,8 @@ module l2c_bank_ctrl
   assign merge_done = finish_write;
   assign e6_finish = finish_read || finish_evict || finish_write;
 
-  assign decomp_enc = e6_enc;
   assign decomp_half = half_sel;
   assign decomp_hold = e6_valid && e6_kind != KIND_WRITE && !step_last_half;
-
-  always_comb begin
-    if (e6_kind == KIND_WRITE)
-      decomp_chunk = e6_step;
-    else if (LANES >= 16)
-      decomp_chunk = 4'd0;
-    else
-      decomp_chunk = 4'(HALF_CHUNKS) * {3'd0, half_sel} + e6_step;
-  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -453,7 +445,6 @@ module l2c_bank_ctrl
   always_ff @(posedge clk) begin
     if (e5_move) begin
       e6_kind <= e5_kind;
-      e6_enc <= e5_enc;
       e6_half <= e5_half;
       e6_id <= e5_id;
       e6_line <= e5_line;
@@ -461,30 +452,66 @@ module l2c_bank_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  // step and dirty sectors of the next cycle
+  logic [3:0] step_next;
+  logic [3:0] dirty_next;
+  kind_t      kind_next;
+  logic       half_next;
+
+  always_comb begin
+    step_next = e6_step;
+    dirty_next = e6_dirty_left;
     if (e5_move) begin
-      e6_step <= '0;
-      e6_dirty_left <= e5_dirty;
+      step_next = '0;
+      dirty_next = e5_dirty;
     end else if (e6_valid) begin
       case (e6_kind)
         KIND_WRITE: begin
           if (merge_grant)
-            e6_step <= e6_step + 4'd1;
+            step_next = e6_step + 4'd1;
         end
         KIND_EVICT: begin
           if (!step_last_half) begin
-            e6_step <= e6_step + 4'd1;
+            step_next = e6_step + 4'd1;
           end else if (wb_push) begin
-            e6_step <= '0;
-            e6_dirty_left[sector] <= 1'b0;
+            step_next = '0;
+            dirty_next[sector] = 1'b0;
           end
         end
         default: begin
           if (!step_last_half)
-            e6_step <= e6_step + 4'd1;
+            step_next = e6_step + 4'd1;
         end
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    e6_step <= step_next;
+    e6_dirty_left <= dirty_next;
+  end
+
+  // The decompressor takes the chunk and the code of the line at the rotation
+  // from its own registers, loaded from these next-cycle values, so no select
+  // logic sits in front of its wide muxes.
+  always_comb begin
+    kind_next = e6_kind;
+    if (e5_move)
+      kind_next = e5_kind;
+  end
+
+  assign line_enc_next = e5_load ? e4_enc : e5_enc;
+
+  // an eviction's next beat is in half 1 once sectors 0 and 1 are done
+  assign half_next = kind_next == KIND_EVICT ? dirty_next[1:0] == 2'b00 : (e5_move ? e5_half : e6_half);
+
+  always_comb begin
+    if (kind_next == KIND_WRITE)
+      decomp_chunk_next = step_next;
+    else if (LANES >= 16)
+      decomp_chunk_next = 4'd0;
+    else
+      decomp_chunk_next = 4'(HALF_CHUNKS) * {3'd0, half_next} + step_next;
   end
 
   // line engine
@@ -517,8 +544,8 @@ module l2c_bank_ctrl
       message_enc = head.enc;
     end
     case (engine_state)
-      ENGINE_MERGE: begin
-        if (merge_done) begin
+      ENGINE_SETTLE: begin
+        if (!merge_busy) begin
           comp_start = 1'b1;
           comp_raw = job_raw;
         end
@@ -567,6 +594,10 @@ module l2c_bank_ctrl
         end
         ENGINE_MERGE: begin
           if (merge_done)
+            engine_state <= ENGINE_SETTLE;
+        end
+        ENGINE_SETTLE: begin
+          if (!merge_busy)
             engine_state <= ENGINE_CHOOSE;
         end
         ENGINE_CHOOSE: begin

@@ -1,10 +1,10 @@
 // Base-delta-immediate compressor of a bank. A pass streams one line buffer
 // through LANES words per cycle and tests one code: the chunk register, then
 // the immediate check, which also finds the first element that needs the base,
-// then the base check in one subtractor per lane. We test codes one pass at a
-// time in an order that uses the nesting of the codes, so any line needs at
-// most four passes. An encode pass keeps the deltas of one code, and the image
-// is packed from them.
+// then the base check in one subtractor per lane, and the fit register that
+// the code sequencing reads. We test codes one pass at a time in an order that
+// uses the nesting of the codes, so any line needs at most four passes. An
+// encode pass keeps the deltas of one code, and the image is packed from them.
 module l2c_comp
   import l2c_pkg::*;
 (
@@ -28,6 +28,22 @@ module l2c_comp
   localparam int CHUNKS = 16 / LANES;
   localparam int CODES = 6;
 
+  // Kogge-Stone adder. A plain + came out of synthesis as a long carry chain,
+  // so the carries are written out as a parallel prefix.
+  function automatic logic [66:0] prefix_add(input logic [66:0] a, input logic [66:0] b, input logic carry_in);
+    logic [66:0] half_sum;
+    logic [66:0] carry_generate;
+    logic [66:0] carry_propagate;
+    half_sum = a ^ b;
+    carry_generate = (a & b) | {66'd0, half_sum[0] & carry_in};
+    carry_propagate = half_sum;
+    for (int distance = 1; distance < 67; distance = distance * 2) begin
+      carry_generate = carry_generate | (carry_propagate & (carry_generate << distance));
+      carry_propagate = carry_propagate & (carry_propagate << distance);
+    end
+    prefix_add = half_sum ^ {carry_generate[65:0], carry_in};
+  endfunction
+
   // element and delta sizes in bytes of codes 3 to 8, indexed from 0
   function automatic int base_bytes(input int code);
     base_bytes = code < 3 ? 8 : (code < 5 ? 4 : 2);
@@ -50,15 +66,19 @@ module l2c_comp
   logic [3:0] feed_count;
   logic       launch;
   logic [3:0] launch_code;
-  logic [3:0] element_bytes;
 
-  always_comb begin
-    case (code_q)
-      ENC_B4D1: element_bytes = 4'd4;
-      ENC_B4D2: element_bytes = 4'd4;
-      ENC_B2D1: element_bytes = 4'd2;
-      default: element_bytes = 4'd8;
-    endcase
+  // code under test, decoded one-hot at launch for the wide selects
+  logic [CODES-1:0] code_hot;
+  logic             element4;
+  logic             element2;
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      for (int code = 0; code < CODES; code++)
+        code_hot[code] <= launch_code == 4'(code + 3);
+      element4 <= launch_code == ENC_B4D1 || launch_code == ENC_B4D2;
+      element2 <= launch_code == ENC_B2D1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -76,18 +96,28 @@ module l2c_comp
 
   assign chunk = feed_count;
 
-  // the chunk is checked straight from the line buffer read port
+  // chunk register behind the line buffer read port
   logic                  c0_valid;
   logic                  c0_first;
   logic                  c0_last;
   logic [3:0]            c0_index;
   logic [64*LANES-1:0]   c0_data;
 
-  assign c0_valid = feeding;
-  assign c0_first = feed_count == 4'd0;
-  assign c0_last = feed_count == 4'(CHUNKS - 1);
-  assign c0_index = feed_count;
-  assign c0_data = chunk_data;
+  always_ff @(posedge clk) begin
+    if (rst)
+      c0_valid <= 1'b0;
+    else
+      c0_valid <= feeding;
+  end
+
+  always_ff @(posedge clk) begin
+    if (feeding) begin
+      c0_first <= feed_count == 4'd0;
+      c0_last <= feed_count == 4'(CHUNKS - 1);
+      c0_index <= feed_count;
+      c0_data <= chunk_data;
+    end
+  end
 
   // zero and repeated-word checks
   logic [63:0] repeat_word;
@@ -139,7 +169,7 @@ module l2c_comp
     always_comb begin
       lane_imm[lane] = 4'b1111;
       for (int code = 0; code < CODES; code++) begin
-        if (code_q == 4'(code + 3))
+        if (code_hot[code])
           lane_imm[lane] = code_imm[code];
       end
       lane_first[lane] = 2'd3;
@@ -171,11 +201,12 @@ module l2c_comp
       seen = seen || lane_miss[lane];
     end
     candidate_found = seen;
-    case (element_bytes)
-      4'd4: candidate = {32'd0, candidate_index[0] ? candidate_word[63:32] : candidate_word[31:0]};
-      4'd2: candidate = {48'd0, candidate_word[16*candidate_index +: 16]};
-      default: candidate = candidate_word;
-    endcase
+    if (element4)
+      candidate = {32'd0, candidate_index[0] ? candidate_word[63:32] : candidate_word[31:0]};
+    else if (element2)
+      candidate = {48'd0, candidate_word[16*candidate_index +: 16]};
+    else
+      candidate = candidate_word;
   end
 
   // immediate stage register
@@ -218,11 +249,12 @@ module l2c_comp
   assign base_now = (base_found_q || !c1_found) ? base_q : c1_candidate;
 
   always_comb begin
-    case (element_bytes)
-      4'd4: base_wide = {2{base_now[31:0]}};
-      4'd2: base_wide = {4{base_now[15:0]}};
-      default: base_wide = base_now;
-    endcase
+    if (element4)
+      base_wide = {2{base_now[31:0]}};
+    else if (element2)
+      base_wide = {4{base_now[15:0]}};
+    else
+      base_wide = base_now;
   end
 
   always_ff @(posedge clk) begin
@@ -258,11 +290,11 @@ module l2c_comp
     logic [66:0] spaced_diff;
     // verilator lint_on UNUSEDSIGNAL
 
-    assign cut16 = element_bytes == 4'd2;
-    assign cut32 = element_bytes != 4'd8;
+    assign cut16 = element2;
+    assign cut32 = element4 || element2;
     assign spaced_element = {element_word[63:48], 1'b1, element_word[47:32], 1'b1, element_word[31:16], 1'b1, element_word[15:0]};
     assign spaced_base = {~base_wide[63:48], cut16, ~base_wide[47:32], cut32, ~base_wide[31:16], cut16, ~base_wide[15:0]};
-    assign spaced_diff = spaced_element + spaced_base + 67'd1;
+    assign spaced_diff = prefix_add(spaced_element, spaced_base, 1'b1);
     assign diff = {spaced_diff[66:51], spaced_diff[49:34], spaced_diff[32:17], spaced_diff[15:0]};
 
     // an element that fits the immediate keeps its own low bytes
@@ -272,11 +304,12 @@ module l2c_comp
       logic unit_imm;
 
       always_comb begin
-        case (element_bytes)
-          4'd2: unit_imm = c1_imm[lane][unit];
-          4'd4: unit_imm = c1_imm[lane][unit / 2];
-          default: unit_imm = c1_imm[lane][0];
-        endcase
+        if (element2)
+          unit_imm = c1_imm[lane][unit];
+        else if (element4)
+          unit_imm = c1_imm[lane][unit / 2];
+        else
+          unit_imm = c1_imm[lane][0];
       end
 
       assign delta_source[16*unit +: 16] = unit_imm ? element_word[16*unit +: 16] : diff[16*unit +: 16];
@@ -304,7 +337,7 @@ module l2c_comp
       capture[lane] = element_word;
       capture_select[lane] = ~c1_imm[lane];
       for (int code = 0; code < CODES; code++) begin
-        if (code_q == 4'(code + 3)) begin
+        if (code_hot[code]) begin
           lane_fit[lane] = &(code_fit[code] | c1_imm[lane]);
           capture[lane] = {32'd0, code_delta[code]};
         end
@@ -312,7 +345,12 @@ module l2c_comp
     end
   end
 
-  // fit accumulation
+  // fit register and accumulation
+  logic c2_valid;
+  logic c2_last;
+  logic c2_fit;
+  logic c2_zero;
+  logic c2_repeat;
   logic fit_acc;
   logic zero_acc;
   logic repeat_acc;
@@ -322,17 +360,33 @@ module l2c_comp
   logic pass_end;
   logic first_pass;
 
-  assign fit_final = fit_acc && (&lane_fit);
-  assign zero_final = zero_acc && c1_zero;
-  assign repeat_final = repeat_acc && c1_repeat;
-  assign pass_end = c1_valid && c1_last;
+  always_ff @(posedge clk) begin
+    if (rst)
+      c2_valid <= 1'b0;
+    else
+      c2_valid <= c1_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (c1_valid) begin
+      c2_last <= c1_last;
+      c2_fit <= &lane_fit;
+      c2_zero <= c1_zero;
+      c2_repeat <= c1_repeat;
+    end
+  end
+
+  assign fit_final = fit_acc && c2_fit;
+  assign zero_final = zero_acc && c2_zero;
+  assign repeat_final = repeat_acc && c2_repeat;
+  assign pass_end = c2_valid && c2_last;
 
   always_ff @(posedge clk) begin
     if (launch) begin
       fit_acc <= 1'b1;
       zero_acc <= 1'b1;
       repeat_acc <= 1'b1;
-    end else if (c1_valid) begin
+    end else if (c2_valid) begin
       fit_acc <= fit_final;
       zero_acc <= zero_final;
       repeat_acc <= repeat_final;
@@ -440,6 +494,21 @@ module l2c_comp
       chosen_enc <= finish_enc;
   end
 
+  // The image select gets registers of its own, loaded as the encode pass
+  // ends, so the 1,024-bit image mux does not load the selects of the lanes.
+  logic [CODES-1:0] image_code;
+  logic             image_repeat;
+  logic             image_raw;
+
+  always_ff @(posedge clk) begin
+    if (pass_end && encode_q) begin
+      for (int code = 0; code < CODES; code++)
+        image_code[code] <= code_q == 4'(code + 3);
+      image_repeat <= code_q == ENC_REP8;
+      image_raw <= code_q == ENC_RAW;
+    end
+  end
+
   // deltas of the encoded code, one word of the line per lane
   logic [63:0] packed_word [16];
   logic [3:0]  packed_select [16];
@@ -492,19 +561,16 @@ module l2c_comp
 
   always_comb begin
     image = '0;
-    case (code_q)
-      ENC_REP8: image[63:0] = packed_word[0];
-      ENC_B8D1: image = code_image[0];
-      ENC_B8D2: image = code_image[1];
-      ENC_B8D4: image = code_image[2];
-      ENC_B4D1: image = code_image[3];
-      ENC_B4D2: image = code_image[4];
-      ENC_B2D1: image = code_image[5];
-      default: begin
-        for (int word = 0; word < 16; word++)
-          image[64*word +: 64] = packed_word[word];
-      end
-    endcase
+    if (image_repeat)
+      image[63:0] = packed_word[0];
+    for (int code = 0; code < CODES; code++) begin
+      if (image_code[code])
+        image = image | code_image[code];
+    end
+    if (image_raw) begin
+      for (int word = 0; word < 16; word++)
+        image[64*word +: 64] = packed_word[word];
+    end
   end
 
 endmodule

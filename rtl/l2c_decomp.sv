@@ -1,10 +1,12 @@
-// Decompressor of a bank with the return and writeback registers that it
-// fills. Each cycle it rebuilds LANES words of the line from the image in line
-// order: every lane picks its deltas, mask bits and base for the stored code
-// and adds them in one adder split at element boundaries. Below eight lanes
-// the first chunks of a half wait in a hold register. The return port has a
-// skid register, so the pipeline behind it decides from its own registers and
-// only the output stage looks at ret_ready.
+// Decompressor of a bank with the line register in front of it and the return
+// and writeback registers that it fills. The line register takes the rotated
+// image already unpacked for its code: each word holds its sign-extended
+// deltas, with one base select for each 16-bit unit. Each cycle every lane
+// then picks its word of the current chunk and adds the base in one adder
+// split at element boundaries, and no code-dependent logic is left in that
+// cycle. Below eight lanes the first chunks of a half wait in a hold register.
+// The return port has a skid register, so the pipeline behind it decides from
+// its own registers and only the output stage looks at ret_ready.
 module l2c_decomp
   import l2c_pkg::*;
 (
@@ -12,9 +14,10 @@ module l2c_decomp
   input  logic                  rst,
   input  logic                  scan_en,
 
-  input  logic [LINE_W-1:0]     image,
-  input  logic [3:0]            enc,
-  input  logic [3:0]            chunk,
+  input  logic [LINE_W-1:0]     line,
+  input  logic                  line_load,
+  input  logic [3:0]            line_enc_next,
+  input  logic [3:0]            chunk_next,
   input  logic                  half,
   input  logic                  hold_load,
 
@@ -46,6 +49,22 @@ module l2c_decomp
   localparam int CHUNKS = 16 / LANES;
   localparam int CODES = 6;
 
+  // Kogge-Stone adder. A plain + came out of synthesis as a long carry chain,
+  // so the carries are written out as a parallel prefix.
+  function automatic logic [66:0] prefix_add(input logic [66:0] a, input logic [66:0] b, input logic carry_in);
+    logic [66:0] half_sum;
+    logic [66:0] carry_generate;
+    logic [66:0] carry_propagate;
+    half_sum = a ^ b;
+    carry_generate = (a & b) | {66'd0, half_sum[0] & carry_in};
+    carry_propagate = half_sum;
+    for (int distance = 1; distance < 67; distance = distance * 2) begin
+      carry_generate = carry_generate | (carry_propagate & (carry_generate << distance));
+      carry_propagate = carry_propagate & (carry_propagate << distance);
+    end
+    prefix_add = half_sum ^ {carry_generate[65:0], carry_in};
+  endfunction
+
   // element and delta sizes in bytes of codes 3 to 8, indexed from 0
   function automatic int base_bytes(input int code);
     base_bytes = code < 3 ? 8 : (code < 5 ? 4 : 2);
@@ -60,25 +79,29 @@ module l2c_decomp
     endcase
   endfunction
 
-  // element size of the stored code
-  logic [3:0] element_bytes;
+  // encoding of the line at the rotation output, one-hot
+  logic [CODES-1:0] load_code;
+  logic             load_repeat;
+  logic             load_raw;
 
-  always_comb begin
-    case (enc)
-      ENC_B4D1: element_bytes = 4'd4;
-      ENC_B4D2: element_bytes = 4'd4;
-      ENC_B2D1: element_bytes = 4'd2;
-      default: element_bytes = 4'd8;
-    endcase
+  always_ff @(posedge clk) begin
+    for (int code = 0; code < CODES; code++)
+      load_code[code] <= line_enc_next == 4'(code + 3);
+    load_repeat <= line_enc_next == ENC_REP8;
+    load_raw <= line_enc_next == ENC_RAW || line_enc_next > ENC_B2D1;
   end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [63:0] code_delta [CODES];
-    logic [63:0] code_base [CODES];
-    logic [63:0] addend_delta;
-    logic [63:0] addend_base;
+  // unpacked line; a zero line has no source bit set and unpacks to zero
+  logic [63:0] flat_delta [16];
+  logic [3:0]  flat_select [16];
+  logic [63:0] flat_base;
+  logic        flat_element4;
+  logic        flat_element2;
 
-    // operands of every code for this lane's word
+  for (genvar word = 0; word < 16; word++) begin : g_unpack
+    logic [63:0] code_delta [CODES];
+    logic [3:0]  code_select [CODES];
+
     for (genvar code = 0; code < CODES; code++) begin : g_code
       localparam int B = base_bytes(code);
       localparam int D = delta_bytes(code);
@@ -89,62 +112,119 @@ module l2c_decomp
 
       always_comb begin
         code_delta[code] = '0;
-        code_base[code] = '0;
-        for (int part = 0; part < CHUNKS; part++) begin
-          for (int k = 0; k < PER_WORD; k++) begin
-            logic [8*D-1:0] delta;
-            logic [EW-1:0]  extended;
-            logic           selected;
-            delta = image[8*HEADER + 8*D*((part*LANES + lane) * PER_WORD + k) +: 8*D];
-            extended = {{(EW-8*D){delta[8*D-1]}}, delta};
-            selected = image[8*B + (part*LANES + lane) * PER_WORD + k];
-            if (chunk == 4'(part)) begin
-              code_delta[code][EW*k +: EW] = extended;
-              if (selected)
-                code_base[code][EW*k +: EW] = image[EW-1:0];
-            end
-          end
+        code_select[code] = '0;
+        for (int k = 0; k < PER_WORD; k++) begin
+          logic [8*D-1:0] delta;
+          delta = line[8*HEADER + 8*D*(word * PER_WORD + k) +: 8*D];
+          code_delta[code][EW*k +: EW] = {{(EW-8*D){delta[8*D-1]}}, delta};
+          for (int unit = 0; unit < B / 2; unit++)
+            code_select[code][k * B / 2 + unit] = line[8*B + word * PER_WORD + k];
         end
       end
     end
 
     always_comb begin
+      flat_delta[word] = '0;
+      flat_select[word] = '0;
+      if (load_repeat)
+        flat_delta[word] = line[63:0];
+      if (load_raw)
+        flat_delta[word] = line[64*word +: 64];
+      for (int code = 0; code < CODES; code++) begin
+        if (load_code[code]) begin
+          flat_delta[word] = flat_delta[word] | code_delta[code];
+          flat_select[word] = flat_select[word] | code_select[code];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    flat_base = '0;
+    for (int code = 0; code < CODES; code++) begin
+      if (load_code[code]) begin
+        case (base_bytes(code))
+          2: flat_base = flat_base | {4{line[15:0]}};
+          4: flat_base = flat_base | {2{line[31:0]}};
+          default: flat_base = flat_base | line[63:0];
+        endcase
+      end
+    end
+  end
+
+  assign flat_element4 = load_code[3] || load_code[4];
+  assign flat_element2 = load_code[5];
+
+  // line register, one clock gate for each quarter of the line
+  logic [63:0] delta_q [16];
+  logic [3:0]  select_q [16];
+  logic [63:0] base_q;
+  logic        element4_q;
+  logic        element2_q;
+  logic        base_clk;
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_line
+    logic        quarter_clk;
+    logic [63:0] quarter_delta [4];
+    logic [3:0]  quarter_select [4];
+
+    l2c_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (line_load),
+      .scan_en   (scan_en),
+      .gated_clk (quarter_clk)
+    );
+
+    always_ff @(posedge quarter_clk) begin
+      for (int word = 0; word < 4; word++) begin
+        quarter_delta[word] <= flat_delta[4*quarter + word];
+        quarter_select[word] <= flat_select[4*quarter + word];
+      end
+    end
+
+    for (genvar word = 0; word < 4; word++) begin : g_word
+      assign delta_q[4*quarter + word] = quarter_delta[word];
+      assign select_q[4*quarter + word] = quarter_select[word];
+    end
+  end
+
+  l2c_clock_gate u_base_gate (
+    .clk       (clk),
+    .enable    (line_load),
+    .scan_en   (scan_en),
+    .gated_clk (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    base_q <= flat_base;
+    element4_q <= flat_element4;
+    element2_q <= flat_element2;
+  end
+
+  // chunk under decompression, one-hot
+  logic [CHUNKS-1:0] chunk_q;
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < CHUNKS; part++)
+      chunk_q[part] <= chunk_next == 4'(part);
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [63:0] addend_delta;
+    logic [3:0]  unit_select;
+    logic [63:0] addend_base;
+
+    always_comb begin
       addend_delta = '0;
-      addend_base = '0;
-      case (enc)
-        ENC_ZERO: addend_delta = '0;
-        ENC_REP8: addend_delta = image[63:0];
-        ENC_B8D1: begin
-          addend_delta = code_delta[0];
-          addend_base = code_base[0];
+      unit_select = '0;
+      for (int part = 0; part < CHUNKS; part++) begin
+        if (chunk_q[part]) begin
+          addend_delta = addend_delta | delta_q[part*LANES + lane];
+          unit_select = unit_select | select_q[part*LANES + lane];
         end
-        ENC_B8D2: begin
-          addend_delta = code_delta[1];
-          addend_base = code_base[1];
-        end
-        ENC_B8D4: begin
-          addend_delta = code_delta[2];
-          addend_base = code_base[2];
-        end
-        ENC_B4D1: begin
-          addend_delta = code_delta[3];
-          addend_base = code_base[3];
-        end
-        ENC_B4D2: begin
-          addend_delta = code_delta[4];
-          addend_base = code_base[4];
-        end
-        ENC_B2D1: begin
-          addend_delta = code_delta[5];
-          addend_base = code_base[5];
-        end
-        default: begin
-          for (int part = 0; part < CHUNKS; part++) begin
-            if (chunk == 4'(part))
-              addend_delta = image[64*(part*LANES + lane) +: 64];
-          end
-        end
-      endcase
+      end
+      for (int unit = 0; unit < 4; unit++)
+        addend_base[16*unit +: 16] = unit_select[unit] ? base_q[16*unit +: 16] : 16'd0;
     end
 
     // One adder for the lane. A spacer bit between 16-bit parts passes the
@@ -158,11 +238,11 @@ module l2c_decomp
     logic [66:0] spaced_sum;
     // verilator lint_on UNUSEDSIGNAL
 
-    assign pass16 = element_bytes != 4'd2;
-    assign pass32 = element_bytes == 4'd8;
+    assign pass16 = !element2_q;
+    assign pass32 = !(element4_q || element2_q);
     assign spaced_delta = {addend_delta[63:48], pass16, addend_delta[47:32], pass32, addend_delta[31:16], pass16, addend_delta[15:0]};
     assign spaced_base = {addend_base[63:48], 1'b0, addend_base[47:32], 1'b0, addend_base[31:16], 1'b0, addend_base[15:0]};
-    assign spaced_sum = spaced_delta + spaced_base;
+    assign spaced_sum = prefix_add(spaced_delta, spaced_base, 1'b0);
 
     assign words[64*lane +: 64] = {spaced_sum[66:51], spaced_sum[49:34], spaced_sum[32:17], spaced_sum[15:0]};
   end

@@ -1,8 +1,9 @@
 // Six line buffers of a bank and the byte masks of the four write slots.
 // Write beats land in the low half of their slot, and fill beats and the old
 // line under a write share a second path, on which a fill beat goes first and
-// the merge waits a cycle. Each byte of a write slot has its own clock gate,
-// which keeps the masked bytes when a fill or the old line is merged under them.
+// the merge waits in its register. Each byte of a write slot has its own clock
+// gate, which keeps the masked bytes when a fill or the old line is merged
+// under them.
 module l2c_merge
   import l2c_pkg::*;
 (
@@ -35,6 +36,7 @@ module l2c_merge
   input  logic [3:0]            merge_chunk,
   input  logic [64*LANES-1:0]   merge_words,
   output logic                  merge_grant,
+  output logic                  merge_busy,
 
   // compressor read
   input  logic [SLOT_W-1:0]     read_slot,
@@ -111,8 +113,38 @@ module l2c_merge
   logic fill_to_write_slot;
 
   assign fill_to_write_slot = fill_q_valid && fill_q_slot < SLOT_W'(WRITE_SLOTS);
-  assign merge_grant = !fill_to_write_slot;
-  assign merge_write = merge_valid && !fill_to_write_slot;
+
+  // The old line's chunks come straight from the decompressor's adders, so
+  // they are registered here before they fan out to the slot bytes.
+  logic                  merge_q_valid;
+  logic [SLOT_W-1:0]     merge_q_slot;
+  logic [3:0]            merge_q_chunk;
+  logic [64*LANES-1:0]   merge_q_words;
+  logic                  merge_clk;
+
+  assign merge_write = merge_q_valid && !fill_to_write_slot;
+  assign merge_grant = !merge_q_valid || merge_write;
+  assign merge_busy = merge_q_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      merge_q_valid <= 1'b0;
+    else if (merge_grant)
+      merge_q_valid <= merge_valid;
+  end
+
+  l2c_clock_gate u_merge_gate (
+    .clk       (clk),
+    .enable    (merge_valid && merge_grant),
+    .scan_en   (scan_en),
+    .gated_clk (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_q_slot <= merge_slot;
+    merge_q_chunk <= merge_chunk;
+    merge_q_words <= merge_words;
+  end
 
   // A write beat always lands in the low physical half of its slot, and the
   // swap bit records which half of the line that is. Only the low half then
@@ -146,7 +178,7 @@ module l2c_merge
   logic [LINE_W-1:0] line_bus;
   logic              merge_swap;
 
-  assign merge_swap = swap[merge_slot[1:0]];
+  assign merge_swap = swap[merge_q_slot[1:0]];
 
   for (genvar byte_index = 0; byte_index < 2 * MASK_W; byte_index++) begin : g_line_bus
     localparam int SWAPPED = byte_index ^ MASK_W;
@@ -155,9 +187,9 @@ module l2c_merge
       if (fill_to_write_slot)
         line_bus[8*byte_index +: 8] = fill_q_data[8*(byte_index % MASK_W) +: 8];
       else if (merge_swap)
-        line_bus[8*byte_index +: 8] = merge_words[8*(SWAPPED % CHUNK_BYTES) +: 8];
+        line_bus[8*byte_index +: 8] = merge_q_words[8*(SWAPPED % CHUNK_BYTES) +: 8];
       else
-        line_bus[8*byte_index +: 8] = merge_words[8*(byte_index % CHUNK_BYTES) +: 8];
+        line_bus[8*byte_index +: 8] = merge_q_words[8*(byte_index % CHUNK_BYTES) +: 8];
     end
   end
 
@@ -171,7 +203,7 @@ module l2c_merge
 
     assign wdata_hit = wdata_q_valid && wdata_q_slot == SLOT_W'(slot);
     assign fill_hit = fill_q_valid && fill_q_slot == SLOT_W'(slot);
-    assign merge_hit = merge_write && merge_slot == SLOT_W'(slot);
+    assign merge_hit = merge_write && merge_q_slot == SLOT_W'(slot);
 
     for (genvar byte_index = 0; byte_index < 2 * MASK_W; byte_index++) begin : g_byte
       localparam int SWAPPED = byte_index ^ MASK_W;
@@ -199,7 +231,7 @@ module l2c_merge
         byte_enable = 1'b0;
         if (fill_hit && fill_q_half == logical_half)
           byte_enable = !(fill_q_merge && keep);
-        if (merge_hit && merge_chunk == logical_chunk)
+        if (merge_hit && merge_q_chunk == logical_chunk)
           byte_enable = !keep;
         if (wdata_hit && byte_index < MASK_W)
           byte_enable = 1'b1;

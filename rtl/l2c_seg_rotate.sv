@@ -3,15 +3,11 @@
 module l2c_seg_rotate
   import l2c_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  scan_en,
-
   input  logic                  write,
   input  logic [1:0]            amount,
 
   // read side
   input  logic [SEG_W-1:0]      read_column [4],
-  input  logic                  load,
   output logic [LINE_W-1:0]     line,
 
   // write side
@@ -34,23 +30,7 @@ module l2c_seg_rotate
     assign half_turn[index] = amount[1] ? source[(index + 2) % 4] : source[index];
     assign rotated[index] = amount[0] ? half_turn[(index + 1) % 4] : half_turn[index];
     assign write_column[index] = rotated[index];
-  end
-
-  for (genvar index = 0; index < 4; index++) begin : g_line
-    logic             segment_clk;
-    logic [SEG_W-1:0] segment_q;
-
-    l2c_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (load),
-      .scan_en   (scan_en),
-      .gated_clk (segment_clk)
-    );
-
-    always_ff @(posedge segment_clk)
-      segment_q <= rotated[index];
-
-    assign line[SEG_W*index +: SEG_W] = segment_q;
+    assign line[SEG_W*index +: SEG_W] = rotated[index];
   end
 
 endmodule
