@@ -1,0 +1,43 @@
+# l2c_slice, functional mode (ps, fF)
+
+# clk from the spine tap
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+
+# Scan enable is held low in functional mode, so only capture paths are timed.
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The tag macro has a typical view only, so its arcs get a 10% derate at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+source /opt/signoff/sdc.tcl
+
+# crossbar, north edge
+set crossbar_in [get_ports {req_valid req_op* req_addr* req_mask* req_data* req_id* rsp_ready rst_n}]
+set crossbar_out [get_ports {req_ready rsp_valid rsp_data* rsp_id*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $crossbar_in
+set_load 4 $crossbar_out
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 380 $crossbar_in
+set_input_delay {*}$outside -min 0 $crossbar_in
+set_output_delay {*}$outside -max 380 $crossbar_out
+set_output_delay {*}$outside -min 0 $crossbar_out
+
+# memory fabric and scan, south edge
+set fabric_in [get_ports {fill_valid fill_addr* fill_data* wb_credit scan_en scan_in*}]
+set fabric_out [get_ports {fill_credit wb_valid wb_op wb_addr* wb_sector* wb_data* scan_out*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $fabric_in
+set_load 8 $fabric_out
+set_input_delay {*}$outside -max 470 $fabric_in
+set_input_delay {*}$outside -min 0 $fabric_in
+set_output_delay {*}$outside -max 470 $fabric_out
+set_output_delay {*}$outside -min 0 $fabric_out

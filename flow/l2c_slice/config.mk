@@ -1,0 +1,64 @@
+# l2c_slice setup for OpenROAD-flow-scripts, on the bank's abstract
+export PLATFORM = asap7
+export DESIGN_NAME = l2c_slice
+export DESIGN_NICKNAME = l2c_slice
+
+# synthesis; the bank is a black box from its Liberty view
+export VERILOG_FILES = $(L2C_RTL)
+export SDC_FILE = $(L2C_ROOT)/constraints/l2c_slice.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+
+# Hierarchy is kept down to the smallest module, so cells are counted per unit.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# No adder map, so ABC maps adders for delay instead of into FAx1 and HAxp5 chains.
+# LVT comes first, so flops and clock buffers are LVT, and SLVT is left to the critical cells.
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT SLVT
+export POST_SYNTH_TCL = $(L2C_ROOT)/flow/lib/post_synth.tcl
+
+# tag macros and the hardened bank
+export SYNTH_BLACKBOXES = l2c_bank
+BANK_VIEWS = $(L2C_BUILD)/l2c_bank
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BANK_VIEWS)/l2c_bank.lef
+# The data macro's view is read too, since the frontend parses the bank's own RTL as well.
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(BANK_VIEWS)/l2c_bank_slow.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# corners for repair: setup at SS, hold at SS and FF
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(BANK_VIEWS)/l2c_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(BANK_VIEWS)/l2c_bank_fast.lib
+
+# Outline from the bank's 207.144 x 209.52 um: across, two banks and an 11.976 um channel;
+# up, a 34.56 um south band, two bank rows with a 10.8 um channel and a 45.36 um north band.
+# With a 2.16 um margin that is 430.584 x 514.08 um, at an aspect of 1.19.
+export DIE_AREA = 0 0 430.584 514.08
+export CORE_AREA = 2.16 2.16 428.424 511.92
+export MACRO_PLACEMENT_TCL = $(L2C_ROOT)/flow/l2c_slice/floorplan.tcl
+export PRE_IO_PLACEMENT_TCL = $(L2C_ROOT)/flow/l2c_slice/pins.tcl
+export POST_RESIZE_TCL = $(L2C_ROOT)/flow/lib/scan_enable.tcl
+export POST_DETAIL_PLACE_TCL = $(L2C_ROOT)/flow/lib/post_place.tcl
+export PDN_TCL = $(L2C_ROOT)/flow/l2c_slice/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+# The banks cover 80% of the core and leave the top only M7 over them, so the placer's
+# congestion estimate overflows there (72% of its tiles) however the band cells move.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# With the bands fenced, the thin south band diverged at the stock step bound (GPL-0307).
+export MAX_PLACE_STEP_COEF = 1.02
+export OR_SEED = 7
+export SKIP_REPORT_METRICS = 1
+
+# clock tree and later stages
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(L2C_ROOT)/flow/l2c_slice/clock.tcl
+export L2C_SDC = $(SDC_FILE)

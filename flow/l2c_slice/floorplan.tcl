@@ -1,0 +1,79 @@
+# l2c_slice macro placement: the four banks two by two between a south band and a north band,
+# and the nine tag macros in facing pairs in the west half of the north band.
+source $::env(L2C_ROOT)/flow/lib/floorplan.tcl
+
+lassign [core_box] left bottom right top
+set south_band 34.56
+set row_channel 10.8
+
+# Banks go on multiples of the 0.048 um M5 pitch, so their pins stay on the top's tracks.
+set banks [macros_of l2c_bank]
+if {[llength $banks] != 4} {
+  error "slice floorplan: expected 4 banks, found [llength $banks]"
+}
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [to_um [$bank_master getWidth]]
+set bank_height [to_um [$bank_master getHeight]]
+set west $left
+set east [expr {floor(($right - $bank_width) / 0.048) * 0.048}]
+set south [expr {$bottom + $south_band}]
+set north [expr {$south + $bank_height + $row_channel}]
+puts [format "slice floorplan: column channel %.3f um, row channel %.3f um" \
+  [expr {$east - $west - $bank_width}] $row_channel]
+
+# u_bank0 and u_bank1 in the north row, u_bank2 and u_bank3 in the south row, west first, none mirrored
+foreach bank $banks x [list $west $east $west $east] y [list $north $north $south $south] {
+  place_macro -macro_name [$bank getName] -location [list $x $y] -orientation R0 -exact
+}
+
+# The column channel carries only wires, so it gets no rows.
+cut_rows_in [expr {$west + $bank_width}] $south $east [expr {$north + $bank_height}]
+
+# Tag macros sit flush with the north edge. Macros 2w and 2w+1 hold way w and face each other
+# across a strip of their compare logic; the state macro faces the strip towards the middle.
+set tag_macros [macros_of fakeregfile_128x64]
+if {[llength $tag_macros] != 9} {
+  error "slice floorplan: expected 9 tag macros, found [llength $tag_macros]"
+}
+set state_macro [lindex $tag_macros 0]
+set way_macros [lrange $tag_macros 1 end]
+set tag_width [to_um [[$state_macro getMaster] getWidth]]
+set tag_height [to_um [[$state_macro getMaster] getHeight]]
+set tag_y [expr {$top - $tag_height}]
+set facing_strip 20.0
+
+set x $left
+foreach {even odd} $way_macros {
+  place_macro -macro_name [$even getName] -location [list $x $tag_y] -orientation MY -exact
+  set x [expr {$x + $tag_width + $facing_strip}]
+  place_macro -macro_name [$odd getName] -location [list $x $tag_y] -orientation R0 -exact
+  set x [expr {$x + $tag_width}]
+}
+place_macro -macro_name [$state_macro getName] -location [list $x $tag_y] -orientation MY -exact
+
+# Units stay in the band on their side of the banks, so that the row channel holds only
+# the repeaters and clock buffers that the far row needs. Repair buffers join no fence.
+proc fence {name left bottom right top patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "slice floorplan: $members cells fenced in the $name"
+}
+
+fence north_band $left [expr {$north + $bank_height}] $right $top \
+  {u_req_in/* u_cfg/* u_tag_pipe/* u_rsp_merge/* u_mshr/* u_bank_steer/* u_init/*}
+fence south_band $left $bottom $right $south {u_fill_in/* u_wb_out/*}

@@ -1,0 +1,24 @@
+# Abstract of a placed level: its LEF, and the Liberty view of one corner.
+# Each corner is written in a session of its own, since a view written with
+# several corners loaded takes the slow clock-to-output at every corner.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+set corner $::env(L2C_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# No driver on clk in a view, and no derates: the top applies its own to the view's arcs.
+set ::l2c_timing_view 1
+read_sdc $::env(L2C_SDC)
+unset_timing_derate
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set name $::env(DESIGN_NAME)
+write_timing_model -library_name ${name}_$corner -cell_name $name $::env(L2C_VIEWS)/${name}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(L2C_VIEWS)/$name.lef
+}

@@ -1,0 +1,101 @@
+# Physical design of l2c_bank and l2c_slice on OpenROAD-flow-scripts
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+FLOW_BUILD ?= $(CURDIR)/build
+RTL_FILES ?= $(CURDIR)/rtl/l2c_pkg.sv $(filter-out %/l2c_pkg.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv)))
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+BANK := $(FLOW_BUILD)/l2c_bank
+SLICE := $(FLOW_BUILD)/l2c_slice
+
+# DFFHQx4 has no scan twin. The platform sets this list with '=', so it must come from the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# One ORFS call per level. ORFS decides what is stale; the outputs below are then
+# made by file rules, so that an unchanged database rebuilds nothing downstream.
+orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(FLOW_BUILD)/$(1)/orfs \
+	L2C_ROOT=$(CURDIR) \
+	L2C_RTL="$(RTL_FILES)" \
+	L2C_BUILD=$(FLOW_BUILD) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+outputs = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BUILD=$(FLOW_BUILD) \
+	FLOW_THREADS=$(FLOW_THREADS) RTL_FILES="$(RTL_FILES)"
+results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
+reports = $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base
+logs = $(FLOW_BUILD)/$(1)/orfs/logs/asap7/$(1)/base
+
+.PHONY: synth-bank place-bank abstract-bank synth-slice place-slice ci-flow
+
+# l2c_bank
+synth-bank:
+	$(call orfs,l2c_bank) synth
+	$(outputs) $(BANK)/synth.v $(BANK)/cells_per_unit.txt
+
+place-bank: synth-bank
+	$(call orfs,l2c_bank) place
+	$(outputs) $(BANK)/place_report.txt $(BANK)/paths.txt $(BANK)/place.png
+
+abstract-bank: place-bank
+	$(outputs) $(BANK)/l2c_bank.lef
+
+# Each corner's view comes from a session of its own; the LEF is written with the slow one.
+$(BANK)/l2c_bank.lef: $(BANK)/place.odb
+	for corner in slow fast; do \
+	  $(call orfs,l2c_bank) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    L2C_CORNER=$$corner L2C_VIEWS=$(BANK) || exit 1; \
+	done
+
+# l2c_slice, on the bank's abstract
+synth-slice: abstract-bank
+	$(call orfs,l2c_slice) synth
+	$(outputs) $(SLICE)/synth.v $(SLICE)/cells_per_unit.txt
+
+place-slice: synth-slice
+	$(call orfs,l2c_slice) place
+	$(outputs) $(SLICE)/place_report.txt $(SLICE)/paths.txt $(SLICE)/place.png
+
+# outputs of either level
+define level_outputs
+$(FLOW_BUILD)/$(1)/synth.v: $(call results,$(1))/1_2_yosys.v
+	cp $$< $$@
+
+$(FLOW_BUILD)/$(1)/cells_per_unit.txt: $(call reports,$(1))/synth_stat.txt
+	python3 scripts/cells_per_unit.py $$< | tee $$@
+
+$(FLOW_BUILD)/$(1)/place.odb: $(call results,$(1))/3_place.odb
+	cp $$< $$@
+
+$(FLOW_BUILD)/$(1)/place_report.txt: $(FLOW_BUILD)/$(1)/place.odb
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/place_report.tcl RUN_LOG_NAME_STEM=place_report
+	cp $(call logs,$(1))/place_report.log $$@
+
+$(FLOW_BUILD)/$(1)/paths.txt: $(FLOW_BUILD)/$(1)/place.odb
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/path_summary.tcl RUN_LOG_NAME_STEM=path_summary
+	grep -v -e "^read_liberty" -e "STA-1140" -e "STA-1212" $(call logs,$(1))/path_summary.log > $$@
+
+# placement density and congestion pictures, rendered without a display
+$(FLOW_BUILD)/$(1)/place.png: $(FLOW_BUILD)/$(1)/place.odb
+	QT_QPA_PLATFORM=offscreen L2C_PICTURE_DB=$$< L2C_PICTURE=$$@ L2C_CONGESTION_PICTURE=$$(@D)/congestion.png \
+	  openroad -threads $(FLOW_THREADS) -no_splash -exit $(CURDIR)/flow/lib/picture.tcl > $$(@D)/picture.log 2>&1
+endef
+$(foreach level,l2c_bank l2c_slice,$(eval $(call level_outputs,$(level))))
+
+# CI: the bank from RTL through placement at a fixed thread count, then the checks, without
+# the timing reports and pictures. The floorplan check must also fail on a copy of the DEF
+# with one data macro turned round.
+BANK_PLAN = --halo 2 --config flow/l2c_bank/config.mk --limits signoff/l2c_bank.limits.toml \
+	--lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_LEF)/fakeram_256x128.lef
+ci-flow: FLOW_THREADS := 8
+ci-flow: synth-bank
+	$(call orfs,l2c_bank) place
+	$(outputs) $(BANK)/place.odb
+	$(call orfs,l2c_bank) run RUN_SCRIPT=$(CURDIR)/flow/lib/ci_check.tcl RUN_LOG_NAME_STEM=ci_check \
+	  L2C_PLACED_DEF=$(BANK)/place.def
+	! grep -E "WARNING STA-[0-9]+.*(not found|matches nothing)" $(call logs,l2c_bank)/ci_check.log
+	python3 scripts/check_floorplan.py l2c_bank $(BANK)/place.def $(BANK_PLAN)
+	sed -E '0,/(fakeram_256x128 \+ FIXED \([^)]*\)) FN ;/s//\1 N ;/' $(BANK)/place.def > $(BANK)/place_flipped.def
+	! python3 scripts/check_floorplan.py l2c_bank $(BANK)/place_flipped.def $(BANK_PLAN)
+	$(call orfs,l2c_bank) elapsed

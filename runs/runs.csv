@@ -1,0 +1,10 @@
+run,stage reached,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,utilization_pct,cells,state
+bank_synth_a,synthesis,,,,,,24236,,101288,RTL copy with 8 lanes during the l2c_comp rework
+bank_synth_b,synthesis,,,,,,21025,,73665,RTL copy with 8 lanes during the l2c_comp rework
+bank_place_0,1_synth (ODB-0045 in the scan swap),,,,,,20377,,67505,RTL copy with 8 lanes
+bank_place_1,3_5 detailed placement,-633.8,-2076.7,-2.7 ideal clock,GPL 1.20 not reached,not run,11940 + 11236 macros,56,84200,RTL copy with 8 lanes; die equal to core; CI supply check failed
+bank_place_2,3_5 detailed placement,-610.0,-2128.2,-2.3 ideal clock,GPL 1.20 not reached,not run,12040 + 11236 macros,56,84477,RTL copy with 8 lanes; CI checks clean; abstract for the slice
+bank_place_3,3_5 detailed placement (make ci-flow),-91.2,-19.5,-2.3 ideal clock,GPL 1.17 not reached,not run,10543 + 11236 macros,53,66395,RTL copy with 4 lanes; CI checks clean; 37 min
+slice_place_1,2_4 power grid (PDN-0179),,,,,,,,44374 at synthesis,RTL copy with 8 lanes; outline from an older bank size
+slice_place_2,3_3 global placement (stopped),,,,GPL 72.5% of tiles overflowed,,,,,routability loop against the banks' blocked layers
+slice_place_3,3_5 detailed placement (stopped after 14 min),,,,,,,,,3649 cells in the column channel despite a placement blockage
