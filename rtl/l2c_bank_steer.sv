@@ -41,20 +41,33 @@ module l2c_bank_steer
 );
 
   logic [BANKS-1:0][3:0] credits;
+  logic [BANKS-1:0][3:0] credits_kept;
+  logic [BANKS-1:0][3:0] credits_spent;
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++)
-      credit_ok[b] = credits[b] != 4'd0;
+    for (int b = 0; b < BANKS; b++) begin
+      credits_kept[b] = credits[b] + 4'(cmd_credit[b]);
+      credits_spent[b] = credits_kept[b] - 4'd1;
+    end
   end
 
+  // credit_ok is registered from the next count, with the issue choosing
+  // between the two precomputed outcomes at the end.
   always_ff @(posedge clk) begin
     if (reset) begin
       credits <= {BANKS{4'(CMD_DEPTH)}};
+      credit_ok <= '1;
       cmd_valid <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         cmd_valid[b] <= issue && issue_bank == 2'(b);
-        credits[b] <= credits[b] - 4'(issue && issue_bank == 2'(b)) + 4'(cmd_credit[b]);
+        if (issue && issue_bank == 2'(b)) begin
+          credits[b] <= credits_spent[b];
+          credit_ok[b] <= credits_spent[b] != 4'd0;
+        end else begin
+          credits[b] <= credits_kept[b];
+          credit_ok[b] <= credits_kept[b] != 4'd0;
+        end
       end
     end
   end

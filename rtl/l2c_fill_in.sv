@@ -29,6 +29,33 @@ module l2c_fill_in
   output logic                          bank_fill_merge
 );
 
+  // port register
+  logic              port_valid;
+  logic [39:6]       port_addr;
+  logic [BEAT_W-1:0] port_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || reset)
+      port_valid <= 1'b0;
+    else
+      port_valid <= fill_valid;
+  end
+
+  logic port_clk;
+
+  l2c_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (fill_valid),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_addr <= fill_addr;
+    port_data <= fill_data;
+  end
+
+  // beat register
   logic        beat_valid;
   logic [10:9] beat_bank;
   logic        beat_half;
@@ -38,32 +65,32 @@ module l2c_fill_in
     if (!rst_n || reset)
       beat_valid <= 1'b0;
     else
-      beat_valid <= fill_valid;
+      beat_valid <= port_valid;
   end
 
   logic data_clk;
 
   l2c_clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (fill_valid),
+    .enable    (port_valid),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );
 
-  // The MSHRs sit beside the tag pipeline, far from this port, so the port
-  // address is matched before the beat register and every bank fill input
-  // leaves from a register. An MSHR cannot change between the two edges for
-  // a line whose read is outstanding.
-  assign match_line = fill_addr[39:7];
+  // The MSHRs sit beside the tag pipeline, far from this port, so the address
+  // is matched from the port register, with a whole cycle to get there and
+  // back, and every bank fill input leaves from the beat register. An MSHR
+  // cannot change between these edges for a line whose read is outstanding.
+  assign match_line = port_addr[39:7];
 
   always_ff @(posedge data_clk) begin
-    beat_bank <= fill_addr[10:9];
-    beat_half <= fill_addr[6];
+    beat_bank <= port_addr[10:9];
+    beat_half <= port_addr[6];
     beat_match <= match;
     bank_fill_slot <= match_slot;
     bank_fill_raw <= match_raw;
     bank_fill_merge <= match_merge;
-    bank_fill_data <= fill_data;
+    bank_fill_data <= port_data;
   end
 
   // steering

@@ -114,7 +114,9 @@ module l2c_req_in
 
   // write slots of every bank
   logic [BANKS*WRITE_SLOTS-1:0]      slot_busy;
+  logic [BANKS*WRITE_SLOTS-1:0]      slot_busy_next;
   logic [BANKS-1:0][1:0]             slot_next;
+  logic [BANKS-1:0][1:0]             slot_after;
   logic [BANKS-1:0][2:0]             slot_free;
 
   always_comb begin
@@ -130,19 +132,35 @@ module l2c_req_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      slot_busy <= '0;
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        for (int s = 0; s < WRITE_SLOTS; s++) begin
-          if (in_write && in_bank == 2'(b) && slot_next[b] == 2'(s))
-            slot_busy[WRITE_SLOTS * b + s] <= 1'b1;
-          else if (slot_release && slot_release_bank == 2'(b) && slot_release_slot == 2'(s))
-            slot_busy[WRITE_SLOTS * b + s] <= 1'b0;
-        end
+  always_comb begin
+    slot_busy_next = slot_busy;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < WRITE_SLOTS; s++) begin
+        if (in_write && in_bank == 2'(b) && slot_next[b] == 2'(s))
+          slot_busy_next[WRITE_SLOTS * b + s] = 1'b1;
+        else if (slot_release && slot_release_bank == 2'(b) && slot_release_slot == 2'(s))
+          slot_busy_next[WRITE_SLOTS * b + s] = 1'b0;
       end
     end
+    if (reset)
+      slot_busy_next = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      slot_after[b] = 2'd0;
+      for (int s = WRITE_SLOTS - 1; s >= 0; s--) begin
+        if (!slot_busy_next[WRITE_SLOTS * b + s])
+          slot_after[b] = 2'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_busy <= slot_busy_next;
+  end
+
+  // The slot of an accepted write is picked from the next busy state, so the
+  // bank pins leave a register.
+  always_ff @(posedge data_clk) begin
+    wdata_slot <= SLOT_W'(slot_after[req_addr[10:9]]);
   end
 
   // to the tag pipeline
@@ -151,7 +169,7 @@ module l2c_req_in
     new_write = in_op == OP_WRITE;
     new_addr = in_addr[39:6];
     new_id = in_id;
-    new_slot = slot_next[in_bank];
+    new_slot = wdata_slot[1:0];
     new_dirty = in_addr[6] ? {|wdata_mask[63:32], |wdata_mask[31:0], 2'b00}
                            : {2'b00, |wdata_mask[63:32], |wdata_mask[31:0]};
   end
@@ -160,7 +178,6 @@ module l2c_req_in
   always_comb begin
     for (int b = 0; b < BANKS; b++)
       wdata_valid[b] = in_write && in_bank == 2'(b);
-    wdata_slot = SLOT_W'(slot_next[in_bank]);
     wdata_half = in_addr[6];
   end
 

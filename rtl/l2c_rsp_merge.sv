@@ -188,10 +188,11 @@ module l2c_rsp_merge
   logic [BANKS-1:0][4:0] reads;
   logic [BANKS-1:0][4:0] reads_next;
   logic [BANKS-1:0]      owed;
+  logic [INPUTS-1:0]     grant;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      reads_next[b] = reads[b] + 5'(read_sent[b]) - 5'(ret_valid[b] && ret_ready[b]);
+      reads_next[b] = reads[b] + 5'(read_sent[b]) - 5'(ret_valid[b] && grant[b]);
       owed[b] = reads_next[b] != 5'd0;
     end
   end
@@ -204,7 +205,6 @@ module l2c_rsp_merge
   end
 
   logic [INPUTS-1:0] request;
-  logic [INPUTS-1:0] grant;
   logic [INPUTS-1:0] grant_next;
   logic [INPUTS-1:0] take;
   logic [INPUTS-1:0] waiting;
@@ -216,7 +216,6 @@ module l2c_rsp_merge
     request = {top_valid, ret_valid};
     take = grant & request;
     waiting = request & ~grant;
-    ret_ready = grant[BANKS-1:0];
     top_taken = take[BANKS];
   end
 
@@ -253,6 +252,28 @@ module l2c_rsp_merge
         last <= grant_next;
     end
   end
+
+  // ret_ready has its own copy of the grant, placed near the bank pins while
+  // the grant drives the beat mux. The copy is clocked only when it changes,
+  // which also keeps synthesis from merging it into the grant.
+  logic [BANKS-1:0] ready_copy;
+  logic             ready_clk;
+
+  l2c_clock_gate u_ready_gate (
+    .clk       (clk),
+    .enable    (reset || ready_copy != grant_next[BANKS-1:0]),
+    .scan_en   (scan_en),
+    .gated_clk (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk) begin
+    if (reset)
+      ready_copy <= '0;
+    else
+      ready_copy <= grant_next[BANKS-1:0];
+  end
+
+  assign ret_ready = ready_copy;
 
   // winner's beat
   logic [BEAT_W-1:0] in_data;
@@ -322,12 +343,15 @@ module l2c_rsp_merge
     .gated_clk (skid_clk)
   );
 
+  // The data select is the skid flag alone, not rsp_ready, because no beat is
+  // granted while the skid register is full and the register does not load
+  // then unless rsp_ready is high.
   always_ff @(posedge main_clk) begin
-    rsp_data <= main_from_skid ? skid_data : in_data;
+    rsp_data <= skid_valid ? skid_data : in_data;
     if (reset)
       rsp_id <= '0;
     else
-      rsp_id <= main_from_skid ? skid_id : in_id;
+      rsp_id <= skid_valid ? skid_id : in_id;
   end
 
   always_ff @(posedge skid_clk) begin

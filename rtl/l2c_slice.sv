@@ -706,14 +706,7 @@ module l2c_slice
     .scan_out    (scan_out[31:24])
   );
 
-  // The top's own eight scan chains end in these flops once chains are
-  // stitched after synthesis.
-  logic [7:0] scan_tail;
-
-  always_ff @(posedge clk) begin
-    scan_tail <= scan_in[39:32];
-  end
-
-  assign scan_out[39:32] = scan_tail;
+  // Top chains are stitched after placement
+  assign scan_out[39:32] = '0;
 
 endmodule

@@ -140,8 +140,13 @@ module l2c_tag_pipe
                                                 input logic valid, input logic [3:0] dirty,
                                                 input logic [3:0] enc, input logic [4:0] ptr);
     logic [WAY_W-1:0] result;
+    // One constant part-select per line, because Yosys writes out a variable
+    // one as a select wider than its source, which Verilator reads as zeros.
     result = way;
-    result[24 + 14 * l +: 14] = {ptr, enc, dirty, valid};
+    for (int n = 0; n < LINES_PER_WAY; n++) begin
+      if (l == 2'(n))
+        result[24 + 14 * n +: 14] = {ptr, enc, dirty, valid};
+    end
     set_line = result;
   endfunction
 
@@ -462,6 +467,34 @@ module l2c_tag_pipe
     e1_way <= pay_way;
   end
 
+  // Each far unit gets its own copy of the E1 line, clocked through its own
+  // gate, so synthesis keeps the copies apart from e1_addr and from each other.
+  localparam int COPIES = 4;
+  localparam int COPY_CMD = 0;
+  localparam int COPY_WBQ = 1;
+  localparam int COPY_MSHR = 2;
+  localparam int COPY_RAW = 3;
+
+  logic [39:7] e1_line_copy [COPIES];
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_e1_copy
+    logic        copy_clk;
+    logic [39:7] line_q;
+
+    l2c_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load_e1 && sel_valid),
+      .scan_en   (scan_en),
+      .gated_clk (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      line_q <= sel_addr[39:7];
+    end
+
+    assign e1_line_copy[c] = line_q;
+  end
+
   // E2: forwarding over the read data
 
   logic               u1_valid;
@@ -511,6 +544,54 @@ module l2c_tag_pipe
       cur_state = ram_read_data[8][STATE_W-1:0];
   end
 
+  // Line and set matches against the MSHRs and the write slots are compared
+  // on the address entering E1, so the E2 decision starts from registers. An
+  // MSHR written at the last edge took the line of the request just ahead, so
+  // its match is the registered compare of the two addresses. A write slot
+  // rewritten after the compare cannot be issued before this request has left
+  // E2, so its stale match is always masked by the issued bit.
+  logic              e1_load;
+  logic [MSHRS-1:0]  mshr_written;
+  logic [MSHRS-1:0]  mshr_line_early;
+  logic [MSHRS-1:0]  mshr_set_early;
+  logic [MSHRS-1:0]  mshr_line_match;
+  logic [MSHRS-1:0]  mshr_set_match;
+  logic              ahead_line_same;
+  logic              ahead_set_same;
+  logic [15:0]       slot_line_match;
+  logic [15:0]       slot_set_match;
+
+  always_comb begin
+    e1_load = load_e1 && sel_valid;
+    for (int m = 0; m < MSHRS; m++) begin
+      mshr_line_match[m] = mshr_written[m] ? ahead_line_same : mshr_line_early[m];
+      mshr_set_match[m] = mshr_written[m] ? ahead_set_same : mshr_set_early[m];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      mshr_written <= '0;
+    else
+      for (int m = 0; m < MSHRS; m++)
+        mshr_written[m] <= mshr_alloc && mshr_alloc_index == 3'(m);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MSHRS; m++) begin
+      mshr_line_early[m] <= e1_load ? mshr_line[m] == sel_addr[39:7] : mshr_line_match[m];
+      mshr_set_early[m] <= e1_load ? mshr_line[m][15:9] == sel_addr[15:9] : mshr_set_match[m];
+    end
+    ahead_line_same <= !e1_load || sel_addr[39:7] == e1_addr[39:7];
+    ahead_set_same <= !e1_load || sel_addr[15:9] == e1_addr[15:9];
+    for (int i = 0; i < 16; i++) begin
+      if (e1_load) begin
+        slot_line_match[i] <= ws_line[i] == sel_addr[39:7];
+        slot_set_match[i] <= ws_line[i][15:9] == sel_addr[15:9];
+      end
+    end
+  end
+
   // locks and pinned ways of the set
   logic              locked;
   logic [4:0]        lock_owner;
@@ -523,27 +604,25 @@ module l2c_tag_pipe
     pinned = '0;
     locked_lines = '0;
     for (int m = 0; m < MSHRS; m++) begin
-      if (mshr_busy[m] && mshr_line[m] == e1_addr[39:7]) begin
+      if (mshr_busy[m] && mshr_line_match[m]) begin
         locked = 1'b1;
         lock_owner = {2'b00, 3'(m)};
       end
-      if (mshr_busy[m] && mshr_line[m][15:9] == e1_set) begin
+      if (mshr_busy[m] && mshr_set_match[m]) begin
         pinned[mshr_way[m]] = 1'b1;
         locked_lines[{mshr_way[m], mshr_line[m][8:7]}] = 1'b1;
       end
     end
-    // Only the write slots of the set's own bank can hold its lines. Every
-    // slot is compared and the bank is applied last, off the compare path.
-    for (int b = 0; b < BANKS; b++) begin
-      for (int s = 0; s < WRITE_SLOTS; s++) begin
-        if (e1_bank_hot[b] && ws_issued[4 * b + s] && ws_line[4 * b + s] == e1_addr[39:7]) begin
-          locked = 1'b1;
-          lock_owner = {1'b1, 2'(b), 2'(s)};
-        end
-        if (e1_bank_hot[b] && ws_issued[4 * b + s] && ws_line[4 * b + s][15:11] == e1_set[6:2]) begin
-          pinned[ws_way[4 * b + s]] = 1'b1;
-          locked_lines[{ws_way[4 * b + s], ws_line[4 * b + s][8:7]}] = 1'b1;
-        end
+    // A write slot's line always carries its own bank, so the compares made
+    // at E1 already select the slots of the set's bank.
+    for (int i = 0; i < 16; i++) begin
+      if (ws_issued[i] && slot_line_match[i]) begin
+        locked = 1'b1;
+        lock_owner = {1'b1, 4'(i)};
+      end
+      if (ws_issued[i] && slot_set_match[i]) begin
+        pinned[ws_way[i]] = 1'b1;
+        locked_lines[{ws_way[i], ws_line[i][8:7]}] = 1'b1;
       end
     end
   end
@@ -983,7 +1062,7 @@ module l2c_tag_pipe
   always_comb begin
     advance = e1_valid && !sq_busy && read_same_set && (e1_message || ((credit_ok & e1_bank_hot) != '0 && wbq_room));
     load_e1 = !e1_valid || advance;
-    raw_line = e1_addr[39:7];
+    raw_line = e1_line_copy[COPY_RAW];
 
     cmd_issue = out_read_hit || out_write_hit || evict_go || store_go;
     cmd_bank = sq_busy ? sq_bank : e1_bank;
@@ -994,7 +1073,7 @@ module l2c_tag_pipe
     cmd_dirty = 4'd0;
     cmd_half = e1_addr[6];
     cmd_id = e1_id;
-    cmd_line = e1_addr[39:7];
+    cmd_line = e1_line_copy[COPY_CMD];
     cmd_slot = e1_slot;
     cmd_raw = raw;
     if (out_write_hit)
@@ -1016,12 +1095,12 @@ module l2c_tag_pipe
 
     wbq_push = (out_miss && !out_replace) || evict_go || read_go;
     wbq_evict = evict_go;
-    wbq_line = sq_busy ? sq_line : e1_addr[39:7];
+    wbq_line = sq_busy ? sq_line : e1_line_copy[COPY_WBQ];
     wbq_bank = sq_bank;
     wbq_beats = 3'(victim_dirty[0]) + 3'(victim_dirty[1]) + 3'(victim_dirty[2]) + 3'(victim_dirty[3]);
 
     mshr_alloc = out_miss;
-    mshr_alloc_line = e1_addr[39:7];
+    mshr_alloc_line = e1_line_copy[COPY_MSHR];
     mshr_alloc_way = miss_way;
     mshr_alloc_slot = e1_write ? e1_slot : {2'b10, fill_slot_index};
     mshr_alloc_merge = e1_write;

@@ -109,7 +109,16 @@ module l2c_wb_out
     take_beat = (bank_wb_valid & bank_wb_ready) != '0;
     send = send_read || take_beat;
     pop = send_read || (take_beat && entry_beats[head] == head_taken + 3'd1);
-    room = count + 4'(stage_valid) < 4'(DEPTH);
+  end
+
+  // Room is registered and leaves one entry spare, because the push of this
+  // cycle is not known until late. A push seen here fits even if the cycle
+  // before also pushed.
+  always_ff @(posedge clk) begin
+    if (reset)
+      room <= 1'b0;
+    else
+      room <= count + 4'(stage_valid) < 4'(DEPTH - 1);
   end
 
   // next state of the queue and the credits
