@@ -42,7 +42,7 @@ abstract-bank: place-bank
 
 # Each corner's view comes from a session of its own; the LEF is written with the slow one.
 $(BANK)/l2c_bank.lef: $(BANK)/place.odb
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(call orfs,l2c_bank) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    L2C_CORNER=$$corner L2C_VIEWS=$(BANK) || exit 1; \
 	done

@@ -73,14 +73,14 @@ the RTL (101,288 and 73,665 cells in earlier copies with eight lanes).
 Floorplan
 ---------
 
-The core is sized from the synthesized area of the ``LANES`` = 8 copy. Cells
-with scan (10,352 um2) and the eight macros (11,236 um2) make 21,588 um2, and
-at 53% they need about 40,700 um2. We kept the planned structure (four macro
-columns in two abutted pairs, pins facing two logic strips, macros flush with
-the south core edge) and chose the aspect so that four banks and the bands give
-a slice of 1.2. That gives a core of 202.824 x 205.2 um with strips of 68 um
-and a band of 37 um above the macro columns, inside a 2.16 um margin. With
-four lanes the starting utilization is 50.2% (20,908 um2), so the outline
+The core was sized from the synthesized area of an eight-lane copy: 22,050
+um2 of cells with scan and macros need 41,600 um2 at 53%. We kept the planned
+structure (four macro columns in two abutted pairs, pins facing two logic
+strips, macros flush with the south core edge) and chose the aspect so that
+four banks and the bands give a slice of 1.2. That gives a core of 202.824 x
+205.2 um with strips of 68 um and a band of 37 um above the macro columns,
+inside a 2.16 um margin. The copy of runs 1 and 2 started at 51.9% (21,588
+um2) and the four-lane copy of run 3 at 50.2% (20,908 um2), so the outline
 should be sized again once the RTL is frozen.
 
 Runs
@@ -137,12 +137,12 @@ detailed placement. The VSS rail on the south core edge lay half outside the
 die, and pdngen dropped its vias (``PDN-0195``), so we gave the core a margin
 of 2.16 um, which sits on the common grid of rows and M4 tracks.
 
-Three earlier starts stopped before placement. ``swapMaster`` refuses a master
+Three problems showed up before placement. ``swapMaster`` refuses a master
 with more pins (``ODB-0045 Failed(termSize) to swap: DFFHQNx1_ASAP7_75t_L ->
 SDFHx1_ASAP7_75t_L``), so the scan swap rebuilds each flop under its own name.
 With SI left open, the floorplan's ``check_setup`` reported ``There are 13848
 unconstrained endpoints``, so SI takes the flop's own QN until the chains are
-stitched. The stock repair before placement works without wires and ran for
+stitched. The stock repair before placement works on wire-load models and ran for
 over ten minutes with WNS stuck near -230 ps, so we drop the synthesis buffers
 instead (``REMOVE_ABC_BUFFERS``) and leave repair to ``repair_design`` after
 global placement.
@@ -232,6 +232,12 @@ database of run 3 unless noted.
      - ``constraints: Warning: There are 1088 unconstrained endpoints.``
    * - run 1 itself
      - ``[ERROR PSM-0069] Check connectivity failed on VSS.`` and 45,441 pins off their supply nets
+
+The early sign-off (``signoff run signoff/l2c_bank.toml --early``) passed on
+the database of run 2 in both modes: lock, taps, exceptions, constrained and
+sdc. The slice's early run on its synthesized netlist passed the same checks
+once the bank's view of the typical corner was added to its configuration;
+without it the run stops with ``a macro's lib has no entry for TT``.
 
 CI time
 -------

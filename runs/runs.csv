@@ -8,3 +8,7 @@ bank_place_3,3_5 detailed placement (make ci-flow),-91.2,-19.5,-2.3 ideal clock,
 slice_place_1,2_4 power grid (PDN-0179),,,,,,,,44374 at synthesis,RTL copy with 8 lanes; outline from an older bank size
 slice_place_2,3_3 global placement (stopped),,,,GPL 72.5% of tiles overflowed,,,,,routability loop against the banks' blocked layers
 slice_place_3,3_5 detailed placement (stopped after 14 min),,,,,,,,,3649 cells in the column channel despite a placement blockage
+slice_place_4,3_5 detailed placement,-2021.4,-678.5,-12.3 ideal clock,routability loop off,not run,8298 cells + 4 banks + 9 macros,20.5 of the area outside macros,61638,logic spilled into the row channel; floorplan check passed
+slice_place_5,3_3 global placement (GPL-0307),,,,,,,,,bands fenced; divergence after the timing-driven pass
+slice_place_6,3_3 global placement (GPL-0307),,,,,,,,,bands fenced and step bound 1.02; divergence after the timing-driven pass
+slice_place_7,3_4 repair_design; 3_5 stopped (DPL-0017),,,,,,,,,bands fenced without the timing-driven pass; flow put back to run 4

@@ -38,7 +38,7 @@ model = ["models/fakeram_256x128.v"]
 name = "l2c_bank"
 lef = "build/l2c_bank/l2c_bank.lef"
 gds = "build/l2c_bank/final.gds"
-lib = { slow = "build/l2c_bank/l2c_bank_slow.lib", fast = "build/l2c_bank/l2c_bank_fast.lib" }
+lib = { slow = "build/l2c_bank/l2c_bank_slow.lib", typical = "build/l2c_bank/l2c_bank_typical.lib", fast = "build/l2c_bank/l2c_bank_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -29,6 +29,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# the typical corner, only for the bank's timing view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Core of 202.824 x 205.2 um: 22,050 um2 of cells with scan and macros at 53%, and an
 # aspect that brings the slice to 1.2. The height and the 2.16 um margin are on the common
 # grid of rows and M4 tracks. Without a margin the edge rails lose their vias to the die boundary.

@@ -17,7 +17,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Data macros carry their supplies as M4 bars. M5 straps over each macro pick them up
-# and meet the M6 mesh; the halo keeps the straps clear of the west-edge pins.
+# and meet the M6 mesh, and stay at least 2 um clear of the macro's pin edge.
 define_pdn_grid -name data_macros -voltage_domains CORE -macro -cells fakeram_256x128 -halo {1 1 1 1}
 add_pdn_stripe -grid data_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid data_macros -layers {M4 M5}

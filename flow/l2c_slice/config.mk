@@ -52,9 +52,6 @@ export GPL_TIMING_DRIVEN = 1
 # The banks cover 80% of the core and leave the top only M7 over them, so the placer's
 # congestion estimate overflows there (72% of its tiles) however the band cells move.
 export GPL_ROUTABILITY_DRIVEN = 0
-
-# With the bands fenced, the thin south band diverged at the stock step bound (GPL-0307).
-export MAX_PLACE_STEP_COEF = 1.02
 export OR_SEED = 7
 export SKIP_REPORT_METRICS = 1
 

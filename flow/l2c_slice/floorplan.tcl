@@ -50,30 +50,3 @@ foreach {even odd} $way_macros {
   set x [expr {$x + $tag_width}]
 }
 place_macro -macro_name [$state_macro getName] -location [list $x $tag_y] -orientation MY -exact
-
-# Units stay in the band on their side of the banks, so that the row channel holds only
-# the repeaters and clock buffers that the far row needs. Repair buffers join no fence.
-proc fence {name left bottom right top patterns} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
-    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  puts "slice floorplan: $members cells fenced in the $name"
-}
-
-fence north_band $left [expr {$north + $bank_height}] $right $top \
-  {u_req_in/* u_cfg/* u_tag_pipe/* u_rsp_merge/* u_mshr/* u_bank_steer/* u_init/*}
-fence south_band $left $bottom $right $south {u_fill_in/* u_wb_out/*}

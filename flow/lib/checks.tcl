@@ -1,5 +1,4 @@
-# Checks of a placed level: constraints, macros and supplies.
-# Each proc returns the number of faults it printed.
+# Checks of a placed level, each returning the number of faults it printed
 
 # Every check of check_setup: unclocked registers, ports without delays, unconstrained endpoints, loops
 proc check_endpoints {} {
