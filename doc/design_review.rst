@@ -28,7 +28,7 @@ specification*, and each finding is covered by a testbench run
        write's or fill's slot, the operation ends with a write grow or fill
        size message, and the grant comes back as a store command after the
        evictions.
-     - Murphi message model, ``+test=partial_writes`` (a line grows in a full
+     - Murphi message model, ``+test=partial`` (a line grows in a full
        set)
    * - R2
      - A read of clean line E waits in bank 0's queue. A growing write's
@@ -40,7 +40,7 @@ specification*, and each finding is covered by a testbench run
        first. A grant writes the pointer, encoding and free map in one update,
        the line stays locked until store done, and the window never covers a
        locked line.
-     - Murphi message model, ``+test=partial_writes`` (reads queued behind a
+     - Murphi message model, ``+test=partial`` (reads queued behind a
        growing write), ``+test=random``
    * - R3
      - Five super-blocks miss in one set. Pseudo-LRU picks a way whose fill is
@@ -50,7 +50,7 @@ specification*, and each finding is covered by a testbench run
      - Ways with a locked line or a pending fill are pinned, and replacement
        skips them. A miss that finds all four ways pinned waits without
        taking an MSHR.
-     - Murphi message model, ``+test=set_thrash``, ``+test=set_update``
+     - Murphi message model, ``+test=conflict``, ``+test=random_set``
        (misses to one set in consecutive cycles)
    * - R4
      - Read R1 of line A misses, then write W2 and read R3 to A wait. If
@@ -61,7 +61,7 @@ specification*, and each finding is covered by a testbench run
      - Waiters are kept per line in acceptance order and woken by the unlock.
        A new request to a line with waiters joins behind them, and the line is
        held until the last one has passed the lookup.
-     - Murphi message and pipeline models, ``+test=same_line``
+     - Murphi message and pipeline models, ``+test=conflict``
    * - R5
      - Seven MSHRs are busy and misses arrive one per cycle. The registered
        ``req_ready`` falls three requests too late, and those requests find
@@ -81,7 +81,7 @@ specification*, and each finding is covered by a testbench run
      - ``msg_*`` carries the encoding and the slot. ``cmd_*`` carries the
        dirty bits, the slot and the store-uncompressed bit, and the bank's
        fill port names the slot and the raw bit.
-     - ``+test=encodings``, ``+test=evict_dirty``
+     - ``+test=encodings``, ``+test=saturate``
    * - R7
      - In an 80 um wide bank with four rows of macros, the middle of the logic
        strip needs about 2,090 vertical wires against about 2,000
@@ -148,8 +148,8 @@ specification*, and each finding is covered by a testbench run
      - On write grow the top releases the line's old segments before it
        searches for a run. The second write then finds room, and its unlock
        wakes the first.
-     - Murphi message and pipeline models, ``+test=partial_writes`` (two
-       growing writes in one set)
+     - Murphi message and pipeline models, ``+test=partial`` (six
+       growing writes in one nearly full set)
    * - R15
      - A miss finds all four ways pinned, or no free MSHR, and waits in the
        replay queue. Only the unlock of its own line would wake it, but the
@@ -159,7 +159,7 @@ specification*, and each finding is covered by a testbench run
        waiters on any MSHR release, and slot waiters on a slot release. The
        condition is checked again as the request enters the replay queue, so
        an event between the lookup and the entry is not lost.
-     - Murphi message and pipeline models, ``+test=set_thrash``,
+     - Murphi message and pipeline models, ``+test=conflict``,
        ``+test=saturate``
    * - R16
      - A read miss sends a line read, and a reset comes before the fill.
@@ -180,7 +180,7 @@ specification*, and each finding is covered by a testbench run
      - serious
      - One write request for each dirty sector, lowest sector first. The evict
        command carries the dirty bits.
-     - ``+test=evict_dirty``, ``+test=partial_writes``
+     - ``+test=saturate``, ``+test=partial``
    * - R18
      - ``rst_n`` is low for one cycle. The registered reset clears the port
        registers one edge late, so ``req_ready`` is high again at the edge
@@ -200,8 +200,9 @@ specification*, and each finding is covered by a testbench run
        models, deadlock).
      - serious
      - As R14, write grow releases the old segments before the run search.
-     - ``+test=partial_writes`` (set 0 filled with 16 lines of code 4, then
-       16 back-to-back full-line writes of random data)
+     - ``+test=partial`` (six lines of a nearly full set of two-segment lines
+       grow to four segments, all in flight at once). The model's own
+       sequence (one set of four segments) has no bench run of its own.
    * - R20
      - A write miss takes the only MSHR, and a write miss to another line
        waits for an MSHR. The store done that frees the MSHR wakes nothing,
@@ -209,9 +210,9 @@ specification*, and each finding is covered by a testbench run
      - serious
      - As R15, MSHR waiters wake on any MSHR release, and way and window
        waiters on any unpin or unlock in the set.
-     - ``+test=saturate`` (eight misses with their fills held, then a
-       ninth), ``+test=set_thrash`` (misses to four super-blocks of set 0
-       with fills held, then a fifth)
+     - ``+test=saturate`` (48 back-to-back misses with fills 200 to 260
+       cycles away, so misses wait for MSHRs), ``+test=conflict`` (a fifth
+       super-block while four are pinned by misses, in every bank)
    * - R21
      - A read of Y waits for an MSHR. A second read of Y is already in E1
        when the store done frees the MSHR, reaches E2 first and takes the
@@ -221,9 +222,11 @@ specification*, and each finding is covered by a testbench run
      - serious
      - A miss that waits for a way or an MSHR is placed at the head of the
        waiter list of its line, so the line is held until it passes.
-     - ``+test=same_line`` (eight misses with their fills held, then a write
-       to X and a read of X in the next cycle, which must return the written
-       bytes)
+     - Not yet in the bench. The sequence that would show it: eight misses
+       with their fills held, then a write to X and a read of X in the next
+       cycle, which must return the written bytes. ``+test=conflict`` (read,
+       write, read to one line during its miss) and ``+test=saturate`` come
+       near it without exhausting the MSHRs behind a same-line pair.
    * - R22
      - With only the last update forwarded, a request that follows two
        back-to-back updates to its set reads a row without the older one
@@ -231,11 +234,13 @@ specification*, and each finding is covered by a testbench run
      - serious in that variant
      - None needed, since the plan forwards the last two updates. The
        counterexample confirms that depth.
-     - ``+test=set_update`` (a read miss to X with a write and a read of X
-       right behind it, so that the grant, the store done and both replays
-       pass the lookup in consecutive cycles)
+     - ``+test=conflict`` (back-to-back random requests to one set with fill
+       latencies of 1 to 6 cycles, so grants, stores and replays reach the
+       lookup in consecutive cycles)
 
 R19 to R22 are the counterexamples that the Murphi models found in the plan
 as first written. Their sizes, what they leave out and their runs are in
-*Protocol models*. The testbench runs and the layout runs named here have not
-been run yet, and the clock report is not built yet.
+*Protocol models*. Every testbench run named here passes on the RTL. The
+placement runs of the bank and the slice exist as trials (see the run
+records), global routing has not been run, the ``ir`` checks have not been
+run, and the clock report is not built yet.
