@@ -5,7 +5,9 @@
     "rtl/l2c_clock_gate.sv",
     "rtl/l2c_data_ram.sv",
     "rtl/l2c_seg_array.sv",
+    "rtl/l2c_rotate_select.sv",
     "rtl/l2c_seg_rotate.sv",
+    "rtl/l2c_select_copy.sv",
     "rtl/l2c_decomp.sv",
     "rtl/l2c_comp.sv",
     "rtl/l2c_merge.sv",

@@ -16,7 +16,9 @@
     "rtl/l2c_wb_out.sv",
     "rtl/l2c_init.sv",
     "rtl/l2c_seg_array.sv",
+    "rtl/l2c_rotate_select.sv",
     "rtl/l2c_seg_rotate.sv",
+    "rtl/l2c_select_copy.sv",
     "rtl/l2c_decomp.sv",
     "rtl/l2c_comp.sv",
     "rtl/l2c_merge.sv",

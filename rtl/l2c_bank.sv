@@ -83,8 +83,10 @@ module l2c_bank
   logic [2:0]            ram_size;
   logic                  array_load;
   logic                  line_load;
-  logic                  rotate_write;
-  logic [1:0]            rotate_amount;
+  logic                  rotate_write_state;
+  logic                  rotate_read_busy;
+  logic [1:0]            rotate_write_amount;
+  logic [1:0]            rotate_read_amount;
   logic [3:0]            line_enc_next;
   logic [3:0]            decomp_chunk_next;
   logic                  decomp_half;
@@ -140,8 +142,10 @@ module l2c_bank
     .ram_size       (ram_size),
     .array_load     (array_load),
     .line_load      (line_load),
-    .rotate_write   (rotate_write),
-    .rotate_amount  (rotate_amount),
+    .rotate_write_state  (rotate_write_state),
+    .rotate_read_busy    (rotate_read_busy),
+    .rotate_write_amount (rotate_write_amount),
+    .rotate_read_amount  (rotate_read_amount),
     .line_enc_next     (line_enc_next),
     .decomp_chunk_next (decomp_chunk_next),
     .decomp_half    (decomp_half),
@@ -191,8 +195,10 @@ module l2c_bank
   );
 
   l2c_seg_rotate u_rotate (
-    .write        (rotate_write),
-    .amount       (rotate_amount),
+    .write_state  (rotate_write_state),
+    .read_busy    (rotate_read_busy),
+    .write_amount (rotate_write_amount),
+    .read_amount  (rotate_read_amount),
     .read_column  (read_column),
     .line         (line),
     .image        (image),

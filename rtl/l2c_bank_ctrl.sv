@@ -39,8 +39,10 @@ module l2c_bank_ctrl
   output logic [2:0]            ram_size,
   output logic                  array_load,
   output logic                  line_load,
-  output logic                  rotate_write,
-  output logic [1:0]            rotate_amount,
+  output logic                  rotate_write_state,
+  output logic                  rotate_read_busy,
+  output logic [1:0]            rotate_write_amount,
+  output logic [1:0]            rotate_read_amount,
 
   // decompressor
   output logic [3:0]            line_enc_next,
@@ -388,8 +390,10 @@ module l2c_bank_ctrl
 
   assign array_load = e5_load;
   assign line_load = e5_move;
-  assign rotate_write = write_access;
-  assign rotate_amount = write_access ? 2'd0 - job_ptr[1:0] : e5_ptr;
+  assign rotate_write_state = engine_state == ENGINE_RAM_WRITE;
+  assign rotate_read_busy = e4_valid || e5_valid;
+  assign rotate_write_amount = 2'd0 - job_ptr[1:0];
+  assign rotate_read_amount = e5_ptr;
 
   // decompression at the line register
   logic [1:0] sector;

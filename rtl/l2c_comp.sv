@@ -67,18 +67,39 @@ module l2c_comp
   logic       launch;
   logic [3:0] launch_code;
 
-  // code under test, decoded one-hot at launch for the wide selects
-  logic [CODES-1:0] code_hot;
+  // code under test, decoded one-hot for the wide selects
+  logic [3:0]       select_code;
+  logic [CODES+1:0] select_next;
   logic             element4;
   logic             element2;
 
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      for (int code = 0; code < CODES; code++)
-        code_hot[code] <= launch_code == 4'(code + 3);
-      element4 <= launch_code == ENC_B4D1 || launch_code == ENC_B4D2;
-      element2 <= launch_code == ENC_B2D1;
-    end
+  assign select_code = launch ? launch_code : code_q;
+
+  always_comb begin
+    for (int code = 0; code < CODES; code++)
+      select_next[code] = select_code == 4'(code + 3);
+    select_next[CODES] = select_code == ENC_B4D1 || select_code == ENC_B4D2;
+    select_next[CODES+1] = select_code == ENC_B2D1;
+  end
+
+  // The candidate and base selects and each lane get copies of their own,
+  // to keep the fanout off the subtractor path.
+  l2c_select_copy #(.WIDTH(2)) u_select (
+    .clk (clk),
+    .d   (select_next[CODES+1:CODES]),
+    .q   ({element2, element4})
+  );
+
+  logic [CODES-1:0] lane_code_hot [LANES];
+  logic             lane_element4 [LANES];
+  logic             lane_element2 [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_select
+    l2c_select_copy #(.WIDTH(CODES+2)) u_select (
+      .clk (clk),
+      .d   (select_next),
+      .q   ({lane_element2[lane], lane_element4[lane], lane_code_hot[lane]})
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -169,7 +190,7 @@ module l2c_comp
     always_comb begin
       lane_imm[lane] = 4'b1111;
       for (int code = 0; code < CODES; code++) begin
-        if (code_hot[code])
+        if (lane_code_hot[lane][code])
           lane_imm[lane] = code_imm[code];
       end
       lane_first[lane] = 2'd3;
@@ -290,8 +311,8 @@ module l2c_comp
     logic [66:0] spaced_diff;
     // verilator lint_on UNUSEDSIGNAL
 
-    assign cut16 = element2;
-    assign cut32 = element4 || element2;
+    assign cut16 = lane_element2[lane];
+    assign cut32 = lane_element4[lane] || lane_element2[lane];
     assign spaced_element = {element_word[63:48], 1'b1, element_word[47:32], 1'b1, element_word[31:16], 1'b1, element_word[15:0]};
     assign spaced_base = {~base_wide[63:48], cut16, ~base_wide[47:32], cut32, ~base_wide[31:16], cut16, ~base_wide[15:0]};
     assign spaced_diff = prefix_add(spaced_element, spaced_base, 1'b1);
@@ -304,9 +325,9 @@ module l2c_comp
       logic unit_imm;
 
       always_comb begin
-        if (element2)
+        if (lane_element2[lane])
           unit_imm = c1_imm[lane][unit];
-        else if (element4)
+        else if (lane_element4[lane])
           unit_imm = c1_imm[lane][unit / 2];
         else
           unit_imm = c1_imm[lane][0];
@@ -337,7 +358,7 @@ module l2c_comp
       capture[lane] = element_word;
       capture_select[lane] = ~c1_imm[lane];
       for (int code = 0; code < CODES; code++) begin
-        if (code_hot[code]) begin
+        if (lane_code_hot[lane][code]) begin
           lane_fit[lane] = &(code_fit[code] | c1_imm[lane]);
           capture[lane] = {32'd0, code_delta[code]};
         end

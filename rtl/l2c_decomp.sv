@@ -202,29 +202,43 @@ module l2c_decomp
   end
 
   // chunk under decompression, one-hot
-  logic [CHUNKS-1:0] chunk_q;
+  logic [CHUNKS-1:0] chunk_hot;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int part = 0; part < CHUNKS; part++)
-      chunk_q[part] <= chunk_next == 4'(part);
+      chunk_hot[part] = chunk_next == 4'(part);
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [63:0] addend_delta;
-    logic [3:0]  unit_select;
     logic [63:0] addend_base;
 
-    always_comb begin
-      addend_delta = '0;
-      unit_select = '0;
-      for (int part = 0; part < CHUNKS; part++) begin
-        if (chunk_q[part]) begin
-          addend_delta = addend_delta | delta_q[part*LANES + lane];
-          unit_select = unit_select | select_q[part*LANES + lane];
+    // Every 16-bit unit of a lane has its own copy of the chunk register, so
+    // each copy drives 17 mux inputs without a buffer tree.
+    for (genvar unit = 0; unit < 4; unit++) begin : g_unit
+      logic [CHUNKS-1:0] unit_chunk;
+      logic [15:0]       unit_delta;
+      logic              unit_base;
+
+      l2c_select_copy #(.WIDTH(CHUNKS)) u_chunk (
+        .clk (clk),
+        .d   (chunk_hot),
+        .q   (unit_chunk)
+      );
+
+      always_comb begin
+        unit_delta = '0;
+        unit_base = 1'b0;
+        for (int part = 0; part < CHUNKS; part++) begin
+          if (unit_chunk[part]) begin
+            unit_delta = unit_delta | delta_q[part*LANES + lane][16*unit +: 16];
+            unit_base = unit_base | select_q[part*LANES + lane][unit];
+          end
         end
       end
-      for (int unit = 0; unit < 4; unit++)
-        addend_base[16*unit +: 16] = unit_select[unit] ? base_q[16*unit +: 16] : 16'd0;
+
+      assign addend_delta[16*unit +: 16] = unit_delta;
+      assign addend_base[16*unit +: 16] = unit_base ? base_q[16*unit +: 16] : 16'd0;
     end
 
     // One adder for the lane. A spacer bit between 16-bit parts passes the

@@ -3,8 +3,10 @@
 module l2c_seg_rotate
   import l2c_pkg::*;
 (
-  input  logic                  write,
-  input  logic [1:0]            amount,
+  input  logic                  write_state,
+  input  logic                  read_busy,
+  input  logic [1:0]            write_amount,
+  input  logic [1:0]            read_amount,
 
   // read side
   input  logic [SEG_W-1:0]      read_column [4],
@@ -15,22 +17,40 @@ module l2c_seg_rotate
   output logic [SEG_W-1:0]      write_column [4]
 );
 
-  // output j takes input (j + amount) mod 4, so segment j of a read comes
-  // from column (ptr + j) and column c of a write takes segment (c - ptr)
-  logic [SEG_W-1:0] source [4];
-  logic [SEG_W-1:0] half_turn [4];
-  logic [SEG_W-1:0] rotated [4];
+  localparam int GROUP_W = 16;
 
-  for (genvar index = 0; index < 4; index++) begin : g_source
-    assign source[index] = write ? image[SEG_W*index +: SEG_W] : read_column[index];
-  end
+  // Output j takes input (j + amount) mod 4, so segment j of a read comes
+  // from column (ptr + j) and column c of a write takes segment (c - ptr).
+  // Every 16 bits of the segments decode the select again in an instance of
+  // their own, so that no select net drives more than 64 muxes.
+  for (genvar group = 0; group < SEG_W / GROUP_W; group++) begin : g_group
+    logic                write;
+    logic [1:0]          amount;
+    logic [GROUP_W-1:0]  source [4];
+    logic [GROUP_W-1:0]  half_turn [4];
+    logic [GROUP_W-1:0]  rotated [4];
 
-  // two steps of two segments and of one
-  for (genvar index = 0; index < 4; index++) begin : g_rotate
-    assign half_turn[index] = amount[1] ? source[(index + 2) % 4] : source[index];
-    assign rotated[index] = amount[0] ? half_turn[(index + 1) % 4] : half_turn[index];
-    assign write_column[index] = rotated[index];
-    assign line[SEG_W*index +: SEG_W] = rotated[index];
+    l2c_rotate_select u_select (
+      .write_state  (write_state),
+      .read_busy    (read_busy),
+      .write_amount (write_amount),
+      .read_amount  (read_amount),
+      .write        (write),
+      .amount       (amount)
+    );
+
+    for (genvar index = 0; index < 4; index++) begin : g_source
+      assign source[index] = write ? image[SEG_W*index + GROUP_W*group +: GROUP_W]
+                                   : read_column[index][GROUP_W*group +: GROUP_W];
+    end
+
+    // two steps of two segments and of one
+    for (genvar index = 0; index < 4; index++) begin : g_rotate
+      assign half_turn[index] = amount[1] ? source[(index + 2) % 4] : source[index];
+      assign rotated[index] = amount[0] ? half_turn[(index + 1) % 4] : half_turn[index];
+      assign write_column[index][GROUP_W*group +: GROUP_W] = rotated[index];
+      assign line[SEG_W*index + GROUP_W*group +: GROUP_W] = rotated[index];
+    end
   end
 
 endmodule

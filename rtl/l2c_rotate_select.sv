@@ -1,0 +1,14 @@
+// Rotation select. A write takes the array only when no read is left in E4 or E5.
+module l2c_rotate_select (
+  input  logic       write_state,
+  input  logic       read_busy,
+  input  logic [1:0] write_amount,
+  input  logic [1:0] read_amount,
+  output logic       write,
+  output logic [1:0] amount
+);
+
+  assign write = write_state && !read_busy;
+  assign amount = write ? write_amount : read_amount;
+
+endmodule
