@@ -271,6 +271,65 @@ minutes).
    * - floorplan check, good and bad DEF
      - 6
 
+RTL timing passes, runs 4 and 5
+-------------------------------
+
+Runs 4 and 5 took the committed four-lane RTL through the same targets
+(``make synth-bank place-bank`` into a build folder of their own, 3
+threads), after two timing passes on the bank RTL. Run 3 had shown the
+decompressor's chunk select as the worst start point::
+
+    u_decomp/chunk_q -> ret_data, wb_data, hold_q, skid_data     -91 ps, depth 22
+
+The select drove four lanes of 68 mux inputs each, and placement spent about
+150 ps on its buffer tree. Run 4 keeps the line register unpacked for its
+code one cycle ahead and decodes chunk and code one-hot; run 5 gives every
+16-bit unit of each lane its own copy of the chunk select (``l2c_select_copy``
+instances, which hierarchical synthesis keeps apart) and decodes the rotation
+select per 16-bit group (``l2c_rotate_select``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ns)
+     - Cells at synthesis
+     - Placed cells
+     - SLVT
+   * - 3
+     - -91.2
+     - -19.5
+     - 59,402
+     - 66,395
+     - 10.1%
+   * - 4
+     - -65.9
+     - -2.86
+     - 65,275
+     - 71,523
+     - 12.8%
+   * - 5
+     - -14.2
+     - -0.071
+     - 66,713
+     - 72,225
+     - 9.2%
+
+Run 5 leaves 14 endpoints below zero::
+
+    start -> end                                          slack ps   ends  depth
+    u_comp/base_found_q -> u_comp/c2_fit                     -14.2      1     18
+    u_ctrl/job_ptr[*] -> u_decomp/g_line[*].quarter_delta     -7.6      8     10
+    u_comp/base_found_q -> u_comp/g_capture[*].word_q         -5.6      4     16
+    u_ctrl/job_ptr[*] -> u_array/g_column[*].u_low/u_macro    -1.6      1      7
+
+Both start points feed wide selects: the base select fans out to every unit
+of the compressor's base word, and the write pointer to the rotation. A copy
+of the base select taken per unit of the base word, and a registered write
+amount, are the next steps. Placement is at 54% utilization; the picture
+(runs/l2c_bank_place.png) is run 5.
+
 Not done
 --------
 

@@ -5,6 +5,8 @@ bank_place_0,1_synth (ODB-0045 in the scan swap),,,,,,20377,,67505,RTL copy with
 bank_place_1,3_5 detailed placement,-633.8,-2076.7,-2.7 ideal clock,GPL 1.20 not reached,not run,11940 + 11236 macros,56,84200,RTL copy with 8 lanes; die equal to core; CI supply check failed
 bank_place_2,3_5 detailed placement,-610.0,-2128.2,-2.3 ideal clock,GPL 1.20 not reached,not run,12040 + 11236 macros,56,84477,RTL copy with 8 lanes; CI checks clean; abstract for the slice
 bank_place_3,3_5 detailed placement (make ci-flow),-91.2,-19.5,-2.3 ideal clock,GPL 1.17 not reached,not run,10543 + 11236 macros,53,66395,RTL copy with 4 lanes; CI checks clean; 37 min
+bank_place_4,3_5 detailed placement,-65.9,-2.86,-2.3 ideal clock,not recorded,not run,11211 + 11236 macros,54,71523,RTL of commit 6cbd68a (decompressor line register unpacked a cycle ahead)
+bank_place_5,3_5 detailed placement,-14.2,-0.071,-2.3 ideal clock,not recorded,not run,11211 + 11236 macros,54,72225,RTL of commit 06e4481 (per-unit select copies); 66713 cells at synthesis
 slice_place_1,2_4 power grid (PDN-0179),,,,,,,,44374 at synthesis,RTL copy with 8 lanes; outline from an older bank size
 slice_place_2,3_3 global placement (stopped),,,,GPL 72.5% of tiles overflowed,,,,,routability loop against the banks' blocked layers
 slice_place_3,3_5 detailed placement (stopped after 14 min),,,,,,,,,3649 cells in the column channel despite a placement blockage
