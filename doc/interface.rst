@@ -259,6 +259,12 @@ The fabric pulses ``wb_credit`` for each request that it has taken, and does
 so whatever the state of the fill channel. The crossbar takes responses
 whatever the state of the request channel.
 
+Write responses, configuration responses and responses to reserved
+operations come from the top on one path. While write responses and
+configuration or reserved-operation responses both wait there, they take
+turns, so a configuration response is never held back by more than one
+write response of that path.
+
 A line read is answered by two fill beats on consecutive cycles, half 0
 first (``fill_addr[6]`` = 0, then 1). Beats of two fills never interleave.
 Fills can return in any order relative to the order of the reads. The slice

@@ -7,6 +7,9 @@ module l2c_tb;
   localparam int KIND_PROBE = 1;
   localparam int KIND_STEADY = 2;
 
+  // read hit pipeline from the accepting edge, with one decompressor cycle more below 8 lanes
+  localparam int HIT_CYCLES = LANES >= 8 ? 9 : 10;
+
   typedef struct {
     longint            seq;
     logic              half;
@@ -189,6 +192,10 @@ module l2c_tb;
   bit                wb_log_enable = 0;
   wb_entry_t         wb_log [$];
 
+  // responses in port order, kept while a test asks for them
+  bit                response_log_enable = 0;
+  request_t          response_log [$];
+
   // +trace=ADDR prints every event of that line
   logic [39:7]       trace_line = '1;
   bit                tracing = 0;
@@ -335,6 +342,9 @@ module l2c_tb;
       probes++;
       if (latency > worst_latency)
         worst_latency = latency;
+      if (latency > HIT_CYCLES)
+        fail($sformatf("isolated read hit %s answered after %0d cycles, the read hit pipeline takes %0d",
+                       describe(r), latency, HIT_CYCLES));
     end
     if (r.kind == KIND_STEADY) begin
       if (steady_count == 0)
@@ -342,6 +352,8 @@ module l2c_tb;
       steady_last = cycle;
       steady_count++;
     end
+    if (response_log_enable)
+      response_log.push_back(r);
     answered_count++;
     last_progress = cycle;
   endfunction
@@ -1042,6 +1054,9 @@ module l2c_tb;
       wait_idle();
     end
 
+    zero_space_case(span(29, 2));
+    exact_fit_case(span(60, 4));
+
     // the same sets under random partial writes
     begin
       int tags [$];
@@ -1285,7 +1300,82 @@ module l2c_tb;
     capacity_case(104, 1);
     pending.config_write(0, 64'h1);
     capacity_case(105, 0);
+
+    // windows of one compared bit that the lines of the set miss
+    single_bit_windows(44, '{16{15}});
+    capacity_case(44, 0);
+    single_bit_windows(49, '{9, 10, 11, 12, 13, 14, 18, 20, 22, 24, 26, 28, 31, 34, 37, 39});
+    capacity_case(49, 0);
+    pending.config_write(0, 64'h1);
+
+    config_behind_writes(3);
     drain();
+  endtask
+
+  // Each window compares the single address bit bits[i], and its base holds
+  // the opposite of that bit in the lines of the set, so no window matches.
+  task automatic single_bit_windows(input int set, input int bits [16]);
+    logic [39:0] line;
+    line = source.data_addr(24'h58000, set, 0, 0);
+    for (int window = 0; window < 16; window++) begin
+      pending.config_write(256 + 16 * window, 64'(~line) & (64'd1 << bits[window]));
+      pending.config_write(264 + 16 * window, 64'd1 << bits[window]);
+    end
+    pending.config_write(0, 64'hffff_0001);
+  endtask
+
+  // A configuration read arrives while twelve write responses wait at a
+  // stalled port. The top answers both through one input of the response
+  // merge and serves its configuration and write queues in turn, so the read
+  // must not come out behind all twelve. The interface leaves response order
+  // free, so this checks the merge's turn-taking rather than the contract.
+  // Over three rounds the write queue of sixteen wraps with entries waiting.
+  task automatic config_behind_writes(input int rounds);
+    logic [39:0] addr;
+    int writes_ahead;
+    int most_ahead;
+    most_ahead = 0;
+    latency_min = 4;
+    latency_max = 20;
+    for (int n = 0; n < 12; n++)
+      pending.read(source.data_addr(24'h5a000, 112 + n, n % 4, 0));
+    wait_idle();
+
+    for (int round = 0; round < rounds; round++) begin
+      rsp_ready_percent = 0;
+      for (int n = 0; n < 12; n++) begin
+        addr = source.data_addr(24'h5a000, 112 + n, n % 4, 0);
+        pending.write(addr, source.write_mask(), source.write_data(addr[6], current_line(addr[39:7])));
+      end
+      while (pending.items.size() > 0 || offering)
+        @(negedge clk);
+      settle(200);
+      pending.config_read(256 + 8 * source.below(32));
+      settle(20);
+
+      response_log.delete();
+      response_log_enable = 1;
+      rsp_ready_percent = 100;
+      wait_idle();
+      response_log_enable = 0;
+      writes_ahead = 0;
+      foreach (response_log[n]) begin
+        if (response_log[n].op == OP_WRITE)
+          writes_ahead++;
+        else if (writes_ahead > 8)
+          fail($sformatf("%s came out behind %0d write responses that were waiting with it",
+                         describe(response_log[n]), writes_ahead));
+        else if (writes_ahead > most_ahead)
+          most_ahead = writes_ahead;
+      end
+    end
+    $display("config reads came out behind at most %0d of twelve waiting write responses", most_ahead);
+
+    for (int n = 0; n < 12; n++) begin
+      pending.read(source.data_addr(24'h5a000, 112 + n, n % 4, 0));
+      pending.read(source.data_addr(24'h5a000, 112 + n, n % 4, 1));
+    end
+    wait_idle();
   endtask
 
   // Sixteen zero lines of four super-blocks fit a set in no segments when
@@ -1315,6 +1405,66 @@ module l2c_tb;
     if (!uncompressed && set_writes[set] != writes_before)
       fail($sformatf("set %0d wrote back %0d sectors of sixteen zero lines that the configuration stores compressed",
                      set, set_writes[set] - writes_before));
+  endtask
+
+  // Eight incompressible lines fill a set exactly, and the eight zero lines
+  // between them take no segments, so none of the sixteen dirty lines is
+  // written back. The sets run side by side in their banks.
+  task automatic zero_space_case(input int sets [$]);
+    logic [39:0] addr;
+    int writes_before [$];
+    foreach (sets[k])
+      writes_before.push_back(set_writes[sets[k]]);
+    for (int n = 0; n < 16; n++)
+      foreach (sets[k]) begin
+        addr = source.data_addr(24'h59000 + n / 4, sets[k], n % 4, 0);
+        fabric.preset_line(addr[39:7], '0);
+        throttle(8);
+        pending.write(addr, '1, n % 2 == 0 ? source.beat() : '0);
+        pending.write(addr | 40'h40, '1, n % 2 == 0 ? source.beat() : '0);
+      end
+    wait_idle();
+    for (int n = 0; n < 16; n++)
+      foreach (sets[k]) begin
+        throttle(8);
+        pending.read(source.data_addr(24'h59000 + n / 4, sets[k], n % 4, 0));
+        pending.read(source.data_addr(24'h59000 + n / 4, sets[k], n % 4, 1));
+      end
+    wait_idle();
+    foreach (sets[k])
+      if (set_writes[sets[k]] != writes_before[k])
+        fail($sformatf("set %0d wrote back %0d sectors, although its eight zero lines need no segments",
+                       sets[k], set_writes[sets[k]] - writes_before[k]));
+  endtask
+
+  // Fifteen lines of every compressed code, 32 segments in all, fill a fresh
+  // set exactly. A line stored larger than its code evicts another, which
+  // then comes from memory a second time on the reads that follow.
+  task automatic exact_fit_case(input int sets [$]);
+    logic [3:0] codes [15] = '{ENC_REP8, ENC_REP8, ENC_B8D1, ENC_B8D1, ENC_B8D2, ENC_B8D2, ENC_B8D2,
+                               ENC_B4D1, ENC_B4D1, ENC_B8D4, ENC_B8D4, ENC_B4D2, ENC_B4D2, ENC_B2D1, ENC_B2D1};
+    logic [39:0] addr;
+    for (int n = 0; n < 15; n++)
+      foreach (sets[k]) begin
+        addr = source.data_addr(24'h5b000 + n / 4, sets[k], n % 4, n % 2);
+        fabric.preset_line(addr[39:7], source.make_line(codes[n]));
+        throttle(8);
+        pending.read(addr);
+      end
+    wait_idle();
+    for (int n = 0; n < 15; n++)
+      foreach (sets[k]) begin
+        throttle(8);
+        pending.read(source.data_addr(24'h5b000 + n / 4, sets[k], n % 4, (n + 1) % 2));
+      end
+    wait_idle();
+    for (int n = 0; n < 15; n++)
+      foreach (sets[k]) begin
+        addr = source.data_addr(24'h5b000 + n / 4, sets[k], n % 4, 0);
+        if (line_reads[addr[39:7]] != 1)
+          fail($sformatf("line %h of code %0d read from memory %0d times in a set that its lines fill exactly",
+                         {addr[39:7], 7'b0}, codes[n], line_reads[addr[39:7]]));
+      end
   endtask
 
   task automatic test_backpressure();
