@@ -8,9 +8,9 @@ import time
 STEPS = [
     ("model", ["make", "--no-print-directory", "model-test"]),
     ("cases", ["make", "--no-print-directory", "cases"]),
-    ("bank-bench", ["signoff", "run", "signoff/l2c_bank.toml", "--only", "lock,design,bench",
+    ("bank-bench", ["signoff", "run", "signoff/l2c_bank.toml", "--only", "lock,design,bench,mutants",
                     "--out", "build/ci/bank"]),
-    ("slice-bench", ["signoff", "run", "signoff/l2c_slice.toml", "--only", "lock,design,bench",
+    ("slice-bench", ["signoff", "run", "signoff/l2c_slice.toml", "--only", "lock,design,bench,mutants",
                      "--out", "build/ci/slice"]),
     ("bank-flow", ["make", "--no-print-directory", "ci-flow"]),
     ("bank-early", ["signoff", "run", "signoff/l2c_bank.toml", "--early", "build/l2c_bank/place.odb",
