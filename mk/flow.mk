@@ -54,7 +54,14 @@ synth-slice: abstract-bank
 
 place-slice: synth-slice
 	$(call orfs,l2c_slice) place
-	$(outputs) $(SLICE)/place_report.txt $(SLICE)/paths.txt $(SLICE)/place.png
+	$(outputs) $(SLICE)/place_report.txt $(SLICE)/paths.txt $(SLICE)/place.png $(SLICE)/channels.txt
+
+# Channels between the banks may hold buffers and taps of the top, and no other cell.
+$(SLICE)/channels.txt: $(SLICE)/place.odb
+	L2C_ROOT=$(CURDIR) L2C_PLACED_DB=$< openroad -threads $(FLOW_THREADS) -no_splash -exit \
+	  $(CURDIR)/flow/l2c_slice/channel_check.tcl > $(@D)/channels.log 2>&1 || { cat $(@D)/channels.log; exit 1; }
+	grep -q "^channel check: clean" $(@D)/channels.log
+	cp $(@D)/channels.log $@
 
 # outputs of either level
 define level_outputs

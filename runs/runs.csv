@@ -14,3 +14,6 @@ slice_place_4,3_5 detailed placement,-2021.4,-678.5,-12.3 ideal clock,routabilit
 slice_place_5,3_3 global placement (GPL-0307),,,,,,,,,bands fenced; divergence after the timing-driven pass
 slice_place_6,3_3 global placement (GPL-0307),,,,,,,,,bands fenced and step bound 1.02; divergence after the timing-driven pass
 slice_place_7,3_4 repair_design; 3_5 stopped (DPL-0017),,,,,,,,,bands fenced without the timing-driven pass; flow put back to run 4
+slice_place_8,3_5 detailed placement,-1402.0,-136.9,-4.4 ideal clock,GPL 0.10 reached; routability loop off,not run,8698 cells + 4 banks + 9 macros,,60609,north band 56.16 um; channel rows parked for global placement; 131 logic cells legalized into the channels and moved out after detailed placement
+slice_place_9,3_5 detailed placement (not timed),,,,,,,,,run 8 with the wirelength swaps off; the same 131 logic cells legalized into the channels
+slice_place_10,3_5 detailed placement,-534.6,-106.5,-3.3 ideal clock,GPL 0.10 reached; routability loop off,not run,8799 cells + 4 banks + 9 macros,19.8 of the area outside macros,61020,logic between the bands moved before repair; channels hold only buffers and taps; floorplan check passed; global placement of run 8 reused

@@ -6,80 +6,121 @@ record): a LEF written by ``write_abstract_lef`` from the placed bank, and one
 Liberty view a corner, each from a session of its own, from the bank's SDC
 without a driver on ``clk`` and without derates. The bank's clock was ideal in
 those views and its paths were placement estimates, so every figure here is an
-estimate. The top's RTL was the same eight-lane copy as bank runs 1 and 2.
+estimate. The top's RTL of runs 1 to 7 was the same eight-lane copy as bank
+runs 1 and 2. Runs 8 to 10 used the top's RTL after its second timing pass,
+on the same bank views.
 
 Synthesis
 ---------
+
+Areas are from the yosys statistics, before the swap to scan flops.
 
 .. list-table::
    :header-rows: 1
 
    * - Instance
      - Module
-     - Cells
-     - Area (um2)
+     - Cells, run 4
+     - Area (um2), run 4
+     - Cells, runs 8 to 10
+     - Area (um2), runs 8 to 10
    * - ``u_tag_pipe``
      - ``l2c_tag_pipe``
      - 26,092
      - 3,190
+     - 22,696
+     - 2,749
    * - ``u_rsp_merge``
      - ``l2c_rsp_merge``
      - 5,723
      - 854
+     - 6,412
+     - 915
    * - ``u_cfg``
      - ``l2c_cfg``
      - 4,564
      - 676
+     - 4,562
+     - 673
    * - ``u_wb_out``
      - ``l2c_wb_out``
      - 3,698
      - 534
+     - 3,941
+     - 561
    * - ``u_req_in``
      - ``l2c_req_in``
      - 1,670
      - 251
+     - 1,700
+     - 255
    * - ``u_mshr``
      - ``l2c_mshr``
+     - 1,147
+     - 180
      - 1,147
      - 180
    * - ``u_fill_in``
      - ``l2c_fill_in``
      - 1,109
      - 185
+     - 2,184
+     - 363
    * - ``u_bank_steer``
      - ``l2c_bank_steer``
      - 282
      - 42
+     - 329
+     - 47
    * - ``u_init``
      - ``l2c_init``
+     - 58
+     - 8
      - 58
      - 8
    * - nine ``l2c_tag_ram``
      - one macro each
      - 9
      - 2,477
+     - 9
+     - 2,477
    * - total, banks apart
      -
      - 44,374
      - 8,398
+     - 43,058
+     - 8,227
 
-The top has 2.8 times its planned 16,000 cells, most of them in the tag
-pipeline.
+The top has 2.7 times its planned 16,000 cells, most of them in the tag
+pipeline. The scan swap turns 8,263 flops into SDFH.
 
 Floorplan
 ---------
 
 The outline follows from the bank's abstract (207.144 x 209.52 um with its
-margin). Across, two banks and a channel of 11.93 um make 426 um; up, a south
-band of 34.56 um, two bank rows with a 10.8 um channel and a north band of
-45.36 um make 510 um. With a 2.16 um margin the die is 430.584 x 514.08 um,
-an aspect of 1.19. Every bank sits on a multiple of the 0.048 um M5 pitch, so
-its pins stay on the top's tracks. The nine tag macros stand flush with the
-north edge in the west half: macros 2w and 2w+1 of way w face each other
-across a 20 um strip, and the state macro faces the middle. Request pins are
-west of the clock pin on the north edge and response pins east of it; fill
-pins are west on the south edge, writeback pins east, and scan pins between
-them.
+margin). Across, two banks and a channel of 11.93 um make 426 um. Up, a south
+band of 34.56 um, two bank rows with a 10.8 um channel and a north band make
+the rest. Every bank sits on a multiple of the 0.048 um M5 pitch, so its pins
+stay on the top's tracks. The nine tag macros stand flush with the north edge
+in the west half: macros 2w and 2w+1 of way w face each other across a 20 um
+strip, and the state macro faces the middle. Request pins are west of the
+clock pin on the north edge and response pins east of it. Fill pins are west
+on the south edge, writeback pins east, and scan pins between them.
+
+The north band was 45.36 um up to run 7 and is 56.16 um from run 8, which
+makes the die 430.584 x 524.88 um (aspect 1.22, against 1.19 before). The
+band holds every unit but the fill and writeback units, about 85% of the
+6,400 um2 that global placement moves, and repair adds about a third to the
+top's area. The tag macros and their 2 um row halo take a block of 157 x 36 um
+out of the west half, where the tag pipeline (the largest unit, 3,000 um2
+placed) sits with them. Measured on the placement of run 8, a 45.36 um band
+would give about 15,100 um2 of rows, so the band would sit at 40% and its west
+half at 59%. That is the global placer's target density of 0.60, and it left
+no room where detailed placement stopped in run 7. The extra 10.8 um (40 rows)
+adds 4,600 um2 and brings the band to 31% and its west half to 42%. The
+south band is set by its horizontal wiring (fill and writeback data to both
+south banks), not by its cells, and stays at 34.56 um with 12% of its rows
+used.
 
 Runs
 ----
@@ -101,7 +142,7 @@ Three starts stopped before a legal placement, each on a cause of its own.
 3. Global placement put 3,649 cells, most of ``u_cfg``, into the column
    channel, under a hard placement blockage that it did not honour, and
    detailed placement was still searching for legal sites after 14 minutes.
-   The floorplan now removes the rows in that channel (``cut_rows_in``).
+   From run 4 to run 7 the floorplan removed the rows in that channel.
 
 Run 4 placed legally and passed ``scripts/check_floorplan.py`` (banks two by
 two and unmirrored, channels of 11.93 and 10.8 um, nine tag macros in the
@@ -159,11 +200,118 @@ size, but the local density was not measured. The flow was put back to the
 settings of run 4, which places legally, and the fences wait for a wider north
 band or a smaller tag pipeline.
 
+Runs 8 to 10 keep the channels free of top logic without fences. Global
+placement runs on a floorplan whose channel rows are taken out
+(``close_channels.tcl``, before both global placement steps), so it treats
+the channels like the banks. The rows are kept on the block as a property and
+come back right after global placement (``open_channels.tcl``), so repair and
+legalization can put repeaters there. We did not try a hard placement
+blockage again, since run 3 showed that this placer ignores it. The rows are
+parked only for the duration of global placement, so the taps that the
+floorplan puts in the channels stay, and the old cut of the column channel's
+rows is gone. The north band is 10.8 um taller (see the floorplan).
+
+Global placement converged in 10 minutes at the stock density of 0.60 and
+step bounds, with the timing-driven pass on, although that pass again grew
+the cells by a third::
+
+    [INFO GPL-0019] Utilization:                    20.775 %
+    [INFO GPL-0108] Timing-driven: repair_design, gpl delta gcells: 14410 (+34.29%)
+    [INFO GPL-1001] Global placement finished at iteration 387
+
+The placer stops at 10% overflow, so some cells still sat over the parked
+channels: 104 logic cells (``u_rsp_merge``, ``u_wb_out``, one tie cell of
+``u_req_in``) and some 1,300 buffers from the timing-driven pass. Such logic
+is moved into its unit's band at the same x (the fill and writeback units
+south, the rest north), and the legalizer takes it from there.
+
+Run 8 moved only the cells over the channels. The placement was then clean
+before detailed placement, but legalization put 131 logic cells in the
+channel rows, since the placer had left others over the banks, and the
+nearest rows to those are the channels. A second round after detailed
+placement (``post_place.tcl``) moved them back to the bands and legalized
+again, and the check passed. The timing paid for that: the second round
+comes after repair, so a net such as the fill raw flag to the four banks was
+left with a 940 ps slew from its flop. Run 9 turned the wirelength swaps off
+(``ENABLE_DPO``) to see whether they pulled the logic in. The same 131 cells
+were moved, so the swaps are back on. Run 10 moves every logic cell between
+the bands, over a bank or over a channel, before repair, and keeps the round
+after detailed placement as a guard.
+
+The flow now checks the channels after placement (``channel_check.tcl``,
+made as ``channels.txt`` by ``make place-slice``). It fails on any cell in a
+channel other than a buffer or a tap. It failed on run 8's placement before
+the second round (131 logic cells, exit status 1 from the make rule) and on
+the global placement of run 8 (104 logic cells).
+
+Run 10 reused run 8's global placement, with the new ``open_channels.tcl``
+sourced on it in a session of its own, since the placer had given the same
+result twice (same cells over the channels, same iteration count). It moved
+138 more cells from over the banks (84 of ``u_rsp_merge``, 38 of
+``u_wb_out``, 16 of ``u_fill_in``), and the round after detailed placement
+found nothing to move. The channels then hold 6,000 buffers besides their
+taps, mostly repeaters of the response merge and the writeback unit, and no
+other cell::
+
+    channel  kind    unit               cells
+    column   buffer  u_rsp_merge         1609
+    column   buffer  u_wb_out            1134
+    row      buffer  u_rsp_merge         1349
+    row      buffer  u_wb_out            1547
+    channel check: clean
+
+Outside the channels, all of ``u_cfg`` (4,308 cells) and ``u_tag_pipe``
+sit in the north band, and ``u_wb_out`` and ``u_fill_in`` in the south band
+but for 136 and 66 cells in the north band. The bands' rows are 31% (north)
+and 12% (south) full. The placement
+passes ``scripts/check_floorplan.py`` (19.8% of the area outside the macros).
+Timing is at SS with ideal clocks and placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ns)
+     - Hold, ideal clock (ps)
+     - Failing endpoints
+     - Cells
+     - Cell area (um2)
+     - SLVT
+   * - 4
+     - -2,021.4
+     - -678.5
+     - -12.3
+     - not counted
+     - 61,638
+     - 8,298
+     - 9.7%
+   * - 8
+     - -1,402.0
+     - -136.9
+     - -4.4
+     - 858
+     - 60,609
+     - 8,698
+     - 8.4%
+   * - 10
+     - -534.6
+     - -106.5
+     - -3.3
+     - 778
+     - 61,020
+     - 8,799
+     - 8.3%
+
+Run 10 took 10.4 minutes in global placement, 1.9 in repair and 3.2 in
+detailed placement on 6 threads, and synthesis took 3.6 minutes.
+
 Worst paths
 -----------
 
-The paths of run 4 that placement alone won't fix are those that cross the
-slice in one cycle. Depth counts cells without placement buffers.
+These are the worst groups of run 10, by start and end register with bit
+indices folded (``paths.txt``). Depth counts cells without the placement
+buffers (``place*``), so repair's wire buffers are counted.
 
 .. list-table::
    :header-rows: 1
@@ -171,35 +319,63 @@ slice in one cycle. Depth counts cells without placement buffers.
    * - Start
      - End
      - Slack (ps)
+     - Endpoints
      - Depth
-   * - ``u_wb_out/count`` (south band)
-     - tag macros, ``u_tag_pipe/e1_addr``, ``cmd_id``, ``mshr_alloc_merge`` (north band)
-     - -621.1
-     - 20
+   * - ``u_fill_in/port_addr`` (south band)
+     - ``u_fill_in/bank_fill_slot``
+     - -534.6
+     - 3
+     - 15
+   * - ``u_rsp_merge/grant``
+     - ``u_rsp_merge/rsp_data``, ``skid_data``
+     - -388.0
+     - 90
+     - 11
    * - ``u_wb_out/head``
-     - ``u_wb_out/wb_addr``, ``head``, ``count``
-     - -1,508.0
+     - ``u_wb_out/wb_addr``
+     - -291.3
      - 10
-   * - ``u_init/reset``
-     - ``u_cfg/g_window[*].mask_q``, ``base_q``
-     - -497.0
-     - 4
-   * - ``u_fill_in/beat_addr``
-     - ``u_bank2``, ``u_bank3`` inputs
-     - -681.0
-     - 10
+     - 14
+   * - ``u_tag_pipe/read_set``
+     - ``u_tag_pipe/rt_*``, ``fs_*``, ``u_bank_steer/credits``
+     - -275.9
+     - about 300
+     - 16 to 19
+   * - ``u_fill_in/bank_fill_merge``, ``beat_match``, ``bank_fill_slot``
+     - ``u_bank0`` to ``u_bank3`` inputs
+     - -226.5
+     - 8
+     - 11 to 12
 
-The memory queue's count in ``l2c_wb_out`` decides the tag pipeline's next
-lookup in the same cycle, over the full height of the slice. It needs a
-register at the south end and one at the north end, for example a registered
-count of free entries in the north band. The reset of the window registers
-and the fill beat address into the south banks cross a bank too, and need a
-register near their destination. The writeback head path sits inside one
-unit and should close once the unit stays in its band.
+The worst path goes from the fill port's address register in the south band
+up to the MSHR match in the north band (``u_mshr``, an XNOR and four levels
+of OR) and back down to the fill unit's slot register, all in one cycle.
+About 1,000 ps of its 1,412 ps are buffers on the two crossings of the
+banks. It needs the MSHR addresses copied into the fill unit, or the match
+registered at one end. The response merge's grant fans out to 512 data bits. On
+the worst path it reaches the first AO22 of the select after 600 ps of
+buffers, and the select's output then needs another 450 ps of buffered wire
+to the data register, so the select and its registers stand far apart. A
+grant copy per group of data bits, placed with its registers, would shorten
+both legs. The writeback
+head path is inside one unit and improved from -1,508 ps in run 4 to -291
+ps, now that the unit stays in its band. The tag pipeline's ``read_set``
+paths are logic depth (16 to 19 cells) inside the north band. The fill unit's
+outputs to the banks cross a bank row to reach the north banks. A few groups
+start at wire buffers (``wire17613`` to ``u_bank1``, -171 ps) because the
+summary did not resolve their start register.
+
+The paths of run 4 from ``u_wb_out/count`` to the tag pipeline and from
+``u_init/reset`` to the window registers no longer show among the failing
+groups of run 10.
 
 Not done
 --------
 
 The top was not routed, has no clock tree, and its timing uses bank views of
 an ideal clock and placement parasitics. Setup was not repaired after
-placement. The slice's own CI checks and its early sign-off were not run.
+placement. Run 10's global placement was not repeated inside the flow with
+the final ``open_channels.tcl``. Taps in the channel rows come from the
+floorplan, but whether the channels have room for the clock tree's buffers
+and hold repair was not checked. The slice's own CI checks and its early
+sign-off were not run.

@@ -34,19 +34,24 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(BANK_VIEWS)/l2c_bank_fast.lib
 
 # Outline from the bank's 207.144 x 209.52 um: across, two banks and an 11.976 um channel;
-# up, a 34.56 um south band, two bank rows with a 10.8 um channel and a 45.36 um north band.
-# With a 2.16 um margin that is 430.584 x 514.08 um, at an aspect of 1.19.
-export DIE_AREA = 0 0 430.584 514.08
-export CORE_AREA = 2.16 2.16 428.424 511.92
+# up, a 34.56 um south band, two bank rows with a 10.8 um channel and a 56.16 um north band.
+# With a 2.16 um margin that is 430.584 x 524.88 um, at an aspect of 1.22.
+# The north band is 10.8 um taller than planned, so the tag pipeline fits beside its macros.
+export DIE_AREA = 0 0 430.584 524.88
+export CORE_AREA = 2.16 2.16 428.424 522.72
 export MACRO_PLACEMENT_TCL = $(L2C_ROOT)/flow/l2c_slice/floorplan.tcl
 export PRE_IO_PLACEMENT_TCL = $(L2C_ROOT)/flow/l2c_slice/pins.tcl
 export POST_RESIZE_TCL = $(L2C_ROOT)/flow/lib/scan_enable.tcl
-export POST_DETAIL_PLACE_TCL = $(L2C_ROOT)/flow/lib/post_place.tcl
+export POST_DETAIL_PLACE_TCL = $(L2C_ROOT)/flow/l2c_slice/post_place.tcl
 export PDN_TCL = $(L2C_ROOT)/flow/l2c_slice/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
+# Global placement sees no rows in the channels, which get theirs back for repair.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(L2C_ROOT)/flow/l2c_slice/close_channels.tcl
+export PRE_GLOBAL_PLACE_TCL = $(L2C_ROOT)/flow/l2c_slice/close_channels.tcl
+export POST_GLOBAL_PLACE_TCL = $(L2C_ROOT)/flow/l2c_slice/open_channels.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 # The banks cover 80% of the core and leave the top only M7 over them, so the placer's

@@ -26,9 +26,6 @@ foreach bank $banks x [list $west $east $west $east] y [list $north $north $sout
   place_macro -macro_name [$bank getName] -location [list $x $y] -orientation R0 -exact
 }
 
-# The column channel carries only wires, so it gets no rows.
-cut_rows_in [expr {$west + $bank_width}] $south $east [expr {$north + $bank_height}]
-
 # Tag macros sit flush with the north edge. Macros 2w and 2w+1 hold way w and face each other
 # across a strip of their compare logic; the state macro faces the strip towards the middle.
 set tag_macros [macros_of fakeregfile_128x64]

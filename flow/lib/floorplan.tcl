@@ -40,35 +40,69 @@ proc port_names {patterns} {
   return $names
 }
 
-# Remove the sites of every row inside a box (um). Placement blockages do not stop the
-# global placer here, so a region that must stay free of cells loses its rows instead.
-proc cut_rows_in {left bottom right top} {
+# Rows inside a box (um) are taken out for one step and kept on the block as a property,
+# so that a later step can put them back as they were. A row that crosses the box edge is
+# an error, since only whole rows can be restored.
+proc park_rows_in {key left bottom right top} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set x0 [expr {round($left * $dbu)}]
   set y0 [expr {round($bottom * $dbu)}]
   set x1 [expr {round($right * $dbu)}]
   set y1 [expr {round($top * $dbu)}]
+  set parked [parked_rows $key]
+  set count 0
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
       continue
     }
-    set name [$row getName]
-    set site [$row getSite]
-    set orient [$row getOrient]
-    set step [$row getSpacing]
-    lassign [$row getOrigin] origin_x origin_y
-    set end [expr {$origin_x + [$row getSiteCount] * $step}]
-    set west_sites [expr {max(0, ($x0 - $origin_x) / $step)}]
-    set east_start [expr {$origin_x + int(ceil(double($x1 - $origin_x) / $step)) * $step}]
-    set east_sites [expr {max(0, ($end - $east_start) / $step)}]
+    if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
+      error "park_rows_in: [$row getName] crosses the edge of the box"
+    }
+    lassign [$row getOrigin] x y
+    lappend parked [list [$row getName] [[$row getSite] getName] $x $y [$row getOrient] \
+      [$row getSiteCount] [$row getSpacing]]
     odb::dbRow_destroy $row
-    if {$west_sites > 0} {
-      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $step
-    }
-    if {$east_sites > 0} {
-      odb::dbRow_create $block ${name}_east $site $east_start $origin_y $orient HORIZONTAL $east_sites $step
-    }
+    incr count
   }
+  set property [odb::dbStringProperty_find $block $key]
+  if {$property eq "NULL"} {
+    odb::dbStringProperty_create $block $key $parked
+  } else {
+    $property setValue $parked
+  }
+  return $count
+}
+
+proc parked_rows {key} {
+  set property [odb::dbStringProperty_find [ord::get_db_block] $key]
+  if {$property eq "NULL"} {
+    return {}
+  }
+  return [$property getValue]
+}
+
+proc restore_rows {key} {
+  set block [ord::get_db_block]
+  set parked [parked_rows $key]
+  foreach entry $parked {
+    lassign $entry name site_name x y orient count spacing
+    set site NULL
+    foreach lib [[ord::get_db] getLibs] {
+      set site [$lib findSite $site_name]
+      if {$site ne "NULL"} {
+        break
+      }
+    }
+    if {$site eq "NULL"} {
+      error "restore_rows: no site $site_name for $name"
+    }
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $spacing
+  }
+  set property [odb::dbStringProperty_find $block $key]
+  if {$property ne "NULL"} {
+    odb::dbProperty_destroy $property
+  }
+  return [llength $parked]
 }
