@@ -665,8 +665,9 @@ Read hit pipeline
      - first beat accepted
 
 A read hit takes 9 cycles from E0 to E9 with ``LANES`` of 8 or more, against
-the limit of 11. With ``LANES`` of 4 the decompressor takes one more cycle.
-The other spare cycle is kept for a register between the lookup and the far
+the limit of 11. With ``LANES`` of 4 the decompressor takes one more cycle,
+between E7 and E8. The first synthesis set ``LANES`` to 4 (see Measured
+sizes), so the design as built takes 10 cycles. The other spare cycle is kept for a register between the lookup and the far
 banks, or in the response merge, if timing needs it. The macros' access time
 is 218 ps in their typical-only Liberty view, well inside the E4 to E5 cycle,
 but that figure is an estimate at SS.
@@ -736,6 +737,10 @@ Units
    * - bank
      - ``l2c_merge``
      - byte merge of writes, write and fill slots
+   * - bank
+     - ``l2c_select_copy``, ``l2c_rotate_select``
+     - copies of wide select registers, and the rotation select of each
+       16-bit group, kept as modules so that synthesis does not merge them
    * - both
      - ``l2c_tag_ram``, ``l2c_data_ram``, ``l2c_clock_gate``
      - wrappers of the macros and the clock gate
@@ -1066,6 +1071,42 @@ macros it has only 940 tracks on M4 and M6. The macros therefore stand to one
 side, away from the busiest crossing. The south band is the tighter one
 at 86% of its M4 and M6 tracks. Both rely on some M2 between the cells, and
 the slice's global route decides whether the heights hold.
+
+Measured sizes
+~~~~~~~~~~~~~~
+
+The first synthesis gave far more cells than planned. Mapped for area, a
+bank had 52,500 cells with ``LANES`` = 8 and 45,300 with ``LANES`` = 4, so
+``LANES`` is 4, the value nearest 26,000. The six line buffers alone are
+about 6,900 flops with their enables, so 26,000 cells cannot be reached with
+this buffering. After the timing passes the bank has 66,713 cells at
+synthesis and 72,225 placed (run ``bank_place_5``), and the top has about
+42,000 of its own. The trial floorplans follow the measured areas:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Plan
+     - Trial
+   * - bank core
+     - 166 x 172 um
+     - 202.8 x 205.2 um, 53% at the first sizing
+   * - north band
+     - 45 um
+     - 56.16 um, the tag pipeline's half of the band at 42%
+   * - south band
+     - 35 um
+     - 34.56 um
+   * - channels
+     - at most 12 um
+     - 11.93 um between the columns, 10.8 um between the rows
+   * - slice die
+     - 350 x 436 um, aspect 1.25
+     - 430.6 x 524.9 um, aspect 1.22
+
+These outlines are trials. The outline is fixed at RTL freeze from the
+bank area measured then, at 53% starting utilization.
 
 Verification
 ------------

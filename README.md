@@ -9,19 +9,20 @@ ASAP7 at 943 ps, with 41 SRAM macros, and implemented with OpenROAD.
 
 ![l2c_bank after placement](runs/l2c_bank_place.png)
 
-The bank after detailed placement (run `bank_place_3`): four columns of two
-`fakeram_256x128` macros with two logic strips between them, colored by
-cell density.
+The bank after detailed placement (run `bank_place_5`), colored by cell
+density: four columns of two `fakeram_256x128` macros, with two logic
+strips between them.
 
 Status
 ------
 
-The design is **not signed off**. The RTL, the testbench, the reference
-model, the protocol models, the constraints and the flow through placement
-exist at full size. The bank is placed, with timing about 66 ps short of
-the period at SS. The slice top is synthesized on the bank's trial abstract
-but not yet placed to completion. The RTL is not frozen. Figures below come
-from commit FIGURES_COMMIT unless a run says otherwise.
+The design is **not signed off**, and the RTL is not frozen. The RTL, the
+testbench, the reference model, the protocol models, the constraints and
+the flow through placement exist at full size. The bank places 14 ps short
+of the period at SS with ideal clocks. The slice top is placed only as a
+trial, far from timing. No clock tree, routing, GDS or full sign-off run
+exists yet. Bench, coverage and mutant figures come from commit `f5b0a0e`,
+bank placement from commit `06e4481`; each run record names its RTL.
 
 Targets
 -------
@@ -30,39 +31,52 @@ Targets
 | --- | --- | --- | --- | --- |
 | hit data throughput, reads over four banks | at least 64 bytes per cycle | 64.00 | bench `+test=workload` | met |
 | read hit latency without contention | at most 11 cycles | 10 | bench `+test=workload` | met |
-| bench runs on RTL | all pass | 10 of 10 | `signoff run --only design,bench` | met |
+| bench runs on RTL | all pass | 10 of 10, 33 to 38 s | `signoff run --only design,bench` | met |
 | line and branch coverage | 90% each | 99.4%, 98.9% | `signoff run --only coverage` | met |
-| mutants over all modules / in control logic | 26 of 30 / 14 of 20 | 25 of 30 / 16 of 20 (trial) | `signoff run --only mutants` | open |
-| bank cells at synthesis | plan 26,000, at most 78,000 | 65,275 (`LANES` = 4) | `bank_place_4` | over the plan |
-| top cells of its own at synthesis | plan 16,000, at most 48,000 | 44,374 | `slice_place_1` | over the plan |
-| bank placed WNS at SS | no worse than -47 ps at this stage | -65.9 ps | `bank_place_4` | open |
-| slice placed WNS at SS | no worse than -47 ps at this stage | not measured | `slice_place_3` | open |
-| bank starting utilization | 53% | 53% to 54% | `bank_place_3`, `bank_place_4` | met |
-| channels between banks | at most 12 um | 11.93 and 10.8 um (floorplan) | `slice_place_3` | met in the floorplan |
-| slice outline aspect | about 1.2 | 1.19 (430.6 x 514.1 um) | `slice_place_3` | trial, fixed at RTL freeze |
-| SLVT share | at most 28% of cells per level | bank 12.8% | `bank_place_4` | bank met, top open |
-| insertion delay, skew, hold, IR drop, DRC, LVS | see the specification | not run | | open |
+| mutants over all modules, in control logic (slice) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run --only mutants` on the RTL of 18:56 | met |
+| bank cells at synthesis | plan 26,000, size limit 78,000 | 66,713 (`LANES` = 4) | `bank_place_5` | over the plan |
+| top cells of its own at synthesis | plan 16,000, size limit 48,000 | 44,374 on the RTL of 15:02 | `slice_place_4` | over the plan |
+| bank placed WNS at SS, ideal clocks | no worse than -47 ps at this stage | -14.2 ps (TNS -0.071 ns) | `bank_place_5` | met for this stage |
+| slice placed WNS at SS, ideal clocks | no worse than -47 ps at this stage | -534.6 ps (TNS -106.5 ns) | `slice_place_10` | open |
+| bank starting utilization | 53% | 50.2% at the start, 54% placed | `bank_place_3`, `bank_place_5` | core to be resized at RTL freeze |
+| channels between banks | at most 12 um, repeaters and clock buffers only | 11.93 and 10.8 um, buffers and taps only | `slice_place_10` | met in the trial |
+| slice outline aspect | about 1.2 | 1.22 (430.6 x 524.9 um) | `slice_place_10` | trial, fixed at RTL freeze |
+| SLVT share | at most 28% of cells per level | bank 9.2%, top 8.3% | `bank_place_5`, `slice_place_10` | met at placement |
+| insertion delay, skew, hold, hold buffers, IR drop, DRC, LVS | see the specification | not run | | open |
 
 Closed and open
 ---------------
 
-Closed: the specification and interface; the reference model and its
-tests; the Murphi models, which found four faults of the plan that the
-RTL fixes; the RTL of every unit at full size; the ten-run testbench,
-which passes on the RTL at the throughput and latency targets.
+Closed: the specification and the interface; the reference model and its
+88 tests; the two Murphi models, which found four faults in the plan as
+first written (R19 to R22 of the review table) that the RTL fixes; the RTL
+of every unit at full size, with `LANES` = 4 from the first synthesis; the
+ten-run testbench, which passes on the RTL at the throughput and latency
+targets, with coverage and mutant scores above their bars; constraints by
+mode; the flow through placement at both levels; and the bank's placed
+timing for this stage.
 
-Open, with their causes:
+Open, with what limits each:
 
-- Timing. The bank's worst paths are the decompressor's chunk select fanning
-  out to 272 mux inputs per lane. The top's worst paths are the lookup
-  decision at E2 (lock compares against the MSHRs and write slots) and the
-  fill address compare. See runs/bank_place.rst and runs/slice_place.rst.
-- Size. Both levels are more than twice the planned cells. The six line
-  buffers of a bank are 6,900 flops by themselves, and the top's tag
-  pipeline holds 26,000 cells.
-- Mutants. One survivor too many in the trial; the testbench is being
-  extended.
-- The slice's placement, clock trees, routing and everything after them.
+- Slice timing, -535 ps at placement. The worst paths cross the slice in one
+  cycle: the fill address goes north to the MSHR match and back south to the
+  bank fill ports, the response grant fans out to 512 bits, and the lookup
+  decision at E2 is 16 to 19 levels deep. See runs/slice_place.rst.
+- Size. The bank has 2.6 times and the top 2.8 times its planned cells. The
+  six line buffers of a bank are 6,900 flops by themselves, and the top's
+  tag pipeline holds 26,000 cells.
+- One protocol counterexample (R21, a waiting miss overtaken on its own
+  line) has no directed testbench run of its own yet.
+- CI takes about 45 minutes plus the mutant runs, against an aim of 20; the
+  bank's global placement is 17 of them.
+- Scan stitching, clock trees, routing, GDS and every layout and timing
+  sign-off check. No full `signoff run` has been made.
+
+Verilator reads a part-select that Yosys writes wider than its source, with
+a negative offset, as zeros. The RTL avoids the construct (`set_line` in
+`l2c_tag_pipe` uses one constant part-select per line, proved equal to the
+old form), so the mutant and gate-level simulations read the same logic as
+the RTL.
 
 Using it
 --------
