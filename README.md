@@ -18,11 +18,12 @@ Status
 
 The design is **not signed off**, and the RTL is not frozen. The RTL, the
 testbench, the reference model, the protocol models, the constraints and
-the flow through placement exist at full size. The bank places 14 ps short
-of the period at SS with ideal clocks. The slice top is placed only as a
+the flow through placement exist at full size. The bank places at a WNS of
+-14 ps at SS with ideal clocks. The slice top is placed only as a
 trial, far from timing. No clock tree, routing, GDS or full sign-off run
-exists yet. Bench, coverage and mutant figures come from commit `f5b0a0e`,
-bank placement from commit `06e4481`; each run record names its RTL.
+exists yet. Bench and coverage figures come from commit `f5b0a0e`, the slice's mutant
+score from `aca0981` (same RTL and testbench), bank placement from commit
+`06e4481`; each run record names its RTL.
 
 Targets
 -------
@@ -33,7 +34,7 @@ Targets
 | read hit latency without contention | at most 11 cycles | 10 | bench `+test=workload` | met |
 | bench runs on RTL | all pass | 10 of 10, 33 to 38 s | `signoff run --only design,bench` | met |
 | line and branch coverage | 90% each | 99.4%, 98.9% | `signoff run --only coverage` | met |
-| mutants over all modules, in control logic (slice) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run --only mutants` on the RTL of 18:56 | met |
+| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank passes with 2 survivors | `signoff run --only mutants` | met |
 | bank cells at synthesis | plan 26,000, size limit 78,000 | 66,713 (`LANES` = 4) | `bank_place_5` | over the plan |
 | top cells of its own at synthesis | plan 16,000, size limit 48,000 | 44,374 on the RTL of 15:02 | `slice_place_4` | over the plan |
 | bank placed WNS at SS, ideal clocks | no worse than -47 ps at this stage | -14.2 ps (TNS -0.071 ns) | `bank_place_5` | met for this stage |
@@ -83,7 +84,7 @@ Using it
 
 The test command is `make test` (`.ci/run` installs what it needs and calls
 it). It runs the model's tests, the generated cases, `signoff run --only
-lock,design,bench` at both levels, the bank's flow through placement with
+lock,design,bench,mutants` at both levels, the bank's flow through placement with
 its floorplan checks, and `signoff run --early` at both levels.
 
 | Command | What it does |
