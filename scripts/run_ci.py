@@ -1,43 +1,77 @@
 #!/usr/bin/env python3
-"""Run the checks of every landing in order and print one line per step."""
+"""Run the checks of every landing and print one line per step."""
 
 import subprocess
 import sys
+import threading
 import time
 
-STEPS = [
-    ("model", ["make", "--no-print-directory", "model-test"]),
-    ("cases", ["make", "--no-print-directory", "cases"]),
-    ("bank-bench", ["signoff", "run", "signoff/l2c_bank.toml", "--only", "lock,design,bench,mutants",
-                    "--out", "build/ci/bank"]),
-    ("slice-bench", ["signoff", "run", "signoff/l2c_slice.toml", "--only", "lock,design,bench,mutants",
-                     "--out", "build/ci/slice"]),
-    ("bank-flow", ["make", "--no-print-directory", "ci-flow"]),
-    ("bank-early", ["signoff", "run", "signoff/l2c_bank.toml", "--early", "build/l2c_bank/place.odb",
-                    "--out", "build/ci/bank_early"]),
-    ("slice-synth", ["make", "--no-print-directory", "synth-slice"]),
-    ("slice-early", ["signoff", "run", "signoff/l2c_slice.toml", "--early", "build/l2c_slice/synth.v",
-                     "--out", "build/ci/slice_early"]),
-]
+# Steps in one lane run in order; the two lanes run side by side, since the
+# bank's placement holds eight threads for most of the run and the benches one or two.
+LANES = {
+    "function": [
+        ("model", ["make", "--no-print-directory", "model-test"]),
+        ("cases", ["make", "--no-print-directory", "cases"]),
+        ("bank-bench", ["signoff", "run", "signoff/l2c_bank.toml", "--only", "lock,design,bench,mutants",
+                        "--out", "build/ci/bank"]),
+        ("slice-bench", ["signoff", "run", "signoff/l2c_slice.toml", "--only", "lock,design,bench,mutants",
+                         "--out", "build/ci/slice"]),
+    ],
+    "flow": [
+        ("bank-flow", ["make", "--no-print-directory", "ci-flow"]),
+        ("bank-early", ["signoff", "run", "signoff/l2c_bank.toml", "--early", "build/l2c_bank/place.odb",
+                        "--out", "build/ci/bank_early"]),
+        ("slice-synth", ["make", "--no-print-directory", "synth-slice"]),
+        ("slice-early", ["signoff", "run", "signoff/l2c_slice.toml", "--early", "build/l2c_slice/synth.v",
+                         "--out", "build/ci/slice_early"]),
+    ],
+}
+
+print_lock = threading.Lock()
+
+
+def say(line):
+    with print_lock:
+        print(line, flush=True)
+
+
+def run_lane(lane, steps, wanted, passed, failed):
+    for name, argv in steps:
+        if wanted and name not in wanted:
+            continue
+        start = time.time()
+        say(f"==> {name}: {' '.join(argv)}")
+        with subprocess.Popen(argv, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                              errors="replace") as process:
+            for line in process.stdout:
+                say(f"[{name}] {line.rstrip()}")
+        minutes = (time.time() - start) / 60
+        ok = process.returncode == 0
+        verdict = "pass" if ok else f"FAIL (exit {process.returncode})"
+        say(f"==> {name}: {verdict} after {minutes:.1f} min")
+        (passed if ok else failed).append(name)
 
 
 def main():
     wanted = sys.argv[1:]
+    known = {name for steps in LANES.values() for name, _ in steps}
+    unknown = [name for name in wanted if name not in known]
+    if unknown:
+        print("unknown steps: " + ", ".join(unknown))
+        return 2
+
     passed, failed = [], []
-    for name, argv in STEPS:
-        if wanted and name not in wanted:
-            continue
-        start = time.time()
-        print(f"==> {name}: {' '.join(argv)}", flush=True)
-        done = subprocess.run(argv)
-        minutes = (time.time() - start) / 60
-        verdict = "pass" if done.returncode == 0 else f"FAIL (exit {done.returncode})"
-        print(f"==> {name}: {verdict} after {minutes:.1f} min", flush=True)
-        (passed if done.returncode == 0 else failed).append(name)
+    threads = [threading.Thread(target=run_lane, args=(lane, steps, wanted, passed, failed))
+               for lane, steps in LANES.items()]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+
     if failed:
         print("failed steps: " + ", ".join(failed))
     print(f"{len(passed)} passed, {len(failed)} failed")
-    return 1 if failed else 0
+    return 1 if failed or not passed else 0
 
 
 if __name__ == "__main__":
