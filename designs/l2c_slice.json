@@ -57,6 +57,7 @@
       "+test=partial",
       "+test=conflict",
       "+test=saturate",
+      "+test=waiting_miss",
       "+test=config",
       "+test=backpressure",
       "+test=reset"

@@ -222,11 +222,10 @@ specification*, and each finding is covered by a testbench run
      - serious
      - A miss that waits for a way or an MSHR is placed at the head of the
        waiter list of its line, so the line is held until it passes.
-     - Not yet in the bench. The sequence that would show it: eight misses
-       with their fills held, then a write to X and a read of X in the next
-       cycle, which must return the written bytes. ``+test=conflict`` (read,
-       write, read to one line during its miss) and ``+test=saturate`` come
-       near it without exhausting the MSHRs behind a same-line pair.
+     - Murphi pipeline model, ``+test=waiting_miss`` (eight write misses
+       hold every MSHR, or four misses pin every way of the set, with their
+       fills held back, and then a write and a read of one line arrive back
+       to back, in every bank)
    * - R22
      - With only the last update forwarded, a request that follows two
        back-to-back updates to its set reads a row without the older one

@@ -330,10 +330,16 @@ memory queue keeps the order of the tag pipeline.
 The two fill beats come back to back, half 0 first. ``l2c_fill_in`` matches
 them to the MSHR by line address and passes them to a fill slot (4 or 5) of
 the line's bank, with the raw bit that the miss got from the window check at
-its lookup. The slice pulses ``fill_credit`` for each beat passed on. When
-half 1 has arrived, the bank compresses the line, keeps it in the slot and
-sends a fill size message with the slot, encoding and size. This work does
-not pass through the command queue of the bank.
+its lookup. The fill unit sits at the south edge, far from the MSHRs, so it
+matches against a table of its own with one entry per MSHR. The tag
+pipeline passes the MSHR index, fill slot and flags along with the line read
+into the memory queue, and ``l2c_wb_out`` writes the entry as the read
+leaves the slice. The second beat of the line frees the entry, and the MSHR
+itself is released later by the store of the line. The slice pulses
+``fill_credit`` for each beat passed on. When half 1 has arrived, the bank
+compresses the line, keeps it in the slot and sends a fill size message with
+the slot, encoding and size. This work does not pass through the command
+queue of the bank.
 
 Grant and store
 ~~~~~~~~~~~~~~~
@@ -594,6 +600,10 @@ which is its only clock domain.
   stretched so that it lasts at least four cycles, however short the pulse on
   ``rst_n``. The top drives each bank's ``rst_n`` from it, and the bank
   registers it once more.
+* ``l2c_wb_out`` sits at the south edge and takes the internal reset through
+  a register of its own, one cycle late. Its port valid bit still clears at
+  once, and the tag pipeline pushes nothing while the clearing runs, so the
+  delay is not seen at the ports.
 * ``req_ready`` stays low while the internal reset is active and until
   initialization ends. Each bank leaves reset long before the first command
   can reach it.
@@ -703,7 +713,7 @@ Units
      - run search in the circular free map, eviction window
    * - top
      - ``l2c_mshr``
-     - 8 miss entries, fill matching
+     - 8 miss entries
    * - top
      - ``l2c_bank_steer``
      - commands, write data and queue credits for the four banks
@@ -712,7 +722,7 @@ Units
      - four bank returns and the top's own responses into the response port
    * - top
      - ``l2c_fill_in``
-     - fill registers, fill credits, fill steering
+     - fill registers, table of the line reads sent, fill credits, fill steering
    * - top
      - ``l2c_wb_out``
      - ordered memory queue, ``wb`` credits

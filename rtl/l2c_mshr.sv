@@ -1,4 +1,4 @@
-// Miss status holding registers and fill matching
+// Miss status holding registers
 module l2c_mshr
   import l2c_pkg::*;
 (
@@ -10,9 +10,6 @@ module l2c_mshr
   input  logic                          alloc,
   input  logic [39:7]                   alloc_line,
   input  logic [1:0]                    alloc_way,
-  input  logic [SLOT_W-1:0]             alloc_slot,
-  input  logic                          alloc_merge,
-  input  logic                          alloc_raw,
   output logic [2:0]                    alloc_index,
   output logic                          any_free,
   input  logic                          release_entry,
@@ -21,19 +18,8 @@ module l2c_mshr
   // table contents, for line locks and pinned ways
   output logic [MSHRS-1:0]              busy,
   output logic [39:7]                   line [MSHRS],
-  output logic [1:0]                    way [MSHRS],
-
-  // fill matching
-  input  logic [39:7]                   fill_line,
-  output logic                          fill_match,
-  output logic [SLOT_W-1:0]             fill_slot,
-  output logic                          fill_raw,
-  output logic                          fill_merge
+  output logic [1:0]                    way [MSHRS]
 );
-
-  logic [SLOT_W-1:0] slot [MSHRS];
-  logic              merge [MSHRS];
-  logic              raw [MSHRS];
 
   // entry state
   always_ff @(posedge clk) begin
@@ -50,12 +36,9 @@ module l2c_mshr
   end
 
   for (genvar m = 0; m < MSHRS; m++) begin : g_entry
-    logic              entry_clk;
-    logic [39:7]       line_q;
-    logic [1:0]        way_q;
-    logic [SLOT_W-1:0] slot_q;
-    logic              merge_q;
-    logic              raw_q;
+    logic        entry_clk;
+    logic [39:7] line_q;
+    logic [1:0]  way_q;
 
     l2c_clock_gate u_gate (
       .clk       (clk),
@@ -67,16 +50,10 @@ module l2c_mshr
     always_ff @(posedge entry_clk) begin
       line_q <= alloc_line;
       way_q <= alloc_way;
-      slot_q <= alloc_slot;
-      merge_q <= alloc_merge;
-      raw_q <= alloc_raw;
     end
 
     assign line[m] = line_q;
     assign way[m] = way_q;
-    assign slot[m] = slot_q;
-    assign merge[m] = merge_q;
-    assign raw[m] = raw_q;
   end
 
   // Both come straight from the busy bits, so a miss decided in the cycle
@@ -87,22 +64,6 @@ module l2c_mshr
     for (int m = MSHRS - 1; m >= 0; m--) begin
       if (!busy[m])
         alloc_index = 3'(m);
-    end
-  end
-
-  // fill matching
-  always_comb begin
-    fill_match = 1'b0;
-    fill_slot = '0;
-    fill_raw = 1'b0;
-    fill_merge = 1'b0;
-    for (int m = 0; m < MSHRS; m++) begin
-      if (busy[m] && line[m] == fill_line) begin
-        fill_match = 1'b1;
-        fill_slot = slot[m];
-        fill_raw = raw[m];
-        fill_merge = merge[m];
-      end
     end
   end
 

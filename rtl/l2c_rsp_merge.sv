@@ -275,32 +275,25 @@ module l2c_rsp_merge
 
   assign ret_ready = ready_copy;
 
-  // winner's beat
-  logic [BEAT_W-1:0] in_data;
+  // winner's identifier
   logic [ID_W-1:0]   in_id;
   logic              in_valid;
 
   always_comb begin
     in_valid = take != '0;
-    in_data = '0;
     in_id = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (grant[b]) begin
-        in_data = in_data | ret_data[b];
+      if (grant[b])
         in_id = in_id | ret_id[b];
-      end
     end
-    if (grant[BANKS]) begin
-      in_data = in_data | BEAT_W'(top_data);
+    if (grant[BANKS])
       in_id = in_id | top_id;
-    end
   end
 
   // response and skid registers
   logic              load_main;
   logic              load_skid;
   logic              main_from_skid;
-  logic [BEAT_W-1:0] skid_data;
   logic [ID_W-1:0]   skid_id;
 
   always_comb begin
@@ -347,7 +340,6 @@ module l2c_rsp_merge
   // granted while the skid register is full and the register does not load
   // then unless rsp_ready is high.
   always_ff @(posedge main_clk) begin
-    rsp_data <= skid_valid ? skid_data : in_data;
     if (reset)
       rsp_id <= '0;
     else
@@ -355,8 +347,89 @@ module l2c_rsp_merge
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
     skid_id <= in_id;
+  end
+
+  // Data lanes. The grant fans out to every data bit, so each lane of 32 bits
+  // keeps its own copy of the grant and of the skid flag beside its registers.
+  localparam int LANE_W = 32;
+  localparam int DATA_LANES = BEAT_W / LANE_W;
+
+  logic [BEAT_W-1:0] top_beat;
+
+  assign top_beat = BEAT_W'(top_data);
+
+  for (genvar n = 0; n < DATA_LANES; n++) begin : g_lane
+    logic [BANKS-1:0][LANE_W-1:0] lane_ret;
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign lane_ret[b] = ret_data[b][n * LANE_W +: LANE_W];
+    end
+
+    l2c_rsp_lane #(.WIDTH(LANE_W)) u_lane (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .reset      (reset),
+      .main_clk   (main_clk),
+      .skid_clk   (skid_clk),
+      .grant_next (grant_next),
+      .skid_next  (skid_next),
+      .ret_data   (lane_ret),
+      .top_data   (top_beat[n * LANE_W +: LANE_W]),
+      .rsp_data   (rsp_data[n * LANE_W +: LANE_W])
+    );
+  end
+
+endmodule
+
+// One lane of response data bits with its own grant and skid flag
+module l2c_rsp_lane
+  import l2c_pkg::*;
+#(
+  parameter int WIDTH = 32
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         reset,
+  input  logic                         main_clk,
+  input  logic                         skid_clk,
+  input  logic [BANKS:0]               grant_next,
+  input  logic                         skid_next,
+  input  logic [BANKS-1:0][WIDTH-1:0]  ret_data,
+  input  logic [WIDTH-1:0]             top_data,
+  output logic [WIDTH-1:0]             rsp_data
+);
+
+  logic [BANKS:0]   grant;
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic [WIDTH-1:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      grant <= '0;
+    else
+      grant <= grant_next;
+    if (!rst_n || reset)
+      skid_valid <= 1'b0;
+    else
+      skid_valid <= skid_next;
+  end
+
+  always_comb begin
+    in_data = grant[BANKS] ? top_data : '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (grant[b])
+        in_data = in_data | ret_data[b];
+    end
+  end
+
+  always_ff @(posedge main_clk) begin
+    rsp_data <= skid_valid ? skid_data : in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
 endmodule

@@ -248,9 +248,6 @@ module l2c_slice
   logic                       mshr_alloc;
   logic [39:7]                mshr_alloc_line;
   logic [1:0]                 mshr_alloc_way;
-  logic [SLOT_W-1:0]          mshr_alloc_slot;
-  logic                       mshr_alloc_merge;
-  logic                       mshr_alloc_raw;
   logic [2:0]                 mshr_alloc_index;
   logic                       mshr_any_free;
   logic                       mshr_release;
@@ -258,11 +255,6 @@ module l2c_slice
   logic [MSHRS-1:0]           mshr_busy;
   logic [39:7]                mshr_line [MSHRS];
   logic [1:0]                 mshr_way [MSHRS];
-  logic [39:7]                fill_match_line;
-  logic                       fill_match;
-  logic [SLOT_W-1:0]          fill_match_slot;
-  logic                       fill_match_raw;
-  logic                       fill_match_merge;
 
   l2c_mshr u_mshr (
     .clk           (clk),
@@ -271,21 +263,13 @@ module l2c_slice
     .alloc         (mshr_alloc),
     .alloc_line    (mshr_alloc_line),
     .alloc_way     (mshr_alloc_way),
-    .alloc_slot    (mshr_alloc_slot),
-    .alloc_merge   (mshr_alloc_merge),
-    .alloc_raw     (mshr_alloc_raw),
     .alloc_index   (mshr_alloc_index),
     .any_free      (mshr_any_free),
     .release_entry (mshr_release),
     .release_index (mshr_release_index),
     .busy          (mshr_busy),
     .line          (mshr_line),
-    .way           (mshr_way),
-    .fill_line     (fill_match_line),
-    .fill_match    (fill_match),
-    .fill_slot     (fill_match_slot),
-    .fill_raw      (fill_match_raw),
-    .fill_merge    (fill_match_merge)
+    .way           (mshr_way)
   );
 
   // tag pipeline
@@ -306,12 +290,16 @@ module l2c_slice
   logic [39:7]                   issue_line;
   logic [SLOT_W-1:0]             issue_slot;
   logic                          issue_raw;
-  logic                          wbq_room;
+  logic [3:0]                    wbq_level;
   logic                          wbq_push;
   logic                          wbq_evict;
   logic [39:7]                   wbq_line;
   logic [1:0]                    wbq_bank;
   logic [2:0]                    wbq_beats;
+  logic [2:0]                    wbq_mshr;
+  logic [SLOT_W-1:0]             wbq_slot;
+  logic                          wbq_raw;
+  logic                          wbq_merge;
   logic                          write_push;
   logic [ID_W-1:0]               write_id;
   logic [1:0]                    write_bank;
@@ -344,9 +332,6 @@ module l2c_slice
     .mshr_alloc         (mshr_alloc),
     .mshr_alloc_line    (mshr_alloc_line),
     .mshr_alloc_way     (mshr_alloc_way),
-    .mshr_alloc_slot    (mshr_alloc_slot),
-    .mshr_alloc_merge   (mshr_alloc_merge),
-    .mshr_alloc_raw     (mshr_alloc_raw),
     .mshr_alloc_index   (mshr_alloc_index),
     .mshr_any_free      (mshr_any_free),
     .mshr_release       (mshr_release),
@@ -367,12 +352,16 @@ module l2c_slice
     .cmd_line           (issue_line),
     .cmd_slot           (issue_slot),
     .cmd_raw            (issue_raw),
-    .wbq_room           (wbq_room),
+    .wbq_level          (wbq_level),
     .wbq_push           (wbq_push),
     .wbq_evict          (wbq_evict),
     .wbq_line           (wbq_line),
     .wbq_bank           (wbq_bank),
     .wbq_beats          (wbq_beats),
+    .wbq_mshr           (wbq_mshr),
+    .wbq_slot           (wbq_slot),
+    .wbq_raw            (wbq_raw),
+    .wbq_merge          (wbq_merge),
     .write_push         (write_push),
     .write_id           (write_id),
     .write_bank         (write_bank),
@@ -460,13 +449,19 @@ module l2c_slice
     .rsp_id            (rsp_id)
   );
 
-  // fills
-  logic [BANKS-1:0]     bank_fill_valid;
-  logic [SLOT_W-1:0]    bank_fill_slot;
-  logic                 bank_fill_half;
-  logic [BEAT_W-1:0]    bank_fill_data;
-  logic                 bank_fill_raw;
-  logic                 bank_fill_merge;
+  // fills, matched against the line reads sent
+  logic                           mem_read_sent;
+  logic [2:0]                     mem_read_mshr;
+  logic [39:7]                    mem_read_line;
+  logic [SLOT_W-1:0]              mem_read_slot;
+  logic                           mem_read_raw;
+  logic                           mem_read_merge;
+  logic [BANKS-1:0]               bank_fill_valid;
+  logic [BANKS-1:0][SLOT_W-1:0]   bank_fill_slot;
+  logic [BANKS-1:0]               bank_fill_half;
+  logic [BEAT_W-1:0]              bank_fill_data;
+  logic [BANKS-1:0]               bank_fill_raw;
+  logic [BANKS-1:0]               bank_fill_merge;
 
   l2c_fill_in u_fill_in (
     .clk             (clk),
@@ -477,11 +472,12 @@ module l2c_slice
     .fill_addr       (fill_addr),
     .fill_data       (fill_data),
     .fill_credit     (fill_credit),
-    .match_line      (fill_match_line),
-    .match           (fill_match),
-    .match_slot      (fill_match_slot),
-    .match_raw       (fill_match_raw),
-    .match_merge     (fill_match_merge),
+    .read_sent       (mem_read_sent),
+    .read_mshr       (mem_read_mshr),
+    .read_line       (mem_read_line),
+    .read_slot       (mem_read_slot),
+    .read_raw        (mem_read_raw),
+    .read_merge      (mem_read_merge),
     .bank_fill_valid (bank_fill_valid),
     .bank_fill_slot  (bank_fill_slot),
     .bank_fill_half  (bank_fill_half),
@@ -507,7 +503,11 @@ module l2c_slice
     .push_line      (wbq_line),
     .push_bank      (wbq_bank),
     .push_beats     (wbq_beats),
-    .room           (wbq_room),
+    .push_mshr      (wbq_mshr),
+    .push_slot      (wbq_slot),
+    .push_raw       (wbq_raw),
+    .push_merge     (wbq_merge),
+    .level          (wbq_level),
     .bank_wb_valid  (bank_wb_valid),
     .bank_wb_ready  (bank_wb_ready),
     .bank_wb_addr   (bank_wb_addr),
@@ -518,7 +518,13 @@ module l2c_slice
     .wb_addr        (wb_addr),
     .wb_sector      (wb_sector),
     .wb_data        (wb_data),
-    .wb_credit      (wb_credit)
+    .wb_credit      (wb_credit),
+    .read_sent      (mem_read_sent),
+    .read_mshr      (mem_read_mshr),
+    .read_line      (mem_read_line),
+    .read_slot      (mem_read_slot),
+    .read_raw       (mem_read_raw),
+    .read_merge     (mem_read_merge)
   );
 
   // Banks. The size in a message follows from its encoding and is not used.
@@ -556,11 +562,11 @@ module l2c_slice
     .msg_enc     (msg_enc[0]),
     .msg_size    (msg_size[0]),
     .fill_valid  (bank_fill_valid[0]),
-    .fill_slot   (bank_fill_slot),
-    .fill_half   (bank_fill_half),
+    .fill_slot   (bank_fill_slot[0]),
+    .fill_half   (bank_fill_half[0]),
     .fill_data   (bank_fill_data),
-    .fill_raw    (bank_fill_raw),
-    .fill_merge  (bank_fill_merge),
+    .fill_raw    (bank_fill_raw[0]),
+    .fill_merge  (bank_fill_merge[0]),
     .wb_valid    (bank_wb_valid[0]),
     .wb_ready    (bank_wb_ready[0]),
     .wb_addr     (bank_wb_addr[0]),
@@ -601,11 +607,11 @@ module l2c_slice
     .msg_enc     (msg_enc[1]),
     .msg_size    (msg_size[1]),
     .fill_valid  (bank_fill_valid[1]),
-    .fill_slot   (bank_fill_slot),
-    .fill_half   (bank_fill_half),
+    .fill_slot   (bank_fill_slot[1]),
+    .fill_half   (bank_fill_half[1]),
     .fill_data   (bank_fill_data),
-    .fill_raw    (bank_fill_raw),
-    .fill_merge  (bank_fill_merge),
+    .fill_raw    (bank_fill_raw[1]),
+    .fill_merge  (bank_fill_merge[1]),
     .wb_valid    (bank_wb_valid[1]),
     .wb_ready    (bank_wb_ready[1]),
     .wb_addr     (bank_wb_addr[1]),
@@ -646,11 +652,11 @@ module l2c_slice
     .msg_enc     (msg_enc[2]),
     .msg_size    (msg_size[2]),
     .fill_valid  (bank_fill_valid[2]),
-    .fill_slot   (bank_fill_slot),
-    .fill_half   (bank_fill_half),
+    .fill_slot   (bank_fill_slot[2]),
+    .fill_half   (bank_fill_half[2]),
     .fill_data   (bank_fill_data),
-    .fill_raw    (bank_fill_raw),
-    .fill_merge  (bank_fill_merge),
+    .fill_raw    (bank_fill_raw[2]),
+    .fill_merge  (bank_fill_merge[2]),
     .wb_valid    (bank_wb_valid[2]),
     .wb_ready    (bank_wb_ready[2]),
     .wb_addr     (bank_wb_addr[2]),
@@ -691,11 +697,11 @@ module l2c_slice
     .msg_enc     (msg_enc[3]),
     .msg_size    (msg_size[3]),
     .fill_valid  (bank_fill_valid[3]),
-    .fill_slot   (bank_fill_slot),
-    .fill_half   (bank_fill_half),
+    .fill_slot   (bank_fill_slot[3]),
+    .fill_half   (bank_fill_half[3]),
     .fill_data   (bank_fill_data),
-    .fill_raw    (bank_fill_raw),
-    .fill_merge  (bank_fill_merge),
+    .fill_raw    (bank_fill_raw[3]),
+    .fill_merge  (bank_fill_merge[3]),
     .wb_valid    (bank_wb_valid[3]),
     .wb_ready    (bank_wb_ready[3]),
     .wb_addr     (bank_wb_addr[3]),

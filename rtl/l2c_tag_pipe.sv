@@ -48,9 +48,6 @@ module l2c_tag_pipe
   output logic                                  mshr_alloc,
   output logic [39:7]                           mshr_alloc_line,
   output logic [1:0]                            mshr_alloc_way,
-  output logic [SLOT_W-1:0]                     mshr_alloc_slot,
-  output logic                                  mshr_alloc_merge,
-  output logic                                  mshr_alloc_raw,
   input  logic [2:0]                            mshr_alloc_index,
   input  logic                                  mshr_any_free,
   output logic                                  mshr_release,
@@ -75,12 +72,16 @@ module l2c_tag_pipe
   output logic                                  cmd_raw,
 
   // memory queue
-  input  logic                                  wbq_room,
+  input  logic [3:0]                            wbq_level,
   output logic                                  wbq_push,
   output logic                                  wbq_evict,
   output logic [39:7]                           wbq_line,
   output logic [1:0]                            wbq_bank,
   output logic [2:0]                            wbq_beats,
+  output logic [2:0]                            wbq_mshr,
+  output logic [SLOT_W-1:0]                     wbq_slot,
+  output logic                                  wbq_raw,
+  output logic                                  wbq_merge,
 
   // write retirement
   output logic                                  write_push,
@@ -93,6 +94,7 @@ module l2c_tag_pipe
   localparam int ENTRY_W = $clog2(ENTRIES);
   localparam int WAY_W = 80;
   localparam int STATE_W = 35;
+  localparam int QUEUE_DEPTH = 8;
 
   // request table states
   localparam logic [2:0] ST_QUEUED = 3'd0;
@@ -249,6 +251,11 @@ module l2c_tag_pipe
 
   logic [ENTRY_W-1:0]                 alloc_entry;
 
+  // fill slot and flags of a new miss, sent along with its line read
+  logic [SLOT_W-1:0]                  mshr_alloc_slot;
+  logic                               mshr_alloc_merge;
+  logic                               mshr_alloc_raw;
+
   always_comb begin
     alloc_entry = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
@@ -275,7 +282,6 @@ module l2c_tag_pipe
 
   logic              advance;
   logic              load_e1;
-  logic [6:0]        read_set;
   logic              read_same_set;
   logic [BANKS-1:0]  e1_bank_hot;
 
@@ -289,6 +295,10 @@ module l2c_tag_pipe
   logic [3:0]        sq_enc;
   logic [3:0]        sq_dirty;
   logic [SLOT_W-1:0] sq_slot;
+  logic [2:0]        sq_mshr;
+  logic [SLOT_W-1:0] sq_fill_slot;
+  logic              sq_raw;
+  logic              sq_merge;
   logic [39:7]       sq_line;
   logic              sq_replace;
   logic [15:0]       sq_pending;
@@ -301,6 +311,8 @@ module l2c_tag_pipe
   logic [1:0]        sq_bank;
 
   assign sq_busy = sq_state != SQ_IDLE;
+
+  logic              wbq_room;
 
   // Selection: bank messages, woken requests, queued new requests, the input stage
 
@@ -389,7 +401,6 @@ module l2c_tag_pipe
   // Whether the set read at this edge is the set of the next E1 content is
   // decided here, so that the E2 advance does not wait on a set compare.
   always_ff @(posedge clk) begin
-    read_set <= ram_read_index;
     read_same_set <= ram_read_index == (load_e1 && sel_valid ? sel_addr[15:9] : e1_addr[15:9]);
   end
 
@@ -499,49 +510,76 @@ module l2c_tag_pipe
 
   logic               u1_valid;
   logic [6:0]         u1_set;
-  logic               u1_way_write;
-  logic [1:0]         u1_way_index;
+  logic [3:0]         u1_way_hot;
   logic [WAY_W-1:0]   u1_way;
   logic               u1_state_write;
   logic [STATE_W-1:0] u1_state;
-  logic               u2_valid;
-  logic [6:0]         u2_set;
-  logic               u2_way_write;
-  logic [1:0]         u2_way_index;
   logic [WAY_W-1:0]   u2_way;
-  logic               u2_state_write;
   logic [STATE_W-1:0] u2_state;
 
   logic [6:0]            e1_set;
   logic [1:0]            e1_bank;
   logic [1:0]            e1_line;
+  logic [3:0][WAY_W-1:0] ram_way;
   logic [3:0][WAY_W-1:0] cur_way;
   logic [STATE_W-1:0]    cur_state;
-  logic                  u1_here;
-  logic                  u2_here;
-  logic [WAY_W-65:0]     ram_high;
+  logic [3:0]            u1_way_here;
+  logic                  u1_state_here;
+  logic [3:0]            u2_way_here;
+  logic                  u2_state_here;
+  logic [3:0]            from_u1;
+  logic [3:0]            from_u2;
 
   always_comb begin
     e1_set = e1_addr[15:9];
     e1_bank = e1_addr[10:9];
     e1_line = e1_addr[8:7];
-    u1_here = u1_valid && u1_set == read_set;
-    u2_here = u2_valid && u2_set == read_set;
     for (int w = 0; w < WAYS; w++) begin
-      ram_high = (WAY_W - 64)'(ram_read_data[2 * w + 1]);
-      if (u1_here && u1_way_write && u1_way_index == 2'(w))
+      ram_way[w] = {(WAY_W - 64)'(ram_read_data[2 * w + 1]), ram_read_data[2 * w]};
+      from_u1[w] = u1_way_here[w];
+      from_u2[w] = !from_u1[w] && u2_way_here[w];
+      if (from_u1[w])
         cur_way[w] = u1_way;
-      else if (u2_here && u2_way_write && u2_way_index == 2'(w))
+      else if (from_u2[w])
         cur_way[w] = u2_way;
       else
-        cur_way[w] = {ram_high, ram_read_data[2 * w]};
+        cur_way[w] = ram_way[w];
     end
-    if (u1_here && u1_state_write)
+    if (u1_state_here)
       cur_state = u1_state;
-    else if (u2_here && u2_state_write)
+    else if (u2_state_here)
       cur_state = u2_state;
     else
       cur_state = ram_read_data[8][STATE_W-1:0];
+  end
+
+  // What the hit decision needs of a way is worked out for each source before
+  // the forwarding select, so that it does not wait for the select to reach
+  // every bit of the ways.
+  function automatic logic [2:0] way_facts(input logic [WAY_W-1:0] way, input logic [TAG_W-1:0] tag,
+                                           input logic [1:0] l);
+    logic any;
+    any = 1'b0;
+    for (int n = 0; n < LINES_PER_WAY; n++)
+      any = any | line_valid(way, 2'(n));
+    way_facts = {any, way_tag(way) == tag, line_valid(way, l)};
+  endfunction
+
+  logic [2:0]       u1_facts;
+  logic [2:0]       u2_facts;
+  logic [3:0][2:0]  cur_facts;
+
+  always_comb begin
+    u1_facts = way_facts(u1_way, e1_addr[39:16], e1_line);
+    u2_facts = way_facts(u2_way, e1_addr[39:16], e1_line);
+    for (int w = 0; w < WAYS; w++) begin
+      if (from_u1[w])
+        cur_facts[w] = u1_facts;
+      else if (from_u2[w])
+        cur_facts[w] = u2_facts;
+      else
+        cur_facts[w] = way_facts(ram_way[w], e1_addr[39:16], e1_line);
+    end
   end
 
   // Line and set matches against the MSHRs and the write slots are compared
@@ -646,18 +684,18 @@ module l2c_tag_pipe
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      present[w] = pinned[w];
-      for (int l = 0; l < LINES_PER_WAY; l++)
-        present[w] = present[w] | line_valid(cur_way[w], 2'(l));
-      tag_hit[w] = present[w] && way_tag(cur_way[w]) == e1_addr[39:16];
+      present[w] = pinned[w] | cur_facts[w][2];
+      tag_hit[w] = present[w] && cur_facts[w][1];
     end
     block_hit = tag_hit != '0;
     hit_way = 2'd0;
+    line_hit = 1'b0;
     for (int w = WAYS - 1; w >= 0; w--) begin
-      if (tag_hit[w])
+      if (tag_hit[w]) begin
         hit_way = 2'(w);
+        line_hit = cur_facts[w][0];
+      end
     end
-    line_hit = block_hit && line_valid(cur_way[hit_way], e1_line);
     hit_enc = line_enc(cur_way[hit_way], e1_line);
     hit_ptr = line_ptr(cur_way[hit_way], e1_line);
 
@@ -819,6 +857,10 @@ module l2c_tag_pipe
     sq_dirty <= out_write_grow ? (old_dirty | message_dirty) : message_dirty;
     sq_slot <= e1_slot;
     sq_line <= e1_addr[39:7];
+    sq_mshr <= mshr_alloc_index;
+    sq_fill_slot <= mshr_alloc_slot;
+    sq_raw <= mshr_alloc_raw;
+    sq_merge <= mshr_alloc_merge;
     sq_replace <= sq_start_replace;
   end
 
@@ -901,7 +943,7 @@ module l2c_tag_pipe
     victim_way_index = victim_pick[3:2];
     victim_dirty = line_dirty(cur_way[victim_way_index], victim_pick[1:0]);
     victim_left = sq_pending & ~(16'd1 << victim_pick);
-    evict_step = sq_state == SQ_EVICT && (victim_dirty == 4'd0 || (credit_ok[sq_bank] && wbq_room));
+    evict_step = sq_state == SQ_EVICT && sq_pending != '0 && (victim_dirty == 4'd0 || (credit_ok[sq_bank] && wbq_room));
     evict_go = evict_step && victim_dirty != 4'd0;
     store_go = sq_state == SQ_STORE && credit_ok[sq_bank];
     read_go = sq_state == SQ_FINAL && wbq_room;
@@ -956,14 +998,12 @@ module l2c_tag_pipe
         end
         SQ_WINDOW:
           sq_state <= window_found ? SQ_VICTIM : SQ_IDLE;
-        SQ_VICTIM: begin
-          if (sq_replace)
-            sq_state <= SQ_EVICT;
-          else
-            sq_state <= victims != '0 ? SQ_EVICT : SQ_STORE;
-        end
+        // The victim step does not wait for the victim search to be reduced,
+        // so an empty victim set leaves from the evict step without a command.
+        SQ_VICTIM:
+          sq_state <= SQ_EVICT;
         SQ_EVICT: begin
-          if (evict_step && victim_left == '0)
+          if (sq_pending == '0 || (evict_step && victim_left == '0))
             sq_state <= sq_replace ? SQ_FINAL : SQ_STORE;
         end
         SQ_STORE: begin
@@ -1004,12 +1044,28 @@ module l2c_tag_pipe
   // Set updates, forwarded for two cycles and written to the macros
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       u1_valid <= 1'b0;
-      u2_valid <= 1'b0;
-    end else begin
+    else
       u1_valid <= sq_update || (advance && (upd_way_write || upd_state_write));
-      u2_valid <= u1_valid;
+  end
+
+  // Whether each update register will forward to the set read at this edge
+  // is registered with the read, from the update's next state, so that
+  // forwarding starts from flags instead of a set compare.
+  logic [3:0] u1_hot_next;
+  logic       u1_state_next;
+  logic       u1_same_next;
+
+  always_comb begin
+    if (sq_update) begin
+      u1_hot_next = 4'(1) << sq_update_way;
+      u1_state_next = 1'b1;
+      u1_same_next = ram_read_index == sq_set;
+    end else begin
+      u1_hot_next = upd_way_write ? 4'(1) << upd_way_index : 4'd0;
+      u1_state_next = upd_state_write;
+      u1_same_next = ram_read_index == e1_set;
     end
   end
 
@@ -1017,38 +1073,45 @@ module l2c_tag_pipe
   always_ff @(posedge clk) begin
     if (reset || clearing) begin
       u1_set <= '0;
-      u1_way_write <= 1'b0;
-      u1_way_index <= '0;
+      u1_way_hot <= '0;
       u1_way <= '0;
       u1_state_write <= 1'b0;
       u1_state <= '0;
     end else if (sq_update) begin
       u1_set <= sq_set;
-      u1_way_write <= 1'b1;
-      u1_way_index <= sq_update_way;
+      u1_way_hot <= u1_hot_next;
       u1_way <= sq_update_data;
       u1_state_write <= 1'b1;
       u1_state <= sq_update_state;
     end else begin
       u1_set <= e1_set;
-      u1_way_write <= upd_way_write;
-      u1_way_index <= upd_way_index;
+      u1_way_hot <= u1_hot_next;
       u1_way <= upd_way;
       u1_state_write <= upd_state_write;
       u1_state <= upd_state;
     end
-    u2_set <= u1_set;
-    u2_way_write <= u1_way_write;
-    u2_way_index <= u1_way_index;
     u2_way <= u1_way;
-    u2_state_write <= u1_state_write;
     u2_state <= u1_state;
+  end
+
+  // forwarding flags
+  always_ff @(posedge clk) begin
+    if (reset || clearing) begin
+      u1_way_here <= '0;
+      u1_state_here <= 1'b0;
+    end else begin
+      u1_way_here <= u1_same_next && (sq_update || advance) ? u1_hot_next : 4'd0;
+      u1_state_here <= u1_same_next && (sq_update || advance) && u1_state_next;
+    end
+    for (int w = 0; w < WAYS; w++)
+      u2_way_here[w] <= !reset && u1_valid && u1_way_hot[w] && ram_read_index == u1_set;
+    u2_state_here <= !reset && u1_valid && u1_state_write && ram_read_index == u1_set;
   end
 
   always_comb begin
     ram_write_index = clearing ? clear_index : u1_set;
     for (int w = 0; w < WAYS; w++) begin
-      ram_write[2 * w] = clearing || (u1_valid && u1_way_write && u1_way_index == 2'(w));
+      ram_write[2 * w] = clearing || (u1_valid && u1_way_hot[w]);
       ram_write[2 * w + 1] = ram_write[2 * w];
       ram_write_data[2 * w] = u1_way[63:0];
       ram_write_data[2 * w + 1] = {{(128 - WAY_W){1'b0}}, u1_way[WAY_W-1:64]};
@@ -1058,6 +1121,16 @@ module l2c_tag_pipe
   end
 
   // Commands, memory queue, MSHRs, retirement
+
+  logic              queue_push;
+  logic              queue_evict;
+  logic [39:7]       queue_line;
+  logic [1:0]        queue_bank;
+  logic [2:0]        queue_beats;
+  logic [2:0]        queue_mshr;
+  logic [SLOT_W-1:0] queue_slot;
+  logic              queue_raw;
+  logic              queue_merge;
 
   always_comb begin
     advance = e1_valid && !sq_busy && read_same_set && (e1_message || ((credit_ok & e1_bank_hot) != '0 && wbq_room));
@@ -1093,12 +1166,6 @@ module l2c_tag_pipe
       cmd_slot = sq_slot;
     end
 
-    wbq_push = (out_miss && !out_replace) || evict_go || read_go;
-    wbq_evict = evict_go;
-    wbq_line = sq_busy ? sq_line : e1_line_copy[COPY_WBQ];
-    wbq_bank = sq_bank;
-    wbq_beats = 3'(victim_dirty[0]) + 3'(victim_dirty[1]) + 3'(victim_dirty[2]) + 3'(victim_dirty[3]);
-
     mshr_alloc = out_miss;
     mshr_alloc_line = e1_line_copy[COPY_MSHR];
     mshr_alloc_way = miss_way;
@@ -1108,10 +1175,54 @@ module l2c_tag_pipe
     mshr_release = out_store_done && (!write_slot_message || message_miss);
     mshr_release_index = message_mshr;
 
+    queue_push = (out_miss && !out_replace) || evict_go || read_go;
+    queue_evict = evict_go;
+    queue_line = sq_busy ? sq_line : e1_line_copy[COPY_WBQ];
+    queue_bank = sq_bank;
+    queue_beats = 3'(victim_dirty[0]) + 3'(victim_dirty[1]) + 3'(victim_dirty[2]) + 3'(victim_dirty[3]);
+    queue_mshr = sq_busy ? sq_mshr : mshr_alloc_index;
+    queue_slot = sq_busy ? sq_fill_slot : mshr_alloc_slot;
+    queue_raw = sq_busy ? sq_raw : mshr_alloc_raw;
+    queue_merge = sq_busy ? sq_merge : mshr_alloc_merge;
+
     write_push = out_write_done || (out_store_done && write_slot_message);
     write_id = ws_id[message_write];
     write_bank = e1_bank;
     write_slot = e1_slot[1:0];
+  end
+
+  // The memory queue stands at the far edge of the slice, so its pushes leave
+  // from a register here. Room is registered beside the lookup and counts the
+  // queue, its staged push and this register, so it leaves one entry spare
+  // for the push of this cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wbq_push <= 1'b0;
+      wbq_room <= 1'b0;
+    end else begin
+      wbq_push <= queue_push;
+      wbq_room <= wbq_level + 4'(wbq_push) < 4'(QUEUE_DEPTH - 1);
+    end
+  end
+
+  logic queue_clk;
+
+  l2c_clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (queue_push),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    wbq_evict <= queue_evict;
+    wbq_line <= queue_line;
+    wbq_bank <= queue_bank;
+    wbq_beats <= queue_beats;
+    wbq_mshr <= queue_mshr;
+    wbq_slot <= queue_slot;
+    wbq_raw <= queue_raw;
+    wbq_merge <= queue_merge;
   end
 
   // Wake events
@@ -1149,8 +1260,7 @@ module l2c_tag_pipe
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       new_order[i] = rt_valid[i] && rt_addr[i][39:7] == new_addr[39:7] && !pass_mask[i];
-      order_last[i] = rt_state[i] == ST_ORDER && (rt_order[i] & pass_mask) != '0
-                   && (rt_order[i] & ~pass_mask) == '0;
+      order_last[i] = pass_valid && rt_state[i] == ST_ORDER && rt_order[i] == ENTRIES'(1) << e1_entry;
       wake[i] = rt_valid[i]
              && ((rt_state[i] == ST_LOCK && wake_owner_valid && rt_owner[i] == wake_owner)
               || (rt_state[i] == ST_WAY && wake_set_valid && rt_addr[i][15:9] == e1_set)

@@ -20,7 +20,11 @@ module l2c_wb_out
   input  logic [39:7]                   push_line,
   input  logic [1:0]                    push_bank,
   input  logic [2:0]                    push_beats,
-  output logic                          room,
+  input  logic [2:0]                    push_mshr,
+  input  logic [SLOT_W-1:0]             push_slot,
+  input  logic                          push_raw,
+  input  logic                          push_merge,
+  output logic [3:0]                    level,
 
   // eviction beats from the banks
   input  logic [BANKS-1:0]              bank_wb_valid,
@@ -35,12 +39,22 @@ module l2c_wb_out
   output logic [39:6]                   wb_addr,
   output logic [1:0]                    wb_sector,
   output logic [BEAT_W-1:0]             wb_data,
-  input  logic                          wb_credit
+  input  logic                          wb_credit,
+
+  // line reads sent, for the fill unit's match table
+  output logic                          read_sent,
+  output logic [2:0]                    read_mshr,
+  output logic [39:7]                   read_line,
+  output logic [SLOT_W-1:0]             read_slot,
+  output logic                          read_raw,
+  output logic                          read_merge
 );
 
   localparam int DEPTH = 8;
+  localparam int FILL_W = 3 + SLOT_W + 2;
 
   logic                    entry_evict [DEPTH];
+  logic [FILL_W-1:0]       entry_fill [DEPTH];
   logic [39:7]             entry_line [DEPTH];
   logic [1:0]              entry_bank [DEPTH];
   logic [2:0]              entry_beats [DEPTH];
@@ -49,28 +63,38 @@ module l2c_wb_out
   logic [2:0]              tail;
   logic [3:0]              count;
 
+  // The queue takes the internal reset one cycle late from a register of its
+  // own, because the reset register stands at the far end of the slice. The
+  // port's valid bit still clears at once, and the tag pipeline pushes
+  // nothing while the clearing runs.
+  logic queue_reset;
+
+  always_ff @(posedge clk) begin
+    queue_reset <= reset;
+  end
+
   // credits
   logic       credit_in;
   logic [2:0] credits;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || reset)
+    if (queue_reset)
       credit_in <= 1'b0;
     else
       credit_in <= wb_credit;
   end
 
-  // Pushes are registered here before they enter the queue, because the tag
-  // pipeline sits at the far end of the slice. The room check counts the
-  // staged push.
+  // Pushes leave the tag pipeline from a register and are registered again
+  // here, one register on each side of the bank rows.
   logic        stage_valid;
   logic        stage_evict;
   logic [39:7] stage_line;
   logic [1:0]  stage_bank;
   logic [2:0]  stage_beats;
+  logic [FILL_W-1:0] stage_fill;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (queue_reset)
       stage_valid <= 1'b0;
     else
       stage_valid <= push;
@@ -90,54 +114,79 @@ module l2c_wb_out
     stage_line <= push_line;
     stage_bank <= push_bank;
     stage_beats <= push_beats;
+    stage_fill <= {push_mshr, push_slot, push_raw, push_merge};
   end
 
-  // head of the queue
-  logic       head_valid;
-  logic       head_evict;
-  logic [1:0] head_bank;
-  logic       send_read;
-  logic       take_beat;
-  logic       send;
-  logic       pop;
+  // The head entry's fields are registered, so the request registers and the
+  // bank ready never wait on the entry mux. The next head is either the entry
+  // behind the head or the head itself, and either can be the staged push.
+  logic        head_evict;
+  logic [1:0]  head_bank;
+  logic [39:7] head_line;
+  logic [2:0]  head_beats;
+  logic [FILL_W-1:0] head_fill;
+  logic        head_valid;
+  logic        send_read;
+  logic        take_beat;
+  logic        send;
+  logic        pop;
 
   always_comb begin
     head_valid = count != 4'd0;
-    head_evict = entry_evict[head];
-    head_bank = entry_bank[head];
     send_read = head_valid && !head_evict && credits != 3'd0;
     take_beat = (bank_wb_valid & bank_wb_ready) != '0;
     send = send_read || take_beat;
-    pop = send_read || (take_beat && entry_beats[head] == head_taken + 3'd1);
+    pop = send_read || (take_beat && head_beats == head_taken + 3'd1);
   end
 
-  // Room is registered and leaves one entry spare, because the push of this
-  // cycle is not known until late. A push seen here fits even if the cycle
-  // before also pushed.
-  always_ff @(posedge clk) begin
-    if (reset)
-      room <= 1'b0;
-    else
-      room <= count + 4'(stage_valid) < 4'(DEPTH - 1);
+  logic [2:0]  after;
+  logic        after_staged;
+  logic        stay_staged;
+  logic        after_evict;
+  logic [1:0]  after_bank;
+  logic [39:7] after_line;
+  logic [2:0]  after_beats;
+  logic [FILL_W-1:0] after_fill;
+  logic        stay_evict;
+  logic [1:0]  stay_bank;
+  logic [39:7] stay_line;
+  logic [2:0]  stay_beats;
+  logic [FILL_W-1:0] stay_fill;
+
+  always_comb begin
+    after = head + 3'd1;
+    after_staged = stage_valid && tail == after;
+    stay_staged = stage_valid && tail == head;
+    after_evict = after_staged ? stage_evict : entry_evict[after];
+    after_bank = after_staged ? stage_bank : entry_bank[after];
+    after_line = after_staged ? stage_line : entry_line[after];
+    after_beats = after_staged ? stage_beats : entry_beats[after];
+    after_fill = after_staged ? stage_fill : entry_fill[after];
+    stay_evict = stay_staged ? stage_evict : head_evict;
+    stay_bank = stay_staged ? stage_bank : head_bank;
+    stay_line = stay_staged ? stage_line : head_line;
+    stay_beats = stay_staged ? stage_beats : head_beats;
+    stay_fill = stay_staged ? stage_fill : head_fill;
   end
+
+  // entries taken, the staged push included, for the room check of the tag pipeline
+  assign level = count + 4'(stage_valid);
 
   // next state of the queue and the credits
   logic [2:0] credits_next;
   logic [2:0] head_next;
   logic [2:0] tail_next;
   logic [3:0] count_next;
-  logic       next_staged;
   logic       next_evict;
   logic [1:0] next_bank;
 
   always_comb begin
-    credits_next = (!rst_n || reset) ? 3'(WB_CREDITS) : credits - 3'(send) + 3'(credit_in);
-    head_next = reset ? 3'd0 : head + 3'(pop);
-    tail_next = reset ? 3'd0 : tail + 3'(stage_valid);
-    count_next = reset ? 4'd0 : count + 4'(stage_valid) - 4'(pop);
-    next_staged = stage_valid && tail == head_next;
-    next_evict = next_staged ? stage_evict : entry_evict[head_next];
-    next_bank = next_staged ? stage_bank : entry_bank[head_next];
+    credits_next = queue_reset ? 3'(WB_CREDITS) : credits - 3'(send) + 3'(credit_in);
+    head_next = queue_reset ? 3'd0 : head + 3'(pop);
+    tail_next = queue_reset ? 3'd0 : tail + 3'(stage_valid);
+    count_next = queue_reset ? 4'd0 : count + 4'(stage_valid) - 4'(pop);
+    next_evict = pop ? after_evict : stay_evict;
+    next_bank = pop ? after_bank : stay_bank;
   end
 
   always_ff @(posedge clk) begin
@@ -145,6 +194,11 @@ module l2c_wb_out
     head <= head_next;
     tail <= tail_next;
     count <= count_next;
+    head_evict <= next_evict;
+    head_bank <= next_bank;
+    head_line <= pop ? after_line : stay_line;
+    head_beats <= pop ? after_beats : stay_beats;
+    head_fill <= pop ? after_fill : stay_fill;
   end
 
   // The bank ready is registered from the next state of the head, so it
@@ -156,7 +210,7 @@ module l2c_wb_out
 
   // beats already taken for the placeholder at the head
   always_ff @(posedge clk) begin
-    if (reset || pop)
+    if (queue_reset || pop)
       head_taken <= 3'd0;
     else if (take_beat)
       head_taken <= head_taken + 3'd1;
@@ -168,6 +222,7 @@ module l2c_wb_out
     logic [39:7] line_q;
     logic [1:0]  bank_q;
     logic [2:0]  beats_q;
+    logic [FILL_W-1:0] fill_q;
 
     l2c_clock_gate u_gate (
       .clk       (clk),
@@ -181,12 +236,14 @@ module l2c_wb_out
       line_q <= stage_line;
       bank_q <= stage_bank;
       beats_q <= stage_beats;
+      fill_q <= stage_fill;
     end
 
     assign entry_evict[i] = evict_q;
     assign entry_line[i] = line_q;
     assign entry_bank[i] = bank_q;
     assign entry_beats[i] = beats_q;
+    assign entry_fill[i] = fill_q;
   end
 
   // port registers
@@ -215,6 +272,8 @@ module l2c_wb_out
   end
 
   // the request fields are cleared by reset, the data is not
+  logic [FILL_W-1:0] port_fill;
+
   always_ff @(posedge data_clk) begin
     if (reset) begin
       wb_op <= WB_READ;
@@ -222,13 +281,22 @@ module l2c_wb_out
       wb_sector <= '0;
     end else begin
       wb_op <= head_evict ? WB_WRITE : WB_READ;
-      wb_addr <= head_evict ? bank_wb_addr[head_bank] : {entry_line[head], 1'b0};
+      wb_addr <= head_evict ? bank_wb_addr[head_bank] : {head_line, 1'b0};
       wb_sector <= head_evict ? bank_wb_sector[head_bank] : 2'b00;
     end
+    port_fill <= head_fill;
     wb_data <= ({BEAT_W{beat_select[0]}} & bank_wb_data[0])
              | ({BEAT_W{beat_select[1]}} & bank_wb_data[1])
              | ({BEAT_W{beat_select[2]}} & bank_wb_data[2])
              | ({BEAT_W{beat_select[3]}} & bank_wb_data[3]);
+  end
+
+  // A line read is entered in the fill unit's table from the port registers,
+  // one edge after it leaves, which is before any fill can come back.
+  always_comb begin
+    read_sent = wb_valid && wb_op == WB_READ;
+    read_line = wb_addr[39:7];
+    {read_mshr, read_slot, read_raw, read_merge} = port_fill;
   end
 
 endmodule

@@ -183,6 +183,7 @@ module l2c_tb;
   longint            memory_reads = 0;
   longint            memory_writes = 0;
   longint            other_sector_differs = 0;
+  longint            fill_beats = 0;
 
   // memory reads of each line and sector writes of each set since reset
   int                line_reads [logic [39:7]];
@@ -495,8 +496,10 @@ module l2c_tb;
       held_data = rsp_data;
       held_id = rsp_id;
 
-      if (fill_valid)
+      if (fill_valid) begin
+        fill_beats++;
         trace(fill_addr[39:7], $sformatf("fill half %0d data %h", fill_addr[6], fill_data));
+      end
 
       // memory channel
       if (wb_valid)
@@ -1467,6 +1470,99 @@ module l2c_tb;
       end
   endtask
 
+  // A miss that waits for an MSHR or a way must keep its place on its line.
+  // Every MSHR, or every way of the set, is held by misses whose fills are
+  // slow, and then requests to one line X arrive back to back. A later one
+  // that takes the freed MSHR or way ahead of the waiting one breaks the
+  // acceptance order, and a read then returns X without the write before it,
+  // or with the write after it. Each shape runs in every bank.
+  task automatic test_waiting_miss();
+    logic [39:0] hit_addr [4];
+    logic [39:0] addr;
+    int tag;
+    latency_min = 40;
+    latency_max = 40;
+    credit_delay_max = 1;
+    for (int bank = 0; bank < 4; bank++) begin
+      hit_addr[bank] = source.data_addr(24'h78000, 96 + bank, 0, 0);
+      pending.read(hit_addr[bank]);
+    end
+    wait_idle();
+
+    for (int shape = 0; shape < 3; shape++)
+      for (int bank = 0; bank < 4; bank++) begin
+        tag = 24'h78100 + 16 * (4 * shape + bank);
+        addr = source.data_addr(tag + 8, (shape == 2 ? 68 : 64) + bank, 1, 0);
+        case (shape)
+          // write and read of X while the MSHRs are full
+          0: begin
+            mshr_holders(tag);
+            pending.read(hit_addr[bank]);
+            pending.write(addr, '1, source.beat());
+            pending.read(addr);
+          end
+          // read, write, read of X while the MSHRs are full
+          1: begin
+            mshr_holders(tag);
+            pending.read(addr);
+            pending.write(addr, source.write_mask() | 64'h1, source.beat());
+            pending.read(addr);
+            pending.read(addr | 40'h40);
+          end
+          // Read, write, read of X while every way of its set is pinned.
+          // The write takes the last write slot of the bank, so the port
+          // stops behind it and the second read comes later.
+          default: begin
+            way_holders(tag, 68 + bank);
+            pending.read(hit_addr[bank]);
+            pending.read(addr);
+            pending.write(addr, '1, source.beat());
+            pending.read(addr);
+          end
+        endcase
+        held_miss_check(addr[39:7]);
+        wait_idle();
+      end
+    drain();
+  endtask
+
+  // eight write misses, two in each bank, which hold every MSHR and no table entry
+  task automatic mshr_holders(input int tag);
+    for (int n = 0; n < MSHRS; n++)
+      pending.write(source.data_addr(tag + n, 80 + n, n % 4, n % 2), '1, source.beat());
+  endtask
+
+  // Four super-blocks of one set, pinned by three write misses and a read
+  // miss. The bank keeps one write slot and one fill slot for the pair.
+  task automatic way_holders(input int tag, input int set);
+    for (int block = 0; block < 4; block++) begin
+      if (block < 3)
+        pending.write(source.data_addr(tag + block, set, block, 1), '1, source.beat());
+      else
+        pending.read(source.data_addr(tag + block, set, block, 1));
+    end
+  endtask
+
+  // The case is only reached if the line read of X waits for a fill of the
+  // holders, so the first fill beat must come before it.
+  task automatic held_miss_check(input logic [39:7] line);
+    longint beats_before;
+    int waited;
+    beats_before = fill_beats;
+    waited = 0;
+    while (!line_reads.exists(line)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("line %h never read from memory", {line, 7'b0}));
+        return;
+      end
+    end
+    if (fill_beats == beats_before)
+      fail($sformatf("line %h read from memory before any held fill returned, so nothing waited",
+                     {line, 7'b0}));
+  endtask
+
   task automatic test_backpressure();
     int tags [$];
     int sets [$];
@@ -1605,6 +1701,7 @@ module l2c_tb;
       "conflict": test_conflict();
       "saturate": test_saturate();
       "config": test_config();
+      "waiting_miss": test_waiting_miss();
       "backpressure": test_backpressure();
       "reset": test_reset();
       default: fail($sformatf("unknown test %s", test_name));
