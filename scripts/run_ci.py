@@ -12,9 +12,10 @@ LANES = {
     "function": [
         ("model", ["make", "--no-print-directory", "model-test"]),
         ("cases", ["make", "--no-print-directory", "cases"]),
-        ("bank-bench", ["signoff", "run", "signoff/l2c_bank.toml", "--only", "lock,design,bench,mutants",
+        ("xcheck", ["make", "--no-print-directory", "xcheck"]),
+        ("bank-bench", ["signoff", "run", "signoff/l2c_bank.toml", "--only", "lock,design,bench,mutants,coverage",
                         "--out", "build/ci/bank"]),
-        ("slice-bench", ["signoff", "run", "signoff/l2c_slice.toml", "--only", "lock,design,bench,mutants",
+        ("slice-bench", ["signoff", "run", "signoff/l2c_slice.toml", "--only", "lock,design,bench,mutants,coverage",
                          "--out", "build/ci/slice"]),
     ],
     "flow": [
