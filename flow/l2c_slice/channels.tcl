@@ -76,3 +76,30 @@ proc evict_logic_between_bands {} {
   }
   return $count
 }
+
+# Buffers that the timing-driven pass of global placement left between the bands were sized
+# for the logic's old places, so the nets of logic moved back to a band would detour through
+# a channel. They are taken out, and repair_design buffers those nets again from the band.
+proc remove_buffers_between_bands {} {
+  set block [ord::get_db_block]
+  lassign [dict get [channel_boxes] column] left south_foot right north_head
+  set names {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || ![regexp {^BUF} [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$y > $south_foot && $y < $north_head} {
+      lappend names [$inst getName]
+    }
+  }
+  # remove_buffers with no names strips every buffer in the block, so an empty list stops here
+  if {[llength $names] == 0} {
+    return 0
+  }
+  remove_buffers {*}$names
+  puts "channels: [llength $names] buffers removed from between the bands"
+  return [llength $names]
+}
