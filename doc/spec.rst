@@ -535,6 +535,12 @@ operations thus leave in the order of the tag pipeline, and a read of a line
 cannot overtake the writeback of the same line. Requests leave only with a
 ``wb`` credit.
 
+The queue holds eight entries and stands at the south edge, far from the
+lookup. It registers its room for zero, one and two more pushes, and the
+lookup takes the flag that matches the pushes it sent in the last two cycles,
+with one entry left for the push of the current cycle. A pop in the last cycle
+is seen one cycle late, so the queue can look one entry fuller than it is.
+
 Responses from different banks can return out of order, and the crossbar
 keeps request IDs unique among outstanding requests. The crossbar sinks
 responses whatever the state of the request channel, and the fabric returns

@@ -290,7 +290,7 @@ module l2c_slice
   logic [39:7]                   issue_line;
   logic [SLOT_W-1:0]             issue_slot;
   logic                          issue_raw;
-  logic [3:0]                    wbq_level;
+  logic [2:0]                    wbq_space;
   logic                          wbq_push;
   logic                          wbq_evict;
   logic [39:7]                   wbq_line;
@@ -352,7 +352,7 @@ module l2c_slice
     .cmd_line           (issue_line),
     .cmd_slot           (issue_slot),
     .cmd_raw            (issue_raw),
-    .wbq_level          (wbq_level),
+    .wbq_space          (wbq_space),
     .wbq_push           (wbq_push),
     .wbq_evict          (wbq_evict),
     .wbq_line           (wbq_line),
@@ -507,7 +507,7 @@ module l2c_slice
     .push_slot      (wbq_slot),
     .push_raw       (wbq_raw),
     .push_merge     (wbq_merge),
-    .level          (wbq_level),
+    .room           (wbq_space),
     .bank_wb_valid  (bank_wb_valid),
     .bank_wb_ready  (bank_wb_ready),
     .bank_wb_addr   (bank_wb_addr),

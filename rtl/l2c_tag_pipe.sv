@@ -72,7 +72,7 @@ module l2c_tag_pipe
   output logic                                  cmd_raw,
 
   // memory queue
-  input  logic [3:0]                            wbq_level,
+  input  logic [2:0]                            wbq_space,
   output logic                                  wbq_push,
   output logic                                  wbq_evict,
   output logic [39:7]                           wbq_line,
@@ -94,7 +94,6 @@ module l2c_tag_pipe
   localparam int ENTRY_W = $clog2(ENTRIES);
   localparam int WAY_W = 80;
   localparam int STATE_W = 35;
-  localparam int QUEUE_DEPTH = 8;
 
   // request table states
   localparam logic [2:0] ST_QUEUED = 3'd0;
@@ -1192,16 +1191,21 @@ module l2c_tag_pipe
   end
 
   // The memory queue stands at the far edge of the slice, so its pushes leave
-  // from a register here. Room is registered beside the lookup and counts the
-  // queue, its staged push and this register, so it leaves one entry spare
-  // for the push of this cycle.
+  // from a register here. The queue's room flags come one cycle old from its
+  // own register, so the two pushes since then are counted against them, and
+  // one entry stays spare for the push of this cycle. A pop in that cycle is
+  // missed, which only makes the room look smaller.
+  logic wbq_push_late;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       wbq_push <= 1'b0;
+      wbq_push_late <= 1'b0;
       wbq_room <= 1'b0;
     end else begin
       wbq_push <= queue_push;
-      wbq_room <= wbq_level + 4'(wbq_push) < 4'(QUEUE_DEPTH - 1);
+      wbq_push_late <= wbq_push;
+      wbq_room <= wbq_space[2'(wbq_push) + 2'(wbq_push_late)];
     end
   end
 

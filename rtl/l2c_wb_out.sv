@@ -24,7 +24,7 @@ module l2c_wb_out
   input  logic [SLOT_W-1:0]             push_slot,
   input  logic                          push_raw,
   input  logic                          push_merge,
-  output logic [3:0]                    level,
+  output logic [2:0]                    room,
 
   // eviction beats from the banks
   input  logic [BANKS-1:0]              bank_wb_valid,
@@ -169,8 +169,20 @@ module l2c_wb_out
     stay_fill = stay_staged ? stage_fill : head_fill;
   end
 
-  // entries taken, the staged push included, for the room check of the tag pipeline
+  // Room for zero, one or two more pushes, counting the staged push. It is
+  // registered here at the south edge, so the lookup's room register takes it
+  // straight from a register across the banks, one cycle old.
+  logic [3:0] level;
+
   assign level = count + 4'(stage_valid);
+
+  always_ff @(posedge clk) begin
+    if (queue_reset)
+      room <= 3'b000;
+    else
+      for (int k = 0; k < 3; k++)
+        room[k] <= level < 4'(DEPTH - 1 - k);
+  end
 
   // next state of the queue and the credits
   logic [2:0] credits_next;
