@@ -32,12 +32,25 @@ set_input_delay {*}$outside -min 0 $crossbar_in
 set_output_delay {*}$outside -max 380 $crossbar_out
 set_output_delay {*}$outside -min 0 $crossbar_out
 
-# memory fabric and scan, south edge
-set fabric_in [get_ports {fill_valid fill_addr* fill_data* wb_credit scan_en scan_in*}]
-set fabric_out [get_ports {fill_credit wb_valid wb_op wb_addr* wb_sector* wb_data* scan_out*}]
+# memory fabric, south edge
+set fabric_in [get_ports {fill_valid fill_addr* fill_data* wb_credit}]
+set fabric_out [get_ports {fill_credit wb_valid wb_op wb_addr* wb_sector* wb_data*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $fabric_in
 set_load 8 $fabric_out
 set_input_delay {*}$outside -max 470 $fabric_in
 set_input_delay {*}$outside -min 0 $fabric_in
 set_output_delay {*}$outside -max 470 $fabric_out
 set_output_delay {*}$outside -min 0 $fabric_out
+
+# scan, south edge
+# The banks' chains run from these pins to the bank pins with no top register between,
+# and the bank takes 400 ps of each end. The tester side gets 100 ps, which leaves the
+# crossing from the south edge to a north bank some 410 ps.
+set scan_in [get_ports {scan_en scan_in*}]
+set scan_out [get_ports {scan_out*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $scan_in
+set_load 8 $scan_out
+set_input_delay {*}$outside -max 100 $scan_in
+set_input_delay {*}$outside -min 0 $scan_in
+set_output_delay {*}$outside -max 100 $scan_out
+set_output_delay {*}$outside -min 0 $scan_out

@@ -17,3 +17,21 @@ slice_place_7,3_4 repair_design; 3_5 stopped (DPL-0017),,,,,,,,,bands fenced wit
 slice_place_8,3_5 detailed placement,-1402.0,-136.9,-4.4 ideal clock,GPL 0.10 reached; routability loop off,not run,8698 cells + 4 banks + 9 macros,,60609,north band 56.16 um; channel rows parked for global placement; 131 logic cells legalized into the channels and moved out after detailed placement
 slice_place_9,3_5 detailed placement (not timed),,,,,,,,,run 8 with the wirelength swaps off; the same 131 logic cells legalized into the channels
 slice_place_10,3_5 detailed placement,-534.6,-106.5,-3.3 ideal clock,GPL 0.10 reached; routability loop off,not run,8799 cells + 4 banks + 9 macros,19.8 of the area outside macros,61020,logic between the bands moved before repair; channels hold only buffers and taps; floorplan check passed; global placement of run 8 reused
+slice_route_1,3_5 detailed placement (scan stitched),,,,,,8842 cells + 4 banks + 9 macros,,61285,global placement of slice run 10 with the new global-placement hook sourced on it; top's 8 chains of 1032 to 1033 flops; channel check clean
+slice_route_2,4_1 clock tree (trial session),,,,,,,,,trial bank views as written (2094 fF clk pin; 0 to 1356 ps insertion): 2168 delay buffers and 7983 ps at a bank pin
+slice_route_3,4_1 setup repair (stopped after 16 min),-448.3,,,,,,,,WNS stuck at u_fill_in/bank_fill_slot at 5% TNS
+slice_route_4,4_1 hold repair (stopped after 27 min),,,-149.9,,,,,,bank views without insertion in their arcs; 12234 hold buffers
+slice_route_5,4_1 hold repair (RSZ-0060 after 33 min),,,-131.6,,,,,,bank views with 240 ps insertion in their arcs; 8732 hold endpoints; 14029 hold buffers
+slice_route_6,4_cts,-534.5,-261.2,-169.6 SS / -161.0 FF,,,9246 cells + 4 banks + 9 macros,,62698,repair held off by margins; top flops 560 to 730 ps at SS with 171 ps spread; estimates on trial bank views
+slice_route_7,5_1 global route (one round; GRT-0116 in the incremental route),,,,1566743 (M5 696663; M3 631506),not run,,,,tree of slice_route_6 before repair; banks' LEF corrected; pin access 32.5 min on one thread; route 2.8 min; overflow over the banks and along the column channel
+slice_route_8,5_1 global route (five rounds; stopped after 100 min of routing),,,,not reported,not run,,,,same database; still removing overflow when stopped; the flow's own step on slice_route_6 stopped likewise after 57 min
+bank_route_0,3_5 detailed placement (scan stitched),-45.4,-0.156,-2.3 ideal clock,GPL 1.19 not reached,not run,11231 + 11236 macros,56,72438,core 199.584 x 200.88 um at 52.97% starting utilization; 8 chains of 1824 to 1825 flops stitched after global placement
+bank_route_1,4_1 setup repair (stopped),-1338.9,,,,,,,,scan_en free in the repair: 14142 endpoints at the SE and ICG enable pins
+bank_route_2,4_1 setup repair (stopped after 790 iterations),-54.4,,,,,,,,1141 endpoints; 7 delay buffers ahead of the ungated register tree left its flops 25 ps after the gated ones
+bank_route_3,4_1 hold repair (stopped),5.1,,-54.9 (TNS -25.5 ns),,,,,,register tree balanced by one delay buffer; hold pass stalled on SI pins with scan_en free
+bank_route_4,4_1 hold repair (stopped),5.1,,-54.9 (TNS -26.1 ns),,,,,,10 ps hold margin; stalled the same way
+bank_route_5,4_cts,-136.3,-45.96,-5.6 FF / +16.1 SS,,,12978 + 11236 macros,61,89168,chains put in clock-leaf order (112 mm of hops); 2259 SI and 10028 stock hold buffers (RSZ-0060 at 12%); register insertion about 436 ps at SS
+slice_place_11,3_5 detailed placement,-189.8,-0.732,-6.3 ideal clock,GPL 0.10 reached; routability loop off,not run,,83 of the core with banks,57422,RTL 268d4a0; buffers between the bands removed after global placement; one failing group (memory-queue room); trial bank views
+slice_place_12,3_5 detailed placement,-155.9,-0.721,-4.2 ideal clock,GPL 0.10 reached; routability loop off,not run,,84 of the core with banks,61617,RTL a956aa8; top chains stitched with both ends at the north edge; chain end to scan_out port worst
+slice_place_13,3_6 repair after placement (ORFS place_repair_timing),-5.0,-0.011,-0.1 ideal clock,GPL 0.10 reached; routability loop off,not run,,83 of the core with banks,58496,RTL a956aa8; chains end at the south edge; scan port budget 0.10 ns; -58.5 ps before repair
+slice_place_14,3_5 detailed placement with setup repair in the hook,-5.0,-0.011,-8.9 ideal clock,GPL 0.10 reached; routability loop off,not run,,83 of the core with banks,57971,RTL a956aa8; the flow's own repair after detailed placement; channel check clean; trial bank views

@@ -379,3 +379,119 @@ the final ``open_channels.tcl``. Taps in the channel rows come from the
 floorplan, but whether the channels have room for the clock tree's buffers
 and hold repair was not checked. The slice's own CI checks and its early
 sign-off were not run.
+
+Runs 11 to 14: the third timing pass
+------------------------------------
+
+The top's RTL of commit ``268d4a0`` takes the run 10 paths apart. The fill
+unit matches fill beats against a table of its own, one entry per MSHR,
+written as each line read leaves the slice, so the match stays in the south
+band. The response merge is 16 lanes of 32 bits, each with its own grant and
+skid registers. The memory queue keeps its head entry's fields registered for
+both outcomes of a pop. The lookup registers its forwarding flags with the
+read, so E2 compares no sets. Each bank gets its own registered copy of the
+fill controls. The bench passed after each step, and the hit latency stayed
+at 10 cycles.
+
+Placed on the flow of run 10, that RTL read -555.8 ps. The fill, response
+and lookup paths met, but the memory queue's paths were now the worst, mostly
+wire. Global placement had left 1,003 cells of ``u_wb_out`` between the bands
+(38 in run 10), and the logic went back to the south band while its
+placement buffers stayed in the channels, so its nets ran up a channel and
+back. From run 11 the hook after global placement also removes every buffer
+whose centre lies between the bands (``remove_buffers_between_bands``), and
+``repair_design`` buffers those nets again from the band::
+
+    channels: 1003 cells of u_wb_out moved from between the bands
+    channels: 5668 buffers removed from between the bands
+
+Run 11 left one path: the memory queue's room, an adder on the queue's level
+from the south band and the lookup's push bit, registered beside the lookup
+(-189.8 ps, 11 levels, through the column channel). From commit ``a956aa8``
+the queue registers room flags for zero, one and two more pushes, and the
+lookup picks one by its pushes of the last two cycles, so only a register
+crosses.
+
+Run 12 also stitched the top's scan chains after global placement. Its worst
+path (-155.9 ps) ran from the last flop of a chain, at the north edge, to its
+``scan_out`` pin on the south edge, since the stitcher brought both ends of
+each chain to the north edge, as the bank needs. From run 13 the stitcher
+takes the edge as an argument, and the slice's chains start and end in the
+south band. The scan ports' functional budget went from 0.47 to 0.10 ns in
+the same step: the banks' chains run from the slice's pins to the bank pins
+with no top register between them, and 0.47 ns on top of the bank's 0.40 ns
+left the crossing to a north bank 43 ps (``scan_in`` to ``u_bank1``, -85 ps in
+run 12).
+
+Run 13 read -58.5 ps before setup repair. The worst group is the E2 lookup
+from the tag macro's read data to the bank steering credits (16 levels), at
+-58.5 to -33 ps, and the reset pin on the north edge to the fill credit and
+the writeback valid on the south edge, which ``rst_n`` clears directly
+(-56.8 ps, five cells and some 500 um of wire). ORFS's optional repair after
+placement (``repair_timing -repair_tns 100`` on the detailed placement) took
+it to -5.0 ps::
+
+    tns max -10.6
+    wns max -5.0
+    u_fill_in/fill_credit$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)  889.82  894.81   -4.99 (VIOLATED)
+    u_wb_out/wb_valid$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)  889.59  894.37   -4.78 (VIOLATED)
+
+Run 14 puts that repair into the flow, in the hook after detailed placement
+(setup only, without gate cloning, since a clone is legalized where it lands
+and could end up in a channel row), so the clock tree starts from it. It
+repaired the same 361 endpoints to the same -5.0 ps. Its worst paths are the
+two reset paths above and one wire to a bank pin (-0.9 ps). Hold is not
+repaired before the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - WNS (ps)
+     - TNS (ns)
+     - Hold, ideal clock (ps)
+     - Cells
+     - SLVT
+   * - 11
+     - ``268d4a0``
+     - -189.8
+     - -0.73
+     - -6.3
+     - 57,422
+     - 10.9%
+   * - 12
+     - ``a956aa8``
+     - -155.9
+     - -0.72
+     - -4.2
+     - 61,617
+     - 10.9%
+   * - 13, before repair
+     - ``a956aa8``
+     - -58.5
+     - -8.37
+     - -8.9
+     - 57,971
+     - 11.7%
+   * - 13, after repair
+     - ``a956aa8``
+     - -5.0
+     - -0.011
+     - -0.1
+     - 58,496
+     - 11.6%
+   * - 14
+     - ``a956aa8``
+     - -5.0
+     - -0.011
+     - -8.9
+     - 57,971
+     - 11.7%
+
+Runs 11 to 14 used the trial bank views of run 10 (bank run 2, ideal clock),
+so these are estimates. Each passed the channel check (buffers and taps
+only in the channels). Synthesis of the top on commit ``a956aa8`` gives
+44,270 cells, each bank and tag macro counted as one (run 13): the tag
+pipeline 22,921, the response merge 6,759, configuration 4,562, the memory
+queue 4,290 and the fill unit 2,981.

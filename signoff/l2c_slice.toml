@@ -16,13 +16,14 @@ sdc = ["constraints/l2c_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/l2c_slice.shift.sdc"]
 
-# The scan ports sit on the south edge beside the fabric ports, so in
-# functional mode they take the fabric's budget.
+# The banks' chains run from the scan pins straight to the bank pins, and
+# the bank takes 0.40 ns of each end, so in functional mode the tester side
+# gets 0.10 ns and the crossing to a north bank the rest of the cycle.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0
 

@@ -51,7 +51,8 @@ export MAX_ROUTING_LAYER = M7
 # Global placement sees no rows in the channels, which get theirs back for repair.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(L2C_ROOT)/flow/l2c_slice/close_channels.tcl
 export PRE_GLOBAL_PLACE_TCL = $(L2C_ROOT)/flow/l2c_slice/close_channels.tcl
-export POST_GLOBAL_PLACE_TCL = $(L2C_ROOT)/flow/l2c_slice/open_channels.tcl
+# After global placement the rows come back and the top's scan chains are stitched.
+export POST_GLOBAL_PLACE_TCL = $(L2C_ROOT)/flow/l2c_slice/global_place.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 # The banks cover 80% of the core and leave the top only M7 over them, so the placer's
@@ -60,7 +61,28 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export OR_SEED = 7
 export SKIP_REPORT_METRICS = 1
 
-# clock tree and later stages
+# Clock nets are estimated and routed on M5 to M7, whose resistance is a third of the
+# platform's average clock wire.
+export LAYER_PARASITICS_FILE = $(L2C_ROOT)/flow/lib/clock_rc.tcl
+export MIN_CLK_ROUTING_LAYER = M5
+
+# clock tree; tag macros and banks are taken off the net for it and hung back by arrival
+export PRE_CTS_TCL = $(L2C_ROOT)/flow/l2c_slice/cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
+	-root_buf BUFx24_ASAP7_75t_L -distance_between_buffers 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(L2C_ROOT)/flow/l2c_slice/clock.tcl
 export L2C_SDC = $(SDC_FILE)
+
+# Timing repair after the tree and at global route, at both corners. The hold margin covers
+# the difference between the flow's parasitics and sign-off's extraction.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(L2C_ROOT)/flow/l2c_slice/route.tcl
+
+# final database and GDS; the tag macros have no layout
+export ADDITIONAL_GDS = $(BANK_VIEWS)/final.gds
+export GDS_ALLOW_EMPTY = fakeregfile_128x64
+export PRE_FINAL_REPORT_TCL = $(L2C_ROOT)/flow/l2c_slice/final.tcl

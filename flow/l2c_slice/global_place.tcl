@@ -1,0 +1,32 @@
+# After global placement: channel rows back, then the top's scan chains by location
+source $::env(L2C_ROOT)/flow/l2c_slice/open_channels.tcl
+source $::env(L2C_ROOT)/flow/lib/scan_stitch.tcl
+source $::env(L2C_ROOT)/flow/l2c_slice/scan_list.tcl
+
+# scan_in and scan_out 32 to 39 are the top's. Ports 0 to 31 reach the banks' chains in the RTL.
+set scan_inputs {}
+set scan_outputs {}
+for {set port 32} {$port < 40} {incr port} {
+  lappend scan_inputs "scan_in\[$port\]"
+  lappend scan_outputs "scan_out\[$port\]"
+}
+# The scan pins are on the south edge, so each chain starts and ends in the south band.
+stitch_scan_chains $scan_inputs $scan_outputs BUFx4_ASAP7_75t_L 2.7 south
+
+# The RTL ties the top's scan outputs low, and those tie cells now drive nothing.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+check_scan_chains $scan_inputs $scan_outputs $::env(RESULTS_DIR)/3_3_scan_chains.txt
+write_scan_chains $::env(RESULTS_DIR)/3_3_slice_chains.txt 40
