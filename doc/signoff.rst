@@ -1,0 +1,164 @@
+Mainsheet-L2C flat sign-off checks
+==================================
+
+The ``signoff`` command judges each level alone. The bank is signed off by
+itself, and the slice top is then timed with the bank as a Liberty view, so
+neither run sees a path that crosses the boundary with real wires on both
+sides, nor the clock tree of the whole slice. Four short scripts of our own
+cover that, and the targets of the requirements that the command doesn't
+measure. Each is a make target and reads what the sign-off runs leave behind,
+so they run after ``signoff run`` has passed at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - make target
+   * - Setup and hold slack, flat, over all paths and over cross-boundary
+       paths, in ``func`` and ``shift`` at SS and FF
+     - not negative
+     - ``flat-sta``
+   * - Clock insertion delay from the slice's ``clk`` port to every flop and
+       SRAM clock pin
+     - 595 ps
+     - ``clock-report``
+   * - Clock insertion delay inside a bank, from its ``clk`` pin to its flops
+       and its eight ``fakeram_256x128`` clock pins
+     - 350 ps
+     - ``clock-report``
+   * - Clock skew within a level
+     - 80 ps
+     - ``clock-report``
+   * - Clock skew at a register pair across the hierarchy
+     - 100 ps
+     - ``clock-report``
+   * - SLVT cells, per level
+     - 28% of cells
+     - ``cell-mix``
+   * - Hold buffers, per level
+     - under 10% of cell area
+     - ``cell-mix``
+   * - Static IR drop of the bank plus that of the top, per rail
+     - 3% of the supply
+     - ``ir-sum``
+
+Each script prints a table, writes it under ``build/own_checks/`` and ends
+with a line that says ``PASS`` or ``FAIL``. A missing input, a report without
+the expected section, a line that doesn't parse or a tool that stops is a
+``FAIL``, never a pass.
+
+Inputs
+------
+
+The defaults follow the paths of a sign-off run without ``--out``. Any of them
+can be set on make's command line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``SLICE_SIGNOFF``, ``BANK_SIGNOFF``
+     - ``build/signoff/l2c_slice``, ``build/signoff/l2c_bank``
+   * - ``SLICE_NETLIST``, ``BANK_NETLIST``
+     - ``layout/final.v`` under each
+   * - ``SLICE_SPEF_slow``, ``SLICE_SPEF_fast``, and the same for ``BANK``
+     - ``parasitics/SS.spef`` and ``parasitics/FF.spef`` under each
+   * - ``SLICE_ODB``, ``BANK_ODB``
+     - ``build/l2c_slice/final.odb``, ``build/l2c_bank/final.odb``
+   * - ``OWN_JOBS``
+     - 2 timing sessions at a time
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` runs in OpenSTA, one session for each mode and
+corner, four in all. It reads the SS or FF Liberty of the RVT, LVT and SLVT
+cells with the two SRAM views, then the bank's netlist and the slice's, and
+links the slice with ``l2c_bank`` as a module, so the four instances are real
+logic. The slice's SPEF is read at the top and the bank's SPEF once for each
+instance with ``read_spef -path u_bankN``. The slice SDC of the mode is then
+sourced with ``clock_tree_built`` set, so clocks are propagated.
+
+The slice SDC can't name the data macros inside a bank, which have a typical
+view only. We set the bank SDC's 10% derate on ``fakeram_256x128`` again after
+it, so a bank path is timed as it is at its own level.
+
+A path crosses the boundary when it is launched in one level and captured in
+another, or launched in one bank and captured in another. Slice ports count as
+the top's. The banks have no feedthrough, so every such path passes a bank pin,
+and we time the paths through all bank pins but ``clk``. That also takes in
+the few paths that leave a bank and come back into it through the top. WNS is
+the worst slack of those paths and TNS sums the worst negative slack of each
+of their endpoints. The session also counts register clock pins without a
+clock and loaded drivers without parasitics, and either being non-zero fails
+the check, because the flat view would then be incomplete. Drivers that load
+nothing, such as the tree builder's dummy loads and unused macro outputs, have
+no net in the SPEF and are not counted.
+
+A session holds about 400,000 instances and 12 GB. On one thread a ``func``
+session took about 11 minutes on development inputs and a ``shift`` session
+about 6, most of it in the first timing update and in the SDC's search for the
+mean clock arrival. ``OWN_JOBS`` sessions run side by side. Note that sta
+reads its script as it runs, so an edit to ``flat_timing.tcl`` breaks every
+session that is still going.
+
+``make flat-sta`` writes ``build/own_checks/flat_timing.txt`` and, for each
+session under ``flat/MODE_CORNER/``, ``summary.tsv``, the three worst paths
+of each path group (``paths_setup.txt``, ``paths_hold.txt``) and the five
+worst cross-boundary paths (``cross_setup.txt``, ``cross_hold.txt``).
+
+Clock report
+------------
+
+The ``func`` sessions also write each clock sink's latency. The latency at a
+pin is the late arrival of the rising edge of ``clk`` there, with the SDC's
+derates. Insertion from the port is measured from the arrival at the ``clk``
+port, so the driving cell's delay is left out. Insertion inside a bank is
+measured from the output of the top's cell that drives the bank's ``clk`` pin,
+since a hierarchical pin has no timing node. That counts the top's wire to the
+pin against the bank, which errs on the safe side.
+
+The report gives the shortest and longest insertion of each bank instance, of
+the top's flops and of its nine ``fakeregfile_128x64`` clock pins. Skew within
+a level is the spread of latency over all of the level's sinks. This bounds the
+skew of any register pair in it, and is stricter than a pairwise figure.
+
+Register pairs across the boundary are found from the bank pins. Every
+endpoint behind a bank pin is traced back to its startpoints, and a pair is
+kept when the two lie in different levels or banks. The skew of a pair is the
+capture latency minus the launch latency, so a positive skew eats into hold.
+``build/own_checks/clock_report.txt`` lists a histogram of pair skew in 20 ps
+bins and the five worst pairs.
+
+Cell mix
+--------
+
+``scripts/cell_mix.tcl`` reads a level's final database in OpenROAD and
+counts instances by master. Cells here are instances with signal pins that
+are not macros, which leaves out taps, fillers and decaps. SLVT cells are
+those whose master ends in ``_SL``.
+
+Hold buffers are found by name. ``repair_timing -hold`` names each buffer it
+inserts ``holdN``, and no script of the flow inserts hold buffers otherwise. A
+script that does must name them alike. Their area is taken as a share of the
+cell area as defined above.
+
+Flat IR drop
+------------
+
+The sign-off ``ir`` check gives the worst static drop of each supply net as an
+item ``drop/NET`` in ``report.json``, with the figure in percent of the
+supply. ``scripts/ir_sum.py`` adds the bank's figure and the top's for each
+rail and compares the sum with 3%. The bank's own limit of 0.5% and the top's
+2.5% are shares of that. A rail that is missing from either report fails the
+check.
+
+Status
+------
+
+So far the scripts have run only on development inputs: the placed databases
+of both levels with a stock clock tree and parasitics estimated from
+placement. Neither level is routed yet, so no figure above has been measured on
+a final layout.
