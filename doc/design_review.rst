@@ -99,8 +99,10 @@ specification*, and each finding is covered by a testbench run
      - serious
      - The bands are sized by their horizontal wiring (45 um north, 35 um
        south), and the tag macros stand to one side of the middle.
-     - Slice placement and global route with its congestion map
-       (``runs/slice_place.rst``)
+     - Slice placement (``slice_place_14``) and global route
+       (``slice_route_7``, ``runs/slice_route.rst``). Open: the top's
+       global route overflows, mostly in vertical wiring over the west banks
+       beside the column channel and in the north band.
    * - R9
      - ``req_ready`` was a register cleared by the registered reset. It stayed
        high for one edge after ``rst_n`` fell, and a request accepted there
@@ -122,14 +124,15 @@ specification*, and each finding is covered by a testbench run
      - The bank's command register is fed from the lookup register with no
        register between them. The plan is 9 cycles with one spare.
      - ``+test=workload`` (``hit_latency_cycles``), and the placed timing of
-       the lookup-to-bank path (``runs/slice_place.rst``)
+       the lookup-to-bank path, which meets the clock after repair in
+       ``slice_place_14`` (``runs/slice_place.rst``)
    * - R12
      - A bank's own drop is about 0.2%, while a top share of 2% holds only up
        to about 1.2 W/mm2 with each bump modelled as a single point.
      - minor
      - The 3% limit is split into 0.5% in a bank and 2.5% in the top, and each
        bump is modelled as its pad's footprint.
-     - ``ir`` at both levels, and their sum
+     - ``ir`` at both levels, and their sum (``make ir-sum``). Not run yet.
    * - R13
      - The far sinks of a tall bank need about 280 to 355 ps, above the
        planned 250 ps, and a lookup-to-bank register pair with no logic
@@ -137,8 +140,10 @@ specification*, and each finding is covered by a testbench run
      - minor
      - Banks are 172 um tall, the top's share is about 150 ps, clock nets use
        M5 and above, and the pair without logic is gone.
-     - Clock report per bank instance and top SRAM group, with hold at both
-       corners (not built yet)
+     - Clock report per bank instance and top SRAM group with cross-boundary
+       skew (``make clock-report``, not yet run on routed inputs). The bank's
+       tree of ``bank_route_5`` reaches its flops after 404 to 507 ps at SS,
+       so the finding stands open.
    * - R14
      - In a set of four segments, lines A and B hold two each. Writes to both
        grow to three segments. Each keeps its old segments while it waits,

@@ -7,23 +7,24 @@ under a slice top (`l2c_slice`) that holds tags for up to 256 KB of
 base-delta-immediate compressed lines. It is written in SystemVerilog for
 ASAP7 at 943 ps, with 41 SRAM macros, and implemented with OpenROAD.
 
-![l2c_bank after placement](runs/l2c_bank_place.png)
+![l2c_slice after placement](runs/l2c_slice_place.png)
 
-The bank after detailed placement (run `bank_place_5`), colored by cell
-density: four columns of two `fakeram_256x128` macros, with two logic
-strips between them.
+The slice after detailed placement (run `slice_place_14`), colored by cell
+density: the four banks two by two, the nine tag macros in the north band,
+and the top's logic in the north and south bands, with only repeaters and
+taps in the channels between the banks.
 
 Status
 ------
 
 The design is **not signed off**, and the RTL is not frozen. The RTL, the
-testbench, the reference model, the protocol models, the constraints and
-the flow through placement exist at full size. The bank places at a WNS of
--14 ps at SS with ideal clocks. The slice top is placed only as a
-trial, far from timing. No clock tree, routing, GDS or full sign-off run
-exists yet. Bench and coverage figures come from commit `f5b0a0e`, the slice's mutant
-score from `aca0981` (same RTL and testbench), bank placement from commit
-`06e4481`; each run record names its RTL.
+testbench, the models, the constraints and the flow exist at full size. Both
+levels place within 47 ps of the clock at SS with ideal clocks, with scan
+chains stitched by location. The bank has a clock tree that misses its
+insertion and skew limits. The top does not route yet on its floorplan. No
+GDS and no full `signoff run` exists. Figures below come from commit
+`a956aa8` (RTL and testbench) and the flow of commit `cf3c585`; each run
+record names its RTL.
 
 Targets
 -------
@@ -32,46 +33,58 @@ Targets
 | --- | --- | --- | --- | --- |
 | hit data throughput, reads over four banks | at least 64 bytes per cycle | 64.00 | bench `+test=workload` | met |
 | read hit latency without contention | at most 11 cycles | 10 | bench `+test=workload` | met |
-| bench runs on RTL | all pass | 10 of 10, 33 to 38 s | `signoff run --only design,bench` | met |
-| line and branch coverage | 90% each | 99.4%, 98.9% | `signoff run --only coverage` | met |
-| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank passes with 2 survivors | `signoff run --only mutants` | met |
-| bank cells at synthesis | plan 26,000, size limit 78,000 | 66,713 (`LANES` = 4) | `bank_place_5` | over the plan |
-| top cells of its own at synthesis | plan 16,000, size limit 48,000 | 44,374 on the RTL of 15:02 | `slice_place_4` | over the plan |
-| bank placed WNS at SS, ideal clocks | no worse than -47 ps at this stage | -14.2 ps (TNS -0.071 ns) | `bank_place_5` | met for this stage |
-| slice placed WNS at SS, ideal clocks | no worse than -47 ps at this stage | -534.6 ps (TNS -106.5 ns) | `slice_place_10` | open |
-| bank starting utilization | 53% | 50.2% at the start, 54% placed | `bank_place_3`, `bank_place_5` | core to be resized at RTL freeze |
-| channels between banks | at most 12 um, repeaters and clock buffers only | 11.93 and 10.8 um, buffers and taps only | `slice_place_10` | met in the trial |
-| slice outline aspect | about 1.2 | 1.22 (430.6 x 524.9 um) | `slice_place_10` | trial, fixed at RTL freeze |
-| SLVT share | at most 28% of cells per level | bank 9.2%, top 8.3% | `bank_place_5`, `slice_place_10` | met at placement |
-| insertion delay, skew, hold, hold buffers, IR drop, DRC, LVS | see the specification | not run | | open |
+| bench runs on RTL | all pass, 40 s together | 11 of 11, 36 to 41 s | `signoff run --only design,bench` | met |
+| line and branch coverage | 90% each | slice 99.5%, 99.1%; bank 99.6%, 99.4% | `signoff run --only coverage` | met |
+| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank 30 of 30, 19 of 20 | `signoff run --only mutants` | met |
+| bank cells at synthesis | plan 26,000, size limit 78,000 | 66,713 (`LANES` = 4) | `bank_route_0` | within the limit, over the plan |
+| top cells at synthesis | plan 16,000, size limit 48,000 | 44,270 | `slice_place_13` | within the limit, over the plan |
+| bank placed WNS at SS, ideal clocks | no worse than -47 ps at this stage | -45.4 ps (TNS -0.156 ns) | `bank_route_0` | met for this stage |
+| slice placed WNS at SS, ideal clocks | no worse than -47 ps at this stage | -5.0 ps (TNS -0.011 ns), estimate on trial bank views | `slice_place_14` | met for this stage |
+| bank starting utilization | 53% | 52.97% (core 199.584 x 200.88 um) | `bank_route_0` | met |
+| channels between banks | at most 12 um, repeaters and clock buffers only | 11.93 and 10.8 um, buffers and taps only | `slice_place_14` | met on the trial outline |
+| slice outline aspect | about 1.2 | 1.22 (430.6 x 524.9 um) on the older bank outline | `slice_place_14` | trial; outline open |
+| SLVT share | at most 28% of cells per level | bank 9.2%, top 11.7% | `bank_route_0`, `slice_place_14` | met at placement |
+| bank clock insertion | at most 350 ps | about 432 ps mean, 404 to 507 ps late arrivals at SS | `bank_route_5` | open |
+| bank clock skew | at most 80 ps | 104 ps | `bank_route_5` | open |
+| slice clock insertion and skew | 595 ps, 80 ps, 100 ps across | top flops 560 to 730 ps, spread 171 ps, estimate on trial views | `slice_route_6` | open |
+| slice global route | no overflow | 1,566,743 overflow, one round | `slice_route_7` | open |
+| hold buffers, IR drop, DRC, LVS, flat timing | see the specification | not run | | open |
 
 Closed and open
 ---------------
 
 Closed: the specification and the interface; the reference model and its
 88 tests; the two Murphi models, which found four faults in the plan as
-first written (R19 to R22 of the review table) that the RTL fixes; the RTL
-of every unit at full size, with `LANES` = 4 from the first synthesis; the
-ten-run testbench, which passes on the RTL at the throughput and latency
-targets, with coverage and mutant scores above their bars; constraints by
-mode; the flow through placement at both levels; and the bank's placed
-timing for this stage.
+first written (R19 to R22 of the review table) that the RTL fixes, each with
+a bench run; the RTL of every unit at full size, with `LANES` = 4 from the
+first synthesis; the eleven-run testbench, which passes on the RTL at the
+throughput and latency targets, with coverage and mutant scores above their
+bars; constraints by mode; the flow through placement at both levels with
+scan stitched by location; placed timing within 47 ps of the clock at both
+levels; the bank's core at 53% starting utilization.
 
 Open, with what limits each:
 
-- Slice timing, -535 ps at placement. The worst paths cross the slice in one
-  cycle: the fill address goes north to the MSHR match and back south to the
-  bank fill ports, the response grant fans out to 512 bits, and the lookup
-  decision at E2 is 16 to 19 levels deep. See runs/slice_place.rst.
-- Size. The bank has 2.6 times and the top 2.8 times its planned cells. The
-  six line buffers of a bank are 6,900 flops by themselves, and the top's
-  tag pipeline holds 26,000 cells.
-- One protocol counterexample (R21, a waiting miss overtaken on its own
-  line) has no directed testbench run of its own yet.
-- CI takes about 45 minutes plus the mutant runs, against an aim of 20; the
-  bank's global placement is 17 of them.
-- Scan stitching, clock trees, routing, GDS and every layout and timing
-  sign-off check. No full `signoff run` has been made.
+- The slice does not route. Over a bank the top has only M7, which runs
+  north to south, and global routing overflows over the west banks beside
+  the column channel and in the north band (runs/slice_route.rst). The
+  crossing nets need bank pins lined up with their other ends, or layers
+  over the banks, and the top is 2.8 times its planned size.
+- Clock trees. The bank's tree reaches its flops after about 432 ps against
+  350, with 104 ps of spread, and scan hops across clock leaves took some
+  12,300 hold buffers. The slice's trial tree misses 595 ps and 80 ps.
+- Routing, GDS, views of the routed bank, and every layout and timing
+  sign-off check at both levels. No full `signoff run` has been made, so
+  signoff/pending lists nothing yet.
+- The project's own sign-off scripts (`make flat-sta clock-report cell-mix
+  ir-sum`, doc/signoff.rst) are written and seen to fail on bad inputs, but
+  have not run on routed inputs.
+- Size. The bank has 2.6 times and the top 2.8 times its planned cells.
+- The slice outline of the specification is still the trial one; it is
+  proposed from the measured bank area once the top routes.
+- The four-state reset check passes an RTL copy whose missing reset reaches
+  only the condition of an `if`, since RTL simulation takes the else arm on
+  an unknown condition.
 
 Verilator reads a part-select that Yosys writes wider than its source, with
 a negative offset, as zeros. The RTL avoids the construct (`set_line` in
@@ -83,9 +96,11 @@ Using it
 --------
 
 The test command is `make test` (`.ci/run` installs what it needs and calls
-it). It runs the model's tests, the generated cases, `signoff run --only
-lock,design,bench,mutants` at both levels, the bank's flow through placement with
-its floorplan checks, and `signoff run --early` at both levels.
+it). It runs two lanes side by side: the model's tests, the generated
+cases, the four-state reset check and `signoff run --only
+lock,design,bench,mutants,coverage` at both levels; and the bank's flow
+through placement with its floorplan checks, then `signoff run --early` at
+both levels.
 
 | Command | What it does |
 | --- | --- |
@@ -93,14 +108,18 @@ its floorplan checks, and `signoff run --early` at both levels.
 | `make model` | both Murphi models with rumur (outside CI; installs rumur if asked) |
 | `make model-test` | the reference model's tests |
 | `make cases` | regenerates tests/cases and fails if they differ |
-| `make synth-bank place-bank abstract-bank` | the bank through placement and its trial abstract |
+| `make xcheck` | four-state reset check of the slice RTL in Icarus |
+| `make scan-sim` | scan shift simulation of a gate netlist against its chain list |
+| `make synth-bank place-bank abstract-bank` | the bank through placement and its abstract |
 | `make synth-slice place-slice` | the slice on the bank's abstract |
+| `make flat-sta clock-report cell-mix ir-sum` | the project's own checks on the sign-off runs' outputs |
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
-signed off), Verilator 5, Yosys with read_slang, OpenROAD with
-OpenROAD-flow-scripts and its ASAP7 platform, Python 3 with pytest, and
+signed off), Verilator 5, Icarus Verilog, Yosys with read_slang, OpenROAD
+with OpenROAD-flow-scripts and its ASAP7 platform, Python 3 with pytest, and
 rumur for the protocol models.
 
 Documents: doc/spec.rst (the specification with floorplan and clocking),
 doc/interface.rst (every port and register), doc/design_review.rst (the
-review table), doc/models.rst (the protocol models), runs/ (run records).
+review table), doc/models.rst (the protocol models), doc/signoff.rst (the
+project's own sign-off scripts), runs/ (run records).
