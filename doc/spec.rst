@@ -1096,18 +1096,19 @@ bank had 52,500 cells with ``LANES`` = 8 and 45,300 with ``LANES`` = 4, so
 ``LANES`` is 4, the value nearest 26,000. The six line buffers alone are
 about 6,900 flops with their enables, so 26,000 cells cannot be reached with
 this buffering. After the timing passes the bank has 66,713 cells at
-synthesis and 72,225 placed (run ``bank_place_5``), and the top has about
-42,000 of its own. The trial floorplans follow the measured areas:
+synthesis and 72,438 placed (run ``bank_route_0``), and the top has 44,270
+at synthesis (run ``slice_place_13``). The floorplans follow the measured
+areas:
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Plan
-     - Trial
+     - Now
    * - bank core
      - 166 x 172 um
-     - 202.8 x 205.2 um, 53% at the first sizing
+     - 199.6 x 200.9 um (die 203.9 x 205.2 um)
    * - north band
      - 45 um
      - 56.16 um, the tag pipeline's half of the band at 42%
@@ -1116,13 +1117,19 @@ synthesis and 72,225 placed (run ``bank_place_5``), and the top has about
      - 34.56 um
    * - channels
      - at most 12 um
-     - 11.93 um between the columns, 10.8 um between the rows
+     - 11.95 um between the columns, 10.8 um between the rows
    * - slice die
      - 350 x 436 um, aspect 1.25
-     - 430.6 x 524.9 um, aspect 1.22
+     - 424.1 x 516.2 um, aspect 1.22
 
-These outlines are trials. The outline is fixed at RTL freeze from the
-bank area measured then, at 53% starting utilization.
+The bank's core is sized so that the netlist as it enters placement (9,973
+um2 of cells after the scan swap) and the eight data macros (11,236 um2)
+fill 53% of it, which is how OpenROAD's floorplan counts utilization. The
+plan above counted the cells alone against the area outside the macros. By
+that measure the same core starts at 35%, and a bank at 53% would be about
+31,000 um2. The bank did not route at the larger core (``bank_route_6``), so
+the smaller one has not been tried, and the measure that fixes the outline is
+decided at RTL freeze. The slice outline is a trial until the top routes.
 
 Verification
 ------------

@@ -26,7 +26,7 @@ results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 reports = $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base
 logs = $(FLOW_BUILD)/$(1)/orfs/logs/asap7/$(1)/base
 
-.PHONY: synth-bank place-bank abstract-bank synth-slice place-slice ci-flow
+.PHONY: synth-bank place-bank cts-bank route-bank final-bank views-bank abstract-bank synth-slice place-slice cts-slice route-slice final-slice ci-flow
 
 # l2c_bank
 synth-bank:
@@ -35,17 +35,92 @@ synth-bank:
 
 place-bank: synth-bank
 	$(call orfs,l2c_bank) place
-	$(outputs) $(BANK)/place_report.txt $(BANK)/paths.txt $(BANK)/place.png
+	$(outputs) $(BANK)/utilization.txt $(BANK)/place_report.txt $(BANK)/paths.txt $(BANK)/place.png
 
+cts-bank: place-bank
+	$(call orfs,l2c_bank) cts
+	$(outputs) $(BANK)/clock_tree.txt $(BANK)/cts_report.txt
+
+route-bank: cts-bank
+	$(call orfs,l2c_bank) grt
+	$(outputs) $(BANK)/grt_report.txt
+	$(call orfs,l2c_bank) route
+
+# The GDS is merged in the finish step, which is why the fakeram needs GDS_ALLOW_EMPTY.
+final-bank: route-bank
+	$(call orfs,l2c_bank) finish
+	$(outputs) $(BANK)/final.odb $(BANK)/final.gds $(BANK)/final_report.txt $(BANK)/scan_chains.txt $(BANK)/route.png
+
+# Views of the routed bank, in a folder of their own
+views-bank: final-bank
+	$(outputs) $(BANK)/views/views.txt
+
+# Trial views of the placed bank, with an ideal clock, on which the slice is placed until
+# the bank routes
 abstract-bank: place-bank
 	$(outputs) $(BANK)/l2c_bank.lef
 
+bank_report = $(call orfs,l2c_bank) run RUN_SCRIPT=$(CURDIR)/flow/lib/stage_report.tcl RUN_LOG_NAME_STEM=$(3) \
+	  L2C_REPORT_DB=$(1) L2C_PARASITICS=$(2) && \
+	grep -v -e "^read_liberty" -e "STA-1140" -e "STA-1212" $(call logs,l2c_bank)/$(3).log > $@
+
+# Starting utilization: the netlist as it enters placement, macros included, over the core
+$(BANK)/floorplan.def: $(call results,l2c_bank)/2_floorplan.odb
+	L2C_DB=$< L2C_DEF=$@ openroad -threads $(FLOW_THREADS) -no_splash -exit $(CURDIR)/flow/lib/write_def.tcl > $(@D)/floorplan_def.log 2>&1
+
+$(BANK)/utilization.txt: $(BANK)/floorplan.def
+	python3 scripts/check_utilization.py l2c_bank $< --limit 53 --lef $(BANK_LEFS) > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+$(BANK)/clock_tree.txt: $(call results,l2c_bank)/4_cts.odb
+	cat $(call reports,l2c_bank)/4_clock_tree.txt $(call reports,l2c_bank)/4_clock_tree_repaired.txt > $@
+
+# Timing after the tree on placed wires, after global routing on its routes, and extracted at the end
+$(BANK)/cts_report.txt: $(call results,l2c_bank)/4_cts.odb
+	$(call bank_report,$<,placement,cts_report)
+
+$(BANK)/grt_report.txt: $(call results,l2c_bank)/5_1_grt.odb
+	$(call bank_report,$<,global_routing,grt_report)
+
+$(BANK)/final_report.txt: $(BANK)/final.odb
+	$(call bank_report,$<,extracted,final_report)
+
+$(BANK)/final.odb: $(call results,l2c_bank)/6_final.odb
+	cp $< $@
+
+$(BANK)/final.gds: $(call results,l2c_bank)/6_final.gds
+	cp $< $@
+
+# Every scan flop is on exactly one chain of the final database; the list is for the shift simulation.
+$(BANK)/scan_chains.txt: $(BANK)/final.odb
+	L2C_ROOT=$(CURDIR) L2C_DB=$< L2C_CHAINS=$@ openroad -threads $(FLOW_THREADS) -no_splash -exit \
+	  $(CURDIR)/flow/l2c_bank/scan_check.tcl > $(@D)/scan_check.log 2>&1 || { tail -25 $(@D)/scan_check.log; exit 1; }
+	grep "^scan chains:" $(@D)/scan_check.log
+
+$(BANK)/route.png: $(BANK)/final.odb
+	QT_QPA_PLATFORM=offscreen L2C_PICTURE_DB=$< L2C_PICTURE=$@ L2C_PICTURE_ROUTED=1 \
+	  openroad -threads $(FLOW_THREADS) -no_splash -exit $(CURDIR)/flow/lib/picture.tcl > $(@D)/route_picture.log 2>&1
+
 # Each corner's view comes from a session of its own; the LEF is written with the slow one.
-$(BANK)/l2c_bank.lef: $(BANK)/place.odb
-	for corner in slow fast typical; do \
-	  $(call orfs,l2c_bank) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    L2C_CORNER=$$corner L2C_VIEWS=$(BANK) || exit 1; \
+bank_views = for corner in slow fast typical; do \
+	  $(call orfs,l2c_bank) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(2)_$$corner \
+	    L2C_CORNER=$$corner L2C_VIEWS=$(@D) L2C_ABSTRACT_DB=$(1) L2C_ABSTRACT_STAGE=$(2) || exit 1; \
 	done
+
+$(BANK)/l2c_bank.lef: $(BANK)/place.odb
+	$(call bank_views,$<,placed)
+
+$(BANK)/views/l2c_bank.lef: $(BANK)/final.odb
+	mkdir -p $(@D)
+	$(call bank_views,$<,routed)
+
+# The fast view must carry the fast corner's clock-to-output.
+$(BANK)/views/views.txt: $(BANK)/views/l2c_bank.lef
+	python3 scripts/check_views.py $(@D)/l2c_bank_slow.lib $(@D)/l2c_bank_typical.lib $(@D)/l2c_bank_fast.lib > $@.tmp \
+	  || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
 
 # l2c_slice, on the bank's abstract
 synth-slice: abstract-bank
@@ -55,6 +130,35 @@ synth-slice: abstract-bank
 place-slice: synth-slice
 	$(call orfs,l2c_slice) place
 	$(outputs) $(SLICE)/place_report.txt $(SLICE)/paths.txt $(SLICE)/place.png $(SLICE)/channels.txt
+
+cts-slice: place-slice
+	$(call orfs,l2c_slice) cts
+	$(outputs) $(SLICE)/clock_slow.txt $(SLICE)/clock_fast.txt
+
+route-slice: cts-slice
+	$(call orfs,l2c_slice) route
+
+final-slice: route-slice
+	$(call orfs,l2c_slice) finish
+	$(outputs) $(SLICE)/final.odb $(SLICE)/final.gds $(SLICE)/scan_chains.txt
+
+# clock arrivals at the top's flops, tag macros and bank pins, one corner a session
+$(SLICE)/clock_%.txt: $(call results,l2c_slice)/4_cts.odb
+	$(call orfs,l2c_slice) run RUN_SCRIPT=$(CURDIR)/flow/l2c_slice/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$* \
+	  L2C_CORNER=$* L2C_DB=$<
+	sed -n '/^clock arrivals/,$$p' $(call logs,l2c_slice)/clock_report_$*.log > $@
+
+$(SLICE)/final.odb: $(call results,l2c_slice)/6_final.odb
+	cp $< $@
+
+$(SLICE)/final.gds: $(call results,l2c_slice)/6_final.gds
+	cp $< $@
+
+# all 40 chains, the banks' as their pins, for the shift simulation
+$(SLICE)/scan_chains.txt: $(SLICE)/final.odb
+	L2C_ROOT=$(CURDIR) L2C_DB=$< L2C_CHAINS=$@ openroad -threads $(FLOW_THREADS) -no_splash -exit \
+	  $(CURDIR)/flow/l2c_slice/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 || { tail -25 $(@D)/scan_chains.log; exit 1; }
+	grep -e "^scan chains:" -e "^scan:" $(@D)/scan_chains.log
 
 # Channels between the banks may hold buffers and taps of the top, and no other cell.
 $(SLICE)/channels.txt: $(SLICE)/place.odb
@@ -92,13 +196,13 @@ $(foreach level,l2c_bank l2c_slice,$(eval $(call level_outputs,$(level))))
 # CI: the bank from RTL through placement at a fixed thread count, then the checks, without
 # the timing reports and pictures. The floorplan check must also fail on a copy of the DEF
 # with one data macro turned round.
-BANK_PLAN = --halo 2 --config flow/l2c_bank/config.mk --limits signoff/l2c_bank.limits.toml \
-	--lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+BANK_LEFS = $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(PLATFORM_LEF)/fakeram_256x128.lef
+BANK_PLAN = --halo 2 --config flow/l2c_bank/config.mk --limits signoff/l2c_bank.limits.toml --lef $(BANK_LEFS)
 ci-flow: FLOW_THREADS := 8
 ci-flow: synth-bank
 	$(call orfs,l2c_bank) place
-	$(outputs) $(BANK)/place.odb
+	$(outputs) $(BANK)/place.odb $(BANK)/utilization.txt
 	$(call orfs,l2c_bank) run RUN_SCRIPT=$(CURDIR)/flow/lib/ci_check.tcl RUN_LOG_NAME_STEM=ci_check \
 	  L2C_PLACED_DEF=$(BANK)/place.def
 	! grep -E "WARNING STA-[0-9]+.*(not found|matches nothing)" $(call logs,l2c_bank)/ci_check.log

@@ -168,11 +168,16 @@ def check(design_name, def_path, lef_paths, config_path, limits_path, halo):
     if open_enable:
         faults.append(f"scan: {len(open_enable)} scan flops with SE open, first {open_enable[0]}")
     # Until the chains are stitched, SI takes the flop's own QN and the scan ports are idle.
-    # Once they are, every scan input reaches an SI pin and every scan output a QN pin.
+    # Once they are, every scan input reaches an SI pin and every scan output a QN pin,
+    # through the port's buffer where it has one.
     scan_ports = [p for p in design["pins"] if p.startswith(("scan_in", "scan_out"))]
     ends = {}
     for port in scan_ports:
         pins = design["nets"].get(net_of.get(("PIN", port)), [])
+        buffers = [inst for inst, pin in pins if inst != "PIN" and design["components"].get(inst, ("",))[0].startswith("BUF")]
+        for buffer in buffers[:1]:
+            far_pin = "Y" if port.startswith("scan_in") else "A"
+            pins = design["nets"].get(net_of.get((buffer, far_pin)), [])
         ends[port] = {pin for inst, pin in pins if inst != "PIN"}
     if any(pins & {"SI", "QN"} for pins in ends.values()):
         unstitched = [port for port, pins in ends.items() if not pins & {"SI", "QN"}]

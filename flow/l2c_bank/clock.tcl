@@ -1,9 +1,50 @@
 # l2c_bank after the clock tree.
 # Port budgets count from the tree's mean arrival, so the SDC is read again once the tree exists,
 # and setup and hold are repaired against it here instead of in the stock tree step.
+source $::env(L2C_ROOT)/flow/lib/macro_clocks.tcl
+source $::env(L2C_ROOT)/flow/lib/clock_report.tcl
 set ::clock_tree_built 1
 read_sdc $::env(L2C_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+balance_register_tree clk
+attach_macro_clocks
+
+# once more, now that the mean arrival has moved
+read_sdc $::env(L2C_SDC)
+estimate_parasitics -placement
+report_clock_tree $::env(REPORTS_DIR)/4_clock_tree.txt
+
+# Setup is repaired with scan_en held low, as in functional mode. Its tree of some 15,000 pins
+# was built for slew and misses the functional period by over a nanosecond, which only the
+# 10 ns shift clock has to meet.
+repair_timing_helper -setup
+
+# The database is written ahead of the hold repair, to study what is left or start again from it.
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_setup.odb
+
+# SI pins are timed for hold whatever scan_en holds, and the repair's hold pass stalls on them
+# (26 ns of hold TNS left after 6,000 iterations). Most of them follow a hop between two clock
+# leaves, so the chains are first put in leaf order, and the SI pins that still miss get buffers.
+source $::env(L2C_ROOT)/flow/lib/scan_stitch.tcl
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend scan_inputs "scan_in\[$chain\]"
+  lappend scan_outputs "scan_out\[$chain\]"
+}
+restitch_scan_by_clock $scan_outputs
+check_scan_chains $scan_inputs $scan_outputs $::env(RESULTS_DIR)/4_1_scan_chains.txt
+estimate_parasitics -placement
+repair_scan_hold BUFx2_ASAP7_75t_L $::env(HOLD_SLACK_MARGIN) 10
+
+# The rest includes the data macro inputs, which want about 50 ps of hold behind a clock pin that
+# the register tree reaches late. The pass is bounded at 12% of the instances, and running into
+# the bound (RSZ-0060) leaves what is left to global route.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 12} message]} {
+  puts "hold repair stopped: $message"
+}
+
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_clock_tree $::env(REPORTS_DIR)/4_clock_tree_repaired.txt

@@ -3,8 +3,10 @@ export PLATFORM = asap7
 export DESIGN_NAME = l2c_bank
 export DESIGN_NICKNAME = l2c_bank
 
-# synthesis
-export VERILOG_FILES = $(L2C_RTL)
+# synthesis, on the bank's own files, so that a change in the top's RTL leaves the bank built
+BANK_RTL = l2c_pkg.sv l2c_clock_gate.sv l2c_data_ram.sv l2c_seg_array.sv l2c_rotate_select.sv \
+	l2c_seg_rotate.sv l2c_select_copy.sv l2c_decomp.sv l2c_comp.sv l2c_merge.sv l2c_bank_ctrl.sv l2c_bank.sv
+export VERILOG_FILES = $(addprefix $(L2C_ROOT)/rtl/,$(BANK_RTL))
 export SDC_FILE = $(L2C_ROOT)/constraints/l2c_bank.func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export SYNTH_HDL_FRONTEND = slang
@@ -32,13 +34,18 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # the typical corner, only for the bank's timing view
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Core of 202.824 x 205.2 um: 22,050 um2 of cells with scan and macros at 53%, and an
-# aspect that brings the slice to 1.2. The height and the 2.16 um margin are on the common
-# grid of rows and M4 tracks. Without a margin the edge rails lose their vias to the die boundary.
-export DIE_AREA = 0 0 207.144 209.52
-export CORE_AREA = 2.16 2.16 204.984 207.36
+# Core of 199.584 x 200.88 um. The netlist enters placement with 9,973 um2 of cells after the
+# scan swap and 11,236 um2 of macros, which need 40,017 um2 at the starting utilization of 53%.
+# The slice is two banks across with a 12 um channel and two banks up with bands of 35 and
+# 56 um, so a bank of 203.9 x 205.2 um keeps it at 1.2. The height and the 2.16 um margin are
+# on the common grid of rows and M4 tracks, and the width on that of sites and M3 tracks.
+# The floorplan fits 743 rows in the 200.88 um, so the rows cover 40,038 um2, at 52.97%.
+# Without a margin the edge rails lose their vias to the die boundary.
+export DIE_AREA = 0 0 203.904 205.2
+export CORE_AREA = 2.16 2.16 201.744 203.04
 export MACRO_PLACEMENT_TCL = $(L2C_ROOT)/flow/l2c_bank/floorplan.tcl
 export PRE_IO_PLACEMENT_TCL = $(L2C_ROOT)/flow/l2c_bank/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(L2C_ROOT)/flow/l2c_bank/scan.tcl
 export POST_RESIZE_TCL = $(L2C_ROOT)/flow/lib/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(L2C_ROOT)/flow/lib/post_place.tcl
 export PDN_TCL = $(L2C_ROOT)/flow/l2c_bank/pdn.tcl
@@ -55,7 +62,24 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export OR_SEED = 7
 export SKIP_REPORT_METRICS = 1
 
-# clock tree and later stages
+# Clock nets are estimated and routed on M5 and M6. The platform estimates clock wires at
+# 51 ohm/um, nearly three times M5's 19 ohm/um.
+export LAYER_PARASITICS_FILE = $(L2C_ROOT)/flow/lib/clock_rc.tcl
+export MIN_CLK_ROUTING_LAYER = M5
+
+# clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(L2C_ROOT)/flow/l2c_bank/clock_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(L2C_ROOT)/flow/l2c_bank/clock.tcl
 export L2C_SDC = $(SDC_FILE)
+
+# Timing repair after the tree and at global route, at both corners. The hold margin covers
+# the difference between the flow's parasitics and sign-off's extraction, and the top's
+# flat timing, which reads hold inside a block a few ps worse.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# routing and the final database
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export GDS_ALLOW_EMPTY = fakeram_256x128

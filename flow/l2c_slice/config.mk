@@ -33,12 +33,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(BANK_VIEWS)/l2c_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(BANK_VIEWS)/l2c_bank_fast.lib
 
-# Outline from the bank's 207.144 x 209.52 um: across, two banks and an 11.976 um channel;
+# Outline from the bank's 203.904 x 205.2 um: across, two banks and an 11.952 um channel;
 # up, a 34.56 um south band, two bank rows with a 10.8 um channel and a 56.16 um north band.
-# With a 2.16 um margin that is 430.584 x 524.88 um, at an aspect of 1.22.
+# With a 2.16 um margin that is 424.104 x 516.24 um, at an aspect of 1.22.
 # The north band is 10.8 um taller than planned, so the tag pipeline fits beside its macros.
-export DIE_AREA = 0 0 430.584 524.88
-export CORE_AREA = 2.16 2.16 428.424 522.72
+export DIE_AREA = 0 0 424.104 516.24
+export CORE_AREA = 2.16 2.16 421.944 514.08
 export MACRO_PLACEMENT_TCL = $(L2C_ROOT)/flow/l2c_slice/floorplan.tcl
 export PRE_IO_PLACEMENT_TCL = $(L2C_ROOT)/flow/l2c_slice/pins.tcl
 export POST_RESIZE_TCL = $(L2C_ROOT)/flow/lib/scan_enable.tcl

@@ -1,5 +1,6 @@
 # Pictures of a placed level: macros, pins and the placement density, then the RUDY congestion map.
 # Cells are too small to draw at this size, so the density map shows where they went.
+# A routed level gets one picture of its wiring.
 
 proc save_views {} {
   gui::fit
@@ -13,6 +14,14 @@ proc save_views {} {
   # about 520 pixels across, to keep the file small
   set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
   set resolution [expr {$width / 520.0}]
+
+  # A routed level is drawn as its wiring, without heat maps.
+  if {[info exists ::env(L2C_PICTURE_ROUTED)]} {
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Shape Types/*" visible true
+    save_image -resolution $resolution $::env(L2C_PICTURE)
+    return
+  }
   gui::set_heatmap Placement GridX 4
   gui::set_heatmap Placement GridY 4
   gui::set_display_controls "Heat Maps/Placement Density" visible true
