@@ -74,8 +74,8 @@ Open, with what limits each:
   350, with 104 ps of spread, and scan hops across clock leaves took some
   12,300 hold buffers. The slice's trial tree misses 595 ps and 80 ps.
 - Routing, GDS, views of the routed bank, and every layout and timing
-  sign-off check at both levels. No full `signoff run` has been made, so
-  signoff/pending lists nothing yet.
+  sign-off check at both levels. No full `signoff run` has been made.
+  signoff/pending lists the misses that the flow has measured so far.
 - The project's own sign-off scripts (`make flat-sta clock-report cell-mix
   ir-sum`, doc/signoff.rst) are written and seen to fail on bad inputs, but
   have not run on routed inputs.
@@ -110,8 +110,10 @@ both levels.
 | `make cases` | regenerates tests/cases and fails if they differ |
 | `make xcheck` | four-state reset check of the slice RTL in Icarus |
 | `make scan-sim` | scan shift simulation of a gate netlist against its chain list |
-| `make synth-bank place-bank abstract-bank` | the bank through placement and its abstract |
-| `make synth-slice place-slice` | the slice on the bank's abstract |
+| `make synth-bank place-bank abstract-bank` | the bank through placement and its trial views |
+| `make cts-bank route-bank final-bank views-bank` | the bank's clock tree, routing, GDS and routed views |
+| `make synth-slice place-slice` | the slice on the bank's trial views |
+| `make cts-slice route-slice final-slice` | the slice's clock tree, routing and GDS |
 | `make flat-sta clock-report cell-mix ir-sum` | the project's own checks on the sign-off runs' outputs |
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
