@@ -14,9 +14,11 @@ the runs stand.
 Core size
 ---------
 
-The specification starts a partition at 53% utilization, counted as the cell
-area of the netlist after the scan swap, macros included, over the core, before
-any buffering. ``scripts/check_utilization.py`` measures it on the DEF of the
+A partition starts at 53% utilization. Here it is counted as OpenROAD's
+floorplan counts it: the cell area of the netlist after the scan swap, macros
+included, over the core, before any buffering. The plan's sizing counted the
+cells alone against the area outside the macros, and by that measure the core
+chosen below starts at 35% (see the specification's measured sizes). ``scripts/check_utilization.py`` measures it on the DEF of the
 floorplan database and fails above the limit. On the old core of 202.824 x
 205.2 um the netlist of 9,973 um2 of cells and 11,236 um2 of macros stood at
 51.03%, so the core was made smaller.
