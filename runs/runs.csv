@@ -37,3 +37,4 @@ slice_place_13,3_6 repair after placement (ORFS place_repair_timing),-5.0,-0.011
 slice_place_14,3_5 detailed placement with setup repair in the hook,-5.0,-0.011,-8.9 ideal clock,GPL 0.10 reached; routability loop off,not run,,83 of the core with banks,57971,RTL a956aa8; the flow's own repair after detailed placement; channel check clean; trial bank views
 bank_route_6,5_1 global route (stopped in overflow removal),,,,overflow 27863 over 10662 gcells at extra iteration 25,not run,,,,database of bank_route_5; pin access 696 s; hot in the west strip and the middle; second round with the NDR of 38 clock nets dropped stopped
 bank_route_7,5_1 global route trials (one round each),,,,22110 with clock nets on M2 to M6 against 27646 on M5 to M6 (M4 14873 and 17664),not run,,,,layer adjustment 0.15 for 30 iterations did no better; most overflow is horizontal on M4
+slice_place_15,3_5 detailed placement with setup repair in the hook,-0.3,-0.0003,-2.2 ideal clock,GPL 0.10 reached; routability loop off,not run,,83 of the core with banks,60159,RTL a956aa8; flow 2cc9689; die 424.104 x 516.24 um on trial views of the resized bank (bank_route_0); column channel 11.904 um; channel check clean

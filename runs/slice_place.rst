@@ -488,9 +488,21 @@ repaired before the tree.
      - -8.9
      - 57,971
      - 11.7%
+   * - 15
+     - ``a956aa8``
+     - -0.3
+     - -0.0003
+     - -2.2
+     - 60,159
+     - 11.0%
+
+Run 15 places the flow of commit ``2cc9689`` on trial views of the resized
+bank (203.904 x 205.2 um, the placement of ``bank_route_0``, ideal clock),
+so the die is 424.104 x 516.24 um, with an 11.904 um column channel. Its only
+failing path is the reset pin to the writeback valid, by 0.3 ps.
 
 Runs 11 to 14 used the trial bank views of run 10 (bank run 2, ideal clock),
-so these are estimates. Each passed the channel check (buffers and taps
+and run 15 those of ``bank_route_0``, so all these figures are estimates. Each passed the channel check (buffers and taps
 only in the channels). Synthesis of the top on commit ``a956aa8`` gives
 44,270 cells, each bank and tag macro counted as one (run 13): the tag
 pipeline 22,921, the response merge 6,759, configuration 4,562, the memory

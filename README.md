@@ -9,7 +9,7 @@ ASAP7 at 943 ps, with 41 SRAM macros, and implemented with OpenROAD.
 
 ![l2c_slice after placement](runs/l2c_slice_place.png)
 
-The slice after detailed placement (run `slice_place_14`), colored by cell
+The slice after detailed placement (run `slice_place_15`), colored by cell
 density: the four banks two by two, the nine tag macros in the north band,
 and the top's logic in the north and south bands, with only repeaters and
 taps in the channels between the banks.
@@ -23,7 +23,7 @@ levels place within 47 ps of the clock at SS with ideal clocks, with scan
 chains stitched by location. The bank has a clock tree that misses its
 insertion and skew limits. The top does not route yet on its floorplan. No
 GDS and no full `signoff run` exists. Figures below come from commit
-`a956aa8` (RTL and testbench) and the flow of commit `cf3c585`; each run
+`a956aa8` (RTL and testbench) and the flow of commit `2cc9689`; each run
 record names its RTL.
 
 Targets
@@ -39,11 +39,11 @@ Targets
 | bank cells at synthesis | plan 26,000, size limit 78,000 | 66,713 (`LANES` = 4) | `bank_route_0` | within the limit, over the plan |
 | top cells at synthesis | plan 16,000, size limit 48,000 | 44,270 | `slice_place_13` | within the limit, over the plan |
 | bank placed WNS at SS, ideal clocks | no worse than -47 ps at this stage | -45.4 ps (TNS -0.156 ns) | `bank_route_0` | met for this stage |
-| slice placed WNS at SS, ideal clocks | no worse than -47 ps at this stage | -5.0 ps (TNS -0.011 ns), estimate on trial bank views | `slice_place_14` | met for this stage |
-| bank starting utilization | 53% | 52.97% (core 199.584 x 200.88 um) | `bank_route_0` | met |
-| channels between banks | at most 12 um, repeaters and clock buffers only | 11.93 and 10.8 um, buffers and taps only | `slice_place_14` | met on the trial outline |
-| slice outline aspect | about 1.2 | 1.22 (430.6 x 524.9 um) on the older bank outline | `slice_place_14` | trial; outline open |
-| SLVT share | at most 28% of cells per level | bank 9.2%, top 11.7% | `bank_route_0`, `slice_place_14` | met at placement |
+| slice placed WNS at SS, ideal clocks | no worse than -47 ps at this stage | -0.3 ps (TNS -0.0003 ns), estimate on trial bank views | `slice_place_15` | met for this stage |
+| bank starting utilization | 53% | 52.97% with the macros counted (core 199.584 x 200.88 um); 35% counting the cells against the area outside the macros, as the plan's sizing did | `bank_route_0` | met by the first measure; the measure is decided at RTL freeze |
+| channels between banks | at most 12 um, repeaters and clock buffers only | 11.904 and 10.8 um, buffers and taps only | `slice_place_15` | met on the trial outline |
+| slice outline aspect | about 1.2 | 1.22 (424.1 x 516.2 um) | `slice_place_15` | trial; outline open |
+| SLVT share | at most 28% of cells per level | bank 9.2%, top 11.0% | `bank_route_0`, `slice_place_15` | met at placement |
 | bank clock insertion | at most 350 ps | about 432 ps mean, 404 to 507 ps late arrivals at SS | `bank_route_5` | open |
 | bank clock skew | at most 80 ps | 104 ps | `bank_route_5` | open |
 | slice clock insertion and skew | 595 ps, 80 ps, 100 ps across | top flops 560 to 730 ps, spread 171 ps, estimate on trial views | `slice_route_6` | open |
