@@ -90,8 +90,11 @@ specification*, and each finding is covered by a testbench run
      - Banks stand two by two, each about 166 by 172 um, with four macro
        columns of two whose pins face two logic strips. The top reaches the
        far row over the near one on M7.
-     - Bank placement and global route with its congestion map
-       (``runs/bank_place.rst``), and the slice's (``runs/slice_place.rst``)
+     - Bank placement (``bank_route_0``) and global route (``bank_route_6``
+       and ``bank_route_7``, ``runs/bank_route.rst``). Open: global route does
+       not converge. Its overflow is mostly horizontal on M4 in the west strip
+       and the middle, where the byte clock gates of ``l2c_merge`` and the hold
+       and scan buffers added after the tree sit, at 46% average track use.
    * - R8
      - The north band was sized for 600 horizontal wires but carries about
        1,200 (write data, returns and commands), and the tag macros block M1
