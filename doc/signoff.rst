@@ -141,9 +141,11 @@ are not macros, which leaves out taps, fillers and decaps. SLVT cells are
 those whose master ends in ``_SL``.
 
 Hold buffers are found by name. ``repair_timing -hold`` names each buffer it
-inserts ``holdN``, and no script of the flow inserts hold buffers otherwise. A
-script that does must name them alike. Their area is taken as a share of the
-cell area as defined above.
+inserts ``holdN``, and the bank's pass in front of the scan SI pins
+(``repair_scan_hold`` in ``flow/lib/scan_stitch.tcl``) names its own
+``hold_scanN``. No other script of the flow inserts hold buffers, and one that
+does must use one of these names. Their area is taken as a share of the cell
+area as defined above.
 
 Flat IR drop
 ------------
@@ -154,6 +156,85 @@ supply. ``scripts/ir_sum.py`` adds the bank's figure and the top's for each
 rail and compares the sum with 3%. The bank's own limit of 0.5% and the top's
 2.5% are shares of that. A rail that is missing from either report fails the
 check.
+
+Scan shift simulation
+---------------------
+
+``signoff`` doesn't trace scan chains, so ``scripts/scan_sim.py`` shifts them
+in a gate-level simulation. Its input is a netlist and the chain list that the
+flow traces on the final database, from each ``scan_in`` port through buffers
+and inverters to the ``scan_out`` port. Each row of the list gives the chain,
+the position, the flop and the parity, which is the number of inversions
+between the ``scan_in`` port and that flop's SI pin, mod 2. SDFH has only a QN
+output, so the parity alternates along a chain.
+
+The script writes the kit's cells as Verilog from the Liberty functions, takes
+the SRAM models that the sign-off configuration names, and builds a Verilator
+bench that holds ``scan_en`` high and drives every chain at once. Each chain
+gets a stream of its own: alternating bits, then a pseudo-random run, then zeros
+with a single one placed at a different cycle for each chain. The check passes
+when every ``scan_out`` gives back what went in after exactly the listed number
+of flops and with the listed parity, and when every listed flop holds the bit
+that the list predicts at 13 sampled cycles. A chain that is too short or too
+long, crossed with another, or inverted once too often fails, and the script
+prints the length and parity that fit what came out.
+
+The slice's list names a bank pin (``u_bank0/scan_in[0]``) where a chain runs
+through a bank, and counts parity from the bank's ``scan_out`` pin after it.
+The script takes the bank's part of the chain from the bank's own list, so the
+slice's bench holds both netlists. ``make scan-sim`` takes its inputs from the
+variables below, and ``make signoff`` sets them as the table shows. Left at
+their defaults, they give the bank's placed database, written out as a
+netlist, with the chain list of placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Bank
+     - Slice
+   * - ``SCAN_TOP``
+     - ``l2c_bank`` (the default)
+     - ``l2c_slice``
+   * - ``SCAN_NETLIST``
+     - ``build/signoff/l2c_bank/layout/final.v``
+     - ``build/signoff/l2c_slice/layout/final.v`` and the bank's
+   * - ``SCAN_CHAINS``
+     - ``build/l2c_bank/scan_chains.txt``
+     - ``build/l2c_slice/scan_chains.txt``
+   * - ``SCAN_BLOCKS``
+     - empty
+     - ``l2c_bank=build/l2c_bank/scan_chains.txt``
+   * - ``SCAN_OUT``
+     - ``build/own_checks/scan_l2c_bank``
+     - ``build/own_checks/scan_l2c_slice``
+
+On the bank's clock-tree database, with 14,597 flops in eight chains, a run
+took 5 minutes and 1.4 GB at two threads, most of it in the Verilator build.
+The slice on its placement, with the four banks' netlists and 67,218 flops in
+40 chains, took 17 minutes and 4.1 GB at one thread (``SCAN_THREADS``).
+
+A missing or unparsed list, a listed flop or port that the netlist lacks, a
+cell with no Liberty function or model, a failed build and a simulation that
+ends early all fail the check.
+
+Full sign-off run
+-----------------
+
+``make signoff`` builds both levels from a clean checkout and then runs every
+check. The bank goes to GDS and its routed views first (``final-bank
+views-bank``), then the slice (``final-slice``). The checks follow one at a
+time, in this order: ``signoff run`` of the bank, ``signoff run`` of the slice,
+``flat-sta``, ``clock-report``, ``cell-mix``, ``ir-sum``, and the scan shift
+simulation of the bank and of the slice on the netlists that the sign-off runs
+wrote (``scan-sim-bank``, ``scan-sim-slice``). The bank's run comes first
+because the slice's ``levels`` check reads it.
+
+A failing flow step stops the target. A failing check doesn't stop the checks
+after it, because each of them fails by itself on an input that is missing,
+but make still ends with an error and names each target that failed.
+``SIGNOFF_JOBS`` (8) sets the cores of each ``signoff run``. The target is not
+part of CI.
 
 Status
 ------

@@ -9,8 +9,9 @@ set hold [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   dict incr count $master
-  # Hold repair names its buffers holdN, under the instance's module path if it has one.
-  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} { dict incr hold $master }
+  # Hold repair names its buffers holdN, under the instance's module path if it has one,
+  # and the flow's scan hold pass names its own hold_scanN.
+  if {[regexp {(^|/)hold(_scan)?[0-9]+$} [$inst getName]]} { dict incr hold $master }
 }
 
 dict for {master number} $count {

@@ -19,13 +19,21 @@ MARGIN = 16
 
 # Chain list: one row per position, "chain position name parity". Position 0
 # is the scan input port, the last position the scan output port, and the
-# parity counts the inversions from the input port to that point.
-def read_chains(path):
+# parity counts the inversions from the input port to that point. The slice's
+# list starts at the first stop after the port, whose chain number it is, and
+# names a bank's scan_in pin where the chain runs through the bank; rows
+# behind a bank count parity from the bank's scan_out pin.
+HEADER = ["chain", "order", "instance", "parity"]
+
+
+def read_rows(path):
     chains = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split()
+        if fields == HEADER and not chains:
+            continue
         if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit() or fields[3] not in ("0", "1"):
             raise ValueError(f"{path}:{number}: not 'chain position instance parity': {line}")
         chain, position = int(fields[0]), int(fields[1])
@@ -33,9 +41,42 @@ def read_chains(path):
         if position != len(rows):
             raise ValueError(f"{path}:{number}: chain {chain} position {position} out of order")
         rows.append((fields[2], int(fields[3])))
+    if not chains:
+        raise ValueError(f"{path}: no chain")
+    return chains
+
+
+# Rows become (name, parity, scope), where scope is the block instance that
+# holds the flop, or empty at the top.
+def read_chains(path, blocks=None, placed=None):
+    chains = {}
+    for chain, rows in read_rows(path).items():
+        if not rows[0][0].startswith("scan_in"):
+            rows.insert(0, (f"scan_in[{chain}]", 0))
+        listed, offset = [], 0
+        for index, (name, parity) in enumerate(rows):
+            pin = re.fullmatch(r"(\w+)/(scan_in\[(\d+)\])", name)
+            if not pin or index == 0:
+                listed.append((name, parity ^ offset, ""))
+                continue
+            instance, port = pin.group(1), int(pin.group(3))
+            module = (placed or {}).get(instance)
+            if module not in (blocks or {}):
+                raise ValueError(f"{path}: chain {chain} runs through {name}, and no chain list is given "
+                                 f"for {instance} (module {module})")
+            inner = blocks[module].get(port)
+            if inner is None:
+                raise ValueError(f"{path}: the chain list of {module} has no chain {port}")
+            entry = parity ^ offset
+            listed += [(flop, entry ^ inner_parity, instance) for flop, inner_parity, _ in inner[1:-1]]
+            offset = entry ^ inner[-1][1]
+        chains[chain] = listed
     for chain, rows in chains.items():
         if len(rows) < 3 or rows[0][1] != 0:
             raise ValueError(f"{path}: chain {chain} has no flop, or its input parity is not 0")
+        for name, _, scope in (rows[0], rows[-1]):
+            if scope or not name.startswith(("scan_in", "scan_out")):
+                raise ValueError(f"{path}: chain {chain} does not run from a scan_in to a scan_out port")
     return chains
 
 
@@ -51,6 +92,7 @@ def read_netlist(paths, top):
     cells = set()
     connected = set()
     instances = set()
+    placed = {}
     modules = set()
     ports = None
     for path in paths:
@@ -58,7 +100,9 @@ def read_netlist(paths, top):
         modules |= set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
         cells |= set(re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", text, re.M))
         connected |= set(re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(\s*\.", text, re.M))
-        instances |= set(re.findall(r"^\s*\w+\s+\\?(\S+)\s*\(", text, re.M))
+        for cell, instance in re.findall(r"^\s*(\w+)\s+\\?(\S+)\s*\(", text, re.M):
+            instances.add(instance)
+            placed.setdefault(instance, cell)
         match = re.search(r"^\s*module\s+" + top + r"\b(.*?)^\s*endmodule", text, re.M | re.S)
         if match:
             ports = {}
@@ -69,7 +113,7 @@ def read_netlist(paths, top):
     cells -= {"module", "input", "output", "wire", "assign", "endmodule", "inout", "reg"}
     if ports is None:
         raise ValueError(f"no module {top} in the netlist")
-    return cells, cells - connected, ports, instances
+    return cells, cells - connected, ports, instances, placed
 
 
 # Liberty models of the cells, without timing
@@ -221,7 +265,8 @@ def write_bench(out, top, ports, chains, clock, scan_enable, schedule):
     # the QN of every listed flop, last position first
     for chain in order:
         flops = chains[chain][1:-1]
-        taps = ",\n    ".join(f"dut.{verilog_name(name)}.QN" for name, _ in reversed(flops))
+        taps = ",\n    ".join(f"dut.{scope + '.' if scope else ''}{verilog_name(name)}.QN"
+                               for name, _, scope in reversed(flops))
         lines.append(f"  wire [{len(flops)}:1] chain{chain} = {{\n    {taps}}};")
 
     inputs = [name for name, (direction, _) in ports.items() if direction == "input"]
@@ -277,10 +322,10 @@ def judge_output(chain, rows, seen, schedule):
 def judge_flops(chain, rows, snapshots, schedule):
     wrong = []
     for cycle, bits in sorted(snapshots.items()):
-        for position, (name, parity) in enumerate(rows[1:-1], 1):
+        for position, (name, parity, scope) in enumerate(rows[1:-1], 1):
             expected = 1 ^ parity ^ schedule.input(chain, cycle - position)
             if bits[len(bits) - position] != str(expected):
-                wrong.append((position, name, cycle))
+                wrong.append((position, f"{scope}/{name}" if scope else name, cycle))
     if wrong:
         shown = ", ".join(f"{name} (position {position}, cycle {cycle})" for position, name, cycle in wrong[:3])
         print(f"scan-sim: chain {chain}: {len(wrong)} flop readings differ from the list, first {shown}")
@@ -294,6 +339,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", action="append", required=True, help="gate netlist (repeat for hardened blocks)")
     parser.add_argument("--chains", required=True, help="chain list of the top")
+    parser.add_argument("--block", action="append", default=[], metavar="MODULE=CHAINS",
+                        help="chain list of a hardened block that the top's chains run through")
     parser.add_argument("--top", required=True)
     parser.add_argument("--config", required=True, help="sign-off configuration, for the macro models")
     parser.add_argument("--clock", default="clk")
@@ -306,9 +353,13 @@ def main():
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
     try:
-        chains = read_chains(pathlib.Path(args.chains))
         netlists = [pathlib.Path(path).resolve() for path in args.netlist]
-        cells, physical, ports, instances = read_netlist(netlists, args.top)
+        cells, physical, ports, instances, placed = read_netlist(netlists, args.top)
+        blocks = {}
+        for entry in args.block:
+            module, _, path = entry.partition("=")
+            blocks[module] = read_chains(pathlib.Path(path))
+        chains = read_chains(pathlib.Path(args.chains), blocks, placed)
         config = tomllib.loads((ROOT / args.config).read_text())
         models = {macro["name"]: [ROOT / path for path in macro.get("model", [])] for macro in config.get("macro", [])}
         others = write_cell_models(cells, physical, out / "cells.v")
@@ -317,7 +368,7 @@ def main():
             if not models.get(cell):
                 raise ValueError(f"cell {cell} is neither in the kit's Liberty nor a macro with a model")
             macro_files += models[cell]
-        for _, rows in chains.items():
+        for rows in chains.values():
             for name in (rows[0][0], rows[-1][0]):
                 if port_bit(name)[0] not in ports:
                     raise ValueError(f"chain port {name} is not a port of {args.top}")
@@ -325,7 +376,7 @@ def main():
         print(f"scan-sim: FAIL, {error}")
         return 1
 
-    missing = [name for rows in chains.values() for name, _ in rows[1:-1] if name.replace("\\", "") not in instances]
+    missing = [name for rows in chains.values() for name, *_ in rows[1:-1] if name.replace("\\", "") not in instances]
     if missing:
         print(f"scan-sim: FAIL, {len(missing)} listed flops are not in the netlist, first {missing[0]}")
         return 1
