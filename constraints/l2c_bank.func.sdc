@@ -34,6 +34,9 @@ set_load 4 $outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 400 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# Each input is launched by a top register, whose clock-to-output at FF is at least 22 ps
+# (SDFHx1 in SLVT, smallest load, early derate), so inputs hold for 20 ps after the mean arrival.
+# Flat timing checks the real pairs across the boundary.
+set_input_delay {*}$outside -min 20 $inputs
 set_output_delay {*}$outside -max 400 $outputs
 set_output_delay {*}$outside -min 0 $outputs

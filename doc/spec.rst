@@ -987,7 +987,7 @@ arrival at the registers of the bank.
      - Left for the bank
    * - all data ports
      - ``func``
-     - 0.0 ns, 0.40 ns
+     - 0.02 ns, 0.40 ns
      - 0.0 ns, 0.40 ns
      - 513 ps in, 513 ps out
    * - all ports
@@ -999,10 +999,13 @@ arrival at the registers of the bank.
 The maximum delays leave the top about 35 ps on inputs and 40 ps on
 outputs above the estimates. What is left for the bank is the period less the
 budget and 30 ps of setup uncertainty, against about 100 ps that a pin
-buffer, a short wire and a register need. The minimum is 0.0 ns on both sides
-because the near row sits right against the north band, where the top's
-fastest path has almost no wire. Each level therefore closes hold at its
-boundary registers for data that changes at the mean clock arrival.
+buffer, a short wire and a register need. The near row sits right against
+the north band, where the top's fastest path has almost no wire, so the
+input minimum is only the clock-to-output of the launching register: 22 ps
+for an ``SDFHx1`` in SLVT at FF with the smallest load and the early derate,
+taken as 0.02 ns. Outputs keep a minimum of 0.0 ns. Each level therefore
+closes hold at its boundary registers against these minimums, and flat
+timing checks the real pairs across the boundary.
 
 Sizes and margins
 -----------------

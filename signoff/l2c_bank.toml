@@ -19,11 +19,12 @@ sdc = ["constraints/l2c_bank.shift.sdc"]
 # Partition budgets: every input comes from a top register and is taken
 # into a bank register at once, and every output leaves a bank register.
 # 0.40 ns covers the top's clock-to-output and its flight across a bank and
-# a channel, and leaves the bank 0.5 ns for its own short port paths.
+# a channel, and leaves the bank 0.5 ns for its own short port paths. An input
+# holds for 0.02 ns, the fastest clock-to-output of that top register at FF.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.40]
+input_ns = [0.02, 0.40]
 output_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
@@ -46,6 +47,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# The flow's synthesis runs Yosys's fsm pass, which recodes these registers, so none
+# in the netlist holds the RTL's encoding and the rtl check can't pair them.
+[[retimed]]
+registers = ["u_ctrl.engine_state", "u_ctrl.queue_count", "u_ctrl.queue_read", "u_comp.fallback_q"]
+reason = "Yosys's fsm pass recodes engine_state from three bits to six one-hot flops, and the queue counters and the fallback code in place"
 
 # The bank is tested where it stands, in the slice around it
 [[macro]]
