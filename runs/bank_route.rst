@@ -3,13 +3,15 @@ l2c_bank from placement towards routing
 
 These runs took the bank of commit 06e4481 (66,713 cells at synthesis, the
 netlist of ``bank_place_5``) through a resized floorplan, scan stitching, the
-clock tree and global routing, with ``make`` targets of ``mk/flow.mk`` at six
-threads and ``OR_SEED`` = 7. Figures are at SS with 5% OCV unless noted, on
+clock tree, global routing and into detailed routing, with ``make`` targets of
+``mk/flow.mk`` and ``OR_SEED`` = 7, at six threads up to the clock tree and at
+eight from global routing on. Figures are at SS with 5% OCV unless noted, on
 placement parasitics up to the clock tree and on global routes after it. The
 data macros rest on their typical-only view with a 10% derate, so every slack
-that involves them is an estimate. Detailed routing, the GDS, the views of the
-routed bank and the sign-off run were not reached; the last section says where
-the runs stand.
+that involves them is an estimate. Runs 0 to 7 stopped at global routing. Run
+8 routed globally without overflow and went on into detailed routing, but its
+timing on the routes is far from met. The GDS, the views of the routed bank and
+the sign-off run were not reached; the last section says where the runs stand.
 
 Core size
 ---------
@@ -453,20 +455,298 @@ clock leaves use M2 to M6, take the windowed leaf order for the chains (about
 that the macro inputs need fewer hold buffers, then judge global routing again
 before any change to the floorplan.
 
+Run 8: a faster tree, and routes without overflow
+-------------------------------------------------
+
+Run 8 started again from the placement of ``bank_route_0`` and ran the tree
+step of ``make cts-bank`` in one session, at six threads, and the global-route
+step at eight. The changes below went in together.
+
+The clock gates are swapped to their SLVT cells before the tree
+(``flow/l2c_bank/clock_pre.tcl``), and the tree is built of SLVT buffers,
+``BUFx12f`` and ``BUFx16f`` with a ``BUFx24`` root. Two trials on the placed
+bank, without repair, compared the builder's own clustering with larger
+clusters. The larger ones took a level off both the gates' tree and the trees
+under the gates, and went into ``CTS_ARGS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clustering (flops, um; gates, um)
+     - Clock buffers
+     - Flop latency, late, mean
+     - First to last
+     - 5% to 95%
+   * - builder's own, SLVT
+     - 2,652
+     - 433 ps
+     - 374 to 477 ps
+     - 407 to 462 ps
+   * - 30 over 80; 12 over 60, SLVT
+     - 2,124
+     - 390 ps
+     - 339 to 452 ps
+     - 357 to 428 ps
+
+The data macros now get a clock buffer each, beside their clock pin, fed from
+the ungated tree net whose arrival plus the buffer comes nearest a target ahead
+of the mean flop (``hang_macros_on_tree`` in ``flow/lib/macro_clocks.tcl``).
+The offset was chosen from run 5's database after setup repair, counting each
+macro input's slack from the mean flop rather than from the macro's own late
+clock. The tightest setup was 17 ps (``ce_in`` of ``g_column[0].u_high``), and
+the worst hold -18 ps (``wd_in`` of ``g_column[2].u_high``). An offset of 50 to
+70 ps would have broken setup on ``ce_in`` by 33 to 53 ps, so we took 30 ps
+(``L2C_MACRO_CLOCK_OFFSET``), which clears hold with the 10 ps margin. Seven
+macros came within 5 ps of the target of 360.0 ps. ``g_column[3].u_low`` came
+at 414.5 ps, since no earlier tap lay within 60 um of its pin.
+
+The chains are now put in leaf order inside windows of 128 placed flops, each
+next flop the nearest one left::
+
+    restitch_scan_by_clock: clock leaf changes along the chains from 11017 to 3661
+    restitch_scan_by_clock: hops from flop to flop 24.3 mm before, 44.8 mm after
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, placement parasitics, 5% derates)
+     - Run 5
+     - Run 8
+     - Limit
+   * - flop latency, midway between early and late, mean
+     - 432 ps
+     - 362.8 ps
+     - 350 ps
+   * - flop latency, late, first to last
+     - 404 to 507 ps (104 ps)
+     - 339.3 to 455.2 ps (116 ps)
+     - 80 ps
+   * - flop latency, late, 5% to 95%
+     - 431 to 492 ps
+     - 357.3 to 427.5 ps
+     -
+   * - data macro clock pins, late
+     - 462 to 525 ps
+     - 355.7 to 414.5 ps
+     - 350 ps
+   * - setup after repair
+     - +5.1 ps
+     - -14.9 ps (2 endpoints)
+     -
+   * - SI pins under 10 ps, buffers given
+     - 780, 2,259
+     - 1,151, 3,836
+     -
+   * - stock hold pass
+     - 10,028 buffers, RSZ-0060
+     - 8,802 buffers, converged at +10.0 ps
+     -
+   * - cells, cell area, SLVT
+     - 89,168, 12,978 um2, 8.4%
+     - 87,573, 13,097 um2, 11.2%
+     - SLVT under 28%
+   * - cells named as hold buffers
+     - 8,207, 598 um2 (4.6%)
+     - 11,062, 806 um2 (6.2%)
+     - 10% of cell area
+
+Insertion came down by 70 ps but still misses 350 ps, and the spread of the
+flops grew. The early end is the 576 flops under ``u_merge/u_wdata_gate`` (345
+ps on average) and the late end 512 byte gates of the merge and one ungated
+leaf (441 to 455 ps). The tree builder splits each byte gate's eight flops
+over two leaf buffers, and the gates' own arrivals spread over 95 ps. More hold
+buffers went to the SI pins than in run 5, because windows keep fewer hops
+inside one leaf.
+
+At TT the tree trial showed 54 register clock pins over the 60 ps slew limit,
+worst 123.8 ps on ``g_column[2].low_q[127]``. All of them hang on three leaf
+nets whose flops span 160 to 172 um. The hook before global routing
+(``flow/l2c_bank/route_pre.tcl``) now cuts every leaf whose flops span more
+than 80 um into parts and gives each part a copy of the leaf buffer
+(``flow/lib/clock_leaves.tcl``). In run 8 that was 13 leaves and 24 copies. A
+first version added a buffer level under the old leaf buffer instead, and made
+``clkbuf_leaf_57_clk_regs`` 107.5 ps slow, which cost setup on ``u_decomp``.
+
+Global route, run 8
+-------------------
+
+Global routing took six tries on the same tree database. Each one was stopped
+as soon as its figures showed the cause. In the table of runs the tree is
+``bank_route_8``, tries a to e are ``bank_route_9``, and try f with its
+detailed route is ``bank_route_10``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Change
+     - Tracks over (gcells), by extra iteration
+     - Outcome
+   * - a
+     - as run 6
+     - 91,326 (10,151) at 5, 28,635 (10,092) at 10
+     - stopped; 15,821 of it in 86 gcells on clock nets
+   * - b
+     - clock nets without non-default rules, on M2 to M6
+     - 10,463 (7,340) at 5, 7,027 (5,856) at 10
+     - stopped; all over the two middle macro columns
+   * - c
+     - M6 adjustment 0.10
+     - 1,604 at 5, 881 at 10, 709 at 15, 708 at 20
+     - stopped; stalled at x 100 to 120 um, y 0 to 20 um
+   * - d
+     - south pins spread over the strips
+     - 702 at 5, 146 at 10, 0 at 12
+     - converged; setup repair stuck at -378.7 ps
+   * - e
+     - leaf copies in place of a leaf level; hold repair only
+     - 649 at 5, 108 at 10, 0 at 13
+     - converged; hold repair read -750.1 ps, stopped
+   * - f
+     - slew and capacitance repair only
+     - 649 at 5, 108 at 10, 0 at 13
+     - converged; database written, setup -864.1 ps and hold -750.1 ps
+
+In try a, 86 gcells showed about 200 tracks of use against 7 to 21, each on
+clock nets such as
+``clknet_0_u_merge\/g_write_slot\[1\].g_byte\[17\].byte_clk``. The tree
+builder gives the root net of each tree a double-spacing rule, and 1,093 nets
+carried one, 512 of them under the merge's byte gates. Run 6 had 62 such gcells
+left at its 25th iteration (11,493 of its 27,863 tracks), so they never clear.
+The hook takes every clock net off its rule.
+
+The floorplan step writes the clock layers into the database, so a new
+``MIN_CLK_ROUTING_LAYER`` does not reach a database placed before it, and try a
+still held the clock nets to M5 and M6. The hook now sets the clock layers
+itself.
+
+Over the middle macro columns, which abut, M6 is the only horizontal layer.
+With the platform's adjustment of 0.25 and the M6 straps, a gcell there keeps
+6 tracks, and every gcell over after try b's tenth iteration lay at x 80 to
+120 um. M6 is now adjusted by 0.10. In try c what stayed over sat by the south
+edge under ``g_column[2]``, where 163 fill and write-back pins lay under the
+middle macros. Of the nets listed in those gcells, 1,400 were ``wb_data``. The
+hook spreads ``fill_*`` over the west strip and ``wb_*`` over the east strip,
+on M5 tracks and in their order (at most 16 um each), and ``pins.tcl`` now
+constrains them the same way for a new placement::
+
+    spread_south_pins: fill_*, 518 of 519 pins moved into 19.38 to 84.732 um
+    spread_south_pins: wb_*, 550 of 550 pins moved into 119.172 to 184.524 um
+
+Try d then converged. Its final report, at eight threads (pin access 496 s,
+routing 537 s)::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2        758072   335851     44.30%     0 /  0 /  0
+    M3       1056876   664575     62.88%     0 /  0 /  0
+    M4        809412   307520     37.99%     0 /  0 /  0
+    M5        903900   431855     47.78%     0 /  0 /  0
+    M6        878076   244185     27.81%     0 /  0 /  0
+
+Timing on the routes did not close. The stage's own repair fixed slew on 398
+nets with 761 buffers, and then found 2,945 setup misses from -563.4 ps (TNS
+-344 ns). It held at -378.7 ps on ``u_array/g_column[2].u_low/u_macro/wd_in[49]``
+for 600 iterations. Hold on the routes of try e read -750.1 ps
+(``u_comp/g_capture[3].word_q[0][58]``, 5,385 endpoints, TNS -471 ns). So the
+last try repairs slew and capacitance only (``flow/l2c_bank/route_post.tcl``),
+and its database was timed afterwards on its global routes. Its worst setup
+(-864.1 ps) and worst hold (-750.1 ps) both run through the clock tree under
+``u_comp/g_capture[3].u_gate``, whose leaf buffers took 567 to 608 ps::
+
+    30   34.1   85.1  567.4 1054.9 ^ clkbuf_leaf_2_u_comp/g_capture[3].part_clk/Y (BUFx16f_ASAP7_75t_SL)
+
+The nets that feed those leaves were routed with far more wire than the
+estimate drew. Of 2,726 clock nets, 7 carry over twice their estimated wire
+capacitance, the worst five being the four capture parts of ``u_comp`` and
+one of the merge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock net
+     - Wire on the routes
+     - Wire estimated
+   * - ``clknet_1_1__leaf_u_comp/g_capture[3].part_clk``
+     - 85.7 fF
+     - 23.7 fF
+   * - ``clknet_1_1__leaf_u_comp/g_capture[0].part_clk``
+     - 62.9 fF
+     - 23.9 fF
+   * - ``clknet_1_1__leaf_u_comp/g_capture[2].part_clk``
+     - 56.0 fF
+     - 24.2 fF
+   * - ``clknet_1_0__leaf_u_merge/merge_clk``
+     - 55.3 fF
+     - 24.0 fF
+   * - ``clknet_1_1__leaf_u_comp/g_capture[1].part_clk``
+     - 52.0 fF
+     - 23.8 fF
+   * - ``clknet_2_1_0_clk``
+     - 43.6 fF
+     - 8.2 fF
+
+Without their rules these nets are routed like any signal. Where their
+routes run was not traced. The worst
+setup path also shows the second cause: from the late capture flop it ends on
+``g_column[1].u_high``'s ``wd_in[114]`` through a 156.7 ps wire buffer. The
+write data of the macros comes from ``u_rotate`` cells in both strips: of six
+``wd_in`` pins traced on ``g_column[0].u_low`` and ``g_column[2].u_low``, three
+are driven from the strip that the macro does not face, across the middle
+macro columns, where no buffer can stand. For example, ``g_column[0].u_low``'s
+``wd_in[0]`` is driven by a ``BUFx24`` at x 131 um, 112 um from the pin at
+x 19 um.
+
+Detailed route, run 8
+---------------------
+
+Detailed routing of try f started at 07:08 at eight threads. Its first pass
+took 41 minutes and left 38,673 violations::
+
+    [INFO DRT-0199]   Number of violations = 38673.
+    [INFO DRT-0267] cpu time = 04:55:00, elapsed time = 00:40:57, memory = 29931.48 (MB), peak = 31719.02 (MB)
+
+Its resident size reached 31 GB in that pass and 33 GB in the next, against
+the 25 GB that this machine allows a run beside the slice. The second pass
+had reached its first tenth after 5 minutes, so the remaining passes could not
+end that morning, and the run was stopped. The next detailed route of the bank
+should use six threads or fewer. What the 38,673 violations are was not
+looked at.
+
 Not done
 --------
 
-Global routing did not converge, so detailed routing, fill, the final
-database and GDS, the LEF and Liberty views of the routed bank, the routed
-picture and the sign-off run (and with it ``runs/signoff.csv``) were not
-reached. The clock tree misses the 350 ps insertion limit and the 80 ps skew,
-setup after the tree is -136 ps on placement parasitics, and the hold buffers
-are close to their budget. ``make cts-bank`` from scratch runs the committed
-hook in one session, which was not tried end to end, since run 5 was resumed
-from its database after setup repair.
+Detailed routing was stopped in its second pass, so fill, the final database
+and GDS, the LEF and Liberty views of the routed bank, the routed picture and
+the sign-off run (and with it ``runs/signoff.csv``) were not reached. The
+database after global routing (try f) is kept in the build folder.
 
-``make ci-flow`` was not run after these changes, because it shares the bank's
-build folder with these runs; its new utilization step and the floorplan check
-were run by hand on the same files. The chain list of run 5
-(``4_1_scan_chains.txt`` among the tree step's results) was not put through the
-scan shift simulation.
+Timing on the routes is the main open item. On the global routes of try f,
+setup reads -864.1 ps and hold -750.1 ps, both through clock nets routed with
+up to 3.6 times their estimated wire.
+The clock nets need their routes fixed before the signals are routed, for
+example by routing them in a first pass and keeping their guides, or by a
+non-default rule on the few trunk nets only, which try a did not test. The
+data macros' write inputs that cross the middle macro columns are the second
+cause, and repair cannot buffer them over the macros. That needs a change of
+placement or floorplan, for example a fence for each column's share of the
+rotator on the side its macros face, or a gap between the two middle columns
+for horizontal tracks below M6. How much each cause costs alone was not
+measured.
+
+The tree misses its limits on placement parasitics: 362.8 ps of insertion
+against 350 ps, and 116 ps from first to last flop against 80 ps. Setup after
+the tree's repair was -14.9 ps on two endpoints. The split of long clock leaves
+was checked for clock-pin slew at TT on the tree database only, not on the
+routes.
+
+The pin plan in ``pins.tcl`` now keeps the fill and write-back pins to the two
+strips. The routed database has them there through the hook before global
+routing. The plan was tried with ``place_pins`` on the floorplan database in a
+session of its own and left no south pin outside the strips, but no placement
+has been run with it, and ``make ci-flow`` was not run, since it shares the
+bank's build folder. The south pins
+of the bank moved by up to 16 um, so the slice has to take them from the next
+views. ``make cts-bank`` ran the committed hooks of the tree step in one
+session from ``3_place.odb``. The tree and route steps ran on the functional SDC
+as it stood before its input hold budget rose to 20 ps. The chain list of
+run 8 (``4_1_scan_chains.txt``) was not put through the scan shift simulation.

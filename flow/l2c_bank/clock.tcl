@@ -7,7 +7,10 @@ set ::clock_tree_built 1
 read_sdc $::env(L2C_SDC)
 estimate_parasitics -placement
 balance_register_tree clk
-attach_macro_clocks
+
+# Data macros are clocked ahead of the flops. Their inputs then need no hold buffers for the
+# macro's 50 ps of hold, and the read paths behind its 218 ps clock-to-output gain the same time.
+hang_macros_on_tree $::env(L2C_MACRO_CLOCK_OFFSET) BUFx6f_ASAP7_75t_SL
 
 # once more, now that the mean arrival has moved
 read_sdc $::env(L2C_SDC)
@@ -24,7 +27,8 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_setup.odb
 
 # SI pins are timed for hold whatever scan_en holds, and the repair's hold pass stalls on them
 # (26 ns of hold TNS left after 6,000 iterations). Most of them follow a hop between two clock
-# leaves, so the chains are first put in leaf order, and the SI pins that still miss get buffers.
+# leaves, so the chains are first put in leaf order within windows of placed flops, and the SI
+# pins that still miss get buffers.
 source $::env(L2C_ROOT)/flow/lib/scan_stitch.tcl
 set scan_inputs {}
 set scan_outputs {}
@@ -37,9 +41,8 @@ check_scan_chains $scan_inputs $scan_outputs $::env(RESULTS_DIR)/4_1_scan_chains
 estimate_parasitics -placement
 repair_scan_hold BUFx2_ASAP7_75t_L $::env(HOLD_SLACK_MARGIN) 10
 
-# The rest includes the data macro inputs, which want about 50 ps of hold behind a clock pin that
-# the register tree reaches late. The pass is bounded at 12% of the instances, and running into
-# the bound (RSZ-0060) leaves what is left to global route.
+# The pass is bounded at 12% of the instances, and running into the bound (RSZ-0060) leaves what
+# is left to global route.
 if {[catch {repair_timing_helper -hold -max_buffer_percent 12} message]} {
   puts "hold repair stopped: $message"
 }

@@ -62,13 +62,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export OR_SEED = 7
 export SKIP_REPORT_METRICS = 1
 
-# Clock nets are estimated and routed on M5 and M6. The platform estimates clock wires at
-# 51 ohm/um, nearly three times M5's 19 ohm/um.
+# Clock nets are routed on M2 to M6 (set again before global routing, see route_pre.tcl). The
+# platform estimates clock wires at 51 ohm/um, against 20 to 36 ohm/um on M3 and M4.
 export LAYER_PARASITICS_FILE = $(L2C_ROOT)/flow/lib/clock_rc.tcl
-export MIN_CLK_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M2
 
-# clock tree
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Clock tree of SLVT buffers. Leaf clusters of up to 30 flops over 80 um, and clock gates in
+# clusters of 12 over 60 um, took a level off both trees: 43 ps less insertion than the builder's
+# own clustering in a trial on the placed bank.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+	-root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
+	-macro_clustering_size 12 -macro_clustering_max_diameter 60
 export PRE_CTS_TCL = $(L2C_ROOT)/flow/l2c_bank/clock_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(L2C_ROOT)/flow/l2c_bank/clock.tcl
@@ -80,6 +84,15 @@ export L2C_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
+# Data macro clock pins come this much ahead of the mean flop, in ps. After setup repair against
+# late macro clocks (bank_route_5), the tightest input (ce_in) had 17 ps of setup slack counted from
+# the mean flop, and the worst input missed hold by 18 ps counted from there, so 30 ps meets hold
+# with the 10 ps margin and leaves setup repair one enable path to fix.
+export L2C_MACRO_CLOCK_OFFSET = 30
+
 # routing and the final database
+export PRE_GLOBAL_ROUTE_TCL = $(L2C_ROOT)/flow/l2c_bank/route_pre.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(L2C_ROOT)/flow/l2c_bank/route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export GDS_ALLOW_EMPTY = fakeram_256x128

@@ -16,6 +16,9 @@ set_io_pin_constraint -region top:$command_west-$command_east \
   -pin_names [port_names {cmd_* msg_* rst_n scan_* ret_ready ret_valid}]
 set_io_pin_constraint -region top:[expr {$command_east + 1}]-$right -pin_names [port_names {ret_data* ret_id*}]
 
-# south edge
-set_io_pin_constraint -region bottom:$left-[expr {$middle - 1}] -pin_names [port_names {fill_*}]
-set_io_pin_constraint -region bottom:[expr {$middle + 1}]-$right -pin_names [port_names {wb_*}]
+# South edge, along the two logic strips only. The macros stand on the south core edge, and a
+# pin under a macro column reaches the logic over the macro on M5 and M6 alone.
+source $::env(L2C_ROOT)/flow/l2c_bank/strips.tcl
+lassign [bank_strips] west_strip east_strip
+set_io_pin_constraint -region bottom:[join $west_strip -] -pin_names [port_names {fill_*}]
+set_io_pin_constraint -region bottom:[join $east_strip -] -pin_names [port_names {wb_*}]

@@ -45,54 +45,6 @@ proc ungated_clock_nets {clock_port} {
   return $reached
 }
 
-# Each detached pin joins the ungated leaf net that clocks flops and passes nearest to it, so the
-# pin adds a short branch to a leaf wire rather than a long one from the leaf buffer
-proc attach_macro_clocks {} {
-  set block [ord::get_db_block]
-  lassign $::detached_macro_clocks clock_port detached
-  set leaves {}
-  foreach net [ungated_clock_nets $clock_port] {
-    set driver ""
-    set points {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        set master [[$iterm getInst] getMaster]
-        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-          lappend points [lrange [$iterm getAvgXY] 1 2]
-        }
-      }
-    }
-    if {$driver ne "" && [llength $points]} {
-      lappend leaves [list $net [concat [list [lrange [$driver getLocation] 0 1]] $points]]
-    }
-  }
-  if {![llength $leaves]} {
-    error "attach_macro_clocks: the tree from $clock_port has no ungated leaf net"
-  }
-  foreach entry $detached {
-    lassign $entry inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    foreach leaf $leaves {
-      lassign $leaf net points
-      foreach point $points {
-        lassign $point leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-          set best [list $net $distance]
-        }
-      }
-    }
-    lassign $best net distance
-    $iterm connect $net
-    puts [format "attach_macro_clocks: %s/%s on %s, %.1f um from its nearest pin" $inst_name $pin_name [$net getName] \
-      [ord::dbu_to_microns $distance]]
-  }
-}
-
 # Mean latest clock arrival of the flops on ungated leaves and of those behind clock gates
 proc register_arrivals {clock_port} {
   set ungated [dict create]
@@ -162,5 +114,160 @@ proc balance_register_tree {clock_port} {
     set chain [lrange $chain 0 end-1]
     lassign [register_arrivals $clock_port] ungated gated
     puts [format "balance_register_tree: removed %s of %.1f ps, ungated flops %.1f ps, gated %.1f ps" $name $delay $ungated $gated]
+  }
+}
+
+# Latest clock arrival at a pin, in ps, or an empty string where no clock reaches it
+proc clock_arrival {pin_name} {
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    return ""
+  }
+  return $arrival
+}
+
+# Mean latest arrival at the clock pins of every flop, clock gates and macros left out
+proc mean_flop_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set arrival [clock_arrival [$inst getName]/CLK]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "mean_flop_arrival: no flop has a clock arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Every driven net of the ungated tree, with the arrival at its driver and the driver's place
+proc clock_taps {clock_port} {
+  set taps {}
+  foreach net [ungated_clock_nets $clock_port] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set arrival [clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$arrival ne ""} {
+          lassign [$iterm getAvgXY] found x y
+          lappend taps [list $net $arrival $x $y]
+        }
+      }
+    }
+  }
+  return $taps
+}
+
+# The tap within reach whose arrival, plus the buffer and 0.2 ps/um of wire to it, comes nearest
+# the target. Returns {net estimate distance_um}.
+proc nearest_clock_tap {taps x y target buffer_ps reach_um} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    if {$distance > $reach_um} {
+      continue
+    }
+    set estimate [expr {$arrival + $buffer_ps + 0.2 * $distance}]
+    if {$best eq "" || abs($estimate - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $net $estimate $distance]
+    }
+  }
+  return $best
+}
+
+# A buffer just outside the macro edge nearest to the pin, so that legalization moves it little
+proc macro_clock_buffer {name cell iterm} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "macro_clock_buffer: no cell $cell"
+  }
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $width}] [expr {$y - $height / 2}]] \
+    [list [expr {[$box xMax] - $x}] [$box xMax] [expr {$y - $height / 2}]] \
+    [list [expr {$y - [$box yMin]}] [expr {$x - $width / 2}] [expr {[$box yMin] - $height}]] \
+    [list [expr {[$box yMax] - $y}] [expr {$x - $width / 2}] [$box yMax]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] gap buffer_x buffer_y
+  set core [$block getCoreArea]
+  set buffer_x [expr {min(max($buffer_x, [$core xMin]), [$core xMax] - $width)}]
+  set buffer_y [expr {min(max($buffer_y, [$core yMin]), [$core yMax] - $height)}]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+# Each detached macro gets a clock buffer of its own beside its clock pins, fed from the ungated
+# tree net whose arrival plus the buffer comes nearest a target offset_ps ahead of the mean flop.
+# Clocked early, a macro's inputs keep their hold slack without buffers and its read paths gain the
+# same time. The buffer delay starts as a guess, is measured once all buffers are in, and the
+# choice is made again with what was measured.
+proc hang_macros_on_tree {offset_ps cell {reach_um 60} {buffer_ps 25}} {
+  set block [ord::get_db_block]
+  lassign $::detached_macro_clocks clock_port detached
+  set macros [dict create]
+  foreach entry $detached {
+    lassign $entry inst_name pin_name
+    dict lappend macros $inst_name [[$block findInst $inst_name] findITerm $pin_name]
+  }
+
+  estimate_parasitics -placement
+  set target [expr {[mean_flop_arrival] - $offset_ps}]
+  set taps [clock_taps $clock_port]
+  puts [format "hang_macros_on_tree: target %.1f ps, %d taps on the ungated tree" $target [llength $taps]]
+  set buffers [dict create]
+  dict for {inst_name iterms} $macros {
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    set best [nearest_clock_tap $taps $x $y $target $buffer_ps $reach_um]
+    if {$best eq ""} {
+      puts "hang_macros_on_tree: no tree net within $reach_um um of $inst_name, so any distance is taken"
+      set best [nearest_clock_tap $taps $x $y $target $buffer_ps 1e9]
+    }
+    set buffer [macro_clock_buffer clkbuf_macro_[string map {/ _ . _ [ _ ] _} $inst_name] $cell [lindex $iterms 0]]
+    [$buffer findITerm A] connect [lindex $best 0]
+    foreach iterm $iterms {
+      $iterm connect [[$buffer findITerm Y] getNet]
+    }
+    dict set buffers $inst_name [list $buffer $iterms]
+  }
+
+  # second choice with the measured buffer delay
+  estimate_parasitics -placement
+  set taps [clock_taps $clock_port]
+  dict for {inst_name entry} $buffers {
+    lassign $entry buffer iterms
+    set measured [expr {[clock_arrival $inst_name/[[[lindex $iterms 0] getMTerm] getName]] - [clock_arrival [$buffer getName]/A]}]
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    set best [nearest_clock_tap $taps $x $y $target $measured $reach_um]
+    if {$best ne "" && [lindex $best 0] ne [[$buffer findITerm A] getNet]} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [lindex $best 0]
+    }
+  }
+
+  estimate_parasitics -placement
+  dict for {inst_name entry} $buffers {
+    lassign $entry buffer iterms
+    set pin_name [[[lindex $iterms 0] getMTerm] getName]
+    puts [format "hang_macros_on_tree: %s/%s from %s, %.1f ps against %.1f ps" $inst_name $pin_name \
+      [[[$buffer findITerm A] getNet] getName] [clock_arrival $inst_name/$pin_name] $target]
   }
 }

@@ -325,45 +325,100 @@ proc scan_chain_flops {output_name} {
   return $flops
 }
 
+# Manhattan length of the hops along an order of flops, in database units
+proc scan_order_length {names} {
+  set block [ord::get_db_block]
+  set length 0
+  set previous ""
+  foreach name $names {
+    set here [scan_center [$block findInst $name]]
+    if {$previous ne ""} {
+      set length [expr {$length + abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
+    }
+    set previous $here
+  }
+  return $length
+}
+
 # Once the clock tree is built, each chain is put in a new order that keeps the flops of one
 # clock leaf net together. Between two leaves, on-chip variation on the branches that they do not
-# share costs the SI pin its hold slack; inside a leaf nothing is lost. Leaves are taken in the
-# order of their flops' mean position on the placed chain, so the chain still runs through its
-# strip as before, and every flop stays on its chain. The hops get longer, from 1.6 to 7.7 um on
-# average, which global routing and its repair have to carry.
-proc restitch_scan_by_clock {output_ports} {
+# share costs the SI pin its hold slack; inside a leaf nothing is lost. The chain is cut into
+# windows of placed flops, and inside each window the leaves are taken in the order of their
+# flops' mean position, each next flop being the nearest one left. Over whole chains the leaf
+# order made the hops nearly five times longer; windows of 128 keep them about twice as long
+# as the placed order.
+proc restitch_scan_by_clock {output_ports {window 128}} {
   set block [ord::get_db_block]
   set hops_before 0
   set hops_after 0
+  set length_before 0
+  set length_after 0
   foreach output_name $output_ports {
     set flops [scan_chain_flops $output_name]
-    set leaves [dict create]
-    set position 0
+    set leaf_of [dict create]
     set previous_leaf ""
     foreach name $flops {
       set leaf [[[[$block findInst $name] findITerm CLK] getNet] getName]
-      dict lappend leaves $leaf [list $name $position]
+      dict set leaf_of $name $leaf
       if {$leaf ne $previous_leaf} {
         incr hops_before
       }
       set previous_leaf $leaf
-      incr position
     }
-    set order {}
-    dict for {leaf members} $leaves {
-      set sum 0
-      foreach member $members {
-        set sum [expr {$sum + [lindex $member 1]}]
-      }
-      lappend order [list [expr {double($sum) / [llength $members]}] $members]
-    }
+
     set new_flops {}
-    foreach entry [lsort -real -index 0 $order] {
-      foreach member [lindex $entry 1] {
-        lappend new_flops [lindex $member 0]
+    set here [scan_center [$block findInst [lindex $flops 0]]]
+    for {set first 0} {$first < [llength $flops]} {incr first $window} {
+      set leaves [dict create]
+      set position 0
+      foreach name [lrange $flops $first [expr {$first + $window - 1}]] {
+        dict lappend leaves [dict get $leaf_of $name] [list $name $position]
+        incr position
+      }
+      set order {}
+      dict for {leaf members} $leaves {
+        set sum 0
+        foreach member $members {
+          set sum [expr {$sum + [lindex $member 1]}]
+        }
+        lappend order [list [expr {double($sum) / [llength $members]}] $members]
+      }
+
+      # inside a leaf, each next flop is the nearest one left, starting from the last flop placed
+      foreach entry [lsort -real -index 0 $order] {
+        set left {}
+        foreach member [lindex $entry 1] {
+          set name [lindex $member 0]
+          lappend left [list $name {*}[scan_center [$block findInst $name]]]
+        }
+        while {[llength $left]} {
+          set best 0
+          set best_distance ""
+          set index 0
+          foreach candidate $left {
+            set distance [expr {abs([lindex $candidate 1] - [lindex $here 0]) + abs([lindex $candidate 2] - [lindex $here 1])}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+              set best $index
+              set best_distance $distance
+            }
+            incr index
+          }
+          set chosen [lindex $left $best]
+          lappend new_flops [lindex $chosen 0]
+          set here [lrange $chosen 1 2]
+          set left [lreplace $left $best $best]
+        }
       }
     }
-    incr hops_after [dict size $leaves]
+    set previous_leaf ""
+    foreach name $new_flops {
+      if {[dict get $leaf_of $name] ne $previous_leaf} {
+        incr hops_after
+      }
+      set previous_leaf [dict get $leaf_of $name]
+    }
+    set length_before [expr {$length_before + [scan_order_length $flops]}]
+    set length_after [expr {$length_after + [scan_order_length $new_flops]}]
 
     # Rewire from the head: the first SI keeps the net from the input buffer, every later SI
     # takes the QN net of the flop before it, and the output buffer takes the last QN.
@@ -389,6 +444,9 @@ proc restitch_scan_by_clock {output_ports} {
     $output_buffer_input connect $previous
   }
   puts "restitch_scan_by_clock: clock leaf changes along the chains from $hops_before to $hops_after"
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "restitch_scan_by_clock: hops from flop to flop %.1f mm before, %.1f mm after" \
+    [expr {$length_before / $dbu / 1000.0}] [expr {$length_after / $dbu / 1000.0}]]
 }
 
 # The repair's hold pass stalls on SI pins, so they get buffers of their own: as many in front of
