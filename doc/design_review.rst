@@ -90,11 +90,12 @@ specification*, and each finding is covered by a testbench run
      - Banks stand two by two, each about 166 by 172 um, with four macro
        columns of two whose pins face two logic strips. The top reaches the
        far row over the near one on M7.
-     - Bank placement (``bank_route_0``) and global route (``bank_route_6``
-       and ``bank_route_7``, ``runs/bank_route.rst``). Open: global route does
-       not converge. Its overflow is mostly horizontal on M4 in the west strip
-       and the middle, where the byte clock gates of ``l2c_merge`` and the hold
-       and scan buffers added after the tree sit, at 46% average track use.
+     - Bank global route (``bank_route_8``, ``runs/bank_route.rst``). Global
+       routing now ends without overflow, once the south pins left the
+       middle macro columns and the clock nets lost their double-spacing
+       rule. Open: 1,692 nets cross the two middle macro columns, where M6 is
+       the only horizontal layer, and many take long detours, so timing on
+       global-route wires misses by about 0.9 ns.
    * - R8
      - The north band was sized for 600 horizontal wires but carries about
        1,200 (write data, returns and commands), and the tag macros block M1
@@ -102,10 +103,11 @@ specification*, and each finding is covered by a testbench run
      - serious
      - The bands are sized by their horizontal wiring (45 um north, 35 um
        south), and the tag macros stand to one side of the middle.
-     - Slice placement (``slice_place_14``) and global route
-       (``slice_route_7``, ``runs/slice_route.rst``). Open: the top's
-       global route overflows, mostly in vertical wiring over the west banks
-       beside the column channel and in the north band.
+     - Slice global route (``runs/slice_route.rst``). The bands were made
+       taller from the measured wiring, and each net that crosses a bank row
+       got its repeater in the band under its bank pin. Open: the top's global
+       route still overflows, over the banks at the crossings' pin spans and in
+       the north band beside the tag macros.
    * - R9
      - ``req_ready`` was a register cleared by the registered reset. It stayed
        high for one edge after ``rst_n`` fell, and a request accepted there
@@ -145,8 +147,9 @@ specification*, and each finding is covered by a testbench run
        M5 and above, and the pair without logic is gone.
      - Clock report per bank instance and top SRAM group with cross-boundary
        skew (``make clock-report``, not yet run on routed inputs). The bank's
-       tree of ``bank_route_5`` reaches its flops after 404 to 507 ps at SS,
-       so the finding stands open.
+       tree of ``bank_route_8``, in SLVT, reaches its flops after 339 to
+       455 ps at SS on placement parasitics (363 ps midway on average), so
+       the finding stands open.
    * - R14
      - In a set of four segments, lines A and B hold two each. Writes to both
        grow to three segments. Each keeps its old segments while it waits,

@@ -852,7 +852,12 @@ the north edge, and the compressor and the fill slots near the south edge.
 The pins of the bank are planned on M5, on the north edge for the command,
 write data, return and message ports (1,212 pins with clock, reset and scan)
 and on the south edge for fill and writeback (1,069 pins). The 166 um edge has
-about 3,450 M5 tracks, of which the north pins use about a third.
+about 3,450 M5 tracks, of which the north pins use about a third. On the
+south edge the fill pins stand over the west strip (19.38 to 84.73 um from
+the bank's west edge) and the writeback pins over the east strip (119.17 to
+184.52 um). A pin under a macro column would reach the logic only over the
+macro on M5 and M6, and 163 such pins overflowed M6 over the middle columns
+(``bank_route_9``).
 
 Layers
 ~~~~~~
@@ -1114,16 +1119,16 @@ areas:
      - 199.6 x 200.9 um (die 203.9 x 205.2 um)
    * - north band
      - 45 um
-     - 56.16 um, the tag pipeline's half of the band at 42%
+     - 56.16 um in the placed trial, 95.04 um proposed
    * - south band
      - 35 um
-     - 34.56 um
+     - 34.56 um in the placed trial, 60.48 um proposed
    * - channels
      - at most 12 um
      - 11.95 um between the columns, 10.8 um between the rows
    * - slice die
      - 350 x 436 um, aspect 1.25
-     - 424.1 x 516.2 um, aspect 1.22
+     - 484.2 x 581.0 um proposed, aspect 1.20 (below)
 
 The bank's core is sized so that the netlist as it enters placement (9,973
 um2 of cells after the scan swap) and the eight data macros (11,236 um2)
@@ -1131,8 +1136,43 @@ fill 53% of it, which is how OpenROAD's floorplan counts utilization. The
 plan above counted the cells alone against the area outside the macros. By
 that measure the same core starts at 35%, and a bank at 53% would be about
 31,000 um2. The bank did not route at the larger core (``bank_route_6``), so
-the smaller one has not been tried, and the measure that fixes the outline is
-decided at RTL freeze. The slice outline is a trial until the top routes.
+the smaller one has not been tried. The bank's global route converges at
+this core only barely (``bank_route_10``), so the measure stays the one that
+OpenROAD's floorplan uses, and the bank is 203.904 x 205.2 um.
+
+Proposed slice outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's global routes showed what the bands must carry. Each bank pin that
+faces the far row is reached by a net that crosses the near row straight on
+M7 from a repeater in the band under the pin, so the sideways wiring of those
+nets lies in the bands. Across the middle of the north band that is about
+2,400 to 2,900 horizontal segments, and across the south band about 1,760 to
+2,300, against about 2,400 and 1,500 tracks in the bands of the first trial.
+The bands are therefore taller, and side bands of 30 um let the top's repeaters
+and clock buffers reach round the banks. The proposal below keeps two banks
+across and two up, with the channels of the trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size
+   * - bank, four times
+     - 203.904 x 205.2 um
+   * - channel between the columns, between the rows
+     - 11.952 um, 10.8 um
+   * - north band, south band
+     - 95.04 um, 60.48 um
+   * - west and east bands
+     - 30 um each
+   * - margin to the die edge
+     - 2.16 um
+   * - die
+     - 484.176 x 581.04 um, 281,326 um2, aspect 1.20
+
+The outline is a proposal. The top's global route has not yet ended without
+overflow on it, so it becomes a goal only once the top routes.
 
 Verification
 ------------
