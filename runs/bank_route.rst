@@ -743,10 +743,76 @@ The pin plan in ``pins.tcl`` now keeps the fill and write-back pins to the two
 strips. The routed database has them there through the hook before global
 routing. The plan was tried with ``place_pins`` on the floorplan database in a
 session of its own and left no south pin outside the strips, but no placement
-has been run with it, and ``make ci-flow`` was not run, since it shares the
-bank's build folder. The south pins
+has been run with it in the bank's own build folder. A clean checkout's CI
+run (flow lane at three threads) placed the bank with it and passed the
+floorplan checks and the early sign-off, and ``bank_route_11`` below routes
+that placement. The south pins
 of the bank moved by up to 16 um, so the slice has to take them from the next
 views. ``make cts-bank`` ran the committed hooks of the tree step in one
 session from ``3_place.odb``. The tree and route steps ran on the functional SDC
 as it stood before its input hold budget rose to 20 ps. The chain list of
-run 8 (``4_1_scan_chains.txt``) was not put through the scan shift simulation.
+run 8 (``4_1_scan_chains.txt``) passed the scan shift simulation (eight chains,
+14,597 flops), as did the netlist of try f.
+
+Floorplan trial: the macro band in the middle
+---------------------------------------------
+
+Two global routes of placed banks, with ideal clocks and the settings of try f
+for signals, separate the floorplan's share of the routed timing from the
+tree's. ``bank_route_11`` routes the placement that the CI run made with the
+new pin plan, on today's floorplan. ``bank_route_12`` places the same netlist
+with the north macro of each column flush with the core's north edge instead
+of on top of the south one, so that the 32.88 um band without macros runs
+across the middle of the bank rather than along its north edge. Nets that
+cross the middle columns then find M2 and M4 at mid-height instead of going
+round by the north band. Both ran in sessions of their own from ``3_place.odb``
+at six and eight threads, one global route each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Band
+     - Setup WNS, placement (ps)
+     - Setup WNS, global route (ps)
+     - Setup TNS, global route (ns)
+     - Overflow
+     - Nets across the middle columns
+     - Their routed length against HPWL
+     - Over three times HPWL
+   * - ``bank_route_11``
+     - north edge
+     - -31.5
+     - -230.3
+     - -35.8
+     - 0 after 10 extra iterations
+     - 1,584
+     - 216.4 mm against 133.8 mm
+     - 92
+   * - ``bank_route_12``
+     - middle
+     - -40.2
+     - -80.0
+     - -3.6
+     - 0 after 6 extra iterations
+     - 972
+     - 101.4 mm against 86.7 mm
+     - 0
+
+With the band in the middle, 40% fewer nets cross the middle columns, none of
+them detours, the total route is 1,093 mm against 1,148 mm, and setup on
+global-route wires loses 40 ps from placement instead of 199 ps. The worst
+paths of ``bank_route_11`` end at data macro write inputs
+(``u_array/g_column[1].u_high/u_macro/wd_in[121]``, -230.3 ps), and those of
+``bank_route_12`` in the compressor's capture registers
+(``u_comp/g_capture[3].word_q[3][9]``, -80.0 ps). Neither run has a clock tree,
+scan chains in leaf order or hold buffers, so their slacks are not those of a
+finished bank. The decompressor and the return register, which sat in the
+north band, now share the strips' north ends with the band's other logic; the
+placement was not inspected beyond these figures. We take the middle band into
+the next run of the bank, with the tree settings of run 8 and the clock nets
+routed on M5 and M6 without the double-spacing rule. A trial of that on the
+tree database of run 8 (``bank_route_13``, one global route at three threads)
+ended without overflow, with hold at -224.7 ps against -750.1 ps with clock
+nets on M2 to M6, but setup at -1,115.9 ps, since its crossing nets detoured
+as in try f (a 57 um net of ``u_rotate`` took 476 um of route).

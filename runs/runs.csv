@@ -38,3 +38,15 @@ slice_place_14,3_5 detailed placement with setup repair in the hook,-5.0,-0.011,
 bank_route_6,5_1 global route (stopped in overflow removal),,,,overflow 27863 over 10662 gcells at extra iteration 25,not run,,,,database of bank_route_5; pin access 696 s; hot in the west strip and the middle; second round with the NDR of 38 clock nets dropped stopped
 bank_route_7,5_1 global route trials (one round each),,,,22110 with clock nets on M2 to M6 against 27646 on M5 to M6 (M4 14873 and 17664),not run,,,,layer adjustment 0.15 for 30 iterations did no better; most overflow is horizontal on M4
 slice_place_15,3_5 detailed placement with setup repair in the hook,-0.3,-0.0003,-2.2 ideal clock,GPL 0.10 reached; routability loop off,not run,,83 of the core with banks,60159,RTL a956aa8; flow 2cc9689; die 424.104 x 516.24 um on trial views of the resized bank (bank_route_0); column channel 11.904 um; channel check clean
+bank_route_8,4_cts,-14.9,-0.015,+10.0 SS and FF (10 ps margin),,,13097 + 11236 macros,61,87573,placement of bank_route_0; SLVT tree and clock gates; clusters 30/80 um and gates 12/60 um; macro clocks 30 ps ahead of the mean flop; chains in leaf order in windows of 128 (44.8 mm of hops); 3836 SI and 8802 hold buffers; flops 339 to 455 ps late at SS; 1175 s at 6 threads
+bank_route_9,5_1 global route tries (stopped),,,,a: 28635 at iteration 10 (15821 in 86 gcells on clock NDR nets); b: 7027; c: 708 at 20; d: 0 at 12; e: 0 at 13,not run,,,,database of bank_route_8; clock NDRs removed and clock layers M2-M6 from b; M6 adjustment 0.10 from c; south pins spread over the strips from d; d stopped in setup repair at -378.7 ps (a macro wd_in); e stopped in hold repair at -750.1 ps
+bank_route_10,5_2 detailed route (stopped in the second pass),-864.1 global route,,-750.1 global route,0 after 13 extra iterations (1345256 um),38673 after the first pass,,,,try f of the global route: clock NDRs removed; clock layers M2-M6; M6 adjustment 0.10; south pins spread over the strips; repair_design only (795 buffers on 400 nets); worst setup and hold through u_comp capture clock nets routed with up to 3.6 times their estimated wire; detailed route at 8 threads: first pass 41 min and 31.7 GB; stopped over the memory allowance
+slice_route_9,5_1 global route (one round; trial session),,,,1443548 (M3 767307; M5 442627; M2 136027),not run,,,60159,slice_place_15 as placed; no tree; pin access 529 s and route 129 s at 4 threads; M7 18% used; 2921 buffers in the column channel and 2438 in the row channel
+slice_route_10,5_1 global route (one round; trial session),,,,2093668 (M3 1203112; M5 641329),not run,,,,global placement of slice_place_15 with a band-edge repeater for each of 4524 crossing pins (dont_touch crossings); M7 12% used; the router blocks M7 over the banks; interim bank views with the bank's tree
+slice_route_11,5_1 global route (one round; trial session),,,,677736 (M3 279889; M5 125941; M6 80643; M2 79381; M7 56822),not run,,,,slice_route_10 with M8 as the router's top layer at zero capacity and M7 at no adjustment; M7 resources 1.19 M to 3.05 M; M7 54% used
+slice_route_12,5_1 global route (one round; trial session),-458.4,-81.5,-125.5 SS,486602 (M5 153571; M3 152578; M2 60140; M6 51664; M4 41999; M7 26650),not run,10081,,74351,die 459.888 x 551.88 um (north band 74.52; south band 51.84; side bands 17.9); four clock roots and bank chains: top flops 791 to 891 ps; setup repair on the worst 5%; 11048 hold buffers then RSZ-0060; timing at the tree; estimates on interim bank views
+slice_route_13,5_1 global route (one round; trial session),,,,152814 (M2 69166; M4 51242; M6 31395; M7 538; M5 313; M3 160),not run,,,74351,tree of slice_route_12 routed with the bank's route view (LEF without its M6 obstruction; region adjustments on M6 over the banks); vertical overflow over the banks gone; horizontal overflow left in the middle of both bands
+slice_route_14,5_1 global route (one round; trial session),-372.8,-92.4,-80.0 SS,148407 (M2 59025; M4 52101; M6 34786; M7 1530; M5 641; M3 324),not run,10365,,76587,die 484.176 x 581.04 um (north band 95.04; south band 60.48; side bands 30); bank route view in global route; top flops 739 to 807 ps after levelling and 670 to 805 after repair; 3589 SI and 8625 hold buffers then RSZ-0060; SLVT 10.0%; timing at the tree; estimates on interim bank views
+bank_route_11,5_1 global route trial (one round; ideal clock),-230.3 global route,-35.8,,0 after 10 extra iterations (1147547 um),not run,,,,placement of a clean checkout's CI run with the strip pin plan; no tree; signal settings of bank_route_10; 1584 nets across the middle macro columns routed 1.6 times their HPWL (92 over three times); -31.5 ps on placement estimates
+bank_route_12,5_1 global route trial (one round; ideal clock),-80.0 global route,-3.6,,0 after 6 extra iterations (1093445 um),not run,,,,north macro of each column flush with the core's north edge so the band without macros runs across the middle; 972 nets across the middle columns routed 1.17 times their HPWL (none over three times); -40.2 ps on placement estimates
+bank_route_13,5_1 global route trial (one round),-1115.9 global route,-551.7,-224.7 global route,0 (1328014 um),not run,,,,tree database of bank_route_8 with clock nets on M5 and M6 and no double-spacing rule; signal settings of bank_route_10; crossing nets detour as in bank_route_10

@@ -350,3 +350,389 @@ yet. ``flow/l2c_slice/final.tcl``, which gives M8 and M9 their resistance for
 the drop analysis, was not exercised. The scan shift simulation was not run
 on the chain list. The stitching hook ran on run 10's global placement in a
 session of its own, not inside a full placement run.
+
+Runs 9 to 14: why the top did not route, and a new outline
+----------------------------------------------------------
+
+These runs start from slice run 15 (the current RTL, trial LEF of the resized
+bank, die 424.104 x 516.24 um). The bank's timing views are the interim views
+that the bank's flow wrote from its clock-tree database (``bank_route_5``), with the
+bank's tree in them: ``clk`` pin 17 fF, clock-tree path 385 to 521 ps at SS.
+The ideal-clock trial views would have put a 2,151 fF pin and 0 to 1,356 ps
+of insertion on the tree. Every timing figure below is an estimate, and no
+run reached detailed routing. ORFS ran in ``build/slice_pd/r2`` with
+``OR_SEED`` 7 and 3 to 5 threads.
+
+Causes
+~~~~~~
+
+We routed the placement of slice run 15 once, with one round against overflow, and
+compared the guides with the placement. Three things add up to the 1.44 M
+overflow, and the first is in the router rather than the wiring.
+
+The global router takes a bank away as a routing resource on M7 as well. The
+bank's obstructions reach M6, and FastRoute removes the layer above a macro's
+highest obstruction completely when that layer is the top routing layer, and
+half of it otherwise. A one-net test design with the bank's LEF shows it. With
+M7 on top, M7 has 889,620 resources (the bank's area missing) and the net goes
+round the bank on M2 and M3. With M8 on top and its capacity set to zero, M7
+has 1,453,540 and the net runs straight over the bank on M7. In the slice, M7
+was 18% used because nothing could use it over the banks, and every crossing
+counted as overflow on M3 and M5.
+
+The nets that cross a bank row had their repeaters in the channels. Repair
+puts a long net's buffers along its Steiner tree, and the legalizer takes a
+buffer that lands over a bank to the nearest free row, which is usually a
+channel. Slice run 15 had 2,921 buffers in the column channel and 2,438 in the row
+channel. The return data of ``u_bank2`` had five buffers per endpoint, 2,040
+of them in the column channel, and the writeback data of ``u_bank0`` four,
+969 of them there. The column channel then carried 956 vertical nets at
+y = 350 um (733 of them the response merge's) against about 560 tracks, and
+the guides show up to 3,413 horizontal wires over the west banks beside it,
+where there is no horizontal capacity at all.
+
+The bands were too low for their horizontal wiring. Across the middle of the
+north band the guides count 2,310 horizontal segments against about 2,400
+tracks at the 0.25 adjustment, and the south band 1,796 against about 1,500.
+A lower bound from the nets' boxes alone is 2,000 and 1,600 before the far
+row's crossings land there.
+
+The bank pins are not the cause. The far row's pins stand exactly under the
+near row's, so a crossing can run straight on M7 from a repeater in its band
+at the pin's x, and the write and fill data reach both rows of a column from
+one repeater. What the pins do set is the density of those crossings. There
+are 4,524 of them, 52 to 53 per 5 um over the pin spans (one pin every
+0.096 um), against 69 M7 tracks per 5 um between the straps. At the stock
+0.25 adjustment that is 52, and with the router's half-blocking of M7 over a
+macro it is about 35. Spread over the whole bank width the same nets need 29
+tracks per 5 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Total overflow
+   * - 9
+     - slice run 15 as placed
+     - 136,027
+     - 767,307
+     - 67,351
+     - 442,627
+     - 19,657
+     - 10,579
+     - 1,443,548
+   * - 10
+     - repeaters at the band edge for the crossings
+     - 127,879
+     - 1,203,112
+     - 69,865
+     - 641,329
+     - 20,384
+     - 31,099
+     - 2,093,668
+   * - 11
+     - and M8 as a top layer with no capacity, M7 at no adjustment
+     - 79,381
+     - 279,889
+     - 55,060
+     - 125,941
+     - 80,643
+     - 56,822
+     - 677,736
+
+Run 10 made things worse because the straight crossings had no layer left
+over the banks. In run 11 M7 went from 12% to 54% used, and what is left is
+in the bands and on M7 over the pin spans.
+
+Changes
+~~~~~~~
+
+The hook after global placement gives every crossing pin a repeater in its
+band at the pin's x and marks the net between them dont_touch
+(``flow/l2c_slice/crossings.tcl``). The north pins of ``u_bank2`` and
+``u_bank3`` get theirs in the north band, the south pins of ``u_bank0`` and
+``u_bank1`` in the south band, and a near-row pin of the same net at the same
+x shares it::
+
+    crossings: 4524 bank pins buffered at the band edge
+
+The channel rows stay parked through repair, so that its buffers land in the
+bands. They come back before legalization (``detail_place.tcl``), since
+legalization fails its own check on the taps of parked rows next to open ones
+(``DPL-0033``). Before that, every logic cell outside its unit's band and
+every buffer outside the band that holds most of the pins on its nets is
+moved to that band at the same x. The first version sent buffers to the
+nearer band by y, which took north-band nets through the south band
+(-1,147 ps).
+
+Run 11 and run 12 gave the router M8 as a top layer with no capacity, which
+leaves it half of M7 over the banks. From run 13 on, ``route.tcl`` takes the
+second half back. For global routing the banks take a copy of their LEF
+without the M6 obstruction, under the name ``l2c_bank_route`` and with
+renamed copies of their Liberty views, and a region adjustment takes M6 away
+over each bank instead. M7 is the top layer again, at a 0.10 adjustment, and
+``detail_route.tcl`` swaps the bank's own view back before detailed routing,
+so that the detailed router sees every obstruction. On the one-net test
+design this gave M7 its full 2,077,500 resources.
+
+The outline grew for the bands' wiring, with bands along the side edges to
+keep the aspect at 1.2. Runs 12 and 13 are placed on the first new outline,
+and run 14 has taller bands still.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Slice run 15
+     - Runs 12 and 13
+     - Run 14
+   * - north band
+     - 56.16 um
+     - 74.52 um
+     - 95.04 um
+   * - south band
+     - 34.56 um
+     - 51.84 um
+     - 60.48 um
+   * - side bands
+     - none
+     - 17.86 and 17.93 um
+     - 30.0 um
+   * - channels
+     - 11.904 and 10.8 um
+     - 11.952 and 10.8 um
+     - 11.952 and 10.8 um
+   * - die
+     - 424.104 x 516.24 um, aspect 1.22
+     - 459.888 x 551.88 um, aspect 1.20
+     - 484.176 x 581.04 um, aspect 1.20
+
+The south band is a multiple of 8.64 um, so the banks keep the phase of the
+rows and of the M6 tracks.
+
+Clock tree
+~~~~~~~~~~
+
+On the new outline the stock tree put the top's flops at 1,229 ps on average.
+Trials on the placement of run 10 (the old outline) had given 647 to 846 ps,
+with nine delay buffers (245 ps) ahead of the ungated register tree to meet
+the clock gates' branches, whose gates the tree reached at 495 to 744 ps. The
+sinks sit in the two bands, 420 um apart, and a tree rooted between them over
+the banks spends most of its time getting there.
+
+The tree is now built from four roots (``cts.tcl``, ``clock_tree.tcl``): one
+for the clock gates and one for the ungated flops of each band, each a tree of
+its own (``-clk_nets``). The north roots sit below the port, and the south
+roots at the end of a trunk of ``BUFx24`` repeaters, one every 120 um down the
+column channel. Each bank pin hangs on a chain of its own from the port, down
+the column channel and along its row. The six clock gates of more than 500
+flops are cloned first, one clone for every cluster of at most 64 flops
+(88 clones). After the tree, ``clock.tcl`` levels the roots with delay
+buffers, counting the bank pins as a root whose flops come the bank's
+insertion after them (453 ps midway in the view), and hangs the tag macros on
+leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (SS, placement parasitics)
+     - Top flops (ps)
+     - Spread (ps)
+     - Bank pins (ps)
+   * - stock, run 10's placement
+     - 647 to 846
+     - 199
+     - 202 to 312
+   * - stock with SLVT buffers and the bank's clustering, same placement
+     - 662 to 938
+     - 276
+     - 214 to 337
+   * - stock with cloned clock gates, same placement
+     - 628 to 833
+     - 204
+     - 210 to 328
+   * - four roots, bank pins on the port's tree, ``-no_insertion_delay``
+     - 601 to 713
+     - 113
+     - 389 to 461
+   * - stock, run 12's placement
+     - mean 1,229
+     -
+     -
+   * - four roots and bank chains, run 12, before levelling
+     - 281 to 820
+     - 540
+     - 251 to 392
+   * - the same, levelled (run 12)
+     - 791 to 891
+     - 100
+     - 379 to 392
+
+Before levelling the north flops were at 294 ps (ungated) and 409 ps (gated),
+and the south ones at 706 and 799 ps, so the south trunk and the banks' 453 ps
+set the result. On M5 estimates a trunk costs about 0.6 ps per um, and the
+south band is 500 um from the port. The limits (595 ps, 80 ps within a level,
+100 ps across) are not met. The banks alone need the pin within about 75 ps
+of the port to bring their latest flop under 595 ps, and their own spread of
+135 ps is already more than the 100 ps allowed across the hierarchy.
+
+Repair after the tree is bounded in ``clock.tcl``. Setup repair takes the
+worst 5% of the failing endpoints, since with all of them it spent 17 minutes
+moving TNS from -97 to -86 ns. The top's chains are then put in clock-leaf
+order with the bank's library procedures, the SI pins that still miss get
+buffers of their own, and the hold pass stops at 10% of the instances.
+
+Results
+~~~~~~~
+
+Run 12 is the first full pass on the 74.52 um north band, run 13 the same
+tree routed with the bank's route view, and run 14 a second pass on the
+95.04 um north band. The timing is at SS for setup and at both corners
+for hold, on placement parasitics up to the tree and on the routes at global
+route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Runs 12 and 13
+     - Run 14
+   * - placement, WNS / TNS (ideal clock)
+     - -385.8 ps / -4.16 ns, 66 endpoints
+     - -273.8 ps / -4.41 ns, 43 endpoints
+   * - cells after placement (taps and macros left out)
+     - 61,255, 8,650 um2, SLVT 11.3%
+     - 62,297, 8,857 um2, SLVT 11.1%
+   * - top flops after the tree
+     - 791 to 891 ps, spread 100 ps
+     - 739 to 807 ps, spread 68 ps, and 670 to 805 ps after the repairs
+   * - bank pins, bank flops by the view
+     - 379 to 392 ps, about 838 ps
+     - 330 to 343 ps, about 796 ps
+   * - tag macro clock pins
+     - 854 to 945 ps
+     - 791 to 900 ps
+   * - setup after the tree, WNS / TNS, failing endpoints
+     - -458.4 ps / -81.5 ns, 1,388
+     - -372.8 ps / -92.4 ns, 1,472
+   * - hold after the tree, WNS / TNS
+     - -125.5 ps / -77.0 ns
+     - -80.0 ps / -44.4 ns
+   * - hold buffers (SI buffers and repair)
+     - 2,902 and 8,146, then ``RSZ-0060``
+     - 3,589 and 8,625, then ``RSZ-0060``
+   * - cells after the tree (taps and macros left out)
+     - 74,351, 10,081 um2, SLVT 11.0%
+     - 76,587, 10,365 um2, SLVT 10.0%
+
+The setup misses are the clock gates' enables, which are now clocked about
+100 ps before their flops (``u_bank3`` to the response merge's main gate,
+-450 ps), the banks' ``scan_out`` to the south-edge scan ports (-458 ps, with
+the 0.10 ns port budget), and the fill port's inputs for hold (-125 ps).
+The bank's clock-to-output of about 560 ps at SS, its insertion included,
+leaves the bank's outputs little of the cycle once the pins are hung 450 ps
+early.
+
+Global route, one round against overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Total
+   * - 12, M8 with no capacity on top
+     - 60,140
+     - 152,578
+     - 41,999
+     - 153,571
+     - 51,664
+     - 26,650
+     - 486,602
+   * - 13, the bank's route view
+     - 69,166
+     - 160
+     - 51,242
+     - 313
+     - 31,395
+     - 538
+     - 152,814
+   * - 14, taller bands and the route view
+     - 59,025
+     - 324
+     - 52,101
+     - 641
+     - 34,786
+     - 1,530
+     - 148,407
+
+With the route view the crossings route on M7 and the vertical overflow over
+the banks is gone. Run 13 still overflows horizontally in the middle of both
+bands (north band x 120 to 280 um, south band x 160 to 280 um, both beside the
+column channel) and spills onto the banks there, where there is no
+horizontal layer. Run 14's taller bands took only 3% off (148,407). Its
+listed overflow is again in the middle of both bands, north band x 160 to
+280 um and south band x 160 to 280 um, with 17,710 spilled over the banks, so
+height alone does not settle it. The wiring meets at the column channel,
+where the write data, the returns and the crossings' band-side repeaters all
+pass, and the next step is to spread that traffic across the bands (unit
+placement under the bank pins, or the response merge and request input
+registers split by bank column), not to grow the bands further.
+
+Run times
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (run 12)
+     - Minutes
+   * - floorplan and power grid
+     - 1.2
+   * - global placement (both passes), with the crossing repeaters and stitching
+     - 12.9
+   * - resize
+     - 1.7
+   * - detailed placement and setup repair
+     - 10.8
+   * - clock tree, levelling, setup repair (5%), chains, hold repair
+     - 26.6
+   * - pin access before global route, 4 threads
+     - 9.5 to 17
+   * - global route, one round
+     - 2.2
+   * - global route, the flow's step with five rounds, stopped
+     - 40
+
+The flow's global route step took each five rounds again after dropping
+non-default rules on congested clock nets, which is why the clock tree now
+has none (``-apply_ndr none``), and its incremental route after repair stops
+with ``GRT-0116`` when overflow is left, before writing a database. The runs
+above used one round in a session of their own.
+
+Not done
+~~~~~~~~
+
+Global route did not reach zero overflow and setup misses by about 450 ps, so
+detailed routing, the final report and the GDS were not run, and the
+sign-off run was not made. The bank's GDS and routed views did not exist yet.
+During these runs the bank's flow moved the bank's south pins (``fill_*`` and
+``wb_*``) by up to 16 um, so the routed bank will not match the LEF used here
+and the slice needs a new placement on it; the crossing repeaters follow the
+pins. Runs 12 and 13 estimated clock wires on M3 and M4, the setting that the
+bank's flow had just given ``flow/lib/clock_rc.tcl``; the slice now has a file
+of its own that estimates them on M5. The clock tree misses its latency and
+skew limits, which the banks' own insertion (385 to 521 ps) rules out on its
+own.

@@ -1,8 +1,8 @@
 # Channels between the four banks of a slice, as boxes in um
 
-# The row channel crosses the whole core, and the column channel runs from the south row's
-# foot to the north row's head. Rows of the row channel cross the column channel, so the
-# row channel comes first.
+# The row channel crosses the whole core, and the column channel and the side bands run from
+# the south row's foot to the north row's head. Rows of the row channel cross the others, so
+# the row channel comes first.
 proc channel_boxes {} {
   set boxes {}
   foreach bank [macros_of l2c_bank] {
@@ -14,9 +14,18 @@ proc channel_boxes {} {
   }
   lassign $boxes north_west north_east south_west south_east
   lassign [core_box] left bottom right top
-  return [dict create \
+  set channels [dict create \
     row [list $left [lindex $south_west 3] $right [lindex $north_west 1]] \
     column [list [lindex $north_west 2] [lindex $south_west 1] [lindex $north_east 0] [lindex $north_west 3]]]
+
+  # Side bands, where the outline is wider than the banks, are routing space like the channels
+  if {[lindex $north_west 0] - $left > 0.5} {
+    dict set channels west [list $left [lindex $south_west 1] [lindex $north_west 0] [lindex $north_west 3]]
+  }
+  if {$right - [lindex $north_east 2] > 0.5} {
+    dict set channels east [list [lindex $north_east 2] [lindex $south_east 1] $right [lindex $north_east 3]]
+  }
+  return $channels
 }
 
 # The channel whose box holds the centre of an instance, or an empty string
@@ -38,10 +47,10 @@ proc channel_cell {master_name} {
   return [regexp {^(BUF|HB|TAPCELL)} $master_name]
 }
 
-# Every logic cell between the bands, whether over a channel or over a bank, moves into its
-# unit's band at the same x, a little inside the band's edge, and the legalizer takes it from
-# there. Left over a bank, it would be legalized into the nearest channel. The fill and
-# writeback units live in the south band and the rest in the north band.
+# Every logic cell outside its unit's band, whether over a channel, over a bank or in the other
+# band, moves into its unit's band at the same x, a little inside the band's edge, and the
+# legalizer takes it from there. Left over a bank, it would be legalized into the nearest channel.
+# The fill and writeback units live in the south band and the rest in the north band.
 proc evict_logic_between_bands {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -56,12 +65,13 @@ proc evict_logic_between_bands {} {
     }
     set box [$inst getBBox]
     set y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {$y <= $south_foot || $y >= $north_head} {
+    set unit [lindex [split [$inst getName] /] 0]
+    set south [expr {$unit in {u_wb_out u_fill_in}}]
+    if {($south && $y <= $south_foot) || (!$south && $y >= $north_head)} {
       continue
     }
-    set unit [lindex [split [$inst getName] /] 0]
     lassign [$inst getLocation] x y
-    if {$unit in {u_wb_out u_fill_in}} {
+    if {$south} {
       set y [expr {$south_edge - [$master getHeight]}]
     } else {
       set y $north_edge
@@ -71,7 +81,7 @@ proc evict_logic_between_bands {} {
   }
   set count 0
   dict for {unit cells} $moved {
-    puts "channels: $cells cells of $unit moved from between the bands"
+    puts "channels: $cells cells of $unit moved to their band"
     incr count $cells
   }
   return $count
@@ -102,4 +112,70 @@ proc remove_buffers_between_bands {} {
   remove_buffers {*}$names
   puts "channels: [llength $names] buffers removed from between the bands"
   return [llength $names]
+}
+
+# Repair after global placement puts some repeaters between the bands, over a bank or a channel,
+# or in the band that its logic has since left. Each goes to the band that holds most of the pins
+# on its nets, looked up along chains of repeaters, at the same x and before legalization, so that
+# it lands at that band's edge instead of filling a channel, where its nets would have to detour.
+proc move_buffers_to_bands {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [dict get [channel_boxes] column] left south_foot right north_head
+  set north_edge [expr {round(($north_head + 1.0) * $dbu)}]
+  set south_edge [expr {round(($south_foot - 1.0) * $dbu)}]
+  set between [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || ![regexp {^(BUF|HB)} [$master getName]]} {
+      continue
+    }
+    dict set between [$inst getName] $inst
+  }
+  set moved 0
+  dict for {name inst} $between {
+    set votes 0
+    set seen [dict create $name 1]
+    set queue [list $inst]
+    while {[llength $queue] && [dict size $seen] < 50} {
+      set queue [lassign $queue current]
+      foreach iterm [$current getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          set other_name [$other_inst getName]
+          if {[dict exists $seen $other_name]} {
+            continue
+          }
+          dict set seen $other_name 1
+          if {[dict exists $between $other_name]} {
+            lappend queue $other_inst
+            continue
+          }
+          lassign [$other getAvgXY] found x y
+          incr votes [expr {[to_um $y] >= $north_head - 1.0 ? 1 : ([to_um $y] <= $south_foot + 1.0 ? -1 : 0)}]
+        }
+        foreach bterm [$net getBTerms] {
+          incr votes [expr {[to_um [[$bterm getBBox] yMin]] > $north_head ? 1 : -1}]
+        }
+      }
+    }
+    set box [$inst getBBox]
+    set y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {($votes >= 0 && $y >= $north_head) || ($votes < 0 && $y <= $south_foot)} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$votes >= 0} {
+      $inst setLocation $x $north_edge
+    } else {
+      $inst setLocation $x [expr {$south_edge - [[$inst getMaster] getHeight]}]
+    }
+    incr moved
+  }
+  puts "channels: $moved buffers moved to their band"
+  return $moved
 }

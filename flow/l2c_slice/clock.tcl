@@ -1,9 +1,15 @@
 # l2c_slice after the clock tree
 source $::env(L2C_ROOT)/flow/lib/floorplan.tcl
+source $::env(L2C_ROOT)/flow/lib/scan_stitch.tcl
 source $::env(L2C_ROOT)/flow/l2c_slice/clock_tree.tcl
 
-# macro clock pins back on the tree
+# roots and bank chains levelled, then the tag macros' clock pins back on the tree
+source $::env(L2C_ROOT)/flow/l2c_slice/channels.tcl
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_groups
+level_clock_roots BUFx24_ASAP7_75t_L 27
+estimate_parasitics -placement
 hang_macro_clocks
 detailed_placement
 
@@ -14,11 +20,43 @@ read_sdc $::env(L2C_SDC)
 estimate_parasitics -placement
 report_clock_groups
 
+# Chains in clock-leaf order, and buffers of their own for the SI pins that still miss hold,
+# on which the repair's hold pass stalls. The reorder needs each chain's end on its port buffer,
+# which a repair buffer on the last flop's output hides, and such a chain keeps its order.
+set scan_inputs {}
+set scan_outputs {}
+for {set port 32} {$port < 40} {incr port} {
+  lappend scan_inputs "scan_in\[$port\]"
+  lappend scan_outputs "scan_out\[$port\]"
+}
+foreach output $scan_outputs {
+  if {[catch {restitch_scan_by_clock [list $output]} message]} {
+    puts "clock: $output keeps its order: $message"
+  }
+}
+check_scan_chains $scan_inputs $scan_outputs $::env(RESULTS_DIR)/4_1_scan_chains.txt
+estimate_parasitics -placement
+
 # scan_en stays held low. The timer keeps the SI checks of the shift paths under that constant,
 # so hold repair sees them. Freed, the enable's own tree of 8,300 pins would set 9,700 setup
 # endpoints up to 2.6 ns short of the functional period, which it never has to meet.
-repair_timing_helper
+# Setup repair takes the worst 5% of the failing endpoints only. The rest fail by the clock
+# gates' early clock and the banks' clock-to-output, which it cannot mend: with all of them it
+# spent 17 minutes moving TNS from -97 to -86 ns, and 1,000 iterations on the worst 5% took 16.
+repair_timing_helper -setup -repair_tns 5 -max_iterations 300
+
+estimate_parasitics -placement
+repair_scan_hold BUFx2_ASAP7_75t_L $::env(HOLD_SLACK_MARGIN) 10
+
+# The hold pass is bounded at 10% of the instances. What it leaves goes to global route.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
+  puts "hold repair stopped: $message"
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_groups
+
+# supplies for the hanging and repair buffers
+global_connect

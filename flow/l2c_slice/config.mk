@@ -33,15 +33,16 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(BANK_VIEWS)/l2c_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(BANK_VIEWS)/l2c_bank_fast.lib
 
-# Outline from the bank's 203.904 x 205.2 um: across, two banks and an 11.952 um channel;
-# up, a 34.56 um south band, two bank rows with a 10.8 um channel and a 56.16 um north band.
-# With a 2.16 um margin that is 424.104 x 516.24 um, at an aspect of 1.22.
-# The north band is 10.8 um taller than planned, so the tag pipeline fits beside its macros.
-export DIE_AREA = 0 0 424.104 516.24
-export CORE_AREA = 2.16 2.16 421.944 514.08
+# Outline from the bank's 203.904 x 205.2 um. Up, a 60.48 um south band, two bank rows with a
+# 10.8 um channel and a 95.04 um north band, sized for the horizontal wiring of each band. Across,
+# two banks with an 11.952 um channel and a 30 um band at each side, which brings the aspect to
+# 1.20. With a 2.16 um margin that is 484.176 x 581.04 um.
+export DIE_AREA = 0 0 484.176 581.04
+export CORE_AREA = 2.16 2.16 482.016 578.88
 export MACRO_PLACEMENT_TCL = $(L2C_ROOT)/flow/l2c_slice/floorplan.tcl
 export PRE_IO_PLACEMENT_TCL = $(L2C_ROOT)/flow/l2c_slice/pins.tcl
 export POST_RESIZE_TCL = $(L2C_ROOT)/flow/lib/scan_enable.tcl
+export PRE_DETAIL_PLACE_TCL = $(L2C_ROOT)/flow/l2c_slice/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(L2C_ROOT)/flow/l2c_slice/post_place.tcl
 export PDN_TCL = $(L2C_ROOT)/flow/l2c_slice/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -63,13 +64,15 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock nets are estimated and routed on M5 to M7, whose resistance is a third of the
 # platform's average clock wire.
-export LAYER_PARASITICS_FILE = $(L2C_ROOT)/flow/lib/clock_rc.tcl
+export LAYER_PARASITICS_FILE = $(L2C_ROOT)/flow/l2c_slice/clock_rc.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 
-# clock tree; tag macros and banks are taken off the net for it and hung back by arrival
+# Clock tree: four roots and chains to the bank pins (cts.tcl), tag macros hung by arrival and the
+# roots levelled after it (clock.tcl). Clock nets get no double-spacing rule, since global route
+# dropped it anyway on the ones in the bands, one round at a time.
 export PRE_CTS_TCL = $(L2C_ROOT)/flow/l2c_slice/cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
-	-root_buf BUFx24_ASAP7_75t_L -distance_between_buffers 80
+	-root_buf BUFx24_ASAP7_75t_L -distance_between_buffers 80 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(L2C_ROOT)/flow/l2c_slice/clock.tcl
 export L2C_SDC = $(SDC_FILE)
@@ -81,6 +84,7 @@ export SETUP_SLACK_MARGIN = 5
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(L2C_ROOT)/flow/l2c_slice/route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(L2C_ROOT)/flow/l2c_slice/detail_route.tcl
 
 # final database and GDS; the tag macros have no layout
 export ADDITIONAL_GDS = $(BANK_VIEWS)/final.gds

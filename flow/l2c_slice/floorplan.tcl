@@ -3,10 +3,13 @@
 source $::env(L2C_ROOT)/flow/lib/floorplan.tcl
 
 lassign [core_box] left bottom right top
-set south_band 34.56
+# The south band is a multiple of 8.64 um, so the banks keep the rows' and the M6 tracks' phase.
+set south_band 60.48
 set row_channel 10.8
+set column_channel 11.952
 
-# Banks go on multiples of the 0.048 um M5 pitch, so their pins stay on the top's tracks.
+# Banks go on multiples of the 0.048 um M5 pitch, so their pins stay on the top's tracks. The pair
+# is centred across the core, and whatever width is left goes to a band along each side edge.
 set banks [macros_of l2c_bank]
 if {[llength $banks] != 4} {
   error "slice floorplan: expected 4 banks, found [llength $banks]"
@@ -14,12 +17,13 @@ if {[llength $banks] != 4} {
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [to_um [$bank_master getWidth]]
 set bank_height [to_um [$bank_master getHeight]]
-set west $left
-set east [expr {floor(($right - $bank_width) / 0.048) * 0.048}]
+set side_band [expr {floor(($right - $left - 2 * $bank_width - $column_channel) / 2 / 0.048 + 1e-6) * 0.048}]
+set west [expr {$left + $side_band}]
+set east [expr {$west + $bank_width + $column_channel}]
 set south [expr {$bottom + $south_band}]
 set north [expr {$south + $bank_height + $row_channel}]
-puts [format "slice floorplan: column channel %.3f um, row channel %.3f um" \
-  [expr {$east - $west - $bank_width}] $row_channel]
+puts [format "slice floorplan: side bands %.3f um, column channel %.3f um, row channel %.3f um, north band %.3f um" \
+  $side_band $column_channel $row_channel [expr {$top - $north - $bank_height}]]
 
 # u_bank0 and u_bank1 in the north row, u_bank2 and u_bank3 in the south row, west first, none mirrored
 foreach bank $banks x [list $west $east $west $east] y [list $north $north $south $south] {

@@ -1,5 +1,15 @@
-# After global placement: channel rows back, then the top's scan chains by location
-source $::env(L2C_ROOT)/flow/l2c_slice/open_channels.tcl
+# After global placement: logic back to the bands, repeaters for the bank-row crossings, then
+# the top's scan chains by location. The channel rows stay parked until legalization.
+source $::env(L2C_ROOT)/flow/lib/floorplan.tcl
+source $::env(L2C_ROOT)/flow/l2c_slice/channels.tcl
+source $::env(L2C_ROOT)/flow/l2c_slice/crossings.tcl
+
+# Global placement stops at a few percent of overflow, so some logic still sits over the
+# channels and the banks.
+evict_logic_between_bands
+remove_buffers_between_bands
+buffer_bank_crossings BUFx4_ASAP7_75t_L
+
 source $::env(L2C_ROOT)/flow/lib/scan_stitch.tcl
 source $::env(L2C_ROOT)/flow/l2c_slice/scan_list.tcl
 

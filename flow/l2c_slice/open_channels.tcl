@@ -1,9 +1,5 @@
-# Channel rows back for repair and legalization, so that repeaters can stand there
+# Channel rows back for legalization, the clock tree and the repairs. Until then they stay parked,
+# so that repair keeps its repeaters in the bands and no net detours through a channel.
 source $::env(L2C_ROOT)/flow/lib/floorplan.tcl
 source $::env(L2C_ROOT)/flow/l2c_slice/channels.tcl
 puts "channels: [restore_rows l2c_channel_rows] rows restored"
-
-# Global placement stops at a few percent of overflow, so some logic still sits over the
-# channels and the banks, and legalization would take it to the channel rows.
-evict_logic_between_bands
-remove_buffers_between_bands
