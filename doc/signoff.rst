@@ -239,7 +239,36 @@ part of CI.
 Status
 ------
 
-So far the scripts have run only on development inputs: the placed databases
-of both levels with a stock clock tree and parasitics estimated from
-placement. Neither level is routed yet, so no figure above has been measured on
-a final layout.
+No level is routed yet, so no figure above has been measured on a final
+layout. The flat timing script has run only on development inputs, the placed
+databases of both levels with a stock clock tree and parasitics estimated from
+placement, and the IR sum only on report files written for its test. At full
+size with ideal clocks and no parasitics, a ``func`` session took 73 seconds
+and 2 GB.
+
+The cell mix and the scan shift simulation have run on the bank's clock-tree
+and global-route databases and on the slice's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - SLVT
+     - Hold buffers, share of cell area
+     - Scan chains
+   * - ``l2c_bank``, clock tree
+     - 87,573
+     - 11.2%
+     - 12,638, 7.03%
+     - 8 chains of 1,824 or 1,825 flops, as listed
+   * - ``l2c_bank``, global route
+     - 88,392
+     - 11.2%
+     - 12,638, 6.93%
+     - 8 chains of 1,824 or 1,825 flops, as listed
+   * - ``l2c_slice``, placement
+     - 60,159
+     - 11.0%
+     - none yet
+     - 40 chains, 32 of them through the banks, as listed

@@ -20,11 +20,13 @@ Status
 The design is **not signed off**, and the RTL is not frozen. The RTL, the
 testbench, the models, the constraints and the flow exist at full size. Both
 levels place within 47 ps of the clock at SS with ideal clocks, with scan
-chains stitched by location. The bank has a clock tree that misses its
-insertion and skew limits. The top does not route yet on its floorplan. No
-GDS and no full `signoff run` exists. Figures below come from commit
-`a956aa8` (RTL and testbench) and the flow of commit `2cc9689`; each run
-record names its RTL.
+chains stitched by location. The bank now has a clock tree, a global route
+without overflow and a detailed route in progress, but its timing on routed
+wires misses by about 0.9 ns, because nets between its two logic strips
+detour around the middle macro columns. The top does not route yet. No GDS
+and no full `signoff run` exists at either level. Figures below come from
+the RTL of commit `a956aa8` and the flow of this commit; each run record
+names its RTL and flow.
 
 Targets
 -------
@@ -36,19 +38,21 @@ Targets
 | bench runs on RTL | all pass, 40 s together | 11 of 11, 36 to 41 s | `signoff run --only design,bench` | met |
 | line and branch coverage | 90% each | slice 99.5%, 99.1%; bank 99.6%, 99.4% | `signoff run --only coverage` | met |
 | mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank 30 of 30, 19 of 20 | `signoff run --only mutants` | met |
+| bench on netlists from random starts | all pass | bank 22 of 22 on its tree and global-route netlists; slice 22 of 22 on its placement | `signoff run --only gatesim` | met on these netlists, not on final ones |
 | bank cells at synthesis | plan 26,000, size limit 78,000 | 66,713 (`LANES` = 4) | `bank_route_0` | within the limit, over the plan |
 | top cells at synthesis | plan 16,000, size limit 48,000 | 44,270 | `slice_place_13` | within the limit, over the plan |
-| bank placed WNS at SS, ideal clocks | no worse than -47 ps at this stage | -45.4 ps (TNS -0.156 ns) | `bank_route_0` | met for this stage |
-| slice placed WNS at SS, ideal clocks | no worse than -47 ps at this stage | -0.3 ps (TNS -0.0003 ns), estimate on trial bank views | `slice_place_15` | met for this stage |
-| bank starting utilization | 53% | 52.97% with the macros counted (core 199.584 x 200.88 um); 35% counting the cells against the area outside the macros, as the plan's sizing did | `bank_route_0` | met by the first measure; the measure is decided at RTL freeze |
-| channels between banks | at most 12 um, repeaters and clock buffers only | 11.904 and 10.8 um, buffers and taps only | `slice_place_15` | met on the trial outline |
-| slice outline aspect | about 1.2 | 1.22 (424.1 x 516.2 um) | `slice_place_15` | trial; outline open |
-| SLVT share | at most 28% of cells per level | bank 9.2%, top 11.0% | `bank_route_0`, `slice_place_15` | met at placement |
-| bank clock insertion | at most 350 ps | about 432 ps mean, 404 to 507 ps late arrivals at SS | `bank_route_5` | open |
-| bank clock skew | at most 80 ps | 104 ps | `bank_route_5` | open |
-| slice clock insertion and skew | 595 ps, 80 ps, 100 ps across | top flops 560 to 730 ps, spread 171 ps, estimate on trial views | `slice_route_6` | open |
-| slice global route | no overflow | 1,566,743 overflow, one round | `slice_route_7` | open |
-| hold buffers, IR drop, DRC, LVS, flat timing | see the specification | not run | | open |
+| bank starting utilization | 53% | 52.97% with the macros counted (core 199.584 x 200.88 um) | `bank_route_0` | met |
+| channels between banks | at most 12 um, repeaters and clock buffers only | 11.952 and 10.8 um | `slice_route_12`, `slice_route_14` | met on the trial outlines |
+| slice outline aspect | about 1.2 | 1.20 (484.2 x 581.0 um, proposed) | `slice_route_14` | proposed, not yet routed |
+| SLVT share | at most 28% of cells per level | bank 11.2%, top 11.0% | `bank_route_8`, `slice_route_12` | met before routing |
+| hold buffers | under 10% of cell area | bank 7.0% | `bank_route_8` (tree database) | met before routing |
+| bank clock insertion | at most 350 ps | 363 ps mean (midway), late arrivals 339 to 455 ps at SS, placement parasitics | `bank_route_8` | open |
+| bank clock skew | at most 80 ps | 116 ps first to last flop, 70 ps from 5% to 95% | `bank_route_8` | open |
+| slice clock insertion and skew | 595 ps, 80 ps, 100 ps across | top flops 739 to 807 ps at SS (68 ps spread), estimate on interim bank views | `slice_route_14` | insertion open |
+| bank global route | no overflow | 0 | `bank_route_8` | met |
+| bank timing on global-route wires | no negative slack | setup -864 ps, hold -750 ps before repair | `bank_route_8` | open |
+| slice global route | no overflow | 148,407 in one round (from 1,566,743) | `slice_route_14` | open |
+| DRC, LVS, IR drop, flat timing | see the specification | not reached | | open |
 
 Closed and open
 ---------------
@@ -61,30 +65,47 @@ first synthesis; the eleven-run testbench, which passes on the RTL at the
 throughput and latency targets, with coverage and mutant scores above their
 bars; constraints by mode; the flow through placement at both levels with
 scan stitched by location; placed timing within 47 ps of the clock at both
-levels; the bank's core at 53% starting utilization.
+levels; the bank's core at 53% starting utilization; the bank's clock tree
+and global route without overflow. On the bank's tree and global-route
+databases, `signoff run --only` of gatesim, equiv, rtl, structure and
+crossings passes, and the scan shift simulation passes through all eight
+chains (14,597 flops).
 
 Open, with what limits each:
 
-- The slice does not route. Over a bank the top has only M7, which runs
-  north to south, and global routing overflows over the west banks beside
-  the column channel and in the north band (runs/slice_route.rst). The
-  crossing nets need bank pins lined up with their other ends, or layers
-  over the banks, and the top is 2.8 times its planned size.
-- Clock trees. The bank's tree reaches its flops after about 432 ps against
-  350, with 104 ps of spread, and scan hops across clock leaves took some
-  12,300 hold buffers. The slice's trial tree misses 595 ps and 80 ps.
-- Routing, GDS, views of the routed bank, and every layout and timing
-  sign-off check at both levels. No full `signoff run` has been made.
-  signoff/pending lists the misses that the flow has measured so far.
-- The project's own sign-off scripts (`make flat-sta clock-report cell-mix
-  ir-sum`, doc/signoff.rst) are written and seen to fail on bad inputs, but
-  have not run on routed inputs.
+- Bank timing on routed wires. 1,692 nets cross the two middle macro
+  columns, where M6 is the only horizontal layer, and global routing sends
+  many of them round the columns (a 57 um net took 476 um of route).
+  Setup on global-route parasitics is -864 ps and hold -750 ps, against
+  -15 ps on placement estimates. The floorplan needs more crossing room
+  between the strips (runs/bank_route.rst). A trial with the bank's macro
+  band moved from its north edge to its middle cut the crossing nets from
+  1,584 to 972 and the setup lost on global-route wires from 199 ps to 40 ps
+  (`bank_route_11`, `bank_route_12`, ideal clocks); it goes into the next run. The detailed route was started
+  anyway to learn its run time and memory, and was stopped in its second
+  pass (38,673 violations after the first, 41 minutes and 31.7 GB at 8
+  threads).
+- The slice does not route. The top's global router took M7 away over the
+  banks, whose views block M1 to M6. With a route view of the bank that leaves
+  M6 to region adjustments, repeaters for every crossing net in the bands
+  and taller bands, the overflow fell from 1,566,743 to 148,407, nearly all
+  of it horizontal in the middle of both bands (runs/slice_route.rst).
+- Clock trees. The bank's tree is 13 ps over its 350 ps insertion and
+  36 ps over its 80 ps skew on placement parasitics. The top's flops are
+  clocked 739 to 807 ps after the port against 595 ps, since the south band
+  lies 500 um from it.
+- No GDS, routed views or full `signoff run` at either level, so drc, lvs,
+  ir, slack and the project's flat timing, clock report and IR sum have not
+  run on routed inputs. The slice's rtl check fails in cycle 0 on
+  `u_bank<b>/cmd_op[2]`, a register without reset whose D is constant
+  (an RTL change is proposed, not made). `make signoff` still builds the
+  slice on the bank's views from placement; it must take the routed views
+  before its first full run.
+- RTL freeze and the outline. Both wait for the routed runs above, which
+  may still ask for RTL changes in the bank's rotation and the top's
+  command register. The proposed outline is 484.176 x 581.04 um
+  (doc/spec.rst).
 - Size. The bank has 2.6 times and the top 2.8 times its planned cells.
-- The slice outline of the specification is still the trial one; it is
-  proposed from the measured bank area once the top routes.
-- The four-state reset check passes an RTL copy whose missing reset reaches
-  only the condition of an `if`, since RTL simulation takes the else arm on
-  an unknown condition.
 
 Verilator reads a part-select that Yosys writes wider than its source, with
 a negative offset, as zeros. The RTL avoids the construct (`set_line` in
@@ -115,6 +136,7 @@ both levels.
 | `make synth-slice place-slice` | the slice on the bank's trial views |
 | `make cts-slice route-slice final-slice` | the slice's clock tree, routing and GDS |
 | `make flat-sta clock-report cell-mix ir-sum` | the project's own checks on the sign-off runs' outputs |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels and every check of the project's own (outside CI; doc/signoff.rst) |
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), Verilator 5, Icarus Verilog, Yosys with read_slang, OpenROAD
