@@ -10,15 +10,20 @@ SLICE := $(FLOW_BUILD)/l2c_slice
 # DFFHQx4 has no scan twin. The platform sets this list with '=', so it must come from the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Detailed routing of the bank took 31.7 GB at 8 threads with 38,673 violations after its first pass
+# (bank_route_10), so it runs with fewer threads than the other steps.
+BANK_ROUTE_THREADS ?= 6
+
 # One ORFS call per level. ORFS decides what is stale; the outputs below are then
 # made by file rules, so that an unchanged database rebuilds nothing downstream.
-orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+orfs = $(call orfs_threads,$(1),$(FLOW_THREADS))
+orfs_threads = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/$(1)/orfs \
 	L2C_ROOT=$(CURDIR) \
 	L2C_RTL="$(RTL_FILES)" \
 	L2C_BUILD=$(FLOW_BUILD) \
-	NUM_CORES=$(FLOW_THREADS) \
+	NUM_CORES=$(2) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 outputs = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BUILD=$(FLOW_BUILD) \
 	FLOW_THREADS=$(FLOW_THREADS) RTL_FILES="$(RTL_FILES)"
@@ -44,7 +49,7 @@ cts-bank: place-bank
 route-bank: cts-bank
 	$(call orfs,l2c_bank) grt
 	$(outputs) $(BANK)/grt_report.txt
-	$(call orfs,l2c_bank) route
+	$(call orfs_threads,l2c_bank,$(BANK_ROUTE_THREADS)) route
 
 # The GDS is merged in the finish step, which is why the fakeram needs GDS_ALLOW_EMPTY.
 final-bank: route-bank

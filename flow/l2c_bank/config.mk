@@ -45,6 +45,7 @@ export DIE_AREA = 0 0 203.904 205.2
 export CORE_AREA = 2.16 2.16 201.744 203.04
 export MACRO_PLACEMENT_TCL = $(L2C_ROOT)/flow/l2c_bank/floorplan.tcl
 export PRE_IO_PLACEMENT_TCL = $(L2C_ROOT)/flow/l2c_bank/pins.tcl
+export POST_IO_PLACEMENT_TCL = $(L2C_ROOT)/flow/l2c_bank/pins_post.tcl
 export POST_GLOBAL_PLACE_TCL = $(L2C_ROOT)/flow/l2c_bank/scan.tcl
 export POST_RESIZE_TCL = $(L2C_ROOT)/flow/lib/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(L2C_ROOT)/flow/lib/post_place.tcl
@@ -62,10 +63,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export OR_SEED = 7
 export SKIP_REPORT_METRICS = 1
 
-# Clock nets are routed on M2 to M6 (set again before global routing, see route_pre.tcl). The
-# platform estimates clock wires at 51 ohm/um, against 20 to 36 ohm/um on M3 and M4.
+# Clock nets are routed on M5 and M6 (set again before global routing, see route_pre.tcl), and their
+# wires are estimated there. The platform estimates clock wires at 51 ohm/um, against 19 on M5.
+# On M2 to M6, leaf nets took M2 and M3 and two to four times their estimated wire round the macro
+# columns (bank_route_10); on M5 and M6 the tree database routed without overflow (bank_route_13).
 export LAYER_PARASITICS_FILE = $(L2C_ROOT)/flow/lib/clock_rc.tcl
-export MIN_CLK_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M5
 
 # Clock tree of SLVT buffers. Leaf clusters of up to 30 flops over 80 um, and clock gates in
 # clusters of 12 over 60 um, took a level off both trees: 43 ps less insertion than the builder's

@@ -25,13 +25,16 @@ set column_left [list \
   [expr {$core_right - $macro_width}]]
 set column_orient {MY R0 MY R0}
 
-# The two macros of a column abut, and the pair is flush with the south core edge.
-# The rows left above them then run the full width, and no short row forms beside a macro.
+# The south macro of each column is flush with the south core edge and the north macro with the
+# north one, so that a band of full-width rows runs across the middle of the bank. Nets between
+# the two strips cross there on every layer; with the pair stacked against the south edge, 1,584
+# of them crossed the middle columns, where M6 is the only horizontal layer, and many detoured
+# round them (bank_route_10 against bank_route_12 in runs/bank_route.rst).
 for {set column 0} {$column < 4} {incr column} {
   set x [lindex $column_left $column]
   set orient [lindex $column_orient $column]
   set south [lindex $data_macros [expr {2 * $column}]]
   set north [lindex $data_macros [expr {2 * $column + 1}]]
   place_macro -macro_name [$south getName] -location [list $x $core_bottom] -orientation $orient -exact
-  place_macro -macro_name [$north getName] -location [list $x [expr {$core_bottom + $macro_height}]] -orientation $orient -exact
+  place_macro -macro_name [$north getName] -location [list $x [expr {$core_top - $macro_height}]] -orientation $orient -exact
 }

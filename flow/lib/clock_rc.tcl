@@ -1,3 +1,3 @@
-# Platform wire RC, with clock wires estimated on M3 and M4 now that clock nets may use M2 to M6
+# Platform wire RC, with clock wires estimated on M5 and M6, where the bank routes its clock nets
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layers {M3 M4}
+set_wire_rc -clock -layers {M5 M6}
