@@ -116,6 +116,11 @@ bank_views = for corner in slow fast typical; do \
 $(BANK)/l2c_bank.lef: $(BANK)/place.odb
 	$(call bank_views,$<,placed)
 
+# Views of the bank's tree, on which the slice's tree can be built before the bank routes
+$(BANK)/cts_views/l2c_bank.lef: $(call results,l2c_bank)/4_cts.odb
+	mkdir -p $(@D)
+	$(call bank_views,$<,tree)
+
 $(BANK)/views/l2c_bank.lef: $(BANK)/final.odb
 	mkdir -p $(@D)
 	$(call bank_views,$<,routed)

@@ -10,10 +10,11 @@ signoff:
 	$(MAKE) --no-print-directory signoff-flow
 	$(MAKE) --no-print-directory -j1 -k signoff-checks
 
-# the bank to GDS and its routed views, then the slice on them
+# The bank to GDS and its routed views, then the slice on them. BANK_VIEWS reaches the slice's
+# flow through every make below it; left out, the slice takes the placed bank's views.
 signoff-flow:
 	$(MAKE) --no-print-directory final-bank views-bank
-	$(MAKE) --no-print-directory final-slice
+	$(MAKE) --no-print-directory final-slice BANK_VIEWS=$(BANK)/views
 
 # The slice's levels check reads the bank's run, so the bank goes first.
 signoff-checks: signoff-bank signoff-slice flat-sta clock-report cell-mix ir-sum scan-sim-bank scan-sim-slice
@@ -22,7 +23,7 @@ signoff-bank:
 	signoff run signoff/l2c_bank.toml -j $(SIGNOFF_JOBS)
 
 signoff-slice:
-	signoff run signoff/l2c_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/l2c_slice.toml -D bank_views=build/l2c_bank/views -j $(SIGNOFF_JOBS)
 
 # Shift simulation of each level's final netlist. The slice's chains run through
 # the banks, so its bench also holds the bank netlist and the bank's chain list.

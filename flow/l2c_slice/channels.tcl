@@ -105,11 +105,13 @@ proc remove_buffers_between_bands {} {
       lappend names [$inst getName]
     }
   }
-  # remove_buffers with no names strips every buffer in the block, so an empty list stops here
+  # remove_buffers with no names strips every buffer in the block, so an empty list stops here.
+  # The instances are looked up one by one, since remove_buffers matches its arguments as patterns
+  # and finds no name with an escaped bracket.
   if {[llength $names] == 0} {
     return 0
   }
-  remove_buffers {*}$names
+  rsz::remove_buffers_cmd [lmap name $names {sta::find_instance $name}]
   puts "channels: [llength $names] buffers removed from between the bands"
   return [llength $names]
 }

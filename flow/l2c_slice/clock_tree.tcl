@@ -145,8 +145,8 @@ proc hang_macros {master_name taps target delay reach} {
   }
 }
 
-# Tag macros go level with the mean of the top's flops. A tag macro's two clock pins load its
-# buffer more than a leaf's flops do, hence the larger delay taken for it.
+# Tag macros go level with the mean of the top's flops. A tag macro's two clock pins, some 50 fF,
+# give its buffer about 95 ps, twice a leaf's; taken as 45 ps, the macros came 130 ps late.
 proc hang_macro_clocks {} {
   estimate_parasitics -placement
   sta::find_timing
@@ -161,7 +161,7 @@ proc hang_macro_clocks {} {
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts [format "clock: top flops at %.1f ps on average" $mean]
-  hang_macros fakeregfile_128x64 [tree_taps] $mean 45 80
+  hang_macros fakeregfile_128x64 [tree_taps] $mean 95 80
 }
 
 # Clock arrival at each group of sinks: the latest at the slowest corner and the earliest at the

@@ -9,3 +9,6 @@ dict for {channel box} [channel_boxes] {
 }
 puts [format "channels: %d rows parked, %d held for global placement" $parked \
   [llength [parked_rows l2c_channel_rows]]]
+
+source $::env(L2C_ROOT)/flow/l2c_slice/band_blockages.tcl
+block_band_middles 30.0 240.0 25

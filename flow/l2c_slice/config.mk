@@ -54,7 +54,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(L2C_ROOT)/flow/l2c_slice/close_channels.
 export PRE_GLOBAL_PLACE_TCL = $(L2C_ROOT)/flow/l2c_slice/close_channels.tcl
 # After global placement the rows come back and the top's scan chains are stitched.
 export POST_GLOBAL_PLACE_TCL = $(L2C_ROOT)/flow/l2c_slice/global_place.tcl
-export PLACE_DENSITY = 0.60
+# The top's logic takes about a fifth of the bands. At 0.60 the placer packed it against the bank
+# edges, and the rows there overflowed with horizontal wiring (slice_route_14).
+export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 # The banks cover 80% of the core and leave the top only M7 over them, so the placer's
 # congestion estimate overflows there (72% of its tiles) however the band cells move.
@@ -87,6 +89,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(L2C_ROOT)/flow/l2c_slice/route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(L2C_ROOT)/flow/l2c_slice/detail_route.tcl
 
 # final database and GDS; the tag macros have no layout
-export ADDITIONAL_GDS = $(BANK_VIEWS)/final.gds
+export ADDITIONAL_GDS = $(L2C_BUILD)/l2c_bank/final.gds
 export GDS_ALLOW_EMPTY = fakeregfile_128x64
 export PRE_FINAL_REPORT_TCL = $(L2C_ROOT)/flow/l2c_slice/final.tcl

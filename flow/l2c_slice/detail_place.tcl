@@ -1,7 +1,10 @@
 # l2c_slice before detailed placement: repeaters between the bands go to a band, then the channel
 # rows come back. Legalization fails its own check on the taps of parked rows next to open ones.
+# Nets that still run from band to band then get their repeaters over the banks.
 source $::env(L2C_ROOT)/flow/lib/floorplan.tcl
 source $::env(L2C_ROOT)/flow/l2c_slice/channels.tcl
 evict_logic_between_bands
 move_buffers_to_bands
 source $::env(L2C_ROOT)/flow/l2c_slice/open_channels.tcl
+source $::env(L2C_ROOT)/flow/l2c_slice/spans.tcl
+buffer_long_nets BUFx4_ASAP7_75t_L

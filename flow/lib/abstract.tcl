@@ -1,8 +1,9 @@
 # Abstract of a level: its LEF, and the Liberty view of one corner.
 # Each corner is written in a session of its own, since a view written with
 # several corners loaded takes the slow clock-to-output at every corner.
-# A routed level is extracted and timed on its tree; a placed one (the trial
-# view) has estimated wires and an ideal clock.
+# A routed level is extracted and timed on its tree, a level after its tree has
+# estimated wires and its tree, and a placed one (the trial view) has estimated
+# wires and an ideal clock.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 set corner $::env(L2C_CORNER)
@@ -14,7 +15,8 @@ read_db $::env(L2C_ABSTRACT_DB)
 # No driver on clk in a view, and no derates: the top applies its own to the view's arcs.
 set ::l2c_timing_view 1
 set routed [expr {$::env(L2C_ABSTRACT_STAGE) eq "routed"}]
-if {$routed} {
+set tree [expr {$::env(L2C_ABSTRACT_STAGE) eq "tree"}]
+if {$routed || $tree} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(L2C_SDC)
@@ -24,6 +26,10 @@ if {$routed} {
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {$tree} {
+  set_propagated_clock [all_clocks]
+  source_env_var_if_exists LAYER_PARASITICS_FILE
+  estimate_parasitics -placement
 } else {
   estimate_parasitics -placement
 }

@@ -150,12 +150,14 @@ proc mean_flop_arrival {} {
   return [expr {$sum / $count}]
 }
 
-# Every driven net of the ungated tree, with the arrival at its driver and the driver's place
+# Every driven net of the ungated tree, with the arrival at its driver and the driver's place.
+# The macros' own clock buffers are no taps: a buffer fed from its own output net forms a loop
+# and leaves its macro unclocked.
 proc clock_taps {clock_port} {
   set taps {}
   foreach net [ungated_clock_nets $clock_port] {
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
+      if {[$iterm isOutputSignal] && ![string match clkbuf_macro_* [[$iterm getInst] getName]]} {
         set arrival [clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         if {$arrival ne ""} {
           lassign [$iterm getAvgXY] found x y
@@ -220,7 +222,7 @@ proc macro_clock_buffer {name cell iterm} {
 # Clocked early, a macro's inputs keep their hold slack without buffers and its read paths gain the
 # same time. The buffer delay starts as a guess, is measured once all buffers are in, and the
 # choice is made again with what was measured.
-proc hang_macros_on_tree {offset_ps cell {reach_um 60} {buffer_ps 25}} {
+proc hang_macros_on_tree {offset_ps cell {reach_um 60} {buffer_ps 25} {max_error_ps 40}} {
   set block [ord::get_db_block]
   lassign $::detached_macro_clocks clock_port detached
   set macros [dict create]
@@ -264,10 +266,22 @@ proc hang_macros_on_tree {offset_ps cell {reach_um 60} {buffer_ps 25}} {
   }
 
   estimate_parasitics -placement
+  set missed {}
   dict for {inst_name entry} $buffers {
     lassign $entry buffer iterms
     set pin_name [[[lindex $iterms 0] getMTerm] getName]
+    set arrival [clock_arrival $inst_name/$pin_name]
+    if {$arrival eq ""} {
+      lappend missed "$inst_name/$pin_name unclocked"
+      continue
+    }
     puts [format "hang_macros_on_tree: %s/%s from %s, %.1f ps against %.1f ps" $inst_name $pin_name \
-      [[[$buffer findITerm A] getNet] getName] [clock_arrival $inst_name/$pin_name] $target]
+      [[[$buffer findITerm A] getNet] getName] $arrival $target]
+    if {abs($arrival - $target) > $max_error_ps} {
+      lappend missed [format "%s/%s at %.1f ps" $inst_name $pin_name $arrival]
+    }
+  }
+  if {[llength $missed]} {
+    error "hang_macros_on_tree: more than $max_error_ps ps from the target of [format %.1f $target] ps: [join $missed {, }]"
   }
 }
