@@ -10,6 +10,7 @@ balance_register_tree clk
 
 # Data macros are clocked ahead of the flops. Their inputs then need no hold buffers for the
 # macro's 50 ps of hold, and the read paths behind its 218 ps clock-to-output gain the same time.
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 hang_macros_on_tree $::env(L2C_MACRO_CLOCK_OFFSET) BUFx6f_ASAP7_75t_SL
 
 # once more, now that the mean arrival has moved

@@ -4,7 +4,8 @@
 # packed the response merge and the writeback queue against the bank edge there, within 30 um of
 # the bank pins. Their horizontal wires then took the same rows and overflowed them, while the rest
 # of the band's height stayed empty. The blockages keep the density low in that strip, so the
-# logic and its horizontal wiring spread over the band. The legalizer does not read them.
+# logic and its horizontal wiring spread over the band. The legalizer takes them as hard
+# blockages, so they go before legalization.
 proc block_band_middles {depth_um width_um max_density} {
   set block [ord::get_db_block]
   if {[llength [$block getBlockages]]} {
@@ -18,4 +19,16 @@ proc block_band_middles {depth_um width_um max_density} {
   create_blockage -region [list $left [expr {$south_foot - $depth_um}] $right $south_foot] -max_density $max_density
   puts [format "bands: partial blockages at %d%% over x %.1f to %.1f um, %.1f um deep" $max_density $left $right $depth_um]
   return 2
+}
+
+proc remove_band_blockages {} {
+  set removed 0
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] < 100} {
+      odb::dbBlockage_destroy $blockage
+      incr removed
+    }
+  }
+  puts "bands: $removed partial blockages removed"
+  return $removed
 }

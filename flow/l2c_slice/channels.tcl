@@ -48,9 +48,32 @@ proc channel_cell {master_name} {
 }
 
 # Every logic cell outside its unit's band, whether over a channel, over a bank or in the other
-# band, moves into its unit's band at the same x, a little inside the band's edge, and the
+# band, moves into its unit's band, to the middle of the pins that it connects to there, and the
 # legalizer takes it from there. Left over a bank, it would be legalized into the nearest channel.
+# Put at the band's edge, 1,000 cells of the writeback queue filled the rows next to the bank pins.
 # The fill and writeback units live in the south band and the rest in the north band.
+# Places of the pins on an instance's signal nets that lie in the given band; nets of more than
+# 50 pins, such as the reset, are left out
+proc band_pins_of {inst south south_foot north_head} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 50} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      lassign [$other getAvgXY] found x y
+      if {($south && [to_um $y] <= $south_foot) || (!$south && [to_um $y] >= $north_head)} {
+        lappend points [list $x $y]
+      }
+    }
+  }
+  return $points
+}
+
 proc evict_logic_between_bands {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -71,10 +94,15 @@ proc evict_logic_between_bands {} {
       continue
     }
     lassign [$inst getLocation] x y
+    set points [band_pins_of $inst $south $south_foot $north_head]
+    if {[llength $points]} {
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+    }
     if {$south} {
-      set y [expr {$south_edge - [$master getHeight]}]
+      set y [expr {[llength $points] ? min($y, $south_edge - [$master getHeight]) : $south_edge - [$master getHeight]}]
     } else {
-      set y $north_edge
+      set y [expr {[llength $points] ? max($y, $north_edge) : $north_edge}]
     }
     $inst setLocation $x $y
     dict incr moved $unit
@@ -137,6 +165,8 @@ proc move_buffers_to_bands {} {
   set moved 0
   dict for {name inst} $between {
     set votes 0
+    set north_pins {}
+    set south_pins {}
     set seen [dict create $name 1]
     set queue [list $inst]
     while {[llength $queue] && [dict size $seen] < 50} {
@@ -158,7 +188,13 @@ proc move_buffers_to_bands {} {
             continue
           }
           lassign [$other getAvgXY] found x y
-          incr votes [expr {[to_um $y] >= $north_head - 1.0 ? 1 : ([to_um $y] <= $south_foot + 1.0 ? -1 : 0)}]
+          if {[to_um $y] >= $north_head - 1.0} {
+            incr votes
+            lappend north_pins [list $x $y]
+          } elseif {[to_um $y] <= $south_foot + 1.0} {
+            incr votes -1
+            lappend south_pins [list $x $y]
+          }
         }
         foreach bterm [$net getBTerms] {
           incr votes [expr {[to_um [[$bterm getBBox] yMin]] > $north_head ? 1 : -1}]
@@ -170,11 +206,20 @@ proc move_buffers_to_bands {} {
     if {($votes >= 0 && $y >= $north_head) || ($votes < 0 && $y <= $south_foot)} {
       continue
     }
+    # At the middle of its pins in the band, or at the band's edge if it has none there. Put at the
+    # edge, the 4,400 buffers of a placement filled the rows next to the bank pins, and their
+    # horizontal wiring overflowed there.
     lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    set pins [expr {$votes >= 0 ? $north_pins : $south_pins}]
+    if {[llength $pins]} {
+      set x [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / double([llength $pins]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / double([llength $pins]))}]
+    }
     if {$votes >= 0} {
-      $inst setLocation $x $north_edge
+      $inst setLocation $x [expr {max($y, $north_edge)}]
     } else {
-      $inst setLocation $x [expr {$south_edge - [[$inst getMaster] getHeight]}]
+      $inst setLocation $x [expr {min($y, $south_edge - $height)}]
     }
     incr moved
   }

@@ -146,7 +146,9 @@ proc hang_macros {master_name taps target delay reach} {
 }
 
 # Tag macros go level with the mean of the top's flops. A tag macro's two clock pins, some 50 fF,
-# give its buffer about 95 ps, twice a leaf's; taken as 45 ps, the macros came 130 ps late.
+# give its buffer about 95 ps, twice a leaf's; taken as 45 ps, the macros came 130 ps late. Within
+# 80 um of the macros at the north edge there are only leaf nets, too late for that, so the reach
+# is 150 um.
 proc hang_macro_clocks {} {
   estimate_parasitics -placement
   sta::find_timing
@@ -161,7 +163,7 @@ proc hang_macro_clocks {} {
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts [format "clock: top flops at %.1f ps on average" $mean]
-  hang_macros fakeregfile_128x64 [tree_taps] $mean 95 80
+  hang_macros fakeregfile_128x64 [tree_taps] $mean 95 150
 }
 
 # Clock arrival at each group of sinks: the latest at the slowest corner and the earliest at the

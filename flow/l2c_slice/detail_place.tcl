@@ -3,6 +3,8 @@
 # Nets that still run from band to band then get their repeaters over the banks.
 source $::env(L2C_ROOT)/flow/lib/floorplan.tcl
 source $::env(L2C_ROOT)/flow/l2c_slice/channels.tcl
+source $::env(L2C_ROOT)/flow/l2c_slice/band_blockages.tcl
+remove_band_blockages
 evict_logic_between_bands
 move_buffers_to_bands
 source $::env(L2C_ROOT)/flow/l2c_slice/open_channels.tcl

@@ -52,3 +52,17 @@ foreach bank [macros_of l2c_bank] {
     [to_um [$box yMax]]] -layer M6 -adjustment 1.0
   $bank swapMaster $route_view
 }
+
+# ORFS passes GLOBAL_ROUTE_ARGS to the first global route only. Every later call sets the router's
+# congestion switch again, so with -allow_congestion in those arguments the incremental routes after
+# repair would still stop on overflow (GRT-0116) before the stage writes its database. They take the
+# switch as well.
+if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0 && [info commands l2c_global_route] eq ""} {
+  rename global_route l2c_global_route
+  proc global_route {args} {
+    if {[lsearch -exact $args -allow_congestion] < 0} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list l2c_global_route {*}$args]
+  }
+}

@@ -174,6 +174,12 @@ proc remove_idle_spans {} {
       if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
         continue
       }
+      # its segments are dont_touch, which would stop the disconnection
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 0
+        }
+      }
       odb::dbInst_destroy $inst
       if {$output ne "NULL"} {
         odb::dbNet_destroy $output

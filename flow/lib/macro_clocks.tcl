@@ -265,7 +265,46 @@ proc hang_macros_on_tree {offset_ps cell {reach_um 60} {buffer_ps 25} {max_error
     }
   }
 
+  # Where the estimate still misses, taps up to three times as far are tried one by one and
+  # measured. Leaves near a far corner of the bank can all arrive too late for a macro there.
   estimate_parasitics -placement
+  dict for {inst_name entry} $buffers {
+    lassign $entry buffer iterms
+    set pin_name [[[lindex $iterms 0] getMTerm] getName]
+    set arrival [clock_arrival $inst_name/$pin_name]
+    if {$arrival ne "" && abs($arrival - $target) <= $max_error_ps / 2} {
+      continue
+    }
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
+    puts [format "hang_macros_on_tree: %s/%s at %s ps, pin at (%d %d), buffer at (%d %d); trying taps" \
+      $inst_name $pin_name $arrival $x $y $buffer_x $buffer_y]
+    set candidates {}
+    foreach tap $taps {
+      lassign $tap net tap_arrival tap_x tap_y
+      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double([$block getDbUnitsPerMicron])}]
+      if {$distance <= 3 * $reach_um} {
+        lappend candidates [list $net [expr {abs($tap_arrival + $buffer_ps + 0.2 * $distance - $target)}]]
+      }
+    }
+    set best_net [[$buffer findITerm A] getNet]
+    set best_error [expr {$arrival eq "" ? 1e9 : abs($arrival - $target)}]
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 23] {
+      set net [lindex $candidate 0]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set arrival [clock_arrival $inst_name/$pin_name]
+      if {$arrival ne "" && abs($arrival - $target) < $best_error} {
+        set best_net $net
+        set best_error [expr {abs($arrival - $target)}]
+      }
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best_net
+    estimate_parasitics -placement
+  }
+
   set missed {}
   dict for {inst_name entry} $buffers {
     lassign $entry buffer iterms
