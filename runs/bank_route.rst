@@ -816,3 +816,76 @@ tree database of run 8 (``bank_route_13``, one global route at three threads)
 ended without overflow, with hold at -224.7 ps against -750.1 ps with clock
 nets on M2 to M6, but setup at -1,115.9 ps, since its crossing nets detoured
 as in try f (a 57 um net of ``u_rotate`` took 476 um of route).
+
+Run 15: the middle band with its tree, to detailed route
+--------------------------------------------------------
+
+``bank_route_15`` is the first full run of the middle-band floorplan, from a
+clean build at eight threads (detailed route at six), on the RTL of commit
+``fa128f7``. Its clock nets are estimated and routed on M5 and M6, the south
+pins are spread at pin placement, and the data macros are hung on the register
+tree by measured arrival. An earlier start of the same flow (``bank_route_14``)
+stopped in its hold repair at global route when the machine went down, and gave
+the same figures to that point, since the flow repeats exactly at a fixed
+thread count.
+
+Placement starts at 52.97% and ends at -26.6 ps (TNS -153 ps) on placement
+estimates with ideal clocks. The pin hook placed 518 of 519 ``fill_*`` pins
+between x 19.38 and 84.73 um and 548 of 550 ``wb_*`` pins between 119.17 and
+184.52 um, so the placed bank's views already carry the final pins.
+
+The tree balances the ungated flops to 356.0 ps and the gated ones to
+351.1 ps at the midway, and hangs the eight data macros at 323 to 330 ps
+against a target of 321.7 ps. The macro in the north-east corner first read
+406.6 ps at its estimated tap and was moved to a tap measured one by one::
+
+    balance_register_tree: ungated flops 356.0 ps, gated 351.1 ps, 6 delay buffers ahead of the register tree
+    hang_macros_on_tree: u_array/g_column\[3\].u_low/u_macro/clk at 406.624054 ps, ... trying taps
+    register clock pins 14605, latest arrival 306.2 to 399.0, median 357.3
+    scan chains: 14597 flops on 8 chains of 1824, 1824, 1824, 1825, 1825, 1825, 1825, 1825
+    repair_scan_hold: 3132 buffers
+    [INFO RSZ-0032] Inserted 4323 hold buffers.
+
+At SS the register clock pins are reached 264.0 to 399.0 ps after the clock
+pin (135 ps of skew), and at FF 173.1 to 263.7 ps (91 ps). The latest pin is
+``u_merge/g_write_slot[0].g_byte[53].byte_q[3]``, behind a byte gate of the
+merge's write slots, and the earliest ``u_merge/wdata_q_data[31]``, an input
+register on the ungated tree. This is the third tree that misses both the
+350 ps insertion and the 80 ps skew (runs 5, 8 and 15), so both stay in
+``signoff/pending`` with these figures.
+
+Global route ends without overflow after its extra iterations, with 1,189 mm
+of wire (M2 39%, M3 58%, M4 32%, M5 45%, M6 23%). On its routes, before
+repair, setup reads -88.6 ps on 875 endpoints and hold -32.3 ps, against
+-864.1 ps and -750.1 ps in run 10 with the macro band along the north edge.
+The bounded setup repair stopped at -62.9 ps (``RSZ-0062``), and the hold
+repair left the fast corner at -2.0 ps after working through 1,585 endpoints
+(``RSZ-0064``). The worst setup paths end in the decompressor's return and
+hold registers (``u_decomp/ret_data[445]``, -62.9 ps;
+``u_decomp/g_narrow.hold_q[126]``, -47.3 ps) and the merge's word register
+(``u_merge/merge_q_words[253]``, -44.4 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 10 (macros north)
+     - Run 15 (macros in the middle band)
+   * - placement, setup WNS
+     - -15 ps
+     - -26.6 ps
+   * - tree, setup WNS and hold
+     - not recorded
+     - -43.2 ps, +10.0 ps
+   * - global route, overflow
+     - 0
+     - 0 (1,189 mm)
+   * - global route, setup before repair
+     - -864.1 ps
+     - -88.6 ps
+   * - global route, hold before repair
+     - -750.1 ps
+     - -32.3 ps
+   * - global route, after repair
+     - not reached
+     - setup -62.9 ps (TNS -3.5 ns), hold -2.0 ps at FF

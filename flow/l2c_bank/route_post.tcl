@@ -3,7 +3,8 @@
 # hold read -750 ps, both through clock nets routed with two to four times their estimated wire
 # round the macro columns. With the macro band across the middle and clock nets on M5 and M6,
 # the routes follow the estimates again, and the repair is bounded so that a stall cannot hold
-# the run: what is left goes to the ECO stage on the routed database.
+# the run: what is left goes to the ECO stage on the routed database. The hold pass takes no
+# iteration bound here (bank_route_15 went on past 300), only the buffer share.
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
