@@ -91,10 +91,28 @@ $(BANK)/grt_report.txt: $(call results,l2c_bank)/5_1_grt.odb
 $(BANK)/final_report.txt: $(BANK)/final.odb
 	$(call bank_report,$<,extracted,final_report)
 
-$(BANK)/final.odb: $(call results,l2c_bank)/6_final.odb
+# Timing ECO on the routed bank, as the fill step of a flow variant of its own, whose final
+# report and GDS then come from the stock steps. BANK_ECO=1 takes the ECO's database, and the
+# default takes the routed database as it is.
+BANK_ECO ?= 0
+bank_eco_results = $(FLOW_BUILD)/l2c_bank/orfs/results/asap7/l2c_bank/eco
+bank_final = $(if $(filter 1,$(BANK_ECO)),$(bank_eco_results),$(call results,l2c_bank))
+
+$(bank_eco_results)/6_final.odb: $(call results,l2c_bank)/6_final.odb $(CURDIR)/flow/l2c_bank/eco.tcl
+	mkdir -p $(@D)
+	cp $< $(@D)/6_0_eco_in.odb
+	cp $(call results,l2c_bank)/6_final.spef $(@D)/6_0_eco_in.spef
+	cp $(call results,l2c_bank)/6_final.sdc $(@D)/6_0_eco_in.sdc
+	cp $(call results,l2c_bank)/6_final.sdc $(@D)/5_route.sdc
+	$(call orfs,l2c_bank) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/l2c_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call orfs,l2c_bank) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+$(bank_eco_results)/6_final.gds: $(bank_eco_results)/6_final.odb
+
+$(BANK)/final.odb: $(bank_final)/6_final.odb
 	cp $< $@
 
-$(BANK)/final.gds: $(call results,l2c_bank)/6_final.gds
+$(BANK)/final.gds: $(bank_final)/6_final.gds
 	cp $< $@
 
 # Every scan flop is on exactly one chain of the final database; the list is for the shift simulation.

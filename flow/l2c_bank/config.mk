@@ -98,4 +98,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(L2C_ROOT)/flow/l2c_bank/route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(L2C_ROOT)/flow/l2c_bank/route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# timing ECO on the routed database (eco.tcl), bounded like the repair at global route
+export L2C_ECO_SETUP_ITERATIONS = 300
 export GDS_ALLOW_EMPTY = fakeram_256x128

@@ -26,6 +26,10 @@ if {$routed} {
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # The timer sees extracted wires only once they are read back from a SPEF.
+  set spef $::env(L2C_VIEWS)/extracted_$corner.spef
+  write_spef $spef
+  read_spef $spef
 } elseif {$tree} {
   set_propagated_clock [all_clocks]
   source_env_var_if_exists LAYER_PARASITICS_FILE

@@ -15,6 +15,9 @@ switch $::env(L2C_PARASITICS) {
   extracted {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    # The timer sees extracted wires only once they are read back from a SPEF.
+    write_spef $::env(OBJECTS_DIR)/stage_report.spef
+    read_spef $::env(OBJECTS_DIR)/stage_report.spef
   }
 }
 
