@@ -736,3 +736,247 @@ bank's flow had just given ``flow/lib/clock_rc.tcl``; the slice now has a file
 of its own that estimates them on M5. The clock tree misses its latency and
 skew limits, which the banks' own insertion (385 to 521 ps) rules out on its
 own.
+
+Runs 15 to 17: a global route without overflow, and the tree on the bank's tree views
+--------------------------------------------------------------------------------------
+
+These runs place the slice's RTL of commit ``fa128f7`` on the views of the bank with its macro band
+across the middle: first the views of its placement (final pins, ideal clock), then, for the tree,
+the views of its tree database (``clk`` pin 27.3 fF, clock tree path 234.9 to 335.6 ps at SS). The
+outline is run 14's (484.176 x 581.04 um). ORFS ran in ``build/l2c_slice`` at 6 threads with
+``OR_SEED`` 7. Synthesis gives 44,277 cells. Each placement was judged by one round of
+global routing against overflow in a session of its own, after pin access, as in runs 9 to 14. All
+timing figures rest on bank views and are estimates.
+
+Causes
+~~~~~~
+
+Run 15 is the flow as committed (placement density 0.35 and the partial blockages in the middle of
+the bands) on the new bank. Its overflow of 60,727 lies nearly all between x 160 and 280 um in both
+bands, within 30 um of the bank edge, and spills onto the banks right beside them, where there is
+no horizontal capacity. We counted the signal nets that
+cross a vertical line in a band by the box of their pins. At x = 200 um the north band has 2,574 of
+them, which its 95 um of height could carry, but 932 have all their pins within 10 um of the bank
+edge, where M2, M4 and M6 give about 450 tracks at their adjustments. In the south band, at
+x = 240 um, 1,030 of 1,827 nets were held there. Three things kept them low:
+
+- Each bit of write data leaves ``u_req_in`` for both bank columns, where the crossing repeaters
+  stood in the band's first 8 rows. The Steiner trunks of the 640 write data and mask nets ran
+  along the bank edge, and the timing-driven pass of global placement had buffered them there
+  already (``place`` buffers, which stay when they lie in a band). The fill data do the same in
+  the south band.
+- The 1,018 cells of ``u_wb_out`` that global placement left between the bands went back to their
+  band 5 um from the bank edge, and the writeback data from the west column ran along it to them.
+- The response merge's lanes sat 30 to 50 um above the edge. Each bit's ``AO222`` and ``AO221``
+  pair a west bank with an east bank (``u_bank0`` with ``u_bank3``, ``u_bank1`` with ``u_bank2``),
+  so every bit crosses the column channel twice wherever it is placed, and the 1,024 returns from
+  the west column ran east in the rows below the lanes.
+
+Changes
+~~~~~~~
+
+``flow/l2c_slice/stripes.tcl`` gives each 32-bit slice of the wide datapaths a stripe of its own
+across its band, in the hook after global placement. The cells keep the x that global placement
+gave them and are spread over the stripe's height in their old order. The north band takes the 16
+lanes of the response merge, the south band the writeback data register with its fan-in and the
+two fill data registers, by bit. Stripes start 6 um from the bank edge and end 4 um from the core's
+edge. The crossing repeaters now stand at 16 heights, 9 rows apart, and both repeaters of one band
+net at the same height, so that the trunk of a write-data or fill bit runs at that height
+(``crossings.tcl``). Run 17 also removes the timing-driven pass's buffers on every net of a bank
+pin before the repeaters go in, and ``repair_design`` buffers those nets again. M6 is derated by
+0.10 instead of 0.25 for global routing, as in the bank, since it carries no pins in the bands::
+
+    crossings: 5065 placement buffers removed from the nets of bank pins
+    stripes: 4896 cells of 16 slices spread over the north band, y 489.8 to 574.9 um, 5.32 um each
+    stripes: 3124 cells of 16 slices spread over the south band, y 6.2 to 56.6 um, 3.16 um each
+    crossings: 4524 bank pins buffered at 16 heights up to 36.45 um into their band
+
+Run 16 had the stripes, the heights and the M6 derating, and still read 439 nets on ``place``
+buffers along the north band's edge at x = 200 um. Run 17 is run 16 with the buffers removed.
+
+Results
+~~~~~~~
+
+Global route of the placement, one round, setup and hold with ideal clocks on the routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 15
+     - Run 16
+     - Run 17
+   * - overflow M2 / M4 / M6
+     - 16,737 / 28,982 / 14,681
+     - 21 / 34 / 6
+     - 8 / 7 / 3
+   * - overflow M3 / M5 / M7
+     - 108 / 79 / 140
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+   * - total overflow
+     - 60,727
+     - 61
+     - 18
+   * - nets held within 10 um of the edge, north band at x = 200 um, south band at x = 240 um
+     - 932, 1,030
+     - 524, 488
+     - 269, 161
+   * - wirelength
+     - 2,760,619 um
+     - 2,792,370 um
+     - 2,669,694 um
+   * - setup WNS / TNS
+     - -65.0 ps / -0.66 ns
+     - -103.1 ps / -0.52 ns
+     - -82.8 ps / -0.94 ns
+   * - hold WNS
+     - -5.2 ps
+     - -4.1 ps
+     - -4.5 ps
+   * - placement WNS / TNS, cells
+     - -32.4 ps / -0.057 ns, 59,129
+     -
+     - -21.5 ps / -0.063 ns, 55,732
+
+Run 17's 18 are single gcells left over in both bands beside the column channel. Its worst path
+at global route, ``u_wb_out/head`` to ``head_beats``, runs through a 66-load select net and two
+wire repeaters. It met by 9.3 ps on run 16's placement estimates. The picture
+(``l2c_slice_route.png``) is run 17's placement with its estimated congestion. The red strip along
+both bank edges of run 15 is gone.
+
+Clock tree
+~~~~~~~~~~
+
+The tree was built on run 17's placement with the bank's tree views, which the flow reads through
+``BANK_VIEWS``. Before levelling the north banks' pins came at 209 ps and the south ones at 324 ps,
+and the roots' flops at 286 ps (north, ungated), 365 ps (north, gated), 567 ps (south, ungated) and
+681 ps (south, gated). Levelling put 15 and 12 delay buffers ahead of the north roots, 4 ahead of
+the south ungated root, 4 ahead of each north bank's chain and 3 ahead of all bank pins. In a
+session for each corner (``clock_slow.txt``, ``clock_fast.txt``), on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS (ps)
+     - FF (ps)
+     - Limit
+   * - top flops, 8,829
+     - 591.2 to 754.2, mean 643.4
+     - 398.4 to 551.9
+     - 595
+   * - clock gates, 208
+     - 499.5 to 581.6
+     - 341.6 to 426.8
+     -
+   * - tag macro clock pins, 18
+     - 587.6 to 664.6
+     - 399.8 to 426.3
+     - 595
+   * - bank clock pins, 4
+     - 388.5 to 401.8
+     - 262.2 to 284.9
+     -
+   * - bank flops, by the view
+     - about 623 to 737
+     -
+     - 595
+   * - spread of the top's flops
+     - 163.0
+     - 153.5
+     - 80
+
+The south band still sets the insertion. Its gated root reached its flops at 681 ps before
+levelling, 114 ps after the south ungated root and 316 ps after the north gated root, and every
+other root was held back to it.
+
+Setup repair after the tree (5% of the failing endpoints) found 837 failing endpoints and ended
+at -83.2 ps (``u_fill_in/port_data``). The SI pins took 3,043 buffers of their own, and the hold
+pass stopped at ``RSZ-0060`` after 7,909 hold buffers. In the session of the slow corner alone the
+worst setup path is ``u_bank2``'s ``ret_valid`` to the enable of the response merge's ready gate::
+
+                    31.5    3.3  401.8 ^ u_bank2/clk (l2c_bank)
+         1   45.4  172.3  530.7  932.5 v u_bank2/ret_valid (l2c_bank)
+         3   26.7   42.9  239.8 1172.2 v cross_u_bank2_ret_valid/Y (BUFx12f_ASAP7_75t_SL)
+    ...
+                    22.3    0.0 1556.1 v u_rsp_merge/u_ready_gate/u_icg/ENA (ICGx1_ASAP7_75t_L)
+                                1314.7   data required time
+                                -241.4   slack (VIOLATED)
+
+The bank's return valid leaves it 530.7 ps after its clock pin, the crossing takes 239.8 ps, and
+the gate is clocked from the north gated root 442 ps after the port. The next misses are the
+other enables of the merge's skid gates (-203 ps), the banks' ``scan_out`` at the south scan
+ports (-205 ps) and ``u_wb_out``'s head registers (-185 ps). Hold misses by 99.8 ps at SS and
+98.4 ps at FF at ``u_fill_in/port_data``, on the fill port's inputs.
+
+Global route of the tree, one round, with both corners loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Total
+     - Setup WNS / TNS
+     - Hold WNS
+   * - 12
+     - 0
+     - 19
+     - 2
+     - 260
+     - 0
+     - 293
+     - -163.0 ps / -15.9 ns
+     - -85.9 ps
+
+The overflow listed by gcell is 31 (both bands beside the column channel, as before). The other
+M6 overflow lies where M2 and M4 have room, and we take it to be clock wiring, for which M6 is the
+only horizontal layer from M5 up; that was not checked. The flow's own global route stage on the
+same tree database, with the stock rounds against overflow, ended without overflow after 9 rounds
+(12 minutes after 9 minutes of pin access)::
+
+    Total         21601385       4561205           21.12%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2752965 um
+
+Its repair after the route worked on all 483 failing endpoints and moved setup from -164.9 to
+-115.0 ps and TNS from -25.5 to -9.1 ns in 26 minutes, and we stopped it before its hold pass, since
+the stage writes its database only at the end. The stage's database comes from a second run without
+that repair (``SKIP_INCREMENTAL_REPAIR`` set to 1 on the command line, as the bank's flow does), 23
+minutes and 4.6 GB. On its routes, with both corners loaded (``stage_report.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global route after the tree
+   * - setup WNS / TNS
+     - -164.9 ps / -12.7 ns, at the enables of ``u_mshr``'s entry gates
+   * - hold WNS at SS / FF, TNS
+     - -82.6 / -74.0 ps, -45.7 ns
+   * - cells (taps and macros left out), SLVT
+     - 68,745, 9,943.9 um2, 10.6%
+   * - hold buffers
+     - 9,934, 7.3% of the cell area
+
+Run times
+~~~~~~~~~
+
+Synthesis took 7 minutes, a placement 17 to 24, pin access before a trial route 6.5 to 9.6 at 6
+threads, one round of routing 1.6 to 2.5, the tree stage 19 (2.3 GB) and the global route stage
+without repair 23 (4.6 GB).
+
+Not done
+~~~~~~~~
+
+Setup after the tree misses by 163 to 241 ps, so detailed routing was not started, and the
+final step and the GDS were not run. The bank's routed views did not exist. The tree misses its
+insertion and skew limits and hold was not closed. One round of routing left 18 (placement) and 293
+(tree) of overflow. The stock rounds removed the tree's and were not run on the placement alone.
+The scan shift simulation and ``signoff run`` were not run on these databases. Note that
+``make cts-slice BANK_VIEWS=...`` starts ORFS from synthesis again, because the tree views' Liberty
+files are newer than the netlist; the stages here were run with ORFS's ``do-`` targets.

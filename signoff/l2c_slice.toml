@@ -3,6 +3,9 @@ include = "signoff/l2c_slice.limits.toml"
 design = "designs/l2c_slice.json"
 patience = 4
 
+[vars]
+bank_views = "build/l2c_bank"
+
 [files]
 synth = "build/l2c_slice/synth.v"
 odb = "build/l2c_slice/final.odb"
@@ -35,11 +38,13 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 
+# The bank's views: by default those of the placed bank, which CI builds with make abstract-bank.
+# make signoff passes -D bank_views=build/l2c_bank/views, the routed bank's.
 [[macro]]
 name = "l2c_bank"
-lef = "build/l2c_bank/l2c_bank.lef"
+lef = "$bank_views/l2c_bank.lef"
 gds = "build/l2c_bank/final.gds"
-lib = { slow = "build/l2c_bank/l2c_bank_slow.lib", typical = "build/l2c_bank/l2c_bank_typical.lib", fast = "build/l2c_bank/l2c_bank_fast.lib" }
+lib = { slow = "$bank_views/l2c_bank_slow.lib", typical = "$bank_views/l2c_bank_typical.lib", fast = "$bank_views/l2c_bank_fast.lib" }
 
 # Address bits that the interface ignores
 [[allow]]

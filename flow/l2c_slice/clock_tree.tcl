@@ -479,7 +479,12 @@ proc insert_clock_delay {buffer cell count} {
   set master [[ord::get_db] findMaster $cell]
   lassign [$buffer getLocation] x y
   set name [$buffer getName]
-  for {set index 0} {$index < $count} {incr index} {
+  # A bank chain's head takes delay twice, against the other chains and then as a root.
+  set index 0
+  while {[$block findInst ${name}_delay$index] ne "NULL"} {
+    incr index
+  }
+  for {set last [expr {$index + $count}]} {$index < $last} {incr index} {
     set input [[$buffer findITerm A] getNet]
     set delay [odb::dbInst_create $block $master ${name}_delay$index]
     $delay setLocation $x $y

@@ -5,6 +5,10 @@
 # repeater in its band at the pin's own x, and the net between them is dont_touch. The crossing
 # then runs straight up or down on M7, and repair cannot pull it sideways to a repeater in a
 # channel. A pin of the near row on the same net and at the same x shares the repeater.
+# Repeaters stand at one of several heights in the band, the same for every repeater of one band
+# net. With all of them in the band's first rows, the write and fill data, which reach both bank
+# columns, ran their Steiner trunks and repair buffers along the bank edge, and the lowest 10 um
+# of both bands overflowed (slice_route_15).
 proc crossing_pins {} {
   set pins {}
   foreach bank [macros_of l2c_bank] {
@@ -30,13 +34,15 @@ proc crossing_buffer {cell name x y} {
   return $buffer
 }
 
-proc buffer_bank_crossings {cell} {
+proc buffer_bank_crossings {cell levels depth_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [dict get [channel_boxes] column] left south_foot right north_head
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set north_y [expr {round($north_head * $dbu) + $row_height}]
   set south_y [expr {round($south_foot * $dbu) - 2 * $row_height}]
+  set step [expr {max(1, int($depth_um * $dbu / $levels / $row_height)) * $row_height}]
+  set level_of [dict create]
   set count 0
   foreach entry [crossing_pins] {
     lassign $entry iterm band
@@ -45,8 +51,10 @@ proc buffer_bank_crossings {cell} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    # a few rows deep, so that legalization moves them little
-    set depth [expr {($count % 8) * $row_height}]
+    if {![dict exists $level_of [$net getName]]} {
+      dict set level_of [$net getName] [expr {[dict size $level_of] % $levels}]
+    }
+    set depth [expr {[dict get $level_of [$net getName]] * $step}]
     set y [expr {$band eq "north" ? $north_y + $depth : $south_y - $depth}]
     set bank [[$iterm getInst] getName]
     set pin [[$iterm getMTerm] getName]
@@ -80,6 +88,52 @@ proc buffer_bank_crossings {cell} {
     $crossing setDoNotTouch 1
     incr count
   }
-  puts "crossings: $count bank pins buffered at the band edge"
+  puts [format "crossings: %d bank pins buffered at %d heights up to %.2f um into their band" $count $levels \
+    [to_um [expr {($levels - 1) * $step}]]]
   return $count
+}
+
+# The timing-driven pass of global placement buffers the nets of the bank pins as they were then,
+# from one bank column to the other along the bank edge, and those buffers stay in the band. With
+# the crossing repeaters and the stripes those nets change, and their old buffers held the write
+# data's trunks in the band's lowest rows (slice_route_16). They go before the repeaters are put
+# in, and repair_design buffers the nets again.
+proc remove_bank_net_buffers {} {
+  set names [dict create]
+  set seen [dict create]
+  foreach bank [macros_of l2c_bank] {
+    foreach iterm [$bank getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set queue [list $net]
+      while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach other [$current getITerms] {
+          set inst [$other getInst]
+          if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [dict exists $names [$inst getName]] || \
+            ![string match place* [lindex [split [$inst getName] /] end]]} {
+            continue
+          }
+          dict set names [$inst getName] 1
+          foreach pin [$inst getITerms] {
+            set next [$pin getNet]
+            if {$next ne "NULL" && [$next getSigType] eq "SIGNAL" && ![dict exists $seen [$next getName]]} {
+              dict set seen [$next getName] 1
+              lappend queue $next
+            }
+          }
+        }
+      }
+    }
+  }
+  # An empty list would strip every buffer in the block.
+  if {[dict size $names] == 0} {
+    return 0
+  }
+  rsz::remove_buffers_cmd [lmap name [dict keys $names] {sta::find_instance $name}]
+  puts "crossings: [dict size $names] placement buffers removed from the nets of bank pins"
+  return [dict size $names]
 }

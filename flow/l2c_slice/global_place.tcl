@@ -1,5 +1,6 @@
-# After global placement: logic back to the bands, repeaters for the bank-row crossings, then
-# the top's scan chains by location. The channel rows stay parked until legalization.
+# After global placement: logic back to the bands, datapath slices in stripes, repeaters for the
+# bank-row crossings, then the top's scan chains by location. The channel rows stay parked until
+# legalization.
 source $::env(L2C_ROOT)/flow/lib/floorplan.tcl
 source $::env(L2C_ROOT)/flow/l2c_slice/channels.tcl
 source $::env(L2C_ROOT)/flow/l2c_slice/crossings.tcl
@@ -8,7 +9,13 @@ source $::env(L2C_ROOT)/flow/l2c_slice/crossings.tcl
 # channels and the banks.
 evict_logic_between_bands
 remove_buffers_between_bands
-buffer_bank_crossings BUFx4_ASAP7_75t_L
+remove_bank_net_buffers
+
+source $::env(L2C_ROOT)/flow/l2c_slice/stripes.tcl
+spread_datapath_slices north 6.0 4.0
+spread_datapath_slices south 6.0 4.0
+
+buffer_bank_crossings BUFx4_ASAP7_75t_L 16 40.0
 
 source $::env(L2C_ROOT)/flow/lib/scan_stitch.tcl
 source $::env(L2C_ROOT)/flow/l2c_slice/scan_list.tcl

@@ -3,7 +3,11 @@
 # banks, which block M1 to M6, the top has M7 alone.
 source $::env(L2C_ROOT)/flow/lib/floorplan.tcl
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M2-M5 0.25
+
+# M6 carries no pins in the bands, only the straps and the vias to M7, so it is derated less, as in
+# the bank.
+set_global_routing_layer_adjustment M6 0.10
 
 # Bank pins come one every 0.096 um, so the far row's crossings fill M7 over the near row at 52
 # per 5 um, against 69 tracks between the straps.
