@@ -90,12 +90,13 @@ specification*, and each finding is covered by a testbench run
      - Banks stand two by two, each about 166 by 172 um, with four macro
        columns of two whose pins face two logic strips. The top reaches the
        far row over the near one on M7.
-     - Bank global route (``bank_route_8``, ``runs/bank_route.rst``). Global
-       routing now ends without overflow, once the south pins left the
-       middle macro columns and the clock nets lost their double-spacing
-       rule. Open: 1,692 nets cross the two middle macro columns, where M6 is
-       the only horizontal layer, and many take long detours, so timing on
-       global-route wires misses by about 0.9 ns.
+     - Bank global route (``bank_route_15``, ``runs/bank_route.rst``). With
+       the macro band across the middle of the bank, the nets between the
+       strips cross at mid-height on M2 and M4. Global routing ends without
+       overflow, and setup on its wires reads -88.6 ps before repair and
+       -62.9 ps after, against -864.1 ps with the band along the north edge
+       (``bank_route_10``). Open: detailed routing had 33,413 violations after
+       its first pass and had not ended, so no routed figure exists yet.
    * - R8
      - The north band was sized for 600 horizontal wires but carries about
        1,200 (write data, returns and commands), and the tag macros block M1
@@ -103,11 +104,13 @@ specification*, and each finding is covered by a testbench run
      - serious
      - The bands are sized by their horizontal wiring (45 um north, 35 um
        south), and the tag macros stand to one side of the middle.
-     - Slice global route (``runs/slice_route.rst``). The bands were made
-       taller from the measured wiring, and each net that crosses a bank row
-       got its repeater in the band under its bank pin. Open: the top's global
-       route still overflows, over the banks at the crossings' pin spans and in
-       the north band beside the tag macros.
+     - Slice global route (``slice_route_17``, ``runs/slice_route.rst``). The
+       bands were made taller from the measured wiring, each net that crosses
+       a bank row got its repeater in the band under its bank pin, and each
+       32-bit slice of the response merge and the writeback and fill registers
+       got a stripe of its own across its band. The top's global route after
+       its tree ends without overflow. Open: the top is not yet routed in
+       detail.
    * - R9
      - ``req_ready`` was a register cleared by the registered reset. It stayed
        high for one edge after ``rst_n`` fell, and a request accepted there
@@ -147,9 +150,9 @@ specification*, and each finding is covered by a testbench run
        M5 and above, and the pair without logic is gone.
      - Clock report per bank instance and top SRAM group with cross-boundary
        skew (``make clock-report``, not yet run on routed inputs). The bank's
-       tree of ``bank_route_8``, in SLVT, reaches its flops after 339 to
-       455 ps at SS on placement parasitics (363 ps midway on average), so
-       the finding stands open.
+       tree of ``bank_route_15``, on M5 and M6, reaches its registers after
+       264 to 399 ps at SS on placement parasitics (median 357 ps) and its
+       data macros after 323 to 330 ps, so the finding stands open.
    * - R14
      - In a set of four segments, lines A and B hold two each. Writes to both
        grow to three segments. Each keeps its old segments while it waits,

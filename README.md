@@ -18,15 +18,17 @@ Status
 ------
 
 The design is **not signed off**, and the RTL is not frozen. The RTL, the
-testbench, the models, the constraints and the flow exist at full size. Both
-levels place within 47 ps of the clock at SS with ideal clocks, with scan
-chains stitched by location. The bank now has a clock tree, a global route
-without overflow and a detailed route in progress, but its timing on routed
-wires misses by about 0.9 ns, because nets between its two logic strips
-detour around the middle macro columns. The top does not route yet. No GDS
-and no full `signoff run` exists at either level. Figures below come from
-the RTL of commit `a956aa8` and the flow of this commit; each run record
-names its RTL and flow.
+testbench, the models, the constraints and the flow exist at full size. The
+bank now runs from a clean checkout through its clock tree and a global route
+without overflow, with setup at -62.9 ps and hold at -2.0 ps on the global
+routes after repair (`bank_route_15`). Its detailed route had 33,413
+violations after the first pass and had not ended when these figures were
+taken, so no GDS, routed views or full `signoff run` exists for either level.
+The slice's global route reaches zero overflow on the bank's tree views
+(`slice_route_17`), with setup still at -164.9 ps and hold at -82.6 ps on
+the global routes. Figures
+below come from the RTL of commit `fa128f7` and the flow of this commit; each
+run record names its RTL and flow.
 
 Targets
 -------
@@ -39,19 +41,21 @@ Targets
 | line and branch coverage | 90% each | slice 99.5%, 99.1%; bank 99.6%, 99.4% | `signoff run --only coverage` | met |
 | mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank 30 of 30, 19 of 20 | `signoff run --only mutants` | met |
 | bench on netlists from random starts | all pass | bank 22 of 22 on its tree and global-route netlists; slice 22 of 22 on its placement | `signoff run --only gatesim` | met on these netlists, not on final ones |
-| bank cells at synthesis | plan 26,000, size limit 78,000 | 66,713 (`LANES` = 4) | `bank_route_0` | within the limit, over the plan |
-| top cells at synthesis | plan 16,000, size limit 48,000 | 44,270 | `slice_place_13` | within the limit, over the plan |
-| bank starting utilization | 53% | 52.97% with the macros counted (core 199.584 x 200.88 um) | `bank_route_0` | met |
-| channels between banks | at most 12 um, repeaters and clock buffers only | 11.952 and 10.8 um | `slice_route_12`, `slice_route_14` | met on the trial outlines |
-| slice outline aspect | about 1.2 | 1.20 (484.2 x 581.0 um, proposed) | `slice_route_14` | proposed, not yet routed |
-| SLVT share | at most 28% of cells per level | bank 11.2%, top 11.0% | `bank_route_8`, `slice_route_12` | met before routing |
-| hold buffers | under 10% of cell area | bank 7.0% | `bank_route_8` (tree database) | met before routing |
-| bank clock insertion | at most 350 ps | 363 ps mean (midway), late arrivals 339 to 455 ps at SS, placement parasitics | `bank_route_8` | open |
-| bank clock skew | at most 80 ps | 116 ps first to last flop, 70 ps from 5% to 95% | `bank_route_8` | open |
-| slice clock insertion and skew | 595 ps, 80 ps, 100 ps across | top flops 739 to 807 ps at SS (68 ps spread), estimate on interim bank views | `slice_route_14` | insertion open |
-| bank global route | no overflow | 0 | `bank_route_8` | met |
-| bank timing on global-route wires | no negative slack | setup -864 ps, hold -750 ps before repair | `bank_route_8` | open |
-| slice global route | no overflow | 148,407 in one round (from 1,566,743) | `slice_route_14` | open |
+| bank cells at synthesis | plan 26,000, size limit 78,000 | 66,713 (83,069 at global route) | `bank_route_15` | within the limit, over the plan |
+| top cells at synthesis | plan 16,000, size limit 48,000 | 44,277 | `slice_route_17` | within the limit, over the plan |
+| bank starting utilization | 53% | 52.97% with the macros counted (core 199.584 x 200.88 um) | `bank_route_15` | met |
+| channels between banks | at most 12 um, repeaters and clock buffers only | 11.952 and 10.8 um | `slice_route_14` | met on the proposed outline |
+| slice outline aspect | about 1.2 | 1.20 (484.2 x 581.0 um, proposed) | `slice_route_17` | proposed, routes globally |
+| SLVT share | at most 28% of cells per level | bank 13.1%, top 10.6% | `bank_route_15`, `slice_route_17` (global route) | met before detailed routing |
+| hold buffers | under 10% of cell area | bank 4.2%, top 7.3% | `bank_route_15`, `slice_route_17` (global route) | met before detailed routing |
+| bank clock insertion | at most 350 ps | registers 264 to 399 ps at SS (median 357 ps), data macros 323 to 330 ps, placement parasitics | `bank_route_15` | open, third miss |
+| bank clock skew | at most 80 ps | 135 ps at SS, 91 ps at FF | `bank_route_15` | open, third miss |
+| slice clock insertion and skew | 595 ps, 80 ps, 100 ps across | top flops 591 to 754 ps at SS (spread 163 ps), tag macros 588 to 665 ps, bank flops about 623 to 737 ps; estimates on the bank's tree views | `slice_route_17` | open |
+| bank global route | no overflow | 0 (1,189 mm) | `bank_route_15` | met |
+| bank timing on global-route wires | no negative slack | setup -88.6 ps, hold -32.3 ps before repair; -62.9 ps, -2.0 ps after | `bank_route_15` | open |
+| bank detailed route | no violation | 33,413 after the first pass, not ended | `bank_route_15` | open |
+| slice global route | no overflow | 0 after the tree (2,753 mm, nine rounds); 18 in one round of the placement | `slice_route_17` | met |
+| slice timing on global-route wires | no negative slack | setup -164.9 ps, hold -82.6 ps at SS and -74.0 ps at FF | `slice_route_17` | open |
 | DRC, LVS, IR drop, flat timing | see the specification | not reached | | open |
 
 Closed and open
@@ -64,48 +68,57 @@ a bench run; the RTL of every unit at full size, with `LANES` = 4 from the
 first synthesis; the eleven-run testbench, which passes on the RTL at the
 throughput and latency targets, with coverage and mutant scores above their
 bars; constraints by mode; the flow through placement at both levels with
-scan stitched by location; placed timing within 47 ps of the clock at both
-levels; the bank's core at 53% starting utilization; the bank's clock tree
-and global route without overflow. On the bank's tree and global-route
-databases, `signoff run --only` of gatesim, equiv, rtl, structure and
-crossings passes, and the scan shift simulation passes through all eight
-chains (14,597 flops).
+scan stitched by location; the bank's core at 53% starting utilization; the
+bank's global route without overflow on its tree, with the macro band across
+the middle; the slice's global route without overflow. On earlier tree and
+global-route databases of the bank, `signoff run --only` of gatesim, equiv,
+rtl, structure and crossings passed, and the scan shift simulation passed
+through all eight chains (14,597 flops).
 
 Open, with what limits each:
 
-- Bank timing on routed wires. 1,692 nets cross the two middle macro
-  columns, where M6 is the only horizontal layer, and global routing sends
-  many of them round the columns (a 57 um net took 476 um of route).
-  Setup on global-route parasitics is -864 ps and hold -750 ps, against
-  -15 ps on placement estimates. The floorplan needs more crossing room
-  between the strips (runs/bank_route.rst). A trial with the bank's macro
-  band moved from its north edge to its middle cut the crossing nets from
-  1,584 to 972 and the setup lost on global-route wires from 199 ps to 40 ps
-  (`bank_route_11`, `bank_route_12`, ideal clocks); it goes into the next run. The detailed route was started
-  anyway to learn its run time and memory, and was stopped in its second
-  pass (38,673 violations after the first, 41 minutes and 31.7 GB at 8
-  threads).
-- The slice does not route. The top's global router took M7 away over the
-  banks, whose views block M1 to M6. With a route view of the bank that leaves
-  M6 to region adjustments, repeaters for every crossing net in the bands
-  and taller bands, the overflow fell from 1,566,743 to 148,407, nearly all
-  of it horizontal in the middle of both bands (runs/slice_route.rst).
-- Clock trees. The bank's tree is 13 ps over its 350 ps insertion and
-  36 ps over its 80 ps skew on placement parasitics. The top's flops are
-  clocked 739 to 807 ps after the port against 595 ps, since the south band
-  lies 500 um from it.
+- The bank's detailed route. Its first pass took 66 minutes at six threads
+  and left 33,413 violations (`bank_route_15`). The run repeats exactly from
+  its global-route database, so the next session restarts it there. A timing
+  ECO stage for the routed database exists (`flow/l2c_bank/eco.tcl`,
+  `BANK_ECO=1`); it has run only on OpenROAD's own small `gcd` design so far,
+  and repairs setup by sizing alone, because rebuffering on a routed database
+  fails with `RSZ-0074`.
+- Bank clock tree. The third tree (`bank_route_15`) reaches its registers
+  264 to 399 ps after the clock pin at SS, against 350 ps of insertion and
+  80 ps of skew. The latest pins sit behind the byte gates of the merge's
+  write slots and the earliest are its ungated input registers. Both misses
+  stand in `signoff/pending`.
+- The slice's timing. On the global routes after its tree, setup misses by
+  164.9 ps at the enables of `u_mshr`'s entry gates, and with the slow
+  corner alone by 241.4 ps, from `u_bank2/ret_valid` (530.7 ps inside the
+  bank, 239.8 ps across the crossing) to the response merge's ready gate.
+  The other misses are the merge's skid-gate enables, the banks' `scan_out`
+  at the south scan ports and the write-back queue's head registers. Hold
+  misses by 82.6 ps on the fill port's inputs. Detailed routing waits for
+  these (runs/slice_route.rst).
+- The slice's clock tree. The top's flops are clocked 591 to 754 ps after
+  the port at SS against 595 ps and 80 ps of spread; the south band's gated
+  branch sets the insertion (681 ps before levelling).
 - No GDS, routed views or full `signoff run` at either level, so drc, lvs,
   ir, slack and the project's flat timing, clock report and IR sum have not
   run on routed inputs. The slice's rtl check fails in cycle 0 on
-  `u_bank<b>/cmd_op[2]`, a register without reset whose D is constant
-  (an RTL change is proposed, not made). `make signoff` still builds the
-  slice on the bank's views from placement; it must take the routed views
-  before its first full run.
-- RTL freeze and the outline. Both wait for the routed runs above, which
-  may still ask for RTL changes in the bank's rotation and the top's
-  command register. The proposed outline is 484.176 x 581.04 um
-  (doc/spec.rst).
-- Size. The bank has 2.6 times and the top 2.8 times its planned cells.
+  `u_bank<b>/cmd_op[2]` on the netlists made before the RTL drove that bit as
+  a constant; it has not been rerun on a newer netlist. `make signoff` builds
+  the slice on the routed bank's views (`BANK_VIEWS`), while CI keeps the
+  placed views.
+- Size. The bank has 2.6 times and the top 2.8 times its planned cells at
+  synthesis. The plan's 26,000 cells per bank cannot hold six flop line
+  buffers (6,900 flops).
+- RTL freeze and the outline. Both wait for the routed runs above, which may
+  still ask for RTL changes (the top's clock-gate enables and write-back
+  head, see runs/slice_route.rst). The proposed outline is 484.176 x
+  581.04 um (doc/spec.rst).
+
+Earlier flows timed the routed bank's views and the extracted stage report
+without wire parasitics, since `extract_parasitics` alone leaves the timer
+unannotated in this OpenROAD; both now read the extraction back from a SPEF.
+No recorded figure came from those scripts, since no routed bank existed.
 
 Verilator reads a part-select that Yosys writes wider than its source, with
 a negative offset, as zeros. The RTL avoids the construct (`set_line` in
