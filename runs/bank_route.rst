@@ -889,3 +889,58 @@ hold registers (``u_decomp/ret_data[445]``, -62.9 ps;
    * - global route, after repair
      - not reached
      - setup -62.9 ps (TNS -3.5 ns), hold -2.0 ps at FF
+
+Detailed route, run 15
+~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route ran at six threads from the global-route database and
+ended without violations after eight passes, in 2 h 54 min of routing (3 h 13
+min with pin access), with a peak of 32.3 GB. Antenna checks found no net and
+no pin violation, so no repair round ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Elapsed
+   * - 0
+     - 33,413
+     - 57 min
+   * - 1
+     - 5,964
+     - 56 min
+   * - 2
+     - 5,048
+     - 37 min
+   * - 3
+     - 174
+     - 20 min
+   * - 4
+     - 13
+     - 3 min
+   * - 5 to 7
+     - 1, 1, 0
+     - 2 min
+
+The routed wire is 1,034 mm with 1.02 million vias. After pass 2 the
+violations sat mostly on M2 and M3 (end-of-line keep-out on M2
+1,623, metal spacing on M3 799, shorts on M2 and M3 240 and 232)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+    CutSpcTbl            0      0      0      0    137      0     70      0      8
+    EOL                  0    344      0    122      0     61      0     10      0
+    Metal Spacing       76     80      0    799      0     48      0      7      0
+    Short                0    240      7    232      1     58      0      5      0
+    eolKeepOut           0   1623      0    382      0    254      0     39      0
+
+The stock final report then stopped on the SPEF it had written::
+
+    [ERROR STA-1670] .../6_final.spef line 76195, syntax error
+    *76181 clkbuf_macro_u_array_g_column\_3\__u_low_u_macro_net
+
+The data macros' clock buffers and nets were named from the macros' paths
+with the brackets replaced but their escapes kept. The hook that makes them
+now drops the escapes, and a hook ahead of the final report renames any net
+or cell with an escaped underscore (``flow/lib/clean_names.tcl``), so that
+the routed database of this run needs no new route.

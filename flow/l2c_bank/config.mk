@@ -102,3 +102,4 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # timing ECO on the routed database (eco.tcl), bounded like the repair at global route
 export L2C_ECO_SETUP_ITERATIONS = 300
 export GDS_ALLOW_EMPTY = fakeram_256x128
+export PRE_FINAL_REPORT_TCL = $(L2C_ROOT)/flow/lib/clean_names.tcl

@@ -243,7 +243,7 @@ proc hang_macros_on_tree {offset_ps cell {reach_um 60} {buffer_ps 25} {max_error
       puts "hang_macros_on_tree: no tree net within $reach_um um of $inst_name, so any distance is taken"
       set best [nearest_clock_tap $taps $x $y $target $buffer_ps 1e9]
     }
-    set buffer [macro_clock_buffer clkbuf_macro_[string map {/ _ . _ [ _ ] _} $inst_name] $cell [lindex $iterms 0]]
+    set buffer [macro_clock_buffer clkbuf_macro_[string map {/ _ . _ [ _ ] _ \\ {}} $inst_name] $cell [lindex $iterms 0]]
     [$buffer findITerm A] connect [lindex $best 0]
     foreach iterm $iterms {
       $iterm connect [[$buffer findITerm Y] getNet]
