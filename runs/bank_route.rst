@@ -944,3 +944,20 @@ with the brackets replaced but their escapes kept. The hook that makes them
 now drops the escapes, and a hook ahead of the final report renames any net
 or cell with an escaped underscore (``flow/lib/clean_names.tcl``), so that
 the routed database of this run needs no new route.
+
+Routed timing, run 15
+~~~~~~~~~~~~~~~~~~~~~
+
+With the names cleaned, the final step wrote the database and the GDS, and
+all eight chains hold their 14,597 flops in the routed database. On the
+flow's own extraction, with both corners loaded (``final_report.txt``),
+setup reads -94.8 ps (TNS -19.8 ns) and hold -8.1 ps at FF (TNS -43.8 ps),
+against -62.9 ps and -2.0 ps on the global routes. The worst setup paths
+still end in the decompressor's return and hold registers
+(``u_decomp/ret_data[445]``, -94.8 ps; ``u_decomp/g_narrow.hold_q[63]``,
+-78.2 ps) and at a data macro's write input
+(``u_array/g_column[1].u_high/u_macro/wd_in[32]``, -70.1 ps). The stock
+final report's own IR analysis, with its default sources, read 2.16%; that
+is no sign-off figure. The layout picture is ``runs/l2c_bank_route.png``.
+The routed views, the ECO stage and ``signoff run`` were not run on this
+database.

@@ -51,7 +51,7 @@ bank_route_11,5_1 global route trial (one round; ideal clock),-230.3 global rout
 bank_route_12,5_1 global route trial (one round; ideal clock),-80.0 global route,-3.6,,0 after 6 extra iterations (1093445 um),not run,,,,north macro of each column flush with the core's north edge so the band without macros runs across the middle; 972 nets across the middle columns routed 1.17 times their HPWL (none over three times); -40.2 ps on placement estimates
 bank_route_13,5_1 global route trial (one round),-1115.9 global route,-551.7,-224.7 global route,0 (1328014 um),not run,,,,tree database of bank_route_8 with clock nets on M5 and M6 and no double-spacing rule; signal settings of bank_route_10; crossing nets detour as in bank_route_10
 bank_route_14,5_1 global route (stopped in hold repair),-88.6 global route before repair,,-32.3 global route before repair,0 after 5 extra iterations (1188715 um),not run,,,,first run of the middle-band floorplan with its tree; same flow and figures as bank_route_15 up to the hold repair at global route; stopped when the machine went down
-bank_route_15,5_2 detailed route (in its second pass when the session ended),-62.9 global route after repair,-3.504,-2.0 FF global route after repair,0 after 5 extra iterations (1188715 um),33413 after the first pass,12739 + 11236 macros,60,83069,middle-band floorplan from a clean build at 8 threads (detailed route 6); placed -26.6 ps; tree flops 264 to 399 ps at SS (135 ps skew) and data macros 323 to 330 ps; 3132 SI and 4323 hold buffers at the tree; at global route setup -88.6 and hold -32.3 ps before repair; 7260 hold buffers in all (4.2% of cell area); SLVT 13.1%; detailed route first pass 66 min and about 30 GB at 6 threads
+bank_route_15,6 final and GDS,-94.8 extracted (flow),-19.775,-8.1 FF extracted (flow),0 after 5 extra iterations (1188715 um),0 after 8 passes (33413 after the first),12739 + 11236 macros,60,83069,middle-band floorplan from a clean build at 8 threads (detailed route 6); placed -26.6 ps; tree flops 264 to 399 ps at SS (135 ps skew) and data macros 323 to 330 ps; 3132 SI and 4323 hold buffers at the tree; at global route setup -88.6 and hold -32.3 ps before repair; 7260 hold buffers in all (4.2% of cell area); SLVT 13.1%; global route after repair -62.9 ps and -2.0 ps at FF; detailed route 2 h 54 min and 32.3 GB at 6 threads; no antenna violation; 1033847 um and 1021089 vias
 slice_route_15,5_1 global route (one round; trial session),-65.0 global route,-0.659,-5.2 global route,60727 (M4 28982; M2 16737; M6 14681),not run,,,59129,committed slice flow on the bank's placed views of bank_route_15; placed -32.4 ps; overflow in both bands x 160 to 280 um within 30 um of the bank edge; 932 of 2574 nets across x 200 um in the north band with every pin in its lowest 10 um
 slice_route_16,5_1 global route (one round; trial session),-103.1 global route,-0.515,-4.1 global route,61 (M4 34; M2 21; M6 6),not run,,,,datapath slices in stripes across their bands; crossing repeaters at 16 heights up to 36 um; M6 adjustment 0.10
 slice_route_17,5_1 global route (flow stage after the tree; repair skipped),-164.9 global route,-12.7,-82.6 SS; -74.0 FF global route,0 after 9 rounds (2752965 um); 18 in one round of the placement,not run,9944,,68745,run 16 with the placement's buffers on bank-pin nets removed before the crossings; placed -21.5 ps; tree on the bank's tree views: top flops 591 to 754 ps at SS; 7909 hold and 3043 SI buffers (RSZ-0060); hold buffers 7.3% of area; SLVT 10.6%

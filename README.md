@@ -7,28 +7,26 @@ under a slice top (`l2c_slice`) that holds tags for up to 256 KB of
 base-delta-immediate compressed lines. It is written in SystemVerilog for
 ASAP7 at 943 ps, with 41 SRAM macros, and implemented with OpenROAD.
 
-![l2c_slice after placement](runs/l2c_slice_place.png)
+![l2c_bank after routing](runs/l2c_bank_route.png)
 
-The slice after detailed placement (run `slice_place_15`), colored by cell
-density: the four banks two by two, the nine tag macros in the north band,
-and the top's logic in the north and south bands, with only repeaters and
-taps in the channels between the banks.
+The bank after detailed routing (run `bank_route_15`): four columns of two
+data macros, one macro of each column at the north edge and one at the
+south, with the row without macros across the middle, where the nets
+between the logic strips cross.
 
 Status
 ------
 
 The design is **not signed off**, and the RTL is not frozen. The RTL, the
 testbench, the models, the constraints and the flow exist at full size. The
-bank now runs from a clean checkout through its clock tree and a global route
-without overflow, with setup at -62.9 ps and hold at -2.0 ps on the global
-routes after repair (`bank_route_15`). Its detailed route had 33,413
-violations after the first pass and had not ended when these figures were
-taken, so no GDS, routed views or full `signoff run` exists for either level.
+bank now runs from a clean checkout to GDS (`bank_route_15`): its detailed
+route ends without violations and without antenna violations, and on the
+flow's own extraction setup reads -94.8 ps and hold -8.1 ps at FF. Its routed
+views, the timing ECO and a full `signoff run` have not run on it yet.
 The slice's global route reaches zero overflow on the bank's tree views
 (`slice_route_17`), with setup still at -164.9 ps and hold at -82.6 ps on
-the global routes. Figures
-below come from the RTL of commit `fa128f7` and the flow of this commit; each
-run record names its RTL and flow.
+the global routes. Figures below come from the RTL of commit `fa128f7` and the flow of this
+commit; each run record names its RTL and flow.
 
 Targets
 -------
@@ -53,7 +51,8 @@ Targets
 | slice clock insertion and skew | 595 ps, 80 ps, 100 ps across | top flops 591 to 754 ps at SS (spread 163 ps), tag macros 588 to 665 ps, bank flops about 623 to 737 ps; estimates on the bank's tree views | `slice_route_17` | open |
 | bank global route | no overflow | 0 (1,189 mm) | `bank_route_15` | met |
 | bank timing on global-route wires | no negative slack | setup -88.6 ps, hold -32.3 ps before repair; -62.9 ps, -2.0 ps after | `bank_route_15` | open |
-| bank detailed route | no violation | 33,413 after the first pass, not ended | `bank_route_15` | open |
+| bank detailed route | no violation | 0 after eight passes, no antenna violation | `bank_route_15` | met (flow's count; sign-off drc not run) |
+| bank routed timing | no negative slack | setup -94.8 ps (TNS -19.8 ns), hold -8.1 ps at FF, flow's extraction | `bank_route_15` | open |
 | slice global route | no overflow | 0 after the tree (2,753 mm, nine rounds); 18 in one round of the placement | `slice_route_17` | met |
 | slice timing on global-route wires | no negative slack | setup -164.9 ps, hold -82.6 ps at SS and -74.0 ps at FF | `slice_route_17` | open |
 | DRC, LVS, IR drop, flat timing | see the specification | not reached | | open |
@@ -77,13 +76,13 @@ through all eight chains (14,597 flops).
 
 Open, with what limits each:
 
-- The bank's detailed route. Its first pass took 66 minutes at six threads
-  and left 33,413 violations (`bank_route_15`). The run repeats exactly from
-  its global-route database, so the next session restarts it there. A timing
-  ECO stage for the routed database exists (`flow/l2c_bank/eco.tcl`,
-  `BANK_ECO=1`); it has run only on OpenROAD's own small `gcd` design so far,
-  and repairs setup by sizing alone, because rebuffering on a routed database
-  fails with `RSZ-0074`.
+- The bank's routed timing. On the flow's extraction the routed bank misses
+  setup by 94.8 ps in the decompressor's return and hold registers and at a
+  data macro's write inputs, and hold by 8.1 ps at FF. A timing ECO stage for
+  the routed database exists (`flow/l2c_bank/eco.tcl`, `BANK_ECO=1`); it has
+  run only on OpenROAD's own small `gcd` design so far, and repairs setup by
+  sizing alone, because rebuffering on a routed database fails with
+  `RSZ-0074`.
 - Bank clock tree. The third tree (`bank_route_15`) reaches its registers
   264 to 399 ps after the clock pin at SS, against 350 ps of insertion and
   80 ps of skew. The latest pins sit behind the byte gates of the merge's
@@ -100,9 +99,9 @@ Open, with what limits each:
 - The slice's clock tree. The top's flops are clocked 591 to 754 ps after
   the port at SS against 595 ps and 80 ps of spread; the south band's gated
   branch sets the insertion (681 ps before levelling).
-- No GDS, routed views or full `signoff run` at either level, so drc, lvs,
-  ir, slack and the project's flat timing, clock report and IR sum have not
-  run on routed inputs. The slice's rtl check fails in cycle 0 on
+- No routed views and no full `signoff run` at either level, and no slice
+  GDS, so drc, lvs, ir, slack and the project's flat timing, clock report, IR
+  sum and scan shift simulation have not run on routed inputs. The slice's rtl check fails in cycle 0 on
   `u_bank<b>/cmd_op[2]` on the netlists made before the RTL drove that bit as
   a constant; it has not been rerun on a newer netlist. `make signoff` builds
   the slice on the routed bank's views (`BANK_VIEWS`), while CI keeps the
