@@ -95,8 +95,9 @@ specification*, and each finding is covered by a testbench run
        strips cross at mid-height on M2 and M4. Global routing ends without
        overflow, and setup on its wires reads -88.6 ps before repair and
        -62.9 ps after, against -864.1 ps with the band along the north edge
-       (``bank_route_10``). Open: detailed routing had 33,413 violations after
-       its first pass and had not ended, so no routed figure exists yet.
+       (``bank_route_10``). Detailed routing ends without violations. Open:
+       on the flow's extraction the routed bank misses setup by 94.8 ps and
+       hold by 8.1 ps, and sign-off has not run on it.
    * - R8
      - The north band was sized for 600 horizontal wires but carries about
        1,200 (write data, returns and commands), and the tag macros block M1
