@@ -204,10 +204,14 @@ def check_macros(design_name, macros, core, dbu):
                 faults.append(f"macros: {name} is {orient}, planned N or FN")
             elif facing < 20:
                 faults.append(f"macros: pins of {name} face {facing:.1f} um of logic")
+        # One macro of each column sits on the south core edge and one on the north, with full rows
+        # between. The rows stop short of the core's north edge by less than a row.
+        row_height = 0.27
         for column in columns:
-            stack = sorted(m[3] for m in data if round(m[2], 2) == column)
-            if stack[0] - bottom > 0.01 or any(abs(upper - lower - data[0][5]) > 0.01 for lower, upper in zip(stack, stack[1:])):
-                faults.append(f"macros: the column at x = {column} um is not one stack flush with the south core edge")
+            stack = sorted((m[3], m[5]) for m in data if round(m[2], 2) == column)
+            if (len(stack) != 2 or abs(stack[0][0] - bottom) > 0.01
+                    or not 0 <= stack[-1][0] + stack[-1][1] - top < row_height):
+                faults.append(f"macros: the column at x = {column} um is not one macro on the south core edge and one on the north")
     else:
         banks = sorted((m for m in macros if m[1] == "l2c_bank"), key=lambda m: m[0])
         tags = [m for m in macros if m[1] == "fakeregfile_128x64"]
