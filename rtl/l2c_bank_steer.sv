@@ -72,11 +72,14 @@ module l2c_bank_steer
     end
   end
 
+  // A command needs a credit of its bank, so the gate runs from the credit
+  // flags here instead of the issue decision. The banks read the command
+  // only with its valid bit, so the loads without a command are never seen.
   logic command_clk;
 
   l2c_clock_gate u_command_gate (
     .clk       (clk),
-    .enable    (issue),
+    .enable    (credit_ok != '0),
     .scan_en   (scan_en),
     .gated_clk (command_clk)
   );

@@ -40,9 +40,13 @@ module l2c_mshr
     logic [39:7] line_q;
     logic [1:0]  way_q;
 
+    // A free entry loads at every edge, so the gate runs from its busy bit
+    // rather than from the miss decision. The lock compares qualify line and
+    // way with busy, and a fill message reads only an entry that its fill
+    // holds, so only the load at the allocating edge is ever seen.
     l2c_clock_gate u_gate (
       .clk       (clk),
-      .enable    (alloc && alloc_index == 3'(m)),
+      .enable    (!busy[m]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

@@ -194,6 +194,28 @@ module l2c_tag_pipe
     rotate_pick = pick;
   endfunction
 
+  function automatic logic [ENTRIES-1:0] first_one(input logic [ENTRIES-1:0] request);
+    logic [ENTRIES-1:0] result;
+    logic               found;
+    result = '0;
+    found = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      result[i] = request[i] && !found;
+      found = found || request[i];
+    end
+    first_one = result;
+  endfunction
+
+  function automatic logic [ENTRY_W-1:0] hot_index(input logic [ENTRIES-1:0] hot);
+    logic [ENTRY_W-1:0] index;
+    index = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (hot[i])
+        index = index | ENTRY_W'(i);
+    end
+    hot_index = index;
+  endfunction
+
   // segments j of a run at ptr with keep <= j < size
   function automatic logic [SEGS-1:0] tail_mask(input logic [4:0] ptr, input logic [2:0] keep, input logic [2:0] size);
     logic [SEGS-1:0] first;
@@ -331,9 +353,18 @@ module l2c_tag_pipe
   logic [1:0]        pay_way;
   logic [1:0]        pay_kind;
   logic [3:0]        pay_enc;
-  logic [4:0]        woken_pick;
-  logic [4:0]        woken_last;
+  logic [ENTRY_W-1:0] woken_pick;
+  logic [ENTRIES-1:0] woken_hot;
+  logic [ENTRIES-1:0] woken_high;
+  logic [ENTRIES-1:0] woken_after;
   logic [ENTRY_W-1:0] fifo_pick;
+  logic [ENTRIES-1:0] fifo_hot;
+  logic [ENTRIES-1:0] alloc_hot;
+  logic [ENTRIES-1:0] entry_hot;
+  logic              entry_write;
+  logic [39:6]       entry_addr;
+  logic [ID_W-1:0]   entry_id;
+  logic [1:0]        entry_slot;
 
   logic              cand_message;
   logic              cand_woken;
@@ -343,12 +374,15 @@ module l2c_tag_pipe
   logic              take_woken;
   logic              take_fifo;
   logic              take_new;
+  logic              cand_any;
   logic              sel_valid;
   logic [ENTRY_W-1:0] sel_entry;
   logic              sel_write;
   logic [39:6]       sel_addr;
   logic [ID_W-1:0]   sel_id;
   logic [SLOT_W-1:0] sel_slot;
+  logic [6:0]        hold_index;
+  logic [6:0]        next_index;
 
   always_comb begin
     message_ready = mq_pending & ~mq_sleep;
@@ -356,8 +390,15 @@ module l2c_tag_pipe
     message_slot = message_pick[2:0];
     message_write_index = {message_bank, message_slot[1:0]};
     message_fill_index = {message_bank, message_slot[0]};
-    woken_pick = rotate_pick(32'(rt_woken), woken_last);
+    // The woken pick is one-hot, with the entries after the last pick held
+    // in a register, so the table fields are selected by an AND-OR and not
+    // behind an encoded index.
+    woken_high = rt_woken & woken_after;
+    woken_hot = first_one(woken_high != '0 ? woken_high : rt_woken);
+    woken_pick = hot_index(woken_hot);
     fifo_pick = fifo_entry[fifo_head];
+    fifo_hot = ENTRIES'(1) << fifo_pick;
+    alloc_hot = ENTRIES'(1) << alloc_entry;
 
     // The candidate is chosen without waiting for E1 to move, which only
     // gates the final choice of the read index and the removal from its source.
@@ -369,19 +410,31 @@ module l2c_tag_pipe
     take_woken = load_e1 && cand_woken;
     take_fifo = load_e1 && cand_fifo;
     take_new = load_e1 && cand_new;
-    sel_valid = take_message || take_woken || take_fifo || take_new;
+    cand_any = cand_message || cand_woken || cand_fifo || cand_new;
+    sel_valid = load_e1 && cand_any;
 
-    sel_entry = cand_woken ? woken_pick[ENTRY_W-1:0] : cand_fifo ? fifo_pick : alloc_entry;
+    sel_entry = cand_woken ? woken_pick : cand_fifo ? fifo_pick : alloc_entry;
+    entry_hot = cand_woken ? woken_hot : cand_fifo ? fifo_hot : alloc_hot;
+    entry_write = 1'b0;
+    entry_addr = '0;
+    entry_id = '0;
+    entry_slot = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_write = entry_write | (entry_hot[i] & rt_write[i]);
+      entry_addr = entry_addr | ({34{entry_hot[i]}} & rt_addr[i]);
+      entry_id = entry_id | ({ID_W{entry_hot[i]}} & rt_id[i]);
+      entry_slot = entry_slot | ({2{entry_hot[i]}} & rt_slot[i]);
+    end
     if (cand_new) begin
       sel_write = new_write;
       sel_addr = new_addr;
       sel_id = new_id;
       sel_slot = {1'b0, new_slot};
     end else begin
-      sel_write = rt_write[sel_entry];
-      sel_addr = rt_addr[sel_entry];
-      sel_id = rt_id[sel_entry];
-      sel_slot = {1'b0, rt_slot[sel_entry]};
+      sel_write = entry_write;
+      sel_addr = entry_addr;
+      sel_id = entry_id;
+      sel_slot = {1'b0, entry_slot};
     end
     if (cand_message) begin
       sel_addr = {pay_line, 1'b0};
@@ -389,12 +442,15 @@ module l2c_tag_pipe
       sel_write = 1'b0;
     end
 
-    if (sq_busy)
-      ram_read_index = sq_set;
-    else if (load_e1 && sel_valid)
-      ram_read_index = sel_addr[15:9];
-    else
-      ram_read_index = e1_addr[15:9];
+    // load_e1 is the late input, so it makes the last choice
+    if (sq_busy) begin
+      hold_index = sq_set;
+      next_index = sq_set;
+    end else begin
+      hold_index = e1_addr[15:9];
+      next_index = cand_any ? sel_addr[15:9] : e1_addr[15:9];
+    end
+    ram_read_index = load_e1 ? next_index : hold_index;
   end
 
   // Whether the set read at this edge is the set of the next E1 content is
@@ -421,7 +477,7 @@ module l2c_tag_pipe
       message_found <= 1'b0;
       message_pick <= 5'd0;
       pay_valid <= 1'b0;
-      woken_last <= 5'(ENTRIES - 1);
+      woken_after <= '0;
     end else begin
       if (load_e1)
         e1_valid <= sel_valid;
@@ -434,7 +490,8 @@ module l2c_tag_pipe
       else if (take_message)
         pay_valid <= 1'b0;
       if (take_woken)
-        woken_last <= woken_pick;
+        for (int i = 0; i < ENTRIES; i++)
+          woken_after[i] <= ENTRY_W'(i) > woken_pick;
     end
   end
 
@@ -586,7 +643,8 @@ module l2c_tag_pipe
   // MSHR written at the last edge took the line of the request just ahead, so
   // its match is the registered compare of the two addresses. A write slot
   // rewritten after the compare cannot be issued before this request has left
-  // E2, so its stale match is always masked by the issued bit.
+  // E2, so its stale match is always masked by the issued bit. A free MSHR
+  // loads at every edge, and its match is masked by its busy bit.
   logic              e1_load;
   logic [MSHRS-1:0]  mshr_written;
   logic [MSHRS-1:0]  mshr_line_early;
@@ -680,6 +738,9 @@ module l2c_tag_pipe
   logic         victim_empty;
   logic [1:0]   victim_way;
   logic [3:0]   empty;
+  logic [3:0]   hit_hot;
+  logic [3:0][3:0] way_enc;
+  logic [3:0][4:0] way_ptr;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -695,8 +756,20 @@ module l2c_tag_pipe
         line_hit = cur_facts[w][0];
       end
     end
-    hit_enc = line_enc(cur_way[hit_way], e1_line);
-    hit_ptr = line_ptr(cur_way[hit_way], e1_line);
+
+    // The code and pointer of the line are taken from every way while the
+    // tags compare, and the first hit picks one by an AND-OR. They are read
+    // only with a hit.
+    hit_hot = '0;
+    hit_enc = '0;
+    hit_ptr = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      way_enc[w] = line_enc(cur_way[w], e1_line);
+      way_ptr[w] = line_ptr(cur_way[w], e1_line);
+      hit_hot[w] = tag_hit[w] && (tag_hit & ((4'd1 << w) - 4'd1)) == '0;
+      hit_enc = hit_enc | ({4{hit_hot[w]}} & way_enc[w]);
+      hit_ptr = hit_ptr | ({5{hit_hot[w]}} & way_ptr[w]);
+    end
 
     order_wait = rt_order[e1_entry] != '0;
     fill_free = 1'b0;
@@ -838,11 +911,24 @@ module l2c_tag_pipe
   assign sq_start_replace = out_replace;
   assign sq_bank = sq_set[1:0];
 
+  // The sequencer registers load whenever E1 holds a request or a grant
+  // message and the sequencer is idle, which covers every start and needs
+  // no decision of E2. They are read only while the sequencer is busy, and
+  // it is busy from the start until its last step, so the extra loads are
+  // never seen. A start from a message is always a grant and one from a
+  // request a replacement, so the message bit stands in for the start.
   logic sq_clk;
+  logic sq_load;
+  logic e1_grant;
+
+  always_comb begin
+    e1_grant = e1_kind == MSG_FILL_SIZE || e1_kind == MSG_WRITE_GROW;
+    sq_load = e1_valid && !sq_busy && (!e1_message || e1_grant);
+  end
 
   l2c_clock_gate u_sq_gate (
     .clk       (clk),
-    .enable    (sq_start_grant || sq_start_replace),
+    .enable    (sq_load),
     .scan_en   (scan_en),
     .gated_clk (sq_clk)
   );
@@ -850,17 +936,17 @@ module l2c_tag_pipe
   always_ff @(posedge sq_clk) begin
     sq_set <= e1_set;
     sq_locked <= locked_lines;
-    sq_target_way <= sq_start_grant ? e1_way : miss_way;
+    sq_target_way <= e1_message ? e1_way : miss_way;
     sq_target_line <= e1_line;
     sq_enc <= e1_enc;
-    sq_dirty <= out_write_grow ? (old_dirty | message_dirty) : message_dirty;
+    sq_dirty <= e1_message && e1_kind == MSG_WRITE_GROW ? (old_dirty | message_dirty) : message_dirty;
     sq_slot <= e1_slot;
     sq_line <= e1_addr[39:7];
     sq_mshr <= mshr_alloc_index;
     sq_fill_slot <= mshr_alloc_slot;
     sq_raw <= mshr_alloc_raw;
     sq_merge <= mshr_alloc_merge;
-    sq_replace <= sq_start_replace;
+    sq_replace <= !e1_message;
   end
 
   // lines of the set
@@ -1194,26 +1280,38 @@ module l2c_tag_pipe
   // from a register here. The queue's room flags come one cycle old from its
   // own register, so the two pushes since then are counted against them, and
   // one entry stays spare for the push of this cycle. A pop in that cycle is
-  // missed, which only makes the room look smaller.
-  logic wbq_push_late;
+  // missed, which only makes the room look smaller. The flags cross the
+  // slice and arrive late, so the count of recent pushes is decoded ahead
+  // and each flag passes only one AND-OR.
+  logic       wbq_push_late;
+  logic [2:0] room_pick;
+
+  always_comb begin
+    room_pick[0] = !reset && !wbq_push && !wbq_push_late;
+    room_pick[1] = !reset && (wbq_push != wbq_push_late);
+    room_pick[2] = !reset && wbq_push && wbq_push_late;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       wbq_push <= 1'b0;
       wbq_push_late <= 1'b0;
-      wbq_room <= 1'b0;
     end else begin
       wbq_push <= queue_push;
       wbq_push_late <= wbq_push;
-      wbq_room <= wbq_space[2'(wbq_push) + 2'(wbq_push_late)];
     end
+    wbq_room <= (room_pick[0] && wbq_space[0]) || (room_pick[1] && wbq_space[1])
+             || (room_pick[2] && wbq_space[2]);
   end
 
+  // The queue reads these fields only in the cycle after a push, so they
+  // may load whenever a push is possible at all, that is while E1 holds an
+  // operation or the sequencer runs.
   logic queue_clk;
 
   l2c_clock_gate u_queue_gate (
     .clk       (clk),
-    .enable    (queue_push),
+    .enable    (e1_valid || sq_busy),
     .scan_en   (scan_en),
     .gated_clk (queue_clk)
   );
@@ -1291,7 +1389,7 @@ module l2c_tag_pipe
       for (int i = 0; i < ENTRIES; i++) begin
         if (wake[i])
           rt_woken[i] <= 1'b1;
-        if (take_woken && woken_pick[ENTRY_W-1:0] == ENTRY_W'(i))
+        if (take_woken && woken_hot[i])
           rt_woken[i] <= 1'b0;
         if (pass_mask[i])
           rt_valid[i] <= 1'b0;
