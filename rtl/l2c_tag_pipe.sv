@@ -543,23 +543,67 @@ module l2c_tag_pipe
   localparam int COPY_RAW = 3;
 
   logic [39:7] e1_line_copy [COPIES];
+  logic        e1_took;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      e1_took <= 1'b0;
+    else
+      e1_took <= sel_valid;
+  end
 
   for (genvar c = 0; c < COPIES; c++) begin : g_e1_copy
-    logic        copy_clk;
-    logic [39:7] line_q;
+    if (c == COPY_CMD || c == COPY_WBQ) begin : g_direct
+      logic        copy_clk;
+      logic [39:7] line_q;
 
-    l2c_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (load_e1 && sel_valid),
-      .scan_en   (scan_en),
-      .gated_clk (copy_clk)
-    );
+      l2c_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (load_e1 && sel_valid),
+        .scan_en   (scan_en),
+        .gated_clk (copy_clk)
+      );
 
-    always_ff @(posedge copy_clk) begin
-      line_q <= sel_addr[39:7];
+      always_ff @(posedge copy_clk) begin
+        line_q <= sel_addr[39:7];
+      end
+
+      assign e1_line_copy[c] = line_q;
+    end else begin : g_split
+      // The window match and the MSHRs have time to spare behind the copy, so
+      // these two copies avoid the late E1 enable. next_q takes every
+      // candidate, e1_took records whether E1 took it, and hold_q keeps the
+      // line while E1 stays. Their gates run from cand_any and e1_took, both
+      // early, and only the one-bit e1_took waits for the E1 decision.
+      logic        next_clk;
+      logic        hold_clk;
+      logic [39:7] next_q;
+      logic [39:7] hold_q;
+
+      l2c_clock_gate u_next_gate (
+        .clk       (clk),
+        .enable    (cand_any),
+        .scan_en   (scan_en),
+        .gated_clk (next_clk)
+      );
+
+      always_ff @(posedge next_clk) begin
+        next_q <= sel_addr[39:7];
+      end
+
+      l2c_clock_gate u_hold_gate (
+        .clk       (clk),
+        .enable    (e1_took),
+        .scan_en   (scan_en),
+        .gated_clk (hold_clk)
+      );
+
+      always_ff @(posedge hold_clk) begin
+        hold_q <= next_q;
+      end
+
+      assign e1_line_copy[c] = e1_took ? next_q : hold_q;
     end
-
-    assign e1_line_copy[c] = line_q;
   end
 
   // E2: forwarding over the read data
