@@ -49,11 +49,17 @@ module l2c_fill_in
       port_valid <= fill_valid;
   end
 
-  logic port_clk;
+  // The port registers load whenever a fill can be on its way: while a line
+  // read is in the table or being entered. fill_valid comes from the south
+  // edge too late for the gate, and every reader of the port registers is
+  // qualified by port_valid. A beat with nothing in the table then finds no
+  // entry, as before, and is dropped with its credit.
+  logic [MSHRS-1:0]  entry_valid;
+  logic              port_clk;
 
   l2c_clock_gate u_port_gate (
     .clk       (clk),
-    .enable    (fill_valid),
+    .enable    (read_sent || entry_valid != '0),
     .scan_en   (scan_en),
     .gated_clk (port_clk)
   );
@@ -64,7 +70,6 @@ module l2c_fill_in
   end
 
   // outstanding reads
-  logic [MSHRS-1:0]  entry_valid;
   logic [MSHRS-1:0]  entry_hit;
   logic [39:7]       entry_line [MSHRS];
   logic [SLOT_W-1:0] entry_slot [MSHRS];

@@ -116,9 +116,12 @@ module l2c_rsp_merge
     logic [ID_W-1:0] id_q;
     logic [3:0]      slot_q;
 
+    // The tag pipeline's push arrives too late for a gate enable, so the entry
+    // at the tail loads every cycle unless the queue is full. A push never
+    // finds the queue full, because every entry holds a write slot.
     l2c_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_push && write_tail == 4'(i)),
+      .enable    (write_tail == 4'(i) && write_count != 5'(WRITE_DEPTH)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -186,14 +189,22 @@ module l2c_rsp_merge
   localparam int INPUTS = BANKS + 1;
 
   logic [BANKS-1:0][4:0] reads;
+  logic [BANKS-1:0][4:0] reads_sent;
   logic [BANKS-1:0][4:0] reads_next;
+  logic [BANKS-1:0]      owed_kept;
+  logic [BANKS-1:0]      owed_taken;
   logic [BANKS-1:0]      owed;
   logic [INPUTS-1:0]     grant;
 
+  // Both outcomes of a granted return are counted ahead, so ret_valid only
+  // picks one.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      reads_next[b] = reads[b] + 5'(read_sent[b]) - 5'(ret_valid[b] && grant[b]);
-      owed[b] = reads_next[b] != 5'd0;
+      reads_sent[b] = reads[b] + 5'(read_sent[b]);
+      owed_kept[b] = reads_sent[b] != 5'd0;
+      owed_taken[b] = reads_sent[b] != 5'd1;
+      owed[b] = ret_valid[b] && grant[b] ? owed_taken[b] : owed_kept[b];
+      reads_next[b] = reads_sent[b] - 5'(ret_valid[b] && grant[b]);
     end
   end
 
@@ -254,24 +265,15 @@ module l2c_rsp_merge
   end
 
   // ret_ready has its own copy of the grant, placed near the bank pins while
-  // the grant drives the beat mux. The copy is clocked only when it changes,
-  // which also keeps synthesis from merging it into the grant.
+  // the grant drives the beat mux. It is a plain register, since its enable
+  // would sit behind the arbiter and ret_valid.
   logic [BANKS-1:0] ready_copy;
-  logic             ready_clk;
 
-  l2c_clock_gate u_ready_gate (
-    .clk       (clk),
-    .enable    (reset || ready_copy != grant_next[BANKS-1:0]),
-    .scan_en   (scan_en),
-    .gated_clk (ready_clk)
+  l2c_select_copy #(.WIDTH(BANKS)) u_ready_copy (
+    .clk (clk),
+    .d   (reset ? '0 : grant_next[BANKS-1:0]),
+    .q   (ready_copy)
   );
-
-  always_ff @(posedge ready_clk) begin
-    if (reset)
-      ready_copy <= '0;
-    else
-      ready_copy <= grant_next[BANKS-1:0];
-  end
 
   assign ret_ready = ready_copy;
 
@@ -294,6 +296,7 @@ module l2c_rsp_merge
   logic              load_main;
   logic              load_skid;
   logic              main_from_skid;
+  logic              hold;
   logic [ID_W-1:0]   skid_id;
 
   always_comb begin
@@ -301,6 +304,7 @@ module l2c_rsp_merge
     load_main = main_from_skid || (in_valid && (!rsp_valid || rsp_ready));
     load_skid = in_valid && rsp_valid && !rsp_ready;
     skid_next = load_skid || (skid_valid && !main_from_skid);
+    hold = rsp_valid && !rsp_ready;
   end
 
   always_ff @(posedge clk) begin
@@ -319,19 +323,24 @@ module l2c_rsp_merge
     end
   end
 
+  // The gates open on the grant and the skid flag alone, because ret_valid
+  // comes too late for an enable. The response register then keeps its beat
+  // only while the crossbar stalls. Any other extra load takes a beat that
+  // nobody sent while rsp_valid falls or stays low, and the skid register
+  // loads only while it is empty, since no beat is granted while it is full.
   logic main_clk;
   logic skid_clk;
 
   l2c_clock_gate u_main_gate (
     .clk       (clk),
-    .enable    (load_main || reset),
+    .enable    (reset || skid_valid || grant != '0),
     .scan_en   (scan_en),
     .gated_clk (main_clk)
   );
 
   l2c_clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (load_skid),
+    .enable    (grant != '0),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
@@ -342,7 +351,7 @@ module l2c_rsp_merge
   always_ff @(posedge main_clk) begin
     if (reset)
       rsp_id <= '0;
-    else
+    else if (!hold)
       rsp_id <= skid_valid ? skid_id : in_id;
   end
 
@@ -351,7 +360,8 @@ module l2c_rsp_merge
   end
 
   // Data lanes. The grant fans out to every data bit, so each lane of 32 bits
-  // keeps its own copy of the grant and of the skid flag beside its registers.
+  // keeps its own copy of the grant and of the skid flag beside its registers
+  // and clock gates.
   localparam int LANE_W = 32;
   localparam int DATA_LANES = BEAT_W / LANE_W;
 
@@ -370,10 +380,10 @@ module l2c_rsp_merge
       .clk        (clk),
       .rst_n      (rst_n),
       .reset      (reset),
-      .main_clk   (main_clk),
-      .skid_clk   (skid_clk),
+      .scan_en    (scan_en),
       .grant_next (grant_next),
       .skid_next  (skid_next),
+      .hold       (hold),
       .ret_data   (lane_ret),
       .top_data   (top_beat[n * LANE_W +: LANE_W]),
       .rsp_data   (rsp_data[n * LANE_W +: LANE_W])
@@ -382,7 +392,7 @@ module l2c_rsp_merge
 
 endmodule
 
-// One lane of response data bits with its own grant and skid flag
+// One lane of response data bits with its own grant, skid flag and clock gates
 module l2c_rsp_lane
   import l2c_pkg::*;
 #(
@@ -391,10 +401,10 @@ module l2c_rsp_lane
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         reset,
-  input  logic                         main_clk,
-  input  logic                         skid_clk,
+  input  logic                         scan_en,
   input  logic [BANKS:0]               grant_next,
   input  logic                         skid_next,
+  input  logic                         hold,
   input  logic [BANKS-1:0][WIDTH-1:0]  ret_data,
   input  logic [WIDTH-1:0]             top_data,
   output logic [WIDTH-1:0]             rsp_data
@@ -424,8 +434,27 @@ module l2c_rsp_lane
     end
   end
 
+  // same enables as the identifier registers, from this lane's own copies
+  logic main_clk;
+  logic skid_clk;
+
+  l2c_clock_gate u_main_gate (
+    .clk       (clk),
+    .enable    (reset || skid_valid || grant != '0),
+    .scan_en   (scan_en),
+    .gated_clk (main_clk)
+  );
+
+  l2c_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (grant != '0),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
   always_ff @(posedge main_clk) begin
-    rsp_data <= skid_valid ? skid_data : in_data;
+    if (!hold)
+      rsp_data <= skid_valid ? skid_data : in_data;
   end
 
   always_ff @(posedge skid_clk) begin

@@ -100,16 +100,10 @@ module l2c_wb_out
       stage_valid <= push;
   end
 
-  logic stage_clk;
-
-  l2c_clock_gate u_stage_gate (
-    .clk       (clk),
-    .enable    (push),
-    .scan_en   (scan_en),
-    .gated_clk (stage_clk)
-  );
-
-  always_ff @(posedge stage_clk) begin
+  // The stage loads every cycle without a gate, because the push crosses the
+  // slice too late for an enable. Every reader of the stage is qualified by
+  // stage_valid.
+  always_ff @(posedge clk) begin
     stage_evict <= push_evict;
     stage_line <= push_line;
     stage_bank <= push_bank;
@@ -120,6 +114,8 @@ module l2c_wb_out
   // The head entry's fields are registered, so the request registers and the
   // bank ready never wait on the entry mux. The next head is either the entry
   // behind the head or the head itself, and either can be the staged push.
+  // The entry behind the head is picked by a one-hot register of its own,
+  // because the decode of head fanned out to every entry bit across the band.
   logic        head_evict;
   logic [1:0]  head_bank;
   logic [39:7] head_line;
@@ -139,7 +135,8 @@ module l2c_wb_out
     pop = send_read || (take_beat && head_beats == head_taken + 3'd1);
   end
 
-  logic [2:0]  after;
+  logic [DEPTH-1:0] after_hot;
+  logic        after_tail;
   logic        after_staged;
   logic        stay_staged;
   logic        after_evict;
@@ -154,14 +151,22 @@ module l2c_wb_out
   logic [FILL_W-1:0] stay_fill;
 
   always_comb begin
-    after = head + 3'd1;
-    after_staged = stage_valid && tail == after;
+    after_staged = stage_valid && after_tail;
     stay_staged = stage_valid && tail == head;
-    after_evict = after_staged ? stage_evict : entry_evict[after];
-    after_bank = after_staged ? stage_bank : entry_bank[after];
-    after_line = after_staged ? stage_line : entry_line[after];
-    after_beats = after_staged ? stage_beats : entry_beats[after];
-    after_fill = after_staged ? stage_fill : entry_fill[after];
+    after_evict = after_staged ? stage_evict : 1'b0;
+    after_bank = after_staged ? stage_bank : '0;
+    after_line = after_staged ? stage_line : '0;
+    after_beats = after_staged ? stage_beats : '0;
+    after_fill = after_staged ? stage_fill : '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (!after_staged && after_hot[i]) begin
+        after_evict = after_evict | entry_evict[i];
+        after_bank = after_bank | entry_bank[i];
+        after_line = after_line | entry_line[i];
+        after_beats = after_beats | entry_beats[i];
+        after_fill = after_fill | entry_fill[i];
+      end
+    end
     stay_evict = stay_staged ? stage_evict : head_evict;
     stay_bank = stay_staged ? stage_bank : head_bank;
     stay_line = stay_staged ? stage_line : head_line;
@@ -199,6 +204,31 @@ module l2c_wb_out
     count_next = queue_reset ? 4'd0 : count + 4'(stage_valid) - 4'(pop);
     next_evict = pop ? after_evict : stay_evict;
     next_bank = pop ? after_bank : stay_bank;
+  end
+
+  // One-hot position behind the head, and whether the tail is there. The
+  // position sits in a module of its own, so synthesis does not take it for a
+  // state machine and recode it.
+  logic [DEPTH-1:0] after_hot_next;
+  logic             after_tail_next;
+
+  always_comb begin
+    after_hot_next = pop ? {after_hot[DEPTH-2:0], after_hot[DEPTH-1]} : after_hot;
+    after_tail_next = tail_next == (pop ? head + 3'd2 : head + 3'd1);
+    if (queue_reset) begin
+      after_hot_next = DEPTH'(2);
+      after_tail_next = 1'b0;
+    end
+  end
+
+  l2c_select_copy #(.WIDTH(DEPTH)) u_after (
+    .clk (clk),
+    .d   (after_hot_next),
+    .q   (after_hot)
+  );
+
+  always_ff @(posedge clk) begin
+    after_tail <= after_tail_next;
   end
 
   always_ff @(posedge clk) begin
@@ -266,21 +296,38 @@ module l2c_wb_out
       wb_valid <= send;
   end
 
-  // the request registers only change when a request is sent
+  // The request registers load whenever a request can leave, a line read or
+  // a beat from a bank that is ready, because the banks' wb_valid comes too
+  // late for the gate. A load without a request leaves wb_valid low, and
+  // every reader of these registers is qualified by it.
   logic data_clk;
 
   l2c_clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (send || reset),
+    .enable    (reset || send_read || bank_wb_ready != '0),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );
 
-  logic [BANKS-1:0] beat_select;
+  // The beat select is registered from the next head, with a copy for each
+  // slice of 32 data bits, so no single register drives all 512 of them.
+  localparam int SLICE_W = 32;
+  localparam int DATA_SLICES = BEAT_W / SLICE_W;
+
+  logic [BANKS-1:0]                   select_next;
+  logic [DATA_SLICES-1:0][BANKS-1:0]  beat_select;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++)
-      beat_select[b] = head_evict && head_bank == 2'(b);
+      select_next[b] = next_evict && next_bank == 2'(b);
+  end
+
+  for (genvar n = 0; n < DATA_SLICES; n++) begin : g_data_slice
+    l2c_select_copy #(.WIDTH(BANKS)) u_select (
+      .clk (clk),
+      .d   (select_next),
+      .q   (beat_select[n])
+    );
   end
 
   // the request fields are cleared by reset, the data is not
@@ -297,10 +344,11 @@ module l2c_wb_out
       wb_sector <= head_evict ? bank_wb_sector[head_bank] : 2'b00;
     end
     port_fill <= head_fill;
-    wb_data <= ({BEAT_W{beat_select[0]}} & bank_wb_data[0])
-             | ({BEAT_W{beat_select[1]}} & bank_wb_data[1])
-             | ({BEAT_W{beat_select[2]}} & bank_wb_data[2])
-             | ({BEAT_W{beat_select[3]}} & bank_wb_data[3]);
+    for (int n = 0; n < DATA_SLICES; n++)
+      wb_data[n * SLICE_W +: SLICE_W] <= ({SLICE_W{beat_select[n][0]}} & bank_wb_data[0][n * SLICE_W +: SLICE_W])
+                                       | ({SLICE_W{beat_select[n][1]}} & bank_wb_data[1][n * SLICE_W +: SLICE_W])
+                                       | ({SLICE_W{beat_select[n][2]}} & bank_wb_data[2][n * SLICE_W +: SLICE_W])
+                                       | ({SLICE_W{beat_select[n][3]}} & bank_wb_data[3][n * SLICE_W +: SLICE_W]);
   end
 
   // A line read is entered in the fill unit's table from the port registers,
