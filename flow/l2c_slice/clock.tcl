@@ -20,6 +20,12 @@ read_sdc $::env(L2C_SDC)
 estimate_parasitics -placement
 report_clock_groups
 
+# The gate clones share the enable and scan_en nets of their original, which were buffered for
+# one gate only (slew up to 659 ps at the clones' SE pins in slice_route_17), so those nets are
+# repaired again with scan_en free.
+source $::env(L2C_ROOT)/flow/lib/scan_enable.tcl
+estimate_parasitics -placement
+
 # Chains in clock-leaf order, and buffers of their own for the SI pins that still miss hold,
 # on which the repair's hold pass stalls. The reorder needs each chain's end on its port buffer,
 # which a repair buffer on the last flop's output hides, and such a chain keeps its order.
@@ -54,9 +60,16 @@ estimate_parasitics -placement
 repair_scan_hold BUFx2_ASAP7_75t_L $::env(HOLD_SLACK_MARGIN) 10
 
 # The hold pass is bounded at 10% of the instances. What it leaves goes to global route.
+# Most hold misses are at the port registers of the crossbar and the fabric, clocked up to 110 ps
+# after the reference register of the port budgets. With BUFx2 alone the pass reached its bound
+# at -70 ps (7,875 buffers, slice_route_18). The hold buffers (HB*xp67) give two to three times
+# the delay of a BUFx2 for the area, so they are freed for this pass only.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
 if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
   puts "hold repair stopped: $message"
 }
+set_dont_use $hold_cells
 
 detailed_placement
 check_placement -verbose

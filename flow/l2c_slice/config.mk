@@ -89,6 +89,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(L2C_ROOT)/flow/l2c_slice/route.tcl
 # The stock rounds against overflow, with what is left reported instead of stopping the stage
 # (route.tcl passes the switch on to the incremental routes).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(L2C_ROOT)/flow/l2c_slice/route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(L2C_ROOT)/flow/l2c_slice/detail_route.tcl
 
 # final database and GDS; the tag macros have no layout
