@@ -95,9 +95,10 @@ specification*, and each finding is covered by a testbench run
        strips cross at mid-height on M2 and M4. Global routing ends without
        overflow, and setup on its wires reads -88.6 ps before repair and
        -62.9 ps after, against -864.1 ps with the band along the north edge
-       (``bank_route_10``). Detailed routing ends without violations. Open:
-       on the flow's extraction the routed bank misses setup by 94.8 ps and
-       hold by 8.1 ps, and sign-off has not run on it.
+       (``bank_route_10``). Detailed routing ends without violations, and
+       the first ``signoff run`` of the routed bank passes drc, lvs and
+       routing (``runs/bank_signoff.rst``). Open: it misses setup by 94.8 ps
+       in the decompressor and hold by 19.3 ps at the ports in shift mode.
    * - R8
      - The north band was sized for 600 horizontal wires but carries about
        1,200 (write data, returns and commands), and the tag macros block M1
@@ -110,8 +111,9 @@ specification*, and each finding is covered by a testbench run
        a bank row got its repeater in the band under its bank pin, and each
        32-bit slice of the response merge and the writeback and fill registers
        got a stripe of its own across its band. The top's global route after
-       its tree ends without overflow. Open: the top is not yet routed in
-       detail.
+       its tree ends without overflow, also with the RTL and routed bank
+       views of ``slice_route_19``, where setup reads -30.7 ps after repair.
+       Open: the top's detailed route and its sign-off run.
    * - R9
      - ``req_ready`` was a register cleared by the registered reset. It stayed
        high for one edge after ``rst_n`` fell, and a request accepted there
@@ -141,7 +143,11 @@ specification*, and each finding is covered by a testbench run
      - minor
      - The 3% limit is split into 0.5% in a bank and 2.5% in the top, and each
        bump is modelled as its pad's footprint.
-     - ``ir`` at both levels, and their sum (``make ir-sum``). Not run yet.
+     - ``ir`` at both levels, and their sum (``make ir-sum``). The routed
+       bank of ``bank_route_15`` drops 0.94% on VDD and 1.02% on VSS, at a
+       clock buffer on a row end 4.9 um past its last M5 strap pair
+       (``runs/bank_signoff.rst``), so the bank's share is not met yet. The
+       top's drop and the sum have not run.
    * - R13
      - The far sinks of a tall bank need about 280 to 355 ps, above the
        planned 250 ps, and a lookup-to-bank register pair with no logic

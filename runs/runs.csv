@@ -55,3 +55,7 @@ bank_route_15,6 final and GDS,-94.8 extracted (flow),-19.775,-8.1 FF extracted (
 slice_route_15,5_1 global route (one round; trial session),-65.0 global route,-0.659,-5.2 global route,60727 (M4 28982; M2 16737; M6 14681),not run,,,59129,committed slice flow on the bank's placed views of bank_route_15; placed -32.4 ps; overflow in both bands x 160 to 280 um within 30 um of the bank edge; 932 of 2574 nets across x 200 um in the north band with every pin in its lowest 10 um
 slice_route_16,5_1 global route (one round; trial session),-103.1 global route,-0.515,-4.1 global route,61 (M4 34; M2 21; M6 6),not run,,,,datapath slices in stripes across their bands; crossing repeaters at 16 heights up to 36 um; M6 adjustment 0.10
 slice_route_17,5_1 global route (flow stage after the tree; repair skipped),-164.9 global route,-12.7,-82.6 SS; -74.0 FF global route,0 after 9 rounds (2752965 um); 18 in one round of the placement,not run,9944,,68745,run 16 with the placement's buffers on bank-pin nets removed before the crossings; placed -21.5 ps; tree on the bank's tree views: top flops 591 to 754 ps at SS; 7909 hold and 3043 SI buffers (RSZ-0060); hold buffers 7.3% of area; SLVT 10.6%
+bank_route_15_signoff,signoff run (all checks; both modes; SS TT FF),-94.8 sign-off,-19.77,-19.3 shift FF (-5.6 func FF),,drc pass,12739 + 11236 macros,,83069,first full sign-off of the routed bank: FAIL with 23 passed; failed slack; ir (VDD 0.94% VSS 1.02% against 0.5%); clocks (TT clock slew 108.8 ps; port skew 53.9 ps); electrical (46 slew pins); lvs; drc; gatesim 22 of 22; rtl; equiv pass
+bank_route_15_eco,ECO repair (detailed route stopped),-38.1 extracted (flow) after repair,-1.396,+4.2 FF after repair,,DRT-1231 on an unchanged flop's SE pin in three attempts,,,,threshold swaps and sizing (836 cells; 781 swaps) and 876 hold buffers with the shift-mode port budget; repair_design 14 buffers; no ECO database written
+slice_route_18,5_1 global route (setup repair stopped),-167.2 global route before repair,,-61.9 global route before repair,0 (2744929 um),not run,,,,placement of run 17 (old RTL) through the tree and global route on the routed bank views; flow with gate-clone repair_design and bounded repair after global route; tree hold repair at its bound at -70.1 ps with 7875 BUFx2
+slice_route_19,5_1 global route; detailed route started,-30.7 global route,-3.938,+10.3 global route,0 (2696753 um),,9815,,66683,RTL with gate enables from registers (synthesis 45746 cells); routed bank views; tree hold with HB cells (2022 buffers; -4.9 ps); top flops 600.9 to 675.6 ps at SS (spread 74.7); SLVT 12.9%; hold buffers 8.1% of area
