@@ -32,11 +32,26 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Shift mode gives the ports no hold budget, against 20 ps in functional mode, and the routed
+# bank missed hold there by up to 19 ps at FF (510 endpoints in its sign-off run). The session
+# takes the shift budget as a second minimum on every input, so one hold repair serves both modes.
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [all_inputs -no_clocks]
+
+# Slew over 320 ps on 46 pins behind placement buffers of u_decomp in the same run
+repair_design_helper
+report_worst_slack -max -digits 1
+
 # Setup is repaired by threshold swaps and sizing only. Buffer removal and rebuffering read the
 # global routes, which a routed database holds only in part (RSZ-0074).
 repair_timing_helper -setup -sequence vt_swap,sizeup -skip_buffer_removal -skip_pin_swap \
   -skip_gate_cloning -max_iterations $::env(L2C_ECO_SETUP_ITERATIONS) -repair_tns 0
-repair_timing_helper -hold -max_buffer_percent 1
+# The pass may reach its buffer bound while still short of the margin; what it has placed stands.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 1} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # legalize new and resized cells
 set locked {}
@@ -63,33 +78,57 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# cells that changed
+# Cells that changed. A threshold swap keeps the footprint and the pins of its cell, so its
+# wires stand. New, resized and moved cells get their nets routed again.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master_name {} base
+  return $base
+}
+set swapped 0
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+  if {![dict exists $before $name]} {
     lappend changed $inst
-  }
-}
-puts "eco: [llength $changed] new, resized or moved cells"
-
-# routes of every net on a changed cell
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+  } elseif {[dict get $before $name] ne $now} {
+    set was [dict get $before $name]
+    if {[lrange $was 1 end] eq [lrange $now 1 end] && [footprint [lindex $was 0]] eq [footprint [lindex $now 0]]} {
+      incr swapped
+    } else {
+      lappend changed $inst
     }
   }
 }
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+puts "eco: $swapped threshold swaps, [llength $changed] new, resized or moved cells"
+
+# Routes of every net on a changed cell. Taking the nets of the cells beside each change too
+# (20,704 nets against 1,912 on the routed bank) did not spare the router its stop on a pin
+# without an access point (DRT-1231).
+proc signal_nets_of {insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc destroy_wires {nets} {
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
+
+set nets [signal_nets_of $changed]
+destroy_wires $nets
 puts "eco: [dict size $nets] nets routed again"
 global_route -end_incremental
 
@@ -100,7 +139,34 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$route_args -verbose 1
+# A pin left without an access point stops the router. Its cell's nets are then routed again
+# too, a few times at most.
+set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+set attempts 0
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$route_args -verbose 1} message]} {
+  incr attempts
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempts > 3 || ![llength $pins]} {
+    error "eco: detailed route stopped: $message"
+  }
+  set blocked [dict create]
+  foreach {match pin} $pins {
+    set name [join [lrange [split $pin /] 0 end-1] /]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst ne "NULL"} {
+      dict set blocked [$inst getName] $inst
+    }
+  }
+  set nets [signal_nets_of [dict values $blocked]]
+  destroy_wires $nets
+  puts "eco: no access point on [dict size $blocked] cells, [dict size $nets] of their nets routed again"
+}
 
 # Rerouted long nets can break antenna rules again.
 set antenna_rounds 0
