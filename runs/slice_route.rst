@@ -980,3 +980,71 @@ insertion and skew limits and hold was not closed. One round of routing left 18 
 The scan shift simulation and ``signoff run`` were not run on these databases. Note that
 ``make cts-slice BANK_VIEWS=...`` starts ORFS from synthesis again, because the tree views' Liberty
 files are newer than the netlist; the stages here were run with ORFS's ``do-`` targets.
+
+Runs 18 and 19: gate enables from registers, routed bank views
+---------------------------------------------------------------
+
+Run 17 missed setup mostly at clock-gate enables. A gate gets its clock 100 to 200 ps ahead of the
+flops it drives, since the gate and the tree behind it take that time, and an enable pin has a
+setup time of 40 to 60 ps. A path to an enable so has 200 to 260 ps less than one to a D pin, and
+the enables of ``u_mshr``'s entries, the tag pipe's queue and sequencer gates, the E1 line copies
+and the response merge's ready and skid gates all came from the E2 decision or from a bank output.
+The RTL now opens each of these gates from registers, with the late condition moved onto the flops
+as a data enable where the registers are few, or with the register loading while its qualifier
+(busy, valid) is low, where every reader checks the qualifier. The writeback head's next-entry
+select and the bank steering's pointer select are registered one-hot. The bench (14 of 14, hit
+latency 10, 64 bytes per cycle), the four-state reset check, coverage (99.5% lines, 99.1%
+branches) and mutants pass on the new RTL. Synthesis gives 45,746 cells (44,277 before).
+
+Three flow changes came with it. The clock-gate clones share the enable and ``scan_en`` nets of
+their original, which were buffered for one gate, so those nets are repaired again after cloning
+(run 17 had up to 659 ps of slew at the clones' SE pins). Hold repair may now use the hold cells
+``HB1xp67`` to ``HB4xp67``, which the platform's list of unused cells bars. An HB4xp67 gives 28.5
+ps at FF against 11.0 ps for a BUFx2, for 1.4 times the area. With BUFx2 alone the tree's hold pass
+of run 18 ended at its bound with -70.1 ps (7,875 buffers). With the hold cells, run 19 ended at
+-4.9 ps with 2,022. Most of these misses are at the port registers of the crossbar and the fabric,
+which are clocked up to 110 ps after the reference register of the port budgets. The repair after
+global route is bounded as in the bank (``flow/l2c_slice/route_post.tcl``).
+
+Run 18 took the placement of run 17 and its old RTL through the tree and global route on the routed
+bank's views, to try the flow changes. Run 19 ran from synthesis with the new RTL on the routed
+bank's views, at eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 17
+     - Run 19
+   * - setup after the tree's repair (placement parasitics)
+     - -241.4 ps
+     - -92.9 ps
+   * - hold after the tree's repair
+     - -70.1 ps (run 18)
+     - -4.9 ps
+   * - global route overflow
+     - 0 after 9 rounds
+     - 0 (2,697 mm)
+   * - setup on global routes before / after repair
+     - -164.9 ps (no repair)
+     - -122.9 / -30.7 ps, TNS -3.9 ns
+   * - hold on global routes after repair
+     - -82.6 ps
+     - +10.3 ps, no endpoint under 0
+   * - cells, SLVT, hold buffers
+     - 68,745, 10.6%, 7.3% of area
+     - 66,683, 12.9%, 8.1% of area
+
+The worst setup paths now end in the tag pipe's E2 decision registers (``u_tag_pipe/rt_state[4]``,
+-30.7 ps; ``rt_order``, ``rt_owner``, ``ws_miss``). The tree on the routed views, at SS with
+placement parasitics::
+
+    group            pins  late max late mean  late min early min    spread
+    bank clk pins       4     327.0     320.4     313.9     188.2      13.1
+    top flops        8969     675.6     630.7     600.9     329.0      74.7
+    clock gates       210     556.4     527.7     512.6     285.9      43.8
+    tag macros         18     706.9     629.6     590.8     330.9     116.1
+
+The top flops now spread by 74.7 ps, within the 80 ps limit, but the latest reaches 675.6 ps
+against the 595 ps insertion limit, and the tag macros spread by 116.1 ps. With setup at -30.7 ps
+and no overflow, the detailed route was started.
