@@ -127,3 +127,14 @@ The incremental detailed route did not finish in three attempts:
 
 No ECO database exists, so the bank's final database, GDS and views are
 still those of run 15, and the sign-off figures above stand.
+
+Scan shift on the routed netlist
+--------------------------------
+
+``make scan-sim-bank`` shifted a pattern through all eight chains of the
+sign-off run's netlist of the routed bank (``layout/final.v``) against the
+chain list of the final database::
+
+    scan-sim: 8 chains, 14597 flops, 7385 shift cycles, 144 cell types
+    scan-sim: chain 7 (scan_in[7] to scan_out[7]): length 1825, parity 1, all 5560 bits arrived
+    scan-sim: PASS, 8 chains as listed
