@@ -8,6 +8,11 @@ read_sdc $::env(L2C_SDC)
 estimate_parasitics -placement
 balance_register_tree clk
 
+# Port registers go within 25 ps of the mean flop, about half of sign-off's 47 ps, which leaves
+# room for extraction and for the leaves that are split before global routing.
+source $::env(L2C_ROOT)/flow/lib/port_clocks.tcl
+balance_port_registers clk {scan_en} 25 BUFx2_ASAP7_75t_SL
+
 # Data macros are clocked ahead of the flops. Their inputs then need no hold buffers for the
 # macro's 50 ps of hold, and the read paths behind its 218 ps clock-to-output gain the same time.
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb

@@ -70,11 +70,12 @@ export SKIP_REPORT_METRICS = 1
 export LAYER_PARASITICS_FILE = $(L2C_ROOT)/flow/lib/clock_rc.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 
-# Clock tree of SLVT buffers. Leaf clusters of up to 30 flops over 80 um, and clock gates in
-# clusters of 12 over 60 um, took a level off both trees: 43 ps less insertion than the builder's
-# own clustering in a trial on the placed bank.
+# Clock tree of SLVT buffers, with leaf clusters of up to 20 flops over 40 um and clock gates in
+# clusters of 12 over 60 um. Leaves of 30 flops over 80 um took a level off both trees (43 ps less
+# insertion than the builder's own clustering), but their wires on M5 and M6 gave up to 83 ps of
+# slew at TT in bank_route_15, against sign-off's 60 ps for register clock pins.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-	-root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
+	-root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
 	-macro_clustering_size 12 -macro_clustering_max_diameter 60
 export PRE_CTS_TCL = $(L2C_ROOT)/flow/l2c_bank/clock_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

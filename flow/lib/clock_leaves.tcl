@@ -39,6 +39,17 @@ proc split_sinks {sinks limit} {
   return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
 }
 
+# Location of a buffer centred on a group of sinks
+proc part_centre {sinks master} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  return [list [expr {$x / [llength $sinks] - [$master getWidth] / 2}] [expr {$y / [llength $sinks]}]]
+}
+
 # The tree builder leaves a few leaf clusters of flops (and its dummy loads) over 150 um apart, whose clock pins then
 # see slews of 100 to 125 ps at TT against sign-off's 60 ps. Such a leaf is cut into parts that
 # span at most span_um each, and every part but the first gets a copy of the leaf buffer.
@@ -82,17 +93,14 @@ proc split_long_clock_leaves {span_um} {
     set parts [split_sinks [clock_sinks $net] $limit]
 
     # Every part after the first gets a copy of the leaf buffer at its centre, on the leaf buffer's
-    # own input net, so the flops keep the same number of levels above them.
+    # own input net, so the flops keep the same number of levels above them. The leaf buffer itself
+    # moves to the centre of the first part. Left where it stood, it drove that part over up to
+    # 70 um of wire, and its flops saw 95 to 109 ps of slew at TT (bank_route_15 sign-off).
+    $driver setLocation {*}[part_centre [lindex $parts 0] $master]
     foreach part [lrange $parts 1 end] {
-      set x 0
-      set y 0
-      foreach sink $part {
-        set x [expr {$x + [lindex $sink 1]}]
-        set y [expr {$y + [lindex $sink 2]}]
-      }
       set name [$driver getName]_part$count
       set copy [odb::dbInst_create $block $master $name]
-      $copy setLocation [expr {$x / [llength $part] - [$master getWidth] / 2}] [expr {$y / [llength $part]}]
+      $copy setLocation {*}[part_centre $part $master]
       $copy setPlacementStatus PLACED
       [$copy findITerm A] connect $input_net
       set output [odb::dbNet_create $block ${name}_net]
