@@ -138,3 +138,69 @@ chain list of the final database::
     scan-sim: 8 chains, 14597 flops, 7385 shift cycles, 144 cell types
     scan-sim: chain 7 (scan_in[7] to scan_out[7]): length 1825, parity 1, all 5560 bits arrived
     scan-sim: PASS, 8 chains as listed
+
+Grid and tree for the next run
+------------------------------
+
+The worst drop sits where the west strip's rows end at x 83.214 um, 2 um
+short of macro column 1. The regular M5 pair at x 83.4 falls in that gap
+and meets no rail, so the last pair on these rows stands at 78.0 um, and
+4.9 um of rail (about 140 ohm, M1 and M2 together) lies between it and the
+row end, where ``clkbuf_3_2_0_clk_regs`` (BUFx16f, about 60 uA) sits. The
+other row ends overhang their last pair by 2.1 to 4.6 um. We rebuilt the
+grid with pdngen on copies of the routed database, without its signal
+wires, and ran OpenROAD's analysis with sign-off's layer resistances,
+sources and instance powers, which gave back sign-off's 0.94% on the
+present grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - present, M5 pairs every 5.4 um
+     - 0.94%
+     - 1.02%
+   * - M5 pairs every 2.7 um
+     - 0.42%
+     - 0.48%
+   * - a pair at each row end, 5.4 um
+     - 0.43%
+     - 0.57%
+   * - both (committed)
+     - 0.32%
+     - 0.35%
+
+A global route of run 15's netlist and placement on the committed grid,
+without pin access, ended without overflow (M3 usage 60.5% against 57.7%,
+M5 48.5% against 45.7%). The 104 register pins over the clock slew limit
+hang on 13 leaf nets whose buffers drive with 13 to 25 ps of slew, so the
+wire sets it. Some are split leaves whose original buffer stayed behind
+(``clkbuf_leaf_8_u_array/g_column[3].data_clk`` at y 82 um with its flops
+at 13 to 38 um), the others leaves of 30 flops over 35 to 75 um. The early
+port registers (176 of the 177) hang behind the merge's write-data and fill
+gates. A trial of the tree stage with leaves of 20 flops over 40 um, split
+leaves whose buffer moves to its own part and a balance of the port
+registers gave, on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 15's scripts
+     - Committed scripts
+   * - clock slew at TT, worst / pins over 60 ps
+     - 88.6 ps / 64
+     - 36.8 ps / 0
+   * - port registers from the mean at SS
+     - -46.1 to +27.4 ps
+     - -26.0 to +41.3 ps, 9 beyond 25 ps
+   * - register arrivals at SS
+     - 306 to 399 ps
+     - 298 to 408 ps
+
+Placement parasitics read lower than sign-off (64 pins over against 104),
+so these show the direction only. None of it has run through a routed
+build, and the wider arrival range still has to meet the 350 ps insertion
+limit and the timing after the tree.
