@@ -128,6 +128,7 @@ proc buffer_long_nets {cell} {
     set name [string map {\[ _ \] _ / _ \\ {}} span_[$net getName]]
     set input_net $net
     set segments {}
+    set port_nets {}
     for {set level $driver_level} {1} {incr level $step} {
       set buffer [odb::dbInst_create $block $master ${name}_$level]
       $buffer setLocation [expr {$x - [$master getWidth] / 2}] [lindex $stop_y $level]
@@ -140,6 +141,9 @@ proc buffer_long_nets {cell} {
         foreach load [dict get $loads_at $level] {
           $load disconnect
           $load connect $output_net
+          if {[string match *dbBTerm* $load]} {
+            lappend port_nets $output_net
+          }
         }
       }
       # the segments over the banks stay as placed; the far band's net is left to repair
@@ -151,6 +155,14 @@ proc buffer_long_nets {cell} {
     }
     foreach segment $segments {
       $segment setDoNotTouch 1
+    }
+    # The netlist writer takes a net named like a port for the port itself. A port moved to the
+    # last segment therefore gives that segment its name, or the bank's scan_out and the last
+    # repeater both drove the slice's scan_out port, through a loop of repeaters (slice_route_19).
+    foreach port_net $port_nets {
+      set port_name [[lindex [$port_net getBTerms] 0] getName]
+      $net rename ${name}_source
+      $port_net rename $port_name
     }
     incr count
   }
