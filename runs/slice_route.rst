@@ -1048,3 +1048,25 @@ placement parasitics::
 The top flops now spread by 74.7 ps, within the 80 ps limit, but the latest reaches 675.6 ps
 against the 595 ps insertion limit, and the tag macros spread by 116.1 ps. With setup at -30.7 ps
 and no overflow, the detailed route was started.
+
+Checks on run 19's tree database
+--------------------------------
+
+Sign-off's structure, equiv and rtl checks ran with ``--only`` on a scratch configuration that
+points at run 19's tree database (and at a copy of it). On the database as built, structure found 16
+combinational loops through the repeaters of the banks' ``scan_out`` nets and 16 ports with
+drivers that can fight, equiv found the same loops, and rtl reported 119 registers of the tag pipe
+whose next states differed (``mq_pending``, ``mq_sleep``, ``sq_pending``, ``sq_ptr``, ``sq_state``,
+``u1_state``). The repeaters of placement had moved each such port onto the last repeater's net and
+left the port's name on the first net. The netlist writer takes a net named like a port for the
+port itself, so the written netlist had the bank pin and the last repeater both on the port.
+On a copy with the two nets' names swapped (``flow/l2c_slice/final.tcl``), every check passed::
+
+    PASS  equiv        6 of 6 items passed, 53 s
+    PASS  structure    7 of 7 items passed, 64 s
+    PASS  rtl          7 of 7 items passed, 363 s
+
+The rtl check thus also passes on a netlist in which ``u_bank_steer`` drives the banks'
+``cmd_op[2]`` as a constant. Gate simulation from random starts passed on the database as built (22
+of 22, ``--only gatesim``). The repeater script now swaps the names when it moves a port, and the
+final step swaps any that are left.
