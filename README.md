@@ -17,16 +17,21 @@ between the logic strips cross.
 Status
 ------
 
-The design is **not signed off**, and the RTL is not frozen. The RTL, the
-testbench, the models, the constraints and the flow exist at full size. The
-bank now runs from a clean checkout to GDS (`bank_route_15`): its detailed
-route ends without violations and without antenna violations, and on the
-flow's own extraction setup reads -94.8 ps and hold -8.1 ps at FF. Its routed
-views, the timing ECO and a full `signoff run` have not run on it yet.
-The slice's global route reaches zero overflow on the bank's tree views
-(`slice_route_17`), with setup still at -164.9 ps and hold at -82.6 ps on
-the global routes. Figures below come from the RTL of commit `fa128f7` and the flow of this
-commit; each run record names its RTL and flow.
+The design is **not signed off**, and the RTL is not frozen. The bank runs
+from a clean checkout to GDS (`bank_route_15`), and its first full
+`signoff run` ends in SIGNOFF FAIL with 23 checks passed, drc, lvs, gate
+simulation and the rtl check among them. It misses setup by 94.8 ps, hold
+by 19.3 ps at its ports in shift mode, its share of the IR drop (0.94% on
+VDD, 1.02% on VSS, against 0.5%), the clock slew limit at TT and the port
+skew limit (runs/bank_signoff.rst). A timing ECO on the routed bank repairs
+setup to -38.1 ps and hold to +4.2 ps, but its incremental detailed route
+stops on a pin without an access point, so no ECO database exists yet. The
+slice, with the gate enables now taken from registers, routes globally on
+the routed bank's views without overflow at -30.7 ps of setup with hold met
+(`slice_route_19`); its detailed route, GDS and sign-off run have not
+finished. Figures come from the RTL of commit `fa128f7` for the bank and
+`fbd01f5` for the slice, and the flow of this commit unless a run record
+says otherwise.
 
 Targets
 -------
@@ -38,24 +43,27 @@ Targets
 | bench runs on RTL | all pass, 40 s together | 11 of 11, 36 to 41 s | `signoff run --only design,bench` | met |
 | line and branch coverage | 90% each | slice 99.5%, 99.1%; bank 99.6%, 99.4% | `signoff run --only coverage` | met |
 | mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank 30 of 30, 19 of 20 | `signoff run --only mutants` | met |
-| bench on netlists from random starts | all pass | bank 22 of 22 on its tree and global-route netlists; slice 22 of 22 on its placement | `signoff run --only gatesim` | met on these netlists, not on final ones |
+| bench on netlists from random starts | all pass | bank 22 of 22 on its routed netlist; slice 22 of 22 on an earlier placement | `signoff run` (bank), `--only gatesim` (slice) | met at the bank, slice not on a final netlist |
 | bank cells at synthesis | plan 26,000, size limit 78,000 | 66,713 (83,069 at global route) | `bank_route_15` | within the limit, over the plan |
-| top cells at synthesis | plan 16,000, size limit 48,000 | 44,277 | `slice_route_17` | within the limit, over the plan |
+| top cells at synthesis | plan 16,000, size limit 48,000 | 45,746 | `slice_route_19` | within the limit, over the plan |
 | bank starting utilization | 53% | 52.97% with the macros counted (core 199.584 x 200.88 um) | `bank_route_15` | met |
 | channels between banks | at most 12 um, repeaters and clock buffers only | 11.952 and 10.8 um | `slice_route_14` | met on the proposed outline |
 | slice outline aspect | about 1.2 | 1.20 (484.2 x 581.0 um, proposed) | `slice_route_17` | proposed, routes globally |
-| SLVT share | at most 28% of cells per level | bank 13.1%, top 10.6% | `bank_route_15`, `slice_route_17` (global route) | met before detailed routing |
-| hold buffers | under 10% of cell area | bank 4.2%, top 7.3% | `bank_route_15`, `slice_route_17` (global route) | met before detailed routing |
+| SLVT share | at most 28% of cells per level | bank 13.1%, top 12.9% | `bank_route_15`, `slice_route_19` (global route) | met before detailed routing |
+| hold buffers | under 10% of cell area | bank 4.2%, top 8.1% | `bank_route_15`, `slice_route_19` (global route) | met before detailed routing |
 | bank clock insertion | at most 350 ps | registers 264 to 399 ps at SS (median 357 ps), data macros 323 to 330 ps, placement parasitics | `bank_route_15` | open, third miss |
 | bank clock skew | at most 80 ps | 135 ps at SS, 91 ps at FF | `bank_route_15` | open, third miss |
-| slice clock insertion and skew | 595 ps, 80 ps, 100 ps across | top flops 591 to 754 ps at SS (spread 163 ps), tag macros 588 to 665 ps, bank flops about 623 to 737 ps; estimates on the bank's tree views | `slice_route_17` | open |
+| slice clock insertion and skew | 595 ps, 80 ps, 100 ps across | top flops 600.9 to 675.6 ps at SS (spread 74.7 ps), tag macros 590.8 to 706.9 ps, bank clock pins 313.9 to 327.0 ps; placement parasitics, routed bank views | `slice_route_19` | open (insertion) |
 | bank global route | no overflow | 0 (1,189 mm) | `bank_route_15` | met |
 | bank timing on global-route wires | no negative slack | setup -88.6 ps, hold -32.3 ps before repair; -62.9 ps, -2.0 ps after | `bank_route_15` | open |
-| bank detailed route | no violation | 0 after eight passes, no antenna violation | `bank_route_15` | met (flow's count; sign-off drc not run) |
-| bank routed timing | no negative slack | setup -94.8 ps (TNS -19.8 ns), hold -8.1 ps at FF, flow's extraction | `bank_route_15` | open |
-| slice global route | no overflow | 0 after the tree (2,753 mm, nine rounds); 18 in one round of the placement | `slice_route_17` | met |
-| slice timing on global-route wires | no negative slack | setup -164.9 ps, hold -82.6 ps at SS and -74.0 ps at FF | `slice_route_17` | open |
-| DRC, LVS, IR drop, flat timing | see the specification | not reached | | open |
+| bank detailed route | no violation | 0 after eight passes, no antenna violation; sign-off drc passes | `bank_route_15` | met |
+| bank routed timing | no negative slack | setup -94.8 ps (TNS -19.8 ns), hold -5.6 ps at FF, -19.3 ps at the ports in shift mode; ECO repair -38.1 ps and +4.2 ps, not routed | `bank_route_15`, sign-off | open |
+| slice global route | no overflow | 0 after the tree (2,697 mm) | `slice_route_19` | met |
+| slice timing on global-route wires | no negative slack | setup -30.7 ps (TNS -3.9 ns), hold met | `slice_route_19` | open |
+| bank DRC and LVS | no violation | drc pass; lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) | `bank_route_15`, sign-off | met at the bank |
+| IR drop | 0.5% in a bank, 3% flat | bank 0.94% VDD, 1.02% VSS; top and sum not run | `bank_route_15`, sign-off | open |
+| bank clocks | 60 ps clock slew, port skew | 108.8 ps at TT on 104 pins; port registers up to 53.9 ps from the mean against 47.15 ps | `bank_route_15`, sign-off | open |
+| slice DRC, LVS, flat timing | see the specification | not reached | | open |
 
 Closed and open
 ---------------
@@ -64,55 +72,51 @@ Closed: the specification and the interface; the reference model and its
 88 tests; the two Murphi models, which found four faults in the plan as
 first written (R19 to R22 of the review table) that the RTL fixes, each with
 a bench run; the RTL of every unit at full size, with `LANES` = 4 from the
-first synthesis; the eleven-run testbench, which passes on the RTL at the
-throughput and latency targets, with coverage and mutant scores above their
-bars; constraints by mode; the flow through placement at both levels with
-scan stitched by location; the bank's core at 53% starting utilization; the
-bank's global route without overflow on its tree, with the macro band across
-the middle; the slice's global route without overflow. On earlier tree and
-global-route databases of the bank, `signoff run --only` of gatesim, equiv,
-rtl, structure and crossings passed, and the scan shift simulation passed
-through all eight chains (14,597 flops).
+first synthesis; the testbench, which passes on the RTL at the throughput
+and latency targets, with coverage and mutant scores above their bars;
+constraints by mode; scan stitched by location at both levels; the bank's
+core at 53% starting utilization; the bank to GDS with a detailed route
+without violations, and its routed views, one corner a session; in the
+bank's first full sign-off run, drc, lvs, routing, grid, equivalence, the
+rtl check, gate simulation (22 of 22), bench, coverage and mutants; the
+scan shift simulation through all eight chains of the routed bank's
+netlist (14,597 flops); the slice's global route without overflow.
 
 Open, with what limits each:
 
-- The bank's routed timing. On the flow's extraction the routed bank misses
-  setup by 94.8 ps in the decompressor's return and hold registers and at a
-  data macro's write inputs, and hold by 8.1 ps at FF. A timing ECO stage for
-  the routed database exists (`flow/l2c_bank/eco.tcl`, `BANK_ECO=1`); it has
-  run only on OpenROAD's own small `gcd` design so far, and repairs setup by
-  sizing alone, because rebuffering on a routed database fails with
-  `RSZ-0074`.
-- Bank clock tree. The third tree (`bank_route_15`) reaches its registers
-  264 to 399 ps after the clock pin at SS, against 350 ps of insertion and
-  80 ps of skew. The latest pins sit behind the byte gates of the merge's
-  write slots and the earliest are its ungated input registers. Both misses
-  stand in `signoff/pending`.
-- The slice's timing. On the global routes after its tree, setup misses by
-  164.9 ps at the enables of `u_mshr`'s entry gates, and with the slow
-  corner alone by 241.4 ps, from `u_bank2/ret_valid` (530.7 ps inside the
-  bank, 239.8 ps across the crossing) to the response merge's ready gate.
-  The other misses are the merge's skid-gate enables, the banks' `scan_out`
-  at the south scan ports and the write-back queue's head registers. Hold
-  misses by 82.6 ps on the fill port's inputs. Detailed routing waits for
-  these (runs/slice_route.rst).
-- The slice's clock tree. The top's flops are clocked 591 to 754 ps after
-  the port at SS against 595 ps and 80 ps of spread; the south band's gated
-  branch sets the insertion (681 ps before levelling).
-- No routed views and no full `signoff run` at either level, and no slice
-  GDS, so drc, lvs, ir, slack and the project's flat timing, clock report, IR
-  sum and scan shift simulation have not run on routed inputs. The slice's rtl check fails in cycle 0 on
-  `u_bank<b>/cmd_op[2]` on the netlists made before the RTL drove that bit as
-  a constant; it has not been rerun on a newer netlist. `make signoff` builds
-  the slice on the routed bank's views (`BANK_VIEWS`), while CI keeps the
-  placed views.
-- Size. The bank has 2.6 times and the top 2.8 times its planned cells at
+- Bank timing. Sign-off reads -94.8 ps of setup in the decompressor's
+  return and hold registers, and -19.3 ps of hold at the ports in shift
+  mode, whose port budget is 0 ps against 20 ps in functional mode. The ECO
+  stage (`flow/l2c_bank/eco.tcl`, `BANK_ECO=1`, off by default) repairs them
+  to -38.1 ps and +4.2 ps, but its incremental detailed route stops with
+  `DRT-1231` on the SE pin of a flop that the ECO left unchanged. The same
+  stage mends the 46 slew misses behind the decompressor's placement buffers.
+- Bank IR drop, 0.94% and 1.02% against 0.5%. The worst drop sits at a clock
+  buffer on a row end 4.9 um past its last M5 strap pair. A grid with M5
+  pairs every 2.7 um and a pair at each such row end read 0.32% and 0.35% on
+  the same placement; it needs a new bank run from the floorplan.
+- Bank clock tree. Registers at 264 to 399 ps at SS against 350 ps of
+  insertion and 80 ps of skew (third miss), clock slew of 108.8 ps at TT
+  against 60 ps on 104 register pins, and port registers up to 53.9 ps from
+  the mean against 47.15 ps. Smaller leaf clusters, split leaves with their
+  buffer moved to their own part and a balance of the port registers were
+  tried on the tree database only.
+- Slice timing and tree. On its global routes setup misses by 30.7 ps in the
+  tag pipe's E2 decision registers. The top's flops are clocked 600.9 to
+  675.6 ps after the port at SS, against 595 ps of insertion, and the tag
+  macros spread by 116.1 ps.
+- The slice's detailed route was started (`slice_route_19`) and had not
+  finished, so the slice has no GDS and no sign-off run, and the project's
+  flat timing, clock report, IR sum and scan shift simulation have not run
+  on final inputs. On run 19's tree database, with the port nets named as
+  the final step now names them, the slice's structure, equiv and rtl
+  checks and its gate simulation (22 of 22) pass.
+- Size. The bank has 2.6 times and the top 2.9 times its planned cells at
   synthesis. The plan's 26,000 cells per bank cannot hold six flop line
   buffers (6,900 flops).
-- RTL freeze and the outline. Both wait for the routed runs above, which may
-  still ask for RTL changes (the top's clock-gate enables and write-back
-  head, see runs/slice_route.rst). The proposed outline is 484.176 x
-  581.04 um (doc/spec.rst).
+- RTL freeze and the outline. Both wait for the slice's routed run, which
+  may still ask for RTL changes (the E2 decision registers). The proposed
+  outline is 484.176 x 581.04 um (doc/spec.rst).
 
 Earlier flows timed the routed bank's views and the extracted stage report
 without wire parasitics, since `extract_parasitics` alone leaves the timer
