@@ -121,7 +121,7 @@ $(BANK)/scan_chains.txt: $(BANK)/final.odb
 	  $(CURDIR)/flow/l2c_bank/scan_check.tcl > $(@D)/scan_check.log 2>&1 || { tail -25 $(@D)/scan_check.log; exit 1; }
 	grep "^scan chains:" $(@D)/scan_check.log
 
-$(BANK)/route.png: $(BANK)/final.odb
+$(FLOW_BUILD)/%/route.png: $(FLOW_BUILD)/%/final.odb
 	QT_QPA_PLATFORM=offscreen L2C_PICTURE_DB=$< L2C_PICTURE=$@ L2C_PICTURE_ROUTED=1 \
 	  openroad -threads $(FLOW_THREADS) -no_splash -exit $(CURDIR)/flow/lib/picture.tcl > $(@D)/route_picture.log 2>&1
 
@@ -168,7 +168,7 @@ route-slice: cts-slice
 
 final-slice: route-slice
 	$(call orfs,l2c_slice) finish
-	$(outputs) $(SLICE)/final.odb $(SLICE)/final.gds $(SLICE)/scan_chains.txt
+	$(outputs) $(SLICE)/final.odb $(SLICE)/final.gds $(SLICE)/scan_chains.txt $(SLICE)/route.png
 
 # clock arrivals at the top's flops, tag macros and bank pins, one corner a session
 $(SLICE)/clock_%.txt: $(call results,l2c_slice)/4_cts.odb

@@ -93,7 +93,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(L2C_ROOT)/flow/l2c_slice/route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(L2C_ROOT)/flow/l2c_slice/detail_route.tcl
 
-# final database and GDS; the tag macros have no layout
+# final database and GDS; the tag macros and the data macros inside the banks have no layout
 export ADDITIONAL_GDS = $(L2C_BUILD)/l2c_bank/final.gds
-export GDS_ALLOW_EMPTY = fakeregfile_128x64
+export GDS_ALLOW_EMPTY = fakeregfile_128x64|fakeram_256x128
 export PRE_FINAL_REPORT_TCL = $(L2C_ROOT)/flow/l2c_slice/final.tcl
