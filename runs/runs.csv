@@ -58,4 +58,4 @@ slice_route_17,5_1 global route (flow stage after the tree; repair skipped),-164
 bank_route_15_signoff,signoff run (all checks; both modes; SS TT FF),-94.8 sign-off,-19.77,-19.3 shift FF (-5.6 func FF),,drc pass,12739 + 11236 macros,,83069,first full sign-off of the routed bank: FAIL with 23 passed; failed slack; ir (VDD 0.94% VSS 1.02% against 0.5%); clocks (TT clock slew 108.8 ps; port skew 53.9 ps); electrical (46 slew pins); lvs; drc; gatesim 22 of 22; rtl; equiv pass
 bank_route_15_eco,ECO repair (detailed route stopped),-38.1 extracted (flow) after repair,-1.396,+4.2 FF after repair,,DRT-1231 on an unchanged flop's SE pin in three attempts,,,,threshold swaps and sizing (836 cells; 781 swaps) and 876 hold buffers with the shift-mode port budget; repair_design 14 buffers; no ECO database written
 slice_route_18,5_1 global route (setup repair stopped),-167.2 global route before repair,,-61.9 global route before repair,0 (2744929 um),not run,,,,placement of run 17 (old RTL) through the tree and global route on the routed bank views; flow with gate-clone repair_design and bounded repair after global route; tree hold repair at its bound at -70.1 ps with 7875 BUFx2
-slice_route_19,5_1 global route; detailed route started,-30.7 global route,-3.938,+10.3 global route,0 (2696753 um),,9815,,66683,RTL with gate enables from registers (synthesis 45746 cells); routed bank views; tree hold with HB cells (2022 buffers; -4.9 ps); top flops 600.9 to 675.6 ps at SS (spread 74.7); SLVT 12.9%; hold buffers 8.1% of area
+slice_route_19,6 final and GDS,-197.8 extracted (flow),-13.37,-7.6 FF extracted (flow),0 (2696753 um),0 after 6 passes (33005 after the first),9815,,66683,RTL with gate enables from registers (synthesis 45746 cells); routed bank views; tree hold with HB cells (2022 buffers); top flops 600.9 to 675.6 ps at SS (spread 74.7); at global route setup -30.7 ps and hold +10.3 ps; detailed route 2 h 10 min and 12.6 GB at 6 threads; 2567185 um and 806429 vias; no antenna violation; extracted slew up to 777 ps on the M7 crossings over the banks; SLVT 12.9%; hold buffers 8.1% of area

@@ -842,7 +842,7 @@ Global route of the placement, one round, setup and hold with ideal clocks on th
 Run 17's 18 are single gcells left over in both bands beside the column channel. Its worst path
 at global route, ``u_wb_out/head`` to ``head_beats``, runs through a 66-load select net and two
 wire repeaters. It met by 9.3 ps on run 16's placement estimates. The picture
-(``l2c_slice_route.png``) is run 17's placement with its estimated congestion. The red strip along
+(``l2c_slice_place_17_congestion.png``) is run 17's placement with its estimated congestion. The red strip along
 both bank edges of run 15 is gone.
 
 Clock tree
@@ -1070,3 +1070,70 @@ The rtl check thus also passes on a netlist in which ``u_bank_steer`` drives the
 ``cmd_op[2]`` as a constant. Gate simulation from random starts passed on the database as built (22
 of 22, ``--only gatesim``). The repeater script now swaps the names when it moves a port, and the
 final step swaps any that are left.
+
+Run 19 routed in detail
+-----------------------
+
+With setup at -30.7 ps and no overflow on the global routes, run 19 went on to detailed routing at
+six threads, on the banks' own views (the route view goes back before the router starts; the swap
+crashed the timer until the route view's Liberty was read first). It ended without violations after
+six passes, with no antenna violation, in 2 h 10 min and 12.6 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - violations after it
+     - 33,005
+     - 4,810
+     - 3,433
+     - 174
+     - 31
+     - 0
+
+The routed wire is 2,567 mm (1,034 mm of it on M7) with 806,429 vias. The final step wrote the
+database and, with the data macros inside the banks allowed to stay empty as at the bank, the GDS.
+All 40 chains are intact (8 top chains of 1,121 and 1,122 flops, 8,969 top flops). The picture is
+``runs/l2c_slice_route.png``. The stock final report's IR figure (3.97%, default sources) is no
+sign-off figure.
+
+On the flow's extraction, both corners loaded (``stage_report.tcl``), timing is far worse than on
+the global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global routes
+     - Extracted
+   * - setup WNS / TNS
+     - -30.7 ps / -3.9 ns
+     - -197.8 ps / -13.4 ns
+   * - hold WNS
+     - +10.3 ps
+     - -7.6 ps at FF
+   * - worst slew
+     - within 320 ps
+     - 777.5 ps at ``cross_u_bank2_ret_data_184_/A``
+
+The worst paths cross a bank row on M7 through the repeaters of ``spans.tcl``::
+
+    span_net58586_1/Y (BUFx12f_ASAP7_75t_SL)               131.2  888.1
+    span_net58586_0/Y (BUFx12f_ASAP7_75t_SL)               222.4 1110.5
+    span_u_tag_pipe_net58544_1/Y (BUFx12f_ASAP7_75t_SL)    325.8 1464.9
+    span_u_tag_pipe_net58544_2/Y (BUFx6f_ASAP7_75t_SL)     201.4 1666.2
+    ...
+    -197.8   slack (VIOLATED)   u_init/reset to u_tag_pipe/wbq_push_late
+
+A repeater there drives some 200 um of M7 over a bank in one segment, and the crossing repeaters
+at the bank pins see up to 777 ps of slew. The global-route estimate gave these wires a fraction
+of that delay, so neither the repair after the tree nor the one after global route saw them. The
+next slice run needs repeaters in the channel between the bank rows for every crossing and an
+estimate of M7's resistance that matches the extraction. The slice's sign-off run has not run on
+this database.

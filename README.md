@@ -27,9 +27,10 @@ skew limit (runs/bank_signoff.rst). A timing ECO on the routed bank repairs
 setup to -38.1 ps and hold to +4.2 ps, but its incremental detailed route
 stops on a pin without an access point, so no ECO database exists yet. The
 slice, with the gate enables now taken from registers, routes globally on
-the routed bank's views without overflow at -30.7 ps of setup with hold met
-(`slice_route_19`); its detailed route, GDS and sign-off run have not
-finished. Figures come from the RTL of commit `fa128f7` for the bank and
+the routed bank's views without overflow at -30.7 ps of setup with hold met,
+and in detail without violations to GDS (`slice_route_19`). On the flow's
+extraction its setup reads -197.8 ps, on repeaters that drive some 200 um
+of M7 over a bank row in one segment; the slice's sign-off run has not run. Figures come from the RTL of commit `fa128f7` for the bank and
 `fbd01f5` for the slice, and the flow of this commit unless a run record
 says otherwise.
 
@@ -63,7 +64,9 @@ Targets
 | bank DRC and LVS | no violation | drc pass; lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) | `bank_route_15`, sign-off | met at the bank |
 | IR drop | 0.5% in a bank, 3% flat | bank 0.94% VDD, 1.02% VSS; top and sum not run | `bank_route_15`, sign-off | open |
 | bank clocks | 60 ps clock slew, port skew | 108.8 ps at TT on 104 pins; port registers up to 53.9 ps from the mean against 47.15 ps | `bank_route_15`, sign-off | open |
-| slice DRC, LVS, flat timing | see the specification | not reached | | open |
+| slice detailed route | no violation | 0 after six passes, no antenna violation; GDS written | `slice_route_19` | met (flow's count; sign-off drc not run) |
+| slice routed timing | no negative slack | setup -197.8 ps (TNS -13.4 ns), hold -7.6 ps at FF, flow's extraction | `slice_route_19` | open |
+| slice DRC, LVS, flat timing | see the specification | not run | | open |
 
 Closed and open
 ---------------
@@ -105,9 +108,13 @@ Open, with what limits each:
   tag pipe's E2 decision registers. The top's flops are clocked 600.9 to
   675.6 ps after the port at SS, against 595 ps of insertion, and the tag
   macros spread by 116.1 ps.
-- The slice's detailed route was started (`slice_route_19`) and had not
-  finished, so the slice has no GDS and no sign-off run, and the project's
-  flat timing, clock report, IR sum and scan shift simulation have not run
+- The slice's routed timing. Routed without violations to GDS
+  (`slice_route_19`, 2 h 10 min), it reads -197.8 ps of setup, -7.6 ps of
+  hold and up to 777 ps of slew on the flow's extraction, where the global
+  routes gave -30.7 ps: the M7 crossings over the bank rows have one
+  repeater segment of some 200 um each, and the global-route estimate missed
+  their delay. The slice's sign-off run, and the project's flat timing,
+  clock report, IR sum and the slice's scan shift simulation, have not run
   on final inputs. On run 19's tree database, with the port nets named as
   the final step now names them, the slice's structure, equiv and rtl
   checks and its gate simulation (22 of 22) pass.
