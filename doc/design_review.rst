@@ -112,8 +112,10 @@ specification*, and each finding is covered by a testbench run
        32-bit slice of the response merge and the writeback and fill registers
        got a stripe of its own across its band. The top's global route after
        its tree ends without overflow, also with the RTL and routed bank
-       views of ``slice_route_19``, where setup reads -30.7 ps after repair.
-       Open: the top's detailed route and its sign-off run.
+       views of ``slice_route_19``, where setup reads -30.7 ps after repair,
+       and its detailed route ends without violations. Open: routed, setup
+       reads -197.8 ps on the M7 crossings over the bank rows, and the top's
+       sign-off run has not run.
    * - R9
      - ``req_ready`` was a register cleared by the registered reset. It stayed
        high for one edge after ``rst_n`` fell, and a request accepted there

@@ -30,9 +30,12 @@ slice, with the gate enables now taken from registers, routes globally on
 the routed bank's views without overflow at -30.7 ps of setup with hold met,
 and in detail without violations to GDS (`slice_route_19`). On the flow's
 extraction its setup reads -197.8 ps, on repeaters that drive some 200 um
-of M7 over a bank row in one segment; the slice's sign-off run has not run. Figures come from the RTL of commit `fa128f7` for the bank and
-`fbd01f5` for the slice, and the flow of this commit unless a run record
-says otherwise.
+of M7 over a bank row in one segment; the slice's sign-off run has not run.
+
+Figures come from the RTL of commit `fa128f7` for the bank and `fbd01f5`
+for the slice. The bank's run 15 used the flow as it stood before commit
+`587dd47`, which brings the grid and tree for the next bank run; the slice's
+run 19 used the flow of this commit, and each run record names its own.
 
 Targets
 -------
