@@ -1003,7 +1003,7 @@ their original, which were buffered for one gate, so those nets are repaired aga
 ps at FF against 11.0 ps for a BUFx2, for 1.4 times the area. With BUFx2 alone the tree's hold pass
 of run 18 ended at its bound with -70.1 ps (7,875 buffers). With the hold cells, run 19 ended at
 -4.9 ps with 2,022. Most of these misses are at the port registers of the crossbar and the fabric,
-which are clocked up to 110 ps after the reference register of the port budgets. The repair after
+which are clocked about 100 ps after the reference register of the port budgets. The repair after
 global route is bounded as in the bank (``flow/l2c_slice/route_post.tcl``).
 
 Run 18 took the placement of run 17 and its old RTL through the tree and global route on the routed

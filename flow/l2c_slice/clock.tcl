@@ -60,7 +60,7 @@ estimate_parasitics -placement
 repair_scan_hold BUFx2_ASAP7_75t_L $::env(HOLD_SLACK_MARGIN) 10
 
 # The hold pass is bounded at 10% of the instances. What it leaves goes to global route.
-# Most hold misses are at the port registers of the crossbar and the fabric, clocked up to 110 ps
+# Most hold misses are at the port registers of the crossbar and the fabric, clocked about 100 ps
 # after the reference register of the port budgets. With BUFx2 alone the pass reached its bound
 # at -70 ps (7,875 buffers, slice_route_18). The hold buffers (HB*xp67) give two to three times
 # the delay of a BUFx2 for the area, so they are freed for this pass only.
