@@ -20,6 +20,11 @@ hang_macros_on_tree $::env(L2C_MACRO_CLOCK_OFFSET) BUFx6f_ASAP7_75t_SL
 
 # once more, now that the mean arrival has moved
 read_sdc $::env(L2C_SDC)
+# Shift mode gives the ports no hold budget, against 20 ps in functional mode, and the routed
+# bank of bank_route_15 missed hold there by up to 19.3 ps at FF (510 endpoints in its sign-off
+# run). The shift budget is taken as a second minimum on every input, so that one hold repair
+# serves both modes; the SDC written after the tree keeps it for the later stages.
+set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [all_inputs -no_clocks]
 estimate_parasitics -placement
 report_clock_tree $::env(REPORTS_DIR)/4_clock_tree.txt
 
