@@ -99,6 +99,8 @@ specification*, and each finding is covered by a testbench run
        the first ``signoff run`` of the routed bank passes drc, lvs and
        routing (``runs/bank_signoff.rst``). Open: it misses setup by 94.8 ps
        in the decompressor and hold by 19.3 ps at the ports in shift mode.
+       The next run with the new grid and tree (``bank_route_16``) also ends
+       global routing without overflow, at -32.6 ps of setup.
    * - R8
      - The north band was sized for 600 horizontal wires but carries about
        1,200 (write data, returns and commands), and the tag macros block M1
@@ -113,9 +115,12 @@ specification*, and each finding is covered by a testbench run
        got a stripe of its own across its band. The top's global route after
        its tree ends without overflow, also with the RTL and routed bank
        views of ``slice_route_19``, where setup reads -30.7 ps after repair,
-       and its detailed route ends without violations. Open: routed, setup
-       reads -197.8 ps on the M7 crossings over the bank rows, and the top's
-       sign-off run has not run.
+       and its detailed route ends without violations. The slice's sign-off
+       run of that database passes routing and drc
+       (``runs/slice_signoff.rst``). Open: setup reads -197.8 ps and 2,311
+       pins miss the slew limit on the crossings over the bank rows, whose
+       causes lie in the crossings' wiring and drivers, not in the bands'
+       heights.
    * - R9
      - ``req_ready`` was a register cleared by the registered reset. It stayed
        high for one edge after ``rst_n`` fell, and a request accepted there
@@ -136,9 +141,13 @@ specification*, and each finding is covered by a testbench run
      - minor
      - The bank's command register is fed from the lookup register with no
        register between them. The plan is 9 cycles with one spare.
-     - ``+test=workload`` (``hit_latency_cycles``), and the placed timing of
-       the lookup-to-bank path, which meets the clock after repair in
-       ``slice_place_14`` (``runs/slice_place.rst``)
+     - ``+test=workload`` (``hit_latency_cycles`` 10 in the sign-off runs of
+       both levels), and the routed timing of the lookup-to-bank path: in
+       the slice's sign-off run of ``slice_route_19``, on the routed bank's
+       views, the steering registers reach the banks' command pins with at
+       least 149.5 ps of setup slack at SS and 25.8 ps of hold slack at FF
+       (``runs/slice_signoff.rst``). Flat timing's worst cross-boundary
+       paths are others (message and write data).
    * - R12
      - A bank's own drop is about 0.2%, while a top share of 2% holds only up
        to about 1.2 W/mm2 with each bump modelled as a single point.
@@ -148,8 +157,10 @@ specification*, and each finding is covered by a testbench run
      - ``ir`` at both levels, and their sum (``make ir-sum``). The routed
        bank of ``bank_route_15`` drops 0.94% on VDD and 1.02% on VSS, at a
        clock buffer on a row end 4.9 um past its last M5 strap pair
-       (``runs/bank_signoff.rst``), so the bank's share is not met yet. The
-       top's drop and the sum have not run.
+       (``runs/bank_signoff.rst``), and the top of ``slice_route_19`` drops
+       3.74% and 4.11% at its tag macros (``runs/slice_signoff.rst``), so
+       neither share is met and the sum is 4.68% and 5.13% (``make
+       ir-sum``).
    * - R13
      - The far sinks of a tall bank need about 280 to 355 ps, above the
        planned 250 ps, and a lookup-to-bank register pair with no logic
@@ -158,10 +169,12 @@ specification*, and each finding is covered by a testbench run
      - Banks are 172 um tall, the top's share is about 150 ps, clock nets use
        M5 and above, and the pair without logic is gone.
      - Clock report per bank instance and top SRAM group with cross-boundary
-       skew (``make clock-report``, not yet run on routed inputs). The bank's
-       tree of ``bank_route_15``, on M5 and M6, reaches its registers after
-       264 to 399 ps at SS on placement parasitics (median 357 ps) and its
-       data macros after 323 to 330 ps, so the finding stands open.
+       skew (``make clock-report``) on the sign-off extraction of
+       ``bank_route_15`` and ``slice_route_19``: a bank's registers after
+       270.7 to 387.0 ps from its clock pin at SS, 557.8 to 692.1 ps from the
+       slice's port; the top's flops 553.0 to 660.7 ps; cross-boundary pairs
+       down to -126.7 ps of skew (``runs/slice_signoff.rst``). The finding
+       stands open: the bank misses 350 ps and the top 595 ps.
    * - R14
      - In a set of four segments, lines A and B hold two each. Writes to both
        grow to three segments. Each keeps its old segments while it waits,

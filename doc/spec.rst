@@ -1119,16 +1119,16 @@ areas:
      - 199.6 x 200.9 um (die 203.9 x 205.2 um)
    * - north band
      - 45 um
-     - 56.16 um in the placed trial, 95.04 um proposed
+     - 56.16 um in the placed trial, 95.04 um in the outline
    * - south band
      - 35 um
-     - 34.56 um in the placed trial, 60.48 um proposed
+     - 34.56 um in the placed trial, 60.48 um in the outline
    * - channels
      - at most 12 um
      - 11.95 um between the columns, 10.8 um between the rows
    * - slice die
      - 350 x 436 um, aspect 1.25
-     - 484.2 x 581.0 um proposed, aspect 1.20 (below)
+     - 484.2 x 581.0 um, aspect 1.20, locked at RTL freeze (below)
 
 The bank's core is sized so that the netlist as it enters placement (9,973
 um2 of cells after the scan swap) and the eight data macros (11,236 um2)
@@ -1140,8 +1140,8 @@ the smaller one has not been tried. The bank's global route converges at
 this core only barely (``bank_route_10``), so the measure stays the one that
 OpenROAD's floorplan uses, and the bank is 203.904 x 205.2 um.
 
-Proposed slice outline
-~~~~~~~~~~~~~~~~~~~~~~
+Slice outline
+~~~~~~~~~~~~~
 
 The top's global routes showed what the bands must carry. Each bank pin that
 faces the far row is reached by a net that crosses the near row straight on
@@ -1171,8 +1171,12 @@ across and two up, with the channels of the trial.
    * - die
      - 484.176 x 581.04 um, 281,326 um2, aspect 1.20
 
-The outline is a proposal. The top's global route has not yet ended without
-overflow on it, so it becomes a goal only once the top routes.
+The top routes on this outline: globally without overflow and in detail
+without violations (``slice_route_19``), and its sign-off run passes the
+routing and drc checks. With the RTL frozen at commit ``fbd01f5`` this
+outline is the slice's locked goal: 484.176 x 581.04 um, 281,326 um2, an
+aspect of 1.20, from banks of 203.904 x 205.2 um at 52.97% starting
+utilization.
 
 Verification
 ------------

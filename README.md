@@ -17,25 +17,43 @@ between the logic strips cross.
 Status
 ------
 
-The design is **not signed off**, and the RTL is not frozen. The bank runs
-from a clean checkout to GDS (`bank_route_15`), and its first full
-`signoff run` ends in SIGNOFF FAIL with 23 checks passed, drc, lvs, gate
-simulation and the rtl check among them. It misses setup by 94.8 ps, hold
-by 19.3 ps at its ports in shift mode, its share of the IR drop (0.94% on
-VDD, 1.02% on VSS, against 0.5%), the clock slew limit at TT and the port
-skew limit (runs/bank_signoff.rst). A timing ECO on the routed bank repairs
-setup to -38.1 ps and hold to +4.2 ps, but its incremental detailed route
-stops on a pin without an access point, so no ECO database exists yet. The
-slice, with the gate enables now taken from registers, routes globally on
-the routed bank's views without overflow at -30.7 ps of setup with hold met,
-and in detail without violations to GDS (`slice_route_19`). On the flow's
-extraction its setup reads -197.8 ps, on repeaters that drive some 200 um
-of M7 over a bank row in one segment; the slice's sign-off run has not run.
+The design is **not signed off**. Both levels run from a clean checkout to
+GDS, and both have had a full `signoff run` in both modes at SS, TT and FF:
 
-Figures come from the RTL of commit `fa128f7` for the bank and `fbd01f5`
-for the slice. The bank's run 15 used the flow as it stood before commit
-`587dd47`, which brings the grid and tree for the next bank run; the slice's
-run 19 used the flow of this commit, and each run record names its own.
+- Bank (`bank_route_15`): SIGNOFF FAIL, 23 checks passed (drc, lvs, gate
+  simulation 22 of 22, the rtl check among them); failed slack (setup
+  -94.8 ps, hold -19.3 ps at its ports in shift mode), ir (0.94% and 1.02%
+  against 0.5%), clocks (clock slew at TT, port skew) and electrical
+  (46 slew pins) (runs/bank_signoff.rst).
+- Slice (`slice_route_19`, on the bank's routed views): SIGNOFF FAIL, 24
+  checks passed (drc, lvs, gate simulation 22 of 22, the rtl check among
+  them); failed slack (setup -197.8 ps, hold -4.7 ps), electrical (2,311
+  slew pins), ir (3.74% and 4.11% against 2.5%), clocks (port skew, clock
+  slew at TT) and levels, which reads the bank's verdict
+  (runs/slice_signoff.rst).
+- Flat timing of both netlists with their sign-off parasitics: setup
+  -197.8 ps at SS (-125.6 ps across the boundary), hold -17.5 ps at FF
+  across the boundary and -6.6 ps in shift mode. The clock report, the IR
+  sum (4.68% and 5.13% against 3%) and the SLVT and hold-buffer shares (met)
+  ran on the same outputs; the scan shift simulation passes through all
+  eight chains of the bank and all 40 of the slice.
+
+RTL freeze: the RTL is frozen at commit `fbd01f5`. A later RTL change needs
+a reason from a report, a review or a failing test, named in its commit. The
+slice outline of 484.176 x 581.04 um (281,326 um2, aspect 1.20) is locked
+with it (doc/spec.rst).
+
+The next runs are under way in the flow of this commit and not yet signed
+off: a bank run with the new grid, tree and shift-mode hold budget
+(`bank_route_16`, global route setup -32.6 ps against -62.9 ps in run 15),
+and slice runs that keep long vertical wires off M3 and drive every
+crossing bank output from a repeater in the row channel (`slice_route_22`,
+`slice_route_23`; runs/slice_route.rst).
+
+Figures come from the RTL of commit `fbd01f5` (the bank's RTL is unchanged
+since `fa128f7`, which its run 15 used). The bank's run 15 used the flow as
+it stood before commit `587dd47`, and the slice's run 19 the flow of commit
+`d2d625c`; each run record names its own.
 
 Targets
 -------
@@ -47,29 +65,28 @@ Targets
 | bench runs on RTL | all pass, 40 s together | 11 of 11, 36 to 41 s | `signoff run --only design,bench` | met |
 | line and branch coverage | 90% each | slice 99.5%, 99.1%; bank 99.6%, 99.4% | `signoff run --only coverage` | met |
 | mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank 30 of 30, 19 of 20 | `signoff run --only mutants` | met |
-| bench on netlists from random starts | all pass | bank 22 of 22 on its routed netlist; slice 22 of 22 on an earlier placement | `signoff run` (bank), `--only gatesim` (slice) | met at the bank, slice not on a final netlist |
-| bank cells at synthesis | plan 26,000, size limit 78,000 | 66,713 (83,069 at global route) | `bank_route_15` | within the limit, over the plan |
-| top cells at synthesis | plan 16,000, size limit 48,000 | 45,746 | `slice_route_19` | within the limit, over the plan |
+| bench on netlists from random starts | all pass | bank 22 of 22, slice 22 of 22, each on its routed netlist | sign-off, `bank_route_15`, `slice_route_19` | met |
+| scan shift through every chain | every chain shifts | bank 8 chains (14,597 flops), slice 40 chains (67,357 flops with the banks') | `make scan-sim-bank scan-sim-slice` on the sign-off netlists | met |
+| bank cells at synthesis | plan 26,000, size limit 78,000 | 66,705 (83,069 routed) | sign-off, `bank_route_15` | within the limit, over the plan |
+| top cells at synthesis | plan 16,000, size limit 48,000 | 45,733 (66,683 routed) | sign-off, `slice_route_19` | within the limit, over the plan |
 | bank starting utilization | 53% | 52.97% with the macros counted (core 199.584 x 200.88 um) | `bank_route_15` | met |
-| channels between banks | at most 12 um, repeaters and clock buffers only | 11.952 and 10.8 um | `slice_route_14` | met on the proposed outline |
-| slice outline aspect | about 1.2 | 1.20 (484.2 x 581.0 um, proposed) | `slice_route_17` | proposed, routes globally |
-| SLVT share | at most 28% of cells per level | bank 13.1%, top 12.9% | `bank_route_15`, `slice_route_19` (global route) | met before detailed routing |
-| hold buffers | under 10% of cell area | bank 4.2%, top 8.1% | `bank_route_15`, `slice_route_19` (global route) | met before detailed routing |
-| bank clock insertion | at most 350 ps | registers 264 to 399 ps at SS (median 357 ps), data macros 323 to 330 ps, placement parasitics | `bank_route_15` | open, third miss |
-| bank clock skew | at most 80 ps | 135 ps at SS, 91 ps at FF | `bank_route_15` | open, third miss |
-| slice clock insertion and skew | 595 ps, 80 ps, 100 ps across | top flops 600.9 to 675.6 ps at SS (spread 74.7 ps), tag macros 590.8 to 706.9 ps, bank clock pins 313.9 to 327.0 ps; placement parasitics, routed bank views | `slice_route_19` | open (insertion) |
-| bank global route | no overflow | 0 (1,189 mm) | `bank_route_15` | met |
-| bank timing on global-route wires | no negative slack | setup -88.6 ps, hold -32.3 ps before repair; -62.9 ps, -2.0 ps after | `bank_route_15` | open |
-| bank detailed route | no violation | 0 after eight passes, no antenna violation; sign-off drc passes | `bank_route_15` | met |
-| bank routed timing | no negative slack | setup -94.8 ps (TNS -19.8 ns), hold -5.6 ps at FF, -19.3 ps at the ports in shift mode; ECO repair -38.1 ps and +4.2 ps, not routed | `bank_route_15`, sign-off | open |
-| slice global route | no overflow | 0 after the tree (2,697 mm) | `slice_route_19` | met |
-| slice timing on global-route wires | no negative slack | setup -30.7 ps (TNS -3.9 ns), hold met | `slice_route_19` | open |
-| bank DRC and LVS | no violation | drc pass; lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) | `bank_route_15`, sign-off | met at the bank |
-| IR drop | 0.5% in a bank, 3% flat | bank 0.94% VDD, 1.02% VSS; top and sum not run | `bank_route_15`, sign-off | open |
-| bank clocks | 60 ps clock slew, port skew | 108.8 ps at TT on 104 pins; port registers up to 53.9 ps from the mean against 47.15 ps | `bank_route_15`, sign-off | open |
-| slice detailed route | no violation | 0 after six passes, no antenna violation; GDS written | `slice_route_19` | met (flow's count; sign-off drc not run) |
-| slice routed timing | no negative slack | setup -197.8 ps (TNS -13.4 ns), hold -7.6 ps at FF, flow's extraction | `slice_route_19` | open |
-| slice DRC, LVS, flat timing | see the specification | not run | | open |
+| channels between banks | at most 12 um, repeaters and clock buffers only | 11.952 and 10.8 um | `slice_route_19` | met |
+| slice outline aspect | about 1.2 | 1.20 (484.176 x 581.04 um, 281,326 um2), locked at RTL freeze | `slice_route_19` | met |
+| SLVT share | at most 28% of cells per level | bank 13.1%, top 12.9% | `make cell-mix`, routed databases | met |
+| hold buffers | under 10% of cell area | bank 5.03%, top 9.04% | `make cell-mix`, routed databases | met |
+| bank clock insertion and skew | 350 ps, 80 ps | registers 270.7 to 387.0 ps from the bank pin at SS, 116.3 ps of skew (98.5 ps at FF) | `make clock-report`, sign-off extraction of `bank_route_15` | open, third miss |
+| slice clock insertion and skew | 595 ps, 80 ps in a level, 100 ps across | top flops 553.0 to 660.7 ps, tag macros 585.9 to 666.5 ps, bank registers up to 692.1 ps from the port at SS; 113.5 ps over the top's sinks; cross-boundary pairs down to -126.7 ps | `make clock-report`, `slice_route_19` | open |
+| bank global route | no overflow | 0 | `bank_route_15`, `bank_route_16` | met |
+| bank detailed route, DRC and LVS | no violation | 0 after eight passes; drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) | sign-off, `bank_route_15` | met |
+| bank routed timing | no negative slack | setup -94.8 ps (TNS -19.8 ns), hold -5.6 ps at FF, -19.3 ps at the ports in shift mode | sign-off, `bank_route_15` | open |
+| bank timing on global-route wires | no negative slack | setup -32.6 ps (TNS -0.5 ns), hold +1.8 ps with the new grid and tree | `bank_route_16` | open, not yet routed |
+| slice global route | no overflow | 0 | `slice_route_19`, `slice_route_23` | met |
+| slice detailed route, DRC and LVS | no violation | 0 after six passes; drc and lvs pass | sign-off, `slice_route_19` | met |
+| slice routed timing | no negative slack | setup -197.8 ps (TNS -12.45 ns), hold -4.7 ps at FF; 2,311 slew pins | sign-off, `slice_route_19` | open |
+| flat timing across the hierarchy | no negative slack | setup -197.8 ps at SS (-125.6 ps across the boundary); hold -17.5 ps at FF across the boundary, -6.6 ps in shift mode | `make flat-sta`, `bank_route_15` with `slice_route_19` | open |
+| IR drop | 0.5% in a bank, 2.5% in the top, 3% flat | bank 0.94% VDD, 1.02% VSS; top 3.74%, 4.11%; flat 4.68%, 5.13% | sign-off, `make ir-sum` | open |
+| bank clocks | 60 ps clock slew, port skew | 108.8 ps at TT on 104 pins; port registers up to 53.9 ps from the mean against 47.15 ps | sign-off, `bank_route_15` | open |
+| slice clocks | 60 ps clock slew, port skew | 76.3 ps at TT on 2 pins; port registers up to 52.5 ps from the mean against 47.15 ps | sign-off, `slice_route_19` | open |
 
 Closed and open
 ---------------
@@ -78,55 +95,59 @@ Closed: the specification and the interface; the reference model and its
 88 tests; the two Murphi models, which found four faults in the plan as
 first written (R19 to R22 of the review table) that the RTL fixes, each with
 a bench run; the RTL of every unit at full size, with `LANES` = 4 from the
-first synthesis; the testbench, which passes on the RTL at the throughput
-and latency targets, with coverage and mutant scores above their bars;
-constraints by mode; scan stitched by location at both levels; the bank's
-core at 53% starting utilization; the bank to GDS with a detailed route
-without violations, and its routed views, one corner a session; in the
-bank's first full sign-off run, drc, lvs, routing, grid, equivalence, the
-rtl check, gate simulation (22 of 22), bench, coverage and mutants; the
-scan shift simulation through all eight chains of the routed bank's
-netlist (14,597 flops); the slice's global route without overflow.
+first synthesis, frozen at `fbd01f5`; the testbench, which passes on the RTL
+at the throughput and latency targets, with coverage and mutant scores above
+their bars; constraints by mode; scan stitched by location at both levels,
+with the scan shift simulation passing through every chain of both sign-off
+netlists; the bank's core at 53% starting utilization and the slice outline
+at an aspect of 1.20, locked; both levels to GDS with detailed routes
+without violations, the bank's routed views one corner a session; a full
+sign-off run at each level, in which drc, lvs, routing, grid, equivalence,
+the rtl check, gate simulation (22 of 22), bench, coverage and mutants pass
+at both; the SLVT and hold-buffer shares at both levels.
 
 Open, with what limits each:
 
 - Bank timing. Sign-off reads -94.8 ps of setup in the decompressor's
   return and hold registers, and -19.3 ps of hold at the ports in shift
-  mode, whose port budget is 0 ps against 20 ps in functional mode. The ECO
-  stage (`flow/l2c_bank/eco.tcl`, `BANK_ECO=1`, off by default) repairs them
-  to -38.1 ps and +4.2 ps, but its incremental detailed route stops with
-  `DRT-1231` on the SE pin of a flop that the ECO left unchanged. The same
-  stage mends the 46 slew misses behind the decompressor's placement buffers.
-- Bank IR drop, 0.94% and 1.02% against 0.5%. The worst drop sits at a clock
-  buffer on a row end 4.9 um past its last M5 strap pair. A grid with M5
-  pairs every 2.7 um and a pair at each such row end read 0.32% and 0.35% on
-  the same placement; it needs a new bank run from the floorplan.
-- Bank clock tree. Registers at 264 to 399 ps at SS against 350 ps of
-  insertion and 80 ps of skew (third miss), clock slew of 108.8 ps at TT
-  against 60 ps on 104 register pins, and port registers up to 53.9 ps from
-  the mean against 47.15 ps. Smaller leaf clusters, split leaves with their
-  buffer moved to their own part and a balance of the port registers were
-  tried on the tree database only.
-- Slice timing and tree. On its global routes setup misses by 30.7 ps in the
-  tag pipe's E2 decision registers. The top's flops are clocked 600.9 to
-  675.6 ps after the port at SS, against 595 ps of insertion, and the tag
-  macros spread by 116.1 ps.
-- The slice's routed timing. Routed without violations to GDS
-  (`slice_route_19`, 2 h 10 min), it reads -197.8 ps of setup, -7.6 ps of
-  hold and up to 777 ps of slew on the flow's extraction, where the global
-  routes gave -30.7 ps: the M7 crossings over the bank rows have one
-  repeater segment of some 200 um each, and the global-route estimate missed
-  their delay. The slice's sign-off run, and the project's flat timing,
-  clock report, IR sum and the slice's scan shift simulation, have not run
-  on final inputs. On run 19's tree database, with the port nets named as
-  the final step now names them, the slice's structure, equiv and rtl
-  checks and its gate simulation (22 of 22) pass.
+  mode, whose port budget is 0 ps against 20 ps in functional mode. The
+  tree step now repairs hold against the shift budget as well; run 16
+  reads -32.6 ps of setup and +1.8 ps of hold on its global routes. The ECO
+  stage (`flow/l2c_bank/eco.tcl`, `BANK_ECO=1`, off by default) repaired run
+  15 to -38.1 ps and +4.2 ps, but its incremental detailed route stopped
+  with `DRT-1231` on the SE pin of a flop that the ECO left unchanged.
+- Bank IR drop, 0.94% and 1.02% against 0.5%, at a clock buffer on a row
+  end 4.9 um past its last M5 strap pair. Run 16 has M5 pairs every 2.7 um
+  and a pair at each row end (0.32% and 0.35% on run 15's placement); it is
+  routed globally and waits for its detailed route.
+- Bank clock tree. Registers at 270.7 to 387.0 ps from the bank pin at SS
+  (sign-off extraction) against 350 ps, 116.3 ps of skew against 80 ps
+  (third miss); clock slew 108.8 ps at TT; port skew 53.9 ps against
+  47.15 ps. Run 16's tree has smaller leaves and balanced port registers;
+  on placement parasitics its registers reach 270.6 to 409.5 ps.
+- Slice timing and slew. Sign-off reads -197.8 ps of setup on paths between
+  the bands through two span segments, and 2,311 pins over the slew limit,
+  2,024 of them band repeaters that a bank output drives over the near bank
+  row. Causes, from the routed database: long vertical wires on M3 in the
+  bank edge strips and channels, 30% more capacitance on M7 over the banks
+  than the estimate, and the bank output driving the crossing itself. The
+  flow now keeps M3 out of those strips and channels, estimates M7 at the
+  extraction's capacitance, drives spans with BUFx12f and each crossing bank
+  output from a BUFx12f in the row channel (`slice_route_22` and `_23`).
+- Slice IR drop, 3.74% and 4.11% against 2.5%, at the tag macros in the
+  north band, fed through M7 straps 10.8 um apart and two thin M5 straps a
+  macro; a denser grid there needs a slice run from the floorplan. The flat
+  sum is 4.68% and 5.13% against 3%.
+- Clocks across the hierarchy. The top's flops are clocked 553.0 to
+  660.7 ps after the port at SS and the banks' registers up to 692.1 ps,
+  against 595 ps; the top's sinks spread by 113.5 ps; cross-boundary pairs
+  reach -126.7 ps of skew against 100 ps, and flat hold misses by 17.5 ps at
+  FF on the fill path into the banks.
+- Slice clocks: port skew 52.5 ps against 47.15 ps, clock slew 76.3 ps at
+  TT on two pins.
 - Size. The bank has 2.6 times and the top 2.9 times its planned cells at
   synthesis. The plan's 26,000 cells per bank cannot hold six flop line
   buffers (6,900 flops).
-- RTL freeze and the outline. Both wait for the slice's routed run, which
-  may still ask for RTL changes (the E2 decision registers). The proposed
-  outline is 484.176 x 581.04 um (doc/spec.rst).
 
 Earlier flows timed the routed bank's views and the extracted stage report
 without wire parasitics, since `extract_parasitics` alone leaves the timer
@@ -162,6 +183,7 @@ both levels.
 | `make synth-slice place-slice` | the slice on the bank's trial views |
 | `make cts-slice route-slice final-slice` | the slice's clock tree, routing and GDS |
 | `make flat-sta clock-report cell-mix ir-sum` | the project's own checks on the sign-off runs' outputs |
+| `make scan-sim-bank scan-sim-slice` | scan shift simulation through every chain of each level's sign-off netlist |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels and every check of the project's own (outside CI; doc/signoff.rst) |
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
