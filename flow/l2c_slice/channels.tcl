@@ -157,7 +157,9 @@ proc move_buffers_to_bands {} {
   set between [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isFixed] || ![regexp {^(BUF|HB)} [$master getName]]} {
+    # The crossings' drivers beside the bank outputs belong in the row channel.
+    if {[$master isBlock] || [$inst isFixed] || ![regexp {^(BUF|HB)} [$master getName]] ||
+        [string match chan_* [$inst getName]]} {
       continue
     }
     dict set between [$inst getName] $inst

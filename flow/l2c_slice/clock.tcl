@@ -44,7 +44,7 @@ foreach output $scan_outputs {
 # New hops between the bands get repeaters, and chains left without loads go.
 source $::env(L2C_ROOT)/flow/l2c_slice/spans.tcl
 remove_idle_spans
-buffer_long_nets BUFx4_ASAP7_75t_L
+buffer_long_nets BUFx12f_ASAP7_75t_L
 check_scan_chains $scan_inputs $scan_outputs $::env(RESULTS_DIR)/4_1_scan_chains.txt
 estimate_parasitics -placement
 

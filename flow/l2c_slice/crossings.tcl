@@ -5,6 +5,12 @@
 # repeater in its band at the pin's own x, and the net between them is dont_touch. The crossing
 # then runs straight up or down on M7, and repair cannot pull it sideways to a repeater in a
 # channel. A pin of the near row on the same net and at the same x shares the repeater.
+# A bank output that crosses gets a second repeater in the row channel beside its pin, so that the
+# bank drives a stub of a few microns and the repeater the crossing. Driven by the bank itself, the
+# 2,024 crossings of bank outputs in slice_route_19 reached their band repeaters with 0.33 to 0.78
+# ns of slew at SS, against 0.32 ns (sign-off's electrical check). The channel repeaters stand at
+# one of several rows from the edge that their bank's pins are on, those of the south row in the
+# channel's lower half and those of the north row in its upper half.
 # Repeaters stand at one of several heights in the band, the same for every repeater of one band
 # net. With all of them in the band's first rows, the write and fill data, which reach both bank
 # columns, ran their Steiner trunks and repair buffers along the bank edge, and the lowest 10 um
@@ -34,16 +40,23 @@ proc crossing_buffer {cell name x y} {
   return $buffer
 }
 
-proc buffer_bank_crossings {cell levels depth_um} {
+proc buffer_bank_crossings {cell levels depth_um channel_cell channel_levels} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [dict get [channel_boxes] column] left south_foot right north_head
+  lassign [dict get [channel_boxes] row] row_left row_bottom row_right row_top
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set north_y [expr {round($north_head * $dbu) + $row_height}]
   set south_y [expr {round($south_foot * $dbu) - 2 * $row_height}]
   set step [expr {max(1, int($depth_um * $dbu / $levels / $row_height)) * $row_height}]
+  set channel_rows [expr {int(round(($row_top - $row_bottom) * $dbu) / $row_height)}]
+  if {2 * $channel_levels + 2 > $channel_rows} {
+    error "crossings: $channel_levels rows a side do not fit the row channel's $channel_rows rows"
+  }
   set level_of [dict create]
+  set channel_index [dict create north 0 south 0]
   set count 0
+  set channel_count 0
   foreach entry [crossing_pins] {
     lassign $entry iterm band
     set net [$iterm getNet]
@@ -62,11 +75,26 @@ proc buffer_bank_crossings {cell levels depth_um} {
     set buffer [crossing_buffer $cell $name $x $y]
     set crossing [odb::dbNet_create $block ${name}_net]
     if {[$iterm isOutputSignal]} {
-      # bank output: the bank drives the crossing, the repeater drives the old net
+      # bank output: the bank drives a stub to the channel repeater, which drives the crossing,
+      # and the band repeater drives the old net
+      set index [dict get $channel_index $band]
+      dict incr channel_index $band
+      set row [expr {$index % $channel_levels}]
+      if {$band eq "north"} {
+        set channel_y [expr {round($row_bottom * $dbu) + $row * $row_height}]
+      } else {
+        set channel_y [expr {round($row_top * $dbu) - ($row + 1) * $row_height}]
+      }
+      set driver [crossing_buffer $channel_cell [string map {[ _ ] _} chan_${bank}_$pin] $x $channel_y]
+      set stub [odb::dbNet_create $block ${name}_stub]
       $iterm disconnect
-      $iterm connect $crossing
+      $iterm connect $stub
+      [$driver findITerm A] connect $stub
+      [$driver findITerm Y] connect $crossing
       [$buffer findITerm A] connect $crossing
       [$buffer findITerm Y] connect $net
+      $stub setDoNotTouch 1
+      incr channel_count
     } else {
       # bank input: near-row pins of the same net at the same x join the crossing
       set loads [list $iterm]
@@ -90,6 +118,7 @@ proc buffer_bank_crossings {cell levels depth_um} {
   }
   puts [format "crossings: %d bank pins buffered at %d heights up to %.2f um into their band" $count $levels \
     [to_um [expr {($levels - 1) * $step}]]]
+  puts "crossings: $channel_count bank outputs driven from the row channel, in $channel_levels rows a side" 
   return $count
 }
 

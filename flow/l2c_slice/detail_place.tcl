@@ -9,4 +9,6 @@ evict_logic_between_bands
 move_buffers_to_bands
 source $::env(L2C_ROOT)/flow/l2c_slice/open_channels.tcl
 source $::env(L2C_ROOT)/flow/l2c_slice/spans.tcl
-buffer_long_nets BUFx4_ASAP7_75t_L
+# A span segment runs some 210 um on M7 over a bank row. Behind BUFx4 such segments took up to
+# 236 ps at SS on slice_route_19's extraction, with up to 150 ps of slew, so the repeaters are BUFx12f.
+buffer_long_nets BUFx12f_ASAP7_75t_L

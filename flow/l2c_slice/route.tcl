@@ -50,12 +50,71 @@ read_liberty -corner slow [renamed_copy [bank_view_file SLOW_LIB_FILES l2c_bank_
 read_liberty -corner fast [renamed_copy [bank_view_file FAST_LIB_FILES l2c_bank_fast.lib] \
   $::env(RESULTS_DIR)/l2c_bank_route_fast.lib ""]
 set route_view [[ord::get_db] findMaster l2c_bank_route]
+source $::env(L2C_ROOT)/flow/l2c_slice/channels.tcl
+set vertical_channels [channel_boxes]
 foreach bank [macros_of l2c_bank] {
   set box [$bank getBBox]
   set_global_routing_region_adjustment [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] \
     [to_um [$box yMax]]] -layer M6 -adjustment 1.0
   $bank swapMaster $route_view
 }
+
+# Long vertical wires between the bands belong on M7, at 12.5 ohm/um. In slice_route_19, 47 of the
+# 4,767 wires over 100 um ran on M3 (36 ohm/um) and 27 on M5 (19 ohm/um): in the side bands, in
+# the column channel, and in the strips along the banks' east and west edges that their views leave
+# free below M7 (x 0 to 0.853 um and 201.744 to 203.904 um of the bank). A span segment of 212 um
+# on M3 there took 326 ps at SS on the extraction and a crossing 8.4 kohm. The strips, widened by
+# a global-routing cell (0.57 um) to each side since the router derates only the cells that lie
+# wholly inside a region, are taken away on M1 to M5. The side bands and the column channel hold
+# only taps, decaps and the clock's chains over the height of the bank rows: there M3 is taken
+# away and M5 keeps half of its tracks. With the strips alone and M3 at 10% (slice_route_21), 48
+# such wires still ran on M3, all in cells that straddle a bank edge.
+proc view_obstruction_x {master layer_name} {
+  set left {}
+  set right {}
+  foreach obs [$master getObstructions] {
+    if {[[$obs getTechLayer] getName] ne $layer_name} {
+      continue
+    }
+    lappend left [$obs xMin]
+    lappend right [$obs xMax]
+  }
+  if {![llength $left]} {
+    error "route: [$master getName] has no $layer_name obstruction"
+  }
+  return [list [tcl::mathfunc::min {*}$left] [tcl::mathfunc::max {*}$right]]
+}
+lassign [view_obstruction_x $route_view M3] obs_left obs_right
+set strips 0
+foreach bank [macros_of l2c_bank_route] {
+  set box [$bank getBBox]
+  set x0 [$box xMin]
+  set boxes [list [list $x0 [expr {$x0 + $obs_left}]] [list [expr {$x0 + $obs_right}] [$box xMax]]]
+  set widen [expr {round(0.6 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach strip $boxes {
+    lassign $strip left right
+    if {$right - $left < 10} {
+      continue
+    }
+    set left [expr {$left - $widen}]
+    set right [expr {$right + $widen}]
+    foreach layer {M1 M2 M3 M4 M5} {
+      set_global_routing_region_adjustment [list [to_um $left] [to_um [$box yMin]] [to_um $right] \
+        [to_um [$box yMax]]] -layer $layer -adjustment 1.0
+    }
+    incr strips
+  }
+}
+set lanes 0
+dict for {name area} $vertical_channels {
+  if {$name eq "row"} {
+    continue
+  }
+  set_global_routing_region_adjustment $area -layer M3 -adjustment 1.0
+  set_global_routing_region_adjustment $area -layer M5 -adjustment 0.5
+  incr lanes
+}
+puts "route: $strips bank edge strips closed below M6, M3 closed and M5 halved in $lanes vertical channels"
 
 # ORFS passes GLOBAL_ROUTE_ARGS to the first global route only. Every later call sets the router's
 # congestion switch again, so with -allow_congestion in those arguments the incremental routes after
