@@ -961,3 +961,55 @@ final report's own IR analysis, with its default sources, read 2.16%; that
 is no sign-off figure. The layout picture is ``runs/l2c_bank_route.png``.
 The routed views, the ECO stage and ``signoff run`` were not run on this
 database.
+
+Run 16: the new grid and tree, through global route
+---------------------------------------------------
+
+Run ``bank_route_16`` rebuilt the bank from synthesis with the flow of
+commit ``766b6c5`` (RTL of ``fbd01f5``, the bank's files unchanged since
+``fa128f7``): M5 strap pairs every 2.7 um and a pair at each overhanging row
+end, leaf clusters of 20 flops over 40 um, split leaves with their buffer
+moved to their own part, port registers balanced to within 25 ps of the
+mean flop, and hold repaired after the tree against the shift mode's port
+budget of 0 ps as well as the functional 20 ps. It ran in a build folder of
+its own, at eight threads, and was stopped as its detailed route began, so
+that the slice's detailed routes could use the memory; its global-route
+database is kept for that step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 15
+     - Run 16
+   * - tree step
+     - 49 min 42 s
+     - 57 min 5 s (global route 38 min 45 s)
+   * - register clock pins at SS (placement parasitics)
+     - 264 to 399 ps
+     - 270.6 to 409.5 ps, skew 138.8 ps (96.6 ps at FF)
+   * - port registers beyond 25 ps of the mean flop (SS, placement parasitics)
+     - 177 beyond 47.15 ps at sign-off
+     - 0 (mean flop 373.0 ps, 29 delay buffers)
+   * - global route overflow, wire
+     - 0, 1,189 mm
+     - 0, 1,225 mm
+   * - setup on global routes after repair, WNS / TNS
+     - -62.9 ps
+     - -32.6 ps / -0.51 ns
+   * - hold on global routes after repair
+     - -2.0 ps
+     - +1.8 ps at SS, +4.2 ps at FF (shift budget included)
+   * - cells, cell area
+     - 83,069 routed
+     - 85,914, 12,999.0 um2
+   * - SLVT share, hold buffers
+     - 13.1%, 4.2% of cell area
+     - 13.5%, 5.6% of cell area
+
+The worst setup endpoints at global route are ``u_comp/c2_fit`` (-32.6 ps),
+``u_decomp/wb_data[445]`` (-32.6 ps) and ``u_merge/merge_q_words[189]``
+(-32.5 ps). The tree's insertion still misses 350 ps: its latest registers
+are the byte-gated write slots of ``u_merge`` (409.5 ps), as in run 15.
+Detailed routing, the routed views and the sign-off run of this database
+have not run.

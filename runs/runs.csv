@@ -59,3 +59,6 @@ bank_route_15_signoff,signoff run (all checks; both modes; SS TT FF),-94.8 sign-
 bank_route_15_eco,ECO repair (detailed route stopped),-38.1 extracted (flow) after repair,-1.396,+4.2 FF after repair,,DRT-1231 on an unchanged flop's SE pin in three attempts,,,,threshold swaps and sizing (836 cells; 781 swaps) and 876 hold buffers with the shift-mode port budget; repair_design 14 buffers; no ECO database written
 slice_route_18,5_1 global route (setup repair stopped),-167.2 global route before repair,,-61.9 global route before repair,0 (2744929 um),not run,,,,placement of run 17 (old RTL) through the tree and global route on the routed bank views; flow with gate-clone repair_design and bounded repair after global route; tree hold repair at its bound at -70.1 ps with 7875 BUFx2
 slice_route_19,6 final and GDS,-197.8 extracted (flow),-13.37,-7.6 FF extracted (flow),0 (2696753 um),0 after 6 passes (33005 after the first),9815,,66683,RTL with gate enables from registers (synthesis 45746 cells); routed bank views; tree hold with HB cells (2022 buffers); top flops 600.9 to 675.6 ps at SS (spread 74.7); at global route setup -30.7 ps and hold +10.3 ps; detailed route 2 h 10 min and 12.6 GB at 6 threads; 2567185 um and 806429 vias; no antenna violation; extracted slew up to 777 ps on the M7 crossings over the banks; SLVT 12.9%; hold buffers 8.1% of area
+slice_route_19_signoff,signoff run (all checks; both modes; SS TT FF),-197.8 sign-off,-12.45,-4.7 FF,,drc pass,9815,,66683,first full sign-off of the routed slice on bank_route_15's views: FAIL with 24 passed; failed slack; electrical (2311 slew pins; 2024 band repeaters of crossings driven by bank outputs); ir (VDD 3.74% VSS 4.11% against 2.5%); clocks (port skew 52.5 ps; TT clock slew 76.3 ps on 2 pins); levels (bank FAIL); flat timing -197.8 ps SS (cross -125.6); hold -17.5 ps FF cross; IR sum 4.68% / 5.13%; scan shift 40 chains PASS
+slice_route_21,5_1 global route (trial from run 19's resized placement),-41.1 global route after repair,,+15.0 global route,0 (2695436 um),not run,,,,spans driven by BUFx12f; M1 to M5 closed in the banks' free edge strips and M3 at 10% in the vertical channels; 48 vertical wires over 100 um still on M3 in global-routing cells that straddle a bank edge; -168.0 ps before repair
+bank_route_16,5_1 global route (stopped as detailed route began),-32.6 global route after repair,-0.51,+1.8 SS; +4.2 FF,0 (1224941 um),not run,12999,52.97,85914,flow of 766b6c5: M5 pairs every 2.7 um and at row ends; leaves of 20 flops over 40 um; port registers balanced (0 beyond 25 ps); hold repaired with the shift budget; registers 270.6 to 409.5 ps at SS on placement parasitics; SLVT 13.5%; hold buffers 5.6% of cell area
