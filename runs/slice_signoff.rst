@@ -170,3 +170,53 @@ slice's sign-off netlist with the bank's sign-off netlist in each bank
 
     scan-sim: chain 39 (scan_in[39] to scan_out[39]): length 1122, parity 0, all 6359 bits arrived
     scan-sim: PASS, 40 chains as listed
+
+Grid for the next run
+---------------------
+
+The slice's grid was rebuilt with pdngen on a copy of the sign-off database
+without its signal wires and analysed with OpenROAD's solver, sign-off's
+layer resistances, instance powers and the 19 M9 source stripes. On the
+present grid this gives back sign-off's figures exactly (3.74% and 4.11%,
+the same four worst macros). The nine tag macros draw 6.84 mW each, about
+9.8 mA in 8.36 x 33.6 um, and two things starve them. Only one M8 pair
+crosses their row, and west of x 200 um its VDD strap takes 74.5 mA from M7,
+four to fifteen times what the other M8 rows there take. And at a 5.4 um
+pitch the second M5 pair of the west macro in each abutted pair falls in its
+neighbour's halo, where pdngen drops it, so four macros keep one 0.12 um
+strap per net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - M5 tracks added in the north band
+   * - present
+     - 3.74%
+     - 4.11%
+     - none
+   * - M8 every 12.5 um
+     - 2.52%
+     - 2.68%
+     - none (M8 carries no signals)
+   * - tag-macro M5 pairs 0.216 um wide every 2.7 um
+     - 2.64%
+     - 3.16%
+     - 0.7% (6.3% over the macro row)
+   * - both, M5 offset 1.2 um (committed)
+     - 1.35%
+     - 1.54%
+     - 0.8% (7.0% over the macro row)
+   * - both, and M7 every 5.4 um over the macros
+     - 1.31%
+     - 1.43%
+     - 0.8%, and 4.7% of M7 over the macro row
+
+The committed grid keeps every tag macro's three pairs per net and costs no
+M6 or M7 track; M7 over the macros would buy 0.1% for routing space that the
+north band needs. With it the worst bank terminal drops 7.8 mV on VDD and
+6.3 mV on VSS, against 12.1 and 10.4 mV. These are figures of the trial on
+run 19's placement; the grid has not been through a slice run, drc or a
+sign-off ir check.

@@ -14,7 +14,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+# M8 at half the M9 pitch, so that M7 over the tag macros reaches M8 within about 6 um.
+# M8 carries no signals, so this takes no routing tracks.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 12.5 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -30,6 +32,8 @@ add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Tag macros carry M4 supply bars, picked up by M5 straps of their own
 define_pdn_grid -name tag_macros -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1 1 1 1}
-add_pdn_stripe -grid tag_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
+# Each macro draws about 10 mA through its M4 bars, so it gets three wide pairs. The offset keeps
+# them all out of an abutting neighbour's halo, where pdngen drops straps.
+add_pdn_stripe -grid tag_macros -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.2
 add_pdn_connect -grid tag_macros -layers {M4 M5}
 add_pdn_connect -grid tag_macros -layers {M5 M6}
