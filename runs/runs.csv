@@ -62,3 +62,5 @@ slice_route_19,6 final and GDS,-197.8 extracted (flow),-13.37,-7.6 FF extracted 
 slice_route_19_signoff,signoff run (all checks; both modes; SS TT FF),-197.8 sign-off,-12.45,-4.7 FF,,drc pass,9815,,66683,first full sign-off of the routed slice on bank_route_15's views: FAIL with 24 passed; failed slack; electrical (2311 slew pins; 2024 band repeaters of crossings driven by bank outputs); ir (VDD 3.74% VSS 4.11% against 2.5%); clocks (port skew 52.5 ps; TT clock slew 76.3 ps on 2 pins); levels (bank FAIL); flat timing -197.8 ps SS (cross -125.6); hold -17.5 ps FF cross; IR sum 4.68% / 5.13%; scan shift 40 chains PASS
 slice_route_21,5_1 global route (trial from run 19's resized placement),-41.1 global route after repair,,+15.0 global route,0 (2695436 um),not run,,,,spans driven by BUFx12f; M1 to M5 closed in the banks' free edge strips and M3 at 10% in the vertical channels; 48 vertical wires over 100 um still on M3 in global-routing cells that straddle a bank edge; -168.0 ps before repair
 bank_route_16,5_1 global route (stopped as detailed route began),-32.6 global route after repair,-0.51,+1.8 SS; +4.2 FF,0 (1224941 um),not run,12999,52.97,85914,flow of 766b6c5: M5 pairs every 2.7 um and at row ends; leaves of 20 flops over 40 um; port registers balanced (0 beyond 25 ps); hold repaired with the shift budget; registers 270.6 to 409.5 ps at SS on placement parasitics; SLVT 13.5%; hold buffers 5.6% of cell area
+slice_route_22,6 final and GDS,-94.5 extracted (flow),-12.29,-42.9 FF extracted (flow; -12.6 with FF alone at the worst endpoint),0 (2695494 um),0 after 7 passes (35351 after the first),9823,,66169,spans driven by BUFx12f; M3 closed in the banks' edge strips and the vertical channels; M7 estimated at 0.193 fF/um; global route -39.2 ps after repair; detailed route 2 h 19 min and 12.5 GB at 6 threads; 2566514 um and 801790 vias; no antenna violation; 2190 slew pins over 320 ps (crossings driven by bank outputs); SLVT 13.0%; hold buffers 7.3% of area
+slice_route_23,5_1 global route (detailed route stopped after 23 min),-35.7 global route after repair,-4.26,-19.0 FF global route (stage report; +2.1 in the flow's repair),0 (2699325 um),not run,10397,,68370,as run 22 and each of the 2176 crossing bank outputs driven from a BUFx12f in the row channel; -93.6 ps before repair against -169.9 ps for run 22; 17 slew pins in the stage report; SLVT 12.8%; hold buffers 7.3% of area

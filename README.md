@@ -43,12 +43,16 @@ a reason from a report, a review or a failing test, named in its commit. The
 slice outline of 484.176 x 581.04 um (281,326 um2, aspect 1.20) is locked
 with it (doc/spec.rst).
 
-The next runs are under way in the flow of this commit and not yet signed
-off: a bank run with the new grid, tree and shift-mode hold budget
-(`bank_route_16`, global route setup -32.6 ps against -62.9 ps in run 15),
-and slice runs that keep long vertical wires off M3 and drive every
-crossing bank output from a repeater in the row channel (`slice_route_22`,
-`slice_route_23`; runs/slice_route.rst).
+Later runs, in the flow of this commit and not signed off: a bank run with
+the new grid, tree and shift-mode hold budget (`bank_route_16`, global
+route setup -32.6 ps against -62.9 ps in run 15, detailed route not run);
+a slice run that keeps long vertical wires off M3 and drives the spans with
+BUFx12f (`slice_route_22`, routed without violations: setup -94.5 ps
+against -197.8 ps on the flow's extraction, hold worse at -42.9 ps, slew
+misses unchanged); and one that also drives every crossing bank output from
+a repeater in the row channel (`slice_route_23`, global route only, 17 slew
+pins listed against 37). A new slice grid for the tag macros reads 1.35%
+and 1.54% in a trial with sign-off's inputs (runs/slice_signoff.rst).
 
 Figures come from the RTL of commit `fbd01f5` (the bank's RTL is unchanged
 since `fa128f7`, which its run 15 used). The bank's run 15 used the flow as
