@@ -119,7 +119,9 @@ Open, with what limits each:
   reads -32.6 ps of setup and +1.8 ps of hold on its global routes. The ECO
   stage (`flow/l2c_bank/eco.tcl`, `BANK_ECO=1`, off by default) repaired run
   15 to -38.1 ps and +4.2 ps, but its incremental detailed route stopped
-  with `DRT-1231` on the SE pin of a flop that the ECO left unchanged.
+  with `DRT-1231` on the SE pin of a flop that the ECO left unchanged. Run
+  again with the memory free, its retry, which routes that flop's nets
+  again, got past the error; the route did not end within the session.
 - Bank IR drop, 0.94% and 1.02% against 0.5%, at a clock buffer on a row
   end 4.9 um past its last M5 strap pair. Run 16 has M5 pairs every 2.7 um
   and a pair at each row end (0.32% and 0.35% on run 15's placement); it is
