@@ -215,5 +215,5 @@ nets routed again). The router again reported ``DRT-1231`` on the SE pin of
 ``u_array/g_column[1].low_q[73]`` between 10% and 20% of its first pass and
 stopped just after 20%. The stage's retry then routed that flop's five
 nets again, and the second router ran past 30% of its first pass without
-the error, at about 30 GB. The session's time ran out there, so the
+the error. The session's time ran out there, so the
 stage has still not written a database.
