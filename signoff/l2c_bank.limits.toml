@@ -24,3 +24,10 @@ uncertainty_ns = [0.010, 0.030]
 
 [power]
 macro_mw.fakeram_256x128 = 2.5     # at full access rate, an estimate
+
+# Bank outline, fixed at RTL freeze with the slice's: 203.904 x 205.2 um,
+# 53% starting utilization with the data macros counted
+[[goal]]
+figure = "die_area_um2"
+min = 41841
+max = 41842

@@ -64,3 +64,10 @@ min = 64.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 11
+
+# Slice outline, fixed at RTL freeze: 484.176 x 581.04 um (aspect 1.20),
+# from four banks of 203.904 x 205.2 um at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 281325
+max = 281326
