@@ -869,44 +869,160 @@ routed on M5 and above.
 Clock plan
 ----------
 
-The clock enters at the middle of the north edge. The top's tree feeds the four
-bank clock pins at the middle of the north edge of each bank and a trunk to the
-south band. The bank pins of both rows are balanced to each other. The top's
-own flops and its 18 SRAM clock pins (nine macros with a read and a write clock
-each) are balanced to the bank flops. Each bank has 8 more SRAM clock pins, 50
-in the slice.
+The clock enters at the middle of the north edge. The top carries it on a
+trunk of large repeaters to a split point in the middle of the slice, and
+from there on two branches of equal length to the four bank clock pins. The
+banks and the top's own registers then have trees of the same shape: a
+balanced tree of buffers from the tap or pin down to leaf drivers, where
+every clock gate is a leaf driver and drives its own flops directly. Both
+levels therefore reach their flops through about the same wire and the same
+number of cells, and a pair of registers that is balanced at SS stays
+balanced at FF.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+Figures at SS are the plan. Figures at FF are estimates from the share of
+wire and cell delay in each segment (cell delay about 0.6 of its SS value,
+wire delay unchanged), until the clock report measures them.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
-     - Plan
+     - SS plan
+     - FF estimate
      - Limit
-   * - clock port to each bank clock pin
-     - 150 ps
+   * - clock port to the split point (trunk, about 205 um)
+     - 95 ps
+     - 60 ps
      -
-   * - bank clock pin to its flops and SRAM clock pins
-     - 250 ps
+   * - split point to each bank clock pin (branch, about 216 um)
+     - 105 ps
+     - 75 ps
+     -
+   * - clock port to the bank clock pins
+     - 200 ps, all four within 20 ps
+     - 135 ps
+     -
+   * - bank clock pin to its flops and data macro clock pins
+     - 230 to 290 ps
+     - 150 to 190 ps
      - 350 ps
    * - clock port to the bank flops
-     - 400 ps
+     - 420 to 500 ps
+     - 280 to 330 ps
      - 595 ps
-   * - clock port to the top flops and the 18 top SRAM clock pins
-     - 400 ps
+   * - clock port to the top's flops and the 18 tag macro clock pins
+     - 430 to 490 ps
+     - 285 to 325 ps
      - 595 ps
-   * - skew within a level
-     -
+   * - skew within the bank, within the top
+     - 60 ps
+     - 40 ps
      - 80 ps
-   * - skew across the hierarchy
-     -
+   * - skew at any pair across the boundary
+     - 70 ps
+     - 50 ps
      - 100 ps
 
-The plan leaves 195 ps of the insertion limit and 100 ps of the limit inside
-a bank. The
-crossbar and the neighbouring slices balance to the same spine tap. Hold at
-the boundary registers is closed with the balanced trees and, where needed,
-with buffers in the data path, because the insertion limit leaves little room
-to delay the clock of the top further.
+The window of the top's sinks sits inside that of the bank flops, 10 ps in
+from each end. Any pair across the boundary is then at most 70 ps apart at
+SS, and a pair inside either level at most 60 ps. The 595 ps limit leaves
+95 ps for extraction and for the chip's own tolerance. The crossbar and the
+neighbouring slices balance to the same spine tap, with the 455 ps mean of
+the two windows as their target (the integration notes give the measured
+figure).
+
+Top
+~~~
+
+The trunk runs from the port straight down the column channel on M7 to the
+split point, at the height of the middle of the north row of banks
+(y = 376 um). From there one branch goes up the channel on M7 and along the
+south edge of the north band on M6 to the clock pins of ``u_bank0`` and
+``u_bank1``, and the other goes down the channel on M7 and along the row
+channel on M6 to those of ``u_bank2`` and ``u_bank3``. The branches are of
+equal length, so the near row is matched to the far one with wire, not with
+delay cells. The trunk then goes on down the column channel from the south
+branch to the south band.
+
+Trunk and branches are routed with a non-default rule of double width and
+double spacing, which halves their resistance and their coupling. Repeaters
+are ``BUFx24`` in SLVT, placed at the split points and at most every 110 um
+in between, and fixed before placement so that the legalizer cannot move
+them off the line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Place
+     - Drives
+   * - port repeater
+     - north edge, middle
+     - trunk to the split point
+   * - split point
+     - column channel, y = 376 um
+     - north branch, south branch
+   * - north tap
+     - column channel at the north band (y = 486 um)
+     - ``u_bank0`` and ``u_bank1`` pins, and the north band's local trees
+   * - south tap
+     - column channel in the row channel (y = 273 um)
+     - ``u_bank2`` and ``u_bank3`` pins, and the trunk's end
+   * - trunk end
+     - column channel at the south band
+     - the south band's local trees
+
+The top's own sinks hang from local trees at the branch ends. The north
+band has two, its west half fed from beside the ``u_bank0`` pin and its east
+half from beside the ``u_bank1`` pin, and the south band one, fed from the
+trunk's end. Each local tree is built like a bank's tree (below), with the
+top's clock gates as leaf drivers. The south band's tree is one buffer level
+shallower than the others, since the trunk's end comes about 35 ps after
+the bank pins.
+
+The top's boundary registers towards a bank hang on the local tree that
+shares most of the path with that bank. For ``u_bank0`` and ``u_bank1`` that
+is the tree beside the bank's own pin, so the pair shares the whole trunk and
+branch. For ``u_bank2`` and ``u_bank3`` the registers of the north band share
+the path down to the split point, and below it both sides have the same
+length of the same wire and the same depth of cells. The fill and writeback
+registers in the south band share the south branch with ``u_bank2`` and
+``u_bank3``.
+
+Bank
+~~~~
+
+The bank clock pin sits at the middle of the north edge. It drives a root
+buffer, and a balanced tree of SLVT buffers from the root reaches every leaf
+driver at the same depth. There are three kinds of leaf driver, each placed
+among its own loads:
+
+* A clock gate drives its own flops with no buffer beneath it. A gate of up
+  to 24 flops is placed at the centre of its flops. A larger gate is cloned
+  into groups of at most 24 flops within 30 um, and each clone has the same
+  enable and test enable. The bank has 512 byte gates of 8 flops in the
+  write slots and 28 gates of 65 to 576 flops (8,777 flops in all), which
+  become about 400 clones.
+* A leaf buffer drives up to 20 ungated flops within 30 um.
+* Each data macro clock pin has a leaf buffer of its own, placed beside the
+  pin.
+
+A gate's clock-to-output delay is longer than a leaf buffer's. The
+difference is made up on the ungated leaves, by the size of their leaf
+buffer or a delay cell at their input, and never ahead of the whole tree.
+The data macros come at the early end of the window, since their inputs have
+50 ps of hold and their read paths gain the same time.
+
+Checks
+~~~~~~
+
+Each tree is judged by the clock report on placement parasitics before
+routing and on the sign-off extraction after it, at SS and at FF. Clock slew
+at TT stays within 60 ps at every sink, and the port registers stay within
+sign-off's port-skew bound of the mean flop.
 
 Power plan
 ----------
