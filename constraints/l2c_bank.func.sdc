@@ -34,9 +34,11 @@ set_load 4 $outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 400 $inputs
-# Each input is launched by a top register, whose clock-to-output at FF is at least 22 ps
-# (SDFHx1 in SLVT, smallest load, early derate), so inputs hold for 20 ps after the mean arrival.
+# The top clocks registers that launch into the bank no earlier than the mean arrival, and those
+# that capture from it no later. Inputs therefore hold for 10 ps after the mean (22 ps of SLVT
+# clock-to-output at FF, less 12 ps of derate on the unshared path), and outputs must hold for
+# 20 ps after it (5 ps of hold, 10 ps of uncertainty and the same derate at the top register).
 # Flat timing checks the real pairs across the boundary.
-set_input_delay {*}$outside -min 20 $inputs
+set_input_delay {*}$outside -min 10 $inputs
 set_output_delay {*}$outside -max 400 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$outside -min -20 $outputs

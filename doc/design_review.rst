@@ -5,7 +5,9 @@ The plan was reviewed before any design work by reviewers who had taken no
 part in it and were given only the requirements and the plan. Each worked
 concrete cases through it and reported a fault only with a failing case that
 showed it. A second round on the revised plan added R14 to R18, and the
-Murphi models added R19 to R22. Every fix below is part of *Mainsheet-L2C
+Murphi models added R19 to R22. The clock structure of both levels was
+rewritten during closure and reviewed in the same way, with cases at SS and
+FF, which added R23 to R33. Every fix below is part of *Mainsheet-L2C
 specification*, and each finding is covered by a testbench run
 (``+test=NAME``), a Murphi model or a layout run.
 
@@ -272,6 +274,96 @@ specification*, and each finding is covered by a testbench run
      - ``+test=conflict`` (back-to-back random requests to one set with fill
        latencies of 1 to 6 cycles, so grants, stores and replays reach the
        lookup in consecutive cycles)
+   * - R23
+     - The trunk's rule of double width cannot be drawn. M6 and M7 allow
+       only the widths of the kit's width table (0.032 um, then 0.16 um),
+       and at the minimum width with double spacing in dense wiring the bank
+       pins see 62.5 to 63.8 ps of clock slew at TT against 60 ps.
+     - serious
+     - The rule is 0.16 um wide with 0.072 um spacing. Trunk 67 ps and
+       branches 81 ps at SS, bank pins at 146 to 149 ps with 36 to 42 ps of
+       slew at TT.
+     - Clock report of the slice's tree (pending)
+   * - R24
+     - The bank's minimum port delays counted from its mean flop alone. A top
+       register at the early end of its window launching into a near-row
+       bank misses the bank's 0.02 ns input hold by 16 to 25 ps, and a top
+       register at the late end capturing from one needs the output held
+       26 to 52 ps past the mean, with the 5% derate.
+     - serious
+     - The top clocks its launching registers 0 to 25 ps after the bank's
+       mean and its capturing registers 0 to 25 ps before it. The input
+       minimum is 0.01 ns and the output minimum -0.02 ns.
+     - Flat timing at FF (pending)
+   * - R25
+     - A far-row pair shares only the trunk above the split point. With
+       365 ps of unshared path a side, the 5% derate adds 36.5 ps to a 70 ps
+       window, 106.5 ps against 100 ps.
+     - medium
+     - The skew limits are nominal arrivals; the derate is in the timing
+       checks. The windows are narrowed to 55 ps across the boundary, so a
+       far pair stays within 91 ps with the derate too.
+     - Clock report of the flat netlist (pending)
+   * - R26
+     - The top's window was set, not derived. Local trees that inherit the
+       pins' 20 ps and the bank tree's 60 ps give 420 to 500 ps, and a north
+       band to south band pair reaches 80 ps.
+     - medium
+     - Bank pins within 10 ps and local trees held to a 40 ps spread, which
+       gives 405 to 455 ps.
+     - Clock report of the slice's tree (pending)
+   * - R27
+     - The south band's root comes 38 to 52 ps after the bank pins, and
+       a buffer level of the tree is a step of 30 to 61 ps, so one level less
+       does not land it in the window. The 210 um extension also needs a
+       repeater that the plan omitted.
+     - medium
+     - The extension repeater is listed. The south band's tree is driven
+       from the trunk's end without the tap buffer that the north band's
+       trees have, and its arrival is measured in the clock report.
+     - Clock report of the slice's tree (pending)
+   * - R28
+     - A gate clone of 24 flops within 30 um has 45 to 90 um of leaf wire,
+       and ICGx4 or ICGx5 then gives 61 to 115 ps of clock slew at TT.
+     - medium
+     - Leaves are at most 16 flops within 20 um, and each leaf driver is
+       sized with at most 75 ps of slew at SS.
+     - ``bank_route_17`` tree trials (runs/bank_route.rst)
+   * - R29
+     - The FF figures took 0.6 of every stage's SS delay. Wire-dominated
+       stages scale by 0.77, which puts the bank tree at 181 to 218 ps at FF
+       and the port to bank flops at up to 368 ps.
+     - medium
+     - FF figures of the trunk and branches are computed with their wire,
+       and those of the trees come from the bank's first tree on placement
+       parasitics.
+     - ``bank_route_17`` clock report at FF
+   * - R30
+     - The crossbar's target of 455 ps is not the mean of the windows
+       (460 ps).
+     - minor
+     - The target is the mean bank flop at SS, 430 ps in the revised
+       windows.
+     - Integration notes, from the clock report
+   * - R31
+     - The split point is not at the middle of the north row (381.24 um),
+       and the branches differ by 7 um.
+     - minor
+     - The split point is at y = 379.5 um, halfway between the taps, and the
+       branches are 214 um each.
+     - Layout of the slice's tree (pending)
+   * - R32
+     - *Sizes and margins* still gave 150 + 250 ps of insertion.
+     - minor
+     - Updated to the plan's 150 + 310 ps.
+     - None needed
+   * - R33
+     - The outline did not add up: 2 x 2.16 + 2 x 30 + 2 x 203.904 +
+       11.952 = 484.080 um against 484.176 um.
+     - minor
+     - The side bands are 30.048 um, which the floorplan script computes
+       from the outline.
+     - None needed
 
 R19 to R22 are the counterexamples that the Murphi models found in the plan
 as first written. Their sizes, what they leave out and their runs are in

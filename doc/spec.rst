@@ -873,7 +873,7 @@ The clock enters at the middle of the north edge. The top carries it on a
 trunk of large repeaters to a split point in the middle of the slice, and
 from there on two branches of equal length to the four bank clock pins. The
 banks and the top's own registers then have trees of the same shape: a
-balanced tree of buffers from the tap or pin down to leaf drivers, where
+balanced tree of buffers from the pin or tap down to leaf drivers, where
 every clock gate is a leaf driver and drives its own flops directly. Both
 levels therefore reach their flops through about the same wire and the same
 number of cells, and a pair of registers that is balanced at SS stays
@@ -882,9 +882,12 @@ balanced at FF.
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
-Figures at SS are the plan. Figures at FF are estimates from the share of
-wire and cell delay in each segment (cell delay about 0.6 of its SS value,
-wire delay unchanged), until the clock report measures them.
+Figures at SS are the plan. The FF figures of the trunk and branches are
+computed stage by stage with their wire, and those of the trees come from
+the bank's first tree on placement parasitics (``bank_route_17``), so both
+are estimates until the clock report measures them on the sign-off
+extraction. Skew here is the spread of nominal arrivals, without the 5%
+derate, which the timing checks apply.
 
 .. list-table::
    :header-rows: 1
@@ -893,65 +896,67 @@ wire delay unchanged), until the clock report measures them.
      - SS plan
      - FF estimate
      - Limit
-   * - clock port to the split point (trunk, about 205 um)
-     - 95 ps
-     - 60 ps
+   * - clock port to the split point (trunk, 205 um)
+     - 67 ps
+     - 45 ps
      -
-   * - split point to each bank clock pin (branch, about 216 um)
-     - 105 ps
-     - 75 ps
+   * - split point to each bank clock pin (branch, 214 um)
+     - 81 ps
+     - 54 ps
      -
    * - clock port to the bank clock pins
-     - 200 ps, all four within 20 ps
-     - 135 ps
+     - 150 ps, all four within 10 ps
+     - 100 ps
      -
    * - bank clock pin to its flops and data macro clock pins
-     - 230 to 290 ps
-     - 150 to 190 ps
+     - 250 to 310 ps
+     - 170 to 220 ps
      - 350 ps
    * - clock port to the bank flops
-     - 420 to 500 ps
-     - 280 to 330 ps
+     - 400 to 460 ps
+     - 270 to 320 ps
      - 595 ps
    * - clock port to the top's flops and the 18 tag macro clock pins
-     - 430 to 490 ps
-     - 285 to 325 ps
+     - 405 to 455 ps
+     - 275 to 315 ps
      - 595 ps
    * - skew within the bank, within the top
-     - 60 ps
-     - 40 ps
+     - 60 ps, 50 ps
+     - 50 ps, 40 ps
      - 80 ps
    * - skew at any pair across the boundary
-     - 70 ps
-     - 50 ps
+     - 55 ps
+     - 45 ps
      - 100 ps
 
-The window of the top's sinks sits inside that of the bank flops, 10 ps in
-from each end. Any pair across the boundary is then at most 70 ps apart at
-SS, and a pair inside either level at most 60 ps. The 595 ps limit leaves
-95 ps for extraction and for the chip's own tolerance. The crossbar and the
-neighbouring slices balance to the same spine tap, with the 455 ps mean of
-the two windows as their target (the integration notes give the measured
-figure).
+A pair across the boundary whose last common point is the split point has
+about 360 ps of path on each side at SS, so the 5% derate moves it by at
+most 36 ps more. Such a pair then stays within 91 ps. The 595 ps limit
+leaves 135 ps for extraction and for the chip. The crossbar and the
+neighbouring slices balance to the same spine tap, with 430 ps (the mean
+bank flop at SS) as their target. The integration notes give the measured
+figure.
 
 Top
 ~~~
 
 The trunk runs from the port straight down the column channel on M7 to the
-split point, at the height of the middle of the north row of banks
-(y = 376 um). From there one branch goes up the channel on M7 and along the
-south edge of the north band on M6 to the clock pins of ``u_bank0`` and
+split point at y = 379.5 um, halfway between the north tap and the south
+tap. From there one branch goes up the channel on M7 and along the south
+edge of the north band on M6 to the clock pins of ``u_bank0`` and
 ``u_bank1``, and the other goes down the channel on M7 and along the row
 channel on M6 to those of ``u_bank2`` and ``u_bank3``. The branches are of
 equal length, so the near row is matched to the far one with wire, not with
 delay cells. The trunk then goes on down the column channel from the south
-branch to the south band.
+tap to the south band.
 
-Trunk and branches are routed with a non-default rule of double width and
-double spacing, which halves their resistance and their coupling. Repeaters
-are ``BUFx24`` in SLVT, placed at the split points and at most every 110 um
-in between, and fixed before placement so that the legalizer cannot move
-them off the line.
+Trunk and branches are routed with a non-default rule of 0.16 um width and
+0.072 um spacing on M6 and M7. The kit allows only the widths of its width
+table on these layers (0.032 um, then 0.16 um), and the wide wire takes
+about five M7 tracks of the 11.952 um channel. Repeaters are ``BUFx24`` in
+SLVT, at the points below and at most 110 um apart, fixed before placement
+so that the legalizer cannot move them off the line. The bank pins then see
+36 to 42 ps of clock slew at TT.
 
 .. list-table::
    :header-rows: 1
@@ -961,36 +966,50 @@ them off the line.
      - Drives
    * - port repeater
      - north edge, middle
+     - trunk to the trunk repeater
+   * - trunk repeater
+     - column channel, y = 478 um
      - trunk to the split point
    * - split point
-     - column channel, y = 376 um
+     - column channel, y = 379.5 um
      - north branch, south branch
    * - north tap
-     - column channel at the north band (y = 486 um)
-     - ``u_bank0`` and ``u_bank1`` pins, and the north band's local trees
+     - column channel at the north band, y = 486 um
+     - west and east arms along the north band
    * - south tap
-     - column channel in the row channel (y = 273 um)
-     - ``u_bank2`` and ``u_bank3`` pins, and the trunk's end
+     - column channel in the row channel, y = 273.2 um
+     - west and east arms along the row channel, trunk extension
+   * - arm ends
+     - beside each bank clock pin
+     - the bank pin, and for the north arms the north band's local trees
+   * - extension repeater
+     - column channel, y = 168 um
+     - trunk end
    * - trunk end
-     - column channel at the south band
-     - the south band's local trees
+     - column channel at the south band, y = 55 um
+     - the south band's local tree
 
-The top's own sinks hang from local trees at the branch ends. The north
-band has two, its west half fed from beside the ``u_bank0`` pin and its east
-half from beside the ``u_bank1`` pin, and the south band one, fed from the
-trunk's end. Each local tree is built like a bank's tree (below), with the
-top's clock gates as leaf drivers. The south band's tree is one buffer level
-shallower than the others, since the trunk's end comes about 35 ps after
-the bank pins.
+The top's own sinks hang from local trees. The north band has two, its west
+half fed from beside the ``u_bank0`` pin and its east half from beside the
+``u_bank1`` pin, each through a tap buffer. The south band has one, driven
+from the trunk's end without a tap buffer, since the extension brings it
+about 40 ps after the bank pins at SS and a tap buffer costs about as much.
+Each local tree is built like a bank's tree (below), with the top's clock
+gates as leaf drivers, and is held to a 40 ps spread.
 
-The top's boundary registers towards a bank hang on the local tree that
-shares most of the path with that bank. For ``u_bank0`` and ``u_bank1`` that
-is the tree beside the bank's own pin, so the pair shares the whole trunk and
-branch. For ``u_bank2`` and ``u_bank3`` the registers of the north band share
-the path down to the split point, and below it both sides have the same
-length of the same wire and the same depth of cells. The fill and writeback
-registers in the south band share the south branch with ``u_bank2`` and
-``u_bank3``.
+The top's registers at the boundary hang on the local tree that shares most
+of the path with their bank. For ``u_bank0`` and ``u_bank1`` that is the tree
+beside the bank's own pin, so the pair shares the trunk and the branch. For
+``u_bank2`` and ``u_bank3`` the registers of the north band share the path
+down to the split point, and below it both sides have the same length of
+the same wire and the same depth of cells. The fill and writeback registers
+in the south band share the south branch with ``u_bank2`` and ``u_bank3``,
+and the trunk with ``u_bank0`` and ``u_bank1``.
+
+Registers that launch into a bank are clocked 0 to 25 ps after the bank's
+mean flop, and registers that capture from a bank 0 to 25 ps before it.
+Together with the bank's port registers within 25 ps of its mean, this is
+what the minimum port delays of the bank count on (*Bank port budgets*).
 
 Bank
 ~~~~
@@ -998,23 +1017,24 @@ Bank
 The bank clock pin sits at the middle of the north edge. It drives a root
 buffer, and a balanced tree of SLVT buffers from the root reaches every leaf
 driver at the same depth. There are three kinds of leaf driver, each placed
-among its own loads:
+at the centre of its own loads:
 
-* A clock gate drives its own flops with no buffer beneath it. A gate of up
-  to 24 flops is placed at the centre of its flops. A larger gate is cloned
-  into groups of at most 24 flops within 30 um, and each clone has the same
-  enable and test enable. The bank has 512 byte gates of 8 flops in the
-  write slots and 28 gates of 65 to 576 flops (8,777 flops in all), which
-  become about 400 clones.
-* A leaf buffer drives up to 20 ungated flops within 30 um.
+* A clock gate drives its own flops with no buffer beneath it. A gate of more
+  than 16 flops, or whose flops spread over more than 20 um, is cloned into
+  such groups, and each clone has the same enable and test enable. The bank
+  has 512 byte gates of 8 flops in the write slots and 28 gates of 65 to 576
+  flops (8,777 flops in all).
+* A leaf buffer drives up to 16 ungated flops within 20 um.
 * Each data macro clock pin has a leaf buffer of its own, placed beside the
   pin.
 
-A gate's clock-to-output delay is longer than a leaf buffer's. The
-difference is made up on the ungated leaves, by the size of their leaf
-buffer or a delay cell at their input, and never ahead of the whole tree.
-The data macros come at the early end of the window, since their inputs have
-50 ps of hold and their read paths gain the same time.
+Each leaf driver is sized, and its flavour chosen, so that its flops come
+nearest the median arrival, with at most 75 ps of clock slew at SS (about
+55 ps at TT). A gate's clock-to-output delay is longer than a leaf buffer's,
+so the ungated leaves get the slower cells. Balancing delay stays on the
+leaves and is never put ahead of the whole tree. The data macros come at the
+early end of the window, since their inputs have 50 ps of hold and their
+read paths gain the same time.
 
 Checks
 ~~~~~~
@@ -1108,8 +1128,8 @@ arrival at the registers of the bank.
      - Left for the bank
    * - all data ports
      - ``func``
-     - 0.02 ns, 0.40 ns
-     - 0.0 ns, 0.40 ns
+     - 0.01 ns, 0.40 ns
+     - -0.02 ns, 0.40 ns
      - 513 ps in, 513 ps out
    * - all ports
      - ``shift``
@@ -1120,13 +1140,20 @@ arrival at the registers of the bank.
 The maximum delays leave the top about 35 ps on inputs and 40 ps on
 outputs above the estimates. What is left for the bank is the period less the
 budget and 30 ps of setup uncertainty, against about 100 ps that a pin
-buffer, a short wire and a register need. The near row sits right against
-the north band, where the top's fastest path has almost no wire, so the
-input minimum is only the clock-to-output of the launching register: 22 ps
-for an ``SDFHx1`` in SLVT at FF with the smallest load and the early derate,
-taken as 0.02 ns. Outputs keep a minimum of 0.0 ns. Each level therefore
-closes hold at its boundary registers against these minimums, and flat
-timing checks the real pairs across the boundary.
+buffer, a short wire and a register need.
+
+The minimums follow from the boundary windows of the *Clock plan*. A top
+register that launches into a bank is clocked no earlier than the bank's
+mean flop, and its clock-to-output at FF is at least 22 ps (``SDFHx1`` in
+SLVT, smallest load, early derate). The 5% derate on about 250 ps of path
+that the pair does not share takes 12 ps of that, so inputs hold for 10 ps
+after the mean (0.01 ns). On the near row the top's fastest path has almost
+no wire, so nothing more can be counted on. A top register that captures
+from a bank is clocked up to the mean itself and needs its 5 ps of hold, the
+10 ps of hold uncertainty and the same 12 ps of derate, so the bank keeps its
+outputs for 20 ps after the mean (-0.02 ns). Each level closes hold at its
+boundary registers against these minimums, and flat timing checks the real
+pairs across the boundary.
 
 Sizes and margins
 -----------------
@@ -1190,8 +1217,8 @@ Sizes and margins
      - one lookup and one 64-byte beat per cycle
      - 64 bytes per cycle
    * - insertion delay
-     - 150 + 250 ps against 595 ps
-     - 195 ps left
+     - 150 + 310 ps against 595 ps (*Clock plan*)
+     - 135 ps left
 
 Utilization here means standard-cell area over the bank area less the
 macros and their keep-outs. The average of 0.33 um2 per cell is on the high
@@ -1281,7 +1308,7 @@ across and two up, with the channels of the trial.
    * - north band, south band
      - 95.04 um, 60.48 um
    * - west and east bands
-     - 30 um each
+     - 30.048 um each
    * - margin to the die edge
      - 2.16 um
    * - die

@@ -19,13 +19,15 @@ sdc = ["constraints/l2c_bank.shift.sdc"]
 # Partition budgets: every input comes from a top register and is taken
 # into a bank register at once, and every output leaves a bank register.
 # 0.40 ns covers the top's clock-to-output and its flight across a bank and
-# a channel, and leaves the bank 0.5 ns for its own short port paths. An input
-# holds for 0.02 ns, the fastest clock-to-output of that top register at FF.
+# a channel, and leaves the bank 0.5 ns for its own short port paths. The top
+# clocks its launching registers no earlier than the bank's mean flop and its
+# capturing registers no later, so an input holds for 0.01 ns and an output
+# must hold for 0.02 ns after the mean (specification, Bank port budgets).
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.02, 0.40]
-output_ns = [0.0, 0.40]
+input_ns = [0.01, 0.40]
+output_ns = [-0.02, 0.40]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
