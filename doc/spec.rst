@@ -606,6 +606,10 @@ which is its only clock domain.
   stretched so that it lasts at least four cycles, however short the pulse on
   ``rst_n``. The top drives each bank's ``rst_n`` from it, and the bank
   registers it once more.
+* The internal reset is held in several equal registers of ``l2c_init``, one
+  for each unit that takes it, beside one ``bank_rst_n`` register for each
+  bank (below). Every copy is loaded at the same edge from ``rst_n`` and the
+  single stretch counter, so every unit sees the same reset cycles.
 * ``l2c_wb_out`` sits at the south edge and takes the internal reset through
   a register of its own, one cycle late. Its port valid bit still clears at
   once, and the tag pipeline pushes nothing while the clearing runs, so the
@@ -622,6 +626,32 @@ A one-cycle pulse would otherwise leave ``req_ready`` high at the edge after
 and a request accepted there would be lost. With the rules above, the first
 request is accepted at the first edge where ``req_ready`` is high, and it is
 handled normally.
+
+The copies are there for timing. With a single register, the internal reset
+reached every unit of the top across the 484 x 581 um slice in one cycle.
+In the first routed slice (``slice_route_19``) that net held the worst setup
+path, -197.8 ps at SS from ``u_init/reset`` to the tag pipeline through two
+long wire segments. With one register for each group of loads, the placer
+can put each copy beside its group, and only the inputs of the copies cross
+the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register in ``u_init``
+     - Loads
+   * - ``reset[0]`` to ``reset[7]``
+     - ``u_req_in``, ``u_cfg``, ``u_mshr``, ``u_tag_pipe``,
+       ``u_bank_steer``, ``u_rsp_merge``, ``u_fill_in``, ``u_wb_out``, in
+       that order
+   * - ``init_reset``
+     - the clearing walk of ``l2c_init`` and the four ``bank_rst_n``
+       registers
+   * - ``bank_rst_n[0]`` to ``bank_rst_n[3]``
+     - the ``rst_n`` pin of ``u_bank0`` to ``u_bank3``
+
+Yosys merges equal flops (``opt_merge``), so each copy carries a ``keep``
+attribute, which stops the merge. The stretch counter stays single.
 
 A reset loses all lines, dirty ones included, and all outstanding requests,
 which get no response. The crossbar and the fabric take the same reset, and

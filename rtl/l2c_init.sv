@@ -1,39 +1,62 @@
 // Reset stretching and the clearing walk over the tag and state storage
 module l2c_init
   import l2c_pkg::*;
-(
-  input  logic        clk,
-  input  logic        rst_n,
+#(
+  parameter int COPIES = 1
+) (
+  input  logic               clk,
+  input  logic               rst_n,
 
-  output logic        reset,
-  output logic        bank_rst_n,
-  output logic        clearing,
-  output logic [6:0]  clear_index,
-  output logic        ready
+  output logic [COPIES-1:0]  reset,
+  output logic [BANKS-1:0]   bank_rst_n,
+  output logic               clearing,
+  output logic [6:0]         clear_index,
+  output logic               ready
 );
 
   // A reset of a single cycle still holds the slice in reset for five cycles,
   // so every unit and both bank register stages see it.
   logic [2:0] stretch;
+  logic       init_reset;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       stretch <= 3'd4;
-      reset <= 1'b1;
-    end else begin
-      if (stretch != 3'd0)
-        stretch <= stretch - 3'd1;
-      reset <= stretch != 3'd0;
+    else if (stretch != 3'd0)
+      stretch <= stretch - 3'd1;
+  end
+
+  // Copies of the internal reset, one for each unit and bank, so that the
+  // placer can put each one beside its loads instead of driving a single net
+  // across the slice. All copies take the same value at the same edge. The
+  // keep attribute stops synthesis from merging equal flops back into one.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      init_reset <= 1'b1;
+    else
+      init_reset <= stretch != 3'd0;
+  end
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        reset[copy] <= 1'b1;
+      else
+        reset[copy] <= stretch != 3'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    bank_rst_n <= !reset;
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_reset
+    (* keep *)
+    always_ff @(posedge clk)
+      bank_rst_n[bank] <= !init_reset;
   end
 
   // one set per cycle, written with zeros by the tag pipeline
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (init_reset) begin
       clearing <= 1'b1;
       clear_index <= '0;
       ready <= 1'b0;

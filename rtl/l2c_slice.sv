@@ -40,14 +40,27 @@ module l2c_slice
   output logic [39:0]          scan_out
 );
 
-  // reset and tag storage clearing
-  logic       reset;
-  logic       bank_rst_n;
-  logic       clearing;
-  logic [6:0] clear_index;
-  logic       init_ready;
+  // reset copies, one for each unit that takes the internal reset
+  localparam int RESET_REQ_IN     = 0;
+  localparam int RESET_CFG        = 1;
+  localparam int RESET_MSHR       = 2;
+  localparam int RESET_TAG_PIPE   = 3;
+  localparam int RESET_BANK_STEER = 4;
+  localparam int RESET_RSP_MERGE  = 5;
+  localparam int RESET_FILL_IN    = 6;
+  localparam int RESET_WB_OUT     = 7;
+  localparam int RESET_COPIES     = 8;
 
-  l2c_init u_init (
+  // reset and tag storage clearing
+  logic [RESET_COPIES-1:0] reset;
+  logic [BANKS-1:0]        bank_rst_n;
+  logic                    clearing;
+  logic [6:0]              clear_index;
+  logic                    init_ready;
+
+  l2c_init #(
+    .COPIES (RESET_COPIES)
+  ) u_init (
     .clk         (clk),
     .rst_n       (rst_n),
     .reset       (reset),
@@ -192,7 +205,7 @@ module l2c_slice
   l2c_req_in u_req_in (
     .clk               (clk),
     .rst_n             (rst_n),
-    .reset             (reset),
+    .reset             (reset[RESET_REQ_IN]),
     .init_ready        (init_ready),
     .scan_en           (scan_en),
     .req_valid         (req_valid),
@@ -233,7 +246,7 @@ module l2c_slice
 
   l2c_cfg u_cfg (
     .clk          (clk),
-    .reset        (reset),
+    .reset        (reset[RESET_CFG]),
     .scan_en      (scan_en),
     .write        (cfg_write),
     .write_offset (cfg_offset),
@@ -258,7 +271,7 @@ module l2c_slice
 
   l2c_mshr u_mshr (
     .clk           (clk),
-    .rst_n         (!reset),
+    .rst_n         (!reset[RESET_MSHR]),
     .scan_en       (scan_en),
     .alloc         (mshr_alloc),
     .alloc_line    (mshr_alloc_line),
@@ -307,7 +320,7 @@ module l2c_slice
 
   l2c_tag_pipe u_tag_pipe (
     .clk                (clk),
-    .reset              (reset),
+    .reset              (reset[RESET_TAG_PIPE]),
     .scan_en            (scan_en),
     .clearing           (clearing),
     .clear_index        (clear_index),
@@ -384,7 +397,7 @@ module l2c_slice
 
   l2c_bank_steer u_bank_steer (
     .clk         (clk),
-    .reset       (reset),
+    .reset       (reset[RESET_BANK_STEER]),
     .scan_en     (scan_en),
     .issue       (issue),
     .issue_bank  (issue_bank),
@@ -425,7 +438,7 @@ module l2c_slice
   l2c_rsp_merge u_rsp_merge (
     .clk               (clk),
     .rst_n             (rst_n),
-    .reset             (reset),
+    .reset             (reset[RESET_RSP_MERGE]),
     .scan_en           (scan_en),
     .read_sent         (read_sent),
     .ret_valid         (ret_valid),
@@ -466,7 +479,7 @@ module l2c_slice
   l2c_fill_in u_fill_in (
     .clk             (clk),
     .rst_n           (rst_n),
-    .reset           (reset),
+    .reset           (reset[RESET_FILL_IN]),
     .scan_en         (scan_en),
     .fill_valid      (fill_valid),
     .fill_addr       (fill_addr),
@@ -496,7 +509,7 @@ module l2c_slice
   l2c_wb_out u_wb_out (
     .clk            (clk),
     .rst_n          (rst_n),
-    .reset          (reset),
+    .reset          (reset[RESET_WB_OUT]),
     .scan_en        (scan_en),
     .push           (wbq_push),
     .push_evict     (wbq_evict),
@@ -534,7 +547,7 @@ module l2c_slice
 
   l2c_bank u_bank0 (
     .clk         (clk),
-    .rst_n       (bank_rst_n),
+    .rst_n       (bank_rst_n[0]),
     .cmd_valid   (cmd_valid[0]),
     .cmd_op      (cmd_op),
     .cmd_set     (cmd_set),
@@ -579,7 +592,7 @@ module l2c_slice
 
   l2c_bank u_bank1 (
     .clk         (clk),
-    .rst_n       (bank_rst_n),
+    .rst_n       (bank_rst_n[1]),
     .cmd_valid   (cmd_valid[1]),
     .cmd_op      (cmd_op),
     .cmd_set     (cmd_set),
@@ -624,7 +637,7 @@ module l2c_slice
 
   l2c_bank u_bank2 (
     .clk         (clk),
-    .rst_n       (bank_rst_n),
+    .rst_n       (bank_rst_n[2]),
     .cmd_valid   (cmd_valid[2]),
     .cmd_op      (cmd_op),
     .cmd_set     (cmd_set),
@@ -669,7 +682,7 @@ module l2c_slice
 
   l2c_bank u_bank3 (
     .clk         (clk),
-    .rst_n       (bank_rst_n),
+    .rst_n       (bank_rst_n[3]),
     .cmd_valid   (cmd_valid[3]),
     .cmd_op      (cmd_op),
     .cmd_set     (cmd_set),
