@@ -298,8 +298,10 @@ module l2c_tb;
     outstanding[r.id] = r;
     offering = 0;
     accepted_count++;
-    if (first_accept_cycle == 0)
+    if (first_accept_cycle == 0) begin
       first_accept_cycle = cycle;
+      $display("reset %0d: first request taken at cycle %0d", resets_seen, cycle);
+    end
   endfunction
 
   function automatic void commit_write(input request_t r);
@@ -477,6 +479,8 @@ module l2c_tb;
         if (req_ready) begin
           ready_seen = 1;
           first_ready_cycle = cycle;
+          $display("reset %0d: req_ready first high at the edge %0d after reset, cycle %0d", resets_seen, init_edges,
+                   cycle);
           if (init_edges != 136)
             fail($sformatf("req_ready first high at the edge %0d after reset, expected 136", init_edges));
         end else if (init_edges == 136) begin
