@@ -43,9 +43,8 @@ set_output_delay {*}$outside -max 470 $fabric_out
 set_output_delay {*}$outside -min 0 $fabric_out
 
 # scan, south edge
-# The banks' chains run from these pins to the bank pins with no top register between,
-# and the bank takes 400 ps of each end. The tester side gets 100 ps, which leaves the
-# crossing from the south edge to a north bank some 410 ps.
+# The delays are the scan ports' budget in the sign-off configuration. In this mode scan_in
+# reaches only SI pins, which the case analysis above leaves untimed.
 set scan_in [get_ports {scan_en scan_in*}]
 set scan_out [get_ports {scan_out*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $scan_in
@@ -54,3 +53,9 @@ set_input_delay {*}$outside -max 100 $scan_in
 set_input_delay {*}$outside -min 0 $scan_in
 set_output_delay {*}$outside -max 100 $scan_out
 set_output_delay {*}$outside -min 0 $scan_out
+
+# False path for setup: scan_out goes either to the next chain's scan input, which the chip's
+# scan_en at 0 deselects just as the case analysis above deselects the slice's own SI pins,
+# or to the tester, which samples it in shift mode only. Nothing samples scan_out at this
+# clock. Hold stays checked.
+set_false_path -setup -to $scan_out

@@ -310,6 +310,18 @@ edge to the edge where its response is accepted (9 planned). With reads
 spread over the four banks the slice accepts one request and returns 64
 bytes of hit data per cycle.
 
+Scan
+~~~~
+
+``scan_en`` high selects scan shift, in which each of the 40 chains shifts
+one bit per cycle from its ``scan_in`` bit to its ``scan_out`` bit at a
+clock period of 10 ns. The chip holds ``scan_en`` low in functional mode.
+``scan_out`` then shows the last flop of each chain, which changes with the
+slice's own traffic, and it must be sampled only while ``scan_en`` is high,
+by the tester or by the scan input of the next chain. It must not feed
+functional logic, and its timing is not guaranteed at the 943 ps clock.
+``scan_in`` is ignored while ``scan_en`` is low.
+
 Bank ports
 ----------
 

@@ -829,6 +829,21 @@ The crossbar ports have input and output delays of 380 ps and the fabric
 ports 470 ps, since the fabric's neighbour sits farther away. In shift mode
 all ports get 40% of the 10 ns period.
 
+The scan ports carry data only in shift mode, where they get the same 40%.
+In functional mode the chip holds ``scan_en`` low. A ``scan_out`` bit then
+goes either to the scan input of the next chain, which ``scan_en`` low
+deselects just as the case analysis deselects the slice's own SI pins, or to
+the tester, which samples it only in shift mode. Nothing samples
+``scan_out`` at the 943 ps clock, so the functional SDC keeps the ports'
+delays of 100 ps but removes the setup check to ``scan_out`` with a false
+path. Its hold check stays. *Mainsheet-L2C interfaces*, section Scan, states
+the rule for the chip. Without the exception, the routed slice
+(``slice_route_19``) missed setup by 117.8 ps at ``scan_out[11]``, which
+comes from the last flop of a chain in ``u_bank1`` in the north row and had
+to cross to the south edge in one cycle. ``scan_in`` needs no exception,
+since in functional mode it reaches only SI pins, which the case analysis
+leaves untimed.
+
 Floorplan
 ---------
 
