@@ -326,8 +326,8 @@ specification*, and each finding is covered by a testbench run
      - A gate clone of 24 flops within 30 um has 45 to 90 um of leaf wire,
        and ICGx4 or ICGx5 then gives 61 to 115 ps of clock slew at TT.
      - medium
-     - Leaves are at most 16 flops within 20 um, and each leaf driver is
-       sized with at most 75 ps of slew at SS.
+     - Leaves are at most 16 flops within 20 um, with ``ICGx2`` or
+       ``ICGx3`` gates and ``BUFx2`` or ``BUFx3`` leaf buffers by load.
      - ``bank_route_17`` tree trials (runs/bank_route.rst)
    * - R29
      - The FF figures took 0.6 of every stage's SS delay. Wire-dominated

@@ -1073,11 +1073,12 @@ at the centre of its own loads:
 * Each data macro clock pin has a leaf buffer of its own, placed beside the
   pin.
 
-Each leaf driver is sized, and its flavour chosen, so that its flops come
-nearest the median arrival, with at most 75 ps of clock slew at SS (about
-55 ps at TT). A gate's clock-to-output delay is longer than a leaf buffer's,
-so the ungated leaves get the slower cells. Balancing delay stays on the
-leaves and is never put ahead of the whole tree. The data macros come at the
+Each leaf driver is sized for its load, so that the last stage takes about
+the same time everywhere: a gate of up to 8 flops is an ``ICGx2`` and one of
+up to 16 an ``ICGx3``, and a leaf buffer of up to 8 flops a ``BUFx2`` and one
+of up to 16 a ``BUFx3``, all in SLVT. The gates and the ungated leaves then
+reach their flops within 8 ps of each other on average, so no balancing
+delay is put ahead of the whole tree. The data macros come at the
 early end of the window, since their inputs have 50 ps of hold and their
 read paths gain the same time.
 

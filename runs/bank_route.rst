@@ -1013,3 +1013,81 @@ The worst setup endpoints at global route are ``u_comp/c2_fit`` (-32.6 ps),
 are the byte-gated write slots of ``u_merge`` (409.5 ps), as in run 15.
 Detailed routing, the routed views and the sign-off run of this database
 have not run.
+
+Run 17: a tree built around the gates
+-------------------------------------
+
+Runs 5, 8, 15 and 16 built one tree structure four times: the builder put a
+tree of its own under every clock gate, up to three buffer levels under a
+gate of eight flops, and balanced the ungated registers with delay buffers
+ahead of their whole tree. Run ``bank_route_17`` rebuilt the bank from
+synthesis (RTL of ``fbd01f5``, the bank's files unchanged since
+``fa128f7``) and builds the tree around its gates instead
+(``flow/lib/leaf_drivers.tcl``, ``flow/l2c_bank/clock_pre.tcl``):
+
+- every clock gate is a leaf driver placed at the centre of its flops and
+  drives them with no buffer beneath it, and a gate with more flops, or
+  flops over a wider span, than a leaf allows is cloned;
+- the ungated flops get leaf buffers of the same size and span;
+- the tree builder sees only the root net, with the leaf drivers as its
+  sinks, so every leaf driver sits at the same depth.
+
+The bank has 540 gates: 512 byte gates of 8 flops in the write slots and 28
+of 65 to 576 flops, 8,777 flops behind gates and 1,724 ungated. The leaf
+size was chosen on the placed database of this run, each trial a tree on its
+own with the report of ``flow/lib/leaf_report.tcl`` (one corner per session,
+placement parasitics, register clock pins only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Leaves
+     - Builder's clusters
+     - SS
+     - FF
+   * - c1
+     - 24 flops within 30 um (ICGx1 to x3, BUFx2 to x4f); 585 clones
+     - 20 within 40 um
+     - 241.5 to 339.5 ps, skew 98.0 ps
+     - 159.8 to 233.5 ps, skew 73.7 ps
+   * - c2
+     - 16 flops within 20 um (ICGx2, ICGx3, BUFx2, BUFx3); 922 clones
+     - 20 within 40 um
+     - 242.3 to 307.6 ps, skew 65.2 ps
+     - 158.3 to 214.5 ps, skew 56.2 ps
+   * - c3
+     - as c2
+     - 8 within 20 um
+     - 224.6 to 332.4 ps, skew 107.8 ps
+     - 149.2 to 240.3 ps, skew 91.1 ps
+   * - c4
+     - as c2
+     - 12 within 30 um
+     - 254.5 to 330.5 ps, skew 76.0 ps
+     - 171.1 to 233.6 ps, skew 62.6 ps
+   * - c5
+     - as c2
+     - the builder's own choice
+     - 247.5 to 311.0 ps, skew 63.5 ps
+     -
+   * - c6
+     - as c2
+     - 30 within 50 um
+     - 238.4 to 309.1 ps, skew 70.7 ps
+     -
+
+In c1 the gate stage alone took 15 to 99 ps: gates of 8 flops spread over up
+to 57 um of box, driven by ICGx1. In c2 the four kinds of leaf reach their
+flops within 8 ps of each other on average (BUFx2 270.7 ps, ICGx2 274.3 ps,
+BUFx3 277.0 ps, ICGx3 278.7 ps at SS), so no balancing delay goes ahead of
+the tree. What is left is the builder's bottom level: its 8 last H-tree
+buffers reach their 45 leaf-cluster buffers over star wires of different
+length (inputs 178.8 to 212.4 ps at SS) and drive them with 5 to 21 leaf
+drivers each (outputs 216.4 to 257.8 ps). Smaller clusters (c3, c4) made
+the tree deeper and worse. Two sizing passes were tried on c1 and c2, one
+on the leaf drivers and one on the builder's last buffers, each choosing
+the cell whose flops came nearest the median. Both timed every candidate on
+the whole tree at SS and FF, took 25 minutes or more a round, and narrowed
+the range by 3 ps at most; they were dropped. The flow takes c2's leaves
+with the builder's clusters of 20 within 40 um.

@@ -1,5 +1,6 @@
 # l2c_bank before the clock tree
 source $::env(L2C_ROOT)/flow/lib/macro_clocks.tcl
+source $::env(L2C_ROOT)/flow/lib/leaf_drivers.tcl
 
 # SLVT clock gates, since synthesis maps them to the flop's LVT
 set swapped 0
@@ -14,3 +15,15 @@ puts "clock gates swapped to SLVT: $swapped"
 
 # data macro clocks off the root net
 detach_macro_clocks clk
+
+# Leaf drivers. Every gate drives its own flops, cloned where it has more than 16 or spreads over
+# more than 20 um, and the ungated flops get leaf buffers of up to 16 over the same span. Each is
+# sized for its load, so that the last stage takes about the same time everywhere. Groups of 24
+# within 30 um left the gates' stage at 15 to 99 ps and the flops 98 ps apart at SS on placement
+# parasitics, against 65 ps with these (bank_route_17 trials).
+clone_clock_gates 16 20 {8 ICGx2_ASAP7_75t_SL 16 ICGx3_ASAP7_75t_SL}
+build_ungated_leaves clk 16 20 {8 BUFx2_ASAP7_75t_SL 16 BUFx3_ASAP7_75t_SL}
+detailed_placement
+
+# The builder makes a tree on the root net alone, with the leaf drivers as its sinks.
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets clk"
