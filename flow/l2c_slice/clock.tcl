@@ -3,12 +3,12 @@ source $::env(L2C_ROOT)/flow/lib/floorplan.tcl
 source $::env(L2C_ROOT)/flow/lib/scan_stitch.tcl
 source $::env(L2C_ROOT)/flow/l2c_slice/clock_tree.tcl
 
-# roots and bank chains levelled, then the tag macros' clock pins back on the tree
+# Local trees levelled with the bank flops, then the tag macros' clock pins back on the tree
 source $::env(L2C_ROOT)/flow/l2c_slice/channels.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_groups
-level_clock_roots BUFx24_ASAP7_75t_L 27
+level_local_trees BUFx4f_ASAP7_75t_SL 12 $::env(L2C_BANK_INSERTION)
 estimate_parasitics -placement
 hang_macro_clocks
 detailed_placement

@@ -1,4 +1,4 @@
-# Clock tree of the slice top: four roots, banks on chains from the port, tag macros hung on leaves
+# Clock tree of the slice top: a designed trunk to the bank pins and local trees of the bands
 
 # Nets of the ungated tree, found from the clk port through clock buffers only, each with its
 # driver and whether it drives register clock pins. A net behind a clock gate is never among them.
@@ -210,192 +210,6 @@ proc report_clock_groups {} {
   }
 }
 
-# A chain of repeaters from a net along a path of points (dbu), one at most every step_um and one
-# at the path's end. Returns the net that the last one drives.
-proc clock_chain {net points cell step_um prefix} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $cell]
-  set stops {}
-  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / ($step_um * $dbu))))}]
-    for {set step 1} {$step <= $count} {incr step} {
-      lappend stops [list [expr {$x0 + ($x1 - $x0) * $step / $count}] [expr {$y0 + ($y1 - $y0) * $step / $count}]]
-    }
-  }
-  set index 0
-  foreach stop $stops {
-    lassign $stop x y
-    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${prefix}_${index}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    incr index
-  }
-  return $net
-}
-
-# Loads of a gated clock net split in two along the longer side of their box, until each part has
-# at most size loads
-proc split_loads {iterms size} {
-  if {[llength $iterms] <= $size} {
-    return [list $iterms]
-  }
-  set points {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list $iterm $x $y]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_loads [lrange $sorted $half end] $size]]
-}
-
-proc centre_of {iterms} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
-
-# A clock gate with hundreds of flops over a band has a deep subtree, and with the gates' branches
-# built apart from the ungated flops nothing shortens it. Such a gate is cloned, each clone with the
-# same enable and test enable and one cluster of the flops, placed at the cluster's centre.
-proc clone_clock_gates {size} {
-  set block [ord::get_db_block]
-  set clones 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match ICG* [$master getName]]} {
-      continue
-    }
-    set loads {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    set parts [split_loads $loads $size]
-    if {[llength $parts] < 2} {
-      continue
-    }
-    set index 0
-    foreach part [lrange $parts 1 end] {
-      incr index
-      set name [$inst getName]_clone$index
-      set clone [odb::dbInst_create $block $master $name]
-      foreach pin {CLK ENA SE} {
-        set net [[$inst findITerm $pin] getNet]
-        if {$net ne "NULL"} {
-          [$clone findITerm $pin] connect $net
-        }
-      }
-      set gated [odb::dbNet_create $block ${name}_gclk]
-      $gated setSigType CLOCK
-      [$clone findITerm GCLK] connect $gated
-      lassign [centre_of $part] x y
-      foreach iterm $part {
-        $iterm disconnect
-        $iterm connect $gated
-      }
-      $clone setLocation $x $y
-      $clone setPlacementStatus PLACED
-      incr clones
-    }
-    lassign [centre_of [lindex $parts 0]] x y
-    $inst setLocation $x $y
-    puts "clock: [$inst getName] split into [llength $parts] gates"
-  }
-  return $clones
-}
-
-# Clock roots of the top. Most sinks sit in the north band and the rest in the south band, 420 um
-# apart, and a single tree rooted between them over the banks took 750 to 1,200 ps to reach them.
-# Instead the port feeds four root buffers, one for the clock gates and one for the ungated flops
-# of each band, each built as a tree of its own and levelled afterwards by delay buffers. The
-# south roots hang on a trunk of repeaters down the column channel, and each bank pin on a chain of
-# its own down the column channel and along its row. The builder sees only the roots' nets, so it
-# neither delays the north roots to the south trunk nor holds the banks back by their insertion.
-proc build_clock_roots {cell step_um} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  lassign [dict get [channel_boxes] column] column_left south_foot column_right north_head
-  lassign [core_box] core_left core_bottom core_right core_top
-  set middle [expr {($south_foot + $north_head) / 2}]
-  set clock_net [[$block findBTerm clk] getNet]
-  set port_box [[$block findBTerm clk] getBBox]
-  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-  set column_x [expr {round(($column_left + $column_right) / 2 * $dbu)}]
-  set start_y [expr {round(($core_top - 5.0) * $dbu)}]
-  set north_y [expr {round(($north_head + $core_top) / 2 * $dbu)}]
-  set south_y [expr {round(($core_bottom + $south_foot) / 2 * $dbu)}]
-  set master [[ord::get_db] findMaster $cell]
-
-  set sinks [dict create]
-  foreach iterm [$clock_net getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found sink_x sink_y
-    set band [expr {[to_um $sink_y] > $middle ? "north" : "south"}]
-    set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "regs"}]
-    dict lappend sinks ${band}_$kind $iterm
-  }
-
-  # bank pins on chains of their own; the pins sit on the banks' north edges
-  foreach bank [macros_of l2c_bank] {
-    set pin [$bank findITerm clk]
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set path_y [expr {$pin_y + round(2.0 * $dbu)}]
-    set points [list [list $column_x $start_y] [list $column_x $path_y] [list $pin_x $path_y]]
-    set net [clock_chain $clock_net $points $cell $step_um clkbuf_[$bank getName]]
-    $pin disconnect
-    $pin connect $net
-  }
-
-  set south_net [clock_chain $clock_net [list [list $column_x $start_y] [list $column_x $south_y]] \
-    $cell $step_um clkbuf_south_trunk]
-  set nets {}
-  foreach name {north_gates north_regs south_gates south_regs} {
-    if {![dict exists $sinks $name]} {
-      continue
-    }
-    set root [odb::dbInst_create $block $master clkroot_$name]
-    if {[string match north* $name]} {
-      $root setLocation [expr {$port_x - [$master getWidth] / 2}] $north_y
-      [$root findITerm A] connect $clock_net
-    } else {
-      $root setLocation $column_x $south_y
-      [$root findITerm A] connect $south_net
-    }
-    $root setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clk_$name]
-    $net setSigType CLOCK
-    foreach iterm [dict get $sinks $name] {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$root findITerm Y] connect $net
-    lappend nets [$net getName]
-    puts "clock: root $name with [llength [dict get $sinks $name]] sinks"
-  }
-  return $nets
-}
-
 # Mean late arrival of the flops under a net, through clock buffers and clock gates
 proc mean_flop_arrival_under {net} {
   set sum 0.0
@@ -427,50 +241,145 @@ proc mean_flop_arrival_under {net} {
   return [expr {$count ? $sum / $count : ""}]
 }
 
-# Delay buffers ahead of the faster roots bring each root's flops level with the slowest root's.
-# The bank pins count as one root, their flops the bank's insertion after them, and a north bank's
-# chain, shorter than a south bank's, first gets delay buffers of its own.
-proc level_clock_roots {cell step_ps} {
-  sta::find_timing
+# A repeater of the trunk at a point in um, driving a new net under the trunk's rule
+proc trunk_buffer {name cell x y input_net ndr} {
   set block [ord::get_db_block]
-  set means [dict create]
-  set heads [dict create]
-  foreach inst [$block getInsts] {
-    if {[string match clkroot_* [$inst getName]]} {
-      set mean [mean_flop_arrival_under [[$inst findITerm Y] getNet]]
-      if {$mean ne ""} {
-        dict set means [$inst getName] $mean
-        dict set heads [$inst getName] [list $inst]
-      }
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  if {$ndr ne ""} {
+    $net setNonDefaultRule $ndr
+  }
+  return $net
+}
+
+# The top's trunk (Clock plan): a port repeater, a trunk repeater and the split point down the
+# column channel, a north and a south tap with an arm to each bank pin, and an extension from the
+# south tap to the south band. Returns the local tree roots {north_west net north_east net south net}.
+proc build_clock_trunk {cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ndr [create_ndr -name CLK_TRUNK -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}]
+  set ndr [$block findNonDefaultRule CLK_TRUNK]
+  set boxes [channel_boxes]
+  lassign [dict get $boxes column] column_left south_foot column_right north_head
+  lassign [dict get $boxes row] row_left row_bottom row_right row_top
+  lassign [core_box] core_left core_bottom core_right core_top
+  set column_x [expr {($column_left + $column_right) / 2}]
+  set north_tap_y [expr {$north_head + 2.16}]
+  set south_tap_y [expr {($row_bottom + $row_top) / 2}]
+  set split_y [expr {($north_tap_y + $south_tap_y) / 2}]
+  set port_box [[$block findBTerm clk] getBBox]
+  set port_x [to_um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+  puts [format "clock trunk: column channel at x = %.3f um, split at y = %.3f um, taps at %.3f and %.3f um" \
+    $column_x $split_y $north_tap_y $south_tap_y]
+
+  set clock_net [[$block findBTerm clk] getNet]
+  set port_net [trunk_buffer clktrunk_port $cell $port_x [expr {$core_top - 3.0}] $clock_net $ndr]
+  set trunk_net [trunk_buffer clktrunk_upper $cell $column_x [expr {$north_head - 6.0}] $port_net $ndr]
+  set split_net [trunk_buffer clktrunk_split $cell $column_x $split_y $trunk_net $ndr]
+
+  # arms from each tap to the bank pins, which sit at the middle of each bank's north edge
+  set roots [dict create]
+  foreach bank [macros_of l2c_bank] {
+    set pin [$bank findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set north [expr {[to_um $pin_y] > $split_y}]
+    set tap_y [expr {$north ? $north_tap_y : $south_tap_y}]
+    set side [expr {[to_um $pin_x] < $column_x ? "west" : "east"}]
+    set arm_net [trunk_buffer clktrunk_[$bank getName] $cell $column_x $tap_y $split_net $ndr]
+    $pin disconnect
+    $pin connect $arm_net
+    if {$north} {
+      set root [trunk_buffer clktap_north_$side $cell [to_um $pin_x] $north_tap_y $arm_net ""]
+      dict set roots north_$side $root
     }
   }
 
-  set bank_arrivals [dict create]
+  # extension to the south band, whose tree hangs on the trunk's end without a tap buffer
+  set extension_net [trunk_buffer clktrunk_extension $cell $column_x $south_tap_y $split_net $ndr]
+  set middle_net [trunk_buffer clktrunk_lower $cell $column_x [expr {($south_tap_y + $core_bottom) / 2}] $extension_net $ndr]
+  set end_net [trunk_buffer clktrunk_end $cell $column_x [expr {$south_foot - 7.0}] $middle_net ""]
+  dict set roots south $end_net
+  return $roots
+}
+
+# Leaf drivers on the clock port's net move to the local tree of their place: the north band's
+# west or east half, or the south band, split at the trunk's split point.
+proc hang_leaves_on_roots {roots} {
+  set block [ord::get_db_block]
+  set boxes [channel_boxes]
+  lassign [dict get $boxes column] column_left south_foot column_right north_head
+  lassign [dict get $boxes row] row_left row_bottom row_right row_top
+  set column_x [expr {($column_left + $column_right) / 2}]
+  set split_y [expr {($north_head + 2.16 + ($row_bottom + $row_top) / 2) / 2}]
+  set counts [dict create]
+  foreach iterm [input_loads [[$block findBTerm clk] getNet]] {
+    set inst [$iterm getInst]
+    if {[string match clktrunk_* [$inst getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[to_um $y] < $split_y} {
+      set root south
+    } elseif {[to_um $x] < $column_x} {
+      set root north_west
+    } else {
+      set root north_east
+    }
+    $iterm disconnect
+    $iterm connect [dict get $roots $root]
+    dict incr counts $root
+  }
+  dict for {root count} $counts {
+    puts "clock: $count leaf drivers on the $root tree"
+  }
+}
+
+# Trunk cells stay on the channel's centre line from here on.
+proc fix_clock_trunk {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clktrunk_* [$inst getName]] || [string match clktap_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
+# Local trees level with the bank flops: the mean of the bank pins' arrival plus the bank's own
+# insertion from its view, or insertion_ps where the view has an ideal clock. A tree whose flops
+# come more than step_ps early gets delay buffers ahead of its root.
+proc level_local_trees {cell step_ps insertion_ps} {
+  sta::find_timing
+  set block [ord::get_db_block]
+  set pins {}
   foreach bank [macros_of l2c_bank] {
     set arrival [late_arrival [$bank getName]/clk]
     if {$arrival ne ""} {
-      dict set bank_arrivals [$bank getName] $arrival
+      lappend pins $arrival
     }
   }
-  if {[dict size $bank_arrivals]} {
-    set slowest [tcl::mathfunc::max {*}[dict values $bank_arrivals]]
-    dict for {name arrival} $bank_arrivals {
-      set count [expr {int(round(($slowest - $arrival) / $step_ps))}]
-      puts [format "clock: %s pin at %.1f ps, %d delay buffers" $name $arrival $count]
-      insert_clock_delay [$block findInst clkbuf_${name}_0] $cell $count
-      dict lappend heads banks [$block findInst clkbuf_${name}_0]
-    }
-    dict set means banks [expr {$slowest + [bank_insertion]}]
+  if {[catch {bank_insertion} insertion]} {
+    set insertion $insertion_ps
   }
-
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  dict for {name mean} $means {
-    set count [expr {int(round(($latest - $mean) / $step_ps))}]
-    puts [format "clock: %s flops at %.1f ps, %d delay buffers" $name $mean $count]
-    foreach head [dict get $heads $name] {
-      insert_clock_delay $head $cell $count
+  set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $insertion}]
+  puts [format "clock: bank pins %.1f to %.1f ps, bank insertion %.1f ps, target %.1f ps" \
+    [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $insertion $target]
+  foreach name {clktap_north_west clktap_north_east clktrunk_end} {
+    set root [$block findInst $name]
+    set mean [mean_flop_arrival_under [[$root findITerm Y] getNet]]
+    set count [expr {$mean eq "" ? 0 : int(floor(($target - $mean) / $step_ps))}]
+    puts [format "clock: %s flops at %s ps, %d delay buffers" $name $mean [expr {max(0, $count)}]]
+    if {$count > 0} {
+      insert_clock_delay $root $cell $count
     }
   }
+  return $target
 }
 
 # Delay buffers ahead of a clock buffer's input, placed beside it

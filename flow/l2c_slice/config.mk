@@ -69,12 +69,19 @@ export SKIP_REPORT_METRICS = 1
 export LAYER_PARASITICS_FILE = $(L2C_ROOT)/flow/l2c_slice/clock_rc.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 
-# Clock tree: four roots and chains to the bank pins (cts.tcl), tag macros hung by arrival and the
-# roots levelled after it (clock.tcl). Clock nets get no double-spacing rule, since global route
-# dropped it anyway on the ones in the bands, one round at a time.
+# Clock tree: the designed trunk and arms to the bank pins, leaf drivers among their flops, and
+# a local tree for each half of the north band and for the south band (cts.tcl), built with the
+# bank tree's buffers so that both levels scale alike between corners. The trunk nets carry a rule
+# of their own; the local trees get none, since global route dropped the double-spacing rule on
+# the ones in the bands anyway, one round at a time.
 export PRE_CTS_TCL = $(L2C_ROOT)/flow/l2c_slice/cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
-	-root_buf BUFx24_ASAP7_75t_L -distance_between_buffers 80 -apply_ndr none
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+	-root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+	-distance_between_buffers 80 -apply_ndr none
+# The local trees are levelled with the bank flops, at the bank pins' arrival plus the bank's own
+# insertion from its view. A placed bank's view has an ideal clock, and then the plan's middle of
+# 250 to 310 ps stands in.
+export L2C_BANK_INSERTION = 280
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(L2C_ROOT)/flow/l2c_slice/clock.tcl
 export L2C_SDC = $(SDC_FILE)

@@ -1,5 +1,6 @@
 # l2c_slice before the clock tree
 source $::env(L2C_ROOT)/flow/lib/floorplan.tcl
+source $::env(L2C_ROOT)/flow/lib/leaf_drivers.tcl
 
 # Tag macro clock pins leave the net for the tree builder, which would put them on a macro tree
 # clocked well ahead of the flops around them. clock.tcl hangs them back on the register tree.
@@ -17,19 +18,22 @@ foreach master {fakeregfile_128x64} {
 odb::dbStringProperty_create [ord::get_db_block] l2c_macro_clock_pins $parked
 puts "clock: [llength $parked] macro clock pins parked"
 
-# Big clock gates cloned, then four roots, each built as a tree of its own, with chains to the south
-# roots and the bank pins. The builder sees only the roots' and the gates' nets. It then leaves the
-# gates' branches unbalanced against the ungated flops, and builds a tree behind a gate only for a
-# listed net.
+# Leaf drivers as in the bank: every gate among its own flops, cloned where it has more than 16
+# or spreads over more than 20 um, and leaf buffers for the ungated flops.
+clone_clock_gates 16 20 {8 ICGx2_ASAP7_75t_SL 16 ICGx3_ASAP7_75t_SL}
+build_ungated_leaves clk 16 20 {8 BUFx2_ASAP7_75t_SL 16 BUFx3_ASAP7_75t_SL}
+
+# The designed trunk to the bank pins, and a local tree for each half of the north band and for
+# the south band. The builder sees only the local roots' nets.
 source $::env(L2C_ROOT)/flow/l2c_slice/channels.tcl
 source $::env(L2C_ROOT)/flow/l2c_slice/clock_tree.tcl
-puts "clock: [clone_clock_gates 64] clock gate clones"
-set clock_nets [build_clock_roots BUFx24_ASAP7_75t_L 120]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
+set roots [build_clock_trunk BUFx24_ASAP7_75t_SL]
+hang_leaves_on_roots $roots
+set clock_nets {}
+dict for {name net} $roots {
+  lappend clock_nets [$net getName]
 }
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $clock_nets " "]}"
 detailed_placement
+fix_clock_trunk
 global_connect
