@@ -127,6 +127,31 @@ proc destroy_wires {nets} {
   }
 }
 
+# Cells within 2 um of a cell in the same row band, marked new, changed or as routed
+proc report_neighbours {inst before} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
+        [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+      continue
+    }
+    set name [$other getName]
+    set now [list [[$other getMaster] getName] {*}[$other getLocation] [$other getOrient]]
+    if {![dict exists $before $name]} {
+      set state new
+    } elseif {[dict get $before $name] ne $now} {
+      set state changed
+    } else {
+      set state "as routed"
+    }
+    puts [format "eco: beside %s (%s at %s): %s %s at %s, %s" [$inst getName] [[$inst getMaster] getName] \
+      [$inst getLocation] $name [[$other getMaster] getName] [$other getLocation] $state]
+  }
+}
+
 set nets [signal_nets_of $changed]
 destroy_wires $nets
 puts "eco: [dict size $nets] nets routed again"
@@ -162,6 +187,9 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$
     if {$inst ne "NULL"} {
       dict set blocked [$inst getName] $inst
     }
+  }
+  foreach inst [dict values $blocked] {
+    report_neighbours $inst $before
   }
   set nets [signal_nets_of [dict values $blocked]]
   destroy_wires $nets
