@@ -4,8 +4,9 @@ Mainsheet-L2C design review
 The plan was reviewed before any design work by reviewers who had taken no
 part in it and were given only the requirements and the plan. Each worked
 concrete cases through it and reported a fault only with a failing case that
-showed it. A second round on the revised plan added R14 to R18, and the
-Murphi models added R19 to R22. Every fix below is part of *Mainsheet-L2C
+showed it. A second round on the revised plan added R14 to R18, the Murphi
+models added R19 to R22, and the sign-off run of the first routed slice
+added R23 and R24. Every fix below is part of *Mainsheet-L2C
 specification*, and each finding is covered by a testbench run
 (``+test=NAME``), a Murphi model or a layout run.
 
@@ -272,6 +273,40 @@ specification*, and each finding is covered by a testbench run
      - ``+test=conflict`` (back-to-back random requests to one set with fill
        latencies of 1 to 6 cycles, so grants, stores and replays reach the
        lookup in consecutive cycles)
+   * - R23
+     - The internal reset was one register in ``u_init`` whose net reached
+       every unit of the top across the 484 x 581 um slice in one cycle. The
+       routed slice (``slice_route_19``) had its worst setup path there,
+       -197.8 ps at SS from ``u_init/reset`` to
+       ``u_tag_pipe/wbq_push_late`` through two long wire segments, and
+       flat timing in shift mode missed hold by 6.6 ps at FF from
+       ``u_init/bank_rst_n`` to ``u_bank0``.
+     - serious
+     - The reset register is copied, one copy for each of the eight units
+       that take the internal reset and one ``bank_rst_n`` for each bank,
+       so that each copy is placed with its loads. All copies are loaded at
+       the same edge from ``rst_n`` and the single stretch counter, and a
+       ``keep`` attribute stops synthesis from merging them.
+     - ``+test=reset`` (nine resets of one to ten cycles, idle and in
+       traffic: ``req_ready`` is first high at the 136th edge after each,
+       and where requests wait, the first is taken at that edge, as with
+       the single register), ``make xcheck``, and the rtl check of sign-off
+       on the synthesized slice, which proves every register of ``u_init``.
+       Open: no slice has been placed with the copies yet.
+   * - R24
+     - The functional SDC gave ``scan_out`` an output delay of 100 ps as if
+       something sampled it at speed, and the routed slice
+       (``slice_route_19``) missed setup by 117.8 ps at ``scan_out[11]``,
+       whose chain leaves ``u_bank1`` in the north row.
+     - minor
+     - The receiver of ``scan_out`` is a scan input, which the chip's
+       ``scan_en`` at 0 deselects, so setup to ``scan_out`` is a false path
+       in functional mode and its hold check stays. The interface requires
+       that ``scan_out`` be sampled only with ``scan_en`` high.
+     - ``signoff run --early`` on the synthesized slice, whose exceptions
+       check finds the reason and 32 excepted endpoints. The shift paths
+       themselves stay with the shift mode's timing and ``make
+       scan-sim-slice``.
 
 R19 to R22 are the counterexamples that the Murphi models found in the plan
 as first written. Their sizes, what they leave out and their runs are in
