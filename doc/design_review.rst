@@ -7,7 +7,8 @@ concrete cases through it and reported a fault only with a failing case that
 showed it. A second round on the revised plan added R14 to R18, and the
 Murphi models added R19 to R22. The clock structure of both levels was
 rewritten during closure and reviewed in the same way, with cases at SS and
-FF, which added R23 to R33. Every fix below is part of *Mainsheet-L2C
+FF, which added R23 to R33. The sign-off run of the first routed slice added
+R34 and R35. Every fix below is part of *Mainsheet-L2C
 specification*, and each finding is covered by a testbench run
 (``+test=NAME``), a Murphi model or a layout run.
 
@@ -364,6 +365,40 @@ specification*, and each finding is covered by a testbench run
      - The side bands are 30.048 um, which the floorplan script computes
        from the outline.
      - None needed
+   * - R34
+     - The internal reset was one register in ``u_init`` whose net reached
+       every unit of the top across the 484 x 581 um slice in one cycle. The
+       routed slice (``slice_route_19``) had its worst setup path there,
+       -197.8 ps at SS from ``u_init/reset`` to
+       ``u_tag_pipe/wbq_push_late`` through two long wire segments, and
+       flat timing in shift mode missed hold by 6.6 ps at FF from
+       ``u_init/bank_rst_n`` to ``u_bank0``.
+     - serious
+     - The reset register is copied, one copy for each of the eight units
+       that take the internal reset and one ``bank_rst_n`` for each bank,
+       so that each copy is placed with its loads. All copies are loaded at
+       the same edge from ``rst_n`` and the single stretch counter, and a
+       ``keep`` attribute stops synthesis from merging them.
+     - ``+test=reset`` (nine resets of one to ten cycles, idle and in
+       traffic: ``req_ready`` is first high at the 136th edge after each,
+       and where requests wait, the first is taken at that edge, as with
+       the single register), ``make xcheck``, and the rtl check of sign-off
+       on the synthesized slice, which proves every register of ``u_init``.
+       Open: no slice has been placed with the copies yet.
+   * - R35
+     - The functional SDC gave ``scan_out`` an output delay of 100 ps as if
+       something sampled it at speed, and the routed slice
+       (``slice_route_19``) missed setup by 117.8 ps at ``scan_out[11]``,
+       whose chain leaves ``u_bank1`` in the north row.
+     - minor
+     - The receiver of ``scan_out`` is a scan input, which the chip's
+       ``scan_en`` at 0 deselects, so setup to ``scan_out`` is a false path
+       in functional mode and its hold check stays. The interface requires
+       that ``scan_out`` be sampled only with ``scan_en`` high.
+     - ``signoff run --early`` on the synthesized slice, whose exceptions
+       check finds the reason and 32 excepted endpoints. The shift paths
+       themselves stay with the shift mode's timing and ``make
+       scan-sim-slice``.
 
 R19 to R22 are the counterexamples that the Murphi models found in the plan
 as first written. Their sizes, what they leave out and their runs are in
