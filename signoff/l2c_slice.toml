@@ -21,7 +21,9 @@ sdc = ["constraints/l2c_slice.shift.sdc"]
 
 # The banks' chains run from the scan pins straight to the bank pins, and
 # the bank takes 0.40 ns of each end, so in functional mode the tester side
-# gets 0.10 ns and the crossing to a north bank the rest of the cycle.
+# gets 0.10 ns. Setup to scan_out is a false path in functional mode, since
+# only a scan input deselected by scan_en or the tester samples it
+# (specification, Clocks, modes and corners); its hold stays checked.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
