@@ -1091,3 +1091,62 @@ the cell whose flops came nearest the median. Both timed every candidate on
 the whole tree at SS and FF, took 25 minutes or more a round, and narrowed
 the range by 3 ps at most; they were dropped. The flow takes c2's leaves
 with the builder's clusters of 20 within 40 um.
+
+Run 17 then went through the flow's tree step (57 min at 8 threads, the
+macro clocks' tap search taking most of it) and global route. The tree
+step's report on placement parasitics, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS
+     - FF
+   * - flops (14,597)
+     - 242.3 to 312.0 ps, skew 69.7 ps
+     - 161.1 to 217.0 ps, skew 55.9 ps
+   * - data macro clock pins (8)
+     - 229.4 to 265.5 ps
+     - 149.3 to 185.0 ps
+   * - all sinks
+     - 229.4 to 312.0 ps, 82.6 ps
+     - 149.3 to 217.0 ps, 67.7 ps
+
+The ungated and the gated flops came out at 276.7 ps and 276.5 ps on
+average, so no delay buffer went ahead of the register tree, and nine early
+leaves got a buffer to bring every port register within 25 ps of the mean
+flop (276.5 ps). Against run 16 the latest flop moved from 409.5 ps to
+312.0 ps and the spread of the flops from 138.8 ps to 69.7 ps. The macros
+come early by design (30 ps ahead of the mean), and the tap search put one
+of them 17 ps beyond that, so all sinks together span 82.6 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Run 17
+   * - setup after the tree (placement parasitics)
+     - 
+     - -9.5 ps, TNS -0.10 ns
+   * - global route overflow, wire
+     - 0, 1,225 mm
+     - 0, 1,203 mm
+   * - setup on global routes after repair, WNS / TNS
+     - -32.6 ps / -0.51 ns
+     - -25.4 ps / -0.14 ns
+   * - hold on global routes after repair
+     - +1.8 ps at SS, +4.2 ps at FF
+     - +24.1 ps at SS, +1.6 ps at FF
+   * - cells, cell area
+     - 85,914, 12,999.0 um2
+     - 81,453, 12,136.1 um2
+   * - SLVT share, hold buffers
+     - 13.5%, 5.6% of cell area
+     - 11.9%, 4.5% of cell area (7,508)
+
+The worst setup endpoints at global route are still the classes of run 16:
+``u_comp/c2_fit`` (-25.4 ps), ``u_decomp/g_narrow.hold_q[59]`` (-12.8 ps),
+``u_decomp/ret_data[444]`` (-9.6 ps), then ``u_comp`` capture words and
+``u_decomp/wb_data`` within 7 ps. With timing that close and no overflow,
+the detailed route was started at six threads.
