@@ -38,26 +38,38 @@ GDS, and both have had a full `signoff run` in both modes at SS, TT and FF:
   ran on the same outputs; the scan shift simulation passes through all
   eight chains of the bank and all 40 of the slice.
 
-RTL freeze: the RTL is frozen at commit `fbd01f5`. A later RTL change needs
-a reason from a report, a review or a failing test, named in its commit. The
-slice outline of 484.176 x 581.04 um (281,326 um2, aspect 1.20) is locked
-with it (doc/spec.rst).
+RTL freeze: the RTL was frozen at commit `fbd01f5`. One change has
+followed, with its reason from the sign-off report of `slice_route_19`: the
+slice's reset now comes from a copy of its register for each unit and each
+bank (`40d4655`), so that no single net crosses the slice in a cycle; the
+bench shows every reset's first ready edge unchanged. The slice outline of
+484.176 x 581.04 um (281,326 um2, aspect 1.20) and the bank's of
+203.904 x 205.2 um are locked goals of the limits.
 
-Later runs, in the flow of this commit and not signed off: a bank run with
-the new grid, tree and shift-mode hold budget (`bank_route_16`, global
-route setup -32.6 ps against -62.9 ps in run 15, detailed route not run);
-a slice run that keeps long vertical wires off M3 and drives the spans with
-BUFx12f (`slice_route_22`, routed without violations: setup -94.5 ps
-against -197.8 ps on the flow's extraction, hold worse at -42.9 ps, slew
-misses unchanged); and one that also drives every crossing bank output from
-a repeater in the row channel (`slice_route_23`, global route only, 17 slew
-pins listed against 37). A new slice grid for the tag macros reads 1.35%
-and 1.54% in a trial with sign-off's inputs (runs/slice_signoff.rst).
+Later runs, not signed off:
 
-Figures come from the RTL of commit `fbd01f5` (the bank's RTL is unchanged
-since `fa128f7`, which its run 15 used). The bank's run 15 used the flow as
-it stood before commit `587dd47`, and the slice's run 19 the flow of commit
-`d2d625c`; each run record names its own.
+- The clock structure of both levels was rewritten and reviewed (doc/spec.rst,
+  *Clock plan*; review rows R23 to R35). The bank's tree is built around its
+  gates, every gate a leaf driver among its own flops (`bank_route_17`): its
+  flops are clocked 242.3 to 312.0 ps after the bank pin at SS on placement
+  parasitics (skew 69.7 ps) against run 16's 270.6 to 409.5 ps, and global
+  route ends without overflow at -25.4 ps of setup and +1.6 ps of hold at
+  FF. Its detailed route was running when these figures were written.
+- The slice has a designed trunk to the four bank pins and local trees
+  for its bands (`slice_route_24`, global route only, on trial views of the
+  bank's tree, so estimates): bank pins within 2.3 ps of each other,
+  -26.7 ps of setup and 2,931 hold buffers at the tree step against the
+  7,875 of `slice_route_18`. The trunk's nets were routed on M5, M2 and M4
+  instead of M7 and M6, which leaves the bank pins near 260 ps against the
+  plan's 150 ps.
+- Earlier: `slice_route_22` routed without violations at -94.5 ps of setup
+  on the flow's extraction, and the slice grid of `eb84379` reads 1.35% and
+  1.54% in a trial with sign-off's inputs (runs/slice_signoff.rst).
+
+The sign-off figures in the table come from `bank_route_15` (the flow as it
+stood before commit `587dd47`) and `slice_route_19` (flow of `d2d625c`), on
+the RTL of `fbd01f5`; the later figures name their runs, and each run record
+names its commit.
 
 Targets
 -------
@@ -78,12 +90,12 @@ Targets
 | slice outline aspect | about 1.2 | 1.20 (484.176 x 581.04 um, 281,326 um2), locked at RTL freeze | `slice_route_19` | met |
 | SLVT share | at most 28% of cells per level | bank 13.1%, top 12.9% | `make cell-mix`, routed databases | met |
 | hold buffers | under 10% of cell area | bank 5.03%, top 9.04% | `make cell-mix`, routed databases | met |
-| bank clock insertion and skew | 350 ps, 80 ps | registers 270.7 to 387.0 ps from the bank pin at SS, 116.3 ps of skew (98.5 ps at FF) | `make clock-report`, sign-off extraction of `bank_route_15` | open, third miss |
+| bank clock insertion and skew | 350 ps, 80 ps | registers 270.7 to 387.0 ps from the bank pin at SS, 116.3 ps of skew (98.5 ps at FF) on sign-off extraction; the new tree 242.3 to 312.0 ps, 69.7 ps over the flops (82.6 ps with the data macros) on placement parasitics | `make clock-report` on `bank_route_15`; `bank_route_17` tree step | open |
 | slice clock insertion and skew | 595 ps, 80 ps in a level, 100 ps across | top flops 553.0 to 660.7 ps, tag macros 585.9 to 666.5 ps, bank registers up to 692.1 ps from the port at SS; 113.5 ps over the top's sinks; cross-boundary pairs down to -126.7 ps | `make clock-report`, `slice_route_19` | open |
 | bank global route | no overflow | 0 | `bank_route_15`, `bank_route_16` | met |
 | bank detailed route, DRC and LVS | no violation | 0 after eight passes; drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) | sign-off, `bank_route_15` | met |
 | bank routed timing | no negative slack | setup -94.8 ps (TNS -19.8 ns), hold -5.6 ps at FF, -19.3 ps at the ports in shift mode | sign-off, `bank_route_15` | open |
-| bank timing on global-route wires | no negative slack | setup -32.6 ps (TNS -0.5 ns), hold +1.8 ps with the new grid and tree | `bank_route_16` | open, not yet routed |
+| bank timing on global-route wires | no negative slack | setup -25.4 ps (TNS -0.14 ns), hold +1.6 ps at FF, with the tree around the gates | `bank_route_17` | open, detailed route running |
 | slice global route | no overflow | 0 | `slice_route_19`, `slice_route_23` | met |
 | slice detailed route, DRC and LVS | no violation | 0 after six passes; drc and lvs pass | sign-off, `slice_route_19` | met |
 | slice routed timing | no negative slack | setup -197.8 ps (TNS -12.45 ns), hold -4.7 ps at FF; 2,311 slew pins | sign-off, `slice_route_19` | open |
@@ -127,10 +139,12 @@ Open, with what limits each:
   and a pair at each row end (0.32% and 0.35% on run 15's placement); it is
   routed globally and waits for its detailed route.
 - Bank clock tree. Registers at 270.7 to 387.0 ps from the bank pin at SS
-  (sign-off extraction) against 350 ps, 116.3 ps of skew against 80 ps
-  (third miss); clock slew 108.8 ps at TT; port skew 53.9 ps against
-  47.15 ps. Run 16's tree has smaller leaves and balanced port registers;
-  on placement parasitics its registers reach 270.6 to 409.5 ps.
+  on `bank_route_15`'s sign-off extraction against 350 ps, 116.3 ps of skew
+  against 80 ps; clock slew 108.8 ps at TT; port skew 53.9 ps against
+  47.15 ps. Runs 5 to 16 built one structure; the tree around the gates of
+  `bank_route_17` reaches 242.3 to 312.0 ps (69.7 ps over the flops) on
+  placement parasitics with every port register within 25 ps of the mean,
+  and waits for its sign-off extraction.
 - Slice timing and slew. Sign-off reads -197.8 ps of setup on paths between
   the bands through two span segments, and 2,311 pins over the slew limit,
   2,024 of them band repeaters that a bank output drives over the near bank
@@ -144,11 +158,14 @@ Open, with what limits each:
   north band, fed through M7 straps 10.8 um apart and two thin M5 straps a
   macro; a denser grid there needs a slice run from the floorplan. The flat
   sum is 4.68% and 5.13% against 3%.
-- Clocks across the hierarchy. The top's flops are clocked 553.0 to
-  660.7 ps after the port at SS and the banks' registers up to 692.1 ps,
-  against 595 ps; the top's sinks spread by 113.5 ps; cross-boundary pairs
-  reach -126.7 ps of skew against 100 ps, and flat hold misses by 17.5 ps at
-  FF on the fill path into the banks.
+- Clocks across the hierarchy. In `slice_route_19` the top's flops were
+  clocked 553.0 to 660.7 ps after the port at SS and the banks' registers
+  up to 692.1 ps, against 595 ps, with cross-boundary pairs at -126.7 ps
+  against 100 ps and flat hold 17.5 ps short at FF. The designed trunk of
+  `slice_route_24` puts the top's flops at 460.6 to 555.7 ps on global
+  routes (estimate), with the south band 40 ps after the north band and the
+  trunk off its planned layers; the boundary registers' windows of the plan
+  are not yet in the flow.
 - Slice clocks: port skew 52.5 ps against 47.15 ps, clock slew 76.3 ps at
   TT on two pins.
 - Size. The bank has 2.6 times and the top 2.9 times its planned cells at
