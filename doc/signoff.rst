@@ -236,6 +236,86 @@ but make still ends with an error and names each target that failed.
 ``SIGNOFF_JOBS`` (8) sets the cores of each ``signoff run``. The target is not
 part of CI.
 
+The bank's detailed route takes about 32 GB at its six threads and the slice's
+about 12.6 GB, on a machine of 47 GB. ``signoff-flow`` routes the bank to its
+end in one make (``final-bank views-bank``) and starts the slice's flow only
+after it, so the two routes never run together, and the checks come after the
+flow. No other large job should share the machine with the bank's route.
+
+Resuming a build
+----------------
+
+The whole target takes about 14 hours, more than a working session, so each
+session picks up the build folder where the last one left it. ORFS judges a
+stage stale by file dates, and a fresh checkout is newer than every kept
+output, so on dates alone each session would start again from synthesis. We
+therefore stamp every stage with the content of what it reads
+(``scripts/stages.py``), and the dates only carry out what the stamps decide.
+
+A stamp is written to ``build/LEVEL/stamps/STAGE.json`` when the stage has been
+built, and holds a hash of each of its inputs:
+
+- the settings of the level's ``config.mk``, as ORFS evaluates them, that this
+  stage is the first to see. ORFS erases a variable outside the stages that its
+  ``variables.yaml`` lists for it, so a setting of the tree stage, for example,
+  cannot act on placement. A setting without such a list counts from
+  synthesis, and one of our own (``L2C_*``) from the first stage whose scripts
+  name it;
+- every file of the repository or the build folder that those settings name,
+  and every script that these source: the RTL, the SDC, the hook scripts and,
+  for the slice, the bank's views and GDS;
+- the database and SDC that the stage reads from the stage before it;
+- the stage's thread count and the versions of OpenROAD and Yosys.
+
+The bank's placed, tree and routed views and its ECO stage are stamped the same
+way, over the database they read and the scripts they run. Reports and pictures
+are not: they follow their database by date as before, so a report whose script
+changed must be deleted to be made again.
+
+Each ORFS call in ``mk/flow.mk`` goes through ``stages.py run``. It first moves
+every date in the level's build folder up to the present, in the order the
+files had, so that make and ORFS see the build as newer than the checkout and
+still see which output came from which. It then compares each stamp with the
+inputs as they are now. The first stage whose stamp fails loses it, and so does
+every stage after it, and their outputs are dated 1970 so that ORFS builds them
+again. When every stage up to the one asked for holds, ORFS is not called at
+all. After the call, each stage that ORFS built gets its stamp, unless a file
+of the repository that it reads changed during the run.
+
+Thread counts are pinned, because a stage's results change with them, and a
+stage built at another count fails its stamp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages
+     - Variable
+     - Threads
+   * - every stage but detailed routing, and the views and ECO
+     - ``FLOW_THREADS``
+     - 8
+   * - the bank's detailed route
+     - ``BANK_ROUTE_THREADS``
+     - 6
+   * - the slice's detailed route
+     - ``SLICE_ROUTE_THREADS``
+     - 6
+
+``make stamps-plan`` prints the verdict of every stage of both levels and
+changes nothing. After an edit of the slice's clock tree script, for example,
+it reads::
+
+    stages l2c_slice: current synth floorplan place
+    stages l2c_slice cts: redo, changed file flow/l2c_slice/clock.tcl
+    stages l2c_slice grt: redo, after cts
+
+An output without a stamp is never trusted, so the first run with stamps on a
+build folder made before them rebuilds it from synthesis. For a build made
+earlier in the same session from the same commit, ``make stamps-adopt``
+records stamps by hand for each stage whose outputs are complete, in the order
+ORFS writes them, and newer than every repository file the stage reads. It
+replaces no existing stamp and is never run by a target of its own accord.
+
 Status
 ------
 

@@ -10,12 +10,16 @@ SLICE := $(FLOW_BUILD)/l2c_slice
 # DFFHQx4 has no scan twin. The platform sets this list with '=', so it must come from the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Detailed routing of the bank took 31.7 GB at 8 threads with 38,673 violations after its first pass
-# (bank_route_10), so it runs with fewer threads than the other steps.
+# Thread counts are pinned per stage, since a stage's results differ with its count. Detailed
+# routing of the bank took 31.7 GB at 8 threads with 38,673 violations after its first pass
+# (bank_route_10), so it runs with fewer threads than the other steps; the slice routed at 6 in
+# runs 19 and 22 (12.6 GB).
 BANK_ROUTE_THREADS ?= 6
+SLICE_ROUTE_THREADS ?= 6
+route_threads_l2c_bank = $(BANK_ROUTE_THREADS)
+route_threads_l2c_slice = $(SLICE_ROUTE_THREADS)
 
-# One ORFS call per level. ORFS decides what is stale; the outputs below are then
-# made by file rules, so that an unchanged database rebuilds nothing downstream.
+# ORFS calls of a level
 orfs = $(call orfs_threads,$(1),$(FLOW_THREADS))
 orfs_threads = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
@@ -24,7 +28,19 @@ orfs_threads = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	L2C_RTL="$(RTL_FILES)" \
 	L2C_BUILD=$(FLOW_BUILD) \
 	NUM_CORES=$(2) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	$(if $(BANK_VIEWS),BANK_VIEWS=$(BANK_VIEWS))
+
+# ORFS judges a stage by file dates, and a new checkout is newer than any kept build. So each
+# stage is stamped with the content of its inputs (scripts/stages.py): a stage whose stamp holds
+# is left to ORFS as up to date, and the first one whose stamp fails is built again with every
+# stage after it. The outputs below are then made by file rules, so that an unchanged database
+# rebuilds nothing downstream. $(1) is the level, $(2) the last stage wanted, $(3) the ORFS target.
+stages = python3 $(CURDIR)/scripts/stages.py $(2) $(1) $(3) --threads $(FLOW_THREADS) \
+	--route-threads $(route_threads_$(1)) --
+stage_threads = $(if $(filter route,$(2)),$(route_threads_$(1)),$(FLOW_THREADS))
+orfs_stage = $(call stages,$(1),run,$(2)) $(call orfs_threads,$(1),$(call stage_threads,$(1),$(2))) $(3)
+stamp = $(call stages,$(1),record,$(2)) $(call orfs,$(1))
 outputs = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BUILD=$(FLOW_BUILD) \
 	FLOW_THREADS=$(FLOW_THREADS) RTL_FILES="$(RTL_FILES)"
 results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
@@ -35,25 +51,25 @@ logs = $(FLOW_BUILD)/$(1)/orfs/logs/asap7/$(1)/base
 
 # l2c_bank
 synth-bank:
-	$(call orfs,l2c_bank) synth
+	$(call orfs_stage,l2c_bank,synth,synth)
 	$(outputs) $(BANK)/synth.v $(BANK)/cells_per_unit.txt
 
 place-bank: synth-bank
-	$(call orfs,l2c_bank) place
+	$(call orfs_stage,l2c_bank,place,place)
 	$(outputs) $(BANK)/utilization.txt $(BANK)/place_report.txt $(BANK)/paths.txt $(BANK)/place.png
 
 cts-bank: place-bank
-	$(call orfs,l2c_bank) cts
+	$(call orfs_stage,l2c_bank,cts,cts)
 	$(outputs) $(BANK)/clock_tree.txt $(BANK)/cts_report.txt
 
 route-bank: cts-bank
-	$(call orfs,l2c_bank) grt
+	$(call orfs_stage,l2c_bank,grt,grt)
 	$(outputs) $(BANK)/grt_report.txt
-	$(call orfs_threads,l2c_bank,$(BANK_ROUTE_THREADS)) route
+	$(call orfs_stage,l2c_bank,route,route)
 
 # The GDS is merged in the finish step, which is why the fakeram needs GDS_ALLOW_EMPTY.
 final-bank: route-bank
-	$(call orfs,l2c_bank) finish
+	$(call orfs_stage,l2c_bank,final,finish)
 	$(outputs) $(BANK)/final.odb $(BANK)/final.gds $(BANK)/final_report.txt $(BANK)/scan_chains.txt $(BANK)/route.png
 
 # Views of the routed bank, in a folder of their own
@@ -106,6 +122,7 @@ $(bank_eco_results)/6_final.odb: $(call results,l2c_bank)/6_final.odb $(CURDIR)/
 	cp $(call results,l2c_bank)/6_final.sdc $(@D)/5_route.sdc
 	$(call orfs,l2c_bank) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/l2c_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call orfs,l2c_bank) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(call stamp,l2c_bank,eco)
 
 $(bank_eco_results)/6_final.gds: $(bank_eco_results)/6_final.odb
 
@@ -133,15 +150,18 @@ bank_views = for corner in slow fast typical; do \
 
 $(BANK)/l2c_bank.lef: $(BANK)/place.odb
 	$(call bank_views,$<,placed)
+	$(call stamp,l2c_bank,placed_views)
 
 # Views of the bank's tree, on which the slice's tree can be built before the bank routes
 $(BANK)/cts_views/l2c_bank.lef: $(call results,l2c_bank)/4_cts.odb
 	mkdir -p $(@D)
 	$(call bank_views,$<,tree)
+	$(call stamp,l2c_bank,tree_views)
 
 $(BANK)/views/l2c_bank.lef: $(BANK)/final.odb
 	mkdir -p $(@D)
 	$(call bank_views,$<,routed)
+	$(call stamp,l2c_bank,routed_views)
 
 # The fast view must carry the fast corner's clock-to-output.
 $(BANK)/views/views.txt: $(BANK)/views/l2c_bank.lef
@@ -152,22 +172,23 @@ $(BANK)/views/views.txt: $(BANK)/views/l2c_bank.lef
 
 # l2c_slice, on the bank's abstract
 synth-slice: abstract-bank
-	$(call orfs,l2c_slice) synth
+	$(call orfs_stage,l2c_slice,synth,synth)
 	$(outputs) $(SLICE)/synth.v $(SLICE)/cells_per_unit.txt
 
 place-slice: synth-slice
-	$(call orfs,l2c_slice) place
+	$(call orfs_stage,l2c_slice,place,place)
 	$(outputs) $(SLICE)/place_report.txt $(SLICE)/paths.txt $(SLICE)/place.png $(SLICE)/channels.txt
 
 cts-slice: place-slice
-	$(call orfs,l2c_slice) cts
+	$(call orfs_stage,l2c_slice,cts,cts)
 	$(outputs) $(SLICE)/clock_slow.txt $(SLICE)/clock_fast.txt
 
 route-slice: cts-slice
-	$(call orfs,l2c_slice) route
+	$(call orfs_stage,l2c_slice,grt,grt)
+	$(call orfs_stage,l2c_slice,route,route)
 
 final-slice: route-slice
-	$(call orfs,l2c_slice) finish
+	$(call orfs_stage,l2c_slice,final,finish)
 	$(outputs) $(SLICE)/final.odb $(SLICE)/final.gds $(SLICE)/scan_chains.txt $(SLICE)/route.png
 
 # clock arrivals at the top's flops, tag macros and bank pins, one corner a session
@@ -229,7 +250,7 @@ BANK_LEFS = $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap
 BANK_PLAN = --halo 2 --config flow/l2c_bank/config.mk --limits signoff/l2c_bank.limits.toml --lef $(BANK_LEFS)
 ci-flow: FLOW_THREADS := 8
 ci-flow: synth-bank
-	$(call orfs,l2c_bank) place
+	$(call orfs_stage,l2c_bank,place,place)
 	$(outputs) $(BANK)/place.odb $(BANK)/utilization.txt
 	$(call orfs,l2c_bank) run RUN_SCRIPT=$(CURDIR)/flow/lib/ci_check.tcl RUN_LOG_NAME_STEM=ci_check \
 	  L2C_PLACED_DEF=$(BANK)/place.def
@@ -238,3 +259,14 @@ ci-flow: synth-bank
 	sed -E '0,/(fakeram_256x128 \+ FIXED \([^)]*\)) FN ;/s//\1 N ;/' $(BANK)/place.def > $(BANK)/place_flipped.def
 	! python3 scripts/check_floorplan.py l2c_bank $(BANK)/place_flipped.def $(BANK_PLAN)
 	$(call orfs,l2c_bank) elapsed
+
+# What the stamps make of each stage, and (by hand, once) stamps for a build folder made before
+# them from the sources as they are now
+.PHONY: stamps-plan stamps-adopt
+stamps-plan:
+	@$(call stages,l2c_bank,plan) $(call orfs,l2c_bank)
+	@$(call stages,l2c_slice,plan) $(call orfs,l2c_slice)
+
+stamps-adopt:
+	@$(call stages,l2c_bank,adopt) $(call orfs,l2c_bank)
+	@$(call stages,l2c_slice,adopt) $(call orfs,l2c_slice)

@@ -191,6 +191,8 @@ both levels.
 | `make flat-sta clock-report cell-mix ir-sum` | the project's own checks on the sign-off runs' outputs |
 | `make scan-sim-bank scan-sim-slice` | scan shift simulation through every chain of each level's sign-off netlist |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels and every check of the project's own (outside CI; doc/signoff.rst) |
+| `make stamps-plan` | which stages of either level a kept build folder can reuse and which must be built again (doc/signoff.rst) |
+| `make stamps-adopt` | by hand: stamps for a build made earlier in the same session from the same commit |
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), Verilator 5, Icarus Verilog, Yosys with read_slang, OpenROAD
