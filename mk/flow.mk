@@ -56,7 +56,8 @@ synth-bank:
 
 place-bank: synth-bank
 	$(call orfs_stage,l2c_bank,place,place)
-	$(outputs) $(BANK)/utilization.txt $(BANK)/place_report.txt $(BANK)/paths.txt $(BANK)/place.png
+	$(outputs) $(BANK)/utilization.txt $(BANK)/place_check.txt $(BANK)/place_report.txt $(BANK)/paths.txt \
+	  $(BANK)/place.png
 
 cts-bank: place-bank
 	$(call orfs_stage,l2c_bank,cts,cts)
@@ -91,6 +92,15 @@ $(BANK)/floorplan.def: $(call results,l2c_bank)/2_floorplan.odb
 
 $(BANK)/utilization.txt: $(BANK)/floorplan.def
 	python3 scripts/check_utilization.py l2c_bank $< --limit 53 --lef $(BANK_LEFS) > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+# CI's checks on the bank placed in detail, with the cells' legality and the macros' keep-outs
+$(BANK)/place_check.txt: $(BANK)/place.odb
+	$(call orfs,l2c_bank) run RUN_SCRIPT=$(CURDIR)/flow/lib/ci_check.tcl RUN_LOG_NAME_STEM=place_check \
+	  L2C_CHECK_DB=$< L2C_CHECK_STAGE=detail L2C_PLACED_DEF=$(BANK)/place.def
+	! grep -E "WARNING STA-[0-9]+.*(not found|matches nothing)" $(call logs,l2c_bank)/place_check.log
+	python3 scripts/check_floorplan.py l2c_bank $(BANK)/place.def $(BANK_PLAN) > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
 
@@ -170,8 +180,8 @@ $(BANK)/views/views.txt: $(BANK)/views/l2c_bank.lef
 	mv $@.tmp $@
 	cat $@
 
-# l2c_slice, on the bank's abstract
-synth-slice: abstract-bank
+# l2c_slice, on the placed bank's views, or on those that BANK_VIEWS names
+synth-slice: $(if $(BANK_VIEWS),,abstract-bank)
 	$(call orfs_stage,l2c_slice,synth,synth)
 	$(outputs) $(SLICE)/synth.v $(SLICE)/cells_per_unit.txt
 
@@ -242,23 +252,31 @@ $(FLOW_BUILD)/$(1)/place.png: $(FLOW_BUILD)/$(1)/place.odb
 endef
 $(foreach level,l2c_bank l2c_slice,$(eval $(call level_outputs,$(level))))
 
-# CI: the bank from RTL through placement at a fixed thread count, then the checks, without
-# the timing reports and pictures. The floorplan check must also fail on a copy of the DEF
-# with one data macro turned round.
+# CI: the bank from RTL through global placement, where its scan chains are stitched, at a fixed
+# thread count, then the checks on that database, without the timing reports and pictures. The
+# floorplan check must also fail on a copy of the DEF with one data macro turned round. Legality
+# and the macros' keep-outs wait for detailed placement (place_check.txt). The slice's synthesis
+# in CI reads the views of this placement (BANK_VIEWS=$(BANK)/global_views).
 BANK_LEFS = $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(PLATFORM_LEF)/fakeram_256x128.lef
 BANK_PLAN = --halo 2 --config flow/l2c_bank/config.mk --limits signoff/l2c_bank.limits.toml --lef $(BANK_LEFS)
+bank_global_place = $(call results,l2c_bank)/3_3_place_gp.odb
 ci-flow: FLOW_THREADS := 8
 ci-flow: synth-bank
-	$(call orfs_stage,l2c_bank,place,place)
-	$(outputs) $(BANK)/place.odb $(BANK)/utilization.txt
+	$(call orfs_stage,l2c_bank,place,3_3_place_gp)
+	$(outputs) $(BANK)/utilization.txt
 	$(call orfs,l2c_bank) run RUN_SCRIPT=$(CURDIR)/flow/lib/ci_check.tcl RUN_LOG_NAME_STEM=ci_check \
-	  L2C_PLACED_DEF=$(BANK)/place.def
+	  L2C_CHECK_DB=$(bank_global_place) L2C_CHECK_STAGE=global L2C_PLACED_DEF=$(BANK)/global_place.def
 	! grep -E "WARNING STA-[0-9]+.*(not found|matches nothing)" $(call logs,l2c_bank)/ci_check.log
-	python3 scripts/check_floorplan.py l2c_bank $(BANK)/place.def $(BANK_PLAN)
-	sed -E '0,/(fakeram_256x128 \+ FIXED \([^)]*\)) FN ;/s//\1 N ;/' $(BANK)/place.def > $(BANK)/place_flipped.def
-	! python3 scripts/check_floorplan.py l2c_bank $(BANK)/place_flipped.def $(BANK_PLAN)
+	python3 scripts/check_floorplan.py l2c_bank $(BANK)/global_place.def $(BANK_PLAN) --global-placement
+	sed -E '0,/(fakeram_256x128 \+ FIXED \([^)]*\)) FN ;/s//\1 N ;/' $(BANK)/global_place.def > $(BANK)/global_place_flipped.def
+	! python3 scripts/check_floorplan.py l2c_bank $(BANK)/global_place_flipped.def $(BANK_PLAN) --global-placement
+	$(outputs) $(BANK)/global_views/l2c_bank.lef
 	$(call orfs,l2c_bank) elapsed
+
+$(BANK)/global_views/l2c_bank.lef: $(bank_global_place)
+	mkdir -p $(@D)
+	$(call bank_views,$<,placed)
 
 # What the stamps make of each stage, and (by hand, once) stamps for a build folder made before
 # them from the sources as they are now

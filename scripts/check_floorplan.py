@@ -70,7 +70,7 @@ def read_def(path):
     return design
 
 
-def check(design_name, def_path, lef_paths, config_path, limits_path, halo):
+def check(design_name, def_path, lef_paths, config_path, limits_path, halo, global_placement=False):
     plan = PLANS[design_name]
     faults = []
     limits = tomllib.loads(Path(limits_path).read_text())
@@ -122,8 +122,11 @@ def check(design_name, def_path, lef_paths, config_path, limits_path, halo):
     if not low <= utilization <= high:
         faults.append(f"utilization: {utilization:.1%} is outside {low:.0%} to {high:.0%}")
 
-    # keep-outs: no standard cell within the halo of a macro
+    # keep-outs: no standard cell within the halo of a macro, once cells are placed in detail
     boxes = [(m[2] - halo, m[3] - halo, m[2] + m[4] + halo, m[3] + m[5] + halo, m[0]) for m in macros]
+    if global_placement:
+        print("keep-outs not judged on a global placement")
+        boxes = []
     for name, (master, status, x, y, orient) in design["components"].items():
         if master not in sizes or sizes[master][0] > 5:
             continue
@@ -246,8 +249,10 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--halo", type=float, default=1.0)
+    parser.add_argument("--global-placement", action="store_true", help="cells not yet placed in detail")
     arguments = parser.parse_args()
-    faults = check(arguments.design, arguments.def_file, arguments.lef, arguments.config, arguments.limits, arguments.halo)
+    faults = check(arguments.design, arguments.def_file, arguments.lef, arguments.config, arguments.limits, arguments.halo,
+                   arguments.global_placement)
     for fault in faults[:40]:
         print(f"FAIL {fault}")
     if len(faults) > 40:

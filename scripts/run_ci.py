@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Run the checks of every landing and print one line per step."""
 
+import os
 import subprocess
 import sys
 import threading
@@ -8,23 +9,26 @@ import time
 
 # Steps in one lane run in order; the two lanes run side by side, since the
 # bank's placement holds eight threads for most of the run and the benches one or two.
+# FLOW_BUILD moves the flow's build folder, as it does for make.
+BUILD = os.path.abspath(os.environ.get("FLOW_BUILD", "build"))
 LANES = {
     "function": [
         ("model", ["make", "--no-print-directory", "model-test"]),
         ("cases", ["make", "--no-print-directory", "cases"]),
         ("xcheck", ["make", "--no-print-directory", "xcheck"]),
         ("bank-bench", ["signoff", "run", "signoff/l2c_bank.toml", "--only", "lock,design,bench,mutants,coverage",
-                        "--out", "build/ci/bank"]),
+                        "--out", f"{BUILD}/ci/bank"]),
         ("slice-bench", ["signoff", "run", "signoff/l2c_slice.toml", "--only", "lock,design,bench,mutants,coverage",
-                         "--out", "build/ci/slice"]),
+                         "--out", f"{BUILD}/ci/slice"]),
     ],
     "flow": [
         ("bank-flow", ["make", "--no-print-directory", "ci-flow"]),
-        ("bank-early", ["signoff", "run", "signoff/l2c_bank.toml", "--early", "build/l2c_bank/place.odb",
-                        "--out", "build/ci/bank_early"]),
-        ("slice-synth", ["make", "--no-print-directory", "synth-slice"]),
-        ("slice-early", ["signoff", "run", "signoff/l2c_slice.toml", "--early", "build/l2c_slice/synth.v",
-                         "--out", "build/ci/slice_early"]),
+        ("bank-early", ["signoff", "run", "signoff/l2c_bank.toml", "--early",
+                        f"{BUILD}/l2c_bank/orfs/results/asap7/l2c_bank/base/3_3_place_gp.odb",
+                        "--out", f"{BUILD}/ci/bank_early"]),
+        ("slice-synth", ["make", "--no-print-directory", "synth-slice", f"BANK_VIEWS={BUILD}/l2c_bank/global_views"]),
+        ("slice-early", ["signoff", "run", "signoff/l2c_slice.toml", "--early", f"{BUILD}/l2c_slice/synth.v",
+                         "--out", f"{BUILD}/ci/slice_early"]),
     ],
 }
 

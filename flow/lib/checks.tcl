@@ -59,8 +59,9 @@ proc check_macros {} {
   return $faults
 }
 
-# Every supply pin is on its net, and each supply net is one connected grid
-proc check_supplies {} {
+# Every supply pin is on its net, and each supply net is one connected grid. Options go to
+# check_power_grid (-floorplanning leaves out cells that are not yet placed in detail).
+proc check_supplies {args} {
   set block [ord::get_db_block]
   set faults 0
   foreach inst [$block getInsts] {
@@ -78,7 +79,7 @@ proc check_supplies {} {
   }
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
-      if {[catch {check_power_grid -net [$net getName]} message]} {
+      if {[catch {check_power_grid -net [$net getName] {*}$args} message]} {
         puts "supplies: [$net getName]: $message"
         incr faults
       }

@@ -173,8 +173,8 @@ The test command is `make test` (`.ci/run` installs what it needs and calls
 it). It runs two lanes side by side: the model's tests, the generated
 cases, the four-state reset check and `signoff run --only
 lock,design,bench,mutants,coverage` at both levels; and the bank's flow
-through placement with its floorplan checks, then `signoff run --early` at
-both levels.
+through global placement with its floorplan checks, then `signoff run
+--early` at both levels.
 
 | Command | What it does |
 | --- | --- |
