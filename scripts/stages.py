@@ -277,10 +277,12 @@ class Level:
         return verdicts
 
     def report(self, verdicts):
-        current = [name for name, reason in verdicts.items() if reason == "current"]
-        print(f"stages {self.level}: current {' '.join(current) or 'none'}", flush=True)
+        for kind in ("current", "not built"):
+            names = [name for name, reason in verdicts.items() if reason == kind]
+            if names:
+                print(f"stages {self.level}: {kind} {' '.join(names)}", flush=True)
         for name, reason in verdicts.items():
-            if reason != "current":
+            if reason not in ("current", "not built"):
                 print(f"stages {self.level} {name}: {reason}", flush=True)
 
     # Dates in the level folder move up to the present in the order they had, so that the
