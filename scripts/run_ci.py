@@ -11,6 +11,9 @@ import time
 # bank's placement holds eight threads for most of the run and the benches one or two.
 # FLOW_BUILD moves the flow's build folder, as it does for make.
 BUILD = os.path.abspath(os.environ.get("FLOW_BUILD", "build"))
+
+# The slice in CI is synthesized and judged on the views of the bank's global placement.
+BANK_VIEWS = f"{BUILD}/l2c_bank/global_views"
 LANES = {
     "function": [
         ("model", ["make", "--no-print-directory", "model-test"]),
@@ -26,9 +29,9 @@ LANES = {
         ("bank-early", ["signoff", "run", "signoff/l2c_bank.toml", "--early",
                         f"{BUILD}/l2c_bank/orfs/results/asap7/l2c_bank/base/3_3_place_gp.odb",
                         "--out", f"{BUILD}/ci/bank_early"]),
-        ("slice-synth", ["make", "--no-print-directory", "synth-slice", f"BANK_VIEWS={BUILD}/l2c_bank/global_views"]),
+        ("slice-synth", ["make", "--no-print-directory", "synth-slice", f"BANK_VIEWS={BANK_VIEWS}"]),
         ("slice-early", ["signoff", "run", "signoff/l2c_slice.toml", "--early", f"{BUILD}/l2c_slice/synth.v",
-                         "--out", f"{BUILD}/ci/slice_early"]),
+                         "-D", f"bank_views={BANK_VIEWS}", "--out", f"{BUILD}/ci/slice_early"]),
     ],
 }
 
