@@ -302,12 +302,13 @@ stage built at another count fails its stamp.
      - 6
 
 ``make stamps-plan`` prints the verdict of every stage of both levels and
-changes nothing. After an edit of the slice's clock tree script, for example,
-it reads::
+changes nothing. It must be given the ``BANK_VIEWS`` that the slice was built
+on. After an edit of the slice's clock tree script on a slice built through
+its tree stage, for example, it reads::
 
     stages l2c_slice: current synth floorplan place
+    stages l2c_slice: not built grt route final
     stages l2c_slice cts: redo, changed file flow/l2c_slice/clock.tcl
-    stages l2c_slice grt: redo, after cts
 
 An output without a stamp is never trusted, so the first run with stamps on a
 build folder made before them rebuilds it from synthesis. For a build made
