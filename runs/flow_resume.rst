@@ -285,8 +285,8 @@ Not shown
   as a whole. The order of the routes in ``signoff-flow`` is unchanged.
 - CI's flow lane was timed at four threads, not at CI's eight, and not
   beside the function lane; the whole of ``.ci/run`` was not run.
-- The run went from a clone without ``shared/`` beside it, so the sign-off
-  lock check was not applicable.
+- The runs went from a clone with no sign-off lock beside it, so the lock
+  check was not applicable.
 - A stamp holds the versions of OpenROAD and Yosys, but not the ORFS scripts
   or the platform's files.
 - Reports and pictures are not stamped. A report whose script changes must be
