@@ -190,8 +190,8 @@ The test command is `make test` (`.ci/run` installs what it needs and calls
 it). It runs two lanes side by side: the model's tests, the generated
 cases, the four-state reset check and `signoff run --only
 lock,design,bench,mutants,coverage` at both levels; and the bank's flow
-through placement with its floorplan checks, then `signoff run --early` at
-both levels.
+through global placement with its floorplan checks, then `signoff run
+--early` at both levels.
 
 | Command | What it does |
 | --- | --- |
@@ -208,6 +208,8 @@ both levels.
 | `make flat-sta clock-report cell-mix ir-sum` | the project's own checks on the sign-off runs' outputs |
 | `make scan-sim-bank scan-sim-slice` | scan shift simulation through every chain of each level's sign-off netlist |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels and every check of the project's own (outside CI; doc/signoff.rst) |
+| `make stamps-plan` | which stages of either level a kept build folder can reuse and which must be built again (doc/signoff.rst) |
+| `make stamps-adopt` | by hand: stamps for a build made earlier in the same session from the same commit |
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), Verilator 5, Icarus Verilog, Yosys with read_slang, OpenROAD
