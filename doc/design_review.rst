@@ -403,6 +403,6 @@ specification*, and each finding is covered by a testbench run
 R19 to R22 are the counterexamples that the Murphi models found in the plan
 as first written. Their sizes, what they leave out and their runs are in
 *Protocol models*. Every testbench run named here passes on the RTL. The
-placement runs of the bank and the slice exist as trials (see the run
-records), global routing has not been run, the ``ir`` checks have not been
-run, and the clock report is not built yet.
+layout runs named as pending (R23 to R27, R29, R31) have not yet been
+measured on a routed slice with the designed trunk; R24's boundary windows
+are in the plan but not yet in the slice's flow (see the run records).
