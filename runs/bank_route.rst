@@ -1150,3 +1150,27 @@ The worst setup endpoints at global route are still the classes of run 16:
 ``u_decomp/ret_data[444]`` (-9.6 ps), then ``u_comp`` capture words and
 ``u_decomp/wb_data`` within 7 ps. With timing that close and no overflow,
 the detailed route was started at six threads.
+
+The detailed route of run 17 ran at six threads from the global-route
+database and ended without violations after eight passes, in 2 h 41 min at
+a peak of 33.5 GB, with no antenna violation. The routed wire is 1,049 mm
+with 1.04 million vias::
+
+    Violations after each pass: 35458, 7584, 6436, 236, 23, 6, 6, 0
+    Elapsed time: 2:41:27[h:]min:sec. ... Peak memory: 33477000KB.
+
+On the flow's extraction with both corners loaded (the stage report of the
+final database), setup reads -57.0 ps (TNS -8.05 ns) and hold -4.6 ps,
+against run 15's -94.8 ps (TNS -19.8 ns) and -8.1 ps. The worst setup
+endpoints are data macro write inputs (``u_array/g_column[1].u_high``
+``wd_in[59]``, -57.0 ps), the compressor's capture data
+(``u_comp/c0_data[182]``, -56.7 ps) and the decompressor's quarter deltas;
+the worst hold endpoint is the output ``scan_out[4]`` (-4.6 ps), against
+the new output minimum of -0.02 ns. The layout picture is
+``runs/l2c_bank_route.png``.
+
+The ECO stage then ran on this database with the memory free. Its repair
+reads -19.5 ps of setup and +10.0 ps of hold in its own session (493
+threshold swaps, 398 new, resized or moved cells, 826 nets to route
+again); its incremental detailed route was running when this record was
+written. The routed views and the sign-off run of run 17 have not run.

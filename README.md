@@ -9,7 +9,7 @@ ASAP7 at 943 ps, with 41 SRAM macros, and implemented with OpenROAD.
 
 ![l2c_bank after routing](runs/l2c_bank_route.png)
 
-The bank after detailed routing (run `bank_route_15`): four columns of two
+The bank after detailed routing (run `bank_route_17`): four columns of two
 data macros, one macro of each column at the north edge and one at the
 south, with the row without macros across the middle, where the nets
 between the logic strips cross.
@@ -54,7 +54,10 @@ Later runs, not signed off:
   flops are clocked 242.3 to 312.0 ps after the bank pin at SS on placement
   parasitics (skew 69.7 ps) against run 16's 270.6 to 409.5 ps, and global
   route ends without overflow at -25.4 ps of setup and +1.6 ps of hold at
-  FF. Its detailed route was running when these figures were written.
+  FF. It routes without violations in eight passes (2 h 41 min, 33.5 GB),
+  and reads -57.0 ps of setup and -4.6 ps of hold on the flow's
+  extraction, against run 15's -94.8 ps and -8.1 ps; its ECO stage was
+  running when these figures were written.
 - The slice has a designed trunk to the four bank pins and local trees
   for its bands (`slice_route_24`, global route only, on trial views of the
   bank's tree, so estimates): bank pins within 2.3 ps of each other,
@@ -95,7 +98,7 @@ Targets
 | bank global route | no overflow | 0 | `bank_route_15`, `bank_route_16` | met |
 | bank detailed route, DRC and LVS | no violation | 0 after eight passes; drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) | sign-off, `bank_route_15` | met |
 | bank routed timing | no negative slack | setup -94.8 ps (TNS -19.8 ns), hold -5.6 ps at FF, -19.3 ps at the ports in shift mode | sign-off, `bank_route_15` | open |
-| bank timing on global-route wires | no negative slack | setup -25.4 ps (TNS -0.14 ns), hold +1.6 ps at FF, with the tree around the gates | `bank_route_17` | open, detailed route running |
+| bank timing, tree around the gates | no negative slack | global routes: setup -25.4 ps, hold +1.6 ps at FF; routed, flow's extraction: setup -57.0 ps (TNS -8.05 ns), hold -4.6 ps | `bank_route_17` | open, ECO and sign-off not yet run |
 | slice global route | no overflow | 0 | `slice_route_19`, `slice_route_23` | met |
 | slice detailed route, DRC and LVS | no violation | 0 after six passes; drc and lvs pass | sign-off, `slice_route_19` | met |
 | slice routed timing | no negative slack | setup -197.8 ps (TNS -12.45 ns), hold -4.7 ps at FF; 2,311 slew pins | sign-off, `slice_route_19` | open |
@@ -124,16 +127,15 @@ at both; the SLVT and hold-buffer shares at both levels.
 
 Open, with what limits each:
 
-- Bank timing. Sign-off reads -94.8 ps of setup in the decompressor's
-  return and hold registers, and -19.3 ps of hold at the ports in shift
-  mode, whose port budget is 0 ps against 20 ps in functional mode. The
-  tree step now repairs hold against the shift budget as well; run 16
-  reads -32.6 ps of setup and +1.8 ps of hold on its global routes. The ECO
-  stage (`flow/l2c_bank/eco.tcl`, `BANK_ECO=1`, off by default) repaired run
-  15 to -38.1 ps and +4.2 ps, but its incremental detailed route stopped
-  with `DRT-1231` on the SE pin of a flop that the ECO left unchanged. Run
-  again with the memory free, its retry, which routes that flop's nets
-  again, got past the error; the route did not end within the session.
+- Bank timing. Sign-off of run 15 reads -94.8 ps of setup in the
+  decompressor's return and hold registers, and -19.3 ps of hold at the
+  ports in shift mode. Run 17 routes to -57.0 ps and -4.6 ps on the flow's
+  extraction (data macro write inputs, the compressor's capture data, the
+  decompressor's quarter deltas). The ECO stage (`flow/l2c_bank/eco.tcl`,
+  `BANK_ECO=1`, still off by default) repairs it to -19.5 ps and +10.0 ps in
+  its session; its incremental detailed route stopped on run 15 with
+  `DRT-1231` on the SE pin of an unchanged flop, and now lists the cells
+  beside such a pin so that the cause can be read off run 17's database.
 - Bank IR drop, 0.94% and 1.02% against 0.5%, at a clock buffer on a row
   end 4.9 um past its last M5 strap pair. Run 16 has M5 pairs every 2.7 um
   and a pair at each row end (0.32% and 0.35% on run 15's placement); it is
