@@ -28,6 +28,12 @@ proc ungated_tree_nets {} {
   return $found
 }
 
+# The four banks, also while global routing holds them under the copy of their view that it
+# routes over (route.tcl)
+proc slice_banks {} {
+  return [concat [macros_of l2c_bank] [macros_of l2c_bank_route]]
+}
+
 proc parked_clock_pins {master_name} {
   set property [odb::dbStringProperty_find [ord::get_db_block] l2c_macro_clock_pins]
   if {$property eq "NULL"} {
@@ -179,7 +185,7 @@ proc report_clock_groups {} {
       dict lappend groups "clock gates" [$inst getName]/CLK
     } elseif {$master eq "fakeregfile_128x64"} {
       dict lappend groups "tag macros" [$inst getName]/rclk [$inst getName]/wclk
-    } elseif {$master eq "l2c_bank"} {
+    } elseif {$master in {l2c_bank l2c_bank_route}} {
       dict lappend groups "bank clk pins" [$inst getName]/clk
     }
   }
@@ -259,9 +265,53 @@ proc trunk_buffer {name cell x y input_net ndr} {
   return $net
 }
 
+# Middle of the widest stretch from low to high, in um, that no supply strap of a layer covers
+# where it crosses the line at across: along x for a vertical layer, along y for a horizontal one.
+# A rank of 1 gives the next widest stretch, where there is one.
+proc open_line {layer_name low high across {rank 0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set vertical [expr {[[[ord::get_db_tech] findLayer $layer_name] getDirection] eq "VERTICAL"}]
+  set at [expr {round($across * $dbu)}]
+  set covered {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        if {$vertical && [$box yMin] <= $at && [$box yMax] >= $at} {
+          lappend covered [list [to_um [$box xMin]] [to_um [$box xMax]]]
+        } elseif {!$vertical && [$box xMin] <= $at && [$box xMax] >= $at} {
+          lappend covered [list [to_um [$box yMin]] [to_um [$box yMax]]]
+        }
+      }
+    }
+  }
+  set stretches {}
+  set from $low
+  foreach strap [concat [lsort -real -index 0 $covered] [list [list $high $high]]] {
+    lassign $strap strap_low strap_high
+    set to [expr {min($strap_low, $high)}]
+    if {$to > $from} {
+      lappend stretches [list [expr {$to - $from}] [expr {($from + $to) / 2.0}]]
+    }
+    set from [expr {max($from, $strap_high)}]
+  }
+  set stretches [lsort -real -decreasing -index 0 $stretches]
+  return [lindex $stretches [expr {min($rank, [llength $stretches] - 1)}] 1]
+}
+
 # The top's trunk (Clock plan): a port repeater, a trunk repeater and the split point down the
 # column channel, a north and a south tap with an arm to each bank pin, and an extension from the
 # south tap to the south band. Returns the local tree roots {north_west net north_east net south net}.
+# The vertical runs take the widest stretch of the channel that the M7 straps leave, since the
+# channel's own strap pair sits on its centre line, and the south arms the widest stretch of the
+# row channel between M6 straps (one pair ran along its middle, and the router dropped the rule on
+# an arm there to clear the congestion).
 proc build_clock_trunk {cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -273,39 +323,48 @@ proc build_clock_trunk {cell} {
   lassign [core_box] core_left core_bottom core_right core_top
   set column_x [expr {($column_left + $column_right) / 2}]
   set north_tap_y [expr {$north_head + 2.16}]
-  set south_tap_y [expr {($row_bottom + $row_top) / 2}]
+  set south_tap_y [open_line M6 $row_bottom $row_top $column_x]
   set split_y [expr {($north_tap_y + $south_tap_y) / 2}]
-  set port_box [[$block findBTerm clk] getBBox]
-  set port_x [to_um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
-  puts [format "clock trunk: column channel at x = %.3f um, split at y = %.3f um, taps at %.3f and %.3f um" \
-    $column_x $split_y $north_tap_y $south_tap_y]
+  set trunk_x [open_line M7 $column_left $column_right $split_y]
+  set upper_x [open_line M7 $column_left $column_right $split_y 1]
+  puts [format "clock trunk: column channel at x = %.3f um, trunk at x = %.3f um (%.3f um above the split), split at y = %.3f um, taps at %.3f and %.3f um" \
+    $column_x $trunk_x $upper_x $split_y $north_tap_y $south_tap_y]
 
+  # The trunk down to the split point runs beside the north branch, which goes back up from there.
+  # On one line the two rules did not fit the cells between the straps, and the router dropped the
+  # rule on the trunk (GRT-0273), so the trunk above the split takes the other side of the straps.
   set clock_net [[$block findBTerm clk] getNet]
-  set port_net [trunk_buffer clktrunk_port $cell $port_x [expr {$core_top - 3.0}] $clock_net $ndr]
-  set trunk_net [trunk_buffer clktrunk_upper $cell $column_x [expr {$north_head - 6.0}] $port_net $ndr]
-  set split_net [trunk_buffer clktrunk_split $cell $column_x $split_y $trunk_net $ndr]
+  set port_net [trunk_buffer clktrunk_port $cell $upper_x [expr {$core_top - 3.0}] $clock_net $ndr]
+  set trunk_net [trunk_buffer clktrunk_upper $cell $upper_x [expr {$north_head - 6.0}] $port_net $ndr]
+  set split_net [trunk_buffer clktrunk_split $cell $trunk_x $split_y $trunk_net $ndr]
 
-  # arms from each tap to the bank pins, which sit at the middle of each bank's north edge
+  # Arms from each tap to a repeater beside each bank pin, which sits at the middle of the bank's
+  # north edge. The global router takes a clock net that drives a register's clock pin, as the
+  # bank pin is, for a leaf of the tree and routes it on the signal layers (M2 and M4 in
+  # slice_route_24), so each arm ends on a repeater and only the stub to the pin is a leaf net.
   set roots [dict create]
-  foreach bank [macros_of l2c_bank] {
+  foreach bank [slice_banks] {
     set pin [$bank findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
+    set pin_x [to_um $pin_x]
     set north [expr {[to_um $pin_y] > $split_y}]
     set tap_y [expr {$north ? $north_tap_y : $south_tap_y}]
-    set side [expr {[to_um $pin_x] < $column_x ? "west" : "east"}]
+    set toward [expr {$pin_x < $column_x ? 1 : -1}]
+    set side [expr {$toward > 0 ? "west" : "east"}]
     set arm_net [trunk_buffer clktrunk_[$bank getName] $cell $column_x $tap_y $split_net $ndr]
+    set end_net [trunk_buffer clktrunk_pin_[$bank getName] $cell [expr {$pin_x + 2.5 * $toward}] $tap_y $arm_net ""]
     $pin disconnect
-    $pin connect $arm_net
+    $pin connect $end_net
     if {$north} {
-      set root [trunk_buffer clktap_north_$side $cell [to_um $pin_x] $north_tap_y $arm_net ""]
+      set root [trunk_buffer clktap_north_$side $cell $pin_x $north_tap_y $end_net ""]
       dict set roots north_$side $root
     }
   }
 
   # extension to the south band, whose tree hangs on the trunk's end without a tap buffer
-  set extension_net [trunk_buffer clktrunk_extension $cell $column_x $south_tap_y $split_net $ndr]
-  set middle_net [trunk_buffer clktrunk_lower $cell $column_x [expr {($south_tap_y + $core_bottom) / 2}] $extension_net $ndr]
-  set end_net [trunk_buffer clktrunk_end $cell $column_x [expr {$south_foot - 7.0}] $middle_net ""]
+  set extension_net [trunk_buffer clktrunk_extension $cell $trunk_x $south_tap_y $split_net $ndr]
+  set middle_net [trunk_buffer clktrunk_lower $cell $trunk_x [expr {($south_tap_y + $core_bottom) / 2}] $extension_net $ndr]
+  set end_net [trunk_buffer clktrunk_end $cell $trunk_x [expr {$south_foot - 7.0}] $middle_net ""]
   dict set roots south $end_net
   return $roots
 }
@@ -358,7 +417,7 @@ proc level_local_trees {cell step_ps insertion_ps} {
   sta::find_timing
   set block [ord::get_db_block]
   set pins {}
-  foreach bank [macros_of l2c_bank] {
+  foreach bank [slice_banks] {
     set arrival [late_arrival [$bank getName]/clk]
     if {$arrival ne ""} {
       lappend pins $arrival

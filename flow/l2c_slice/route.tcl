@@ -63,9 +63,9 @@ foreach bank [macros_of l2c_bank] {
 # 4,767 wires over 100 um ran on M3 (36 ohm/um) and 27 on M5 (19 ohm/um): in the side bands, in
 # the column channel, and in the strips along the banks' east and west edges that their views leave
 # free below M7 (x 0 to 0.853 um and 201.744 to 203.904 um of the bank). A span segment of 212 um
-# on M3 there took 326 ps at SS on the extraction and a crossing 8.4 kohm. The strips, widened by
-# a global-routing cell (0.57 um) to each side since the router derates only the cells that lie
-# wholly inside a region, are taken away on M1 to M5. The side bands and the column channel hold
+# on M3 there took 326 ps at SS on the extraction and a crossing 8.4 kohm. The strips, out to the
+# edges of the global-routing cells that they touch since the router derates only the cells that
+# lie wholly inside a region, are taken away on M1 to M5. The side bands and the column channel hold
 # only taps, decaps and the clock's chains over the height of the bank rows: there M3 is taken
 # away and M5 keeps half of its tracks. With the strips alone and M3 at 10% (slice_route_21), 48
 # such wires still ran on M3, all in cells that straddle a bank edge.
@@ -84,37 +84,108 @@ proc view_obstruction_x {master layer_name} {
   }
   return [list [tcl::mathfunc::min {*}$left] [tcl::mathfunc::max {*}$right]]
 }
+# Every region below is snapped to the router's cells, 0.57 um from the origin, and regions on a
+# layer never meet: where a channel meets the strips beside it, one region covers both. Where the
+# strips, then widened by a cell into the channels, met the channels' own M3 and M5 adjustments,
+# the capacity left in the shared cells went below zero and wrapped to 65,531 tracks (GRT-0114 over
+# 1,000 times in slice_route_24), and the clock trunk and 53 signal nets took M5 in the column
+# channel for it. Snapped regions that only touch still left the cell at the upper edge of the
+# lower one open, so each region reaches a cell further up, over the bank beyond.
+set ::cell_um 0.57
+proc cell_down {value} {
+  return [expr {floor($value / $::cell_um + 1e-6) * $::cell_um}]
+}
+proc cell_up {value} {
+  return [expr {ceil($value / $::cell_um - 1e-6) * $::cell_um}]
+}
+proc close_region {left bottom right top layers adjustment} {
+  foreach layer $layers {
+    set_global_routing_region_adjustment [list [cell_down $left] $bottom [expr {[cell_up $right] + $::cell_um}] $top] \
+      -layer $layer -adjustment $adjustment
+  }
+}
+
+# strips as {left right bottom top}, in um
 lassign [view_obstruction_x $route_view M3] obs_left obs_right
-set strips 0
+set strip_boxes {}
 foreach bank [macros_of l2c_bank_route] {
   set box [$bank getBBox]
   set x0 [$box xMin]
-  set boxes [list [list $x0 [expr {$x0 + $obs_left}]] [list [expr {$x0 + $obs_right}] [$box xMax]]]
-  set widen [expr {round(0.6 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  foreach strip $boxes {
+  foreach strip [list [list $x0 [expr {$x0 + $obs_left}]] [list [expr {$x0 + $obs_right}] [$box xMax]]] {
     lassign $strip left right
-    if {$right - $left < 10} {
-      continue
+    if {$right - $left >= 10} {
+      lappend strip_boxes [list [to_um $left] [to_um $right] [to_um [$box yMin]] [to_um [$box yMax]]]
     }
-    set left [expr {$left - $widen}]
-    set right [expr {$right + $widen}]
-    foreach layer {M1 M2 M3 M4 M5} {
-      set_global_routing_region_adjustment [list [to_um $left] [to_um [$box yMin]] [to_um $right] \
-        [to_um [$box yMax]]] -layer $layer -adjustment 1.0
-    }
-    incr strips
   }
 }
+
+# The trunk's vertical runs belong on M7 (Clock plan), but with clocks on M5 to M7 the router took
+# M5 for them, and with M5 closed only along the trunk's line it stepped a cell aside onto M5. M5
+# is therefore closed in the whole column channel (39 signal nets there took 2.6 mm of M5 in a
+# trial, against 0.2 mm of M7) and in a strip 6 um wide along the trunk in each band, which leaves
+# M7 the only vertical clock layer on its way. The arms, each ending on a repeater beside its bank
+# pin, then have M6 alone.
+proc centre_x {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "route: no $name on the block"
+  }
+  set box [$inst getBBox]
+  return [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set trunk_x [centre_x clktrunk_split]
+set upper_x [centre_x clktrunk_port]
+set end_x [centre_x clktrunk_end]
+lassign [core_box] core_left core_bottom core_right core_top
+lassign [dict get $vertical_channels column] column_left south_foot column_right north_head
+close_region [expr {$upper_x - 3.0}] [cell_up [expr {$north_head + $::cell_um}]] [expr {$upper_x + 3.0}] \
+  [cell_down $core_top] M5 1.0
+close_region [expr {$end_x - 3.0}] [cell_up $core_bottom] [expr {$end_x + 3.0}] \
+  [cell_down [expr {$south_foot - $::cell_um}]] M5 1.0
+
+# Each vertical channel with the strips beside it: M3 closed, M5 closed in the column channel and
+# halved in the side bands, where the strips keep M5 closed in regions of their own.
 set lanes 0
+set joined {}
 dict for {name area} $vertical_channels {
   if {$name eq "row"} {
     continue
   }
-  set_global_routing_region_adjustment $area -layer M3 -adjustment 1.0
-  set_global_routing_region_adjustment $area -layer M5 -adjustment 0.5
+  lassign $area left bottom right top
+  set outer_left $left
+  set outer_right $right
+  foreach strip $strip_boxes {
+    lassign $strip strip_left strip_right
+    if {abs($strip_right - $left) < 0.01} {
+      set outer_left $strip_left
+      lappend joined $strip
+    } elseif {abs($strip_left - $right) < 0.01} {
+      set outer_right $strip_right
+      lappend joined $strip
+    }
+  }
+  close_region $outer_left $bottom $outer_right $top M3 1.0
+  if {$name eq "column"} {
+    close_region $outer_left $bottom $outer_right $top M5 1.0
+  } else {
+    close_region [expr {$left + 2 * $::cell_um}] $bottom [expr {$right - 2 * $::cell_um}] $top M5 0.5
+  }
   incr lanes
 }
-puts "route: $strips bank edge strips closed below M6, M3 closed and M5 halved in $lanes vertical channels"
+set strips 0
+foreach strip $strip_boxes {
+  lassign $strip left right bottom top
+  set layers {M1 M2 M4}
+  if {!$lanes || [lsearch -exact $joined $strip] < 0} {
+    lappend layers M3 M5
+  } elseif {abs($left - $column_right) >= 0.01 && abs($right - $column_left) >= 0.01} {
+    lappend layers M5
+  }
+  close_region $left $bottom $right $top $layers 1.0
+  incr strips
+}
+puts [format "route: %d bank edge strips closed below M6, M3 closed and M5 halved in %d vertical channels, M5 closed along the clock trunk at x = %.3f um" \
+  $strips $lanes $trunk_x]
 
 # ORFS passes GLOBAL_ROUTE_ARGS to the first global route only. Every later call sets the router's
 # congestion switch again, so with -allow_congestion in those arguments the incremental routes after
