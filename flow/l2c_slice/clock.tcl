@@ -8,7 +8,7 @@ source $::env(L2C_ROOT)/flow/l2c_slice/channels.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_groups
-level_local_trees BUFx4f_ASAP7_75t_SL 12 $::env(L2C_BANK_INSERTION)
+level_local_trees BUFx4f_ASAP7_75t_SL 15 $::env(L2C_BANK_INSERTION) 0 4
 estimate_parasitics -placement
 hang_macro_clocks
 detailed_placement

@@ -411,34 +411,153 @@ proc fix_clock_trunk {} {
 }
 
 # Local trees level with the bank flops: the mean of the bank pins' arrival plus the bank's own
-# insertion from its view, or insertion_ps where the view has an ideal clock. A tree whose flops
-# come more than step_ps early gets delay buffers ahead of its root.
-proc level_local_trees {cell step_ps insertion_ps} {
-  sta::find_timing
+# insertion from its view, or insertion_ps where the view has an ideal clock, plus offset_ps. A
+# tree whose flops come more than half a step early gets delay buffers ahead of its root, and one
+# that comes as late loses them again, over a few rounds on the parasitics of the stage. A tree
+# still late without any delay of its own (the south band's, which spans the whole band) holds
+# the bank pins back instead, so that the trees stay level with each other and with the banks.
+# The pins take pin_cell, since a BUFx4f on a bank pin's 22 fF took 33 ps, two steps at once.
+# Bank pins that come more than half a pin step before the latest are held back first: the arms
+# are matched in wire, but on global routes the south pins of slice_route_24 came 25 ps early.
+proc level_local_trees {cell step_ps insertion_ps {offset_ps 0} {rounds 3} {pin_cell BUFx12f_ASAP7_75t_SL} {pin_step_ps 17}} {
   set block [ord::get_db_block]
-  set pins {}
-  foreach bank [slice_banks] {
-    set arrival [late_arrival [$bank getName]/clk]
-    if {$arrival ne ""} {
-      lappend pins $arrival
+  set roots {clktap_north_west clktap_north_east clktrunk_end}
+  for {set round 0} {$round < $rounds} {incr round} {
+    sta::find_timing
+    set pins {}
+    set arrivals [dict create]
+    foreach bank [slice_banks] {
+      set arrival [late_arrival [$bank getName]/clk]
+      if {$arrival ne ""} {
+        lappend pins $arrival
+        dict set arrivals $bank $arrival
+      }
     }
-  }
-  if {[catch {bank_insertion} insertion]} {
-    set insertion $insertion_ps
-  }
-  set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $insertion}]
-  puts [format "clock: bank pins %.1f to %.1f ps, bank insertion %.1f ps, target %.1f ps" \
-    [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $insertion $target]
-  foreach name {clktap_north_west clktap_north_east clktrunk_end} {
-    set root [$block findInst $name]
-    set mean [mean_flop_arrival_under [[$root findITerm Y] getNet]]
-    set count [expr {$mean eq "" ? 0 : int(floor(($target - $mean) / $step_ps))}]
-    puts [format "clock: %s flops at %s ps, %d delay buffers" $name $mean [expr {max(0, $count)}]]
+    if {[catch {bank_insertion} insertion]} {
+      set insertion $insertion_ps
+    }
+    set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $insertion + $offset_ps}]
+    puts [format "clock: bank pins %s ps, bank insertion %.1f ps, target %.1f ps" \
+      [join [lmap {bank arrival} $arrivals {format "%s %.1f" [$bank getName] $arrival}] ", "] $insertion $target]
+
+    # bank pins level with the latest of them
+    set latest [tcl::mathfunc::max {*}$pins]
+    set held 0
+    dict for {bank arrival} $arrivals {
+      set count [expr {round(($latest - $arrival) / $pin_step_ps)}]
+      if {$count > 0} {
+        delay_bank_pins $pin_cell $count [list $bank]
+        incr held
+      }
+    }
+    if {$held} {
+      puts "clock: $held bank pins held back to the latest"
+      estimate_parasitics_again
+      continue
+    }
+
+    set means [dict create]
+    set late 0.0
+    foreach name $roots {
+      set root [$block findInst $name]
+      set mean [mean_flop_arrival_under [[$root findITerm Y] getNet]]
+      dict set means $name $mean
+      set late [expr {max($late, $mean - [clock_delay_count $root] * $step_ps - $target)}]
+    }
+    set count [expr {round($late / $step_ps)}]
     if {$count > 0} {
-      insert_clock_delay $root $cell $count
+      puts [format "clock: trees %.1f ps late at best, %d delay buffers at each bank pin" $late $count]
+      delay_bank_pins $pin_cell $count
+      estimate_parasitics_again
+      continue
     }
+    set changed 0
+    foreach name $roots {
+      set root [$block findInst $name]
+      set mean [dict get $means $name]
+      set count [expr {round(($target - $mean) / $step_ps)}]
+      if {$count > 0} {
+        insert_clock_delay $root $cell $count
+      } elseif {$count < 0} {
+        set count [expr {-[remove_clock_delay $root [expr {-$count}]]}]
+      }
+      puts [format "clock: %s flops at %.1f ps, %+d delay buffers" $name $mean $count]
+      if {$count != 0} {
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+    estimate_parasitics_again
   }
   return $target
+}
+
+# Delay buffers in the chain ahead of a clock buffer
+proc clock_delay_count {buffer} {
+  set count 0
+  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match [$buffer getName]_delay* [[$driver getInst] getName]]} {
+    incr count
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $count
+}
+
+# Delay buffers between each of the banks (all of them by default) and its arm's end, placed beside
+# the pin
+proc delay_bank_pins {cell count {banks {}}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {![llength $banks]} {
+    set banks [slice_banks]
+  }
+  foreach bank $banks {
+    set pin [$bank findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      set serial 0
+      while {[$block findInst clkdelay_pin_[$bank getName]_$serial] ne "NULL"} {
+        incr serial
+      }
+      set name clkdelay_pin_[$bank getName]_$serial
+      set delay [odb::dbInst_create $block $master $name]
+      $delay setLocation [expr {$x - [$master getWidth] / 2}] $y
+      $delay setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$delay findITerm A] connect [$pin getNet]
+      [$delay findITerm Y] connect $net
+      $pin disconnect
+      $pin connect $net
+    }
+  }
+}
+
+# Up to count delay buffers taken out from ahead of a clock buffer. Returns how many.
+proc remove_clock_delay {buffer count} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {$removed < $count} {
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match [$buffer getName]_delay* [[$driver getInst] getName]]} {
+      break
+    }
+    set delay [$driver getInst]
+    set input [[$delay findITerm A] getNet]
+    set output [[$delay findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $delay} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  return $removed
 }
 
 # Delay buffers ahead of a clock buffer's input, placed beside it
@@ -463,5 +582,22 @@ proc insert_clock_delay {buffer cell count} {
     [$delay findITerm Y] connect $net
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
+  }
+}
+
+# Parasitics again from what the stage has. After global route the caller has started an
+# incremental route, which takes the changed nets here and starts again. Cells and nets made
+# directly in the database leave the estimator inconsistent for global routes, and the next repair
+# stops on EST-0104 even after a new route, so placement parasitics are estimated once in between,
+# which clears that.
+proc estimate_parasitics_again {} {
+  if {[grt::have_routes]} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
   }
 }

@@ -2,7 +2,22 @@
 # The stock repair at this stage took the worst endpoints from -164.9 to -115.0 ps in 950
 # iterations and 26 minutes and had not reached hold (slice_route_17), so each pass is bounded
 # here as in the bank, and what is left goes to the ECO stage.
+source $::env(L2C_ROOT)/flow/lib/floorplan.tcl
+source $::env(L2C_ROOT)/flow/l2c_slice/clock_tree.tcl
+
+# Local trees levelled again on the routes. Levelled on placement parasitics alone, the south band
+# came 40 ps after the north band on global routes (slice_route_24).
 estimate_parasitics -global_routing
+report_clock_groups
+global_route -start_incremental
+level_local_trees BUFx4f_ASAP7_75t_SL 15 $::env(L2C_BANK_INSERTION) 0 4
+detailed_placement
+global_route -end_incremental
+# placement parasitics first, against EST-0104 (estimate_parasitics_again)
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+report_clock_groups
+
 repair_design_helper
 global_route -start_incremental
 detailed_placement
@@ -25,3 +40,5 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+report_clock_groups
