@@ -2,16 +2,26 @@
 source $::env(L2C_ROOT)/flow/lib/floorplan.tcl
 source $::env(L2C_ROOT)/flow/lib/scan_stitch.tcl
 source $::env(L2C_ROOT)/flow/l2c_slice/clock_tree.tcl
+source $::env(L2C_ROOT)/flow/lib/port_clocks.tcl
 
 # Local trees levelled with the bank flops, then the tag macros' clock pins back on the tree
 source $::env(L2C_ROOT)/flow/l2c_slice/channels.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_groups
-level_local_trees BUFx4f_ASAP7_75t_SL 15 $::env(L2C_BANK_INSERTION) 0 4
+level_local_trees BUFx4f_ASAP7_75t_SL 15 $::env(L2C_BANK_INSERTION) $::env(L2C_TREE_OFFSET) 4
 estimate_parasitics -placement
 hang_macro_clocks
 detailed_placement
+
+# Boundary registers into their windows around the mean flop of their banks
+estimate_parasitics -placement
+set boundary [boundary_registers]
+report_boundary_windows $boundary $::env(L2C_BANK_INSERTION) 25
+balance_boundary_leaves $boundary BUFx4f_ASAP7_75t_SL $::env(L2C_BANK_INSERTION) 25
+detailed_placement
+estimate_parasitics -placement
+report_boundary_windows $boundary $::env(L2C_BANK_INSERTION) 25
 
 # Port budgets count from the tree's mean arrival, so the SDC is read again once the tree exists,
 # and setup and hold are repaired against it here instead of in the stock tree step.

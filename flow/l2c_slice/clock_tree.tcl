@@ -585,6 +585,282 @@ proc insert_clock_delay {buffer cell count} {
   }
 }
 
+# Top registers at the bank boundary, as a dict of instance name to {role banks}. A register whose
+# output reaches a bank input through logic alone launches into that bank, one that a bank output
+# reaches captures from it, and one that does both has the role both. Clock and scan pins are left
+# out, since shift mode has budgets of its own.
+proc boundary_registers {} {
+  set found [dict create]
+  foreach bank [slice_banks] {
+    set bank_name [$bank getName]
+    foreach direction {launch capture} {
+      set queue {}
+      foreach iterm [$bank getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} \
+          || [regexp {^(clk|scan_)} [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        if {$direction eq "launch" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+          lappend queue $net
+        }
+      }
+      set seen [dict create]
+      while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lreplace $queue end end]
+        if {[dict exists $seen $net]} {
+          continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+          if {$direction eq "launch" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} {
+            continue
+          }
+          if {[$master isSequential]} {
+            if {![string match ICG* [$master getName]]} {
+              set name [$inst getName]
+              lassign [expr {[dict exists $found $name] ? [dict get $found $name] : {{} {}}}] role banks
+              if {$role ne "" && $role ne $direction} {
+                set role both
+              } else {
+                set role $direction
+              }
+              if {$bank_name ni $banks} {
+                lappend banks $bank_name
+              }
+              dict set found $name [list $role $banks]
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set next [$other getNet]
+            if {$next eq "NULL" || [$next getSigType] in {POWER GROUND CLOCK}} {
+              continue
+            }
+            if {$direction eq "launch" ? [$other isInputSignal] : [$other isOutputSignal]} {
+              lappend queue $next
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Role of each boundary register, for building leaf drivers of one role each
+proc boundary_roles {} {
+  set roles [dict create]
+  dict for {name entry} [boundary_registers] {
+    dict set roles $name [lindex $entry 0]
+  }
+  return $roles
+}
+
+# Mean flop of each bank: its pin's late arrival plus the bank's own insertion, in ps
+proc bank_mean_flops {insertion_ps} {
+  if {[catch {bank_insertion} insertion]} {
+    set insertion $insertion_ps
+  }
+  set means [dict create]
+  foreach bank [slice_banks] {
+    set arrival [late_arrival [$bank getName]/clk]
+    if {$arrival ne ""} {
+      dict set means [$bank getName] [expr {$arrival + $insertion}]
+    }
+  }
+  return $means
+}
+
+# Window of a boundary register's clock in ps, as {low high}: a launching register 0 to window_ps
+# after the mean flop of every bank it feeds, a capturing one 0 to window_ps before it. A register
+# of both roles has no window and is kept at the mean of its banks' means.
+proc boundary_window {role banks means window_ps} {
+  set values [lmap bank $banks {dict get $means $bank}]
+  set latest [tcl::mathfunc::max {*}$values]
+  set earliest [tcl::mathfunc::min {*}$values]
+  switch $role {
+    launch { return [list $latest [expr {$earliest + $window_ps}]] }
+    capture { return [list [expr {$latest - $window_ps}] $earliest] }
+    default {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      return [list $mean $mean]
+    }
+  }
+}
+
+# Boundary registers grouped by their leaf driver, as a dict of driver name to {role arrivals low high}
+# with the registers' late arrivals and the narrowest window among them
+proc boundary_leaves {registers means window_ps} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  dict for {name entry} $registers {
+    lassign $entry role banks
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set arrival [late_arrival $name/CLK]
+    if {$net eq "NULL" || $arrival eq "" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[[$net getFirstOutput] getInst] getName]
+    lassign [boundary_window $role $banks $means $window_ps] low high
+    if {[dict exists $leaves $driver]} {
+      lassign [dict get $leaves $driver] leaf_role arrivals leaf_low leaf_high
+      if {$leaf_role ne $role} {
+        set role mixed
+      }
+      dict set leaves $driver [list $role [concat $arrivals $arrival] [expr {max($low, $leaf_low)}] \
+        [expr {min($high, $leaf_high)}]]
+    } else {
+      dict set leaves $driver [list $role [list $arrival] $low $high]
+    }
+  }
+  return $leaves
+}
+
+# Boundary registers outside their window, counted by role, and the worst distance in ps
+proc report_boundary_windows {registers insertion_ps window_ps} {
+  sta::find_timing
+  set means [bank_mean_flops $insertion_ps]
+  set counts [dict create]
+  dict for {name entry} $registers {
+    lassign $entry role banks
+    set arrival [late_arrival $name/CLK]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [boundary_window $role $banks $means $window_ps] low high
+    set miss [expr {$arrival < $low ? $arrival - $low : ($arrival > $high ? $arrival - $high : 0.0)}]
+    lassign [expr {[dict exists $counts $role] ? [dict get $counts $role] : {0 0 0.0 0.0}}] total outside early late
+    incr total
+    if {abs($miss) > 0.05} {
+      incr outside
+    }
+    dict set counts $role [list $total $outside [expr {min($early, $miss)}] [expr {max($late, $miss)}]]
+  }
+  puts [format "%-8s %9s %8s %10s %10s" role registers outside "most early" "most late"]
+  dict for {role entry} $counts {
+    lassign $entry total outside early late
+    puts [format "%-8s %9d %8d %10.1f %10.1f" $role $total $outside $early $late]
+  }
+  return $counts
+}
+
+# Each leaf of boundary registers of one role is brought into its window. A late leaf moves its
+# driver's clock input to the tree net within reach_um that comes nearest the window's middle,
+# estimating 0.2 ps/um for the wire as hang_macros does. An early leaf then gets delay buffers
+# ahead of its driver, one a round, until its registers are no longer early on average. Trunk
+# nets, the roots' own nets and leaf nets are never taps, and a tap takes at most per_tap moved
+# leaves: with 124 leaves moved onto the nets next to the roots, within 60 um and without a
+# bound, the whole tree slowed and the latest capturing register went from 26.7 to 70.1 ps past
+# its window.
+proc balance_boundary_leaves {registers cell insertion_ps window_ps {reach_um 40} {per_tap 3} {rounds 5}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::find_timing
+  set means [bank_mean_flops $insertion_ps]
+
+  # late leaves onto earlier taps
+  set taps {}
+  foreach entry [ungated_tree_nets] {
+    lassign $entry net driver leaf
+    if {$leaf || $driver eq "NULL"} {
+      continue
+    }
+    set driver_name [[$driver getInst] getName]
+    if {[regexp {^clk(trunk|tap)_} $driver_name] || [regexp {^clkbuf_0_} $driver_name]} {
+      continue
+    }
+    set arrival [late_arrival $driver_name/[[$driver getMTerm] getName]]
+    if {$arrival ne ""} {
+      lassign [$driver getAvgXY] found x y
+      lappend taps [list $net $arrival $x $y]
+    }
+  }
+  set moved 0
+  set taken [dict create]
+  dict for {driver_name entry} [boundary_leaves $registers $means $window_ps] {
+    lassign $entry role arrivals low high
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$role eq "mixed" || $mean <= $high} {
+      continue
+    }
+    set driver [$block findInst $driver_name]
+    set input [clock_input $driver]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set parent [$input getNet]
+    set parent_arrival [late_arrival $driver_name/[[$input getMTerm] getName]]
+    if {$parent_arrival eq ""} {
+      continue
+    }
+    set middle [expr {($low + $high) / 2.0}]
+    lassign [$input getAvgXY] found x y
+    set best ""
+    set best_error [expr {$mean - $middle}]
+    foreach tap $taps {
+      lassign $tap net arrival tap_x tap_y
+      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+      if {$net eq $parent || $distance > $reach_um || $arrival >= $parent_arrival
+          || ([dict exists $taken $net] && [dict get $taken $net] >= $per_tap)} {
+        continue
+      }
+      set estimate [expr {$mean - $parent_arrival + $arrival + 0.2 * $distance}]
+      if {abs($estimate - $middle) < $best_error} {
+        set best $net
+        set best_error [expr {abs($estimate - $middle)}]
+      }
+    }
+    if {$best ne ""} {
+      $input disconnect
+      $input connect $best
+      dict incr taken $best
+      incr moved
+    }
+  }
+  estimate_parasitics_again
+
+  # early leaves, one delay buffer a round
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    sta::find_timing
+    set early {}
+    dict for {driver_name entry} [boundary_leaves $registers $means $window_ps] {
+      lassign $entry role arrivals low high
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      if {$role ne "mixed" && $mean < $low} {
+        lappend early $driver_name
+      }
+    }
+    if {![llength $early]} {
+      break
+    }
+    foreach driver_name $early {
+      set input [clock_input [$block findInst $driver_name]]
+      if {$input ne ""} {
+        while {[$block findInst clkdelay_bound_$added] ne "NULL"} {
+          incr added
+        }
+        clock_delay_buffer clkdelay_bound_$added $cell $input
+        incr added
+      }
+    }
+    estimate_parasitics_again
+    puts "balance_boundary_leaves: round $round, [llength $early] early leaves delayed"
+  }
+  puts "balance_boundary_leaves: $moved late leaves moved to earlier taps, $added delay buffers"
+}
+
 # Parasitics again from what the stage has. After global route the caller has started an
 # incremental route, which takes the changed nets here and starts again. Cells and nets made
 # directly in the database leave the estimator inconsistent for global routes, and the next repair

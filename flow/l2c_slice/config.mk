@@ -82,6 +82,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12f_
 # insertion from its view. A placed bank's view has an ideal clock, and then the plan's middle of
 # 250 to 310 ps stands in.
 export L2C_BANK_INSERTION = 280
+# The trees are levelled this far ahead of the bank flops. Registers that capture from a bank are
+# then mostly inside their window of 25 ps before the bank's mean flop, and those that launch into
+# one, on leaves of their own, are delayed into theirs after it. Levelled on the mean itself, half
+# of the capturing registers came late, and only a tap nearer the root can mend that.
+export L2C_TREE_OFFSET = -15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(L2C_ROOT)/flow/l2c_slice/clock.tcl
 export L2C_SDC = $(SDC_FILE)

@@ -3,20 +3,25 @@
 # iterations and 26 minutes and had not reached hold (slice_route_17), so each pass is bounded
 # here as in the bank, and what is left goes to the ECO stage.
 source $::env(L2C_ROOT)/flow/lib/floorplan.tcl
+source $::env(L2C_ROOT)/flow/lib/port_clocks.tcl
 source $::env(L2C_ROOT)/flow/l2c_slice/clock_tree.tcl
 
-# Local trees levelled again on the routes. Levelled on placement parasitics alone, the south band
-# came 40 ps after the north band on global routes (slice_route_24).
+# Local trees levelled again, and the boundary registers brought back into their windows, on the
+# routes. Levelled on placement parasitics alone, the south band came 40 ps after the north band
+# on global routes (slice_route_24).
 estimate_parasitics -global_routing
 report_clock_groups
 global_route -start_incremental
-level_local_trees BUFx4f_ASAP7_75t_SL 15 $::env(L2C_BANK_INSERTION) 0 4
+level_local_trees BUFx4f_ASAP7_75t_SL 15 $::env(L2C_BANK_INSERTION) $::env(L2C_TREE_OFFSET) 4
+set boundary [boundary_registers]
+balance_boundary_leaves $boundary BUFx4f_ASAP7_75t_SL $::env(L2C_BANK_INSERTION) 25
 detailed_placement
 global_route -end_incremental
 # placement parasitics first, against EST-0104 (estimate_parasitics_again)
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_clock_groups
+report_boundary_windows $boundary $::env(L2C_BANK_INSERTION) 25
 
 repair_design_helper
 global_route -start_incremental
@@ -42,3 +47,4 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 report_clock_groups
+report_boundary_windows $boundary $::env(L2C_BANK_INSERTION) 25

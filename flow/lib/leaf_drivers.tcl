@@ -36,6 +36,20 @@ proc split_loads {iterms size {span_dbu 0}} {
     [split_loads [lrange $sorted $half end] $size $span_dbu]]
 }
 
+# Loads split by the group that groups gives their instance, as a list of lists. Loads whose
+# instance has no group stay together.
+proc group_loads {iterms groups} {
+  if {![llength $iterms]} {
+    return [list {}]
+  }
+  set parts [dict create]
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]
+    dict lappend parts [expr {[dict exists $groups $name] ? [dict get $groups $name] : ""}] $iterm
+  }
+  return [dict values $parts]
+}
+
 proc centre_of {iterms} {
   set sum_x 0
   set sum_y 0
@@ -75,9 +89,10 @@ proc place_at_centre {inst iterms} {
 }
 
 # A gate over more than size flops, or spread over more than span_um, is cloned, each clone with
-# the same enable and test enable and one group of the flops. Every gate and clone is sized for
-# its group and placed at its centre. Returns the number of clones.
-proc clone_clock_gates {size span_um sizes} {
+# the same enable and test enable and one group of the flops. Flops of different groups in groups
+# (instance name to group) never share a clone. Every gate and clone is sized for its group and
+# placed at its centre. Returns the number of clones.
+proc clone_clock_gates {size span_um sizes {groups {}}} {
   set block [ord::get_db_block]
   set span [expr {round($span_um * [$block getDbUnitsPerMicron])}]
   set gates {}
@@ -88,7 +103,10 @@ proc clone_clock_gates {size span_um sizes} {
   }
   set clones 0
   foreach inst $gates {
-    set parts [split_loads [input_loads [[$inst findITerm GCLK] getNet]] $size $span]
+    set parts {}
+    foreach group [group_loads [input_loads [[$inst findITerm GCLK] getNet]] $groups] {
+      lappend parts {*}[split_loads $group $size $span]
+    }
     set index 0
     foreach part [lrange $parts 1 end] {
       incr index
@@ -118,8 +136,8 @@ proc clone_clock_gates {size span_um sizes} {
 }
 
 # The flops on the clock port's own net get leaf buffers, each over at most size flops within
-# span_um, placed at the group's centre and fed from the port's net.
-proc build_ungated_leaves {clock_port size span_um sizes} {
+# span_um and of one group in groups, placed at the group's centre and fed from the port's net.
+proc build_ungated_leaves {clock_port size span_um sizes {groups {}}} {
   set block [ord::get_db_block]
   set span [expr {round($span_um * [$block getDbUnitsPerMicron])}]
   set root [[$block findBTerm $clock_port] getNet]
@@ -131,7 +149,11 @@ proc build_ungated_leaves {clock_port size span_um sizes} {
     }
   }
   set index 0
-  foreach part [split_loads $flops $size $span] {
+  set parts {}
+  foreach group [group_loads $flops $groups] {
+    lappend parts {*}[split_loads $group $size $span]
+  }
+  foreach part $parts {
     set name clkleaf_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [leaf_cell $sizes [llength $part]]] $name]
     [$buffer findITerm A] connect $root
