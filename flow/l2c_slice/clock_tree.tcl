@@ -28,6 +28,12 @@ proc ungated_tree_nets {} {
   return $found
 }
 
+# The four banks, also while global routing holds them under the copy of their view that it
+# routes over (route.tcl)
+proc slice_banks {} {
+  return [concat [macros_of l2c_bank] [macros_of l2c_bank_route]]
+}
+
 proc parked_clock_pins {master_name} {
   set property [odb::dbStringProperty_find [ord::get_db_block] l2c_macro_clock_pins]
   if {$property eq "NULL"} {
@@ -179,7 +185,7 @@ proc report_clock_groups {} {
       dict lappend groups "clock gates" [$inst getName]/CLK
     } elseif {$master eq "fakeregfile_128x64"} {
       dict lappend groups "tag macros" [$inst getName]/rclk [$inst getName]/wclk
-    } elseif {$master eq "l2c_bank"} {
+    } elseif {$master in {l2c_bank l2c_bank_route}} {
       dict lappend groups "bank clk pins" [$inst getName]/clk
     }
   }
@@ -259,9 +265,53 @@ proc trunk_buffer {name cell x y input_net ndr} {
   return $net
 }
 
+# Middle of the widest stretch from low to high, in um, that no supply strap of a layer covers
+# where it crosses the line at across: along x for a vertical layer, along y for a horizontal one.
+# A rank of 1 gives the next widest stretch, where there is one.
+proc open_line {layer_name low high across {rank 0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set vertical [expr {[[[ord::get_db_tech] findLayer $layer_name] getDirection] eq "VERTICAL"}]
+  set at [expr {round($across * $dbu)}]
+  set covered {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        if {$vertical && [$box yMin] <= $at && [$box yMax] >= $at} {
+          lappend covered [list [to_um [$box xMin]] [to_um [$box xMax]]]
+        } elseif {!$vertical && [$box xMin] <= $at && [$box xMax] >= $at} {
+          lappend covered [list [to_um [$box yMin]] [to_um [$box yMax]]]
+        }
+      }
+    }
+  }
+  set stretches {}
+  set from $low
+  foreach strap [concat [lsort -real -index 0 $covered] [list [list $high $high]]] {
+    lassign $strap strap_low strap_high
+    set to [expr {min($strap_low, $high)}]
+    if {$to > $from} {
+      lappend stretches [list [expr {$to - $from}] [expr {($from + $to) / 2.0}]]
+    }
+    set from [expr {max($from, $strap_high)}]
+  }
+  set stretches [lsort -real -decreasing -index 0 $stretches]
+  return [lindex $stretches [expr {min($rank, [llength $stretches] - 1)}] 1]
+}
+
 # The top's trunk (Clock plan): a port repeater, a trunk repeater and the split point down the
 # column channel, a north and a south tap with an arm to each bank pin, and an extension from the
 # south tap to the south band. Returns the local tree roots {north_west net north_east net south net}.
+# The vertical runs take the widest stretch of the channel that the M7 straps leave, since the
+# channel's own strap pair sits on its centre line, and the south arms the widest stretch of the
+# row channel between M6 straps (one pair ran along its middle, and the router dropped the rule on
+# an arm there to clear the congestion).
 proc build_clock_trunk {cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -273,39 +323,48 @@ proc build_clock_trunk {cell} {
   lassign [core_box] core_left core_bottom core_right core_top
   set column_x [expr {($column_left + $column_right) / 2}]
   set north_tap_y [expr {$north_head + 2.16}]
-  set south_tap_y [expr {($row_bottom + $row_top) / 2}]
+  set south_tap_y [open_line M6 $row_bottom $row_top $column_x]
   set split_y [expr {($north_tap_y + $south_tap_y) / 2}]
-  set port_box [[$block findBTerm clk] getBBox]
-  set port_x [to_um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
-  puts [format "clock trunk: column channel at x = %.3f um, split at y = %.3f um, taps at %.3f and %.3f um" \
-    $column_x $split_y $north_tap_y $south_tap_y]
+  set trunk_x [open_line M7 $column_left $column_right $split_y]
+  set upper_x [open_line M7 $column_left $column_right $split_y 1]
+  puts [format "clock trunk: column channel at x = %.3f um, trunk at x = %.3f um (%.3f um above the split), split at y = %.3f um, taps at %.3f and %.3f um" \
+    $column_x $trunk_x $upper_x $split_y $north_tap_y $south_tap_y]
 
+  # The trunk down to the split point runs beside the north branch, which goes back up from there.
+  # On one line the two rules did not fit the cells between the straps, and the router dropped the
+  # rule on the trunk (GRT-0273), so the trunk above the split takes the other side of the straps.
   set clock_net [[$block findBTerm clk] getNet]
-  set port_net [trunk_buffer clktrunk_port $cell $port_x [expr {$core_top - 3.0}] $clock_net $ndr]
-  set trunk_net [trunk_buffer clktrunk_upper $cell $column_x [expr {$north_head - 6.0}] $port_net $ndr]
-  set split_net [trunk_buffer clktrunk_split $cell $column_x $split_y $trunk_net $ndr]
+  set port_net [trunk_buffer clktrunk_port $cell $upper_x [expr {$core_top - 3.0}] $clock_net $ndr]
+  set trunk_net [trunk_buffer clktrunk_upper $cell $upper_x [expr {$north_head - 6.0}] $port_net $ndr]
+  set split_net [trunk_buffer clktrunk_split $cell $trunk_x $split_y $trunk_net $ndr]
 
-  # arms from each tap to the bank pins, which sit at the middle of each bank's north edge
+  # Arms from each tap to a repeater beside each bank pin, which sits at the middle of the bank's
+  # north edge. The global router takes a clock net that drives a register's clock pin, as the
+  # bank pin is, for a leaf of the tree and routes it on the signal layers (M2 and M4 in
+  # slice_route_24), so each arm ends on a repeater and only the stub to the pin is a leaf net.
   set roots [dict create]
-  foreach bank [macros_of l2c_bank] {
+  foreach bank [slice_banks] {
     set pin [$bank findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
+    set pin_x [to_um $pin_x]
     set north [expr {[to_um $pin_y] > $split_y}]
     set tap_y [expr {$north ? $north_tap_y : $south_tap_y}]
-    set side [expr {[to_um $pin_x] < $column_x ? "west" : "east"}]
+    set toward [expr {$pin_x < $column_x ? 1 : -1}]
+    set side [expr {$toward > 0 ? "west" : "east"}]
     set arm_net [trunk_buffer clktrunk_[$bank getName] $cell $column_x $tap_y $split_net $ndr]
+    set end_net [trunk_buffer clktrunk_pin_[$bank getName] $cell [expr {$pin_x + 2.5 * $toward}] $tap_y $arm_net ""]
     $pin disconnect
-    $pin connect $arm_net
+    $pin connect $end_net
     if {$north} {
-      set root [trunk_buffer clktap_north_$side $cell [to_um $pin_x] $north_tap_y $arm_net ""]
+      set root [trunk_buffer clktap_north_$side $cell $pin_x $north_tap_y $end_net ""]
       dict set roots north_$side $root
     }
   }
 
   # extension to the south band, whose tree hangs on the trunk's end without a tap buffer
-  set extension_net [trunk_buffer clktrunk_extension $cell $column_x $south_tap_y $split_net $ndr]
-  set middle_net [trunk_buffer clktrunk_lower $cell $column_x [expr {($south_tap_y + $core_bottom) / 2}] $extension_net $ndr]
-  set end_net [trunk_buffer clktrunk_end $cell $column_x [expr {$south_foot - 7.0}] $middle_net ""]
+  set extension_net [trunk_buffer clktrunk_extension $cell $trunk_x $south_tap_y $split_net $ndr]
+  set middle_net [trunk_buffer clktrunk_lower $cell $trunk_x [expr {($south_tap_y + $core_bottom) / 2}] $extension_net $ndr]
+  set end_net [trunk_buffer clktrunk_end $cell $trunk_x [expr {$south_foot - 7.0}] $middle_net ""]
   dict set roots south $end_net
   return $roots
 }
@@ -352,34 +411,153 @@ proc fix_clock_trunk {} {
 }
 
 # Local trees level with the bank flops: the mean of the bank pins' arrival plus the bank's own
-# insertion from its view, or insertion_ps where the view has an ideal clock. A tree whose flops
-# come more than step_ps early gets delay buffers ahead of its root.
-proc level_local_trees {cell step_ps insertion_ps} {
-  sta::find_timing
+# insertion from its view, or insertion_ps where the view has an ideal clock, plus offset_ps. A
+# tree whose flops come more than half a step early gets delay buffers ahead of its root, and one
+# that comes as late loses them again, over a few rounds on the parasitics of the stage. A tree
+# still late without any delay of its own (the south band's, which spans the whole band) holds
+# the bank pins back instead, so that the trees stay level with each other and with the banks.
+# The pins take pin_cell, since a BUFx4f on a bank pin's 22 fF took 33 ps, two steps at once.
+# Bank pins that come more than half a pin step before the latest are held back first: the arms
+# are matched in wire, but on global routes the south pins of slice_route_24 came 25 ps early.
+proc level_local_trees {cell step_ps insertion_ps {offset_ps 0} {rounds 3} {pin_cell BUFx12f_ASAP7_75t_SL} {pin_step_ps 17}} {
   set block [ord::get_db_block]
-  set pins {}
-  foreach bank [macros_of l2c_bank] {
-    set arrival [late_arrival [$bank getName]/clk]
-    if {$arrival ne ""} {
-      lappend pins $arrival
+  set roots {clktap_north_west clktap_north_east clktrunk_end}
+  for {set round 0} {$round < $rounds} {incr round} {
+    sta::find_timing
+    set pins {}
+    set arrivals [dict create]
+    foreach bank [slice_banks] {
+      set arrival [late_arrival [$bank getName]/clk]
+      if {$arrival ne ""} {
+        lappend pins $arrival
+        dict set arrivals $bank $arrival
+      }
     }
-  }
-  if {[catch {bank_insertion} insertion]} {
-    set insertion $insertion_ps
-  }
-  set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $insertion}]
-  puts [format "clock: bank pins %.1f to %.1f ps, bank insertion %.1f ps, target %.1f ps" \
-    [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $insertion $target]
-  foreach name {clktap_north_west clktap_north_east clktrunk_end} {
-    set root [$block findInst $name]
-    set mean [mean_flop_arrival_under [[$root findITerm Y] getNet]]
-    set count [expr {$mean eq "" ? 0 : int(floor(($target - $mean) / $step_ps))}]
-    puts [format "clock: %s flops at %s ps, %d delay buffers" $name $mean [expr {max(0, $count)}]]
+    if {[catch {bank_insertion} insertion]} {
+      set insertion $insertion_ps
+    }
+    set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $insertion + $offset_ps}]
+    puts [format "clock: bank pins %s ps, bank insertion %.1f ps, target %.1f ps" \
+      [join [lmap {bank arrival} $arrivals {format "%s %.1f" [$bank getName] $arrival}] ", "] $insertion $target]
+
+    # bank pins level with the latest of them
+    set latest [tcl::mathfunc::max {*}$pins]
+    set held 0
+    dict for {bank arrival} $arrivals {
+      set count [expr {round(($latest - $arrival) / $pin_step_ps)}]
+      if {$count > 0} {
+        delay_bank_pins $pin_cell $count [list $bank]
+        incr held
+      }
+    }
+    if {$held} {
+      puts "clock: $held bank pins held back to the latest"
+      estimate_parasitics_again
+      continue
+    }
+
+    set means [dict create]
+    set late 0.0
+    foreach name $roots {
+      set root [$block findInst $name]
+      set mean [mean_flop_arrival_under [[$root findITerm Y] getNet]]
+      dict set means $name $mean
+      set late [expr {max($late, $mean - [clock_delay_count $root] * $step_ps - $target)}]
+    }
+    set count [expr {round($late / $step_ps)}]
     if {$count > 0} {
-      insert_clock_delay $root $cell $count
+      puts [format "clock: trees %.1f ps late at best, %d delay buffers at each bank pin" $late $count]
+      delay_bank_pins $pin_cell $count
+      estimate_parasitics_again
+      continue
     }
+    set changed 0
+    foreach name $roots {
+      set root [$block findInst $name]
+      set mean [dict get $means $name]
+      set count [expr {round(($target - $mean) / $step_ps)}]
+      if {$count > 0} {
+        insert_clock_delay $root $cell $count
+      } elseif {$count < 0} {
+        set count [expr {-[remove_clock_delay $root [expr {-$count}]]}]
+      }
+      puts [format "clock: %s flops at %.1f ps, %+d delay buffers" $name $mean $count]
+      if {$count != 0} {
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+    estimate_parasitics_again
   }
   return $target
+}
+
+# Delay buffers in the chain ahead of a clock buffer
+proc clock_delay_count {buffer} {
+  set count 0
+  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match [$buffer getName]_delay* [[$driver getInst] getName]]} {
+    incr count
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $count
+}
+
+# Delay buffers between each of the banks (all of them by default) and its arm's end, placed beside
+# the pin
+proc delay_bank_pins {cell count {banks {}}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {![llength $banks]} {
+    set banks [slice_banks]
+  }
+  foreach bank $banks {
+    set pin [$bank findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      set serial 0
+      while {[$block findInst clkdelay_pin_[$bank getName]_$serial] ne "NULL"} {
+        incr serial
+      }
+      set name clkdelay_pin_[$bank getName]_$serial
+      set delay [odb::dbInst_create $block $master $name]
+      $delay setLocation [expr {$x - [$master getWidth] / 2}] $y
+      $delay setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$delay findITerm A] connect [$pin getNet]
+      [$delay findITerm Y] connect $net
+      $pin disconnect
+      $pin connect $net
+    }
+  }
+}
+
+# Up to count delay buffers taken out from ahead of a clock buffer. Returns how many.
+proc remove_clock_delay {buffer count} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {$removed < $count} {
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match [$buffer getName]_delay* [[$driver getInst] getName]]} {
+      break
+    }
+    set delay [$driver getInst]
+    set input [[$delay findITerm A] getNet]
+    set output [[$delay findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $delay} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  return $removed
 }
 
 # Delay buffers ahead of a clock buffer's input, placed beside it
@@ -404,5 +582,298 @@ proc insert_clock_delay {buffer cell count} {
     [$delay findITerm Y] connect $net
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
+  }
+}
+
+# Top registers at the bank boundary, as a dict of instance name to {role banks}. A register whose
+# output reaches a bank input through logic alone launches into that bank, one that a bank output
+# reaches captures from it, and one that does both has the role both. Clock and scan pins are left
+# out, since shift mode has budgets of its own.
+proc boundary_registers {} {
+  set found [dict create]
+  foreach bank [slice_banks] {
+    set bank_name [$bank getName]
+    foreach direction {launch capture} {
+      set queue {}
+      foreach iterm [$bank getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} \
+          || [regexp {^(clk|scan_)} [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        if {$direction eq "launch" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+          lappend queue $net
+        }
+      }
+      set seen [dict create]
+      while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lreplace $queue end end]
+        if {[dict exists $seen $net]} {
+          continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+          if {$direction eq "launch" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} {
+            continue
+          }
+          if {[$master isSequential]} {
+            if {![string match ICG* [$master getName]]} {
+              set name [$inst getName]
+              lassign [expr {[dict exists $found $name] ? [dict get $found $name] : {{} {}}}] role banks
+              if {$role ne "" && $role ne $direction} {
+                set role both
+              } else {
+                set role $direction
+              }
+              if {$bank_name ni $banks} {
+                lappend banks $bank_name
+              }
+              dict set found $name [list $role $banks]
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set next [$other getNet]
+            if {$next eq "NULL" || [$next getSigType] in {POWER GROUND CLOCK}} {
+              continue
+            }
+            if {$direction eq "launch" ? [$other isInputSignal] : [$other isOutputSignal]} {
+              lappend queue $next
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Role of each boundary register, for building leaf drivers of one role each
+proc boundary_roles {} {
+  set roles [dict create]
+  dict for {name entry} [boundary_registers] {
+    dict set roles $name [lindex $entry 0]
+  }
+  return $roles
+}
+
+# Mean flop of each bank: its pin's late arrival plus the bank's own insertion, in ps
+proc bank_mean_flops {insertion_ps} {
+  if {[catch {bank_insertion} insertion]} {
+    set insertion $insertion_ps
+  }
+  set means [dict create]
+  foreach bank [slice_banks] {
+    set arrival [late_arrival [$bank getName]/clk]
+    if {$arrival ne ""} {
+      dict set means [$bank getName] [expr {$arrival + $insertion}]
+    }
+  }
+  return $means
+}
+
+# Window of a boundary register's clock in ps, as {low high}: a launching register 0 to window_ps
+# after the mean flop of every bank it feeds, a capturing one 0 to window_ps before it. A register
+# of both roles has no window and is kept at the mean of its banks' means.
+proc boundary_window {role banks means window_ps} {
+  set values [lmap bank $banks {dict get $means $bank}]
+  set latest [tcl::mathfunc::max {*}$values]
+  set earliest [tcl::mathfunc::min {*}$values]
+  switch $role {
+    launch { return [list $latest [expr {$earliest + $window_ps}]] }
+    capture { return [list [expr {$latest - $window_ps}] $earliest] }
+    default {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      return [list $mean $mean]
+    }
+  }
+}
+
+# Boundary registers grouped by their leaf driver, as a dict of driver name to {role arrivals low high}
+# with the registers' late arrivals and the narrowest window among them
+proc boundary_leaves {registers means window_ps} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  dict for {name entry} $registers {
+    lassign $entry role banks
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set arrival [late_arrival $name/CLK]
+    if {$net eq "NULL" || $arrival eq "" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[[$net getFirstOutput] getInst] getName]
+    lassign [boundary_window $role $banks $means $window_ps] low high
+    if {[dict exists $leaves $driver]} {
+      lassign [dict get $leaves $driver] leaf_role arrivals leaf_low leaf_high
+      if {$leaf_role ne $role} {
+        set role mixed
+      }
+      dict set leaves $driver [list $role [concat $arrivals $arrival] [expr {max($low, $leaf_low)}] \
+        [expr {min($high, $leaf_high)}]]
+    } else {
+      dict set leaves $driver [list $role [list $arrival] $low $high]
+    }
+  }
+  return $leaves
+}
+
+# Boundary registers outside their window, counted by role, and the worst distance in ps
+proc report_boundary_windows {registers insertion_ps window_ps} {
+  sta::find_timing
+  set means [bank_mean_flops $insertion_ps]
+  set counts [dict create]
+  dict for {name entry} $registers {
+    lassign $entry role banks
+    set arrival [late_arrival $name/CLK]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [boundary_window $role $banks $means $window_ps] low high
+    set miss [expr {$arrival < $low ? $arrival - $low : ($arrival > $high ? $arrival - $high : 0.0)}]
+    lassign [expr {[dict exists $counts $role] ? [dict get $counts $role] : {0 0 0.0 0.0}}] total outside early late
+    incr total
+    if {abs($miss) > 0.05} {
+      incr outside
+    }
+    dict set counts $role [list $total $outside [expr {min($early, $miss)}] [expr {max($late, $miss)}]]
+  }
+  puts [format "%-8s %9s %8s %10s %10s" role registers outside "most early" "most late"]
+  dict for {role entry} $counts {
+    lassign $entry total outside early late
+    puts [format "%-8s %9d %8d %10.1f %10.1f" $role $total $outside $early $late]
+  }
+  return $counts
+}
+
+# Each leaf of boundary registers of one role is brought into its window. A late leaf moves its
+# driver's clock input to the tree net within reach_um that comes nearest the window's middle,
+# estimating 0.2 ps/um for the wire as hang_macros does. An early leaf then gets delay buffers
+# ahead of its driver, one a round, until its registers are no longer early on average. Trunk
+# nets, the roots' own nets and leaf nets are never taps, and a tap takes at most per_tap moved
+# leaves: with 124 leaves moved onto the nets next to the roots, within 60 um and without a
+# bound, the whole tree slowed and the latest capturing register went from 26.7 to 70.1 ps past
+# its window.
+proc balance_boundary_leaves {registers cell insertion_ps window_ps {reach_um 40} {per_tap 3} {rounds 5}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::find_timing
+  set means [bank_mean_flops $insertion_ps]
+
+  # late leaves onto earlier taps
+  set taps {}
+  foreach entry [ungated_tree_nets] {
+    lassign $entry net driver leaf
+    if {$leaf || $driver eq "NULL"} {
+      continue
+    }
+    set driver_name [[$driver getInst] getName]
+    if {[regexp {^clk(trunk|tap)_} $driver_name] || [regexp {^clkbuf_0_} $driver_name]} {
+      continue
+    }
+    set arrival [late_arrival $driver_name/[[$driver getMTerm] getName]]
+    if {$arrival ne ""} {
+      lassign [$driver getAvgXY] found x y
+      lappend taps [list $net $arrival $x $y]
+    }
+  }
+  set moved 0
+  set taken [dict create]
+  dict for {driver_name entry} [boundary_leaves $registers $means $window_ps] {
+    lassign $entry role arrivals low high
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$role eq "mixed" || $mean <= $high} {
+      continue
+    }
+    set driver [$block findInst $driver_name]
+    set input [clock_input $driver]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set parent [$input getNet]
+    set parent_arrival [late_arrival $driver_name/[[$input getMTerm] getName]]
+    if {$parent_arrival eq ""} {
+      continue
+    }
+    set middle [expr {($low + $high) / 2.0}]
+    lassign [$input getAvgXY] found x y
+    set best ""
+    set best_error [expr {$mean - $middle}]
+    foreach tap $taps {
+      lassign $tap net arrival tap_x tap_y
+      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+      if {$net eq $parent || $distance > $reach_um || $arrival >= $parent_arrival
+          || ([dict exists $taken $net] && [dict get $taken $net] >= $per_tap)} {
+        continue
+      }
+      set estimate [expr {$mean - $parent_arrival + $arrival + 0.2 * $distance}]
+      if {abs($estimate - $middle) < $best_error} {
+        set best $net
+        set best_error [expr {abs($estimate - $middle)}]
+      }
+    }
+    if {$best ne ""} {
+      $input disconnect
+      $input connect $best
+      dict incr taken $best
+      incr moved
+    }
+  }
+  estimate_parasitics_again
+
+  # early leaves, one delay buffer a round
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    sta::find_timing
+    set early {}
+    dict for {driver_name entry} [boundary_leaves $registers $means $window_ps] {
+      lassign $entry role arrivals low high
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      if {$role ne "mixed" && $mean < $low} {
+        lappend early $driver_name
+      }
+    }
+    if {![llength $early]} {
+      break
+    }
+    foreach driver_name $early {
+      set input [clock_input [$block findInst $driver_name]]
+      if {$input ne ""} {
+        while {[$block findInst clkdelay_bound_$added] ne "NULL"} {
+          incr added
+        }
+        clock_delay_buffer clkdelay_bound_$added $cell $input
+        incr added
+      }
+    }
+    estimate_parasitics_again
+    puts "balance_boundary_leaves: round $round, [llength $early] early leaves delayed"
+  }
+  puts "balance_boundary_leaves: $moved late leaves moved to earlier taps, $added delay buffers"
+}
+
+# Parasitics again from what the stage has. After global route the caller has started an
+# incremental route, which takes the changed nets here and starts again. Cells and nets made
+# directly in the database leave the estimator inconsistent for global routes, and the next repair
+# stops on EST-0104 even after a new route, so placement parasitics are estimated once in between,
+# which clears that.
+proc estimate_parasitics_again {} {
+  if {[grt::have_routes]} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
   }
 }
