@@ -119,7 +119,8 @@ $(BANK)/final_report.txt: $(BANK)/final.odb
 
 # Timing ECO on the routed bank, as the fill step of a flow variant of its own, whose final
 # report and GDS then come from the stock steps. BANK_ECO=1 takes the ECO's database, and the
-# default takes the routed database as it is.
+# default takes the routed database as it is. Its detailed route runs at the route step's thread
+# count, for the same memory.
 BANK_ECO ?= 0
 bank_eco_results = $(FLOW_BUILD)/l2c_bank/orfs/results/asap7/l2c_bank/eco
 bank_final = $(if $(filter 1,$(BANK_ECO)),$(bank_eco_results),$(call results,l2c_bank))
@@ -130,7 +131,7 @@ $(bank_eco_results)/6_final.odb: $(call results,l2c_bank)/6_final.odb $(CURDIR)/
 	cp $(call results,l2c_bank)/6_final.spef $(@D)/6_0_eco_in.spef
 	cp $(call results,l2c_bank)/6_final.sdc $(@D)/6_0_eco_in.sdc
 	cp $(call results,l2c_bank)/6_final.sdc $(@D)/5_route.sdc
-	$(call orfs,l2c_bank) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/l2c_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call orfs_threads,l2c_bank,$(BANK_ROUTE_THREADS)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/l2c_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call orfs,l2c_bank) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	$(call stamp,l2c_bank,eco)
 

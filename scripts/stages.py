@@ -103,6 +103,7 @@ class Level:
         self.flow_home = Path(command[command.index("-C") + 1])
         self.threads = {stage: threads for stage in STAGES}
         self.threads["route"] = route_threads
+        self.threads["eco"] = route_threads
         self.stamps = self.folder / "stamps"
         self.values = self.evaluate()
         self.tools = " ".join(self.tool_version(tool) for tool in (["openroad", "-version"], ["yosys", "-V"]))
@@ -225,7 +226,7 @@ class Level:
             text = "".join(path.read_text(errors="replace") for path in self.closure([self.root / s for s in scripts]))
             earlier = STAGES[:STAGES.index(after) + 1]
             names = [v for v in self.values if self.stage_of.get(v) in earlier or re.search(rf"\b{v}\b", text)]
-            yield {"name": name, "after": after, "threads": self.threads["synth"], "variables": names,
+            yield {"name": name, "after": after, "threads": self.threads.get(name, self.threads["synth"]), "variables": names,
                    "scripts": scripts, "reads": reads, "outputs": outputs}
 
     def content(self, entry):
