@@ -47,7 +47,7 @@ results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 reports = $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base
 logs = $(FLOW_BUILD)/$(1)/orfs/logs/asap7/$(1)/base
 
-.PHONY: synth-bank place-bank cts-bank route-bank final-bank views-bank abstract-bank synth-slice place-slice cts-slice route-slice final-slice ci-flow
+.PHONY: synth-bank place-bank cts-bank grt-bank route-bank final-bank views-bank abstract-bank synth-slice place-slice cts-slice route-slice final-slice ci-flow
 
 # l2c_bank
 synth-bank:
@@ -63,9 +63,12 @@ cts-bank: place-bank
 	$(call orfs_stage,l2c_bank,cts,cts)
 	$(outputs) $(BANK)/clock_tree.txt $(BANK)/cts_report.txt
 
-route-bank: cts-bank
+# A run is judged at global route before its detailed route is started.
+grt-bank: cts-bank
 	$(call orfs_stage,l2c_bank,grt,grt)
 	$(outputs) $(BANK)/grt_report.txt
+
+route-bank: grt-bank
 	$(call orfs_stage,l2c_bank,route,route)
 
 # The GDS is merged in the finish step, which is why the fakeram needs GDS_ALLOW_EMPTY.
@@ -118,10 +121,11 @@ $(BANK)/final_report.txt: $(BANK)/final.odb
 	$(call bank_report,$<,extracted,final_report)
 
 # Timing ECO on the routed bank, as the fill step of a flow variant of its own, whose final
-# report and GDS then come from the stock steps. BANK_ECO=1 takes the ECO's database, and the
-# default takes the routed database as it is. Its detailed route runs at the route step's thread
-# count, for the same memory.
-BANK_ECO ?= 0
+# report and GDS then come from the stock steps. The default kind swaps threshold flavours and
+# keeps every route (flow/l2c_bank/config.mk, L2C_ECO_MODE); BANK_ECO=0 takes the routed
+# database as it is. The stage runs at the route step's thread count, since the route kind
+# routes the bank again in full.
+BANK_ECO ?= 1
 bank_eco_results = $(FLOW_BUILD)/l2c_bank/orfs/results/asap7/l2c_bank/eco
 bank_final = $(if $(filter 1,$(BANK_ECO)),$(bank_eco_results),$(call results,l2c_bank))
 

@@ -1169,8 +1169,71 @@ the worst hold endpoint is the output ``scan_out[4]`` (-4.6 ps), against
 the new output minimum of -0.02 ns. The layout picture is
 ``runs/l2c_bank_route.png``.
 
-The ECO stage then ran on this database with the memory free. Its repair
-reads -19.5 ps of setup and +10.0 ps of hold in its own session (493
-threshold swaps, 398 new, resized or moved cells, 826 nets to route
-again); its incremental detailed route was running when this record was
-written. The routed views and the sign-off run of run 17 have not run.
+ECO on run 17
+-------------
+
+The ECO stage ran on this database with the memory free. Its repair reads
+-19.5 ps of setup and +10.0 ps of hold in its own session (493 threshold
+swaps, 398 new, resized or moved cells, 826 nets to route again). Setup
+sizing stopped at -19.9 ps on ``u_comp/c2_fit`` from its 260th iteration
+on, and six endpoints were left under the margin.
+
+Its detailed route stopped again with ``DRT-1231``, this time at 10% of
+the first pass, on ``u_comp/g_capture[3].word_q[1][41]/SE``. The stage now
+lists every cell within 2 um of such a pin, and all 72 of them were as
+routed, with no new, resized or moved cell among them. A trial session
+that replays the repair and compares every pin's net before and after it
+found 613 pins of unchanged cells moved to another net, all of them on
+nets that are routed again, while the failing pin's net (``net26118``, a
+scan-enable net of 30 pins from a ``load_slew`` buffer) was unchanged and
+kept its wire. So the pin did not lose its access to a new cell or a new
+wire beside it. The same session shows why the stop costs so much: the
+first pass took 2 min 49 s to 10% and 5 min 26 s to 20% at 29.9 GB,
+against 2 min 52 s and 5 min 22 s at 19.8 GB in the first route of run 17.
+On this OpenROAD, detailed_route on a routed database routes every net
+again from its guides, and keeps none of the wires as they are. The retry
+that routes the failing cell's nets again then stopped on another SE pin
+(``u_merge/g_write_slot[0].g_byte[36].byte_q[6]``, on the kept net
+``net25695``) at 30% with 3,542 violations, and a third attempt in the
+same session ended its first pass with 14,030, so it was stopped.
+
+A routed ECO therefore costs a full detailed route (2 h 40 min at
+33.5 GB for this bank), and the stage now has two kinds
+(``L2C_ECO_MODE``). The default, ``swap``, changes threshold flavours
+only: each cell keeps its footprint, place and pins, so the routes stand,
+and no router runs. The ``route`` kind keeps the sizing, a useful-skew
+step for flops that sizing cannot mend (a delay buffer on the flop's own
+clock pin, where its paths out keep the margin and its clock stays within
+the bank's latest flop; a trial on placement parasitics put one buffer on
+``u_comp/c2_fit`` and took it from 3.3 ps to 22.3 ps) and the hold cells,
+and then routes the whole bank again.
+
+
+The swap ECO ran on run 17 at six threads in 14 minutes (load, both
+extractions read back, 300 iterations of threshold swaps) and made 778
+swaps. Its own session read -23.1 ps of setup and -2.5 ps of hold. The
+flow's extraction of the result (stage report of the final database)
+reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 17 as routed
+     - After the swap ECO
+   * - setup WNS / TNS at SS
+     - -57.0 ps / -8.05 ns
+     - -17.9 ps / -0.024 ns (3 endpoints)
+   * - hold at FF
+     - -4.6 ps
+     - -4.4 ps (6 endpoints)
+
+Setup now misses on ``u_comp/c2_fit`` (-17.9 ps), one compressor capture
+word (-3.9 ps) and ``u_decomp/ret_data[444]`` (-2.3 ps). Hold misses at
+``scan_out[4]`` (-4.4 ps), two capture select registers, two data macro
+write inputs and one scan input, all within 4.4 ps. The hold step of the
+swap ECO moved no cell: the endpoints under its margin are scan inputs and
+short paths whose launching flops have no setup room to give. The sizing
+that the swap ECO leaves out (50 cells up in the last phase of the mixed
+pass) took setup to -12.5 ps in its session, which a route ECO could
+keep.

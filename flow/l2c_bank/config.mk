@@ -102,5 +102,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # timing ECO on the routed database (eco.tcl), bounded like the repair at global route
 export L2C_ECO_SETUP_ITERATIONS = 300
+# swap: threshold flavours only, routes kept; route: sizing, useful skew and hold cells, routed
+# again in full
+export L2C_ECO_MODE ?= swap
 export GDS_ALLOW_EMPTY = fakeram_256x128
 export PRE_FINAL_REPORT_TCL = $(L2C_ROOT)/flow/lib/clean_names.tcl

@@ -9,10 +9,18 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-remove_fillers
 
-# The global router is started ahead of any edit: without it, the first change to a net
-# crashed in GlobalRouter::addDirtyNet.
+# A swap ECO changes threshold flavours only, which keep each cell's footprint and pins, so the
+# routes stand as they are. A route ECO also sizes, buffers and adds hold cells, and its
+# detailed_route routes the whole bank again from pass 0 on this OpenROAD (the same time and
+# memory per pass as the first route, bank_route_17).
+set route_eco [expr {$::env(L2C_ECO_MODE) eq "route"}]
+if {$route_eco} {
+  remove_fillers
+}
+
+# The global router is started ahead of any edit, in both kinds: without it, the first change
+# to a net, a threshold swap too, crashed in GlobalRouter::addDirtyNet.
 global_route -start_incremental
 
 # Parasitics come from the final report's extraction. extract_parasitics in this session would
@@ -38,20 +46,179 @@ report_tns -digits 1
 source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [all_inputs -no_clocks]
 
-# Slew over 320 ps on 46 pins behind placement buffers of u_decomp in the same run
-repair_design_helper
-report_worst_slack -max -digits 1
+# Slew over 320 ps on 46 pins behind placement buffers of u_decomp in bank_route_15
+if {$route_eco} {
+  repair_design_helper
+  report_worst_slack -max -digits 1
+}
 
 # Setup is repaired by threshold swaps and sizing only. Buffer removal and rebuffering read the
 # global routes, which a routed database holds only in part (RSZ-0074).
-repair_timing_helper -setup -sequence vt_swap,sizeup -skip_buffer_removal -skip_pin_swap \
-  -skip_gate_cloning -max_iterations $::env(L2C_ECO_SETUP_ITERATIONS) -repair_tns 0
-# The pass may reach its buffer bound while still short of the margin; what it has placed stands.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 1} message]} {
-  puts "eco: hold repair stopped: $message"
+# With vt_swap alone, the pass still sized 50 cells up in its last phase (an INVx3 to INVx4),
+# so a swap ECO also skips that phase and keeps each cell's footprint.
+if {$route_eco} {
+  repair_timing_helper -setup -sequence vt_swap,sizeup -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning -max_iterations $::env(L2C_ECO_SETUP_ITERATIONS) -repair_tns 0
+} else {
+  repair_timing_helper -setup -sequence vt_swap -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning -skip_last_gasp -match_cell_footprint \
+    -max_iterations $::env(L2C_ECO_SETUP_ITERATIONS) -repair_tns 0
+}
+report_worst_slack -max -digits 1
+
+# Useful skew where sizing stops. A flop that still misses setup gets delay buffers on its own
+# clock pin, as long as its paths out keep the margin and its clock stays no later than the
+# bank's latest flop, so the tree's spread does not grow. In bank_route_17 sizing stopped at
+# -19.9 ps on u_comp/c2_fit, whose paths out had over 300 ps to spare. Hold is repaired after.
+proc delay_late_captures {cell margin_ps step_ps most} {
+  set latest 0.0
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  set block [ord::get_db_block]
+  set per_micron [$block getDbUnitsPerMicron]
+  set flops 0
+  set buffers 0
+  foreach path [find_timing_paths -path_delay max -group_path_count $most -endpoint_path_count 1 \
+                  -slack_max [expr {$margin_ps - 0.01}] -sort_by_slack] {
+    set flop [get_cells -of_objects [get_property $path endpoint]]
+    set name [get_full_name $flop]
+    if {![string match SDFH* [get_property $flop ref_name]]} {
+      continue
+    }
+    set added 0
+    while {$added < 3} {
+      set end [get_pins $name/D]
+      set clock [get_pins $name/CLK]
+      set out [get_pins $name/QN]
+      if {[get_property $end slack_max] >= $margin_ps
+          || [get_property $out slack_max] < $step_ps + $margin_ps
+          || [get_property $clock arrival_max_rise] + $step_ps > $latest} {
+        break
+      }
+      set box [[$block findInst $name] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+      insert_buffer -buffer_cell $cell -load_pins [list $name/CLK] \
+        -location [list [expr {double($x) / $per_micron}] [expr {double($y) / $per_micron}]] \
+        -buffer_name useful_skew -net_name useful_skew
+      [[[$block findInst $name] findITerm CLK] getNet] setSigType CLOCK
+      incr added
+    }
+    if {$added} {
+      incr flops
+      incr buffers $added
+      puts [format "eco: %s clocked later through %d buffers, setup slack %.1f ps" $name $added \
+        [get_property [get_pins $name/D] slack_max]]
+    }
+  }
+  puts "eco: useful skew on $flops flops, $buffers buffers"
+}
+
+# Hold without new cells: along each path that misses hold, cells move to a slower flavour
+# (SLVT to LVT, LVT to RVT) while their own setup slack keeps the margin.
+proc slower_flavour {master_name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master_name]} {
+      return [string range $master_name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc slow_hold_paths {margin_ps setup_room_ps most} {
+  set block [ord::get_db_block]
+
+  # Paths are read out first, since a swap makes the timer's paths stale.
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count $most -endpoint_path_count 1 \
+                  -slack_max [expr {$margin_ps - 0.01}] -sort_by_slack] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+    set end [get_property $path endpoint]
+    lappend ends [list [get_full_name $end] [get_property $end is_port] $cells]
+  }
+
+  set swaps 0
+  set left 0
+  foreach end $ends {
+    lassign $end end_name is_port cells
+    set end_pin [expr {$is_port ? [get_ports $end_name] : [get_pins $end_name]}]
+    foreach name $cells {
+      if {[get_property $end_pin slack_min] >= $margin_ps} {
+        break
+      }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"
+          || [llength [lsearch -all -exact [lmap iterm [$inst getITerms] {
+               expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getSigType] : ""}}] CLOCK]]} {
+        continue
+      }
+      set cell [get_cells $name]
+      set slower [slower_flavour [get_property $cell ref_name]]
+      if {$slower eq "" || [[ord::get_db] findMaster $slower] eq "NULL"} {
+        continue
+      }
+      set outputs [get_pins -of_objects $cell -filter "direction == output"]
+      if {[tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]] < $setup_room_ps} {
+        continue
+      }
+      replace_cell $cell $slower
+      incr swaps
+    }
+    if {[get_property $end_pin slack_min] < $margin_ps} {
+      incr left
+    }
+  }
+  puts "eco: $swaps cells to a slower flavour for hold, $left of [llength $ends] endpoints still under the margin"
+}
+
+if {$route_eco} {
+  delay_late_captures BUFx2_ASAP7_75t_L 5 25 50
+  report_worst_slack -max -digits 1
+  # The pass may reach its buffer bound while still short of the margin; what it has placed stands.
+  if {[catch {repair_timing_helper -hold -max_buffer_percent 1} message]} {
+    puts "eco: hold repair stopped: $message"
+  }
+} else {
+  # Most endpoints under 10 ps are scan inputs fed straight from a flop whose other paths
+  # have no setup room to give (2 swaps for 438 endpoints at a margin of 10 ps and a room
+  # of 40 ps), so the swap ECO aims at 5 ps.
+  slow_hold_paths 5 25 500
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# A swap ECO leaves every cell's footprint, place and wires as they were.
+if {!$route_eco} {
+  set swaps 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name]} {
+      error "eco: new cell $name in a swap ECO"
+    }
+    set was [dict get $before $name]
+    if {$was ne $now} {
+      regsub {_ASAP7_75t_(L|SL|R)$} [lindex $was 0] {} was_base
+      regsub {_ASAP7_75t_(L|SL|R)$} [lindex $now 0] {} now_base
+      if {[lrange $was 1 end] ne [lrange $now 1 end] || $was_base ne $now_base} {
+        error "eco: $name changed beyond its flavour: $was to $now"
+      }
+      incr swaps
+    }
+  }
+  puts "eco: $swaps threshold swaps, no cell added or moved"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
 
 # legalize new and resized cells
 set locked {}
