@@ -14,11 +14,21 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Setup is repaired here with a margin of 25 ps. Run 17 went from -25.4 ps on its global routes
+# to -57.0 ps on the routed extraction, and the swap ECO took back about 45 ps of that.
 global_route -start_incremental
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) 25
 repair_timing_helper -setup -max_iterations 400 -repair_tns 0
+set ::env(SETUP_SLACK_MARGIN) $setup_margin
+# Hold takes a margin of 20 ps here: with 10 ps, run 17 read +1.6 ps on its global routes and
+# -4.6 ps routed (scan_out[4], a capture select register and data macro write inputs at FF).
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) 20
 if {[catch {repair_timing_helper -hold -max_buffer_percent 4} message]} {
   puts "hold repair stopped: $message"
 }
+set ::env(HOLD_SLACK_MARGIN) $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
