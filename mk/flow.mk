@@ -129,13 +129,14 @@ BANK_ECO ?= 1
 bank_eco_results = $(FLOW_BUILD)/l2c_bank/orfs/results/asap7/l2c_bank/eco
 bank_final = $(if $(filter 1,$(BANK_ECO)),$(bank_eco_results),$(call results,l2c_bank))
 
-$(bank_eco_results)/6_final.odb: $(call results,l2c_bank)/6_final.odb $(CURDIR)/flow/l2c_bank/eco.tcl
+$(bank_eco_results)/6_final.odb: $(call results,l2c_bank)/6_final.odb $(CURDIR)/flow/l2c_bank/eco.tcl $(CURDIR)/flow/l2c_bank/eco_swap.tcl
 	mkdir -p $(@D)
 	cp $< $(@D)/6_0_eco_in.odb
 	cp $(call results,l2c_bank)/6_final.spef $(@D)/6_0_eco_in.spef
 	cp $(call results,l2c_bank)/6_final.sdc $(@D)/6_0_eco_in.sdc
 	cp $(call results,l2c_bank)/6_final.sdc $(@D)/5_route.sdc
 	$(call orfs_threads,l2c_bank,$(BANK_ROUTE_THREADS)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/l2c_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(if $(filter route,$(L2C_ECO_MODE)),,$(call orfs,l2c_bank) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/l2c_bank/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap)
 	$(call orfs,l2c_bank) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	$(call stamp,l2c_bank,eco)
 

@@ -48,7 +48,7 @@ EXTRAS = {
         ("tree_views", "cts", ["results/4_cts.odb"], [f"cts_views/{name}" for name in VIEWS],
          ["flow/lib/abstract.tcl"]),
         ("eco", "final", ["results/6_final.odb", "results/6_final.spef", "results/6_final.sdc"],
-         ["eco/6_final.odb", "eco/6_final.gds"], ["flow/l2c_bank/eco.tcl"]),
+         ["eco/6_final.odb", "eco/6_final.gds"], ["flow/l2c_bank/eco.tcl", "flow/l2c_bank/eco_swap.tcl"]),
         ("routed_views", "final", ["final.odb"], [f"views/{name}" for name in VIEWS], ["flow/lib/abstract.tcl"]),
     ],
     "l2c_slice": [],

@@ -20,7 +20,10 @@ if {$route_eco} {
 }
 
 # The global router is started ahead of any edit, in both kinds: without it, the first change
-# to a net, a threshold swap too, crashed in GlobalRouter::addDirtyNet.
+# to a net, a threshold swap too, crashed in GlobalRouter::addDirtyNet. In this session a swap
+# destroys the wires of its cell's nets, whether the incremental route is ended before or after
+# (1,943 nets open in the sign-off of run 17's first swap ECO), so a swap ECO only chooses its
+# swaps here, and eco_swap.tcl makes them on the routed database in a bare session.
 global_route -start_incremental
 
 # Parasitics come from the final report's extraction. extract_parasitics in this session would
@@ -195,9 +198,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# A swap ECO leaves every cell's footprint, place and wires as they were.
+# A swap ECO leaves every cell's footprint, place and wires as they were: the swaps are written
+# out for eco_swap.tcl.
 if {!$route_eco} {
-  set swaps 0
+  set swaps {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -211,11 +215,15 @@ if {!$route_eco} {
       if {[lrange $was 1 end] ne [lrange $now 1 end] || $was_base ne $now_base} {
         error "eco: $name changed beyond its flavour: $was to $now"
       }
-      incr swaps
+      lappend swaps [list $name [lindex $now 0]]
     }
   }
-  puts "eco: $swaps threshold swaps, no cell added or moved"
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  set file [open $::env(RESULTS_DIR)/6_0_eco_swaps.txt w]
+  foreach swap $swaps {
+    puts $file $swap
+  }
+  close $file
+  puts "eco: [llength $swaps] threshold swaps, no cell added or moved"
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
 }
