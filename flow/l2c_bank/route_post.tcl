@@ -6,7 +6,13 @@
 # the run: what is left goes to the ECO stage on the routed database. The hold pass takes no
 # iteration bound here (bank_route_15 went on past 300), only the buffer share.
 estimate_parasitics -global_routing
+# The scan-enable nets are constant under the SDC's case analysis, so repair_design never saw
+# their slew. After the gates were cloned, one of them reached 211 clock-gate and flop SE pins
+# across the bank, and sign-off read 2.48 ns at SS on run 17 (908 pins over 320 ps, 777 of them
+# gate SE pins). The case analysis is lifted while slew and fanout are repaired.
+unset_case_analysis [get_ports scan_en]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

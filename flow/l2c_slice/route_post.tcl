@@ -23,7 +23,12 @@ estimate_parasitics -global_routing
 report_clock_groups
 report_boundary_windows $boundary $::env(L2C_BANK_INSERTION) 25
 
+# The scan-enable nets are constant under the SDC's case analysis, so repair_design never saw
+# their slew (the bank's cloned gates read 2.48 ns on their SE pins at SS in bank_route_17). The
+# case analysis is lifted while slew and fanout are repaired.
+unset_case_analysis [get_ports scan_en]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
