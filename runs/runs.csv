@@ -64,5 +64,6 @@ slice_route_21,5_1 global route (trial from run 19's resized placement),-41.1 gl
 bank_route_16,5_1 global route (stopped as detailed route began),-32.6 global route after repair,-0.51,+1.8 SS; +4.2 FF,0 (1224941 um),not run,12999,52.97,85914,flow of 766b6c5: M5 pairs every 2.7 um and at row ends; leaves of 20 flops over 40 um; port registers balanced (0 beyond 25 ps); hold repaired with the shift budget; registers 270.6 to 409.5 ps at SS on placement parasitics; SLVT 13.5%; hold buffers 5.6% of cell area
 slice_route_22,6 final and GDS,-94.5 extracted (flow),-12.29,-42.9 FF extracted (flow; -12.6 with FF alone at the worst endpoint),0 (2695494 um),0 after 7 passes (35351 after the first),9823,,66169,spans driven by BUFx12f; M3 closed in the banks' edge strips and the vertical channels; M7 estimated at 0.193 fF/um; global route -39.2 ps after repair; detailed route 2 h 19 min and 12.5 GB at 6 threads; 2566514 um and 801790 vias; no antenna violation; 2190 slew pins over 320 ps (crossings driven by bank outputs); SLVT 13.0%; hold buffers 7.3% of area
 slice_route_23,5_1 global route (detailed route stopped after 23 min),-35.7 global route after repair,-4.26,-19.0 FF global route (stage report; +2.1 in the flow's repair),0 (2699325 um),not run,10397,,68370,as run 22 and each of the 2176 crossing bank outputs driven from a BUFx12f in the row channel; -93.6 ps before repair against -169.9 ps for run 22; 17 slew pins in the stage report; SLVT 12.8%; hold buffers 7.3% of area
-bank_route_17,6 final and GDS (ECO running),-57.0 extracted (flow); -25.4 global route,-8.05,-4.6 extracted (flow); +1.6 FF global route,0 (1203320 um),0 after 8 passes (35458 after the first),12136 + 11236 macros,52.97,81453,tree around the gates (gates as leaf drivers among their flops; 922 clones; 146 ungated leaf buffers; builder on the root net); flops 242.3 to 312.0 ps at SS and 161.1 to 217.0 at FF on placement parasitics; data macros 229.4 to 265.5; port registers within 25 ps; after the tree -9.5 ps; SLVT 11.9%; hold buffers 4.5% of cell area
+bank_route_17,6 final and GDS; swap ECO (778 threshold swaps),-23.1 sign-off after the swap ECO; -57.0 extracted (flow) as routed; -25.4 global route,-0.228 sign-off after the swap ECO,-2.5 FF sign-off after the swap ECO; -4.6 extracted (flow) as routed; +1.6 FF global route,0 (1203320 um),0 after 8 passes (35458 after the first),12136 + 11236 macros,52.97,81453,tree around the gates (gates as leaf drivers among their flops; 922 clones; 146 ungated leaf buffers; builder on the root net); flops 242.3 to 312.0 ps at SS and 161.1 to 217.0 at FF on placement parasitics; IR 0.31% VDD and 0.32% VSS at sign-off; 907 slew pins at SS (777 clock-gate SE pins on scan-enable nets); TT clock slew 61.5 ps on 4 pins; SLVT 11.9%; hold buffers 4.5% of cell area
 slice_route_24,5_1 global route,-26.7 global route after repair,-0.92,-35.8 FF global route (fill port input registers),0,not run,9890,,64466,reset copies (RTL 3b0f90e); designed trunk and local trees on leaf drivers; on trial views of bank_route_17's tree (estimates); bank pins within 2.3 ps; top flops 460.6 to 555.7 ps at SS on global routes; trunk on M5 and arms on M2 and M4 instead of M7 and M6; 2931 hold buffers at the tree step; SLVT 14.4%; hold buffers 6.2% of cell area
+slice_route_25,6 final,-111.8 extracted (flow); -12.9 global route after repair,-4.51 extracted (flow),+1.3 FF extracted (flow); +15.0 global route,0,0 after 9 passes (31651 after the first),,,,trunk on M7 and arms on M6 ending on repeaters beside the bank pins; local trees levelled on global routes; boundary registers on leaves of their role; on the routed views of bank_route_17 as routed; bank pins 209.2 to 211.3 ps and top flops 384.6 to 477.7 ps at SS on global routes; 290 hold buffers at global route; detailed route 2 h 28 min at 6 threads and 14.7 GB; loss on span segments and response-lane grant registers

@@ -20,11 +20,15 @@ Status
 The design is **not signed off**. Both levels run from a clean checkout to
 GDS, and both have had a full `signoff run` in both modes at SS, TT and FF:
 
-- Bank (`bank_route_15`): SIGNOFF FAIL, 23 checks passed (drc, lvs, gate
-  simulation 22 of 22, the rtl check among them); failed slack (setup
-  -94.8 ps, hold -19.3 ps at its ports in shift mode), ir (0.94% and 1.02%
-  against 0.5%), clocks (clock slew at TT, port skew) and electrical
-  (46 slew pins) (runs/bank_signoff.rst).
+- Bank (`bank_route_17` after its swap ECO): SIGNOFF FAIL. Among the checks
+  that ran, drc aside, lvs, parasitics, grid, equivalence, the rtl check,
+  bench, coverage, power, corners and macros pass; slack misses setup by
+  23.1 ps at SS (30 endpoints, the compressor's fit flag first) and hold by
+  2.5 ps at FF (2 endpoints); electrical has 907 slew pins, 777 of them
+  clock-gate SE pins on unrepaired scan-enable nets; ir passes at 0.31% and
+  0.32% but fails on its stale pending row, which is now removed
+  (runs/bank_route.rst, *ECO on run 17*). The previous full run was
+  `bank_route_15` (runs/bank_signoff.rst).
 - Slice (`slice_route_19`, on the bank's routed views): SIGNOFF FAIL, 24
   checks passed (drc, lvs, gate simulation 22 of 22, the rtl check among
   them); failed slack (setup -197.8 ps, hold -4.7 ps), electrical (2,311
@@ -54,25 +58,34 @@ Later runs, not signed off:
   flops are clocked 242.3 to 312.0 ps after the bank pin at SS on placement
   parasitics (skew 69.7 ps) against run 16's 270.6 to 409.5 ps, and global
   route ends without overflow at -25.4 ps of setup and +1.6 ps of hold at
-  FF. It routes without violations in eight passes (2 h 41 min, 33.5 GB),
-  and reads -57.0 ps of setup and -4.6 ps of hold on the flow's
-  extraction, against run 15's -94.8 ps and -8.1 ps; its ECO stage was
-  running when these figures were written.
-- The slice has a designed trunk to the four bank pins and local trees
-  for its bands (`slice_route_24`, global route only, on trial views of the
-  bank's tree, so estimates): bank pins within 2.3 ps of each other,
-  -26.7 ps of setup and 2,931 hold buffers at the tree step against the
-  7,875 of `slice_route_18`. The trunk's nets were routed on M5, M2 and M4
-  instead of M7 and M6, which leaves the bank pins near 260 ps against the
-  plan's 150 ps.
+  FF. It routes without violations in eight passes (2 h 41 min, 33.5 GB).
+  A sign-off run of its routed database with only the clocks and ir checks
+  passes IR (0.31% on VDD, 0.32% on VSS against 0.5%) and port skew
+  (32.2 ps), and misses the TT clock slew by 1.5 ps on 4 of 14,597 pins.
+- The bank's ECO stage is now on by default and swaps threshold flavours
+  only, keeping every route, since a routed ECO on this OpenROAD routes the
+  whole bank again (runs/bank_route.rst, *ECO on run 17*). On run 17 it
+  takes setup from -57.0 ps to -23.1 ps on the flow's extraction, with hold
+  at -4.6 ps.
+- The slice's trunk now runs on M7 and M6 with each arm ending on a
+  repeater beside its bank pin, its local trees are levelled on global
+  routes, and its boundary registers get leaf drivers of their own role
+  (`slice_route_25`, on the routed views of bank run 17): bank pins at 209.2
+  to 211.3 ps at SS and the three local trees within 10.2 ps of each other
+  on global routes, no overflow, -12.9 ps of setup and +15.0 ps of hold
+  after repair. It routes without violations in nine passes (2 h 28 min,
+  14.7 GB) and reads -111.8 ps of setup and +1.3 ps of hold on the flow's
+  extraction, the loss on long span segments and on response-lane
+  registers clocked outside their capture window (runs/slice_route.rst).
 - Earlier: `slice_route_22` routed without violations at -94.5 ps of setup
   on the flow's extraction, and the slice grid of `eb84379` reads 1.35% and
   1.54% in a trial with sign-off's inputs (runs/slice_signoff.rst).
 
-The sign-off figures in the table come from `bank_route_15` (the flow as it
-stood before commit `587dd47`) and `slice_route_19` (flow of `d2d625c`), on
-the RTL of `fbd01f5`; the later figures name their runs, and each run record
-names its commit.
+The bank's sign-off figures come from `bank_route_17` (RTL of `fbd01f5`,
+its tree as committed in `dd41ea4`) after the swap ECO of `6119b90`; the slice's from
+`slice_route_19` (flow of `d2d625c`); the flat and clock-report figures
+from `bank_route_15` with `slice_route_19`. The other figures name their
+runs, and each run record names its commit.
 
 Targets
 -------
@@ -98,13 +111,13 @@ Targets
 | bank global route | no overflow | 0 | `bank_route_15`, `bank_route_16` | met |
 | bank detailed route, DRC and LVS | no violation | 0 after eight passes; drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) | sign-off, `bank_route_15` | met |
 | bank routed timing | no negative slack | setup -94.8 ps (TNS -19.8 ns), hold -5.6 ps at FF, -19.3 ps at the ports in shift mode | sign-off, `bank_route_15` | open |
-| bank timing, tree around the gates | no negative slack | global routes: setup -25.4 ps, hold +1.6 ps at FF; routed, flow's extraction: setup -57.0 ps (TNS -8.05 ns), hold -4.6 ps | `bank_route_17` | open, ECO and sign-off not yet run |
-| slice global route | no overflow | 0 | `slice_route_19`, `slice_route_23` | met |
-| slice detailed route, DRC and LVS | no violation | 0 after six passes; drc and lvs pass | sign-off, `slice_route_19` | met |
+| bank timing, tree around the gates | no negative slack | global routes: setup -25.4 ps, hold +1.6 ps at FF; after the swap ECO, sign-off: setup -23.1 ps (30 endpoints, TNS -0.228 ns), hold -2.5 ps at FF (2 endpoints) | sign-off, `bank_route_17` | open |
+| slice global route | no overflow | 0 | `slice_route_19`, `slice_route_23`, `slice_route_25` | met |
+| slice detailed route, DRC and LVS | no violation | 0 after six passes, drc and lvs pass (`slice_route_19`); 0 after nine passes (`slice_route_25`, not signed off) | sign-off, `slice_route_19` | met |
 | slice routed timing | no negative slack | setup -197.8 ps (TNS -12.45 ns), hold -4.7 ps at FF; 2,311 slew pins | sign-off, `slice_route_19` | open |
 | flat timing across the hierarchy | no negative slack | setup -197.8 ps at SS (-125.6 ps across the boundary); hold -17.5 ps at FF across the boundary, -6.6 ps in shift mode | `make flat-sta`, `bank_route_15` with `slice_route_19` | open |
-| IR drop | 0.5% in a bank, 2.5% in the top, 3% flat | bank 0.94% VDD, 1.02% VSS; top 3.74%, 4.11%; flat 4.68%, 5.13% | sign-off, `make ir-sum` | open |
-| bank clocks | 60 ps clock slew, port skew | 108.8 ps at TT on 104 pins; port registers up to 53.9 ps from the mean against 47.15 ps | sign-off, `bank_route_15` | open |
+| IR drop | 0.5% in a bank, 2.5% in the top, 3% flat | bank 0.31% VDD, 0.32% VSS (`bank_route_17`); top 3.74%, 4.11% and flat 4.68%, 5.13% (`slice_route_19` with `bank_route_15`) | sign-off, `make ir-sum` | bank met, top and flat open |
+| bank clocks | 60 ps clock slew, port skew | 61.5 ps at TT on 4 of 14,597 pins; port skew 32.2 ps (met) | sign-off, `bank_route_17` | open |
 | slice clocks | 60 ps clock slew, port skew | 76.3 ps at TT on 2 pins; port registers up to 52.5 ps from the mean against 47.15 ps | sign-off, `slice_route_19` | open |
 
 Closed and open
@@ -127,26 +140,24 @@ at both; the SLVT and hold-buffer shares at both levels.
 
 Open, with what limits each:
 
-- Bank timing. Sign-off of run 15 reads -94.8 ps of setup in the
-  decompressor's return and hold registers, and -19.3 ps of hold at the
-  ports in shift mode. Run 17 routes to -57.0 ps and -4.6 ps on the flow's
-  extraction (data macro write inputs, the compressor's capture data, the
-  decompressor's quarter deltas). The ECO stage (`flow/l2c_bank/eco.tcl`,
-  `BANK_ECO=1`, still off by default) repairs it to -19.5 ps and +10.0 ps in
-  its session; its incremental detailed route stopped on run 15 with
-  `DRT-1231` on the SE pin of an unchanged flop, and now lists the cells
-  beside such a pin so that the cause can be read off run 17's database.
-- Bank IR drop, 0.94% and 1.02% against 0.5%, at a clock buffer on a row
-  end 4.9 um past its last M5 strap pair. Run 16 has M5 pairs every 2.7 um
-  and a pair at each row end (0.32% and 0.35% on run 15's placement); it is
-  routed globally and waits for its detailed route.
-- Bank clock tree. Registers at 270.7 to 387.0 ps from the bank pin at SS
-  on `bank_route_15`'s sign-off extraction against 350 ps, 116.3 ps of skew
-  against 80 ps; clock slew 108.8 ps at TT; port skew 53.9 ps against
-  47.15 ps. Runs 5 to 16 built one structure; the tree around the gates of
-  `bank_route_17` reaches 242.3 to 312.0 ps (69.7 ps over the flops) on
-  placement parasitics with every port register within 25 ps of the mean,
-  and waits for its sign-off extraction.
+- Bank timing. Sign-off of run 17 after its swap ECO misses setup by
+  23.1 ps on `u_comp/c2_fit` and the decompressor's `ret_data` and
+  `g_narrow.hold_q` bits, and hold by 2.5 ps at two write-slot registers.
+  Threshold swaps alone took setup from -57.0 ps; sizing, useful skew and
+  hold cells need the route kind of the ECO (`L2C_ECO_MODE=route`), which
+  routes the whole bank again (2 h 40 min). The next bank run
+  (`bank_route_18`, started from the RTL with the compressor's fit
+  registered per lane) repairs at global route with margins of 25 ps for
+  setup and 20 ps for hold; a placement trial of that RTL read the fit path
+  4 ps better and other paths worse, so its gain is not shown yet.
+- Bank slew. 907 pins over 320 ps at SS, 777 of them clock-gate SE pins on
+  scan-enable nets that the flow never repaired, since the SDC holds
+  scan_en constant; global route now repairs them with the case analysis
+  lifted, from the next run on.
+- Bank clock tree. The TT clock slew misses by 1.5 ps on 4 pins behind an
+  ICGx3 with 16 flops (gates of more than 12 flops are ICGx4 from the next
+  run); sign-off's skew figure is 83.0 ps against the specification's
+  80 ps, and the project's clock report has not run on run 17.
 - Slice timing and slew. Sign-off reads -197.8 ps of setup on paths between
   the bands through two span segments, and 2,311 pins over the slew limit,
   2,024 of them band repeaters that a bank output drives over the near bank
@@ -163,11 +174,12 @@ Open, with what limits each:
 - Clocks across the hierarchy. In `slice_route_19` the top's flops were
   clocked 553.0 to 660.7 ps after the port at SS and the banks' registers
   up to 692.1 ps, against 595 ps, with cross-boundary pairs at -126.7 ps
-  against 100 ps and flat hold 17.5 ps short at FF. The designed trunk of
-  `slice_route_24` puts the top's flops at 460.6 to 555.7 ps on global
-  routes (estimate), with the south band 40 ps after the north band and the
-  trunk off its planned layers; the boundary registers' windows of the plan
-  are not yet in the flow.
+  against 100 ps and flat hold 17.5 ps short at FF. The trunk of
+  `slice_route_25`, now on M7 and M6, puts the bank pins at 209.2 to
+  211.3 ps and the top's flops at 384.6 to 477.7 ps on global routes, with
+  the boundary registers on leaves of their own role; 485 capture and 139
+  launch registers stay outside their windows there, and neither flat
+  timing nor the clock report has run on it.
 - Slice clocks: port skew 52.5 ps against 47.15 ps, clock slew 76.3 ps at
   TT on two pins.
 - Size. The bank has 2.6 times and the top 2.9 times its planned cells at
@@ -204,7 +216,7 @@ through global placement with its floorplan checks, then `signoff run
 | `make xcheck` | four-state reset check of the slice RTL in Icarus |
 | `make scan-sim` | scan shift simulation of a gate netlist against its chain list |
 | `make synth-bank place-bank abstract-bank` | the bank through placement and its trial views |
-| `make cts-bank route-bank final-bank views-bank` | the bank's clock tree, routing, GDS and routed views |
+| `make cts-bank grt-bank route-bank final-bank views-bank` | the bank's clock tree, global and detailed routing, GDS and routed views |
 | `make synth-slice place-slice` | the slice on the bank's trial views |
 | `make cts-slice route-slice final-slice` | the slice's clock tree, routing and GDS |
 | `make flat-sta clock-report cell-mix ir-sum` | the project's own checks on the sign-off runs' outputs |
