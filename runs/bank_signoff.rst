@@ -217,3 +217,35 @@ stopped just after 20%. The stage's retry then routed that flop's five
 nets again, and the second router ran past 30% of its first pass without
 the error. The session's time ran out there, so the
 stage has still not written a database.
+
+Sign-off of run 17 after its swap ECO
+-------------------------------------
+
+The second full sign-off ran on ``bank_route_17`` after the swap ECO of
+``6119b90`` (778 threshold swaps, every route kept), at seven cores in
+1 h 10 min, with its views written one corner a session beforehand. It
+ended in SIGNOFF FAIL with 24 checks passed, among them drc, lvs,
+parasitics, routing, grid, equiv, rtl, gatesim (22 of 22), bench,
+coverage, mutants, power, corners and sdc::
+
+    OPEN  slack        33 of 36 items passed
+          setup/func/SS: -0.023074 ns, u_comp/c1_found to u_comp/c2_fit; 30 of 31760 endpoints miss
+          hold/func/FF and hold/shift/FF: -0.002503 ns, u_merge/merge_q_words[64]
+          to u_merge/g_write_slot[1].g_byte[72].byte_q[0]; 2 endpoints miss
+    OPEN  electrical   7 of 13 items passed
+          slew/func/SS: 907 pins over; worst u_comp/g_capture[1].u_gate/u_icg_clone16/SE 2.482 ns
+    OPEN  clocks       8 of 10 items passed
+          slew/func/TT: 61.478 ps (at most 60); 4 of 14597 pins over
+    FAIL  ir           2 of 3 items passed
+          nothing fails under the pending row l2c_bank:ir: remove the row
+
+The IR drop is 0.31% on VDD and 0.32% on VSS against 0.5%, which the grid
+of ``587dd47`` predicted, and the stale pending row is now removed. Port
+skew passes (32.2 ps in the run with the clocks and ir checks only, on the
+database before the ECO). The 777 clock-gate SE pins among the slew
+misses sit on scan-enable nets that reach up to 211 pins across the bank
+since the gates were cloned; the flow never repaired them because the SDC
+holds scan_en constant. Against run 15 the setup miss went from -94.8 ps to
+-23.1 ps and the hold miss from -19.3 ps to -2.5 ps. The first swap ECO
+database of the session failed lvs and parasitics with 1,943 open nets, as
+described in runs/bank_route.rst, and its sign-off was stopped.

@@ -20,15 +20,16 @@ Status
 The design is **not signed off**. Both levels run from a clean checkout to
 GDS, and both have had a full `signoff run` in both modes at SS, TT and FF:
 
-- Bank (`bank_route_17` after its swap ECO): SIGNOFF FAIL. Among the checks
-  that ran, drc aside, lvs, parasitics, grid, equivalence, the rtl check,
-  bench, coverage, power, corners and macros pass; slack misses setup by
+- Bank (`bank_route_17` after its swap ECO): SIGNOFF FAIL, 24 checks
+  passed (drc, lvs, parasitics, gate simulation 22 of 22, the rtl check
+  among them); slack misses setup by
   23.1 ps at SS (30 endpoints, the compressor's fit flag first) and hold by
   2.5 ps at FF (2 endpoints); electrical has 907 slew pins, 777 of them
-  clock-gate SE pins on unrepaired scan-enable nets; ir passes at 0.31% and
+  clock-gate SE pins on unrepaired scan-enable nets; clocks misses the TT
+  clock slew by 1.5 ps on 4 pins; ir passes at 0.31% and
   0.32% but fails on its stale pending row, which is now removed
-  (runs/bank_route.rst, *ECO on run 17*). The previous full run was
-  `bank_route_15` (runs/bank_signoff.rst).
+  (runs/bank_signoff.rst, runs/bank_route.rst). The previous full run was
+  `bank_route_15`.
 - Slice (`slice_route_19`, on the bank's routed views): SIGNOFF FAIL, 24
   checks passed (drc, lvs, gate simulation 22 of 22, the rtl check among
   them); failed slack (setup -197.8 ps, hold -4.7 ps), electrical (2,311
@@ -97,7 +98,7 @@ Targets
 | bench runs on RTL | all pass, 40 s together | 11 of 11, 36 to 41 s | `signoff run --only design,bench` | met |
 | line and branch coverage | 90% each | slice 99.5%, 99.1%; bank 99.6%, 99.4% | `signoff run --only coverage` | met |
 | mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank 30 of 30, 19 of 20 | `signoff run --only mutants` | met |
-| bench on netlists from random starts | all pass | bank 22 of 22, slice 22 of 22, each on its routed netlist | sign-off, `bank_route_15`, `slice_route_19` | met |
+| bench on netlists from random starts | all pass | bank 22 of 22, slice 22 of 22, each on its routed netlist | sign-off, `bank_route_17`, `slice_route_19` | met |
 | scan shift through every chain | every chain shifts | bank 8 chains (14,597 flops), slice 40 chains (67,357 flops with the banks') | `make scan-sim-bank scan-sim-slice` on the sign-off netlists | met |
 | bank cells at synthesis | plan 26,000, size limit 78,000 | 66,705 (83,069 routed) | sign-off, `bank_route_15` | within the limit, over the plan |
 | top cells at synthesis | plan 16,000, size limit 48,000 | 45,733 (66,683 routed) | sign-off, `slice_route_19` | within the limit, over the plan |
