@@ -149,8 +149,11 @@ Open, with what limits each:
   routes the whole bank again (2 h 40 min). The next bank run
   (`bank_route_18`, started from the RTL with the compressor's fit
   registered per lane) repairs at global route with margins of 25 ps for
-  setup and 20 ps for hold; a placement trial of that RTL read the fit path
-  4 ps better and other paths worse, so its gain is not shown yet.
+  setup and 20 ps for hold. It met timing after its tree on placement
+  parasitics, but its global routes read -101.0 ps of setup and -40.1 ps
+  of hold before repair (run 17: -57.6 ps and -7.0 ps) and -41.0 ps after
+  setup repair; the cause has not been read, and the run was stopped
+  during hold repair.
 - Bank slew. 907 pins over 320 ps at SS, 777 of them clock-gate SE pins on
   scan-enable nets that the flow never repaired, since the SDC holds
   scan_en constant; global route now repairs them with the case analysis
