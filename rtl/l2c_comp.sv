@@ -1,11 +1,10 @@
 // Base-delta-immediate compressor of a bank. A pass streams one line buffer
 // through LANES words per cycle and tests one code: the chunk register, then
 // the immediate check, which also finds the first element that needs the base,
-// then the base check in one subtractor per lane, and a fit register for each
-// lane, which the code sequencing reads through an AND. We test codes one pass
-// at a time in an order that uses the nesting of the codes, so any line needs
-// at most four passes. An encode pass keeps the deltas of one code, and the
-// image is packed from them.
+// then the base check in one subtractor per lane, and the fit register that
+// the code sequencing reads. We test codes one pass at a time in an order that
+// uses the nesting of the codes, so any line needs at most four passes. An
+// encode pass keeps the deltas of one code, and the image is packed from them.
 module l2c_comp
   import l2c_pkg::*;
 (
@@ -368,20 +367,19 @@ module l2c_comp
   end
 
   // fit register and accumulation
-  logic             c2_valid;
-  logic             c2_last;
-  logic [LANES-1:0] c2_lane_fit;
-  logic             c2_fit;
-  logic             c2_zero;
-  logic             c2_repeat;
-  logic             fit_acc;
-  logic             zero_acc;
-  logic             repeat_acc;
-  logic             fit_final;
-  logic             zero_final;
-  logic             repeat_final;
-  logic             pass_end;
-  logic             first_pass;
+  logic c2_valid;
+  logic c2_last;
+  logic c2_fit;
+  logic c2_zero;
+  logic c2_repeat;
+  logic fit_acc;
+  logic zero_acc;
+  logic repeat_acc;
+  logic fit_final;
+  logic zero_final;
+  logic repeat_final;
+  logic pass_end;
+  logic first_pass;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -393,16 +391,12 @@ module l2c_comp
   always_ff @(posedge clk) begin
     if (c1_valid) begin
       c2_last <= c1_last;
-      c2_lane_fit <= lane_fit;
+      c2_fit <= &lane_fit;
       c2_zero <= c1_zero;
       c2_repeat <= c1_repeat;
     end
   end
 
-  // Each lane's fit is registered on its own and the lanes are ANDed after the
-  // register, where the code sequencing has slack. This keeps the AND off the
-  // subtractor path, which is the longest in the compressor.
-  assign c2_fit = &c2_lane_fit;
   assign fit_final = fit_acc && c2_fit;
   assign zero_final = zero_acc && c2_zero;
   assign repeat_final = repeat_acc && c2_repeat;

@@ -20,10 +20,8 @@ detach_macro_clocks clk
 # more than 20 um, and the ungated flops get leaf buffers of up to 16 over the same span. Each is
 # sized for its load, so that the last stage takes about the same time everywhere. Groups of 24
 # within 30 um left the gates' stage at 15 to 99 ps and the flops 98 ps apart at SS on placement
-# parasitics, against 65 ps with these (bank_route_17 trials). An ICGx3 with 16 flops over
-# 16 x 17 um gave a clock slew of 61.5 ps at TT on sign-off's extraction (limit 60), so gates
-# with more than 12 flops are ICGx4.
-clone_clock_gates 16 20 {8 ICGx2_ASAP7_75t_SL 12 ICGx3_ASAP7_75t_SL 16 ICGx4_ASAP7_75t_SL}
+# parasitics, against 65 ps with these (bank_route_17 trials).
+clone_clock_gates 16 20 {8 ICGx2_ASAP7_75t_SL 16 ICGx3_ASAP7_75t_SL}
 build_ungated_leaves clk 16 20 {8 BUFx2_ASAP7_75t_SL 16 BUFx3_ASAP7_75t_SL}
 detailed_placement
 

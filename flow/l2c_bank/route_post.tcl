@@ -27,14 +27,11 @@ set setup_margin $::env(SETUP_SLACK_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) 25
 repair_timing_helper -setup -max_iterations 400 -repair_tns 0
 set ::env(SETUP_SLACK_MARGIN) $setup_margin
-# Hold takes a margin of 20 ps here: with 10 ps, run 17 read +1.6 ps on its global routes and
-# -4.6 ps routed (scan_out[4], a capture select register and data macro write inputs at FF).
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-set ::env(HOLD_SLACK_MARGIN) 20
+# Hold keeps the flow's margin of 10 ps. With 20 ps, 14,091 endpoints fell under it on the routes
+# of bank_route_18, most of them SI pins of scan hops, and the pass had not ended after two hours.
 if {[catch {repair_timing_helper -hold -max_buffer_percent 4} message]} {
   puts "hold repair stopped: $message"
 }
-set ::env(HOLD_SLACK_MARGIN) $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -2,6 +2,25 @@
 source $::env(L2C_ROOT)/flow/lib/clock_leaves.tcl
 
 split_long_clock_leaves 80
+
+# Gates over more than 12 flops become ICGx4. An ICGx3 clone with 16 flops over 16 x 17 um gave
+# 61.5 ps of clock slew at TT on sign-off's extraction (bank_route_17, limit 60 ps). They are
+# swapped after the tree, which is then that of bank_route_17: its builder's last buffers were
+# 41 ps apart at FF on global routes, against 68 ps in bank_route_18, whose tree was built
+# around ICGx4 gates on another placement.
+set upsized 0
+set icgx4 [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx3_ASAP7_75t_SL"} {
+    continue
+  }
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk ne "NULL" && [llength [$gclk getITerms]] > 13} {
+    $inst swapMaster $icgx4
+    incr upsized
+  }
+}
+puts "clock gates upsized to ICGx4: $upsized"
 detailed_placement
 check_placement -verbose
 
