@@ -27,6 +27,14 @@ set setup_margin $::env(SETUP_SLACK_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) 25
 repair_timing_helper -setup -max_iterations 400 -repair_tns 0
 set ::env(SETUP_SLACK_MARGIN) $setup_margin
+
+# Sizing stalls on u_comp/c2_fit (400 iterations at the same endpoint in bank_route_19), so the
+# flops still under the margin get useful skew. Port registers keep their clocks, since the
+# port budgets count from the mean flop.
+source $::env(L2C_ROOT)/flow/lib/useful_skew.tcl
+source $::env(L2C_ROOT)/flow/lib/port_clocks.tcl
+delay_late_captures BUFx2_ASAP7_75t_L 25 25 50 [port_registers {scan_en}]
+report_worst_slack -max -digits 1
 # Hold keeps the flow's margin of 10 ps. With 20 ps, 14,091 endpoints fell under it on the routes
 # of bank_route_18, most of them SI pins of scan hops, and the pass had not ended after two hours.
 if {[catch {repair_timing_helper -hold -max_buffer_percent 4} message]} {
