@@ -13,12 +13,13 @@ proc delay_late_captures {cell margin_ps step_ps most {skipped {}}} {
   set flops 0
   set buffers 0
   # The paths are read out before any buffer goes in, since an edit of the netlist leaves them stale.
+  # Names are the database's, with their brackets escaped, for findInst and get_pins alike.
   set names {}
   foreach path [find_timing_paths -path_delay max -group_path_count $most -endpoint_path_count 1 \
                   -slack_max [expr {$margin_ps - 0.01}] -sort_by_slack] {
     set flop [get_cells -of_objects [get_property $path endpoint]]
     if {[string match SDFH* [get_property $flop ref_name]]} {
-      lappend names [get_full_name $flop]
+      lappend names [[sta::sta_to_db_inst $flop] getName]
     }
   }
   foreach name $names {
