@@ -67,3 +67,5 @@ slice_route_23,5_1 global route (detailed route stopped after 23 min),-35.7 glob
 bank_route_17,6 final and GDS; swap ECO (778 threshold swaps),-23.1 sign-off after the swap ECO; -57.0 extracted (flow) as routed; -25.4 global route,-0.228 sign-off after the swap ECO,-2.5 FF sign-off after the swap ECO; -4.6 extracted (flow) as routed; +1.6 FF global route,0 (1203320 um),0 after 8 passes (35458 after the first),12136 + 11236 macros,52.97,81453,tree around the gates (gates as leaf drivers among their flops; 922 clones; 146 ungated leaf buffers; builder on the root net); flops 242.3 to 312.0 ps at SS and 161.1 to 217.0 at FF on placement parasitics; IR 0.31% VDD and 0.32% VSS at sign-off; 907 slew pins at SS (777 clock-gate SE pins on scan-enable nets); TT clock slew 61.5 ps on 4 pins; SLVT 11.9%; hold buffers 4.5% of cell area
 slice_route_24,5_1 global route,-26.7 global route after repair,-0.92,-35.8 FF global route (fill port input registers),0,not run,9890,,64466,reset copies (RTL 3b0f90e); designed trunk and local trees on leaf drivers; on trial views of bank_route_17's tree (estimates); bank pins within 2.3 ps; top flops 460.6 to 555.7 ps at SS on global routes; trunk on M5 and arms on M2 and M4 instead of M7 and M6; 2931 hold buffers at the tree step; SLVT 14.4%; hold buffers 6.2% of cell area
 slice_route_25,6 final,-111.8 extracted (flow); -12.9 global route after repair,-4.51 extracted (flow),+1.3 FF extracted (flow); +15.0 global route,0,0 after 9 passes (31651 after the first),,,,trunk on M7 and arms on M6 ending on repeaters beside the bank pins; local trees levelled on global routes; boundary registers on leaves of their role; on the routed views of bank_route_17 as routed; bank pins 209.2 to 211.3 ps and top flops 384.6 to 477.7 ps at SS on global routes; 290 hold buffers at global route; detailed route 2 h 28 min at 6 threads and 14.7 GB; loss on span segments and response-lane grant registers
+bank_route_19,6 final and GDS; swap ECO (759 threshold swaps),-5.0 extracted (flow) after the swap ECO; -62.7 extracted (flow) as routed; -4.8 global route,-0.011 extracted (flow) after the swap ECO,-1.4 FF extracted (flow) after the swap ECO; +9.9 global route,0 (1202876 um),0 after 7 passes (35774 after the first),12161 + 11236 macros,52.97,81633,run 17's synthesis placement and tree; 252 gates over 12 flops swapped to ICGx4 before global route; scan-enable nets repaired with the case analysis lifted (166 buffers in 47 nets); setup repaired with a 25 ps margin and useful skew on 46 flops (59 BUFx2); hold margin 10 ps (757 hold buffers); detailed route 1 h 11 min at 6 threads and 33.4 GB; SLVT 13.2%; hold buffers 4.6% of cell area
+bank_route_18,5_1 global route (stopped during hold repair; built twice),-41.0 global route after 400 setup iterations,,-40.1 global route before repair,0,not run,,52.97,,RTL with the compressor's fit per lane and gates over 12 flops as ICGx4 in the tree; -28.6 ps on 8 path groups at placement against -19.2 ps on 1 for run 17's RTL; builder's last buffers 121.7 to 189.8 ps at FF on global routes against 127.0 to 168.3 ps; hold -38.4 ps before any repair; 14091 endpoints under the 20 ps hold margin; the RTL went back to the freeze after it
