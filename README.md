@@ -9,7 +9,7 @@ ASAP7 at 943 ps, with 41 SRAM macros, and implemented with OpenROAD.
 
 ![l2c_bank after routing](runs/l2c_bank_route.png)
 
-The bank after detailed routing (run `bank_route_17`): four columns of two
+The bank after detailed routing (run `bank_route_19`): four columns of two
 data macros, one macro of each column at the north edge and one at the
 south, with the row without macros across the middle, where the nets
 between the logic strips cross.
@@ -20,16 +20,15 @@ Status
 The design is **not signed off**. Both levels run from a clean checkout to
 GDS, and both have had a full `signoff run` in both modes at SS, TT and FF:
 
-- Bank (`bank_route_17` after its swap ECO): SIGNOFF FAIL, 24 checks
-  passed (drc, lvs, parasitics, gate simulation 22 of 22, the rtl check
-  among them); slack misses setup by
-  23.1 ps at SS (30 endpoints, the compressor's fit flag first) and hold by
-  2.5 ps at FF (2 endpoints); electrical has 907 slew pins, 777 of them
-  clock-gate SE pins on unrepaired scan-enable nets; clocks misses the TT
-  clock slew by 1.5 ps on 4 pins; ir passes at 0.31% and
-  0.32% but fails on its stale pending row, which is now removed
-  (runs/bank_signoff.rst, runs/bank_route.rst). The previous full run was
-  `bank_route_15`.
+- Bank (`bank_route_19` after its swap ECO): a sign-off run with only the
+  slack, electrical and clocks checks misses setup by 5.0 ps at SS (3 of
+  31,760 endpoints, in the decompressor) and hold by 1.5 ps at FF (2
+  write-slot SI pins), has 210 slew pins over 320 ps, and passes every
+  clocks item (TT clock slew 50.4 ps, port skew 34.1 ps). The last full
+  `signoff run` was on `bank_route_17` after its swap ECO: SIGNOFF FAIL,
+  24 checks passed (drc, lvs, parasitics, gate simulation 22 of 22, the rtl
+  check among them), with setup -23.1 ps, hold -2.5 ps and 907 slew pins
+  (runs/bank_signoff.rst, runs/bank_route.rst).
 - Slice (`slice_route_19`, on the bank's routed views): SIGNOFF FAIL, 24
   checks passed (drc, lvs, gate simulation 22 of 22, the rtl check among
   them); failed slack (setup -197.8 ps, hold -4.7 ps), electrical (2,311
@@ -47,7 +46,9 @@ RTL freeze: the RTL was frozen at commit `fbd01f5`. One change has
 followed, with its reason from the sign-off report of `slice_route_19`: the
 slice's reset now comes from a copy of its register for each unit and each
 bank (`40d4655`), so that no single net crosses the slice in a cycle; the
-bench shows every reset's first ready edge unchanged. The slice outline of
+bench shows every reset's first ready edge unchanged. A later change that registered the
+compressor's fit per lane was taken back in `f0af68a`, so the bank's RTL
+is again that of the freeze (runs/bank_route.rst, run 18). The slice outline of
 484.176 x 581.04 um (281,326 um2, aspect 1.20) and the bank's of
 203.904 x 205.2 um are locked goals of the limits.
 
@@ -82,8 +83,11 @@ Later runs, not signed off:
   on the flow's extraction, and the slice grid of `eb84379` reads 1.35% and
   1.54% in a trial with sign-off's inputs (runs/slice_signoff.rst).
 
-The bank's sign-off figures come from `bank_route_17` (RTL of `fbd01f5`,
-its tree as committed in `dd41ea4`) after the swap ECO of `6119b90`; the slice's from
+The bank's sign-off figures come from `bank_route_19` (RTL of `fbd01f5`,
+its tree as committed in `dd41ea4`, its global-route step of `f0af68a` to
+`198e260` and the names of `8dd2211`) after the swap ECO of `6119b90`, in a
+run of the slack, electrical and clocks checks, and from `bank_route_17`
+for the other checks; the slice's from
 `slice_route_19` (flow of `d2d625c`); the flat and clock-report figures
 from `bank_route_15` with `slice_route_19`. The other figures name their
 runs, and each run record names its commit.
@@ -112,13 +116,13 @@ Targets
 | bank global route | no overflow | 0 | `bank_route_15`, `bank_route_16` | met |
 | bank detailed route, DRC and LVS | no violation | 0 after eight passes; drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) | sign-off, `bank_route_15` | met |
 | bank routed timing | no negative slack | setup -94.8 ps (TNS -19.8 ns), hold -5.6 ps at FF, -19.3 ps at the ports in shift mode | sign-off, `bank_route_15` | open |
-| bank timing, tree around the gates | no negative slack | global routes: setup -25.4 ps, hold +1.6 ps at FF; after the swap ECO, sign-off: setup -23.1 ps (30 endpoints, TNS -0.228 ns), hold -2.5 ps at FF (2 endpoints) | sign-off, `bank_route_17` | open |
+| bank timing, tree around the gates | no negative slack | global routes: setup -4.8 ps, hold +9.9 ps; after the swap ECO, sign-off: setup -5.0 ps (3 endpoints, TNS -11.2 ps), hold -1.5 ps at FF (2 endpoints) | sign-off (slack, electrical, clocks), `bank_route_19` | open |
 | slice global route | no overflow | 0 | `slice_route_19`, `slice_route_23`, `slice_route_25` | met |
 | slice detailed route, DRC and LVS | no violation | 0 after six passes, drc and lvs pass (`slice_route_19`); 0 after nine passes (`slice_route_25`, not signed off) | sign-off, `slice_route_19` | met |
 | slice routed timing | no negative slack | setup -197.8 ps (TNS -12.45 ns), hold -4.7 ps at FF; 2,311 slew pins | sign-off, `slice_route_19` | open |
 | flat timing across the hierarchy | no negative slack | setup -197.8 ps at SS (-125.6 ps across the boundary); hold -17.5 ps at FF across the boundary, -6.6 ps in shift mode | `make flat-sta`, `bank_route_15` with `slice_route_19` | open |
 | IR drop | 0.5% in a bank, 2.5% in the top, 3% flat | bank 0.31% VDD, 0.32% VSS (`bank_route_17`); top 3.74%, 4.11% and flat 4.68%, 5.13% (`slice_route_19` with `bank_route_15`) | sign-off, `make ir-sum` | bank met, top and flat open |
-| bank clocks | 60 ps clock slew, port skew | 61.5 ps at TT on 4 of 14,597 pins; port skew 32.2 ps (met) | sign-off, `bank_route_17` | open |
+| bank clocks | 60 ps clock slew, port skew | 50.4 ps at TT; port skew 34.1 ps | sign-off (slack, electrical, clocks), `bank_route_19` | met |
 | slice clocks | 60 ps clock slew, port skew | 76.3 ps at TT on 2 pins; port registers up to 52.5 ps from the mean against 47.15 ps | sign-off, `slice_route_19` | open |
 
 Closed and open
@@ -141,27 +145,26 @@ at both; the SLVT and hold-buffer shares at both levels.
 
 Open, with what limits each:
 
-- Bank timing. Sign-off of run 17 after its swap ECO misses setup by
-  23.1 ps on `u_comp/c2_fit` and the decompressor's `ret_data` and
-  `g_narrow.hold_q` bits, and hold by 2.5 ps at two write-slot registers.
-  Threshold swaps alone took setup from -57.0 ps; sizing, useful skew and
-  hold cells need the route kind of the ECO (`L2C_ECO_MODE=route`), which
-  routes the whole bank again (2 h 40 min). The next bank run
-  (`bank_route_18`, started from the RTL with the compressor's fit
-  registered per lane) repairs at global route with margins of 25 ps for
-  setup and 20 ps for hold. It met timing after its tree on placement
-  parasitics, but its global routes read -101.0 ps of setup and -40.1 ps
-  of hold before repair (run 17: -57.6 ps and -7.0 ps) and -41.0 ps after
-  setup repair; the cause has not been read, and the run was stopped
-  during hold repair.
-- Bank slew. 907 pins over 320 ps at SS, 777 of them clock-gate SE pins on
-  scan-enable nets that the flow never repaired, since the SDC holds
-  scan_en constant; global route now repairs them with the case analysis
-  lifted, from the next run on.
-- Bank clock tree. The TT clock slew misses by 1.5 ps on 4 pins behind an
-  ICGx3 with 16 flops (gates of more than 12 flops are ICGx4 from the next
-  run); sign-off's skew figure is 83.0 ps against the specification's
-  80 ps, and the project's clock report has not run on run 17.
+- Bank timing. Run 19 keeps run 17's synthesis, placement and tree, and
+  at global route swaps the gates of more than 12 flops to ICGx4, repairs
+  the scan-enable nets, repairs setup with a 25 ps margin and gives useful
+  skew to 46 flops where sizing stalls (global routes -4.8 ps). Routing
+  loses about 58 ps of setup (-62.7 ps on the flow's extraction), and the
+  swap ECO takes it back to -5.0 ps at sign-off, at three decompressor
+  registers; hold misses by 1.5 ps at two write-slot SI pins. Where the
+  routes lose the setup has not been read. Run 18, on the RTL with the
+  compressor's fit registered per lane, placed worse on eight path groups
+  and its tree's last level came out 68 ps apart at FF on global routes
+  against 41 ps, so the compressor went back to the RTL of the freeze
+  (runs/bank_route.rst, *Run 18 read again, and run 19*).
+- Bank slew. 210 pins over 320 ps at SS in run 19 (907 in run 17, whose
+  scan-enable nets were unrepaired); the remaining pins, in the
+  decompressor first, have not been read.
+- Bank clock tree. Sign-off's skew figure is 86.1 ps on run 19 (83.0 ps on
+  run 17) against the specification's 80 ps; the project's clock report has
+  not run on either.
+- Bank full sign-off. Run 19 has had only the slack, electrical and clocks
+  checks; drc, lvs, parasitics, ir and the rest were last run on run 17.
 - Slice timing and slew. Sign-off reads -197.8 ps of setup on paths between
   the bands through two span segments, and 2,311 pins over the slew limit,
   2,024 of them band repeaters that a bank output drives over the near bank
