@@ -47,7 +47,7 @@ results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 reports = $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base
 logs = $(FLOW_BUILD)/$(1)/orfs/logs/asap7/$(1)/base
 
-.PHONY: synth-bank place-bank cts-bank grt-bank route-bank final-bank views-bank abstract-bank synth-slice place-slice cts-slice route-slice final-slice ci-flow
+.PHONY: synth-bank place-bank cts-bank grt-bank route-bank final-bank views-bank abstract-bank synth-slice place-slice cts-slice grt-slice route-slice final-slice ci-flow
 
 # l2c_bank
 synth-bank:
@@ -199,8 +199,11 @@ cts-slice: place-slice
 	$(call orfs_stage,l2c_slice,cts,cts)
 	$(outputs) $(SLICE)/clock_slow.txt $(SLICE)/clock_fast.txt
 
-route-slice: cts-slice
+# global route alone, to judge a run before its detailed route
+grt-slice: cts-slice
 	$(call orfs_stage,l2c_slice,grt,grt)
+
+route-slice: grt-slice
 	$(call orfs_stage,l2c_slice,route,route)
 
 final-slice: route-slice

@@ -225,7 +225,7 @@ through global placement with its floorplan checks, then `signoff run
 | `make synth-bank place-bank abstract-bank` | the bank through placement and its trial views |
 | `make cts-bank grt-bank route-bank final-bank views-bank` | the bank's clock tree, global and detailed routing, GDS and routed views |
 | `make synth-slice place-slice` | the slice on the bank's trial views |
-| `make cts-slice route-slice final-slice` | the slice's clock tree, routing and GDS |
+| `make cts-slice grt-slice route-slice final-slice` | the slice's clock tree, global and detailed routing, GDS |
 | `make flat-sta clock-report cell-mix ir-sum` | the project's own checks on the sign-off runs' outputs |
 | `make scan-sim-bank scan-sim-slice` | scan shift simulation through every chain of each level's sign-off netlist |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels and every check of the project's own (outside CI; doc/signoff.rst) |
