@@ -164,6 +164,11 @@ dict for {name area} $vertical_channels {
       lappend joined $strip
     }
   }
+  # The router also left the cell at a region's west edge open. In slice_route_26, 12 span
+  # segments took some 212 um of M3 each, and 5 as much of M5, in the cell at x = 233.70 um
+  # where the column channel's region began. The region therefore starts a cell further west
+  # as well, over the bank beside it, which has no capacity there below M7 to lose.
+  set outer_left [expr {$outer_left - $::cell_um}]
   close_region $outer_left $bottom $outer_right $top M3 1.0
   if {$name eq "column"} {
     close_region $outer_left $bottom $outer_right $top M5 1.0
