@@ -769,6 +769,53 @@ proc balance_boundary_leaves {registers cell insertion_ps window_ps {reach_um 40
   sta::find_timing
   set means [bank_mean_flops $insertion_ps]
 
+  # Late leaves first give back the delay buffers of an earlier pass, one a round while the leaf
+  # stays no earlier than its window. The pass after the tree delays leaves on placement
+  # parasitics, and on global routes 231 of the 265 capturing registers still outside their
+  # window were late behind such a buffer (slice_route_26), which nothing took out again.
+  set shed 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set late {}
+    dict for {driver_name entry} [boundary_leaves $registers $means $window_ps] {
+      lassign $entry role arrivals low high
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      if {$role eq "mixed" || $mean <= $high} {
+        continue
+      }
+      set input [clock_input [$block findInst $driver_name]]
+      if {$input eq "" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set delay [[[$input getNet] getFirstOutput] getInst]
+      if {![string match clkdelay_bound_* [$delay getName]]} {
+        continue
+      }
+      set step [expr {[late_arrival [$delay getName]/Y] - [late_arrival [$delay getName]/A]}]
+      if {$mean - $step >= $low} {
+        lappend late $delay
+      }
+    }
+    if {![llength $late]} {
+      break
+    }
+    foreach delay $late {
+      set input [[$delay findITerm A] getNet]
+      set output [[$delay findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $delay} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output
+      incr shed
+    }
+    estimate_parasitics_again
+    sta::find_timing
+    puts "balance_boundary_leaves: round $round, [llength $late] late leaves without a delay buffer"
+  }
+
   # late leaves onto earlier taps
   set taps {}
   foreach entry [ungated_tree_nets] {
@@ -858,7 +905,7 @@ proc balance_boundary_leaves {registers cell insertion_ps window_ps {reach_um 40
     estimate_parasitics_again
     puts "balance_boundary_leaves: round $round, [llength $early] early leaves delayed"
   }
-  puts "balance_boundary_leaves: $moved late leaves moved to earlier taps, $added delay buffers"
+  puts "balance_boundary_leaves: $shed delay buffers taken out, $moved late leaves moved to earlier taps, $added delay buffers"
 }
 
 # Parasitics again from what the stage has. After global route the caller has started an
