@@ -46,6 +46,47 @@ proc span_pin_name {term} {
   return [[$term getMTerm] getName]
 }
 
+# Stretches of x over the bank columns, in dbu, where the bank's view blocks every layer below M7,
+# each narrowed by margin_um at both ends
+proc bank_columns {margin_um} {
+  set block [ord::get_db_block]
+  set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
+  set columns {}
+  foreach bank [macros_of l2c_bank] {
+    set left {}
+    set right {}
+    foreach obs [[$bank getMaster] getObstructions] {
+      if {[[$obs getTechLayer] getName] in {M3 M5}} {
+        lappend left [$obs xMin]
+        lappend right [$obs xMax]
+      }
+    }
+    if {![llength $left]} {
+      error "spans: [[$bank getMaster] getName] has no M3 or M5 obstruction"
+    }
+    set x0 [[$bank getBBox] xMin]
+    set column [list [expr {$x0 + [tcl::mathfunc::max {*}$left] + $margin}] \
+      [expr {$x0 + [tcl::mathfunc::min {*}$right] - $margin}]]
+    if {$column ni $columns} {
+      lappend columns $column
+    }
+  }
+  return $columns
+}
+
+# x moved onto the nearest bank column, where it is not on one already
+proc over_bank_column {x columns} {
+  set best ""
+  foreach column $columns {
+    lassign $column left right
+    set moved [expr {max($left, min($right, $x))}]
+    if {$best eq "" || abs($moved - $x) < abs($best - $x)} {
+      set best $moved
+    }
+  }
+  return $best
+}
+
 proc buffer_long_nets {cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -55,9 +96,10 @@ proc buffer_long_nets {cell} {
   lassign [dict get $channels column] column_left south_foot column_right north_head
   lassign [dict get $channels row] row_left row_bottom row_right row_top
   set levels [list $south_foot $row_bottom $row_top $north_head]
-  lassign [core_box] core_left core_bottom core_right core_top
   set stop_y [list [expr {round($south_foot * $dbu) - 2 * $row_height}] \
     [expr {round(($row_bottom + $row_top) / 2 * $dbu)}] [expr {round($north_head * $dbu) + $row_height}]]
+
+  set columns [bank_columns 2.0]
 
   set nets {}
   set skipped 0
@@ -123,7 +165,11 @@ proc buffer_long_nets {cell} {
     set step [expr {[lindex $far_levels 0] > $driver_level ? 1 : -1}]
     set last [expr {$step > 0 ? [tcl::mathfunc::max {*}$far_levels] : [tcl::mathfunc::min {*}$far_levels]}]
     set x [expr {([lindex $driver 2] + [tcl::mathop::+ {*}$far_x] / [llength $far_x]) / 2}]
-    set x [expr {max(round($core_left * $dbu) + 2000, min(round($core_right * $dbu) - 2000, $x))}]
+    # The chain stands over a bank column, where the bank's view leaves both routers M7 alone.
+    # In the column channel and the bank edge strips only the global router is kept off M3 and
+    # M5 (route.tcl). The wbq_space chains stood there beside the clock trunk, and two of their
+    # segments took 221 and 341 ps at SS on the extraction of slice_route_25, the delay of M3.
+    set x [over_bank_column $x $columns]
 
     set name [string map {\[ _ \] _ / _ \\ {}} span_[$net getName]]
     set input_net $net
