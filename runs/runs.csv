@@ -69,3 +69,5 @@ slice_route_24,5_1 global route,-26.7 global route after repair,-0.92,-35.8 FF g
 slice_route_25,6 final,-111.8 extracted (flow); -12.9 global route after repair,-4.51 extracted (flow),+1.3 FF extracted (flow); +15.0 global route,0,0 after 9 passes (31651 after the first),,,,trunk on M7 and arms on M6 ending on repeaters beside the bank pins; local trees levelled on global routes; boundary registers on leaves of their role; on the routed views of bank_route_17 as routed; bank pins 209.2 to 211.3 ps and top flops 384.6 to 477.7 ps at SS on global routes; 290 hold buffers at global route; detailed route 2 h 28 min at 6 threads and 14.7 GB; loss on span segments and response-lane grant registers
 bank_route_19,6 final and GDS; swap ECO (759 threshold swaps),-5.0 extracted (flow) after the swap ECO; -62.7 extracted (flow) as routed; -4.8 global route,-0.011 extracted (flow) after the swap ECO,-1.4 FF extracted (flow) after the swap ECO; +9.9 global route,0 (1202876 um),0 after 7 passes (35774 after the first),12161 + 11236 macros,52.97,81633,run 17's synthesis placement and tree; 252 gates over 12 flops swapped to ICGx4 before global route; scan-enable nets repaired with the case analysis lifted (166 buffers in 47 nets); setup repaired with a 25 ps margin and useful skew on 46 flops (59 BUFx2); hold margin 10 ps (757 hold buffers); detailed route 1 h 11 min at 6 threads and 33.4 GB; SLVT 13.2%; hold buffers 4.6% of cell area
 bank_route_18,5_1 global route (stopped during hold repair; built twice),-41.0 global route after 400 setup iterations,,-40.1 global route before repair,0,not run,,52.97,,RTL with the compressor's fit per lane and gates over 12 flops as ICGx4 in the tree; -28.6 ps on 8 path groups at placement against -19.2 ps on 1 for run 17's RTL; builder's last buffers 121.7 to 189.8 ps at FF on global routes against 127.0 to 168.3 ps; hold -38.4 ps before any repair; 14091 endpoints under the 20 ps hold margin; the RTL went back to the freeze after it
+slice_route_26,5_1 global route,-1.4 global route after repair; -96.1 before,,+14.9 global route,0 (2686236 um),not run,,,,from synthesis on the bank's tree views (flops 177.6 to 262.2 ps behind the pin at SS); 12 span segments on M3 and 5 on M5 in the column channel region's first cell (x = 233.70 um); span_wbq_space_1__1_net on M3 at 192.0 ps against 107.0 ps on M7; grant registers inside their capture window (worst setup from a bank +24.9 ps); 265 capturing registers outside their window all late (231 behind a delay buffer of the tree step)
+slice_route_26b,5_1 global route,+1.5 global route after repair; -98.4 before,,+14.8 global route,0 (2695231 um),not run,,,,run 26's placement with the column channel regions a cell wider to the west and late boundary leaves giving back their delay buffers; no long M3 or M5 wire at the column channel; capturing registers outside their window 16 (6.4 ps) and launching 17 (2.0 ps); bank pins 18 to 21 ps later than run 26 with the port repeater's net on 87 um of M5 beside the north band's trunk strip
