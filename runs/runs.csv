@@ -71,3 +71,4 @@ bank_route_19,6 final and GDS; swap ECO (759 threshold swaps),-5.0 extracted (fl
 bank_route_18,5_1 global route (stopped during hold repair; built twice),-41.0 global route after 400 setup iterations,,-40.1 global route before repair,0,not run,,52.97,,RTL with the compressor's fit per lane and gates over 12 flops as ICGx4 in the tree; -28.6 ps on 8 path groups at placement against -19.2 ps on 1 for run 17's RTL; builder's last buffers 121.7 to 189.8 ps at FF on global routes against 127.0 to 168.3 ps; hold -38.4 ps before any repair; 14091 endpoints under the 20 ps hold margin; the RTL went back to the freeze after it
 slice_route_26,5_1 global route,-1.4 global route after repair; -96.1 before,,+14.9 global route,0 (2686236 um),not run,,,,from synthesis on the bank's tree views (flops 177.6 to 262.2 ps behind the pin at SS); 12 span segments on M3 and 5 on M5 in the column channel region's first cell (x = 233.70 um); span_wbq_space_1__1_net on M3 at 192.0 ps against 107.0 ps on M7; grant registers inside their capture window (worst setup from a bank +24.9 ps); 265 capturing registers outside their window all late (231 behind a delay buffer of the tree step)
 slice_route_26b,5_1 global route,+1.5 global route after repair; -98.4 before,,+14.8 global route,0 (2695231 um),not run,,,,run 26's placement with the column channel regions a cell wider to the west and late boundary leaves giving back their delay buffers; no long M3 or M5 wire at the column channel; capturing registers outside their window 16 (6.4 ps) and launching 17 (2.0 ps); bank pins 18 to 21 ps later than run 26 with the port repeater's net on 87 um of M5 beside the north band's trunk strip
+slice_route_26c,5_1 global route,+1.0 global route after repair; -78.7 before,,+11.0 global route,0,not run,,,,run 26b with the span chains over a bank column from a new placement; wbq_space chains at x = 232 to 233 um with both long segments on M7; no long M3 or M5 wire outside the side bands; launching registers outside their window 0 and capturing 84 (15.4 ps late); port repeater net on M7
