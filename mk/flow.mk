@@ -86,7 +86,7 @@ abstract-bank: place-bank
 	$(outputs) $(BANK)/l2c_bank.lef
 
 bank_report = $(call orfs,l2c_bank) run RUN_SCRIPT=$(CURDIR)/flow/lib/stage_report.tcl RUN_LOG_NAME_STEM=$(3) \
-	  L2C_REPORT_DB=$(1) L2C_PARASITICS=$(2) && \
+	  L2C_REPORT_DB=$(1) L2C_PARASITICS=$(2) $(4) && \
 	grep -v -e "^read_liberty" -e "STA-1140" -e "STA-1212" $(call logs,l2c_bank)/$(3).log > $@
 
 # Starting utilization: the netlist as it enters placement, macros included, over the core
@@ -115,7 +115,7 @@ $(BANK)/cts_report.txt: $(call results,l2c_bank)/4_cts.odb
 	$(call bank_report,$<,placement,cts_report)
 
 $(BANK)/grt_report.txt: $(call results,l2c_bank)/5_1_grt.odb
-	$(call bank_report,$<,global_routing,grt_report)
+	$(call bank_report,$<,global_routing,grt_report,L2C_ROUTE_RC=$(CURDIR)/flow/l2c_bank/route_rc.tcl)
 
 $(BANK)/final_report.txt: $(BANK)/final.odb
 	$(call bank_report,$<,extracted,final_report)

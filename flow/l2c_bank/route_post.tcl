@@ -5,13 +5,28 @@
 # the routes follow the estimates again, and the repair is bounded so that a stall cannot hold
 # the run: what is left goes to the ECO stage on the routed database. The hold pass takes no
 # iteration bound here (bank_route_15 went on past 300), only the buffer share.
+# Estimates on the global routes are scaled to the sign-off extraction (route_rc.tcl). With the
+# platform's values, bank_route_19 read -4.8 ps here and -62.7 ps as routed, and 210 pins that read
+# 290 to 317 ps of slew here read up to 390 ps at sign-off.
+source $::env(L2C_ROOT)/flow/l2c_bank/route_rc.tcl
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 # The scan-enable nets are constant under the SDC's case analysis, so repair_design never saw
 # their slew. After the gates were cloned, one of them reached 211 clock-gate and flop SE pins
 # across the bank, and sign-off read 2.48 ns at SS on run 17 (908 pins over 320 ps, 777 of them
 # gate SE pins). The case analysis is lifted while slew and fanout are repaired.
 unset_case_analysis [get_ports scan_en]
+# Slew is repaired to 20% under the limit. On the scaled estimates the 210 pins above read 1.07
+# times lower than sign-off's extraction on average and 1.24 at most.
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : ""}]
+set ::env(SLEW_MARGIN) 20
 repair_design_helper
+if {$slew_margin eq ""} {
+  unset ::env(SLEW_MARGIN)
+} else {
+  set ::env(SLEW_MARGIN) $slew_margin
+}
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
@@ -20,11 +35,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Setup is repaired here with a margin of 25 ps. Run 17 went from -25.4 ps on its global routes
-# to -57.0 ps on the routed extraction, and the swap ECO took back about 45 ps of that.
+# Setup is repaired here with a margin of 10 ps. With the platform's values the margin was 25 ps,
+# since run 17 went from -25.4 ps on its global routes to -57.0 ps on the routed extraction; on
+# the scaled estimates the routes should lose little, and the swap ECO takes what is left.
 global_route -start_incremental
 set setup_margin $::env(SETUP_SLACK_MARGIN)
-set ::env(SETUP_SLACK_MARGIN) 25
+set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper -setup -max_iterations 400 -repair_tns 0
 set ::env(SETUP_SLACK_MARGIN) $setup_margin
 
@@ -33,7 +49,7 @@ set ::env(SETUP_SLACK_MARGIN) $setup_margin
 # port budgets count from the mean flop.
 source $::env(L2C_ROOT)/flow/lib/useful_skew.tcl
 source $::env(L2C_ROOT)/flow/lib/port_clocks.tcl
-delay_late_captures BUFx2_ASAP7_75t_L 25 25 50 [port_registers {scan_en}]
+delay_late_captures BUFx2_ASAP7_75t_L 10 25 50 [port_registers {scan_en}]
 report_worst_slack -max -digits 1
 # Hold keeps the flow's margin of 10 ps. With 20 ps, 14,091 endpoints fell under it on the routes
 # of bank_route_18, most of them SI pins of scan hops, and the pass had not ended after two hours.

@@ -11,7 +11,13 @@ set_propagated_clock [all_clocks]
 
 switch $::env(L2C_PARASITICS) {
   placement { estimate_parasitics -placement }
-  global_routing { estimate_parasitics -global_routing }
+  global_routing {
+    # a level's own scaling of estimates on global routes, as its flow reads them
+    if {[info exists ::env(L2C_ROUTE_RC)] && $::env(L2C_ROUTE_RC) ne ""} {
+      source $::env(L2C_ROUTE_RC)
+    }
+    estimate_parasitics -global_routing
+  }
   extracted {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
