@@ -72,3 +72,5 @@ bank_route_18,5_1 global route (stopped during hold repair; built twice),-41.0 g
 slice_route_26,5_1 global route,-1.4 global route after repair; -96.1 before,,+14.9 global route,0 (2686236 um),not run,,,,from synthesis on the bank's tree views (flops 177.6 to 262.2 ps behind the pin at SS); 12 span segments on M3 and 5 on M5 in the column channel region's first cell (x = 233.70 um); span_wbq_space_1__1_net on M3 at 192.0 ps against 107.0 ps on M7; grant registers inside their capture window (worst setup from a bank +24.9 ps); 265 capturing registers outside their window all late (231 behind a delay buffer of the tree step)
 slice_route_26b,5_1 global route,+1.5 global route after repair; -98.4 before,,+14.8 global route,0 (2695231 um),not run,,,,run 26's placement with the column channel regions a cell wider to the west and late boundary leaves giving back their delay buffers; no long M3 or M5 wire at the column channel; capturing registers outside their window 16 (6.4 ps) and launching 17 (2.0 ps); bank pins 18 to 21 ps later than run 26 with the port repeater's net on 87 um of M5 beside the north band's trunk strip
 slice_route_26c,5_1 global route,+1.0 global route after repair; -78.7 before,,+11.0 global route,0,not run,,,,run 26b with the span chains over a bank column from a new placement; wbq_space chains at x = 232 to 233 um with both long segments on M7; no long M3 or M5 wire outside the side bands; launching registers outside their window 0 and capturing 84 (15.4 ps late); port repeater net on M7
+bank_route_20,6 final and GDS; swap ECO (397 threshold swaps); full sign-off,-2.5 sign-off after the swap ECO; -29.3 extracted (flow) as routed; -26.5 global route on estimates scaled to the extraction,-0.0025 sign-off after the swap ECO,-2.1 FF sign-off after the swap ECO; +9.1 global route,0,0 after 8 passes (27941 after the first),12241 + 11236 macros,52.97,82241,"run 19's synthesis placement and tree; global-route estimates scaled to sign-off's extraction (capacitance x1.10, resistance x1.20); slew repaired 20% under the limit (465 buffers in 208 nets); setup margin 10 ps; useful skew on 42 flops; 932 hold buffers; detailed route 1 h 14 min at 6 threads and 33.3 GB; sign-off: electrical passes, only slack open; clock skew 81.0 ps; IR 0.31%; SLVT 12.9%; hold buffers 4.6% of cell area"
+bank_route_21,5_1 global route (trial; not routed),-38.2 global route on the scaled estimates,-5.19 global route,+9.8 global route,0,not run,,52.97,,run 20 with the builder's 89 leaf buffers levelled by 95 BUFx4f delay cells after the tree (flops 263.8 to 306.0 ps at SS on placement parasitics against 242.3 to 307.6); data macro write inputs and the decompressor worst; not kept
