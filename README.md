@@ -9,7 +9,7 @@ ASAP7 at 943 ps, with 41 SRAM macros, and implemented with OpenROAD.
 
 ![l2c_bank after routing](runs/l2c_bank_route.png)
 
-The bank after detailed routing (run `bank_route_19`): four columns of two
+The bank after detailed routing (run `bank_route_20`): four columns of two
 data macros, one macro of each column at the north edge and one at the
 south, with the row without macros across the middle, where the nets
 between the logic strips cross.
@@ -20,15 +20,14 @@ Status
 The design is **not signed off**. Both levels run from a clean checkout to
 GDS, and both have had a full `signoff run` in both modes at SS, TT and FF:
 
-- Bank (`bank_route_19` after its swap ECO): a sign-off run with only the
-  slack, electrical and clocks checks misses setup by 5.0 ps at SS (3 of
-  31,760 endpoints, in the decompressor) and hold by 1.5 ps at FF (2
-  write-slot SI pins), has 210 slew pins over 320 ps, and passes every
-  clocks item (TT clock slew 50.4 ps, port skew 34.1 ps). The last full
-  `signoff run` was on `bank_route_17` after its swap ECO: SIGNOFF FAIL,
-  24 checks passed (drc, lvs, parasitics, gate simulation 22 of 22, the rtl
-  check among them), with setup -23.1 ps, hold -2.5 ps and 907 slew pins
-  (runs/bank_signoff.rst, runs/bank_route.rst).
+- Bank (`bank_route_20` after its swap ECO): full `signoff run`, SIGNOFF
+  FAIL with 26 checks passed (drc, lvs, parasitics, routing, ir at 0.31%,
+  gate simulation 22 of 22, clocks, the rtl check among them). The one
+  open check is slack: setup -2.5 ps at SS and hold -2.1 ps at FF, one
+  endpoint each, both from the bank tree's spread (clock skew 81.0 ps
+  against 80 ps). The electrical check now passes at every corner (210 slew
+  pins in `bank_route_19`), and it failed only because its pending row had
+  nothing left under it; the row is removed (runs/bank_route.rst).
 - Slice (`slice_route_19`, on the bank's routed views): SIGNOFF FAIL, 24
   checks passed (drc, lvs, gate simulation 22 of 22, the rtl check among
   them); failed slack (setup -197.8 ps, hold -4.7 ps), electrical (2,311
@@ -83,11 +82,11 @@ Later runs, not signed off:
   on the flow's extraction, and the slice grid of `eb84379` reads 1.35% and
   1.54% in a trial with sign-off's inputs (runs/slice_signoff.rst).
 
-The bank's sign-off figures come from `bank_route_19` (RTL of `fbd01f5`,
+The bank's sign-off figures come from `bank_route_20` (RTL of `fbd01f5`,
 its tree as committed in `dd41ea4`, its global-route step of `f0af68a` to
-`198e260` and the names of `8dd2211`) after the swap ECO of `6119b90`, in a
-run of the slack, electrical and clocks checks, and from `bank_route_17`
-for the other checks; the slice's from
+`198e260` with the estimates scaled to the extraction in `19ba6a2`, the
+names of `8dd2211`) after the swap ECO of `6119b90`, in a full run from a
+checkout of `0d4f874`; the slice's from
 `slice_route_19` (flow of `d2d625c`); the flat and clock-report figures
 from `bank_route_15` with `slice_route_19`. The other figures name their
 runs, and each run record names its commit.
@@ -111,18 +110,19 @@ Targets
 | slice outline aspect | about 1.2 | 1.20 (484.176 x 581.04 um, 281,326 um2), locked at RTL freeze | `slice_route_19` | met |
 | SLVT share | at most 28% of cells per level | bank 13.1%, top 12.9% | `make cell-mix`, routed databases | met |
 | hold buffers | under 10% of cell area | bank 5.03%, top 9.04% | `make cell-mix`, routed databases | met |
-| bank clock insertion and skew | 350 ps, 80 ps | registers 270.7 to 387.0 ps from the bank pin at SS, 116.3 ps of skew (98.5 ps at FF) on sign-off extraction; the new tree 242.3 to 312.0 ps, 69.7 ps over the flops (82.6 ps with the data macros) on placement parasitics | `make clock-report` on `bank_route_15`; `bank_route_17` tree step | open |
+| bank clock insertion and skew | 350 ps, 80 ps | sign-off's figures: arrival 256.8 ps at SS, skew 81.0 ps (`bank_route_20`); `make clock-report` last ran on `bank_route_15` (registers 270.7 to 387.0 ps, 116.3 ps of skew) | sign-off, `bank_route_20` | open |
 | slice clock insertion and skew | 595 ps, 80 ps in a level, 100 ps across | top flops 553.0 to 660.7 ps, tag macros 585.9 to 666.5 ps, bank registers up to 692.1 ps from the port at SS; 113.5 ps over the top's sinks; cross-boundary pairs down to -126.7 ps | `make clock-report`, `slice_route_19` | open |
 | bank global route | no overflow | 0 | `bank_route_15`, `bank_route_16` | met |
+| bank electrical | no pin over Liberty's or the SDC's slew, capacitance and fanout limits | 0 at SS, TT and FF (210 slew pins at SS in `bank_route_19`) | sign-off, `bank_route_20` | met |
 | bank detailed route, DRC and LVS | no violation | 0 after eight passes; drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) | sign-off, `bank_route_15` | met |
 | bank routed timing | no negative slack | setup -94.8 ps (TNS -19.8 ns), hold -5.6 ps at FF, -19.3 ps at the ports in shift mode | sign-off, `bank_route_15` | open |
-| bank timing, tree around the gates | no negative slack | global routes: setup -4.8 ps, hold +9.9 ps; after the swap ECO, sign-off: setup -5.0 ps (3 endpoints, TNS -11.2 ps), hold -1.5 ps at FF (2 endpoints) | sign-off (slack, electrical, clocks), `bank_route_19` | open |
+| bank timing, tree around the gates | no negative slack | global routes on estimates scaled to the extraction: setup -26.5 ps, hold +9.1 ps; after the swap ECO, sign-off: setup -2.5 ps (1 endpoint), hold -2.1 ps at FF (1 endpoint) | sign-off, `bank_route_20` | open |
 | slice global route | no overflow | 0 | `slice_route_19`, `slice_route_23`, `slice_route_25` | met |
 | slice detailed route, DRC and LVS | no violation | 0 after six passes, drc and lvs pass (`slice_route_19`); 0 after nine passes (`slice_route_25`, not signed off) | sign-off, `slice_route_19` | met |
 | slice routed timing | no negative slack | setup -197.8 ps (TNS -12.45 ns), hold -4.7 ps at FF; 2,311 slew pins | sign-off, `slice_route_19` | open |
 | flat timing across the hierarchy | no negative slack | setup -197.8 ps at SS (-125.6 ps across the boundary); hold -17.5 ps at FF across the boundary, -6.6 ps in shift mode | `make flat-sta`, `bank_route_15` with `slice_route_19` | open |
-| IR drop | 0.5% in a bank, 2.5% in the top, 3% flat | bank 0.31% VDD, 0.32% VSS (`bank_route_17`); top 3.74%, 4.11% and flat 4.68%, 5.13% (`slice_route_19` with `bank_route_15`) | sign-off, `make ir-sum` | bank met, top and flat open |
-| bank clocks | 60 ps clock slew, port skew | 50.4 ps at TT; port skew 34.1 ps | sign-off (slack, electrical, clocks), `bank_route_19` | met |
+| IR drop | 0.5% in a bank, 2.5% in the top, 3% flat | bank 0.31% VDD, 0.31% VSS (`bank_route_20`); top 3.74%, 4.11% and flat 4.68%, 5.13% (`slice_route_19` with `bank_route_15`) | sign-off, `make ir-sum` | bank met, top and flat open |
+| bank clocks | 60 ps clock slew, port skew | 51.1 ps at TT; port skew 31.8 ps | sign-off, `bank_route_20` | met |
 | slice clocks | 60 ps clock slew, port skew | 76.3 ps at TT on 2 pins; port registers up to 52.5 ps from the mean against 47.15 ps | sign-off, `slice_route_19` | open |
 
 Closed and open
@@ -145,26 +145,26 @@ at both; the SLVT and hold-buffer shares at both levels.
 
 Open, with what limits each:
 
-- Bank timing. Run 19 keeps run 17's synthesis, placement and tree, and
-  at global route swaps the gates of more than 12 flops to ICGx4, repairs
-  the scan-enable nets, repairs setup with a 25 ps margin and gives useful
-  skew to 46 flops where sizing stalls (global routes -4.8 ps). Routing
-  loses about 58 ps of setup (-62.7 ps on the flow's extraction), and the
-  swap ECO takes it back to -5.0 ps at sign-off, at three decompressor
-  registers; hold misses by 1.5 ps at two write-slot SI pins. Where the
-  routes lose the setup has not been read. Run 18, on the RTL with the
-  compressor's fit registered per lane, placed worse on eight path groups
-  and its tree's last level came out 68 ps apart at FF on global routes
-  against 41 ps, so the compressor went back to the RTL of the freeze
-  (runs/bank_route.rst, *Run 18 read again, and run 19*).
-- Bank slew. 210 pins over 320 ps at SS in run 19 (907 in run 17, whose
-  scan-enable nets were unrepaired); the remaining pins, in the
-  decompressor first, have not been read.
-- Bank clock tree. Sign-off's skew figure is 86.1 ps on run 19 (83.0 ps on
-  run 17) against the specification's 80 ps; the project's clock report has
-  not run on either.
-- Bank full sign-off. Run 19 has had only the slack, electrical and clocks
-  checks; drc, lvs, parasitics, ir and the rest were last run on run 17.
+- Bank timing. Run 20 keeps run 17's synthesis, placement and tree. Its
+  global-route step estimates wires with the platform's layer values scaled
+  to sign-off's extraction (capacitance x1.10, resistance x1.20), repairs
+  slew 20% under the limit and setup to a 10 ps margin: the routes then
+  lose 2.8 ps against global route, where runs 17 and 19 lost about 58 ps.
+  After the swap ECO, sign-off reads -2.5 ps of setup at one decompressor
+  register (its last net reaches D at 256 ps of slew) and -2.1 ps of hold
+  at one write-slot byte at FF. Both paths take their miss from the tree's
+  spread, and neither can be mended by a threshold swap; a routed ECO
+  routes the whole bank again (1 h 14 min, 33 GB), which did not fit beside
+  the slice's route in this run (runs/bank_route.rst, *Sign-off of run 20*).
+- Bank clock tree. Sign-off's skew figure is 81.0 ps on run 20 against the
+  specification's 80 ps. The builder's leaf buffers take their input 169.6
+  to 217.7 ps after the pin at SS; its eight latest leaves hang off one
+  third-level buffer placed up to 86 um west of them, and they clock the
+  decompressor's chunk registers. Levelling the early leaves up with delay
+  cells (trial 21) narrowed the flops' spread on placement parasitics but
+  lost 11.7 ps of setup at global route, so the late branch needs an
+  earlier arrival instead. The project's clock report has not run on run
+  19 or 20.
 - Slice timing and slew. Sign-off reads -197.8 ps of setup on paths between
   the bands through two span segments, and 2,311 pins over the slew limit,
   2,024 of them band repeaters that a bank output drives over the near bank
