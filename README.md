@@ -7,12 +7,14 @@ under a slice top (`l2c_slice`) that holds tags for up to 256 KB of
 base-delta-immediate compressed lines. It is written in SystemVerilog for
 ASAP7 at 943 ps, with 41 SRAM macros, and implemented with OpenROAD.
 
-![l2c_bank after routing](runs/l2c_bank_route.png)
+![l2c_slice after routing](runs/l2c_slice_route.png)
 
-The bank after detailed routing (run `bank_route_20`): four columns of two
-data macros, one macro of each column at the north edge and one at the
-south, with the row without macros across the middle, where the nets
-between the logic strips cross.
+The slice after detailed routing (run `slice_route_27`): the four banks
+`u_bank0` to `u_bank3` in two rows, the top's logic in the north and south
+bands with the nine tag macros in the west half of the north band, and the
+column and row channels between the banks, which hold only repeaters and
+clock buffers. The routed bank (run
+`bank_route_20`) is in `runs/l2c_bank_route.png`.
 
 Status
 ------
