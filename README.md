@@ -30,18 +30,24 @@ GDS, and both have had a full `signoff run` in both modes at SS, TT and FF:
   against 80 ps). The electrical check now passes at every corner (210 slew
   pins in `bank_route_19`), and it failed only because its pending row had
   nothing left under it; the row is removed (runs/bank_route.rst).
-- Slice (`slice_route_19`, on the bank's routed views): SIGNOFF FAIL, 24
-  checks passed (drc, lvs, gate simulation 22 of 22, the rtl check among
-  them); failed slack (setup -197.8 ps, hold -4.7 ps), electrical (2,311
-  slew pins), ir (3.74% and 4.11% against 2.5%), clocks (port skew, clock
-  slew at TT) and levels, which reads the bank's verdict
-  (runs/slice_signoff.rst).
-- Flat timing of both netlists with their sign-off parasitics: setup
-  -197.8 ps at SS (-125.6 ps across the boundary), hold -17.5 ps at FF
-  across the boundary and -6.6 ps in shift mode. The clock report, the IR
-  sum (4.68% and 5.13% against 3%) and the SLVT and hold-buffer shares (met)
-  ran on the same outputs; the scan shift simulation passes through all
-  eight chains of the bank and all 40 of the slice.
+- Slice (`slice_route_27`, placed and routed on the views of bank run 19,
+  signed off against bank run 20's views and GDS): a sign-off run of the
+  slack, electrical, clocks and ir checks only. Setup misses by 47.3 ps at
+  SS (27 endpoints; -197.8 ps in `slice_route_19`), hold is met at every
+  corner in both modes, 1,366 pins are over the slew limit (2,311), and
+  clocks and IR (1.60% and 1.65% against 2.5%) pass. The last full slice
+  run, on `slice_route_19`, passed 24 checks, drc and lvs among them
+  (runs/slice_signoff.rst); drc, lvs and the other checks have not run on
+  run 27.
+- The project's own checks on the sign-off outputs of bank run 20 and slice
+  run 27: flat setup -133.5 ps at SS, on the slice's worst path continued
+  into the bank, and flat hold -2.1 ps at FF, the bank's own miss; shift
+  mode is met. The IR sum (1.90% and 1.96% against 3%), the SLVT and
+  hold-buffer shares and the scan shift simulation pass. The clock report
+  puts every sink within 595 ps of the port and every cross-boundary pair
+  within 100 ps at both corners, and misses the 80 ps of skew within a
+  level: 91.9 ps over the top's flops and 101.1 ps over a bank's sinks at
+  SS (runs/slice_route.rst, *Detailed route of run 27*).
 
 RTL freeze: the RTL was frozen at commit `fbd01f5`. One change has
 followed, with its reason from the sign-off report of `slice_route_19`: the
@@ -89,8 +95,10 @@ its tree as committed in `dd41ea4`, its global-route step of `f0af68a` to
 `198e260` with the estimates scaled to the extraction in `19ba6a2`, the
 names of `8dd2211`) after the swap ECO of `6119b90`, in a full run from a
 checkout of `0d4f874`; the slice's from
-`slice_route_19` (flow of `d2d625c`); the flat and clock-report figures
-from `bank_route_15` with `slice_route_19`. The other figures name their
+`slice_route_27` (flow of `57c9f67`), in a run of the slack, electrical,
+clocks and ir checks from the same checkout, and from `slice_route_19` for
+the other checks; the flat, clock-report, IR-sum, cell-mix and scan figures
+from `bank_route_20` with `slice_route_27`. The other figures name their
 runs, and each run record names its commit.
 
 Targets
@@ -104,28 +112,28 @@ Targets
 | line and branch coverage | 90% each | slice 99.5%, 99.1%; bank 99.6%, 99.4% | `signoff run --only coverage` | met |
 | mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank 30 of 30, 19 of 20 | `signoff run --only mutants` | met |
 | bench on netlists from random starts | all pass | bank 22 of 22, slice 22 of 22, each on its routed netlist | sign-off, `bank_route_17`, `slice_route_19` | met |
-| scan shift through every chain | every chain shifts | bank 8 chains (14,597 flops), slice 40 chains (67,357 flops with the banks') | `make scan-sim-bank scan-sim-slice` on the sign-off netlists | met |
+| scan shift through every chain | every chain shifts | bank 8 chains (14,597 flops), slice 40 chains (67,368 flops with the banks') | `make scan-sim-bank scan-sim-slice` on the sign-off netlists of `bank_route_20` and `slice_route_27` | met |
 | bank cells at synthesis | plan 26,000, size limit 78,000 | 66,705 (83,069 routed) | sign-off, `bank_route_15` | within the limit, over the plan |
 | top cells at synthesis | plan 16,000, size limit 48,000 | 45,733 (66,683 routed) | sign-off, `slice_route_19` | within the limit, over the plan |
 | bank starting utilization | 53% | 52.97% with the macros counted (core 199.584 x 200.88 um) | `bank_route_15` | met |
 | channels between banks | at most 12 um, repeaters and clock buffers only | 11.952 and 10.8 um | `slice_route_19` | met |
 | slice outline aspect | about 1.2 | 1.20 (484.176 x 581.04 um, 281,326 um2), locked at RTL freeze | `slice_route_19` | met |
-| SLVT share | at most 28% of cells per level | bank 13.1%, top 12.9% | `make cell-mix`, routed databases | met |
-| hold buffers | under 10% of cell area | bank 5.03%, top 9.04% | `make cell-mix`, routed databases | met |
-| bank clock insertion and skew | 350 ps, 80 ps | sign-off's figures: arrival 256.8 ps at SS, skew 81.0 ps (`bank_route_20`); `make clock-report` last ran on `bank_route_15` (registers 270.7 to 387.0 ps, 116.3 ps of skew) | sign-off, `bank_route_20` | open |
-| slice clock insertion and skew | 595 ps, 80 ps in a level, 100 ps across | top flops 553.0 to 660.7 ps, tag macros 585.9 to 666.5 ps, bank registers up to 692.1 ps from the port at SS; 113.5 ps over the top's sinks; cross-boundary pairs down to -126.7 ps | `make clock-report`, `slice_route_19` | open |
+| SLVT share | at most 28% of cells per level | bank 12.9%, top 15.2% | `make cell-mix`, `bank_route_20`, `slice_route_27` | met |
+| hold buffers | under 10% of cell area | bank 4.78%, top 6.67% | `make cell-mix`, `bank_route_20`, `slice_route_27` | met |
+| bank clock insertion and skew | 350 ps, 80 ps | registers 202.4 to 303.4 ps from the bank pin at SS, 101.1 ps over the bank's sinks (89.8 ps at FF) on sign-off extraction; sign-off's own skew figure 81.0 ps | `make clock-report`, `bank_route_20` with `slice_route_27` | insertion met, skew open |
+| slice clock insertion and skew | 595 ps, 80 ps in a level, 100 ps across | top flops 393.9 to 485.8 ps, tag macros 427.8 to 437.7 ps, bank registers up to 524.6 ps from the port at SS; 91.9 ps over the top's flops; cross-boundary pairs -88.7 to +60 ps at SS, -75.1 to +60 ps at FF | `make clock-report`, `slice_route_27` with `bank_route_20` | insertion and cross-boundary met, skew open |
 | bank global route | no overflow | 0 | `bank_route_15`, `bank_route_16` | met |
 | bank electrical | no pin over Liberty's or the SDC's slew, capacitance and fanout limits | 0 at SS, TT and FF (210 slew pins at SS in `bank_route_19`) | sign-off, `bank_route_20` | met |
 | bank detailed route, DRC and LVS | no violation | 0 after eight passes; drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) | sign-off, `bank_route_15` | met |
 | bank routed timing | no negative slack | setup -94.8 ps (TNS -19.8 ns), hold -5.6 ps at FF, -19.3 ps at the ports in shift mode | sign-off, `bank_route_15` | open |
 | bank timing, tree around the gates | no negative slack | global routes on estimates scaled to the extraction: setup -26.5 ps, hold +9.1 ps; after the swap ECO, sign-off: setup -2.5 ps (1 endpoint), hold -2.1 ps at FF (1 endpoint) | sign-off, `bank_route_20` | open |
 | slice global route | no overflow | 0 | `slice_route_19`, `slice_route_23`, `slice_route_25` | met |
-| slice detailed route, DRC and LVS | no violation | 0 after six passes, drc and lvs pass (`slice_route_19`); 0 after nine passes (`slice_route_25`, not signed off) | sign-off, `slice_route_19` | met |
-| slice routed timing | no negative slack | setup -197.8 ps (TNS -12.45 ns), hold -4.7 ps at FF; 2,311 slew pins | sign-off, `slice_route_19` | open |
-| flat timing across the hierarchy | no negative slack | setup -197.8 ps at SS (-125.6 ps across the boundary); hold -17.5 ps at FF across the boundary, -6.6 ps in shift mode | `make flat-sta`, `bank_route_15` with `slice_route_19` | open |
-| IR drop | 0.5% in a bank, 2.5% in the top, 3% flat | bank 0.31% VDD, 0.31% VSS (`bank_route_20`); top 3.74%, 4.11% and flat 4.68%, 5.13% (`slice_route_19` with `bank_route_15`) | sign-off, `make ir-sum` | bank met, top and flat open |
+| slice detailed route, DRC and LVS | no violation | 0 after nine passes (`slice_route_27`); drc and lvs passed on `slice_route_19` and have not run on run 27 | router, `slice_route_27`; sign-off, `slice_route_19` | routed clean; drc and lvs to run again |
+| slice routed timing | no negative slack | setup -47.3 ps at SS (27 endpoints, TNS -0.235 ns), hold met; 1,366 slew pins | sign-off (slack, electrical, clocks, ir), `slice_route_27` | open |
+| flat timing across the hierarchy | no negative slack | setup -133.5 ps at SS (31 endpoints across the boundary); hold -2.1 ps at FF; shift mode met | `make flat-sta`, `bank_route_20` with `slice_route_27` | open |
+| IR drop | 0.5% in a bank, 2.5% in the top, 3% flat | bank 0.31% VDD, 0.31% VSS (`bank_route_20`); top 1.60%, 1.65% (`slice_route_27`); flat 1.90%, 1.96% | sign-off, `make ir-sum` | met |
 | bank clocks | 60 ps clock slew, port skew | 51.1 ps at TT; port skew 31.8 ps | sign-off, `bank_route_20` | met |
-| slice clocks | 60 ps clock slew, port skew | 76.3 ps at TT on 2 pins; port registers up to 52.5 ps from the mean against 47.15 ps | sign-off, `slice_route_19` | open |
+| slice clocks | 60 ps clock slew, port skew | 58.7 ps at TT; port registers within 33.3 ps of the mean at SS (47.15 ps) | sign-off (slack, electrical, clocks, ir), `slice_route_27` | met |
 
 Closed and open
 ---------------
@@ -143,7 +151,10 @@ at an aspect of 1.20, locked; both levels to GDS with detailed routes
 without violations, the bank's routed views one corner a session; a full
 sign-off run at each level, in which drc, lvs, routing, grid, equivalence,
 the rtl check, gate simulation (22 of 22), bench, coverage and mutants pass
-at both; the SLVT and hold-buffer shares at both levels.
+at both; the SLVT and hold-buffer shares at both levels; at sign-off, the
+bank's electrical check, both levels' clocks and ir checks and the slice's
+hold at every corner; the flat IR sum; clock insertion at both levels and
+the cross-boundary clock pairs.
 
 Open, with what limits each:
 
@@ -165,32 +176,24 @@ Open, with what limits each:
   decompressor's chunk registers. Levelling the early leaves up with delay
   cells (trial 21) narrowed the flops' spread on placement parasitics but
   lost 11.7 ps of setup at global route, so the late branch needs an
-  earlier arrival instead. The project's clock report has not run on run
-  19 or 20.
-- Slice timing and slew. Sign-off reads -197.8 ps of setup on paths between
-  the bands through two span segments, and 2,311 pins over the slew limit,
-  2,024 of them band repeaters that a bank output drives over the near bank
-  row. Causes, from the routed database: long vertical wires on M3 in the
-  bank edge strips and channels, 30% more capacitance on M7 over the banks
-  than the estimate, and the bank output driving the crossing itself. The
-  flow now keeps M3 out of those strips and channels, estimates M7 at the
-  extraction's capacitance, drives spans with BUFx12f and each crossing bank
-  output from a BUFx12f in the row channel (`slice_route_22` and `_23`).
-- Slice IR drop, 3.74% and 4.11% against 2.5%, at the tag macros in the
-  north band, fed through M7 straps 10.8 um apart and two thin M5 straps a
-  macro; a denser grid there needs a slice run from the floorplan. The flat
-  sum is 4.68% and 5.13% against 3%.
-- Clocks across the hierarchy. In `slice_route_19` the top's flops were
-  clocked 553.0 to 660.7 ps after the port at SS and the banks' registers
-  up to 692.1 ps, against 595 ps, with cross-boundary pairs at -126.7 ps
-  against 100 ps and flat hold 17.5 ps short at FF. The trunk of
-  `slice_route_25`, now on M7 and M6, puts the bank pins at 209.2 to
-  211.3 ps and the top's flops at 384.6 to 477.7 ps on global routes, with
-  the boundary registers on leaves of their own role; 485 capture and 139
-  launch registers stay outside their windows there, and neither flat
-  timing nor the clock report has run on it.
-- Slice clocks: port skew 52.5 ps against 47.15 ps, clock slew 76.3 ps at
-  TT on two pins.
+  earlier arrival instead. The project's clock report on run 20 gives
+  202.4 to 303.4 ps from the bank pin at SS (101.1 ps over the bank's
+  sinks, 89.8 ps at FF).
+- Slice timing and slew. Run 27 reads -47.3 ps of setup at SS: a request
+  address register fans out over four BUFx24 load buffers to the crossing
+  buffer of `u_bank3/wdata_half`, which reaches the pin at 577 ps of slew;
+  flat timing, which counts the bank's side too, reads -133.5 ps there.
+  1,366 pins are over the slew limit, 1,101 of them on the crossing
+  repeaters of the banks' return, write-back and fill data; the nets that
+  feed them have not been read. Hold is met.
+- Clock skew within a level. The slice's trunk puts every sink within
+  595 ps of the port and every cross-boundary pair within 100 ps at both
+  corners, but the top's flops spread over 91.9 ps at SS and a bank's
+  sinks over 101.1 ps, against 80 ps (make clock-report on bank run 20
+  with slice run 27).
+- Slice sign-off in full. Run 27 has had the slack, electrical, clocks and
+  ir checks; drc, lvs, routing and the rest were last run on run 19. The
+  slice's levels check reads the bank's verdict, which is not yet a pass.
 - Size. The bank has 2.6 times and the top 2.9 times its planned cells at
   synthesis. The plan's 26,000 cells per bank cannot hold six flop line
   buffers (6,900 flops).
