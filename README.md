@@ -184,8 +184,9 @@ Open, with what limits each:
   buffer of `u_bank3/wdata_half`, which reaches the pin at 577 ps of slew;
   flat timing, which counts the bank's side too, reads -133.5 ps there.
   1,366 pins are over the slew limit, 1,101 of them on the crossing
-  repeaters of the banks' return, write-back and fill data; the nets that
-  feed them have not been read. Hold is met.
+  repeaters of the banks' return, write-back and fill data, each 214 to
+  250 um of bare wire from its row-channel driver across a bank row. Hold
+  is met.
 - Clock skew within a level. The slice's trunk puts every sink within
   595 ps of the port and every cross-boundary pair within 100 ps at both
   corners, but the top's flops spread over 91.9 ps at SS and a bank's
