@@ -105,5 +105,18 @@ export L2C_ECO_SETUP_ITERATIONS = 300
 # swap: threshold flavours only, routes kept; route: sizing, useful skew and hold cells, routed
 # again in full
 export L2C_ECO_MODE ?= swap
+
+# RVT cells give the ECO a flavour slower than LVT for hold paths and late captures, with the
+# same footprints, so the routes stand. The ECO's own flow variant reads their Liberty and merges
+# their GDS; the views and reports of the final database read them too.
+export L2C_RVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export L2C_RVT_SLOW_LIBS = $(subst PLACEHOLDER,R,$(WC_NLDM_LIB_FILES_T))
+export L2C_RVT_FAST_LIBS = $(subst PLACEHOLDER,R,$(BC_NLDM_LIB_FILES_T))
+export L2C_RVT_TYPICAL_LIBS = $(subst PLACEHOLDER,R,$(TC_NLDM_LIB_FILES_T))
+ifeq ($(FLOW_VARIANT),eco)
+export SLOW_LIB_FILES += $(L2C_RVT_SLOW_LIBS)
+export FAST_LIB_FILES += $(L2C_RVT_FAST_LIBS)
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+endif
 export GDS_ALLOW_EMPTY = fakeram_256x128
 export PRE_FINAL_REPORT_TCL = $(L2C_ROOT)/flow/lib/clean_names.tcl

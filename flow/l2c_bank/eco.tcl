@@ -3,6 +3,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(L2C_ROOT)/flow/lib/useful_skew.tcl
 load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 set block [ord::get_db_block]
+
+# RVT cells, which the design leaves out, give the ECO a slower flavour than LVT. Their Liberty
+# comes with the ECO's flow variant (config.mk), their LEF here.
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
+  read_lef -library $::env(L2C_RVT_LEF)
+}
 set_propagated_clock [all_clocks]
 
 # cells as routed
@@ -31,15 +37,21 @@ global_route -start_incremental
 # annotate nothing for timing, and it rewrites every net's wire, after which detailed_route
 # breaks nets that were never touched (DRT-0206). Nets that the repair changes are estimated
 # from placement.
-estimate_parasitics -placement
-set spef $::env(RESULTS_DIR)/6_0_eco_in.spef
-if {[env_var_exists_and_non_empty CORNERS]} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+# replace_cell drops the parasitics of its cell's nets, which then time as bare pins (a hold
+# path through a swapped AOI21x1 read 11 ps too fast), so the swaps below annotate again after
+# each batch. The wires of a swapped cell are the same, so the extraction still holds for them.
+proc annotate_parasitics {} {
+  estimate_parasitics -placement
+  set spef $::env(RESULTS_DIR)/6_0_eco_in.spef
+  if {[env_var_exists_and_non_empty CORNERS]} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
   }
-} else {
-  read_spef $spef
 }
+annotate_parasitics
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -83,54 +95,133 @@ proc slower_flavour {master_name} {
 
 proc slow_hold_paths {margin_ps setup_room_ps most} {
   set block [ord::get_db_block]
+  set setup_before [worst_slack -max]
+  set made {}
+  for {set round 0} {$round < 3} {incr round} {
+    # On each path under the margin, the cell with the most setup room moves one step slower.
+    # Paths are read out first, since a swap makes the timer's paths stale.
+    set paths {}
+    foreach path [find_timing_paths -path_delay min -group_path_count $most -endpoint_path_count 1 \
+                    -slack_max [expr {$margin_ps - 0.01}] -sort_by_slack] {
+      set names {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+          lappend names [get_full_name [get_cells -of_objects $pin]]
+        }
+      }
+      lappend paths $names
+    }
+    set ends [llength $paths]
 
-  # Paths are read out first, since a swap makes the timer's paths stale.
-  set ends {}
-  foreach path [find_timing_paths -path_delay min -group_path_count $most -endpoint_path_count 1 \
-                  -slack_max [expr {$margin_ps - 0.01}] -sort_by_slack] {
-    set cells {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-        lappend cells [get_full_name [get_cells -of_objects $pin]]
+    set chosen [dict create]
+    foreach names $paths {
+      set best ""
+      set best_room $setup_room_ps
+      foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [dict exists $chosen $name] || [[$inst getMaster] getType] ne "CORE"
+            || [llength [lsearch -all -exact [lmap iterm [$inst getITerms] {
+                 expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getSigType] : ""}}] CLOCK]]} {
+          continue
+        }
+        set cell [get_cells $name]
+        set slower [slower_flavour [get_property $cell ref_name]]
+        if {$slower eq "" || [[ord::get_db] findMaster $slower] eq "NULL"} {
+          continue
+        }
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        set room [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_max}]]
+        if {$room >= $best_room} {
+          set best $name
+          set best_room $room
+          set best_master $slower
+        }
+      }
+      if {$best ne ""} {
+        dict set chosen $best $best_master
       }
     }
+    puts "eco: hold round $round, $ends endpoints under the margin, [dict size $chosen] cells to a slower flavour"
+    if {![dict size $chosen]} {
+      break
+    }
+    dict for {name master} $chosen {
+      set cell [get_cells $name]
+      lappend made [list $name [get_property $cell ref_name]]
+      replace_cell $cell $master
+    }
+    annotate_parasitics
+  }
+
+  # The swaps go back together if setup came out worse, below zero, than before them.
+  set setup_after [worst_slack -max]
+  if {[llength $made] && $setup_after < 0 && $setup_after < $setup_before - 0.5} {
+    foreach swap [lreverse $made] {
+      replace_cell [get_cells [lindex $swap 0]] [lindex $swap 1]
+    }
+    annotate_parasitics
+    puts [format "eco: hold swaps taken back, setup %.1f ps against %.1f ps before them" $setup_after $setup_before]
+    return
+  }
+  puts "eco: [llength $made] cells to a slower flavour for hold"
+}
+
+# Late captures by flavour. Where a register still misses setup and its clock comes from a buffer
+# of its own, that buffer moves to a slower flavour, one step at a time. A step stands only if the
+# register's setup slack improves, its paths out keep the margin and its D pin keeps the hold
+# margin. The last setup miss of bank_route_20 (u_decomp/wb_data[317], -2.5 ps) is captured
+# through useful_skew33950, a BUFx2 that drives only that register.
+proc slower_capture_clocks {margin_ps hold_margin_ps most} {
+  set flops {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $most -endpoint_path_count 1 \
+                  -slack_max 0 -sort_by_slack] {
     set end [get_property $path endpoint]
-    lappend ends [list [get_full_name $end] [get_property $end is_port] $cells]
+    if {![get_property $end is_port]} {
+      lappend flops [get_full_name [get_cells -of_objects $end]]
+    }
   }
 
   set swaps 0
-  set left 0
-  foreach end $ends {
-    lassign $end end_name is_port cells
-    set end_pin [expr {$is_port ? [get_ports $end_name] : [get_pins $end_name]}]
-    foreach name $cells {
-      if {[get_property $end_pin slack_min] >= $margin_ps} {
+  foreach flop $flops {
+    set clock [get_pins -quiet $flop/CLK]
+    set data [get_pins -quiet $flop/D]
+    if {![llength $clock] || ![llength $data]} {
+      continue
+    }
+    set net [get_nets -of_objects $clock]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+      continue
+    }
+    set buffer [get_cells -of_objects $driver]
+    for {set step 0} {$step < 2} {incr step} {
+      set was [get_property $buffer ref_name]
+      set slower [slower_flavour $was]
+      if {![string match BUF* $was] || $slower eq "" || [[ord::get_db] findMaster $slower] eq "NULL"} {
         break
       }
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"
-          || [llength [lsearch -all -exact [lmap iterm [$inst getITerms] {
-               expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getSigType] : ""}}] CLOCK]]} {
-        continue
+      set setup_before [get_property $data slack_max]
+      replace_cell $buffer $slower
+      annotate_parasitics
+      set outputs [get_pins -of_objects [get_cells $flop] -filter "direction == output"]
+      set out_slack [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+      if {[get_property $data slack_max] <= $setup_before || $out_slack < $margin_ps
+          || [get_property $data slack_min] < $hold_margin_ps} {
+        replace_cell $buffer $was
+        annotate_parasitics
+        break
       }
-      set cell [get_cells $name]
-      set slower [slower_flavour [get_property $cell ref_name]]
-      if {$slower eq "" || [[ord::get_db] findMaster $slower] eq "NULL"} {
-        continue
-      }
-      set outputs [get_pins -of_objects $cell -filter "direction == output"]
-      if {[tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]] < $setup_room_ps} {
-        continue
-      }
-      replace_cell $cell $slower
       incr swaps
-    }
-    if {[get_property $end_pin slack_min] < $margin_ps} {
-      incr left
+      puts [format "eco: %s clocked later through %s, setup slack %.1f ps" $flop $slower [get_property $data slack_max]]
     }
   }
-  puts "eco: $swaps cells to a slower flavour for hold, $left of [llength $ends] endpoints still under the margin"
+  puts "eco: $swaps clock buffers of late captures to a slower flavour"
+}
+
+if {!$route_eco} {
+  slower_capture_clocks 10 5 50
+  report_worst_slack -max -digits 1
 }
 
 if {$route_eco} {

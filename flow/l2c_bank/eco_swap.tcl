@@ -1,6 +1,9 @@
 # l2c_bank: the swap ECO's threshold swaps made on the routed database
 read_db $::env(RESULTS_DIR)/6_0_eco_in.odb
 set block [ord::get_db_block]
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
+  read_lef -library $::env(L2C_RVT_LEF)
+}
 
 set routed_nets {}
 foreach net [$block getNets] {

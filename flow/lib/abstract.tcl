@@ -10,6 +10,12 @@ set corner $::env(L2C_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
+# RVT cells that a level's ECO may have placed
+if {[info exists ::env(L2C_RVT_[string toupper $corner]_LIBS)]} {
+  foreach lib $::env(L2C_RVT_[string toupper $corner]_LIBS) {
+    read_liberty $lib
+  }
+}
 read_db $::env(L2C_ABSTRACT_DB)
 
 # No driver on clk in a view, and no derates: the top applies its own to the view's arcs.

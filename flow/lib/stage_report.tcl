@@ -3,6 +3,14 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# RVT cells that a level's ECO may have placed
+foreach corner [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : ""}] {
+  if {[info exists ::env(L2C_RVT_[string toupper $corner]_LIBS)]} {
+    foreach lib $::env(L2C_RVT_[string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
 read_db $::env(L2C_REPORT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(L2C_SDC)
