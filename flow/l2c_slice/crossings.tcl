@@ -11,6 +11,10 @@
 # ns of slew at SS, against 0.32 ns (sign-off's electrical check). The channel repeaters stand at
 # one of several rows from the edge that their bank's pins are on, those of the south row in the
 # channel's lower half and those of the north row in its upper half.
+# Whatever drives a crossing, the band repeater of a bank input or the channel repeater of a bank
+# output, is a BUFx12f. A BUFx4 band repeater took cross_u_bank3_wdata_half's 65.5 fF to 577 ps
+# of slew at SS (slice_route_27), and on 250 um of M7 between neighbours at minimum spacing it
+# gives 358 ps at the far end against 274 ps behind a BUFx12f (runs/slice_route.rst, run 28).
 # Repeaters stand at one of several heights in the band, the same for every repeater of one band
 # net. With all of them in the band's first rows, the write and fill data, which reach both bank
 # columns, ran their Steiner trunks and repair buffers along the bank edge, and the lowest 10 um
@@ -40,7 +44,40 @@ proc crossing_buffer {cell name x y} {
   return $buffer
 }
 
-proc buffer_bank_crossings {cell levels depth_um channel_cell channel_levels} {
+# A bank input whose source net also feeds logic of the top gets a buffer of its own beside the
+# source, which drives the crossing repeaters of that net and nothing else. Hung on the source net
+# itself, cross_u_bank3_wdata_half was the 70th load of a u_req_in address register, behind four
+# BUFx24 load buffers that repair_design had put in for the net's other loads (slice_route_27).
+proc crossing_feed {net feeds} {
+  upvar 1 $feeds feed_of
+  if {[dict exists $feed_of [$net getName]]} {
+    return [dict get $feed_of [$net getName]]
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock] && ![string match cross_* [$inst getName]]} {
+      incr logic
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {!$logic || $driver eq "NULL"} {
+    dict set feed_of [$net getName] $net
+    return $net
+  }
+  lassign [$driver getAvgXY] found x y
+  set name [string map {[ _ ] _ / _} feed_[$net getName]]
+  set feed [crossing_buffer BUFx4_ASAP7_75t_L $name $x $y]
+  set feed_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  [$feed findITerm A] connect $net
+  [$feed findITerm Y] connect $feed_net
+  # repair_timing takes out buffers that it sees no use for, and this one would go first
+  $feed setDoNotTouch 1
+  dict set feed_of [$net getName] $feed_net
+  return $feed_net
+}
+
+proc buffer_bank_crossings {cell driver_cell levels depth_um channel_levels} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [dict get [channel_boxes] column] left south_foot right north_head
@@ -55,6 +92,7 @@ proc buffer_bank_crossings {cell levels depth_um channel_cell channel_levels} {
   }
   set level_of [dict create]
   set channel_index [dict create north 0 south 0]
+  set feed_of [dict create]
   set count 0
   set channel_count 0
   foreach entry [crossing_pins] {
@@ -72,9 +110,9 @@ proc buffer_bank_crossings {cell levels depth_um channel_cell channel_levels} {
     set bank [[$iterm getInst] getName]
     set pin [[$iterm getMTerm] getName]
     set name [string map {[ _ ] _} cross_${bank}_$pin]
-    set buffer [crossing_buffer $cell $name $x $y]
     set crossing [odb::dbNet_create $block ${name}_net]
     if {[$iterm isOutputSignal]} {
+      set buffer [crossing_buffer $cell $name $x $y]
       # bank output: the bank drives a stub to the channel repeater, which drives the crossing,
       # and the band repeater drives the old net
       set index [dict get $channel_index $band]
@@ -85,7 +123,7 @@ proc buffer_bank_crossings {cell levels depth_um channel_cell channel_levels} {
       } else {
         set channel_y [expr {round($row_top * $dbu) - ($row + 1) * $row_height}]
       }
-      set driver [crossing_buffer $channel_cell [string map {[ _ ] _} chan_${bank}_$pin] $x $channel_y]
+      set driver [crossing_buffer $driver_cell [string map {[ _ ] _} chan_${bank}_$pin] $x $channel_y]
       set stub [odb::dbNet_create $block ${name}_stub]
       $iterm disconnect
       $iterm connect $stub
@@ -96,7 +134,9 @@ proc buffer_bank_crossings {cell levels depth_um channel_cell channel_levels} {
       $stub setDoNotTouch 1
       incr channel_count
     } else {
-      # bank input: near-row pins of the same net at the same x join the crossing
+      # bank input: the band repeater drives the crossing, and near-row pins of the same net at the
+      # same x join it
+      set buffer [crossing_buffer $driver_cell $name $x $y]
       set loads [list $iterm]
       foreach other [$net getITerms] {
         if {$other ne $iterm && [[$other getInst] getMaster] eq [[$iterm getInst] getMaster]} {
@@ -110,7 +150,7 @@ proc buffer_bank_crossings {cell levels depth_um channel_cell channel_levels} {
         $load disconnect
         $load connect $crossing
       }
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect [crossing_feed $net feed_of]
       [$buffer findITerm Y] connect $crossing
     }
     $crossing setDoNotTouch 1
@@ -118,7 +158,14 @@ proc buffer_bank_crossings {cell levels depth_um channel_cell channel_levels} {
   }
   puts [format "crossings: %d bank pins buffered at %d heights up to %.2f um into their band" $count $levels \
     [to_um [expr {($levels - 1) * $step}]]]
-  puts "crossings: $channel_count bank outputs driven from the row channel, in $channel_levels rows a side" 
+  puts "crossings: $channel_count bank outputs driven from the row channel, in $channel_levels rows a side"
+  set feeds 0
+  dict for {name source} $feed_of {
+    if {[$source getName] ne $name} {
+      incr feeds
+    }
+  }
+  puts "crossings: $feeds source nets that also feed the top's logic drive their crossings through a buffer of their own"
   return $count
 }
 

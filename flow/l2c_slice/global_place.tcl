@@ -15,7 +15,7 @@ source $::env(L2C_ROOT)/flow/l2c_slice/stripes.tcl
 spread_datapath_slices north 6.0 4.0
 spread_datapath_slices south 6.0 4.0
 
-buffer_bank_crossings BUFx4_ASAP7_75t_L 16 40.0 BUFx12f_ASAP7_75t_L 18
+buffer_bank_crossings BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L 16 40.0 18
 
 source $::env(L2C_ROOT)/flow/lib/scan_stitch.tcl
 source $::env(L2C_ROOT)/flow/l2c_slice/scan_list.tcl
