@@ -192,45 +192,6 @@ foreach strip $strip_boxes {
 puts [format "route: %d bank edge strips closed below M6, M3 closed and M5 halved in %d vertical channels, M5 closed along the clock trunk at x = %.3f um" \
   $strips $lanes $trunk_x]
 
-# Spaced M7 for the crossings driven from the row channel
-# A bank output's crossing runs 214 to 250 um of bare M7 from its channel repeater to its band
-# repeater, in bundles of 40 to 61 wires per 5 um. With a neighbour on both adjacent tracks, 250 um
-# extracts at 66.7 fF on the platform's rules, and with a free track on either side at 31.5 fF, so
-# the far end's slew at SS behind a BUFx12f drops from 274 ps to about 150 ps. A wider wire does
-# not help here: the rules carry one M7 width, and the 0.16 um wire that M7 allows next extracts
-# at the same 12.5 ohm/um. Each such net takes two tracks, which leaves no room for the crossings
-# of bank inputs as well.
-create_ndr -name CROSSING_SPACED -width {M7 0.032} -spacing {M7 0.096}
-set block [ord::get_db_block]
-set spaced_rule [$block findNonDefaultRule CROSSING_SPACED]
-lassign [dict get $vertical_channels row] row_left row_bottom row_right row_top
-set bank_height [to_um [[[lindex [macros_of l2c_bank_route] 0] getBBox] getDY]]
-set spaced 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || ![$net isDoNotTouch] || [$net getNonDefaultRule] ne "NULL"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set driver_y [to_um $driver_y]
-  if {$driver_y < $row_bottom || $driver_y > $row_top} {
-    continue
-  }
-  set reach 0
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    set reach [expr {max($reach, abs([to_um $y] - $driver_y))}]
-  }
-  if {$reach > $bank_height} {
-    $net setNonDefaultRule $spaced_rule
-    incr spaced
-  }
-}
-puts "route: $spaced nets from the row channel across a bank row take the spaced M7 rule"
-
 # ORFS passes GLOBAL_ROUTE_ARGS to the first global route only. Every later call sets the router's
 # congestion switch again, so with -allow_congestion in those arguments the incremental routes after
 # repair would still stop on overflow (GRT-0116) before the stage writes its database. They take the
