@@ -66,7 +66,7 @@ proc crossing_feed {net feeds} {
     return $net
   }
   lassign [$driver getAvgXY] found x y
-  set name [string map {[ _ ] _ / _} feed_[$net getName]]
+  set name [string map {\[ _ \] _ / _ \\ {}} feed_[$net getName]]
   set feed [crossing_buffer BUFx4_ASAP7_75t_L $name $x $y]
   set feed_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   [$feed findITerm A] connect $net
