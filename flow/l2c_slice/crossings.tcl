@@ -13,8 +13,8 @@
 # channel's lower half and those of the north row in its upper half.
 # Whatever drives a crossing, the band repeater of a bank input or the channel repeater of a bank
 # output, is a BUFx12f. A BUFx4 band repeater took cross_u_bank3_wdata_half's 65.5 fF to 577 ps
-# of slew at SS (slice_route_27), and on 250 um of M7 between neighbours at minimum spacing it
-# gives 358 ps at the far end against 274 ps behind a BUFx12f (runs/slice_route.rst, run 28).
+# of slew at SS (slice_route_27). On 250 um of M7 with a neighbour on both adjacent tracks, timed
+# on the extraction rules' values, it gives 358 ps at the far end against 274 ps behind a BUFx12f.
 # Repeaters stand at one of several heights in the band, the same for every repeater of one band
 # net. With all of them in the band's first rows, the write and fill data, which reach both bank
 # columns, ran their Steiner trunks and repair buffers along the bank edge, and the lowest 10 um
