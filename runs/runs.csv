@@ -74,6 +74,6 @@ slice_route_26b,5_1 global route,+1.5 global route after repair; -98.4 before,,+
 slice_route_26c,5_1 global route,+1.0 global route after repair; -78.7 before,,+11.0 global route,0,not run,,,,run 26b with the span chains over a bank column from a new placement; wbq_space chains at x = 232 to 233 um with both long segments on M7; no long M3 or M5 wire outside the side bands; launching registers outside their window 0 and capturing 84 (15.4 ps late); port repeater net on M7
 bank_route_20,6 final and GDS; swap ECO (397 threshold swaps); full sign-off,-2.5 sign-off after the swap ECO; -29.3 extracted (flow) as routed; -26.5 global route on estimates scaled to the extraction,-0.0025 sign-off after the swap ECO,-2.1 FF sign-off after the swap ECO; +9.1 global route,0,0 after 8 passes (27941 after the first),12241 + 11236 macros,52.97,82241,"run 19's synthesis placement and tree; global-route estimates scaled to sign-off's extraction (capacitance x1.10, resistance x1.20); slew repaired 20% under the limit (465 buffers in 208 nets); setup margin 10 ps; useful skew on 42 flops; 932 hold buffers; detailed route 1 h 14 min at 6 threads and 33.3 GB; sign-off: electrical passes, only slack open; clock skew 81.0 ps; IR 0.31%; SLVT 12.9%; hold buffers 4.6% of cell area"
 bank_route_21,5_1 global route (trial; not routed),-38.2 global route on the scaled estimates,-5.19 global route,+9.8 global route,0,not run,,52.97,,run 20 with the builder's 89 leaf buffers levelled by 95 BUFx4f delay cells after the tree (flops 263.8 to 306.0 ps at SS on placement parasitics against 242.3 to 307.6); data macro write inputs and the decompressor worst; not kept
-slice_route_28a,4 clock tree; 5_1 global route not finished in the session,-1063.9 tree stage on placement parasitics,-1779.6 tree stage,-882.1 tree stage,"not finished after 12 rounds (9482 congested cells after 5 rounds, 9454 horizontal, mostly in the south band at x = 200 to 240 um)",not run,,,,"reference for run 28: the flow of 0b16882 from synthesis on the placed bank's views of the day (ideal clock, so the tree-stage slack is the bank clock pin's 2.5 ns slew behind clkdelay_pin_u_bank1_16); 1895 delay buffers after the tree; u_req_in/in_addr[6] reaches u_bank3/wdata_half at 1665.5 ps through 12 cells with four hold buffers on the shared net; worst BUFx4 crossing driver slew 229.5 ps"
+slice_route_28a,5_1 global route (stopped in its 14th round against overflow),-1063.9 tree stage on placement parasitics,-1779.6 tree stage,-882.1 tree stage,"not finished after 14 rounds (9482 congested cells after 5 rounds, 9454 horizontal, mostly in the south band at x = 200 to 240 um)",not run,,,,"reference for run 28: the flow of 0b16882 from synthesis on the placed bank's views of the day (ideal clock, so the tree-stage slack is the bank clock pin's 2.5 ns slew behind clkdelay_pin_u_bank1_16); 1895 delay buffers after the tree; u_req_in/in_addr[6] reaches u_bank3/wdata_half at 1665.5 ps through 12 cells with four hold buffers on the shared net; worst BUFx4 crossing driver slew 229.5 ps"
 slice_route_28b,5_1 global route (stopped in its third round against overflow: GRT-0229),-1059.3 tree stage on placement parasitics,-1739.0 tree stage,-937.9 tree stage,stopped (vertical edge usage 65437 against 3400 at gcell 418 110 in the column channel at the south row's foot),not run,,,,"run 28a with a buffer of its own beside the source for the crossings of 46 source nets that also feed the top's logic, BUFx12f drivers for the crossings of bank inputs and a spaced M7 rule (0.096 um) on the 2296 nets leaving the row channel across a bank row; wdata_half reached at 1033.6 ps through 6 cells; worst crossing driver slew 63.7 ps; the spaced rule is taken out again"
-slice_route_28c,5_1 global route (no overflow after three rounds; repair after it not finished in the session),,,,0 (2702007 um),not run,,,,run 28b's tree with global route restarted without the spaced rule
+slice_route_28c,5_1 global route (no overflow after three rounds; stopped in the repair after it),,,,0 (2702007 um),not run,,,,run 28b's tree with global route restarted without the spaced rule
