@@ -9,7 +9,12 @@ source $::env(L2C_ROOT)/flow/l2c_slice/channels.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_groups
-level_local_trees BUFx4f_ASAP7_75t_SL 15 $::env(L2C_BANK_INSERTION) $::env(L2C_TREE_OFFSET) 4
+set tree_target [level_local_trees BUFx4f_ASAP7_75t_SL 15 $::env(L2C_BANK_INSERTION) $::env(L2C_TREE_OFFSET) 4]
+estimate_parasitics -placement
+
+# Leaves without a boundary role within 15 ps of the trees' target
+level_free_leaves BUFx4f_ASAP7_75t_SL $tree_target 15 40 3 4
+detailed_placement
 estimate_parasitics -placement
 hang_macro_clocks
 detailed_placement

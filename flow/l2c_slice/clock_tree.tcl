@@ -494,6 +494,139 @@ proc level_local_trees {cell step_ps insertion_ps {offset_ps 0} {rounds 3} {pin_
   return $target
 }
 
+# Late arrivals of the flops under each leaf driver that no boundary window governs, by driver
+proc free_leaf_arrivals {roles} {
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $roles [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set arrival [late_arrival [$inst getName]/CLK]
+    if {$arrival ne ""} {
+      dict lappend leaves [[[$net getFirstOutput] getInst] getName] $arrival
+    }
+  }
+  return $leaves
+}
+
+# Nets of the builder's own buffers below the roots, as {net arrival x y}
+proc builder_taps {} {
+  set taps {}
+  foreach entry [ungated_tree_nets] {
+    lassign $entry net driver leaf
+    if {$leaf || $driver eq "NULL"} {
+      continue
+    }
+    set driver_name [[$driver getInst] getName]
+    if {![regexp {^clkbuf_(leaf_|[1-9])} $driver_name]} {
+      continue
+    }
+    set arrival [late_arrival $driver_name/[[$driver getMTerm] getName]]
+    if {$arrival ne ""} {
+      lassign [$driver getAvgXY] found x y
+      lappend taps [list $net $arrival $x $y]
+    }
+  }
+  return $taps
+}
+
+# Clock input at the head of the leaf delay buffers ahead of a leaf driver
+proc leaf_chain_input {driver} {
+  set input [clock_input $driver]
+  while {$input ne "" && [$input getNet] ne "NULL"} {
+    set source [[$input getNet] getFirstOutput]
+    if {$source eq "NULL" || ![string match clkdelay_leaf_* [[$source getInst] getName]]} {
+      break
+    }
+    set input [[$source getInst] findITerm A]
+  }
+  return $input
+}
+
+# Leaves without a boundary role are held within tolerance_ps of the trees' target. The builder's
+# last level reaches its nets over about 33 ps, and a leaf driver's own stage takes 13 ps for an
+# ICGx2 on one flop to 54 ps for an ICGx3 on 16 flops over 30 um, so levelling the roots alone left
+# these leaves 40 ps early to 33 ps late. A leaf outside the band first moves to the builder net
+# within reach_um whose arrival, with 4 ps and 0.25 ps/um of wire, brings its flops nearest the
+# target. An early leaf that no net brings inside gets a delay buffer ahead of its driver instead.
+# A net takes at most per_tap moved leaves, since each one loads it and delays its other leaves.
+proc level_free_leaves {cell target_ps tolerance_ps {reach_um 40} {per_tap 3} {rounds 3}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set roles [boundary_roles]
+  set taken [dict create]
+  set moved 0
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    sta::find_timing
+    set taps [builder_taps]
+    set early {}
+    set late 0
+    set changes 0
+    dict for {driver_name arrivals} [free_leaf_arrivals $roles] {
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set error [expr {$mean - $target_ps}]
+      if {abs($error) <= $tolerance_ps} {
+        continue
+      }
+      set input [leaf_chain_input [$block findInst $driver_name]]
+      if {$input eq "" || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set input_arrival [late_arrival [[$input getInst] getName]/[[$input getMTerm] getName]]
+      if {$input_arrival eq ""} {
+        continue
+      }
+      set stage [expr {$mean - $input_arrival}]
+      lassign [$input getAvgXY] found x y
+      set best ""
+      set best_error $error
+      foreach tap $taps {
+        lassign $tap net arrival tap_x tap_y
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        if {$net eq [$input getNet] || $distance > $reach_um
+            || ([dict exists $taken $net] && [dict get $taken $net] >= $per_tap)} {
+          continue
+        }
+        set estimate [expr {$arrival + 4.0 + 0.25 * $distance + $stage - $target_ps}]
+        if {abs($estimate) < abs($best_error) - 3.0} {
+          set best $net
+          set best_error $estimate
+        }
+      }
+      if {$best ne ""} {
+        $input disconnect
+        $input connect $best
+        dict incr taken $best
+        incr moved
+        incr changes
+      } elseif {$error < 0} {
+        lappend early $input
+      } else {
+        incr late
+      }
+    }
+    foreach input $early {
+      while {[$block findInst clkdelay_leaf_$added] ne "NULL"} {
+        incr added
+      }
+      clock_delay_buffer clkdelay_leaf_$added $cell $input
+      incr added
+      incr changes
+    }
+    puts "level_free_leaves: round $round, $changes leaves changed, [llength $early] of them delayed, $late late leaves left"
+    if {!$changes} {
+      break
+    }
+    estimate_parasitics_again
+  }
+  puts "level_free_leaves: $moved leaves moved to other builder nets, $added delay buffers"
+}
+
 # Delay buffers in the chain ahead of a clock buffer
 proc clock_delay_count {buffer} {
   set count 0

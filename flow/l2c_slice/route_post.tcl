@@ -12,7 +12,8 @@ source $::env(L2C_ROOT)/flow/l2c_slice/clock_tree.tcl
 estimate_parasitics -global_routing
 report_clock_groups
 global_route -start_incremental
-level_local_trees BUFx4f_ASAP7_75t_SL 15 $::env(L2C_BANK_INSERTION) $::env(L2C_TREE_OFFSET) 4
+set tree_target [level_local_trees BUFx4f_ASAP7_75t_SL 15 $::env(L2C_BANK_INSERTION) $::env(L2C_TREE_OFFSET) 4]
+level_free_leaves BUFx4f_ASAP7_75t_SL $tree_target 15 40 3 4
 set boundary [boundary_registers]
 balance_boundary_leaves $boundary BUFx4f_ASAP7_75t_SL $::env(L2C_BANK_INSERTION) 25
 detailed_placement
