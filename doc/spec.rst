@@ -1040,7 +1040,13 @@ half fed from beside the ``u_bank0`` pin and its east half from beside the
 from the trunk's end without a tap buffer, since the extension brings it
 about 40 ps after the bank pins at SS and a tap buffer costs about as much.
 Each local tree is built like a bank's tree (below), with the top's clock
-gates as leaf drivers, and is held to a 40 ps spread.
+gates as leaf drivers, and is held to a 40 ps spread. Levelling a root moves
+all of its leaves together, and the builder's last level and the leaf
+drivers' own loads leave the leaves of one tree some 70 ps apart. So every
+leaf without a boundary role whose flops lie more than 15 ps from the tree's
+target is then moved to the builder net within 40 um that brings them
+nearest, and an early leaf that no such net brings inside gets a delay buffer
+ahead of its driver. This is done after the tree and again on global routes.
 
 The top's registers at the boundary hang on the local tree that shares most
 of the path with their bank. For ``u_bank0`` and ``u_bank1`` that is the tree
