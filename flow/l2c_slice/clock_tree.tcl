@@ -561,6 +561,7 @@ proc level_free_leaves {cell target_ps tolerance_ps {reach_um 40} {per_tap 3} {r
   set taken [dict create]
   set moved 0
   set added 0
+  set delayed 0
   for {set round 0} {$round < $rounds} {incr round} {
     sta::find_timing
     set taps [builder_taps]
@@ -616,6 +617,7 @@ proc level_free_leaves {cell target_ps tolerance_ps {reach_um 40} {per_tap 3} {r
       }
       clock_delay_buffer clkdelay_leaf_$added $cell $input
       incr added
+      incr delayed
       incr changes
     }
     puts "level_free_leaves: round $round, $changes leaves changed, [llength $early] of them delayed, $late late leaves left"
@@ -624,7 +626,7 @@ proc level_free_leaves {cell target_ps tolerance_ps {reach_um 40} {per_tap 3} {r
     }
     estimate_parasitics_again
   }
-  puts "level_free_leaves: $moved leaves moved to other builder nets, $added delay buffers"
+  puts "level_free_leaves: $moved leaves moved to other builder nets, $delayed delay buffers"
 }
 
 # Delay buffers in the chain ahead of a clock buffer
