@@ -77,3 +77,4 @@ bank_route_21,5_1 global route (trial; not routed),-38.2 global route on the sca
 slice_route_28a,5_1 global route (stopped in its 14th round against overflow),-1063.9 tree stage on placement parasitics,-1779.6 tree stage,-882.1 tree stage,"not finished after 14 rounds (9482 congested cells after 5 rounds, 9454 horizontal, mostly in the south band at x = 200 to 240 um)",not run,,,,"reference for run 28: the flow of 0b16882 from synthesis on the placed bank's views of the day (ideal clock, so the tree-stage slack is the bank clock pin's 2.5 ns slew behind clkdelay_pin_u_bank1_16); 1895 delay buffers after the tree; u_req_in/in_addr[6] reaches u_bank3/wdata_half at 1665.5 ps through 12 cells with four hold buffers on the shared net; worst BUFx4 crossing driver slew 229.5 ps"
 slice_route_28b,5_1 global route (stopped in its third round against overflow: GRT-0229),-1059.3 tree stage on placement parasitics,-1739.0 tree stage,-937.9 tree stage,stopped (vertical edge usage 65437 against 3400 at gcell 418 110 in the column channel at the south row's foot),not run,,,,"run 28a with a buffer of its own beside the source for the crossings of 46 source nets that also feed the top's logic, BUFx12f drivers for the crossings of bank inputs and a spaced M7 rule (0.096 um) on the 2296 nets leaving the row channel across a bank row; wdata_half reached at 1033.6 ps through 6 cells; worst crossing driver slew 63.7 ps; the spaced rule is taken out again"
 slice_route_28c,5_1 global route (no overflow after three rounds; stopped in the repair after it),,,,0 (2702007 um),not run,,,,run 28b's tree with global route restarted without the spaced rule
+slice_route_28d,5_1 global route,-7.1 global route after repair,,+14.8 global route after repair,0 (2685060 um),not run,,,65404,"trial copies of the day's placed bank views with the plan's bank tree put in; leaves without a boundary role levelled to within 15 ps of the trees' target (132 moved and 203 delay buffers at the tree stage, 121 moved and 45 more on global routes); top flops 49.0 ps apart at SS at the tree stage and 58.5 ps (459.5 to 518.0 ps) on global routes; 277 hold buffers at global route; all stages at 4 threads"
