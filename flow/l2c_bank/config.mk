@@ -117,6 +117,7 @@ ifeq ($(FLOW_VARIANT),eco)
 export SLOW_LIB_FILES += $(L2C_RVT_SLOW_LIBS)
 export FAST_LIB_FILES += $(L2C_RVT_FAST_LIBS)
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export ADDITIONAL_LEFS += $(L2C_RVT_LEF)
 endif
 export GDS_ALLOW_EMPTY = fakeram_256x128
 export PRE_FINAL_REPORT_TCL = $(L2C_ROOT)/flow/lib/clean_names.tcl
