@@ -14,7 +14,7 @@ The slice after detailed routing (run `slice_route_27`): the four banks
 bands with the nine tag macros in the west half of the north band, and the
 column and row channels between the banks, which hold only repeaters and
 clock buffers. The routed bank (run
-`bank_route_20`) is in `runs/l2c_bank_route.png`.
+`bank_route_22`) is in `runs/l2c_bank_route.png`.
 
 Status
 ------
@@ -22,15 +22,18 @@ Status
 The design is **not signed off**. Both levels run from a clean checkout to
 GDS, and both have had a full `signoff run` in both modes at SS, TT and FF:
 
-- Bank (`bank_route_20` after its swap ECO): full `signoff run`, SIGNOFF
-  FAIL with 26 checks passed (drc, lvs, parasitics, routing, ir at 0.31%,
-  gate simulation 22 of 22, clocks, the rtl check among them). The one
-  open check is slack: setup -2.5 ps at SS and hold -2.1 ps at FF, one
-  endpoint each, both from the bank tree's spread (clock skew 81.0 ps
-  against 80 ps). The electrical check now passes at every corner (210 slew
-  pins in `bank_route_19`), and it failed only because its pending row had
-  nothing left under it; the row is removed (runs/bank_route.rst).
-- Slice (`slice_route_27`, placed and routed on the views of bank run 19,
+- Bank (`bank_route_22`, run 20's flow built again on a new machine, after
+  a swap ECO that now also uses RVT cells): a full `signoff run` from commit `969329b` passed all 24 checks that
+  reported before it was ended by mistake after 54 min (lvs, equivalence,
+  slack, electrical, routing, ir at 0.31%, clocks, bench and coverage among
+  them), and drc, gate simulation and mutants, which had not reported, then
+  passed in a run of their own. Every check has passed on this database, but
+  not yet in one run, so the bank is not yet signed off. Slack is met in
+  both modes at every corner, setup +3.8 ps at SS and hold +3.7 ps at FF,
+  where run 20 missed by 2.5 ps and 2.1 ps. The ECO moved the clock buffer
+  of the last late capture and 23 cells of short paths from LVT to RVT,
+  which keeps every footprint and route (runs/bank_route.rst, *Run 22*).
+- Slice, last routed run (`slice_route_27`, placed and routed on the views of bank run 19,
   signed off against bank run 20's views and GDS): a sign-off run of the
   slack, electrical, clocks and ir checks only. Setup misses by 47.3 ps at
   SS (27 endpoints; -197.8 ps in `slice_route_19`), hold is met at every
@@ -39,6 +42,17 @@ GDS, and both have had a full `signoff run` in both modes at SS, TT and FF:
   run, on `slice_route_19`, passed 24 checks, drc and lvs among them
   (runs/slice_signoff.rst); drc, lvs and the other checks have not run on
   run 27.
+- Slice, to global route only (`slice_route_29`, on the tree views of bank
+  run 22): each bank input whose source also feeds the top's logic now has
+  a feed buffer of its own, the band repeaters that drive a crossing are
+  BUFx12f, and the top's leaves without a boundary role are levelled to
+  the trees' target. Global route ends without overflow at -6.9 ps of
+  setup and +15.0 ps of hold, with the top's flops 64.3 ps apart at SS
+  (84.1 ps in run 27 at the same point), while the tag macros' clock pins
+  spread over 98.7 ps. The run on bank run 22's routed views
+  (`slice_route_30`) reached its tree stage, where the top's flops were
+  85.5 ps apart at SS on placement parasitics, and was stopped in global
+  route at the end of the session.
 - The project's own checks on the sign-off outputs of bank run 20 and slice
   run 27: flat setup -133.5 ps at SS, on the slice's worst path continued
   into the bank, and flat hold -2.1 ps at FF, the bank's own miss; shift
@@ -90,11 +104,10 @@ Later runs, not signed off:
   on the flow's extraction, and the slice grid of `eb84379` reads 1.35% and
   1.54% in a trial with sign-off's inputs (runs/slice_signoff.rst).
 
-The bank's sign-off figures come from `bank_route_20` (RTL of `fbd01f5`,
-its tree as committed in `dd41ea4`, its global-route step of `f0af68a` to
-`198e260` with the estimates scaled to the extraction in `19ba6a2`, the
-names of `8dd2211`) after the swap ECO of `6119b90`, in a full run from a
-checkout of `0d4f874`; the slice's from
+The bank's sign-off figures come from `bank_route_22` (RTL of `fbd01f5`,
+the flow of `0b16882`, which is run 20's, with the swap ECO of `47634a9`
+and its GDS merge of `969329b`), in a full run from commit `969329b`;
+the slice's from
 `slice_route_27` (flow of `57c9f67`), in a run of the slack, electrical,
 clocks and ir checks from the same checkout, and from `slice_route_19` for
 the other checks; the flat, clock-report, IR-sum, cell-mix and scan figures
@@ -123,10 +136,9 @@ Targets
 | bank clock insertion and skew | 350 ps, 80 ps | registers 202.4 to 303.4 ps from the bank pin at SS, 101.1 ps over the bank's sinks (89.8 ps at FF) on sign-off extraction; sign-off's own skew figure 81.0 ps | `make clock-report`, `bank_route_20` with `slice_route_27` | insertion met, skew open |
 | slice clock insertion and skew | 595 ps, 80 ps in a level, 100 ps across | top flops 393.9 to 485.8 ps, tag macros 427.8 to 437.7 ps, bank registers up to 524.6 ps from the port at SS; 91.9 ps over the top's flops; cross-boundary pairs -88.7 to +60 ps at SS, -75.1 to +60 ps at FF | `make clock-report`, `slice_route_27` with `bank_route_20` | insertion and cross-boundary met, skew open |
 | bank global route | no overflow | 0 | `bank_route_15`, `bank_route_16` | met |
-| bank electrical | no pin over Liberty's or the SDC's slew, capacitance and fanout limits | 0 at SS, TT and FF (210 slew pins at SS in `bank_route_19`) | sign-off, `bank_route_20` | met |
-| bank detailed route, DRC and LVS | no violation | 0 after eight passes; drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) | sign-off, `bank_route_15` | met |
-| bank routed timing | no negative slack | setup -94.8 ps (TNS -19.8 ns), hold -5.6 ps at FF, -19.3 ps at the ports in shift mode | sign-off, `bank_route_15` | open |
-| bank timing, tree around the gates | no negative slack | global routes on estimates scaled to the extraction: setup -26.5 ps, hold +9.1 ps; after the swap ECO, sign-off: setup -2.5 ps (1 endpoint), hold -2.1 ps at FF (1 endpoint) | sign-off, `bank_route_20` | open |
+| bank electrical | no pin over Liberty's or the SDC's slew, capacitance and fanout limits | 0 at SS, TT and FF (210 slew pins at SS in `bank_route_19`) | sign-off, `bank_route_20`, `bank_route_22` | met |
+| bank detailed route, DRC and LVS | no violation | 0 after eight passes; drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) | sign-off, `bank_route_22` | met |
+| bank routed timing | no negative slack | after the swap ECO with RVT cells: setup +3.8 ps at SS, hold +3.7 ps at FF, both modes (run 20: -2.5 ps and -2.1 ps) | sign-off, `bank_route_22` | met |
 | slice global route | no overflow | 0 | `slice_route_19`, `slice_route_23`, `slice_route_25` | met |
 | slice detailed route, DRC and LVS | no violation | 0 after nine passes (`slice_route_27`); drc and lvs passed on `slice_route_19` and have not run on run 27 | router, `slice_route_27`; sign-off, `slice_route_19` | routed clean; drc and lvs to run again |
 | slice routed timing | no negative slack | setup -47.3 ps at SS (27 endpoints, TNS -0.235 ns), hold met; 1,366 slew pins | sign-off (slack, electrical, clocks, ir), `slice_route_27` | open |
@@ -152,25 +164,15 @@ without violations, the bank's routed views one corner a session; a full
 sign-off run at each level, in which drc, lvs, routing, grid, equivalence,
 the rtl check, gate simulation (22 of 22), bench, coverage and mutants pass
 at both; the SLVT and hold-buffer shares at both levels; at sign-off, the
-bank's electrical check, both levels' clocks and ir checks and the slice's
-hold at every corner; the flat IR sum; clock insertion at both levels and
+bank's slack and electrical checks, both levels' clocks and ir checks and
+the slice's hold at every corner; the flat IR sum; clock insertion at both levels and
 the cross-boundary clock pairs.
 
 Open, with what limits each:
 
-- Bank timing. Run 20 keeps run 17's synthesis, placement and tree. Its
-  global-route step estimates wires with the platform's layer values scaled
-  to sign-off's extraction (capacitance x1.10, resistance x1.20), repairs
-  slew 20% under the limit and setup to a 10 ps margin: the routes then
-  lose 2.8 ps against global route, where runs 17 and 19 lost about 58 ps.
-  After the swap ECO, sign-off reads -2.5 ps of setup at one decompressor
-  register (its last net reaches D at 256 ps of slew) and -2.1 ps of hold
-  at one write-slot byte at FF. Both paths take their miss from the tree's
-  spread, and neither can be mended by a threshold swap; a routed ECO
-  routes the whole bank again (1 h 14 min, 33 GB), which did not fit beside
-  the slice's route in this run (runs/bank_route.rst, *Sign-off of run 20*).
-- Bank clock tree. Sign-off's skew figure is 81.0 ps on run 20 against the
-  specification's 80 ps. The builder's leaf buffers take their input 169.6
+- Bank clock tree. Slack is met, but only with useful skew and hold repair
+  around the tree's spread: sign-off's skew figure is 81.0 ps on run 20
+  against the specification's 80 ps. The builder's leaf buffers take their input 169.6
   to 217.7 ps after the pin at SS; its eight latest leaves hang off one
   third-level buffer placed up to 86 um west of them, and they clock the
   decompressor's chunk registers. Levelling the early leaves up with delay
@@ -183,15 +185,24 @@ Open, with what limits each:
   address register fans out over four BUFx24 load buffers to the crossing
   buffer of `u_bank3/wdata_half`, which reaches the pin at 577 ps of slew;
   flat timing, which counts the bank's side too, reads -133.5 ps there.
+  Runs 29 and 30 give such crossings a feed buffer of their own and a
+  BUFx12f driver; neither has been routed yet.
   1,366 pins are over the slew limit, 1,101 of them on the crossing
   repeaters of the banks' return, write-back and fill data, each 214 to
-  250 um of bare wire from its row-channel driver across a bank row. Hold
-  is met.
+  250 um of bare wire from its row-channel driver across a bank row. On
+  the extraction rules, 250 um of M7 between neighbours behind a BUFx12f
+  should reach about 274 ps at SS, and a free track on either side 132 ps,
+  against the 572 ps that sign-off read, so half of that slew is not yet
+  explained; a spaced M7 rule on the 2,296 crossings and span segments
+  stopped global route with GRT-0229 (run 28b). Hold is met.
 - Clock skew within a level. The slice's trunk puts every sink within
   595 ps of the port and every cross-boundary pair within 100 ps at both
   corners, but the top's flops spread over 91.9 ps at SS and a bank's
   sinks over 101.1 ps, against 80 ps (make clock-report on bank run 20
-  with slice run 27).
+  with slice run 27). The leaf step of runs 28d to 30 levels the top's
+  leaves without a boundary role: 64.3 ps on the global routes of run 29,
+  but 85.5 ps at the tree stage of run 30, and the tag macros' clock pins
+  now spread over about 100 ps in both.
 - Slice sign-off in full. Run 27 has had the slack, electrical, clocks and
   ir checks; drc, lvs, routing and the rest were last run on run 19. The
   slice's levels check reads the bank's verdict, which is not yet a pass.
