@@ -8,7 +8,9 @@ showed it. A second round on the revised plan added R14 to R18, and the
 Murphi models added R19 to R22. The clock structure of both levels was
 rewritten during closure and reviewed in the same way, with cases at SS and
 FF, which added R23 to R33. The sign-off run of the first routed slice added
-R34 and R35. Every fix below is part of *Mainsheet-L2C
+R34 and R35. The bank's line pipeline, which lets consecutive fills and
+merges overlap and compresses a line in one pass, was reviewed in the same
+way before its RTL, which added R36 to R48. Every fix below is part of *Mainsheet-L2C
 specification*, and each finding is covered by a testbench run
 (``+test=NAME``), a Murphi model or a layout run.
 
@@ -399,6 +401,124 @@ specification*, and each finding is covered by a testbench run
        check finds the reason and 32 excepted endpoints. The shift paths
        themselves stay with the shift mode's timing and ``make
        scan-sim-slice``.
+
+   * - R36
+     - Back-to-back write hits to one bank, accepted at 0 to 3 with
+       ``LANES`` = 4: the first write's slot is free only at about 23, when
+       its response is staged, so the fifth write reaches E6 at about 30
+       and E6 idles from 22. Four merges take about 24 cycles, not 16, and
+       two fill slots, each held about 27 cycles from the miss, give one
+       fill every 14 cycles. The plan claimed the rate and then showed that
+       the buffers can't carry it.
+     - serious
+     - The rate is now claimed for the line pipeline while it has lines to
+       work on. *Line buffers in flight* gives the residencies, the buffers
+       they need and three changes that shorten them (merged chunks and
+       fill beats streamed to the compressor, write slots freed at write
+       done, fill slots taken at the first fill beat). Those changes and
+       the added fill buffers are not built: with the compressor they take
+       the bank to about 59% starting utilization in its fixed outline.
+     - ``+test=lines`` (``bench_bank_line_lane_cycles``, open)
+   * - R37
+     - The residency table counted about 29 and 38 cycles, where the stages
+       give 22 to 23 for a write slot and 27 + L for a fill slot and an
+       MSHR; it gave the MSHRs as a bank's figure, though they serve the
+       slice, and left out the write miss. A line buffer is 1,152 flops,
+       about 415 um2, not 380.
+     - moderate
+     - Table recounted from the stages, with a write-miss row, the slice's
+       MSHR need (14 for the fill port's rate) and the buffer area.
+     - ``+test=lines``, which measures the residencies' effect
+   * - R38
+     - A store done, a fill size after its image went back, a raw fill and
+       a merge that became zero can all be sent in one cycle on the one
+       message port, which has no backpressure. A lost message leaves its
+       line locked and its slot taken, and the slice hangs.
+     - serious
+     - A message queue in the bank with one entry per line buffer, since a
+       buffer has at most one message outstanding, sends one a cycle.
+     - ``+test=lines``, ``+test=random``, ``+test=partial``
+   * - R39
+     - The rotation rule sent a write at an edge where a read had just moved
+       into E5, and also forbade a read waiting at the macro outputs, so it
+       contradicted itself.
+     - moderate
+     - E5 is the register beside the macros and holds through a macro
+       write; only a read in E4 waits at the outputs. A write takes a cycle
+       in which E4 is empty or moves into E5 and E5 does not move to E6.
+     - every bench run with write hits
+   * - R40
+     - With an in-place write pending and a store at the queue head, both
+       want the macros and the rotation in the same cycle, and no rule
+       picked one.
+     - moderate
+     - A pending in-place write holds every command at the queue head and
+       goes first; a store waits for the same array condition.
+     - ``+test=lines``, ``+test=partial``
+   * - R41
+     - A write that keeps its size is followed by a store, which writes the
+       array before the write's in-place write. *Bank side* still said that a
+       store runs after every earlier command, and the message model had
+       only checked an in-order bank.
+     - moderate
+     - *Bank side* and *Line pipeline* state the order, with the top's
+       rules that make it safe. The message model makes the in-place write
+       an event of its own at any time before write done.
+     - Murphi message model
+   * - R42
+     - If a base register or the repeated-check word loads in the stage
+       where the candidate is found, the next line's first chunk overwrites
+       it one edge before the pack reads it.
+     - minor
+     - Every register that the pack reads is loaded in the last stage.
+     - the compressor's unit bench, lines back to back
+   * - R43
+     - A line that ends while the image register is full cannot wait alone:
+       the next line's chunks are already in the earlier stages and would
+       overwrite the captures.
+     - minor
+     - The whole compressor holds, stage and capture registers with it, and
+       takes no chunk until the register is free.
+     - the compressor's unit bench, with the register held
+   * - R44
+     - A code 0 line had two sources for its in-place write, the image
+       register and its buffer, and a raw merge was not said to skip the
+       compressor.
+     - minor
+     - A code 0 line is written from its buffer and a raw line skips the
+       compressor; the image register holds 74 bytes.
+     - ``+test=encodings`` (pass 1 stores everything uncompressed)
+   * - R45
+     - The compressor captures every code's deltas, selection bits and base,
+       about 3,300 flops with the image register, about 1,300 um2, and the
+       plan gave no area against the fixed outline.
+     - moderate
+     - The area is stated in *Compressor*. The bank's starting utilization
+       after synthesis is measured against the 53% of the requirements, and
+       a miss stays listed with its figure.
+     - synthesis of the bank (``make synth-bank place-bank``)
+   * - R46
+     - A merge needs an array read and an array write, so with ``LANES`` of
+       16 merges are limited to one every two cycles, and with 8 they take
+       every array cycle.
+     - minor
+     - The claim is made for ``LANES`` of 8 or less, with the array's
+       occupancy stated.
+     - None needed (``LANES`` is 4)
+   * - R47
+     - The interface still said that a store encodes the slot's line and
+       that a growing write's line stays in its slot.
+     - minor
+     - The interface now says that the slot holds the encoded image and a
+       store writes it unchanged.
+     - None needed
+   * - R48
+     - A read accepted one cycle after a merge to the same bank waits for
+       E6 and answers after 13 or 14 cycles.
+     - minor
+     - None needed: the latency limit holds without contention, and the
+       bench measures it on isolated reads (the workload's probes).
+     - ``+test=workload`` (``hit_latency_cycles``)
 
 R19 to R22 are the counterexamples that the Murphi models found in the plan
 as first written. Their sizes, what they leave out and their runs are in

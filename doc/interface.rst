@@ -523,9 +523,9 @@ line at pointer ``p`` is segment ``(p+j) mod 32`` of the set.
      - one beat on ``ret_*`` with ``cmd_id``
    * - write
      - reads and decompresses the line, merges the slot's masked bytes, compresses (``cmd_raw`` forces encoding 0)
-     - if the new line needs no more segments than the old one, it is written at ``cmd_ptr`` and the message is write done; otherwise it stays in the slot and the message is write grow
+     - if the new line needs no more segments than the old one, it is written at ``cmd_ptr`` and the message is write done; otherwise its encoded image stays in the slot and the message is write grow
    * - store
-     - encodes the slot's line as ``cmd_enc`` and writes its ``enc_segments(cmd_enc)`` segments from ``cmd_ptr``
+     - writes the encoded image that the slot holds, ``enc_segments(cmd_enc)`` segments from ``cmd_ptr``, without encoding it again
      - store done
    * - evict
      - reads and decompresses the line
@@ -533,7 +533,7 @@ line at pointer ``p`` is segment ``(p+j) mod 32`` of the set.
 
 When the second fill beat (half 1) of a slot has arrived, the bank
 compresses the slot's line (``fill_raw`` forces encoding 0) and sends a fill
-size message. The line stays in the slot until a store. This work does not
+size message. The slot holds the line's encoded image until a store. This work does not
 pass through the command queue. A bank never waits for the top inside an
 operation, and every message needs no answer before the bank goes on. At
 most one message is outstanding for each slot, so the top can queue every

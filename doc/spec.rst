@@ -266,9 +266,156 @@ Datapath width
 
 The compressor and decompressor have ``LANES`` delta lanes of 8 bytes, a
 constant of ``l2c_pkg`` (8 planned, 4 to 16 allowed). A lane handles one
-8-byte word, or its two 4-byte or four 2-byte elements, per cycle. A read of
-one beat takes 8/LANES cycles of the decompressor (at least one), and a
-whole-line operation (fill, merge, eviction) takes 16/LANES.
+8-byte word, or its two 4-byte or four 2-byte elements, per cycle, and a
+line is 16/LANES chunks of ``LANES`` words. A read of one beat takes 8/LANES
+cycles of the decompressor (at least one), and a whole-line operation (fill,
+merge, eviction) takes 16/LANES. With ``LANES`` of 8 or less, the bank's
+line pipeline below finishes one fill or one merge every 16/LANES cycles
+while it has lines to work on. A merge needs two array accesses, its read
+and its write, so with ``LANES`` of 16 the array limits merges to one every
+two cycles, and with 8 merges alone take every array cycle.
+
+Line pipeline
+~~~~~~~~~~~~~
+
+Whole-line work in a bank goes through three stages, and each holds a line
+for 16/LANES cycles. While one line is in a stage, the line behind it is in
+the stage before, so consecutive fills and merges overlap.
+
+#. Merge. A write hit leaves the command queue like a read, reads its line
+   from the array (E4 and E5), and in E6 the decompressor unpacks one chunk
+   per cycle, which lands in the write's line buffer under the write's
+   masked bytes. Reads and evictions share E6 and hold it for 8/LANES
+   cycles a beat.
+#. Compress. The controller feeds the compressor one chunk of a line buffer
+   per cycle through the buffers' read port. Every code is tested on every
+   word as the lanes see it, so when the last chunk has passed the
+   compressor knows which codes fit, picks the code and packs the line's
+   image into the image register. Filled lines (after their second beat)
+   and merged lines (after their last chunk) wait for the compressor in the
+   order they became ready, and a line can follow the previous one's last
+   chunk at once. A raw line (``raw`` set) skips this stage with code 0.
+#. Write. A merged line that keeps or shrinks its size is written in place
+   and sends write done in the cycle of its array write, from the image
+   register, or for code 0 from its buffer. A zero line writes nothing and
+   sends write done at once. A fill sends fill size and a growing write
+   sends write grow once its image is back in its buffer, where the store
+   command finds it later. A store therefore writes the array straight from
+   its buffer, without a compressor pass. A line of code 0 is its own image
+   and stays in its buffer as it is.
+
+Every message goes through a queue in the bank with one entry per line
+buffer, since a buffer has at most one message outstanding, and the queue
+sends one message per cycle. Several stages can finish in the same cycle,
+such as a store done, a fill size after its image went back and a merge that
+became zero.
+
+The array serves reads, evictions, stores and in-place writes in between.
+E5 is the register beside the macros and holds its data through a macro
+write, while a read in E4 still waits at the macro outputs. The rotation is
+shared, so an array write takes a cycle in which E4 is empty, or moves into
+E5 at that edge, and E5 does not move to E6. The controller decides this
+from its registers: E5 does not move while the operation in E6 has chunks
+or beats left. A pending in-place write holds every command at the queue
+head and goes first, and a store at the head waits for the same condition.
+
+Commands still leave the queue in order, and a read or eviction queued before
+a write or store reads the array before that write's or store's array write.
+A merge's in-place write is a bank event of its own that can come after
+commands that left the queue later, at any time before its write done.
+Nothing can depend on it, because the top keeps the line locked until write
+done, frees tail segments only at write done, never grants a locked line's
+segments, and the eviction window never covers a locked line. The message
+model checks this order (see *Protocol models*).
+
+Compressor
+~~~~~~~~~~
+
+Each lane has, for each of codes 3 to 8, an immediate check of its
+elements, a subtractor for each element, a fit flag and capture registers
+for its deltas and selection bits. A base register per code holds the first
+element of the line that does not fit that code's immediate. A base found in
+a chunk serves the elements after it in the same chunk, and the elements
+before it fit the immediate. The zero and repeated-word checks run beside
+them. The pipeline has three stages: the chunk register behind the read
+port, the immediate checks with each code's base candidate, and the
+subtractors with the fit flags and the capture registers. Every register
+that the pack reads is loaded in the last stage, so the next line's first
+chunk can enter the earlier stages without changing it.
+
+When the last chunk has passed, each code's fit flag holds for the whole
+line. The choice follows the order of preference of *Compression*, and the
+chosen code's image is packed from the capture registers into the image
+register while the next line's first chunk is captured. The image register
+holds 74 bytes, the largest image of codes 2 to 8. It is free again once
+its line is written in place or sent back to its buffer. If a line ends
+while the register is still full, the whole compressor holds, with its stage
+and capture registers, and takes no chunk until the register is free.
+
+The compressor's capture, base and image registers are about 3,300 flops,
+against the 1,088 capture flops of a compressor that tests one code per
+pass, and each lane has six subtractors instead of one. That is about 1,300
+um2 more in a bank whose outline is fixed (see *Measured sizes*).
+
+Line buffers in flight
+~~~~~~~~~~~~~~~~~~~~~~
+
+A sustained rate of one line every 16/LANES cycles also needs as many line
+buffers, and for fills as many MSHRs, as there are lines in flight: the
+residency of each, from the cycle it is taken to the cycle it is free again,
+divided by 16/LANES. The residencies below are counted from the stages of
+this document for an isolated operation with ``LANES`` = 4 and a fabric that
+answers in the cycle after it samples a line read (L = 0). They are
+estimates until the bench measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Taken at
+     - Free at
+     - Residency
+     - Needed for 4 cycles a line
+     - Built
+   * - write slot, write hit
+     - request accepted (E0)
+     - write response staged in the response merge
+     - about 23 cycles
+     - 6 a bank
+     - 4 a bank
+   * - write slot, write miss
+     - request accepted (E0)
+     - store done at the lookup
+     - about 29 cycles + L
+     - 8 a bank
+     - 4 a bank
+   * - fill slot
+     - miss lookup (E2)
+     - store done at the lookup
+     - about 27 cycles + L
+     - 7 a bank
+     - 2 a bank
+   * - MSHR
+     - miss lookup (E2)
+     - store done at the lookup
+     - about 27 cycles + L
+     - 7 for one bank's fills, 14 for the fill port's one line every two cycles
+     - 8 a slice
+
+A line buffer is 1,152 scan flops with its gates, about 415 um2. With the
+buffers as built, a bank that takes only write hits is held to about one
+every 6 cycles by its four write slots, and one that takes only fills to
+about one every 14 cycles by its two fill slots. The rate end to end needs
+shorter residencies as well as more buffers. Three changes shorten them: the
+merged chunks and the fill beats go to the compressor as they arrive instead
+of from the buffer afterwards (3 cycles for a merge and 2 for a fill), a
+write slot whose line fits is freed when write done reaches the top (about
+16 cycles, so four write slots suffice), and a fill slot is taken when the
+fill's first beat arrives rather than at the miss, with ``fill_credit`` held
+back while none is free (about 20 cycles, five fill slots a bank). Three
+more fill buffers are about 1,250 um2, which with the compressor takes the
+bank's starting utilization from 53% to about 59% in its fixed outline. These
+changes are not built.
 
 Operations
 ----------
@@ -554,12 +701,14 @@ Bank side
 ~~~~~~~~~
 
 A bank does not wait inside an operation for the top. A fill or a write that
-needs a new run keeps its line in its slot and ends, and the grant comes
+needs a new run keeps its image in its slot and ends, and the grant comes
 back as a store through the in-order command queue of the bank, after any
-evictions. A store therefore always runs after every command that the top
-sent to that bank before it, and a queued read of a victim line still finds
-its old data. A bank has at most one message outstanding for each slot, and
-the top queues all messages without backpressure.
+evictions. A store's array write therefore comes after the array reads of
+every command that the top sent to that bank before it, and a queued read of
+a victim line still finds its old data. Only the in-place write of an
+earlier write hit can come later, as *Line pipeline* explains. A bank has at
+most one message outstanding for each slot, and the top queues all messages
+without backpressure.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -767,7 +916,7 @@ Units
      - clears the tag and state RAMs after reset
    * - bank
      - ``l2c_bank_ctrl``
-     - command queue, operation sequencing, messages to the top
+     - command queue, the line pipeline's stages and array writes, message queue
    * - bank
      - ``l2c_seg_array``
      - four segment columns, row addresses
@@ -779,10 +928,10 @@ Units
      - decompressor, ``LANES`` lanes
    * - bank
      - ``l2c_comp``
-     - compressor, ``LANES`` lanes, encoding choice
+     - compressor, ``LANES`` lanes, every code in one pass, image register
    * - bank
      - ``l2c_merge``
-     - byte merge of writes, write and fill slots
+     - byte merge of writes, write and fill slots, image write-back, store read port
    * - bank
      - ``l2c_select_copy``, ``l2c_rotate_select``
      - copies of wide select registers, and the rotation select of each
