@@ -60,7 +60,8 @@
       "+test=waiting_miss",
       "+test=config",
       "+test=backpressure",
-      "+test=reset"
+      "+test=reset",
+      "+test=lines"
     ]
   },
   "spec": "doc/spec.rst",

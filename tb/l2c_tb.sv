@@ -1672,6 +1672,81 @@ module l2c_tb;
       fail($sformatf("bench saw %0d resets, expected 8", resets_seen));
   endtask
 
+  // Cycles per line from the first to the last steady response of a phase
+  function automatic real line_rate(input string kind, input logic [3:0] encoding, input int count);
+    real rate;
+    if (steady_count != count) begin
+      fail($sformatf("%s of code %0d: %0d of %0d responses measured", kind, encoding, steady_count, count));
+      return 0.0;
+    end
+    rate = real'(steady_last - steady_first) / real'(count - 1);
+    $display("lines: %s of code %0d, %0d lines, responses at cycles %0d to %0d, %0.2f cycles per line",
+             kind, encoding, count, steady_first, steady_last, rate);
+    return rate;
+  endfunction
+
+  // Line rate of bank 1 for each encoding. Sixteen lines come in as
+  // back-to-back fills, then take back-to-back full-mask writes of their own
+  // data, so no line changes size. The fabric answers every line read at
+  // once, and four super-blocks in four sets leave room for every line, so
+  // the bank alone sets the pace.
+  task automatic test_lines();
+    logic [3:0] encodings [9] = '{ENC_ZERO, ENC_REP8, ENC_B8D1, ENC_B8D2, ENC_B8D4, ENC_B4D1, ENC_B4D2, ENC_B2D1, ENC_RAW};
+    logic [39:0] addr [16];
+    logic [39:0] target;
+    real worst;
+    real rate;
+    worst = 0.0;
+    latency_min = 0;
+    latency_max = 0;
+    credit_delay_max = 0;
+    out_of_order = 0;
+
+    for (int e = 0; e < 9; e++) begin
+      // code 0 shares its four sets with the zero lines of code 1
+      for (int n = 0; n < 16; n++) begin
+        addr[n] = source.data_addr(24'h64000 + e, 4 * ((4 * e + n % 4) % 32) + 1, n / 4, n % 2);
+        fabric.preset_line(addr[n][39:7], source.make_line(encodings[e]));
+      end
+
+      // fills
+      steady_count = 0;
+      for (int n = 0; n < 16; n++)
+        pending.read(addr[n], KIND_STEADY);
+      wait_idle(4000);
+      rate = line_rate("fills", encodings[e], 16);
+      if (rate > worst)
+        worst = rate;
+
+      // write hits over the same lines, the other half on the second round
+      steady_count = 0;
+      for (int n = 0; n < 24; n++) begin
+        target = addr[n % 16] ^ (n < 16 ? 40'h0 : 40'h40);
+        pending.push(OP_WRITE, target, '1, half_of(current_line(target[39:7]), target[6]), KIND_STEADY);
+      end
+      wait_idle(4000);
+      rate = line_rate("write hits", encodings[e], 24);
+      if (rate > worst)
+        worst = rate;
+
+      // read back, and no line fetched twice
+      for (int n = 0; n < 16; n++) begin
+        pending.read(addr[n]);
+        pending.read(addr[n] ^ 40'h40);
+      end
+      wait_idle(4000);
+      for (int n = 0; n < 16; n++)
+        if (line_reads[addr[n][39:7]] != 1)
+          fail($sformatf("line %h of code %0d read from memory %0d times", {addr[n][39:7], 7'b0},
+                         encodings[e], line_reads[addr[n][39:7]]));
+    end
+    if (memory_writes != 0)
+      fail($sformatf("%0d sector writes to memory, where no line should have been evicted", memory_writes));
+    drain();
+
+    $display("FIGURE bank_line_lane_cycles %0.2f", worst * LANES);
+  endtask
+
   // run control
   initial begin : main
     logic [63:0] seed_arg;
@@ -1708,6 +1783,7 @@ module l2c_tb;
       "waiting_miss": test_waiting_miss();
       "backpressure": test_backpressure();
       "reset": test_reset();
+      "lines": test_lines();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
