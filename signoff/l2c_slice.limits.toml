@@ -65,6 +65,12 @@ min = 64.0
 figure = "bench_hit_latency_cycles"
 max = 11
 
+# A bank serves one line every 16/LANES cycles: cycles per line of one bank, times
+# LANES, for back-to-back write hits (merges) and for back-to-back fills, the worse
+[[goal]]
+figure = "bench_bank_line_lane_cycles"
+max = 16
+
 # Slice outline, fixed at RTL freeze: 484.176 x 581.04 um (aspect 1.20),
 # from four banks of 203.904 x 205.2 um at 53% starting utilization
 [[goal]]
