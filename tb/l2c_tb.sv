@@ -1689,7 +1689,7 @@ module l2c_tb;
   // back-to-back fills, then take back-to-back full-mask writes of their own
   // data, so no line changes size. The fabric answers every line read at
   // once, and four super-blocks in four sets leave room for every line, so
-  // the bank alone sets the pace.
+  // only the slice sets the pace.
   task automatic test_lines();
     logic [3:0] encodings [9] = '{ENC_ZERO, ENC_REP8, ENC_B8D1, ENC_B8D2, ENC_B8D4, ENC_B4D1, ENC_B4D2, ENC_B2D1, ENC_RAW};
     logic [39:0] addr [16];
