@@ -1,6 +1,7 @@
 # l2c_bank: timing ECO on the routed database
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(L2C_ROOT)/flow/lib/useful_skew.tcl
+source $::env(L2C_ROOT)/flow/lib/port_clocks.tcl
 load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 set block [ord::get_db_block]
 
@@ -170,15 +171,18 @@ proc slow_hold_paths {margin_ps setup_room_ps most} {
 # Late captures by flavour. Where a register still misses setup and its clock comes from a buffer
 # of its own, that buffer moves to a slower flavour, one step at a time. A step stands only if the
 # register's setup slack improves, its paths out keep the margin and its D pin keeps the hold
-# margin. The last setup miss of bank_route_20 (u_decomp/wb_data[317], -2.5 ps) is captured
-# through useful_skew33950, a BUFx2 that drives only that register.
-proc slower_capture_clocks {margin_ps hold_margin_ps most} {
+# margin. Registers in skipped (a dict by database name) keep their clocks.
+proc slower_capture_clocks {margin_ps hold_margin_ps most skipped} {
   set flops {}
   foreach path [find_timing_paths -path_delay max -group_path_count $most -endpoint_path_count 1 \
                   -slack_max 0 -sort_by_slack] {
     set end [get_property $path endpoint]
-    if {![get_property $end is_port]} {
-      lappend flops [get_full_name [get_cells -of_objects $end]]
+    if {[get_property $end is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $end]
+    if {![dict exists $skipped [[sta::sta_to_db_inst $cell] getName]]} {
+      lappend flops [get_full_name $cell]
     }
   }
 
@@ -219,13 +223,15 @@ proc slower_capture_clocks {margin_ps hold_margin_ps most} {
   puts "eco: $swaps clock buffers of late captures to a slower flavour"
 }
 
+# Port registers keep their clocks, since the port budgets count from the mean flop.
+set port_flops [port_registers {clk scan_en}]
 if {!$route_eco} {
-  slower_capture_clocks 10 5 50
+  slower_capture_clocks 10 5 50 $port_flops
   report_worst_slack -max -digits 1
 }
 
 if {$route_eco} {
-  delay_late_captures BUFx2_ASAP7_75t_L 5 25 50
+  delay_late_captures BUFx2_ASAP7_75t_L 5 25 50 $port_flops
   report_worst_slack -max -digits 1
   # The pass may reach its buffer bound while still short of the margin; what it has placed stands.
   if {[catch {repair_timing_helper -hold -max_buffer_percent 1} message]} {

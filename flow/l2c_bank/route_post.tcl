@@ -49,7 +49,7 @@ set ::env(SETUP_SLACK_MARGIN) $setup_margin
 # port budgets count from the mean flop.
 source $::env(L2C_ROOT)/flow/lib/useful_skew.tcl
 source $::env(L2C_ROOT)/flow/lib/port_clocks.tcl
-delay_late_captures BUFx2_ASAP7_75t_L 10 25 50 [port_registers {scan_en}]
+delay_late_captures BUFx2_ASAP7_75t_L 10 25 50 [port_registers {clk scan_en}]
 report_worst_slack -max -digits 1
 # Hold keeps the flow's margin of 10 ps. With 20 ps, 14,091 endpoints fell under it on the routes
 # of bank_route_18, most of them SI pins of scan hops, and the pass had not ended after two hours.

@@ -1,6 +1,7 @@
 # Port registers held near the mean clock arrival, from which the port budgets count
 
-# Registers that an input reaches, or that reach an output, through logic alone
+# Registers that an input reaches, or that reach an output, through logic alone, as a dict of
+# instances by name
 proc port_registers {skipped_ports} {
   set block [ord::get_db_block]
   set registers [dict create]
@@ -47,7 +48,7 @@ proc port_registers {skipped_ports} {
       }
     }
   }
-  return [dict values $registers]
+  return $registers
 }
 
 # The clock input of a tree cell: A of a buffer, CLK of a clock gate
@@ -118,7 +119,7 @@ proc port_leaf_arrivals {registers} {
 proc balance_port_registers {clock_port skipped_ports window_ps cell {reach_um 60} {rounds 4}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set registers [port_registers [concat $clock_port $skipped_ports]]
+  set registers [dict values [port_registers [concat $clock_port $skipped_ports]]]
   estimate_parasitics -placement
   puts [format "balance_port_registers: %d port registers, mean flop %.1f ps" [llength $registers] [mean_flop_arrival]]
 

@@ -33,6 +33,10 @@ GDS, and both have had a full `signoff run` in both modes at SS, TT and FF:
   where run 20 missed by 2.5 ps and 2.1 ps. The ECO moved the clock buffer
   of the last late capture and 23 cells of short paths from LVT to RVT,
   which keeps every footprint and route (runs/bank_route.rst, *Run 22*).
+  That late capture, `u_decomp/wb_data[317]`, is a port register, which the
+  flow now leaves on its clock, so the +3.8 ps rests on two steps that a
+  rebuild no longer takes (runs/bank_route.rst, *Port registers under
+  useful skew*).
 - Slice, last routed run (`slice_route_27`, placed and routed on the views of bank run 19,
   signed off against bank run 20's views and GDS): a sign-off run of the
   slack, electrical, clocks and ir checks only. Setup misses by 47.3 ps at
