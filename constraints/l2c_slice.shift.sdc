@@ -16,8 +16,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The tag macro has a typical view only, so its arcs get a 10% derate at every corner.
+# Its setup and hold times take the derate through -cell_check, since -cell_delay leaves
+# check arcs alone. Hold is an early check, so 1.10 there lengthens it too.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # every port, 40% of the period outside the slice
 set inputs [all_inputs -no_clocks]

@@ -82,8 +82,9 @@ instance with ``read_spef -path u_bankN``. The slice SDC of the mode is then
 sourced with ``clock_tree_built`` set, so clocks are propagated.
 
 The slice SDC can't name the data macros inside a bank, which have a typical
-view only. We set the bank SDC's 10% derate on ``fakeram_256x128`` again after
-it, so a bank path is timed as it is at its own level.
+view only. We set the bank SDC's derates on ``fakeram_256x128`` again after it,
+10% on the delays and on the setup and hold times, so a bank path is timed as
+it is at its own level.
 
 A path crosses the boundary when it is launched in one level and captured in
 another, or launched in one bank and captured in another. Slice ports count as

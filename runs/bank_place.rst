@@ -8,7 +8,8 @@ and 2 used a copy with ``LANES`` = 8, and run 3, which is also the timed
 flops, the RTL's clock gates, 5% OCV, 30 ps of setup uncertainty and ideal
 clocks. No clock tree, global route or extraction was run, so every figure
 below is a placement estimate, and paths through the data macros rest on their
-typical-only view with a 10% derate.
+typical-only view with a 10% derate on their delays but none on their setup and
+hold times.
 
 Synthesis
 ---------

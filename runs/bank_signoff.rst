@@ -4,8 +4,9 @@ l2c_bank sign-off
 The routed bank of ``bank_route_15`` (RTL of commit ``fa128f7``) was run
 through its views and the whole of ``signoff run signoff/l2c_bank.toml``,
 both modes at SS, TT and FF, with ``--record`` (``runs/signoff.csv``). The
-data macros rest on their typical-only view with a 10% derate, so every
-slack that involves them is an estimate.
+data macros rest on their typical-only view with a 10% derate on their
+delays but none on their setup and hold times, so every slack that involves
+them is an estimate.
 
 Routed views
 ------------

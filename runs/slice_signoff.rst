@@ -6,8 +6,9 @@ routed bank views of ``bank_route_15``) was run through the whole of
 ``signoff run signoff/l2c_slice.toml -D bank_views=build/l2c_bank/views
 --record -j 6``, both modes at SS, TT and FF. The tag macros rest on their
 Liberty view and a power of 1 mW each from the limits, and the banks inside
-the slice's data macros on a typical-only view with a 10% derate, so every
-slack, power and drop that involves them is an estimate.
+the slice's data macros on a typical-only view with a 10% derate on their
+delays but none on their setup and hold times, so every slack, power and
+drop that involves them is an estimate.
 
 First sign-off run of the slice
 -------------------------------

@@ -70,9 +70,12 @@ source $::env(L2C_SDC)
 step "constraints read"
 
 # Inside a bank the data macros have a typical view only. The bank's own SDC derates
-# them by 10%, and the slice SDC can't name them, so the same derate is set here.
+# their delays and their setup and hold times by 10%, and the slice SDC can't name them,
+# so the same derates are set here.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 worst_slack -max
 step "timed"

@@ -116,7 +116,10 @@ the slice's from
 clocks and ir checks from the same checkout, and from `slice_route_19` for
 the other checks; the flat, clock-report, IR-sum, cell-mix and scan figures
 from `bank_route_20` with `slice_route_27`. The other figures name their
-runs, and each run record names its commit.
+runs, and each run record names its commit. Every run so far timed the
+macros' setup and hold times without their 10% derate, so each slack at a
+macro input may read up to 5 ps better than it is (runs/bank_route.rst,
+*Setup and hold times of the macros*).
 
 Targets
 -------
