@@ -345,7 +345,9 @@ specification*, and each finding is covered by a testbench run
      - minor
      - The target is the mean bank flop at SS, 430 ps in the revised
        windows.
-     - Integration notes, from the clock report
+     - Clock report. Its mean bank flop at SS is not yet given, and
+       ``slice_route_27`` with ``bank_route_20`` puts the bank registers at
+       419.9 to 524.6 ps from the port.
    * - R31
      - The split point is not at the middle of the north row (381.24 um),
        and the branches differ by 7 um.

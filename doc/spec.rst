@@ -979,8 +979,9 @@ about 360 ps of path on each side at SS, so the 5% derate moves it by at
 most 36 ps more. Such a pair then stays within 91 ps. The 595 ps limit
 leaves 135 ps for extraction and for the chip. The crossbar and the
 neighbouring slices balance to the same spine tap, with 430 ps (the mean
-bank flop at SS) as their target. The integration notes give the measured
-figure.
+bank flop at SS) as their target. The measured mean is not yet given, since
+the clock report of ``slice_route_27`` with ``bank_route_20`` gives only
+the range of the bank registers (419.9 to 524.6 ps from the port at SS).
 
 Top
 ~~~

@@ -206,6 +206,12 @@ Open, with what limits each:
 - Slice sign-off in full. Run 27 has had the slack, electrical, clocks and
   ir checks; drc, lvs, routing and the rest were last run on run 19. The
   slice's levels check reads the bank's verdict, which is not yet a pass.
+- Hand-off. The make targets write the bank's GDS, LEF and Liberty (three
+  corners), the slice's GDS and the synthesized netlists of both levels. The
+  slice's LEF and Liberty, the final netlist and SPEF of either level as
+  hand-off views, a standalone SDC with numeric port delays (the committed
+  SDCs compute theirs with the sign-off command's `at_mean_arrival`) and the
+  integration notes are not yet delivered.
 - Size. The bank has 2.6 times and the top 2.9 times its planned cells at
   synthesis. The plan's 26,000 cells per bank cannot hold six flop line
   buffers (6,900 flops).
