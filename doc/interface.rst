@@ -215,7 +215,9 @@ Requests to one 128-byte line take effect in the order in which they were
 accepted. A read returns every byte as written by the last write to that
 byte accepted before it, or as the fabric supplied it where no such write
 exists. Responses can return in any order. The crossbar keeps ``req_id``
-unique among outstanding requests.
+unique among outstanding requests. A request stops being outstanding at the
+edge at which its response is taken, and a request accepted at that edge can
+carry its ID.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +247,8 @@ Flow control
 ~~~~~~~~~~~~
 
 ``req_ready`` is a register ANDed with ``rst_n``. It can fall whenever
-resources are short and is low during reset and initialization.
+resources are short and is low during reset and initialization. A request
+can change or be withdrawn until the edge at which it is accepted.
 ``rsp_valid`` stays high with its data unchanged until ``rsp_ready`` is
 sampled high.
 
@@ -262,8 +265,10 @@ whatever the state of the request channel.
 Write responses, configuration responses and responses to reserved
 operations come from the top on one path. While write responses and
 configuration or reserved-operation responses both wait there, they take
-turns, so a configuration response is never held back by more than one
-write response of that path.
+turns at the path's staging register. A configuration response therefore
+follows at most three write responses of that path (one staged and two in
+the port's response and skid registers), or four when another configuration
+or reserved-operation response waits ahead of it.
 
 A line read is answered by two fill beats on consecutive cycles, half 0
 first (``fill_addr[6]`` = 0, then 1). Beats of two fills never interleave.
@@ -289,6 +294,7 @@ Reset
 included, resets the whole slice. ``req_ready`` is low in every cycle in
 which ``rst_n`` is low. ``rsp_valid``, ``wb_valid`` and ``fill_credit`` are
 registers cleared directly by ``rst_n``, so they are low from the first edge
+that samples ``rst_n`` low. Nothing is transferred on any channel at an edge
 that samples ``rst_n`` low. The internal reset is stretched to five cycles,
 and the slice then clears its tag and state storage in 128 cycles.
 ``req_ready`` stays low until then: it is first high after the 135th edge

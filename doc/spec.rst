@@ -321,8 +321,9 @@ Read miss and fill
 ~~~~~~~~~~~~~~~~~~
 
 A miss takes one of the 8 MSHRs, locks the line and queues a line read for the
-memory fabric. If the super-block has no way in the set, an unused way is
-taken, or else the pseudo-LRU way among the unpinned ones is the victim. All of
+memory fabric. If the super-block has no way in the set, an unused way (no
+valid line and no fill pending, whatever its tag) is taken, or else the
+pseudo-LRU way among the unpinned ones is the victim. All of
 its valid lines are evicted first (dirty ones written back), and the way takes
 the new tag. The line read leaves the slice after those writebacks, because the
 memory queue keeps the order of the tag pipeline.
@@ -393,9 +394,10 @@ Eviction window
 
 When the set has no free run of ``n`` segments, the allocator looks for a
 window of ``n`` segments in which each segment is free or belongs to an
-unlocked line. The search starts at the pointer of the first valid line in
-the way that the pseudo-LRU state points to, and goes forward around the free
-map to the first window that qualifies. The lines that overlap the window are
+unlocked line. The search starts at the pointer of the first valid unlocked
+line in the way that the pseudo-LRU state points to, or at segment 0 when
+that way has none, and goes forward around the free map to the first window
+that qualifies. The lines that overlap the window are
 evicted, and its segments go straight to the grant. That is safe because the
 store that overwrites them reaches the in-order queue of the bank after the
 eviction commands and after any read already queued for those lines. When
