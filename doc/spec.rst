@@ -468,8 +468,9 @@ Read miss and fill
 ~~~~~~~~~~~~~~~~~~
 
 A miss takes one of the 8 MSHRs, locks the line and queues a line read for the
-memory fabric. If the super-block has no way in the set, an unused way is
-taken, or else the pseudo-LRU way among the unpinned ones is the victim. All of
+memory fabric. If the super-block has no way in the set, an unused way (no
+valid line and no fill pending, whatever its tag) is taken, or else the
+pseudo-LRU way among the unpinned ones is the victim. All of
 its valid lines are evicted first (dirty ones written back), and the way takes
 the new tag. The line read leaves the slice after those writebacks, because the
 memory queue keeps the order of the tag pipeline.
@@ -540,9 +541,10 @@ Eviction window
 
 When the set has no free run of ``n`` segments, the allocator looks for a
 window of ``n`` segments in which each segment is free or belongs to an
-unlocked line. The search starts at the pointer of the first valid line in
-the way that the pseudo-LRU state points to, and goes forward around the free
-map to the first window that qualifies. The lines that overlap the window are
+unlocked line. The search starts at the pointer of the first valid unlocked
+line in the way that the pseudo-LRU state points to, or at segment 0 when
+that way has none, and goes forward around the free map to the first window
+that qualifies. The lines that overlap the window are
 evicted, and its segments go straight to the grant. That is safe because the
 store that overwrites them reaches the in-order queue of the bank after the
 eviction commands and after any read already queued for those lines. When
@@ -1128,8 +1130,9 @@ about 360 ps of path on each side at SS, so the 5% derate moves it by at
 most 36 ps more. Such a pair then stays within 91 ps. The 595 ps limit
 leaves 135 ps for extraction and for the chip. The crossbar and the
 neighbouring slices balance to the same spine tap, with 430 ps (the mean
-bank flop at SS) as their target. The integration notes give the measured
-figure.
+bank flop at SS) as their target. The measured mean is not yet given, since
+the clock report of ``slice_route_27`` with ``bank_route_20`` gives only
+the range of the bank registers (419.9 to 524.6 ps from the port at SS).
 
 Top
 ~~~
