@@ -94,7 +94,7 @@ $(BANK)/floorplan.def: $(call results,l2c_bank)/2_floorplan.odb
 	L2C_DB=$< L2C_DEF=$@ openroad -threads $(FLOW_THREADS) -no_splash -exit $(CURDIR)/flow/lib/write_def.tcl > $(@D)/floorplan_def.log 2>&1
 
 $(BANK)/utilization.txt: $(BANK)/floorplan.def
-	python3 scripts/check_utilization.py l2c_bank $< --limit 53 --lef $(BANK_LEFS) > $@.tmp || { cat $@.tmp; exit 1; }
+	python3 scripts/check_utilization.py l2c_bank $< --limit 53 --pending signoff/pending --key bank_utilization --lef $(BANK_LEFS) > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
 

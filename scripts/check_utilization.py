@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limit", type=float, default=53.0, help="starting utilization of a bank, percent")
     parser.add_argument("--channel", type=float, default=12.0, help="widest channel of a slice, um")
+    parser.add_argument("--pending", help="the open items file; a miss listed there under --key is reported as open")
+    parser.add_argument("--key", help="key of this check in the open items file")
     arguments = parser.parse_args()
 
     faults = []
@@ -87,10 +89,24 @@ def main():
             if width > arguments.channel or width < 0:
                 faults.append(f"channels: the {name} channel is {width:.2f} um, limit {arguments.channel:.2f} um")
 
+    listed = arguments.key is not None and arguments.key in pending_keys(arguments.pending)
     for fault in faults:
-        print(f"FAIL {fault}")
-    print(f"check_utilization {arguments.design}: {'FAIL' if faults else 'PASS'}")
-    return 1 if faults else 0
+        print(f"{'OPEN' if listed else 'FAIL'} {fault}")
+    if listed and not faults:
+        print(f"FAIL {arguments.key} is listed as open in {arguments.pending}, but nothing under it fails")
+        print(f"check_utilization {arguments.design}: FAIL")
+        return 1
+    verdict = "PASS" if not faults else ("OPEN" if listed else "FAIL")
+    print(f"check_utilization {arguments.design}: {verdict}")
+    return 1 if verdict == "FAIL" else 0
+
+
+def pending_keys(path):
+    """First word of each row of the open items file."""
+    if path is None:
+        return set()
+    with open(path, encoding="utf-8") as rows:
+        return {line.split()[0] for line in rows if line.strip() and not line.startswith("#")}
 
 
 if __name__ == "__main__":
