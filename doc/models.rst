@@ -124,12 +124,16 @@ queue, memory ordering and the ``req_ready`` throttle.
 Runs
 ----
 
+The corrected models run on 4 threads and the plan variants on one, where the
+search is breadth first and the counterexample is the same shortest one every
+time.
+
 .. list-table::
    :header-rows: 1
 
    * - Model
      - States
-     - Time on 4 threads
+     - Time
      - Result
    * - message
      - 14,146,531
@@ -140,28 +144,28 @@ Runs
      - 2 s
      - no error
    * - message, no release on grow
-     - 76,914
-     - under 1 s
+     - 277,073
+     - 13 s
      - deadlock
    * - message, wake by own line only
-     - 10,301
-     - under 1 s
+     - 271,343
+     - 10 s
      - deadlock
    * - tag pipeline, one forwarded update
-     - 2,404
+     - 20,791
      - under 1 s
      - stale row at E2
    * - tag pipeline, no release on grow
      - 203,135
-     - 3 s
+     - 4 s
      - a request is never answered
    * - tag pipeline, wake by own line only
      - 206,773
      - 5 s
      - a request is never answered
    * - tag pipeline, waiting miss does not hold its line
-     - 14,133
-     - under 1 s
+     - 191,721
+     - 1 s
      - line order broken
 
 A whole ``make model`` took 239 s, most of it the message model and the
@@ -225,10 +229,11 @@ Waiters never woken
 
 The first specification woke replays only by the unlock of their own line. A miss that waits
 for an MSHR, for an unpinned way or for a window has no line lock to wait on, so
-nothing wakes it. In the message model a read miss to Y gets a fill of four
-segments while a write to X holds X's two segments locked, so the grant waits
-for a window. The write done unlocks X, but the grant is never retried. In the
-pipeline model the only MSHR is taken by a write miss to one line, a write
+nothing wakes it. In the message model a write miss to X is filled with one
+segment and granted, and a read miss to Y then gets a fill of four segments
+while X waits for its store. Every window of four covers X's locked segment,
+so the grant waits. The store done unlocks X, but the grant is never retried.
+In the pipeline model the only MSHR is taken by a write miss to one line, a write
 miss to the other line waits for it, and when the store done releases the MSHR
 the waiting miss stays asleep.
 
@@ -243,10 +248,10 @@ Overtaken waiting miss
 
 A miss that waits in the replay queue for an MSHR or a way is not a waiter of
 its line, so a later request to the same line finds the line free. In the
-pipeline model a read of Y waits for the MSHR, a second read of Y is already in
-E1 when the store done frees the MSHR, reaches E2 first and takes the MSHR
-ahead of the older request. With a write in place of the first read, the later
-read misses and returns memory data without the write. The fix parks the
+pipeline model a read of Y waits for the MSHR, a write to Y is already in E1
+when the store done frees the MSHR, reaches E2 first and takes the MSHR ahead
+of the older read. If the waiting request is a write and the later one a read,
+the read misses and returns memory data without the write. The fix parks the
 waiting miss at the head of its line's waiter list, so the line is held until
 it passes. The message model has the same rule, but with three requests and
 two MSHRs it cannot reach the case, which needs a fourth request.

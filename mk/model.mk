@@ -36,6 +36,9 @@ model-check:
 	done
 
 # The plan variant is made by setting the constant to 0, or FORWARD to 1.
+# Variants run on one thread, where the search is breadth first and gives the
+# same shortest counterexample every time. On four threads pipeline-hold can
+# stop first at a stale read hit, which comes from the same fault.
 model-plan:
 	@command -v rumur >/dev/null || { echo "rumur is missing: apt-get update && apt-get install -y rumur"; exit 1; }
 	@mkdir -p $(MODEL_OUT)
@@ -44,7 +47,7 @@ model-plan:
 	  value=0; [ $$const = FORWARD ] && value=1; \
 	  sed -E "s/^  $$const : [0-9]+;/  $$const : $$value;/" $(MODEL_SRC)/$$model.m > $(MODEL_OUT)/$$name.m; \
 	  grep -q "^  $$const : $$value;" $(MODEL_OUT)/$$name.m || { echo "FAIL $$name: no constant $$const"; exit 1; }; \
-	  rumur --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuck \
+	  rumur --threads 1 --pack-state off --deadlock-detection stuck \
 	    --output $(MODEL_OUT)/$$name.c $(MODEL_OUT)/$$name.m || exit 1; \
 	  cc -O2 -mcx16 -o $(MODEL_OUT)/$$name $(MODEL_OUT)/$$name.c -lpthread || exit 1; \
 	  timeout $(MODEL_TIMEOUT) $(MODEL_OUT)/$$name > $(MODEL_OUT)/$$name.log 2>&1; \
