@@ -12,7 +12,9 @@ run by ``make model``, which is not part of CI.
 Each model has constants that switch off one rule at a time, so that the specification
 as first written can be checked next to the corrected one. ``make model``
 checks the corrected models, which must report no error, and then each plan
-variant, which must fail with its counterexample.
+variant, which must fail with its counterexample. The message model is checked
+three times, as written, from a set with one line loaded (``LOADED``) and with
+the bank writing in queue order (``LATE_WRITE`` at 0).
 
 Message model
 -------------
@@ -47,8 +49,25 @@ line and a stale read is always visible. Every segment of the array carries the
 line that owns it and its data, so a bank access that reads segments owned by
 another line is caught at once.
 
-The bank runs the four commands of the interface (read, write, store, evict)
-and sends the four messages (fill size, write done, write grow, store done).
+The bank takes the four commands of the interface (read, write, store, evict)
+in queue order and sends the four messages (fill size, write done, write grow,
+store done). A write reads its line and merges its sectors as it leaves the
+queue. A line that grows stays in the slot, and write grow is sent at once. A
+line that keeps or shrinks its size, or becomes zero, is written at its old
+pointer by a later bank event that also sends write done. That event can come
+at any time after the write has left the queue, so any number of later
+commands can read or write the array first. A store writes the slot's image
+as it stands. With ``LATE_WRITE`` set to 0, the in-place write and write done
+happen as the write leaves the queue, which is a bank that writes in order.
+
+From an empty set, three requests let only reads and stores run while an
+in-place write waits, because a second write hit or the eviction of a dirty
+line needs a fourth request. The run with ``LOADED`` set starts with line X
+valid in segments 0 and 1 and both sectors dirty, and there a write of another
+line and an eviction also run ahead of a waiting in-place write. Both
+statements were checked with an invariant, not kept in the model, that fails
+when a command of a given kind leaves the queue while an in-place write waits.
+
 A read of the fabric leaves the memory queue in order, and its fill arrives
 with the memory data at that time, is merged with a write miss's bytes,
 compressed and reported. Every message is checked against the state of its
@@ -58,8 +77,9 @@ Checks:
 
 * ownership: no segment is covered by two lines, the free map matches the tags,
   a granted run is never granted again before it is released (the grant
-  asserts that every segment is free after the window eviction), and a bank
-  access finds its own line in every segment that it reads;
+  asserts that every segment is free after the window eviction), a bank
+  access finds its own line in every segment that it reads, and an in-place
+  write finds its own line in every segment that it writes;
 * data: a read returns the value of the last write accepted before it, a fill
   after merging holds the line's current value, and at rest every line in the
   cache holds its last written value while memory holds every clean sector;
@@ -78,6 +98,10 @@ more than one bank, and the line buffer count (each request has its own).
 Each super-block has one line, so a way eviction never drops more than one line
 and two lines of one super-block never pin a way together.
 Lines of three segments are left out to keep the run under five minutes.
+The in-place write and its write done are one event, as in the bank's write
+stage. The bank's single image register is not modelled, so every fitting
+write in flight can wait at once. The loaded run starts from one line of two
+segments only.
 
 Tag pipeline model
 ------------------
@@ -136,20 +160,28 @@ time.
      - Time
      - Result
    * - message
+     - 14,213,035
+     - 159 to 166 s
+     - no error
+   * - message, line X loaded
+     - 7,365,687
+     - 80 to 93 s
+     - no error
+   * - message, writes in queue order
      - 14,146,531
-     - 141 to 157 s
+     - 153 to 177 s
      - no error
    * - tag pipeline
      - 206,461
      - 2 s
      - no error
    * - message, no release on grow
-     - 277,073
-     - 13 s
+     - 270,241
+     - 11 s
      - deadlock
    * - message, wake by own line only
-     - 271,343
-     - 10 s
+     - 264,119
+     - 12 s
      - deadlock
    * - tag pipeline, one forwarded update
      - 20,791
@@ -161,19 +193,31 @@ time.
      - a request is never answered
    * - tag pipeline, wake by own line only
      - 206,773
-     - 5 s
+     - 6 s
      - a request is never answered
    * - tag pipeline, waiting miss does not hold its line
      - 191,721
      - 1 s
      - line order broken
 
-A whole ``make model`` took 239 s, most of it the message model and the
-compilation of the generated C. The first version of the message model, with
+A whole ``make model`` took 570 to 590 s, most of it the three message runs
+and the compilation of the generated C. The first version of the message model, with
 two lines per super-block, two lines loaded before the first request and every
 allocation choice left free, ran past ten minutes and was cut to the sizes
 above. Rumur's liveness check is used only in the tag pipeline model, because
 on the message model it did not finish.
+
+With the in-place write as a late event, neither message run finds an error.
+A bank that sends write done as the write leaves the queue and writes the
+array later does fail, which was run once with the model changed by hand. In
+the loaded run, a write of both sectors of X shrinks it to one segment, the top
+takes write done and unlocks X, and a read of X that waited behind the write
+reads the old data from the array ("read returned stale data"). From an empty
+set, the top takes write done of a write hit to Y, a fill of Z evicts the
+unlocked Y through a window, and Z's store reaches Y's segment before the
+in-place write does ("in-place write over segments that its line does not
+own"). The in-place write must therefore reach the array no later than its
+write done leaves the bank.
 
 
 Findings

@@ -17,6 +17,14 @@ const
   SET_WAKE : 1;
   HOLD_REPLAY : 1;
 
+  -- 1: a fitting write reaches the array as its own later event, with its
+  -- write done; 0: both happen as the write leaves the bank queue
+  LATE_WRITE : 1;
+
+  -- 1: start with line 0 dirty in two segments from 0, so that three
+  -- requests reach a write that is passed by a later write or eviction
+  LOADED : 0;
+
 type
   Seg : 0..SEGS-1;
   Size : 0..SEGS;
@@ -69,6 +77,7 @@ type
   BankSlot : record
     data : Data;
     size : Size;
+    ptr : Seg;
   end;
 
   SegImage : record
@@ -115,6 +124,7 @@ var
   mem : array [Line] of Data;
   image : array [Seg] of SegImage;
   slot : array [Req] of BankSlot;
+  inplace : array [Req] of boolean;
   cmd : array [0..CMD_DEPTH-1] of Command;
   cmds : 0..CMD_DEPTH;
   msg : array [0..MSG_DEPTH-1] of Message;
@@ -614,6 +624,7 @@ begin
     undefine req[r];
     req[r].state := Unissued;
     undefine slot[r];
+    inplace[r] := false;
   end;
   issued := 0;
   mshrs := 0;
@@ -624,6 +635,25 @@ begin
   msgs := 0;
   undefine memq;
   mems := 0;
+
+  if LOADED = 1 then
+    way[0].used := true;
+    way[0].tag := 0;
+    way[0].line[0].valid := true;
+    way[0].line[0].size := 2;
+    way[0].line[0].ptr := 0;
+    for s : Sector do
+      way[0].line[0].dirty[s] := true;
+      golden[0][s] := 1;
+    end;
+    for j : Seg do
+      if j < 2 then
+        used[j] := true;
+        image[j].line := 0;
+        image[j].data := golden[0];
+      endif;
+    end;
+  endif;
 end;
 
 -- a new request: a write flips the sectors of its mask
@@ -853,7 +883,14 @@ ruleset n : Size do
           d[s] := slot[r].data[s];
         endif;
       end;
-      if n <= cmd[0].size then
+      if n <= cmd[0].size & LATE_WRITE = 1 then
+        slot[r].data := d;
+        slot[r].size := n;
+        if n > 0 then
+          slot[r].ptr := cmd[0].ptr;
+        endif;
+        inplace[r] := true;
+      elsif n <= cmd[0].size then
         for j : Seg do
           if j < n then
             image[(cmd[0].ptr + j) % SEGS].line := a;
@@ -901,6 +938,34 @@ ruleset n : Size do
       end;
     endswitch;
     PopCmd();
+  end;
+end;
+
+-- Merged write of slot r goes to the array at its old pointer, at any time
+-- after its command left the queue, and write done goes with it.
+ruleset r : Req do
+  rule "bank in-place write"
+    inplace[r]
+  ==>
+  var a : Line;
+  begin
+    a := req[r].line;
+    if req[r].state != Writing then
+      error "in-place write in an unexpected state";
+    endif;
+    for j : Seg do
+      if j < slot[r].size then
+        alias e : image[(slot[r].ptr + j) % SEGS] do
+          if isundefined(e.line) | e.line != a then
+            error "in-place write over segments that its line does not own";
+          endif;
+          e.data := slot[r].data;
+        end;
+      endif;
+    end;
+    SendMsg(WriteDone, r, slot[r].size);
+    inplace[r] := false;
+    undefine slot[r];
   end;
 end;
 
@@ -982,7 +1047,7 @@ end;
 function Quiet() : boolean;
 begin
   return issued = REQUESTS & cmds = 0 & msgs = 0 & mems = 0
-    & forall r : Req do req[r].state = Done end;
+    & forall r : Req do req[r].state = Done & !inplace[r] end;
 end;
 
 -- at rest every line holds its last written value and memory its clean part
