@@ -1,9 +1,10 @@
 // Six line buffers of a bank and the byte masks of the four write slots.
-// Write beats land in the low half of their slot, and fill beats and the old
-// line under a write share a second path, on which a fill beat goes first and
-// the merge waits in its register. Each byte of a write slot has its own clock
-// gate, which keeps the masked bytes when a fill or the old line is merged
-// under them.
+// Write beats land in the low half of their slot. Fill beats, compressed
+// images coming back and the old line under a write share a second path into
+// every slot, on which a fill beat goes first, then an image, and the merge
+// waits in its register. Each byte of a write slot has its own clock gate,
+// which keeps the masked bytes when a fill or the old line is merged under
+// them.
 module l2c_merge
   import l2c_pkg::*;
 (
@@ -36,12 +37,24 @@ module l2c_merge
   input  logic [3:0]            merge_chunk,
   input  logic [64*LANES-1:0]   merge_words,
   output logic                  merge_grant,
-  output logic                  merge_busy,
+  output logic                  merge_last,
+  output logic [SLOT_W-1:0]     merge_last_slot,
+
+  // compressed image written back whole
+  input  logic                  image_write,
+  input  logic [SLOT_W-1:0]     image_slot,
+  input  logic [8*74-1:0]       image,
+  output logic                  image_grant,
 
   // compressor read
   input  logic [SLOT_W-1:0]     read_slot,
   input  logic [3:0]            read_chunk,
-  output logic [64*LANES-1:0]   read_data
+  output logic [64*LANES-1:0]   read_data,
+
+  // whole-line read for array writes, in physical order
+  input  logic [SLOTS-1:0]      store_select,
+  output logic [LINE_W-1:0]     store_data,
+  output logic [WRITE_SLOTS-1:0] swap
 );
 
   localparam int CHUNKS = 16 / LANES;
@@ -108,11 +121,10 @@ module l2c_merge
   assign fill_done_slot = fill_q_slot;
   assign fill_done_raw = fill_q_raw;
 
-  // fills and merges into the write slots
+  // fills, images and merges share one path
   logic merge_write;
-  logic fill_to_write_slot;
 
-  assign fill_to_write_slot = fill_q_valid && fill_q_slot < SLOT_W'(WRITE_SLOTS);
+  assign image_grant = image_write && !fill_q_valid;
 
   // The old line's chunks come straight from the decompressor's adders, so
   // they are registered here before they fan out to the slot bytes.
@@ -122,9 +134,10 @@ module l2c_merge
   logic [64*LANES-1:0]   merge_q_words;
   logic                  merge_clk;
 
-  assign merge_write = merge_q_valid && !fill_to_write_slot;
+  assign merge_write = merge_q_valid && !fill_q_valid && !image_write;
   assign merge_grant = !merge_q_valid || merge_write;
-  assign merge_busy = merge_q_valid;
+  assign merge_last = merge_write && merge_q_chunk == 4'(CHUNKS - 1);
+  assign merge_last_slot = merge_q_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -149,32 +162,42 @@ module l2c_merge
   // A write beat always lands in the low physical half of its slot, and the
   // swap bit records which half of the line that is. Only the low half then
   // needs a second data source and a mask, and fills, merges and reads
-  // translate their half through the swap bit.
-  logic [WRITE_SLOTS-1:0] swap;
+  // translate their half through the swap bit. An image comes back in line
+  // order and clears the swap bit.
   logic [MASK_W-1:0]      slot_mask [WRITE_SLOTS];
 
   for (genvar slot = 0; slot < WRITE_SLOTS; slot++) begin : g_mask
+    logic              wdata_hit;
+    logic              image_hit;
     logic              mask_clk;
     logic [MASK_W-1:0] mask_q;
     logic              swap_q;
 
+    assign wdata_hit = wdata_q_valid && wdata_q_slot == SLOT_W'(slot);
+    assign image_hit = image_grant && image_slot == SLOT_W'(slot);
+
     l2c_clock_gate u_gate (
       .clk       (clk),
-      .enable    (wdata_q_valid && wdata_q_slot == SLOT_W'(slot)),
+      .enable    (wdata_hit),
       .scan_en   (scan_en),
       .gated_clk (mask_clk)
     );
 
-    always_ff @(posedge mask_clk) begin
+    always_ff @(posedge mask_clk)
       mask_q <= wdata_q_mask;
-      swap_q <= wdata_q_half;
+
+    always_ff @(posedge clk) begin
+      if (wdata_hit)
+        swap_q <= wdata_q_half;
+      else if (image_hit)
+        swap_q <= 1'b0;
     end
 
     assign slot_mask[slot] = mask_q;
     assign swap[slot] = swap_q;
   end
 
-  // data of fills and merges, by physical byte
+  // data of fills, images and merges, by physical byte
   logic [LINE_W-1:0] line_bus;
   logic              merge_swap;
 
@@ -184,8 +207,10 @@ module l2c_merge
     localparam int SWAPPED = byte_index ^ MASK_W;
 
     always_comb begin
-      if (fill_to_write_slot)
+      if (fill_q_valid)
         line_bus[8*byte_index +: 8] = fill_q_data[8*(byte_index % MASK_W) +: 8];
+      else if (image_write)
+        line_bus[8*byte_index +: 8] = byte_index < 74 ? image[8*(byte_index % 74) +: 8] : 8'd0;
       else if (merge_swap)
         line_bus[8*byte_index +: 8] = merge_q_words[8*(SWAPPED % CHUNK_BYTES) +: 8];
       else
@@ -199,10 +224,12 @@ module l2c_merge
   for (genvar slot = 0; slot < WRITE_SLOTS; slot++) begin : g_write_slot
     logic wdata_hit;
     logic fill_hit;
+    logic image_hit;
     logic merge_hit;
 
     assign wdata_hit = wdata_q_valid && wdata_q_slot == SLOT_W'(slot);
     assign fill_hit = fill_q_valid && fill_q_slot == SLOT_W'(slot);
+    assign image_hit = image_grant && image_slot == SLOT_W'(slot);
     assign merge_hit = merge_write && merge_q_slot == SLOT_W'(slot);
 
     for (genvar byte_index = 0; byte_index < 2 * MASK_W; byte_index++) begin : g_byte
@@ -233,6 +260,8 @@ module l2c_merge
           byte_enable = !(fill_q_merge && keep);
         if (merge_hit && merge_q_chunk == logical_chunk)
           byte_enable = !keep;
+        if (image_hit)
+          byte_enable = 1'b1;
         if (wdata_hit && byte_index < MASK_W)
           byte_enable = 1'b1;
       end
@@ -253,19 +282,23 @@ module l2c_merge
 
   // fill buffers take whole halves, so one gate serves each half
   for (genvar slot = WRITE_SLOTS; slot < SLOTS; slot++) begin : g_fill_slot
+    logic image_hit;
+
+    assign image_hit = image_grant && image_slot == SLOT_W'(slot);
+
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic              half_clk;
       logic [BEAT_W-1:0] half_q;
 
       l2c_clock_gate u_gate (
         .clk       (clk),
-        .enable    (fill_q_valid && fill_q_slot == SLOT_W'(slot) && fill_q_half == 1'(half)),
+        .enable    ((fill_q_valid && fill_q_slot == SLOT_W'(slot) && fill_q_half == 1'(half)) || image_hit),
         .scan_en   (scan_en),
         .gated_clk (half_clk)
       );
 
       always_ff @(posedge half_clk)
-        half_q <= fill_q_data;
+        half_q <= line_bus[BEAT_W*half +: BEAT_W];
 
       assign slot_data[slot][BEAT_W*half +: BEAT_W] = half_q;
     end
@@ -310,6 +343,15 @@ module l2c_merge
     end
 
     assign read_data = swap_read ? {physical[BEAT_W-1:0], physical[LINE_W-1:BEAT_W]} : physical;
+  end
+
+  // store read port; the array write folds a write slot's swap into its rotation
+  always_comb begin
+    store_data = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (store_select[slot])
+        store_data = store_data | slot_data[slot];
+    end
   end
 
 endmodule
