@@ -87,6 +87,8 @@ module l2c_bank
   logic                  rotate_read_busy;
   logic [1:0]            rotate_write_amount;
   logic [1:0]            rotate_read_amount;
+  logic                  write_image;
+  logic [SLOTS-1:0]      store_select;
   logic [3:0]            line_enc_next;
   logic [3:0]            decomp_chunk_next;
   logic                  decomp_half;
@@ -95,17 +97,26 @@ module l2c_bank
   logic [SLOT_W-1:0]     merge_slot;
   logic [3:0]            merge_chunk;
   logic                  merge_grant;
-  logic                  merge_busy;
+  logic                  merge_last;
+  logic [SLOT_W-1:0]     merge_last_slot;
   logic                  fill_done;
   logic [SLOT_W-1:0]     fill_done_slot;
   logic                  fill_done_raw;
+  logic [WRITE_SLOTS-1:0] swap;
+  logic                  image_write;
+  logic                  image_grant;
   logic [SLOT_W-1:0]     read_slot;
-  logic                  comp_start;
-  logic                  comp_encode;
-  logic                  comp_raw;
-  logic [3:0]            comp_enc;
+  logic [3:0]            read_chunk;
+  logic                  chunk_valid;
+  logic                  chunk_first;
+  logic                  chunk_last;
+  logic [SLOT_W-1:0]     chunk_slot;
+  logic                  comp_hold;
   logic                  comp_done;
-  logic [3:0]            comp_chosen;
+  logic [SLOT_W-1:0]     comp_done_slot;
+  logic [3:0]            comp_done_enc;
+  logic [SLOT_W-1:0]     image_slot;
+  logic                  image_release;
   logic                  ret_push;
   logic [ID_W-1:0]       ret_push_id;
   logic                  ret_full;
@@ -146,6 +157,8 @@ module l2c_bank
     .rotate_read_busy    (rotate_read_busy),
     .rotate_write_amount (rotate_write_amount),
     .rotate_read_amount  (rotate_read_amount),
+    .write_image    (write_image),
+    .store_select   (store_select),
     .line_enc_next     (line_enc_next),
     .decomp_chunk_next (decomp_chunk_next),
     .decomp_half    (decomp_half),
@@ -154,17 +167,26 @@ module l2c_bank
     .merge_slot     (merge_slot),
     .merge_chunk    (merge_chunk),
     .merge_grant    (merge_grant),
-    .merge_busy     (merge_busy),
+    .merge_last     (merge_last),
+    .merge_last_slot (merge_last_slot),
     .fill_done      (fill_done),
     .fill_done_slot (fill_done_slot),
     .fill_done_raw  (fill_done_raw),
+    .swap           (swap),
+    .image_write    (image_write),
+    .image_grant    (image_grant),
     .read_slot      (read_slot),
-    .comp_start     (comp_start),
-    .comp_encode    (comp_encode),
-    .comp_raw       (comp_raw),
-    .comp_enc       (comp_enc),
+    .read_chunk     (read_chunk),
+    .chunk_valid    (chunk_valid),
+    .chunk_first    (chunk_first),
+    .chunk_last     (chunk_last),
+    .chunk_slot     (chunk_slot),
+    .comp_hold      (comp_hold),
     .comp_done      (comp_done),
-    .comp_chosen    (comp_chosen),
+    .comp_done_slot (comp_done_slot),
+    .comp_done_enc  (comp_done_enc),
+    .image_slot     (image_slot),
+    .image_release  (image_release),
     .ret_push       (ret_push),
     .ret_push_id    (ret_push_id),
     .ret_full       (ret_full),
@@ -178,7 +200,18 @@ module l2c_bank
   logic [SEG_W-1:0]      write_column [4];
   logic [SEG_W-1:0]      read_column [4];
   logic [LINE_W-1:0]     line;
-  logic [LINE_W-1:0]     image;
+  logic [LINE_W-1:0]     write_line;
+  logic [LINE_W-1:0]     store_data;
+  logic [8*74-1:0]       image;
+
+  // the controller tracks the image register's owner itself
+  // verilator lint_off UNUSEDSIGNAL
+  logic                  image_valid;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // an in-place write of codes 2 to 8 comes from the image register, and
+  // every other array write from its line buffer
+  assign write_line = write_image ? {{(LINE_W-8*74){1'b0}}, image} : store_data;
 
   l2c_seg_array u_array (
     .clk          (clk),
@@ -201,7 +234,7 @@ module l2c_bank
     .read_amount  (rotate_read_amount),
     .read_column  (read_column),
     .line         (line),
-    .image        (image),
+    .image        (write_line),
     .write_column (write_column)
   );
 
@@ -238,51 +271,62 @@ module l2c_bank
   );
 
   // line buffers and compressor
-  logic [3:0]            comp_chunk;
   logic [64*LANES-1:0]   slot_chunk;
 
   l2c_merge u_merge (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .wdata_valid    (wdata_valid),
-    .wdata_slot     (wdata_slot),
-    .wdata_half     (wdata_half),
-    .wdata_data     (wdata_data),
-    .wdata_mask     (wdata_mask),
-    .fill_valid     (fill_valid),
-    .fill_slot      (fill_slot),
-    .fill_half      (fill_half),
-    .fill_data      (fill_data),
-    .fill_raw       (fill_raw),
-    .fill_merge     (fill_merge),
-    .fill_done      (fill_done),
-    .fill_done_slot (fill_done_slot),
-    .fill_done_raw  (fill_done_raw),
-    .merge_valid    (merge_valid),
-    .merge_slot     (merge_slot),
-    .merge_chunk    (merge_chunk),
-    .merge_words    (decomp_words),
-    .merge_grant    (merge_grant),
-    .merge_busy     (merge_busy),
-    .read_slot      (read_slot),
-    .read_chunk     (comp_chunk),
-    .read_data      (slot_chunk)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .wdata_valid     (wdata_valid),
+    .wdata_slot      (wdata_slot),
+    .wdata_half      (wdata_half),
+    .wdata_data      (wdata_data),
+    .wdata_mask      (wdata_mask),
+    .fill_valid      (fill_valid),
+    .fill_slot       (fill_slot),
+    .fill_half       (fill_half),
+    .fill_data       (fill_data),
+    .fill_raw        (fill_raw),
+    .fill_merge      (fill_merge),
+    .fill_done       (fill_done),
+    .fill_done_slot  (fill_done_slot),
+    .fill_done_raw   (fill_done_raw),
+    .merge_valid     (merge_valid),
+    .merge_slot      (merge_slot),
+    .merge_chunk     (merge_chunk),
+    .merge_words     (decomp_words),
+    .merge_grant     (merge_grant),
+    .merge_last      (merge_last),
+    .merge_last_slot (merge_last_slot),
+    .image_write     (image_write),
+    .image_slot      (image_slot),
+    .image           (image),
+    .image_grant     (image_grant),
+    .read_slot       (read_slot),
+    .read_chunk      (read_chunk),
+    .read_data       (slot_chunk),
+    .store_select    (store_select),
+    .store_data      (store_data),
+    .swap            (swap)
   );
 
   l2c_comp u_comp (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .start      (comp_start),
-    .encode     (comp_encode),
-    .raw        (comp_raw),
-    .encode_enc (comp_enc),
-    .chunk      (comp_chunk),
-    .chunk_data (slot_chunk),
-    .done       (comp_done),
-    .chosen_enc (comp_chosen),
-    .image      (image)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .chunk_valid   (chunk_valid),
+    .chunk_first   (chunk_first),
+    .chunk_last    (chunk_last),
+    .chunk_slot    (chunk_slot),
+    .chunk_data    (slot_chunk),
+    .hold          (comp_hold),
+    .done          (comp_done),
+    .done_slot     (comp_done_slot),
+    .done_enc      (comp_done_enc),
+    .image_valid   (image_valid),
+    .image_slot    (image_slot),
+    .image         (image),
+    .image_release (image_release)
   );
 
 endmodule

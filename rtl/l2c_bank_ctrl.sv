@@ -1,8 +1,10 @@
-// Command queue and sequencing of a bank. Reads and evictions go from the
-// queue head into the array pipeline, one per cycle, and wait only for the
-// return and writeback registers. Writes, stores and fill compressions share
-// one line engine around the compressor, which takes the queue and the fills
-// in turn. While a write or a store runs, the queue behind it waits.
+// Command queue and line pipeline of a bank. Reads, evictions and writes go
+// from the queue head into the array pipeline in order, and in E6 a write
+// merges the old line into its slot. Merged and filled slots then wait in
+// turn for one compressor pass, whose result goes back to its buffer, into
+// the array in place, or straight to a message. Array writes of merges and
+// stores take the rotation in cycles that no read needs, and every message
+// waits in a queue of one entry per slot for the single message register.
 module l2c_bank_ctrl
   import l2c_pkg::*;
 (
@@ -43,6 +45,8 @@ module l2c_bank_ctrl
   output logic                  rotate_read_busy,
   output logic [1:0]            rotate_write_amount,
   output logic [1:0]            rotate_read_amount,
+  output logic                  write_image,
+  output logic [SLOTS-1:0]      store_select,
 
   // decompressor
   output logic [3:0]            line_enc_next,
@@ -55,19 +59,28 @@ module l2c_bank_ctrl
   output logic [SLOT_W-1:0]     merge_slot,
   output logic [3:0]            merge_chunk,
   input  logic                  merge_grant,
-  input  logic                  merge_busy,
+  input  logic                  merge_last,
+  input  logic [SLOT_W-1:0]     merge_last_slot,
   input  logic                  fill_done,
   input  logic [SLOT_W-1:0]     fill_done_slot,
   input  logic                  fill_done_raw,
+  input  logic [WRITE_SLOTS-1:0] swap,
+  output logic                  image_write,
+  input  logic                  image_grant,
   output logic [SLOT_W-1:0]     read_slot,
+  output logic [3:0]            read_chunk,
 
   // compressor
-  output logic                  comp_start,
-  output logic                  comp_encode,
-  output logic                  comp_raw,
-  output logic [3:0]            comp_enc,
+  output logic                  chunk_valid,
+  output logic                  chunk_first,
+  output logic                  chunk_last,
+  output logic [SLOT_W-1:0]     chunk_slot,
+  input  logic                  comp_hold,
   input  logic                  comp_done,
-  input  logic [3:0]            comp_chosen,
+  input  logic [SLOT_W-1:0]     comp_done_slot,
+  input  logic [3:0]            comp_done_enc,
+  input  logic [SLOT_W-1:0]     image_slot,
+  output logic                  image_release,
 
   // outputs
   output logic                  ret_push,
@@ -101,21 +114,6 @@ module l2c_bank_ctrl
     KIND_EVICT,
     KIND_WRITE
   } kind_t;
-
-  typedef enum logic [2:0] {
-    ENGINE_IDLE,
-    ENGINE_MERGE,
-    ENGINE_SETTLE,
-    ENGINE_CHOOSE,
-    ENGINE_ENCODE,
-    ENGINE_RAM_WRITE
-  } engine_state_t;
-
-  typedef enum logic [1:0] {
-    JOB_FILL,
-    JOB_WRITE,
-    JOB_STORE
-  } job_t;
 
   // command input register
   logic     in_valid;
@@ -192,21 +190,6 @@ module l2c_bank_ctrl
       cmd_credit <= pop;
   end
 
-  // line engine state
-  engine_state_t     engine_state;
-  job_t              job;
-  logic [SLOT_W-1:0] job_slot;
-  logic [4:0]        job_set;
-  logic [4:0]        job_ptr;
-  logic [2:0]        job_old_size;
-  logic              job_raw;
-  logic [3:0]        job_enc;
-  logic              engine_idle;
-  logic              queue_blocked;
-
-  assign engine_idle = engine_state == ENGINE_IDLE;
-  assign queue_blocked = !engine_idle && job != JOB_FILL;
-
   // array pipeline
   logic   e4_valid;
   logic   e5_valid;
@@ -234,6 +217,7 @@ module l2c_bank_ctrl
   logic [SLOT_W-1:0] e6_slot;
   logic [3:0]        e6_dirty_left;
   logic [3:0]        e6_step;
+  logic              e6_hold;
 
   logic e6_finish;
   logic e6_accept;
@@ -251,93 +235,70 @@ module l2c_bank_ctrl
   assign e5_load = e4_valid && e5_accept;
   assign ram_free = !e4_valid || e5_load;
 
+  // array writes of merges in place and of stores
+  logic                  write_valid;
+  logic                  write_go;
+  logic                  write_take;
+  logic                  write_store;
+  logic [SLOT_W-1:0]     write_slot;
+  logic [4:0]            write_set;
+  logic [4:0]            write_ptr;
+  logic [2:0]            write_size;
+  logic [3:0]            write_enc;
+  logic [1:0]            write_amount;
+  logic [WRITE_SLOTS-1:0] place_pending;
+  logic                  place_any;
+  logic [1:0]            place_pick;
+
+  // write slots: where the line lives, recorded as its write command issues
+  logic [4:0] slot_set [WRITE_SLOTS];
+  logic [4:0] slot_ptr [WRITE_SLOTS];
+  logic [2:0] slot_old_size [WRITE_SLOTS];
+  logic       slot_raw [WRITE_SLOTS];
+  logic       slot_fill [WRITE_SLOTS];
+  logic       place_image [WRITE_SLOTS];
+  logic [3:0] place_enc [WRITE_SLOTS];
+
   // issue from the queue head
   logic head_read;
   logic head_evict;
   logic head_write;
   logic head_store;
+  logic head_go;
   logic issue_read;
   logic issue_evict;
+  logic issue_write;
+  logic store_empty;
+  logic store_take;
   logic drop;
-  logic wants_engine;
-  logic queue_go;
-  logic fill_go;
-  logic fill_turn;
-  logic [SLOTS-1:0] fill_pending;
-  logic [SLOTS-1:0] fill_raw;
-  logic [SLOT_W-1:0] fill_pick;
-  logic [SLOT_W-1:0] fill_last;
+  logic read_access;
 
   assign head_read = head.op == CMD_READ;
   assign head_evict = head.op == CMD_EVICT && head.dirty != 4'd0;
   assign head_write = head.op == CMD_WRITE;
   assign head_store = head.op == CMD_STORE;
 
-  assign issue_read = head_valid && !queue_blocked && head_read && ram_free;
-  assign issue_evict = head_valid && !queue_blocked && head_evict && ram_free;
-  assign drop = head_valid && !queue_blocked && !head_read && !head_evict && !head_write && !head_store;
-  assign wants_engine = head_valid && !queue_blocked && (head_write || head_store);
-  assign queue_go = wants_engine && engine_idle && (head_store || ram_free) && (fill_pending == '0 || !fill_turn);
-  assign fill_go = engine_idle && fill_pending != '0 && !queue_go && (fill_turn || !wants_engine);
-  assign pop = issue_read || issue_evict || drop || queue_go;
-
-  // fills wait in slot order starting after the last one served
-  always_comb begin
-    logic found;
-    found = 1'b0;
-    fill_pick = '0;
-    for (int offset = 1; offset <= SLOTS; offset++) begin
-      logic [SLOT_W-1:0] slot;
-      slot = SLOT_W'((int'(fill_last) + offset) % SLOTS);
-      if (!found && fill_pending[slot]) begin
-        found = 1'b1;
-        fill_pick = slot;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fill_pending <= '0;
-      fill_turn <= 1'b0;
-      fill_last <= '0;
-    end else begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (fill_done && fill_done_slot == SLOT_W'(slot))
-          fill_pending[slot] <= 1'b1;
-        else if (fill_go && fill_pick == SLOT_W'(slot))
-          fill_pending[slot] <= 1'b0;
-      end
-      if (fill_go) begin
-        fill_turn <= 1'b0;
-        fill_last <= fill_pick;
-      end else if (queue_go) begin
-        fill_turn <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (fill_done && fill_done_slot == SLOT_W'(slot))
-        fill_raw[slot] <= fill_done_raw;
-    end
-  end
+  // A pending array write holds the queue and goes first. The in-place write
+  // of a merge can therefore follow commands that left the queue after its
+  // write command. Nothing behind it can touch the line, because the top keeps
+  // it locked until write done, frees its tail segments only then, and grants
+  // no store into a locked line's segments.
+  assign head_go = head_valid && !write_valid && !place_any;
+  assign issue_read = head_go && head_read && ram_free;
+  assign issue_evict = head_go && head_evict && ram_free;
+  assign issue_write = head_go && head_write && ram_free;
+  assign store_empty = head_go && head_store && enc_segments(head.enc) == 3'd0;
+  assign store_take = head_go && head_store && enc_segments(head.enc) != 3'd0;
+  assign drop = head_go && !head_read && !head_evict && !head_write && !head_store;
+  assign pop = issue_read || issue_evict || issue_write || store_empty || store_take || drop;
+  assign read_access = issue_read || issue_evict || issue_write;
 
   // array access
-  logic read_access;
-  logic write_access;
-
-  assign read_access = issue_read || issue_evict || (queue_go && head_write);
-  // Reads and writes use one rotation, so a write waits until no read is left
-  // in E4 or E5. The condition comes from registers only, because it selects
-  // the source of the whole 1,024-bit rotation.
-  assign write_access = engine_state == ENGINE_RAM_WRITE && !e4_valid && !e5_valid;
-  assign ram_access = read_access || write_access;
-  assign ram_write = write_access;
-  assign ram_set = write_access ? job_set : head.set;
-  assign ram_ptr = write_access ? job_ptr : head.ptr;
-  assign ram_size = write_access ? enc_segments(job_enc) : enc_segments(head.enc);
+  assign ram_access = read_access || write_go;
+  assign ram_write = write_go;
+  assign ram_set = write_go ? write_set : head.set;
+  assign ram_ptr = write_go ? write_ptr : head.ptr;
+  assign ram_size = write_go ? write_size : enc_segments(head.enc);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -388,11 +349,16 @@ module l2c_bank_ctrl
     end
   end
 
+  // The rotation serves a write when no read moves from E5 to E6 and no read
+  // data wait at the macro outputs behind a full E5. A read arriving in E4
+  // may still move into an empty E5 at the write's edge, since the array
+  // register samples the macro before the write changes its output.
+  assign write_go = write_valid && (!e5_valid || (!e4_valid && e6_hold));
   assign array_load = e5_load;
   assign line_load = e5_move;
-  assign rotate_write_state = engine_state == ENGINE_RAM_WRITE;
-  assign rotate_read_busy = e4_valid || e5_valid;
-  assign rotate_write_amount = 2'd0 - job_ptr[1:0];
+  assign rotate_write_state = write_valid;
+  assign rotate_read_busy = e5_valid && (e4_valid || !e6_hold);
+  assign rotate_write_amount = write_amount;
   assign rotate_read_amount = e5_ptr;
 
   // decompression at the line register
@@ -404,7 +370,6 @@ module l2c_bank_ctrl
   logic       finish_read;
   logic       finish_evict;
   logic       finish_write;
-  logic       merge_done;
 
   always_comb begin
     sector = 2'd3;
@@ -431,7 +396,6 @@ module l2c_bank_ctrl
   assign finish_read = ret_push;
   assign finish_evict = wb_push && last_sector;
   assign finish_write = merge_valid && merge_grant && step_last_line;
-  assign merge_done = finish_write;
   assign e6_finish = finish_read || finish_evict || finish_write;
 
   assign decomp_half = half_sel;
@@ -461,6 +425,8 @@ module l2c_bank_ctrl
   logic [3:0] dirty_next;
   kind_t      kind_next;
   logic       half_next;
+  logic       valid_next;
+  logic       end_next;
 
   always_comb begin
     step_next = e6_step;
@@ -518,147 +484,345 @@ module l2c_bank_ctrl
       decomp_chunk_next = 4'(HALF_CHUNKS) * {3'd0, half_next} + step_next;
   end
 
-  // line engine
-  logic [2:0] chosen_size;
-  logic       message;
-  logic [1:0] message_kind;
-  logic [3:0] message_enc;
-
-  assign chosen_size = enc_segments(comp_chosen);
+  // E6 in the next cycle can't end there: a merge short of its last chunk, or
+  // a read or eviction short of its last beat
+  assign valid_next = e5_move || (e6_valid && !e6_finish);
 
   always_comb begin
-    comp_start = 1'b0;
-    comp_encode = 1'b0;
-    comp_raw = 1'b0;
-    comp_enc = head.enc;
-    message = 1'b0;
-    message_kind = MSG_FILL_SIZE;
-    message_enc = comp_chosen;
-    if (fill_go) begin
-      comp_start = 1'b1;
-      comp_raw = fill_raw[fill_pick];
-    end
-    if (queue_go && head_store && enc_segments(head.enc) != 3'd0) begin
-      comp_start = 1'b1;
-      comp_encode = 1'b1;
-    end
-    if (queue_go && head_store && enc_segments(head.enc) == 3'd0) begin
-      message = 1'b1;
-      message_kind = MSG_STORE_DONE;
-      message_enc = head.enc;
-    end
-    case (engine_state)
-      ENGINE_SETTLE: begin
-        if (!merge_busy) begin
-          comp_start = 1'b1;
-          comp_raw = job_raw;
-        end
+    if (kind_next == KIND_WRITE)
+      end_next = step_next == 4'(CHUNKS - 1);
+    else
+      end_next = step_next == 4'(HALF_CHUNKS - 1) && (kind_next != KIND_EVICT || (dirty_next & (dirty_next - 4'd1)) == 4'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      e6_hold <= 1'b0;
+    else
+      e6_hold <= valid_next && !end_next;
+  end
+
+  // write slot records
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
+      if (issue_write && head.slot == SLOT_W'(slot)) begin
+        slot_set[slot] <= head.set;
+        slot_ptr[slot] <= head.ptr;
+        slot_old_size[slot] <= enc_segments(head.enc);
+        slot_raw[slot] <= head.raw;
       end
-      ENGINE_CHOOSE: begin
-        if (comp_done) begin
-          if (job == JOB_FILL) begin
-            message = 1'b1;
-            message_kind = MSG_FILL_SIZE;
-          end else if (chosen_size > job_old_size) begin
-            message = 1'b1;
-            message_kind = MSG_WRITE_GROW;
-          end else if (chosen_size == 3'd0) begin
-            message = 1'b1;
-            message_kind = MSG_WRITE_DONE;
-          end else begin
-            comp_start = 1'b1;
-            comp_encode = 1'b1;
-            comp_enc = comp_chosen;
-          end
-        end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
+      if (fill_done && fill_done_slot == SLOT_W'(slot))
+        slot_fill[slot] <= 1'b1;
+      else if (issue_write && head.slot == SLOT_W'(slot))
+        slot_fill[slot] <= 1'b0;
+    end
+  end
+
+  // lines ready for the compressor, in the order they became ready
+  logic              ready_fill;
+  logic              ready_merge;
+  logic              merge_raw;
+  logic [2:0]        merge_old_size;
+  logic [SLOT_W-1:0] ready_slot [SLOTS];
+  logic [2:0]        ready_read;
+  logic [2:0]        ready_write;
+  logic [2:0]        ready_count;
+  logic [2:0]        ready_second;
+  logic              ready_pop;
+
+  assign merge_raw = slot_raw[merge_last_slot[1:0]];
+  assign merge_old_size = slot_old_size[merge_last_slot[1:0]];
+  assign ready_fill = fill_done && !fill_done_raw;
+  assign ready_merge = merge_last && !merge_raw;
+  assign ready_second = ready_write == 3'(SLOTS - 1) ? 3'd0 : ready_write + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_read <= '0;
+      ready_write <= '0;
+      ready_count <= '0;
+    end else begin
+      if (ready_pop)
+        ready_read <= ready_read == 3'(SLOTS - 1) ? 3'd0 : ready_read + 3'd1;
+      if (ready_fill && ready_merge)
+        ready_write <= ready_second == 3'(SLOTS - 1) ? 3'd0 : ready_second + 3'd1;
+      else if (ready_fill || ready_merge)
+        ready_write <= ready_second;
+      ready_count <= ready_count + {2'd0, ready_fill} + {2'd0, ready_merge} - {2'd0, ready_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_fill)
+      ready_slot[ready_write] <= fill_done_slot;
+    if (ready_merge)
+      ready_slot[ready_fill ? ready_second : ready_write] <= merge_last_slot;
+  end
+
+  // compressor feed, one chunk a cycle, the next line right behind the last
+  // chunk; the compressor registers the chunk, so it comes straight from the
+  // read port of the line buffers
+  logic              feed_valid;
+  logic [SLOT_W-1:0] feed_slot;
+  logic [3:0]        feed_chunk;
+  logic              feed_end;
+
+  assign chunk_valid = feed_valid && !comp_hold;
+  assign chunk_first = feed_chunk == 4'd0;
+  assign chunk_last = feed_chunk == 4'(CHUNKS - 1);
+  assign chunk_slot = feed_slot;
+  assign feed_end = chunk_valid && chunk_last;
+  assign ready_pop = (!feed_valid || feed_end) && ready_count != 3'd0;
+  assign read_slot = feed_slot;
+  assign read_chunk = feed_chunk;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      feed_valid <= 1'b0;
+    else if (ready_pop)
+      feed_valid <= 1'b1;
+    else if (feed_end)
+      feed_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_pop) begin
+      feed_slot <= ready_slot[ready_read];
+      feed_chunk <= '0;
+    end else if (chunk_valid) begin
+      feed_chunk <= feed_chunk + 4'd1;
+    end
+  end
+
+  // compressor results
+  logic       done_fill;
+  logic       done_image;
+  logic [2:0] done_size;
+  logic [2:0] done_old_size;
+  logic       done_message;
+  logic [1:0] done_kind;
+  logic       done_back;
+  logic       done_place;
+  logic       back_valid;
+  logic [1:0] back_kind;
+  logic [3:0] back_enc;
+
+  assign done_fill = comp_done_slot >= SLOT_W'(WRITE_SLOTS) || slot_fill[comp_done_slot[1:0]];
+  assign done_image = comp_done_enc >= ENC_REP8 && comp_done_enc <= ENC_B2D1;
+  assign done_size = enc_segments(comp_done_enc);
+  assign done_old_size = slot_old_size[comp_done_slot[1:0]];
+
+  // A fill or a growing merge sends its message once the image is back in
+  // its buffer, where the store will read it. A merge that keeps or shrinks
+  // its size is written in place, and a zero line writes nothing.
+  always_comb begin
+    done_message = 1'b0;
+    done_kind = MSG_FILL_SIZE;
+    done_back = 1'b0;
+    done_place = 1'b0;
+    if (comp_done) begin
+      if (done_fill) begin
+        done_kind = MSG_FILL_SIZE;
+        done_back = done_image;
+        done_message = !done_image;
+      end else if (done_size == 3'd0) begin
+        done_kind = MSG_WRITE_DONE;
+        done_message = 1'b1;
+      end else if (done_size > done_old_size) begin
+        done_kind = MSG_WRITE_GROW;
+        done_back = done_image;
+        done_message = !done_image;
+      end else begin
+        done_place = 1'b1;
       end
-      ENGINE_RAM_WRITE: begin
-        if (write_access) begin
-          message = 1'b1;
-          message_kind = job == JOB_STORE ? MSG_STORE_DONE : MSG_WRITE_DONE;
-          message_enc = job_enc;
-        end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      back_valid <= 1'b0;
+    else if (done_back)
+      back_valid <= 1'b1;
+    else if (image_grant)
+      back_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (done_back) begin
+      back_kind <= done_kind;
+      back_enc <= comp_done_enc;
+    end
+  end
+
+  assign image_write = back_valid;
+  assign image_release = image_grant || (write_go && write_image);
+
+  // merges waiting to be written in place; a raw merge skips the compressor
+  logic place_raw;
+
+  assign place_raw = merge_last && merge_raw && merge_old_size == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      place_pending <= '0;
+    end else begin
+      for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
+        if ((done_place && comp_done_slot == SLOT_W'(slot)) || (place_raw && merge_last_slot == SLOT_W'(slot)))
+          place_pending[slot] <= 1'b1;
+        else if (write_take && place_any && place_pick == 2'(slot))
+          place_pending[slot] <= 1'b0;
       end
-      default: ;
-    endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
+      if (done_place && comp_done_slot == SLOT_W'(slot)) begin
+        place_image[slot] <= done_image;
+        place_enc[slot] <= comp_done_enc;
+      end else if (place_raw && merge_last_slot == SLOT_W'(slot)) begin
+        place_image[slot] <= 1'b0;
+        place_enc[slot] <= ENC_RAW;
+      end
+    end
+  end
+
+  assign place_any = place_pending != '0;
+
+  always_comb begin
+    place_pick = '0;
+    for (int slot = WRITE_SLOTS - 1; slot >= 0; slot--) begin
+      if (place_pending[slot])
+        place_pick = 2'(slot);
+    end
+  end
+
+  // array write register; merges in place go before a store at the head
+  assign write_take = !write_valid || write_go;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      write_valid <= 1'b0;
+    else if (write_take)
+      write_valid <= place_any || store_take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_take && place_any) begin
+      write_store <= 1'b0;
+      write_slot <= {1'b0, place_pick};
+      write_set <= slot_set[place_pick];
+      write_ptr <= slot_ptr[place_pick];
+      write_size <= enc_segments(place_enc[place_pick]);
+      write_enc <= place_enc[place_pick];
+      write_image <= place_image[place_pick];
+      write_amount <= 2'd0 - slot_ptr[place_pick][1:0] + (!place_image[place_pick] && swap[place_pick] ? 2'd2 : 2'd0);
+      store_select <= place_image[place_pick] ? '0 : SLOTS'(1) << place_pick;
+    end else if (store_take) begin
+      write_store <= 1'b1;
+      write_slot <= head.slot;
+      write_set <= head.set;
+      write_ptr <= head.ptr;
+      write_size <= enc_segments(head.enc);
+      write_enc <= head.enc;
+      write_image <= 1'b0;
+      write_amount <= 2'd0 - head.ptr[1:0] + (head.slot < SLOT_W'(WRITE_SLOTS) && swap[head.slot[1:0]] ? 2'd2 : 2'd0);
+      store_select <= SLOTS'(1) << head.slot;
+    end
+  end
+
+  // message queue, one entry for each slot
+  logic [SLOTS-1:0]  post;
+  logic [1:0]        post_kind [SLOTS];
+  logic [3:0]        post_enc [SLOTS];
+  logic [SLOTS-1:0]  waiting;
+  logic [1:0]        waiting_kind [SLOTS];
+  logic [3:0]        waiting_enc [SLOTS];
+  logic [SLOTS-1:0]  offer;
+  logic [SLOT_W-1:0] offer_pick;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      post[slot] = 1'b0;
+      post_kind[slot] = MSG_FILL_SIZE;
+      post_enc[slot] = ENC_RAW;
+      if (fill_done && fill_done_raw && fill_done_slot == SLOT_W'(slot)) begin
+        post[slot] = 1'b1;
+      end
+      if (merge_last && merge_raw && merge_old_size != 3'd4 && merge_last_slot == SLOT_W'(slot)) begin
+        post[slot] = 1'b1;
+        post_kind[slot] = MSG_WRITE_GROW;
+      end
+      if (done_message && comp_done_slot == SLOT_W'(slot)) begin
+        post[slot] = 1'b1;
+        post_kind[slot] = done_kind;
+        post_enc[slot] = comp_done_enc;
+      end
+      if (image_grant && image_slot == SLOT_W'(slot)) begin
+        post[slot] = 1'b1;
+        post_kind[slot] = back_kind;
+        post_enc[slot] = back_enc;
+      end
+      if (write_go && write_slot == SLOT_W'(slot)) begin
+        post[slot] = 1'b1;
+        post_kind[slot] = write_store ? MSG_STORE_DONE : MSG_WRITE_DONE;
+        post_enc[slot] = write_enc;
+      end
+      if (store_empty && head.slot == SLOT_W'(slot)) begin
+        post[slot] = 1'b1;
+        post_kind[slot] = MSG_STORE_DONE;
+        post_enc[slot] = head.enc;
+      end
+    end
+  end
+
+  assign offer = waiting | post;
+
+  always_comb begin
+    offer_pick = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (offer[slot])
+        offer_pick = SLOT_W'(slot);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      engine_state <= ENGINE_IDLE;
+      waiting <= '0;
     end else begin
-      case (engine_state)
-        ENGINE_IDLE: begin
-          if (fill_go)
-            engine_state <= ENGINE_CHOOSE;
-          else if (queue_go && head_write)
-            engine_state <= ENGINE_MERGE;
-          else if (queue_go && enc_segments(head.enc) != 3'd0)
-            engine_state <= ENGINE_ENCODE;
-        end
-        ENGINE_MERGE: begin
-          if (merge_done)
-            engine_state <= ENGINE_SETTLE;
-        end
-        ENGINE_SETTLE: begin
-          if (!merge_busy)
-            engine_state <= ENGINE_CHOOSE;
-        end
-        ENGINE_CHOOSE: begin
-          if (comp_done && comp_start)
-            engine_state <= ENGINE_ENCODE;
-          else if (comp_done)
-            engine_state <= ENGINE_IDLE;
-        end
-        ENGINE_ENCODE: begin
-          if (comp_done)
-            engine_state <= ENGINE_RAM_WRITE;
-        end
-        ENGINE_RAM_WRITE: begin
-          if (write_access)
-            engine_state <= ENGINE_IDLE;
-        end
-        default: engine_state <= ENGINE_IDLE;
-      endcase
+      for (int slot = 0; slot < SLOTS; slot++)
+        waiting[slot] <= offer[slot] && offer_pick != SLOT_W'(slot);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fill_go) begin
-      job <= JOB_FILL;
-      job_slot <= fill_pick;
-    end else if (queue_go) begin
-      if (head_write)
-        job <= JOB_WRITE;
-      else
-        job <= JOB_STORE;
-      job_slot <= head.slot;
-      job_set <= head.set;
-      job_ptr <= head.ptr;
-      job_old_size <= enc_segments(head.enc);
-      job_raw <= head.raw;
-      job_enc <= head.enc;
-    end else if (engine_state == ENGINE_CHOOSE && comp_done) begin
-      job_enc <= comp_chosen;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (post[slot]) begin
+        waiting_kind[slot] <= post_kind[slot];
+        waiting_enc[slot] <= post_enc[slot];
+      end
     end
   end
 
-  assign read_slot = job_slot;
-
-  // messages
+  // message register
   always_ff @(posedge clk) begin
     if (rst)
       msg_valid <= 1'b0;
     else
-      msg_valid <= message;
+      msg_valid <= offer != '0;
   end
 
   always_ff @(posedge clk) begin
-    if (message) begin
-      msg_kind <= message_kind;
-      msg_slot <= queue_go ? head.slot : job_slot;
-      msg_enc <= message_enc;
-      msg_size <= enc_segments(message_enc);
+    if (offer != '0) begin
+      msg_slot <= offer_pick;
+      msg_kind <= waiting[offer_pick] ? waiting_kind[offer_pick] : post_kind[offer_pick];
+      msg_enc <= waiting[offer_pick] ? waiting_enc[offer_pick] : post_enc[offer_pick];
+      msg_size <= enc_segments(waiting[offer_pick] ? waiting_enc[offer_pick] : post_enc[offer_pick]);
     end
   end
 

@@ -1,4 +1,4 @@
-// Rotation select. A write takes the array only when no read is left in E4 or E5.
+// Rotation select. A write takes the rotation in a cycle that no read needs.
 module l2c_rotate_select (
   input  logic       write_state,
   input  logic       read_busy,
