@@ -533,13 +533,23 @@ module l2c_bank_ctrl
   logic [2:0]        ready_write;
   logic [2:0]        ready_count;
   logic [2:0]        ready_second;
+  logic              ready_take;
   logic              ready_pop;
+  logic              ready_bypass;
+  logic              queue_fill;
+  logic              queue_merge;
 
   assign merge_raw = slot_raw[merge_last_slot[1:0]];
   assign merge_old_size = slot_old_size[merge_last_slot[1:0]];
   assign ready_fill = fill_done && !fill_done_raw;
   assign ready_merge = merge_last && !merge_raw;
   assign ready_second = ready_write == 3'(SLOTS - 1) ? 3'd0 : ready_write + 3'd1;
+
+  // a line goes straight to an idle feed, and only the other one of two
+  // arriving together is queued
+  assign ready_bypass = ready_take && ready_count == 3'd0 && (ready_fill || ready_merge);
+  assign queue_fill = ready_fill && !ready_bypass;
+  assign queue_merge = ready_merge && !(ready_bypass && !ready_fill);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -549,19 +559,19 @@ module l2c_bank_ctrl
     end else begin
       if (ready_pop)
         ready_read <= ready_read == 3'(SLOTS - 1) ? 3'd0 : ready_read + 3'd1;
-      if (ready_fill && ready_merge)
+      if (queue_fill && queue_merge)
         ready_write <= ready_second == 3'(SLOTS - 1) ? 3'd0 : ready_second + 3'd1;
-      else if (ready_fill || ready_merge)
+      else if (queue_fill || queue_merge)
         ready_write <= ready_second;
-      ready_count <= ready_count + {2'd0, ready_fill} + {2'd0, ready_merge} - {2'd0, ready_pop};
+      ready_count <= ready_count + {2'd0, queue_fill} + {2'd0, queue_merge} - {2'd0, ready_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ready_fill)
+    if (queue_fill)
       ready_slot[ready_write] <= fill_done_slot;
-    if (ready_merge)
-      ready_slot[ready_fill ? ready_second : ready_write] <= merge_last_slot;
+    if (queue_merge)
+      ready_slot[queue_fill ? ready_second : ready_write] <= merge_last_slot;
   end
 
   // compressor feed, one chunk a cycle, the next line right behind the last
@@ -577,14 +587,15 @@ module l2c_bank_ctrl
   assign chunk_last = feed_chunk == 4'(CHUNKS - 1);
   assign chunk_slot = feed_slot;
   assign feed_end = chunk_valid && chunk_last;
-  assign ready_pop = (!feed_valid || feed_end) && ready_count != 3'd0;
+  assign ready_take = !feed_valid || feed_end;
+  assign ready_pop = ready_take && ready_count != 3'd0;
   assign read_slot = feed_slot;
   assign read_chunk = feed_chunk;
 
   always_ff @(posedge clk) begin
     if (rst)
       feed_valid <= 1'b0;
-    else if (ready_pop)
+    else if (ready_pop || ready_bypass)
       feed_valid <= 1'b1;
     else if (feed_end)
       feed_valid <= 1'b0;
@@ -593,6 +604,9 @@ module l2c_bank_ctrl
   always_ff @(posedge clk) begin
     if (ready_pop) begin
       feed_slot <= ready_slot[ready_read];
+      feed_chunk <= '0;
+    end else if (ready_bypass) begin
+      feed_slot <= ready_fill ? fill_done_slot : merge_last_slot;
       feed_chunk <= '0;
     end else if (chunk_valid) begin
       feed_chunk <= feed_chunk + 4'd1;
@@ -664,15 +678,19 @@ module l2c_bank_ctrl
 
   // merges waiting to be written in place; a raw merge skips the compressor
   logic place_raw;
+  logic place_direct;
 
   assign place_raw = merge_last && merge_raw && merge_old_size == 3'd4;
+
+  // with nothing else waiting, a result goes straight to the write register
+  assign place_direct = done_place && write_take && !place_any && !store_take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       place_pending <= '0;
     end else begin
       for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
-        if ((done_place && comp_done_slot == SLOT_W'(slot)) || (place_raw && merge_last_slot == SLOT_W'(slot)))
+        if ((done_place && !place_direct && comp_done_slot == SLOT_W'(slot)) || (place_raw && merge_last_slot == SLOT_W'(slot)))
           place_pending[slot] <= 1'b1;
         else if (write_take && place_any && place_pick == 2'(slot))
           place_pending[slot] <= 1'b0;
@@ -709,7 +727,7 @@ module l2c_bank_ctrl
     if (rst)
       write_valid <= 1'b0;
     else if (write_take)
-      write_valid <= place_any || store_take;
+      write_valid <= place_any || store_take || place_direct;
   end
 
   always_ff @(posedge clk) begin
@@ -723,6 +741,16 @@ module l2c_bank_ctrl
       write_image <= place_image[place_pick];
       write_amount <= 2'd0 - slot_ptr[place_pick][1:0] + (!place_image[place_pick] && swap[place_pick] ? 2'd2 : 2'd0);
       store_select <= place_image[place_pick] ? '0 : SLOTS'(1) << place_pick;
+    end else if (place_direct) begin
+      write_store <= 1'b0;
+      write_slot <= comp_done_slot;
+      write_set <= slot_set[comp_done_slot[1:0]];
+      write_ptr <= slot_ptr[comp_done_slot[1:0]];
+      write_size <= done_size;
+      write_enc <= comp_done_enc;
+      write_image <= done_image;
+      write_amount <= 2'd0 - slot_ptr[comp_done_slot[1:0]][1:0] + (!done_image && swap[comp_done_slot[1:0]] ? 2'd2 : 2'd0);
+      store_select <= done_image ? '0 : SLOTS'(1) << comp_done_slot;
     end else if (store_take) begin
       write_store <= 1'b1;
       write_slot <= head.slot;
