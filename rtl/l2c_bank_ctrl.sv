@@ -250,12 +250,14 @@ module l2c_bank_ctrl
   logic                  place_any;
   logic [1:0]            place_pick;
 
-  // write slots: where the line lives, recorded as its write command issues
+  // write slot records, taken as the write command issues
   logic [4:0] slot_set [WRITE_SLOTS];
   logic [4:0] slot_ptr [WRITE_SLOTS];
   logic [2:0] slot_old_size [WRITE_SLOTS];
   logic       slot_raw [WRITE_SLOTS];
   logic       slot_fill [WRITE_SLOTS];
+
+  // in-place writes waiting for the write register
   logic       place_image [WRITE_SLOTS];
   logic [3:0] place_enc [WRITE_SLOTS];
 
@@ -574,9 +576,9 @@ module l2c_bank_ctrl
       ready_slot[queue_fill ? ready_second : ready_write] <= merge_last_slot;
   end
 
-  // compressor feed, one chunk a cycle, the next line right behind the last
-  // chunk; the compressor registers the chunk, so it comes straight from the
-  // read port of the line buffers
+  // Compressor feed. The next line starts right behind the last chunk, and
+  // the compressor registers each chunk, so it comes straight from the read
+  // port of the line buffers.
   logic              feed_valid;
   logic [SLOT_W-1:0] feed_slot;
   logic [3:0]        feed_chunk;
