@@ -30,3 +30,23 @@ build/scan_sim/%.v: build/%/place.odb
 scan-sim: $(SCAN_NETLIST)
 	python3 scripts/scan_sim.py $(addprefix --netlist ,$(SCAN_NETLIST)) --chains $(SCAN_CHAINS) \
 	  $(addprefix --block ,$(SCAN_BLOCKS)) --top $(SCAN_TOP) --config $(SCAN_CONFIG) --threads $(SCAN_THREADS) --out $(SCAN_OUT)
+
+# Unit testbench of the compressor in Verilator, on the model's cases.
+# COMP_LANES builds it for another lane count, from a copy of the package.
+COMP_OUT ?= build/comp_test
+COMP_LANES ?=
+COMP_THREADS ?= 2
+COMP_ARGS ?=
+COMP_PKG := $(if $(COMP_LANES),$(COMP_OUT)/l2c_pkg.sv,rtl/l2c_pkg.sv)
+COMP_FILES := $(COMP_PKG) rtl/l2c_clock_gate.sv rtl/l2c_select_copy.sv tests/l2c_icg_model.v rtl/l2c_comp.sv tests/l2c_comp_tb.sv
+
+.PHONY: comp-test
+
+comp-test:
+	rm -rf $(COMP_OUT)
+	mkdir -p $(COMP_OUT)
+	$(if $(COMP_LANES),sed -E 's/(localparam int LANES = )[0-9]+;/\1$(COMP_LANES);/' rtl/l2c_pkg.sv > $(COMP_PKG))
+	$(if $(COMP_LANES),grep -q "localparam int LANES = $(COMP_LANES);" $(COMP_PKG))
+	verilator --binary --timing -j $(COMP_THREADS) -Wno-TIMESCALEMOD -Wno-LATCH --top-module l2c_comp_tb \
+	  -Mdir $(COMP_OUT)/obj $(COMP_FILES) > $(COMP_OUT)/build.log 2>&1 || { tail -30 $(COMP_OUT)/build.log; exit 1; }
+	timeout 300 $(COMP_OUT)/obj/Vl2c_comp_tb $(COMP_ARGS)
