@@ -267,25 +267,24 @@ module l2c_comp
     logic [ELEMENTS-1:0]    element_fits;
     logic [ELEMENTS*DW-1:0] deltas;
 
-    always_comb begin
-      for (int element = 0; element < ELEMENTS; element++) begin
-        logic [EW-1:0]    value;
-        logic [EW-DW-1:0] propagate;
-        logic [EW-DW-1:0] generate_below;
-        logic [EW-DW-1:0] transmit_below;
-        logic [DW-1:0]    low;
-        logic             upper_zero;
-        logic             upper_ones;
-        value = c1_data[EW*element +: EW];
-        propagate = value[EW-1:DW] ^ ~c1_base[EW-1:DW];
-        generate_below = value[EW-2:DW-1] & ~c1_base[EW-2:DW-1];
-        transmit_below = value[EW-2:DW-1] | ~c1_base[EW-2:DW-1];
-        low = DW'(difference(32'(value[DW-1:0]), 32'(c1_base[DW-1:0])));
-        upper_zero = &(propagate ~^ transmit_below);
-        upper_ones = &(propagate ^ generate_below);
-        element_fits[element] = c1_immediate[element] || (low[DW-1] ? upper_ones : upper_zero);
-        deltas[DW*element +: DW] = c1_immediate[element] ? value[DW-1:0] : low;
-      end
+    for (genvar element = 0; element < ELEMENTS; element++) begin : g_element
+      logic [EW-1:0]    value;
+      logic [EW-DW-1:0] propagate;
+      logic [EW-DW-1:0] generate_below;
+      logic [EW-DW-1:0] transmit_below;
+      logic [DW-1:0]    low;
+      logic             upper_zero;
+      logic             upper_ones;
+
+      assign value = c1_data[EW*element +: EW];
+      assign propagate = value[EW-1:DW] ^ ~c1_base[EW-1:DW];
+      assign generate_below = value[EW-2:DW-1] & ~c1_base[EW-2:DW-1];
+      assign transmit_below = value[EW-2:DW-1] | ~c1_base[EW-2:DW-1];
+      assign low = DW'(difference(32'(value[DW-1:0]), 32'(c1_base[DW-1:0])));
+      assign upper_zero = &(propagate ~^ transmit_below);
+      assign upper_ones = &(propagate ^ generate_below);
+      assign element_fits[element] = c1_immediate[element] || (low[DW-1] ? upper_ones : upper_zero);
+      assign deltas[DW*element +: DW] = c1_immediate[element] ? value[DW-1:0] : low;
     end
 
     logic fit_q;
