@@ -534,24 +534,24 @@ module l2c_bank_ctrl
   logic [2:0]        ready_read;
   logic [2:0]        ready_write;
   logic [2:0]        ready_count;
-  logic [2:0]        ready_second;
+  logic              ready_new;
+  logic [SLOT_W-1:0] ready_new_slot;
   logic              ready_take;
   logic              ready_pop;
   logic              ready_bypass;
-  logic              queue_fill;
-  logic              queue_merge;
+  logic              ready_push;
 
   assign merge_raw = slot_raw[merge_last_slot[1:0]];
   assign merge_old_size = slot_old_size[merge_last_slot[1:0]];
   assign ready_fill = fill_done && !fill_done_raw;
   assign ready_merge = merge_last && !merge_raw;
-  assign ready_second = ready_write == 3'(SLOTS - 1) ? 3'd0 : ready_write + 3'd1;
 
-  // a line goes straight to an idle feed, and only the other one of two
-  // arriving together is queued
-  assign ready_bypass = ready_take && ready_count == 3'd0 && (ready_fill || ready_merge);
-  assign queue_fill = ready_fill && !ready_bypass;
-  assign queue_merge = ready_merge && !(ready_bypass && !ready_fill);
+  // A fill beat holds the merge path, so a fill and a merge never become
+  // ready in the same cycle. A line goes straight to an idle feed.
+  assign ready_new = ready_fill || ready_merge;
+  assign ready_new_slot = fill_done ? fill_done_slot : merge_last_slot;
+  assign ready_bypass = ready_take && ready_count == 3'd0 && ready_new;
+  assign ready_push = ready_new && !ready_bypass;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -561,19 +561,15 @@ module l2c_bank_ctrl
     end else begin
       if (ready_pop)
         ready_read <= ready_read == 3'(SLOTS - 1) ? 3'd0 : ready_read + 3'd1;
-      if (queue_fill && queue_merge)
-        ready_write <= ready_second == 3'(SLOTS - 1) ? 3'd0 : ready_second + 3'd1;
-      else if (queue_fill || queue_merge)
-        ready_write <= ready_second;
-      ready_count <= ready_count + {2'd0, queue_fill} + {2'd0, queue_merge} - {2'd0, ready_pop};
+      if (ready_push)
+        ready_write <= ready_write == 3'(SLOTS - 1) ? 3'd0 : ready_write + 3'd1;
+      ready_count <= ready_count + {2'd0, ready_push} - {2'd0, ready_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_fill)
-      ready_slot[ready_write] <= fill_done_slot;
-    if (queue_merge)
-      ready_slot[queue_fill ? ready_second : ready_write] <= merge_last_slot;
+    if (ready_push)
+      ready_slot[ready_write] <= ready_new_slot;
   end
 
   // Compressor feed. The next line starts right behind the last chunk, and
@@ -608,7 +604,7 @@ module l2c_bank_ctrl
       feed_slot <= ready_slot[ready_read];
       feed_chunk <= '0;
     end else if (ready_bypass) begin
-      feed_slot <= ready_fill ? fill_done_slot : merge_last_slot;
+      feed_slot <= ready_new_slot;
       feed_chunk <= '0;
     end else if (chunk_valid) begin
       feed_chunk <= feed_chunk + 4'd1;
