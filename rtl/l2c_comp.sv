@@ -221,22 +221,30 @@ module l2c_comp
 
     // immediate check and the first element outside it
     logic [ELEMENTS-1:0] immediate;
+    logic [ELEMENTS-1:0] outside_before;
     logic [EW-1:0]       candidate;
     logic                found;
 
     always_comb begin
-      logic seen;
-      seen = 1'b0;
-      candidate = '0;
       for (int element = 0; element < ELEMENTS; element++) begin
         logic [EW-DW:0] upper;
         upper = c0_data[EW*element + DW-1 +: EW-DW+1];
         immediate[element] = &upper || ~|upper;
-        if (!immediate[element] && !seen)
-          candidate = c0_data[EW*element +: EW];
-        seen = seen || !immediate[element];
       end
-      found = seen;
+    end
+
+    // The earlier misses are a prefix OR in log depth, so the candidate is
+    // an AND-OR of one-hot terms rather than a chain of priority muxes.
+    always_comb begin
+      outside_before = ~immediate << 1;
+      for (int span = 1; span < ELEMENTS; span = 2 * span)
+        outside_before = outside_before | (outside_before << span);
+      candidate = '0;
+      for (int element = 0; element < ELEMENTS; element++) begin
+        if (!immediate[element] && !outside_before[element])
+          candidate = candidate | c0_data[EW*element +: EW];
+      end
+      found = !(&immediate);
     end
 
     // The base of the chunk is chosen here, so the subtractors start from a
