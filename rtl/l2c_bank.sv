@@ -88,7 +88,7 @@ module l2c_bank
   logic [1:0]            rotate_write_amount;
   logic [1:0]            rotate_read_amount;
   logic                  write_image;
-  logic [SLOTS-1:0]      store_select;
+  logic [SLOTS-1:0]      store_select_next;
   logic [3:0]            line_enc_next;
   logic [3:0]            decomp_chunk_next;
   logic                  decomp_half;
@@ -105,8 +105,8 @@ module l2c_bank
   logic [WRITE_SLOTS-1:0] swap;
   logic                  image_write;
   logic                  image_grant;
-  logic [SLOT_W-1:0]     read_slot;
-  logic [3:0]            read_chunk;
+  logic [SLOT_W-1:0]     read_slot_next;
+  logic [3:0]            read_chunk_next;
   logic                  chunk_valid;
   logic                  chunk_first;
   logic                  chunk_last;
@@ -158,7 +158,7 @@ module l2c_bank
     .rotate_write_amount (rotate_write_amount),
     .rotate_read_amount  (rotate_read_amount),
     .write_image    (write_image),
-    .store_select   (store_select),
+    .store_select_next (store_select_next),
     .line_enc_next     (line_enc_next),
     .decomp_chunk_next (decomp_chunk_next),
     .decomp_half    (decomp_half),
@@ -175,8 +175,8 @@ module l2c_bank
     .swap           (swap),
     .image_write    (image_write),
     .image_grant    (image_grant),
-    .read_slot      (read_slot),
-    .read_chunk     (read_chunk),
+    .read_slot_next  (read_slot_next),
+    .read_chunk_next (read_chunk_next),
     .chunk_valid    (chunk_valid),
     .chunk_first    (chunk_first),
     .chunk_last     (chunk_last),
@@ -302,10 +302,10 @@ module l2c_bank
     .image_slot      (image_slot),
     .image           (image),
     .image_grant     (image_grant),
-    .read_slot       (read_slot),
-    .read_chunk      (read_chunk),
+    .read_slot_next  (read_slot_next),
+    .read_chunk_next (read_chunk_next),
     .read_data       (slot_chunk),
-    .store_select    (store_select),
+    .store_select_next (store_select_next),
     .store_data      (store_data),
     .swap            (swap)
   );

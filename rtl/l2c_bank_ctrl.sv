@@ -46,7 +46,7 @@ module l2c_bank_ctrl
   output logic [1:0]            rotate_write_amount,
   output logic [1:0]            rotate_read_amount,
   output logic                  write_image,
-  output logic [SLOTS-1:0]      store_select,
+  output logic [SLOTS-1:0]      store_select_next,
 
   // decompressor
   output logic [3:0]            line_enc_next,
@@ -67,8 +67,8 @@ module l2c_bank_ctrl
   input  logic [WRITE_SLOTS-1:0] swap,
   output logic                  image_write,
   input  logic                  image_grant,
-  output logic [SLOT_W-1:0]     read_slot,
-  output logic [3:0]            read_chunk,
+  output logic [SLOT_W-1:0]     read_slot_next,
+  output logic [3:0]            read_chunk_next,
 
   // compressor
   output logic                  chunk_valid,
@@ -574,10 +574,13 @@ module l2c_bank_ctrl
 
   // Compressor feed. The next line starts right behind the last chunk, and
   // the compressor registers each chunk, so it comes straight from the read
-  // port of the line buffers.
+  // port of the line buffers. That port's select registers sit in the line
+  // buffers and load from the feed's next slot and chunk.
   logic              feed_valid;
   logic [SLOT_W-1:0] feed_slot;
   logic [3:0]        feed_chunk;
+  logic [SLOT_W-1:0] feed_slot_next;
+  logic [3:0]        feed_chunk_next;
   logic              feed_end;
 
   assign chunk_valid = feed_valid && !comp_hold;
@@ -587,8 +590,8 @@ module l2c_bank_ctrl
   assign feed_end = chunk_valid && chunk_last;
   assign ready_take = !feed_valid || feed_end;
   assign ready_pop = ready_take && ready_count != 3'd0;
-  assign read_slot = feed_slot;
-  assign read_chunk = feed_chunk;
+  assign read_slot_next = feed_slot_next;
+  assign read_chunk_next = feed_chunk_next;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -599,16 +602,23 @@ module l2c_bank_ctrl
       feed_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    feed_slot_next = feed_slot;
+    feed_chunk_next = feed_chunk;
     if (ready_pop) begin
-      feed_slot <= ready_slot[ready_read];
-      feed_chunk <= '0;
+      feed_slot_next = ready_slot[ready_read];
+      feed_chunk_next = '0;
     end else if (ready_bypass) begin
-      feed_slot <= ready_new_slot;
-      feed_chunk <= '0;
+      feed_slot_next = ready_new_slot;
+      feed_chunk_next = '0;
     end else if (chunk_valid) begin
-      feed_chunk <= feed_chunk + 4'd1;
+      feed_chunk_next = feed_chunk + 4'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    feed_slot <= feed_slot_next;
+    feed_chunk <= feed_chunk_next;
   end
 
   // compressor results
@@ -738,7 +748,6 @@ module l2c_bank_ctrl
       write_enc <= place_enc[place_pick];
       write_image <= place_image[place_pick];
       write_amount <= 2'd0 - slot_ptr[place_pick][1:0] + (!place_image[place_pick] && swap[place_pick] ? 2'd2 : 2'd0);
-      store_select <= place_image[place_pick] ? '0 : SLOTS'(1) << place_pick;
     end else if (place_direct) begin
       write_store <= 1'b0;
       write_slot <= comp_done_slot;
@@ -748,7 +757,6 @@ module l2c_bank_ctrl
       write_enc <= comp_done_enc;
       write_image <= done_image;
       write_amount <= 2'd0 - slot_ptr[comp_done_slot[1:0]][1:0] + (!done_image && swap[comp_done_slot[1:0]] ? 2'd2 : 2'd0);
-      store_select <= done_image ? '0 : SLOTS'(1) << comp_done_slot;
     end else if (store_take) begin
       write_store <= 1'b1;
       write_slot <= head.slot;
@@ -758,9 +766,25 @@ module l2c_bank_ctrl
       write_enc <= head.enc;
       write_image <= 1'b0;
       write_amount <= 2'd0 - head.ptr[1:0] + (head.slot < SLOT_W'(WRITE_SLOTS) && swap[head.slot[1:0]] ? 2'd2 : 2'd0);
-      store_select <= SLOTS'(1) << head.slot;
     end
   end
+
+  // The line buffers keep a copy of the store select for every word of their
+  // store read port, loaded from the same next-cycle value as this register.
+  logic [SLOTS-1:0] store_select;
+
+  always_comb begin
+    store_select_next = store_select;
+    if (write_take && place_any)
+      store_select_next = place_image[place_pick] ? '0 : SLOTS'(1) << place_pick;
+    else if (place_direct)
+      store_select_next = done_image ? '0 : SLOTS'(1) << comp_done_slot;
+    else if (store_take)
+      store_select_next = SLOTS'(1) << head.slot;
+  end
+
+  always_ff @(posedge clk)
+    store_select <= store_select_next;
 
   // message queue, one entry for each slot
   logic [SLOTS-1:0]  post;

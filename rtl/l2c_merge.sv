@@ -46,13 +46,13 @@ module l2c_merge
   input  logic [8*74-1:0]       image,
   output logic                  image_grant,
 
-  // compressor read
-  input  logic [SLOT_W-1:0]     read_slot,
-  input  logic [3:0]            read_chunk,
+  // compressor read, selected a cycle ahead
+  input  logic [SLOT_W-1:0]     read_slot_next,
+  input  logic [3:0]            read_chunk_next,
   output logic [64*LANES-1:0]   read_data,
 
-  // whole-line read for array writes, in physical order
-  input  logic [SLOTS-1:0]      store_select,
+  // whole-line read for array writes, in physical order, selected a cycle ahead
+  input  logic [SLOTS-1:0]      store_select_next,
   output logic [LINE_W-1:0]     store_data,
   output logic [WRITE_SLOTS-1:0] swap
 );
@@ -161,10 +161,12 @@ module l2c_merge
 
   // A write beat always lands in the low physical half of its slot, and the
   // swap bit records which half of the line that is. Only the low half then
-  // needs a second data source and a mask, and fills, merges and reads
-  // translate their half through the swap bit. An image comes back in line
-  // order and clears the swap bit.
+  // needs a second data source and a mask, and fills, merges and compressor
+  // reads translate their half through the swap bit. The store read returns
+  // the slot in physical order, and the array write folds the swap into its
+  // rotation amount. An image comes back in line order and clears the swap bit.
   logic [MASK_W-1:0]      slot_mask [WRITE_SLOTS];
+  logic [WRITE_SLOTS-1:0] swap_next;
 
   for (genvar slot = 0; slot < WRITE_SLOTS; slot++) begin : g_mask
     logic              wdata_hit;
@@ -186,12 +188,10 @@ module l2c_merge
     always_ff @(posedge mask_clk)
       mask_q <= wdata_q_mask;
 
-    always_ff @(posedge clk) begin
-      if (wdata_hit)
-        swap_q <= wdata_q_half;
-      else if (image_hit)
-        swap_q <= 1'b0;
-    end
+    assign swap_next[slot] = wdata_hit ? wdata_q_half : image_hit ? 1'b0 : swap_q;
+
+    always_ff @(posedge clk)
+      swap_q <= swap_next[slot];
 
     assign slot_mask[slot] = mask_q;
     assign swap[slot] = swap_q;
@@ -304,53 +304,91 @@ module l2c_merge
     end
   end
 
-  // compressor read port, with the swap of a write slot folded into its
-  // chunk select
-  logic [CHUNKS-1:0] part_select [SLOTS];
+  // Compressor read port. Its select is one-hot by slot and physical chunk,
+  // with a write slot's swap folded in, and every lane has its own copy of the
+  // select register, so no select net drives more than one lane.
+  if (CHUNKS > 1) begin : g_chunked
+    logic [SLOTS*CHUNKS-1:0] read_select_next;
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_select
-    for (genvar part = 0; part < CHUNKS; part++) begin : g_part
-      if (slot < WRITE_SLOTS && CHUNKS > 1) begin : g_swapped
-        assign part_select[slot][part] = read_slot == SLOT_W'(slot) && (read_chunk ^ (swap[slot] ? 4'(CHUNKS / 2) : 4'd0)) == 4'(part);
-      end else begin : g_plain
-        assign part_select[slot][part] = read_slot == SLOT_W'(slot) && read_chunk == 4'(part);
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_select
+      for (genvar part = 0; part < CHUNKS; part++) begin : g_part
+        if (slot < WRITE_SLOTS) begin : g_swapped
+          assign read_select_next[CHUNKS*slot + part] = read_slot_next == SLOT_W'(slot)
+            && (read_chunk_next ^ (swap_next[slot] ? 4'(CHUNKS / 2) : 4'd0)) == 4'(part);
+        end else begin : g_plain
+          assign read_select_next[CHUNKS*slot + part] = read_slot_next == SLOT_W'(slot) && read_chunk_next == 4'(part);
+        end
       end
     end
-  end
 
-  if (CHUNKS > 1) begin : g_chunked
-    always_comb begin
-      read_data = '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        for (int part = 0; part < CHUNKS; part++) begin
-          if (part_select[slot][part])
-            read_data = slot_data[slot][64*LANES*part +: 64*LANES];
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic [SLOTS*CHUNKS-1:0] lane_select;
+
+      l2c_select_copy #(.WIDTH(SLOTS * CHUNKS)) u_select (
+        .clk (clk),
+        .d   (read_select_next),
+        .q   (lane_select)
+      );
+
+      always_comb begin
+        read_data[64*lane +: 64] = '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          for (int part = 0; part < CHUNKS; part++) begin
+            if (lane_select[CHUNKS*slot + part])
+              read_data[64*lane +: 64] = read_data[64*lane +: 64] | slot_data[slot][64*(LANES*part + lane) +: 64];
+          end
         end
       end
     end
   end else begin : g_whole
-    logic [LINE_W-1:0] physical;
-    logic              swap_read;
+    // a swapped slot gives each lane the word of the other half
+    logic [SLOTS:0] read_select_next;
 
-    assign swap_read = read_slot < SLOT_W'(WRITE_SLOTS) && swap[read_slot[1:0]];
-
-    always_comb begin
-      physical = '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (part_select[slot][0])
-          physical = slot_data[slot];
-      end
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_select
+      assign read_select_next[slot] = read_slot_next == SLOT_W'(slot) && read_chunk_next == 4'd0;
     end
 
-    assign read_data = swap_read ? {physical[BEAT_W-1:0], physical[LINE_W-1:BEAT_W]} : physical;
+    assign read_select_next[SLOTS] = read_slot_next < SLOT_W'(WRITE_SLOTS) && swap_next[read_slot_next[1:0]];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      localparam int SWAPPED = lane ^ (LANES / 2);
+
+      logic [SLOTS:0] lane_select;
+
+      l2c_select_copy #(.WIDTH(SLOTS + 1)) u_select (
+        .clk (clk),
+        .d   (read_select_next),
+        .q   (lane_select)
+      );
+
+      always_comb begin
+        read_data[64*lane +: 64] = '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (lane_select[slot])
+            read_data[64*lane +: 64] = read_data[64*lane +: 64]
+              | (lane_select[SLOTS] ? slot_data[slot][64*SWAPPED +: 64] : slot_data[slot][64*lane +: 64]);
+        end
+      end
+    end
   end
 
-  // store read port; the array write folds a write slot's swap into its rotation
-  always_comb begin
-    store_data = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (store_select[slot])
-        store_data = store_data | slot_data[slot];
+  // Store read port. Every 64-bit word has its own copy of the select
+  // register, so each select net drives 64 muxes.
+  for (genvar word = 0; word < LINE_W / 64; word++) begin : g_store
+    logic [SLOTS-1:0] word_select;
+
+    l2c_select_copy #(.WIDTH(SLOTS)) u_select (
+      .clk (clk),
+      .d   (store_select_next),
+      .q   (word_select)
+    );
+
+    always_comb begin
+      store_data[64*word +: 64] = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (word_select[slot])
+          store_data[64*word +: 64] = store_data[64*word +: 64] | slot_data[slot][64*word +: 64];
+      end
     end
   end
 
