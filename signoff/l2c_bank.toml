@@ -50,12 +50,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
-# The flow's synthesis runs Yosys's fsm pass, which recodes these registers, so none
-# in the netlist holds the RTL's encoding and the rtl check can't pair them.
-[[retimed]]
-registers = ["u_ctrl.engine_state", "u_ctrl.queue_count", "u_ctrl.queue_read", "u_comp.fallback_q"]
-reason = "Yosys's fsm pass recodes engine_state from three bits to six one-hot flops, and the queue counters and the fallback code in place"
-
 # The bank is tested where it stands, in the slice around it
 [[macro]]
 name = "fakeregfile_128x64"
