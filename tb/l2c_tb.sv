@@ -961,6 +961,78 @@ module l2c_tb;
     wait_idle();
   endtask
 
+  // Half 1 of these lines holds small values, which every code takes as
+  // immediates, so the code of the line follows half 0 alone.
+  function automatic line_t shaped_line(input line_t image, input logic [3:0] encoding);
+    line_t line;
+    line_t candidate;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      candidate = source.candidate_line(encoding);
+      line = image;
+      line[511:0] = candidate[511:0];
+      if (best_encoding(line, 0) == encoding)
+        return line;
+    end
+    fail($sformatf("bench found no half 0 of code %0d", encoding));
+    return line;
+  endfunction
+
+  // Rounds of an incompressible line and a compressed line written in place,
+  // with read hits of the other set of bank 0 queued right behind, while the
+  // crossbar takes few responses. The reads wait in E6 and hold E5, so the
+  // first line's array write waits while the second line's compressor result
+  // arrives. An incompressible line is written from its own buffer, which
+  // leaves the compressor free to finish the next line meanwhile. A line that
+  // shrank can grow again in a later round, which brings a store along.
+  task automatic busy_array_case(input int sets [2]);
+    logic [3:0] codes [3] = '{ENC_B8D2, ENC_B4D1, ENC_B8D1};
+    logic [39:0] incompressible [2][$];
+    logic [39:0] compressed [2][$];
+    logic [39:0] addr;
+    line_t immediates;
+    line_t image;
+    int side;
+
+    foreach (sets[k])
+      for (int n = 0; n < 12; n++) begin
+        addr = source.data_addr(24'h5c000 + n / 4, sets[k], n % 4, 0);
+        for (int w = 8; w < 16; w++)
+          immediates[64*w +: 64] = source.small_value(1);
+        fabric.preset_line(addr[39:7], shaped_line(immediates, n < 4 ? ENC_RAW : codes[n % 2]));
+        if (n < 4)
+          incompressible[k].push_back(addr);
+        else
+          compressed[k].push_back(addr);
+        throttle(8);
+        pending.read(addr);
+      end
+    wait_idle();
+
+    rsp_ready_percent = 15;
+    for (int round = 0; round < 16; round++) begin
+      side = round / 4 % 2;
+      addr = incompressible[side][round % 4];
+      image = shaped_line(current_line(addr[39:7]), ENC_RAW);
+      pending.write(addr, '1, image[511:0]);
+      addr = compressed[side][(round + round / 8) % 8];
+      image = shaped_line(current_line(addr[39:7]), codes[source.below(3)]);
+      pending.write(addr, '1, image[511:0]);
+      for (int n = 0; n < 4; n++)
+        pending.read(compressed[1 - side][source.below(8)] | 40'(source.below(2)) << 6);
+    end
+    wait_idle();
+    rsp_ready_percent = 100;
+
+    foreach (sets[k])
+      for (int n = 0; n < 12; n++) begin
+        addr = n < 4 ? incompressible[k][n] : compressed[k][n - 4];
+        throttle(8);
+        pending.read(addr);
+        pending.read(addr | 40'h40);
+      end
+    wait_idle();
+  endtask
+
   task automatic test_partial();
     logic [39:0] addr;
     logic [MASK_W-1:0] mask;
@@ -1063,6 +1135,7 @@ module l2c_tb;
 
     zero_space_case(span(29, 2));
     exact_fit_case(span(60, 4));
+    busy_array_case('{32, 36});
 
     // the same sets under random partial writes
     begin
