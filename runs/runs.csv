@@ -81,3 +81,4 @@ slice_route_28d,5_1 global route,-7.1 global route after repair,,+14.8 global ro
 bank_route_22,"6 final and GDS; swap ECO (421 threshold swaps, 24 of them to RVT); full sign-off",+3.8 sign-off after the swap ECO; -29.3 extracted (flow) as routed; -26.5 global route on estimates scaled to the extraction,0 sign-off after the swap ECO,+3.7 FF sign-off after the swap ECO; +1.7 global route,0,0 after 8 passes (27941 after the first),12241 + 11236 macros,52.97,82241,"run 20's flow built again from synthesis on a new machine (same figures to global route, same routed wire length of 1051877 um); detailed route 2 h 33 min at 6 threads and 33.2 GB beside two slice trials; ECO: 397 swaps to SLVT, the clock buffer of u_decomp/wb_data[317] and 23 hold-path cells to RVT; full sign-off ended before drc and gatesim reported (24 checks passed), then drc, gatesim and mutants passed alone; SLVT 12.9%; hold buffers 4.6% of cell area"
 slice_route_29,5_1 global route,-6.9 global route after repair,,+15.0 global route after repair,0 (2696572 um),not run,,,,"on the tree views of bank_route_22; feed buffers for the 46 bank-input sources that also feed the top's logic; BUFx12f crossing drivers; leaf step (146 leaves moved, 384 delay buffers); top flops 408.6 to 472.9 ps (64.3 ps) and tag macro clock pins 388.4 to 487.1 ps (98.7 ps) at SS on global routes; 290 hold buffers at global route; 8 threads"
 slice_route_30,4 clock tree (stopped in global route at the end of the session),-116.2 tree stage on placement parasitics,,+31.8 tree stage,,not run,,,,as run 29 on the routed views of bank_route_22; top flops 473.2 to 558.7 ps (85.5 ps) and tag macro clock pins 458.3 to 558.7 ps at SS at the tree stage; leaf step moved 135 leaves and added 32 delay buffers; 2808 hold buffers at the tree stage; 8 threads
+bank_place_6,3_5 detailed placement (trial),-78.4,-10.45,+3.9 ideal clock,not recorded,not run,12439 + 11236 macros,59.13,,"line pipeline before the select copies (branch ctrl at 0204e1a with the compressor of de536f6); 89979 cells at synthesis; store select fanout over the 1,024-bit store read port"

@@ -17,6 +17,7 @@ BANK_VIEWS = f"{BUILD}/l2c_bank/global_views"
 LANES = {
     "function": [
         ("model", ["make", "--no-print-directory", "model-test"]),
+        ("comp", ["make", "--no-print-directory", "comp-test"]),
         ("cases", ["make", "--no-print-directory", "cases"]),
         ("xcheck", ["make", "--no-print-directory", "xcheck"]),
         ("bank-bench", ["signoff", "run", "signoff/l2c_bank.toml", "--only", "lock,design,bench,mutants,coverage",

@@ -19,8 +19,31 @@ clock buffers. The routed bank (run
 Status
 ------
 
-The design is **not signed off**. Both levels run from a clean checkout to
-GDS, and both have had a full `signoff run` in both modes at SS, TT and FF:
+The design is **not signed off**. The bank's RTL has changed since its last
+layout, and no layout of the new bank exists yet:
+
+- The bank now runs fills and write merges as an overlapped line pipeline
+  (doc/spec.rst, *Line pipeline* and *Compressor*; review rows R36 to R48).
+  Writes leave the command queue like reads and merge in E6, the
+  compressor tests every code on every word in one pass of 16/LANES cycles
+  and packs the image in the same pass, in-place writes and stores go to
+  the array between reads, and messages wait in a queue of their own. The
+  message model checks the new order of in-place writes.
+- The bench's line-rate run (`+test=lines`) gives
+  `bench_bank_line_lane_cycles` 68.53 against the specification's 16 (188
+  with the single line engine). Within a burst the bank finishes a line
+  every 4 cycles, but its line buffers hold the rate end to end: back-to-back
+  write hits take 6.83 cycles a line with four write slots, and fills 17.13
+  with two fill slots. The buffers and MSHRs the rate needs, and the three
+  changes that shorten their residency, are in *Line buffers in flight*;
+  they are not built.
+- The new bank is larger: 87,652 cells at synthesis (66,705 before), over
+  sign-off's size limit of 78,000, and a placement trial starts at
+  58.95% utilization in the locked outline, against 53%. Both are open.
+
+Every layout figure below comes from the bank of the earlier RTL (`fbd01f5`)
+and the slice built on it. Both levels of that RTL ran from a clean checkout
+to GDS, and both have had a full `signoff run` in both modes at SS, TT and FF:
 
 - Bank (`bank_route_22`, run 20's flow built again on a new machine, after
   a swap ECO that now also uses RVT cells): a full `signoff run` from commit `969329b` passed all 24 checks that
@@ -73,7 +96,10 @@ slice's reset now comes from a copy of its register for each unit and each
 bank (`40d4655`), so that no single net crosses the slice in a cycle; the
 bench shows every reset's first ready edge unchanged. A later change that registered the
 compressor's fit per lane was taken back in `f0af68a`, so the bank's RTL
-is again that of the freeze (runs/bank_route.rst, run 18). The slice outline of
+is again that of the freeze (runs/bank_route.rst, run 18). The bank's line
+pipeline followed (merge `2e6fe2b`), because the bank missed the
+requirements' rate of one line every 16/lanes cycles; the bank's outline
+stayed locked (runs/bank_line_pipeline.rst). The slice outline of
 484.176 x 581.04 um (281,326 um2, aspect 1.20) and the bank's of
 203.904 x 205.2 um are locked goals of the limits.
 
@@ -128,14 +154,15 @@ Targets
 | --- | --- | --- | --- | --- |
 | hit data throughput, reads over four banks | at least 64 bytes per cycle | 64.00 | bench `+test=workload` | met |
 | read hit latency without contention | at most 11 cycles | 10 | bench `+test=workload` | met |
-| bench runs on RTL | all pass, 40 s together | 11 of 11, 36 to 41 s | `signoff run --only design,bench` | met |
+| bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 68.53 (fills 17.13 and write hits 6.83 cycles a line, `LANES` = 4) | bench `+test=lines` | open |
+| bench runs on RTL | all pass, 40 s together | 12 of 12 pass, about 50 s together | `signoff run --only design,bench` | runs pass, time over |
 | line and branch coverage | 90% each | slice 99.5%, 99.1%; bank 99.6%, 99.4% | `signoff run --only coverage` | met |
 | mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank 30 of 30, 19 of 20 | `signoff run --only mutants` | met |
 | bench on netlists from random starts | all pass | bank 22 of 22, slice 22 of 22, each on its routed netlist | sign-off, `bank_route_17`, `slice_route_19` | met |
 | scan shift through every chain | every chain shifts | bank 8 chains (14,597 flops), slice 40 chains (67,368 flops with the banks') | `make scan-sim-bank scan-sim-slice` on the sign-off netlists of `bank_route_20` and `slice_route_27` | met |
-| bank cells at synthesis | plan 26,000, size limit 78,000 | 66,705 (83,069 routed) | sign-off, `bank_route_15` | within the limit, over the plan |
+| bank cells at synthesis | plan 26,000, size limit 78,000 | 87,652 with the line pipeline (66,705 before, 83,069 routed in `bank_route_15`) | `make synth-bank` on the merged line pipeline | over the limit, open |
 | top cells at synthesis | plan 16,000, size limit 48,000 | 45,733 (66,683 routed) | sign-off, `slice_route_19` | within the limit, over the plan |
-| bank starting utilization | 53% | 52.97% with the macros counted (core 199.584 x 200.88 um) | `bank_route_15` | met |
+| bank starting utilization | 53% | 58.95% with the line pipeline in the locked core of 199.584 x 200.88 um (52.97% before, `bank_route_15`) | placement trial `bank_place_7` | open |
 | channels between banks | at most 12 um, repeaters and clock buffers only | 11.952 and 10.8 um | `slice_route_19` | met |
 | slice outline aspect | about 1.2 | 1.20 (484.176 x 581.04 um, 281,326 um2), locked at RTL freeze | `slice_route_19` | met |
 | SLVT share | at most 28% of cells per level | bank 12.9%, top 15.2% | `make cell-mix`, `bank_route_20`, `slice_route_27` | met |
@@ -177,6 +204,20 @@ the cross-boundary clock pairs.
 
 Open, with what limits each:
 
+- Bank line rate. The line pipeline sustains one line every 4 cycles while
+  it has lines, but four write slots and two fill slots, each held 26 to 35
+  cycles, give 6.83 and 17.13 cycles a line at the ports. Reaching 4 needs
+  the merged chunks and fill beats streamed to the compressor, write slots
+  freed at write done, fill slots taken at the first fill beat, and about
+  five fill slots a bank (*Line buffers in flight*). Each line buffer is
+  about 415 um2, and the bank is already over its utilization and size
+  limits in a locked outline.
+- Bank size. The one-pass compressor (capture registers of every code) and
+  the whole-line store read port take the bank from 66,705 to 87,652 cells
+  at synthesis and its starting utilization from 52.97% to 58.95%.
+- Layout of the new bank and of the slice on it, and sign-off at both
+  levels. The flow's port-register and macro-derate corrections (see the
+  run records) also take effect only with that layout.
 - Bank clock tree. Slack is met, but only with useful skew and hold repair
   around the tree's spread: sign-off's skew figure is 81.0 ps on run 20
   against the specification's 80 ps. The builder's leaf buffers take their input 169.6
@@ -249,6 +290,7 @@ through global placement with its floorplan checks, then `signoff run
 | `make test` | the checks of every landing |
 | `make model` | both Murphi models with rumur (outside CI; installs rumur if asked) |
 | `make model-test` | the reference model's tests |
+| `make comp-test` | the compressor's unit bench against the model's cases (`COMP_LANES=8` or `16` for other widths) |
 | `make cases` | regenerates tests/cases and fails if they differ |
 | `make xcheck` | four-state reset check of the slice RTL in Icarus |
 | `make scan-sim` | scan shift simulation of a gate netlist against its chain list |
