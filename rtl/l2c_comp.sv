@@ -217,6 +217,7 @@ module l2c_comp
     localparam int EW = 8 * B;
     localparam int DW = 8 * D;
     localparam int ELEMENTS = 8 * LANES / B;
+    localparam int LEVELS = $clog2(ELEMENTS);
     localparam int HEADER = B + 16 / B;
 
     // immediate check and the first element outside it
@@ -237,8 +238,8 @@ module l2c_comp
     // an AND-OR of one-hot terms rather than a chain of priority muxes.
     always_comb begin
       outside_before = ~immediate << 1;
-      for (int span = 1; span < ELEMENTS; span = 2 * span)
-        outside_before = outside_before | (outside_before << span);
+      for (int level = 0; level < LEVELS; level++)
+        outside_before = outside_before | (outside_before << (1 << level));
       candidate = '0;
       for (int element = 0; element < ELEMENTS; element++) begin
         if (!immediate[element] && !outside_before[element])
