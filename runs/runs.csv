@@ -82,3 +82,4 @@ bank_route_22,"6 final and GDS; swap ECO (421 threshold swaps, 24 of them to RVT
 slice_route_29,5_1 global route,-6.9 global route after repair,,+15.0 global route after repair,0 (2696572 um),not run,,,,"on the tree views of bank_route_22; feed buffers for the 46 bank-input sources that also feed the top's logic; BUFx12f crossing drivers; leaf step (146 leaves moved, 384 delay buffers); top flops 408.6 to 472.9 ps (64.3 ps) and tag macro clock pins 388.4 to 487.1 ps (98.7 ps) at SS on global routes; 290 hold buffers at global route; 8 threads"
 slice_route_30,4 clock tree (stopped in global route at the end of the session),-116.2 tree stage on placement parasitics,,+31.8 tree stage,,not run,,,,as run 29 on the routed views of bank_route_22; top flops 473.2 to 558.7 ps (85.5 ps) and tag macro clock pins 458.3 to 558.7 ps at SS at the tree stage; leaf step moved 135 leaves and added 32 delay buffers; 2808 hold buffers at the tree stage; 8 threads
 bank_place_6,3_5 detailed placement (trial),-78.4,-10.45,+3.9 ideal clock,not recorded,not run,12439 + 11236 macros,59.13,,"line pipeline before the select copies (branch ctrl at 0204e1a with the compressor of de536f6); 89979 cells at synthesis; store select fanout over the 1,024-bit store read port"
+bank_place_7,3_5 detailed placement (trial; clock tree started),-10.3,-0.021,+7.8 ideal clock,not recorded,not run,12368 + 11236 macros,58.95,,"line pipeline with the select copies (branch ctrl at cbff7d2 merged on main); 87652 cells at synthesis; worst paths in the unchanged decompressor (u_chunk to wb_data and hold_q, 2 endpoints)"
