@@ -132,7 +132,16 @@ same select reached the decompressor's line register through the shared
 rotation. The fix registers a copy of the store select for each 64-bit word
 and a copy of the read port's select for each lane, 192 flops in all, as
 the rotation and the compressor already did. Run ``bank_place_7`` starts at
-58.95% with these copies.
+58.95% with these copies, and its placement leaves -10.3 ps (TNS -0.021 ns)
+on two endpoints of the unchanged decompressor::
+
+    start -> end                                                          slack ps   ends  depth
+    u_decomp/g_lane[*].g_unit[*].u_chunk/q[*] -> u_decomp/wb_data[*]          -10.3      1     20
+    u_decomp/g_lane[*].g_unit[*].u_chunk/q[*] -> u_decomp/g_narrow.hold_q[*]  -10.3      1     20
+
+The frozen RTL's placement (``bank_place_5``) left -14.2 ps. The clock tree
+of run 7 was still running when this record was written, and its figures
+are not recorded.
 
 Not done
 --------
