@@ -139,9 +139,13 @@ on two endpoints of the unchanged decompressor::
     u_decomp/g_lane[*].g_unit[*].u_chunk/q[*] -> u_decomp/wb_data[*]          -10.3      1     20
     u_decomp/g_lane[*].g_unit[*].u_chunk/q[*] -> u_decomp/g_narrow.hold_q[*]  -10.3      1     20
 
-The frozen RTL's placement (``bank_place_5``) left -14.2 ps. The clock tree
-of run 7 was still running when this record was written, and its figures
-are not recorded.
+The frozen RTL's placement (``bank_place_5``) left -14.2 ps. Run 7 went on
+into the clock tree, which ends at -84.4 ps of setup (TNS -1.03 ns) and
++8.7 ps of hold on placement parasitics. The worst endpoints are the enables
+of the write-slot mask gates (``u_merge/g_mask[0].u_gate/u_icg_clone9/ENA``
+from ``u_merge/wdata_q_slot[0]``), whose clones the tree builder placed,
+and they were not read further. Its global route was still in its overflow
+iterations when this record was written, and is not recorded.
 
 Not done
 --------
