@@ -61,30 +61,35 @@ module l2c_merge
   localparam int CHUNK_BYTES = 8 * LANES;
 
   // input registers
-  logic                  wdata_q_valid;
-  logic [SLOT_W-1:0]     wdata_q_slot;
+  logic [WRITE_SLOTS-1:0] wdata_q_hit;
   logic                  wdata_q_half;
   logic [BEAT_W-1:0]     wdata_q_data;
   logic [MASK_W-1:0]     wdata_q_mask;
   logic                  fill_q_valid;
   logic [SLOT_W-1:0]     fill_q_slot;
+  logic [SLOTS-1:0]      fill_q_hit;
   logic                  fill_q_half;
   logic [BEAT_W-1:0]     fill_q_data;
   logic                  fill_q_raw;
   logic                  fill_q_merge;
 
+  // The slot is decoded ahead of its register, since each hit enables the
+  // clock gates of a whole line buffer and has no time left for a decoder.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wdata_q_valid <= 1'b0;
+      wdata_q_hit <= '0;
       fill_q_valid <= 1'b0;
+      fill_q_hit <= '0;
     end else begin
-      wdata_q_valid <= wdata_valid;
       fill_q_valid <= fill_valid;
+      for (int slot = 0; slot < WRITE_SLOTS; slot++)
+        wdata_q_hit[slot] <= wdata_valid && wdata_slot == SLOT_W'(slot);
+      for (int slot = 0; slot < SLOTS; slot++)
+        fill_q_hit[slot] <= fill_valid && fill_slot == SLOT_W'(slot);
     end
   end
 
   always_ff @(posedge clk) begin
-    wdata_q_slot <= wdata_slot;
     wdata_q_half <= wdata_half;
     fill_q_slot <= fill_slot;
     fill_q_half <= fill_half;
@@ -175,7 +180,7 @@ module l2c_merge
     logic [MASK_W-1:0] mask_q;
     logic              swap_q;
 
-    assign wdata_hit = wdata_q_valid && wdata_q_slot == SLOT_W'(slot);
+    assign wdata_hit = wdata_q_hit[slot];
     assign image_hit = image_grant && image_slot == SLOT_W'(slot);
 
     l2c_clock_gate u_gate (
@@ -227,8 +232,8 @@ module l2c_merge
     logic image_hit;
     logic merge_hit;
 
-    assign wdata_hit = wdata_q_valid && wdata_q_slot == SLOT_W'(slot);
-    assign fill_hit = fill_q_valid && fill_q_slot == SLOT_W'(slot);
+    assign wdata_hit = wdata_q_hit[slot];
+    assign fill_hit = fill_q_hit[slot];
     assign image_hit = image_grant && image_slot == SLOT_W'(slot);
     assign merge_hit = merge_write && merge_q_slot == SLOT_W'(slot);
 
@@ -292,7 +297,7 @@ module l2c_merge
 
       l2c_clock_gate u_gate (
         .clk       (clk),
-        .enable    ((fill_q_valid && fill_q_slot == SLOT_W'(slot) && fill_q_half == 1'(half)) || image_hit),
+        .enable    ((fill_q_hit[slot] && fill_q_half == 1'(half)) || image_hit),
         .scan_en   (scan_en),
         .gated_clk (half_clk)
       );
