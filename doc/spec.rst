@@ -361,12 +361,12 @@ Line buffers in flight
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A sustained rate of one line every 16/LANES cycles also needs as many line
-buffers, and for fills as many MSHRs, as there are lines in flight: the
-residency of each, from the cycle it is taken to the cycle it is free again,
-divided by 16/LANES. The residencies below are counted from the stages of
-this document for an isolated operation with ``LANES`` = 4 and a fabric that
-answers in the cycle after it samples a line read (L = 0). They are
-estimates until the bench measures them.
+buffers, and for fills as many MSHRs and request table entries, as there are
+lines in flight: the residency of each, from the cycle it is taken to the
+cycle it is free again, divided by 16/LANES. The residencies below were
+traced in the bench's line-rate run (``+test=lines``) with ``LANES`` = 4 and
+a fabric that answers in the cycle after it samples a line read, for a line
+alone and for one in the middle of a burst. They were the same in both.
 
 .. list-table::
    :header-rows: 1
@@ -379,43 +379,49 @@ estimates until the bench measures them.
      - Built
    * - write slot, write hit
      - request accepted (E0)
-     - write response staged in the response merge
-     - about 23 cycles
-     - 6 a bank
-     - 4 a bank
-   * - write slot, write miss
-     - request accepted (E0)
-     - store done at the lookup
-     - about 29 cycles + L
+     - write response staged in the response merge, reused 2 cycles later
+     - 26 cycles, 29 to reuse
      - 8 a bank
      - 4 a bank
    * - fill slot
      - miss lookup (E2)
-     - store done at the lookup
-     - about 27 cycles + L
-     - 7 a bank
+     - store done at E2, reused 2 cycles later
+     - 34 cycles, 36 to reuse
+     - 9 a bank
      - 2 a bank
    * - MSHR
      - miss lookup (E2)
-     - store done at the lookup
-     - about 27 cycles + L
-     - 7 for one bank's fills, 14 for the fill port's one line every two cycles
+     - store done at E2
+     - 34 cycles
+     - 9 for one bank's fills
+     - 8 a slice
+   * - request table entry, read miss
+     - request accepted (E0)
+     - the replayed read's hit at E2
+     - 38 cycles or more
+     - 10 for one bank's fills
      - 8 a slice
 
-A line buffer is 1,152 scan flops with its gates, about 415 um2. With the
-buffers as built, a bank that takes only write hits is held to about one
-every 6 cycles by its four write slots, and one that takes only fills to
-about one every 14 cycles by its two fill slots. The rate end to end needs
-shorter residencies as well as more buffers. Three changes shorten them: the
-merged chunks and the fill beats go to the compressor as they arrive instead
-of from the buffer afterwards (3 cycles for a merge and 2 for a fill), a
-write slot whose line fits is freed when write done reaches the top (about
-16 cycles, so four write slots suffice), and a fill slot is taken when the
-fill's first beat arrives rather than at the miss, with ``fill_credit`` held
-back while none is free (about 20 cycles, five fill slots a bank). Three
-more fill buffers are about 1,250 um2, which with the compressor takes the
-bank's starting utilization from 53% to about 59% in its fixed outline. These
-changes are not built.
+A fill's 34 cycles are 7 from the miss to its first beat in the bank (4 of
+them in the memory queue and write-back port, 1 in the fabric), 10 to the
+compressor's result, 9 to the store command (image write-back, message
+register, the top's message queue, E1, E2 and three sequencer steps), 4 to
+store done at the top and 4 more to its E2. A write hit's 26 cycles are 7
+to its merge, 4 of merge, 8 to the compressor's result, 1 to the in-place
+write and 6 to its response. So four write slots allow one write hit every
+7.25 cycles, and two fill slots one fill every 18.
+
+The lookup bounds fills as well. A fill takes seven cycles of the tag
+pipeline: the miss, the fill-size message, three sequencer steps that hold
+E2, store done and the replayed read, with more steps when a victim is
+evicted. With one lookup per cycle, fills from every bank together come at
+most once in seven cycles (28 at ``LANES`` = 4 in the units of the bench's
+figure), whatever the number of buffers. A write hit takes two lookups, its
+request and write done. One fill every 4 cycles therefore needs a grant
+that does not hold E2 for its steps and a replay folded into store done, as
+well as about seven more fill buffers (each 1,024 flops, about 370 um2),
+four more write buffers and a larger request table. Nine fill slots also
+need ``SLOT_W`` = 4 on every bank port. None of this is built.
 
 Operations
 ----------
