@@ -355,6 +355,7 @@ module l2c_tb;
       steady_last = cycle;
       steady_count++;
     end
+    r.answered = cycle;
     if (response_log_enable)
       response_log.push_back(r);
     answered_count++;
@@ -1135,7 +1136,12 @@ module l2c_tb;
 
     zero_space_case(span(29, 2));
     exact_fit_case(span(60, 4));
+    signed_immediate_case(span(52, 4));
+    zero_window_case(span(56, 2));
     busy_array_case('{32, 36});
+    merge_burst_case(24'h5f000, 88, ENC_ZERO);
+    merge_burst_case(24'h5f001, 89, ENC_B8D2);
+    merge_burst_case(24'h5f002, 90, ENC_RAW);
 
     // the same sets under random partial writes
     begin
@@ -1545,6 +1551,135 @@ module l2c_tb;
           fail($sformatf("line %h of code %0d read from memory %0d times in a set that its lines fill exactly",
                          {addr[39:7], 7'b0}, codes[n], line_reads[addr[39:7]]));
       end
+  endtask
+
+  // Lines of every base-delta code, with immediates of one sign at every
+  // element of every lane, fill a fresh set exactly. An immediate that the
+  // compressor does not take as one leaves its line without a fitting code,
+  // so the line is stored larger and evicts another, which then comes from
+  // memory a second time.
+  task automatic signed_immediate_case(input int sets [$]);
+    logic [3:0] codes [7] = '{ENC_B8D1, ENC_B8D2, ENC_B8D4, ENC_B4D1, ENC_B4D2, ENC_B2D1, ENC_B8D2};
+    logic [39:0] addr;
+    for (int n = 0; n < 14; n++)
+      foreach (sets[k]) begin
+        addr = source.data_addr(24'h5d000 + n / 4, sets[k], n % 4, n % 2);
+        fabric.preset_line(addr[39:7], source.signed_line(codes[n / 2], n % 2 == 1));
+        throttle(8);
+        pending.read(addr);
+      end
+    wait_idle();
+    for (int n = 0; n < 14; n++)
+      foreach (sets[k]) begin
+        throttle(8);
+        pending.read(source.data_addr(24'h5d000 + n / 4, sets[k], n % 4, (n + 1) % 2));
+      end
+    wait_idle();
+    for (int n = 0; n < 14; n++)
+      foreach (sets[k]) begin
+        addr = source.data_addr(24'h5d000 + n / 4, sets[k], n % 4, 0);
+        if (line_reads[addr[39:7]] != 1)
+          fail($sformatf("line %h of code %0d with %s immediates read from memory %0d times in a set that its lines fill exactly",
+                         {addr[39:7], 7'b0}, codes[n / 2], n % 2 == 1 ? "negative" : "positive",
+                         line_reads[addr[39:7]]));
+      end
+  endtask
+
+  // Eight incompressible lines fill a set, and lines 0 and 2 of each
+  // super-block are zero lines, those of line 2 dirty. The dirty zero line of
+  // the first super-block then grows to four segments. Every way's first line
+  // is a zero line at pointer 0, so the window search starts at segment 0
+  // whichever way the pseudo-LRU state points to, and the window there covers
+  // exactly one clean line. The zero lines hold no segments, so none of them
+  // is evicted. The incompressible lines are read last, since the evicted one
+  // in turn evicts the grown line when it comes back.
+  task automatic zero_window_case(input int sets [$]);
+    logic [39:0] addr;
+    beat_t data;
+    int writes_before [$];
+    int evicted;
+    for (int block = 0; block < 4; block++)
+      for (int line = 0; line < 4; line++)
+        foreach (sets[k]) begin
+          addr = source.data_addr(24'h5e000 + block, sets[k], line, 0);
+          fabric.preset_line(addr[39:7], line % 2 == 0 ? '0 : source.make_line(ENC_RAW));
+          throttle(8);
+          if (line == 2) begin
+            pending.write(addr, '1, '0);
+            pending.write(addr | 40'h40, '1, '0);
+          end else begin
+            pending.read(addr);
+          end
+        end
+    wait_idle();
+
+    foreach (sets[k]) begin
+      writes_before.push_back(set_writes[sets[k]]);
+      addr = source.data_addr(24'h5e000, sets[k], 2, 0);
+      data = source.beat();
+      if (best_encoding(merge_beat('0, 0, '1, data), 0) != ENC_RAW)
+        fail("bench drew a compressible beat for the growing zero line");
+      pending.write(addr, '1, data);
+    end
+    wait_idle();
+    foreach (sets[k])
+      if (set_writes[sets[k]] != writes_before[k])
+        fail($sformatf("set %0d wrote back %0d sectors when a zero line grew over a clean line",
+                       sets[k], set_writes[sets[k]] - writes_before[k]));
+
+    for (int odd = 0; odd < 2; odd++) begin
+      foreach (sets[k])
+        for (int block = 0; block < 4; block++)
+          for (int line = odd; line < 4; line += 2) begin
+            throttle(8);
+            pending.read(source.data_addr(24'h5e000 + block, sets[k], line, 0));
+            pending.read(source.data_addr(24'h5e000 + block, sets[k], line, 1));
+          end
+      wait_idle();
+    end
+
+    foreach (sets[k]) begin
+      evicted = 0;
+      for (int block = 0; block < 4; block++)
+        for (int line = 0; line < 4; line++) begin
+          addr = source.data_addr(24'h5e000 + block, sets[k], line, 0);
+          if (line % 2 == 1 && line_reads[addr[39:7]] == 2)
+            evicted++;
+          else if (line_reads[addr[39:7]] != 1)
+            fail($sformatf("line %h read from memory %0d times, where only the line at segments 0 to 3 leaves the set",
+                           {addr[39:7], 7'b0}, line_reads[addr[39:7]]));
+        end
+      if (evicted != 1)
+        fail($sformatf("set %0d evicted %0d incompressible lines for one window of four segments", sets[k], evicted));
+    end
+  endtask
+
+  // Four write hits of one bank, accepted back to back, each keeping its
+  // line as it is. The bank merges, compresses and writes them in place one
+  // after the other, so their responses follow each other every 16/LANES
+  // cycles.
+  task automatic merge_burst_case(input int tag, input int set, input logic [3:0] encoding);
+    logic [39:0] addr [4];
+    longint gap;
+    for (int n = 0; n < 4; n++) begin
+      addr[n] = source.data_addr(tag, set, n, n % 2);
+      fabric.preset_line(addr[n][39:7], source.make_line(encoding));
+      pending.read(addr[n]);
+    end
+    wait_idle();
+
+    response_log.delete();
+    response_log_enable = 1;
+    for (int n = 0; n < 4; n++)
+      pending.write(addr[n], '1, half_of(current_line(addr[n][39:7]), addr[n][6]));
+    wait_idle();
+    response_log_enable = 0;
+    for (int n = 1; n < response_log.size(); n++) begin
+      gap = response_log[n].answered - response_log[n - 1].answered;
+      if (gap > 16 / LANES)
+        fail($sformatf("write hit %0d of a burst of code %0d answered %0d cycles after the one before, where a bank finishes a merge every %0d",
+                       n, encoding, gap, 16 / LANES));
+    end
   endtask
 
   // A miss that waits for an MSHR or a way must keep its place on its line.

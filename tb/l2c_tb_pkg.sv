@@ -221,6 +221,51 @@ package l2c_tb_pkg;
       return line;
     endfunction
 
+    // A line of a base-delta code whose immediates all have one sign and
+    // never fit the base. Element k of a chunk is an immediate in chunk
+    // k mod CHUNKS, so every element of every lane meets one.
+    function line_t signed_line(input logic [3:0] encoding, input bit negative);
+      /*verilator no_inline_task*/
+      line_t line;
+      int base_bytes;
+      int delta_bytes;
+      int per_chunk;
+      int chunks;
+      logic [63:0] base;
+      logic [63:0] value;
+      logic [63:0] span;
+      case (encoding)
+        ENC_B8D1: {base_bytes, delta_bytes} = {32'd8, 32'd1};
+        ENC_B8D2: {base_bytes, delta_bytes} = {32'd8, 32'd2};
+        ENC_B8D4: {base_bytes, delta_bytes} = {32'd8, 32'd4};
+        ENC_B4D1: {base_bytes, delta_bytes} = {32'd4, 32'd1};
+        ENC_B4D2: {base_bytes, delta_bytes} = {32'd4, 32'd2};
+        default: {base_bytes, delta_bytes} = {32'd2, 32'd1};
+      endcase
+      per_chunk = 8 * LANES / base_bytes;
+      chunks = 16 / LANES;
+      span = 64'd1 << (8 * delta_bytes - 1);
+      for (int attempt = 0; attempt < 200; attempt++) begin
+        // the base sits between a quarter and a half of the element range
+        base = next() & size_mask(base_bytes);
+        base[8*base_bytes-1] = 1'b0;
+        base[8*base_bytes-2] = 1'b1;
+        for (int e = 0; e < 128 / base_bytes; e++) begin
+          if ((e % per_chunk) % chunks == e / per_chunk)
+            value = negative ? -(64'd1 + next() % span) : next() % span;
+          else
+            value = base + small_value(delta_bytes);
+          for (int k = 0; k < base_bytes; k++)
+            line[8*(base_bytes*e+k) +: 8] = value[8*k +: 8];
+        end
+        if (best_encoding(line, 0) == encoding)
+          return line;
+      end
+      $display("BENCH FAIL: no line of encoding %0d with signed immediates after 200 draws", encoding);
+      $finish;
+      return line;
+    endfunction
+
     // Candidates are drawn until the reference encoder agrees, so a test that
     // asks for an encoding really stores that one when compression is on.
     function line_t make_line(input logic [3:0] encoding);
@@ -345,6 +390,7 @@ package l2c_tb_pkg;
     logic [ID_W-1:0]   id;
     beat_t             expected;
     longint            accepted;
+    longint            answered;
     longint            seq;
     int                kind;
   } request_t;
@@ -368,6 +414,7 @@ package l2c_tb_pkg;
       r.id = '0;
       r.expected = '0;
       r.accepted = 0;
+      r.answered = 0;
       r.seq = 0;
       r.kind = kind;
       items.push_back(r);
