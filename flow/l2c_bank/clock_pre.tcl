@@ -23,6 +23,12 @@ detach_macro_clocks clk
 # parasitics, against 65 ps with these (bank_route_17 trials).
 clone_clock_gates 16 20 {8 ICGx2_ASAP7_75t_SL 16 ICGx3_ASAP7_75t_SL}
 build_ungated_leaves clk 16 20 {8 BUFx2_ASAP7_75t_SL 16 BUFx3_ASAP7_75t_SL}
+
+# The clones share their gate's enable net, which placement's repair never saw: one NOR2 drove
+# the 101 clones of the compressor's image gate (244 fF, 2.3 ns of slew at SS), and the setup
+# repair after the tree started from -1,031 ps there. So the enable nets are buffered now.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # The builder makes a tree on the root net alone, with the leaf drivers as its sinks.
