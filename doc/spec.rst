@@ -1486,9 +1486,10 @@ areas:
 The bank's core is sized so that the netlist as it enters placement (9,973
 um2 of cells after the scan swap) and the eight data macros (11,236 um2)
 fill 53% of it, which is how OpenROAD's floorplan counts utilization. The
-line pipeline has since taken the bank to 87,652 cells at synthesis and
-12,368 um2 entering placement, which starts at 58.95% in the same core
-(``bank_place_7``). The
+line pipeline has since taken the bank to 89,438 cells at synthesis and
+12,582 um2 entering placement, which starts at 59.49% in the same core
+(``bank_route_23``), and at 58.95% (``bank_place_7``) its global route ended
+with 244 tracks of overflow over the middle macro pair. The
 plan above counted the cells alone against the area outside the macros. By
 that measure the same core starts at 35%, and a bank at 53% would be about
 31,000 um2. The bank did not route at the larger core (``bank_route_6``), so

@@ -141,11 +141,139 @@ on two endpoints of the unchanged decompressor::
 
 The frozen RTL's placement (``bank_place_5``) left -14.2 ps. Run 7 went on
 into the clock tree, which ends at -84.4 ps of setup (TNS -1.03 ns) and
-+8.7 ps of hold on placement parasitics. The worst endpoints are the enables
-of the write-slot mask gates (``u_merge/g_mask[0].u_gate/u_icg_clone9/ENA``
-from ``u_merge/wdata_q_slot[0]``), whose clones the tree builder placed,
-and they were not read further. Its global route was still in its overflow
-iterations when this record was written, and is not recorded.
++8.7 ps of hold on placement parasitics. Every endpoint under -20 ps but one
+is the enable of a write-slot mask gate or one of its clones::
+
+    u_merge/wdata_q_slot[0]/QN                 338.5
+    u_merge/_41682_/Y (OR4x1)                  526.9
+    u_merge/place21553/Y (BUFx8, 74 loads)     781.5
+    u_merge/g_mask[0].u_gate/u_icg_clone9/ENA 1070.3  (865 ps slew)
+    library setup time                        -145.4
+    slack                                      -84.4
+
+The slot register went through its decoder and a buffer tree of 115 loads
+(the mask gate's 16 clones, 128 byte gates and the swap bit), and the gate's
+setup time grows with the enable's slew. The hits of the write and fill
+slots are now registers of their own, decoded from the port ahead of them
+(``883c1dd``), which takes the decoder and about 200 ps off these paths. The
+bench runs pass at both levels with it.
+
+Routability at 59%
+------------------
+
+Run 7's tree database was taken on through global route alone, with the
+flow's stage at eight threads on the tree as built (before the fix above).
+The router's extra rounds left 2,716 congested gcell edges after five
+rounds, 944 after ten and 827 after fifteen, nearly all of them horizontal,
+one track over a capacity of 7 or 8, over the middle macro columns (x 80 to
+125 um), where M6 is the only horizontal layer. The command pins, which sit
+on the north edge above those columns, were among the nets in most of them.
+The run was stopped and started again with no adjustment on M6 (``33b1b08``),
+which carries no pins there. That gave 685 edges after five rounds, 162
+after ten and 49 after fifteen, but then 100, 93 and 57 after twenty,
+twenty-five and thirty rounds, and the stage failed::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              740095        416546           56.28%             1 /  0 / 63
+    M3             1004729        766008           76.24%             0 /  1 /  5
+    M4              787506        431203           54.76%             1 /  0 / 43
+    M5              851627        421121           49.45%             1 /  1 / 18
+    M6             1001274        401443           40.09%             2 /  0 / 115
+    Total          4385231       2436321           55.56%             5 /  2 / 244
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The 148 gcell edges left over lie across the middle macro pair, at its
+south end (y 30 um), around y 160 um and along the north edge. The logic of
+the bank sits in two strips, west and east of that pair, and the rotation,
+the line buffers and the compressor pass their lines between the strips
+over the macros or through the channel between the macro rows. The frozen
+RTL's bank routed there at 52.97%; the line pipeline's at 58.95% does not.
+
+Run 23: the clock stage with buffered enables
+---------------------------------------------
+
+Run ``bank_route_23`` took the RTL of ``883c1dd`` from synthesis with the
+flow of ``141b5a0`` at eight threads. Synthesis gave 89,438 cells (the
+registered slot hits changed the merge unit's mapping by 1,614 cells and
+160 um2), and the core starts at 59.49% utilization. Placement leaves
+-3.9 ps on the decompressor's ``quarter_delta`` registers.
+
+Its first clock stage was stopped during the setup repair. That repair
+started from -1,035.1 ps on 2,692 endpoints, all of them clock gate enables
+(the compressor's image, part and stage gates, the fill buffers' halves, the
+array columns), and stood at -194.9 ps after 2,720 iterations. On the tree
+database, before any repair::
+
+    u_comp/pending/QN                                  368.4
+    u_comp/_38254_/Y (NOR2x1, 101 loads, 244.5 fF)    1068.6  (2346 ps slew)
+    u_comp/u_image_gate/u_icg_clone1/ENA              1725.5
+    library setup time                                -453.4
+    slack                                            -1031.5
+
+The gate clones are made before the tree, after the placement's own repair,
+and every clone hangs on its gate's enable net. That net had never been
+buffered. The stage now runs ``repair_design`` after the cloning, which put
+210 buffers in 31 nets, and the setup repair then started from -143.8 ps on
+660 endpoints and reached +1.4 ps. After the scan restitch (1,313 SI
+buffers) and the hold repair (8,226 buffers, +2.3% of area), the stage
+report reads -20.5 ps of setup at SS (TNS -0.240 ns), on the decompressor's
+``wb_data``, ``ret_data`` and ``hold_q`` registers, and +4.9 ps of hold at
+FF. Run 7's stage, without the buffering, ended at -84.4 ps.
+
+Residency trace
+---------------
+
+The bench's line-rate run was traced at ``40cd6d5`` for a code-4 fill and a
+full-mask write hit of bank 1, each alone and in the middle of its burst.
+Cycles count from the edge that accepted the request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fill event
+     - Alone
+     - In the burst
+   * - miss at E2, MSHR and fill slot taken
+     - 2
+     - 63 (parked for a fill slot since 2)
+   * - line read on the write-back port
+     - 6
+     - 67
+   * - first fill beat in the bank
+     - 9
+     - 70
+   * - compressor result
+     - 19
+     - 80
+   * - fill size at the top's E2, three sequencer steps
+     - 25
+     - 86
+   * - store command at the bank
+     - 29
+     - 90
+   * - store done at E2, fill slot and MSHR free
+     - 36
+     - 97
+   * - replayed read's hit at E2
+     - 38
+     - 104
+   * - read response
+     - 46
+     - 112
+
+A write hit merges in cycles 7 to 10, the compressor's result comes at 19,
+the in-place write at 20, write done reaches E2 at 25 and the write slot is
+released at 26 and taken again at 29. Over the fill burst both fill slots
+were busy in 229 of 251 cycles, and ``req_ready`` was low in 145 of them,
+each time because the request table was full of reads waiting for a fill
+slot. Over the write burst ``req_ready`` was low in 125 of 145 cycles, each
+time with at most one write slot free. Credits and the bank's command queue
+never held anything back. The residencies, and what a rate of one line every
+4 cycles would take, are in the specification (*Line buffers in flight*):
+besides about seven more fill buffers, four more write buffers and a larger
+request table, a fill takes seven cycles of the one-per-cycle lookup, so
+fills from all banks together can't come faster than one every 7 cycles
+(28 in the bench's figure) without a new grant path in the top.
 
 Not done
 --------
