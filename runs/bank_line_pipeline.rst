@@ -220,6 +220,11 @@ report reads -20.5 ps of setup at SS (TNS -0.240 ns), on the decompressor's
 ``wb_data``, ``ret_data`` and ``hold_q`` registers, and +4.9 ps of hold at
 FF. Run 7's stage, without the buffering, ended at -84.4 ps.
 
+Its global route, with M6 not derated, had 6,892 congested gcell edges after
+five rounds and 4,900 after ten (run 7's tree: 685 and 162), again almost
+all horizontal over the middle macro pair from the south edge to the north,
+and it was stopped there. The run was not routed in detail.
+
 Residency trace
 ---------------
 
@@ -278,6 +283,10 @@ fills from all banks together can't come faster than one every 7 cycles
 Not done
 --------
 
-The clock tree, routing and sign-off of the new bank have not run, and so
-neither has any slice layout on it. The starting utilization and the size
-are over their limits and stand in signoff/pending.
+No database of the line pipeline has passed global route, so none has been
+routed in detail or signed off, and the slice has had no layout on it
+beyond a trial on run 23's tree views. The starting utilization and the
+size are over their limits and stand in signoff/pending. The crossing over
+the middle macro pair is the plan's own (four columns facing two logic
+strips); the crossing traffic of the line pipeline was not measured net by
+net.

@@ -84,4 +84,4 @@ slice_route_30,4 clock tree (stopped in global route at the end of the session),
 bank_place_6,3_5 detailed placement (trial),-78.4,-10.45,+3.9 ideal clock,not recorded,not run,12439 + 11236 macros,59.13,,"line pipeline before the select copies (branch ctrl at 0204e1a with the compressor of de536f6); 89979 cells at synthesis; store select fanout over the 1,024-bit store read port"
 bank_place_7,3_5 detailed placement (trial; clock tree started),-10.3,-0.021,+7.8 ideal clock,not recorded,not run,12368 + 11236 macros,58.95,,"line pipeline with the select copies (branch ctrl at cbff7d2 merged on main); 87652 cells at synthesis; worst paths in the unchanged decompressor (u_chunk to wb_data and hold_q, 2 endpoints)"
 bank_place_7_grt,5_1 global route (trial on run 7's tree; failed: GRT-0116),,,,244 after 30 rounds with M6 not derated (M6 115; M2 63; M4 43); 827 edges after 15 rounds with M6 at 0.10 (stopped),not run,12368 + 11236 macros,58.95,,global route alone at eight threads on bank_place_7's tree database; overflow horizontal over the middle macro pair
-bank_route_23,4 clock tree (global route running at the record),-20.5 tree stage on placement parasitics; +1.4 after the setup repair,-0.240,+4.9 FF tree stage,,not run,12582 + 11236 macros,59.49,89438,line pipeline at 883c1dd with the flow of 141b5a0 (enable nets of the cloned gates buffered before the tree; M6 not derated); setup repair entered at -143.8 ps on 660 endpoints (-1035.1 ps on 2692 without the enable buffering); worst paths in the decompressor
+bank_route_23,5_1 global route (stopped after ten rounds),-20.5 tree stage on placement parasitics; +1.4 after the setup repair,-0.240,+4.9 FF tree stage,6892 congested edges after five rounds; 4900 after ten (M6 not derated),not run,12582 + 11236 macros,59.49,89438,line pipeline at 883c1dd with the flow of 141b5a0 (enable nets of the cloned gates buffered before the tree; M6 not derated); setup repair entered at -143.8 ps on 660 endpoints (-1035.1 ps on 2692 without the enable buffering); worst paths in the decompressor

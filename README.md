@@ -20,9 +20,9 @@ Status
 ------
 
 The design is **not signed off**. The bank's RTL has changed since its last
-layout, and no layout of the new bank exists yet:
+routed layout, and the new bank does not route in its locked outline:
 
-- The bank now runs fills and write merges as an overlapped line pipeline
+- The bank runs fills and write merges as an overlapped line pipeline
   (doc/spec.rst, *Line pipeline* and *Compressor*; review rows R36 to R48).
   Writes leave the command queue like reads and merge in E6, the
   compressor tests every code on every word in one pass of 16/LANES cycles
@@ -32,14 +32,25 @@ layout, and no layout of the new bank exists yet:
 - The bench's line-rate run (`+test=lines`) gives
   `bench_bank_line_lane_cycles` 68.53 against the specification's 16 (188
   with the single line engine). Within a burst the bank finishes a line
-  every 4 cycles, but its line buffers hold the rate end to end: back-to-back
-  write hits take 6.83 cycles a line with four write slots, and fills 17.13
-  with two fill slots. The buffers and MSHRs the rate needs, and the three
-  changes that shorten their residency, are in *Line buffers in flight*;
-  they are not built.
-- The new bank is larger: 87,652 cells at synthesis (66,705 before), over
-  sign-off's size limit of 78,000, and a placement trial starts at
-  58.95% utilization in the locked outline, against 53%. Both are open.
+  every 4 cycles, but a traced fill holds its fill slot and MSHR for 34
+  cycles and a write hit its write slot for 26, so two fill slots and four
+  write slots set the rate at the ports. A fill also takes seven cycles of
+  the one-per-cycle tag lookup, which alone holds fills to 28 in the
+  bench's figure. Reaching 16 needs a grant path in the top that does not
+  hold the lookup for its steps, about seven more fill buffers, four more
+  write buffers and a larger request table (*Line buffers in flight*).
+- The new bank is larger: 89,438 cells at synthesis (66,705 before), over
+  sign-off's size limit of 78,000, and its placement starts at 59.49% in
+  the locked outline, against 53%. At that size its global route does not
+  converge. On the tree of placement trial `bank_place_7` (58.95%) the
+  router ended with 244 tracks of overflow after 30 rounds, even with M6
+  not derated, all across the middle macro pair where M6 is the only
+  horizontal layer; run `bank_route_23` (59.49%) had 6,892 congested edges
+  after five rounds and 4,900 after ten, and was stopped. Its clock stage, with the cloned
+  gates' enables now buffered before the tree, ended at -20.5 ps of setup
+  and +4.9 ps of hold on placement parasitics (runs/bank_line_pipeline.rst).
+  More area for the rate would widen both misses, so the bank's outline and
+  cell limit, which are locked goals, stand against the rate requirement.
 
 Every layout figure below comes from the bank of the earlier RTL (`fbd01f5`)
 and the slice built on it. Both levels of that RTL ran from a clean checkout
@@ -99,7 +110,9 @@ compressor's fit per lane was taken back in `f0af68a`, so the bank's RTL
 is again that of the freeze (runs/bank_route.rst, run 18). The bank's line
 pipeline followed (merge `2e6fe2b`), because the bank missed the
 requirements' rate of one line every 16/lanes cycles; the bank's outline
-stayed locked (runs/bank_line_pipeline.rst). The slice outline of
+stayed locked (runs/bank_line_pipeline.rst). The line buffers' slot hits
+were then registered (`883c1dd`), after a clock-stage trial missed setup
+at the gates they enable. The slice outline of
 484.176 x 581.04 um (281,326 um2, aspect 1.20) and the bank's of
 203.904 x 205.2 um are locked goals of the limits.
 
@@ -144,11 +157,12 @@ the other checks; the flat, clock-report, IR-sum, cell-mix and scan figures
 from `bank_route_20` with `slice_route_27`. The other figures name their
 runs, and each run record names its commit. The bench figures (line rate
 68.53, hit latency, throughput, run times), coverage and mutants are from a
-local clean-clone run of the test command at `e911fca`, which holds the line
-pipeline; the layout figures above predate it. Every run so far timed the
-macros' setup and hold times without their 10% derate, so each slack at a
-macro input may read up to 5 ps better than it is (runs/bank_route.rst,
-*Setup and hold times of the macros*).
+local clean-clone run of the test command at `141b5a0`, which holds the line
+pipeline; the routed layout figures above predate it. Every routed run so
+far timed the macros' setup and hold times without their 10% derate, so
+each slack at a macro input may read up to 5 ps better than it is
+(runs/bank_route.rst, *Setup and hold times of the macros*); run 23's clock
+stage has the derate.
 
 Targets
 -------
@@ -158,21 +172,21 @@ Targets
 | hit data throughput, reads over four banks | at least 64 bytes per cycle | 64.00 | bench `+test=workload` | met |
 | read hit latency without contention | at most 11 cycles | 10 | bench `+test=workload` | met |
 | bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 68.53 (fills 17.13 and write hits 6.83 cycles a line, `LANES` = 4) | bench `+test=lines` | open |
-| bench runs on RTL | all pass, 40 s together | slice 12 of 12 in 30.7 s, bank 11 of 11 in 34.1 s | `signoff run --only design,bench` (local clean-clone CI run of `e911fca`) | met |
-| line and branch coverage | 90% each | slice 99.6%, 99.4%; bank 100%, 100% | `signoff run --only coverage` (local CI run of `e911fca`) | met |
-| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 27 of 30, 19 of 20; bank 28 of 30, 17 of 20 | `signoff run --only mutants` (local CI run of `e911fca`) | met |
+| bench runs on RTL | all pass, 40 s together | slice 12 of 12 in 33.1 s, bank 11 of 11 in 31.7 s | `signoff run --only design,bench` (local clean-clone CI run of `141b5a0`) | met |
+| line and branch coverage | 90% each | slice 99.6%, 99.4%; bank 100%, 100% | `signoff run --only coverage` (local CI run of `141b5a0`) | met |
+| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 19 of 20; bank 28 of 30, 17 of 20 | `signoff run --only mutants` (local CI run of `141b5a0`) | met |
 | bench on netlists from random starts | all pass | bank 22 of 22, slice 22 of 22, each on its routed netlist | sign-off, `bank_route_17`, `slice_route_19` | met |
 | scan shift through every chain | every chain shifts | bank 8 chains (14,597 flops), slice 40 chains (67,368 flops with the banks') | `make scan-sim-bank scan-sim-slice` on the sign-off netlists of `bank_route_20` and `slice_route_27` | met |
-| bank cells at synthesis | plan 26,000, size limit 78,000 | 87,652 with the line pipeline (66,705 before, 83,069 routed in `bank_route_15`) | `make synth-bank` on the merged line pipeline | over the limit, open |
+| bank cells at synthesis | plan 26,000, size limit 78,000 | 89,438 with the line pipeline (66,705 before, 83,069 routed in `bank_route_15`) | `make synth-bank`, `bank_route_23` | over the limit, open |
 | top cells at synthesis | plan 16,000, size limit 48,000 | 45,733 (66,683 routed) | sign-off, `slice_route_19` | within the limit, over the plan |
-| bank starting utilization | 53% | 58.95% with the line pipeline in the locked core of 199.584 x 200.88 um (52.97% before, `bank_route_15`) | placement trial `bank_place_7` | open |
+| bank starting utilization | 53% | 59.49% with the line pipeline in the locked core of 199.584 x 200.88 um (52.97% before, `bank_route_15`) | `bank_route_23` | open |
 | channels between banks | at most 12 um, repeaters and clock buffers only | 11.952 and 10.8 um | `slice_route_19` | met |
 | slice outline aspect | about 1.2 | 1.20 (484.176 x 581.04 um, 281,326 um2), locked at RTL freeze | `slice_route_19` | met |
 | SLVT share | at most 28% of cells per level | bank 12.9%, top 15.2% | `make cell-mix`, `bank_route_20`, `slice_route_27` | met |
 | hold buffers | under 10% of cell area | bank 4.78%, top 6.67% | `make cell-mix`, `bank_route_20`, `slice_route_27` | met |
 | bank clock insertion and skew | 350 ps, 80 ps | registers 202.4 to 303.4 ps from the bank pin at SS, 101.1 ps over the bank's sinks (89.8 ps at FF) on sign-off extraction; sign-off's own skew figure 81.0 ps | `make clock-report`, `bank_route_20` with `slice_route_27` | insertion met, skew open |
 | slice clock insertion and skew | 595 ps, 80 ps in a level, 100 ps across | top flops 393.9 to 485.8 ps, tag macros 427.8 to 437.7 ps, bank registers up to 524.6 ps from the port at SS; 91.9 ps over the top's flops; cross-boundary pairs -88.7 to +60 ps at SS, -75.1 to +60 ps at FF | `make clock-report`, `slice_route_27` with `bank_route_20` | insertion and cross-boundary met, skew open |
-| bank global route | no overflow | 0 | `bank_route_15`, `bank_route_16` | met |
+| bank global route | no overflow | line pipeline: 244 tracks after 30 rounds on `bank_place_7`'s tree (58.95%); 6,892 and 4,900 congested edges after five and ten rounds in `bank_route_23` (59.49%); frozen RTL: 0 (`bank_route_15`, `bank_route_16`) | global route stage | open |
 | bank electrical | no pin over Liberty's or the SDC's slew, capacitance and fanout limits | 0 at SS, TT and FF (210 slew pins at SS in `bank_route_19`) | sign-off, `bank_route_20`, `bank_route_22` | met |
 | bank detailed route, DRC and LVS | no violation | 0 after eight passes; drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) | sign-off, `bank_route_22` | met |
 | bank routed timing | no negative slack | after the swap ECO with RVT cells: setup +3.8 ps at SS, hold +3.7 ps at FF, both modes (run 20: -2.5 ps and -2.1 ps) | sign-off, `bank_route_22` | met |
@@ -208,19 +222,27 @@ the cross-boundary clock pairs.
 Open, with what limits each:
 
 - Bank line rate. The line pipeline sustains one line every 4 cycles while
-  it has lines, but four write slots and two fill slots, each held 26 to 35
-  cycles, give 6.83 and 17.13 cycles a line at the ports. Reaching 4 needs
-  the merged chunks and fill beats streamed to the compressor, write slots
-  freed at write done, fill slots taken at the first fill beat, and about
-  five fill slots a bank (*Line buffers in flight*). Each line buffer is
-  about 415 um2, and the bank is already over its utilization and size
-  limits in a locked outline.
-- Bank size. The one-pass compressor (capture registers of every code) and
-  the whole-line store read port take the bank from 66,705 to 87,652 cells
-  at synthesis and its starting utilization from 52.97% to 58.95%.
+  it has lines, but at the ports fills take 17.13 and write hits 6.83 cycles
+  a line. A traced fill holds its fill slot and MSHR for 34 cycles and a
+  write hit its write slot for 26, and each fill takes seven cycles of the
+  tag lookup (the miss, the fill size, three sequencer steps that hold E2,
+  store done and the replay). Buffers alone therefore can't reach 4 cycles
+  a line: that needs a grant path in the top that leaves the lookup free,
+  about seven more fill buffers (about 370 um2 each), four more write
+  buffers and a larger request table (*Line buffers in flight*).
+- Bank size and routability. The one-pass compressor (capture registers of
+  every code) and the whole-line store read port take the bank from 66,705
+  to 89,438 cells at synthesis and its starting utilization from 52.97% to
+  59.49% in the locked outline. Global route then fails across the middle
+  macro pair, where the logic's two strips meet over the macros on M6
+  alone (244 tracks after 30 rounds at 58.95%; 4,900 congested edges after
+  ten rounds at 59.49%). The rate would add area on top, so the outline
+  and the cell limit, both locked, need a decision before the bank can be
+  laid out again.
 - Layout of the new bank and of the slice on it, and sign-off at both
-  levels. The flow's port-register and macro-derate corrections (see the
-  run records) also take effect only with that layout.
+  levels. The flow's port-register and macro-derate corrections and the
+  buffering of the cloned gates' enables (see the run records) are in the
+  flow; only run 23's clock stage has used them so far.
 - Bank clock tree. Slack is met, but only with useful skew and hold repair
   around the tree's spread: sign-off's skew figure is 81.0 ps on run 20
   against the specification's 80 ps. The builder's leaf buffers take their input 169.6
@@ -263,7 +285,7 @@ Open, with what limits each:
   hand-off views, a standalone SDC with numeric port delays (the committed
   SDCs compute theirs with the sign-off command's `at_mean_arrival`) and the
   integration notes are not yet delivered.
-- Size. The bank has 2.6 times and the top 2.9 times its planned cells at
+- Size. The bank has 3.4 times and the top 2.9 times its planned cells at
   synthesis. The plan's 26,000 cells per bank cannot hold six flop line
   buffers (6,900 flops).
 
