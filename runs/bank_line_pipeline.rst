@@ -288,5 +288,8 @@ routed in detail or signed off, and the slice has had no layout on it
 beyond a trial on run 23's tree views. The starting utilization and the
 size are over their limits and stand in signoff/pending. The crossing over
 the middle macro pair is the plan's own (four columns facing two logic
-strips); the crossing traffic of the line pipeline was not measured net by
-net.
+strips). ``flow/lib/crossing_report.tcl`` on run 23's placed database, with
+the band from x 85 to 118.5 um, found 2,370 signal nets with cells on both sides of the pair: about 1,030
+of them touch the line buffers, 640 the rotation and 420 the compressor
+(buffers that placement added at the bank's top level counted with them).
+The same count was not made on a database of the frozen RTL.
