@@ -46,9 +46,10 @@ routed layout, and the new bank does not route in its locked outline:
   router ended with 244 tracks of overflow after 30 rounds, even with M6
   not derated, all across the middle macro pair where M6 is the only
   horizontal layer; run `bank_route_23` (59.49%) had 6,892 congested edges
-  after five rounds and 4,900 after ten, and was stopped. Its clock stage, with the cloned
-  gates' enables now buffered before the tree, ended at -20.5 ps of setup
-  and +4.9 ps of hold on placement parasitics (runs/bank_line_pipeline.rst).
+  after five rounds and 4,900 after ten, and was stopped. Its clock stage,
+  with the cloned gates' enables now buffered before the tree, ended at
+  -20.5 ps of setup and +4.9 ps of hold on placement parasitics
+  (runs/bank_line_pipeline.rst).
   More area for the rate would widen both misses, so the bank's outline and
   cell limit, which are locked goals, stand against the rate requirement.
 
