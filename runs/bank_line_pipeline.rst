@@ -196,7 +196,10 @@ Run ``bank_route_23`` took the RTL of ``883c1dd`` from synthesis with the
 flow of ``141b5a0`` at eight threads. Synthesis gave 89,438 cells (the
 registered slot hits changed the merge unit's mapping by 1,614 cells and
 160 um2), and the core starts at 59.49% utilization. Placement leaves
--3.9 ps on the decompressor's ``quarter_delta`` registers.
+-3.9 ps on the decompressor's ``quarter_delta`` registers. Its placement
+density is drawn in ``runs/l2c_bank_place_23.png``: the two logic strips
+and the channel between the macro rows fill evenly, with no empty room
+beside the middle macro pair.
 
 Its first clock stage was stopped during the setup repair. That repair
 started from -1,035.1 ps on 2,692 endpoints, all of them clock gate enables
@@ -285,7 +288,8 @@ Not done
 
 No database of the line pipeline has passed global route, so none has been
 routed in detail or signed off, and the slice has had no layout on it
-beyond a trial on run 23's tree views. The starting utilization and the
+beyond a trial to global route on run 23's tree views (``slice_route_31``
+in runs/slice_route.rst). The starting utilization and the
 size are over their limits and stand in signoff/pending. The crossing over
 the middle macro pair is the plan's own (four columns facing two logic
 strips). ``flow/lib/crossing_report.tcl`` on run 23's placed database, with

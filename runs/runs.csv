@@ -85,3 +85,4 @@ bank_place_6,3_5 detailed placement (trial),-78.4,-10.45,+3.9 ideal clock,not re
 bank_place_7,3_5 detailed placement (trial; clock tree started),-10.3,-0.021,+7.8 ideal clock,not recorded,not run,12368 + 11236 macros,58.95,,"line pipeline with the select copies (branch ctrl at cbff7d2 merged on main); 87652 cells at synthesis; worst paths in the unchanged decompressor (u_chunk to wb_data and hold_q, 2 endpoints)"
 bank_place_7_grt,5_1 global route (trial on run 7's tree; failed: GRT-0116),,,,244 after 30 rounds with M6 not derated (M6 115; M2 63; M4 43); 827 edges after 15 rounds with M6 at 0.10 (stopped),not run,12368 + 11236 macros,58.95,,global route alone at eight threads on bank_place_7's tree database; overflow horizontal over the middle macro pair
 bank_route_23,5_1 global route (stopped after ten rounds),-20.5 tree stage on placement parasitics; +1.4 after the setup repair,-0.240,+4.9 FF tree stage,6892 congested edges after five rounds; 4900 after ten (M6 not derated),not run,12582 + 11236 macros,59.49,89438,line pipeline at 883c1dd with the flow of 141b5a0 (enable nets of the cloned gates buffered before the tree; M6 not derated); setup repair entered at -143.8 ps on 660 endpoints (-1035.1 ps on 2692 without the enable buffering); worst paths in the decompressor
+slice_route_31,5_1 global route,-66.2 global route after repair; -104.0 before; -155.2 tree stage,-11.24 global route after repair (endpoint TNS),+10.3 global route after repair; -65.9 before,0,not run,,,43942 at synthesis,on the tree views of bank_route_23 (line pipeline); tag macro clock pins 344.2 to 583.7 ps at SS; top flops 71.3 ps apart; worst setup in the tag pipeline (rt_woken)

@@ -52,6 +52,10 @@ routed layout, and the new bank does not route in its locked outline:
   (runs/bank_line_pipeline.rst).
   More area for the rate would widen both misses, so the bank's outline and
   cell limit, which are locked goals, stand against the rate requirement.
+- A slice trial on run 23's tree views (`slice_route_31`) reaches global
+  route without overflow at -66.2 ps of setup and +10.3 ps of hold after
+  repair, with the tag macros' clock pins 239.5 ps apart at SS
+  (runs/slice_route.rst).
 
 Every layout figure below comes from the bank of the earlier RTL (`fbd01f5`)
 and the slice built on it. Both levels of that RTL ran from a clean checkout
