@@ -276,6 +276,8 @@ Fills can return in any order relative to the order of the reads. The slice
 never has two reads of one line outstanding.
 
 Memory requests leave in the order in which the tag pipeline issued them.
+Requests can leave in consecutive cycles, but the sector writes of one line
+leave at least two cycles apart.
 Which lines are evicted, and when, is the slice's choice. Each dirty sector
 of an evicted line is written exactly once, with its latest data, before any
 later read of that line. Writes of different lines can come in any order
@@ -313,8 +315,8 @@ Timing
 
 A read hit without contention takes at most 11 cycles from the accepting
 edge to the edge where its response is accepted (9 planned). With reads
-spread over the four banks the slice accepts one request and returns 64
-bytes of hit data per cycle.
+to the four banks in turn the slice accepts one request and returns 64 bytes
+of hit data per cycle.
 
 Scan
 ~~~~

@@ -531,8 +531,9 @@ Three cases follow.
 
 The write marks dirty every sector in which its mask has a bit set. It
 retires when the line is written and the tag shows its new pointer, encoding
-and dirty bits, and only then does the top send the response. A write with an
-empty mask is legal. It is handled the same way and marks nothing dirty.
+and dirty bits, and only then does the top send the response. A growing
+write's response can leave before the write-backs of the lines evicted for its
+run have left the slice. A write with an empty mask is legal. It is handled the same way and marks nothing dirty.
 
 Write miss
 ~~~~~~~~~~
@@ -877,7 +878,7 @@ but that figure is an estimate at SS.
 
 Throughput follows from the same pipeline. The tag pipeline takes one lookup
 per cycle and the response port returns one 64-byte beat per cycle. Reads
-spread over the banks therefore give 64 bytes of hit data per cycle. A bank
+to the four banks in turn therefore give 64 bytes of hit data per cycle. A bank
 with ``LANES`` of 8 can return one beat per cycle, and the four banks together
 can deliver four times what the port needs, and twice with ``LANES`` of 4. The
 spread still matters, because fills, merges and evictions hold a bank for
