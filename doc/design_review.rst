@@ -504,9 +504,9 @@ specification*, and each finding is covered by a testbench run
        16 merges are limited to one every two cycles, and with 8 they take
        every array cycle.
      - minor
-     - The claim is made for ``LANES`` of 8 or less, with the array's
-       occupancy stated.
-     - None needed (``LANES`` is 4)
+     - ``LANES`` must be 4, and the bank stops elaboration with an error
+       for any other value.
+     - ``make lanes-check`` (8 and 16 refused, 4 elaborates)
    * - R47
      - The interface still said that a store encodes the slot's line and
        that a growing write's line stays in its slot.

@@ -265,15 +265,19 @@ Datapath width
 ~~~~~~~~~~~~~~
 
 The compressor and decompressor have ``LANES`` delta lanes of 8 bytes, a
-constant of ``l2c_pkg`` (8 planned, 4 to 16 allowed). A lane handles one
-8-byte word, or its two 4-byte or four 2-byte elements, per cycle, and a
-line is 16/LANES chunks of ``LANES`` words. A read of one beat takes 8/LANES
-cycles of the decompressor (at least one), and a whole-line operation (fill,
-merge, eviction) takes 16/LANES. With ``LANES`` of 8 or less, the bank's
-line pipeline below finishes one fill or one merge every 16/LANES cycles
-while it has lines to work on. A merge needs two array accesses, its read
-and its write, so with ``LANES`` of 16 the array limits merges to one every
-two cycles, and with 8 merges alone take every array cycle.
+constant of ``l2c_pkg``. A lane handles one 8-byte word, or its two 4-byte
+or four 2-byte elements, per cycle, and a line is 16/LANES chunks of
+``LANES`` words. A read of one beat takes 8/LANES cycles of the decompressor
+(at least one), and a whole-line operation (fill, merge, eviction) takes
+16/LANES.
+
+``LANES`` must be 4, and ``l2c_bank`` stops elaboration with an error for any
+other value. The requirements accept 4 to 16, but a merge needs two array
+accesses, its read and its write. With ``LANES`` of 16 the array therefore
+limits merges to one every two cycles, half the rate of 16/LANES, and with 8
+merges alone would take every array cycle and leave none for reads. With
+``LANES`` of 4 the bank's line pipeline below finishes one fill or one merge
+every 4 cycles while it has lines to work on.
 
 Line pipeline
 ~~~~~~~~~~~~~
@@ -975,7 +979,9 @@ Timing is closed at SS (0.63 V, 100 C) for setup and hold and at FF (0.77 V,
 0 C) for hold, with 5% OCV and an uncertainty of 30 ps for setup and 10 ps for
 hold. Hold is closed flat at both corners, and hold buffers stay under 10% of
 the cell area. The macros have only a typical Liberty view, and any figure
-that rests on their timing is an estimate. LVT is the main flavour, and SLVT
+that rests on their timing is an estimate. Their delays and their setup and
+hold checks therefore get a 10% derate at every corner, in both levels'
+constraints, in the bank's timing views and in flat timing. LVT is the main flavour, and SLVT
 is kept to at most 28% of the cells of each level.
 
 Clock gates are ``ICGx*`` cells behind ``l2c_clock_gate``, with ``scan_en`` on

@@ -50,3 +50,29 @@ comp-test:
 	verilator --binary --timing -j $(COMP_THREADS) -Wno-TIMESCALEMOD -Wno-LATCH --top-module l2c_comp_tb \
 	  -Mdir $(COMP_OUT)/obj $(COMP_FILES) > $(COMP_OUT)/build.log 2>&1 || { tail -30 $(COMP_OUT)/build.log; exit 1; }
 	timeout 300 $(COMP_OUT)/obj/Vl2c_comp_tb $(COMP_ARGS)
+
+# The bank refuses every lane count but 4 at elaboration. Each other value must fail with the
+# bank's own message, and 4 must pass.
+LANES_OUT ?= build/lanes_check
+BANK_FILES := $(addprefix rtl/,l2c_clock_gate.sv l2c_data_ram.sv l2c_seg_array.sv l2c_rotate_select.sv \
+	l2c_seg_rotate.sv l2c_select_copy.sv l2c_decomp.sv l2c_comp.sv l2c_merge.sv l2c_bank_ctrl.sv l2c_bank.sv)
+
+.PHONY: lanes-check
+
+lanes-check:
+	rm -rf $(LANES_OUT)
+	mkdir -p $(LANES_OUT)
+	for lanes in 4 8 16; do \
+	  sed -E "s/(localparam int LANES = )[0-9]+;/\1$$lanes;/" rtl/l2c_pkg.sv > $(LANES_OUT)/l2c_pkg_$$lanes.sv; \
+	  grep -q "localparam int LANES = $$lanes;" $(LANES_OUT)/l2c_pkg_$$lanes.sv || exit 1; \
+	  verilator --lint-only -Wno-fatal -Werror-USERERROR -Wno-TIMESCALEMOD --top-module l2c_bank $(LANES_OUT)/l2c_pkg_$$lanes.sv \
+	    tests/l2c_icg_model.v models/fakeram_256x128.v $(BANK_FILES) > $(LANES_OUT)/lanes_$$lanes.log 2>&1; \
+	  status=$$?; \
+	  if [ $$lanes = 4 ]; then \
+	    [ $$status = 0 ] || { echo "LANES 4: elaboration failed"; tail -20 $(LANES_OUT)/lanes_$$lanes.log; exit 1; }; \
+	  else \
+	    [ $$status != 0 ] && grep -q "the bank is built only with 4" $(LANES_OUT)/lanes_$$lanes.log \
+	      || { echo "LANES $$lanes: elaboration did not stop on the lane check"; exit 1; }; \
+	  fi; \
+	  echo "LANES $$lanes: $$( [ $$lanes = 4 ] && echo elaborates || echo refused)"; \
+	done

@@ -60,6 +60,12 @@ module l2c_bank
   output logic [7:0]           scan_out
 );
 
+  // A merge takes two array accesses, so only four lanes leave the array room
+  // for one line every 16/LANES cycles beside the reads.
+  if (LANES != 4) begin : lanes_check
+    $error("l2c_bank: LANES is %0d, and the bank is built only with 4", LANES);
+  end
+
   // reset
   logic rst;
 

@@ -25,9 +25,6 @@ uncertainty_ns = [0.010, 0.030]
 [power]
 macro_mw.fakeram_256x128 = 2.5     # at full access rate, an estimate
 
-# Bank outline, fixed at RTL freeze with the slice's: 203.904 x 205.2 um,
-# 53% starting utilization with the data macros counted
-[[goal]]
-figure = "die_area_um2"
-min = 41841
-max = 41842
+# The bank's outline is no goal of its own: it starts at 53% utilization with the
+# data macros counted, and the four banks, with channels of at most 12 um, and the
+# top fit the slice outline, which is fixed (l2c_slice.limits.toml)

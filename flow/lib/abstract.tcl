@@ -18,7 +18,9 @@ if {[info exists ::env(L2C_RVT_[string toupper $corner]_LIBS)]} {
 }
 read_db $::env(L2C_ABSTRACT_DB)
 
-# No driver on clk in a view, and no derates: the top applies its own to the view's arcs.
+# No driver on clk in a view, and only the macros' derates: the top applies its own 5% to
+# the view's arcs, while a macro with a typical view only needs 10% on its delays and checks
+# (specification, Clocks, modes and corners).
 set ::l2c_timing_view 1
 set routed [expr {$::env(L2C_ABSTRACT_STAGE) eq "routed"}]
 set tree [expr {$::env(L2C_ABSTRACT_STAGE) eq "tree"}]
@@ -27,6 +29,16 @@ if {$routed || $tree} {
 }
 read_sdc $::env(L2C_SDC)
 unset_timing_derate
+foreach macro {fakeram_256x128 fakeregfile_128x64} {
+  set cells [get_lib_cells -quiet */$macro]
+  if {[llength $cells] == 0} {
+    continue
+  }
+  set_timing_derate -early 0.90 -cell_delay $cells
+  set_timing_derate -late 1.10 -cell_delay $cells
+  set_timing_derate -late 1.10 -cell_check $cells
+  set_timing_derate -early 1.10 -cell_check $cells
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
   set_propagated_clock [all_clocks]

@@ -309,8 +309,8 @@ Using it
 --------
 
 The test command is `make test` (`.ci/run` installs what it needs and calls
-it). It runs two lanes side by side: the model's tests, the generated
-cases, the four-state reset check and `signoff run --only
+it). It runs two lanes side by side: the model's tests, the compressor's unit
+bench, the lane-count check, the generated cases, the four-state reset check and `signoff run --only
 lock,design,bench,mutants,coverage` at both levels; and the bank's flow
 through global placement with its floorplan checks, then `signoff run
 --early` at both levels.
@@ -321,6 +321,7 @@ through global placement with its floorplan checks, then `signoff run
 | `make model` | both Murphi models with rumur (outside CI; installs rumur if asked) |
 | `make model-test` | the reference model's tests |
 | `make comp-test` | the compressor's unit bench against the model's cases (`COMP_LANES=8` or `16` for other widths) |
+| `make lanes-check` | elaborates the bank with `LANES` of 4, 8 and 16 and expects only 4 to pass |
 | `make cases` | regenerates tests/cases and fails if they differ |
 | `make xcheck` | four-state reset check of the slice RTL in Icarus |
 | `make scan-sim` | scan shift simulation of a gate netlist against its chain list |
