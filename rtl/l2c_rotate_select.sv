@@ -1,4 +1,5 @@
 // Rotation select. A write takes the rotation in a cycle that no read needs.
+(* keep_hierarchy *)
 module l2c_rotate_select (
   input  logic       write_state,
   input  logic       read_busy,

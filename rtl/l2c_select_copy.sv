@@ -1,5 +1,6 @@
-// Register copy for a wide select. It stays a module of its own because synthesis
-// keeps the hierarchy, so equal copies are not merged back into one flop.
+// Register copy for a wide select. The module keeps its hierarchy through a flat
+// synthesis, so equal copies are not merged back into one flop.
+(* keep_hierarchy *)
 module l2c_select_copy #(
   parameter int WIDTH = 1
 ) (

@@ -12,9 +12,18 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 
-# Hierarchy is kept down to the smallest module, so cells are counted per unit.
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The bank is synthesized flat, so ABC works across the units, and only the select copies and
+# rotation selects keep their modules (keep_hierarchy in the RTL). Kept to the smallest module,
+# the bank had 80,487 cells; flat, 74,008 (same RTL, both with the flop map below).
+export SYNTH_HIERARCHICAL = 0
+
+# No port buffers: every bank port meets one register, and the buffers were removed before
+# placement anyway (REMOVE_ABC_BUFFERS), but counted among the synthesized cells (2,349).
+export SYNTH_INSBUF = 0
+
+# DFFHQN drives the inverse of its state. With the platform's mapping, 10,023 flop outputs of the
+# flat bank went through an inverter of their own; this map puts the inverter in front of D.
+export DFF_MAP_FILE = $(L2C_ROOT)/flow/lib/dff_map.v
 
 # No adder map, so ABC maps adders for delay instead of into FAx1 and HAxp5 chains.
 # LVT comes first, so flops and clock buffers are LVT, and SLVT is left to the critical cells.
