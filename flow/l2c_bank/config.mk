@@ -17,10 +17,6 @@ export CORNER = WC
 # the bank had 80,487 cells; flat, 74,008 (same RTL, both with the flop map below).
 export SYNTH_HIERARCHICAL = 0
 
-# No port buffers: every bank port meets one register, and the buffers were removed before
-# placement anyway (REMOVE_ABC_BUFFERS), but counted among the synthesized cells (2,349).
-export SYNTH_INSBUF = 0
-
 # DFFHQN drives the inverse of its state. With the platform's mapping, 10,023 flop outputs of the
 # flat bank went through an inverter of their own; this map puts the inverter in front of D.
 export DFF_MAP_FILE = $(L2C_ROOT)/flow/lib/dff_map.v
