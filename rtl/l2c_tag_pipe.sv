@@ -257,11 +257,11 @@ module l2c_tag_pipe
   logic [15:0][1:0]                   ws_way;
   logic [15:0][2:0]                   ws_mshr;
 
-  // fill slots 4 and 5, numbered 2 * bank + slot - 4
-  logic [7:0]                         fs_busy;
-  logic [7:0][1:0]                    fs_way;
-  logic [7:0][2:0]                    fs_mshr;
-  logic [7:0][4:0]                    fs_set;
+  // fill slots 4 to 7, numbered 4 * bank + slot - 4
+  logic [15:0]                        fs_busy;
+  logic [15:0][1:0]                   fs_way;
+  logic [15:0][2:0]                   fs_mshr;
+  logic [15:0][4:0]                   fs_set;
 
   // pending bank messages, one per slot at 8 * bank + slot, where a grant
   // without a window also sleeps
@@ -345,7 +345,7 @@ module l2c_tag_pipe
   logic [1:0]        message_bank;
   logic [2:0]        message_slot;
   logic [3:0]        message_write_index;
-  logic [2:0]        message_fill_index;
+  logic [3:0]        message_fill_index;
   logic              pay_valid;
   logic              pay_load;
   logic [39:7]       pay_line;
@@ -389,7 +389,7 @@ module l2c_tag_pipe
     message_bank = message_pick[4:3];
     message_slot = message_pick[2:0];
     message_write_index = {message_bank, message_slot[1:0]};
-    message_fill_index = {message_bank, message_slot[0]};
+    message_fill_index = {message_bank, message_slot[1:0]};
     // The woken pick is one-hot, with the entries after the last pick held
     // in a register, so the table fields are selected by an AND-OR and not
     // behind an encoded index.
@@ -777,7 +777,7 @@ module l2c_tag_pipe
   logic [4:0]   hit_ptr;
   logic         order_wait;
   logic         fill_free;
-  logic         fill_slot_index;
+  logic [1:0]   fill_slot_index;
   logic         victim_found;
   logic         victim_empty;
   logic [1:0]   victim_way;
@@ -817,11 +817,14 @@ module l2c_tag_pipe
 
     order_wait = rt_order[e1_entry] != '0;
     fill_free = 1'b0;
-    fill_slot_index = 1'b0;
+    fill_slot_index = 2'd0;
     for (int b = 0; b < BANKS; b++) begin
       if (e1_bank_hot[b]) begin
-        fill_free = !(fs_busy[2 * b] && fs_busy[2 * b + 1]);
-        fill_slot_index = fs_busy[2 * b];
+        fill_free = fs_busy[4 * b +: 4] != 4'b1111;
+        for (int f = FILL_SLOTS - 1; f >= 0; f--) begin
+          if (!fs_busy[4 * b + f])
+            fill_slot_index = 2'(f);
+        end
       end
     end
 
@@ -874,7 +877,7 @@ module l2c_tag_pipe
   logic         out_store_done;
   logic         write_slot_message;
   logic [3:0]   message_write;
-  logic [2:0]   message_fill;
+  logic [3:0]   message_fill;
   logic [3:0]   message_dirty;
   logic         message_miss;
   logic [2:0]   message_mshr;
@@ -887,7 +890,7 @@ module l2c_tag_pipe
     out_store_done = message_step && e1_kind == MSG_STORE_DONE;
     write_slot_message = !e1_slot[2];
     message_write = {e1_bank, e1_slot[1:0]};
-    message_fill = {e1_bank, e1_slot[0]};
+    message_fill = {e1_bank, e1_slot[1:0]};
     message_dirty = write_slot_message ? ws_dirty[message_write] : 4'd0;
     message_miss = write_slot_message && ws_miss[message_write];
     message_mshr = write_slot_message ? ws_mshr[message_write] : fs_mshr[message_fill];
@@ -1298,7 +1301,7 @@ module l2c_tag_pipe
     mshr_alloc = out_miss;
     mshr_alloc_line = e1_line_copy[COPY_MSHR];
     mshr_alloc_way = miss_way;
-    mshr_alloc_slot = e1_write ? e1_slot : {2'b10, fill_slot_index};
+    mshr_alloc_slot = e1_write ? e1_slot : {1'b1, fill_slot_index};
     mshr_alloc_merge = e1_write;
     mshr_alloc_raw = raw;
     mshr_release = out_store_done && (!write_slot_message || message_miss);
@@ -1594,7 +1597,7 @@ module l2c_tag_pipe
       for (int s = 0; s < WRITE_SLOTS; s++)
         slot_set[8 * b + s] = ws_line[4 * b + s][15:11];
       for (int f = 0; f < FILL_SLOTS; f++)
-        slot_set[8 * b + WRITE_SLOTS + f] = fs_set[2 * b + f];
+        slot_set[8 * b + WRITE_SLOTS + f] = fs_set[4 * b + f];
     end
   end
 
