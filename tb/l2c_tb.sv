@@ -589,6 +589,11 @@ module l2c_tb;
     idle_deadline = 0;
   endtask
 
+  task automatic wait_offered();
+    while (pending.items.size() > 0 || offering)
+      @(negedge clk);
+  endtask
+
   task automatic wait_ready();
     int waited;
     waited = 0;
@@ -1682,10 +1687,11 @@ module l2c_tb;
     end
   endtask
 
-  // A miss that waits for an MSHR or a way must keep its place on its line.
-  // Every MSHR, or every way of the set, is held by misses whose fills are
-  // slow, and then requests to one line X arrive back to back. A later one
-  // that takes the freed MSHR or way ahead of the waiting one breaks the
+  // A miss that waits for an MSHR, a way or a fill slot must keep its place
+  // on its line. Every MSHR, every way of the set, or every fill slot of the
+  // bank is held by misses whose fills are slow, and then requests to one
+  // line X arrive back to back. A later one that takes the freed MSHR or way
+  // ahead of the waiting one, or passes it as a write miss, breaks the
   // acceptance order, and a read then returns X without the write before it,
   // or with the write after it. Each shape runs in every bank.
   task automatic test_waiting_miss();
@@ -1701,7 +1707,7 @@ module l2c_tb;
     end
     wait_idle();
 
-    for (int shape = 0; shape < 3; shape++)
+    for (int shape = 0; shape < 4; shape++)
       for (int bank = 0; bank < 4; bank++) begin
         tag = 24'h78100 + 16 * (4 * shape + bank);
         addr = source.data_addr(tag + 8, (shape == 2 ? 68 : 64) + bank, 1, 0);
@@ -1724,10 +1730,21 @@ module l2c_tb;
           // Read, write, read of X while every way of its set is pinned.
           // The write takes the last write slot of the bank, so the port
           // stops behind it and the second read comes later.
-          default: begin
+          2: begin
             way_holders(tag, 68 + bank);
             pending.read(hit_addr[bank]);
             pending.read(addr);
+            pending.write(addr, '1, source.beat());
+            pending.read(addr);
+          end
+          // Read, write, read of X while every fill slot of the bank is held.
+          // The write is offered only once the read has had time to find no
+          // slot and wait, so it meets the read parked and not in flight.
+          default: begin
+            fill_holders(tag, bank);
+            pending.read(addr);
+            wait_offered();
+            settle(12);
             pending.write(addr, '1, source.beat());
             pending.read(addr);
           end
@@ -1745,7 +1762,7 @@ module l2c_tb;
   endtask
 
   // Four super-blocks of one set, pinned by three write misses and a read
-  // miss. The bank keeps one write slot and one fill slot for the pair.
+  // miss. The bank keeps a write slot and a fill slot free for the pair.
   task automatic way_holders(input int tag, input int set);
     for (int block = 0; block < 4; block++) begin
       if (block < 3)
@@ -1753,6 +1770,12 @@ module l2c_tb;
       else
         pending.read(source.data_addr(tag + block, set, block, 1));
     end
+  endtask
+
+  // read misses in every fill slot of a bank, each in a set of its own
+  task automatic fill_holders(input int tag, input int bank);
+    for (int n = 0; n < FILL_SLOTS; n++)
+      pending.read(source.data_addr(tag + n, 80 + 4 * n + bank, n, 0));
   endtask
 
   // The case is only reached if the line read of X waits for a fill of the
