@@ -10,9 +10,11 @@ rewritten during closure and reviewed in the same way, with cases at SS and
 FF, which added R23 to R33. The sign-off run of the first routed slice added
 R34 and R35. The bank's line pipeline, which lets consecutive fills and
 merges overlap and compresses a line in one pass, was reviewed in the same
-way before its RTL, which added R36 to R48. Every fix below is part of *Mainsheet-L2C
-specification*, and each finding is covered by a testbench run
-(``+test=NAME``), a Murphi model or a layout run.
+way before its RTL, which added R36 to R48. The fill slot change, four fill
+slots a bank, was reviewed in the same way before its RTL, which added R49
+to R52. Every fix below is part of *Mainsheet-L2C specification*, and each
+finding is covered by a testbench run (``+test=NAME``), a Murphi model or a
+layout run.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +420,8 @@ specification*, and each finding is covered by a testbench run
        they need and three changes that shorten them (merged chunks and
        fill beats streamed to the compressor, write slots freed at write
        done, fill slots taken at the first fill beat). Those changes and
-       the added fill buffers are not built: with the compressor they take
+       most of the added fill buffers are not built (two are, R49): with
+       the compressor they take
        the bank to about 59% starting utilization in its fixed outline.
      - ``+test=lines`` (``bench_bank_line_lane_cycles``, open)
    * - R37
@@ -521,6 +524,50 @@ specification*, and each finding is covered by a testbench run
      - None needed: the latency limit holds without contention, and the
        bench measures it on isolated reads (the workload's probes).
      - ``+test=workload`` (``hit_latency_cycles``)
+   * - R49
+     - Read misses that take idle write slots, the first form of the
+       change: back-to-back read misses to one bank hold its write slots,
+       and ``req_ready``, which falls when any bank has fewer free write
+       slots than requests that can still reach the lookup, falls with no
+       write in flight.
+     - serious
+     - Each bank has four fill slots (4 to 7) for read misses, and read
+       misses never take a write slot, so only writes lower the count that
+       ``req_ready`` follows.
+     - ``+test=lines``
+   * - R50
+     - Read R of line X finds every fill slot of its bank busy and waits.
+       Write W of X is accepted next. If R does not hold X, W misses, fills
+       and stores X before R, and R returns X with W's bytes.
+     - serious
+     - A read that waits for a fill slot keeps its place at the head of
+       X's waiters, as way and MSHR waiters do. This needs no logic of its
+       own: a request's order is taken at acceptance against every table
+       entry of its line, and an entry leaves the table only after its
+       lookup has passed for good.
+     - ``+test=waiting_miss`` (every fill slot of a bank held, in each
+       bank)
+   * - R51
+     - The gain was overstated. With four fill slots held about 36 cycles
+       each, a fill takes about 9 cycles a line, and the seven lookups of
+       a fill bound fills to one every 7 cycles, both well above 4.
+     - moderate
+     - *Line buffers in flight* gives the bounds and the measured rate,
+       10.20 cycles a line for fills and 6.83 for write hits (40.80 in the
+       bench's figure against 16), and the goal stays open.
+     - ``+test=lines``
+   * - R52
+     - A fill slot release wakes every slot waiter of its bank. With four
+       waiters and one free slot, three of them take a lookup for nothing
+       and wait again.
+     - minor
+     - None. Woken requests come after bank messages at the lookup, so the
+       extra lookups delay only new requests, at most one for each slot
+       waiter. Because every waiter checks again, a woken waiter that then
+       waits for an MSHR or a way cannot leave a free slot with other
+       waiters asleep. Waking one waiter per release was simulated and left
+       the fill rate of ``+test=lines`` at 10.20 cycles a line.
+     - ``+test=lines``, ``+test=waiting_miss``
 
 R19 to R22 are the counterexamples that the Murphi models found in the plan
 as first written. Their sizes, what they leave out and their runs are in

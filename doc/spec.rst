@@ -368,9 +368,10 @@ A sustained rate of one line every 16/LANES cycles also needs as many line
 buffers, and for fills as many MSHRs and request table entries, as there are
 lines in flight: the residency of each, from the cycle it is taken to the
 cycle it is free again, divided by 16/LANES. The residencies below were
-traced in the bench's line-rate run (``+test=lines``) with ``LANES`` = 4 and
-a fabric that answers in the cycle after it samples a line read, for a line
-alone and for one in the middle of a burst. They were the same in both.
+traced in the bench's line-rate run (``+test=lines``) with ``LANES`` = 4, two
+fill slots a bank and a fabric that answers in the cycle after it samples a
+line read, for a line alone and for one in the middle of a burst. They were
+the same in both.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +393,7 @@ alone and for one in the middle of a burst. They were the same in both.
      - store done at E2, reused 2 cycles later
      - 34 cycles, 36 to reuse
      - 9 a bank
-     - 2 a bank
+     - 4 a bank
    * - MSHR
      - miss lookup (E2)
      - store done at E2
@@ -413,7 +414,13 @@ register, the top's message queue, E1, E2 and three sequencer steps), 4 to
 store done at the top and 4 more to its E2. A write hit's 26 cycles are 7
 to its merge, 4 of merge, 8 to the compressor's result, 1 to the in-place
 write and 6 to its response. So four write slots allow one write hit every
-7.25 cycles, and two fill slots one fill every 18.
+7.25 cycles, and four fill slots one fill every 9.
+
+The line-rate run measures 10.20 cycles a line for back-to-back fills (10.00
+for code 0) and 6.83 for back-to-back write hits, so
+``bench_bank_line_lane_cycles`` is 40.80 at ``LANES`` = 4. The fill
+residency has not been traced again with four slots, so the 1.2 cycles
+between the measured fill rate and the 9 above are not broken down.
 
 The lookup bounds fills as well. A fill takes seven cycles of the tag
 pipeline: the miss, the fill-size message, three sequencer steps that hold
@@ -423,7 +430,7 @@ most once in seven cycles (28 at ``LANES`` = 4 in the units of the bench's
 figure), whatever the number of buffers. A write hit takes two lookups, its
 request and write done. One fill every 4 cycles therefore needs a grant
 that does not hold E2 for its steps and a replay folded into store done, as
-well as about seven more fill buffers (each 1,024 flops, about 370 um2),
+well as about five more fill buffers (each 1,024 flops, about 370 um2),
 four more write buffers and a larger request table. Nine fill slots also
 need ``SLOT_W`` = 4 on every bank port. None of this is built.
 
@@ -486,14 +493,14 @@ the new tag. The line read leaves the slice after those writebacks, because the
 memory queue keeps the order of the tag pipeline.
 
 The two fill beats come back to back, half 0 first. ``l2c_fill_in`` matches
-them to the MSHR by line address and passes them to a fill slot (4 or 5) of
-the line's bank, with the raw bit that the miss got from the window check at
-its lookup. The fill unit sits at the south edge, far from the MSHRs, so it
-matches against a table of its own with one entry per MSHR. The tag
-pipeline passes the MSHR index, fill slot and flags along with the line read
-into the memory queue, and ``l2c_wb_out`` writes the entry as the read
-leaves the slice. The second beat of the line frees the entry, and the MSHR
-itself is released later by the store of the line. The slice pulses
+them to the MSHR by line address and passes them to the fill slot (4 to 7)
+that the miss took in the line's bank, with the raw bit that the miss got
+from the window check at its lookup. The fill unit sits at the south edge,
+far from the MSHRs, so it matches against a table of its own with one entry
+per MSHR. The tag pipeline passes the MSHR index, fill slot and flags along
+with the line read into the memory queue, and ``l2c_wb_out`` writes the
+entry as the read leaves the slice. The second beat of the line frees the
+entry, and the MSHR itself is released later by the store of the line. The slice pulses
 ``fill_credit`` for each beat passed on. When half 1 has arrived, the bank
 compresses the line, keeps it in the slot and sends a fill size message with
 the slot, encoding and size. This work does not pass through the command
@@ -638,9 +645,10 @@ costs no lookup slot while it waits. Waiters are woken by events, not by
 polling. Requests to one line take effect in the order accepted. A locked
 line keeps its waiters in that order, a new request to a line with waiters
 joins behind them, and the line is held until its last waiter has passed the
-lookup. A miss that waits for a way or an MSHR is placed at the head of the
-waiter list of its own line, so that a later request to that line can't take
-the way or MSHR ahead of it.
+lookup. A miss that waits for a way, an MSHR or a fill slot is placed at the
+head of the waiter list of its own line, so that a later request to that line
+can't take the way, MSHR or slot ahead of it, and a later write to the line
+can't pass the read.
 
 Waiters of a line are woken one at a time. The next one is woken when the
 previous one has passed the lookup without locking the line again, and
@@ -666,14 +674,17 @@ is replayed as the head waiter of its line.
      - a miss with no free MSHR
      - any MSHR release
    * - slot waiter
-     - a free write or fill slot in a bank
-     - a slot release in that bank
+     - a read miss with every fill slot of its bank busy
+     - any fill slot release in that bank, which wakes every slot waiter of
+       the bank
 
 The condition is checked again when the request enters the replay queue. An
 event that happens between the lookup and the entry would otherwise be lost,
 and the request would not wake. This is done by reading the line locks,
-waiter lists and MSHR count at E2 as they stand, after every earlier event,
-rather than at E1.
+waiter lists, MSHR count and busy fill slots at E2 as they stand, after every
+earlier event, rather than at E1. A release is itself a step at E2, so it
+comes either before the decision, which then sees the slot free, or after
+the request is already waiting.
 
 Request flow control
 ~~~~~~~~~~~~~~~~~~~~
@@ -1461,8 +1472,9 @@ Measured sizes
 
 The first synthesis gave far more cells than planned. Mapped for area, a
 bank had 52,500 cells with ``LANES`` = 8 and 45,300 with ``LANES`` = 4, so
-``LANES`` is 4, the value nearest 26,000. The six line buffers alone are
-about 6,900 flops with their enables, so 26,000 cells cannot be reached with
+``LANES`` is 4, the value nearest 26,000. The six line buffers of that
+synthesis alone were about 6,900 flops with their enables, and the two fill
+slots added since hold 2,048 more, so 26,000 cells cannot be reached with
 this buffering. After the timing passes the bank has 66,713 cells at
 synthesis and 72,438 placed (run ``bank_route_0``), and the top has 44,270
 at synthesis (run ``slice_place_13``). The floorplans follow the measured

@@ -30,15 +30,16 @@ routed layout, and the new bank does not route in its locked outline:
   the array between reads, and messages wait in a queue of their own. The
   message model checks the new order of in-place writes.
 - The bench's line-rate run (`+test=lines`) gives
-  `bench_bank_line_lane_cycles` 68.53 against the specification's 16 (188
-  with the single line engine). Within a burst the bank finishes a line
-  every 4 cycles, but a traced fill holds its fill slot and MSHR for 34
-  cycles and a write hit its write slot for 26, so two fill slots and four
-  write slots set the rate at the ports. A fill also takes seven cycles of
-  the one-per-cycle tag lookup, which alone holds fills to 28 in the
-  bench's figure. Reaching 16 needs a grant path in the top that does not
-  hold the lookup for its steps, about seven more fill buffers, four more
-  write buffers and a larger request table (*Line buffers in flight*).
+  `bench_bank_line_lane_cycles` 40.80 against the specification's 16 (68.53
+  with two fill slots a bank, 188 with the single line engine). Within a
+  burst the bank finishes a line every 4 cycles, but a traced fill holds
+  its fill slot and MSHR for 34 cycles and a write hit its write slot for
+  26, so four fill slots and four write slots set the rate at the ports. A
+  fill also takes seven cycles of the one-per-cycle tag lookup, which alone
+  holds fills to 28 in the bench's figure. Reaching 16 needs a grant path
+  in the top that does not hold the lookup for its steps, about five more
+  fill buffers, four more write buffers and a larger request table (*Line
+  buffers in flight*).
 - The new bank is larger: 89,438 cells at synthesis (66,705 before), over
   sign-off's size limit of 78,000, and its placement starts at 59.49% in
   the locked outline, against 53%. At that size its global route does not
@@ -160,10 +161,12 @@ the slice's from
 clocks and ir checks from the same checkout, and from `slice_route_19` for
 the other checks; the flat, clock-report, IR-sum, cell-mix and scan figures
 from `bank_route_20` with `slice_route_27`. The other figures name their
-runs, and each run record names its commit. The bench figures (line rate
-68.53, hit latency, throughput, run times), coverage and mutants are from a
-local clean-clone run of the test command at `141b5a0`, which holds the line
-pipeline; the routed layout figures above predate it. Every routed run so
+runs, and each run record names its commit. The bench figures (hit
+latency, throughput, run times), coverage and mutants are from a local
+clean-clone run of the test command at `141b5a0`, which holds the line
+pipeline; the routed layout figures above predate it. The line rate with
+four fill slots a bank comes from a run of the sign-off's design and bench
+checks at `3cb0b05`, which added them. Every routed run so
 far timed the macros' setup and hold times without their 10% derate, so
 each slack at a macro input may read up to 5 ps better than it is
 (runs/bank_route.rst, *Setup and hold times of the macros*); run 23's clock
@@ -176,7 +179,7 @@ Targets
 | --- | --- | --- | --- | --- |
 | hit data throughput, reads over four banks | at least 64 bytes per cycle | 64.00 | bench `+test=workload` | met |
 | read hit latency without contention | at most 11 cycles | 10 | bench `+test=workload` | met |
-| bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 68.53 (fills 17.13 and write hits 6.83 cycles a line, `LANES` = 4) | bench `+test=lines` | open |
+| bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 40.80 (fills 10.20 and write hits 6.83 cycles a line, `LANES` = 4, four fill slots a bank) | bench `+test=lines` | open |
 | bench runs on RTL | all pass, 40 s together | slice 12 of 12 in 33.1 s, bank 11 of 11 in 31.7 s | `signoff run --only design,bench` (local clean-clone CI run of `141b5a0`) | met |
 | line and branch coverage | 90% each | slice 99.6%, 99.4%; bank 100%, 100% | `signoff run --only coverage` (local CI run of `141b5a0`) | met |
 | mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 19 of 20; bank 28 of 30, 17 of 20 | `signoff run --only mutants` (local CI run of `141b5a0`) | met |
@@ -227,14 +230,16 @@ the cross-boundary clock pairs.
 Open, with what limits each:
 
 - Bank line rate. The line pipeline sustains one line every 4 cycles while
-  it has lines, but at the ports fills take 17.13 and write hits 6.83 cycles
-  a line. A traced fill holds its fill slot and MSHR for 34 cycles and a
-  write hit its write slot for 26, and each fill takes seven cycles of the
-  tag lookup (the miss, the fill size, three sequencer steps that hold E2,
-  store done and the replay). Buffers alone therefore can't reach 4 cycles
-  a line: that needs a grant path in the top that leaves the lookup free,
-  about seven more fill buffers (about 370 um2 each), four more write
-  buffers and a larger request table (*Line buffers in flight*).
+  it has lines, but at the ports fills take 10.20 and write hits 6.83 cycles
+  a line with four fill slots a bank. A traced fill holds its fill slot and
+  MSHR for 34 cycles and a write hit its write slot for 26, and each fill
+  takes seven cycles of the tag lookup (the miss, the fill size, three
+  sequencer steps that hold E2, store done and the replay). Buffers alone
+  therefore can't reach 4 cycles a line: that needs a grant path in the top
+  that leaves the lookup free, about five more fill buffers (about 370 um2
+  each), four more write buffers and a larger request table (*Line buffers
+  in flight*). The two fill slots added for this rate are not yet in any
+  synthesis or layout run.
 - Bank size and routability. The one-pass compressor (capture registers of
   every code) and the whole-line store read port take the bank from 66,705
   to 89,438 cells at synthesis and its starting utilization from 52.97% to
@@ -291,8 +296,9 @@ Open, with what limits each:
   SDCs compute theirs with the sign-off command's `at_mean_arrival`) and the
   integration notes are not yet delivered.
 - Size. The bank has 3.4 times and the top 2.9 times its planned cells at
-  synthesis. The plan's 26,000 cells per bank cannot hold six flop line
-  buffers (6,900 flops).
+  synthesis. The plan's 26,000 cells per bank cannot hold its flop line
+  buffers (6,900 flops for the first six, 2,048 more for the two fill
+  slots added since).
 
 Earlier flows timed the routed bank's views and the extracted stage report
 without wire parasitics, since `extract_parasitics` alone leaves the timer
