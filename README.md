@@ -161,12 +161,11 @@ the slice's from
 clocks and ir checks from the same checkout, and from `slice_route_19` for
 the other checks; the flat, clock-report, IR-sum, cell-mix and scan figures
 from `bank_route_20` with `slice_route_27`. The other figures name their
-runs, and each run record names its commit. The bench figures (hit
-latency, throughput, run times), coverage and mutants are from a local
-clean-clone run of the test command at `141b5a0`, which holds the line
-pipeline; the routed layout figures above predate it. The line rate with
-four fill slots a bank comes from a run of the sign-off's design and bench
-checks at `3cb0b05`, which added them. Every routed run so
+runs, and each run record names its commit. The bench figures (line rate,
+hit latency, throughput, run times), coverage and mutants are from
+sign-off runs of the design, bench, coverage and mutants checks at
+`e1197bc`, which holds the line pipeline with four fill slots a bank; the
+routed layout figures above predate both. Every routed run so
 far timed the macros' setup and hold times without their 10% derate, so
 each slack at a macro input may read up to 5 ps better than it is
 (runs/bank_route.rst, *Setup and hold times of the macros*); run 23's clock
@@ -180,9 +179,9 @@ Targets
 | hit data throughput, reads over four banks | at least 64 bytes per cycle | 64.00 | bench `+test=workload` | met |
 | read hit latency without contention | at most 11 cycles | 10 | bench `+test=workload` | met |
 | bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 40.80 (fills 10.20 and write hits 6.83 cycles a line, `LANES` = 4, four fill slots a bank) | bench `+test=lines` | open |
-| bench runs on RTL | all pass, 40 s together | slice 12 of 12 in 33.1 s, bank 11 of 11 in 31.7 s | `signoff run --only design,bench` (local clean-clone CI run of `141b5a0`) | met |
-| line and branch coverage | 90% each | slice 99.6%, 99.4%; bank 100%, 100% | `signoff run --only coverage` (local CI run of `141b5a0`) | met |
-| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 19 of 20; bank 28 of 30, 17 of 20 | `signoff run --only mutants` (local CI run of `141b5a0`) | met |
+| bench runs on RTL | all pass, 40 s together | slice 12 of 12 in 29.4 s, bank 11 of 11 in 31.4 s | `signoff run --only design,bench` at `e1197bc` | met |
+| line and branch coverage | 90% each | slice 99.6%, 99.4%; bank 100%, 100% | `signoff run --only coverage` at `e1197bc` | met |
+| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 19 of 20; bank 28 of 30, 16 of 20 | `signoff run --only mutants` at `e1197bc` | met |
 | bench on netlists from random starts | all pass | bank 22 of 22, slice 22 of 22, each on its routed netlist | sign-off, `bank_route_17`, `slice_route_19` | met |
 | scan shift through every chain | every chain shifts | bank 8 chains (14,597 flops), slice 40 chains (67,368 flops with the banks') | `make scan-sim-bank scan-sim-slice` on the sign-off netlists of `bank_route_20` and `slice_route_27` | met |
 | bank cells at synthesis | plan 26,000, size limit 78,000 | 89,438 with the line pipeline (66,705 before, 83,069 routed in `bank_route_15`) | `make synth-bank`, `bank_route_23` | over the limit, open |
