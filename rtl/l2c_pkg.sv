@@ -22,9 +22,9 @@ package l2c_pkg;
   localparam int SEGS = 32;
   localparam int MSHRS = 8;
 
-  // line buffers of a bank: slots 0 to 3 take writes, 4 to 7 take fills of read misses
+  // line buffers of a bank: slots 0 to 3 take writes, 4 to 6 take fills of read misses
   localparam int WRITE_SLOTS = 4;
-  localparam int FILL_SLOTS = 4;
+  localparam int FILL_SLOTS = 3;
   localparam int SLOTS = WRITE_SLOTS + FILL_SLOTS;
   localparam int SLOT_W = 3;
 

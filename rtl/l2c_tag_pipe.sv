@@ -257,7 +257,7 @@ module l2c_tag_pipe
   logic [15:0][1:0]                   ws_way;
   logic [15:0][2:0]                   ws_mshr;
 
-  // fill slots 4 to 7, numbered 4 * bank + slot - 4
+  // fill slots from 4, numbered 4 * bank + slot - 4
   logic [15:0]                        fs_busy;
   logic [15:0][1:0]                   fs_way;
   logic [15:0][2:0]                   fs_mshr;
@@ -820,10 +820,11 @@ module l2c_tag_pipe
     fill_slot_index = 2'd0;
     for (int b = 0; b < BANKS; b++) begin
       if (e1_bank_hot[b]) begin
-        fill_free = fs_busy[4 * b +: 4] != 4'b1111;
         for (int f = FILL_SLOTS - 1; f >= 0; f--) begin
-          if (!fs_busy[4 * b + f])
+          if (!fs_busy[4 * b + f]) begin
+            fill_free = 1'b1;
             fill_slot_index = 2'(f);
+          end
         end
       end
     end
