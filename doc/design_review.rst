@@ -531,7 +531,7 @@ layout run.
        slots than requests that can still reach the lookup, falls with no
        write in flight.
      - serious
-     - Each bank has four fill slots (4 to 7) for read misses, and read
+     - Each bank has three fill slots (4 to 6) for read misses, and read
        misses never take a write slot, so only writes lower the count that
        ``req_ready`` follows.
      - ``+test=lines``
@@ -552,9 +552,11 @@ layout run.
        each, a fill takes about 9 cycles a line, and the seven lookups of
        a fill bound fills to one every 7 cycles, both well above 4.
      - moderate
-     - *Line buffers in flight* gives the bounds and the measured rate,
-       10.20 cycles a line for fills and 6.83 for write hits (40.80 in the
-       bench's figure against 16), and the goal stays open.
+     - *Line buffers in flight* gives the bounds and the measured rate, and
+       the goal stays open. Four fill slots gave 10.20 cycles a line for
+       fills (40.80 in the bench's figure against 16) but 78,961 cells at
+       synthesis against the limit of 78,000, so the bank has three, with
+       13.73 cycles a line for fills and 6.83 for write hits (54.93).
      - ``+test=lines``
    * - R52
      - A fill slot release wakes every slot waiter of its bank. With four
@@ -565,8 +567,9 @@ layout run.
        extra lookups delay only new requests, at most one for each slot
        waiter. Because every waiter checks again, a woken waiter that then
        waits for an MSHR or a way cannot leave a free slot with other
-       waiters asleep. Waking one waiter per release was simulated and left
-       the fill rate of ``+test=lines`` at 10.20 cycles a line.
+       waiters asleep. Waking one waiter per release was simulated with four
+       fill slots and left the fill rate of ``+test=lines`` at 10.20 cycles
+       a line.
      - ``+test=lines``, ``+test=waiting_miss``
 
 R19 to R22 are the counterexamples that the Murphi models found in the plan

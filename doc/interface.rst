@@ -461,7 +461,7 @@ stitched.
    * - ``fill_slot``
      - in
      - 3
-     - line buffer: the write's own slot for a write miss, else a fill slot, 4 to 7
+     - line buffer: the write's own slot for a write miss, else a fill slot, 4 to 6
    * - ``fill_half``
      - in
      - 1
@@ -506,8 +506,8 @@ stitched.
 Line buffers
 ~~~~~~~~~~~~
 
-Each bank has eight line buffers (slots) of 128 bytes. Slots 0 to 3 take
-writes and have a 128-bit byte mask, and slots 4 to 7 take fills of read
+Each bank has seven line buffers (slots) of 128 bytes. Slots 0 to 3 take
+writes and have a 128-bit byte mask, and slots 4 to 6 take fills of read
 misses. The top hands them out and takes them back. A write beat on ``wdata_*``
 fills one half of its slot and its mask and clears the mask of the other
 half. A fill beat writes its half of the slot; with ``fill_merge`` it keeps

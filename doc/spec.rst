@@ -393,7 +393,7 @@ the same in both.
      - store done at E2, reused 2 cycles later
      - 34 cycles, 36 to reuse
      - 9 a bank
-     - 4 a bank
+     - 3 a bank
    * - MSHR
      - miss lookup (E2)
      - store done at E2
@@ -414,13 +414,15 @@ register, the top's message queue, E1, E2 and three sequencer steps), 4 to
 store done at the top and 4 more to its E2. A write hit's 26 cycles are 7
 to its merge, 4 of merge, 8 to the compressor's result, 1 to the in-place
 write and 6 to its response. So four write slots allow one write hit every
-7.25 cycles, and four fill slots one fill every 9.
+7.25 cycles, and three fill slots one fill every 12.
 
-The line-rate run measures 10.20 cycles a line for back-to-back fills (10.00
+The line-rate run measures 13.73 cycles a line for back-to-back fills (13.40
 for code 0) and 6.83 for back-to-back write hits, so
-``bench_bank_line_lane_cycles`` is 40.80 at ``LANES`` = 4. The fill
-residency has not been traced again with four slots, so the 1.2 cycles
-between the measured fill rate and the 9 above are not broken down.
+``bench_bank_line_lane_cycles`` is 54.93 at ``LANES`` = 4. The fill
+residency has not been traced again with three slots, so the 1.7 cycles
+between the measured fill rate and the 12 above are not broken down. A
+fourth fill slot gave 10.20 cycles a line (40.80) but took the bank to 78,961
+cells at synthesis, over the size limit of 78,000, and three give 76,814.
 
 The lookup bounds fills as well. A fill takes seven cycles of the tag
 pipeline: the miss, the fill-size message, three sequencer steps that hold
@@ -430,7 +432,7 @@ most once in seven cycles (28 at ``LANES`` = 4 in the units of the bench's
 figure), whatever the number of buffers. A write hit takes two lookups, its
 request and write done. One fill every 4 cycles therefore needs a grant
 that does not hold E2 for its steps and a replay folded into store done, as
-well as about five more fill buffers (each 1,024 flops, about 370 um2),
+well as about six more fill buffers (each 1,024 flops, about 370 um2),
 four more write buffers and a larger request table. Nine fill slots also
 need ``SLOT_W`` = 4 on every bank port. None of this is built.
 
@@ -493,7 +495,7 @@ the new tag. The line read leaves the slice after those writebacks, because the
 memory queue keeps the order of the tag pipeline.
 
 The two fill beats come back to back, half 0 first. ``l2c_fill_in`` matches
-them to the MSHR by line address and passes them to the fill slot (4 to 7)
+them to the MSHR by line address and passes them to the fill slot (4 to 6)
 that the miss took in the line's bank, with the raw bit that the miss got
 from the window check at its lookup. The fill unit sits at the south edge,
 far from the MSHRs, so it matches against a table of its own with one entry
@@ -1474,7 +1476,7 @@ The first synthesis gave far more cells than planned. Mapped for area, a
 bank had 52,500 cells with ``LANES`` = 8 and 45,300 with ``LANES`` = 4, so
 ``LANES`` is 4, the value nearest 26,000. The six line buffers of that
 synthesis alone were about 6,900 flops with their enables, and the two fill
-slots added since hold 2,048 more, so 26,000 cells cannot be reached with
+slot added since holds 1,024 more, so 26,000 cells cannot be reached with
 this buffering. After the timing passes the bank has 66,713 cells at
 synthesis and 72,438 placed (run ``bank_route_0``), and the top has 44,270
 at synthesis (run ``slice_place_13``). The floorplans follow the measured

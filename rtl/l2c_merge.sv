@@ -1,4 +1,4 @@
-// Eight line buffers of a bank and the byte masks of the four write slots.
+// Seven line buffers of a bank and the byte masks of the four write slots.
 // Write beats land in the low half of their slot. Fill beats, compressed
 // images coming back and the old line under a write share a second path into
 // every slot, on which a fill beat goes first, then an image, and the merge
