@@ -176,6 +176,11 @@ proc balance_port_registers {clock_port skipped_ports window_ps cell {reach_um 6
       if {$net eq $parent || $distance > $reach_um || $arrival >= $parent_arrival} {
         continue
       }
+      # A leaf's own net is no tap. In bank_route_24, 21 late leaves went onto the net of one
+      # BUFx2 leaf among its flops, which then drove them at 301 ps of slew.
+      if {[string match clkleaf_* [$net getName]]} {
+        continue
+      }
       set error [expr {abs($arrival + 0.2 * $distance - ($parent_arrival - $late))}]
       if {$error < $best_error} {
         set best $net
