@@ -1062,7 +1062,7 @@ between the rows. That puts about 1,200 wires over each bank.
 Bank
 ~~~~
 
-A bank is about 166 um wide and 172 um tall. Its eight data macros stand in
+A bank is 216.0 um wide and 213.84 um tall (*Measured sizes*). Its eight data macros stand in
 four columns of two, and each column is a segment column. From west to east
 the bank holds a macro column, a logic strip of about 50 um, two macro
 columns back to back, a second strip and the last column. Each macro has
@@ -1073,11 +1073,10 @@ the north edge, and the compressor and the fill slots near the south edge.
 
 The pins of the bank are planned on M5, on the north edge for the command,
 write data, return and message ports (1,212 pins with clock, reset and scan)
-and on the south edge for fill and writeback (1,069 pins). The 166 um edge has
-about 3,450 M5 tracks, of which the north pins use about a third. On the
-south edge the fill pins stand over the west strip (19.38 to 84.73 um from
-the bank's west edge) and the writeback pins over the east strip (119.17 to
-184.52 um). A pin under a macro column would reach the logic only over the
+and on the south edge for fill and writeback (1,069 pins). The 216 um edge has
+4,500 M5 tracks, of which the north pins use about a quarter. On the
+south edge the fill pins stand over the west strip and the writeback pins
+over the east strip. A pin under a macro column would reach the logic only over the
 macro on M5 and M6, and 163 such pins overflowed M6 over the middle columns
 (``bank_route_9``).
 
@@ -1474,13 +1473,13 @@ Measured sizes
 
 The first synthesis gave far more cells than planned. Mapped for area, a
 bank had 52,500 cells with ``LANES`` = 8 and 45,300 with ``LANES`` = 4, so
-``LANES`` is 4, the value nearest 26,000. The six line buffers of that
-synthesis alone were about 6,900 flops with their enables, and the two fill
-slot added since holds 1,024 more, so 26,000 cells cannot be reached with
-this buffering. After the timing passes the bank has 66,713 cells at
-synthesis and 72,438 placed (run ``bank_route_0``), and the top has 44,270
-at synthesis (run ``slice_place_13``). The floorplans follow the measured
-areas:
+``LANES`` is 4. Seven line buffers of 1,024 flops each and the one-pass
+compressor's capture registers hold 26,000 cells out of reach. The bank is
+synthesized flat, with its select copies kept as modules and the flops'
+inverters in front of D (runs/bank_size.rst), and has 76,814 cells at
+synthesis against the size limit of 78,000 (run ``bank_route_25``). The top
+had 44,270 at synthesis in run ``slice_place_13``. The floorplans follow the
+measured areas:
 
 .. list-table::
    :header-rows: 1
@@ -1490,33 +1489,30 @@ areas:
      - Now
    * - bank core
      - 166 x 172 um
-     - 199.6 x 200.9 um (die 203.9 x 205.2 um)
+     - 211.68 x 209.52 um (die 216.0 x 213.84 um)
    * - north band
      - 45 um
-     - 56.16 um in the placed trial, 95.04 um in the outline
+     - 77.76 um
    * - south band
      - 35 um
-     - 34.56 um in the placed trial, 60.48 um in the outline
+     - 60.48 um
+   * - west and east bands
+     -
+     - 17.95 um
    * - channels
      - at most 12 um
-     - 11.95 um between the columns, 10.8 um between the rows
+     - 11.952 um between the columns, 10.8 um between the rows
    * - slice die
      - 350 x 436 um, aspect 1.25
-     - 484.2 x 581.0 um, aspect 1.20, locked at RTL freeze (below)
+     - 484.176 x 581.04 um, aspect 1.20, fixed at RTL freeze (below)
 
-The bank's core is sized so that the netlist as it enters placement (9,973
+The bank's core is sized so that the netlist as it enters placement (12,159
 um2 of cells after the scan swap) and the eight data macros (11,236 um2)
-fill 53% of it, which is how OpenROAD's floorplan counts utilization. The
-line pipeline has since taken the bank to 89,438 cells at synthesis and
-12,582 um2 entering placement, which starts at 59.49% in the same core
-(``bank_route_23``), and at 58.95% (``bank_place_7``) its global route ended
-with 244 tracks of overflow over the middle macro pair. The
-plan above counted the cells alone against the area outside the macros. By
-that measure the same core starts at 35%, and a bank at 53% would be about
-31,000 um2. The bank did not route at the larger core (``bank_route_6``), so
-the smaller one has not been tried. The bank's global route converges at
-this core only barely (``bank_route_10``), so the measure stays the one that
-OpenROAD's floorplan uses, and the bank is 203.904 x 205.2 um.
+fill 53% of it, which is how OpenROAD's floorplan counts utilization, and
+``bank_route_25`` starts at 52.82%. The plan above counted the cells
+alone against the area outside the macros. By that measure a bank at 53%
+would be about 34,000 um2, and the bank did not route at such a core in
+``bank_route_6``, so the measure stays the one that OpenROAD uses.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -1553,8 +1549,9 @@ The top routes on this outline: globally without overflow and in detail
 without violations (``slice_route_19``), and its sign-off run passes the
 routing and drc checks. With the RTL frozen at commit ``fbd01f5`` this
 outline is the slice's locked goal: 484.176 x 581.04 um, 281,326 um2, an
-aspect of 1.20, from banks of 203.904 x 205.2 um at 52.97% starting
-utilization.
+aspect of 1.20. The banks have since grown to 216.0 x 213.84 um, so the
+side bands are now 17.95 um and the north band 77.76 um (*Measured
+sizes*). The slice has not yet been placed with them.
 
 Verification
 ------------
