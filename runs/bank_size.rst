@@ -48,6 +48,9 @@ build folders of their own.
    * - the same with three fill slots (``bank_route_25``)
      - 76,814
      - 22,327
+   * - the same with the compressor kept as a module
+     - 78,072
+     - 22,437
 
 DFFHQN, the flop that synthesis maps to (DFFHQx4 has no scan twin), stores the inverse of
 D and drives it on QN. The platform's mapping put an inverter behind QN, and
@@ -125,4 +128,35 @@ Run 25
 the flow of ``45a1513``, at eight threads. It placed at -117.2 ps (TNS -36.8
 ns), the worst paths in the compressor's code choice, from its chunk
 register through the subtractors and fit flags to the select copies
-(27 levels of logic).
+(27 levels of logic). Run 23's hierarchical netlist had placed at -3.9 ps.
+
+The tree is as planned: the ungated flops at 292.8 ps and the gated ones at
+287.4 ps, and every port register within 25 ps of the mean flop.
+
+.. code-block:: text
+
+   balance_register_tree: ungated flops 292.8 ps, gated 287.4 ps, 0 delay buffers ahead of the register tree
+   balance_port_registers: 1 buffers added, 3 late leaves moved, mean flop 287.8 ps, 0 port registers more than 25 ps away
+
+The setup repair after the tree went from -155.8 ps on 2,271 endpoints to
+-54.4 ps on 74, and the hold repair added 7,060 buffers (2.0% of the area)
+for +10.0 ps. At the end of the stage the bank reads -65.8 ps of setup (TNS
+-2.86 ns), still in the compressor's code choice, and +8.4 ps of hold at FF,
+with the registers 218.3 to 321.3 ps from the clock pin at SS.
+
+Global route did not converge. The overflow grew from 442 congested edges
+after five rounds to 4,900 after ten, almost all horizontal and between x =
+80 and 130 um, over the middle macro pair (x = 91.28 to 124.72 um), and the
+run was stopped there. ``flow/lib/crossing_report.tcl`` counts 2,121 signal
+nets with cells on both sides of the pair on the tree's database, against
+2,370 on run 23's placement. In the flat netlist most of them join cells
+that ABC named, so they are no longer split by unit.
+
+So the larger core with 52.82% does not route either. The overflow is where
+it was at 59.49% (run 23) and 58.95% (``bank_place_7``): the line pipeline's
+nets between the two logic strips have to cross the middle macro pair on M6
+and through the 41.5 um gap between the upper and lower macros, and the
+utilization around them matters little. The next attempt needs a floorplan
+in which those nets do not cross the macros, which changes the bank's plan
+and gets a design review first. Nothing after global route was run, and the
+slice has only been tried on the tree's views (``slice_route_32``).

@@ -86,3 +86,5 @@ bank_place_7,3_5 detailed placement (trial; clock tree started),-10.3,-0.021,+7.
 bank_place_7_grt,5_1 global route (trial on run 7's tree; failed: GRT-0116),,,,244 after 30 rounds with M6 not derated (M6 115; M2 63; M4 43); 827 edges after 15 rounds with M6 at 0.10 (stopped),not run,12368 + 11236 macros,58.95,,global route alone at eight threads on bank_place_7's tree database; overflow horizontal over the middle macro pair
 bank_route_23,5_1 global route (stopped after ten rounds),-20.5 tree stage on placement parasitics; +1.4 after the setup repair,-0.240,+4.9 FF tree stage,6892 congested edges after five rounds; 4900 after ten (M6 not derated),not run,12582 + 11236 macros,59.49,89438,line pipeline at 883c1dd with the flow of 141b5a0 (enable nets of the cloned gates buffered before the tree; M6 not derated); setup repair entered at -143.8 ps on 660 endpoints (-1035.1 ps on 2692 without the enable buffering); worst paths in the decompressor
 slice_route_31,5_1 global route,-66.2 global route after repair; -104.0 before; -155.2 tree stage,-11.24 global route after repair (endpoint TNS),+10.3 global route after repair; -65.9 before,0,not run,,,43942 at synthesis,on the tree views of bank_route_23 (line pipeline); tag macro clock pins 344.2 to 583.7 ps at SS; top flops 71.3 ps apart; worst setup in the tag pipeline (rt_woken)
+bank_route_24,"4_1 clock tree, setup repair (stopped at -86 ps)",-66.7 placement; -238.6 entering the setup repair after the tree,-5.9 placement,,not run,not run,11592 + 11236 macros,52.50,74000,"trial at two fill slots, flat synthesis with the own flop map, outline 212.112 x 213.84 um, commit 38a105a; port-register step hung 21 leaves on one BUFx2 leaf (301 ps slew), fixed in 45a1513"
+bank_route_25,5_1 global route (stopped after ten rounds),-117.2 placement; -65.8 clock stage after repair,-36.8 placement; -2.86 clock stage,+8.4 FF clock stage (7060 hold buffers),442 congested edges after five rounds; 4900 after ten (horizontal over the middle macro pair),not run,12159 + 11236 macros,52.82,76814,"three fill slots, flat synthesis, outline 216.0 x 213.84 um, flow of 45a1513, eight threads; 2121 signal nets cross the middle macro pair; worst paths in the compressor's code choice"

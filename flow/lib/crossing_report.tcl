@@ -17,7 +17,7 @@ foreach net [$block getNets] {
     lassign [$inst getLocation] x y
     if {$x < $west} { set w 1 } elseif {$x > $east} { set e 1 }
     set n [$inst getName]
-    set u [lindex [split $n /] 0]
+    set u [lindex [split $n /.] 0]
     if {![string match u_* $u]} { set u top }
     dict set units $u 1
   }

@@ -19,44 +19,42 @@ clock buffers. The routed bank (run
 Status
 ------
 
-The design is **not signed off**. The bank's RTL has changed since its last
-routed layout, and the new bank does not route in its locked outline:
+The design is **not signed off**. The bank's RTL and synthesis have changed
+since its last routed layout, and the new bank is being laid out again:
 
-- The bank runs fills and write merges as an overlapped line pipeline
-  (doc/spec.rst, *Line pipeline* and *Compressor*; review rows R36 to R48).
-  Writes leave the command queue like reads and merge in E6, the
-  compressor tests every code on every word in one pass of 16/LANES cycles
-  and packs the image in the same pass, in-place writes and stores go to
-  the array between reads, and messages wait in a queue of their own. The
-  message model checks the new order of in-place writes.
+- The bank runs fills and write merges as an overlapped line pipeline with
+  three fill slots (doc/spec.rst, *Line pipeline*, *Compressor* and *Line
+  buffers in flight*; review rows R36 to R52). `LANES` is fixed at 4, and
+  the bank refuses any other value at elaboration (`make lanes-check`).
 - The bench's line-rate run (`+test=lines`) gives
-  `bench_bank_line_lane_cycles` 40.80 against the specification's 16 (68.53
-  with two fill slots a bank, 188 with the single line engine). Within a
-  burst the bank finishes a line every 4 cycles, but a traced fill holds
-  its fill slot and MSHR for 34 cycles and a write hit its write slot for
-  26, so four fill slots and four write slots set the rate at the ports. A
-  fill also takes seven cycles of the one-per-cycle tag lookup, which alone
-  holds fills to 28 in the bench's figure. Reaching 16 needs a grant path
-  in the top that does not hold the lookup for its steps, about five more
-  fill buffers, four more write buffers and a larger request table (*Line
-  buffers in flight*).
-- The new bank is larger: 89,438 cells at synthesis (66,705 before), over
-  sign-off's size limit of 78,000, and its placement starts at 59.49% in
-  the locked outline, against 53%. At that size its global route does not
-  converge. On the tree of placement trial `bank_place_7` (58.95%) the
-  router ended with 244 tracks of overflow after 30 rounds, even with M6
-  not derated, all across the middle macro pair where M6 is the only
-  horizontal layer; run `bank_route_23` (59.49%) had 6,892 congested edges
-  after five rounds and 4,900 after ten, and was stopped. Its clock stage,
-  with the cloned gates' enables now buffered before the tree, ended at
-  -20.5 ps of setup and +4.9 ps of hold on placement parasitics
-  (runs/bank_line_pipeline.rst).
-  More area for the rate would widen both misses, so the bank's outline and
-  cell limit, which are locked goals, stand against the rate requirement.
-- A slice trial on run 23's tree views (`slice_route_31`) reaches global
-  route without overflow at -66.2 ps of setup and +10.3 ps of hold after
-  repair, with the tag macros' clock pins 239.5 ps apart at SS
-  (runs/slice_route.rst).
+  `bench_bank_line_lane_cycles` 54.93 against the specification's 16: fills
+  take 13.73 and write hits 6.83 cycles a line. This is the third design
+  that misses the goal (188 with the single line engine, 68.53 with the
+  line pipeline and two fill slots), and four fill slots (40.80) took the
+  bank over its size limit. A fill holds its slot about 36 cycles and takes
+  seven cycles of the one-per-cycle tag lookup, a write hit holds its slot
+  29, so 16 needs about nine fill and eight write buffers a bank and a
+  grant path that leaves the lookup free, about 100,000 cells against the
+  78,000 of the size limit. The goal stays open with that reason.
+- The bank is synthesized flat with its flops' inverters in front of D, and
+  has 76,814 cells at synthesis against 78,000 (89,438 before). Its outline
+  is now 216.0 x 213.84 um, where it starts at 52.82% against 53%, and four
+  such banks leave side bands of 17.95 um and a north band of 77.76 um in
+  the fixed slice outline (runs/bank_size.rst).
+- Layout of the new bank (`bank_route_25`, eight threads) placed at -117.2
+  ps of setup and ended its clock stage at -65.8 ps and +8.4 ps of hold at
+  FF, the worst paths in the compressor's code choice (-3.9 ps after
+  placement for run 23's hierarchical netlist). Its global route did not
+  converge: 442 congested edges after five rounds and 4,900 after ten, all
+  over the middle macro pair, which 2,121 signal nets cross. At 59.49% and
+  58.95% it failed in the same place, so the bank needs a floorplan in
+  which the line pipeline's nets do not cross the macros
+  (runs/bank_size.rst). A trial at two fill slots (`bank_route_24`) found
+  a fault of the port-register step, which hung 21 leaves on one BUFx2
+  leaf; it is fixed in `45a1513`.
+- The bank's Liberty views keep the data macros' 10% derate on delays and
+  checks. On run 23's tree database the view is the same with and without
+  it, since no port path of the bank reaches a macro pin.
 
 Every layout figure below comes from the bank of the earlier RTL (`fbd01f5`)
 and the slice built on it. Both levels of that RTL ran from a clean checkout
@@ -119,8 +117,10 @@ requirements' rate of one line every 16/lanes cycles; the bank's outline
 stayed locked (runs/bank_line_pipeline.rst). The line buffers' slot hits
 were then registered (`883c1dd`), after a clock-stage trial missed setup
 at the gates they enable. The slice outline of
-484.176 x 581.04 um (281,326 um2, aspect 1.20) and the bank's of
-203.904 x 205.2 um are locked goals of the limits.
+484.176 x 581.04 um (281,326 um2, aspect 1.20) is a locked goal of the
+limits. The bank's outline is not: it is sized to start at 53%, and it grew
+from 203.904 x 205.2 um to 216.0 x 213.84 um with three fill slots and the
+flat synthesis.
 
 Later runs, not signed off:
 
@@ -163,9 +163,9 @@ the other checks; the flat, clock-report, IR-sum, cell-mix and scan figures
 from `bank_route_20` with `slice_route_27`. The other figures name their
 runs, and each run record names its commit. The bench figures (line rate,
 hit latency, throughput, run times), coverage and mutants are from
-sign-off runs of the design, bench, coverage and mutants checks at
-`e1197bc`, which holds the line pipeline with four fill slots a bank; the
-routed layout figures above predate both. Every routed run so
+sign-off runs of the design, bench, coverage and mutants checks on the RTL
+of `774e55d`, which holds the line pipeline with three fill slots a bank;
+the routed layout figures above predate both. Every routed run so
 far timed the macros' setup and hold times without their 10% derate, so
 each slack at a macro input may read up to 5 ps better than it is
 (runs/bank_route.rst, *Setup and hold times of the macros*); run 23's clock
@@ -178,15 +178,15 @@ Targets
 | --- | --- | --- | --- | --- |
 | hit data throughput, reads over four banks | at least 64 bytes per cycle | 64.00 | bench `+test=workload` | met |
 | read hit latency without contention | at most 11 cycles | 10 | bench `+test=workload` | met |
-| bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 40.80 (fills 10.20 and write hits 6.83 cycles a line, `LANES` = 4, four fill slots a bank) | bench `+test=lines` | open |
-| bench runs on RTL | all pass, 40 s together | slice 12 of 12 in 29.4 s, bank 11 of 11 in 31.4 s | `signoff run --only design,bench` at `e1197bc` | met |
-| line and branch coverage | 90% each | slice 99.6%, 99.4%; bank 100%, 100% | `signoff run --only coverage` at `e1197bc` | met |
-| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 19 of 20; bank 28 of 30, 16 of 20 | `signoff run --only mutants` at `e1197bc` | met |
+| bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 54.93 (fills 13.73 and write hits 6.83 cycles a line, `LANES` = 4, three fill slots a bank) | bench `+test=lines` | open |
+| bench runs on RTL | all pass | slice 15 of 15 items, bank 14 of 14 items | `signoff run --only design,bench` at `774e55d` | met |
+| line and branch coverage | 90% each | slice 99.6%, 99.4%; bank 100%, 100% | `signoff run --only coverage` at `774e55d` | met |
+| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 19 of 20; bank 28 of 30, 16 of 20 | `signoff run --only mutants` at `774e55d` | met |
 | bench on netlists from random starts | all pass | bank 22 of 22, slice 22 of 22, each on its routed netlist | sign-off, `bank_route_17`, `slice_route_19` | met |
 | scan shift through every chain | every chain shifts | bank 8 chains (14,597 flops), slice 40 chains (67,368 flops with the banks') | `make scan-sim-bank scan-sim-slice` on the sign-off netlists of `bank_route_20` and `slice_route_27` | met |
-| bank cells at synthesis | plan 26,000, size limit 78,000 | 89,438 with the line pipeline (66,705 before, 83,069 routed in `bank_route_15`) | `make synth-bank`, `bank_route_23` | over the limit, open |
+| bank cells at synthesis | plan 26,000, size limit 78,000 | 76,814 (89,438 in `bank_route_23` before the flat synthesis and flop map) | `make synth-bank`, `bank_route_25` | within the limit, over the plan |
 | top cells at synthesis | plan 16,000, size limit 48,000 | 45,733 (66,683 routed) | sign-off, `slice_route_19` | within the limit, over the plan |
-| bank starting utilization | 53% | 59.49% with the line pipeline in the locked core of 199.584 x 200.88 um (52.97% before, `bank_route_15`) | `bank_route_23` | open |
+| bank starting utilization | 53% | 52.82% in a core of 211.68 x 209.52 um (59.49% in the old core in `bank_route_23`) | `bank_route_25` | met |
 | channels between banks | at most 12 um, repeaters and clock buffers only | 11.952 and 10.8 um | `slice_route_19` | met |
 | slice outline aspect | about 1.2 | 1.20 (484.176 x 581.04 um, 281,326 um2), locked at RTL freeze | `slice_route_19` | met |
 | SLVT share | at most 28% of cells per level | bank 12.9%, top 15.2% | `make cell-mix`, `bank_route_20`, `slice_route_27` | met |
@@ -216,10 +216,11 @@ first synthesis, frozen at `fbd01f5`; the testbench, which passes on the RTL
 at the throughput and latency targets, with coverage and mutant scores above
 their bars; constraints by mode; scan stitched by location at both levels,
 with the scan shift simulation passing through every chain of both sign-off
-netlists; the bank's core at 53% starting utilization and the slice outline
-at an aspect of 1.20, locked; both levels to GDS with detailed routes
-without violations, the bank's routed views one corner a session; a full
-sign-off run at each level, in which drc, lvs, routing, grid, equivalence,
+netlists; the bank's cell count within the size limit and its core at 53%
+starting utilization (`bank_route_25`); the slice outline at an aspect of
+1.20, locked; on the frozen RTL of `fbd01f5`, both levels to GDS with
+detailed routes without violations, the bank's routed views one corner a
+session, and a full sign-off run at each level, in which drc, lvs, routing, grid, equivalence,
 the rtl check, gate simulation (22 of 22), bench, coverage and mutants pass
 at both; the SLVT and hold-buffer shares at both levels; at sign-off, the
 bank's slack and electrical checks, both levels' clocks and ir checks and
@@ -228,30 +229,27 @@ the cross-boundary clock pairs.
 
 Open, with what limits each:
 
-- Bank line rate. The line pipeline sustains one line every 4 cycles while
-  it has lines, but at the ports fills take 10.20 and write hits 6.83 cycles
-  a line with four fill slots a bank. A traced fill holds its fill slot and
-  MSHR for 34 cycles and a write hit its write slot for 26, and each fill
-  takes seven cycles of the tag lookup (the miss, the fill size, three
-  sequencer steps that hold E2, store done and the replay). Buffers alone
-  therefore can't reach 4 cycles a line: that needs a grant path in the top
-  that leaves the lookup free, about five more fill buffers (about 370 um2
-  each), four more write buffers and a larger request table (*Line buffers
-  in flight*). The two fill slots added for this rate are not yet in any
-  synthesis or layout run.
-- Bank size and routability. The one-pass compressor (capture registers of
-  every code) and the whole-line store read port take the bank from 66,705
-  to 89,438 cells at synthesis and its starting utilization from 52.97% to
-  59.49% in the locked outline. Global route then fails across the middle
-  macro pair, where the logic's two strips meet over the macros on M6
-  alone (244 tracks after 30 rounds at 58.95%; 4,900 congested edges after
-  ten rounds at 59.49%). The rate would add area on top, so the outline
-  and the cell limit, both locked, need a decision before the bank can be
-  laid out again.
+- Bank line rate, 54.93 against 16 after three designs. A fill holds its
+  fill slot about 36 cycles and takes seven cycles of the tag lookup (the
+  miss, the fill size, three sequencer steps that hold E2, store done and
+  the replay), and a write hit holds its write slot 29. One line every 4
+  cycles needs about nine fill and eight write buffers a bank, a grant path
+  that leaves the lookup free and a larger request table, about 100,000
+  cells against the size limit of 78,000 (*Line buffers in flight*).
+- Bank routability. Global route fails over the middle macro pair at
+  52.82%, as it did at 59.49%: the line pipeline puts about 2,100 nets
+  between the two logic strips. The floorplan has to change (one logic
+  region, or the macro columns arranged so that the strips' traffic does
+  not cross them), with a design review of the new plan first.
+- Bank timing with the flat synthesis. The compressor's code choice (27
+  levels from its chunk register to the select copies) is -65.8 ps after
+  the clock stage (run 23's hierarchical netlist: -20.5 ps at the same
+  point, in the decompressor); keeping the compressor as a module of its own cost 1,258 cells and
+  went over the size limit (78,072). A register between the fit flags and
+  the choice would take the path apart at one cycle more of compressor
+  latency.
 - Layout of the new bank and of the slice on it, and sign-off at both
-  levels. The flow's port-register and macro-derate corrections and the
-  buffering of the cloned gates' enables (see the run records) are in the
-  flow; only run 23's clock stage has used them so far.
+  levels.
 - Bank clock tree. Slack is met, but only with useful skew and hold repair
   around the tree's spread: sign-off's skew figure is 81.0 ps on run 20
   against the specification's 80 ps. The builder's leaf buffers take their input 169.6
@@ -294,10 +292,9 @@ Open, with what limits each:
   hand-off views, a standalone SDC with numeric port delays (the committed
   SDCs compute theirs with the sign-off command's `at_mean_arrival`) and the
   integration notes are not yet delivered.
-- Size. The bank has 3.4 times and the top 2.9 times its planned cells at
-  synthesis. The plan's 26,000 cells per bank cannot hold its flop line
-  buffers (6,900 flops for the first six, 2,048 more for the two fill
-  slots added since).
+- Size. The bank has 3.0 times and the top 2.9 times its planned cells at
+  synthesis. The plan's 26,000 cells per bank cannot hold seven flop line
+  buffers of 1,024 bits.
 
 Earlier flows timed the routed bank's views and the extracted stage report
 without wire parasitics, since `extract_parasitics` alone leaves the timer
