@@ -144,6 +144,11 @@ for +10.0 ps. At the end of the stage the bank reads -65.8 ps of setup (TNS
 -2.86 ns), still in the compressor's code choice, and +8.4 ps of hold at FF,
 with the registers 218.3 to 321.3 ps from the clock pin at SS.
 
+The placement density (``runs/l2c_bank_place_25.png``) fills both strips
+and the band of full rows between the upper and lower macros, and the RUDY
+estimate of the placed database (``runs/l2c_bank_place_25_rudy.png``) is
+highest in that band and along the inner sides of both strips.
+
 Global route did not converge. The overflow grew from 442 congested edges
 after five rounds to 4,900 after ten, almost all horizontal and between x =
 80 and 130 um, over the middle macro pair (x = 91.28 to 124.72 um), and the
