@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cells and area per unit from the yosys statistics of a hierarchical synthesis."""
+"""Cells and area per module instance from the yosys statistics. A flat synthesis shows its top and the modules that it keeps."""
 
 import re
 import sys
