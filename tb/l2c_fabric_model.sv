@@ -22,6 +22,7 @@ module l2c_fabric_model
   input  int           latency_min,
   input  int           latency_max,
   input  int           credit_delay_max,
+  input  bit           credit_hold,
   input  bit           out_of_order,
 
   output int           errors
@@ -191,7 +192,7 @@ module l2c_fabric_model
 
       // returned memory request credits, one pulse per cycle at most
       wb_credit <= 0;
-      if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle) begin
         void'(credit_due.pop_front());
         wb_credit <= 1;
       end

@@ -113,6 +113,7 @@ module l2c_tb;
   int          latency_min = 8;
   int          latency_max = 40;
   int          credit_delay_max = 2;
+  bit          credit_hold = 0;
   bit          out_of_order = 1;
   int          rsp_ready_percent = 100;
   int          offer_percent = 100;
@@ -135,6 +136,7 @@ module l2c_tb;
     .latency_min      (latency_min),
     .latency_max      (latency_max),
     .credit_delay_max (credit_delay_max),
+    .credit_hold      (credit_hold),
     .out_of_order     (out_of_order),
     .errors           (fabric_errors)
   );
@@ -1752,6 +1754,7 @@ module l2c_tb;
         held_miss_check(addr[39:7]);
         wait_idle();
       end
+    window_waiter_case();
     drain();
   endtask
 
@@ -1796,6 +1799,128 @@ module l2c_tb;
     if (fill_beats == beats_before)
       fail($sformatf("line %h read from memory before any held fill returned, so nothing waited",
                      {line, 7'b0}));
+  endtask
+
+  // A grant that finds no run and no window sleeps until an unlock in its
+  // set, and costs no lookup slot while it waits, so read hits of another
+  // bank keep the read hit pipeline's latency meanwhile. Set 104 starts as
+  // below. Line 0 of every super-block is D1 or a zero line, both at
+  // pointer 0, so the first window search starts at segment 0 whatever the
+  // pseudo-LRU state.
+  //
+  //   0 D1, 1 D2, 2-3 D3 (all dirty), 4-6 U, 7-10 W0, 11-13 U, 14-17 W1,
+  //   18-20 U, 21-24 W2, 25-28 E, 29-31 free
+  //
+  // The fabric holds its wb credits back. The first fill takes segments 0 to
+  // 3 and evicts D1, D2 and D3. Their write-backs stop in D1's third sector,
+  // so the evictions fill E6, E5 and E4, and the fill's store waits behind
+  // them with nothing else able to pass. Writes to W0, W1 and W2 then lock
+  // their lines, the second fill takes a window in 25 to 31, and the third
+  // finds every window of four covering a locked line.
+  task automatic window_waiter_case();
+    logic [3:0] codes [10] = '{ENC_REP8, ENC_REP8, ENC_B8D2, ENC_B8D4, ENC_RAW, ENC_B8D4, ENC_RAW, ENC_B8D4, ENC_RAW, ENC_RAW};
+    logic [39:0] layout [10];
+    logic [39:0] fills [3];
+    logic [39:0] addr;
+    logic [39:0] probe;
+    int waited;
+    bit evicting;
+    latency_min = 4;
+    latency_max = 4;
+    credit_delay_max = 1;
+    out_of_order = 0;
+
+    // layout, first fit in fill order
+    for (int block = 1; block < 4; block++) begin
+      addr = source.data_addr(24'h79000 + block, 104, 0, 0);
+      fabric.preset_line(addr[39:7], '0);
+      pending.read(addr);
+      wait_idle();
+    end
+    for (int k = 0; k < 10; k++) begin
+      if (k < 4)
+        layout[k] = source.data_addr(24'h79000, 104, k, 0);
+      else
+        layout[k] = source.data_addr(24'h79001 + (k - 4) / 3, 104, (k - 4) % 3 + 1, 0);
+      fabric.preset_line(layout[k][39:7], source.make_line(codes[k]));
+      pending.read(layout[k]);
+      wait_idle();
+    end
+    for (int k = 0; k < 3; k++) begin
+      pending.write(layout[k], '1, half_of(current_line(layout[k][39:7]), 0));
+      pending.write(layout[k] | 40'h40, '1, half_of(current_line(layout[k][39:7]), 1));
+    end
+    for (int k = 0; k < 3; k++) begin
+      fills[k] = source.data_addr(24'h79003, 104, k + 1, 0);
+      fabric.preset_line(fills[k][39:7], source.make_line(ENC_RAW));
+    end
+    probe = source.data_addr(24'h79000, 105, 1, 1);
+    pending.read(probe);
+    wait_idle();
+    while (!fabric.idle())
+      @(negedge clk);
+
+    // first fill, then the other two well after it
+    credit_hold = 1;
+    latency_min = 30;
+    latency_max = 30;
+    pending.read(fills[0]);
+    while (!line_reads.exists(fills[0][39:7]))
+      @(negedge clk);
+    latency_min = 200;
+    latency_max = 200;
+    pending.read(fills[1]);
+    pending.read(fills[2]);
+
+    // writes to W0, W1 and W2 once D1's write-back has started
+    wb_log.delete();
+    wb_log_enable = 1;
+    evicting = 0;
+    waited = 0;
+    while (!evicting && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+      foreach (wb_log[w])
+        if (wb_log[w].line == layout[0][39:7])
+          evicting = 1;
+    end
+    wb_log_enable = 0;
+    if (!evicting)
+      fail($sformatf("line %h not written back for the first fill of set 104", {layout[0][39:7], 7'b0}));
+    for (int k = 4; k < 10; k += 2)
+      pending.write(layout[k], '1, source.beat());
+    while (!line_reads.exists(fills[2][39:7]))
+      @(negedge clk);
+    settle(260);
+
+    // all three fills are in and none of their reads is answered
+    for (int k = 0; k < 3; k++) begin
+      bit answered;
+      answered = 1;
+      foreach (outstanding[id])
+        if (outstanding[id].addr[39:7] == fills[k][39:7])
+          answered = 0;
+      if (fabric.read_pending(fills[k][39:7]) || answered)
+        fail($sformatf("fill %0d of set 104 not held in the slice while the wb credits are held", k));
+    end
+
+    // read hits of bank 1 at different distances while the grant sleeps
+    for (int n = 0; n < 8; n++) begin
+      pending.read(probe, KIND_PROBE);
+      wait_offered();
+      settle(12 + n);
+    end
+    credit_hold = 0;
+    wait_idle();
+
+    for (int k = 0; k < 10; k++) begin
+      pending.read(layout[k]);
+      pending.read(layout[k] | 40'h40);
+    end
+    for (int k = 0; k < 3; k++)
+      pending.read(fills[k] | 40'h40);
+    wait_idle();
+    out_of_order = 1;
   endtask
 
   task automatic test_backpressure();
