@@ -1,0 +1,138 @@
+Mutant survivors of the line pipeline
+=====================================
+
+The mutants check on the RTL of ``33febd7`` left one control survivor and
+one other at the slice, and six at the bank. We traced each one to its gate in
+the check's mutated netlist (``mutants/mutated.v``). Where that was not
+enough, we replayed it on a scratch copy of the RTL with the change written
+in and the bench as it is. One of them now has a test. The others change
+nothing that the interface defines at the slice ports, and the reasons are
+below.
+
+A grant that sleeps
+-------------------
+
+Slice mutant 100 (``rtl/l2c_tag_pipe.sv:1611``) clears ``mq_sleep`` at the
+bank's ``msg_slot`` in every cycle, and not only when ``msg_valid`` is high.
+``msg_slot`` keeps the slot of the bank's last message. When the bank sends
+nothing after a grant goes to sleep, that slot is the sleeping grant's own,
+so the grant wakes in the next cycle, runs the sequencer again and holds E2
+for about seven cycles each time. No bench run had a grant that sleeps, so
+nothing saw the difference.
+
+``+test=waiting_miss`` now ends with a window waiter (``window_waiter_case``),
+and the fabric model has a ``credit_hold`` input that stops its ``wb``
+credits. Set 104 starts with three dirty lines in segments 0 to 3, three
+incompressible lines W0 to W2 with runs of three segments between them, a
+line E at 25 to 28 and three segments free. Line 0 of every super-block sits
+at pointer 0, so the window search starts at segment 0 whatever the
+pseudo-LRU state. With the credits held, the first fill evicts the three
+dirty lines. Their write-backs stop, the evictions fill E6, E5 and E4, and
+the fill's store waits behind them with its line locked. Writes then lock
+W0 to W2, the second fill takes a window over E, and the third fill finds no
+run and no window. Eight isolated read hits of bank 1 follow, and each must
+come back in the 10 cycles of the read hit pipeline. Then the credits flow
+again and every line of the set is read back.
+
+A scratch copy with display statements showed the third grant asleep in
+bank 0. On the RTL every probe took 10 cycles. On a scratch copy with the
+mutant's change, five of the eight took 12 to 15 cycles:
+
+.. code-block:: text
+
+   ERROR cycle 4767: isolated read hit read id 0b8 addr 079000d2d2 accepted at cycle 4752 answered after 15 cycles, the read hit pipeline takes 10
+   ERROR cycle 4803: isolated read hit read id 0ba addr 079000d2d2 accepted at cycle 4791 answered after 12 cycles, the read hit pipeline takes 10
+
+The mutants check then caught mutant 100 in ``test=waiting_miss``. At the
+ports the bench only checks that the three fills came in and stay unanswered
+while the credits are held. That the grant sleeps was seen on the scratch
+copy alone.
+
+Survivors that the ports can't show
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - bank 104
+     - ``merge_old_size != 3'd4`` inverted in ``post_kind``
+     - The netlist applies it only to the message kind of slot 6, a fill
+       slot. Only write commands merge, and the top sends them with write
+       slots 0 to 3, so ``merge_last_slot`` is never 6.
+   * - bank 108
+     - ``done_place`` condition of ``place_enc`` stuck at 0
+     - The netlist applies it to slot 0 only. There it lets a raw merge's
+       code 0 overwrite a compressor result loaded in the same cycle. Slot
+       0 holds one write from acceptance to response, and that write either
+       goes through the compressor or skips it, so both never happen in one
+       cycle.
+   * - bank 9
+     - bit 0 of the code stuck at 1 in ``msg_size``
+     - ``msg_size`` is a bank output that the slice leaves unconnected. The
+       top takes a message's size from its encoding.
+   * - bank 97
+     - no bypass into the compressor feed
+     - A line that finds the compressor idle waits one cycle in the ready
+       queue, which holds one entry per slot and can't overflow. Fill size,
+       write grow and write done come one cycle later, and lines still
+       follow each other every 4 cycles.
+   * - bank 102
+     - ``place_direct`` never set
+     - Every in-place result waits one cycle in ``place_pending``, which is
+       loaded with the same code and image, so the array write and write
+       done come one cycle later.
+   * - bank 14
+     - ``e6_hold`` always low
+     - An array write waits until E5 is empty. The write register holds the
+       queue head, so E4 and E5 drain behind the operation in E6, and E6
+       ends without the write register, since ``merge_grant`` waits only for
+       fill and image writes. The write is later, never lost.
+   * - slice 9
+     - the clock of one byte's gate of write slot 1 in bank 3 inverted
+     - The byte's flops load at the falling edge of the cycle that enables
+       them, with the same data, since their data and enable come from
+       rising-edge registers. The new value shows half a cycle early, and no
+       read of a slot byte is taken at the edge that writes it.
+
+The interface bounds only the read hit latency without contention and the
+hit rate of reads over the four banks. Neither involves an array write or
+the compressor. The bank line rate of ``+test=lines`` is a goal figure and
+already open at 54.93 against 16. Under mutants 97, 102 and 14 the merge
+bursts of ``+test=partial`` still answer every 4 cycles. We did not time
+them in ``+test=lines``.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - before
+     - after (``2c5c5f2``)
+   * - slice mutants, all modules
+     - 29 of 30
+     - 29 of 30 (1 more proved equivalent)
+   * - slice mutants, control logic
+     - 19 of 20
+     - 20 of 20
+   * - bank mutants, all modules
+     - 28 of 30 (``33febd7``)
+     - 28 of 30
+   * - bank mutants, control logic
+     - 16 of 20 (``33febd7``)
+     - 16 of 20
+   * - slice line and branch coverage
+     - 99.63%, 99.36% (``774e55d``)
+     - 99.89%, 99.74%
+   * - bank line and branch coverage
+     - 100%, 100% (``774e55d``)
+     - 100%, 100%
+
+The slice's mutant figures before are those of the earlier runs, which we
+did not repeat at ``33febd7``. After the change the bench passes at both
+levels (slice 15 of 15 items, bank 14 of 14). Gate simulation was not run
+with the new case.
