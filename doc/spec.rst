@@ -1498,7 +1498,7 @@ measured areas:
      - 60.48 um
    * - west and east bands
      -
-     - 17.95 um
+     - 17.904 um
    * - channels
      - at most 12 um
      - 11.952 um between the columns, 10.8 um between the rows
@@ -1550,8 +1550,9 @@ without violations (``slice_route_19``), and its sign-off run passes the
 routing and drc checks. With the RTL frozen at commit ``fbd01f5`` this
 outline is the slice's locked goal: 484.176 x 581.04 um, 281,326 um2, an
 aspect of 1.20. The banks have since grown to 216.0 x 213.84 um, so the
-side bands are now 17.95 um and the north band 77.76 um (*Measured
-sizes*). The slice has not yet been placed with them.
+side bands are now 17.904 um and the north band 77.76 um (*Measured
+sizes*). On the banks' tree views the slice places and routes globally
+without overflow in this outline (``slice_route_32``).
 
 Verification
 ------------

@@ -88,3 +88,4 @@ bank_route_23,5_1 global route (stopped after ten rounds),-20.5 tree stage on pl
 slice_route_31,5_1 global route,-66.2 global route after repair; -104.0 before; -155.2 tree stage,-11.24 global route after repair (endpoint TNS),+10.3 global route after repair; -65.9 before,0,not run,,,43942 at synthesis,on the tree views of bank_route_23 (line pipeline); tag macro clock pins 344.2 to 583.7 ps at SS; top flops 71.3 ps apart; worst setup in the tag pipeline (rt_woken)
 bank_route_24,"4_1 clock tree, setup repair (stopped at -86 ps)",-66.7 placement; -238.6 entering the setup repair after the tree,-5.9 placement,,not run,not run,11592 + 11236 macros,52.50,74000,"trial at two fill slots, flat synthesis with the own flop map, outline 212.112 x 213.84 um, commit 38a105a; port-register step hung 21 leaves on one BUFx2 leaf (301 ps slew), fixed in 45a1513"
 bank_route_25,5_1 global route (stopped after ten rounds),-117.2 placement; -65.8 clock stage after repair,-36.8 placement; -2.86 clock stage,+8.4 FF clock stage (7060 hold buffers),442 congested edges after five rounds; 4900 after ten (horizontal over the middle macro pair),not run,12159 + 11236 macros,52.82,76814,"three fill slots, flat synthesis, outline 216.0 x 213.84 um, flow of 45a1513, eight threads; 2121 signal nets cross the middle macro pair; worst paths in the compressor's code choice"
+slice_route_32,5_1 global route (hold repair stopped at +8.8 ps),-11.0 global route after repair; -128.6 before; -126.4 tree stage,-0.041 global route after repair (endpoint TNS),+8.8 global route after repair; -26.9 before,0,not run,,,44523 at synthesis,"on the tree views of bank_route_25 (three fill slots, bank 216.0 x 213.84 um); side bands 17.904 um, north band 77.76 um; top flops 65.8 ps and tag macro clock pins 58.2 ps apart at SS at the tree stage"

@@ -39,8 +39,12 @@ since its last routed layout, and the new bank is being laid out again:
 - The bank is synthesized flat with its flops' inverters in front of D, and
   has 76,814 cells at synthesis against 78,000 (89,438 before). Its outline
   is now 216.0 x 213.84 um, where it starts at 52.82% against 53%, and four
-  such banks leave side bands of 17.95 um and a north band of 77.76 um in
-  the fixed slice outline (runs/bank_size.rst).
+  such banks leave side bands of 17.904 um and a north band of 77.76 um in
+  the fixed slice outline (runs/bank_size.rst). On the new bank's tree
+  views the slice places and routes globally without overflow, at -11.0
+  ps of setup and +8.8 ps of hold after repair, with the tag macros' clock
+  pins 58.2 ps apart at the tree stage (`slice_route_32`,
+  runs/slice_route.rst).
 - Layout of the new bank (`bank_route_25`, eight threads) placed at -117.2
   ps of setup and ended its clock stage at -65.8 ps and +8.4 ps of hold at
   FF, the worst paths in the compressor's code choice (-3.9 ps after
