@@ -93,9 +93,10 @@ um2 at 53%. The bank is now 216.0 x 213.84 um with a core of 211.68 x
    starting utilization 52.82% (53.12% with taps), limit 53.00%
 
 Four such banks with channels of 11.952 and 10.8 um and the south band of
-60.48 um leave side bands of 17.95 um (30.05 um before) and a north band of
+60.48 um leave side bands of 17.904 um on the M5 grid (30.048 um before) and a north band of
 77.76 um (95.04 um before) in the fixed slice outline of 484.176 x 581.04 um.
-The slice has not been placed on this bank yet.
+On the tree views of run 25 the slice places and routes globally without
+overflow in that outline (``slice_route_32``, runs/slice_route.rst).
 
 Run 24, a trial at two fill slots
 ---------------------------------
