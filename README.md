@@ -20,7 +20,7 @@ Status
 ------
 
 The design is **not signed off**. The bank's RTL and synthesis have changed
-since its last routed layout, and the new bank is being laid out again:
+since its last routed layout, and the new bank does not yet route:
 
 - The bank runs fills and write merges as an overlapped line pipeline with
   three fill slots (doc/spec.rst, *Line pipeline*, *Compressor* and *Line
@@ -37,7 +37,11 @@ since its last routed layout, and the new bank is being laid out again:
   grant path that leaves the lookup free, about 100,000 cells against the
   78,000 of the size limit. The goal stays open with that reason.
 - The bank is synthesized flat with its flops' inverters in front of D, and
-  has 76,814 cells at synthesis against 78,000 (89,438 before). Its outline
+  has 76,814 cells at synthesis against 78,000 (89,438 before); sign-off's
+  size check passes on it (`--only size`, 76,806 cells by its count).
+  Sign-off's equivalence and gate-level checks need a routed database, so
+  the flat netlist with the new flop map has only been through the flow's
+  own checks and the scan stitching so far. Its outline
   is now 216.0 x 213.84 um, where it starts at 52.82% against 53%, and four
   such banks leave side bands of 17.904 um and a north band of 77.76 um in
   the fixed slice outline (runs/bank_size.rst). On the new bank's tree
@@ -60,8 +64,8 @@ since its last routed layout, and the new bank is being laid out again:
   checks. On run 23's tree database the view is the same with and without
   it, since no port path of the bank reaches a macro pin.
 
-Every layout figure below comes from the bank of the earlier RTL (`fbd01f5`)
-and the slice built on it. Both levels of that RTL ran from a clean checkout
+Apart from runs 24, 25 and 32 above, every layout figure below comes from
+the bank of the earlier RTL (`fbd01f5`) and the slice built on it. Both levels of that RTL ran from a clean checkout
 to GDS, and both have had a full `signoff run` in both modes at SS, TT and FF:
 
 - Bank (`bank_route_22`, run 20's flow built again on a new machine, after
