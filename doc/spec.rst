@@ -1062,23 +1062,28 @@ between the rows. That puts about 1,200 wires over each bank.
 Bank
 ~~~~
 
-A bank is 216.0 um wide and 213.84 um tall (*Measured sizes*). Its eight data macros stand in
-four columns of two, and each column is a segment column. From west to east
-the bank holds a macro column, a logic strip of about 50 um, two macro
-columns back to back, a second strip and the last column. Each macro has
-its pins on one long side (M4), and the columns are mirrored so that the pins
-face a strip. The rotation crosses between the strips on M6 over the macros,
-which block only M1 to M4. The decompressor and the return register sit near
-the north edge, and the compressor and the fill slots near the south edge.
+A bank is 216.0 um wide and 213.84 um tall (*Measured sizes*). Its eight data
+macros stand in four columns of two, and each column is a segment column. Two
+columns stand against the west core edge and two against the east one, so the
+logic forms one region of 137 um in the middle. Each macro has its pins on one
+long side (M4), and every column turns its pins towards the middle. The inner
+columns face the logic region directly. An outer column faces a pin channel of
+3.84 um behind the inner column, and its nets climb to M6 in the channel and
+cross the inner column there, since the macros block only M1 to M4. The
+channel is narrower than the two row halos, so it holds no rows and no cells.
 
-The pins of the bank are planned on M5, on the north edge for the command,
-write data, return and message ports (1,212 pins with clock, reset and scan)
-and on the south edge for fill and writeback (1,069 pins). The 216 um edge has
-4,500 M5 tracks, of which the north pins use about a quarter. On the
-south edge the fill pins stand over the west strip and the writeback pins
-over the east strip. A pin under a macro column would reach the logic only over the
-macro on M5 and M6, and 163 such pins overflowed M6 over the middle columns
-(``bank_route_9``).
+This keeps the line pipeline in one region, and only the outer columns' pin
+nets, about 530 on each side, cross a macro.
+
+The pins of the bank are on M5 and stand over the logic region only, since a
+pin over a macro column would reach the logic over the macro on M5 and M6
+alone. The north edge carries the command, write data, return and message
+ports (1,212 pins with clock, reset and scan): write data west of the clock,
+the command group within 6.5 um of it and the returns east of it. The south
+edge carries the fill pins (519) over the west half of the region and the
+writeback pins (550) over its east half. The region's 137 um hold 2,856 M5
+tracks on each edge, and the pin placer keeps two tracks between pins, so the
+north edge is 85% full and the south edge 37%.
 
 Layers
 ~~~~~~

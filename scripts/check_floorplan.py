@@ -192,6 +192,23 @@ def check(design_name, def_path, lef_paths, config_path, limits_path, halo, glob
     return faults
 
 
+def facing(data, macro, left, right):
+    """Free width in front of a data macro's pin edge, and the macro that ends it (None at the core edge)."""
+    name, x, y, width, height, orient = macro
+    in_row = [m for m in data if m[0] != name and m[3] < y + height and y < m[3] + m[5]]
+    if orient == "N":
+        ahead = [m for m in in_row if m[2] + m[4] <= x]
+        if not ahead:
+            return x - left, None
+        nearest = max(ahead, key=lambda m: m[2] + m[4])
+        return x - nearest[2] - nearest[4], nearest
+    ahead = [m for m in in_row if m[2] >= x + width]
+    if not ahead:
+        return right - x - width, None
+    nearest = min(ahead, key=lambda m: m[2])
+    return nearest[2] - x - width, nearest
+
+
 def check_macros(design_name, macros, core, dbu):
     faults = []
     left, bottom, right, top = (value / dbu for value in core)
@@ -200,13 +217,22 @@ def check_macros(design_name, macros, core, dbu):
         columns = sorted({round(m[2], 2) for m in data})
         if len(data) != 8 or len(columns) != 4:
             faults.append(f"macros: {len(data)} data macros in {len(columns)} columns, planned 8 in 4")
+        # R0 has its pins on the west edge, MY on the east edge. An inner column's pins face the
+        # logic region; an outer column's pins face a pin channel and the back of an inner column
+        # of the same orientation, whose pins face the logic.
         for name, master, x, y, width, height, orient in data:
-            # R0 has its pins on the west edge, MY on the east edge; either way a strip must face them
-            facing = x - left if orient == "N" else right - (x + width) if orient == "FN" else None
-            if facing is None:
+            if orient not in ("N", "FN"):
                 faults.append(f"macros: {name} is {orient}, planned N or FN")
-            elif facing < 20:
-                faults.append(f"macros: pins of {name} face {facing:.1f} um of logic")
+                continue
+            gap, neighbour = facing(data, (name, x, y, width, height, orient), left, right)
+            if gap >= 20:
+                continue
+            if neighbour is None or gap < 3:
+                faults.append(f"macros: pins of {name} face {gap:.1f} um of logic")
+                continue
+            behind = facing(data, neighbour[:1] + neighbour[2:], left, right)[0]
+            if neighbour[6] != orient or behind < 20:
+                faults.append(f"macros: pins of {name} face {gap:.1f} um and {neighbour[0]}, whose pins do not face the logic")
         # One macro of each column sits on the south core edge and one on the north, with full rows
         # between. The rows stop short of the core's north edge by less than a row.
         row_height = 0.27

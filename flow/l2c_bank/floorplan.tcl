@@ -1,5 +1,8 @@
-# l2c_bank macro placement: four segment columns of two data macros each.
-# Columns 0 and 1 face the west logic strip, columns 2 and 3 the east one.
+# l2c_bank macro placement: four segment columns of two data macros each, two columns against
+# the west core edge and two against the east one, and one logic region between them.
+# Every column has its pins on the side towards the logic. The inner column of each side faces
+# the logic region; the outer one faces a pin channel behind the inner column, and its nets reach
+# the logic over the inner column on M6 (the macros block M1 to M4 only).
 source $::env(L2C_ROOT)/flow/lib/floorplan.tcl
 
 lassign [core_box] core_left core_bottom core_right core_top
@@ -13,23 +16,23 @@ set macro_master [[lindex $data_macros 0] getMaster]
 set macro_width [to_um [$macro_master getWidth]]
 set macro_height [to_um [$macro_master getHeight]]
 
-# two strips share what the columns leave
-set strip_width [expr {($core_right - $core_left - 4 * $macro_width) / 2}]
-puts "bank floorplan: logic strips of [format %.2f $strip_width] um"
+# The pin channel is narrower than the two row halos (MACRO_ROWS_HALO_X of 2 um each side), so
+# it holds no rows and no cells: it is kept for the outer macros' pin wires, which leave the
+# pins on M4 and climb to M6 there. 3.84 um holds 80 M5 tracks for 267 pins on an 84 um edge.
+set channel 3.84
+set region [expr {$core_right - $core_left - 4 * $macro_width - 2 * $channel}]
+puts "bank floorplan: logic region of [format %.2f $region] um, pin channels of $channel um"
 
-# Pins sit on the macro's west edge, so even columns are mirrored (MY) to face east.
+# Pins sit on the macro's west edge, so the west columns are mirrored (MY) to face east.
 set column_left [list \
   $core_left \
-  [expr {$core_left + $macro_width + $strip_width}] \
-  [expr {$core_left + 2 * $macro_width + $strip_width}] \
+  [expr {$core_left + $macro_width + $channel}] \
+  [expr {$core_right - 2 * $macro_width - $channel}] \
   [expr {$core_right - $macro_width}]]
-set column_orient {MY R0 MY R0}
+set column_orient {MY MY R0 R0}
 
 # The south macro of each column is flush with the south core edge and the north macro with the
-# north one, so that a band of full-width rows runs across the middle of the bank. Nets between
-# the two strips cross there on every layer; with the pair stacked against the south edge, 1,584
-# of them crossed the middle columns, where M6 is the only horizontal layer, and many detoured
-# round them (bank_route_10 against bank_route_12 in runs/bank_route.rst).
+# north one, so that a band of full-width rows runs across the middle of the bank on each side.
 for {set column 0} {$column < 4} {incr column} {
   set x [lindex $column_left $column]
   set orient [lindex $column_orient $column]

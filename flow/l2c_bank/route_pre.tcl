@@ -42,8 +42,8 @@ puts "clock nets taken off their non-default rule: $ruled"
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Over the macros M6 is the only horizontal layer, and with the platform's adjustment of 0.25 and
-# the supply straps it keeps 6 tracks a gcell. Every gcell still over after ten iterations lies over
-# the middle columns (x 80 to 120 um), where the command pins and the macros' own nets cross, and at
-# 59% utilization most of them were one track over a capacity of 7 or 8. So M6, which carries no
-# pins to reach, is not derated.
+# the supply straps it keeps 6 tracks a gcell. The outer columns' pin nets cross the inner columns
+# there. With the middle columns of the earlier two-strip floorplan at 59% utilization, every
+# gcell still over after ten iterations lay over those columns, most one track over a capacity of
+# 7 or 8. So M6, which carries no pins to reach, is not derated.
 set_global_routing_layer_adjustment M6 0

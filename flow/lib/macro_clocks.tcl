@@ -188,7 +188,7 @@ proc nearest_clock_tap {taps x y target buffer_ps reach_um} {
   return $best
 }
 
-# A buffer just outside the macro edge nearest to the pin, so that legalization moves it little
+# A buffer on the row spot nearest to the macro edge nearest to the pin, so that legalization moves it little
 proc macro_clock_buffer {name cell iterm} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -205,9 +205,18 @@ proc macro_clock_buffer {name cell iterm} {
     [list [expr {$y - [$box yMin]}] [expr {$x - $width / 2}] [expr {[$box yMin] - $height}]] \
     [list [expr {[$box yMax] - $y}] [expr {$x - $width / 2}] [$box yMax]]]
   lassign [lindex [lsort -integer -index 0 $edges] 0] gap buffer_x buffer_y
-  set core [$block getCoreArea]
-  set buffer_x [expr {min(max($buffer_x, [$core xMin]), [$core xMax] - $width)}]
-  set buffer_y [expr {min(max($buffer_y, [$core yMin]), [$core yMax] - $height)}]
+
+  # The spot goes to the nearest row before the tap is chosen, since a pin channel holds none.
+  set nearest ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_x [expr {min(max($buffer_x, [$row_box xMin]), [$row_box xMax] - $width)}]
+    set distance [expr {abs($row_x - $buffer_x) + abs([$row_box yMin] - $buffer_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $row_x [$row_box yMin]]
+    }
+  }
+  lassign $nearest distance buffer_x buffer_y
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
