@@ -12,7 +12,9 @@ R34 and R35. The bank's line pipeline, which lets consecutive fills and
 merges overlap and compresses a line in one pass, was reviewed in the same
 way before its RTL, which added R36 to R48. The fill slot change, four fill
 slots a bank, was reviewed in the same way before its RTL, which added R49
-to R52. Every fix below is part of *Mainsheet-L2C specification*, and each
+to R52. The bank floorplan with one logic region and the macro columns
+against its side edges was reviewed before its layout, which added R53 and
+R54. Every fix below is part of *Mainsheet-L2C specification*, and each
 finding is covered by a testbench run (``+test=NAME``), a Murphi model or a
 layout run.
 
@@ -571,6 +573,27 @@ layout run.
        fill slots and left the fill rate of ``+test=lines`` at 10.20 cycles
        a line.
      - ``+test=lines``, ``+test=waiting_miss``
+   * - R53
+     - The north outer macros' clock pins lie 0.012 um from the edge that
+       faces the pin channel. Their clock buffer is placed just past that
+       edge, inside the channel, where there are no rows. The tap is chosen
+       for that spot, and legalization then moves the buffer about 22.6 um
+       across the inner column, leaving a wire that the tap choice never saw.
+     - minor
+     - A macro clock buffer starts on the row spot nearest to its edge
+       spot, before the tap is chosen.
+     - Bank layout with this floorplan (``runs/bank_route.rst``)
+   * - R54
+     - The north pin windows still ran from the die edges. Write data has
+       581 pins, and only 53 um of its window lay over logic, with 553
+       slots at two tracks a pin, so at least 28 pins sat over the north-west
+       columns and their nets crossed the inner column on M6 with the outer
+       column's pin nets.
+     - minor
+     - The north windows are taken from the logic region, with the command
+       group within 6.5 um of the clock: 636 slots for write data and 636
+       for returns (524 pins).
+     - Bank layout with this floorplan (``runs/bank_route.rst``)
 
 R19 to R22 are the counterexamples that the Murphi models found in the plan
 as first written. Their sizes, what they leave out and their runs are in
