@@ -1,0 +1,119 @@
+l2c_bank in one logic region
+============================
+
+``bank_route_26`` takes the netlist of ``bank_route_25`` (three fill slots,
+flat synthesis, 76,814 cells) into the floorplan of commit ``78ad1b0``, with
+the flow of that commit at eight threads and ``OR_SEED`` = 7. Figures are at SS
+with 5% OCV unless noted, on placement parasitics up to the clock tree and on
+global routes after it. The data macros rest on their typical-only view with
+a 10% derate, so every slack that involves them is an estimate.
+
+Floorplan
+---------
+
+In run 25 the logic stood in two strips with two macro columns back to back
+between them, and 2,121 signal nets of the line pipeline crossed that pair.
+Global routing diverged over it (4,900 congested edges after ten rounds), as
+it had at 59% in run 23. Now two columns stand against each side edge and the
+logic forms one region of 137.12 um in the middle (``flow/l2c_bank/floorplan.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - x (um)
+     - Orientation
+     - Pins face
+   * - 0, outer west
+     - 2.16
+     - MY
+     - pin channel of 3.84 um
+   * - 1, inner west
+     - 22.72
+     - MY
+     - logic region
+   * - 2, inner east
+     - 176.56
+     - R0
+     - logic region
+   * - 3, outer east
+     - 197.12
+     - R0
+     - pin channel of 3.84 um
+
+The channel is narrower than the two row halos of 2 um, so it has no rows.
+The bank pins stand over the logic region on both edges. The plan was
+reviewed before the run, which gave R53 (a macro clock buffer placed in the
+channel) and R54 (write data pins over the north-west columns). Both were
+mended before this placement: the clock buffers of the north outer macros
+start at the row ends across the inner columns (x 41.58 and 173.88 um), the
+write data pins lie within x 45.2 to 100.9 um and the return data pins within
+115.0 to 164.3 um.
+
+Placement
+---------
+
+The starting utilization is unchanged at 52.82% (53.06% with taps). The
+global placer's routability pass reads far less congestion than in run 25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First pass
+     - Last pass
+   * - ``bank_route_25``, two strips
+     - 1,569.6 on 17,894 tiles
+     - 1,302.9 on 16,126 tiles
+   * - ``bank_route_26``, one region
+     - 532.0 on 5,781 tiles
+     - 202.6 on 3,866 tiles
+
+The half-perimeter wire length is about the same (1,022,187 um after
+detailed placement, against 1,038,284 um). The RUDY map
+(``runs/l2c_bank_place_26_rudy.png``) is highest in the middle of the
+region, and the density map (``runs/l2c_bank_place_26.png``) shows the
+placer leaving the east pocket between the upper and lower macros empty.
+
+A first placement with the north pins still spread over the whole edge
+read -137.0 ps (TNS -74.7 ns), in the decompressor from its chunk select
+copies to the return register (25 levels). It was placed again when the
+pin script changed, and that placement's slack was not reported.
+
+Clock stage
+-----------
+
+.. code-block:: text
+
+   balance_register_tree: ungated flops 279.1 ps, gated 279.8 ps, 0 delay buffers ahead of the register tree
+   balance_port_registers: 0 buffers added, 0 late leaves moved, mean flop 279.8 ps, 0 port registers more than 25 ps away
+   hang_macros_on_tree: u_array.g_column\[3\].u_low.u_macro/clk from clknet_3_7_0_clk, 268.4 ps against 249.8 ps
+
+The eight macro clock buffers came within 18.6 ps of their target (244.3 to
+268.4 ps). The setup repair after the tree ended at -71.0 ps on 163
+endpoints, and the hold repair added 7,546 buffers (2.1% of the area) for
++10.0 ps at FF. At the end of the stage the bank reads -87.6 ps of setup
+(TNS -7.17 ns), all in the decompressor (``u_decomp.ret_data``,
+``skid_data``, ``g_narrow.hold_q``), with the sinks 213.3 to 303.3 ps from
+the clock pin at SS. The latest sinks are the decompressor's chunk select
+copies, which launch those paths. Run 25 read -65.8 ps at the same point, in
+the compressor.
+
+Global route
+------------
+
+Global routing ended without overflow, in 3 min 12 s:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              849217        392113           46.17%             0 /  0 /  0
+   M3             1146753        679543           59.26%             0 /  0 /  0
+   M4              895131        370309           41.37%             0 /  0 /  0
+   M5              954322        476587           49.94%             0 /  0 /  0
+   M6             1107037        297303           26.86%             0 /  0 /  0
+   Total          4952460       2215855           44.74%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1484802 um
+
+Before the repair on global routes the bank read -168.5 ps of setup with the
+flow's wire derates (-136.1 ps without) and -62.9 ps of hold.
