@@ -19,8 +19,8 @@ clock buffers. The routed bank (run
 Status
 ------
 
-The design is **not signed off**. The bank's RTL and synthesis have changed
-since its last routed layout, and the new bank does not yet route:
+The design is **not signed off**. The bank's RTL, synthesis and floorplan
+have changed since its last routed layout:
 
 - The bank runs fills and write merges as an overlapped line pipeline with
   three fill slots (doc/spec.rst, *Line pipeline*, *Compressor* and *Line
@@ -49,22 +49,28 @@ since its last routed layout, and the new bank does not yet route:
   ps of setup and +8.8 ps of hold after repair, with the tag macros' clock
   pins 58.2 ps apart at the tree stage (`slice_route_32`,
   runs/slice_route.rst).
-- Layout of the new bank (`bank_route_25`, eight threads) placed at -117.2
-  ps of setup and ended its clock stage at -65.8 ps and +8.4 ps of hold at
-  FF, the worst paths in the compressor's code choice (-3.9 ps after
-  placement for run 23's hierarchical netlist). Its global route did not
-  converge: 442 congested edges after five rounds and 4,900 after ten, all
-  over the middle macro pair, which 2,121 signal nets cross. At 59.49% and
-  58.95% it failed in the same place, so the bank needs a floorplan in
-  which the line pipeline's nets do not cross the macros
-  (runs/bank_size.rst). A trial at two fill slots (`bank_route_24`) found
-  a fault of the port-register step, which hung 21 leaves on one BUFx2
-  leaf; it is fixed in `45a1513`.
+- The bank's floorplan now has one logic region: two macro columns stand
+  against each side edge, the inner ones facing the logic and the outer ones
+  facing a pin channel of 3.84 um whose nets cross the inner column on M6
+  (doc/spec.rst, *Floorplan*; review rows R53 and R54). In the two-strip
+  floorplan 2,121 nets crossed the middle macro pair and global route
+  diverged there (`bank_route_25`, and at 59% in run 23). On the same
+  netlist the new floorplan routes globally without overflow
+  (`bank_route_26`, runs/bank_floorplan.rst).
+- Bank timing is open. Run 26 ends its clock stage at -87.6 ps and reads
+  -144.1 ps on global routes after repair, with the flow's wire scaling, in
+  the decompressor's path from its chunk select copies through the 67-bit
+  adder to the return and writeback registers (25 levels). Run 25 read
+  -65.8 ps after its clock stage, in the compressor's code choice. ORFS's
+  speed script for ABC maps each cone for its best delay and then recovers
+  area up to the longest path, about 940 ps at synthesis, and the bank's
+  `ABC_CLOCK_PERIOD_IN_PS` does not reach it, so most long cones of the
+  flat bank end near the period before any wire is added.
 - The bank's Liberty views keep the data macros' 10% derate on delays and
   checks. On run 23's tree database the view is the same with and without
   it, since no port path of the bank reaches a macro pin.
 
-Apart from runs 24, 25 and 32 above, every layout figure below comes from
+Apart from runs 24, 25, 26, 32 and 33 above, every layout figure below comes from
 the bank of the earlier RTL (`fbd01f5`) and the slice built on it. Both levels of that RTL ran from a clean checkout
 to GDS, and both have had a full `signoff run` in both modes at SS, TT and FF:
 
@@ -194,14 +200,14 @@ Targets
 | scan shift through every chain | every chain shifts | bank 8 chains (14,597 flops), slice 40 chains (67,368 flops with the banks') | `make scan-sim-bank scan-sim-slice` on the sign-off netlists of `bank_route_20` and `slice_route_27` | met |
 | bank cells at synthesis | plan 26,000, size limit 78,000 | 76,814 (89,438 in `bank_route_23` before the flat synthesis and flop map) | `make synth-bank`, `bank_route_25` | within the limit, over the plan |
 | top cells at synthesis | plan 16,000, size limit 48,000 | 45,733 (66,683 routed) | sign-off, `slice_route_19` | within the limit, over the plan |
-| bank starting utilization | 53% | 52.82% in a core of 211.68 x 209.52 um (59.49% in the old core in `bank_route_23`) | `bank_route_25` | met |
+| bank starting utilization | 53% | 52.82% in a core of 211.68 x 209.52 um (59.49% in the old core in `bank_route_23`) | `bank_route_25`, `bank_route_26` | met |
 | channels between banks | at most 12 um, repeaters and clock buffers only | 11.952 and 10.8 um | `slice_route_19` | met |
 | slice outline aspect | about 1.2 | 1.20 (484.176 x 581.04 um, 281,326 um2), locked at RTL freeze | `slice_route_19` | met |
 | SLVT share | at most 28% of cells per level | bank 12.9%, top 15.2% | `make cell-mix`, `bank_route_20`, `slice_route_27` | met |
 | hold buffers | under 10% of cell area | bank 4.78%, top 6.67% | `make cell-mix`, `bank_route_20`, `slice_route_27` | met |
 | bank clock insertion and skew | 350 ps, 80 ps | registers 202.4 to 303.4 ps from the bank pin at SS, 101.1 ps over the bank's sinks (89.8 ps at FF) on sign-off extraction; sign-off's own skew figure 81.0 ps | `make clock-report`, `bank_route_20` with `slice_route_27` | insertion met, skew open |
 | slice clock insertion and skew | 595 ps, 80 ps in a level, 100 ps across | top flops 393.9 to 485.8 ps, tag macros 427.8 to 437.7 ps, bank registers up to 524.6 ps from the port at SS; 91.9 ps over the top's flops; cross-boundary pairs -88.7 to +60 ps at SS, -75.1 to +60 ps at FF | `make clock-report`, `slice_route_27` with `bank_route_20` | insertion and cross-boundary met, skew open |
-| bank global route | no overflow | line pipeline: 244 tracks after 30 rounds on `bank_place_7`'s tree (58.95%); 6,892 and 4,900 congested edges after five and ten rounds in `bank_route_23` (59.49%); frozen RTL: 0 (`bank_route_15`, `bank_route_16`) | global route stage | open |
+| bank global route | no overflow | 0 in the one-region floorplan (`bank_route_26`, 52.82%); the two-strip floorplan diverged over its middle macro pair (4,900 congested edges after ten rounds in `bank_route_25`, 52.82%, and `bank_route_23`, 59.49%) | global route stage, `bank_route_26` | met |
 | bank electrical | no pin over Liberty's or the SDC's slew, capacitance and fanout limits | 0 at SS, TT and FF (210 slew pins at SS in `bank_route_19`) | sign-off, `bank_route_20`, `bank_route_22` | met |
 | bank detailed route, DRC and LVS | no violation | 0 after eight passes; drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) | sign-off, `bank_route_22` | met |
 | bank routed timing | no negative slack | after the swap ECO with RVT cells: setup +3.8 ps at SS, hold +3.7 ps at FF, both modes (run 20: -2.5 ps and -2.1 ps) | sign-off, `bank_route_22` | met |
@@ -225,7 +231,8 @@ at the throughput and latency targets, with coverage and mutant scores above
 their bars; constraints by mode; scan stitched by location at both levels,
 with the scan shift simulation passing through every chain of both sign-off
 netlists; the bank's cell count within the size limit and its core at 53%
-starting utilization (`bank_route_25`); the slice outline at an aspect of
+starting utilization (`bank_route_25`); the bank's global route without
+overflow in the one-region floorplan (`bank_route_26`); the slice outline at an aspect of
 1.20, locked; on the frozen RTL of `fbd01f5`, both levels to GDS with
 detailed routes without violations, the bank's routed views one corner a
 session, and a full sign-off run at each level, in which drc, lvs, routing, grid, equivalence,
@@ -244,18 +251,15 @@ Open, with what limits each:
   cycles needs about nine fill and eight write buffers a bank, a grant path
   that leaves the lookup free and a larger request table, about 100,000
   cells against the size limit of 78,000 (*Line buffers in flight*).
-- Bank routability. Global route fails over the middle macro pair at
-  52.82%, as it did at 59.49%: the line pipeline puts about 2,100 nets
-  between the two logic strips. The floorplan has to change (one logic
-  region, or the macro columns arranged so that the strips' traffic does
-  not cross them), with a design review of the new plan first.
-- Bank timing with the flat synthesis. The compressor's code choice (27
-  levels from its chunk register to the select copies) is -65.8 ps after
-  the clock stage (run 23's hierarchical netlist: -20.5 ps at the same
-  point, in the decompressor); keeping the compressor as a module of its own cost 1,258 cells and
-  went over the size limit (78,072). A register between the fit flags and
-  the choice would take the path apart at one cycle more of compressor
-  latency.
+- Bank timing with the flat synthesis. `bank_route_26` reads -144.1 ps
+  of setup on global routes after repair (TNS -48.8 ns), in the
+  decompressor's chunk path into the return and writeback registers (25
+  levels), and run 25 read -65.8 ps after its clock stage in the
+  compressor's code choice. Keeping the compressor as a module of its own
+  cost 1,258 cells and went over the size limit (78,072). ABC maps each
+  cone of the flat bank for its best delay and then recovers area up to the
+  longest path, and the bank's clock period does not reach the mapper as a
+  target.
 - Layout of the new bank and of the slice on it, and sign-off at both
   levels.
 - Bank clock tree. Slack is met, but only with useful skew and hold repair
