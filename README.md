@@ -48,7 +48,9 @@ have changed since its last routed layout:
   views the slice places and routes globally without overflow, at -11.0
   ps of setup and +8.8 ps of hold after repair, with the tag macros' clock
   pins 58.2 ps apart at the tree stage (`slice_route_32`,
-  runs/slice_route.rst).
+  runs/slice_route.rst). On the tree views of the one-region bank, whose
+  pins stand over its logic region, it routes globally without overflow at
+  -27.0 ps of setup and +14.7 ps of hold after repair (`slice_route_33`).
 - The bank's floorplan now has one logic region: two macro columns stand
   against each side edge, the inner ones facing the logic and the outer ones
   facing a pin channel of 3.84 um whose nets cross the inner column on M6
@@ -61,11 +63,14 @@ have changed since its last routed layout:
   -144.1 ps on global routes after repair, with the flow's wire scaling, in
   the decompressor's path from its chunk select copies through the 67-bit
   adder to the return and writeback registers (25 levels). Run 25 read
-  -65.8 ps after its clock stage, in the compressor's code choice. ORFS's
-  speed script for ABC maps each cone for its best delay and then recovers
-  area up to the longest path, about 940 ps at synthesis, and the bank's
-  `ABC_CLOCK_PERIOD_IN_PS` does not reach it, so most long cones of the
-  flat bank end near the period before any wire is added.
+  -65.8 ps after its clock stage, in the compressor's code choice. Trials
+  at placement (runs/bank_timing_trials.rst), none merged yet: a delay
+  target for ABC changes only gate sizes, because its `&nf` mapping ignores
+  it; choosing the compressor's code from its registered line flags takes
+  the compressor to -72.6 ps and saves 581 cells; a decompressor operand
+  register clears the decompressor's paths but costs 918 cells, takes the
+  bank over 53% on its own and the read hit to the 11-cycle limit, and its
+  review found writeback beats slowed to one in three cycles.
 - The bank's Liberty views keep the data macros' 10% derate on delays and
   checks. On run 23's tree database the view is the same with and without
   it, since no port path of the bank reaches a macro pin.
@@ -256,10 +261,10 @@ Open, with what limits each:
   decompressor's chunk path into the return and writeback registers (25
   levels), and run 25 read -65.8 ps after its clock stage in the
   compressor's code choice. Keeping the compressor as a module of its own
-  cost 1,258 cells and went over the size limit (78,072). ABC maps each
-  cone of the flat bank for its best delay and then recovers area up to the
-  longest path, and the bank's clock period does not reach the mapper as a
-  target.
+  cost 1,258 cells and went over the size limit (78,072). The trials in
+  runs/bank_timing_trials.rst give the next step: the compressor's choice
+  from its registered flags, and a decompressor operand register once its
+  writeback beat is mended and the bank fits 53% with both.
 - Layout of the new bank and of the slice on it, and sign-off at both
   levels.
 - Bank clock tree. Slack is met, but only with useful skew and hold repair
