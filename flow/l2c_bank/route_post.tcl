@@ -53,7 +53,10 @@ delay_late_captures BUFx2_ASAP7_75t_L 10 25 50 [port_registers {clk scan_en}]
 report_worst_slack -max -digits 1
 # Hold keeps the flow's margin of 10 ps. With 20 ps, 14,091 endpoints fell under it on the routes
 # of bank_route_18, most of them SI pins of scan hops, and the pass had not ended after two hours.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 4} message]} {
+# The pass is bounded at 1,500 iterations: in bank_route_26 it took hold TNS from -21.4 ns to
+# -5.3 ns in its first 1,540 and then added about a buffer an iteration for no gain, with one SI
+# pin stuck at -42.0 ps. What is left goes to the ECO on the routed database.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 4 -max_iterations 1500} message]} {
   puts "hold repair stopped: $message"
 }
 detailed_placement
