@@ -3,7 +3,8 @@ l2c_bank in one logic region
 
 ``bank_route_26`` takes the netlist of ``bank_route_25`` (three fill slots,
 flat synthesis, 76,814 cells) into the floorplan of commit ``78ad1b0``, with
-the flow of that commit at eight threads and ``OR_SEED`` = 7. Figures are at SS
+the flow of that commit at eight threads and ``OR_SEED`` = 7, and the
+global-route stage of ``d4b9400``. Figures are at SS
 with 5% OCV unless noted, on placement parasitics up to the clock tree and on
 global routes after it. The data macros rest on their typical-only view with
 a 10% derate, so every slack that involves them is an estimate.
@@ -116,4 +117,27 @@ Global routing ended without overflow, in 3 min 12 s:
    [INFO GRT-0018] Total wirelength: 1484802 um
 
 Before the repair on global routes the bank read -168.5 ps of setup with the
-flow's wire derates (-136.1 ps without) and -62.9 ps of hold.
+flow's wire scaling (-136.1 ps without) and -62.9 ps of hold. The setup
+repair ended at -144.1 ps (TNS -48.8 ns, 2,200 endpoints), all in the
+decompressor's chunk path, and the useful-skew step moved the clocks of the
+hold registers it could.
+
+The hold pass then took hold TNS from -21.4 ns to -5.3 ns in its first
+1,540 iterations and went on adding about a buffer an iteration for no gain,
+with one SI pin (``u_merge.g_write_slot[0].g_byte[121].byte_q[5]``) stuck at
+-42.0 ps. At that rate it would have run about an hour more before its 4%
+buffer bound, so the stage was stopped and run again with the pass bounded
+at 1,500 iterations (``d4b9400``). The second run gave the same global
+routes and the same setup repair, and its hold pass stopped at -5.16 ns
+(RSZ-0064). The stage ends at:
+
+.. code-block:: text
+
+   worst slack max -145.7
+   worst slack min -42.3
+   tns max -47558.7
+   tns min -4170.6
+
+Detailed routing was started on this database, with timing far from met,
+to test the pin channels' access and the routing of the one-region
+floorplan; the timing has to come from the RTL (``runs/bank_timing_trials.rst``).
