@@ -119,8 +119,8 @@ Global routing ended without overflow, in 3 min 12 s:
 Before the repair on global routes the bank read -168.5 ps of setup with the
 flow's wire scaling (-136.1 ps without) and -62.9 ps of hold. The setup
 repair ended at -144.1 ps (TNS -48.8 ns, 2,200 endpoints), all in the
-decompressor's chunk path, and the useful-skew step moved the clocks of the
-hold registers it could.
+decompressor's chunk path, and the useful-skew step clocked some of the
+decompressor's hold_q registers later (two or three buffers each).
 
 The hold pass then took hold TNS from -21.4 ns to -5.3 ns in its first
 1,540 iterations and went on adding about a buffer an iteration for no gain,
