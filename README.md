@@ -184,7 +184,9 @@ runs, and each run record names its commit. The bench figures (line rate,
 hit latency, throughput, run times), coverage and mutants are from
 sign-off runs of the design, bench, coverage and mutants checks on the RTL
 of `774e55d`, which holds the line pipeline with three fill slots a bank;
-the routed layout figures above predate both. Every routed run so
+the routed layout figures above predate both. Runs 26 and 33 use the RTL of
+`d5381d8` and the floorplan and flow of `78ad1b0`, with run 26's
+global-route stage from `d4b9400`. Every routed run so
 far timed the macros' setup and hold times without their 10% derate, so
 each slack at a macro input may read up to 5 ps better than it is
 (runs/bank_route.rst, *Setup and hold times of the macros*); run 23's clock
