@@ -96,10 +96,13 @@ layout run.
        strip needs about 2,090 vertical wires against about 2,000
        global-route tracks on M3 and M5.
      - serious
-     - Banks stand two by two, each about 166 by 172 um, with four macro
-       columns of two whose pins face two logic strips. The top reaches the
-       far row over the near one on M7.
-     - Bank global route (``bank_route_15``, ``runs/bank_route.rst``). With
+     - Banks stand two by two, each now 216.0 by 213.84 um, with four macro
+       columns of two against the bank's side edges whose pins face one
+       logic region (*Floorplan*, R53, R54). The top reaches the far row
+       over the near one on M7.
+     - Bank global route (``bank_route_26``, ``runs/bank_floorplan.rst``):
+       no overflow on the line pipeline's netlist. Earlier, with two logic
+       strips (``bank_route_15``, ``runs/bank_route.rst``): with
        the macro band across the middle of the bank, the nets between the
        strips cross at mid-height on M2 and M4. Global routing ends without
        overflow, and setup on its wires reads -88.6 ps before repair and
