@@ -200,7 +200,7 @@ Targets
 | hit data throughput, reads over four banks | at least 64 bytes per cycle | 64.00 | bench `+test=workload` | met |
 | read hit latency without contention | at most 11 cycles | 10 | bench `+test=workload` | met |
 | bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 54.93 (fills 13.73 and write hits 6.83 cycles a line, `LANES` = 4, three fill slots a bank) | bench `+test=lines` | open |
-| bench runs on RTL | all pass | slice 15 of 15 items, bank 14 of 14 items | `signoff run --only design,bench` in a local clean-clone run of the test command at `386f70a` (11 of 11 steps) | met |
+| bench runs on RTL | all pass | slice 15 of 15 items, bank 14 of 14 items | `signoff run --only design,bench` in a local clean-clone run of the test command at `b8dd961` (11 of 11 steps, 35 min, empty HOME) | met |
 | line and branch coverage | 90% each | slice 99.9%, 99.7%; bank 100%, 100% | `signoff run --only coverage` at `2c5c5f2` | met |
 | mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 20 of 20; bank 28 of 30, 16 of 20 (survivors and their reasons in runs/mutant_survivors.rst) | `signoff run --only mutants` at `2c5c5f2` | met |
 | bench on netlists from random starts | all pass | bank 22 of 22, slice 22 of 22, each on its routed netlist | sign-off, `bank_route_17`, `slice_route_19` | met |
