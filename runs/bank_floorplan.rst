@@ -141,3 +141,23 @@ routes and the same setup repair, and its hold pass stopped at -5.16 ns
 Detailed routing was started on this database, with timing far from met,
 to test the pin channels' access and the routing of the one-region
 floorplan; the timing has to come from the RTL (``runs/bank_timing_trials.rst``).
+
+Detailed route
+--------------
+
+Detailed routing ran at six threads. Pin access found an access point for
+every pin, with no warning for the outer columns' pins in the channels. The
+first pass took 53 min (peak 36.6 GB) and left 59,932 violations on
+1,308,199 um of wire, almost all on M2 and M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   EOL                  0      0   3428      0   1038      0    506      0     32      0      1
+   Metal Spacing      162      0   1329      0   5464      0    788      0     87      0    153
+   Short                0      1   5497    302   2467     69   1138     60    575     37    367
+   eolKeepOut           0      0  17856      0   3314      0   2613      0    208      0     39
+
+The run was ended in its second pass when the session closed, so neither
+the routed result nor its timing was recorded, and no sign-off run was made
+on it.

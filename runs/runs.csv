@@ -89,5 +89,5 @@ slice_route_31,5_1 global route,-66.2 global route after repair; -104.0 before; 
 bank_route_24,"4_1 clock tree, setup repair (stopped at -86 ps)",-66.7 placement; -238.6 entering the setup repair after the tree,-5.9 placement,,not run,not run,11592 + 11236 macros,52.50,74000,"trial at two fill slots, flat synthesis with the own flop map, outline 212.112 x 213.84 um, commit 38a105a; port-register step hung 21 leaves on one BUFx2 leaf (301 ps slew), fixed in 45a1513"
 bank_route_25,5_1 global route (stopped after ten rounds),-117.2 placement; -65.8 clock stage after repair,-36.8 placement; -2.86 clock stage,+8.4 FF clock stage (7060 hold buffers),442 congested edges after five rounds; 4900 after ten (horizontal over the middle macro pair),not run,12159 + 11236 macros,52.82,76814,"three fill slots, flat synthesis, outline 216.0 x 213.84 um, flow of 45a1513, eight threads; 2121 signal nets cross the middle macro pair; worst paths in the compressor's code choice"
 slice_route_32,5_1 global route (hold repair stopped at +8.8 ps),-11.0 global route after repair; -128.6 before; -126.4 tree stage,-0.041 global route after repair (endpoint TNS),+8.8 global route after repair; -26.9 before,0,not run,,,44523 at synthesis,"on the tree views of bank_route_25 (three fill slots, bank 216.0 x 213.84 um); side bands 17.904 um, north band 77.76 um; top flops 65.8 ps and tag macro clock pins 58.2 ps apart at SS at the tree stage"
-bank_route_26,5_1 global route (detailed route started),-144.1 global route after repair (flow wire scaling); -168.5 before; -87.6 clock stage,-48.75 global route after repair (endpoint TNS); -7.17 clock stage,+10.0 FF clock stage (7546 hold buffers); -62.9 global route before repair,0,not run,12159 + 11236 macros,52.82,76814,"one logic region (macro columns against the side edges, pin channels of 3.84 um), netlist of bank_route_25, flow of 78ad1b0, eight threads; global routing 3 min 12 s; worst paths in the decompressor (chunk select copies to ret_data)"
+bank_route_26,5_2 detailed route (ended in its second pass),-145.7 global route stage end (flow wire scaling); -144.1 after setup repair; -87.6 clock stage,-47.56 global route stage end; -7.17 clock stage,"-42.3 global route stage end (hold TNS -4.17 ns, pass bounded at 1500 iterations); +10.0 FF clock stage (7546 hold buffers)",0,59932 after the first pass,12159 + 11236 macros,52.82,76814,"one logic region (macro columns against the side edges, pin channels of 3.84 um), netlist of bank_route_25, flow of 78ad1b0, eight threads; global routing 3 min 12 s; worst paths in the decompressor (chunk select copies to ret_data)"
 slice_route_33,5_1 global route,-27.0 global route after repair; -106.2 before; -95.4 tree stage,,+14.7 global route after repair; -35.9 before,0,not run,,,44523 at synthesis,"on the tree views of bank_route_26 (one-region bank, pins over the logic region); top flops 88.9 ps and tag macro clock pins 69.7 ps apart at SS at the tree stage"
