@@ -58,7 +58,10 @@ have changed since its last routed layout:
   floorplan 2,121 nets crossed the middle macro pair and global route
   diverged there (`bank_route_25`, and at 59% in run 23). On the same
   netlist the new floorplan routes globally without overflow
-  (`bank_route_26`, runs/bank_floorplan.rst).
+  (`bank_route_26`, runs/bank_floorplan.rst). Its detailed route found
+  access to every pin and left 59,932 violations after the first pass,
+  mostly on M2 and M3; it was ended in the second pass, so the bank has no
+  routed database of this RTL yet.
 - Bank timing is open. Run 26 ends its clock stage at -87.6 ps and reads
   -144.1 ps on global routes after repair, with the flow's wire scaling, in
   the decompressor's path from its chunk select copies through the 67-bit
