@@ -348,13 +348,24 @@ that the pack reads is loaded in the last stage, so the next line's first
 chunk can enter the earlier stages without changing it.
 
 When the last chunk has passed, each code's fit flag holds for the whole
-line. The choice follows the order of preference of *Compression*, and the
-chosen code's image is packed from the capture registers into the image
-register while the next line's first chunk is captured. The image register
+line, and the zero and repeat flags hold beside them. The image register
 holds 74 bytes, the largest image of codes 2 to 8. It is free again once
 its line is written in place or sent back to its buffer. If a line ends
 while the register is still full, the whole compressor holds, with its stage
 and capture registers, and takes no chunk until the register is free.
+
+The code is chosen in the pack cycle, the first cycle after the last chunk
+in which the image register is free. The choice reads the line's registered
+flags in the order of preference of *Compression*, and its one-hot select
+drives the image mux, which loads the chosen image from the capture
+registers while the next line's first chunk is captured. The flags still
+belong to the line in that cycle. While the line waits, the hold keeps the
+last stage still, and a first chunk that reaches the last stage in the pack
+cycle loads them only at the edge that ends it. A choice made with the
+last chunk would put the fit logic and the priority choice in one path, and
+that path missed setup. The select is not copied, so the fit registers are
+the only loads of the fit logic, and placement buffers the select across
+the 592 bits of the mux.
 
 The compressor's capture, base and image registers are about 3,300 flops,
 against the 1,088 capture flops of a compressor that tests one code per

@@ -1,9 +1,10 @@
 // Base-delta-immediate compressor of a bank. The controller streams a line
 // through it in chunks of LANES words, and one pass tests every code on every
 // word: each lane checks the immediates of codes 3 to 8, subtracts each code's
-// base and keeps the deltas and selection bits of all of them. In the cycle
-// after the last chunk the chosen code's image is packed from those captures
-// into the image register, while the next line's first chunk is captured.
+// base and keeps the deltas and selection bits of all of them. Once the last
+// chunk has passed and the image register is free, the pack chooses the code
+// from the line's flags and loads its image from those captures, while the
+// next line's first chunk is captured.
 module l2c_comp
   import l2c_pkg::*;
 (
@@ -30,9 +31,6 @@ module l2c_comp
   localparam int CHUNKS = 16 / LANES;
   localparam int CODES = 6;
   localparam int IMAGE_W = 8 * 74;
-
-  // The image mux reads its one-hot select from a copy per 16 bytes of image.
-  localparam int GROUPS = (IMAGE_W + 127) / 128;
 
   // base and delta bytes of codes 3 to 8, indexed from 0
   function automatic int base_bytes(input int code);
@@ -82,7 +80,7 @@ module l2c_comp
   logic c0_valid;
   logic c1_valid;
   logic pending;
-  logic pending_image;
+  logic pack_image;
   logic take_chunk;
   logic advance1;
   logic advance2;
@@ -111,7 +109,7 @@ module l2c_comp
   assign c0_valid_next = hold ? c0_valid : chunk_valid;
   assign c1_valid_next = hold ? c1_valid : c0_valid;
   assign pending_next = line_end || (pending && !pack);
-  assign image_valid_next = (image_valid && !image_release) || (pack && pending_image);
+  assign image_valid_next = (image_valid && !image_release) || pack_image;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -209,6 +207,7 @@ module l2c_comp
 
   // codes 3 to 8
   logic               line_fits [CODES];
+  logic               code_fits [CODES];
   logic [IMAGE_W-1:0] code_image [CODES];
 
   for (genvar code = 0; code < CODES; code++) begin : g_code
@@ -306,6 +305,8 @@ module l2c_comp
       fit_q <= line_fits[code];
     end
 
+    assign code_fits[code] = fit_q;
+
     // captures of every chunk
     logic [ELEMENTS*DW-1:0] delta_q [CHUNKS];
     logic [ELEMENTS-1:0]    select_q [CHUNKS];
@@ -339,13 +340,14 @@ module l2c_comp
   end
 
   // zero and repeated-word checks
-  logic [63:0] repeat_word;
-  logic [63:0] repeat_reference;
-  logic        chunk_repeat;
-  logic        zero_q;
-  logic        repeat_q;
-  logic        zero_line;
-  logic        repeat_line;
+  logic [63:0]       repeat_word;
+  logic [63:0]       repeat_reference;
+  logic              chunk_repeat;
+  logic              zero_q;
+  logic              repeat_q;
+  logic              zero_line;
+  logic              repeat_line;
+  logic [SLOT_W-1:0] line_slot;
 
   assign repeat_reference = c1_first ? c1_data[63:0] : repeat_word;
 
@@ -364,28 +366,33 @@ module l2c_comp
     repeat_word <= repeat_reference;
     zero_q <= zero_line;
     repeat_q <= repeat_line;
+    line_slot <= c1_slot;
   end
 
-  // choice in the order of preference 1, 2, 3, 4, 6, 5, 7, 8, 0
+  // The code is chosen in the pack cycle from the line's registered flags.
+  // They hold until then because the hold stops the last stage while a line
+  // waits for the image register. A first chunk of the next line that moves in
+  // the pack cycle loads them only at the edge that ends it.
   logic [3:0] choice;
   logic [6:0] choice_hot;
 
+  // order of preference 1, 2, 3, 4, 6, 5, 7, 8, 0
   always_comb begin
-    if (zero_line)
+    if (zero_q)
       choice = ENC_ZERO;
-    else if (repeat_line)
+    else if (repeat_q)
       choice = ENC_REP8;
-    else if (line_fits[0])
+    else if (code_fits[0])
       choice = ENC_B8D1;
-    else if (line_fits[1])
+    else if (code_fits[1])
       choice = ENC_B8D2;
-    else if (line_fits[3])
+    else if (code_fits[3])
       choice = ENC_B4D1;
-    else if (line_fits[2])
+    else if (code_fits[2])
       choice = ENC_B8D4;
-    else if (line_fits[4])
+    else if (code_fits[4])
       choice = ENC_B4D2;
-    else if (line_fits[5])
+    else if (code_fits[5])
       choice = ENC_B2D1;
     else
       choice = ENC_RAW;
@@ -397,70 +404,43 @@ module l2c_comp
       choice_hot[source] = choice == 4'(source + 2);
   end
 
-  // choice of the line at its end, held until the pack
-  logic              choice_clk;
-  logic [3:0]        pending_enc;
-  logic [SLOT_W-1:0] pending_slot;
-  logic [6:0]        image_select [GROUPS];
-
-  l2c_clock_gate u_choice_gate (
-    .clk       (clk),
-    .enable    (line_end),
-    .scan_en   (scan_en),
-    .gated_clk (choice_clk)
-  );
-
-  always_ff @(posedge choice_clk) begin
-    pending_enc <= choice;
-    pending_image <= |choice_hot;
-    pending_slot <= c1_slot;
-  end
-
-  for (genvar group = 0; group < GROUPS; group++) begin : g_select
-    l2c_select_copy #(.WIDTH(7)) u_select (
-      .clk (choice_clk),
-      .d   (choice_hot),
-      .q   (image_select[group])
-    );
-  end
+  assign pack_image = pack && |choice_hot;
 
   // pack
-  logic [128*GROUPS-1:0] image_source [7];
-  logic [128*GROUPS-1:0] image_next;
-  logic                  image_clk;
+  logic [IMAGE_W-1:0] image_source [7];
+  logic [IMAGE_W-1:0] image_next;
+  logic               image_clk;
 
-  assign image_source[0] = {{(128*GROUPS-64){1'b0}}, repeat_word};
+  assign image_source[0] = {{(IMAGE_W-64){1'b0}}, repeat_word};
 
   for (genvar code = 0; code < CODES; code++) begin : g_source
-    assign image_source[code + 1] = {{(128*GROUPS-IMAGE_W){1'b0}}, code_image[code]};
+    assign image_source[code + 1] = code_image[code];
   end
 
   always_comb begin
     image_next = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      for (int source = 0; source < 7; source++) begin
-        if (image_select[group][source])
-          image_next[128*group +: 128] = image_next[128*group +: 128] | image_source[source][128*group +: 128];
-      end
+    for (int source = 0; source < 7; source++) begin
+      if (choice_hot[source])
+        image_next = image_next | image_source[source];
     end
   end
 
   l2c_clock_gate u_image_gate (
     .clk       (clk),
-    .enable    (pack && pending_image),
+    .enable    (pack_image),
     .scan_en   (scan_en),
     .gated_clk (image_clk)
   );
 
   always_ff @(posedge image_clk) begin
-    image <= image_next[IMAGE_W-1:0];
-    image_slot <= pending_slot;
+    image <= image_next;
+    image_slot <= line_slot;
   end
 
   always_ff @(posedge clk) begin
     if (pack) begin
-      done_enc <= pending_enc;
-      done_slot <= pending_slot;
+      done_enc <= choice;
+      done_slot <= line_slot;
     end
   end
 
