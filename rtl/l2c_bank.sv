@@ -97,6 +97,7 @@ module l2c_bank
   logic [SLOTS-1:0]      store_select_next;
   logic [3:0]            line_enc_next;
   logic [3:0]            decomp_chunk_next;
+  logic                  decomp_operand_load;
   logic                  decomp_half;
   logic                  decomp_hold;
   logic                  merge_valid;
@@ -167,6 +168,7 @@ module l2c_bank
     .store_select_next (store_select_next),
     .line_enc_next     (line_enc_next),
     .decomp_chunk_next (decomp_chunk_next),
+    .decomp_operand_load (decomp_operand_load),
     .decomp_half    (decomp_half),
     .decomp_hold    (decomp_hold),
     .merge_valid    (merge_valid),
@@ -255,6 +257,7 @@ module l2c_bank
     .line_load      (line_load),
     .line_enc_next  (line_enc_next),
     .chunk_next     (decomp_chunk_next),
+    .operand_load   (decomp_operand_load),
     .half           (decomp_half),
     .hold_load      (decomp_hold),
     .words          (decomp_words),

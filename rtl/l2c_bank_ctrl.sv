@@ -1,10 +1,12 @@
 // Command queue and line pipeline of a bank. Reads, evictions and writes go
-// from the queue head into the array pipeline in order, and in E6 a write
-// merges the old line into its slot. Merged and filled slots then wait in
-// turn for one compressor pass, whose result goes back to its buffer, into
-// the array in place, or straight to a message. Array writes of merges and
-// stores take the rotation in cycles that no read needs, and every message
-// waits in a queue of one entry per slot for the single message register.
+// from the queue head into the array pipeline in order. E6 passes the line
+// to the decompressor's adders one chunk a cycle, and from E7 a read returns
+// its beat, an eviction sends its sectors and a write merges the old line
+// into its slot. Merged and filled slots then wait in turn for one
+// compressor pass, whose result goes back to its buffer, into the array in
+// place, or straight to a message. Array writes of merges and stores take the
+// rotation in cycles that no read needs, and every message waits in a queue
+// of one entry per slot for the single message register.
 module l2c_bank_ctrl
   import l2c_pkg::*;
 (
@@ -51,6 +53,7 @@ module l2c_bank_ctrl
   // decompressor
   output logic [3:0]            line_enc_next,
   output logic [3:0]            decomp_chunk_next,
+  output logic                  decomp_operand_load,
   output logic                  decomp_half,
   output logic                  decomp_hold,
 
@@ -221,6 +224,7 @@ module l2c_bank_ctrl
 
   logic e6_finish;
   logic e6_accept;
+  logic e6_issue;
   logic e5_move;
   logic e5_accept;
   logic e5_load;
@@ -363,7 +367,7 @@ module l2c_bank_ctrl
   assign rotate_write_amount = write_amount;
   assign rotate_read_amount = e5_ptr;
 
-  // decompression at the line register
+  // chunk selection at the line register
   logic [1:0] sector;
   logic       last_sector;
   logic       half_sel;
@@ -386,22 +390,42 @@ module l2c_bank_ctrl
   assign step_last_half = e6_step == 4'(HALF_CHUNKS - 1);
   assign step_last_line = e6_step == 4'(CHUNKS - 1);
 
-  assign ret_push = e6_valid && e6_kind == KIND_READ && step_last_half && !ret_full;
-  assign ret_push_id = e6_id;
-  assign wb_push = e6_valid && e6_kind == KIND_EVICT && step_last_half && !wb_busy;
-  assign wb_push_addr = {e6_line, sector[1]};
-  assign wb_push_sector = sector[0] ? 2'b10 : 2'b01;
-  assign merge_valid = e6_valid && e6_kind == KIND_WRITE;
-  assign merge_slot = e6_slot;
-  assign merge_chunk = e6_step;
+  // adder stage
+  logic              e7_valid;
+  kind_t             e7_kind;
+  logic              e7_last;
+  logic [3:0]        e7_step;
+  logic              e7_half;
+  logic [1:0]        e7_sector;
+  logic [ID_W-1:0]   e7_id;
+  logic [39:7]       e7_line;
+  logic [SLOT_W-1:0] e7_slot;
+  logic              e7_move;
+  logic              e7_accept;
 
-  assign finish_read = ret_push;
-  assign finish_evict = wb_push && last_sector;
-  assign finish_write = merge_valid && merge_grant && step_last_line;
+  // A beat waits in E7 until its output register has room, and E6 passes no
+  // chunk to E7 meanwhile, so the hold register keeps the half's first chunk.
+  assign ret_push = e7_valid && e7_kind == KIND_READ && e7_last && !ret_full;
+  assign ret_push_id = e7_id;
+  assign wb_push = e7_valid && e7_kind == KIND_EVICT && e7_last && !wb_busy;
+  assign wb_push_addr = {e7_line, e7_sector[1]};
+  assign wb_push_sector = e7_sector[0] ? 2'b10 : 2'b01;
+  assign merge_valid = e7_valid && e7_kind == KIND_WRITE;
+  assign merge_slot = e7_slot;
+  assign merge_chunk = e7_step;
+
+  assign e7_move = ret_push || wb_push || (merge_valid && merge_grant) || (e7_valid && e7_kind != KIND_WRITE && !e7_last);
+  assign e7_accept = !e7_valid || e7_move;
+  assign e6_issue = e6_valid && e7_accept;
+
+  assign finish_read = e6_issue && e6_kind == KIND_READ && step_last_half;
+  assign finish_evict = e6_issue && e6_kind == KIND_EVICT && step_last_half && last_sector;
+  assign finish_write = e6_issue && e6_kind == KIND_WRITE && step_last_line;
   assign e6_finish = finish_read || finish_evict || finish_write;
 
-  assign decomp_half = half_sel;
-  assign decomp_hold = e6_valid && e6_kind != KIND_WRITE && !step_last_half;
+  assign decomp_operand_load = e6_issue;
+  assign decomp_half = e7_half;
+  assign decomp_hold = e7_valid && e7_kind != KIND_WRITE && !e7_last;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -422,6 +446,28 @@ module l2c_bank_ctrl
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst)
+      e7_valid <= 1'b0;
+    else if (e6_issue)
+      e7_valid <= 1'b1;
+    else if (e7_move)
+      e7_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (e6_issue) begin
+      e7_kind <= e6_kind;
+      e7_last <= step_last_half;
+      e7_step <= e6_step;
+      e7_half <= half_sel;
+      e7_sector <= sector;
+      e7_id <= e6_id;
+      e7_line <= e6_line;
+      e7_slot <= e6_slot;
+    end
+  end
+
   // step and dirty sectors of the next cycle
   logic [3:0] step_next;
   logic [3:0] dirty_next;
@@ -436,16 +482,15 @@ module l2c_bank_ctrl
     if (e5_move) begin
       step_next = '0;
       dirty_next = e5_dirty;
-    end else if (e6_valid) begin
+    end else if (e6_issue) begin
       case (e6_kind)
         KIND_WRITE: begin
-          if (merge_grant)
-            step_next = e6_step + 4'd1;
+          step_next = e6_step + 4'd1;
         end
         KIND_EVICT: begin
           if (!step_last_half) begin
             step_next = e6_step + 4'd1;
-          end else if (wb_push) begin
+          end else begin
             step_next = '0;
             dirty_next[sector] = 1'b0;
           end

@@ -2,11 +2,11 @@
 // and writeback registers that it fills. The line register takes the rotated
 // image already unpacked for its code: each word holds its sign-extended
 // deltas, with one base select for each 16-bit unit. Each cycle every lane
-// then picks its word of the current chunk and adds the base in one adder
-// split at element boundaries, and no code-dependent logic is left in that
-// cycle. Below eight lanes the first chunks of a half wait in a hold register.
-// The return port has a skid register, so the pipeline behind it decides from
-// its own registers and only the output stage looks at ret_ready.
+// selects its word of the current chunk into an operand register, and in the
+// next cycle it adds the base in one adder split at element boundaries. Below
+// eight lanes the first chunks of a half wait in a hold register. The return
+// port has a skid register, so the pipeline behind it decides from its own
+// registers and only the output stage looks at ret_ready.
 module l2c_decomp
   import l2c_pkg::*;
 (
@@ -18,6 +18,7 @@ module l2c_decomp
   input  logic                  line_load,
   input  logic [3:0]            line_enc_next,
   input  logic [3:0]            chunk_next,
+  input  logic                  operand_load,
   input  logic                  half,
   input  logic                  hold_load,
 
@@ -155,53 +156,32 @@ module l2c_decomp
   assign flat_element4 = load_code[3] || load_code[4];
   assign flat_element2 = load_code[5];
 
-  // line register, one clock gate for each quarter of the line
+  // line register
   logic [63:0] delta_q [16];
   logic [3:0]  select_q [16];
   logic [63:0] base_q;
   logic        element4_q;
   logic        element2_q;
-  logic        base_clk;
+  logic        line_clk;
 
-  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_line
-    logic        quarter_clk;
-    logic [63:0] quarter_delta [4];
-    logic [3:0]  quarter_select [4];
-
-    l2c_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (line_load),
-      .scan_en   (scan_en),
-      .gated_clk (quarter_clk)
-    );
-
-    always_ff @(posedge quarter_clk) begin
-      for (int word = 0; word < 4; word++) begin
-        quarter_delta[word] <= flat_delta[4*quarter + word];
-        quarter_select[word] <= flat_select[4*quarter + word];
-      end
-    end
-
-    for (genvar word = 0; word < 4; word++) begin : g_word
-      assign delta_q[4*quarter + word] = quarter_delta[word];
-      assign select_q[4*quarter + word] = quarter_select[word];
-    end
-  end
-
-  l2c_clock_gate u_base_gate (
+  l2c_clock_gate u_line_gate (
     .clk       (clk),
     .enable    (line_load),
     .scan_en   (scan_en),
-    .gated_clk (base_clk)
+    .gated_clk (line_clk)
   );
 
-  always_ff @(posedge base_clk) begin
+  always_ff @(posedge line_clk) begin
+    for (int word = 0; word < 16; word++) begin
+      delta_q[word] <= flat_delta[word];
+      select_q[word] <= flat_select[word];
+    end
     base_q <= flat_base;
     element4_q <= flat_element4;
     element2_q <= flat_element2;
   end
 
-  // chunk under decompression, one-hot
+  // chunk under selection, one-hot
   logic [CHUNKS-1:0] chunk_hot;
 
   always_comb begin
@@ -209,52 +189,72 @@ module l2c_decomp
       chunk_hot[part] = chunk_next == 4'(part);
   end
 
+  // The line register can load the next line at the edge that takes its last
+  // chunk, so the base and the element size go into the operand stage as well.
+  logic        operand_clk;
+  logic [63:0] operand_base;
+  logic        operand_pass16;
+  logic        operand_pass32;
+
+  l2c_clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (operand_load),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_base <= base_q;
+    operand_pass16 <= !element2_q;
+    operand_pass32 <= !(element4_q || element2_q);
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [63:0] addend_delta;
-    logic [63:0] addend_base;
+    logic [CHUNKS-1:0] lane_chunk;
+    logic [63:0]       lane_delta;
+    logic [3:0]        lane_select;
+    logic [63:0]       operand_delta;
+    logic [3:0]        operand_select;
+    logic [63:0]       addend_base;
 
-    // Every 16-bit unit of a lane has its own copy of the chunk register, so
-    // each copy drives 17 mux inputs without a buffer tree.
-    for (genvar unit = 0; unit < 4; unit++) begin : g_unit
-      logic [CHUNKS-1:0] unit_chunk;
-      logic [15:0]       unit_delta;
-      logic              unit_base;
+    // The select path ends at the operand register, so one copy of the chunk
+    // register for each lane is enough.
+    l2c_select_copy #(.WIDTH(CHUNKS)) u_chunk (
+      .clk (clk),
+      .d   (chunk_hot),
+      .q   (lane_chunk)
+    );
 
-      l2c_select_copy #(.WIDTH(CHUNKS)) u_chunk (
-        .clk (clk),
-        .d   (chunk_hot),
-        .q   (unit_chunk)
-      );
-
-      always_comb begin
-        unit_delta = '0;
-        unit_base = 1'b0;
-        for (int part = 0; part < CHUNKS; part++) begin
-          if (unit_chunk[part]) begin
-            unit_delta = unit_delta | delta_q[part*LANES + lane][16*unit +: 16];
-            unit_base = unit_base | select_q[part*LANES + lane][unit];
-          end
+    always_comb begin
+      lane_delta = '0;
+      lane_select = '0;
+      for (int part = 0; part < CHUNKS; part++) begin
+        if (lane_chunk[part]) begin
+          lane_delta = lane_delta | delta_q[part*LANES + lane];
+          lane_select = lane_select | select_q[part*LANES + lane];
         end
       end
+    end
 
-      assign addend_delta[16*unit +: 16] = unit_delta;
-      assign addend_base[16*unit +: 16] = unit_base ? base_q[16*unit +: 16] : 16'd0;
+    always_ff @(posedge operand_clk) begin
+      operand_delta <= lane_delta;
+      operand_select <= lane_select;
+    end
+
+    for (genvar unit = 0; unit < 4; unit++) begin : g_unit
+      assign addend_base[16*unit +: 16] = operand_select[unit] ? operand_base[16*unit +: 16] : 16'd0;
     end
 
     // One adder for the lane. A spacer bit between 16-bit parts passes the
     // carry (1 + 0) or stops it (0 + 0) at element boundaries, so the carry
     // chain stays a single adder.
-    logic        pass16;
-    logic        pass32;
     logic [66:0] spaced_delta;
     logic [66:0] spaced_base;
     // verilator lint_off UNUSEDSIGNAL
     logic [66:0] spaced_sum;
     // verilator lint_on UNUSEDSIGNAL
 
-    assign pass16 = !element2_q;
-    assign pass32 = !(element4_q || element2_q);
-    assign spaced_delta = {addend_delta[63:48], pass16, addend_delta[47:32], pass32, addend_delta[31:16], pass16, addend_delta[15:0]};
+    assign spaced_delta = {operand_delta[63:48], operand_pass16, operand_delta[47:32], operand_pass32, operand_delta[31:16], operand_pass16, operand_delta[15:0]};
     assign spaced_base = {addend_base[63:48], 1'b0, addend_base[47:32], 1'b0, addend_base[31:16], 1'b0, addend_base[15:0]};
     assign spaced_sum = prefix_add(spaced_delta, spaced_base, 1'b0);
 

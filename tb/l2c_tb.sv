@@ -8,7 +8,7 @@ module l2c_tb;
   localparam int KIND_STEADY = 2;
 
   // read hit pipeline from the accepting edge, with one decompressor cycle more below 8 lanes
-  localparam int HIT_CYCLES = LANES >= 8 ? 9 : 10;
+  localparam int HIT_CYCLES = LANES >= 8 ? 10 : 11;
 
   typedef struct {
     longint            seq;
@@ -20,6 +20,7 @@ module l2c_tb;
   typedef struct {
     logic [39:7] line;
     int          sector;
+    longint      cycle;
   } wb_entry_t;
 
   // Expected contents of one line. current holds every accepted write,
@@ -404,6 +405,7 @@ module l2c_tb;
       wb_entry_t entry;
       entry.line = line;
       entry.sector = sector;
+      entry.cycle = cycle;
       wb_log.push_back(entry);
     end
     if (!lines.exists(line)) begin
@@ -1249,6 +1251,38 @@ module l2c_tb;
                      {line, 7'b0}, seen, expected));
   endfunction
 
+  // A bank decompresses a beat in 8/LANES cycles, so the sector writes of one
+  // eviction leave that far apart while the wb port has credits.
+  function automatic void check_writeback_spacing(input logic [39:7] line);
+    longint previous;
+    longint gap;
+    longint widest;
+    string cycles;
+    int beats;
+    previous = -1;
+    widest = 0;
+    beats = 0;
+    cycles = "";
+    foreach (wb_log[w])
+      if (wb_log[w].line == line) begin
+        if (previous >= 0) begin
+          gap = wb_log[w].cycle - previous;
+          if (gap > widest)
+            widest = gap;
+        end
+        previous = wb_log[w].cycle;
+        cycles = {cycles, $sformatf(" %0d", wb_log[w].cycle)};
+        beats++;
+      end
+    $display("writebacks: line %h, %0d sector writes at cycles%s", {line, 7'b0}, beats, cycles);
+    $display("FIGURE wb_beat_cycles %0d", widest);
+    if (beats < 2)
+      fail($sformatf("eviction of line %h wrote %0d sectors, too few to time", {line, 7'b0}, beats));
+    if (widest > 8 / LANES)
+      fail($sformatf("eviction of line %h wrote its sectors up to %0d cycles apart, where a bank sends one every %0d",
+                     {line, 7'b0}, widest, 8 / LANES));
+  endfunction
+
   task automatic test_saturate();
     logic [39:0] addr;
     logic [39:0] block_addr;
@@ -1313,6 +1347,7 @@ module l2c_tb;
     check_dirty_log(block_addr[39:7], 4'b0101);
     check_dirty_log(block_addr[39:7] + 33'd1, 4'b1000);
     check_dirty_log(block_addr[39:7] + 33'd2, 4'b1111);
+    check_writeback_spacing(block_addr[39:7] + 33'd2);
     check_dirty_log(block_addr[39:7] + 33'd3, 4'b0000);
     if (line_reads[block_addr[39:7] + 33'd3] != 1)
       fail($sformatf("line %h read from memory %0d times; a write with an empty mask must still allocate it",
