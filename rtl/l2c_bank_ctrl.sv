@@ -106,9 +106,7 @@ module l2c_bank_ctrl
     logic [3:0]        enc;
     logic [3:0]        dirty;
     logic              half;
-    logic [ID_W-1:0]   id;
-    logic [39:7]       line;
-    logic [SLOT_W-1:0] slot;
+    logic [39:7]       label;
     logic              raw;
   } command_t;
 
@@ -122,6 +120,18 @@ module l2c_bank_ctrl
   logic     in_valid;
   command_t in_cmd;
   logic     in_hold;
+
+  // A command needs only one of its request ID (read), line address (evict)
+  // and slot (write, store), so the three share one field from here on.
+  logic [39:7] cmd_label;
+
+  always_comb begin
+    cmd_label = cmd_line;
+    if (cmd_op == CMD_READ)
+      cmd_label[7 +: ID_W] = cmd_id;
+    else if (cmd_op != CMD_EVICT)
+      cmd_label[7 +: SLOT_W] = cmd_slot;
+  end
 
   // the port reset clears the input register directly, so a command in the
   // first cycle after reset is kept while the registered reset still runs
@@ -140,9 +150,7 @@ module l2c_bank_ctrl
       in_cmd.enc <= cmd_enc;
       in_cmd.dirty <= cmd_dirty;
       in_cmd.half <= cmd_half;
-      in_cmd.id <= cmd_id;
-      in_cmd.line <= cmd_line;
-      in_cmd.slot <= cmd_slot;
+      in_cmd.label <= cmd_label;
       in_cmd.raw <= cmd_raw;
     end
   end
@@ -207,17 +215,11 @@ module l2c_bank_ctrl
   logic              e4_half;
   logic              e5_half;
   logic              e6_half;
-  logic [ID_W-1:0]   e4_id;
-  logic [ID_W-1:0]   e5_id;
-  logic [ID_W-1:0]   e6_id;
   logic [3:0]        e4_dirty;
   logic [3:0]        e5_dirty;
-  logic [39:7]       e4_line;
-  logic [39:7]       e5_line;
-  logic [39:7]       e6_line;
-  logic [SLOT_W-1:0] e4_slot;
-  logic [SLOT_W-1:0] e5_slot;
-  logic [SLOT_W-1:0] e6_slot;
+  logic [39:7]       e4_label;
+  logic [39:7]       e5_label;
+  logic [39:7]       e6_label;
   logic [3:0]        e6_dirty_left;
   logic [3:0]        e6_step;
   logic              e6_hold;
@@ -266,6 +268,7 @@ module l2c_bank_ctrl
   logic [3:0] place_enc [WRITE_SLOTS];
 
   // issue from the queue head
+  logic [SLOT_W-1:0] head_slot;
   logic head_read;
   logic head_evict;
   logic head_write;
@@ -279,6 +282,7 @@ module l2c_bank_ctrl
   logic drop;
   logic read_access;
 
+  assign head_slot = head.label[7 +: SLOT_W];
   assign head_read = head.op == CMD_READ;
   assign head_evict = head.op == CMD_EVICT && head.dirty != 4'd0;
   assign head_write = head.op == CMD_WRITE;
@@ -326,10 +330,8 @@ module l2c_bank_ctrl
       e4_enc <= head.enc;
       e4_ptr <= head.ptr[1:0];
       e4_half <= head.half;
-      e4_id <= head.id;
       e4_dirty <= head.dirty;
-      e4_line <= head.line;
-      e4_slot <= head.slot;
+      e4_label <= head.label;
     end
   end
 
@@ -348,10 +350,8 @@ module l2c_bank_ctrl
       e5_enc <= e4_enc;
       e5_ptr <= e4_ptr;
       e5_half <= e4_half;
-      e5_id <= e4_id;
       e5_dirty <= e4_dirty;
-      e5_line <= e4_line;
-      e5_slot <= e4_slot;
+      e5_label <= e4_label;
     end
   end
 
@@ -397,21 +397,19 @@ module l2c_bank_ctrl
   logic [3:0]        e7_step;
   logic              e7_half;
   logic [1:0]        e7_sector;
-  logic [ID_W-1:0]   e7_id;
-  logic [39:7]       e7_line;
-  logic [SLOT_W-1:0] e7_slot;
+  logic [39:7]       e7_label;
   logic              e7_move;
   logic              e7_accept;
 
   // A beat waits in E7 until its output register has room, and E6 passes no
   // chunk to E7 meanwhile, so the hold register keeps the half's first chunk.
   assign ret_push = e7_valid && e7_kind == KIND_READ && e7_last && !ret_full;
-  assign ret_push_id = e7_id;
+  assign ret_push_id = e7_label[7 +: ID_W];
   assign wb_push = e7_valid && e7_kind == KIND_EVICT && e7_last && !wb_busy;
-  assign wb_push_addr = {e7_line, e7_sector[1]};
+  assign wb_push_addr = {e7_label, e7_sector[1]};
   assign wb_push_sector = e7_sector[0] ? 2'b10 : 2'b01;
   assign merge_valid = e7_valid && e7_kind == KIND_WRITE;
-  assign merge_slot = e7_slot;
+  assign merge_slot = e7_label[7 +: SLOT_W];
   assign merge_chunk = e7_step;
 
   assign e7_move = ret_push || wb_push || (merge_valid && merge_grant) || (e7_valid && e7_kind != KIND_WRITE && !e7_last);
@@ -440,9 +438,7 @@ module l2c_bank_ctrl
     if (e5_move) begin
       e6_kind <= e5_kind;
       e6_half <= e5_half;
-      e6_id <= e5_id;
-      e6_line <= e5_line;
-      e6_slot <= e5_slot;
+      e6_label <= e5_label;
     end
   end
 
@@ -462,9 +458,7 @@ module l2c_bank_ctrl
       e7_step <= e6_step;
       e7_half <= half_sel;
       e7_sector <= sector;
-      e7_id <= e6_id;
-      e7_line <= e6_line;
-      e7_slot <= e6_slot;
+      e7_label <= e6_label;
     end
   end
 
@@ -552,7 +546,7 @@ module l2c_bank_ctrl
   // write slot records
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
-      if (issue_write && head.slot == SLOT_W'(slot)) begin
+      if (issue_write && head_slot == SLOT_W'(slot)) begin
         slot_set[slot] <= head.set;
         slot_ptr[slot] <= head.ptr;
         slot_old_size[slot] <= enc_segments(head.enc);
@@ -565,7 +559,7 @@ module l2c_bank_ctrl
     for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
       if (fill_done && fill_done_slot == SLOT_W'(slot))
         slot_fill[slot] <= 1'b1;
-      else if (issue_write && head.slot == SLOT_W'(slot))
+      else if (issue_write && head_slot == SLOT_W'(slot))
         slot_fill[slot] <= 1'b0;
     end
   end
@@ -804,13 +798,13 @@ module l2c_bank_ctrl
       write_amount <= 2'd0 - slot_ptr[comp_done_slot[1:0]][1:0] + (!done_image && swap[comp_done_slot[1:0]] ? 2'd2 : 2'd0);
     end else if (store_take) begin
       write_store <= 1'b1;
-      write_slot <= head.slot;
+      write_slot <= head_slot;
       write_set <= head.set;
       write_ptr <= head.ptr;
       write_size <= enc_segments(head.enc);
       write_enc <= head.enc;
       write_image <= 1'b0;
-      write_amount <= 2'd0 - head.ptr[1:0] + (head.slot < SLOT_W'(WRITE_SLOTS) && swap[head.slot[1:0]] ? 2'd2 : 2'd0);
+      write_amount <= 2'd0 - head.ptr[1:0] + (head_slot < SLOT_W'(WRITE_SLOTS) && swap[head_slot[1:0]] ? 2'd2 : 2'd0);
     end
   end
 
@@ -825,7 +819,7 @@ module l2c_bank_ctrl
     else if (place_direct)
       store_select_next = done_image ? '0 : SLOTS'(1) << comp_done_slot;
     else if (store_take)
-      store_select_next = SLOTS'(1) << head.slot;
+      store_select_next = SLOTS'(1) << head_slot;
   end
 
   always_ff @(posedge clk)
@@ -868,7 +862,7 @@ module l2c_bank_ctrl
         post_kind[slot] = write_store ? MSG_STORE_DONE : MSG_WRITE_DONE;
         post_enc[slot] = write_enc;
       end
-      if (store_empty && head.slot == SLOT_W'(slot)) begin
+      if (store_empty && head_slot == SLOT_W'(slot)) begin
         post[slot] = 1'b1;
         post_kind[slot] = MSG_STORE_DONE;
         post_enc[slot] = head.enc;
