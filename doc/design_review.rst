@@ -14,9 +14,11 @@ way before its RTL, which added R36 to R48. The fill slot change, four fill
 slots a bank, was reviewed in the same way before its RTL, which added R49
 to R52. The bank floorplan with one logic region and the macro columns
 against its side edges was reviewed before its layout, which added R53 and
-R54. Every fix below is part of *Mainsheet-L2C specification*, and each
-finding is covered by a testbench run (``+test=NAME``), a Murphi model or a
-layout run.
+R54. The decompressor's operand register, which takes the read hit's spare
+cycle, was checked against the RTL of the controller and the decompressor,
+which added R55. Every fix below is part of *Mainsheet-L2C specification*,
+and each finding is covered by a testbench run (``+test=NAME``), a Murphi
+model or a layout run.
 
 .. list-table::
    :header-rows: 1
@@ -152,12 +154,16 @@ layout run.
        hit path reaches the limit of 11 with nothing left.
      - minor
      - The bank's command register is fed from the lookup register with no
-       register between them. The plan is 9 cycles with one spare.
-     - ``+test=workload`` (``hit_latency_cycles`` 10 in the sign-off runs of
-       both levels), and the routed timing of the lookup-to-bank path: in
-       the slice's sign-off run of ``slice_route_19``, on the routed bank's
-       views, the steering registers reach the banks' command pins with at
-       least 149.5 ps of setup slack at SS and 25.8 ps of hold slack at FF
+       register between them. The plan was 9 cycles with one spare. With
+       ``LANES`` of 4 and the decompressor's operand registers (R55) a hit
+       takes 11 cycles, the whole limit, so no register can be added between
+       the lookup and the far banks or in the response merge.
+     - ``+test=workload`` (``hit_latency_cycles`` 11 in the bench runs of
+       both levels, each isolated hit checked against 11), and the routed
+       timing of the lookup-to-bank path: in the slice's sign-off run of
+       ``slice_route_19``, on the routed bank's views, the steering
+       registers reach the banks' command pins with at least 149.5 ps of
+       setup slack at SS and 25.8 ps of hold slack at FF
        (``runs/slice_signoff.rst``). Flat timing's worst cross-boundary
        paths are others (message and write data).
    * - R12
@@ -524,7 +530,7 @@ layout run.
      - None needed
    * - R48
      - A read accepted one cycle after a merge to the same bank waits for
-       E6 and answers after 13 or 14 cycles.
+       E6 and E7 and answers after 14 or 15 cycles.
      - minor
      - None needed: the latency limit holds without contention, and the
        bench measures it on isolated reads (the workload's probes).
@@ -597,6 +603,22 @@ layout run.
        group within 6.5 um of the clock: 636 slots for write data and 636
        for returns (524 pins).
      - Bank layout with this floorplan (``runs/bank_route.rst``)
+   * - R55
+     - With the operand registers a beat's sum is ready one cycle after E6
+       selects its last chunk. If E6 still made the writeback push and
+       tested ``wb_valid`` for room, the test would see the previous beat,
+       which the writeback register holds until ``wb_ready`` takes it in the
+       cycle after the push. Every beat of an eviction after the first
+       would be refused once, and sector writes would leave three cycles
+       apart instead of two.
+     - moderate
+     - The pushes move to E7, where the sums are. E7 holds its chunk until
+       the return, writeback or merge register can take it, and E6 passes a
+       chunk only to an E7 that is empty or moves. The room test then sees
+       the writeback register after ``wb_ready`` has emptied it, and
+       ``wb_ready`` still only enables the output register.
+     - ``+test=saturate`` (the four sector writes of a dirty line at most
+       two cycles apart, ``wb_beat_cycles`` 2), ``+test=lines``
 
 R19 to R22 are the counterexamples that the Murphi models found in the plan
 as first written. Their sizes, what they leave out and their runs are in

@@ -313,10 +313,12 @@ taken before it.
 Timing
 ~~~~~~
 
-A read hit without contention takes at most 11 cycles from the accepting
-edge to the edge where its response is accepted (9 planned). With reads
-to the four banks in turn the slice accepts one request and returns 64 bytes
-of hit data per cycle.
+A read hit without contention takes 11 cycles from the accepting edge to
+the edge where its response is accepted, which is the specification's
+limit. With reads to the four banks in turn the slice accepts one request
+and returns 64 bytes of hit data per cycle. The sector writes of one
+eviction leave on ``wb`` two cycles apart while the slice has ``wb``
+credits.
 
 Scan
 ~~~~

@@ -287,10 +287,10 @@ for 16/LANES cycles. While one line is in a stage, the line behind it is in
 the stage before, so consecutive fills and merges overlap.
 
 #. Merge. A write hit leaves the command queue like a read, reads its line
-   from the array (E4 and E5), and in E6 the decompressor unpacks one chunk
-   per cycle, which lands in the write's line buffer under the write's
-   masked bytes. Reads and evictions share E6 and hold it for 8/LANES
-   cycles a beat.
+   from the array (E4 and E5), and in E6 one chunk per cycle goes into the
+   decompressor's operand registers. In E7 the chunk is added up and lands
+   in the write's line buffer under the write's masked bytes. Reads and
+   evictions share E6 and E7 and hold each for 8/LANES cycles a beat.
 #. Compress. The controller feeds the compressor one chunk of a line buffer
    per cycle through the buffers' read port. Every code is tested on every
    word as the lanes see it, so when the last chunk has passed the
@@ -361,6 +361,35 @@ against the 1,088 capture flops of a compressor that tests one code per
 pass, and each lane has six subtractors instead of one. That is about 1,300
 um2 more in a bank whose outline is fixed (see *Measured sizes*).
 
+Decompressor
+~~~~~~~~~~~~
+
+The line register behind the rotation takes the line already unpacked for
+its code when E5 moves to E6. It holds sixteen words of sign-extended deltas,
+a base select for each 16-bit unit, the base and the element size, all
+behind one clock gate. In E6 each lane selects its word of the current chunk
+into an operand register, and in E7 it adds the selected base in one 67-bit
+adder, whose spacer bits pass or stop the carry at element boundaries. The
+chunk register that drives the select has one copy for each lane. The line
+register can take the next line at the edge at which the operand registers
+take the old line's last chunk, so the base and the element size are
+registered with the operands.
+
+With ``LANES`` of 4 a beat is two chunks. The first chunk's sum waits in the
+hold register, and the second one's goes with it into the return register
+(or the skid register behind it) or into the writeback register. A chunk
+stays in E7 until its register can take it, which for a read means an empty
+skid register, for an eviction an empty writeback register and for a merge
+``merge_grant``. E6 passes no chunk to E7 meanwhile, so the hold register
+keeps its chunk. Each stage thus decides from its own registers, and
+``wb_ready`` and ``ret_ready`` only enable the output registers.
+
+An eviction sends one sector write every two cycles while ``wb_ready``
+stays high, because the writeback register is empty again by the time the
+next beat's sum reaches E7. A bank therefore returns a beat, sends a sector
+write or merges a line at the same rate as without the operand registers,
+and each takes one cycle longer.
+
 Line buffers in flight
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -385,7 +414,7 @@ the same in both.
    * - write slot, write hit
      - request accepted (E0)
      - write response staged in the response merge, reused 2 cycles later
-     - 26 cycles, 29 to reuse
+     - 27 cycles, 30 to reuse
      - 8 a bank
      - 4 a bank
    * - fill slot
@@ -411,13 +440,14 @@ A fill's 34 cycles are 7 from the miss to its first beat in the bank (4 of
 them in the memory queue and write-back port, 1 in the fabric), 10 to the
 compressor's result, 9 to the store command (image write-back, message
 register, the top's message queue, E1, E2 and three sequencer steps), 4 to
-store done at the top and 4 more to its E2. A write hit's 26 cycles are 7
-to its merge, 4 of merge, 8 to the compressor's result, 1 to the in-place
-write and 6 to its response. So four write slots allow one write hit every
-7.25 cycles, and three fill slots one fill every 12.
+store done at the top and 4 more to its E2. A write hit's 27 cycles are 7
+to its merge, 4 of merge and 1 in the adder stage behind it, 8 to the
+compressor's result, 1 to the in-place write and 6 to its response. So four
+write slots allow one write hit every 7.5 cycles, and three fill slots one
+fill every 12.
 
 The line-rate run measures 13.73 cycles a line for back-to-back fills (13.40
-for code 0) and 6.83 for back-to-back write hits, so
+for code 0) and 7.04 for back-to-back write hits, so
 ``bench_bank_line_lane_cycles`` is 54.93 at ``LANES`` = 4. The fill
 residency has not been traced again with three slots, so the 1.7 cycles
 between the measured fill rate and the 12 above are not broken down. A
@@ -874,24 +904,31 @@ Read hit pipeline
      - RAM data registered beside each macro
    * - E6
      - bank
-     - segments rotated into line order at the decompressor
+     - segments rotated into line order and unpacked into the line register
    * - E7
      - bank
-     - requested half decompressed into the return register
+     - first chunk of the requested half into the operand registers
    * - E8
+     - bank
+     - second chunk into the operand registers, first chunk's sum into the hold register
+   * - E9
+     - bank
+     - second chunk's sum and the hold register into the return register
+   * - E10
      - top
      - response merge into the output register
-   * - E9
+   * - E11
      - crossbar
      - first beat accepted
 
-A read hit takes 9 cycles from E0 to E9 with ``LANES`` of 8 or more, against
-the limit of 11. With ``LANES`` of 4 the decompressor takes one more cycle,
-between E7 and E8. The first synthesis set ``LANES`` to 4 (see Measured
-sizes), so the design as built takes 10 cycles. The other spare cycle is kept for a register between the lookup and the far
-banks, or in the response merge, if timing needs it. The macros' access time
-is 218 ps in their typical-only Liberty view, well inside the E4 to E5 cycle,
-but that figure is an estimate at SS.
+A read hit takes 11 cycles from E0 to E11, which is the limit. The plan had
+9 cycles with ``LANES`` of 8, where a half is one chunk. ``LANES`` of 4 adds
+the second chunk (E8), and the operand registers, which keep the chunk
+select out of the adder's cycle, add E7. No cycle is left for a register
+between the lookup and the far banks or in the response merge, so those
+paths must close as they are. The macros' access time is 218 ps in their
+typical-only Liberty view, well inside the E4 to E5 cycle, but that figure
+is an estimate at SS.
 
 Throughput follows from the same pipeline. The tag pipeline takes one lookup
 per cycle and the response port returns one 64-byte beat per cycle. Reads
@@ -1445,8 +1482,8 @@ Sizes and margins
      - 16,000 x 0.33 um2 in 350 x 80 um less the tag macros
      - 5,280 um2 in 25,470 um2, 21%
    * - read hit latency
-     - E0 to E9
-     - 9 cycles, limit 11
+     - E0 to E11
+     - 11 cycles, limit 11
    * - hit throughput
      - one lookup and one 64-byte beat per cycle
      - 64 bytes per cycle
