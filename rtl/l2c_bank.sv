@@ -247,7 +247,7 @@ module l2c_bank
   );
 
   // decompressor and outputs
-  logic [64*LANES-1:0]   decomp_words;
+  logic [64*LANES-1:0]   decomp_held;
 
   l2c_decomp u_decomp (
     .clk            (clk),
@@ -260,7 +260,7 @@ module l2c_bank
     .operand_load   (decomp_operand_load),
     .half           (decomp_half),
     .hold_load      (decomp_hold),
-    .words          (decomp_words),
+    .held           (decomp_held),
     .ret_push       (ret_push),
     .ret_push_id    (ret_push_id),
     .ret_full       (ret_full),
@@ -303,7 +303,7 @@ module l2c_bank
     .merge_valid     (merge_valid),
     .merge_slot      (merge_slot),
     .merge_chunk     (merge_chunk),
-    .merge_words     (decomp_words),
+    .merge_words     (decomp_held),
     .merge_grant     (merge_grant),
     .merge_last      (merge_last),
     .merge_last_slot (merge_last_slot),

@@ -401,8 +401,10 @@ module l2c_bank_ctrl
   logic              e7_move;
   logic              e7_accept;
 
-  // A beat waits in E7 until its output register has room, and E6 passes no
-  // chunk to E7 meanwhile, so the hold register keeps the half's first chunk.
+  // A chunk waits in E7 until its register has room, and E6 passes no chunk
+  // to E7 meanwhile. The hold register takes a half's first chunk and every
+  // merge chunk, and it is free while merge_grant is high.
+  assign decomp_hold = e7_valid && (e7_kind == KIND_WRITE || !e7_last) && merge_grant;
   assign ret_push = e7_valid && e7_kind == KIND_READ && e7_last && !ret_full;
   assign ret_push_id = e7_label[7 +: ID_W];
   assign wb_push = e7_valid && e7_kind == KIND_EVICT && e7_last && !wb_busy;
@@ -412,7 +414,7 @@ module l2c_bank_ctrl
   assign merge_slot = e7_label[7 +: SLOT_W];
   assign merge_chunk = e7_step;
 
-  assign e7_move = ret_push || wb_push || (merge_valid && merge_grant) || (e7_valid && e7_kind != KIND_WRITE && !e7_last);
+  assign e7_move = ret_push || wb_push || decomp_hold;
   assign e7_accept = !e7_valid || e7_move;
   assign e6_issue = e6_valid && e7_accept;
 
@@ -423,7 +425,6 @@ module l2c_bank_ctrl
 
   assign decomp_operand_load = e6_issue;
   assign decomp_half = e7_half;
-  assign decomp_hold = e7_valid && e7_kind != KIND_WRITE && !e7_last;
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -3,10 +3,11 @@
 // image already unpacked for its code: each word holds its sign-extended
 // deltas, with one base select for each 16-bit unit. Each cycle every lane
 // selects its word of the current chunk into an operand register, and in the
-// next cycle it adds the base in one adder split at element boundaries. Below
-// eight lanes the first chunks of a half wait in a hold register. The return
-// port has a skid register, so the pipeline behind it decides from its own
-// registers and only the output stage looks at ret_ready.
+// next cycle it adds the base in one adder split at element boundaries. With
+// four lanes the first chunk of a half waits in the hold register, which also
+// serves merges. The return port has a skid register, so the pipeline behind
+// it decides from its own registers and only the output stage looks at
+// ret_ready.
 module l2c_decomp
   import l2c_pkg::*;
 (
@@ -22,7 +23,7 @@ module l2c_decomp
   input  logic                  half,
   input  logic                  hold_load,
 
-  output logic [64*LANES-1:0]   words,
+  output logic [64*LANES-1:0]   held,
 
   // return
   input  logic                  ret_push,
@@ -45,7 +46,8 @@ module l2c_decomp
   output logic [BEAT_W-1:0]     wb_data
 );
 
-  logic [BEAT_W-1:0] half_words;
+  logic [BEAT_W-1:0]   half_words;
+  logic [64*LANES-1:0] words;
 
   localparam int CHUNKS = 16 / LANES;
   localparam int CODES = 6;
@@ -261,46 +263,33 @@ module l2c_decomp
     assign words[64*lane +: 64] = {spaced_sum[66:51], spaced_sum[49:34], spaced_sum[32:17], spaced_sum[15:0]};
   end
 
+  // Hold register, one chunk. It keeps the first chunk of a half for the
+  // return and writeback registers, and it is the merge register of the line
+  // buffers, which read a merge chunk from it in the cycle after it loads.
+  logic [64*LANES-1:0] hold_q;
+  logic                hold_clk;
+
+  l2c_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (hold_load),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk)
+    hold_q <= words;
+
+  assign held = hold_q;
+
   // half assembly
   if (LANES >= 16) begin : g_wide
     assign half_words = half ? words[BEAT_W +: BEAT_W] : words[0 +: BEAT_W];
-
-    // no hold register at this width
-    // verilator lint_off UNUSEDSIGNAL
-    logic unused;
-    assign unused = hold_load;
-    // verilator lint_on UNUSEDSIGNAL
-  end else if (LANES == 8) begin : g_half
-    assign half_words = words;
-
-    // no hold register at this width
-    // verilator lint_off UNUSEDSIGNAL
-    logic unused;
-    assign unused = hold_load ^ half;
-    // verilator lint_on UNUSEDSIGNAL
-  end else begin : g_narrow
-    localparam int HELD = BEAT_W - 64 * LANES;
-
-    logic [HELD-1:0] hold_q;
-    logic            hold_clk;
-
-    l2c_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (hold_load),
-      .scan_en   (scan_en),
-      .gated_clk (hold_clk)
-    );
-
-    // the earlier chunks of a half shift down as each one arrives
-    if (HELD > 64 * LANES) begin : g_shift
-      always_ff @(posedge hold_clk)
-        hold_q <= {words, hold_q[HELD-1:64*LANES]};
-    end else begin : g_single
-      always_ff @(posedge hold_clk)
-        hold_q <= words;
+  end else begin : g_chunked
+    if (LANES == 8) begin : g_half
+      assign half_words = words;
+    end else begin : g_narrow
+      assign half_words = {words, hold_q};
     end
-
-    assign half_words = {words, hold_q};
 
     // the half is already in the chunk index at this width
     // verilator lint_off UNUSEDSIGNAL

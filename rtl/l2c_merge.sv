@@ -131,12 +131,12 @@ module l2c_merge
 
   assign image_grant = image_write && !fill_q_valid;
 
-  // The old line's chunks come straight from the decompressor's adders, so
-  // they are registered here before they fan out to the slot bytes.
+  // The merge register. Its words are the decompressor's hold register,
+  // which takes a merge chunk at the edge at which merge_q_slot does and is
+  // never loaded while merge_grant is low.
   logic                  merge_q_valid;
   logic [SLOT_W-1:0]     merge_q_slot;
   logic [3:0]            merge_q_chunk;
-  logic [64*LANES-1:0]   merge_q_words;
   logic                  merge_clk;
 
   assign merge_write = merge_q_valid && !fill_q_valid && !image_write;
@@ -161,7 +161,6 @@ module l2c_merge
   always_ff @(posedge merge_clk) begin
     merge_q_slot <= merge_slot;
     merge_q_chunk <= merge_chunk;
-    merge_q_words <= merge_words;
   end
 
   // A write beat always lands in the low physical half of its slot, and the
@@ -217,9 +216,9 @@ module l2c_merge
       else if (image_write)
         line_bus[8*byte_index +: 8] = byte_index < 74 ? image[8*(byte_index % 74) +: 8] : 8'd0;
       else if (merge_swap)
-        line_bus[8*byte_index +: 8] = merge_q_words[8*(SWAPPED % CHUNK_BYTES) +: 8];
+        line_bus[8*byte_index +: 8] = merge_words[8*(SWAPPED % CHUNK_BYTES) +: 8];
       else
-        line_bus[8*byte_index +: 8] = merge_q_words[8*(byte_index % CHUNK_BYTES) +: 8];
+        line_bus[8*byte_index +: 8] = merge_words[8*(byte_index % CHUNK_BYTES) +: 8];
     end
   end
 
