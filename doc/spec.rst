@@ -377,18 +377,26 @@ registered with the operands.
 
 With ``LANES`` of 4 a beat is two chunks. The first chunk's sum waits in the
 hold register, and the second one's goes with it into the return register
-(or the skid register behind it) or into the writeback register. A chunk
-stays in E7 until its register can take it, which for a read means an empty
-skid register, for an eviction an empty writeback register and for a merge
-``merge_grant``. E6 passes no chunk to E7 meanwhile, so the hold register
-keeps its chunk. Each stage thus decides from its own registers, and
+(or the skid register behind it) or into the writeback register. The hold
+register is one chunk wide, and it is also the merge register from which
+the line buffers take a merge chunk in the next cycle. E7 loads it, with a
+merge chunk or a beat's first chunk, only while ``merge_grant`` is high, so
+a merge chunk that waits behind a fill beat is never overwritten. A read
+that follows such a merge waits with it, which happens only while fill beats
+or an image write-back hold the line buffers' shared path.
+
+A chunk stays in E7 until its register can take it, which for a beat's
+second chunk means an empty skid register (read) or an empty writeback
+register (eviction), and for every other chunk ``merge_grant``. E6 passes no
+chunk to E7 meanwhile, so the hold register keeps a beat's first chunk while
+the second one waits. Each stage thus decides from its own registers, and
 ``wb_ready`` and ``ret_ready`` only enable the output registers.
 
 An eviction sends one sector write every two cycles while ``wb_ready``
 stays high, because the writeback register is empty again by the time the
-next beat's sum reaches E7. A bank therefore returns a beat, sends a sector
-write or merges a line at the same rate as without the operand registers,
-and each takes one cycle longer.
+next beat's second chunk reaches E7. Reads, evictions and merges therefore
+keep the rates of *Datapath width*, and each finishes one cycle after its
+last chunk leaves E6.
 
 Line buffers in flight
 ~~~~~~~~~~~~~~~~~~~~~~
