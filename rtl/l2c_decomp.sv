@@ -1,13 +1,11 @@
-// Decompressor of a bank with the line register in front of it and the return
-// and writeback registers that it fills. The line register takes the rotated
-// image already unpacked for its code: each word holds its sign-extended
-// deltas, with one base select for each 16-bit unit. Each cycle every lane
-// selects its word of the current chunk into an operand register, and in the
-// next cycle it adds the base in one adder split at element boundaries. With
-// four lanes the first chunk of a half waits in the hold register, which also
-// serves merges. The return port has a skid register, so the pipeline behind
-// it decides from its own registers and only the output stage looks at
-// ret_ready.
+// Decompressor of a bank, from the line register to the return and writeback
+// registers. The line register takes the rotated image already unpacked for
+// its code, each word as sign-extended deltas with one base select for each
+// 16-bit unit. Every lane selects its word of the current chunk into an
+// operand register, and in the next cycle it adds the base in one adder split
+// at element boundaries. The hold register keeps the first chunk of a half or
+// a merge chunk, and a skid register behind the return port leaves ret_ready
+// to the output stage alone.
 module l2c_decomp
   import l2c_pkg::*;
 (
@@ -191,8 +189,9 @@ module l2c_decomp
       chunk_hot[part] = chunk_next == 4'(part);
   end
 
-  // The line register can load the next line at the edge that takes its last
-  // chunk, so the base and the element size go into the operand stage as well.
+  // The line register can load the next line at the edge at which the operand
+  // registers take the old line's last chunk, so the base and the element size
+  // are registered with the operands.
   logic        operand_clk;
   logic [63:0] operand_base;
   logic        operand_pass16;
