@@ -460,7 +460,7 @@ for code 0) and 7.04 for back-to-back write hits, so
 residency has not been traced again with three slots, so the 1.7 cycles
 between the measured fill rate and the 12 above are not broken down. A
 fourth fill slot gave 10.20 cycles a line (40.80) but took the bank to 78,961
-cells at synthesis, over the size limit of 78,000, and three give 76,814.
+cells at synthesis, over the size limit of 78,000, where three gave 76,814.
 
 The lookup bounds fills as well. A fill takes seven cycles of the tag
 pipeline: the miss, the fill-size message, three sequencer steps that hold
@@ -1526,8 +1526,10 @@ bank had 52,500 cells with ``LANES`` = 8 and 45,300 with ``LANES`` = 4, so
 ``LANES`` is 4. Seven line buffers of 1,024 flops each and the one-pass
 compressor's capture registers hold 26,000 cells out of reach. The bank is
 synthesized flat, with its select copies kept as modules and the flops'
-inverters in front of D (runs/bank_size.rst), and has 76,814 cells at
-synthesis against the size limit of 78,000 (run ``bank_route_25``). The top
+inverters in front of D (runs/bank_size.rst), and had 76,814 cells at
+synthesis against the size limit of 78,000 (run ``bank_route_25``). With the
+decompressor's operand registers, the hold register that serves merges and
+one command field for the read ID, line and slot it has 76,883. The top
 had 44,270 at synthesis in run ``slice_place_13``. The floorplans follow the
 measured areas:
 
@@ -1559,8 +1561,9 @@ measured areas:
 The bank's core is sized so that the netlist as it enters placement (12,159
 um2 of cells after the scan swap) and the eight data macros (11,236 um2)
 fill 53% of it, which is how OpenROAD's floorplan counts utilization, and
-``bank_route_25`` starts at 52.82%. The plan above counted the cells
-alone against the area outside the macros. By that measure a bank at 53%
+``bank_route_25`` starts at 52.82%. The netlist with the operand registers
+enters with 12,111 um2 of cells and starts at 52.71%. The plan above
+counted the cells alone against the area outside the macros. By that measure a bank at 53%
 would be about 34,000 um2, and the bank did not route at such a core in
 ``bank_route_6``, so the measure stays the one that OpenROAD uses.
 
