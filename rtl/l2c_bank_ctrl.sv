@@ -1,10 +1,12 @@
 // Command queue and line pipeline of a bank. Reads, evictions and writes go
-// from the queue head into the array pipeline in order, and in E6 a write
-// merges the old line into its slot. Merged and filled slots then wait in
-// turn for one compressor pass, whose result goes back to its buffer, into
-// the array in place, or straight to a message. Array writes of merges and
-// stores take the rotation in cycles that no read needs, and every message
-// waits in a queue of one entry per slot for the single message register.
+// from the queue head into the array pipeline in order. E6 passes the line
+// to the decompressor's adders one chunk a cycle, and from E7 a read returns
+// its beat, an eviction sends its sectors and a write merges the old line
+// into its slot. Merged and filled slots then wait in turn for one
+// compressor pass, whose result goes back to its buffer, into the array in
+// place, or straight to a message. Array writes of merges and stores take the
+// rotation in cycles that no read needs, and every message waits in a queue
+// of one entry per slot for the single message register.
 module l2c_bank_ctrl
   import l2c_pkg::*;
 (
@@ -51,6 +53,7 @@ module l2c_bank_ctrl
   // decompressor
   output logic [3:0]            line_enc_next,
   output logic [3:0]            decomp_chunk_next,
+  output logic                  decomp_operand_load,
   output logic                  decomp_half,
   output logic                  decomp_hold,
 
@@ -103,9 +106,7 @@ module l2c_bank_ctrl
     logic [3:0]        enc;
     logic [3:0]        dirty;
     logic              half;
-    logic [ID_W-1:0]   id;
-    logic [39:7]       line;
-    logic [SLOT_W-1:0] slot;
+    logic [39:7]       label;
     logic              raw;
   } command_t;
 
@@ -119,6 +120,18 @@ module l2c_bank_ctrl
   logic     in_valid;
   command_t in_cmd;
   logic     in_hold;
+
+  // A command needs only one of its request ID (read), line address (evict)
+  // and slot (write, store), so the three share one field from here on.
+  logic [39:7] cmd_label;
+
+  always_comb begin
+    cmd_label = cmd_line;
+    if (cmd_op == CMD_READ)
+      cmd_label[7 +: ID_W] = cmd_id;
+    else if (cmd_op != CMD_EVICT)
+      cmd_label[7 +: SLOT_W] = cmd_slot;
+  end
 
   // the port reset clears the input register directly, so a command in the
   // first cycle after reset is kept while the registered reset still runs
@@ -137,9 +150,7 @@ module l2c_bank_ctrl
       in_cmd.enc <= cmd_enc;
       in_cmd.dirty <= cmd_dirty;
       in_cmd.half <= cmd_half;
-      in_cmd.id <= cmd_id;
-      in_cmd.line <= cmd_line;
-      in_cmd.slot <= cmd_slot;
+      in_cmd.label <= cmd_label;
       in_cmd.raw <= cmd_raw;
     end
   end
@@ -204,23 +215,18 @@ module l2c_bank_ctrl
   logic              e4_half;
   logic              e5_half;
   logic              e6_half;
-  logic [ID_W-1:0]   e4_id;
-  logic [ID_W-1:0]   e5_id;
-  logic [ID_W-1:0]   e6_id;
   logic [3:0]        e4_dirty;
   logic [3:0]        e5_dirty;
-  logic [39:7]       e4_line;
-  logic [39:7]       e5_line;
-  logic [39:7]       e6_line;
-  logic [SLOT_W-1:0] e4_slot;
-  logic [SLOT_W-1:0] e5_slot;
-  logic [SLOT_W-1:0] e6_slot;
+  logic [39:7]       e4_label;
+  logic [39:7]       e5_label;
+  logic [39:7]       e6_label;
   logic [3:0]        e6_dirty_left;
   logic [3:0]        e6_step;
   logic              e6_hold;
 
   logic e6_finish;
   logic e6_accept;
+  logic e6_issue;
   logic e5_move;
   logic e5_accept;
   logic e5_load;
@@ -262,6 +268,7 @@ module l2c_bank_ctrl
   logic [3:0] place_enc [WRITE_SLOTS];
 
   // issue from the queue head
+  logic [SLOT_W-1:0] head_slot;
   logic head_read;
   logic head_evict;
   logic head_write;
@@ -275,6 +282,7 @@ module l2c_bank_ctrl
   logic drop;
   logic read_access;
 
+  assign head_slot = head.label[7 +: SLOT_W];
   assign head_read = head.op == CMD_READ;
   assign head_evict = head.op == CMD_EVICT && head.dirty != 4'd0;
   assign head_write = head.op == CMD_WRITE;
@@ -322,10 +330,8 @@ module l2c_bank_ctrl
       e4_enc <= head.enc;
       e4_ptr <= head.ptr[1:0];
       e4_half <= head.half;
-      e4_id <= head.id;
       e4_dirty <= head.dirty;
-      e4_line <= head.line;
-      e4_slot <= head.slot;
+      e4_label <= head.label;
     end
   end
 
@@ -344,10 +350,8 @@ module l2c_bank_ctrl
       e5_enc <= e4_enc;
       e5_ptr <= e4_ptr;
       e5_half <= e4_half;
-      e5_id <= e4_id;
       e5_dirty <= e4_dirty;
-      e5_line <= e4_line;
-      e5_slot <= e4_slot;
+      e5_label <= e4_label;
     end
   end
 
@@ -363,7 +367,7 @@ module l2c_bank_ctrl
   assign rotate_write_amount = write_amount;
   assign rotate_read_amount = e5_ptr;
 
-  // decompression at the line register
+  // chunk selection at the line register
   logic [1:0] sector;
   logic       last_sector;
   logic       half_sel;
@@ -386,22 +390,41 @@ module l2c_bank_ctrl
   assign step_last_half = e6_step == 4'(HALF_CHUNKS - 1);
   assign step_last_line = e6_step == 4'(CHUNKS - 1);
 
-  assign ret_push = e6_valid && e6_kind == KIND_READ && step_last_half && !ret_full;
-  assign ret_push_id = e6_id;
-  assign wb_push = e6_valid && e6_kind == KIND_EVICT && step_last_half && !wb_busy;
-  assign wb_push_addr = {e6_line, sector[1]};
-  assign wb_push_sector = sector[0] ? 2'b10 : 2'b01;
-  assign merge_valid = e6_valid && e6_kind == KIND_WRITE;
-  assign merge_slot = e6_slot;
-  assign merge_chunk = e6_step;
+  // adder stage
+  logic              e7_valid;
+  kind_t             e7_kind;
+  logic              e7_last;
+  logic [3:0]        e7_step;
+  logic              e7_half;
+  logic [1:0]        e7_sector;
+  logic [39:7]       e7_label;
+  logic              e7_move;
+  logic              e7_accept;
 
-  assign finish_read = ret_push;
-  assign finish_evict = wb_push && last_sector;
-  assign finish_write = merge_valid && merge_grant && step_last_line;
+  // A chunk waits in E7 until its register has room, and E6 passes no chunk
+  // to E7 meanwhile. The hold register takes a half's first chunk and every
+  // merge chunk, and it is free while merge_grant is high.
+  assign decomp_hold = e7_valid && (e7_kind == KIND_WRITE || !e7_last) && merge_grant;
+  assign ret_push = e7_valid && e7_kind == KIND_READ && e7_last && !ret_full;
+  assign ret_push_id = e7_label[7 +: ID_W];
+  assign wb_push = e7_valid && e7_kind == KIND_EVICT && e7_last && !wb_busy;
+  assign wb_push_addr = {e7_label, e7_sector[1]};
+  assign wb_push_sector = e7_sector[0] ? 2'b10 : 2'b01;
+  assign merge_valid = e7_valid && e7_kind == KIND_WRITE;
+  assign merge_slot = e7_label[7 +: SLOT_W];
+  assign merge_chunk = e7_step;
+
+  assign e7_move = ret_push || wb_push || decomp_hold;
+  assign e7_accept = !e7_valid || e7_move;
+  assign e6_issue = e6_valid && e7_accept;
+
+  assign finish_read = e6_issue && e6_kind == KIND_READ && step_last_half;
+  assign finish_evict = e6_issue && e6_kind == KIND_EVICT && step_last_half && last_sector;
+  assign finish_write = e6_issue && e6_kind == KIND_WRITE && step_last_line;
   assign e6_finish = finish_read || finish_evict || finish_write;
 
-  assign decomp_half = half_sel;
-  assign decomp_hold = e6_valid && e6_kind != KIND_WRITE && !step_last_half;
+  assign decomp_operand_load = e6_issue;
+  assign decomp_half = e7_half;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -416,9 +439,27 @@ module l2c_bank_ctrl
     if (e5_move) begin
       e6_kind <= e5_kind;
       e6_half <= e5_half;
-      e6_id <= e5_id;
-      e6_line <= e5_line;
-      e6_slot <= e5_slot;
+      e6_label <= e5_label;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      e7_valid <= 1'b0;
+    else if (e6_issue)
+      e7_valid <= 1'b1;
+    else if (e7_move)
+      e7_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (e6_issue) begin
+      e7_kind <= e6_kind;
+      e7_last <= step_last_half;
+      e7_step <= e6_step;
+      e7_half <= half_sel;
+      e7_sector <= sector;
+      e7_label <= e6_label;
     end
   end
 
@@ -436,16 +477,15 @@ module l2c_bank_ctrl
     if (e5_move) begin
       step_next = '0;
       dirty_next = e5_dirty;
-    end else if (e6_valid) begin
+    end else if (e6_issue) begin
       case (e6_kind)
         KIND_WRITE: begin
-          if (merge_grant)
-            step_next = e6_step + 4'd1;
+          step_next = e6_step + 4'd1;
         end
         KIND_EVICT: begin
           if (!step_last_half) begin
             step_next = e6_step + 4'd1;
-          end else if (wb_push) begin
+          end else begin
             step_next = '0;
             dirty_next[sector] = 1'b0;
           end
@@ -507,7 +547,7 @@ module l2c_bank_ctrl
   // write slot records
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
-      if (issue_write && head.slot == SLOT_W'(slot)) begin
+      if (issue_write && head_slot == SLOT_W'(slot)) begin
         slot_set[slot] <= head.set;
         slot_ptr[slot] <= head.ptr;
         slot_old_size[slot] <= enc_segments(head.enc);
@@ -520,7 +560,7 @@ module l2c_bank_ctrl
     for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
       if (fill_done && fill_done_slot == SLOT_W'(slot))
         slot_fill[slot] <= 1'b1;
-      else if (issue_write && head.slot == SLOT_W'(slot))
+      else if (issue_write && head_slot == SLOT_W'(slot))
         slot_fill[slot] <= 1'b0;
     end
   end
@@ -759,13 +799,13 @@ module l2c_bank_ctrl
       write_amount <= 2'd0 - slot_ptr[comp_done_slot[1:0]][1:0] + (!done_image && swap[comp_done_slot[1:0]] ? 2'd2 : 2'd0);
     end else if (store_take) begin
       write_store <= 1'b1;
-      write_slot <= head.slot;
+      write_slot <= head_slot;
       write_set <= head.set;
       write_ptr <= head.ptr;
       write_size <= enc_segments(head.enc);
       write_enc <= head.enc;
       write_image <= 1'b0;
-      write_amount <= 2'd0 - head.ptr[1:0] + (head.slot < SLOT_W'(WRITE_SLOTS) && swap[head.slot[1:0]] ? 2'd2 : 2'd0);
+      write_amount <= 2'd0 - head.ptr[1:0] + (head_slot < SLOT_W'(WRITE_SLOTS) && swap[head_slot[1:0]] ? 2'd2 : 2'd0);
     end
   end
 
@@ -780,7 +820,7 @@ module l2c_bank_ctrl
     else if (place_direct)
       store_select_next = done_image ? '0 : SLOTS'(1) << comp_done_slot;
     else if (store_take)
-      store_select_next = SLOTS'(1) << head.slot;
+      store_select_next = SLOTS'(1) << head_slot;
   end
 
   always_ff @(posedge clk)
@@ -823,7 +863,7 @@ module l2c_bank_ctrl
         post_kind[slot] = write_store ? MSG_STORE_DONE : MSG_WRITE_DONE;
         post_enc[slot] = write_enc;
       end
-      if (store_empty && head.slot == SLOT_W'(slot)) begin
+      if (store_empty && head_slot == SLOT_W'(slot)) begin
         post[slot] = 1'b1;
         post_kind[slot] = MSG_STORE_DONE;
         post_enc[slot] = head.enc;
