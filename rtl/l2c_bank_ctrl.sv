@@ -223,6 +223,7 @@ module l2c_bank_ctrl
   logic [3:0]        e6_dirty_left;
   logic [3:0]        e6_step;
   logic              e6_hold;
+  logic              read_busy_q;
 
   logic e6_finish;
   logic e6_accept;
@@ -359,11 +360,11 @@ module l2c_bank_ctrl
   // data wait at the macro outputs behind a full E5. A read arriving in E4
   // may still move into an empty E5 at the write's edge, since the array
   // register samples the macro before the write changes its output.
-  assign write_go = write_valid && (!e5_valid || (!e4_valid && e6_hold));
+  assign write_go = write_valid && !read_busy_q;
   assign array_load = e5_load;
   assign line_load = e5_move;
   assign rotate_write_state = write_valid;
-  assign rotate_read_busy = e5_valid && (e4_valid || !e6_hold);
+  assign rotate_read_busy = read_busy_q;
   assign rotate_write_amount = write_amount;
   assign rotate_read_amount = e5_ptr;
 
@@ -542,6 +543,22 @@ module l2c_bank_ctrl
       e6_hold <= 1'b0;
     else
       e6_hold <= valid_next && !end_next;
+  end
+
+  // The rotation's read claim, e5_valid && (e4_valid || !e6_hold), is
+  // registered from the next-cycle values of those three. As a gate behind
+  // them it drove every rotation select and was the bank's worst path.
+  logic e4_valid_next;
+  logic e5_valid_next;
+
+  assign e4_valid_next = read_access || (e4_valid && !e5_load);
+  assign e5_valid_next = e5_load || (e5_valid && !e5_move);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_busy_q <= 1'b0;
+    else
+      read_busy_q <= e5_valid_next && (e4_valid_next || !(valid_next && !end_next));
   end
 
   // write slot records
