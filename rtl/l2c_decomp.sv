@@ -50,22 +50,6 @@ module l2c_decomp
   localparam int CHUNKS = 16 / LANES;
   localparam int CODES = 6;
 
-  // Kogge-Stone adder. A plain + came out of synthesis as a long carry chain,
-  // so the carries are written out as a parallel prefix.
-  function automatic logic [66:0] prefix_add(input logic [66:0] a, input logic [66:0] b, input logic carry_in);
-    logic [66:0] half_sum;
-    logic [66:0] carry_generate;
-    logic [66:0] carry_propagate;
-    half_sum = a ^ b;
-    carry_generate = (a & b) | {66'd0, half_sum[0] & carry_in};
-    carry_propagate = half_sum;
-    for (int distance = 1; distance < 67; distance = distance * 2) begin
-      carry_generate = carry_generate | (carry_propagate & (carry_generate << distance));
-      carry_propagate = carry_propagate & (carry_propagate << distance);
-    end
-    prefix_add = half_sum ^ {carry_generate[65:0], carry_in};
-  endfunction
-
   // element and delta sizes in bytes of codes 3 to 8, indexed from 0
   function automatic int base_bytes(input int code);
     base_bytes = code < 3 ? 8 : (code < 5 ? 4 : 2);
@@ -257,7 +241,11 @@ module l2c_decomp
 
     assign spaced_delta = {operand_delta[63:48], operand_pass16, operand_delta[47:32], operand_pass32, operand_delta[31:16], operand_pass16, operand_delta[15:0]};
     assign spaced_base = {addend_base[63:48], 1'b0, addend_base[47:32], 1'b0, addend_base[31:16], 1'b0, addend_base[15:0]};
-    assign spaced_sum = prefix_add(spaced_delta, spaced_base, 1'b0);
+    l2c_prefix_add u_adder (
+      .a   (spaced_delta),
+      .b   (spaced_base),
+      .sum (spaced_sum)
+    );
 
     assign words[64*lane +: 64] = {spaced_sum[66:51], spaced_sum[49:34], spaced_sum[32:17], spaced_sum[15:0]};
   end
@@ -376,5 +364,33 @@ module l2c_decomp
     wb_sector <= wb_push_sector;
     wb_data <= half_words;
   end
+
+endmodule
+
+// Kogge-Stone adder of a decompressor lane. A plain + came out of synthesis as
+// a long carry chain, and flattened into the lane ABC mapped the prefix tree
+// 23 cells deep, so the adder keeps a module of its own.
+(* keep_hierarchy *)
+module l2c_prefix_add (
+  input  logic [66:0] a,
+  input  logic [66:0] b,
+  output logic [66:0] sum
+);
+
+  logic [66:0] half_sum;
+  logic [66:0] carry_generate;
+  logic [66:0] carry_propagate;
+
+  always_comb begin
+    half_sum = a ^ b;
+    carry_generate = a & b;
+    carry_propagate = half_sum;
+    for (int distance = 1; distance < 67; distance = distance * 2) begin
+      carry_generate = carry_generate | (carry_propagate & (carry_generate << distance));
+      carry_propagate = carry_propagate & (carry_propagate << distance);
+    end
+  end
+
+  assign sum = half_sum ^ {carry_generate[65:0], 1'b0};
 
 endmodule
