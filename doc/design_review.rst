@@ -16,7 +16,11 @@ to R52. The bank floorplan with one logic region and the macro columns
 against its side edges was reviewed before its layout, which added R53 and
 R54. The decompressor's operand register, which takes the read hit's spare
 cycle, was checked against the RTL of the controller and the decompressor,
-which added R55. Every fix below is part of *Mainsheet-L2C specification*,
+which added R55. The RTL of the bank's timing changes (the compressor's code
+choice from its line flags, the operand registers and stage E7, the hold
+register as the merge register and the registered read claim) was then
+reviewed by a reviewer who had not written it, with probes in the bank
+bench, which added R56 and R57. Every fix below is part of *Mainsheet-L2C specification*,
 and each finding is covered by a testbench run (``+test=NAME``), a Murphi
 model or a layout run.
 
@@ -618,7 +622,30 @@ model or a layout run.
        the writeback register after ``wb_ready`` has emptied it, and
        ``wb_ready`` still only enables the output register.
      - ``+test=saturate`` (the four sector writes of a dirty line at most
-       two cycles apart, ``wb_beat_cycles`` 2), ``+test=lines``
+       two cycles apart, ``wb_beat_cycles`` 2), on one line only
+   * - R56
+     - The read claim on the rotation, ``e5_valid && (e4_valid ||
+       !e6_hold)``, is registered from the next-cycle values of the three
+       registers. Those next values are written out beside the claim's
+       register and repeat the three registers' own updates, so a later
+       change to one of the updates that is not made to the other would let
+       a write take the rotation while a read needs it. A probe found the
+       claim equal to the gate form in every one of 578,684 bank cycles of
+       the bench's tests, and the expressions match today through reset and
+       every stall.
+     - minor
+     - None yet. Loading the four registers from shared next-value signals
+       would remove the repetition.
+     - Bank and slice bench (wrong read data on a mismatch)
+   * - R57
+     - ``l2c_merge`` resets ``merge_q_valid`` on the port ``rst_n``, while
+       E7, which feeds it, resets on the bank's registered ``rst``. A reset
+       of one cycle could leave a merge write behind it after reset.
+     - minor
+     - None needed. The slice stretches its internal reset, from which each
+       bank's ``rst_n`` comes, to at least four cycles, so both are cleared
+       together (*Mainsheet-L2C specification*, *Reset and initialization*).
+     - No test: a bank is never reset alone
 
 R19 to R22 are the counterexamples that the Murphi models found in the plan
 as first written. Their sizes, what they leave out and their runs are in

@@ -288,8 +288,9 @@ the stage before, so consecutive fills and merges overlap.
 
 #. Merge. A write hit leaves the command queue like a read, reads its line
    from the array (E4 and E5), and in E6 one chunk per cycle goes into the
-   decompressor's operand registers. In E7 the chunk is added up and lands
-   in the write's line buffer under the write's masked bytes. Reads and
+   decompressor's operand registers. In E7 the chunk is added up into the
+   merge register, and the write's line buffer takes it under the write's
+   masked bytes in the next cycle. Reads and
    evictions share E6 and E7 and hold each for 8/LANES cycles a beat.
 #. Compress. The controller feeds the compressor one chunk of a line buffer
    per cycle through the buffers' read port. Every code is tested on every
@@ -318,9 +319,10 @@ The array serves reads, evictions, stores and in-place writes in between.
 E5 is the register beside the macros and holds its data through a macro
 write, while a read in E4 still waits at the macro outputs. The rotation is
 shared, so an array write takes a cycle in which E4 is empty, or moves into
-E5 at that edge, and E5 does not move to E6. The controller decides this
-from its registers: E5 does not move while the operation in E6 has chunks
-or beats left. A pending in-place write holds every command at the queue
+E5 at that edge, and E5 does not move to E6. E5 does not move while the
+operation in E6 has chunks or beats left. The controller keeps this read
+claim in a register of its own, loaded with the next cycle's state of E4,
+E5 and E6, so that the rotation selects start at a register. A pending in-place write holds every command at the queue
 head and goes first, and a store at the head waits for the same condition.
 
 Commands still leave the queue in order, and a read or eviction queued before
@@ -380,7 +382,9 @@ its code when E5 moves to E6. It holds sixteen words of sign-extended deltas,
 a base select for each 16-bit unit, the base and the element size, all
 behind one clock gate. In E6 each lane selects its word of the current chunk
 into an operand register, and in E7 it adds the selected base in one 67-bit
-adder, whose spacer bits pass or stop the carry at element boundaries. The
+prefix adder, whose spacer bits pass or stop the carry at element
+boundaries. The adder is a module of its own (``l2c_prefix_add``), because
+flattened into the lane it was mapped 23 cells deep. The
 chunk register that drives the select has one copy for each lane. The line
 register can take the next line at the edge at which the operand registers
 take the old line's last chunk, so the base and the element size are
@@ -400,8 +404,8 @@ A chunk stays in E7 until its register can take it, which for a beat's
 second chunk means an empty skid register (read) or an empty writeback
 register (eviction), and for every other chunk ``merge_grant``. E6 passes no
 chunk to E7 meanwhile, so the hold register keeps a beat's first chunk while
-the second one waits. Each stage thus decides from its own registers, and
-``wb_ready`` and ``ret_ready`` only enable the output registers.
+the second one waits. Every stall thus comes from the bank's own registers,
+and ``wb_ready`` and ``ret_ready`` only enable the output registers.
 
 An eviction sends one sector write every two cycles while ``wb_ready``
 stays high, because the writeback register is empty again by the time the
@@ -419,7 +423,9 @@ cycle it is free again, divided by 16/LANES. The residencies below were
 traced in the bench's line-rate run (``+test=lines``) with ``LANES`` = 4, two
 fill slots a bank and a fabric that answers in the cycle after it samples a
 line read, for a line alone and for one in the middle of a burst. They were
-the same in both.
+the same in both. The write slot's figures were traced before the adder
+stage and are given here with its one cycle added, since a lone write hit's
+response came one cycle later in the bench.
 
 .. list-table::
    :header-rows: 1
@@ -1015,9 +1021,10 @@ Units
      - ``l2c_merge``
      - byte merge of writes, write and fill slots, image write-back, store read port
    * - bank
-     - ``l2c_select_copy``, ``l2c_rotate_select``
-     - copies of wide select registers, and the rotation select of each
-       16-bit group, kept as modules so that synthesis does not merge them
+     - ``l2c_select_copy``, ``l2c_rotate_select``, ``l2c_prefix_add``
+     - copies of wide select registers, the rotation select of each 16-bit
+       group and the decompressor lanes' adders, kept as modules so that
+       synthesis neither merges nor flattens them
    * - both
      - ``l2c_tag_ram``, ``l2c_data_ram``, ``l2c_clock_gate``
      - wrappers of the macros and the clock gate
