@@ -571,7 +571,7 @@ model or a layout run.
        the goal stays open. Four fill slots gave 10.20 cycles a line for
        fills (40.80 in the bench's figure against 16) but 78,961 cells at
        synthesis against the limit of 78,000, so the bank has three, with
-       13.73 cycles a line for fills and 6.83 for write hits (54.93).
+       13.73 cycles a line for fills and 7.04 for write hits (54.93).
      - ``+test=lines``
    * - R52
      - A fill slot release wakes every slot waiter of its bank. With four
