@@ -92,4 +92,79 @@ um2, which takes the bank over its starting utilization of 53% on its own.
 A review of the change found no data hazard but two moderate faults: a
 writeback beat now takes three cycles instead of two, because the room test
 sees the register of the previous push, and no cycle of latency is left for
-the slice. Neither is mended yet.
+the slice. The first is mended in the merged RTL below (review row R55); the
+second stands, since 11 cycles is the limit.
+
+The merged netlist
+------------------
+
+The branches above were lost with the machine they were built on and were
+built again from their records, then merged one step at a time. Each step
+was placed from synthesis, at four threads unless noted. The RTL of
+``bank_route_28`` placed at four threads (``a668770``) and at eight gave the
+same worst setup and TNS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (commit)
+     - Cells at synthesis
+     - Starting utilization
+     - Worst setup at placement
+     - TNS
+   * - main (``4a2bd6d``)
+     - 76,814
+     - 52.82%
+     - -136.7 ps, decompressor into ``ret_data``
+     - -17.2 ns
+   * - code choice from the line flags alone (``5dfb27a``)
+     - 76,302
+     - 52.66%
+     - -231.0 ps, decompressor (its unchanged adder mapped 29 cells deep);
+       compressor -97.2 ps
+     - -78.4 ns
+   * - operand registers, stage E7, one command field, hold register as
+       merge register, alone (``1acc606``)
+     - 76,883
+     - 52.71%
+     - -87.5 ps, line register from ``e5_valid``; decompressor +23.3 ps
+       and better
+     - -24.3 ns
+   * - both merged (``7534b16``, eight threads, ``bank_route_27``)
+     - 76,854
+     - 52.69%
+     - -57.8 ps, line register from ``e5_valid`` (526 endpoints, 21 levels)
+     - -10.2 ns
+   * - and the read claim from a register (``11fc7bc``)
+     - 76,251
+     - 52.55%
+     - -39.6 ps, line register from the read claim (87 endpoints, 18
+       levels); adder paths -27.8 ps (23 to 24 levels)
+     - -2.36 ns
+   * - and the adder as a kept module (``d6489d4``, ``bank_route_28``)
+     - 76,074
+     - 52.60%
+     - -33.0 ps, line register from ``write_image`` (65 endpoints, 14
+       levels), then the read claim and the write state; no adder path
+     - -1.58 ns
+   * - separate read and write rotations on ``11fc7bc`` (``56fbc69``)
+     - 80,654
+     - 53.45%, over the limit
+     - placed, not judged
+     -
+
+The line register's inputs come through the rotation that reads and writes
+share. Its select is the read claim, ``e5_valid && (e4_valid || !e6_hold)``,
+which as a gate drove all 64 rotation selects. Registered from the
+next-cycle values of its three inputs it gained 18 ps; a review with probes
+found it equal to the gate in every cycle of the bench (review row R56). The
+adder was mapped 23 cells deep in the flat lane. As a module of its own it
+keeps its prefix form, and its paths left the failing list. A rotation of
+its own for each side would take the write side off the line register, but
+it cost 4,400 cells and 400 um2, and the bank would start at 53.45%.
+
+What is left at placement are paths from the write side into the line
+register (``write_image``, the write state and the claim through the shared
+rotation), although the line register loads only in cycles in which the
+read has the rotation. They are real timing paths for the tools, and no
+exception is written for them.

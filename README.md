@@ -28,21 +28,22 @@ have changed since its last routed layout:
   the bank refuses any other value at elaboration (`make lanes-check`).
 - The bench's line-rate run (`+test=lines`) gives
   `bench_bank_line_lane_cycles` 54.93 against the specification's 16: fills
-  take 13.73 and write hits 6.83 cycles a line. This is the third design
+  take 13.73 and write hits 7.04 cycles a line. This is the third design
   that misses the goal (188 with the single line engine, 68.53 with the
   line pipeline and two fill slots), and four fill slots (40.80) took the
   bank over its size limit. A fill holds its slot about 36 cycles and takes
   seven cycles of the one-per-cycle tag lookup, a write hit holds its slot
-  29, so 16 needs about nine fill and eight write buffers a bank and a
+  30, so 16 needs about nine fill and eight write buffers a bank and a
   grant path that leaves the lookup free, about 100,000 cells against the
   78,000 of the size limit. The goal stays open with that reason.
 - The bank is synthesized flat with its flops' inverters in front of D, and
-  has 76,814 cells at synthesis against 78,000 (89,438 before); sign-off's
-  size check passes on it (`--only size`, 76,806 cells by its count).
-  Sign-off's equivalence and gate-level checks need a routed database, so
-  the flat netlist with the new flop map has only been through the flow's
+  has 76,074 cells at synthesis against 78,000 (`bank_route_28`; 89,438
+  before the flat synthesis). Sign-off's size check passed on the flat
+  netlist of run 25 (`--only size`, 76,806 cells by its count) and has not
+  run on run 28's. Sign-off's equivalence and gate-level checks need a
+  routed database, so the flat netlist has only been through the flow's
   own checks and the scan stitching so far. Its outline
-  is now 216.0 x 213.84 um, where it starts at 52.82% against 53%, and four
+  is now 216.0 x 213.84 um, where it starts at 52.60% against 53%, and four
   such banks leave side bands of 17.904 um and a north band of 77.76 um in
   the fixed slice outline (runs/bank_size.rst). On the new bank's tree
   views the slice places and routes globally without overflow, at -11.0
@@ -61,7 +62,7 @@ have changed since its last routed layout:
   (`bank_route_26`, runs/bank_floorplan.rst). Its detailed route found
   access to every pin and left 59,932 violations after the first pass,
   mostly on M2 and M3; it was ended in the second pass, so the bank has no
-  routed database of this RTL yet.
+  routed database of the line pipeline yet.
 - Bank timing is open. Run 26 ends its clock stage at -87.6 ps and reads
   -144.1 ps on global routes after repair, with the flow's wire scaling, in
   the decompressor's path from its chunk select copies through the 67-bit
