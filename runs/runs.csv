@@ -91,3 +91,10 @@ bank_route_25,5_1 global route (stopped after ten rounds),-117.2 placement; -65.
 slice_route_32,5_1 global route (hold repair stopped at +8.8 ps),-11.0 global route after repair; -128.6 before; -126.4 tree stage,-0.041 global route after repair (endpoint TNS),+8.8 global route after repair; -26.9 before,0,not run,,,44523 at synthesis,"on the tree views of bank_route_25 (three fill slots, bank 216.0 x 213.84 um); side bands 17.904 um, north band 77.76 um; top flops 65.8 ps and tag macro clock pins 58.2 ps apart at SS at the tree stage"
 bank_route_26,5_2 detailed route (ended in its second pass),-145.7 global route stage end (flow wire scaling); -144.1 after setup repair; -87.6 clock stage,-47.56 global route stage end; -7.17 clock stage,"-42.3 global route stage end (hold TNS -4.17 ns, pass bounded at 1500 iterations); +10.0 FF clock stage (7546 hold buffers)",0,59932 after the first pass,12159 + 11236 macros,52.82,76814,"one logic region (macro columns against the side edges, pin channels of 3.84 um), netlist of bank_route_25, flow of 78ad1b0, eight threads; global routing 3 min 12 s; worst paths in the decompressor (chunk select copies to ret_data)"
 slice_route_33,5_1 global route,-27.0 global route after repair; -106.2 before; -95.4 tree stage,,+14.7 global route after repair; -35.9 before,0,not run,,,44523 at synthesis,"on the tree views of bank_route_26 (one-region bank, pins over the logic region); top flops 88.9 ps and tag macro clock pins 69.7 ps apart at SS at the tree stage"
+bank_place_27a,3 placement (4 threads),-231.0 placement,-78.4 placement,,,not run,12091 + 11236 macros,52.66,76302,compressor code choice from its line flags alone (5dfb27a); the unchanged decompressor adder mapped 29 cells deep; compressor -97.2
+bank_place_27b,3 placement (4 threads),-87.5 placement,-24.3 placement,,,not run,12111 + 11236 macros,52.71,76883,"decompressor operand registers, stage E7, one command field, hold register as merge register, alone (1acc606); worst into the line register from e5_valid"
+bank_route_27,4 clock tree (stopped in its macro clock step),-57.8 placement,-10.2 placement,,,not run,12105 + 11236 macros,52.69,76854,"both merged (7534b16), eight threads; line register from e5_valid through the rotation select (526 endpoints, 21 levels); stopped for the registered read claim"
+bank_place_28a,"4 clock tree (stopped in its macro clock step, 4 threads)",-39.6 placement,-2.36 placement,,,not run,12039 + 11236 macros,52.55,76251,"read claim from a register (11fc7bc); line register from the claim (87 endpoints, 18 levels), adder paths -27.8; stopped for run 28"
+bank_place_28b,"3 placement (4 threads), utilization check failed",,,,,not run,12439 + 11236 macros,53.45,80654,"separate read and write rotations on 11fc7bc (56fbc69); over the 53% start, not kept"
+bank_place_28c,3 placement (4 threads),-33.0 placement,-1.58 placement,,,not run,12061 + 11236 macros,52.60,76074,"prefix adder as a kept module on 11fc7bc (a668770), the RTL of bank_route_28; same figures as run 28's placement at eight threads"
+bank_route_28,4 clock tree; global route stage running,"-6.1 clock stage (17 endpoints, line register); -33.0 placement",-0.044 clock stage; -1.58 placement,+10.0 FF clock stage (6265 hold buffers),,not run,12061 + 11236 macros,52.60,76074,"RTL d6489d4 (compressor choice from line flags, operand registers and E7, read claim register, kept prefix adders), one-region floorplan, flow of 4a2bd6d, eight threads"

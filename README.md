@@ -63,23 +63,24 @@ have changed since its last routed layout:
   access to every pin and left 59,932 violations after the first pass,
   mostly on M2 and M3; it was ended in the second pass, so the bank has no
   routed database of the line pipeline yet.
-- Bank timing is open. Run 26 ends its clock stage at -87.6 ps and reads
-  -144.1 ps on global routes after repair, with the flow's wire scaling, in
-  the decompressor's path from its chunk select copies through the 67-bit
-  adder to the return and writeback registers (25 levels). Run 25 read
-  -65.8 ps after its clock stage, in the compressor's code choice. Trials
-  at placement (runs/bank_timing_trials.rst), none merged yet: a delay
-  target for ABC changes only gate sizes, because its `&nf` mapping ignores
-  it; choosing the compressor's code from its registered line flags takes
-  the compressor to -72.6 ps and saves 581 cells; a decompressor operand
-  register clears the decompressor's paths but costs 918 cells, takes the
-  bank over 53% on its own and the read hit to the 11-cycle limit, and its
-  review found writeback beats slowed to one in three cycles.
+- Bank timing. The compressor now chooses its code in the pack cycle from
+  its registered line flags, the decompressor selects each lane's chunk
+  into an operand register and adds in a stage of its own (E7), with the
+  adder in a kept module, and the rotation's read claim comes from a
+  register (doc/spec.rst, *Compressor*, *Decompressor*; review rows R55 to
+  R57). The read hit then takes 11 cycles, the requirements' limit, and
+  writeback beats stay two cycles apart. On that RTL `bank_route_28` places
+  at -33.0 ps (TNS -1.58 ns, against -136.7 ps for run 26's netlist) and
+  ends its clock stage at -6.1 ps of setup (TNS -0.04 ns, 17 line-register
+  inputs through the shared rotation) and +10.0 ps of hold at FF with 6,265
+  hold buffers; run 26 ended it at -87.6 ps (TNS -7.17 ns). GRT_RESULT
+  The steps and the trials that were not kept are in
+  runs/bank_timing_trials.rst.
 - The bank's Liberty views keep the data macros' 10% derate on delays and
   checks. On run 23's tree database the view is the same with and without
   it, since no port path of the bank reaches a macro pin.
 
-Apart from runs 24, 25, 26, 32 and 33 above, every layout figure below comes from
+Apart from runs 24 to 28, 32 and 33 above, every layout figure below comes from
 the bank of the earlier RTL (`fbd01f5`) and the slice built on it. Both levels of that RTL ran from a clean checkout
 to GDS, and both have had a full `signoff run` in both modes at SS, TT and FF:
 
