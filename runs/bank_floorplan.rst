@@ -161,3 +161,59 @@ first pass took 53 min (peak 36.6 GB) and left 59,932 violations on
 The run was ended in its second pass when the session closed, so neither
 the routed result nor its timing was recorded, and no sign-off run was made
 on it.
+
+Run 28: the merged timing RTL to global route
+---------------------------------------------
+
+``bank_route_28`` takes the RTL of ``d6489d4`` (the compressor's code choice
+from its line flags, the decompressor's operand registers and stage E7, the
+registered read claim and the kept prefix adders, see
+``runs/bank_timing_trials.rst``) through the same floorplan and flow at
+eight threads. The landed RTL writes the adder's loop in a function, which
+Icarus needs; Yosys's SAT miter proves the module the same. The netlist has
+76,074 cells and starts at 52.60%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - ``bank_route_26``
+     - ``bank_route_28``
+   * - placement
+     - -136.7 ps (trial at four threads)
+     - -33.0 ps, TNS -1.58 ns
+   * - clock stage, setup
+     - -87.6 ps, TNS -7.17 ns
+     - -6.1 ps, TNS -0.04 ns (17 line-register inputs)
+   * - clock stage, hold at FF
+     - +10.0 ps, 7,546 hold buffers
+     - +10.0 ps, 6,265 hold buffers
+   * - global route
+     - no overflow, 1,484,802 um
+     - no overflow, 1,471,298 um, 1 min 46 s
+   * - global-route stage end, setup
+     - -145.7 ps, TNS -47.56 ns
+     - -16.6 ps, TNS -0.090 ns (15 endpoints)
+   * - global-route stage end, hold
+     - -42.3 ps, TNS -4.17 ns
+     - -3.65 ps, TNS -0.009 ns (4 scan inputs)
+
+Before its setup repair the global routes read -113.5 ps, at a macro's
+``wd_in`` behind the shared rotation, and the repair (400 iterations, 713
+cells resized, 18 buffers) left -16.9 ps. What is left is scattered: two
+return and writeback data bits behind the adders, the enables of three
+clones of a column's clock gate, four macro write-data pins and a few
+line-register inputs.
+
+.. code-block:: text
+
+   u_decomp.wb_data[447]$_DFF_P_/D             -16.57 (VIOLATED)
+   u_decomp.ret_data[446]$_DFF_P_/D            -16.18 (VIOLATED)
+   u_array.g_column[3].u_gate.u_icg_clone4/ENA -12.33 (VIOLATED)
+   u_array.g_column[1].u_high.u_macro/wd_in[82] -7.95 (VIOLATED)
+
+The hold pass again stopped on scan inputs, the worst
+``u_merge.g_mask[3].mask_q[13]`` at -3.65 ps, after its 1,500 iterations;
+the stage has 9,268 hold buffers (4.6% of cell area). Detailed routing was
+not started in this session, since it would not have ended before the
+session's close.

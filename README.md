@@ -203,16 +203,16 @@ Targets
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | hit data throughput, reads over four banks | at least 64 bytes per cycle | 64.00 | bench `+test=workload` | met |
-| read hit latency without contention | at most 11 cycles | 10 | bench `+test=workload` | met |
-| bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 54.93 (fills 13.73 and write hits 6.83 cycles a line, `LANES` = 4, three fill slots a bank) | bench `+test=lines` | open |
+| read hit latency without contention | at most 11 cycles | 11 | bench `+test=workload` | met, no cycle to spare |
+| bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 54.93 (fills 13.73 and write hits 7.04 cycles a line, `LANES` = 4, three fill slots a bank) | bench `+test=lines` | open |
 | bench runs on RTL | all pass | slice 15 of 15 items, bank 14 of 14 items | `signoff run --only design,bench` in a local clean-clone run of the test command at `b8dd961` (11 of 11 steps, 35 min, empty HOME) | met |
 | line and branch coverage | 90% each | slice 99.9%, 99.7%; bank 100%, 100% | `signoff run --only coverage` at `2c5c5f2` | met |
 | mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 20 of 20; bank 28 of 30, 16 of 20 (survivors and their reasons in runs/mutant_survivors.rst) | `signoff run --only mutants` at `2c5c5f2` | met |
 | bench on netlists from random starts | all pass | bank 22 of 22, slice 22 of 22, each on its routed netlist | sign-off, `bank_route_17`, `slice_route_19` | met |
 | scan shift through every chain | every chain shifts | bank 8 chains (14,597 flops), slice 40 chains (67,368 flops with the banks') | `make scan-sim-bank scan-sim-slice` on the sign-off netlists of `bank_route_20` and `slice_route_27` | met |
-| bank cells at synthesis | plan 26,000, size limit 78,000 | 76,814 (89,438 in `bank_route_23` before the flat synthesis and flop map) | `make synth-bank`, `bank_route_25` | within the limit, over the plan |
+| bank cells at synthesis | plan 26,000, size limit 78,000 | 76,074 (89,438 in `bank_route_23` before the flat synthesis and flop map) | `make synth-bank`, `bank_route_28` | within the limit, over the plan |
 | top cells at synthesis | plan 16,000, size limit 48,000 | 45,733 (66,683 routed) | sign-off, `slice_route_19` | within the limit, over the plan |
-| bank starting utilization | 53% | 52.82% in a core of 211.68 x 209.52 um (59.49% in the old core in `bank_route_23`) | `bank_route_25`, `bank_route_26` | met |
+| bank starting utilization | 53% | 52.60% in a core of 211.68 x 209.52 um (59.49% in the old core in `bank_route_23`) | `bank_route_28` | met |
 | channels between banks | at most 12 um, repeaters and clock buffers only | 11.952 and 10.8 um | `slice_route_19` | met |
 | slice outline aspect | about 1.2 | 1.20 (484.176 x 581.04 um, 281,326 um2), locked at RTL freeze | `slice_route_19` | met |
 | SLVT share | at most 28% of cells per level | bank 12.9%, top 15.2% | `make cell-mix`, `bank_route_20`, `slice_route_27` | met |
@@ -259,19 +259,17 @@ Open, with what limits each:
 - Bank line rate, 54.93 against 16 after three designs. A fill holds its
   fill slot about 36 cycles and takes seven cycles of the tag lookup (the
   miss, the fill size, three sequencer steps that hold E2, store done and
-  the replay), and a write hit holds its write slot 29. One line every 4
+  the replay), and a write hit holds its write slot 30. One line every 4
   cycles needs about nine fill and eight write buffers a bank, a grant path
   that leaves the lookup free and a larger request table, about 100,000
   cells against the size limit of 78,000 (*Line buffers in flight*).
-- Bank timing with the flat synthesis. `bank_route_26` reads -144.1 ps
-  of setup on global routes after repair (TNS -48.8 ns), in the
-  decompressor's chunk path into the return and writeback registers (25
-  levels), and run 25 read -65.8 ps after its clock stage in the
-  compressor's code choice. Keeping the compressor as a module of its own
-  cost 1,258 cells and went over the size limit (78,072). The trials in
-  runs/bank_timing_trials.rst give the next step: the compressor's choice
-  from its registered flags, and a decompressor operand register once its
-  writeback beat is mended and the bank fits 53% with both.
+- Bank timing on global and detailed routes. Run 28 ends its clock stage
+  at -6.1 ps on 17 inputs of the decompressor's line register, which the
+  rotation that reads and writes share reaches from the write side
+  (`write_image`, the write state) and from the read claim. A rotation of
+  its own for each side took them off the line register but cost 4,400
+  cells and took the bank to 53.45% (runs/bank_timing_trials.rst).
+  GRT_OPEN
 - Layout of the new bank and of the slice on it, and sign-off at both
   levels.
 - Bank clock tree. Slack is met, but only with useful skew and hold repair
