@@ -73,7 +73,11 @@ have changed since its last routed layout:
   at -33.0 ps (TNS -1.58 ns, against -136.7 ps for run 26's netlist) and
   ends its clock stage at -6.1 ps of setup (TNS -0.04 ns, 17 line-register
   inputs through the shared rotation) and +10.0 ps of hold at FF with 6,265
-  hold buffers; run 26 ended it at -87.6 ps (TNS -7.17 ns). GRT_RESULT
+  hold buffers; run 26 ended it at -87.6 ps (TNS -7.17 ns). Global route
+  ends without overflow, and after repair its stage reads -16.6 ps of setup
+  (TNS -0.090 ns, 15 scattered endpoints) and -3.65 ps of hold on four scan
+  inputs, where run 26 read -145.7 ps and -42.3 ps (runs/bank_floorplan.rst,
+  *Run 28*). Detailed routing of run 28 has not been started.
   The steps and the trials that were not kept are in
   runs/bank_timing_trials.rst.
 - The bank's Liberty views keep the data macros' 10% derate on delays and
@@ -219,7 +223,7 @@ Targets
 | hold buffers | under 10% of cell area | bank 4.78%, top 6.67% | `make cell-mix`, `bank_route_20`, `slice_route_27` | met |
 | bank clock insertion and skew | 350 ps, 80 ps | registers 202.4 to 303.4 ps from the bank pin at SS, 101.1 ps over the bank's sinks (89.8 ps at FF) on sign-off extraction; sign-off's own skew figure 81.0 ps | `make clock-report`, `bank_route_20` with `slice_route_27` | insertion met, skew open |
 | slice clock insertion and skew | 595 ps, 80 ps in a level, 100 ps across | top flops 393.9 to 485.8 ps, tag macros 427.8 to 437.7 ps, bank registers up to 524.6 ps from the port at SS; 91.9 ps over the top's flops; cross-boundary pairs -88.7 to +60 ps at SS, -75.1 to +60 ps at FF | `make clock-report`, `slice_route_27` with `bank_route_20` | insertion and cross-boundary met, skew open |
-| bank global route | no overflow | 0 in the one-region floorplan (`bank_route_26`, 52.82%); the two-strip floorplan diverged over its middle macro pair (4,900 congested edges after ten rounds in `bank_route_25`, 52.82%, and `bank_route_23`, 59.49%) | global route stage, `bank_route_26` | met |
+| bank global route | no overflow | 0 in the one-region floorplan (`bank_route_26`, 52.82%; `bank_route_28`, 52.60%); the two-strip floorplan diverged over its middle macro pair (4,900 congested edges after ten rounds in `bank_route_25`, 52.82%, and `bank_route_23`, 59.49%) | global route stage, `bank_route_26`, `bank_route_28` | met |
 | bank electrical | no pin over Liberty's or the SDC's slew, capacitance and fanout limits | 0 at SS, TT and FF (210 slew pins at SS in `bank_route_19`) | sign-off, `bank_route_20`, `bank_route_22` | met |
 | bank detailed route, DRC and LVS | no violation | 0 after eight passes; drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) | sign-off, `bank_route_22` | met |
 | bank routed timing | no negative slack | after the swap ECO with RVT cells: setup +3.8 ps at SS, hold +3.7 ps at FF, both modes (run 20: -2.5 ps and -2.1 ps) | sign-off, `bank_route_22` | met |
@@ -268,8 +272,10 @@ Open, with what limits each:
   rotation that reads and writes share reaches from the write side
   (`write_image`, the write state) and from the read claim. A rotation of
   its own for each side took them off the line register but cost 4,400
-  cells and took the bank to 53.45% (runs/bank_timing_trials.rst).
-  GRT_OPEN
+  cells and took the bank to 53.45% (runs/bank_timing_trials.rst). Its
+  global-route stage ends at -16.6 ps of setup on scattered endpoints and
+  -3.65 ps of hold on four scan inputs that the hold pass does not mend;
+  the detailed route and the swap ECO come next.
 - Layout of the new bank and of the slice on it, and sign-off at both
   levels.
 - Bank clock tree. Slack is met, but only with useful skew and hold repair
