@@ -144,7 +144,11 @@ pipeline followed (merge `2e6fe2b`), because the bank missed the
 requirements' rate of one line every 16/lanes cycles; the bank's outline
 stayed locked (runs/bank_line_pipeline.rst). The line buffers' slot hits
 were then registered (`883c1dd`), after a clock-stage trial missed setup
-at the gates they enable. The slice outline of
+at the gates they enable. The compressor's code choice from its line flags,
+the decompressor's operand registers with a stage E7 that keeps the read
+hit at the 11-cycle limit, the registered read claim and the kept prefix
+adders followed, because the flat bank missed setup by 145.7 ps on global
+routes (`bank_route_28`, runs/bank_timing_trials.rst). The slice outline of
 484.176 x 581.04 um (281,326 um2, aspect 1.20) is a locked goal of the
 limits. The bank's outline is not: it is sized to start at 53%, and it grew
 from 203.904 x 205.2 um to 216.0 x 213.84 um with three fill slots and the
