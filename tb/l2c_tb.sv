@@ -1358,8 +1358,55 @@ module l2c_tb;
       pending.read(block_addr | 40'(line << 7) | 40'h40);
     end
     wait_idle();
+    merge_evict_case(72, 76, '{100, 108});
     read_back();
     drain();
+  endtask
+
+  // Evictions right behind a merge in one bank, while fill beats arrive. A
+  // merge chunk waits in the merge register while a fill beat holds the line
+  // buffers' path, and the eviction behind it then waits in E7 with its first
+  // chunk while the second one is in E6. Each round queues read hits, a write
+  // hit and a write miss in bank 0 behind a read miss of another set of the
+  // bank, and the fabric answers that miss one cycle later than in the round
+  // before, so its fill beats pass the merge at every distance. Every way of
+  // the victim set holds one line with one dirty sector, as does the line of
+  // each write miss, and each round must write back exactly one sector.
+  task automatic merge_evict_case(input int victim_set, input int hit_set, input int fill_sets [2]);
+    logic [39:0] hits [4];
+    int writes_before;
+    credit_delay_max = 0;
+    out_of_order = 0;
+
+    for (int line = 0; line < 4; line++) begin
+      hits[line] = source.data_addr(24'h42000, hit_set, line, 0);
+      pending.read(hits[line]);
+    end
+    for (int block = 0; block < 4; block++) begin
+      pending.write(source.data_addr(24'h42100 + block, victim_set, 0, 0), 64'hff, source.beat());
+      pending.read(source.data_addr(24'h42200 + block, fill_sets[0], 0, 0));
+      pending.read(source.data_addr(24'h42200 + block, fill_sets[1], 0, 0));
+    end
+    wait_idle();
+
+    writes_before = set_writes[victim_set];
+    for (int round = 0; round < 16; round++) begin
+      latency_min = 2 + round;
+      latency_max = 2 + round;
+      pending.read(source.data_addr(24'h42200 + round / 2 % 4, fill_sets[round % 2], 1 + round / 8, 0));
+      for (int line = 1; line < 4; line++)
+        pending.read(hits[line] | 40'(line % 2) << 6);
+      pending.write(hits[0], '1, half_of(current_line(hits[0][39:7]), 0));
+      pending.write(source.data_addr(24'h42104 + round, victim_set, 0, 0), 64'hff, source.beat());
+      wait_idle();
+      while (!fabric.idle())
+        @(negedge clk);
+    end
+    if (set_writes[victim_set] - writes_before != 16)
+      fail($sformatf("set %0d wrote back %0d sectors for 16 evictions of one dirty sector each",
+                     victim_set, set_writes[victim_set] - writes_before));
+    out_of_order = 1;
+    credit_delay_max = 2;
   endtask
 
   task automatic test_config();
