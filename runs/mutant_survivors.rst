@@ -136,3 +136,143 @@ The slice's mutant figures before are those of the earlier runs, which we
 did not repeat at ``33febd7``. After the change the bench passes at both
 levels (slice 15 of 15 items, bank 14 of 14). Gate simulation was not run
 with the new case.
+
+Survivors after the adder stage
+-------------------------------
+
+The RTL of ``7fcfe69`` has the decompressor's operand registers and the
+adder stage E7, the code choice in the compressor's pack cycle, the hold
+register as the merge register and the registered read claim. We ran the
+mutants check on it in a clean clone, at both levels with ``-j 4``. It left
+four survivors at the bank and two at the slice. Five of them are faults of
+the earlier run under new numbers, and one was a gap in the bench that now
+has a case. As before, we traced each survivor in ``mutants/mutated.v`` and
+then replayed it on a scratch copy of the RTL with the change written in.
+The scratch copies also wrote a trace of every port event, which we compared
+with that of the unchanged RTL over the 12 slice runs.
+
+An eviction that leaves E6 too early
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slice mutant 102 (``rtl/l2c_bank_ctrl.sv:423``) ends an eviction in E6 of
+``u_bank0`` with its last chunk whether or not E7 takes that chunk. The
+bank then never pushes the beat, and the memory queue waits for it at its
+head. E6 holds a beat's second chunk only after E7 has taken the first one,
+so the mutant acts only when the first chunk of an eviction's last beat
+waits in E7. Such a chunk waits for ``merge_grant`` alone, which is low
+only while a merge chunk sits in the merge register behind a fill beat or
+an image write-back. The merge register empties as soon as the eviction's
+first chunk moves on, so only the eviction's first beat can wait there, and
+it is the last beat only for a line with one dirty sector. The eviction must
+therefore follow a write hit's merge at once, and a fill beat must reach the
+bank in the cycle after the merge's last chunk leaves E7.
+
+Backpressure on ``wb`` can't open this window. The writeback register holds
+back only a beat's second chunk, and E6 then waits at the next beat's first
+chunk. A monitor on the scratch copy counted 2,014 cycles in the 12 runs of
+the bench before the new case in which an eviction waited in E7, and every
+one of them was a second chunk waiting for the writeback register with E6 at
+step 0.
+
+``+test=saturate`` now ends with ``merge_evict_case``. Every way of set 72
+of bank 0 holds one line with one dirty sector. Each of 16 rounds sends a
+read miss to set 100 or 108, three read hits and a write hit to set 76, and
+a write miss to a new super-block of set 72, whose line again has one dirty
+sector. The fabric answers the read miss with a latency of 2 cycles in the
+first round and one cycle more in each round after it, so its fill beats
+pass the merge at every distance. Every round must write back exactly one
+sector of set 72, and the final read-back of ``+test=saturate`` fetches
+every evicted line again and checks it. In the RTL the window opens once, in
+the round with a latency of 9 cycles. When we held the rest of each round
+back by 2, 4, 6 or 8 cycles after the read miss on a scratch copy of the
+bench, one round still opened it, and at 10 cycles none did. The mutants
+check now stops the write miss behind the lost beat:
+
+.. code-block:: text
+
+   ERROR cycle 12913: no response for 6000 cycles with 1 requests outstanding
+     outstanding: write id 104 addr 04210b9021 accepted at cycle 6861
+
+Survivors the ports can't show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Earlier
+     - Why no port shows it
+   * - bank 10
+     - bit 0 of the code stuck at 1 in ``msg_size``
+     - bank 9
+     - ``msg_size`` is still unconnected at the slice. The port traces were
+       the same as the RTL's.
+   * - bank 98
+     - ``ready_take`` stuck at 0 in ``ready_bypass``, so no line goes
+       straight to the compressor feed
+     - bank 97
+     - Every line waits one cycle in the ready queue, so fill size, write
+       grow and write done come one cycle later, and lines still follow
+       each other every 4 cycles.
+   * - bank 105
+     - ``!place_any`` stuck at 0, so ``place_direct`` is never set
+     - bank 102
+     - Every in-place result waits one cycle in ``place_pending``, so the
+       array write and write done come one cycle later.
+   * - bank 107
+     - ``merge_old_size != 3'd4`` inverted in ``post_kind``
+     - bank 104
+     - The gate again serves only slot 6 (``merge_last_slot == 3'h6``),
+       a fill slot, where no merge ends. The port traces were the same as
+       the RTL's, and no merge of bank 0 ended in slots 4 to 6.
+   * - slice 7
+     - the clock of byte 5's gate of write slot 1 in bank 3 inverted
+     - slice 9
+     - The byte loads at the falling edge with the same data, half a cycle
+       early, and nothing reads it at the edge that writes it. The gate
+       loaded 33 times in ``+test=workload``, and the port traces were the
+       same as the RTL's.
+
+Under bank mutants 98 and 105 the responses and sector writes of most runs
+move by a cycle or more, and the bench's own stimulus then follows other
+random draws, but every run passes. The interface bounds neither the
+latency of a write nor that of a fill.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - before (``7fcfe69``)
+     - after (``291d317``)
+   * - slice mutants, all modules
+     - 29 of 30 (1 more proved equivalent)
+     - 29 of 30 (1 more proved equivalent)
+   * - slice mutants, control logic
+     - 19 of 20
+     - 20 of 20
+   * - bank mutants, all modules
+     - 29 of 30
+     - 29 of 30 (1 more proved equivalent)
+   * - bank mutants, control logic
+     - 17 of 20
+     - 17 of 20
+   * - slice line and branch coverage
+     - 99.89%, 99.75%
+     - 99.90%, 99.75%
+   * - bank line and branch coverage
+     - 100%, 100%
+     - 100%, 100%
+
+The runs after the change are on ``291d317``, which also holds ``8f27f31``
+(the prefix adder's loop as a function). That commit changes the
+decompressor's netlist, so each level drew one other adder mutant among the
+30 of all modules, and the bank's new one was proved equivalent. The control
+mutants are the same as before, and so are the survivors apart from slice
+102. The function also adds four coverage lines at each level (1,906 and
+674). After the change the bench passes at both levels (slice 15 of 15
+items, bank 14 of 14), and the coverage check passes at both. Gate
+simulation was not run with the new case.
