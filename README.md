@@ -194,12 +194,13 @@ clocks and ir checks from the same checkout, and from `slice_route_19` for
 the other checks; the flat, clock-report, IR-sum, cell-mix and scan figures
 from `bank_route_20` with `slice_route_27`. The other figures name their
 runs, and each run record names its commit. The bench figures (line rate,
-hit latency, throughput, run times), coverage and mutants are from
-sign-off runs of the design, bench, coverage and mutants checks on the RTL
-of `774e55d`, which holds the line pipeline with three fill slots a bank;
-the routed layout figures above predate both. Runs 26 and 33 use the RTL of
-`d5381d8` and the floorplan and flow of `78ad1b0`, with run 26's
-global-route stage from `d4b9400`. Every routed run so
+hit latency, writeback beat spacing, throughput, run times), coverage and
+mutants are from a local clean-clone run of the test command at `5b62502`,
+whose RTL holds the timing changes of run 28; the routed layout figures
+above predate it. Runs 26 and 33 use the RTL of `d5381d8` and the floorplan
+and flow of `78ad1b0`, with run 26's global-route stage from `d4b9400`. Run
+28 uses the RTL of `d6489d4`, which differs from `5b62502`'s only in how the
+prefix adder's loop is written (proved equal), with the flow of `4a2bd6d`. Every routed run so
 far timed the macros' setup and hold times without their 10% derate, so
 each slack at a macro input may read up to 5 ps better than it is
 (runs/bank_route.rst, *Setup and hold times of the macros*); run 23's clock
@@ -211,11 +212,11 @@ Targets
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | hit data throughput, reads over four banks | at least 64 bytes per cycle | 64.00 | bench `+test=workload` | met |
-| read hit latency without contention | at most 11 cycles | 11 | bench `+test=workload` | met, no cycle to spare |
+| read hit latency without contention | at most 11 cycles | 11 | bench `+test=workload` at `5b62502` | met, no cycle to spare |
 | bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 54.93 (fills 13.73 and write hits 7.04 cycles a line, `LANES` = 4, three fill slots a bank) | bench `+test=lines` | open |
-| bench runs on RTL | all pass | slice 15 of 15 items, bank 14 of 14 items | `signoff run --only design,bench` in a local clean-clone run of the test command at `b8dd961` (11 of 11 steps, 35 min, empty HOME) | met |
-| line and branch coverage | 90% each | slice 99.9%, 99.7%; bank 100%, 100% | `signoff run --only coverage` at `2c5c5f2` | met |
-| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 20 of 20; bank 28 of 30, 16 of 20 (survivors and their reasons in runs/mutant_survivors.rst) | `signoff run --only mutants` at `2c5c5f2` | met |
+| bench runs on RTL | all pass | slice 15 of 15 items, bank 14 of 14 items | `signoff run --only design,bench` in a local clean-clone run of the test command at `5b62502` (11 of 11 steps, 23 min, empty HOME) | met |
+| line and branch coverage | 90% each | slice 99.9%, 99.7%; bank 100%, 100% | `signoff run --only coverage` in the same run at `5b62502` | met |
+| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 20 of 20; bank 29 of 30, 17 of 20 (survivors and their reasons in runs/mutant_survivors.rst) | `signoff run --only mutants` in the same run at `5b62502` | met |
 | bench on netlists from random starts | all pass | bank 22 of 22, slice 22 of 22, each on its routed netlist | sign-off, `bank_route_17`, `slice_route_19` | met |
 | scan shift through every chain | every chain shifts | bank 8 chains (14,597 flops), slice 40 chains (67,368 flops with the banks') | `make scan-sim-bank scan-sim-slice` on the sign-off netlists of `bank_route_20` and `slice_route_27` | met |
 | bank cells at synthesis | plan 26,000, size limit 78,000 | 76,074 (89,438 in `bank_route_23` before the flat synthesis and flop map) | `make synth-bank`, `bank_route_28` | within the limit, over the plan |
