@@ -1546,8 +1546,10 @@ compressor's capture registers hold 26,000 cells out of reach. The bank is
 synthesized flat, with its select copies kept as modules and the flops'
 inverters in front of D (runs/bank_size.rst), and had 76,814 cells at
 synthesis against the size limit of 78,000 (run ``bank_route_25``). With the
-decompressor's operand registers, the hold register that serves merges and
-one command field for the read ID, line and slot it has 76,883. The top
+compressor's code choice from its line flags, the decompressor's operand
+registers, the hold register that serves merges, one command field for the
+read ID, line and slot, the registered read claim and the kept prefix adders
+it has 76,074 (run ``bank_route_28``). The top
 had 44,270 at synthesis in run ``slice_place_13``. The floorplans follow the
 measured areas:
 
@@ -1579,8 +1581,8 @@ measured areas:
 The bank's core is sized so that the netlist as it enters placement (12,159
 um2 of cells after the scan swap) and the eight data macros (11,236 um2)
 fill 53% of it, which is how OpenROAD's floorplan counts utilization, and
-``bank_route_25`` starts at 52.82%. The netlist with the operand registers
-enters with 12,111 um2 of cells and starts at 52.71%. The plan above
+``bank_route_25`` starts at 52.82%. The netlist of ``bank_route_28`` enters
+with 12,061 um2 of cells and starts at 52.60%. The plan above
 counted the cells alone against the area outside the macros. By that measure a bank at 53%
 would be about 34,000 um2, and the bank did not route at such a core in
 ``bank_route_6``, so the measure stays the one that OpenROAD uses.
