@@ -14,9 +14,15 @@ way before its RTL, which added R36 to R48. The fill slot change, four fill
 slots a bank, was reviewed in the same way before its RTL, which added R49
 to R52. The bank floorplan with one logic region and the macro columns
 against its side edges was reviewed before its layout, which added R53 and
-R54. Every fix below is part of *Mainsheet-L2C specification*, and each
-finding is covered by a testbench run (``+test=NAME``), a Murphi model or a
-layout run.
+R54. The decompressor's operand register, which takes the read hit's spare
+cycle, was checked against the RTL of the controller and the decompressor,
+which added R55. The RTL of the bank's timing changes (the compressor's code
+choice from its line flags, the operand registers and stage E7, the hold
+register as the merge register and the registered read claim) was then
+reviewed by a reviewer who had not written it, with probes in the bank
+bench, which added R56 and R57. Every fix below is part of *Mainsheet-L2C specification*,
+and each finding is covered by a testbench run (``+test=NAME``), a Murphi
+model or a layout run.
 
 .. list-table::
    :header-rows: 1
@@ -152,12 +158,16 @@ layout run.
        hit path reaches the limit of 11 with nothing left.
      - minor
      - The bank's command register is fed from the lookup register with no
-       register between them. The plan is 9 cycles with one spare.
-     - ``+test=workload`` (``hit_latency_cycles`` 10 in the sign-off runs of
-       both levels), and the routed timing of the lookup-to-bank path: in
-       the slice's sign-off run of ``slice_route_19``, on the routed bank's
-       views, the steering registers reach the banks' command pins with at
-       least 149.5 ps of setup slack at SS and 25.8 ps of hold slack at FF
+       register between them. The plan was 9 cycles with one spare. With
+       ``LANES`` of 4 and the decompressor's operand registers (R55) a hit
+       takes 11 cycles, the whole limit, so no register can be added between
+       the lookup and the far banks or in the response merge.
+     - ``+test=workload`` (``hit_latency_cycles`` 11 in the bench runs of
+       both levels, each isolated hit checked against 11), and the routed
+       timing of the lookup-to-bank path: in the slice's sign-off run of
+       ``slice_route_19``, on the routed bank's views, the steering
+       registers reach the banks' command pins with at least 149.5 ps of
+       setup slack at SS and 25.8 ps of hold slack at FF
        (``runs/slice_signoff.rst``). Flat timing's worst cross-boundary
        paths are others (message and write data).
    * - R12
@@ -524,7 +534,7 @@ layout run.
      - None needed
    * - R48
      - A read accepted one cycle after a merge to the same bank waits for
-       E6 and answers after 13 or 14 cycles.
+       E6 and E7 and answers after 14 or 15 cycles.
      - minor
      - None needed: the latency limit holds without contention, and the
        bench measures it on isolated reads (the workload's probes).
@@ -561,7 +571,7 @@ layout run.
        the goal stays open. Four fill slots gave 10.20 cycles a line for
        fills (40.80 in the bench's figure against 16) but 78,961 cells at
        synthesis against the limit of 78,000, so the bank has three, with
-       13.73 cycles a line for fills and 6.83 for write hits (54.93).
+       13.73 cycles a line for fills and 7.04 for write hits (54.93).
      - ``+test=lines``
    * - R52
      - A fill slot release wakes every slot waiter of its bank. With four
@@ -597,6 +607,45 @@ layout run.
        group within 6.5 um of the clock: 636 slots for write data and 636
        for returns (524 pins).
      - Bank layout with this floorplan (``runs/bank_route.rst``)
+   * - R55
+     - With the operand registers a beat's sum is ready one cycle after E6
+       selects its last chunk. If E6 still made the writeback push and
+       tested ``wb_valid`` for room, the test would see the previous beat,
+       which the writeback register holds until ``wb_ready`` takes it in the
+       cycle after the push. Every beat of an eviction after the first
+       would be refused once, and sector writes would leave three cycles
+       apart instead of two.
+     - moderate
+     - The pushes move to E7, where the sums are. E7 holds its chunk until
+       the return, writeback or merge register can take it, and E6 passes a
+       chunk only to an E7 that is empty or moves. The room test then sees
+       the writeback register after ``wb_ready`` has emptied it, and
+       ``wb_ready`` still only enables the output register.
+     - ``+test=saturate`` (the four sector writes of a dirty line at most
+       two cycles apart, ``wb_beat_cycles`` 2), on one line only
+   * - R56
+     - The read claim on the rotation, ``e5_valid && (e4_valid ||
+       !e6_hold)``, is registered from the next-cycle values of the three
+       registers. Those next values are written out beside the claim's
+       register and repeat the three registers' own updates, so a later
+       change to one of the updates that is not made to the other would let
+       a write take the rotation while a read needs it. A probe found the
+       claim equal to the gate form in every one of 578,684 bank cycles of
+       the bench's tests, and the expressions match today through reset and
+       every stall.
+     - minor
+     - None yet. Loading the four registers from shared next-value signals
+       would remove the repetition.
+     - Bank and slice bench (wrong read data on a mismatch)
+   * - R57
+     - ``l2c_merge`` resets ``merge_q_valid`` on the port ``rst_n``, while
+       E7, which feeds it, resets on the bank's registered ``rst``. A reset
+       of one cycle could leave a merge write behind it after reset.
+     - minor
+     - None needed. The slice stretches its internal reset, from which each
+       bank's ``rst_n`` comes, to at least four cycles, so both are cleared
+       together (*Mainsheet-L2C specification*, *Reset and initialization*).
+     - No test: a bank is never reset alone
 
 R19 to R22 are the counterexamples that the Murphi models found in the plan
 as first written. Their sizes, what they leave out and their runs are in

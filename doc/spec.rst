@@ -287,10 +287,11 @@ for 16/LANES cycles. While one line is in a stage, the line behind it is in
 the stage before, so consecutive fills and merges overlap.
 
 #. Merge. A write hit leaves the command queue like a read, reads its line
-   from the array (E4 and E5), and in E6 the decompressor unpacks one chunk
-   per cycle, which lands in the write's line buffer under the write's
-   masked bytes. Reads and evictions share E6 and hold it for 8/LANES
-   cycles a beat.
+   from the array (E4 and E5), and in E6 one chunk per cycle goes into the
+   decompressor's operand registers. In E7 the chunk is added up into the
+   merge register, and the write's line buffer takes it under the write's
+   masked bytes in the next cycle. Reads and
+   evictions share E6 and E7 and hold each for 8/LANES cycles a beat.
 #. Compress. The controller feeds the compressor one chunk of a line buffer
    per cycle through the buffers' read port. Every code is tested on every
    word as the lanes see it, so when the last chunk has passed the
@@ -318,9 +319,10 @@ The array serves reads, evictions, stores and in-place writes in between.
 E5 is the register beside the macros and holds its data through a macro
 write, while a read in E4 still waits at the macro outputs. The rotation is
 shared, so an array write takes a cycle in which E4 is empty, or moves into
-E5 at that edge, and E5 does not move to E6. The controller decides this
-from its registers: E5 does not move while the operation in E6 has chunks
-or beats left. A pending in-place write holds every command at the queue
+E5 at that edge, and E5 does not move to E6. E5 does not move while the
+operation in E6 has chunks or beats left. The controller keeps this read
+claim in a register of its own, loaded with the next cycle's state of E4,
+E5 and E6, so that the rotation selects start at a register. A pending in-place write holds every command at the queue
 head and goes first, and a store at the head waits for the same condition.
 
 Commands still leave the queue in order, and a read or eviction queued before
@@ -348,18 +350,68 @@ that the pack reads is loaded in the last stage, so the next line's first
 chunk can enter the earlier stages without changing it.
 
 When the last chunk has passed, each code's fit flag holds for the whole
-line. The choice follows the order of preference of *Compression*, and the
-chosen code's image is packed from the capture registers into the image
-register while the next line's first chunk is captured. The image register
+line, and the zero and repeat flags hold beside them. The image register
 holds 74 bytes, the largest image of codes 2 to 8. It is free again once
 its line is written in place or sent back to its buffer. If a line ends
 while the register is still full, the whole compressor holds, with its stage
 and capture registers, and takes no chunk until the register is free.
 
+The code is chosen in the pack cycle, the first cycle after the last chunk
+in which the image register is free. The choice reads the line's registered
+flags in the order of preference of *Compression*, and its one-hot select
+drives the image mux, which loads the chosen image from the capture
+registers while the next line's first chunk is captured. The flags still
+belong to the line in that cycle. While the line waits, the hold keeps the
+last stage still, and a first chunk that reaches the last stage in the pack
+cycle loads them only at the edge that ends it. A choice made with the
+last chunk would put the fit logic and the priority choice in one path, and
+that path missed setup. The select is not copied, so the fit registers are
+the only loads of the fit logic, and placement buffers the select across
+the 592 bits of the mux.
+
 The compressor's capture, base and image registers are about 3,300 flops,
 against the 1,088 capture flops of a compressor that tests one code per
 pass, and each lane has six subtractors instead of one. That is about 1,300
 um2 more in a bank whose outline is fixed (see *Measured sizes*).
+
+Decompressor
+~~~~~~~~~~~~
+
+The line register behind the rotation takes the line already unpacked for
+its code when E5 moves to E6. It holds sixteen words of sign-extended deltas,
+a base select for each 16-bit unit, the base and the element size, all
+behind one clock gate. In E6 each lane selects its word of the current chunk
+into an operand register, and in E7 it adds the selected base in one 67-bit
+prefix adder, whose spacer bits pass or stop the carry at element
+boundaries. The adder is a module of its own (``l2c_prefix_add``), because
+flattened into the lane it was mapped 23 cells deep. The
+chunk register that drives the select has one copy for each lane. The line
+register can take the next line at the edge at which the operand registers
+take the old line's last chunk, so the base and the element size are
+registered with the operands.
+
+With ``LANES`` of 4 a beat is two chunks. The first chunk's sum waits in the
+hold register, and the second one's goes with it into the return register
+(or the skid register behind it) or into the writeback register. The hold
+register is one chunk wide, and it is also the merge register from which
+the line buffers take a merge chunk in the next cycle. E7 loads it, with a
+merge chunk or a beat's first chunk, only while ``merge_grant`` is high, so
+a merge chunk that waits behind a fill beat is never overwritten. A read
+that follows such a merge waits with it, which happens only while fill beats
+or an image write-back hold the line buffers' shared path.
+
+A chunk stays in E7 until its register can take it, which for a beat's
+second chunk means an empty skid register (read) or an empty writeback
+register (eviction), and for every other chunk ``merge_grant``. E6 passes no
+chunk to E7 meanwhile, so the hold register keeps a beat's first chunk while
+the second one waits. Every stall thus comes from the bank's own registers,
+and ``wb_ready`` and ``ret_ready`` only enable the output registers.
+
+An eviction sends one sector write every two cycles while ``wb_ready``
+stays high, because the writeback register is empty again by the time the
+next beat's second chunk reaches E7. Reads, evictions and merges therefore
+keep the rates of *Datapath width*, and each finishes one cycle after its
+last chunk leaves E6.
 
 Line buffers in flight
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -371,7 +423,9 @@ cycle it is free again, divided by 16/LANES. The residencies below were
 traced in the bench's line-rate run (``+test=lines``) with ``LANES`` = 4, two
 fill slots a bank and a fabric that answers in the cycle after it samples a
 line read, for a line alone and for one in the middle of a burst. They were
-the same in both.
+the same in both. The write slot's figures were traced before the adder
+stage and are given here with its one cycle added, since a lone write hit's
+response came one cycle later in the bench.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +439,7 @@ the same in both.
    * - write slot, write hit
      - request accepted (E0)
      - write response staged in the response merge, reused 2 cycles later
-     - 26 cycles, 29 to reuse
+     - 27 cycles, 30 to reuse
      - 8 a bank
      - 4 a bank
    * - fill slot
@@ -411,18 +465,19 @@ A fill's 34 cycles are 7 from the miss to its first beat in the bank (4 of
 them in the memory queue and write-back port, 1 in the fabric), 10 to the
 compressor's result, 9 to the store command (image write-back, message
 register, the top's message queue, E1, E2 and three sequencer steps), 4 to
-store done at the top and 4 more to its E2. A write hit's 26 cycles are 7
-to its merge, 4 of merge, 8 to the compressor's result, 1 to the in-place
-write and 6 to its response. So four write slots allow one write hit every
-7.25 cycles, and three fill slots one fill every 12.
+store done at the top and 4 more to its E2. A write hit's 27 cycles are 7
+to its merge, 4 of merge and 1 in the adder stage behind it, 8 to the
+compressor's result, 1 to the in-place write and 6 to its response. So four
+write slots allow one write hit every 7.5 cycles, and three fill slots one
+fill every 12.
 
 The line-rate run measures 13.73 cycles a line for back-to-back fills (13.40
-for code 0) and 6.83 for back-to-back write hits, so
+for code 0) and 7.04 for back-to-back write hits, so
 ``bench_bank_line_lane_cycles`` is 54.93 at ``LANES`` = 4. The fill
 residency has not been traced again with three slots, so the 1.7 cycles
 between the measured fill rate and the 12 above are not broken down. A
 fourth fill slot gave 10.20 cycles a line (40.80) but took the bank to 78,961
-cells at synthesis, over the size limit of 78,000, and three give 76,814.
+cells at synthesis, over the size limit of 78,000, where three gave 76,814.
 
 The lookup bounds fills as well. A fill takes seven cycles of the tag
 pipeline: the miss, the fill-size message, three sequencer steps that hold
@@ -874,24 +929,31 @@ Read hit pipeline
      - RAM data registered beside each macro
    * - E6
      - bank
-     - segments rotated into line order at the decompressor
+     - segments rotated into line order and unpacked into the line register
    * - E7
      - bank
-     - requested half decompressed into the return register
+     - first chunk of the requested half into the operand registers
    * - E8
+     - bank
+     - second chunk into the operand registers, first chunk's sum into the hold register
+   * - E9
+     - bank
+     - second chunk's sum and the hold register into the return register
+   * - E10
      - top
      - response merge into the output register
-   * - E9
+   * - E11
      - crossbar
      - first beat accepted
 
-A read hit takes 9 cycles from E0 to E9 with ``LANES`` of 8 or more, against
-the limit of 11. With ``LANES`` of 4 the decompressor takes one more cycle,
-between E7 and E8. The first synthesis set ``LANES`` to 4 (see Measured
-sizes), so the design as built takes 10 cycles. The other spare cycle is kept for a register between the lookup and the far
-banks, or in the response merge, if timing needs it. The macros' access time
-is 218 ps in their typical-only Liberty view, well inside the E4 to E5 cycle,
-but that figure is an estimate at SS.
+A read hit takes 11 cycles from E0 to E11, which is the limit. The plan had
+9 cycles with ``LANES`` of 8, where a half is one chunk. ``LANES`` of 4 adds
+the second chunk (E8), and the operand registers, which keep the chunk
+select out of the adder's cycle, add E7. No cycle is left for a register
+between the lookup and the far banks or in the response merge, so those
+paths must close as they are. The macros' access time is 218 ps in their
+typical-only Liberty view, well inside the E4 to E5 cycle, but that figure
+is an estimate at SS.
 
 Throughput follows from the same pipeline. The tag pipeline takes one lookup
 per cycle and the response port returns one 64-byte beat per cycle. Reads
@@ -959,9 +1021,10 @@ Units
      - ``l2c_merge``
      - byte merge of writes, write and fill slots, image write-back, store read port
    * - bank
-     - ``l2c_select_copy``, ``l2c_rotate_select``
-     - copies of wide select registers, and the rotation select of each
-       16-bit group, kept as modules so that synthesis does not merge them
+     - ``l2c_select_copy``, ``l2c_rotate_select``, ``l2c_prefix_add``
+     - copies of wide select registers, the rotation select of each 16-bit
+       group and the decompressor lanes' adders, kept as modules so that
+       synthesis neither merges nor flattens them
    * - both
      - ``l2c_tag_ram``, ``l2c_data_ram``, ``l2c_clock_gate``
      - wrappers of the macros and the clock gate
@@ -1445,8 +1508,8 @@ Sizes and margins
      - 16,000 x 0.33 um2 in 350 x 80 um less the tag macros
      - 5,280 um2 in 25,470 um2, 21%
    * - read hit latency
-     - E0 to E9
-     - 9 cycles, limit 11
+     - E0 to E11
+     - 11 cycles, limit 11
    * - hit throughput
      - one lookup and one 64-byte beat per cycle
      - 64 bytes per cycle
@@ -1481,8 +1544,12 @@ bank had 52,500 cells with ``LANES`` = 8 and 45,300 with ``LANES`` = 4, so
 ``LANES`` is 4. Seven line buffers of 1,024 flops each and the one-pass
 compressor's capture registers hold 26,000 cells out of reach. The bank is
 synthesized flat, with its select copies kept as modules and the flops'
-inverters in front of D (runs/bank_size.rst), and has 76,814 cells at
-synthesis against the size limit of 78,000 (run ``bank_route_25``). The top
+inverters in front of D (runs/bank_size.rst), and had 76,814 cells at
+synthesis against the size limit of 78,000 (run ``bank_route_25``). With the
+compressor's code choice from its line flags, the decompressor's operand
+registers, the hold register that serves merges, one command field for the
+read ID, line and slot, the registered read claim and the kept prefix adders
+it has 76,074 (run ``bank_route_28``). The top
 had 44,270 at synthesis in run ``slice_place_13``. The floorplans follow the
 measured areas:
 
@@ -1514,8 +1581,9 @@ measured areas:
 The bank's core is sized so that the netlist as it enters placement (12,159
 um2 of cells after the scan swap) and the eight data macros (11,236 um2)
 fill 53% of it, which is how OpenROAD's floorplan counts utilization, and
-``bank_route_25`` starts at 52.82%. The plan above counted the cells
-alone against the area outside the macros. By that measure a bank at 53%
+``bank_route_25`` starts at 52.82%. The netlist of ``bank_route_28`` enters
+with 12,061 um2 of cells and starts at 52.60%. The plan above
+counted the cells alone against the area outside the macros. By that measure a bank at 53%
 would be about 34,000 um2, and the bank did not route at such a core in
 ``bank_route_6``, so the measure stays the one that OpenROAD uses.
 

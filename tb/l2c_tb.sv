@@ -8,7 +8,7 @@ module l2c_tb;
   localparam int KIND_STEADY = 2;
 
   // read hit pipeline from the accepting edge, with one decompressor cycle more below 8 lanes
-  localparam int HIT_CYCLES = LANES >= 8 ? 9 : 10;
+  localparam int HIT_CYCLES = LANES >= 8 ? 10 : 11;
 
   typedef struct {
     longint            seq;
@@ -20,6 +20,7 @@ module l2c_tb;
   typedef struct {
     logic [39:7] line;
     int          sector;
+    longint      cycle;
   } wb_entry_t;
 
   // Expected contents of one line. current holds every accepted write,
@@ -404,6 +405,7 @@ module l2c_tb;
       wb_entry_t entry;
       entry.line = line;
       entry.sector = sector;
+      entry.cycle = cycle;
       wb_log.push_back(entry);
     end
     if (!lines.exists(line)) begin
@@ -1249,6 +1251,38 @@ module l2c_tb;
                      {line, 7'b0}, seen, expected));
   endfunction
 
+  // A bank decompresses a beat in 8/LANES cycles, so the sector writes of one
+  // eviction leave that far apart while the wb port has credits.
+  function automatic void check_writeback_spacing(input logic [39:7] line);
+    longint previous;
+    longint gap;
+    longint widest;
+    string cycles;
+    int beats;
+    previous = -1;
+    widest = 0;
+    beats = 0;
+    cycles = "";
+    foreach (wb_log[w])
+      if (wb_log[w].line == line) begin
+        if (previous >= 0) begin
+          gap = wb_log[w].cycle - previous;
+          if (gap > widest)
+            widest = gap;
+        end
+        previous = wb_log[w].cycle;
+        cycles = {cycles, $sformatf(" %0d", wb_log[w].cycle)};
+        beats++;
+      end
+    $display("writebacks: line %h, %0d sector writes at cycles%s", {line, 7'b0}, beats, cycles);
+    $display("FIGURE wb_beat_cycles %0d", widest);
+    if (beats < 2)
+      fail($sformatf("eviction of line %h wrote %0d sectors, too few to time", {line, 7'b0}, beats));
+    if (widest > 8 / LANES)
+      fail($sformatf("eviction of line %h wrote its sectors up to %0d cycles apart, where a bank sends one every %0d",
+                     {line, 7'b0}, widest, 8 / LANES));
+  endfunction
+
   task automatic test_saturate();
     logic [39:0] addr;
     logic [39:0] block_addr;
@@ -1313,6 +1347,7 @@ module l2c_tb;
     check_dirty_log(block_addr[39:7], 4'b0101);
     check_dirty_log(block_addr[39:7] + 33'd1, 4'b1000);
     check_dirty_log(block_addr[39:7] + 33'd2, 4'b1111);
+    check_writeback_spacing(block_addr[39:7] + 33'd2);
     check_dirty_log(block_addr[39:7] + 33'd3, 4'b0000);
     if (line_reads[block_addr[39:7] + 33'd3] != 1)
       fail($sformatf("line %h read from memory %0d times; a write with an empty mask must still allocate it",
@@ -1323,8 +1358,55 @@ module l2c_tb;
       pending.read(block_addr | 40'(line << 7) | 40'h40);
     end
     wait_idle();
+    merge_evict_case(72, 76, '{100, 108});
     read_back();
     drain();
+  endtask
+
+  // Evictions right behind a merge in one bank, while fill beats arrive. A
+  // merge chunk waits in the merge register while a fill beat holds the line
+  // buffers' path, and the eviction behind it then waits in E7 with its first
+  // chunk while the second one is in E6. Each round queues read hits, a write
+  // hit and a write miss in bank 0 behind a read miss of another set of the
+  // bank, and the fabric answers that miss one cycle later than in the round
+  // before, so its fill beats pass the merge at every distance. Every way of
+  // the victim set holds one line with one dirty sector, as does the line of
+  // each write miss, and each round must write back exactly one sector.
+  task automatic merge_evict_case(input int victim_set, input int hit_set, input int fill_sets [2]);
+    logic [39:0] hits [4];
+    int writes_before;
+    credit_delay_max = 0;
+    out_of_order = 0;
+
+    for (int line = 0; line < 4; line++) begin
+      hits[line] = source.data_addr(24'h42000, hit_set, line, 0);
+      pending.read(hits[line]);
+    end
+    for (int block = 0; block < 4; block++) begin
+      pending.write(source.data_addr(24'h42100 + block, victim_set, 0, 0), 64'hff, source.beat());
+      pending.read(source.data_addr(24'h42200 + block, fill_sets[0], 0, 0));
+      pending.read(source.data_addr(24'h42200 + block, fill_sets[1], 0, 0));
+    end
+    wait_idle();
+
+    writes_before = set_writes[victim_set];
+    for (int round = 0; round < 16; round++) begin
+      latency_min = 2 + round;
+      latency_max = 2 + round;
+      pending.read(source.data_addr(24'h42200 + round / 2 % 4, fill_sets[round % 2], 1 + round / 8, 0));
+      for (int line = 1; line < 4; line++)
+        pending.read(hits[line] | 40'(line % 2) << 6);
+      pending.write(hits[0], '1, half_of(current_line(hits[0][39:7]), 0));
+      pending.write(source.data_addr(24'h42104 + round, victim_set, 0, 0), 64'hff, source.beat());
+      wait_idle();
+      while (!fabric.idle())
+        @(negedge clk);
+    end
+    if (set_writes[victim_set] - writes_before != 16)
+      fail($sformatf("set %0d wrote back %0d sectors for 16 evictions of one dirty sector each",
+                     victim_set, set_writes[victim_set] - writes_before));
+    out_of_order = 1;
+    credit_delay_max = 2;
   endtask
 
   task automatic test_config();

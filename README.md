@@ -28,21 +28,22 @@ have changed since its last routed layout:
   the bank refuses any other value at elaboration (`make lanes-check`).
 - The bench's line-rate run (`+test=lines`) gives
   `bench_bank_line_lane_cycles` 54.93 against the specification's 16: fills
-  take 13.73 and write hits 6.83 cycles a line. This is the third design
+  take 13.73 and write hits 7.04 cycles a line. This is the third design
   that misses the goal (188 with the single line engine, 68.53 with the
   line pipeline and two fill slots), and four fill slots (40.80) took the
   bank over its size limit. A fill holds its slot about 36 cycles and takes
   seven cycles of the one-per-cycle tag lookup, a write hit holds its slot
-  29, so 16 needs about nine fill and eight write buffers a bank and a
+  30, so 16 needs about nine fill and eight write buffers a bank and a
   grant path that leaves the lookup free, about 100,000 cells against the
   78,000 of the size limit. The goal stays open with that reason.
 - The bank is synthesized flat with its flops' inverters in front of D, and
-  has 76,814 cells at synthesis against 78,000 (89,438 before); sign-off's
-  size check passes on it (`--only size`, 76,806 cells by its count).
-  Sign-off's equivalence and gate-level checks need a routed database, so
-  the flat netlist with the new flop map has only been through the flow's
+  has 76,074 cells at synthesis against 78,000 (`bank_route_28`; 89,438
+  before the flat synthesis). Sign-off's size check passed on the flat
+  netlist of run 25 (`--only size`, 76,806 cells by its count) and has not
+  run on run 28's. Sign-off's equivalence and gate-level checks need a
+  routed database, so the flat netlist has only been through the flow's
   own checks and the scan stitching so far. Its outline
-  is now 216.0 x 213.84 um, where it starts at 52.82% against 53%, and four
+  is now 216.0 x 213.84 um, where it starts at 52.60% against 53%, and four
   such banks leave side bands of 17.904 um and a north band of 77.76 um in
   the fixed slice outline (runs/bank_size.rst). On the new bank's tree
   views the slice places and routes globally without overflow, at -11.0
@@ -61,24 +62,29 @@ have changed since its last routed layout:
   (`bank_route_26`, runs/bank_floorplan.rst). Its detailed route found
   access to every pin and left 59,932 violations after the first pass,
   mostly on M2 and M3; it was ended in the second pass, so the bank has no
-  routed database of this RTL yet.
-- Bank timing is open. Run 26 ends its clock stage at -87.6 ps and reads
-  -144.1 ps on global routes after repair, with the flow's wire scaling, in
-  the decompressor's path from its chunk select copies through the 67-bit
-  adder to the return and writeback registers (25 levels). Run 25 read
-  -65.8 ps after its clock stage, in the compressor's code choice. Trials
-  at placement (runs/bank_timing_trials.rst), none merged yet: a delay
-  target for ABC changes only gate sizes, because its `&nf` mapping ignores
-  it; choosing the compressor's code from its registered line flags takes
-  the compressor to -72.6 ps and saves 581 cells; a decompressor operand
-  register clears the decompressor's paths but costs 918 cells, takes the
-  bank over 53% on its own and the read hit to the 11-cycle limit, and its
-  review found writeback beats slowed to one in three cycles.
+  routed database of the line pipeline yet.
+- Bank timing. The compressor now chooses its code in the pack cycle from
+  its registered line flags, the decompressor selects each lane's chunk
+  into an operand register and adds in a stage of its own (E7), with the
+  adder in a kept module, and the rotation's read claim comes from a
+  register (doc/spec.rst, *Compressor*, *Decompressor*; review rows R55 to
+  R57). The read hit then takes 11 cycles, the requirements' limit, and
+  writeback beats stay two cycles apart. On that RTL `bank_route_28` places
+  at -33.0 ps (TNS -1.58 ns, against -136.7 ps for run 26's netlist) and
+  ends its clock stage at -6.1 ps of setup (TNS -0.04 ns, 17 line-register
+  inputs through the shared rotation) and +10.0 ps of hold at FF with 6,265
+  hold buffers; run 26 ended it at -87.6 ps (TNS -7.17 ns). Global route
+  ends without overflow, and after repair its stage reads -16.6 ps of setup
+  (TNS -0.090 ns, 15 scattered endpoints) and -3.65 ps of hold on four scan
+  inputs, where run 26 read -145.7 ps and -42.3 ps (runs/bank_floorplan.rst,
+  *Run 28*). Detailed routing of run 28 has not been started.
+  The steps and the trials that were not kept are in
+  runs/bank_timing_trials.rst.
 - The bank's Liberty views keep the data macros' 10% derate on delays and
   checks. On run 23's tree database the view is the same with and without
   it, since no port path of the bank reaches a macro pin.
 
-Apart from runs 24, 25, 26, 32 and 33 above, every layout figure below comes from
+Apart from runs 24 to 28, 32 and 33 above, every layout figure below comes from
 the bank of the earlier RTL (`fbd01f5`) and the slice built on it. Both levels of that RTL ran from a clean checkout
 to GDS, and both have had a full `signoff run` in both modes at SS, TT and FF:
 
@@ -138,7 +144,11 @@ pipeline followed (merge `2e6fe2b`), because the bank missed the
 requirements' rate of one line every 16/lanes cycles; the bank's outline
 stayed locked (runs/bank_line_pipeline.rst). The line buffers' slot hits
 were then registered (`883c1dd`), after a clock-stage trial missed setup
-at the gates they enable. The slice outline of
+at the gates they enable. The compressor's code choice from its line flags,
+the decompressor's operand registers with a stage E7 that keeps the read
+hit at the 11-cycle limit, the registered read claim and the kept prefix
+adders followed, because the flat bank missed setup by 145.7 ps on global
+routes (`bank_route_28`, runs/bank_timing_trials.rst). The slice outline of
 484.176 x 581.04 um (281,326 um2, aspect 1.20) is a locked goal of the
 limits. The bank's outline is not: it is sized to start at 53%, and it grew
 from 203.904 x 205.2 um to 216.0 x 213.84 um with three fill slots and the
@@ -184,12 +194,13 @@ clocks and ir checks from the same checkout, and from `slice_route_19` for
 the other checks; the flat, clock-report, IR-sum, cell-mix and scan figures
 from `bank_route_20` with `slice_route_27`. The other figures name their
 runs, and each run record names its commit. The bench figures (line rate,
-hit latency, throughput, run times), coverage and mutants are from
-sign-off runs of the design, bench, coverage and mutants checks on the RTL
-of `774e55d`, which holds the line pipeline with three fill slots a bank;
-the routed layout figures above predate both. Runs 26 and 33 use the RTL of
-`d5381d8` and the floorplan and flow of `78ad1b0`, with run 26's
-global-route stage from `d4b9400`. Every routed run so
+hit latency, writeback beat spacing, throughput, run times), coverage and
+mutants are from a local clean-clone run of the test command at `5b62502`,
+whose RTL holds the timing changes of run 28; the routed layout figures
+above predate it. Runs 26 and 33 use the RTL of `d5381d8` and the floorplan
+and flow of `78ad1b0`, with run 26's global-route stage from `d4b9400`. Run
+28 uses the RTL of `d6489d4`, which differs from `5b62502`'s only in how the
+prefix adder's loop is written (proved equal), with the flow of `4a2bd6d`. Every routed run so
 far timed the macros' setup and hold times without their 10% derate, so
 each slack at a macro input may read up to 5 ps better than it is
 (runs/bank_route.rst, *Setup and hold times of the macros*); run 23's clock
@@ -201,23 +212,23 @@ Targets
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | hit data throughput, reads over four banks | at least 64 bytes per cycle | 64.00 | bench `+test=workload` | met |
-| read hit latency without contention | at most 11 cycles | 10 | bench `+test=workload` | met |
-| bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 54.93 (fills 13.73 and write hits 6.83 cycles a line, `LANES` = 4, three fill slots a bank) | bench `+test=lines` | open |
-| bench runs on RTL | all pass | slice 15 of 15 items, bank 14 of 14 items | `signoff run --only design,bench` in a local clean-clone run of the test command at `b8dd961` (11 of 11 steps, 35 min, empty HOME) | met |
-| line and branch coverage | 90% each | slice 99.9%, 99.7%; bank 100%, 100% | `signoff run --only coverage` at `2c5c5f2` | met |
-| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 20 of 20; bank 28 of 30, 16 of 20 (survivors and their reasons in runs/mutant_survivors.rst) | `signoff run --only mutants` at `2c5c5f2` | met |
+| read hit latency without contention | at most 11 cycles | 11 | bench `+test=workload` at `5b62502` | met, no cycle to spare |
+| bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 54.93 (fills 13.73 and write hits 7.04 cycles a line, `LANES` = 4, three fill slots a bank) | bench `+test=lines` | open |
+| bench runs on RTL | all pass | slice 15 of 15 items, bank 14 of 14 items | `signoff run --only design,bench` in a local clean-clone run of the test command at `5b62502` (11 of 11 steps, 23 min, empty HOME) | met |
+| line and branch coverage | 90% each | slice 99.9%, 99.7%; bank 100%, 100% | `signoff run --only coverage` in the same run at `5b62502` | met |
+| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 20 of 20; bank 29 of 30, 17 of 20 (survivors and their reasons in runs/mutant_survivors.rst) | `signoff run --only mutants` in the same run at `5b62502` | met |
 | bench on netlists from random starts | all pass | bank 22 of 22, slice 22 of 22, each on its routed netlist | sign-off, `bank_route_17`, `slice_route_19` | met |
 | scan shift through every chain | every chain shifts | bank 8 chains (14,597 flops), slice 40 chains (67,368 flops with the banks') | `make scan-sim-bank scan-sim-slice` on the sign-off netlists of `bank_route_20` and `slice_route_27` | met |
-| bank cells at synthesis | plan 26,000, size limit 78,000 | 76,814 (89,438 in `bank_route_23` before the flat synthesis and flop map) | `make synth-bank`, `bank_route_25` | within the limit, over the plan |
+| bank cells at synthesis | plan 26,000, size limit 78,000 | 76,074 (89,438 in `bank_route_23` before the flat synthesis and flop map) | `make synth-bank`, `bank_route_28` | within the limit, over the plan |
 | top cells at synthesis | plan 16,000, size limit 48,000 | 45,733 (66,683 routed) | sign-off, `slice_route_19` | within the limit, over the plan |
-| bank starting utilization | 53% | 52.82% in a core of 211.68 x 209.52 um (59.49% in the old core in `bank_route_23`) | `bank_route_25`, `bank_route_26` | met |
+| bank starting utilization | 53% | 52.60% in a core of 211.68 x 209.52 um (59.49% in the old core in `bank_route_23`) | `bank_route_28` | met |
 | channels between banks | at most 12 um, repeaters and clock buffers only | 11.952 and 10.8 um | `slice_route_19` | met |
 | slice outline aspect | about 1.2 | 1.20 (484.176 x 581.04 um, 281,326 um2), locked at RTL freeze | `slice_route_19` | met |
 | SLVT share | at most 28% of cells per level | bank 12.9%, top 15.2% | `make cell-mix`, `bank_route_20`, `slice_route_27` | met |
 | hold buffers | under 10% of cell area | bank 4.78%, top 6.67% | `make cell-mix`, `bank_route_20`, `slice_route_27` | met |
 | bank clock insertion and skew | 350 ps, 80 ps | registers 202.4 to 303.4 ps from the bank pin at SS, 101.1 ps over the bank's sinks (89.8 ps at FF) on sign-off extraction; sign-off's own skew figure 81.0 ps | `make clock-report`, `bank_route_20` with `slice_route_27` | insertion met, skew open |
 | slice clock insertion and skew | 595 ps, 80 ps in a level, 100 ps across | top flops 393.9 to 485.8 ps, tag macros 427.8 to 437.7 ps, bank registers up to 524.6 ps from the port at SS; 91.9 ps over the top's flops; cross-boundary pairs -88.7 to +60 ps at SS, -75.1 to +60 ps at FF | `make clock-report`, `slice_route_27` with `bank_route_20` | insertion and cross-boundary met, skew open |
-| bank global route | no overflow | 0 in the one-region floorplan (`bank_route_26`, 52.82%); the two-strip floorplan diverged over its middle macro pair (4,900 congested edges after ten rounds in `bank_route_25`, 52.82%, and `bank_route_23`, 59.49%) | global route stage, `bank_route_26` | met |
+| bank global route | no overflow | 0 in the one-region floorplan (`bank_route_26`, 52.82%; `bank_route_28`, 52.60%); the two-strip floorplan diverged over its middle macro pair (4,900 congested edges after ten rounds in `bank_route_25`, 52.82%, and `bank_route_23`, 59.49%) | global route stage, `bank_route_26`, `bank_route_28` | met |
 | bank electrical | no pin over Liberty's or the SDC's slew, capacitance and fanout limits | 0 at SS, TT and FF (210 slew pins at SS in `bank_route_19`) | sign-off, `bank_route_20`, `bank_route_22` | met |
 | bank detailed route, DRC and LVS | no violation | 0 after eight passes; drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) | sign-off, `bank_route_22` | met |
 | bank routed timing | no negative slack | after the swap ECO with RVT cells: setup +3.8 ps at SS, hold +3.7 ps at FF, both modes (run 20: -2.5 ps and -2.1 ps) | sign-off, `bank_route_22` | met |
@@ -257,19 +268,19 @@ Open, with what limits each:
 - Bank line rate, 54.93 against 16 after three designs. A fill holds its
   fill slot about 36 cycles and takes seven cycles of the tag lookup (the
   miss, the fill size, three sequencer steps that hold E2, store done and
-  the replay), and a write hit holds its write slot 29. One line every 4
+  the replay), and a write hit holds its write slot 30. One line every 4
   cycles needs about nine fill and eight write buffers a bank, a grant path
   that leaves the lookup free and a larger request table, about 100,000
   cells against the size limit of 78,000 (*Line buffers in flight*).
-- Bank timing with the flat synthesis. `bank_route_26` reads -144.1 ps
-  of setup on global routes after repair (TNS -48.8 ns), in the
-  decompressor's chunk path into the return and writeback registers (25
-  levels), and run 25 read -65.8 ps after its clock stage in the
-  compressor's code choice. Keeping the compressor as a module of its own
-  cost 1,258 cells and went over the size limit (78,072). The trials in
-  runs/bank_timing_trials.rst give the next step: the compressor's choice
-  from its registered flags, and a decompressor operand register once its
-  writeback beat is mended and the bank fits 53% with both.
+- Bank timing on global and detailed routes. Run 28 ends its clock stage
+  at -6.1 ps on 17 inputs of the decompressor's line register, which the
+  rotation that reads and writes share reaches from the write side
+  (`write_image`, the write state) and from the read claim. A rotation of
+  its own for each side took them off the line register but cost 4,400
+  cells and took the bank to 53.45% (runs/bank_timing_trials.rst). Its
+  global-route stage ends at -16.6 ps of setup on scattered endpoints and
+  -3.65 ps of hold on four scan inputs that the hold pass does not mend;
+  the detailed route and the swap ECO come next.
 - Layout of the new bank and of the slice on it, and sign-off at both
   levels.
 - Bank clock tree. Slack is met, but only with useful skew and hold repair
