@@ -214,6 +214,20 @@ line-register inputs.
 
 The hold pass again stopped on scan inputs, the worst
 ``u_merge.g_mask[3].mask_q[13]`` at -3.65 ps, after its 1,500 iterations;
-the stage has 9,268 hold buffers (4.6% of cell area). Detailed routing was
-not started in this session, since it would not have ended before the
-session's close.
+the stage has 9,268 hold buffers (4.6% of cell area).
+
+Detailed routing then ran at six threads. Its first pass took 29 min (peak
+35.9 GB, against 53 min in run 26) and left 55,721 violations on 1,295,879
+um of wire, again mostly end-of-line keep-out and shorts on M2 and spacing
+on M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   EOL                  0      0   3241      0    893      0    429      0     27      0      2
+   Metal Spacing      194      0   1239      0   5185      0    574      0     84      0    145
+   Short                0      1   5104    257   2326     66    910     46    496     30    204
+   eolKeepOut           0      0  17271      0   2935      0   2136      0    118      0     15
+
+The run was ended in its second pass at the close of work, so run 28 has no
+routed database, no routed timing and no sign-off run.

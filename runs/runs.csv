@@ -97,4 +97,4 @@ bank_route_27,4 clock tree (stopped in its macro clock step),-57.8 placement,-10
 bank_place_28a,"4 clock tree (stopped in its macro clock step, 4 threads)",-39.6 placement,-2.36 placement,,,not run,12039 + 11236 macros,52.55,76251,"read claim from a register (11fc7bc); line register from the claim (87 endpoints, 18 levels), adder paths -27.8; stopped for run 28"
 bank_place_28b,"3 placement (4 threads), utilization check failed",,,,,not run,12439 + 11236 macros,53.45,80654,"separate read and write rotations on 11fc7bc (56fbc69); over the 53% start, not kept"
 bank_place_28c,3 placement (4 threads),-33.0 placement,-1.58 placement,,,not run,12061 + 11236 macros,52.60,76074,"prefix adder as a kept module on 11fc7bc (a668770), the RTL of bank_route_28; same figures as run 28's placement at eight threads"
-bank_route_28,5_1 global route (hold pass bounded at 1500 iterations),"-16.6 global route stage end; -113.5 before repair; -6.1 clock stage (17 endpoints, line register); -33.0 placement",-0.090 global route stage end; -0.044 clock stage; -1.58 placement,"-3.65 global route stage end (4 scan inputs, TNS -0.009 ns); +10.0 FF clock stage (6265 hold buffers)",0,not run,12061 + 11236 macros,52.60,76074,"RTL d6489d4 (compressor choice from line flags, operand registers and E7, read claim register, kept prefix adders), one-region floorplan, flow of 4a2bd6d, eight threads"
+bank_route_28,5_2 detailed route (ended in its second pass),"-16.6 global route stage end; -113.5 before repair; -6.1 clock stage (17 endpoints, line register); -33.0 placement",-0.090 global route stage end; -0.044 clock stage; -1.58 placement,"-3.65 global route stage end (4 scan inputs, TNS -0.009 ns); +10.0 FF clock stage (6265 hold buffers)",0,"55721 after the first pass (29 min, six threads, peak 35.9 GB)",12061 + 11236 macros,52.60,76074,"RTL d6489d4 (compressor choice from line flags, operand registers and E7, read claim register, kept prefix adders), one-region floorplan, flow of 4a2bd6d, eight threads"

@@ -77,7 +77,9 @@ have changed since its last routed layout:
   ends without overflow, and after repair its stage reads -16.6 ps of setup
   (TNS -0.090 ns, 15 scattered endpoints) and -3.65 ps of hold on four scan
   inputs, where run 26 read -145.7 ps and -42.3 ps (runs/bank_floorplan.rst,
-  *Run 28*). Detailed routing of run 28 has not been started.
+  *Run 28*). Its detailed route left 55,721 violations after the first
+  pass (29 min at six threads; run 26: 59,932 in 53 min) and was ended in
+  the second, so run 28 has no routed database yet.
   The steps and the trials that were not kept are in
   runs/bank_timing_trials.rst.
 - The bank's Liberty views keep the data macros' 10% derate on delays and
@@ -280,7 +282,7 @@ Open, with what limits each:
   cells and took the bank to 53.45% (runs/bank_timing_trials.rst). Its
   global-route stage ends at -16.6 ps of setup on scattered endpoints and
   -3.65 ps of hold on four scan inputs that the hold pass does not mend;
-  the detailed route and the swap ECO come next.
+  the detailed route to the end and the swap ECO come next.
 - Layout of the new bank and of the slice on it, and sign-off at both
   levels.
 - Bank clock tree. Slack is met, but only with useful skew and hold repair
