@@ -12,6 +12,7 @@
     "rtl/l2c_mshr.sv",
     "rtl/l2c_bank_steer.sv",
     "rtl/l2c_rsp_merge.sv",
+    "rtl/l2c_rsp_lane.sv",
     "rtl/l2c_fill_in.sv",
     "rtl/l2c_wb_out.sv",
     "rtl/l2c_init.sv",
@@ -20,6 +21,7 @@
     "rtl/l2c_seg_rotate.sv",
     "rtl/l2c_select_copy.sv",
     "rtl/l2c_decomp.sv",
+    "rtl/l2c_prefix_add.sv",
     "rtl/l2c_comp.sv",
     "rtl/l2c_merge.sv",
     "rtl/l2c_bank_ctrl.sv",

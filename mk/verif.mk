@@ -55,7 +55,7 @@ comp-test:
 # bank's own message, and 4 must pass.
 LANES_OUT ?= build/lanes_check
 BANK_FILES := $(addprefix rtl/,l2c_clock_gate.sv l2c_data_ram.sv l2c_seg_array.sv l2c_rotate_select.sv \
-	l2c_seg_rotate.sv l2c_select_copy.sv l2c_decomp.sv l2c_comp.sv l2c_merge.sv l2c_bank_ctrl.sv l2c_bank.sv)
+	l2c_seg_rotate.sv l2c_select_copy.sv l2c_decomp.sv l2c_prefix_add.sv l2c_comp.sv l2c_merge.sv l2c_bank_ctrl.sv l2c_bank.sv)
 
 .PHONY: lanes-check
 

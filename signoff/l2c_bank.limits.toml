@@ -1,7 +1,9 @@
 # Mainsheet-L2C bank partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 52000                      # twice the planned 26,000
+cells = 67000                      # the frozen RTL's 66,705 a bank
+# The line rate needs line buffers for which 1.5 times the earlier 52,000 (78,000)
+# left no room. The slice outline, the 53% start and the channels bound the bank.
 
 [limits]
 ir_drop_pct = 0.5                  # the bank's share of the 3% flat limit

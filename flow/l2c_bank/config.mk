@@ -5,7 +5,7 @@ export DESIGN_NICKNAME = l2c_bank
 
 # synthesis, on the bank's own files, so that a change in the top's RTL leaves the bank built
 BANK_RTL = l2c_pkg.sv l2c_clock_gate.sv l2c_data_ram.sv l2c_seg_array.sv l2c_rotate_select.sv \
-	l2c_seg_rotate.sv l2c_select_copy.sv l2c_decomp.sv l2c_comp.sv l2c_merge.sv l2c_bank_ctrl.sv l2c_bank.sv
+	l2c_seg_rotate.sv l2c_select_copy.sv l2c_decomp.sv l2c_prefix_add.sv l2c_comp.sv l2c_merge.sv l2c_bank_ctrl.sv l2c_bank.sv
 export VERILOG_FILES = $(addprefix $(L2C_ROOT)/rtl/,$(BANK_RTL))
 export SDC_FILE = $(L2C_ROOT)/constraints/l2c_bank.func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943
