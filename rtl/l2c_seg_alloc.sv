@@ -1,22 +1,22 @@
 // Segment allocator: run search, window search and window victims in the circular free map
 //
-// The grant sequencer in the tag pipeline calls on us in separate cycles. A
-// run of free segments is searched first fit from segment 0. When there is
-// none, the sequencer collects the segments of locked lines and we search for
-// a window that covers none of them, first fit from the pointer of a line in
-// the pseudo-LRU way. The victims are then the valid unlocked lines that
-// overlap the chosen window, found by pointer arithmetic rather than masks.
+// A run of free segments is searched first fit from segment 0, at E2 of the
+// fill size or write grow message itself. When there is none, the grant
+// sequencer in the tag pipeline collects the segments of locked lines and we
+// search for a window that covers none of them, first fit from the pointer of
+// a line in the pseudo-LRU way. The victims are then the valid unlocked lines
+// that overlap the chosen window, found by pointer arithmetic rather than masks.
 module l2c_seg_alloc
   import l2c_pkg::*;
 (
-  input  logic [2:0]          need,
-
   // run search
+  input  logic [2:0]          run_need,
   input  logic [SEGS-1:0]     used,
   output logic                run_found,
   output logic [4:0]          run_ptr,
 
   // window search
+  input  logic [2:0]          need,
   input  logic [SEGS-1:0]     locked_segs,
   input  logic [4:0]          hint_ptr,
   output logic                window_found,
@@ -40,10 +40,10 @@ module l2c_seg_alloc
       run_start[p] = 1'b1;
       window_start[p] = 1'b1;
       for (int j = 0; j < 4; j++) begin
-        if (need > 3'(j)) begin
+        if (run_need > 3'(j))
           run_start[p] = run_start[p] & ~used[(p + j) % SEGS];
+        if (need > 3'(j))
           window_start[p] = window_start[p] & ~locked_segs[(p + j) % SEGS];
-        end
       end
     end
   end

@@ -5,8 +5,10 @@
 // E2 we compare, forward the last two set updates over the read data, and
 // decide: a hit issues its bank command through the command register, a miss
 // takes an MSHR, and a request that cannot go on parks in the request table
-// until an event wakes it. Grants and whole-way replacements run in a small
-// sequencer that holds the lookup and writes one way per step.
+// until an event wakes it. A fill size or write grow message searches for its
+// run at its own E2, and a found run costs one more cycle, the store step of a
+// small sequencer. Window grants and whole-way replacements take more steps of
+// that sequencer, which holds the lookup and writes one way per step.
 module l2c_tag_pipe
   import l2c_pkg::*;
 (
@@ -90,7 +92,7 @@ module l2c_tag_pipe
   output logic [1:0]                            write_slot
 );
 
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 16;
   localparam int ENTRY_W = $clog2(ENTRIES);
   localparam int WAY_W = 80;
   localparam int STATE_W = 35;
@@ -106,7 +108,6 @@ module l2c_tag_pipe
   // sequencer states
   localparam logic [3:0] SQ_IDLE = 4'd0;
   localparam logic [3:0] SQ_FETCH = 4'd1;
-  localparam logic [3:0] SQ_SEARCH = 4'd2;
   localparam logic [3:0] SQ_SCAN = 4'd3;
   localparam logic [3:0] SQ_WINDOW = 4'd4;
   localparam logic [3:0] SQ_VICTIM = 4'd5;
@@ -256,6 +257,8 @@ module l2c_tag_pipe
   logic [15:0]                        ws_miss;
   logic [15:0][1:0]                   ws_way;
   logic [15:0][2:0]                   ws_mshr;
+  logic [15:0][4:0]                   ws_old_ptr;
+  logic [15:0][2:0]                   ws_old_size;
 
   // fill slots from 4, numbered 4 * bank + slot - 4
   logic [15:0]                        fs_busy;
@@ -300,6 +303,7 @@ module l2c_tag_pipe
   logic [1:0]        e1_kind;
   logic [3:0]        e1_enc;
   logic [1:0]        e1_way;
+  logic [SEGS-1:0]   e1_old_run;
 
   logic              advance;
   logic              load_e1;
@@ -330,6 +334,8 @@ module l2c_tag_pipe
   logic              sq_start_grant;
   logic              sq_start_replace;
   logic [1:0]        sq_bank;
+  logic              e1_grant;
+  logic              store_go;
 
   assign sq_busy = sq_state != SQ_IDLE;
 
@@ -353,6 +359,8 @@ module l2c_tag_pipe
   logic [1:0]        pay_way;
   logic [1:0]        pay_kind;
   logic [3:0]        pay_enc;
+  logic [4:0]        pay_old_ptr;
+  logic [2:0]        pay_old_size;
   logic [ENTRY_W-1:0] woken_pick;
   logic [ENTRIES-1:0] woken_hot;
   logic [ENTRIES-1:0] woken_high;
@@ -442,10 +450,15 @@ module l2c_tag_pipe
       sel_write = 1'b0;
     end
 
-    // load_e1 is the late input, so it makes the last choice
-    if (sq_busy) begin
+    // load_e1 is the late input, so it makes the last choice. A grant message
+    // at E2 reads its own set again for its store step, and a store that
+    // goes reads for the next E1 operation, so no re-read follows it.
+    if (sq_busy && !store_go) begin
       hold_index = sq_set;
       next_index = sq_set;
+    end else if (!sq_busy && e1_valid && e1_message && e1_grant) begin
+      hold_index = e1_addr[15:9];
+      next_index = e1_addr[15:9];
     end else begin
       hold_index = e1_addr[15:9];
       next_index = cand_any ? sel_addr[15:9] : e1_addr[15:9];
@@ -510,6 +523,8 @@ module l2c_tag_pipe
     pay_way <= message_slot[2] ? fs_way[message_fill_index] : ws_way[message_write_index];
     pay_kind <= mq_kind[message_pick];
     pay_enc <= mq_enc[message_pick];
+    pay_old_ptr <= ws_old_ptr[message_write_index];
+    pay_old_size <= message_slot[2] ? 3'd0 : ws_old_size[message_write_index];
   end
 
   logic e1_clk;
@@ -532,6 +547,7 @@ module l2c_tag_pipe
     e1_kind <= pay_kind;
     e1_enc <= pay_enc;
     e1_way <= pay_way;
+    e1_old_run <= tail_mask(pay_old_ptr, 3'd0, pay_kind == MSG_WRITE_GROW ? pay_old_size : 3'd0);
   end
 
   // Each far unit gets its own copy of the E1 line, clocked through its own
@@ -952,7 +968,8 @@ module l2c_tag_pipe
   //
   // The sequencer keeps no copy of the set. While it is busy the macros are
   // read at its own set every cycle, so each step sees the steps before it
-  // through the same forwarding as E2. Its first cycle only fetches the set.
+  // through the same forwarding as E2. A grant's set was read in its
+  // message's E2 cycle, and a replacement's first cycle only fetches the set.
 
 
   assign sq_start_grant = out_fill_size || out_write_grow;
@@ -967,7 +984,6 @@ module l2c_tag_pipe
   // request a replacement, so the message bit stands in for the start.
   logic sq_clk;
   logic sq_load;
-  logic e1_grant;
 
   always_comb begin
     e1_grant = e1_kind == MSG_FILL_SIZE || e1_kind == MSG_WRITE_GROW;
@@ -1002,6 +1018,8 @@ module l2c_tag_pipe
   logic [15:0][4:0]       line_ptrs;
   logic [15:0][2:0]       line_sizes;
   logic [2:0]             need;
+  logic [2:0]             run_need;
+  logic [SEGS-1:0]        run_used;
   logic [1:0]             hint_way;
   logic [4:0]             hint_ptr;
 
@@ -1014,6 +1032,9 @@ module l2c_tag_pipe
       end
     end
     need = enc_segments(sq_enc);
+    run_need = enc_segments(e1_enc);
+    // A growing line's old run counts as free, as the E2 update frees it.
+    run_used = cur_state[31:0] & ~e1_old_run;
     hint_way = plru_pick(cur_state[34:32], 4'b1111);
     hint_ptr = 5'd0;
     for (int l = LINES_PER_WAY - 1; l >= 0; l--) begin
@@ -1030,10 +1051,11 @@ module l2c_tag_pipe
   logic [15:0]            victims;
 
   l2c_seg_alloc u_seg_alloc (
-    .need         (need),
-    .used         (cur_state[31:0]),
+    .run_need     (run_need),
+    .used         (run_used),
     .run_found    (run_found),
     .run_ptr      (run_ptr),
+    .need         (need),
     .locked_segs  (sq_lockmap),
     .hint_ptr     (sq_hint),
     .window_found (window_found),
@@ -1064,7 +1086,6 @@ module l2c_tag_pipe
   logic [15:0]        victim_left;
   logic               evict_step;
   logic               evict_go;
-  logic               store_go;
   logic               read_go;
 
   always_comb begin
@@ -1118,13 +1139,13 @@ module l2c_tag_pipe
     end else begin
       case (sq_state)
         SQ_IDLE: begin
-          if (sq_start_grant || sq_start_replace)
+          if (sq_start_grant)
+            sq_state <= run_found ? SQ_STORE : SQ_SCAN;
+          if (sq_start_replace)
             sq_state <= SQ_FETCH;
         end
         SQ_FETCH:
-          sq_state <= sq_replace ? SQ_VICTIM : SQ_SEARCH;
-        SQ_SEARCH:
-          sq_state <= run_found ? SQ_STORE : SQ_SCAN;
+          sq_state <= SQ_VICTIM;
         SQ_SCAN: begin
           if (sq_scan == 2'd3)
             sq_state <= SQ_WINDOW;
@@ -1154,7 +1175,8 @@ module l2c_tag_pipe
   end
 
   always_ff @(posedge clk) begin
-    if (sq_state == SQ_SEARCH) begin
+    // the run of a grant at E2, loaded in every idle cycle
+    if (sq_state == SQ_IDLE) begin
       sq_ptr <= run_ptr;
       sq_scan <= 2'd0;
       sq_lockmap <= '0;
@@ -1573,9 +1595,18 @@ module l2c_tag_pipe
     end
   end
 
+  // A write hit's line stays locked until its write done or write grow, so
+  // its run is kept here for the grow's search. The grow clears the size,
+  // because it frees the run at once and its replay after a window wait
+  // must not free it again.
   always_ff @(posedge clk) begin
-    if (out_write_hit)
+    if (out_write_hit) begin
       ws_way[{e1_bank, e1_slot[1:0]}] <= hit_way;
+      ws_old_ptr[{e1_bank, e1_slot[1:0]}] <= hit_ptr;
+      ws_old_size[{e1_bank, e1_slot[1:0]}] <= enc_segments(hit_enc);
+    end
+    if (out_write_grow)
+      ws_old_size[message_write] <= 3'd0;
     if (out_miss && e1_write) begin
       ws_way[{e1_bank, e1_slot[1:0]}] <= miss_way;
       ws_mshr[{e1_bank, e1_slot[1:0]}] <= mshr_alloc_index;
