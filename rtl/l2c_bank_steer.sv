@@ -84,15 +84,8 @@ module l2c_bank_steer
     .gated_clk (command_clk)
   );
 
-  // The bank's four commands (CMD_READ to CMD_EVICT) all have a zero top opcode bit, so that bit
-  // is driven as a constant. As a register without reset it held an unknown start value before
-  // the first command, where the RTL's constant reads zero.
-  logic [1:0] cmd_op_low;
-
-  assign cmd_op = {1'b0, cmd_op_low};
-
   always_ff @(posedge command_clk) begin
-    cmd_op_low <= issue_op[1:0];
+    cmd_op <= issue_op;
     cmd_set <= issue_set;
     cmd_ptr <= issue_ptr;
     cmd_enc <= issue_enc;

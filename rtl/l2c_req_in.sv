@@ -3,11 +3,13 @@
 // An accepted request sits in the input register for exactly one cycle. A
 // data request is handed to the tag pipeline, which either looks it up at
 // once or parks it in its request table, and a write takes a slot of its bank
-// and sends its beat to that slot in the same cycle. Configuration and
-// reserved operations are carried out here and answered through the response
-// merge. The ready register only rises when every resource that the next
-// request could need is free even after the request now in the input
-// register and one more accepted at the coming edge.
+// and sends its beat to that slot in the same cycle. We keep the busy bits of
+// every line buffer and offer each bank's next slot for a read miss to the
+// tag pipeline, which takes it at E2. Configuration and reserved operations
+// are carried out here and answered through the response merge. The ready
+// register only rises when every resource that the next request could need
+// is free even after the request now in the input register and one more
+// accepted at the coming edge.
 module l2c_req_in
   import l2c_pkg::*;
 (
@@ -34,7 +36,7 @@ module l2c_req_in
   output logic                          new_write,
   output logic [39:6]                   new_addr,
   output logic [ID_W-1:0]               new_id,
-  output logic [1:0]                    new_slot,
+  output logic [SLOT_W-1:0]             new_slot,
   output logic [3:0]                    new_dirty,
   input  logic [4:0]                    table_free,
 
@@ -45,10 +47,18 @@ module l2c_req_in
   output logic [BEAT_W-1:0]             wdata_data,
   output logic [MASK_W-1:0]             wdata_mask,
 
-  // write slots handed back after retirement
+  // line buffers offered to read misses, and the take at E2
+  output logic [BANKS-1:0]              offer_valid,
+  output logic [BANKS-1:0][SLOT_W-1:0]  offer_slot,
+  input  logic                          offer_take,
+  input  logic [1:0]                    offer_take_bank,
+
+  // slots handed back: a write's after retirement, a read miss's at store done
   input  logic                          slot_release,
   input  logic [1:0]                    slot_release_bank,
-  input  logic [1:0]                    slot_release_slot,
+  input  logic [SLOT_W-1:0]             slot_release_slot,
+  input  logic [BANKS-1:0]              fill_release,
+  input  logic [BANKS-1:0][SLOT_W-1:0]  fill_release_slot,
 
   // configuration registers
   output logic                          cfg_write,
@@ -112,55 +122,128 @@ module l2c_req_in
     in_bank = in_addr[10:9];
   end
 
-  // write slots of every bank
-  logic [BANKS*WRITE_SLOTS-1:0]      slot_busy;
-  logic [BANKS*WRITE_SLOTS-1:0]      slot_busy_next;
-  logic [BANKS-1:0][1:0]             slot_next;
-  logic [BANKS-1:0][1:0]             slot_after;
-  logic [BANKS-1:0][2:0]             slot_free;
+  // line buffers of every bank
+  function automatic logic [SLOT_W-1:0] lowest_write_slot(input logic [SLOTS-1:0] busy);
+    logic [SLOT_W-1:0] pick;
+    pick = '0;
+    for (int s = WRITE_SLOTS - 1; s >= 0; s--) begin
+      if (!busy[s])
+        pick = SLOT_W'(s);
+    end
+    lowest_write_slot = pick;
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] highest_write_slot(input logic [SLOTS-1:0] busy);
+    logic [SLOT_W-1:0] pick;
+    pick = '0;
+    for (int s = 0; s < WRITE_SLOTS; s++) begin
+      if (!busy[s])
+        pick = SLOT_W'(s);
+    end
+    highest_write_slot = pick;
+  endfunction
+
+  function automatic logic [2:0] write_slots_free(input logic [SLOTS-1:0] busy);
+    logic [2:0] count;
+    count = '0;
+    for (int s = 0; s < WRITE_SLOTS; s++)
+      count = count + 3'(!busy[s]);
+    write_slots_free = count;
+  endfunction
+
+  logic [BANKS-1:0][SLOTS-1:0]   slot_busy;
+  logic [BANKS-1:0][SLOTS-1:0]   busy_kept;
+  logic [BANKS-1:0][SLOTS-1:0]   busy_taken;
+  logic [BANKS-1:0][SLOT_W-1:0]  slot_next;
+  logic [BANKS-1:0][2:0]         slot_free;
+  logic [BANKS-1:0]              take_here;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      slot_next[b] = 2'd0;
-      slot_free[b] = 3'd0;
-      for (int s = WRITE_SLOTS - 1; s >= 0; s--) begin
-        if (!slot_busy[WRITE_SLOTS * b + s])
-          slot_next[b] = 2'(s);
-      end
-      for (int s = 0; s < WRITE_SLOTS; s++)
-        slot_free[b] = slot_free[b] + 3'(!slot_busy[WRITE_SLOTS * b + s]);
+      slot_next[b] = lowest_write_slot(slot_busy[b]);
+      slot_free[b] = write_slots_free(slot_busy[b]);
     end
   end
 
+  // Next busy state without and with the take of the bank's offer. The take
+  // comes late from E2, so it only selects between the two.
   always_comb begin
-    slot_busy_next = slot_busy;
     for (int b = 0; b < BANKS; b++) begin
-      for (int s = 0; s < WRITE_SLOTS; s++) begin
-        if (in_write && in_bank == 2'(b) && slot_next[b] == 2'(s))
-          slot_busy_next[WRITE_SLOTS * b + s] = 1'b1;
-        else if (slot_release && slot_release_bank == 2'(b) && slot_release_slot == 2'(s))
-          slot_busy_next[WRITE_SLOTS * b + s] = 1'b0;
-      end
-    end
-    if (reset)
-      slot_busy_next = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      slot_after[b] = 2'd0;
-      for (int s = WRITE_SLOTS - 1; s >= 0; s--) begin
-        if (!slot_busy_next[WRITE_SLOTS * b + s])
-          slot_after[b] = 2'(s);
-      end
+      busy_kept[b] = slot_busy[b];
+      if (in_write && in_bank == 2'(b))
+        busy_kept[b][slot_next[b]] = 1'b1;
+      if (slot_release && slot_release_bank == 2'(b))
+        busy_kept[b][slot_release_slot] = 1'b0;
+      if (fill_release[b])
+        busy_kept[b][fill_release_slot[b]] = 1'b0;
+      busy_taken[b] = busy_kept[b];
+      busy_taken[b][offer_slot[b]] = 1'b1;
+      take_here[b] = offer_take && offer_take_bank == 2'(b);
     end
   end
 
   always_ff @(posedge clk) begin
-    slot_busy <= slot_busy_next;
+    for (int b = 0; b < BANKS; b++) begin
+      if (reset)
+        slot_busy[b] <= '0;
+      else
+        slot_busy[b] <= take_here[b] ? busy_taken[b] : busy_kept[b];
+    end
   end
 
   // The slot of an accepted write is picked from the next busy state, so the
-  // bank pins leave a register.
+  // bank pins leave a register. A take never changes the lowest free slot,
+  // because an offer into slots 0 to 5 leaves two of them free besides the
+  // slot of the write in the input register.
   always_ff @(posedge data_clk) begin
-    wdata_slot <= SLOT_W'(slot_after[req_addr[10:9]]);
+    wdata_slot <= lowest_write_slot(busy_kept[req_addr[10:9]]);
+  end
+
+  // Offer for a read miss: slot 6 if free, else the highest free slot of 0
+  // to 5 while two of them stay free for writes. A write accepted at this
+  // edge takes a slot in the offer's cycle, so it counts against the two, and
+  // req_ready then needs to count only the offer of the current cycle.
+  logic [BANKS-1:0] write_coming;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      write_coming[b] = accept && req_op == OP_WRITE && req_addr[10:9] == 2'(b);
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_offer
+    logic              kept_read_free;
+    logic              kept_two;
+    logic              kept_three;
+    logic [SLOT_W-1:0] kept_high;
+    logic              taken_read_free;
+    logic              taken_two;
+    logic              taken_three;
+    logic [SLOT_W-1:0] taken_high;
+    logic              kept_valid;
+    logic              taken_valid;
+
+    always_comb begin
+      kept_read_free = !busy_kept[b][READ_SLOT];
+      kept_two = write_slots_free(busy_kept[b]) >= 3'd2;
+      kept_three = write_slots_free(busy_kept[b]) >= 3'd3;
+      kept_high = kept_read_free ? SLOT_W'(READ_SLOT) : highest_write_slot(busy_kept[b]);
+      taken_read_free = !busy_taken[b][READ_SLOT];
+      taken_two = write_slots_free(busy_taken[b]) >= 3'd2;
+      taken_three = write_slots_free(busy_taken[b]) >= 3'd3;
+      taken_high = taken_read_free ? SLOT_W'(READ_SLOT) : highest_write_slot(busy_taken[b]);
+      kept_valid = kept_read_free || (write_coming[b] ? kept_three : kept_two);
+      taken_valid = taken_read_free || (write_coming[b] ? taken_three : taken_two);
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        offer_valid[b] <= 1'b0;
+        offer_slot[b] <= SLOT_W'(READ_SLOT);
+      end else begin
+        offer_valid[b] <= take_here[b] ? taken_valid : kept_valid;
+        offer_slot[b] <= take_here[b] ? taken_high : kept_high;
+      end
+    end
   end
 
   // to the tag pipeline
@@ -169,7 +252,7 @@ module l2c_req_in
     new_write = in_op == OP_WRITE;
     new_addr = in_addr[39:6];
     new_id = in_id;
-    new_slot = wdata_slot[1:0];
+    new_slot = wdata_slot;
     new_dirty = in_addr[6] ? {|wdata_mask[63:32], |wdata_mask[31:0], 2'b00}
                            : {2'b00, |wdata_mask[63:32], |wdata_mask[31:0]};
   end
@@ -206,7 +289,8 @@ module l2c_req_in
     room = 5'(table_free) >= 5'd1 + 5'(in_data_op) + 5'(next_data_op)
         && cfg_free >= 3'd1 + 3'(in_cfg) + 3'(next_cfg);
     for (int b = 0; b < BANKS; b++) begin
-      if (slot_free[b] < 3'd1 + 3'(in_write && in_bank == 2'(b)) + 3'(next_write && next_bank == 2'(b)))
+      if (slot_free[b] < 3'd1 + 3'(in_write && in_bank == 2'(b)) + 3'(next_write && next_bank == 2'(b))
+                       + 3'(offer_valid[b] && offer_slot[b] != SLOT_W'(READ_SLOT)))
         room = 1'b0;
     end
   end

@@ -31,10 +31,10 @@ module l2c_rsp_merge
   input  logic                          write_push,
   input  logic [ID_W-1:0]               write_id,
   input  logic [1:0]                    write_bank,
-  input  logic [1:0]                    write_slot,
+  input  logic [SLOT_W-1:0]             write_slot,
   output logic                          slot_release,
   output logic [1:0]                    slot_release_bank,
-  output logic [1:0]                    slot_release_slot,
+  output logic [SLOT_W-1:0]             slot_release_slot,
 
   // slice port
   output logic                          rsp_valid,
@@ -45,6 +45,7 @@ module l2c_rsp_merge
 
   localparam int CFG_DEPTH = 2;
   localparam int WRITE_DEPTH = BANKS * WRITE_SLOTS;
+  localparam int WRITE_PTR_W = $clog2(WRITE_DEPTH);
 
   // configuration queue
   logic [ID_W-1:0] cfg_entry_id [CFG_DEPTH];
@@ -91,11 +92,15 @@ module l2c_rsp_merge
 
   // write retirement queue, one entry per write slot of the slice
   logic [ID_W-1:0] write_entry_id [WRITE_DEPTH];
-  logic [3:0]      write_entry_slot [WRITE_DEPTH];
-  logic [3:0]      write_head;
-  logic [3:0]      write_tail;
-  logic [4:0]      write_count;
-  logic            write_pop;
+  logic [SLOT_W+1:0]      write_entry_slot [WRITE_DEPTH];
+  logic [WRITE_PTR_W-1:0] write_head;
+  logic [WRITE_PTR_W-1:0] write_tail;
+  logic [WRITE_PTR_W:0]   write_count;
+  logic                   write_pop;
+
+  function automatic logic [WRITE_PTR_W-1:0] write_step(input logic [WRITE_PTR_W-1:0] ptr);
+    write_step = ptr == WRITE_PTR_W'(WRITE_DEPTH - 1) ? '0 : ptr + 1'b1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -104,24 +109,24 @@ module l2c_rsp_merge
       write_count <= '0;
     end else begin
       if (write_push)
-        write_tail <= write_tail + 4'd1;
+        write_tail <= write_step(write_tail);
       if (write_pop)
-        write_head <= write_head + 4'd1;
-      write_count <= write_count + 5'(write_push) - 5'(write_pop);
+        write_head <= write_step(write_head);
+      write_count <= write_count + (WRITE_PTR_W + 1)'(write_push) - (WRITE_PTR_W + 1)'(write_pop);
     end
   end
 
   for (genvar i = 0; i < WRITE_DEPTH; i++) begin : g_write_entry
     logic            entry_clk;
     logic [ID_W-1:0] id_q;
-    logic [3:0]      slot_q;
+    logic [SLOT_W+1:0] slot_q;
 
     // The tag pipeline's push arrives too late for a gate enable, so the entry
     // at the tail loads every cycle unless the queue is full. A push never
     // finds the queue full, because every entry holds a write slot.
     l2c_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_tail == 4'(i) && write_count != 5'(WRITE_DEPTH)),
+      .enable    (write_tail == WRITE_PTR_W'(i) && write_count != (WRITE_PTR_W + 1)'(WRITE_DEPTH)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -146,11 +151,11 @@ module l2c_rsp_merge
 
   always_comb begin
     top_load = !top_valid || top_taken;
-    cfg_pop = top_load && cfg_count != 2'd0 && (prefer_cfg || write_count == 5'd0);
-    write_pop = top_load && write_count != 5'd0 && !cfg_pop;
+    cfg_pop = top_load && cfg_count != 2'd0 && (prefer_cfg || write_count == '0);
+    write_pop = top_load && write_count != '0 && !cfg_pop;
     slot_release = write_pop;
-    slot_release_bank = write_entry_slot[write_head][3:2];
-    slot_release_slot = write_entry_slot[write_head][1:0];
+    slot_release_bank = write_entry_slot[write_head][SLOT_W+1:SLOT_W];
+    slot_release_slot = write_entry_slot[write_head][SLOT_W-1:0];
     cfg_free = 3'(CFG_DEPTH) - 3'(cfg_count);
   end
 

@@ -182,7 +182,7 @@ module l2c_slice
   logic                 new_write;
   logic [39:6]          new_addr;
   logic [ID_W-1:0]      new_id;
-  logic [1:0]           new_slot;
+  logic [SLOT_W-1:0]    new_slot;
   logic [3:0]           new_dirty;
   logic [4:0]           table_free;
   logic [BANKS-1:0]     wdata_valid;
@@ -192,7 +192,13 @@ module l2c_slice
   logic [MASK_W-1:0]    wdata_mask;
   logic                 slot_release;
   logic [1:0]           slot_release_bank;
-  logic [1:0]           slot_release_slot;
+  logic [SLOT_W-1:0]    slot_release_slot;
+  logic [BANKS-1:0]     offer_valid;
+  logic [BANKS-1:0][SLOT_W-1:0] offer_slot;
+  logic                 offer_take;
+  logic [1:0]           offer_take_bank;
+  logic [BANKS-1:0]     fill_release;
+  logic [BANKS-1:0][SLOT_W-1:0] fill_release_slot;
   logic                 cfg_write;
   logic [8:0]           cfg_offset;
   logic [63:0]          cfg_write_data;
@@ -227,9 +233,15 @@ module l2c_slice
     .wdata_half        (wdata_half),
     .wdata_data        (wdata_data),
     .wdata_mask        (wdata_mask),
+    .offer_valid       (offer_valid),
+    .offer_slot        (offer_slot),
+    .offer_take        (offer_take),
+    .offer_take_bank   (offer_take_bank),
     .slot_release      (slot_release),
     .slot_release_bank (slot_release_bank),
     .slot_release_slot (slot_release_slot),
+    .fill_release      (fill_release),
+    .fill_release_slot (fill_release_slot),
     .cfg_write         (cfg_write),
     .cfg_offset        (cfg_offset),
     .cfg_write_data    (cfg_write_data),
@@ -316,7 +328,7 @@ module l2c_slice
   logic                          write_push;
   logic [ID_W-1:0]               write_id;
   logic [1:0]                    write_bank;
-  logic [1:0]                    write_slot;
+  logic [SLOT_W-1:0]             write_slot;
 
   l2c_tag_pipe u_tag_pipe (
     .clk                (clk),
@@ -331,6 +343,14 @@ module l2c_slice
     .new_slot           (new_slot),
     .new_dirty          (new_dirty),
     .table_free         (table_free),
+    .offer_valid        (offer_valid),
+    .offer_slot         (offer_slot),
+    .offer_take         (offer_take),
+    .offer_take_bank    (offer_take_bank),
+    .slot_release       (slot_release),
+    .slot_release_bank  (slot_release_bank),
+    .fill_release       (fill_release),
+    .fill_release_slot  (fill_release_slot),
     .msg_valid          (msg_valid),
     .msg_kind           (msg_kind),
     .msg_slot           (msg_slot),
@@ -433,7 +453,8 @@ module l2c_slice
   logic [BANKS-1:0][BEAT_W-1:0]   ret_data;
   logic [BANKS-1:0][ID_W-1:0]     ret_id;
 
-  assign read_sent = cmd_op == CMD_READ ? cmd_valid : '0;
+  // a store-and-read returns a beat as a read does
+  assign read_sent = cmd_op == CMD_READ || cmd_op == CMD_STORE_READ ? cmd_valid : '0;
 
   l2c_rsp_merge u_rsp_merge (
     .clk               (clk),

@@ -4,11 +4,14 @@
 // then new ones) and its set is read from the tag and state macros at E1. At
 // E2 we compare, forward the last two set updates over the read data, and
 // decide: a hit issues its bank command through the command register, a miss
-// takes an MSHR, and a request that cannot go on parks in the request table
-// until an event wakes it. A fill size or write grow message searches for its
-// run at its own E2, and a found run costs one more cycle, the store step of a
-// small sequencer. Window grants and whole-way replacements take more steps of
-// that sequencer, which holds the lookup and writes one way per step.
+// takes an MSHR (and a read miss a line buffer offered by the input stage),
+// and a request that cannot go on parks in the request table until an event
+// wakes it. A fill size or write grow message searches for its run at its own
+// E2, and a found run costs one more cycle, the store step of a small
+// sequencer. Window grants and whole-way replacements take more steps of that
+// sequencer, which holds the lookup and writes one way per step. A read miss
+// ends at the store step of its fill, whose store-and-read command returns
+// the read's data.
 module l2c_tag_pipe
   import l2c_pkg::*;
 (
@@ -25,9 +28,19 @@ module l2c_tag_pipe
   input  logic                                  new_write,
   input  logic [39:6]                           new_addr,
   input  logic [ID_W-1:0]                       new_id,
-  input  logic [1:0]                            new_slot,
+  input  logic [SLOT_W-1:0]                     new_slot,
   input  logic [3:0]                            new_dirty,
   output logic [4:0]                            table_free,
+
+  // line buffers: offers for read misses, releases
+  input  logic [BANKS-1:0]                      offer_valid,
+  input  logic [BANKS-1:0][SLOT_W-1:0]          offer_slot,
+  output logic                                  offer_take,
+  output logic [1:0]                            offer_take_bank,
+  input  logic                                  slot_release,
+  input  logic [1:0]                            slot_release_bank,
+  output logic [BANKS-1:0]                      fill_release,
+  output logic [BANKS-1:0][SLOT_W-1:0]          fill_release_slot,
 
   // bank messages
   input  logic [BANKS-1:0]                      msg_valid,
@@ -89,13 +102,15 @@ module l2c_tag_pipe
   output logic                                  write_push,
   output logic [ID_W-1:0]                       write_id,
   output logic [1:0]                            write_bank,
-  output logic [1:0]                            write_slot
+  output logic [SLOT_W-1:0]                     write_slot
 );
 
   localparam int ENTRIES = 16;
   localparam int ENTRY_W = $clog2(ENTRIES);
   localparam int WAY_W = 80;
   localparam int STATE_W = 35;
+  localparam int OWNER_W = 6;
+  localparam int CONTEXTS = 8 * BANKS;
 
   // request table states
   localparam logic [2:0] ST_QUEUED = 3'd0;
@@ -237,11 +252,13 @@ module l2c_tag_pipe
   logic                               rt_write [ENTRIES];
   logic [39:6]                        rt_addr [ENTRIES];
   logic [ID_W-1:0]                    rt_id [ENTRIES];
-  logic [1:0]                         rt_slot [ENTRIES];
+  logic [SLOT_W-1:0]                  rt_slot [ENTRIES];
   logic [ENTRIES-1:0][ENTRIES-1:0]    rt_order;
+  logic [ENTRIES-1:0][ENTRIES-1:0]    rt_older;
   logic [ENTRIES-1:0][2:0]            rt_state;
-  logic [ENTRIES-1:0][4:0]            rt_owner;
+  logic [ENTRIES-1:0][OWNER_W-1:0]    rt_owner;
   logic [ENTRIES-1:0]                 rt_woken;
+  logic [ENTRIES-1:0]                 rt_slot_wake;
 
   // new requests not yet looked up, in acceptance order
   logic [ENTRIES-1:0][ENTRY_W-1:0]    fifo_entry;
@@ -249,22 +266,22 @@ module l2c_tag_pipe
   logic [ENTRY_W-1:0]                 fifo_tail;
   logic [ENTRY_W:0]                   fifo_count;
 
-  // write slots, numbered 4 * bank + slot
-  logic [39:7]                        ws_line [16];
-  logic [ID_W-1:0]                    ws_id [16];
-  logic [3:0]                         ws_dirty [16];
-  logic [15:0]                        ws_issued;
-  logic [15:0]                        ws_miss;
-  logic [15:0][1:0]                   ws_way;
-  logic [15:0][2:0]                   ws_mshr;
-  logic [15:0][4:0]                   ws_old_ptr;
-  logic [15:0][2:0]                   ws_old_size;
-
-  // fill slots from 4, numbered 4 * bank + slot - 4
-  logic [15:0]                        fs_busy;
-  logic [15:0][1:0]                   fs_way;
-  logic [15:0][2:0]                   fs_mshr;
-  logic [15:0][4:0]                   fs_set;
+  // Line buffer contexts at 8 * bank + slot. A slot holds a write (ws_*, slots
+  // 0 to 5) or the fill of a read miss (fs_*, fs_busy set).
+  logic [39:7]                        ws_line [CONTEXTS];
+  logic [ID_W-1:0]                    ws_id [CONTEXTS];
+  logic [3:0]                         ws_dirty [CONTEXTS];
+  logic [CONTEXTS-1:0]                ws_issued;
+  logic [CONTEXTS-1:0]                ws_miss;
+  logic [CONTEXTS-1:0][1:0]           ws_way;
+  logic [CONTEXTS-1:0][2:0]           ws_mshr;
+  logic [CONTEXTS-1:0][4:0]           ws_old_ptr;
+  logic [CONTEXTS-1:0][2:0]           ws_old_size;
+  logic [CONTEXTS-1:0]                fs_busy;
+  logic [CONTEXTS-1:0][1:0]           fs_way;
+  logic [CONTEXTS-1:0][2:0]           fs_mshr;
+  logic [CONTEXTS-1:0][4:0]           fs_set;
+  logic [CONTEXTS-1:0][ENTRY_W-1:0]   fs_entry;
 
   // pending bank messages, one per slot at 8 * bank + slot, where a grant
   // without a window also sleeps
@@ -275,7 +292,7 @@ module l2c_tag_pipe
 
   logic [ENTRY_W-1:0]                 alloc_entry;
 
-  // fill slot and flags of a new miss, sent along with its line read
+  // slot and flags of a new miss, sent along with its line read
   logic [SLOT_W-1:0]                  mshr_alloc_slot;
   logic                               mshr_alloc_merge;
   logic                               mshr_alloc_raw;
@@ -304,6 +321,8 @@ module l2c_tag_pipe
   logic [3:0]        e1_enc;
   logic [1:0]        e1_way;
   logic [SEGS-1:0]   e1_old_run;
+  logic              e1_fill;
+  logic              e1_slot_wake;
 
   logic              advance;
   logic              load_e1;
@@ -322,6 +341,9 @@ module l2c_tag_pipe
   logic [SLOT_W-1:0] sq_slot;
   logic [2:0]        sq_mshr;
   logic [SLOT_W-1:0] sq_fill_slot;
+  logic              sq_read;
+  logic [ENTRY_W-1:0] sq_entry;
+  logic [2:0]        sq_read_mshr;
   logic              sq_raw;
   logic              sq_merge;
   logic [39:7]       sq_line;
@@ -336,6 +358,7 @@ module l2c_tag_pipe
   logic [1:0]        sq_bank;
   logic              e1_grant;
   logic              store_go;
+  logic              store_read_go;
 
   assign sq_busy = sq_state != SQ_IDLE;
 
@@ -348,14 +371,12 @@ module l2c_tag_pipe
   logic              message_found;
   logic [4:0]        message_pick;
   logic [4:0]        message_last;
-  logic [1:0]        message_bank;
   logic [2:0]        message_slot;
-  logic [3:0]        message_write_index;
-  logic [3:0]        message_fill_index;
   logic              pay_valid;
   logic              pay_load;
   logic [39:7]       pay_line;
   logic [SLOT_W-1:0] pay_slot;
+  logic              pay_fill;
   logic [1:0]        pay_way;
   logic [1:0]        pay_kind;
   logic [3:0]        pay_enc;
@@ -372,7 +393,8 @@ module l2c_tag_pipe
   logic              entry_write;
   logic [39:6]       entry_addr;
   logic [ID_W-1:0]   entry_id;
-  logic [1:0]        entry_slot;
+  logic [SLOT_W-1:0] entry_slot;
+  logic              entry_slot_wake;
 
   logic              cand_message;
   logic              cand_woken;
@@ -394,10 +416,7 @@ module l2c_tag_pipe
 
   always_comb begin
     message_ready = mq_pending & ~mq_sleep;
-    message_bank = message_pick[4:3];
     message_slot = message_pick[2:0];
-    message_write_index = {message_bank, message_slot[1:0]};
-    message_fill_index = {message_bank, message_slot[1:0]};
     // The woken pick is one-hot, with the entries after the last pick held
     // in a register, so the table fields are selected by an AND-OR and not
     // behind an encoded index.
@@ -427,22 +446,24 @@ module l2c_tag_pipe
     entry_addr = '0;
     entry_id = '0;
     entry_slot = '0;
+    entry_slot_wake = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       entry_write = entry_write | (entry_hot[i] & rt_write[i]);
       entry_addr = entry_addr | ({34{entry_hot[i]}} & rt_addr[i]);
       entry_id = entry_id | ({ID_W{entry_hot[i]}} & rt_id[i]);
-      entry_slot = entry_slot | ({2{entry_hot[i]}} & rt_slot[i]);
+      entry_slot = entry_slot | ({SLOT_W{entry_hot[i]}} & rt_slot[i]);
+      entry_slot_wake = entry_slot_wake | (entry_hot[i] & rt_slot_wake[i]);
     end
     if (cand_new) begin
       sel_write = new_write;
       sel_addr = new_addr;
       sel_id = new_id;
-      sel_slot = {1'b0, new_slot};
+      sel_slot = new_slot;
     end else begin
       sel_write = entry_write;
       sel_addr = entry_addr;
       sel_id = entry_id;
-      sel_slot = {1'b0, entry_slot};
+      sel_slot = entry_slot;
     end
     if (cand_message) begin
       sel_addr = {pay_line, 1'b0};
@@ -518,13 +539,14 @@ module l2c_tag_pipe
   );
 
   always_ff @(posedge pay_clk) begin
-    pay_line <= message_slot[2] ? mshr_line[fs_mshr[message_fill_index]] : ws_line[message_write_index];
+    pay_line <= fs_busy[message_pick] ? mshr_line[fs_mshr[message_pick]] : ws_line[message_pick];
     pay_slot <= message_slot;
-    pay_way <= message_slot[2] ? fs_way[message_fill_index] : ws_way[message_write_index];
+    pay_fill <= fs_busy[message_pick];
+    pay_way <= fs_busy[message_pick] ? fs_way[message_pick] : ws_way[message_pick];
     pay_kind <= mq_kind[message_pick];
     pay_enc <= mq_enc[message_pick];
-    pay_old_ptr <= ws_old_ptr[message_write_index];
-    pay_old_size <= message_slot[2] ? 3'd0 : ws_old_size[message_write_index];
+    pay_old_ptr <= ws_old_ptr[message_pick];
+    pay_old_size <= fs_busy[message_pick] ? 3'd0 : ws_old_size[message_pick];
   end
 
   logic e1_clk;
@@ -548,6 +570,8 @@ module l2c_tag_pipe
     e1_enc <= pay_enc;
     e1_way <= pay_way;
     e1_old_run <= tail_mask(pay_old_ptr, 3'd0, pay_kind == MSG_WRITE_GROW ? pay_old_size : 3'd0);
+    e1_fill <= cand_message && pay_fill;
+    e1_slot_wake <= !cand_message && !cand_new && entry_slot_wake;
   end
 
   // Each far unit gets its own copy of the E1 line, clocked through its own
@@ -713,8 +737,8 @@ module l2c_tag_pipe
   logic [MSHRS-1:0]  mshr_set_match;
   logic              ahead_line_same;
   logic              ahead_set_same;
-  logic [15:0]       slot_line_match;
-  logic [15:0]       slot_set_match;
+  logic [CONTEXTS-1:0] slot_line_match;
+  logic [CONTEXTS-1:0] slot_set_match;
 
   always_comb begin
     e1_load = load_e1 && sel_valid;
@@ -739,7 +763,7 @@ module l2c_tag_pipe
     end
     ahead_line_same <= !e1_load || sel_addr[39:7] == e1_addr[39:7];
     ahead_set_same <= !e1_load || sel_addr[15:9] == e1_addr[15:9];
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
       if (e1_load) begin
         slot_line_match[i] <= ws_line[i] == sel_addr[39:7];
         slot_set_match[i] <= ws_line[i][15:9] == sel_addr[15:9];
@@ -749,19 +773,19 @@ module l2c_tag_pipe
 
   // locks and pinned ways of the set
   logic              locked;
-  logic [4:0]        lock_owner;
+  logic [OWNER_W-1:0] lock_owner;
   logic [3:0]        pinned;
   logic [15:0]       locked_lines;
 
   always_comb begin
     locked = 1'b0;
-    lock_owner = 5'd0;
+    lock_owner = '0;
     pinned = '0;
     locked_lines = '0;
     for (int m = 0; m < MSHRS; m++) begin
       if (mshr_busy[m] && mshr_line_match[m]) begin
         locked = 1'b1;
-        lock_owner = {2'b00, 3'(m)};
+        lock_owner = OWNER_W'(m);
       end
       if (mshr_busy[m] && mshr_set_match[m]) begin
         pinned[mshr_way[m]] = 1'b1;
@@ -770,10 +794,10 @@ module l2c_tag_pipe
     end
     // A write slot's line always carries its own bank, so the compares made
     // at E1 already select the slots of the set's bank.
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
       if (ws_issued[i] && slot_line_match[i]) begin
         locked = 1'b1;
-        lock_owner = {1'b1, 4'(i)};
+        lock_owner = {1'b1, 5'(i)};
       end
       if (ws_issued[i] && slot_set_match[i]) begin
         pinned[ws_way[i]] = 1'b1;
@@ -793,7 +817,7 @@ module l2c_tag_pipe
   logic [4:0]   hit_ptr;
   logic         order_wait;
   logic         fill_free;
-  logic [1:0]   fill_slot_index;
+  logic [SLOT_W-1:0] fill_slot_index;
   logic         victim_found;
   logic         victim_empty;
   logic [1:0]   victim_way;
@@ -833,16 +857,10 @@ module l2c_tag_pipe
 
     order_wait = rt_order[e1_entry] != '0;
     fill_free = 1'b0;
-    fill_slot_index = 2'd0;
+    fill_slot_index = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (e1_bank_hot[b]) begin
-        for (int f = FILL_SLOTS - 1; f >= 0; f--) begin
-          if (!fs_busy[4 * b + f]) begin
-            fill_free = 1'b1;
-            fill_slot_index = 2'(f);
-          end
-        end
-      end
+      fill_free = fill_free | (e1_bank_hot[b] & offer_valid[b]);
+      fill_slot_index = fill_slot_index | ({SLOT_W{e1_bank_hot[b]}} & offer_slot[b]);
     end
 
     empty = ~present;
@@ -893,8 +911,7 @@ module l2c_tag_pipe
   logic         out_write_grow;
   logic         out_store_done;
   logic         write_slot_message;
-  logic [3:0]   message_write;
-  logic [3:0]   message_fill;
+  logic [4:0]   message_write;
   logic [3:0]   message_dirty;
   logic         message_miss;
   logic [2:0]   message_mshr;
@@ -905,12 +922,11 @@ module l2c_tag_pipe
     out_write_done = message_step && e1_kind == MSG_WRITE_DONE;
     out_write_grow = message_step && e1_kind == MSG_WRITE_GROW;
     out_store_done = message_step && e1_kind == MSG_STORE_DONE;
-    write_slot_message = !e1_slot[2];
-    message_write = {e1_bank, e1_slot[1:0]};
-    message_fill = {e1_bank, e1_slot[1:0]};
+    write_slot_message = !e1_fill;
+    message_write = {e1_bank, e1_slot};
     message_dirty = write_slot_message ? ws_dirty[message_write] : 4'd0;
     message_miss = write_slot_message && ws_miss[message_write];
-    message_mshr = write_slot_message ? ws_mshr[message_write] : fs_mshr[message_fill];
+    message_mshr = write_slot_message ? ws_mshr[message_write] : fs_mshr[message_write];
   end
 
   // update of one way and the state word
@@ -1011,6 +1027,9 @@ module l2c_tag_pipe
     sq_raw <= mshr_alloc_raw;
     sq_merge <= mshr_alloc_merge;
     sq_replace <= !e1_message;
+    sq_read <= e1_message && e1_fill;
+    sq_entry <= fs_entry[message_write];
+    sq_read_mshr <= fs_mshr[message_write];
   end
 
   // lines of the set
@@ -1120,7 +1139,8 @@ module l2c_tag_pipe
     sq_update = evict_step || store_go || read_go;
     sq_update_way = sq_target_way;
     sq_update_data = set_line(cur_way[sq_target_way], sq_target_line, 1'b1, sq_dirty, sq_enc, sq_ptr);
-    sq_update_state = {cur_state[34:32], cur_state[31:0] | step_segs};
+    sq_update_state = {sq_read ? plru_touch(cur_state[34:32], sq_target_way) : cur_state[34:32],
+                       cur_state[31:0] | step_segs};
     if (sq_state == SQ_EVICT) begin
       sq_update_way = victim_way_index;
       sq_update_data = set_line(cur_way[victim_way_index], victim_pick[1:0], 1'b0, 4'd0, 4'd0, 5'd0);
@@ -1314,21 +1334,28 @@ module l2c_tag_pipe
       cmd_line = {way_tag(cur_way[victim_way_index]), sq_set, victim_pick[1:0]};
     end
     if (sq_state == SQ_STORE) begin
-      cmd_op = CMD_STORE;
+      cmd_op = sq_read ? CMD_STORE_READ : CMD_STORE;
       cmd_ptr = sq_ptr;
       cmd_enc = sq_enc;
       cmd_line = sq_line;
       cmd_slot = sq_slot;
+      cmd_id = rt_id[sq_entry];
+      cmd_half = rt_addr[sq_entry][6];
     end
 
     mshr_alloc = out_miss;
     mshr_alloc_line = e1_line_copy[COPY_MSHR];
     mshr_alloc_way = miss_way;
-    mshr_alloc_slot = e1_write ? e1_slot : {1'b1, fill_slot_index};
+    mshr_alloc_slot = e1_write ? e1_slot : fill_slot_index;
     mshr_alloc_merge = e1_write;
     mshr_alloc_raw = raw;
-    mshr_release = out_store_done && (!write_slot_message || message_miss);
-    mshr_release_index = message_mshr;
+    offer_take = out_miss && !e1_write;
+    offer_take_bank = e1_bank;
+
+    // a read miss's MSHR goes at its store step, a write miss's at store done
+    store_read_go = store_go && sq_read;
+    mshr_release = (out_store_done && message_miss) || store_read_go;
+    mshr_release_index = store_read_go ? sq_read_mshr : message_mshr;
 
     queue_push = (out_miss && !out_replace) || evict_go || read_go;
     queue_evict = evict_go;
@@ -1343,7 +1370,7 @@ module l2c_tag_pipe
     write_push = out_write_done || (out_store_done && write_slot_message);
     write_id = ws_id[message_write];
     write_bank = e1_bank;
-    write_slot = e1_slot[1:0];
+    write_slot = e1_slot;
   end
 
   // The memory queue stands at the far edge of the slice, so its pushes leave
@@ -1400,27 +1427,70 @@ module l2c_tag_pipe
   // Wake events
 
   logic               wake_owner_valid;
-  logic [4:0]         wake_owner;
+  logic [OWNER_W-1:0] wake_owner;
   logic               wake_set_valid;
+  logic [6:0]         wake_set;
   logic               wake_mshr;
-  logic               wake_slot_valid;
   logic               pass_valid;
   logic               pass_locks;
-  logic [4:0]         pass_owner;
+  logic [ENTRY_W-1:0] pass_entry;
+  logic [OWNER_W-1:0] pass_owner;
   logic [ENTRIES-1:0] pass_mask;
 
   always_comb begin
-    wake_owner_valid = out_write_done || out_store_done;
-    wake_owner = mshr_release ? {2'b00, message_mshr} : {1'b1, message_write};
-    wake_set_valid = out_write_done || out_store_done || out_write_grow;
+    // A read miss's store step unlocks its line as a store done does, from
+    // the sequencer while E2 is held.
+    wake_owner_valid = out_write_done || out_store_done || store_read_go;
+    if (store_read_go)
+      wake_owner = OWNER_W'(sq_read_mshr);
+    else if (mshr_release)
+      wake_owner = OWNER_W'(message_mshr);
+    else
+      wake_owner = {1'b1, message_write};
+    wake_set_valid = out_write_done || out_store_done || out_write_grow || store_read_go;
+    wake_set = sq_busy ? sq_set : e1_set;
     wake_mshr = mshr_release;
-    wake_slot_valid = out_store_done && !write_slot_message;
 
-    // a request leaves the table once it has passed the lookup for good
-    pass_valid = out_read_hit || out_write_hit || (out_miss && e1_write);
+    // A request leaves the table once it has passed the lookup for good, and
+    // a read miss at the store step of its fill.
+    pass_valid = out_read_hit || out_write_hit || (out_miss && e1_write) || store_read_go;
     pass_locks = out_write_hit || out_miss;
-    pass_owner = out_miss ? {2'b00, mshr_alloc_index} : {1'b1, e1_bank, e1_slot[1:0]};
-    pass_mask = pass_valid ? (ENTRIES'(1) << e1_entry) : '0;
+    pass_entry = store_read_go ? sq_entry : e1_entry;
+    pass_owner = out_miss ? OWNER_W'(mshr_alloc_index) : {1'b1, e1_bank, e1_slot};
+    pass_mask = pass_valid ? (ENTRIES'(1) << pass_entry) : '0;
+  end
+
+  // Slot waiters. Each slot release of a bank wakes its oldest slot waiter,
+  // and a woken waiter that takes no slot and does not wait for one again
+  // passes the wake on to the next. When two of these come in one cycle, every
+  // slot waiter of the bank is woken. The offer that a request sees at E2 is
+  // a cycle old, so one that decides to wait in the cycle of a release is
+  // woken at once.
+  logic [BANKS-1:0]               release_write;
+  logic [BANKS-1:0]               slot_pass;
+  logic [BANKS-1:0]               wake_one;
+  logic [BANKS-1:0]               wake_all;
+  logic [BANKS-1:0][ENTRIES-1:0]  slot_waiters;
+  logic [ENTRIES-1:0]             wake_slot;
+  logic                           slot_retry;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      release_write[b] = slot_release && slot_release_bank == 2'(b);
+      slot_pass[b] = request_step && e1_slot_wake && e1_bank == 2'(b) && !offer_take && !out_wait_slot;
+      wake_one[b] = 2'(release_write[b]) + 2'(fill_release[b]) + 2'(slot_pass[b]) == 2'd1;
+      wake_all[b] = 2'(release_write[b]) + 2'(fill_release[b]) + 2'(slot_pass[b]) >= 2'd2;
+      for (int i = 0; i < ENTRIES; i++)
+        slot_waiters[b][i] = rt_valid[i] && rt_state[i] == ST_SLOT && rt_addr[i][10:9] == 2'(b);
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      wake_slot[i] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (slot_waiters[b][i])
+          wake_slot[i] = wake_all[b] || (wake_one[b] && (rt_older[i] & slot_waiters[b]) == '0);
+      end
+    end
+    slot_retry = out_wait_slot && (release_write[e1_bank] || fill_release[e1_bank]);
   end
 
   // Request table
@@ -1432,13 +1502,15 @@ module l2c_tag_pipe
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       new_order[i] = rt_valid[i] && rt_addr[i][39:7] == new_addr[39:7] && !pass_mask[i];
-      order_last[i] = pass_valid && rt_state[i] == ST_ORDER && rt_order[i] == ENTRIES'(1) << e1_entry;
-      wake[i] = rt_valid[i]
+      order_last[i] = pass_valid && rt_state[i] == ST_ORDER && rt_order[i] == ENTRIES'(1) << pass_entry;
+      // the read miss that passes at its store step is itself locked on the MSHR it frees
+      wake[i] = rt_valid[i] && !pass_mask[i]
              && ((rt_state[i] == ST_LOCK && wake_owner_valid && rt_owner[i] == wake_owner)
-              || (rt_state[i] == ST_WAY && wake_set_valid && rt_addr[i][15:9] == e1_set)
+              || (rt_state[i] == ST_WAY && wake_set_valid && rt_addr[i][15:9] == wake_set)
               || (rt_state[i] == ST_MSHR && wake_mshr)
-              || (rt_state[i] == ST_SLOT && wake_slot_valid && rt_addr[i][10:9] == e1_bank)
-              || (order_last[i] && !pass_locks));
+              || wake_slot[i]
+              || (order_last[i] && !pass_locks)
+              || (slot_retry && e1_entry == ENTRY_W'(i)));
     end
   end
 
@@ -1446,6 +1518,7 @@ module l2c_tag_pipe
     if (reset) begin
       rt_valid <= '0;
       rt_woken <= '0;
+      rt_slot_wake <= '0;
       fifo_head <= '0;
       fifo_tail <= '0;
       fifo_count <= '0;
@@ -1461,11 +1534,16 @@ module l2c_tag_pipe
           rt_woken[i] <= 1'b1;
         if (take_woken && woken_hot[i])
           rt_woken[i] <= 1'b0;
+        if (request_step && e1_entry == ENTRY_W'(i))
+          rt_slot_wake[i] <= 1'b0;
+        if (wake_slot[i] || (slot_retry && e1_entry == ENTRY_W'(i)))
+          rt_slot_wake[i] <= 1'b1;
         if (pass_mask[i])
           rt_valid[i] <= 1'b0;
         if (new_valid && alloc_entry == ENTRY_W'(i)) begin
           rt_valid[i] <= 1'b1;
           rt_woken[i] <= 1'b0;
+          rt_slot_wake[i] <= 1'b0;
         end
       end
     end
@@ -1478,6 +1556,7 @@ module l2c_tag_pipe
     for (int i = 0; i < ENTRIES; i++) begin
       // the column of a request that has passed is cleared everywhere
       rt_order[i] <= rt_order[i] & ~pass_mask;
+      rt_older[i] <= rt_older[i] & ~pass_mask;
 
       if (wake[i])
         rt_state[i] <= ST_QUEUED;
@@ -1497,11 +1576,11 @@ module l2c_tag_pipe
         end
         if (out_miss && !e1_write) begin
           rt_state[i] <= ST_LOCK;
-          rt_owner[i] <= {2'b00, mshr_alloc_index};
+          rt_owner[i] <= OWNER_W'(mshr_alloc_index);
         end
         if (out_wait_mshr)
           rt_state[i] <= ST_MSHR;
-        if (out_wait_slot)
+        if (out_wait_slot && !slot_retry)
           rt_state[i] <= ST_SLOT;
         if (out_wait_way)
           rt_state[i] <= ST_WAY;
@@ -1509,6 +1588,7 @@ module l2c_tag_pipe
 
       if (new_valid && alloc_entry == ENTRY_W'(i)) begin
         rt_order[i] <= new_order;
+        rt_older[i] <= rt_valid & ~pass_mask;
         rt_state[i] <= ST_QUEUED;
       end
     end
@@ -1528,7 +1608,7 @@ module l2c_tag_pipe
     logic            write_q;
     logic [39:6]     addr_q;
     logic [ID_W-1:0] id_q;
-    logic [1:0]      slot_q;
+    logic [SLOT_W-1:0] slot_q;
 
     always_ff @(posedge entry_clk) begin
       write_q <= new_write;
@@ -1545,34 +1625,44 @@ module l2c_tag_pipe
 
   // Line buffer contexts
 
-  logic [3:0] new_write_index;
+  logic [4:0] new_write_index;
 
   assign new_write_index = {new_addr[10:9], new_slot};
 
-  for (genvar i = 0; i < 16; i++) begin : g_write_slot
-    logic slot_clk;
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_write_slot
+    if (i % 8 < WRITE_SLOTS) begin : g_used
+      logic slot_clk;
 
-    l2c_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (new_valid && new_write && new_write_index == 4'(i)),
-      .scan_en   (scan_en),
-      .gated_clk (slot_clk)
-    );
+      l2c_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (new_valid && new_write && new_write_index == 5'(i)),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk)
+      );
 
-    logic [39:7]     line_q;
-    logic [ID_W-1:0] id_q;
-    logic [3:0]      dirty_q;
+      logic [39:7]     line_q;
+      logic [ID_W-1:0] id_q;
+      logic [3:0]      dirty_q;
 
-    always_ff @(posedge slot_clk) begin
-      line_q <= new_addr[39:7];
-      id_q <= new_id;
-      dirty_q <= new_dirty;
+      always_ff @(posedge slot_clk) begin
+        line_q <= new_addr[39:7];
+        id_q <= new_id;
+        dirty_q <= new_dirty;
+      end
+
+      assign ws_line[i] = line_q;
+      assign ws_id[i] = id_q;
+      assign ws_dirty[i] = dirty_q;
+    end else begin : g_unused
+      assign ws_line[i] = '0;
+      assign ws_id[i] = '0;
+      assign ws_dirty[i] = '0;
     end
-
-    assign ws_line[i] = line_q;
-    assign ws_id[i] = id_q;
-    assign ws_dirty[i] = dirty_q;
   end
+
+  logic [4:0] take_index;
+
+  assign take_index = {e1_bank, fill_slot_index};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1581,17 +1671,19 @@ module l2c_tag_pipe
       fs_busy <= '0;
     end else begin
       if (out_write_hit)
-        ws_issued[{e1_bank, e1_slot[1:0]}] <= 1'b1;
+        ws_issued[message_write] <= 1'b1;
       if (out_miss && e1_write)
-        ws_miss[{e1_bank, e1_slot[1:0]}] <= 1'b1;
-      if (out_miss && !e1_write)
-        fs_busy[{e1_bank, fill_slot_index}] <= 1'b1;
+        ws_miss[message_write] <= 1'b1;
+      if (offer_take)
+        fs_busy[take_index] <= 1'b1;
       if (out_write_done || (out_store_done && write_slot_message && !message_miss))
         ws_issued[message_write] <= 1'b0;
       if (out_store_done && message_miss)
         ws_miss[message_write] <= 1'b0;
-      if (out_store_done && !write_slot_message)
-        fs_busy[message_fill] <= 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (fill_release[b])
+          fs_busy[{2'(b), fill_release_slot[b]}] <= 1'b0;
+      end
     end
   end
 
@@ -1601,36 +1693,45 @@ module l2c_tag_pipe
   // must not free it again.
   always_ff @(posedge clk) begin
     if (out_write_hit) begin
-      ws_way[{e1_bank, e1_slot[1:0]}] <= hit_way;
-      ws_old_ptr[{e1_bank, e1_slot[1:0]}] <= hit_ptr;
-      ws_old_size[{e1_bank, e1_slot[1:0]}] <= enc_segments(hit_enc);
+      ws_way[message_write] <= hit_way;
+      ws_old_ptr[message_write] <= hit_ptr;
+      ws_old_size[message_write] <= enc_segments(hit_enc);
     end
     if (out_write_grow)
       ws_old_size[message_write] <= 3'd0;
     if (out_miss && e1_write) begin
-      ws_way[{e1_bank, e1_slot[1:0]}] <= miss_way;
-      ws_mshr[{e1_bank, e1_slot[1:0]}] <= mshr_alloc_index;
+      ws_way[message_write] <= miss_way;
+      ws_mshr[message_write] <= mshr_alloc_index;
     end
-    if (out_miss && !e1_write) begin
-      fs_way[{e1_bank, fill_slot_index}] <= miss_way;
-      fs_mshr[{e1_bank, fill_slot_index}] <= mshr_alloc_index;
-      fs_set[{e1_bank, fill_slot_index}] <= e1_set[6:2];
+    if (offer_take) begin
+      fs_way[take_index] <= miss_way;
+      fs_mshr[take_index] <= mshr_alloc_index;
+      fs_set[take_index] <= e1_set[6:2];
+      fs_entry[take_index] <= e1_entry;
     end
   end
 
   // Messages
 
-  logic [4:0] slot_set [32];
+  logic [4:0]       slot_set [CONTEXTS];
+  logic [BANKS-1:0] fill_done;
 
   always_comb begin
-    for (int i = 0; i < 32; i++)
-      slot_set[i] = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      for (int s = 0; s < WRITE_SLOTS; s++)
-        slot_set[8 * b + s] = ws_line[4 * b + s][15:11];
-      for (int f = 0; f < FILL_SLOTS; f++)
-        slot_set[8 * b + WRITE_SLOTS + f] = fs_set[4 * b + f];
-    end
+    for (int i = 0; i < CONTEXTS; i++)
+      slot_set[i] = fs_busy[i] ? fs_set[i] : ws_line[i][15:11];
+    for (int b = 0; b < BANKS; b++)
+      fill_done[b] = msg_valid[b] && msg_kind[b] == MSG_STORE_DONE && fs_busy[8 * b + 32'(msg_slot[b])];
+  end
+
+  // A read miss's store done does not enter the lookup. Its slot is handed
+  // back to the input stage from this register, in the cycle after the
+  // message arrives.
+  always_ff @(posedge clk) begin
+    if (reset)
+      fill_release <= '0;
+    else
+      fill_release <= fill_done;
+    fill_release_slot <= msg_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -1639,12 +1740,12 @@ module l2c_tag_pipe
       mq_sleep <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        if (msg_valid[b]) begin
+        if (msg_valid[b] && !fill_done[b]) begin
           mq_pending[8 * b + 32'(msg_slot[b])] <= 1'b1;
           mq_sleep[8 * b + 32'(msg_slot[b])] <= 1'b0;
         end
         for (int s = 0; s < SLOTS; s++) begin
-          if (mq_sleep[8 * b + s] && wake_set_valid && e1_bank == 2'(b) && slot_set[8 * b + s] == e1_set[6:2])
+          if (mq_sleep[8 * b + s] && wake_set_valid && wake_set[1:0] == 2'(b) && slot_set[8 * b + s] == wake_set[6:2])
             mq_sleep[8 * b + s] <= 1'b0;
         end
       end
