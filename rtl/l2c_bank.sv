@@ -109,7 +109,7 @@ module l2c_bank
   logic                  fill_done;
   logic [SLOT_W-1:0]     fill_done_slot;
   logic                  fill_done_raw;
-  logic [WRITE_SLOTS-1:0] swap;
+  logic [SLOTS-1:0]      swap;
   logic                  image_write;
   logic                  image_grant;
   logic [SLOT_W-1:0]     read_slot_next;

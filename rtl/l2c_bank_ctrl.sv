@@ -1,5 +1,6 @@
 // Command queue and line pipeline of a bank. Reads, evictions and writes go
-// from the queue head into the array pipeline in order. E6 passes the line
+// from the queue head into the array pipeline in order, and a store and read
+// stays at the head after its store to go on as a read. E6 passes the line
 // to the decompressor's adders one chunk a cycle, and from E7 a read returns
 // its beat, an eviction sends its sectors and a write merges the old line
 // into its slot. Merged and filled slots then wait in turn for one
@@ -67,7 +68,7 @@ module l2c_bank_ctrl
   input  logic                  fill_done,
   input  logic [SLOT_W-1:0]     fill_done_slot,
   input  logic                  fill_done_raw,
-  input  logic [WRITE_SLOTS-1:0] swap,
+  input  logic [SLOTS-1:0]      swap,
   output logic                  image_write,
   input  logic                  image_grant,
   output logic [SLOT_W-1:0]     read_slot_next,
@@ -98,6 +99,7 @@ module l2c_bank_ctrl
   localparam int CHUNKS = 16 / LANES;
   localparam int HALF_CHUNKS = LANES >= 8 ? 1 : 8 / LANES;
   localparam int QUEUE = CMD_DEPTH - 1;
+  localparam int LABEL_SLOT = 7 + ID_W;
 
   typedef struct packed {
     logic [2:0]        op;
@@ -121,16 +123,17 @@ module l2c_bank_ctrl
   command_t in_cmd;
   logic     in_hold;
 
-  // A command needs only one of its request ID (read), line address (evict)
-  // and slot (write, store), so the three share one field from here on.
+  // A command needs its request ID (read), its line address (evict), its
+  // slot (write, store) or the slot and the ID (store and read), so they share
+  // one field from here on, the slot above the ID.
   logic [39:7] cmd_label;
 
   always_comb begin
     cmd_label = cmd_line;
-    if (cmd_op == CMD_READ)
+    if (cmd_op == CMD_READ || cmd_op == CMD_STORE_READ)
       cmd_label[7 +: ID_W] = cmd_id;
-    else if (cmd_op != CMD_EVICT)
-      cmd_label[7 +: SLOT_W] = cmd_slot;
+    if (cmd_op != CMD_READ && cmd_op != CMD_EVICT)
+      cmd_label[LABEL_SLOT +: SLOT_W] = cmd_slot;
   end
 
   // the port reset clears the input register directly, so a command in the
@@ -253,20 +256,23 @@ module l2c_bank_ctrl
   logic [2:0]            write_size;
   logic [3:0]            write_enc;
   logic [1:0]            write_amount;
-  logic [WRITE_SLOTS-1:0] place_pending;
+  logic [READ_SLOT-1:0]  place_pending;
   logic                  place_any;
-  logic [1:0]            place_pick;
+  logic [SLOT_W-1:0]     place_pick;
 
   // write slot records, taken as the write command issues
-  logic [4:0] slot_set [WRITE_SLOTS];
-  logic [4:0] slot_ptr [WRITE_SLOTS];
-  logic [2:0] slot_old_size [WRITE_SLOTS];
-  logic       slot_raw [WRITE_SLOTS];
-  logic       slot_fill [WRITE_SLOTS];
+  logic [4:0] slot_set [READ_SLOT];
+  logic [4:0] slot_ptr [READ_SLOT];
+  logic [2:0] slot_old_size [READ_SLOT];
+  logic       slot_raw [READ_SLOT];
+
+  // A slot's next compressor pass is a fill's from its last fill beat and a
+  // merge's from its write command. The read slot takes fills only.
+  logic [SLOTS-1:0] slot_fill;
 
   // in-place writes waiting for the write register
-  logic       place_image [WRITE_SLOTS];
-  logic [3:0] place_enc [WRITE_SLOTS];
+  logic       place_image [READ_SLOT];
+  logic [3:0] place_enc [READ_SLOT];
 
   // issue from the queue head
   logic [SLOT_W-1:0] head_slot;
@@ -283,11 +289,16 @@ module l2c_bank_ctrl
   logic drop;
   logic read_access;
 
-  assign head_slot = head.label[7 +: SLOT_W];
-  assign head_read = head.op == CMD_READ;
+  // A store and read stays at the head after its store, as a read.
+  logic head_store_read;
+  logic head_stored;
+
+  assign head_slot = head.label[LABEL_SLOT +: SLOT_W];
+  assign head_store_read = head.op == CMD_STORE_READ;
+  assign head_read = head.op == CMD_READ || (head_store_read && head_stored);
   assign head_evict = head.op == CMD_EVICT && head.dirty != 4'd0;
   assign head_write = head.op == CMD_WRITE;
-  assign head_store = head.op == CMD_STORE;
+  assign head_store = head.op == CMD_STORE || (head_store_read && !head_stored);
 
   // A pending array write holds the queue and goes first. The in-place write
   // of a merge can therefore follow commands that left the queue after its
@@ -301,8 +312,15 @@ module l2c_bank_ctrl
   assign store_empty = head_go && head_store && enc_segments(head.enc) == 3'd0;
   assign store_take = head_go && head_store && enc_segments(head.enc) != 3'd0;
   assign drop = head_go && !head_read && !head_evict && !head_write && !head_store;
-  assign pop = issue_read || issue_evict || issue_write || store_empty || store_take || drop;
+  assign pop = issue_read || issue_evict || issue_write || ((store_empty || store_take) && !head_store_read) || drop;
   assign read_access = issue_read || issue_evict || issue_write;
+
+  always_ff @(posedge clk) begin
+    if (rst || pop)
+      head_stored <= 1'b0;
+    else if (store_empty || store_take)
+      head_stored <= 1'b1;
+  end
 
   // array access
   assign ram_access = read_access || write_go;
@@ -412,7 +430,7 @@ module l2c_bank_ctrl
   assign wb_push_addr = {e7_label, e7_sector[1]};
   assign wb_push_sector = e7_sector[0] ? 2'b10 : 2'b01;
   assign merge_valid = e7_valid && e7_kind == KIND_WRITE;
-  assign merge_slot = e7_label[7 +: SLOT_W];
+  assign merge_slot = e7_label[LABEL_SLOT +: SLOT_W];
   assign merge_chunk = e7_step;
 
   assign e7_move = ret_push || wb_push || decomp_hold;
@@ -563,7 +581,7 @@ module l2c_bank_ctrl
 
   // write slot records
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
+    for (int slot = 0; slot < READ_SLOT; slot++) begin
       if (issue_write && head_slot == SLOT_W'(slot)) begin
         slot_set[slot] <= head.set;
         slot_ptr[slot] <= head.ptr;
@@ -574,13 +592,15 @@ module l2c_bank_ctrl
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
+    for (int slot = 0; slot < READ_SLOT; slot++) begin
       if (fill_done && fill_done_slot == SLOT_W'(slot))
         slot_fill[slot] <= 1'b1;
       else if (issue_write && head_slot == SLOT_W'(slot))
         slot_fill[slot] <= 1'b0;
     end
   end
+
+  assign slot_fill[SLOTS-1:READ_SLOT] = '1;
 
   // lines ready for the compressor, in the order they became ready
   logic              ready_fill;
@@ -598,8 +618,8 @@ module l2c_bank_ctrl
   logic              ready_bypass;
   logic              ready_push;
 
-  assign merge_raw = slot_raw[merge_last_slot[1:0]];
-  assign merge_old_size = slot_old_size[merge_last_slot[1:0]];
+  assign merge_raw = slot_raw[merge_last_slot];
+  assign merge_old_size = slot_old_size[merge_last_slot];
   assign ready_fill = fill_done && !fill_done_raw;
   assign ready_merge = merge_last && !merge_raw;
 
@@ -691,10 +711,10 @@ module l2c_bank_ctrl
   logic [1:0] back_kind;
   logic [3:0] back_enc;
 
-  assign done_fill = comp_done_slot >= SLOT_W'(WRITE_SLOTS) || slot_fill[comp_done_slot[1:0]];
+  assign done_fill = slot_fill[comp_done_slot];
   assign done_image = comp_done_enc >= ENC_REP8 && comp_done_enc <= ENC_B2D1;
   assign done_size = enc_segments(comp_done_enc);
-  assign done_old_size = slot_old_size[comp_done_slot[1:0]];
+  assign done_old_size = slot_old_size[comp_done_slot];
 
   // A fill or a growing merge sends its message once the image is back in
   // its buffer, where the store will read it. A merge that keeps or shrinks
@@ -754,17 +774,17 @@ module l2c_bank_ctrl
     if (rst) begin
       place_pending <= '0;
     end else begin
-      for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
+      for (int slot = 0; slot < READ_SLOT; slot++) begin
         if ((done_place && !place_direct && comp_done_slot == SLOT_W'(slot)) || (place_raw && merge_last_slot == SLOT_W'(slot)))
           place_pending[slot] <= 1'b1;
-        else if (write_take && place_any && place_pick == 2'(slot))
+        else if (write_take && place_any && place_pick == SLOT_W'(slot))
           place_pending[slot] <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
+    for (int slot = 0; slot < READ_SLOT; slot++) begin
       if (done_place && comp_done_slot == SLOT_W'(slot)) begin
         place_image[slot] <= done_image;
         place_enc[slot] <= comp_done_enc;
@@ -779,9 +799,9 @@ module l2c_bank_ctrl
 
   always_comb begin
     place_pick = '0;
-    for (int slot = WRITE_SLOTS - 1; slot >= 0; slot--) begin
+    for (int slot = READ_SLOT - 1; slot >= 0; slot--) begin
       if (place_pending[slot])
-        place_pick = 2'(slot);
+        place_pick = SLOT_W'(slot);
     end
   end
 
@@ -798,7 +818,7 @@ module l2c_bank_ctrl
   always_ff @(posedge clk) begin
     if (write_take && place_any) begin
       write_store <= 1'b0;
-      write_slot <= {1'b0, place_pick};
+      write_slot <= place_pick;
       write_set <= slot_set[place_pick];
       write_ptr <= slot_ptr[place_pick];
       write_size <= enc_segments(place_enc[place_pick]);
@@ -808,12 +828,12 @@ module l2c_bank_ctrl
     end else if (place_direct) begin
       write_store <= 1'b0;
       write_slot <= comp_done_slot;
-      write_set <= slot_set[comp_done_slot[1:0]];
-      write_ptr <= slot_ptr[comp_done_slot[1:0]];
+      write_set <= slot_set[comp_done_slot];
+      write_ptr <= slot_ptr[comp_done_slot];
       write_size <= done_size;
       write_enc <= comp_done_enc;
       write_image <= done_image;
-      write_amount <= 2'd0 - slot_ptr[comp_done_slot[1:0]][1:0] + (!done_image && swap[comp_done_slot[1:0]] ? 2'd2 : 2'd0);
+      write_amount <= 2'd0 - slot_ptr[comp_done_slot][1:0] + (!done_image && swap[comp_done_slot] ? 2'd2 : 2'd0);
     end else if (store_take) begin
       write_store <= 1'b1;
       write_slot <= head_slot;
@@ -822,7 +842,7 @@ module l2c_bank_ctrl
       write_size <= enc_segments(head.enc);
       write_enc <= head.enc;
       write_image <= 1'b0;
-      write_amount <= 2'd0 - head.ptr[1:0] + (head_slot < SLOT_W'(WRITE_SLOTS) && swap[head_slot[1:0]] ? 2'd2 : 2'd0);
+      write_amount <= 2'd0 - head.ptr[1:0] + (swap[head_slot] ? 2'd2 : 2'd0);
     end
   end
 

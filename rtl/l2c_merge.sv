@@ -1,10 +1,10 @@
-// Seven line buffers of a bank and the byte masks of the four write slots.
-// Write beats land in the low half of their slot. Fill beats, compressed
-// images coming back and the old line under a write share a second path into
-// every slot, on which a fill beat goes first, then an image, and the merge
-// waits in its register. Each byte of a write slot has its own clock gate,
-// which keeps the masked bytes when a fill or the old line is merged under
-// them.
+// Seven line buffers of a bank. Slots 0 to 5 take write beats into their low
+// half beside a byte mask, and slot 6 takes fill beats only. Fill beats,
+// compressed images coming back and the old line under a write share a second
+// path into every slot, on which a fill beat goes first, then an image, and
+// the merge waits in its register. Each byte of a write slot's low half has
+// its own clock gate, which keeps the masked bytes when a fill or the old line
+// is merged under them.
 module l2c_merge
   import l2c_pkg::*;
 (
@@ -54,14 +54,15 @@ module l2c_merge
   // whole-line read for array writes, in physical order, selected a cycle ahead
   input  logic [SLOTS-1:0]      store_select_next,
   output logic [LINE_W-1:0]     store_data,
-  output logic [WRITE_SLOTS-1:0] swap
+  output logic [SLOTS-1:0]      swap
 );
 
   localparam int CHUNKS = 16 / LANES;
   localparam int CHUNK_BYTES = 8 * LANES;
+  localparam int GROUP_BYTES = CHUNK_BYTES < MASK_W ? CHUNK_BYTES : MASK_W;
 
   // input registers
-  logic [WRITE_SLOTS-1:0] wdata_q_hit;
+  logic [READ_SLOT-1:0] wdata_q_hit;
   logic                  wdata_q_half;
   logic [BEAT_W-1:0]     wdata_q_data;
   logic [MASK_W-1:0]     wdata_q_mask;
@@ -82,7 +83,7 @@ module l2c_merge
       fill_q_hit <= '0;
     end else begin
       fill_q_valid <= fill_valid;
-      for (int slot = 0; slot < WRITE_SLOTS; slot++)
+      for (int slot = 0; slot < READ_SLOT; slot++)
         wdata_q_hit[slot] <= wdata_valid && wdata_slot == SLOT_W'(slot);
       for (int slot = 0; slot < SLOTS; slot++)
         fill_q_hit[slot] <= fill_valid && fill_slot == SLOT_W'(slot);
@@ -168,19 +169,23 @@ module l2c_merge
   // needs a second data source and a mask, and fills, merges and compressor
   // reads translate their half through the swap bit. The store read returns
   // the slot in physical order, and the array write folds the swap into its
-  // rotation amount. An image comes back in line order and clears the swap bit.
-  logic [MASK_W-1:0]      slot_mask [WRITE_SLOTS];
-  logic [WRITE_SLOTS-1:0] swap_next;
+  // rotation amount. An image comes back in line order and clears the swap bit,
+  // and so does a fill beat that starts a read miss in a write slot, which
+  // lands in line order whatever the swap bit held before.
+  logic [MASK_W-1:0] slot_mask [READ_SLOT];
+  logic [READ_SLOT-1:0] swap_next;
 
-  for (genvar slot = 0; slot < WRITE_SLOTS; slot++) begin : g_mask
+  for (genvar slot = 0; slot < READ_SLOT; slot++) begin : g_mask
     logic              wdata_hit;
     logic              image_hit;
+    logic              fill_start;
     logic              mask_clk;
     logic [MASK_W-1:0] mask_q;
     logic              swap_q;
 
     assign wdata_hit = wdata_q_hit[slot];
     assign image_hit = image_grant && image_slot == SLOT_W'(slot);
+    assign fill_start = fill_q_hit[slot] && !fill_q_merge;
 
     l2c_clock_gate u_gate (
       .clk       (clk),
@@ -192,7 +197,7 @@ module l2c_merge
     always_ff @(posedge mask_clk)
       mask_q <= wdata_q_mask;
 
-    assign swap_next[slot] = wdata_hit ? wdata_q_half : image_hit ? 1'b0 : swap_q;
+    assign swap_next[slot] = wdata_hit ? wdata_q_half : image_hit || fill_start ? 1'b0 : swap_q;
 
     always_ff @(posedge clk)
       swap_q <= swap_next[slot];
@@ -201,11 +206,14 @@ module l2c_merge
     assign swap[slot] = swap_q;
   end
 
+  // the read slot's line stays in line order
+  assign swap[SLOTS-1:READ_SLOT] = '0;
+
   // data of fills, images and merges, by physical byte
   logic [LINE_W-1:0] line_bus;
   logic              merge_swap;
 
-  assign merge_swap = swap[merge_q_slot[1:0]];
+  assign merge_swap = swap[merge_q_slot];
 
   for (genvar byte_index = 0; byte_index < 2 * MASK_W; byte_index++) begin : g_line_bus
     localparam int SWAPPED = byte_index ^ MASK_W;
@@ -225,48 +233,41 @@ module l2c_merge
   // write slots
   logic [LINE_W-1:0] slot_data [SLOTS];
 
-  for (genvar slot = 0; slot < WRITE_SLOTS; slot++) begin : g_write_slot
+  for (genvar slot = 0; slot < READ_SLOT; slot++) begin : g_write_slot
     logic wdata_hit;
     logic fill_hit;
+    logic fill_swap;
     logic image_hit;
     logic merge_hit;
 
     assign wdata_hit = wdata_q_hit[slot];
     assign fill_hit = fill_q_hit[slot];
+    assign fill_swap = swap[slot] && fill_q_merge;
     assign image_hit = image_grant && image_slot == SLOT_W'(slot);
     assign merge_hit = merge_write && merge_q_slot == SLOT_W'(slot);
 
-    for (genvar byte_index = 0; byte_index < 2 * MASK_W; byte_index++) begin : g_byte
+    // low half, one gate a byte
+    for (genvar byte_index = 0; byte_index < MASK_W; byte_index++) begin : g_byte
       localparam int SWAPPED = byte_index ^ MASK_W;
 
       logic       keep;
-      logic       logical_half;
       logic [3:0] logical_chunk;
       logic       byte_enable;
       logic       byte_clk;
       logic [7:0] byte_data;
       logic [7:0] byte_q;
 
-      if (byte_index < MASK_W) begin : g_low
-        assign keep = slot_mask[slot][byte_index];
-        assign byte_data = wdata_hit ? wdata_q_data[8*byte_index +: 8] : line_bus[8*byte_index +: 8];
-      end else begin : g_high
-        assign keep = 1'b0;
-        assign byte_data = line_bus[8*byte_index +: 8];
-      end
-
-      assign logical_half = swap[slot] ^ 1'(byte_index / MASK_W);
+      assign keep = slot_mask[slot][byte_index];
+      assign byte_data = wdata_hit ? wdata_q_data[8*byte_index +: 8] : line_bus[8*byte_index +: 8];
       assign logical_chunk = swap[slot] ? 4'(SWAPPED / CHUNK_BYTES) : 4'(byte_index / CHUNK_BYTES);
 
       always_comb begin
         byte_enable = 1'b0;
-        if (fill_hit && fill_q_half == logical_half)
+        if (fill_hit && fill_q_half == fill_swap)
           byte_enable = !(fill_q_merge && keep);
         if (merge_hit && merge_q_chunk == logical_chunk)
           byte_enable = !keep;
-        if (image_hit)
-          byte_enable = 1'b1;
-        if (wdata_hit && byte_index < MASK_W)
+        if (image_hit || wdata_hit)
           byte_enable = 1'b1;
       end
 
@@ -282,10 +283,38 @@ module l2c_merge
 
       assign slot_data[slot][8*byte_index +: 8] = byte_q;
     end
+
+    // The high half never holds write bytes and has no mask, so every byte
+    // of one chunk there takes the same enable, and one gate serves the chunk.
+    for (genvar group = 0; group < MASK_W / GROUP_BYTES; group++) begin : g_group
+      localparam int FIRST = MASK_W + GROUP_BYTES * group;
+      localparam int SWAPPED = FIRST ^ MASK_W;
+
+      logic                     group_enable;
+      logic                     group_clk;
+      logic [8*GROUP_BYTES-1:0] group_q;
+      logic [3:0]               logical_chunk;
+
+      assign logical_chunk = swap[slot] ? 4'(SWAPPED / CHUNK_BYTES) : 4'(FIRST / CHUNK_BYTES);
+      assign group_enable = (fill_hit && fill_q_half != fill_swap)
+        || (merge_hit && merge_q_chunk == logical_chunk) || image_hit;
+
+      l2c_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (group_enable),
+        .scan_en   (scan_en),
+        .gated_clk (group_clk)
+      );
+
+      always_ff @(posedge group_clk)
+        group_q <= line_bus[8*FIRST +: 8*GROUP_BYTES];
+
+      assign slot_data[slot][8*FIRST +: 8*GROUP_BYTES] = group_q;
+    end
   end
 
-  // fill buffers take whole halves, so one gate serves each half
-  for (genvar slot = WRITE_SLOTS; slot < SLOTS; slot++) begin : g_fill_slot
+  // the read slot takes whole halves, so one gate serves each half
+  for (genvar slot = READ_SLOT; slot < SLOTS; slot++) begin : g_fill_slot
     logic image_hit;
 
     assign image_hit = image_grant && image_slot == SLOT_W'(slot);
@@ -316,7 +345,7 @@ module l2c_merge
 
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_select
       for (genvar part = 0; part < CHUNKS; part++) begin : g_part
-        if (slot < WRITE_SLOTS) begin : g_swapped
+        if (slot < READ_SLOT) begin : g_swapped
           assign read_select_next[CHUNKS*slot + part] = read_slot_next == SLOT_W'(slot)
             && (read_chunk_next ^ (swap_next[slot] ? 4'(CHUNKS / 2) : 4'd0)) == 4'(part);
         end else begin : g_plain
@@ -352,7 +381,7 @@ module l2c_merge
       assign read_select_next[slot] = read_slot_next == SLOT_W'(slot) && read_chunk_next == 4'd0;
     end
 
-    assign read_select_next[SLOTS] = read_slot_next < SLOT_W'(WRITE_SLOTS) && swap_next[read_slot_next[1:0]];
+    assign read_select_next[SLOTS] = read_slot_next < SLOT_W'(READ_SLOT) && swap_next[read_slot_next];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       localparam int SWAPPED = lane ^ (LANES / 2);

@@ -27,6 +27,7 @@ package l2c_pkg;
   localparam int FILL_SLOTS = 3;
   localparam int SLOTS = WRITE_SLOTS + FILL_SLOTS;
   localparam int SLOT_W = 3;
+  localparam int READ_SLOT = 6;
 
   // bank command queue depth, returned to the top as credits
   localparam int CMD_DEPTH = 8;
@@ -50,6 +51,7 @@ package l2c_pkg;
   localparam logic [2:0] CMD_WRITE = 3'd1;
   localparam logic [2:0] CMD_STORE = 3'd2;
   localparam logic [2:0] CMD_EVICT = 3'd3;
+  localparam logic [2:0] CMD_STORE_READ = 3'd4;
 
   // bank messages (msg_kind)
   localparam logic [1:0] MSG_FILL_SIZE = 2'd0;
