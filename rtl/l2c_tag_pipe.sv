@@ -1660,29 +1660,34 @@ module l2c_tag_pipe
     end
   end
 
+  // Slot 7 of a bank does not exist, and slot 6 never holds a write, so
+  // their contexts are written by no one and drop out in synthesis.
   logic [4:0] take_index;
 
   assign take_index = {e1_bank, fill_slot_index};
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      ws_issued <= '0;
-      ws_miss <= '0;
-      fs_busy <= '0;
-    end else begin
-      if (out_write_hit)
-        ws_issued[message_write] <= 1'b1;
-      if (out_miss && e1_write)
-        ws_miss[message_write] <= 1'b1;
-      if (offer_take)
-        fs_busy[take_index] <= 1'b1;
-      if (out_write_done || (out_store_done && write_slot_message && !message_miss))
-        ws_issued[message_write] <= 1'b0;
-      if (out_store_done && message_miss)
-        ws_miss[message_write] <= 1'b0;
-      for (int b = 0; b < BANKS; b++) begin
-        if (fill_release[b])
-          fs_busy[{2'(b), fill_release_slot[b]}] <= 1'b0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (reset || i % 8 >= WRITE_SLOTS) begin
+        ws_issued[i] <= 1'b0;
+        ws_miss[i] <= 1'b0;
+      end else if (message_write == 5'(i)) begin
+        if (out_write_hit)
+          ws_issued[i] <= 1'b1;
+        if (out_miss && e1_write)
+          ws_miss[i] <= 1'b1;
+        if (out_write_done || (out_store_done && write_slot_message && !message_miss))
+          ws_issued[i] <= 1'b0;
+        if (out_store_done && message_miss)
+          ws_miss[i] <= 1'b0;
+      end
+      if (reset || i % 8 >= SLOTS) begin
+        fs_busy[i] <= 1'b0;
+      end else begin
+        if (offer_take && take_index == 5'(i))
+          fs_busy[i] <= 1'b1;
+        if (fill_release[i / 8] && fill_release_slot[i / 8] == SLOT_W'(i % 8))
+          fs_busy[i] <= 1'b0;
       end
     end
   end
@@ -1692,22 +1697,26 @@ module l2c_tag_pipe
   // because it frees the run at once and its replay after a window wait
   // must not free it again.
   always_ff @(posedge clk) begin
-    if (out_write_hit) begin
-      ws_way[message_write] <= hit_way;
-      ws_old_ptr[message_write] <= hit_ptr;
-      ws_old_size[message_write] <= enc_segments(hit_enc);
-    end
-    if (out_write_grow)
-      ws_old_size[message_write] <= 3'd0;
-    if (out_miss && e1_write) begin
-      ws_way[message_write] <= miss_way;
-      ws_mshr[message_write] <= mshr_alloc_index;
-    end
-    if (offer_take) begin
-      fs_way[take_index] <= miss_way;
-      fs_mshr[take_index] <= mshr_alloc_index;
-      fs_set[take_index] <= e1_set[6:2];
-      fs_entry[take_index] <= e1_entry;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (i % 8 < WRITE_SLOTS && message_write == 5'(i)) begin
+        if (out_write_hit) begin
+          ws_way[i] <= hit_way;
+          ws_old_ptr[i] <= hit_ptr;
+          ws_old_size[i] <= enc_segments(hit_enc);
+        end
+        if (out_write_grow)
+          ws_old_size[i] <= 3'd0;
+        if (out_miss && e1_write) begin
+          ws_way[i] <= miss_way;
+          ws_mshr[i] <= mshr_alloc_index;
+        end
+      end
+      if (i % 8 < SLOTS && offer_take && take_index == 5'(i)) begin
+        fs_way[i] <= miss_way;
+        fs_mshr[i] <= mshr_alloc_index;
+        fs_set[i] <= e1_set[6:2];
+        fs_entry[i] <= e1_entry;
+      end
     end
   end
 
