@@ -51,6 +51,21 @@ comp-test:
 	  -Mdir $(COMP_OUT)/obj $(COMP_FILES) > $(COMP_OUT)/build.log 2>&1 || { tail -30 $(COMP_OUT)/build.log; exit 1; }
 	timeout 300 $(COMP_OUT)/obj/Vl2c_comp_tb $(COMP_ARGS)
 
+# Unit testbench of the bank's store-and-read command in Verilator
+BANK_TEST_OUT ?= build/bank_test
+BANK_TEST_THREADS ?= 2
+
+.PHONY: bank-test
+
+bank-test:
+	rm -rf $(BANK_TEST_OUT)
+	mkdir -p $(BANK_TEST_OUT)
+	verilator --binary --timing -j $(BANK_TEST_THREADS) -Wno-TIMESCALEMOD -Wno-LATCH --top-module l2c_bank_tb \
+	  -Mdir $(BANK_TEST_OUT)/obj rtl/l2c_pkg.sv tests/l2c_icg_model.v models/fakeram_256x128.v $(BANK_FILES) \
+	  tests/l2c_bank_tb.sv > $(BANK_TEST_OUT)/build.log 2>&1 || { tail -30 $(BANK_TEST_OUT)/build.log; exit 1; }
+	timeout 300 $(BANK_TEST_OUT)/obj/Vl2c_bank_tb | tee $(BANK_TEST_OUT)/run.log
+	grep -q "^PASS store and read" $(BANK_TEST_OUT)/run.log
+
 # The bank refuses every lane count but 4 at elaboration. Each other value must fail with the
 # bank's own message, and 4 must pass.
 LANES_OUT ?= build/lanes_check
