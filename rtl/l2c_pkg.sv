@@ -22,12 +22,10 @@ package l2c_pkg;
   localparam int SEGS = 32;
   localparam int MSHRS = 8;
 
-  // line buffers of a bank: slots 0 to 3 take writes, 4 to 6 take fills of read misses
-  localparam int WRITE_SLOTS = 4;
-  localparam int FILL_SLOTS = 3;
-  localparam int SLOTS = WRITE_SLOTS + FILL_SLOTS;
+  localparam int SLOTS = 7;          // line buffers of a bank
   localparam int SLOT_W = 3;
-  localparam int READ_SLOT = 6;
+  localparam int WRITE_SLOTS = 6;    // slots 0 to 5 take writes and read misses
+  localparam int READ_SLOT = 6;      // slot 6 takes read misses only
 
   // bank command queue depth, returned to the top as credits
   localparam int CMD_DEPTH = 8;
