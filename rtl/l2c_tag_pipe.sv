@@ -1465,9 +1465,11 @@ module l2c_tag_pipe
   // passes the wake on to the next. When two of these come in one cycle, every
   // slot waiter of the bank is woken. The offer that a request sees at E2 is
   // a cycle old, so one that decides to wait in the cycle of a release is
-  // woken at once.
+  // woken at once. A pass leaves from a register, so that the E2 outcome does
+  // not reach the age compare in front of rt_woken.
   logic [BANKS-1:0]               release_write;
   logic [BANKS-1:0]               slot_pass;
+  logic [BANKS-1:0]               slot_pass_late;
   logic [BANKS-1:0]               wake_one;
   logic [BANKS-1:0]               wake_all;
   logic [BANKS-1:0][ENTRIES-1:0]  slot_waiters;
@@ -1478,8 +1480,8 @@ module l2c_tag_pipe
     for (int b = 0; b < BANKS; b++) begin
       release_write[b] = slot_release && slot_release_bank == 2'(b);
       slot_pass[b] = request_step && e1_slot_wake && e1_bank == 2'(b) && !offer_take && !out_wait_slot;
-      wake_one[b] = 2'(release_write[b]) + 2'(fill_release[b]) + 2'(slot_pass[b]) == 2'd1;
-      wake_all[b] = 2'(release_write[b]) + 2'(fill_release[b]) + 2'(slot_pass[b]) >= 2'd2;
+      wake_one[b] = 2'(release_write[b]) + 2'(fill_release[b]) + 2'(slot_pass_late[b]) == 2'd1;
+      wake_all[b] = 2'(release_write[b]) + 2'(fill_release[b]) + 2'(slot_pass_late[b]) >= 2'd2;
       for (int i = 0; i < ENTRIES; i++)
         slot_waiters[b][i] = rt_valid[i] && rt_state[i] == ST_SLOT && rt_addr[i][10:9] == 2'(b);
     end
@@ -1491,6 +1493,13 @@ module l2c_tag_pipe
       end
     end
     slot_retry = out_wait_slot && (release_write[e1_bank] || fill_release[e1_bank]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      slot_pass_late <= '0;
+    else
+      slot_pass_late <= slot_pass;
   end
 
   // Request table
