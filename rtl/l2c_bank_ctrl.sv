@@ -268,7 +268,8 @@ module l2c_bank_ctrl
 
   // A slot's next compressor pass is a fill's from its last fill beat and a
   // merge's from its write command. The read slot takes fills only.
-  logic [SLOTS-1:0] slot_fill;
+  logic [SLOTS-1:0]     slot_fill;
+  logic [READ_SLOT-1:0] slot_fill_q;
 
   // in-place writes waiting for the write register
   logic       place_image [READ_SLOT];
@@ -594,13 +595,13 @@ module l2c_bank_ctrl
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < READ_SLOT; slot++) begin
       if (fill_done && fill_done_slot == SLOT_W'(slot))
-        slot_fill[slot] <= 1'b1;
+        slot_fill_q[slot] <= 1'b1;
       else if (issue_write && head_slot == SLOT_W'(slot))
-        slot_fill[slot] <= 1'b0;
+        slot_fill_q[slot] <= 1'b0;
     end
   end
 
-  assign slot_fill[SLOTS-1:READ_SLOT] = '1;
+  assign slot_fill = {{(SLOTS - READ_SLOT){1'b1}}, slot_fill_q};
 
   // lines ready for the compressor, in the order they became ready
   logic              ready_fill;
