@@ -181,6 +181,7 @@ module l2c_tb;
   longint            steady_first = 0;
   longint            steady_last = 0;
   int                steady_count = 0;
+  longint            steady_cycles [$];
   longint            accepted_count = 0;
   longint            answered_count = 0;
   longint            memory_reads = 0;
@@ -191,6 +192,11 @@ module l2c_tb;
   // memory reads of each line and sector writes of each set since reset
   int                line_reads [logic [39:7]];
   int                set_writes [128];
+
+  // line reads of each bank sent and not yet answered by a fill beat, and
+  // the most seen at once since the last clear
+  int                reads_in_memory [BANKS] = '{default: 0};
+  int                most_in_memory [BANKS] = '{default: 0};
 
   // sector writes seen on wb, kept while a test asks for them
   bit                wb_log_enable = 0;
@@ -357,6 +363,7 @@ module l2c_tb;
         steady_first = cycle;
       steady_last = cycle;
       steady_count++;
+      steady_cycles.push_back(cycle);
     end
     r.answered = cycle;
     if (response_log_enable)
@@ -391,6 +398,9 @@ module l2c_tb;
     trace(line, $sformatf("memory %s addr %h sector %b data %h", wb_op ? "write" : "read", {wb_addr, 6'b0}, wb_sector, wb_data));
     if (wb_op == WB_READ) begin
       memory_reads++;
+      reads_in_memory[wb_addr[10:9]]++;
+      if (reads_in_memory[wb_addr[10:9]] > most_in_memory[wb_addr[10:9]])
+        most_in_memory[wb_addr[10:9]] = reads_in_memory[wb_addr[10:9]];
       line_reads[line] = line_reads.exists(line) ? line_reads[line] + 1 : 1;
       if (!lines.exists(line))
         fail($sformatf("memory read of line %h, which no request has touched since reset", {line, 7'b0}));
@@ -460,6 +470,8 @@ module l2c_tb;
       line_reads.delete();
       foreach (set_writes[i])
         set_writes[i] = 0;
+      foreach (reads_in_memory[b])
+        reads_in_memory[b] = 0;
       offering = 0;
       rsp_held = 0;
       init_edges = 0;
@@ -507,6 +519,8 @@ module l2c_tb;
 
       if (fill_valid) begin
         fill_beats++;
+        if (!fill_addr[6] && reads_in_memory[fill_addr[10:9]] > 0)
+          reads_in_memory[fill_addr[10:9]]--;
         trace(fill_addr[39:7], $sformatf("fill half %0d data %h", fill_addr[6], fill_data));
       end
 
@@ -1231,8 +1245,123 @@ module l2c_tb;
     rsp_ready_percent = 70;
     random_traffic(110, tags, sets, 55, 0);
     wait_idle();
+    rsp_ready_percent = 100;
+    miss_write_read_case();
+    evict_during_return_case();
     read_back();
     drain();
+  endtask
+
+  // A read miss with a write and a read of the same line right behind it.
+  // The miss returns the line from before the write and the second read
+  // returns it with the write. The fabric answers after 0 to 5 cycles, so
+  // the write meets the line at every step from the miss to the store of
+  // its fill, and writes that keep, grow and shrink the line take turns.
+  task automatic miss_write_read_case();
+    logic [3:0] codes [4] = '{ENC_RAW, ENC_ZERO, ENC_B8D2, ENC_B8D1};
+    logic [39:0] addr;
+    logic [39:0] written;
+    credit_delay_max = 0;
+    out_of_order = 0;
+    for (int round = 0; round < 24; round++) begin
+      latency_min = round % 6;
+      latency_max = round % 6;
+      addr = source.data_addr(24'h31000 + round, 40 + round % 8, round % 4, source.below(2));
+      fabric.preset_line(addr[39:7], source.make_line(codes[round % 4]));
+      written = round % 2 == 0 ? addr : addr ^ 40'h40;
+      pending.read(addr);
+      case (round % 3)
+        0: pending.write(written, '1, half_of(current_line(written[39:7]), written[6]));
+        1: pending.write(written, source.write_mask(), source.beat());
+        default: pending.write(written, '1, '0);
+      endcase
+      pending.read(written);
+      pending.read(written ^ 40'h40);
+      wait_idle();
+    end
+    out_of_order = 1;
+    credit_delay_max = 2;
+  endtask
+
+  // A read miss whose line is evicted by the grant of the next fill in its
+  // set while its data is still on the way out. In each set, line 0 of all
+  // four super-blocks is a zero line at pointer 0, so every window search
+  // starts at segment 0, and seven incompressible lines hold segments 4 to
+  // 31. Line A then misses and is stored at 0 to 3, and line B misses right
+  // behind it with no run left. Once A is unlocked, the first window is A's
+  // own. B follows A by 0 to 15 cycles, one set each, and a later read of A
+  // shows whether it was evicted.
+  task automatic evict_during_return_case();
+    logic [39:0] first [16];
+    logic [39:0] line_a [16];
+    logic [39:0] line_b [16];
+    logic [39:0] addr;
+    int evicted;
+    string distances;
+    latency_min = 2;
+    latency_max = 2;
+    credit_delay_max = 0;
+    out_of_order = 0;
+
+    // zero lines, then segments 0 to 3, then 4 to 31
+    for (int k = 0; k < 16; k++)
+      for (int block = 0; block < 4; block++) begin
+        addr = source.data_addr(24'h32000 + block, 48 + k, 0, 0);
+        fabric.preset_line(addr[39:7], '0);
+        throttle(8);
+        pending.read(addr);
+      end
+    wait_idle();
+    for (int k = 0; k < 16; k++) begin
+      first[k] = source.data_addr(24'h32000, 48 + k, 1, 0);
+      line_a[k] = source.data_addr(24'h32001, 48 + k, 3, k % 2);
+      line_b[k] = source.data_addr(24'h32002, 48 + k, 3, 0);
+      fabric.preset_line(first[k][39:7], source.make_line(ENC_RAW));
+      fabric.preset_line(line_a[k][39:7], source.make_line(ENC_RAW));
+      fabric.preset_line(line_b[k][39:7], source.make_line(ENC_RAW));
+      pending.read(first[k]);
+    end
+    wait_idle();
+    for (int k = 0; k < 16; k++)
+      for (int n = 1; n < 8; n++) begin
+        addr = source.data_addr(24'h32000 + n / 2, 48 + k, 1 + n % 2, 1);
+        fabric.preset_line(addr[39:7], source.make_line(ENC_RAW));
+        throttle(8);
+        pending.read(addr);
+      end
+    wait_idle();
+
+    // the first line becomes a zero line and frees segments 0 to 3
+    for (int k = 0; k < 16; k++) begin
+      throttle(8);
+      pending.write(first[k], '1, '0);
+      pending.write(first[k] | 40'h40, '1, '0);
+    end
+    wait_idle();
+    while (!fabric.idle())
+      @(negedge clk);
+
+    evicted = 0;
+    distances = "";
+    for (int k = 0; k < 16; k++) begin
+      pending.read(line_a[k]);
+      wait_offered();
+      settle(k);
+      pending.read(line_b[k]);
+      wait_idle();
+      pending.read(line_a[k]);
+      pending.read(line_a[k] ^ 40'h40);
+      wait_idle();
+      if (line_reads[line_a[k][39:7]] == 2) begin
+        evicted++;
+        distances = {distances, $sformatf(" %0d", k)};
+      end
+    end
+    $display("evicted by the next grant in its set: %0d of 16 read misses, B after A by%s cycles", evicted, distances);
+    if (evicted == 0)
+      fail("no read miss was evicted by the grant right behind it");
+    out_of_order = 1;
+    credit_delay_max = 2;
   endtask
 
   function automatic void check_dirty_log(input logic [39:7] line, input logic [3:0] dirty);
@@ -1359,8 +1488,56 @@ module l2c_tb;
     end
     wait_idle();
     merge_evict_case(72, 76, '{100, 108});
+    read_table_case();
     read_back();
     drain();
+  endtask
+
+  // With reads alone, req_ready may fall for the request table, which holds
+  // every read miss until its line is read, but never for the line buffers.
+  // The fabric holds every fill for 400 cycles while 40 read misses are
+  // offered, first over the four banks, then all to bank 1, and the requests
+  // outstanding are counted once the port has stopped. A port that stopped
+  // for the buffers of one bank would stop earlier in the second phase. A
+  // read miss never takes the last free slot of its bank, so the line reads
+  // of one bank waiting in memory stay below SLOTS.
+  task automatic read_table_case();
+    int held [2];
+    longint start;
+    logic [39:0] addr;
+    credit_delay_max = 1;
+    out_of_order = 1;
+    for (int phase = 0; phase < 2; phase++) begin
+      wait_idle();
+      while (!fabric.idle())
+        @(negedge clk);
+      latency_min = 400;
+      latency_max = 400;
+      foreach (most_in_memory[b])
+        most_in_memory[b] = 0;
+      for (int n = 0; n < 40; n++) begin
+        if (phase == 0)
+          addr = source.data_addr(24'h43000, n, 0, n % 2);
+        else
+          addr = source.data_addr(24'h43100, 4 * (n % 32) + 1, n / 32, n % 2);
+        pending.read(addr);
+      end
+      start = cycle;
+      settle(300);
+      held[phase] = outstanding.size();
+      if (req_ready)
+        fail($sformatf("req_ready still high with %0d read misses outstanding and every fill held", held[phase]));
+      latency_min = 2;
+      latency_max = 8;
+      wait_idle();
+      if (phase == 1 && most_in_memory[1] > SLOTS - 1)
+        fail($sformatf("bank 1 had %0d line reads in memory at once, so a read miss took the last of its %0d slots",
+                       most_in_memory[1], SLOTS));
+      $display("read misses outstanding when the port stopped: %0d in phase %0d, line reads in memory at most %0d %0d %0d %0d",
+               held[phase], phase, most_in_memory[0], most_in_memory[1], most_in_memory[2], most_in_memory[3]);
+    end
+    if (held[1] < held[0])
+      fail($sformatf("port stopped at %0d read misses in one bank and at %0d over four banks", held[1], held[0]));
   endtask
 
   // Evictions right behind a merge in one bank, while fill beats arrive. A
@@ -1771,9 +1948,10 @@ module l2c_tb;
     end
   endtask
 
-  // A miss that waits for an MSHR, a way or a fill slot must keep its place
-  // on its line. Every MSHR, every way of the set, or every fill slot of the
-  // bank is held by misses whose fills are slow, and then requests to one
+  // A miss that waits for an MSHR, a way or a line buffer must keep its place
+  // on its line. Every MSHR, every way of the set, or every line buffer that
+  // a read miss may take in the bank is held by misses whose fills are slow,
+  // and then requests to one
   // line X arrive back to back. A later one that takes the freed MSHR or way
   // ahead of the waiting one, or passes it as a write miss, breaks the
   // acceptance order, and a read then returns X without the write before it,
@@ -1811,9 +1989,7 @@ module l2c_tb;
             pending.read(addr);
             pending.read(addr | 40'h40);
           end
-          // Read, write, read of X while every way of its set is pinned.
-          // The write takes the last write slot of the bank, so the port
-          // stops behind it and the second read comes later.
+          // read, write, read of X while every way of its set is pinned
           2: begin
             way_holders(tag, 68 + bank);
             pending.read(hit_addr[bank]);
@@ -1821,9 +1997,10 @@ module l2c_tb;
             pending.write(addr, '1, source.beat());
             pending.read(addr);
           end
-          // Read, write, read of X while every fill slot of the bank is held.
-          // The write is offered only once the read has had time to find no
-          // slot and wait, so it meets the read parked and not in flight.
+          // Read, write, read of X while read misses hold every slot they
+          // may take in the bank. The write is offered only once the read has
+          // had time to find no slot and wait, so it meets the read parked
+          // and not in flight. The write may take the bank's last slot.
           default: begin
             fill_holders(tag, bank);
             pending.read(addr);
@@ -1840,14 +2017,14 @@ module l2c_tb;
     drain();
   endtask
 
-  // eight write misses, two in each bank, which hold every MSHR and no table entry
+  // write misses spread over the banks, which hold every MSHR and no table entry
   task automatic mshr_holders(input int tag);
     for (int n = 0; n < MSHRS; n++)
       pending.write(source.data_addr(tag + n, 80 + n, n % 4, n % 2), '1, source.beat());
   endtask
 
   // Four super-blocks of one set, pinned by three write misses and a read
-  // miss. The bank keeps a write slot and a fill slot free for the pair.
+  // miss. The bank keeps free slots for the pair.
   task automatic way_holders(input int tag, input int set);
     for (int block = 0; block < 4; block++) begin
       if (block < 3)
@@ -1857,9 +2034,10 @@ module l2c_tb;
     end
   endtask
 
-  // read misses in every fill slot of a bank, each in a set of its own
+  // A read miss takes a slot only while two or more of its bank are free, so
+  // SLOTS - 1 read misses, each in a set of its own, leave none for another.
   task automatic fill_holders(input int tag, input int bank);
-    for (int n = 0; n < FILL_SLOTS; n++)
+    for (int n = 0; n < SLOTS - 1; n++)
       pending.read(source.data_addr(tag + n, 80 + 4 * n + bank, n, 0));
   endtask
 
@@ -2123,13 +2301,97 @@ module l2c_tb;
     return rate;
   endfunction
 
-  // Line rate of bank 1 for each encoding. Sixteen lines come in as
-  // back-to-back fills, then take back-to-back full-mask writes of their own
-  // data, so no line changes size. The fabric answers every line read at
-  // once, and four super-blocks in four sets leave room for every line, so
-  // only the slice sets the pace.
+  // The same over a long phase, leaving out the first and last responses
+  // while the bank's buffers fill and drain
+  function automatic real sustained_rate(input string kind, input logic [3:0] encoding, input int count,
+                                         input int skip);
+    real rate;
+    longint first;
+    longint last;
+    if (steady_cycles.size() != count) begin
+      fail($sformatf("sustained %s of code %0d: %0d of %0d responses measured", kind, encoding,
+                     steady_cycles.size(), count));
+      return 0.0;
+    end
+    first = steady_cycles[skip];
+    last = steady_cycles[count - 1 - skip];
+    rate = real'(last - first) / real'(count - 1 - 2 * skip);
+    $display("lines: sustained %s of code %0d, %0d lines, responses at cycles %0d to %0d, steady from %0d to %0d over %0d lines, %0.2f cycles per line",
+             kind, encoding, count, steady_cycles[0], steady_cycles[count - 1], first, last,
+             count - 1 - 2 * skip, rate);
+    return rate;
+  endfunction
+
+  task automatic start_phase();
+    wait_idle();
+    while (!fabric.idle())
+      @(negedge clk);
+    settle(4);
+    steady_count = 0;
+    steady_cycles.delete();
+  endtask
+
+  // both halves of each line, and no line fetched twice
+  task automatic check_lines(input logic [39:0] addr [$], input logic [3:0] encoding);
+    foreach (addr[n]) begin
+      pending.read(addr[n]);
+      pending.read(addr[n] ^ 40'h40);
+    end
+    wait_idle(8000);
+    foreach (addr[n])
+      if (line_reads[addr[n][39:7]] != 1)
+        fail($sformatf("line %h of code %0d read from memory %0d times", {addr[n][39:7], 7'b0},
+                       encoding, line_reads[addr[n][39:7]]));
+  endtask
+
+  // Lines 0 to 2 of one super-block in each of the 32 sets of bank 2, offered
+  // back to back from an idle slice. Codes 0, 3, 4 and 5 run it, each in a
+  // super-block of its own, and their 30 segments a set leave nothing to evict.
+  task automatic sustained_fills(input logic [3:0] encoding, input int block, output real rate);
+    logic [39:0] addr [$];
+    for (int n = 0; n < 96; n++) begin
+      addr.push_back(source.data_addr(24'h65000 + block, 4 * (n % 32) + 2, n / 32, n % 2));
+      fabric.preset_line(addr[n][39:7], source.make_line(encoding));
+    end
+    start_phase();
+    foreach (addr[n])
+      pending.read(addr[n], KIND_STEADY);
+    wait_idle(8000);
+    rate = sustained_rate("fills", encoding, 96, 16);
+    check_lines(addr, encoding);
+  endtask
+
+  // Line 0 of one super-block in 24 sets of a bank, then 120 full-mask writes
+  // of their own data to the 24 lines in turn. Each code takes a super-block
+  // in 24 of the 32 sets, shifted by 8 sets a code, so no set holds more than
+  // three of them.
+  task automatic sustained_writes(input logic [3:0] encoding, input int bank, input int block, output real rate);
+    logic [39:0] addr [$];
+    logic [39:0] target;
+    for (int n = 0; n < 24; n++) begin
+      addr.push_back(source.data_addr(24'h66000 + 16 * bank + block, 4 * ((n + 8 * block) % 32) + bank, 0, 0));
+      fabric.preset_line(addr[n][39:7], source.make_line(encoding));
+      pending.read(addr[n]);
+    end
+    start_phase();
+    for (int n = 0; n < 120; n++) begin
+      target = addr[n % 24] ^ ((n / 24) % 2 == 1 ? 40'h40 : 40'h0);
+      pending.push(OP_WRITE, target, '1, half_of(current_line(target[39:7]), target[6]), KIND_STEADY);
+    end
+    wait_idle(8000);
+    rate = sustained_rate("write hits", encoding, 120, 16);
+    check_lines(addr, encoding);
+  endtask
+
+  // Line rate of one bank for each encoding. In bank 1, sixteen lines come in
+  // as back-to-back fills, then take back-to-back full-mask writes of their
+  // own data, so no line changes size. The long phases follow in banks 2, 0
+  // and 3. The fabric answers every line read at once, and no line is
+  // evicted, so only the slice sets the pace.
   task automatic test_lines();
     logic [3:0] encodings [9] = '{ENC_ZERO, ENC_REP8, ENC_B8D1, ENC_B8D2, ENC_B8D4, ENC_B4D1, ENC_B4D2, ENC_B2D1, ENC_RAW};
+    logic [3:0] fill_codes [4] = '{ENC_RAW, ENC_B8D1, ENC_B8D2, ENC_B8D4};
+    logic [3:0] write_codes [7] = '{ENC_RAW, ENC_B8D1, ENC_B8D2, ENC_B8D4, ENC_B4D1, ENC_B4D2, ENC_B2D1};
     logic [39:0] addr [16];
     logic [39:0] target;
     real worst;
@@ -2178,6 +2440,21 @@ module l2c_tb;
           fail($sformatf("line %h of code %0d read from memory %0d times", {addr[n][39:7], 7'b0},
                          encodings[e], line_reads[addr[n][39:7]]));
     end
+
+    // sustained fills in bank 2
+    foreach (fill_codes[k]) begin
+      sustained_fills(fill_codes[k], k, rate);
+      if (rate > worst)
+        worst = rate;
+    end
+
+    // sustained write hits, codes 0, 3, 4 and 5 in bank 0 and codes 6 to 8 in bank 3
+    foreach (write_codes[k]) begin
+      sustained_writes(write_codes[k], k < 4 ? 0 : 3, k % 4, rate);
+      if (rate > worst)
+        worst = rate;
+    end
+
     if (memory_writes != 0)
       fail($sformatf("%0d sector writes to memory, where no line should have been evicted", memory_writes));
     drain();
