@@ -14,7 +14,10 @@ as first written can be checked next to the corrected one. ``make model``
 checks the corrected models, which must report no error, and then each plan
 variant, which must fail with its counterexample. The message model is checked
 three times, as written, from a set with one line loaded (``LOADED``) and with
-the bank writing in queue order (``LATE_WRITE`` at 0).
+the bank writing in queue order (``LATE_WRITE`` at 0). Last, ``make model``
+runs the known misses, settings under which the specification as it stands
+fails. They are listed with their counterexamples under *Open faults* and
+must fail until the specification is changed.
 
 Message model
 -------------
@@ -49,8 +52,8 @@ line and a stale read is always visible. Every segment of the array carries the
 line that owns it and its data, so a bank access that reads segments owned by
 another line is caught at once.
 
-The bank takes the four commands of the interface (read, write, store, evict)
-in queue order and sends the four messages (fill size, write done, write grow,
+The bank takes five commands (read, write, store, store-and-read, evict) in
+queue order and sends the four messages (fill size, write done, write grow,
 store done). A write reads its line and merges its sectors as it leaves the
 queue. A line that grows stays in the slot, and write grow is sent at once. A
 line that keeps or shrinks its size, or becomes zero, is written at its old
@@ -67,6 +70,19 @@ valid in segments 0 and 1 and both sectors dirty, and there a write of another
 line and an eviction also run ahead of a waiting in-place write. Both
 statements were checked with an invariant, not kept in the model, that fails
 when a command of a given kind leaves the queue while an in-place write waits.
+That check was run before read misses ended at their store and has not been
+repeated.
+
+A read miss ends at its grant. In the same top step the top sends
+store-and-read, releases the MSHR and unlocks the line, and the request
+leaves the table. Waiters of the line then pass one at a time as after any
+unlock, so a later read, write or eviction of the line, or a store into its
+segments after an eviction, queues behind the store-and-read. The bank runs
+store-and-read as the store followed at once by a read of the same segments,
+which must return the value that the read expects, and then sends store
+done. At the top that store done only frees the slot. A write miss and a
+growing write keep their store command, and their store done retires the
+write, unlocks the line and, for a miss, releases the MSHR.
 
 A read of the fabric leaves the memory queue in order, and its fill arrives
 with the memory data at that time, is merged with a write miss's bytes,
@@ -111,8 +127,26 @@ input register, and the lookup slot goes to a bank message first, then a woken
 replay, then a woken grant, then the input register. At E1 the slot reads the
 tag and state row. At E2 it takes the latest of the last two updates over the
 RAM read data, compares, and writes its update, which reaches the RAM one cycle
-later. The line locks, waiter lists, replay queue and MSHR count are flops and
-are read at E2 as they stand.
+later. The line locks, waiter lists, replay queue, MSHR count and busy bits of
+the line buffers are flops and are read at E2 as they stand.
+
+A fill size or write grow message that finds room at its E2 holds E2 for one
+STORE step in the next cycle, which makes the grant's update. The operation
+in E1 stays there and moves to E2 after the STORE step, reading the RAM in
+that cycle, and an empty E1 can be loaded during the hold. At the STORE step
+of a read miss the read is answered from its buffer (its version is checked),
+the MSHR is released, the line is unlocked and the request is done. The
+buffer stays busy until store done, which does not pass the lookup.
+
+The bank has three line buffers, and any of them takes a write or a fill. A
+write takes the lowest free buffer at acceptance, and a read miss takes the
+highest free one at E2, but only while two are free. Otherwise the miss waits
+as a slot waiter at the head of its line's waiters. Store done of a read
+miss's buffer reaches the message registers, one a cycle, and the buffer is
+freed at the following edge, after that cycle's E2. The release wakes every
+slot waiter, including one that decided to wait at E2 in the same cycle. A
+write's buffer is freed when the write retires at E2, and that release wakes
+no slot waiter, as in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -127,30 +161,44 @@ are read at E2 as they stand.
      - 3, reads and whole-line writes
    * - MSHRs
      - 1
+   * - line buffers
+     - 3, of which writes hold at most one
    * - forwarded updates
      - 2
 
 The bank and the fabric are one pending operation per line (a fill, a write or
-a store) that ends in its message after any number of cycles. Data are kept as
+a store) that ends in its message after any number of cycles, and one pending
+store-and-read per buffer that ends in store done. Data are kept as
 versions: each write gives its line a new version at acceptance, and a read
 must find the version of the last write accepted before it.
 
 Checks: at E2 the forwarded row must equal the set's true state, the segments
 of the valid lines and the free count must add up to the set, requests to one
 line pass the lookup in acceptance order, reads return the right version, every
-message must match the line's lock state, and every request must be answered
-(a rumur liveness property, since the clock rule is always enabled).
+message must match the line's lock state, every busy buffer has exactly one
+owner, a write and a read miss never take one buffer at the same edge, and
+every request must be answered (a rumur liveness property, since the clock
+rule is always enabled).
 
 The model leaves out ways and their pinning, segment positions and the
 eviction window (all three are in the message model), the bank's command
-queue, memory ordering and the ``req_ready`` throttle.
+queue and memory ordering. The sequencer's window steps (SCAN, WINDOW,
+VICTIM, EVICT) and the FETCH of a replacement are folded into the one STORE
+step, which is safe here because nothing else changes the set while E2 is
+held. The ``req_ready`` throttle is replaced by accepting a write only with a
+free buffer. Writes hold at most one of the three buffers (``WRITE_SLOTS``),
+which is a cut of the environment: with writes free to take every buffer the
+specification fails (see *Open faults*), and the cut keeps the rest of the
+model checkable. A bank sends at most one store done a cycle, so the input
+stage's second release port is only used by a write's retirement.
 
 Runs
 ----
 
-The corrected models run on 4 threads and the plan variants on one, where the
-search is breadth first and the counterexample is the same shortest one every
-time.
+The corrected models run on 4 threads and the plan variants and misses on
+one, where the search is breadth first and the counterexample is the same
+shortest one every time. The figures are from one ``make model`` run of the
+models as committed.
 
 .. list-table::
    :header-rows: 1
@@ -160,48 +208,70 @@ time.
      - Time
      - Result
    * - message
-     - 14,213,035
-     - 159 to 166 s
+     - 1,229,971
+     - 10 s
      - no error
    * - message, line X loaded
-     - 7,365,687
-     - 80 to 93 s
+     - 889,129
+     - 7 s
      - no error
    * - message, writes in queue order
-     - 14,146,531
-     - 153 to 177 s
+     - 1,173,307
+     - 11 s
      - no error
    * - tag pipeline
-     - 206,461
+     - 192,697
      - 2 s
      - no error
    * - message, no release on grow
-     - 270,241
-     - 11 s
-     - deadlock
-   * - message, wake by own line only
-     - 264,119
+     - 402,042
      - 12 s
      - deadlock
+   * - message, wake by own line only
+     - 417,959
+     - 13 s
+     - deadlock
+   * - message, command behind store-and-read runs first
+     - 10,623
+     - under 1 s
+     - line read from segments that it does not own
    * - tag pipeline, one forwarded update
-     - 20,791
+     - 11,495
      - under 1 s
      - stale row at E2
    * - tag pipeline, no release on grow
-     - 203,135
-     - 4 s
+     - 188,499
+     - 3 s
      - a request is never answered
    * - tag pipeline, wake by own line only
-     - 206,773
-     - 6 s
+     - 193,721
+     - 3 s
      - a request is never answered
    * - tag pipeline, waiting miss does not hold its line
-     - 191,721
+     - 88,497
      - 1 s
      - line order broken
+   * - tag pipeline, no slot wake in the cycle of a release
+     - 193,457
+     - 3 s
+     - a request is never answered
+   * - tag pipeline, writes take every buffer (miss)
+     - 403,979
+     - 8 s
+     - a request is never answered
+   * - tag pipeline, writes take every buffer, write release wakes (miss)
+     - 412,787
+     - 7 s
+     - a request is never answered
 
-A whole ``make model`` took 570 to 590 s, most of it the three message runs
-and the compilation of the generated C. The first version of the message model, with
+A whole ``make model`` took 217 s, most of it the compilation of the
+generated C. Before a read miss ended at its store, the same three message
+runs had 14.2, 7.4 and 14.1 million states and ``make model`` took 465 s. The
+read no longer holds its line from the grant to store done and is no longer
+replayed, which removes most interleavings. Two probes run once and not kept
+showed that the smaller runs still reach a write hit of a line queued behind
+its store-and-read and a store into the same segments, after a window
+eviction, queued behind a store-and-read. The first version of the message model, with
 two lines per super-block, two lines loaded before the first request and every
 allocation choice left free, ran past ten minutes and was cut to the sizes
 above. Rumur's liveness check is used only in the tag pipeline model, because
@@ -227,7 +297,9 @@ Each finding below was first shown by a counterexample of the specification as f
 and then passes with the rule added. Addresses in the test sequences are for
 set 0 (``addr[15:9]`` = 0). Line X is ``0x00000_0000``, line Y is
 ``0x00001_0000`` and line Z is ``0x00002_0000``, which are in three
-different super-blocks of that set.
+different super-blocks of that set. The last two subsections are rules of
+the specification that the models show to be needed: with either one
+switched off, a model fails.
 
 .. list-table::
    :header-rows: 1
@@ -315,8 +387,91 @@ sees a row without the older one. This confirms the specification's two forwarde
 updates.
 
 Test: a read miss to X with a write to X and a read of X right behind it, then
-let the fill return, so that the grant, the store done and both replays pass
+let the fill return, so that the STORE step and the two woken waiters pass
 the lookup in consecutive cycles.
+
+Store-and-read order
+~~~~~~~~~~~~~~~~~~~~
+
+A read miss unlocks its line at the STORE step, before the bank writes the
+array, and relies on the bank running the store ahead of every later command.
+With ``STORE_FIRST`` at 0 the bank may run the command behind a store-and-read
+first. The message model then fails in five steps: a read miss to X is filled
+with one segment and granted at segment 0, which unlocks X, a read of X hits
+and queues its read command, and the bank runs that read before the store
+("line read from segments that it does not own"). Run as written, with the
+store first, both message runs and the loaded run find no error.
+
+Test: a read miss to X and, as soon as the grant is made, reads and a
+full-line write of X, and a fill of Y that evicts X through a window, with
+the bank's command queue kept full. Every read of X must return the data of
+the fill or of the write ahead of it.
+
+Slot wake in the cycle of a release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read miss reads the busy bits at E2, and store done of a fill buffer frees
+its buffer at the edge after that cycle, so a miss that decides to wait in the
+cycle of the release saw the buffer busy. With ``SAME_WAKE`` at 0 the release
+wakes only the slot waiters from earlier cycles. In the pipeline model a read
+miss to X takes buffer 2 and the MSHR, a read miss to Y waits for the MSHR,
+and a write to X takes buffer 0. The STORE step of X answers its read,
+releases the MSHR and wakes Y's read, and the write to X hits. Y's read
+reaches E2 with one free buffer and waits, X's store done frees buffer 2 in
+that cycle, and Y's read is never woken, because the write's release at its
+write done wakes nobody.
+
+Test: hold a write hit to one line in its bank, then send a read miss to
+another line and let its store done arrive within a cycle of a second read
+miss's lookup, in every relative timing from two cycles before to two cycles
+after. The second read must be answered.
+
+Open faults
+-----------
+
+The runs below follow the specification as it stands and fail. They are
+kept in ``make model`` as listed misses, and the specification has to decide
+the rule before the RTL is written. Both need writes to hold two of the three
+buffers, which the checked pipeline run leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Result
+   * - A read miss waiting for a buffer is not woken by a write's release
+     - ``pipeline-write-slots`` (``WRITE_SLOTS`` at 3)
+     - a request is never answered
+   * - A read miss waiting for a buffer deadlocks with writes to its own line
+     - ``pipeline-write-wake`` (``WRITE_SLOTS`` at 3, ``WRITE_WAKE`` at 1)
+     - a request is never answered
+
+Write release
+~~~~~~~~~~~~~
+
+A read of X is accepted, then two writes of Y, which take buffers 0 and 1.
+The read reaches E2 with one free buffer and waits. The first write misses,
+the second waits for Y, and both retire in turn (a fill, a grant and a store
+for the first, a grow, a grant and a store for the second). Their buffers are
+freed at retirement, which is not a fill buffer's store done, so the read of
+X stays asleep with every buffer free. In the slice the same needs nine
+writes holding buffers of the read's bank.
+
+Writes behind the waiting read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a write's release waking the slot waiters, a read of Y is accepted, then
+two writes of Y, which take buffers 0 and 1. The read reaches E2 with one free
+buffer and waits at the head of Y's waiters, and both writes wait behind it
+for Y. No buffer is ever freed. In the slice a read miss that waits for a
+buffer, followed by enough writes to its own line to leave fewer than two
+buffers free, hangs the same way, since ``req_ready`` lets writes take
+buffers down to the last one.
+
+Test: keep eight write hits of other lines of bank 0 in flight, send a read
+miss of X in bank 0 and then nine full-line writes of X. Every request must be
+answered.
 
 Decisions
 ---------
@@ -334,9 +489,10 @@ the RTL should take the same one or have it checked.
   issues an eviction, in issue order, and the bank's writeback beats fill those
   entries. The head leaves only when its data are in, so a read queued behind
   it never overtakes it.
-* The MSHR is held until the store done of the fill.
-* After the store done of a read miss, the read is replayed as the head waiter
-  of its line.
+* The MSHR of a write miss is held until the store done of the fill. A read
+  miss releases its MSHR at its STORE step.
+* A read miss is not replayed. The bank answers it in store-and-read, and
+  its store done only frees the buffer.
 * The waiters of a line are woken one at a time. The next one is woken when
   the previous one has passed the lookup without locking the line again.
 * Line locks, waiter lists and the MSHR count are read at E2, not at E1, so the

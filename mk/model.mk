@@ -5,33 +5,42 @@ MODEL_OUT := build/model
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 
-# Runs that must end without an error: name, model, constant and its value
-# (none for the model as written).
+# Runs that must end without an error: name, model, settings (NAME=VALUE,
+# comma separated) and nothing after the last colon.
 MODEL_CHECK := \
   l2c_message:l2c_message:: \
-  message-loaded:l2c_message:LOADED:1 \
-  message-in-order:l2c_message:LATE_WRITE:0 \
+  message-loaded:l2c_message:LOADED=1: \
+  message-in-order:l2c_message:LATE_WRITE=0: \
   l2c_pipeline:l2c_pipeline::
 
 # Each plan variant sets one rule back to the plan as first written and must
-# fail with the given message: name, model, constant, expected message.
+# fail with the given message (a grep pattern, dots for spaces).
 MODEL_PLAN := \
-  message-grow:l2c_message:GROW_RELEASE:deadlock \
-  message-wake:l2c_message:SET_WAKE:deadlock \
-  pipeline-forward:l2c_pipeline:FORWARD:stale \
-  pipeline-grow:l2c_pipeline:GROW_RELEASE:answered \
-  pipeline-wake:l2c_pipeline:SET_WAKE:answered \
-  pipeline-hold:l2c_pipeline:HOLD_REPLAY:order
+  message-grow:l2c_message:GROW_RELEASE=0:deadlock \
+  message-wake:l2c_message:SET_WAKE=0:deadlock \
+  message-store-first:l2c_message:STORE_FIRST=0:does.not.own \
+  pipeline-forward:l2c_pipeline:FORWARD=1:stale \
+  pipeline-grow:l2c_pipeline:GROW_RELEASE=0:answered \
+  pipeline-wake:l2c_pipeline:SET_WAKE=0:answered \
+  pipeline-hold:l2c_pipeline:HOLD_REPLAY=0:order \
+  pipeline-same-cycle:l2c_pipeline:SAME_WAKE=0:answered
 
-# Copy model $$model to $$name.m with $$const set to $$value, then build and
-# run it on $$threads threads, leaving its exit status in $$status.
+# Known misses: the specification as it stands fails these runs. Each is
+# listed with its counterexample, and one that starts to pass must move to
+# MODEL_CHECK.
+MODEL_MISS := \
+  pipeline-write-slots:l2c_pipeline:WRITE_SLOTS=3:answered \
+  pipeline-write-wake:l2c_pipeline:WRITE_SLOTS=3,WRITE_WAKE=1:answered
+
+# Copy model $$model to $$name.m with $$settings applied, then build and run
+# it on $$threads threads, leaving its exit status in $$status.
 define model_run
-  if [ -n "$$const" ]; then \
-    sed -E "s/^  $$const : [0-9]+;/  $$const : $$value;/" $(MODEL_SRC)/$$model.m > $(MODEL_OUT)/$$name.m; \
+  cp $(MODEL_SRC)/$$model.m $(MODEL_OUT)/$$name.m; \
+  for setting in $${settings//,/ }; do \
+    const=$${setting%=*}; value=$${setting#*=}; \
+    sed -i -E "s/^  $$const : [0-9]+;/  $$const : $$value;/" $(MODEL_OUT)/$$name.m; \
     grep -q "^  $$const : $$value;" $(MODEL_OUT)/$$name.m || { echo "FAIL $$name: no constant $$const"; exit 1; }; \
-  else \
-    cp $(MODEL_SRC)/$$model.m $(MODEL_OUT)/$$name.m; \
-  fi; \
+  done; \
   rumur --threads $$threads --pack-state off --deadlock-detection stuck \
     --output $(MODEL_OUT)/$$name.c $(MODEL_OUT)/$$name.m || exit 1; \
   cc -O2 -mcx16 -o $(MODEL_OUT)/$$name $(MODEL_OUT)/$$name.c -lpthread || exit 1; \
@@ -39,9 +48,16 @@ define model_run
   status=$$?
 endef
 
-.PHONY: model model-check model-plan model-tool
+# A run that must fail may not time out, and its message must be found.
+define model_expect
+  if [ $$status -eq 124 ] || [ $$status -eq 0 ] || ! grep -qi "$$expect" $(MODEL_OUT)/$$name.log; then \
+    echo "FAIL $$name: expected a counterexample with '$$expect' (status $$status)"; exit 1; \
+  fi
+endef
 
-model: model-check model-plan
+.PHONY: model model-check model-plan model-miss model-tool
+
+model: model-check model-plan model-miss
 
 model-tool:
 	@command -v rumur >/dev/null || { echo "rumur is missing: apt-get update && apt-get install -y rumur"; exit 1; }
@@ -49,7 +65,7 @@ model-tool:
 
 model-check: model-tool
 	@for entry in $(MODEL_CHECK); do \
-	  IFS=: read name model const value <<< "$$entry"; \
+	  IFS=: read name model settings expect <<< "$$entry"; \
 	  threads=$(MODEL_THREADS); \
 	  $(model_run); \
 	  grep -A2 "^State Space Explored" $(MODEL_OUT)/$$name.log | tail -1; \
@@ -59,18 +75,27 @@ model-check: model-tool
 	  echo "PASS $$name"; \
 	done
 
-# The plan variant is made by setting the constant to 0, or FORWARD to 1.
-# Variants run on one thread, where the search is breadth first and gives the
-# same shortest counterexample every time. On four threads pipeline-hold can
-# stop first at a stale read hit, which comes from the same fault.
+# Variants and misses run on one thread, where the search is breadth first
+# and gives the same shortest counterexample every time. On four threads
+# pipeline-hold can stop first at a stale read hit, which comes from the
+# same fault.
 model-plan: model-tool
 	@for entry in $(MODEL_PLAN); do \
-	  IFS=: read name model const expect <<< "$$entry"; \
-	  value=0; [ $$const = FORWARD ] && value=1; \
+	  IFS=: read name model settings expect <<< "$$entry"; \
 	  threads=1; \
 	  $(model_run); \
-	  if [ $$status -eq 124 ] || [ $$status -eq 0 ] || ! grep -qi "$$expect" $(MODEL_OUT)/$$name.log; then \
-	    echo "FAIL $$name: expected a counterexample with '$$expect' (status $$status)"; exit 1; \
-	  fi; \
+	  $(model_expect); \
 	  echo "COUNTEREXAMPLE $$name: $$(grep -m1 -i "$$expect" $(MODEL_OUT)/$$name.log | sed 's/^[[:space:]]*//')"; \
+	done
+
+model-miss: model-tool
+	@for entry in $(MODEL_MISS); do \
+	  IFS=: read name model settings expect <<< "$$entry"; \
+	  threads=1; \
+	  $(model_run); \
+	  if [ $$status -eq 0 ] && grep -q "No error found" $(MODEL_OUT)/$$name.log; then \
+	    echo "FAIL $$name: passes now, move it to MODEL_CHECK"; exit 1; \
+	  fi; \
+	  $(model_expect); \
+	  echo "MISS $$name: $$(grep -m1 -i "$$expect" $(MODEL_OUT)/$$name.log | sed 's/^[[:space:]]*//')"; \
 	done

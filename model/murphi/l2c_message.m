@@ -17,6 +17,10 @@ const
   SET_WAKE : 1;
   HOLD_REPLAY : 1;
 
+  -- 1: the bank runs a store-and-read before every later command; 0: the
+  -- command behind it may run first
+  STORE_FIRST : 1;
+
   -- 1: a fitting write reaches the array as its own later event, with its
   -- write done; 0: both happen as the write leaves the bank queue
   LATE_WRITE : 1;
@@ -60,7 +64,7 @@ type
   end;
 
   ReqState : enum { Unissued, LineWait, WayWait, MshrWait, WindowWait,
-                    Reading, Missing, Writing, Storing, Done };
+                    Reading, Missing, Writing, Storing, Answering, Freeing, Done };
   Op : enum { Read, Write };
 
   Request : record
@@ -85,7 +89,7 @@ type
     data : Data;
   end;
 
-  CmdOp : enum { CmdRead, CmdWrite, CmdStore, CmdEvict };
+  CmdOp : enum { CmdRead, CmdWrite, CmdStore, CmdStoreRead, CmdEvict };
   Command : record
     op : CmdOp;
     line : Line;
@@ -580,9 +584,21 @@ begin
     else
       undefine l.ptr;
     endif;
-    req[r].state := Storing;
     undefine req[r].need;
-    SendCmd(CmdStore, a, p, n, r, req[r].mask);
+
+    -- A read miss ends here: its line is unlocked before the bank's array
+    -- write, which relies on every later command queuing behind the store.
+    if req[r].op = Read then
+      req[r].state := Answering;
+      req[r].miss := false;
+      mshrs := mshrs - 1;
+      WakeMshr();
+      SendCmd(CmdStoreRead, a, p, n, r, req[r].mask);
+      Unlock(a);
+    else
+      req[r].state := Storing;
+      SendCmd(CmdStore, a, p, n, r, req[r].mask);
+    endif;
   end;
 end;
 
@@ -781,44 +797,39 @@ ruleset p : Seg do
       Finish(r);
       Unlock(a);
     case StoreDone:
-      if req[r].state != Storing then
-        error "store done in an unexpected state";
-      endif;
-      if req[r].miss then
-        req[r].miss := false;
-        mshrs := mshrs - 1;
-        WakeMshr();
-      endif;
-      undefine slot[r];
-      if req[r].op = Read then
-        req[r].state := LineWait;
-        req[r].woken := false;
-        undefine req[r].need;
-        PushFront(a, r);
-      else
+      if req[r].state = Freeing then
         Finish(r);
+      elsif req[r].state != Storing | req[r].op != Write then
+        error "store done in an unexpected state";
+      else
+        if req[r].miss then
+          req[r].miss := false;
+          mshrs := mshrs - 1;
+          WakeMshr();
+        endif;
+        Finish(r);
+        Unlock(a);
       endif;
-      Unlock(a);
     endswitch;
     PopMsg();
   end;
 end;
 
--- merged line of the write at the head of the bank queue
-function WriteImage() : Data;
+-- merged line of the write at position k of the bank queue
+function WriteImage(k : 0..1) : Data;
 var d : Data;
 begin
   for s : Sector do
     d[s] := 0;
   end;
-  if cmd[0].size > 0 then
-    if !isundefined(image[cmd[0].ptr].line) then
-      d := image[cmd[0].ptr].data;
+  if cmd[k].size > 0 then
+    if !isundefined(image[cmd[k].ptr].line) then
+      d := image[cmd[k].ptr].data;
     endif;
   endif;
   for s : Sector do
-    if req[cmd[0].slot].mask[s] then
-      d[s] := slot[cmd[0].slot].data[s];
+    if req[cmd[k].slot].mask[s] then
+      d[s] := slot[cmd[k].slot].data[s];
     endif;
   end;
   return d;
@@ -836,39 +847,69 @@ begin
   return d;
 end;
 
--- bank runs its oldest command; n is the size that a write compresses to
-ruleset n : Size do
-  rule "bank command"
-    cmds > 0 & (cmd[0].op = CmdWrite ? SizeOk(WriteImage(), n) : n = 0)
-  ==>
-  var d : Data; r : Req; a : Line; found : boolean;
-  begin
-    a := cmd[0].line;
-
-    -- old line from the array
-    if cmd[0].op != CmdStore then
-      for s : Sector do
-        d[s] := 0;
-      end;
-      for j : Seg do
-        if j < cmd[0].size then
-          alias e : image[(cmd[0].ptr + j) % SEGS] do
-            if isundefined(e.line) | e.line != a then
-              error "line read from segments that it does not own";
-            endif;
-            if j = 0 then
-              d := e.data;
-            elsif d != e.data then
-              error "segments of a line disagree";
-            endif;
-          end;
+procedure ReadArray(var c : Command; var d : Data);
+begin
+  for s : Sector do
+    d[s] := 0;
+  end;
+  for j : Seg do
+    if j < c.size then
+      alias e : image[(c.ptr + j) % SEGS] do
+        if isundefined(e.line) | e.line != c.line then
+          error "line read from segments that it does not own";
+        endif;
+        if j = 0 then
+          d := e.data;
+        elsif d != e.data then
+          error "segments of a line disagree";
         endif;
       end;
     endif;
+  end;
+end;
 
-    switch cmd[0].op
+procedure StoreArray(var c : Command);
+begin
+  if isundefined(slot[c.slot].size) | slot[c.slot].size != c.size then
+    error "store of an empty or mismatched slot";
+  endif;
+  for j : Seg do
+    if j < c.size then
+      image[(c.ptr + j) % SEGS].line := c.line;
+      image[(c.ptr + j) % SEGS].data := slot[c.slot].data;
+    endif;
+  end;
+end;
+
+procedure PopCmdAt(k : 0..1);
+begin
+  if k = 1 then
+    cmd[1] := cmd[0];
+  endif;
+  PopCmd();
+end;
+
+-- The bank runs its oldest command (k = 0); n is the size that a write
+-- compresses to. With STORE_FIRST at 0 the command behind a store-and-read
+-- may run first (k = 1).
+ruleset k : 0..1; n : Size do
+  rule "bank command"
+    cmds > k
+    & (k = 0 | (STORE_FIRST = 0 & cmd[0].op = CmdStoreRead))
+    & (cmd[k].op = CmdWrite ? SizeOk(WriteImage(k), n) : n = 0)
+  ==>
+  var d : Data; r : Req; a : Line; found : boolean;
+  begin
+    alias c : cmd[k] do
+    a := c.line;
+
+    if c.op != CmdStore & c.op != CmdStoreRead then
+      ReadArray(c, d);
+    endif;
+
+    switch c.op
     case CmdRead:
-      r := cmd[0].slot;
+      r := c.slot;
       if req[r].state != Reading then
         error "read return in an unexpected state";
       endif;
@@ -877,24 +918,24 @@ ruleset n : Size do
       endif;
       Finish(r);
     case CmdWrite:
-      r := cmd[0].slot;
+      r := c.slot;
       for s : Sector do
         if req[r].mask[s] then
           d[s] := slot[r].data[s];
         endif;
       end;
-      if n <= cmd[0].size & LATE_WRITE = 1 then
+      if n <= c.size & LATE_WRITE = 1 then
         slot[r].data := d;
         slot[r].size := n;
         if n > 0 then
-          slot[r].ptr := cmd[0].ptr;
+          slot[r].ptr := c.ptr;
         endif;
         inplace[r] := true;
-      elsif n <= cmd[0].size then
+      elsif n <= c.size then
         for j : Seg do
           if j < n then
-            image[(cmd[0].ptr + j) % SEGS].line := a;
-            image[(cmd[0].ptr + j) % SEGS].data := d;
+            image[(c.ptr + j) % SEGS].line := a;
+            image[(c.ptr + j) % SEGS].data := d;
           endif;
         end;
         SendMsg(WriteDone, r, n);
@@ -904,20 +945,24 @@ ruleset n : Size do
         SendMsg(WriteGrow, r, n);
       endif;
     case CmdStore:
-      r := cmd[0].slot;
-      if isundefined(slot[r].size) | slot[r].size != cmd[0].size then
-        error "store of an empty or mismatched slot";
+      r := c.slot;
+      StoreArray(c);
+      SendMsg(StoreDone, r, 0);
+    case CmdStoreRead:
+      r := c.slot;
+      if req[r].state != Answering then
+        error "store-and-read in an unexpected state";
       endif;
-      for j : Seg do
-        if j < cmd[0].size then
-          image[(cmd[0].ptr + j) % SEGS].line := a;
-          image[(cmd[0].ptr + j) % SEGS].data := slot[r].data;
-        endif;
-      end;
+      StoreArray(c);
+      ReadArray(c, d);
+      if d != req[r].expect then
+        error "read returned stale data";
+      endif;
+      req[r].state := Freeing;
       SendMsg(StoreDone, r, 0);
     case CmdEvict:
       for s : Sector do
-        if cmd[0].dirty[s] then
+        if c.dirty[s] then
           found := false;
           for i := 0 to MEM_DEPTH - 1 do
             if !found & i < mems then
@@ -937,7 +982,8 @@ ruleset n : Size do
         endif;
       end;
     endswitch;
-    PopCmd();
+    end;
+    PopCmdAt(k);
   end;
 end;
 

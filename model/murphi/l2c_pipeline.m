@@ -5,6 +5,11 @@ const
   SEGS : 4;
   REQUESTS : 3;
   MSHRS : 1;
+  SLOTS : 3;
+
+  -- Writes hold at most this many line buffers at once. Below SLOTS it is a
+  -- cut of the environment: the slice lets writes take every buffer.
+  WRITE_SLOTS : 1;
 
   -- updates forwarded over the RAM read data at E2
   FORWARD : 2;
@@ -13,6 +18,10 @@ const
   GROW_RELEASE : 1;
   SET_WAKE : 1;
   HOLD_REPLAY : 1;
+  SAME_WAKE : 1;
+
+  -- 1: the release of a write slot also wakes the slot waiters
+  WRITE_WAKE : 0;
 
 type
   Line : 0..LINES-1;
@@ -20,6 +29,8 @@ type
   ReqCount : 0..REQUESTS;
   Size : 0..SEGS;
   Version : 0..REQUESTS;
+  Slot : 0..SLOTS-1;
+  SlotOrNone : 0..SLOTS;
 
   -- one row of the tag and state RAMs
   Row : record
@@ -34,7 +45,7 @@ type
     row : Row;
   end;
 
-  SlotKind : enum { Empty, Lookup, BankMessage };
+  SlotKind : enum { Empty, Lookup, BankMessage, Store };
   MsgKind : enum { FillSize, WriteDone, WriteGrow, StoreDone };
 
   Stage : record
@@ -52,7 +63,7 @@ type
     size : Size;
   end;
 
-  ReqState : enum { Unissued, Input, LineWait, MshrWait, InFlight, BankWait, Done };
+  ReqState : enum { Unissued, Input, LineWait, MshrWait, SlotWait, InFlight, BankWait, Done };
   Op : enum { Read, Write };
 
   Request : record
@@ -61,6 +72,7 @@ type
     line : Line;
     version : Version;
     woken : boolean;
+    slot : Slot;
   end;
 
   -- an operation of the bank or the fabric that will end in a message
@@ -94,6 +106,10 @@ var
   issued : ReqCount;
   lock : array [Line] of LineLock;
   mshrs : 0..MSHRS;
+  busy : array [Slot] of boolean;
+  storing : array [Slot] of boolean;
+  releasing : array [Slot] of boolean;
+  taken : SlotOrNone;
   replay : array [Req] of Req;
   replays : ReqCount;
   msg : array [0..3] of Message;
@@ -213,6 +229,75 @@ begin
   req[r].state := Done;
 end;
 
+-- line buffers of the bank
+
+function FreeSlots() : 0..SLOTS;
+var n : 0..SLOTS;
+begin
+  n := 0;
+  for s : Slot do
+    if !busy[s] then
+      n := n + 1;
+    endif;
+  end;
+  return n;
+end;
+
+function HighestFree() : Slot;
+var h : Slot;
+begin
+  for s : Slot do
+    if !busy[s] then
+      h := s;
+    endif;
+  end;
+  return h;
+end;
+
+function WriteSlots() : ReqCount;
+var n : ReqCount;
+begin
+  n := 0;
+  for r : Req do
+    if req[r].state != Unissued & req[r].state != Done & req[r].op = Write then
+      n := n + 1;
+    endif;
+  end;
+  return n;
+end;
+
+procedure WakeSlots(skip : ReqCount);
+begin
+  for x : Req do
+    if req[x].state = SlotWait & !req[x].woken & x != skip then
+      req[x].woken := true;
+      PushReplay(x);
+    endif;
+  end;
+end;
+
+procedure WakeMshrs();
+begin
+  if SET_WAKE = 1 then
+    for x : Req do
+      if req[x].state = MshrWait & !req[x].woken then
+        req[x].woken := true;
+        PushReplay(x);
+      endif;
+    end;
+  endif;
+end;
+
+-- a write retires and frees its line buffer
+procedure Retire(r : Req);
+begin
+  busy[req[r].slot] := false;
+  Finish(r);
+  if WRITE_WAKE = 1 then
+    WakeSlots(REQUESTS);
+  endif;
+end;
+
 -- lookup of a request at E2, on the forwarded row
 procedure LookupAtE2(r : Req; var row : Row);
 var a : Line; front : boolean;
@@ -264,6 +349,22 @@ begin
     endif;
     return;
   endif;
+
+  -- A read miss takes the highest free buffer only while two are free, so
+  -- that a write accepted at the same edge takes another one.
+  if req[r].op = Read then
+    if FreeSlots() < 2 then
+      req[r].state := SlotWait;
+      if HOLD_REPLAY = 1 then
+        PushFront(a, r);
+      endif;
+      return;
+    endif;
+    req[r].slot := HighestFree();
+    busy[req[r].slot] := true;
+    taken := req[r].slot;
+  endif;
+
   assert passed[a] <= r "line order broken";
   passed[a] := r;
   mshrs := mshrs + 1;
@@ -275,8 +376,8 @@ begin
   bank[a].req := r;
 end;
 
--- segments for the line, evicting unlocked lines when the set is short
-procedure Allocate(a : Line; n : Size; var row : Row);
+-- segments for the line, counting unlocked lines that a window can evict
+function Fits(a : Line; n : Size; var row : Row) : boolean;
 var spare : 0..SEGS * LINES;
 begin
   spare := row.free;
@@ -285,12 +386,19 @@ begin
       spare := spare + row.size[x];
     endif;
   end;
-  if spare < n then
-    lock[a].window := true;
-    lock[a].windowWoken := false;
-    lock[a].need := n;
-    return;
-  endif;
+  return spare >= n;
+end;
+
+procedure Wait(a : Line; n : Size);
+begin
+  lock[a].window := true;
+  lock[a].windowWoken := false;
+  lock[a].need := n;
+end;
+
+-- grant at the STORE step, evicting unlocked lines when the set is short
+procedure Grant(a : Line; n : Size; var row : Row);
+begin
   lock[a].window := false;
   lock[a].windowWoken := false;
   undefine lock[a].need;
@@ -305,6 +413,7 @@ begin
       row.size[x] := 0;
     endif;
   end;
+  assert row.free + row.size[a] >= n "grant without room";
   row.free := row.free + row.size[a] - n;
   row.size[a] := n;
   if !row.valid[a] then
@@ -313,12 +422,39 @@ begin
   else
     row.dirty[a] := true;
   endif;
-  bank[a].kind := BankStore;
-  bank[a].req := lock[a].owner;
 end;
 
-procedure MessageAtE2(k : MsgKind; a : Line; n : Size; var row : Row);
-var r : Req;
+procedure StoreAtE2(k : MsgKind; a : Line; n : Size; var row : Row);
+var r : Req; s : Slot;
+begin
+  r := lock[a].owner;
+  if k = WriteGrow & GROW_RELEASE = 1 then
+    row.free := row.free + row.size[a];
+    row.size[a] := 0;
+  endif;
+  Grant(a, n, row);
+
+  -- A read miss ends at its store: the bank answers it from the buffer,
+  -- and store done only frees the buffer.
+  if lock[a].miss & req[r].op = Read then
+    if cached[a] != req[r].version then
+      error "read miss returns stale data";
+    endif;
+    s := req[r].slot;
+    storing[s] := true;
+    mshrs := mshrs - 1;
+    WakeMshrs();
+    Finish(r);
+    Unlock(a);
+  else
+    bank[a].kind := BankStore;
+    bank[a].req := r;
+  endif;
+end;
+
+-- A grant that finds room holds E2 for its STORE step in the next cycle.
+procedure MessageAtE2(k : MsgKind; a : Line; n : Size; var row : Row; var hold : boolean);
+var r : Req; released : Row;
 begin
   r := lock[a].owner;
   switch k
@@ -326,16 +462,26 @@ begin
     if !lock[a].locked | !lock[a].miss | row.valid[a] then
       error "fill size in an unexpected state";
     endif;
-    Allocate(a, n, row);
+    if Fits(a, n, row) then
+      hold := true;
+    else
+      Wait(a, n);
+    endif;
   case WriteGrow:
     if !lock[a].locked | lock[a].miss then
       error "write grow in an unexpected state";
     endif;
+    released := row;
     if GROW_RELEASE = 1 then
-      row.free := row.free + row.size[a];
-      row.size[a] := 0;
+      released.free := released.free + released.size[a];
+      released.size[a] := 0;
     endif;
-    Allocate(a, n, row);
+    if Fits(a, n, released) then
+      hold := true;
+    else
+      row := released;
+      Wait(a, n);
+    endif;
   case WriteDone:
     if !lock[a].locked | lock[a].miss then
       error "write done in an unexpected state";
@@ -343,30 +489,17 @@ begin
     row.free := row.free + row.size[a] - n;
     row.size[a] := n;
     row.dirty[a] := true;
-    Finish(r);
+    Retire(r);
     Unlock(a);
   case StoreDone:
-    if !lock[a].locked then
+    if !lock[a].locked | req[r].op != Write then
       error "store done in an unexpected state";
     endif;
     if lock[a].miss then
       mshrs := mshrs - 1;
-      if SET_WAKE = 1 then
-        for x : Req do
-          if req[x].state = MshrWait & !req[x].woken then
-            req[x].woken := true;
-            PushReplay(x);
-          endif;
-        end;
-      endif;
+      WakeMshrs();
     endif;
-    if req[r].op = Read then
-      req[r].state := LineWait;
-      req[r].woken := false;
-      PushFront(a, r);
-    else
-      Finish(r);
-    endif;
+    Retire(r);
     Unlock(a);
   endswitch;
 end;
@@ -418,18 +551,27 @@ begin
   end;
   issued := 0;
   mshrs := 0;
+  for s : Slot do
+    busy[s] := false;
+    storing[s] := false;
+    releasing[s] := false;
+  end;
+  taken := SLOTS;
   undefine replay;
   replays := 0;
   undefine msg;
   msgs := 0;
 end;
 
--- crossbar offers a request to the input register
+-- A write is accepted only with a free buffer of its bank (req_ready). It
+-- takes the lowest one free before the edge, where a read miss at E2 may
+-- take another one (taken).
 ruleset a : Line; op : Op do
   rule "request"
     issued < REQUESTS & input = REQUESTS
+    & (op = Read | (WriteSlots() < WRITE_SLOTS & exists s : Slot do !busy[s] | s = taken end))
   ==>
-  var r : Req;
+  var r : Req; w : SlotOrNone;
   begin
     r := issued;
     issued := issued + 1;
@@ -439,6 +581,17 @@ ruleset a : Line; op : Op do
     req[r].woken := false;
     if op = Write then
       golden[a] := golden[a] + 1;
+      w := SLOTS;
+      for s : Slot do
+        if w = SLOTS & (!busy[s] | s = taken) then
+          w := s;
+        endif;
+      end;
+      if w = taken then
+        error "a write and a read miss take one buffer";
+      endif;
+      req[r].slot := w;
+      busy[w] := true;
     endif;
     req[r].version := golden[a];
     input := r;
@@ -474,75 +627,123 @@ ruleset a : Line; n : Size do
   end;
 end;
 
+-- Store done of a read miss's buffer reaches the message registers, one a
+-- cycle, and frees the buffer at the next edge.
+ruleset s : Slot do
+  rule "bank store done"
+    storing[s] & !exists t : Slot do releasing[t] end
+  ==>
+  begin
+    storing[s] := false;
+    releasing[s] := true;
+  end;
+end;
+
 rule "clock"
   true
 ==>
-var row : Row; made : boolean; next : Stage; r : Req;
+var row : Row; made : boolean; hold : boolean; next : Stage; r : Req; parked : ReqCount;
 begin
-  -- E2: compare and update on the forwarded row
+  -- E2: compare and update on the forwarded row, or the held STORE step
   made := false;
-  if e2.kind != Empty then
+  hold := false;
+  parked := REQUESTS;
+  taken := SLOTS;
+  if e2.kind = Store then
+    row := e2.read;
+    if row != shadow then
+      error "STORE sees a changed tag or free map";
+    endif;
+    StoreAtE2(e2.msg, e2.line, e2.size, row);
+    made := true;
+    shadow := row;
+  elsif e2.kind != Empty then
     row := Forwarded();
     if row != shadow then
       error "E2 sees a stale tag or free map";
     endif;
     if e2.kind = Lookup then
-      LookupAtE2(e2.req, row);
+      r := e2.req;
+      LookupAtE2(r, row);
+      if req[r].state = SlotWait then
+        parked := r;
+      endif;
     else
-      MessageAtE2(e2.msg, e2.line, e2.size, row);
+      MessageAtE2(e2.msg, e2.line, e2.size, row, hold);
     endif;
-    made := true;
-    shadow := row;
+    if !hold then
+      made := true;
+      shadow := row;
+    endif;
   endif;
+
+  -- buffer released at the message registers wakes the slot waiters
+  for s : Slot do
+    if releasing[s] then
+      busy[s] := false;
+      releasing[s] := false;
+      WakeSlots(SAME_WAKE = 1 ? REQUESTS : parked);
+    endif;
+  end;
 
   -- E1: bank messages, woken replays, woken grants, new requests
   undefine next;
   next.kind := Empty;
-  if msgs > 0 then
-    next.kind := BankMessage;
-    next.msg := msg[0].kind;
-    next.line := msg[0].line;
-    if msg[0].kind != StoreDone then
-      next.size := msg[0].size;
-    endif;
-    PopMsg();
-  elsif replays > 0 then
-    next.kind := Lookup;
-    next.req := replay[0];
-    req[replay[0]].state := InFlight;
-    PopReplay();
-  else
-    for a : Line do
-      if next.kind = Empty & lock[a].window & lock[a].windowWoken then
-        next.kind := BankMessage;
-        next.msg := FillSize;
-        next.line := a;
-        next.size := lock[a].need;
+  if !hold | e1.kind = Empty then
+    if msgs > 0 then
+      next.kind := BankMessage;
+      next.msg := msg[0].kind;
+      next.line := msg[0].line;
+      if msg[0].kind != StoreDone then
+        next.size := msg[0].size;
       endif;
-    end;
-    if next.kind = Empty & input != REQUESTS then
+      PopMsg();
+    elsif replays > 0 then
       next.kind := Lookup;
-      next.req := input;
-      req[input].state := InFlight;
-      input := REQUESTS;
+      next.req := replay[0];
+      req[replay[0]].state := InFlight;
+      PopReplay();
+    else
+      for a : Line do
+        if next.kind = Empty & lock[a].window & lock[a].windowWoken then
+          next.kind := BankMessage;
+          next.msg := FillSize;
+          next.line := a;
+          next.size := lock[a].need;
+        endif;
+      end;
+      if next.kind = Empty & input != REQUESTS then
+        next.kind := Lookup;
+        next.req := input;
+        req[input].state := InFlight;
+        input := REQUESTS;
+      endif;
+    endif;
+
+    -- window replays reuse the grant path of their own message
+    if next.kind = BankMessage & next.msg = FillSize & lock[next.line].window then
+      if !lock[next.line].miss then
+        next.msg := WriteGrow;
+      endif;
+      lock[next.line].window := false;
+      lock[next.line].windowWoken := false;
     endif;
   endif;
 
-  -- window replays reuse the grant path of their own message
-  if next.kind = BankMessage & next.msg = FillSize & lock[next.line].window then
-    if !lock[next.line].miss then
-      next.msg := WriteGrow;
+  -- pipeline registers and RAM write port; the held E2 keeps its row
+  if hold then
+    e2.kind := Store;
+    e2.read := row;
+    if e1.kind = Empty then
+      e1 := next;
     endif;
-    lock[next.line].window := false;
-    lock[next.line].windowWoken := false;
+  else
+    e2 := e1;
+    if e2.kind != Empty then
+      e2.read := ram;
+    endif;
+    e1 := next;
   endif;
-
-  -- pipeline registers and RAM write port
-  e2 := e1;
-  if e2.kind != Empty then
-    e2.read := ram;
-  endif;
-  e1 := next;
   if write1.valid then
     ram := write1.row;
   endif;
@@ -573,6 +774,27 @@ begin
 end;
 
 invariant "no segment has two owners" SegmentsOk();
+
+function SlotsOk() : boolean;
+var n : 0..REQUESTS + 2;
+begin
+  for s : Slot do
+    n := (storing[s] ? 1 : 0) + (releasing[s] ? 1 : 0);
+    for r : Req do
+      if req[r].state != Unissued & req[r].state != Done & !isundefined(req[r].slot) then
+        if req[r].slot = s then
+          n := n + 1;
+        endif;
+      endif;
+    end;
+    if n > 1 | (n = 1) != busy[s] then
+      return false;
+    endif;
+  end;
+  return true;
+end;
+
+invariant "every busy buffer has one owner" SlotsOk();
 
 invariant "MSHRs match the misses"
   mshrs = (lock[0].locked & lock[0].miss ? 1 : 0) + (lock[1].locked & lock[1].miss ? 1 : 0);
