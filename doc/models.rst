@@ -14,10 +14,9 @@ as first written can be checked next to the corrected one. ``make model``
 checks the corrected models, which must report no error, and then each plan
 variant, which must fail with its counterexample. The message model is checked
 three times, as written, from a set with one line loaded (``LOADED``) and with
-the bank writing in queue order (``LATE_WRITE`` at 0). Last, ``make model``
-runs the known misses, settings under which the specification as it stands
-fails. They are listed with their counterexamples under *Open faults* and
-must fail until the specification is changed.
+the bank writing in queue order (``LATE_WRITE`` at 0). The tag pipeline model
+is checked with three and with four requests. No run is kept as a known miss,
+because the specification as it stands passes every checked run.
 
 Message model
 -------------
@@ -138,15 +137,21 @@ of a read miss the read is answered from its buffer (its version is checked),
 the MSHR is released, the line is unlocked and the request is done. The
 buffer stays busy until store done, which does not pass the lookup.
 
-The bank has three line buffers, and any of them takes a write or a fill. A
-write takes the lowest free buffer at acceptance, and a read miss takes the
-highest free one at E2, but only while two are free. Otherwise the miss waits
-as a slot waiter at the head of its line's waiters. Store done of a read
-miss's buffer reaches the message registers, one a cycle, and the buffer is
-freed at the following edge, after that cycle's E2. The release wakes every
-slot waiter, including one that decided to wait at E2 in the same cycle. A
-write's buffer is freed when the write retires at E2, and that release wakes
-no slot waiter, as in the specification.
+The bank has three line buffers. Buffers 0 and 1 are write buffers, which
+take writes and read misses, and buffer 2 takes read misses only, as the last
+buffer of a bank does in the slice. A write takes the lowest free write buffer
+at acceptance. A read miss at E2 takes buffer 2 if it is free, else the
+higher free write buffer while both write buffers are free. Otherwise it
+waits as a slot waiter, at the head of its line's waiters and at the tail of
+the slot waiters. Store done of a read miss's buffer reaches the message
+registers, one a cycle, and the buffer is freed at the following edge, after
+that cycle's E2. A write's buffer is freed when the write retires at E2.
+
+Every release wakes the oldest slot waiter. A miss that decided to wait at
+E2 in the cycle of a store done release saw the buffer busy, so it is woken
+as well. A woken slot waiter that then waits for its line or an MSHR passes
+the wake to the next oldest one. One that finds no buffer again goes back to
+the tail.
 
 .. list-table::
    :header-rows: 1
@@ -158,11 +163,11 @@ no slot waiter, as in the specification.
    * - segments
      - 4, kept as a count of free segments
    * - requests
-     - 3, reads and whole-line writes
+     - 3, or 4 in the second run, reads and whole-line writes
    * - MSHRs
      - 1
    * - line buffers
-     - 3, of which writes hold at most one
+     - 3, two write buffers and one for read misses only
    * - forwarded updates
      - 2
 
@@ -185,20 +190,28 @@ eviction window (all three are in the message model), the bank's command
 queue and memory ordering. The sequencer's window steps (SCAN, WINDOW,
 VICTIM, EVICT) and the FETCH of a replacement are folded into the one STORE
 step, which is safe here because nothing else changes the set while E2 is
-held. The ``req_ready`` throttle is replaced by accepting a write only with a
-free buffer. Writes hold at most one of the three buffers (``WRITE_SLOTS``),
-which is a cut of the environment: with writes free to take every buffer the
-specification fails (see *Open faults*), and the cut keeps the rest of the
-model checkable. A bank sends at most one store done a cycle, so the input
-stage's second release port is only used by a write's retirement.
+held. The ``req_ready`` throttle is replaced by accepting a write only while a
+write buffer is free before the edge, and writes may hold both write buffers.
+A bank sends at most one store done a cycle, so the input stage's second
+release port is only used by a write's retirement.
+
+Two rules are never exercised at these sizes. The passing of a slot wake
+needs a woken waiter to find the MSHR taken, and with two lines the only
+other line is held by the waiter itself or is valid. Removing the pass
+(``PASS_WAKE`` at 0) leaves both checked runs with the same state counts,
+and an error placed on the pass was never reached with four requests. The
+wake at a write's release is not needed either. With ``WRITE_WAKE`` at 0 the
+three- and four-request runs still find no error, because a slot waiter
+only waits while buffer 2 holds a fill, and that fill's store done wakes it.
+Both rules stay in the specification and in the model.
 
 Runs
 ----
 
-The corrected models run on 4 threads and the plan variants and misses on
-one, where the search is breadth first and the counterexample is the same
-shortest one every time. The figures are from one ``make model`` run of the
-models as committed.
+The corrected models run on 4 threads and the plan variants on one, where
+the search is breadth first and the counterexample is the same shortest one
+every time. The figures are from one ``make model`` run of the models as
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -209,19 +222,23 @@ models as committed.
      - Result
    * - message
      - 1,229,971
-     - 10 s
+     - 11 s
      - no error
    * - message, line X loaded
      - 889,129
-     - 7 s
+     - 8 s
      - no error
    * - message, writes in queue order
      - 1,173,307
-     - 11 s
+     - 10 s
      - no error
    * - tag pipeline
-     - 192,697
-     - 2 s
+     - 378,877
+     - 3 s
+     - no error
+   * - tag pipeline, four requests
+     - 5,434,043
+     - 79 s
      - no error
    * - message, no release on grow
      - 402,042
@@ -236,46 +253,47 @@ models as committed.
      - under 1 s
      - line read from segments that it does not own
    * - tag pipeline, one forwarded update
-     - 11,495
+     - 18,983
      - under 1 s
      - stale row at E2
    * - tag pipeline, no release on grow
-     - 188,499
-     - 3 s
+     - 369,399
+     - 8 s
      - a request is never answered
    * - tag pipeline, wake by own line only
-     - 193,721
-     - 3 s
+     - 380,077
+     - 10 s
      - a request is never answered
    * - tag pipeline, waiting miss does not hold its line
-     - 88,497
+     - 156,369
      - 1 s
      - line order broken
    * - tag pipeline, no slot wake in the cycle of a release
-     - 193,457
-     - 3 s
+     - 379,527
+     - 7 s
      - a request is never answered
-   * - tag pipeline, writes take every buffer (miss)
-     - 403,979
-     - 8 s
-     - a request is never answered
-   * - tag pipeline, writes take every buffer, write release wakes (miss)
+   * - tag pipeline, every buffer takes writes
      - 412,787
      - 7 s
      - a request is never answered
+   * - tag pipeline, every buffer takes writes, write release wakes nobody
+     - 403,979
+     - 8 s
+     - a request is never answered
 
-A whole ``make model`` took 217 s, most of it the compilation of the
-generated C. Before a read miss ended at its store, the same three message
-runs had 14.2, 7.4 and 14.1 million states and ``make model`` took 465 s. The
-read no longer holds its line from the grant to store done and is no longer
-replayed, which removes most interleavings. Two probes run once and not kept
-showed that the smaller runs still reach a write hit of a line queued behind
-its store-and-read and a store into the same segments, after a window
-eviction, queued behind a store-and-read. The first version of the message model, with
-two lines per super-block, two lines loaded before the first request and every
-allocation choice left free, ran past ten minutes and was cut to the sizes
-above. Rumur's liveness check is used only in the tag pipeline model, because
-on the message model it did not finish.
+A whole ``make model`` took 316 s, most of it the compilation of the
+generated C. Two probes of the message model, run once and not kept, showed
+that its runs reach a write hit of a line queued behind its store-and-read
+and a store into the same segments, after a window eviction, queued behind a
+store-and-read. A message model with two lines per super-block, two lines
+loaded before the first request and every allocation choice left free ran
+past ten minutes and was cut to the sizes above. Rumur's liveness check is
+used only in the tag pipeline model, because on the message model it did not
+finish.
+
+The tag pipeline model was not run with five requests, to keep every run
+under five minutes (from three to four requests its state count grew
+fourteen times).
 
 With the in-place write as a late event, neither message run finds an error.
 A bank that sends write done as the write leaves the queue and writes the
@@ -319,6 +337,9 @@ switched off, a model fails.
    * - One forwarded update is not enough
      - pipeline model, stale row at E2
      - the lookup forwards the last two updates
+   * - A read miss waiting for a buffer that writes also take can wait for ever
+     - pipeline model, request never answered
+     - the last buffer of a bank takes read misses only
 
 Growing line
 ~~~~~~~~~~~~
@@ -364,13 +385,14 @@ Overtaken waiting miss
 
 A miss that waits in the replay queue for an MSHR or a way is not a waiter of
 its line, so a later request to the same line finds the line free. In the
-pipeline model a read of Y waits for the MSHR, a write to Y is already in E1
-when the store done frees the MSHR, reaches E2 first and takes the MSHR ahead
-of the older read. If the waiting request is a write and the later one a read,
-the read misses and returns memory data without the write. The fix parks the
-waiting miss at the head of its line's waiter list, so the line is held until
-it passes. The message model has the same rule, but with three requests and
-two MSHRs it cannot reach the case, which needs a fourth request.
+pipeline model a read of Y waits for the MSHR, a second read of Y is already
+in E1 when the STORE step of a read miss frees the MSHR, reaches E2 first and
+takes the MSHR ahead of the older read. If the waiting request is a write and
+the later one a read, the read misses and returns memory data without the
+write. The fix parks the waiting miss at the head of its line's waiter list,
+so the line is held until it passes. The message model has the same rule, but
+with three requests and two MSHRs it cannot reach the case, which needs a
+fourth request.
 
 Test: fill the eight MSHRs with read misses whose fills are held, then send a
 write to X and, on the next cycle, a read of X. Release one fill. The read must
@@ -389,6 +411,39 @@ updates.
 Test: a read miss to X with a write to X and a read of X right behind it, then
 let the fill return, so that the STORE step and the two woken waiters pass
 the lookup in consecutive cycles.
+
+Buffers for writes and read misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification as first written let every buffer of a bank take a write or
+a read miss, with a read miss taking a buffer only while two are free, and
+only a read miss's store done woke the slot waiters. Both runs below have
+three buffers that all take writes (``WRITE_SLOTS`` at 3) and fail with a
+request that is never answered.
+
+With the wake at a write's release missing as well
+(``pipeline-first-slots``), a read of X is accepted, then a write of X and a
+write of Y, which take buffers 0 and 1. The read reaches E2 with one free
+buffer and waits, the write of X waits behind it for X, and the write of Y
+misses, is granted and retires. Its release wakes nobody, so the read stays
+asleep with two buffers free.
+
+With that wake in place (``pipeline-no-read-slot``), a read of Y is accepted,
+then two writes of Y, which take buffers 0 and 1. The read reaches E2 with
+one free buffer and waits at the head of Y's waiters, and both writes wait
+behind it for Y. No buffer is ever released. In the slice a read miss that
+waits for a buffer, followed by enough writes to its own line to leave fewer
+than two buffers free, hangs the same way.
+
+With the last buffer kept for read misses, a read miss only waits while that
+buffer holds a fill, and a fill's store done depends on no waiter, so both
+runs pass. The four-request run also covers a waiting read with both write
+buffers held by writes to its own line.
+
+Test: keep a read miss's fill held in slot 6 of bank 0 and write hits of
+other lines of bank 0 in four of slots 0 to 5, send a read miss of X in
+bank 0 and then full-line writes of X until ``req_ready`` falls. Every
+request must be answered.
 
 Store-and-read order
 ~~~~~~~~~~~~~~~~~~~~
@@ -410,68 +465,21 @@ the fill or of the write ahead of it.
 Slot wake in the cycle of a release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A read miss reads the busy bits at E2, and store done of a fill buffer frees
-its buffer at the edge after that cycle, so a miss that decides to wait in the
+A read miss reads the busy bits at E2, and store done of a read miss's buffer
+frees it at the edge after that cycle, so a miss that decides to wait in the
 cycle of the release saw the buffer busy. With ``SAME_WAKE`` at 0 the release
 wakes only the slot waiters from earlier cycles. In the pipeline model a read
-miss to X takes buffer 2 and the MSHR, a read miss to Y waits for the MSHR,
-and a write to X takes buffer 0. The STORE step of X answers its read,
-releases the MSHR and wakes Y's read, and the write to X hits. Y's read
-reaches E2 with one free buffer and waits, X's store done frees buffer 2 in
-that cycle, and Y's read is never woken, because the write's release at its
-write done wakes nobody.
+miss to Y takes buffer 2, is filled with four segments and answered at its
+STORE step. A read of X follows and, while it is in E2, a write to X takes
+buffer 0 and Y's store done reaches the message registers. The read finds
+buffer 2 busy and only one write buffer free, so it waits, and the write
+waits behind it for X. Buffer 2 is freed at that edge, but nothing wakes the
+read and no other buffer will be released.
 
 Test: hold a write hit to one line in its bank, then send a read miss to
 another line and let its store done arrive within a cycle of a second read
 miss's lookup, in every relative timing from two cycles before to two cycles
 after. The second read must be answered.
-
-Open faults
------------
-
-The runs below follow the specification as it stands and fail. They are
-kept in ``make model`` as listed misses, and the specification has to decide
-the rule before the RTL is written. Both need writes to hold two of the three
-buffers, which the checked pipeline run leaves out.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Fault
-     - Run
-     - Result
-   * - A read miss waiting for a buffer is not woken by a write's release
-     - ``pipeline-write-slots`` (``WRITE_SLOTS`` at 3)
-     - a request is never answered
-   * - A read miss waiting for a buffer deadlocks with writes to its own line
-     - ``pipeline-write-wake`` (``WRITE_SLOTS`` at 3, ``WRITE_WAKE`` at 1)
-     - a request is never answered
-
-Write release
-~~~~~~~~~~~~~
-
-A read of X is accepted, then two writes of Y, which take buffers 0 and 1.
-The read reaches E2 with one free buffer and waits. The first write misses,
-the second waits for Y, and both retire in turn (a fill, a grant and a store
-for the first, a grow, a grant and a store for the second). Their buffers are
-freed at retirement, which is not a fill buffer's store done, so the read of
-X stays asleep with every buffer free. In the slice the same needs nine
-writes holding buffers of the read's bank.
-
-Writes behind the waiting read
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-With a write's release waking the slot waiters, a read of Y is accepted, then
-two writes of Y, which take buffers 0 and 1. The read reaches E2 with one free
-buffer and waits at the head of Y's waiters, and both writes wait behind it
-for Y. No buffer is ever freed. In the slice a read miss that waits for a
-buffer, followed by enough writes to its own line to leave fewer than two
-buffers free, hangs the same way, since ``req_ready`` lets writes take
-buffers down to the last one.
-
-Test: keep eight write hits of other lines of bank 0 in flight, send a read
-miss of X in bank 0 and then nine full-line writes of X. Every request must be
-answered.
 
 Decisions
 ---------
@@ -493,6 +501,9 @@ the RTL should take the same one or have it checked.
   miss releases its MSHR at its STORE step.
 * A read miss is not replayed. The bank answers it in store-and-read, and
   its store done only frees the buffer.
+* A slot waiter that is woken and finds no buffer again goes back to the tail
+  of the slot waiters. A woken waiter that finds a buffer takes it and does
+  not pass the wake on.
 * The waiters of a line are woken one at a time. The next one is woken when
   the previous one has passed the lookup without locking the line again.
 * Line locks, waiter lists and the MSHR count are read at E2, not at E1, so the

@@ -11,10 +11,11 @@ MODEL_CHECK := \
   l2c_message:l2c_message:: \
   message-loaded:l2c_message:LOADED=1: \
   message-in-order:l2c_message:LATE_WRITE=0: \
-  l2c_pipeline:l2c_pipeline::
+  l2c_pipeline:l2c_pipeline:: \
+  pipeline-four:l2c_pipeline:REQUESTS=4:
 
-# Each plan variant sets one rule back to the plan as first written and must
-# fail with the given message (a grep pattern, dots for spaces).
+# Each plan variant sets one or two rules back to the plan as first written
+# and must fail with the given message (a grep pattern, dots for spaces).
 MODEL_PLAN := \
   message-grow:l2c_message:GROW_RELEASE=0:deadlock \
   message-wake:l2c_message:SET_WAKE=0:deadlock \
@@ -23,14 +24,9 @@ MODEL_PLAN := \
   pipeline-grow:l2c_pipeline:GROW_RELEASE=0:answered \
   pipeline-wake:l2c_pipeline:SET_WAKE=0:answered \
   pipeline-hold:l2c_pipeline:HOLD_REPLAY=0:order \
-  pipeline-same-cycle:l2c_pipeline:SAME_WAKE=0:answered
-
-# Known misses: the specification as it stands fails these runs. Each is
-# listed with its counterexample, and one that starts to pass must move to
-# MODEL_CHECK.
-MODEL_MISS := \
-  pipeline-write-slots:l2c_pipeline:WRITE_SLOTS=3:answered \
-  pipeline-write-wake:l2c_pipeline:WRITE_SLOTS=3,WRITE_WAKE=1:answered
+  pipeline-same-cycle:l2c_pipeline:SAME_WAKE=0:answered \
+  pipeline-no-read-slot:l2c_pipeline:WRITE_SLOTS=3:answered \
+  pipeline-first-slots:l2c_pipeline:WRITE_SLOTS=3,WRITE_WAKE=0:answered
 
 # Copy model $$model to $$name.m with $$settings applied, then build and run
 # it on $$threads threads, leaving its exit status in $$status.
@@ -55,9 +51,9 @@ define model_expect
   fi
 endef
 
-.PHONY: model model-check model-plan model-miss model-tool
+.PHONY: model model-check model-plan model-tool
 
-model: model-check model-plan model-miss
+model: model-check model-plan
 
 model-tool:
 	@command -v rumur >/dev/null || { echo "rumur is missing: apt-get update && apt-get install -y rumur"; exit 1; }
@@ -75,7 +71,7 @@ model-check: model-tool
 	  echo "PASS $$name"; \
 	done
 
-# Variants and misses run on one thread, where the search is breadth first
+# Variants run on one thread, where the search is breadth first
 # and gives the same shortest counterexample every time. On four threads
 # pipeline-hold can stop first at a stale read hit, which comes from the
 # same fault.
@@ -85,17 +81,6 @@ model-plan: model-tool
 	  threads=1; \
 	  $(model_run); \
 	  $(model_expect); \
+	  grep -A2 "^State Space Explored" $(MODEL_OUT)/$$name.log | tail -1; \
 	  echo "COUNTEREXAMPLE $$name: $$(grep -m1 -i "$$expect" $(MODEL_OUT)/$$name.log | sed 's/^[[:space:]]*//')"; \
-	done
-
-model-miss: model-tool
-	@for entry in $(MODEL_MISS); do \
-	  IFS=: read name model settings expect <<< "$$entry"; \
-	  threads=1; \
-	  $(model_run); \
-	  if [ $$status -eq 0 ] && grep -q "No error found" $(MODEL_OUT)/$$name.log; then \
-	    echo "FAIL $$name: passes now, move it to MODEL_CHECK"; exit 1; \
-	  fi; \
-	  $(model_expect); \
-	  echo "MISS $$name: $$(grep -m1 -i "$$expect" $(MODEL_OUT)/$$name.log | sed 's/^[[:space:]]*//')"; \
 	done

@@ -7,21 +7,23 @@ const
   MSHRS : 1;
   SLOTS : 3;
 
-  -- Writes hold at most this many line buffers at once. Below SLOTS it is a
-  -- cut of the environment: the slice lets writes take every buffer.
-  WRITE_SLOTS : 1;
+  -- buffers 0 to WRITE_SLOTS-1 take writes and read misses, the rest read
+  -- misses only
+  WRITE_SLOTS : 2;
 
   -- updates forwarded over the RAM read data at E2
   FORWARD : 2;
 
-  -- corrections, each set to 0 in turn by make model-plan
+  -- corrections, set to 0 by the plan variants of make model
   GROW_RELEASE : 1;
   SET_WAKE : 1;
   HOLD_REPLAY : 1;
   SAME_WAKE : 1;
+  WRITE_WAKE : 1;
 
-  -- 1: the release of a write slot also wakes the slot waiters
-  WRITE_WAKE : 0;
+  -- Slot wakes that the specification requires but that these sizes never
+  -- need: with PASS_WAKE at 0 the runs pass with the same state counts.
+  PASS_WAKE : 1;
 
 type
   Line : 0..LINES-1;
@@ -72,6 +74,7 @@ type
     line : Line;
     version : Version;
     woken : boolean;
+    slotWoken : boolean;
     slot : Slot;
   end;
 
@@ -112,6 +115,8 @@ var
   taken : SlotOrNone;
   replay : array [Req] of Req;
   replays : ReqCount;
+  slotWaiter : array [Req] of Req;
+  slotWaiters : ReqCount;
   msg : array [0..3] of Message;
   msgs : 0..4;
   bank : array [Line] of BankOp;
@@ -231,49 +236,71 @@ end;
 
 -- line buffers of the bank
 
-function FreeSlots() : 0..SLOTS;
+function FreeWriteSlots() : 0..SLOTS;
 var n : 0..SLOTS;
 begin
   n := 0;
   for s : Slot do
-    if !busy[s] then
+    if s < WRITE_SLOTS & !busy[s] then
       n := n + 1;
     endif;
   end;
   return n;
 end;
 
-function HighestFree() : Slot;
-var h : Slot;
+-- buffer for a read miss: a free read-only one, else the highest free
+-- write buffer while two of them are free, else none (SLOTS)
+function ReadOffer() : SlotOrNone;
+var h : SlotOrNone;
 begin
+  h := SLOTS;
   for s : Slot do
-    if !busy[s] then
+    if !busy[s] & (s >= WRITE_SLOTS | FreeWriteSlots() >= 2) then
       h := s;
     endif;
   end;
   return h;
 end;
 
-function WriteSlots() : ReqCount;
-var n : ReqCount;
+procedure DropSlotWaiter(r : Req);
+var k : ReqCount;
 begin
-  n := 0;
-  for r : Req do
-    if req[r].state != Unissued & req[r].state != Done & req[r].op = Write then
-      n := n + 1;
+  k := 0;
+  for i := 0 to REQUESTS - 1 do
+    if i < slotWaiters & slotWaiter[i] != r then
+      slotWaiter[k] := slotWaiter[i];
+      k := k + 1;
     endif;
   end;
-  return n;
+  for i := 0 to REQUESTS - 1 do
+    if i >= k then
+      undefine slotWaiter[i];
+    endif;
+  end;
+  slotWaiters := k;
 end;
 
-procedure WakeSlots(skip : ReqCount);
+procedure WakeSlotWaiter(r : Req);
 begin
-  for x : Req do
-    if req[x].state = SlotWait & !req[x].woken & x != skip then
-      req[x].woken := true;
-      PushReplay(x);
+  DropSlotWaiter(r);
+  req[r].woken := true;
+  req[r].slotWoken := true;
+  PushReplay(r);
+end;
+
+-- a release wakes the oldest slot waiter other than skip
+procedure WakeOldest(skip : ReqCount);
+var x : ReqCount;
+begin
+  x := REQUESTS;
+  for i := REQUESTS - 1 to 0 by -1 do
+    if i < slotWaiters & slotWaiter[i] != skip then
+      x := slotWaiter[i];
     endif;
   end;
+  if x != REQUESTS then
+    WakeSlotWaiter(x);
+  endif;
 end;
 
 procedure WakeMshrs();
@@ -294,17 +321,18 @@ begin
   busy[req[r].slot] := false;
   Finish(r);
   if WRITE_WAKE = 1 then
-    WakeSlots(REQUESTS);
+    WakeOldest(REQUESTS);
   endif;
 end;
 
 -- lookup of a request at E2, on the forwarded row
 procedure LookupAtE2(r : Req; var row : Row);
-var a : Line; front : boolean;
+var a : Line; front : boolean; offer : SlotOrNone;
 begin
   a := req[r].line;
   front := lock[a].count > 0 & lock[a].waiters[0] = r & req[r].woken;
   req[r].woken := false;
+  DropSlotWaiter(r);
 
   -- locked or held line
   if lock[a].locked | (!front & lock[a].count > 0) then
@@ -350,19 +378,21 @@ begin
     return;
   endif;
 
-  -- A read miss takes the highest free buffer only while two are free, so
-  -- that a write accepted at the same edge takes another one.
+  -- A read miss leaves a write buffer to a write accepted at the same edge.
   if req[r].op = Read then
-    if FreeSlots() < 2 then
+    offer := ReadOffer();
+    if offer = SLOTS then
       req[r].state := SlotWait;
+      slotWaiter[slotWaiters] := r;
+      slotWaiters := slotWaiters + 1;
       if HOLD_REPLAY = 1 then
         PushFront(a, r);
       endif;
       return;
     endif;
-    req[r].slot := HighestFree();
-    busy[req[r].slot] := true;
-    taken := req[r].slot;
+    req[r].slot := offer;
+    busy[offer] := true;
+    taken := offer;
   endif;
 
   assert passed[a] <= r "line order broken";
@@ -559,17 +589,19 @@ begin
   taken := SLOTS;
   undefine replay;
   replays := 0;
+  undefine slotWaiter;
+  slotWaiters := 0;
   undefine msg;
   msgs := 0;
 end;
 
--- A write is accepted only with a free buffer of its bank (req_ready). It
--- takes the lowest one free before the edge, where a read miss at E2 may
+-- A write is accepted only with a free write buffer of its bank (req_ready).
+-- It takes the lowest one free before the edge, where a read miss at E2 may
 -- take another one (taken).
 ruleset a : Line; op : Op do
   rule "request"
     issued < REQUESTS & input = REQUESTS
-    & (op = Read | (WriteSlots() < WRITE_SLOTS & exists s : Slot do !busy[s] | s = taken end))
+    & (op = Read | exists s : Slot do s < WRITE_SLOTS & (!busy[s] | s = taken) end)
   ==>
   var r : Req; w : SlotOrNone;
   begin
@@ -579,11 +611,12 @@ ruleset a : Line; op : Op do
     req[r].op := op;
     req[r].line := a;
     req[r].woken := false;
+    req[r].slotWoken := false;
     if op = Write then
       golden[a] := golden[a] + 1;
       w := SLOTS;
       for s : Slot do
-        if w = SLOTS & (!busy[s] | s = taken) then
+        if w = SLOTS & s < WRITE_SLOTS & (!busy[s] | s = taken) then
           w := s;
         endif;
       end;
@@ -643,6 +676,7 @@ rule "clock"
   true
 ==>
 var row : Row; made : boolean; hold : boolean; next : Stage; r : Req; parked : ReqCount;
+    passing : boolean; released : boolean;
 begin
   -- E2: compare and update on the forwarded row, or the held STORE step
   made := false;
@@ -664,9 +698,17 @@ begin
     endif;
     if e2.kind = Lookup then
       r := e2.req;
+      passing := req[r].slotWoken;
+      req[r].slotWoken := false;
       LookupAtE2(r, row);
       if req[r].state = SlotWait then
         parked := r;
+      endif;
+
+      -- A woken slot waiter that now waits for something else passes its
+      -- wake to the next one.
+      if PASS_WAKE = 1 & passing & req[r].state != SlotWait & req[r].state != BankWait then
+        WakeOldest(REQUESTS);
       endif;
     else
       MessageAtE2(e2.msg, e2.line, e2.size, row, hold);
@@ -677,14 +719,23 @@ begin
     endif;
   endif;
 
-  -- buffer released at the message registers wakes the slot waiters
+  -- A buffer released at the message registers wakes the oldest slot
+  -- waiter. It is free only after this edge, so a miss that waited at E2 in
+  -- this cycle saw it busy and is woken too.
+  released := false;
   for s : Slot do
     if releasing[s] then
       busy[s] := false;
       releasing[s] := false;
-      WakeSlots(SAME_WAKE = 1 ? REQUESTS : parked);
+      WakeOldest(parked);
+      released := true;
     endif;
   end;
+  if released & SAME_WAKE = 1 & parked != REQUESTS then
+    if req[parked].state = SlotWait & !req[parked].woken then
+      WakeSlotWaiter(parked);
+    endif;
+  endif;
 
   -- E1: bank messages, woken replays, woken grants, new requests
   undefine next;
@@ -795,6 +846,23 @@ begin
 end;
 
 invariant "every busy buffer has one owner" SlotsOk();
+
+function SlotWaitersOk() : boolean;
+var n : ReqCount;
+begin
+  n := 0;
+  for r : Req do
+    if req[r].state = SlotWait & !req[r].woken then
+      n := n + 1;
+      if !exists i : Req do i < slotWaiters & slotWaiter[i] = r end then
+        return false;
+      endif;
+    endif;
+  end;
+  return n = slotWaiters;
+end;
+
+invariant "slot waiters are queued once" SlotWaitersOk();
 
 invariant "MSHRs match the misses"
   mshrs = (lock[0].locked & lock[0].miss ? 1 : 0) + (lock[1].locked & lock[1].miss ? 1 : 0);
