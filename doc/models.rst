@@ -14,7 +14,9 @@ as first written can be checked next to the corrected one. ``make model``
 checks the corrected models, which must report no error, and then each plan
 variant, which must fail with its counterexample. The message model is checked
 three times, as written, from a set with one line loaded (``LOADED``) and with
-the bank writing in queue order (``LATE_WRITE`` at 0).
+the bank writing in queue order (``LATE_WRITE`` at 0). The tag pipeline model
+is checked with three and with four requests. No run is kept as a known miss,
+because the specification as it stands passes every checked run.
 
 Message model
 -------------
@@ -49,8 +51,8 @@ line and a stale read is always visible. Every segment of the array carries the
 line that owns it and its data, so a bank access that reads segments owned by
 another line is caught at once.
 
-The bank takes the four commands of the interface (read, write, store, evict)
-in queue order and sends the four messages (fill size, write done, write grow,
+The bank takes five commands (read, write, store, store-and-read, evict) in
+queue order and sends the four messages (fill size, write done, write grow,
 store done). A write reads its line and merges its sectors as it leaves the
 queue. A line that grows stays in the slot, and write grow is sent at once. A
 line that keeps or shrinks its size, or becomes zero, is written at its old
@@ -67,6 +69,19 @@ valid in segments 0 and 1 and both sectors dirty, and there a write of another
 line and an eviction also run ahead of a waiting in-place write. Both
 statements were checked with an invariant, not kept in the model, that fails
 when a command of a given kind leaves the queue while an in-place write waits.
+That check was run before read misses ended at their store and has not been
+repeated.
+
+A read miss ends at its grant. In the same top step the top sends
+store-and-read, releases the MSHR and unlocks the line, and the request
+leaves the table. Waiters of the line then pass one at a time as after any
+unlock, so a later read, write or eviction of the line, or a store into its
+segments after an eviction, queues behind the store-and-read. The bank runs
+store-and-read as the store followed at once by a read of the same segments,
+which must return the value that the read expects, and then sends store
+done. At the top that store done only frees the slot. A write miss and a
+growing write keep their store command, and their store done retires the
+write, unlocks the line and, for a miss, releases the MSHR.
 
 A read of the fabric leaves the memory queue in order, and its fill arrives
 with the memory data at that time, is merged with a write miss's bytes,
@@ -111,8 +126,32 @@ input register, and the lookup slot goes to a bank message first, then a woken
 replay, then a woken grant, then the input register. At E1 the slot reads the
 tag and state row. At E2 it takes the latest of the last two updates over the
 RAM read data, compares, and writes its update, which reaches the RAM one cycle
-later. The line locks, waiter lists, replay queue and MSHR count are flops and
-are read at E2 as they stand.
+later. The line locks, waiter lists, replay queue, MSHR count and busy bits of
+the line buffers are flops and are read at E2 as they stand.
+
+A fill size or write grow message that finds room at its E2 holds E2 for one
+STORE step in the next cycle, which makes the grant's update. The operation
+in E1 stays there and moves to E2 after the STORE step, reading the RAM in
+that cycle, and an empty E1 can be loaded during the hold. At the STORE step
+of a read miss the read is answered from its buffer (its version is checked),
+the MSHR is released, the line is unlocked and the request is done. The
+buffer stays busy until store done, which does not pass the lookup.
+
+The bank has three line buffers. Buffers 0 and 1 are write buffers, which
+take writes and read misses, and buffer 2 takes read misses only, as the last
+buffer of a bank does in the slice. A write takes the lowest free write buffer
+at acceptance. A read miss at E2 takes buffer 2 if it is free, else the
+higher free write buffer while both write buffers are free. Otherwise it
+waits as a slot waiter, at the head of its line's waiters and at the tail of
+the slot waiters. Store done of a read miss's buffer reaches the message
+registers, one a cycle, and the buffer is freed at the following edge, after
+that cycle's E2. A write's buffer is freed when the write retires at E2.
+
+Every release wakes the oldest slot waiter. A miss that decided to wait at
+E2 in the cycle of a store done release saw the buffer busy, so it is woken
+as well. A woken slot waiter that then waits for its line or an MSHR passes
+the wake to the next oldest one. One that finds no buffer again goes back to
+the tail.
 
 .. list-table::
    :header-rows: 1
@@ -124,33 +163,55 @@ are read at E2 as they stand.
    * - segments
      - 4, kept as a count of free segments
    * - requests
-     - 3, reads and whole-line writes
+     - 3, or 4 in the second run, reads and whole-line writes
    * - MSHRs
      - 1
+   * - line buffers
+     - 3, two write buffers and one for read misses only
    * - forwarded updates
      - 2
 
 The bank and the fabric are one pending operation per line (a fill, a write or
-a store) that ends in its message after any number of cycles. Data are kept as
+a store) that ends in its message after any number of cycles, and one pending
+store-and-read per buffer that ends in store done. Data are kept as
 versions: each write gives its line a new version at acceptance, and a read
 must find the version of the last write accepted before it.
 
 Checks: at E2 the forwarded row must equal the set's true state, the segments
 of the valid lines and the free count must add up to the set, requests to one
 line pass the lookup in acceptance order, reads return the right version, every
-message must match the line's lock state, and every request must be answered
-(a rumur liveness property, since the clock rule is always enabled).
+message must match the line's lock state, every busy buffer has exactly one
+owner, a write and a read miss never take one buffer at the same edge, and
+every request must be answered (a rumur liveness property, since the clock
+rule is always enabled).
 
 The model leaves out ways and their pinning, segment positions and the
 eviction window (all three are in the message model), the bank's command
-queue, memory ordering and the ``req_ready`` throttle.
+queue and memory ordering. The sequencer's window steps (SCAN, WINDOW,
+VICTIM, EVICT) and the FETCH of a replacement are folded into the one STORE
+step, which is safe here because nothing else changes the set while E2 is
+held. The ``req_ready`` throttle is replaced by accepting a write only while a
+write buffer is free before the edge, and writes may hold both write buffers.
+A bank sends at most one store done a cycle, so the input stage's second
+release port is only used by a write's retirement.
+
+Two rules are never exercised at these sizes. The passing of a slot wake
+needs a woken waiter to find the MSHR taken, and with two lines the only
+other line is held by the waiter itself or is valid. Removing the pass
+(``PASS_WAKE`` at 0) leaves both checked runs with the same state counts,
+and an error placed on the pass was never reached with four requests. The
+wake at a write's release is not needed either. With ``WRITE_WAKE`` at 0 the
+three- and four-request runs still find no error, because a slot waiter
+only waits while buffer 2 holds a fill, and that fill's store done wakes it.
+Both rules stay in the specification and in the model.
 
 Runs
 ----
 
-The corrected models run on 4 threads and the plan variants on one, where the
-search is breadth first and the counterexample is the same shortest one every
-time.
+The corrected models run on 4 threads and the plan variants on one, where
+the search is breadth first and the counterexample is the same shortest one
+every time. The figures are from one ``make model`` run of the models as
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -160,52 +221,79 @@ time.
      - Time
      - Result
    * - message
-     - 14,213,035
-     - 159 to 166 s
+     - 1,229,971
+     - 11 s
      - no error
    * - message, line X loaded
-     - 7,365,687
-     - 80 to 93 s
+     - 889,129
+     - 8 s
      - no error
    * - message, writes in queue order
-     - 14,146,531
-     - 153 to 177 s
+     - 1,173,307
+     - 10 s
      - no error
    * - tag pipeline
-     - 206,461
-     - 2 s
+     - 378,877
+     - 3 s
+     - no error
+   * - tag pipeline, four requests
+     - 5,434,043
+     - 79 s
      - no error
    * - message, no release on grow
-     - 270,241
-     - 11 s
-     - deadlock
-   * - message, wake by own line only
-     - 264,119
+     - 402,042
      - 12 s
      - deadlock
+   * - message, wake by own line only
+     - 417,959
+     - 13 s
+     - deadlock
+   * - message, command behind store-and-read runs first
+     - 10,623
+     - under 1 s
+     - line read from segments that it does not own
    * - tag pipeline, one forwarded update
-     - 20,791
+     - 18,983
      - under 1 s
      - stale row at E2
    * - tag pipeline, no release on grow
-     - 203,135
-     - 4 s
+     - 369,399
+     - 8 s
      - a request is never answered
    * - tag pipeline, wake by own line only
-     - 206,773
-     - 6 s
+     - 380,077
+     - 10 s
      - a request is never answered
    * - tag pipeline, waiting miss does not hold its line
-     - 191,721
+     - 156,369
      - 1 s
      - line order broken
+   * - tag pipeline, no slot wake in the cycle of a release
+     - 379,527
+     - 7 s
+     - a request is never answered
+   * - tag pipeline, every buffer takes writes
+     - 412,787
+     - 7 s
+     - a request is never answered
+   * - tag pipeline, every buffer takes writes, write release wakes nobody
+     - 403,979
+     - 8 s
+     - a request is never answered
 
-A whole ``make model`` took 570 to 590 s, most of it the three message runs
-and the compilation of the generated C. The first version of the message model, with
-two lines per super-block, two lines loaded before the first request and every
-allocation choice left free, ran past ten minutes and was cut to the sizes
-above. Rumur's liveness check is used only in the tag pipeline model, because
-on the message model it did not finish.
+A whole ``make model`` took 316 s, most of it the compilation of the
+generated C. Two probes of the message model, run once and not kept, showed
+that its runs reach a write hit of a line queued behind its store-and-read
+and a store into the same segments, after a window eviction, queued behind a
+store-and-read. A message model with two lines per super-block, two lines
+loaded before the first request and every allocation choice left free ran
+past ten minutes and was cut to the sizes above. Rumur's liveness check is
+used only in the tag pipeline model, because on the message model it did not
+finish.
+
+The tag pipeline model was not run with five requests, to keep every run
+under five minutes (from three to four requests its state count grew
+fourteen times).
 
 With the in-place write as a late event, neither message run finds an error.
 A bank that sends write done as the write leaves the queue and writes the
@@ -227,7 +315,9 @@ Each finding below was first shown by a counterexample of the specification as f
 and then passes with the rule added. Addresses in the test sequences are for
 set 0 (``addr[15:9]`` = 0). Line X is ``0x00000_0000``, line Y is
 ``0x00001_0000`` and line Z is ``0x00002_0000``, which are in three
-different super-blocks of that set.
+different super-blocks of that set. The last two subsections are rules of
+the specification that the models show to be needed: with either one
+switched off, a model fails.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +337,9 @@ different super-blocks of that set.
    * - One forwarded update is not enough
      - pipeline model, stale row at E2
      - the lookup forwards the last two updates
+   * - A read miss waiting for a buffer that writes also take can wait for ever
+     - pipeline model, request never answered
+     - the last buffer of a bank takes read misses only
 
 Growing line
 ~~~~~~~~~~~~
@@ -292,13 +385,14 @@ Overtaken waiting miss
 
 A miss that waits in the replay queue for an MSHR or a way is not a waiter of
 its line, so a later request to the same line finds the line free. In the
-pipeline model a read of Y waits for the MSHR, a write to Y is already in E1
-when the store done frees the MSHR, reaches E2 first and takes the MSHR ahead
-of the older read. If the waiting request is a write and the later one a read,
-the read misses and returns memory data without the write. The fix parks the
-waiting miss at the head of its line's waiter list, so the line is held until
-it passes. The message model has the same rule, but with three requests and
-two MSHRs it cannot reach the case, which needs a fourth request.
+pipeline model a read of Y waits for the MSHR, a second read of Y is already
+in E1 when the STORE step of a read miss frees the MSHR, reaches E2 first and
+takes the MSHR ahead of the older read. If the waiting request is a write and
+the later one a read, the read misses and returns memory data without the
+write. The fix parks the waiting miss at the head of its line's waiter list,
+so the line is held until it passes. The message model has the same rule, but
+with three requests and two MSHRs it cannot reach the case, which needs a
+fourth request.
 
 Test: fill the eight MSHRs with read misses whose fills are held, then send a
 write to X and, on the next cycle, a read of X. Release one fill. The read must
@@ -315,8 +409,77 @@ sees a row without the older one. This confirms the specification's two forwarde
 updates.
 
 Test: a read miss to X with a write to X and a read of X right behind it, then
-let the fill return, so that the grant, the store done and both replays pass
+let the fill return, so that the STORE step and the two woken waiters pass
 the lookup in consecutive cycles.
+
+Buffers for writes and read misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification as first written let every buffer of a bank take a write or
+a read miss, with a read miss taking a buffer only while two are free, and
+only a read miss's store done woke the slot waiters. Both runs below have
+three buffers that all take writes (``WRITE_SLOTS`` at 3) and fail with a
+request that is never answered.
+
+With the wake at a write's release missing as well
+(``pipeline-first-slots``), a read of X is accepted, then a write of X and a
+write of Y, which take buffers 0 and 1. The read reaches E2 with one free
+buffer and waits, the write of X waits behind it for X, and the write of Y
+misses, is granted and retires. Its release wakes nobody, so the read stays
+asleep with two buffers free.
+
+With that wake in place (``pipeline-no-read-slot``), a read of Y is accepted,
+then two writes of Y, which take buffers 0 and 1. The read reaches E2 with
+one free buffer and waits at the head of Y's waiters, and both writes wait
+behind it for Y. No buffer is ever released. In the slice a read miss that
+waits for a buffer, followed by enough writes to its own line to leave fewer
+than two buffers free, hangs the same way.
+
+With the last buffer kept for read misses, a read miss only waits while that
+buffer holds a fill, and a fill's store done depends on no waiter, so both
+runs pass. The four-request run also covers a waiting read with both write
+buffers held by writes to its own line.
+
+Test: keep a read miss's fill held in slot 6 of bank 0 and write hits of
+other lines of bank 0 in four of slots 0 to 5, send a read miss of X in
+bank 0 and then full-line writes of X until ``req_ready`` falls. Every
+request must be answered.
+
+Store-and-read order
+~~~~~~~~~~~~~~~~~~~~
+
+A read miss unlocks its line at the STORE step, before the bank writes the
+array, and relies on the bank running the store ahead of every later command.
+With ``STORE_FIRST`` at 0 the bank may run the command behind a store-and-read
+first. The message model then fails in five steps: a read miss to X is filled
+with one segment and granted at segment 0, which unlocks X, a read of X hits
+and queues its read command, and the bank runs that read before the store
+("line read from segments that it does not own"). Run as written, with the
+store first, both message runs and the loaded run find no error.
+
+Test: a read miss to X and, as soon as the grant is made, reads and a
+full-line write of X, and a fill of Y that evicts X through a window, with
+the bank's command queue kept full. Every read of X must return the data of
+the fill or of the write ahead of it.
+
+Slot wake in the cycle of a release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read miss reads the busy bits at E2, and store done of a read miss's buffer
+frees it at the edge after that cycle, so a miss that decides to wait in the
+cycle of the release saw the buffer busy. With ``SAME_WAKE`` at 0 the release
+wakes only the slot waiters from earlier cycles. In the pipeline model a read
+miss to Y takes buffer 2, is filled with four segments and answered at its
+STORE step. A read of X follows and, while it is in E2, a write to X takes
+buffer 0 and Y's store done reaches the message registers. The read finds
+buffer 2 busy and only one write buffer free, so it waits, and the write
+waits behind it for X. Buffer 2 is freed at that edge, but nothing wakes the
+read and no other buffer will be released.
+
+Test: hold a write hit to one line in its bank, then send a read miss to
+another line and let its store done arrive within a cycle of a second read
+miss's lookup, in every relative timing from two cycles before to two cycles
+after. The second read must be answered.
 
 Decisions
 ---------
@@ -334,9 +497,13 @@ the RTL should take the same one or have it checked.
   issues an eviction, in issue order, and the bank's writeback beats fill those
   entries. The head leaves only when its data are in, so a read queued behind
   it never overtakes it.
-* The MSHR is held until the store done of the fill.
-* After the store done of a read miss, the read is replayed as the head waiter
-  of its line.
+* The MSHR of a write miss is held until the store done of the fill. A read
+  miss releases its MSHR at its STORE step.
+* A read miss is not replayed. The bank answers it in store-and-read, and
+  its store done only frees the buffer.
+* A slot waiter that is woken and finds no buffer again goes back to the tail
+  of the slot waiters. A woken waiter that finds a buffer takes it and does
+  not pass the wake on.
 * The waiters of a line are woken one at a time. The next one is woken when
   the previous one has passed the lookup without locking the line again.
 * Line locks, waiter lists and the MSHR count are read at E2, not at E1, so the
