@@ -20,7 +20,11 @@ which added R55. The RTL of the bank's timing changes (the compressor's code
 choice from its line flags, the operand registers and stage E7, the hold
 register as the merge register and the registered read claim) was then
 reviewed by a reviewer who had not written it, with probes in the bank
-bench, which added R56 and R57. Every fix below is part of *Mainsheet-L2C specification*,
+bench, which added R56 and R57. The line-rate change (the grant in the message's own
+lookup, a read miss that ends at its store, shared line buffers and a larger
+replay queue) was reviewed in the same way before its RTL, which added R58 to
+R66. The tag pipeline model found R58 and R59 again as deadlocks of the plan
+as first written. Every fix below is part of *Mainsheet-L2C specification*,
 and each finding is covered by a testbench run (``+test=NAME``), a Murphi
 model or a layout run.
 
@@ -646,6 +650,80 @@ model or a layout run.
        bank's ``rst_n`` comes, to at least four cycles, so both are cleared
        together (*Mainsheet-L2C specification*, *Reset and initialization*).
      - No test: a bank is never reset alone
+   * - R58
+     - Shared slots where a read miss takes any slot while two are free.
+       Nine writes to other lines hold slots 0 to 8 of ten, read R of line
+       X finds one slot free and waits at the head of X's waiters, and
+       writes to X then take every slot as others retire, each waiting
+       behind R. No slot is ever freed again and the slice stops.
+     - serious
+     - Slot 6 takes read misses only, and a read miss takes one of slots 0
+       to 5 only while two of them are free. A slot waiter then waits only
+       while slot 6 holds a fill, whose store done depends on no waiter.
+     - ``+test=waiting_miss``, the tag pipeline model
+   * - R59
+     - A slot waiter was woken only by a fill slot's store done. Writes
+       that hold the slots retire and free them, and the waiter sleeps with
+       every slot free.
+     - serious
+     - Every slot release in a bank, a write's retirement or a read miss's
+       store done, wakes the oldest slot waiter of that bank.
+     - the tag pipeline model, ``+test=waiting_miss``
+   * - R60
+     - Three more line buffers and masks on six more take the bank over its
+       cell limit of 78,000 at synthesis.
+     - serious
+     - The bank keeps seven buffers. The locked limit is now 67,000 planned
+       cells and 100,500 at synthesis, but the area bound of R61 stands.
+     - Bank synthesis
+   * - R61
+     - A bank of about 222 x 220 um to hold ten buffers at 53% leaves side
+       bands of 11.95 um and a north band of 65.44 um in the fixed slice
+       outline. That band holds about 2,385 horizontal tracks where 2,400 to
+       2,900 are needed across it.
+     - serious
+     - No buffers are added, so the outline stays 216.0 x 213.84 um. The
+       line rate stays open with the buffers as its bound (*Line buffers in
+       flight*).
+     - Bank layout (starting utilization at most 53%)
+   * - R62
+     - A write grow that searched the forwarded free map at its E2 would
+       still see its own old run as used. Lines that the grow could have
+       kept are evicted, and a set of growing lines can deadlock, as in R14.
+     - moderate
+     - The grow's search runs on the map with the line's old run cleared.
+     - ``+test=partial``, ``+test=conflict``, the tag pipeline model
+   * - R63
+     - The plan's fill residency left out the reuse gap and counted the
+       sequencer's re-read bubble twice, and a fill that found the slots
+       full costs a wasted lookup, so its figure of about 16 had no margin.
+     - moderate
+     - *Line buffers in flight* gives the measured residencies and lookups
+       of the built design.
+     - ``+test=lines``
+   * - R64
+     - A write and a read miss can take the last two free slots at one
+       edge, and a ready register that counts only the write lets the next
+       write in with no slot.
+     - minor
+     - ``req_ready`` counts one more slot while a read miss may take one of
+       slots 0 to 5 in the current cycle, from registered state only.
+     - ``+test=saturate``, ``+test=waiting_miss``
+   * - R65
+     - Four banks can send a read miss's store done in one cycle while a
+       write retires, five releases at one edge.
+     - minor
+     - Each bank takes up to two releases a cycle, all applied at once.
+     - ``+test=lines``, ``+test=waiting_miss``
+   * - R66
+     - Store-and-read must carry both the slot and the read's ID and half
+       in the bank's command queue, which had one field for the read ID,
+       the eviction line and the slot, and the interface tables and slot
+       ranges must follow.
+     - minor
+     - The queue entry holds both, and *Mainsheet-L2C interfaces* gives the
+       command and the ranges.
+     - ``+test=lines``, ``+test=random``
 
 R19 to R22 are the counterexamples that the Murphi models found in the plan
 as first written. Their sizes, what they leave out and their runs are in

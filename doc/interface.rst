@@ -359,7 +359,7 @@ stitched.
    * - ``cmd_op``
      - in
      - 3
-     - read 0, write 1, store 2, evict 3
+     - read 0, write 1, store 2, evict 3, store-and-read 4
    * - ``cmd_set``
      - in
      - 5
@@ -371,7 +371,7 @@ stitched.
    * - ``cmd_enc``
      - in
      - 4
-     - encoding of the stored line (read, write, evict) or of the slot's line (store)
+     - encoding of the stored line (read, write, evict) or of the slot's line (store, store-and-read)
    * - ``cmd_dirty``
      - in
      - 4
@@ -379,11 +379,11 @@ stitched.
    * - ``cmd_half``
      - in
      - 1
-     - half of the line to return (read)
+     - half of the line to return (read, store-and-read)
    * - ``cmd_id``
      - in
      - 12
-     - request identifier (read)
+     - request identifier (read, store-and-read)
    * - ``cmd_line``
      - in
      - 33
@@ -391,7 +391,7 @@ stitched.
    * - ``cmd_slot``
      - in
      - 3
-     - line buffer (write, store)
+     - line buffer (write, store, store-and-read)
    * - ``cmd_raw``
      - in
      - 1
@@ -407,7 +407,7 @@ stitched.
    * - ``wdata_slot``
      - in
      - 3
-     - write buffer, 0 to 3
+     - line buffer of the write, 0 to 5
    * - ``wdata_half``
      - in
      - 1
@@ -463,7 +463,7 @@ stitched.
    * - ``fill_slot``
      - in
      - 3
-     - line buffer: the write's own slot for a write miss, else a fill slot, 4 to 6
+     - line buffer that the miss took: the write's own slot for a write miss, else any of 0 to 6
    * - ``fill_half``
      - in
      - 1
@@ -508,9 +508,10 @@ stitched.
 Line buffers
 ~~~~~~~~~~~~
 
-Each bank has seven line buffers (slots) of 128 bytes. Slots 0 to 3 take
-writes and have a 128-bit byte mask, and slots 4 to 6 take fills of read
-misses. The top hands them out and takes them back. A write beat on ``wdata_*``
+Each bank has seven line buffers (slots) of 128 bytes. Slots 0 to 5 take
+writes or fills and have a 128-bit byte mask, and slot 6 takes fills of read
+misses only. The top hands them out and takes them back, and a slot holds one
+line at a time, from its first beat to its store, in-place write or merge. A write beat on ``wdata_*``
 fills one half of its slot and its mask and clears the mask of the other
 half. A fill beat writes its half of the slot; with ``fill_merge`` it keeps
 every byte whose mask bit is set.
@@ -537,6 +538,9 @@ line at pointer ``p`` is segment ``(p+j) mod 32`` of the set.
    * - store
      - writes the encoded image that the slot holds, ``enc_segments(cmd_enc)`` segments from ``cmd_ptr``, without encoding it again
      - store done
+   * - store-and-read
+     - a store, then a read of the same line (``cmd_set``, ``cmd_ptr``, ``cmd_enc``) before the next command
+     - store done, then one beat on ``ret_*`` with ``cmd_id``
    * - evict
      - reads and decompresses the line
      - one beat on ``wb_*`` for each set bit of ``cmd_dirty``, lowest sector first

@@ -510,8 +510,8 @@ The table lists what each operation sends to a bank and what ends it.
      - read
      - the return beat of the bank
    * - read miss
-     - evictions of a victim way if needed, fill beats, fill size, store, store done
-     - the read is replayed as a hit
+     - evictions of a victim way if needed, fill beats, fill size, store-and-read, store done
+     - the return beat that follows the store
    * - write hit that fits
      - write, write done
      - top response after the tag update
@@ -550,14 +550,14 @@ the new tag. The line read leaves the slice after those writebacks, because the
 memory queue keeps the order of the tag pipeline.
 
 The two fill beats come back to back, half 0 first. ``l2c_fill_in`` matches
-them to the MSHR by line address and passes them to the fill slot (4 to 6)
-that the miss took in the line's bank, with the raw bit that the miss got
+them to the MSHR by line address and passes them to the slot that the miss
+took in the line's bank, with the raw bit that the miss got
 from the window check at its lookup. The fill unit sits at the south edge,
 far from the MSHRs, so it matches against a table of its own with one entry
 per MSHR. The tag pipeline passes the MSHR index, fill slot and flags along
 with the line read into the memory queue, and ``l2c_wb_out`` writes the
 entry as the read leaves the slice. The second beat of the line frees the
-entry, and the MSHR itself is released later by the store of the line. The slice pulses
+entry, and the MSHR itself is released later by the grant of the line. The slice pulses
 ``fill_credit`` for each beat passed on. When half 1 has arrived, the bank
 compresses the line, keeps it in the slot and sends a fill size message with
 the slot, encoding and size. This work does not pass through the command
@@ -568,21 +568,37 @@ Grant and store
 
 A fill size or write grow message asks the allocator for a run of ``n``
 free segments in the set's circular free map, searched first fit from segment
-0. The grant writes the line's
-new pointer, encoding and the free map in the same update, and the top then
-sends a store command naming the slot. The bank writes ``n`` segments from
-the pointer and sends store done. The line stays locked from the grant to
-store done, so nothing else can use those segments or read the line in
-between. At store done the top unlocks the line, frees the slot and, for a
-miss, the MSHR. A zero line needs no segments. Its grant only writes the tag,
-and its store command writes nothing. Slots are then freed the same way for
-all lines.
+0. The message reads its set at E1 like a request, and the search runs at its
+E2 on the forwarded free map. A write grow searches the map with the line's
+own old run cleared, since the line gives those segments back first. When a
+run is found, the sequencer takes one step, the store step, which holds the
+lookup for a cycle. It writes the line's new pointer, encoding and the free
+map in one update and sends the store command naming the slot. The macros are
+read again at the set of the next lookup during that step, so the lookup goes
+on in the next cycle. When no run is found, the sequencer looks for an
+eviction window as *Eviction window* describes, evicts and then stores. The
+bank writes ``n`` segments from the pointer and sends store done.
+
+A read miss ends at its store step. The top sends store-and-read instead of
+store, which also carries the read's ID and half, releases the MSHR, which
+unlocks the line, and retires the read from the replay queue. The bank
+writes the line and then reads it back and returns the half as for a read
+hit. The line can be unlocked before the bank's array write, because every
+later command for that bank queues behind the store, and a write hit's
+in-place write never touches segments that a grant hands out. The store done
+of a read miss only frees its slot. It takes no lookup, and the slot is free
+when the message reaches the top.
+
+A write grow or a write miss keeps its line locked from the grant to store
+done. Its store done takes a lookup as before, unlocks the line, frees the
+slot and, for a miss, the MSHR, and retires the write. A zero line needs no
+segments. Its grant only writes the tag, and its store writes nothing.
 
 Write hit
 ~~~~~~~~~
 
-The write beat goes from the input stage straight to one of the four write
-slots (0 to 3) of its bank, since the bank is known from the address. The
+The write beat goes from the input stage straight to the lowest free slot of
+slots 0 to 5 of its bank, since the bank is known from the address. The
 write command follows through the tag pipeline and names the slot. The bank
 reads the line, decompresses it, merges the masked bytes and recompresses it.
 Three cases follow.
@@ -709,8 +725,8 @@ can't pass the read.
 
 Waiters of a line are woken one at a time. The next one is woken when the
 previous one has passed the lookup without locking the line again, and
-otherwise at the next unlock. After the store done of a read miss, the read
-is replayed as the head waiter of its line.
+otherwise at the next unlock. A read miss needs no replay, since its store
+step sends the read to the bank.
 
 .. list-table::
    :header-rows: 1
@@ -731,17 +747,20 @@ is replayed as the head waiter of its line.
      - a miss with no free MSHR
      - any MSHR release
    * - slot waiter
-     - a read miss with every fill slot of its bank busy
-     - any fill slot release in that bank, which wakes every slot waiter of
-       the bank
+     - a read miss that finds slot 6 of its bank busy and fewer than two of
+       slots 0 to 5 free
+     - any slot release in that bank, a write's retirement or a read miss's
+       store done, which wakes the oldest slot waiter of the bank
 
 The condition is checked again when the request enters the replay queue. An
 event that happens between the lookup and the entry would otherwise be lost,
 and the request would not wake. This is done by reading the line locks,
-waiter lists, MSHR count and busy fill slots at E2 as they stand, after every
-earlier event, rather than at E1. A release is itself a step at E2, so it
-comes either before the decision, which then sees the slot free, or after
-the request is already waiting.
+waiter lists, MSHR count and busy slots at E2 as they stand, after every
+earlier event, rather than at E1. Most releases are themselves a step at E2,
+so they come either before the decision, which then sees the slot free, or
+after the request is already waiting. A read miss's store done frees its slot
+outside the lookup, so a slot waiter that decides to wait in the cycle of
+such a release is woken at once.
 
 Request flow control
 ~~~~~~~~~~~~~~~~~~~~
@@ -749,8 +768,10 @@ Request flow control
 ``req_ready`` is a register ANDed with ``rst_n``. Because it is a register,
 requests already between the port and the lookup, and the one accepted at
 the edge where it falls, still arrive. It therefore falls while the free
-MSHRs, the free replay entries, or the free write slots of any bank are fewer
-than the requests that can still reach the lookup. A request that still finds
+MSHRs, the free replay entries, or the free slots among slots 0 to 5 of any
+bank are fewer than the requests that can still reach the lookup, counting
+one more while a read miss may take one of those slots in the current
+cycle. A request that still finds
 no room takes a replay entry kept spare for it. No request is dropped.
 
 Memory and response order
@@ -783,8 +804,8 @@ Bank side
 
 A bank does not wait inside an operation for the top. A fill or a write that
 needs a new run keeps its image in its slot and ends, and the grant comes
-back as a store through the in-order command queue of the bank, after any
-evictions. A store's array write therefore comes after the array reads of
+back as a store (or store-and-read) through the in-order command queue of
+the bank, after any evictions. A store's array write therefore comes after the array reads of
 every command that the top sent to that bank before it, and a queued read of
 a victim line still finds its old data. Only the in-place write of an
 earlier write hit can come later, as *Line pipeline* explains. A bank has at
