@@ -171,13 +171,12 @@ module l2c_req_in
     for (int b = 0; b < BANKS; b++) begin
       busy_kept[b] = slot_busy[b];
       if (in_write && in_bank == 2'(b))
-        busy_kept[b][slot_next[b]] = 1'b1;
+        busy_kept[b] = busy_kept[b] | SLOTS'(1) << slot_next[b];
       if (slot_release && slot_release_bank == 2'(b))
-        busy_kept[b][slot_release_slot] = 1'b0;
+        busy_kept[b] = busy_kept[b] & ~(SLOTS'(1) << slot_release_slot);
       if (fill_release[b])
-        busy_kept[b][fill_release_slot[b]] = 1'b0;
-      busy_taken[b] = busy_kept[b];
-      busy_taken[b][offer_slot[b]] = 1'b1;
+        busy_kept[b] = busy_kept[b] & ~(SLOTS'(1) << fill_release_slot[b]);
+      busy_taken[b] = busy_kept[b] | SLOTS'(1) << offer_slot[b];
       take_here[b] = offer_take && offer_take_bank == 2'(b);
     end
   end

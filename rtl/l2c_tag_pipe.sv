@@ -1482,8 +1482,10 @@ module l2c_tag_pipe
       slot_pass[b] = request_step && e1_slot_wake && e1_bank == 2'(b) && !offer_take && !out_wait_slot;
       wake_one[b] = 2'(release_write[b]) + 2'(fill_release[b]) + 2'(slot_pass_late[b]) == 2'd1;
       wake_all[b] = 2'(release_write[b]) + 2'(fill_release[b]) + 2'(slot_pass_late[b]) >= 2'd2;
+      slot_waiters[b] = '0;
       for (int i = 0; i < ENTRIES; i++)
-        slot_waiters[b][i] = rt_valid[i] && rt_state[i] == ST_SLOT && rt_addr[i][10:9] == 2'(b);
+        if (rt_valid[i] && rt_state[i] == ST_SLOT && rt_addr[i][10:9] == 2'(b))
+          slot_waiters[b] = slot_waiters[b] | ENTRIES'(1) << i;
     end
     for (int i = 0; i < ENTRIES; i++) begin
       wake_slot[i] = 1'b0;
