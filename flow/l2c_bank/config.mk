@@ -39,18 +39,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # the typical corner, only for the bank's timing view
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Core of 211.68 x 209.52 um. The netlist with three fill slots has 22,330 um2 at synthesis, of
-# which 11,236 um2 are the eight data macros; the scan swap adds about 1,090 um2 (bank_route_24,
-# two fill slots: 10,579 um2 of cells at synthesis, 11,592 um2 entering placement), so about
-# 12,180 um2 of cells enter placement and need 44,170 um2 at the starting utilization of 53%.
-# The core is the rows' height times the sites' width, 776 rows and 3,920 sites, 44,351 um2.
-# Four such banks with the channels of 11.952 and 10.8 um and the 60.48 um south band leave side
-# bands of 17.95 um and a north band of 77.76 um in the slice's fixed outline of 484.176 x
-# 581.04 um. The height and the 2.16 um margin are on the common grid of rows and M4 tracks, and
-# the width on that of sites and M3 tracks. Without a margin the edge rails lose their vias to
-# the die boundary.
-export DIE_AREA = 0 0 216.0 213.84
-export CORE_AREA = 2.16 2.16 213.84 211.68
+# Core of 212.976 x 209.52 um. The netlist of the shared line buffers (bank_place_29) enters
+# placement with about 12,285 um2 of cells besides the eight data macros' 11,236 um2, and needs
+# 44,375 um2 at the starting utilization of 53%. The core is the rows' height times the sites'
+# width, 776 rows and 3,944 sites, 44,622 um2. Four such banks with the channels of 11.952 and
+# 10.8 um and the 60.48 um south band leave side bands of 16.656 um and a north band of 77.76 um
+# in the slice's fixed outline of 484.176 x 581.04 um. The height and the 2.16 um margin are on
+# the common grid of rows and M4 tracks, and the width on that of sites and M3 tracks. Without a
+# margin the edge rails lose their vias to the die boundary.
+export DIE_AREA = 0 0 217.296 213.84
+export CORE_AREA = 2.16 2.16 215.136 211.68
 export MACRO_PLACEMENT_TCL = $(L2C_ROOT)/flow/l2c_bank/floorplan.tcl
 export PRE_IO_PLACEMENT_TCL = $(L2C_ROOT)/flow/l2c_bank/pins.tcl
 export POST_IO_PLACEMENT_TCL = $(L2C_ROOT)/flow/l2c_bank/pins_post.tcl
