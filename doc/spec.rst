@@ -417,15 +417,28 @@ Line buffers in flight
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A sustained rate of one line every 16/LANES cycles also needs as many line
-buffers, and for fills as many MSHRs and request table entries, as there are
-lines in flight: the residency of each, from the cycle it is taken to the
-cycle it is free again, divided by 16/LANES. The residencies below were
-traced in the bench's line-rate run (``+test=lines``) with ``LANES`` = 4, two
-fill slots a bank and a fabric that answers in the cycle after it samples a
-line read, for a line alone and for one in the middle of a burst. They were
-the same in both. The write slot's figures were traced before the adder
-stage and are given here with its one cycle added, since a lone write hit's
-response came one cycle later in the bench.
+buffers, and for fills as many MSHRs and replay entries, as there are lines
+in flight: the time from the cycle a buffer is taken to the cycle it is taken
+again, divided by 16/LANES.
+
+Each bank has seven slots, and the top hands them out. Slots 0 to 5 take
+writes and read misses, and slot 6 takes read misses only. A write takes the
+lowest free slot of 0 to 5 when it is accepted. A read miss takes slot 6 when
+it is free, and otherwise the highest free slot of 0 to 5 while at least two
+of them are free. Failing both, it waits as a slot waiter. Reads alone
+therefore always leave one of slots 0 to 5 free, so ``req_ready`` never falls
+for them, and a write and a read miss never take the same slot at one edge.
+A slot waiter waits only while slot 6 holds a fill, and a fill's store
+depends on nothing that waits, so writes to the waiter's own line cannot
+hold every slot against it (review row R58). The input stage keeps the busy
+bits of all slots and offers each bank's next slot for a read miss from a
+register. A write accepted in the cycle in which a read miss may take one of
+slots 0 to 5 is counted against the two that the offer leaves free.
+
+The figures below were traced in the bench's line-rate run (``+test=lines``)
+at ``LANES`` = 4, with a fabric that answers in the cycle after it samples a
+line read, in the middle of a burst of 96 fills and of 120 write hits to one
+bank.
 
 .. list-table::
    :header-rows: 1
@@ -433,63 +446,57 @@ response came one cycle later in the bench.
    * - Resource
      - Taken at
      - Free at
-     - Residency
-     - Needed for 4 cycles a line
+     - Taken again after
      - Built
-   * - write slot, write hit
+     - Allows
+   * - slot, write hit
      - request accepted (E0)
-     - write response staged in the response merge, reused 2 cycles later
-     - 27 cycles, 30 to reuse
-     - 8 a bank
-     - 4 a bank
-   * - fill slot
+     - write response staged in the response merge
+     - about 30 cycles
+     - slots 0 to 5
+     - one write every 5.0 cycles
+   * - slot, read miss
      - miss lookup (E2)
-     - store done at E2, reused 2 cycles later
-     - 34 cycles, 36 to reuse
-     - 9 a bank
-     - 3 a bank
+     - one cycle after its store done reaches the top
+     - 34 to 35 cycles
+     - slot 6 and five of slots 0 to 5
+     - one fill every 5.75 cycles
    * - MSHR
      - miss lookup (E2)
-     - store done at E2
-     - 34 cycles
-     - 9 for one bank's fills
+     - store step of the grant
+     - about 26 cycles
      - 8 a slice
-   * - request table entry, read miss
+     - one fill every 3.3 cycles
+   * - replay entry, read miss
      - request accepted (E0)
-     - the replayed read's hit at E2
-     - 38 cycles or more
-     - 10 for one bank's fills
-     - 8 a slice
+     - store step of the grant
+     - about 28 cycles
+     - 16 a slice
+     - one fill every 2.0 cycles
 
-A fill's 34 cycles are 7 from the miss to its first beat in the bank (4 of
-them in the memory queue and write-back port, 1 in the fabric), 10 to the
-compressor's result, 9 to the store command (image write-back, message
-register, the top's message queue, E1, E2 and three sequencer steps), 4 to
-store done at the top and 4 more to its E2. A write hit's 27 cycles are 7
-to its merge, 4 of merge and 1 in the adder stage behind it, 8 to the
-compressor's result, 1 to the in-place write and 6 to its response. So four
-write slots allow one write hit every 7.5 cycles, and three fill slots one
-fill every 12.
+A read miss's slot is taken at the miss, and 21 cycles later the bank sends
+fill size: 8 from the miss to the first beat in the bank and about 13 to the
+compressor's result and the image back in the slot. The store step follows
+five cycles later, and the slot is free about five cycles after that. The
+MSHR and replay entry times follow from the same trace. A write
+hit spends 7 cycles reaching its merge, 5 in the merge and the adder stage
+behind it, 8 to the compressor's result and 1 in its in-place write, and is
+free again when its response has been staged.
 
-The line-rate run measures 13.73 cycles a line for back-to-back fills (13.40
-for code 0) and 7.04 for back-to-back write hits, so
-``bench_bank_line_lane_cycles`` is 54.93 at ``LANES`` = 4. The fill
-residency has not been traced again with three slots, so the 1.7 cycles
-between the measured fill rate and the 12 above are not broken down. A
-fourth fill slot gave 10.20 cycles a line (40.80) but took the bank to 78,961
-cells at synthesis, over the size limit of 78,000, where three gave 76,814.
+A fill takes three lookups: the miss, the fill size with its run search, and
+the store step. A write hit takes two, its request and write done. So the
+lookup allows one fill every 3 cycles, and a fill that finds no slot costs
+one more lookup when it is woken.
 
-The lookup bounds fills as well. A fill takes seven cycles of the tag
-pipeline: the miss, the fill-size message, three sequencer steps that hold
-E2, store done and the replayed read, with more steps when a victim is
-evicted. With one lookup per cycle, fills from every bank together come at
-most once in seven cycles (28 at ``LANES`` = 4 in the units of the bench's
-figure), whatever the number of buffers. A write hit takes two lookups, its
-request and write done. One fill every 4 cycles therefore needs a grant
-that does not hold E2 for its steps and a replay folded into store done, as
-well as about six more fill buffers (each 1,024 flops, about 370 um2),
-four more write buffers and a larger request table. Nine fill slots also
-need ``SLOT_W`` = 4 on every bank port. None of this is built.
+The line-rate run measures 5.75 cycles a line for back-to-back fills of codes
+3 to 5 (5.40 for code 0) and 5.03 for back-to-back write hits, so
+``bench_bank_line_lane_cycles`` is 22.98 at ``LANES`` = 4, against 16. The
+slots bound both. One line every 4 cycles needs about nine slots for fills
+and eight for writes at these residencies. Ten shared slots a bank would
+need a bank of about 222 x 220 um to start at 53%, and the slice's north
+band would then be too low for the top's routing (review row R61). The bank
+is 217.296 x 213.84 um, 1.296 um wider than before, for the masks of slots
+4 and 5 (*Floorplan*).
 
 Operations
 ----------
@@ -1146,7 +1153,7 @@ between the rows. That puts about 1,200 wires over each bank.
 Bank
 ~~~~
 
-A bank is 216.0 um wide and 213.84 um tall (*Measured sizes*). Its eight data
+A bank is 217.296 um wide and 213.84 um tall (*Measured sizes*). Its eight data
 macros stand in four columns of two, and each column is a segment column. Two
 columns stand against the west core edge and two against the east one, so the
 logic forms one region of 137 um in the middle. Each macro has its pins on one
@@ -1582,7 +1589,7 @@ measured areas:
      - Now
    * - bank core
      - 166 x 172 um
-     - 211.68 x 209.52 um (die 216.0 x 213.84 um)
+     - 212.976 x 209.52 um (die 217.296 x 213.84 um)
    * - north band
      - 45 um
      - 77.76 um
@@ -1591,7 +1598,7 @@ measured areas:
      - 60.48 um
    * - west and east bands
      -
-     - 17.904 um
+     - 16.656 um
    * - channels
      - at most 12 um
      - 11.952 um between the columns, 10.8 um between the rows
@@ -1643,8 +1650,8 @@ The top routes on this outline: globally without overflow and in detail
 without violations (``slice_route_19``), and its sign-off run passes the
 routing and drc checks. With the RTL frozen at commit ``fbd01f5`` this
 outline is the slice's locked goal: 484.176 x 581.04 um, 281,326 um2, an
-aspect of 1.20. The banks have since grown to 216.0 x 213.84 um, so the
-side bands are now 17.904 um and the north band 77.76 um (*Measured
+aspect of 1.20. The banks have since grown to 217.296 x 213.84 um, so the
+side bands are now 16.656 um and the north band 77.76 um (*Measured
 sizes*). On the banks' tree views the slice places and routes globally
 without overflow in this outline (``slice_route_32``).
 
