@@ -105,7 +105,7 @@ module l2c_tag_pipe
   output logic [SLOT_W-1:0]                     write_slot
 );
 
-  localparam int ENTRIES = 16;
+  localparam int ENTRIES = 8;
   localparam int ENTRY_W = $clog2(ENTRIES);
   localparam int WAY_W = 80;
   localparam int STATE_W = 35;
