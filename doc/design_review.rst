@@ -21,8 +21,8 @@ choice from its line flags, the operand registers and stage E7, the hold
 register as the merge register and the registered read claim) was then
 reviewed by a reviewer who had not written it, with probes in the bank
 bench, which added R56 and R57. The line-rate change (the grant in the message's own
-lookup, a read miss that ends at its store, shared line buffers and a larger
-replay queue) was reviewed in the same way before its RTL, which added R58 to
+lookup, a read miss that ends at its store and shared line buffers) was
+reviewed in the same way before its RTL, which added R58 to
 R66. The tag pipeline model found R58 and R59 again as deadlocks of the plan
 as first written. Every fix below is part of *Mainsheet-L2C specification*,
 and each finding is covered by a testbench run (``+test=NAME``), a Murphi

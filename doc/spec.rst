@@ -435,10 +435,12 @@ bits of all slots and offers each bank's next slot for a read miss from a
 register. A write accepted in the cycle in which a read miss may take one of
 slots 0 to 5 is counted against the two that the offer leaves free.
 
-The figures below were traced in the bench's line-rate run (``+test=lines``)
-at ``LANES`` = 4, with a fabric that answers in the cycle after it samples a
+The figures below come from the bench's line-rate run (``+test=lines``) at
+``LANES`` = 4, with a fabric that answers in the cycle after it samples a
 line read, in the middle of a burst of 96 fills and of 120 write hits to one
-bank.
+bank. The steps of a fill were traced with a replay queue of 16 entries, where
+a slot was taken again after 34 to 35 cycles. The times in the table are those
+of the built queue of 8, from the measured rates.
 
 .. list-table::
    :header-rows: 1
@@ -458,9 +460,9 @@ bank.
    * - slot, read miss
      - miss lookup (E2)
      - one cycle after its store done reaches the top
-     - 34 to 35 cycles
+     - about 33 cycles
      - slot 6 and five of slots 0 to 5
-     - one fill every 5.75 cycles
+     - one fill every 5.5 cycles
    * - MSHR
      - miss lookup (E2)
      - store step of the grant
@@ -471,8 +473,8 @@ bank.
      - request accepted (E0)
      - store step of the grant
      - about 28 cycles
-     - 16 a slice
-     - one fill every 2.0 cycles
+     - 8 a slice, two of them kept free for ``req_ready``
+     - one fill every 4.7 cycles
 
 A read miss's slot is taken at the miss, and 21 cycles later the bank sends
 fill size: 8 from the miss to the first beat in the bank and about 13 to the
@@ -488,9 +490,11 @@ the store step. A write hit takes two, its request and write done. So the
 lookup allows one fill every 3 cycles, and a fill that finds no slot costs
 one more lookup when it is woken.
 
-The line-rate run measures 5.75 cycles a line for back-to-back fills of codes
+The line-rate run measures 5.48 cycles a line for back-to-back fills of codes
 3 to 5 (5.40 for code 0) and 5.03 for back-to-back write hits, so
-``bench_bank_line_lane_cycles`` is 22.98 at ``LANES`` = 4, against 16. The
+``bench_bank_line_lane_cycles`` is 21.92 at ``LANES`` = 4, against 16. With a
+replay queue of 16 entries the fills came at 5.75, and the top had 52,240
+cells at synthesis against its limit of 48,000, so the queue keeps its 8. The
 slots bound both. One line every 4 cycles needs about nine slots for fills
 and eight for writes at these residencies. Ten shared slots a bank would
 need a bank of about 222 x 220 um to start at 53%, and the slice's north
