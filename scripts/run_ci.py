@@ -18,6 +18,7 @@ LANES = {
     "function": [
         ("model", ["make", "--no-print-directory", "model-test"]),
         ("comp", ["make", "--no-print-directory", "comp-test"]),
+        ("bank-test", ["make", "--no-print-directory", "bank-test"]),
         ("lanes", ["make", "--no-print-directory", "lanes-check"]),
         ("cases", ["make", "--no-print-directory", "cases"]),
         ("xcheck", ["make", "--no-print-directory", "xcheck"]),
