@@ -98,3 +98,8 @@ bank_place_28a,"4 clock tree (stopped in its macro clock step, 4 threads)",-39.6
 bank_place_28b,"3 placement (4 threads), utilization check failed",,,,,not run,12439 + 11236 macros,53.45,80654,"separate read and write rotations on 11fc7bc (56fbc69); over the 53% start, not kept"
 bank_place_28c,3 placement (4 threads),-33.0 placement,-1.58 placement,,,not run,12061 + 11236 macros,52.60,76074,"prefix adder as a kept module on 11fc7bc (a668770), the RTL of bank_route_28; same figures as run 28's placement at eight threads"
 bank_route_28,5_2 detailed route (ended in its second pass),"-16.6 global route stage end; -113.5 before repair; -6.1 clock stage (17 endpoints, line register); -33.0 placement",-0.090 global route stage end; -0.044 clock stage; -1.58 placement,"-3.65 global route stage end (4 scan inputs, TNS -0.009 ns); +10.0 FF clock stage (6265 hold buffers)",0,"55721 after the first pass (29 min, six threads, peak 35.9 GB)",12061 + 11236 macros,52.60,76074,"RTL d6489d4 (compressor choice from line flags, operand registers and E7, read claim register, kept prefix adders), one-region floorplan, flow of 4a2bd6d, eight threads"
+bank_route_29,5_1 global route (stopped at its start),-20.4 clock stage; -17.9 placement,-1.11 clock stage; -0.48 placement,+9.8 FF clock stage (8367 hold buffers),,not run,12040 + 11236 macros,52.55,75658,"RTL of d07490c (before the line-rate change), one-region floorplan 216.0 x 213.84 um, eight threads; its placed views served the slice syntheses below; stopped for the line-rate RTL's layout"
+bank_floorplan_30a,"2 floorplan, utilization check failed",,,,,not run,12285 + 11236 macros,53.10,79037,shared line buffers and store-and-read in the outline of 216.0 x 213.84 um; over the 53% start
+bank_place_30,"3_3 global placement (CI flow, eight threads)",,,,,not run,12285 + 11236 macros,52.78,79037,"shared line buffers and store-and-read, outline 217.296 x 213.84 um"
+slice_synth_34,"1 synthesis, size check failed",,,,,not run,,,52240,"line-rate change with 16 replay entries, on bank_route_29's placed views; logic cells over the limit of 48,000"
+slice_synth_35,1 synthesis,,,,,not run,,,46594,"line-rate change with 8 replay entries (built), on bank_route_29's placed views; logic cells, buffers and ties aside (50,737 in all)"

@@ -39,7 +39,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # the typical corner, only for the bank's timing view
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Core of 212.976 x 209.52 um. The netlist of the shared line buffers (bank_place_29) enters
+# Core of 212.976 x 209.52 um. The netlist of the shared line buffers (bank_place_30) enters
 # placement with about 12,285 um2 of cells besides the eight data macros' 11,236 um2, and needs
 # 44,375 um2 at the starting utilization of 53%. The core is the rows' height times the sites'
 # width, 776 rows and 3,944 sites, 44,622 um2. Four such banks with the channels of 11.952 and

@@ -1,0 +1,122 @@
+Line rate: shared line buffers and fills that end at their store
+================================================================
+
+The bench's line-rate run (``+test=lines``) measured 13.73 cycles a line for
+back-to-back fills and 7.04 for write hits on the RTL of ``d07490c``, 54.93
+in ``bench_bank_line_lane_cycles`` against 16. This record covers the trace
+that found the bounds, the change that followed (*Mainsheet-L2C
+specification*, *Grant and store* and *Line buffers in flight*; review rows
+R58 to R66), and the sizes of the changed RTL.
+
+Trace
+-----
+
+A probe build of the bench printed the slice's internal events for one fill
+and one write hit in the middle of their bursts (not committed; the bench
+itself was unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Built
+     - Measured
+     - Bound
+   * - fill slot
+     - 3 a bank
+     - miss to store done at E2 38 cycles, taken again 1 to 4 later
+     - one fill every 14.0 cycles
+   * - lookups of a fill
+     - one a cycle
+     - 8 (miss, fill size, FETCH, SEARCH, STORE, a re-read bubble, store
+       done, the replayed read) and 1 or 2 slot waiters that found no slot
+     - one fill every 8 cycles
+   * - write slot
+     - 4 a bank
+     - accepted to released 28 cycles, taken again 2 later
+     - one write every 7.5 cycles
+   * - compressor, merge stage E6
+     - one a bank
+     - 4 cycles a line each
+     - one line every 4 cycles
+
+The bank itself ran at 4 cycles a line within each group of slots. The
+bench's own figures were unchanged by the probe.
+
+The change
+----------
+
+The first plan had ten shared buffers a bank. Its review found that a slot
+waiter could be starved by writes to its own line (R58) or never woken by a
+write's retirement (R59), and that ten buffers need a bank of about 222 x
+220 um, which the fixed slice outline cannot hold without a north band too
+low for the top's routing (R60, R61). The tag pipeline model found R58 and
+R59 again as deadlocks. The built change keeps seven buffers, makes slots 0
+to 5 shared and slot 6 a read-only slot, ends a read miss at its store with
+the command store-and-read, and moves the grant's search into the fill size
+message's own lookup. ``make model`` passes with the revised rule, and each
+of the first rules fails as a plan variant with its counterexample
+(*Protocol models*).
+
+Figures
+-------
+
+Bench runs of ``signoff run signoff/l2c_slice.toml --only design,bench``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Fills, 16 lines
+     - Fills, 96 lines
+     - Write hits, 120 lines
+     - Figure
+   * - ``d07490c``, before
+     - 13.73
+     - 14.00 (code 4)
+     - 7.38
+     - 56.00 with the new long phases (54.93 before them)
+   * - grant in the message's lookup and 16 replay entries only
+     - 11.20 to 11.60
+     -
+     -
+     - 46.40 (short phases only)
+   * - the whole change, 16 replay entries
+     - 5.07 to 5.13
+     - 5.75 (codes 3 to 5)
+     - 5.03
+     - 22.98
+   * - the whole change, 8 replay entries (built)
+     - 5.07 to 5.33
+     - 5.48 (codes 3 to 5), 5.40 (code 0)
+     - 5.03
+     - 21.92
+
+Sizes at synthesis, on the placed views of ``bank_route_29``:
+
+.. code-block:: text
+
+   bank   79,037 cells, 22,447.6 um2 (75,658 and 22,247.6 before); limit 100,500
+   top    16 replay entries: 52,240 cells, buffers and ties aside (signoff --only size: FAIL, at most 48,000)
+   top     8 replay entries: 46,594 cells (PASS); tag pipeline 27,669 cells against 22,336 before
+
+The bank's masks on slots 4 and 5 cost about 110 um2 each. In the old
+outline of 216.0 x 213.84 um the bank started at 53.10% against 53%, so the
+outline is now 217.296 x 213.84 um, and the CI flow's placement
+(``bank_place_30``) starts at 52.78%:
+
+.. code-block:: text
+
+   core 44565.4 um2, cells 12284.8 um2, macros 11235.8 um2, taps 108.2 um2
+   starting utilization 52.78% (53.02% with taps), limit 53.00%
+
+Not run
+-------
+
+No timing of the changed RTL had been taken when this record was written.
+The top's new paths (the offer registers into the E2 decision, the E2 take
+into the input stage, the grant search on E2's forwarded set) are unmeasured,
+as are the bank's. ``bank_route_29``, the layout of ``d07490c`` that gave
+the views above, reached global route (placement -17.9 ps, clock stage -20.4
+ps and +9.8 ps of hold with 8,367 hold buffers) and was stopped there for
+the layout of the changed RTL.
