@@ -372,7 +372,8 @@ the 592 bits of the mux.
 The compressor's capture, base and image registers are about 3,300 flops,
 against the 1,088 capture flops of a compressor that tests one code per
 pass, and each lane has six subtractors instead of one. That is about 1,300
-um2 more in a bank whose outline is fixed (see *Measured sizes*).
+um2 more in a bank whose area the fixed slice outline bounds (see *Measured
+sizes*).
 
 Decompressor
 ~~~~~~~~~~~~
@@ -565,7 +566,7 @@ them to the MSHR by line address and passes them to the slot that the miss
 took in the line's bank, with the raw bit that the miss got
 from the window check at its lookup. The fill unit sits at the south edge,
 far from the MSHRs, so it matches against a table of its own with one entry
-per MSHR. The tag pipeline passes the MSHR index, fill slot and flags along
+per MSHR. The tag pipeline passes the MSHR index, slot and flags along
 with the line read into the memory queue, and ``l2c_wb_out`` writes the
 entry as the read leaves the slice. The second beat of the line frees the
 entry, and the MSHR itself is released later by the grant of the line. The slice pulses
@@ -729,7 +730,7 @@ costs no lookup slot while it waits. Waiters are woken by events, not by
 polling. Requests to one line take effect in the order accepted. A locked
 line keeps its waiters in that order, a new request to a line with waiters
 joins behind them, and the line is held until its last waiter has passed the
-lookup. A miss that waits for a way, an MSHR or a fill slot is placed at the
+lookup. A miss that waits for a way, an MSHR or a slot is placed at the
 head of the waiter list of its own line, so that a later request to that line
 can't take the way, MSHR or slot ahead of it, and a later write to the line
 can't pass the read.
@@ -1051,7 +1052,7 @@ Units
      - compressor, ``LANES`` lanes, every code in one pass, image register
    * - bank
      - ``l2c_merge``
-     - byte merge of writes, write and fill slots, image write-back, store read port
+     - byte merge of writes, line buffers, image write-back, store read port
    * - bank
      - ``l2c_select_copy``, ``l2c_rotate_select``, ``l2c_prefix_add``
      - copies of wide select registers, the rotation select of each 16-bit
@@ -1576,14 +1577,12 @@ bank had 52,500 cells with ``LANES`` = 8 and 45,300 with ``LANES`` = 4, so
 ``LANES`` is 4. Seven line buffers of 1,024 flops each and the one-pass
 compressor's capture registers hold 26,000 cells out of reach. The bank is
 synthesized flat, with its select copies kept as modules and the flops'
-inverters in front of D (runs/bank_size.rst), and had 76,814 cells at
-synthesis against the size limit of 78,000 (run ``bank_route_25``). With the
-compressor's code choice from its line flags, the decompressor's operand
-registers, the hold register that serves merges, one command field for the
-read ID, line and slot, the registered read claim and the kept prefix adders
-it has 76,074 (run ``bank_route_28``). The top
-had 44,270 at synthesis in run ``slice_place_13``. The floorplans follow the
-measured areas:
+inverters in front of D (runs/bank_size.rst). With the shared line buffers
+and store-and-read it has 79,037 cells at synthesis (run ``bank_place_30``)
+against the size limit of 100,500, one and a half times the planned 67,000.
+The top has 46,594 cells at synthesis, buffers and ties aside, against its
+limit of 48,000 (run ``slice_synth_35``). The floorplans follow the measured
+areas:
 
 .. list-table::
    :header-rows: 1
@@ -1610,11 +1609,10 @@ measured areas:
      - 350 x 436 um, aspect 1.25
      - 484.176 x 581.04 um, aspect 1.20, fixed at RTL freeze (below)
 
-The bank's core is sized so that the netlist as it enters placement (12,159
+The bank's core is sized so that the netlist as it enters placement (12,285
 um2 of cells after the scan swap) and the eight data macros (11,236 um2)
 fill 53% of it, which is how OpenROAD's floorplan counts utilization, and
-``bank_route_25`` starts at 52.82%. The netlist of ``bank_route_28`` enters
-with 12,061 um2 of cells and starts at 52.60%. The plan above
+``bank_place_30`` starts at 52.78%. The plan above
 counted the cells alone against the area outside the macros. By that measure a bank at 53%
 would be about 34,000 um2, and the bank did not route at such a core in
 ``bank_route_6``, so the measure stays the one that OpenROAD uses.
