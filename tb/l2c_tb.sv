@@ -1681,7 +1681,7 @@ module l2c_tb;
   // merge and serves its configuration and write queues in turn, so the read
   // must not come out behind all twelve. The interface leaves response order
   // free, so this checks the merge's turn-taking rather than the contract.
-  // Over three rounds the write queue of sixteen wraps with entries waiting.
+  // Over three rounds the write queue of 24 wraps with entries waiting.
   task automatic config_behind_writes(input int rounds);
     logic [39:0] addr;
     int writes_ahead;
@@ -2014,6 +2014,7 @@ module l2c_tb;
         wait_idle();
       end
     window_waiter_case();
+    store_credit_case();
     drain();
   endtask
 
@@ -2062,130 +2063,169 @@ module l2c_tb;
   endtask
 
   // A grant that finds no run and no window sleeps until an unlock in its
-  // set, and costs no lookup slot while it waits, so read hits of another
-  // bank keep the read hit pipeline's latency meanwhile. Set 104 starts as
-  // below. Line 0 of every super-block is D1 or a zero line, both at
-  // pointer 0, so the first window search starts at segment 0 whatever the
-  // pseudo-LRU state.
+  // set. Set 104 of bank 0 is filled in this order, first fit from segment
+  // 0, so that it has no free segment:
   //
-  //   0 D1, 1 D2, 2-3 D3 (all dirty), 4-6 U, 7-10 W0, 11-13 U, 14-17 W1,
-  //   18-20 U, 21-24 W2, 25-28 E, 29-31 free
+  //   0-3 L0, 4-6 U0, 7-10 L1, 11-13 U1, 14-17 L2, 18-20 U2, 21-24 L3,
+  //   25-27 U3, 28-31 L4
   //
-  // The fabric holds its wb credits back. The first fill takes segments 0 to
-  // 3 and evicts D1, D2 and D3. Their write-backs stop in D1's third sector,
-  // so the evictions fill E6, E5 and E4, and the fill's store waits behind
-  // them with nothing else able to pass. Writes to W0, W1 and W2 then lock
-  // their lines, the second fill takes a window in 25 to 31, and the third
-  // finds every window of four covering a locked line.
+  // The L lines are raw and the U lines take three segments. With the
+  // crossbar stalled, eight read hits of another set of bank 0 stop the
+  // bank's command queue, and write hits with empty masks behind them keep
+  // L0 to L4 locked. A raw read miss of set 104 then finds every window of
+  // four covering a locked line and waits until the crossbar takes
+  // responses again and the first write unlocks its line. In our runs four
+  // reads were too few to hold the writes back, and with twelve the read
+  // miss found no command credit at its lookup, so eight sits between.
   task automatic window_waiter_case();
-    logic [3:0] codes [10] = '{ENC_REP8, ENC_REP8, ENC_B8D2, ENC_B8D4, ENC_RAW, ENC_B8D4, ENC_RAW, ENC_B8D4, ENC_RAW, ENC_RAW};
-    logic [39:0] layout [10];
-    logic [39:0] fills [3];
-    logic [39:0] addr;
-    logic [39:0] probe;
-    int waited;
-    bit evicting;
+    logic [3:0] codes [9] = '{ENC_RAW, ENC_B8D4, ENC_RAW, ENC_B8D4, ENC_RAW, ENC_B8D4, ENC_RAW, ENC_B8D4, ENC_RAW};
+    logic [39:0] layout [9];
+    logic [39:0] fill;
+    logic [39:0] other;
     latency_min = 4;
-    latency_max = 4;
+    latency_max = 8;
     credit_delay_max = 1;
-    out_of_order = 0;
 
-    // layout, first fit in fill order
-    for (int block = 1; block < 4; block++) begin
-      addr = source.data_addr(24'h79000 + block, 104, 0, 0);
-      fabric.preset_line(addr[39:7], '0);
-      pending.read(addr);
-      wait_idle();
-    end
-    for (int k = 0; k < 10; k++) begin
-      if (k < 4)
-        layout[k] = source.data_addr(24'h79000, 104, k, 0);
-      else
-        layout[k] = source.data_addr(24'h79001 + (k - 4) / 3, 104, (k - 4) % 3 + 1, 0);
+    for (int k = 0; k < 9; k++) begin
+      layout[k] = source.data_addr(24'h79000 + k / 4, 104, k % 4, 0);
       fabric.preset_line(layout[k][39:7], source.make_line(codes[k]));
       pending.read(layout[k]);
       wait_idle();
     end
-    for (int k = 0; k < 3; k++) begin
-      pending.write(layout[k], '1, half_of(current_line(layout[k][39:7]), 0));
-      pending.write(layout[k] | 40'h40, '1, half_of(current_line(layout[k][39:7]), 1));
-    end
-    for (int k = 0; k < 3; k++) begin
-      fills[k] = source.data_addr(24'h79003, 104, k + 1, 0);
-      fabric.preset_line(fills[k][39:7], source.make_line(ENC_RAW));
-    end
-    probe = source.data_addr(24'h79000, 105, 1, 1);
-    pending.read(probe);
-    wait_idle();
-    while (!fabric.idle())
-      @(negedge clk);
-
-    // first fill, then the other two well after it
-    credit_hold = 1;
-    latency_min = 30;
-    latency_max = 30;
-    pending.read(fills[0]);
-    while (!line_reads.exists(fills[0][39:7]))
-      @(negedge clk);
-    latency_min = 200;
-    latency_max = 200;
-    pending.read(fills[1]);
-    pending.read(fills[2]);
-
-    // writes to W0, W1 and W2 once D1's write-back has started
-    wb_log.delete();
-    wb_log_enable = 1;
-    evicting = 0;
-    waited = 0;
-    while (!evicting && waited < 2000) begin
-      @(negedge clk);
-      waited++;
-      foreach (wb_log[w])
-        if (wb_log[w].line == layout[0][39:7])
-          evicting = 1;
-    end
-    wb_log_enable = 0;
-    if (!evicting)
-      fail($sformatf("line %h not written back for the first fill of set 104", {layout[0][39:7], 7'b0}));
-    for (int k = 4; k < 10; k += 2)
-      pending.write(layout[k], '1, source.beat());
-    while (!line_reads.exists(fills[2][39:7]))
-      @(negedge clk);
-    settle(260);
-
-    // all three fills are in and none of their reads is answered
-    for (int k = 0; k < 3; k++) begin
-      bit answered;
-      answered = 1;
-      foreach (outstanding[id])
-        if (outstanding[id].addr[39:7] == fills[k][39:7])
-          answered = 0;
-      if (fabric.read_pending(fills[k][39:7]) || answered)
-        fail($sformatf("fill %0d of set 104 not held in the slice while the wb credits are held", k));
-    end
-
-    // read hits of bank 1 at different distances while the grant sleeps
-    for (int n = 0; n < 8; n++) begin
-      pending.read(probe, KIND_PROBE);
-      wait_offered();
-      settle(12 + n);
-    end
-    credit_hold = 0;
+    fill = source.data_addr(24'h79002, 104, 1, 0);
+    fabric.preset_line(fill[39:7], source.make_line(ENC_RAW));
+    other = source.data_addr(24'h79010, 108, 0, 0);
+    pending.read(other);
     wait_idle();
 
-    for (int k = 0; k < 10; k++) begin
+    rsp_ready_percent = 0;
+    for (int n = 0; n < 8; n++)
+      pending.read(other | 40'(n % 2) << 6);
+    for (int k = 0; k < 9; k += 2)
+      pending.write(layout[k], '0, source.beat());
+    pending.read(fill);
+    wait_offered();
+    settle(150);
+    if (!line_reads.exists(fill[39:7]) || fabric.read_pending(fill[39:7]))
+      fail($sformatf("line %h not read from memory and returned while the crossbar stalled", {fill[39:7], 7'b0}));
+
+    rsp_ready_percent = 100;
+    wait_idle();
+
+    for (int k = 0; k < 9; k++) begin
       pending.read(layout[k]);
       pending.read(layout[k] | 40'h40);
     end
-    for (int k = 0; k < 3; k++)
-      pending.read(fills[k] | 40'h40);
+    pending.read(fill | 40'h40);
     wait_idle();
-    out_of_order = 1;
+  endtask
+
+  // Read misses of bank 0 among read hits of that bank while the crossbar
+  // takes a response in one cycle of ten. The bank's command queue drains
+  // only as fast as its returns leave, so the hits use up its command
+  // credits, and a fill size message, which takes the lookup ahead of them,
+  // may find no credit for its store step.
+  task automatic store_credit_case();
+    logic [39:0] hit;
+    logic [39:0] misses [$];
+    latency_min = 6;
+    latency_max = 30;
+    credit_delay_max = 1;
+    hit = source.data_addr(24'h79020, 112, 0, 0);
+    pending.read(hit);
+    wait_idle();
+
+    rsp_ready_percent = 10;
+    for (int n = 0; n < 32; n++) begin
+      pending.read(hit | 40'(n % 2) << 6);
+      if (n % 8 == 4) begin
+        misses.push_back(source.data_addr(24'h79021 + n / 8, 116 + 4 * (n / 8), n % 4, 0));
+        pending.read(misses[$]);
+      end
+    end
+    wait_idle();
+    rsp_ready_percent = 100;
+    foreach (misses[k])
+      pending.read(misses[k] | 40'h40);
+    wait_idle();
+  endtask
+
+  // Write hits to every bank while the crossbar takes no response. A write
+  // slot is handed back only when its response is staged, and behind the
+  // staging register the port holds two more, so the slice can take at most
+  // BANKS * WRITE_SLOTS + 3 writes before the port stops. req_ready keeps a
+  // slot free in every bank but the one last written, so at most 21 of the
+  // 24 slots end up holding retired writes. Each bank gets eight writes over
+  // two lines with random masks, so the read-back checks that the writes of
+  // a line took effect in order.
+  task automatic stalled_writes_case();
+    logic [39:0] lines_of [BANKS][2];
+    logic [39:0] addr;
+    logic [ID_W-1:0] written [$];
+    int accepted_ids [logic [ID_W-1:0]];
+    longint accepted_before;
+    int quiet;
+    latency_min = 4;
+    latency_max = 20;
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < 2; k++) begin
+        lines_of[b][k] = source.data_addr(24'h61000 + k, 8 * k + b, k, 0);
+        pending.read(lines_of[b][k]);
+      end
+    wait_idle();
+
+    rsp_ready_percent = 0;
+    for (int n = 0; n < 8; n++)
+      for (int b = 0; b < BANKS; b++) begin
+        addr = lines_of[b][n % 2] | 40'((n / 2) % 2) << 6;
+        pending.write(addr, source.write_mask() | 64'(1) << n, source.write_data(addr[6], current_line(addr[39:7])));
+      end
+
+    // the port has stopped when nothing is taken for 200 cycles
+    quiet = 0;
+    accepted_before = accepted_count;
+    while (quiet < 200 && (pending.items.size() > 0 || offering)) begin
+      @(negedge clk);
+      quiet = accepted_count == accepted_before ? quiet + 1 : 0;
+      accepted_before = accepted_count;
+    end
+    foreach (outstanding[id])
+      written.push_back(id);
+    if (written.size() > BANKS * WRITE_SLOTS + 3)
+      fail($sformatf("%0d writes taken with the response port stalled, more than the %0d write slots and 3 response registers",
+                     written.size(), BANKS * WRITE_SLOTS));
+    if (pending.items.size() == 0 && !offering)
+      fail("all 32 writes taken with the response port stalled");
+    settle(40);
+
+    response_log.delete();
+    response_log_enable = 1;
+    rsp_ready_percent = 100;
+    wait_idle();
+    response_log_enable = 0;
+    foreach (written[n])
+      accepted_ids[written[n]] = 0;
+    foreach (response_log[n])
+      if (accepted_ids.exists(response_log[n].id))
+        accepted_ids[response_log[n].id]++;
+    foreach (accepted_ids[id])
+      if (accepted_ids[id] != 1)
+        fail($sformatf("write id %h held at the stalled port answered %0d times", id, accepted_ids[id]));
+    $display("stalled writes: %0d writes waiting at the stalled port, %0d responses after it", written.size(),
+             response_log.size());
+
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < 2; k++) begin
+        pending.read(lines_of[b][k]);
+        pending.read(lines_of[b][k] | 40'h40);
+      end
+    wait_idle();
   endtask
 
   task automatic test_backpressure();
     int tags [$];
     int sets [$];
+    stalled_writes_case();
     rsp_ready_percent = 30;
     credit_delay_max = 40;
     latency_min = 1;
