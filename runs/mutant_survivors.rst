@@ -276,3 +276,61 @@ mutants are the same as before, and so are the survivors apart from slice
 674). After the change the bench passes at both levels (slice 15 of 15
 items, bank 14 of 14), and the coverage check passes at both. Gate
 simulation was not run with the new case.
+
+Survivors of the line-rate change
+---------------------------------
+
+The RTL of ``6647681`` shares the line buffers, ends a read miss at its
+store and takes the grant's search into the fill size message's lookup. A
+local clean-clone run of the test command on it left three survivors at the
+bank and two at the slice. Four are faults of the earlier runs under new
+numbers. The new one, slice 10, sits in the write-response queue, which
+grew from 16 to 24 entries with the six write slots of each bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Earlier
+     - Why no port shows it
+   * - bank 10
+     - bit 0 of the code stuck at 1 in ``msg_size``
+     - bank 10
+     - ``msg_size`` is still unconnected at the slice.
+   * - bank 100
+     - ``ready_take`` stuck at 0 in ``ready_bypass``
+     - bank 98
+     - Every line waits one cycle in the ready queue, as before.
+   * - bank 108
+     - ``!place_any`` stuck at 0, so ``place_direct`` is never set
+     - bank 105
+     - Every in-place result waits one cycle in ``place_pending``, as
+       before.
+   * - slice 6
+     - the clock of byte 5's gate of write slot 1 in bank 3 inverted
+     - slice 7
+     - The byte loads half a cycle early with the same data, as before.
+   * - slice 10
+     - the queue-full guard of the write-response queue's entry gates
+       compares with 26 instead of 24
+     - new
+     - The queue is never full. ``req_ready`` keeps one of slots 0 to 5 of
+       every bank free for a write whose bank it does not yet know, so at
+       most 6 + 3 x 5 = 21 write slots hold writes, and a probe on a
+       scratch copy with the mutant counted at most 21 entries while 24
+       writes waited at a stalled response port.
+
+The bench's new ``stalled_writes_case`` (``+test=backpressure``) holds
+``rsp_ready`` low while eight writes go to each bank and checks that the
+slice takes no more writes than its write slots and response registers
+allow and answers each exactly once. Without the spare slot in the
+``req_ready`` rule, on a scratch copy, it failed with:
+
+.. code-block:: text
+
+   32 writes taken with the response port stalled, more than the 24 write slots and 3 response registers
+
+It passes on the RTL, and slice mutant 10 still survives it, for the reason
+above. Bank control mutants are 18 of 20 (17 before, bank 107 of the
+earlier run no longer drawn), slice control mutants 20 of 20.
