@@ -660,7 +660,9 @@ model or a layout run.
      - Slot 6 takes read misses only, and a read miss takes one of slots 0
        to 5 only while two of them are free. A slot waiter then waits only
        while slot 6 holds a fill, whose store done depends on no waiter.
-     - ``+test=waiting_miss``, the tag pipeline model
+     - ``+test=waiting_miss`` (a read of X waits while read misses hold
+       every slot they may take, and a write of X takes the last slot), the
+       tag pipeline model (plan variant ``pipeline-no-read-slot``)
    * - R59
      - A slot waiter was woken only by a fill slot's store done. Writes
        that hold the slots retire and free them, and the waiter sleeps with
@@ -668,7 +670,7 @@ model or a layout run.
      - serious
      - Every slot release in a bank, a write's retirement or a read miss's
        store done, wakes the oldest slot waiter of that bank.
-     - the tag pipeline model, ``+test=waiting_miss``
+     - the tag pipeline model (plan variant ``pipeline-first-slots``)
    * - R60
      - Three more line buffers and masks on six more take the bank over its
        cell limit of 78,000 at synthesis.
