@@ -710,7 +710,8 @@ model or a layout run.
      - minor
      - ``req_ready`` counts one more slot while a read miss may take one of
        slots 0 to 5 in the current cycle, from registered state only.
-     - ``+test=saturate``, ``+test=waiting_miss``
+     - ``+test=backpressure`` (writes to every bank with the response port
+       stalled), ``+test=saturate``
    * - R65
      - Four banks can send a read miss's store done in one cycle while a
        write retires, five releases at one edge.
@@ -725,7 +726,8 @@ model or a layout run.
      - minor
      - The queue entry holds both, and *Mainsheet-L2C interfaces* gives the
        command and the ranges.
-     - ``+test=lines``, ``+test=random``
+     - ``make bank-test`` (store-and-read in every slot), ``+test=lines``,
+       ``+test=random``
 
 R19 to R22 are the counterexamples that the Murphi models found in the plan
 as first written. Their sizes, what they leave out and their runs are in

@@ -22,36 +22,40 @@ Status
 The design is **not signed off**. The bank's RTL, synthesis and floorplan
 have changed since its last routed layout:
 
-- The bank runs fills and write merges as an overlapped line pipeline with
-  three fill slots (doc/spec.rst, *Line pipeline*, *Compressor* and *Line
-  buffers in flight*; review rows R36 to R52). `LANES` is fixed at 4, and
-  the bank refuses any other value at elaboration (`make lanes-check`).
-- The bench's line-rate run (`+test=lines`) gives
-  `bench_bank_line_lane_cycles` 54.93 against the specification's 16: fills
-  take 13.73 and write hits 7.04 cycles a line. This is the third design
-  that misses the goal (188 with the single line engine, 68.53 with the
-  line pipeline and two fill slots), and four fill slots (40.80) took the
-  bank over its size limit. A fill holds its slot about 36 cycles and takes
-  seven cycles of the one-per-cycle tag lookup, a write hit holds its slot
-  30, so 16 needs about nine fill and eight write buffers a bank and a
-  grant path that leaves the lookup free, about 100,000 cells against the
-  78,000 of the size limit. The goal stays open with that reason.
-- The bank is synthesized flat with its flops' inverters in front of D, and
-  has 76,074 cells at synthesis against 78,000 (`bank_route_28`; 89,438
-  before the flat synthesis). Sign-off's size check passed on the flat
-  netlist of run 25 (`--only size`, 76,806 cells by its count) and has not
-  run on run 28's. Sign-off's equivalence and gate-level checks need a
-  routed database, so the flat netlist has only been through the flow's
-  own checks and the scan stitching so far. Its outline
-  is now 216.0 x 213.84 um, where it starts at 52.60% against 53%, and four
-  such banks leave side bands of 17.904 um and a north band of 77.76 um in
-  the fixed slice outline (runs/bank_size.rst). On the new bank's tree
-  views the slice places and routes globally without overflow, at -11.0
-  ps of setup and +8.8 ps of hold after repair, with the tag macros' clock
-  pins 58.2 ps apart at the tree stage (`slice_route_32`,
-  runs/slice_route.rst). On the tree views of the one-region bank, whose
-  pins stand over its logic region, it routes globally without overflow at
-  -27.0 ps of setup and +14.7 ps of hold after repair (`slice_route_33`).
+- The bank runs fills and write merges as an overlapped line pipeline
+  (doc/spec.rst, *Line pipeline*, *Compressor*; review rows R36 to R52).
+  `LANES` is fixed at 4, and the bank refuses any other value at
+  elaboration (`make lanes-check`).
+- Line rate. A bank's seven line buffers are now shared: slots 0 to 5 take
+  writes and read misses, and slot 6 takes read misses only. A fill size
+  message searches for its run in its own lookup, so a grant holds the
+  lookup for one store step, and a read miss ends at its store with the
+  command store-and-read, which unlocks the line and returns the read's data
+  without a replay (doc/spec.rst, *Grant and store*, *Line buffers in
+  flight*; review rows R58 to R66; both Murphi models updated). The bench's
+  line-rate run (`+test=lines`, now also with 96 back-to-back fills and 120
+  write hits to one bank) gives `bench_bank_line_lane_cycles` 21.92 against
+  16: sustained fills take 5.48 cycles a line and write hits 5.03. It was
+  54.93 with three fill slots. This is the fourth design that misses the
+  goal. The lookup no longer bounds it (three lookups a fill); the slots do,
+  and ten slots a bank would need a bank of about 222 x 220 um, which the
+  fixed slice outline cannot hold with a north band tall enough for the
+  top's routing (R61). The goal stays open with that reason.
+- Sizes of the line-rate RTL: the bank has 79,037 cells at synthesis
+  against the size limit of 100,500 (the plan's 67,000 times 1.5), and its
+  outline is now 217.296 x 213.84 um, 1.296 um wider for the byte masks of
+  slots 4 and 5, where the CI flow's placement starts at 52.78%
+  (`bank_place_30`; 53.10% in the old outline). The top has 46,594 cells at
+  synthesis by sign-off's count against 48,000; a replay queue of 16
+  entries took it to 52,240, so the queue keeps its 8 (runs/line_rate.rst).
+  No layout of this RTL has finished yet.
+- The bank is synthesized flat with its flops' inverters in front of D.
+  Sign-off's equivalence and gate-level checks need a routed database, so
+  the flat netlist has only been through the flow's own checks and the scan
+  stitching so far. On the tree views of the one-region bank of the
+  earlier RTL the slice routes globally without overflow at -27.0 ps of
+  setup and +14.7 ps of hold after repair (`slice_route_33`,
+  runs/slice_route.rst).
 - The bank's floorplan now has one logic region: two macro columns stand
   against each side edge, the inner ones facing the logic and the outer ones
   facing a pin channel of 3.84 um whose nets cross the inner column on M6
@@ -79,7 +83,10 @@ have changed since its last routed layout:
   inputs, where run 26 read -145.7 ps and -42.3 ps (runs/bank_floorplan.rst,
   *Run 28*). Its detailed route left 55,721 violations after the first
   pass (29 min at six threads; run 26: 59,932 in 53 min) and was ended in
-  the second, so run 28 has no routed database yet.
+  the second, so run 28 has no routed database. Run 29, of the RTL just
+  before the line-rate change, placed at -17.9 ps and ended its clock stage
+  at -20.4 ps and +9.8 ps of hold, and was stopped at global route for the
+  layout of the line-rate RTL.
   The steps and the trials that were not kept are in
   runs/bank_timing_trials.rst.
 - The bank's Liberty views keep the data macros' 10% derate on delays and
@@ -197,12 +204,14 @@ the other checks; the flat, clock-report, IR-sum, cell-mix and scan figures
 from `bank_route_20` with `slice_route_27`. The other figures name their
 runs, and each run record names its commit. The bench figures (line rate,
 hit latency, writeback beat spacing, throughput, run times), coverage and
-mutants are from a local clean-clone run of the test command at `5b62502`,
-whose RTL holds the timing changes of run 28; the routed layout figures
-above predate it. Runs 26 and 33 use the RTL of `d5381d8` and the floorplan
-and flow of `78ad1b0`, with run 26's global-route stage from `d4b9400`. Run
-28 uses the RTL of `d6489d4`, which differs from `5b62502`'s only in how the
-prefix adder's loop is written (proved equal), with the flow of `4a2bd6d`. Every routed run so
+mutants are from a local clean-clone run of the test command at `CIREF`,
+whose RTL holds the line-rate change; the routed layout figures above
+predate it. The last finished layout of each level is of the RTL of
+`fbd01f5`: `bank_route_22` and `slice_route_27`. Runs 26 and 33 use the RTL
+of `d5381d8` and the floorplan and flow of `78ad1b0`, with run 26's
+global-route stage from `d4b9400`. Run 28 uses the RTL of `d6489d4` with the
+flow of `4a2bd6d`, run 29 the RTL of `d07490c`, and runs 30 and later the
+line-rate RTL (`6647681`). Every routed run so
 far timed the macros' setup and hold times without their 10% derate, so
 each slack at a macro input may read up to 5 ps better than it is
 (runs/bank_route.rst, *Setup and hold times of the macros*); run 23's clock
@@ -214,16 +223,16 @@ Targets
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | hit data throughput, reads over four banks | at least 64 bytes per cycle | 64.00 | bench `+test=workload` | met |
-| read hit latency without contention | at most 11 cycles | 11 | bench `+test=workload` at `5b62502` | met, no cycle to spare |
-| bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 54.93 (fills 13.73 and write hits 7.04 cycles a line, `LANES` = 4, three fill slots a bank) | bench `+test=lines` | open |
-| bench runs on RTL | all pass | slice 15 of 15 items, bank 14 of 14 items | `signoff run --only design,bench` in a local clean-clone run of the test command at `5b62502` (11 of 11 steps, 23 min, empty HOME) | met |
-| line and branch coverage | 90% each | slice 99.9%, 99.7%; bank 100%, 100% | `signoff run --only coverage` in the same run at `5b62502` | met |
-| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 20 of 20; bank 29 of 30, 17 of 20 (survivors and their reasons in runs/mutant_survivors.rst) | `signoff run --only mutants` in the same run at `5b62502` | met |
+| read hit latency without contention | at most 11 cycles | 11 | bench `+test=workload` at `CIREF` | met, no cycle to spare |
+| bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 21.92 (sustained fills 5.48 and write hits 5.03 cycles a line, `LANES` = 4, seven shared line buffers a bank; 54.93 with three fill slots) | bench `+test=lines` at `CIREF` | open |
+| bench runs on RTL | all pass | slice 15 of 15 items, bank 14 of 14 items | `signoff run --only design,bench` in a local clean-clone run of the test command at `CIREF` (CISTEPS, empty HOME) | met |
+| line and branch coverage | 90% each | slice CICOVS; bank CICOVB | `signoff run --only coverage` in the same run at `CIREF` | met |
+| mutants over all modules, in control logic | 26 of 30, 14 of 20 | CIMUT (survivors and their reasons in runs/mutant_survivors.rst) | `signoff run --only mutants` in the same run at `CIREF` | met |
 | bench on netlists from random starts | all pass | bank 22 of 22, slice 22 of 22, each on its routed netlist | sign-off, `bank_route_17`, `slice_route_19` | met |
 | scan shift through every chain | every chain shifts | bank 8 chains (14,597 flops), slice 40 chains (67,368 flops with the banks') | `make scan-sim-bank scan-sim-slice` on the sign-off netlists of `bank_route_20` and `slice_route_27` | met |
-| bank cells at synthesis | plan 26,000, size limit 78,000 | 76,074 (89,438 in `bank_route_23` before the flat synthesis and flop map) | `make synth-bank`, `bank_route_28` | within the limit, over the plan |
-| top cells at synthesis | plan 16,000, size limit 48,000 | 45,733 (66,683 routed) | sign-off, `slice_route_19` | within the limit, over the plan |
-| bank starting utilization | 53% | 52.60% in a core of 211.68 x 209.52 um (59.49% in the old core in `bank_route_23`) | `bank_route_28` | met |
+| bank cells at synthesis | plan 67,000, size limit 100,500 | 79,037 (76,074 before the shared line buffers) | `make synth-bank`, `bank_place_30` | within the limit, over the plan |
+| top cells at synthesis | plan 16,000, size limit 48,000 | 46,594, buffers and ties aside (52,240 with a replay queue of 16 entries) | `signoff run --only size`, `slice_synth_35` | within the limit, over the plan |
+| bank starting utilization | 53% | 52.78% in a core of 212.976 x 209.52 um (53.10% in the core of 211.68 x 209.52 um) | `bank_place_30` | met |
 | channels between banks | at most 12 um, repeaters and clock buffers only | 11.952 and 10.8 um | `slice_route_19` | met |
 | slice outline aspect | about 1.2 | 1.20 (484.176 x 581.04 um, 281,326 um2), locked at RTL freeze | `slice_route_19` | met |
 | SLVT share | at most 28% of cells per level | bank 12.9%, top 15.2% | `make cell-mix`, `bank_route_20`, `slice_route_27` | met |
@@ -267,13 +276,14 @@ the cross-boundary clock pairs.
 
 Open, with what limits each:
 
-- Bank line rate, 54.93 against 16 after three designs. A fill holds its
-  fill slot about 36 cycles and takes seven cycles of the tag lookup (the
-  miss, the fill size, three sequencer steps that hold E2, store done and
-  the replay), and a write hit holds its write slot 30. One line every 4
-  cycles needs about nine fill and eight write buffers a bank, a grant path
-  that leaves the lookup free and a larger request table, about 100,000
-  cells against the size limit of 78,000 (*Line buffers in flight*).
+- Bank line rate, 21.92 against 16 after four designs. A fill now takes
+  three lookups, so the line buffers bound the rate: a read miss holds its
+  slot about 33 cycles and six slots serve fills, and a write hit holds its
+  slot about 30 with six write slots. One line every 4 cycles needs about
+  nine slots for fills and eight for writes; ten slots a bank need a bank
+  of about 222 x 220 um at the 53% start, and the fixed slice outline then
+  leaves the north band too low for the top's routing (review row R61,
+  *Line buffers in flight*).
 - Bank timing on global and detailed routes. Run 28 ends its clock stage
   at -6.1 ps on 17 inputs of the decompressor's line register, which the
   rotation that reads and writes share reaches from the write side
@@ -283,8 +293,11 @@ Open, with what limits each:
   global-route stage ends at -16.6 ps of setup on scattered endpoints and
   -3.65 ps of hold on four scan inputs that the hold pass does not mend;
   the detailed route to the end and the swap ECO come next.
-- Layout of the new bank and of the slice on it, and sign-off at both
-  levels.
+- Layout of the line-rate RTL at both levels, and sign-off at both
+  levels. The bank's port registers under useful skew and the swap ECO,
+  and the macros' 10% check derate, are mended in the flow and the SDCs
+  but have not reached a routed database yet, since no bank after
+  `bank_route_22` finished its detailed route.
 - Bank clock tree. Slack is met, but only with useful skew and hold repair
   around the tree's spread: sign-off's skew figure is 81.0 ps on run 20
   against the specification's 80 ps. The builder's leaf buffers take their input 169.6
@@ -327,9 +340,8 @@ Open, with what limits each:
   hand-off views, a standalone SDC with numeric port delays (the committed
   SDCs compute theirs with the sign-off command's `at_mean_arrival`) and the
   integration notes are not yet delivered.
-- Size. The bank has 3.0 times and the top 2.9 times its planned cells at
-  synthesis. The plan's 26,000 cells per bank cannot hold seven flop line
-  buffers of 1,024 bits.
+- Size. The top has 2.9 times its planned cells at synthesis, and the
+  bank 1.18 times its plan of 67,000.
 
 Earlier flows timed the routed bank's views and the extracted stage report
 without wire parasitics, since `extract_parasitics` alone leaves the timer
@@ -347,7 +359,7 @@ Using it
 
 The test command is `make test` (`.ci/run` installs what it needs and calls
 it). It runs two lanes side by side: the model's tests, the compressor's unit
-bench, the lane-count check, the generated cases, the four-state reset check and `signoff run --only
+bench, the bank's store-and-read unit bench, the lane-count check, the generated cases, the four-state reset check and `signoff run --only
 lock,design,bench,mutants,coverage` at both levels; and the bank's flow
 through global placement with its floorplan checks, then `signoff run
 --early` at both levels.
@@ -358,6 +370,7 @@ through global placement with its floorplan checks, then `signoff run
 | `make model` | both Murphi models with rumur (outside CI; installs rumur if asked) |
 | `make model-test` | the reference model's tests |
 | `make comp-test` | the compressor's unit bench against the model's cases (`COMP_LANES=8` or `16` for other widths) |
+| `make bank-test` | the bank's unit bench of store-and-read in every slot |
 | `make lanes-check` | elaborates the bank with `LANES` of 4, 8 and 16 and expects only 4 to pass |
 | `make cases` | regenerates tests/cases and fails if they differ |
 | `make xcheck` | four-state reset check of the slice RTL in Icarus |
