@@ -48,7 +48,15 @@ have changed since its last routed layout:
   (`bank_place_30`; 53.10% in the old outline). The top has 46,594 cells at
   synthesis by sign-off's count against 48,000; a replay queue of 16
   entries took it to 52,240, so the queue keeps its 8 (runs/line_rate.rst).
-  No layout of this RTL has finished yet.
+- Layout of the line-rate bank (`bank_route_31`, eight threads): it places
+  at -37.9 ps (TNS -2.26 ns, the read claim register through the rotation
+  into the decompressor's line register), ends its clock stage at -16.3 ps
+  and +0.7 ps of hold with every port register within 25 ps of the mean
+  flop (286.7 ps), and routes globally without overflow. After repair on
+  global routes it reads -13.4 ps of setup (TNS -0.073 ns, 9 endpoints,
+  eight of them bits of one word of the line register) and +9.4 ps of hold
+  at FF, with 9,700 hold buffers (4.7% of the cell area). Its detailed route
+  had not finished when these figures were written.
 - The bank is synthesized flat with its flops' inverters in front of D.
   Sign-off's equivalence and gate-level checks need a routed database, so
   the flat netlist has only been through the flow's own checks and the scan
@@ -204,7 +212,7 @@ the other checks; the flat, clock-report, IR-sum, cell-mix and scan figures
 from `bank_route_20` with `slice_route_27`. The other figures name their
 runs, and each run record names its commit. The bench figures (line rate,
 hit latency, writeback beat spacing, throughput, run times), coverage and
-mutants are from a local clean-clone run of the test command at `CIREF`,
+mutants are from a local clean-clone run of the test command at `942c52b`,
 whose RTL holds the line-rate change; the routed layout figures above
 predate it. The last finished layout of each level is of the RTL of
 `fbd01f5`: `bank_route_22` and `slice_route_27`. Runs 26 and 33 use the RTL
@@ -223,11 +231,11 @@ Targets
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | hit data throughput, reads over four banks | at least 64 bytes per cycle | 64.00 | bench `+test=workload` | met |
-| read hit latency without contention | at most 11 cycles | 11 | bench `+test=workload` at `CIREF` | met, no cycle to spare |
-| bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 21.92 (sustained fills 5.48 and write hits 5.03 cycles a line, `LANES` = 4, seven shared line buffers a bank; 54.93 with three fill slots) | bench `+test=lines` at `CIREF` | open |
-| bench runs on RTL | all pass | slice 15 of 15 items, bank 14 of 14 items | `signoff run --only design,bench` in a local clean-clone run of the test command at `CIREF` (CISTEPS, empty HOME) | met |
-| line and branch coverage | 90% each | slice CICOVS; bank CICOVB | `signoff run --only coverage` in the same run at `CIREF` | met |
-| mutants over all modules, in control logic | 26 of 30, 14 of 20 | CIMUT (survivors and their reasons in runs/mutant_survivors.rst) | `signoff run --only mutants` in the same run at `CIREF` | met |
+| read hit latency without contention | at most 11 cycles | 11 | bench `+test=workload` at `942c52b` | met, no cycle to spare |
+| bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 21.92 (sustained fills 5.48 and write hits 5.03 cycles a line, `LANES` = 4, seven shared line buffers a bank; 54.93 with three fill slots) | bench `+test=lines` at `942c52b` | open |
+| bench runs on RTL | all pass | slice 15 of 15 items, bank 14 of 14 items | `signoff run --only design,bench` in a local clean-clone run of the test command at `942c52b` (12 of 12 steps, 21 min, empty HOME) | met |
+| line and branch coverage | 90% each | slice 99.90%, 99.88%; bank 100%, 100% | `signoff run --only coverage` in the same run at `942c52b` | met |
+| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 28 of 30, 20 of 20; bank 29 of 30, 18 of 20 (survivors and their reasons in runs/mutant_survivors.rst) | `signoff run --only mutants` in the same run at `942c52b` | met |
 | bench on netlists from random starts | all pass | bank 22 of 22, slice 22 of 22, each on its routed netlist | sign-off, `bank_route_17`, `slice_route_19` | met |
 | scan shift through every chain | every chain shifts | bank 8 chains (14,597 flops), slice 40 chains (67,368 flops with the banks') | `make scan-sim-bank scan-sim-slice` on the sign-off netlists of `bank_route_20` and `slice_route_27` | met |
 | bank cells at synthesis | plan 67,000, size limit 100,500 | 79,037 (76,074 before the shared line buffers) | `make synth-bank`, `bank_place_30` | within the limit, over the plan |
