@@ -110,13 +110,53 @@ outline is now 217.296 x 213.84 um, and the CI flow's placement
    core 44565.4 um2, cells 12284.8 um2, macros 11235.8 um2, taps 108.2 um2
    starting utilization 52.78% (53.02% with taps), limit 53.00%
 
+Layout
+------
+
+``bank_route_31`` is the bank of the line-rate RTL (``6647681``) in its new
+outline, at eight threads (``runs/l2c_bank_place_31.png``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+   * - placement
+     - -37.9 ps, TNS -2.26 ns
+     - +11.0 ps
+   * - clock stage
+     - -16.3 ps, TNS -0.252 ns
+     - +0.7 ps, 8,911 hold buffers
+   * - global route, after repair
+     - -13.4 ps, TNS -0.073 ns, 9 endpoints
+     - +9.4 ps at FF, 9,700 hold buffers (4.7%)
+
+The worst paths run as in run 28, from the read claim register
+``rotate_read_busy`` through the rotation into the decompressor's line
+register; eight of the nine endpoints left on global routes are bits of one
+word of it. Global route ends without overflow (1,488,013 um). At the clock
+stage every port register is within 25 ps of the mean flop:
+
+.. code-block:: text
+
+   balance_port_registers: 0 buffers added, 0 late leaves moved, mean flop 286.7 ps, 0 port registers more than 25 ps away
+
+The slice of the same RTL placed on the placed views of this bank
+(``slice_place_34``, four threads) reads -24.1 ps (TNS -0.205 ns). Its worst
+path runs from the tag macros through E2's forwarding and decision into the
+update register ``u1_way``, 15 levels deep:
+
+.. code-block:: text
+
+   u_tag_ram0/u_macro -> u_tag_pipe/u1_way[*]$_SDFF_PP0_     -24.1     23     15
+   input2471 -> u_wb_out/wb_valid$_SDFF_PP0_                   -5.9      1      5
+
 Not run
 -------
 
-No timing of the changed RTL had been taken when this record was written.
-The top's new paths (the offer registers into the E2 decision, the E2 take
-into the input stage, the grant search on E2's forwarded set) are unmeasured,
-as are the bank's. ``bank_route_29``, the layout of ``d07490c`` that gave
+The bank's detailed route and the slice's tree and global route had not
+finished when this record was written. ``bank_route_29``, the layout of ``d07490c`` that gave
 the views above, reached global route (placement -17.9 ps, clock stage -20.4
 ps and +9.8 ps of hold with 8,367 hold buffers) and was stopped there for
 the layout of the changed RTL.

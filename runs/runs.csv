@@ -103,3 +103,5 @@ bank_floorplan_30a,"2 floorplan, utilization check failed",,,,,not run,12285 + 1
 bank_place_30,"3_3 global placement (CI flow, eight threads)",,,,,not run,12285 + 11236 macros,52.78,79037,"shared line buffers and store-and-read, outline 217.296 x 213.84 um"
 slice_synth_34,"1 synthesis, size check failed",,,,,not run,,,52240,"line-rate change with 16 replay entries, on bank_route_29's placed views; logic cells over the limit of 48,000"
 slice_synth_35,1 synthesis,,,,,not run,,,46594,"line-rate change with 8 replay entries (built), on bank_route_29's placed views; logic cells, buffers and ties aside (50,737 in all)"
+bank_route_31,5_2 detailed route (running when recorded),-13.4 global route stage end; -16.3 clock stage; -37.9 placement,-0.073 global route stage end; -0.252 clock stage; -2.26 placement,"+9.4 FF global route stage end (9700 hold buffers, 4.7%); +0.7 clock stage",0,not finished,12285 + 11236 macros,52.78,79037,"line-rate RTL (6647681: shared line buffers, store-and-read, grant in the message's lookup), outline 217.296 x 213.84 um, eight threads; every port register within 25 ps of the mean flop at the clock stage"
+slice_place_34,3 placement,-24.1 placement,-0.205 placement,,,not run,,,50737 at synthesis,"line-rate RTL (6647681) on bank_route_31's placed views, four threads; worst path from the tag macros through E2 into the update register u1_way"
