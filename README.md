@@ -55,8 +55,10 @@ have changed since its last routed layout:
   flop (286.7 ps), and routes globally without overflow. After repair on
   global routes it reads -13.4 ps of setup (TNS -0.073 ns, 9 endpoints,
   eight of them bits of one word of the line register) and +9.4 ps of hold
-  at FF, with 9,700 hold buffers (4.7% of the cell area). Its detailed route
-  had not finished when these figures were written.
+  at FF, with 9,700 hold buffers (4.7% of the cell area). These stages carry
+  the data macros' 10% derate on their delays and on their setup and hold
+  checks. Its detailed route had not finished when these figures were
+  written.
 - The bank is synthesized flat with its flops' inverters in front of D.
   Sign-off's equivalence and gate-level checks need a routed database, so
   the flat netlist has only been through the flow's own checks and the scan
@@ -238,7 +240,7 @@ Targets
 | mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 28 of 30, 20 of 20; bank 29 of 30, 18 of 20 (survivors and their reasons in runs/mutant_survivors.rst) | `signoff run --only mutants` in the same run at `942c52b` | met |
 | bench on netlists from random starts | all pass | bank 22 of 22, slice 22 of 22, each on its routed netlist | sign-off, `bank_route_17`, `slice_route_19` | met |
 | scan shift through every chain | every chain shifts | bank 8 chains (14,597 flops), slice 40 chains (67,368 flops with the banks') | `make scan-sim-bank scan-sim-slice` on the sign-off netlists of `bank_route_20` and `slice_route_27` | met |
-| bank cells at synthesis | plan 67,000, size limit 100,500 | 79,037 (76,074 before the shared line buffers) | `make synth-bank`, `bank_place_30` | within the limit, over the plan |
+| bank cells at synthesis | plan 67,000, size limit 100,500 | 71,979 buffers and ties aside, 79,029 in all (76,074 before the shared line buffers) | `signoff run --only size`, `bank_route_31` | within the limit, over the plan |
 | top cells at synthesis | plan 16,000, size limit 48,000 | 46,594, buffers and ties aside (52,240 with a replay queue of 16 entries) | `signoff run --only size`, `slice_synth_35` | within the limit, over the plan |
 | bank starting utilization | 53% | 52.78% in a core of 212.976 x 209.52 um (53.10% in the core of 211.68 x 209.52 um) | `bank_place_30` | met |
 | channels between banks | at most 12 um, repeaters and clock buffers only | 11.952 and 10.8 um | `slice_route_19` | met |
