@@ -155,8 +155,38 @@ update register ``u1_way``, 15 levels deep:
 Not run
 -------
 
-The bank's detailed route and the slice's tree and global route had not
-finished when this record was written. ``bank_route_29``, the layout of ``d07490c`` that gave
+On the bank's tree views the slice (``slice_route_35``, four threads) routes
+globally without overflow (2,924,500 um), but its setup is far from met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+   * - tree
+     - -85.4 ps
+     - +14.7 ps, 6,999 hold buffers
+   * - global route, before repair
+     - -189.2 ps
+     - -26.6 ps
+   * - global route, after the setup pass
+     - -71.7 ps, TNS -5.21 ns, 1,232 endpoints
+     -
+   * - global route, after the hold pass
+     - -96.9 ps
+     - +12.6 ps
+
+The setup pass stalled at -80 ps on ``u_tag_pipe/ws_old_size[88]``, the old
+size that a write hit records in its slot for a later grow, and ended on
+``u1_way``, the set update register. Both are loaded from the tag macros
+through E2's forwarding and decision, and the old-size registers of all 24
+write-capable slots take the E2 outcome as their enable. Run 33, on the
+earlier top, ended the same stage at -27.0 ps. The top's new E2 loads need a
+register stage or an early enable before the slice can close; that is the
+next step for the top.
+
+The bank's detailed route had not finished when this record was written. ``bank_route_29``, the layout of ``d07490c`` that gave
 the views above, reached global route (placement -17.9 ps, clock stage -20.4
 ps and +9.8 ps of hold with 8,367 hold buffers) and was stopped there for
 the layout of the changed RTL.

@@ -58,7 +58,12 @@ have changed since its last routed layout:
   at FF, with 9,700 hold buffers (4.7% of the cell area). These stages carry
   the data macros' 10% derate on their delays and on their setup and hold
   checks. Its detailed route had not finished when these figures were
-  written.
+  written. On its tree views the slice of the line-rate RTL routes
+  globally without overflow, but reads -96.9 ps of setup and +12.6 ps of
+  hold after repair (`slice_route_35`; run 33 on the earlier top: -27.0
+  ps): the write slots' old-size registers and the set update register are
+  loaded from the tag macros through E2, with the E2 outcome as the enable
+  of all 24 write-capable slots' registers (runs/line_rate.rst).
 - The bank is synthesized flat with its flops' inverters in front of D.
   Sign-off's equivalence and gate-level checks need a routed database, so
   the flat netlist has only been through the flow's own checks and the scan
