@@ -1706,17 +1706,33 @@ module l2c_tag_pipe
   // A write hit's line stays locked until its write done or write grow, so
   // its run is kept here for the grow's search. The grow clears the size,
   // because it frees the run at once and its replay after a window wait
-  // must not free it again.
+  // must not free it again. Only the grow's message payload reads the run,
+  // many cycles after the hit, so the run is written a cycle after E2 from a
+  // register, and the E2 outcome does not reach every slot's enable.
+  logic       old_run_load;
+  logic [4:0] old_run_index;
+  logic [4:0] old_run_ptr;
+  logic [3:0] old_run_enc;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      old_run_load <= 1'b0;
+    else
+      old_run_load <= out_write_hit || out_write_grow;
+    old_run_index <= message_write;
+    old_run_ptr <= hit_ptr;
+    old_run_enc <= out_write_hit ? hit_enc : ENC_ZERO;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < CONTEXTS; i++) begin
+      if (i % 8 < WRITE_SLOTS && old_run_load && old_run_index == 5'(i)) begin
+        ws_old_ptr[i] <= old_run_ptr;
+        ws_old_size[i] <= enc_segments(old_run_enc);
+      end
       if (i % 8 < WRITE_SLOTS && message_write == 5'(i)) begin
-        if (out_write_hit) begin
+        if (out_write_hit)
           ws_way[i] <= hit_way;
-          ws_old_ptr[i] <= hit_ptr;
-          ws_old_size[i] <= enc_segments(hit_enc);
-        end
-        if (out_write_grow)
-          ws_old_size[i] <= 3'd0;
         if (out_miss && e1_write) begin
           ws_way[i] <= miss_way;
           ws_mshr[i] <= mshr_alloc_index;
