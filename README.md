@@ -299,6 +299,12 @@ Open, with what limits each:
   of about 222 x 220 um at the 53% start, and the fixed slice outline then
   leaves the north band too low for the top's routing (review row R61,
   *Line buffers in flight*).
+- Top timing of the line-rate RTL. On global routes the slice reads -96.9
+  ps of setup after repair (`slice_route_35`), where the earlier top read
+  -27.0 ps: the tag pipeline's new loads at E2 (the write slots' old run and
+  the set update register) come from the tag macros through E2's
+  forwarding and decision. The old run is now written a cycle after E2;
+  the set update path stays.
 - Bank timing on global and detailed routes. Run 28 ends its clock stage
   at -6.1 ps on 17 inputs of the decompressor's line register, which the
   rotation that reads and writes share reaches from the write side
