@@ -220,7 +220,9 @@ from `bank_route_20` with `slice_route_27`. The other figures name their
 runs, and each run record names its commit. The bench figures (line rate,
 hit latency, writeback beat spacing, throughput, run times), coverage and
 mutants are from a local clean-clone run of the test command at `942c52b`,
-whose RTL holds the line-rate change; the routed layout figures above
+whose RTL holds the line-rate change, and `signoff run --only
+lock,design,bench,mutants,coverage` at both levels on `c3b4478`, which
+writes a write hit's old run a cycle later, gave the same figures; the routed layout figures above
 predate it. The last finished layout of each level is of the RTL of
 `fbd01f5`: `bank_route_22` and `slice_route_27`. Runs 26 and 33 use the RTL
 of `d5381d8` and the floorplan and flow of `78ad1b0`, with run 26's
