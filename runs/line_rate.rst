@@ -186,7 +186,24 @@ earlier top, ended the same stage at -27.0 ps. The top's new E2 loads need a
 register stage or an early enable before the slice can close; that is the
 next step for the top.
 
-The bank's detailed route had not finished when this record was written. ``bank_route_29``, the layout of ``d07490c`` that gave
+The bank then routed in detail without violations in 1 h 47 min at six
+threads (peak 38.5 GB, 1,299,166 um of wire, no antenna violation), the
+first routed bank since the frozen RTL (``runs/l2c_bank_route_31.png``). On
+the flow's extraction it read -35.2 ps of setup (TNS -1.43 ns) and -2.0 ps
+of hold. The swap ECO moved 334 cells to other threshold flavours, with no
+cell added or moved, and left:
+
+.. code-block:: text
+
+   tns max -124.5
+   wns max -10.4
+   tns min -2.1
+   worst slack min -1.0
+   u_decomp.u_line_gate.u_icg_clone4/ENA (ICGx3_ASAP7_75t_SL) 1108.71 1119.13  -10.41 (VIOLATED)
+
+The 16 setup endpoints left are the enables of the clone clock gates of the
+decompressor's line register, whose enable is the same move of E5 to E6
+that the read claim decides. No sign-off run was made on this database. ``bank_route_29``, the layout of ``d07490c`` that gave
 the views above, reached global route (placement -17.9 ps, clock stage -20.4
 ps and +9.8 ps of hold with 8,367 hold buffers) and was stopped there for
 the layout of the changed RTL.
