@@ -13,8 +13,9 @@ The slice after detailed routing (run `slice_route_27`): the four banks
 `u_bank0` to `u_bank3` in two rows, the top's logic in the north and south
 bands with the nine tag macros in the west half of the north band, and the
 column and row channels between the banks, which hold only repeaters and
-clock buffers. The routed bank (run
-`bank_route_22`) is in `runs/l2c_bank_route.png`.
+clock buffers. The routed bank of the current RTL (run `bank_route_31`)
+is in `runs/l2c_bank_route_31.png`, and that of the frozen RTL (run
+`bank_route_22`) in `runs/l2c_bank_route.png`.
 
 Status
 ------
@@ -57,8 +58,11 @@ have changed since its last routed layout:
   eight of them bits of one word of the line register) and +9.4 ps of hold
   at FF, with 9,700 hold buffers (4.7% of the cell area). These stages carry
   the data macros' 10% derate on their delays and on their setup and hold
-  checks. Its detailed route had not finished when these figures were
-  written. On its tree views the slice of the line-rate RTL routes
+  checks. It then routes in detail without violations (1 h 47 min at six
+  threads, peak 38.5 GB), and after the swap ECO (334 threshold swaps, no
+  cell added or moved) it reads -10.4 ps of setup (16 enables of the line
+  register's clone clock gates) and -0.96 ps of hold on the flow's
+  extraction. It has had no sign-off run. On its tree views the slice of the line-rate RTL routes
   globally without overflow, but reads -96.9 ps of setup and +12.6 ps of
   hold after repair (`slice_route_35`; run 33 on the earlier top: -27.0
   ps): the write slots' old-size registers and the set update register are
@@ -258,8 +262,8 @@ Targets
 | slice clock insertion and skew | 595 ps, 80 ps in a level, 100 ps across | top flops 393.9 to 485.8 ps, tag macros 427.8 to 437.7 ps, bank registers up to 524.6 ps from the port at SS; 91.9 ps over the top's flops; cross-boundary pairs -88.7 to +60 ps at SS, -75.1 to +60 ps at FF | `make clock-report`, `slice_route_27` with `bank_route_20` | insertion and cross-boundary met, skew open |
 | bank global route | no overflow | 0 in the one-region floorplan (`bank_route_26`, 52.82%; `bank_route_28`, 52.60%); the two-strip floorplan diverged over its middle macro pair (4,900 congested edges after ten rounds in `bank_route_25`, 52.82%, and `bank_route_23`, 59.49%) | global route stage, `bank_route_26`, `bank_route_28` | met |
 | bank electrical | no pin over Liberty's or the SDC's slew, capacitance and fanout limits | 0 at SS, TT and FF (210 slew pins at SS in `bank_route_19`) | sign-off, `bank_route_20`, `bank_route_22` | met |
-| bank detailed route, DRC and LVS | no violation | 0 after eight passes; drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) | sign-off, `bank_route_22` | met |
-| bank routed timing | no negative slack | after the swap ECO with RVT cells: setup +3.8 ps at SS, hold +3.7 ps at FF, both modes (run 20: -2.5 ps and -2.1 ps) | sign-off, `bank_route_22` | met |
+| bank detailed route, DRC and LVS | no violation | current RTL: 0 violations and 0 antenna violations from the router, drc and lvs not run (`bank_route_31`); frozen RTL: 0 after eight passes, drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) (`bank_route_22`) | router, `bank_route_31`; sign-off, `bank_route_22` | routed clean; drc and lvs to run on run 31 |
+| bank routed timing | no negative slack | current RTL, after the swap ECO, on the flow's extraction: setup -10.4 ps at SS (16 clock-gate enables of the decompressor's line register), hold -0.96 ps at FF (`bank_route_31`, no sign-off run); frozen RTL: setup +3.8 ps, hold +3.7 ps, both modes (`bank_route_22`) | flow, `bank_route_31`; sign-off, `bank_route_22` | open |
 | slice global route | no overflow | 0 | `slice_route_19`, `slice_route_23`, `slice_route_25` | met |
 | slice detailed route, DRC and LVS | no violation | 0 after nine passes (`slice_route_27`); drc and lvs passed on `slice_route_19` and have not run on run 27 | router, `slice_route_27`; sign-off, `slice_route_19` | routed clean; drc and lvs to run again |
 | slice routed timing | no negative slack | setup -47.3 ps at SS (27 endpoints, TNS -0.235 ns), hold met; 1,366 slew pins | sign-off (slack, electrical, clocks, ir), `slice_route_27` | open |
