@@ -311,20 +311,18 @@ Open, with what limits each:
   the set update register) come from the tag macros through E2's
   forwarding and decision. The old run is now written a cycle after E2;
   the set update path stays.
-- Bank timing on global and detailed routes. Run 28 ends its clock stage
-  at -6.1 ps on 17 inputs of the decompressor's line register, which the
-  rotation that reads and writes share reaches from the write side
-  (`write_image`, the write state) and from the read claim. A rotation of
-  its own for each side took them off the line register but cost 4,400
-  cells and took the bank to 53.45% (runs/bank_timing_trials.rst). Its
-  global-route stage ends at -16.6 ps of setup on scattered endpoints and
-  -3.65 ps of hold on four scan inputs that the hold pass does not mend;
-  the detailed route to the end and the swap ECO come next.
-- Layout of the line-rate RTL at both levels, and sign-off at both
-  levels. The bank's port registers under useful skew and the swap ECO,
-  and the macros' 10% check derate, are mended in the flow and the SDCs
-  but have not reached a routed database yet, since no bank after
-  `bank_route_22` finished its detailed route.
+- Bank timing. The routed bank of the line-rate RTL (`bank_route_31`)
+  reads -10.4 ps of setup and -0.96 ps of hold after the swap ECO on the
+  flow's extraction. Its worst endpoints are the enables of the line
+  register's clone clock gates and, on global routes, the line register
+  itself, reached from the read claim register through the rotation that
+  reads and writes share. A rotation of its own for each side cost 4,400
+  cells and took the bank over 53% (runs/bank_timing_trials.rst).
+- Sign-off at both levels, and the slice's layout on the routed bank. On
+  `bank_route_31` the clock stage put every port register within 25 ps of
+  the mean flop and the swap ECO moved no clock buffer, and its stages carry
+  the macros' 10% check derate, but neither has been through a sign-off
+  run yet.
 - Bank clock tree. Slack is met, but only with useful skew and hold repair
   around the tree's spread: sign-off's skew figure is 81.0 ps on run 20
   against the specification's 80 ps. The builder's leaf buffers take their input 169.6
