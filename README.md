@@ -284,8 +284,9 @@ at the throughput and latency targets, with coverage and mutant scores above
 their bars; constraints by mode; scan stitched by location at both levels,
 with the scan shift simulation passing through every chain of both sign-off
 netlists; the bank's cell count within the size limit and its core at 53%
-starting utilization (`bank_route_25`); the bank's global route without
-overflow in the one-region floorplan (`bank_route_26`); the slice outline at an aspect of
+starting utilization (`bank_route_31`); the bank's global route without
+overflow in the one-region floorplan and, on the line-rate RTL, its
+detailed route without violations (`bank_route_31`); the slice outline at an aspect of
 1.20, locked; on the frozen RTL of `fbd01f5`, both levels to GDS with
 detailed routes without violations, the bank's routed views one corner a
 session, and a full sign-off run at each level, in which drc, lvs, routing, grid, equivalence,
