@@ -203,7 +203,19 @@ cell added or moved, and left:
 
 The 16 setup endpoints left are the enables of the clone clock gates of the
 decompressor's line register, whose enable is the same move of E5 to E6
-that the read claim decides. No sign-off run was made on this database. ``bank_route_29``, the layout of ``d07490c`` that gave
+that the read claim decides. A sign-off run of the parasitics, slack and clocks checks on this database
+reads the same setup and a smaller hold miss:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 495 s
+   FAIL  slack        33 of 36 items passed, 496 s
+         fail setup/func/SS: -0.010415 ns (at least 0), u_merge.fill_q_valid$_SDFF_PN0_/QN to u_decomp.u_line_gate.u_icg_clone4/ENA; 16 of 40049 endpoints miss, by 0.1245 ns in all
+         fail hold/func/FF: -0.000696 ns (at least 0), u_merge.wdata_q_data[345]$_DFF_P_/QN to u_merge.wdata_q_data[364]$_DFF_P_/SI; 5 of 40049 endpoints miss, by 0.001605 ns in all
+         fail hold/shift/FF: -0.000696 ns (at least 0), u_merge.wdata_q_data[345]$_DFF_P_/QN to u_merge.wdata_q_data[364]$_DFF_P_/SI; 5 of 40049 endpoints miss, by 0.001605 ns in all
+
+The other checks of sign-off (drc, lvs, equivalence, gate simulation and the
+rest) were not run on it. ``bank_route_29``, the layout of ``d07490c`` that gave
 the views above, reached global route (placement -17.9 ps, clock stage -20.4
 ps and +9.8 ps of hold with 8,367 hold buffers) and was stopped there for
 the layout of the changed RTL.

@@ -62,7 +62,10 @@ have changed since its last routed layout:
   threads, peak 38.5 GB), and after the swap ECO (334 threshold swaps, no
   cell added or moved) it reads -10.4 ps of setup (16 enables of the line
   register's clone clock gates) and -0.96 ps of hold on the flow's
-  extraction. It has had no sign-off run. On its tree views the slice of the line-rate RTL routes
+  extraction. A sign-off run of its parasitics and slack checks gives the
+  same: setup -10.4 ps at SS in the func mode (16 of 40,049 endpoints, from
+  `u_merge.fill_q_valid` to those gate enables) and hold -0.70 ps at FF in
+  both modes (5 scan inputs between write-data registers). On its tree views the slice of the line-rate RTL routes
   globally without overflow, but reads -96.9 ps of setup and +12.6 ps of
   hold after repair (`slice_route_35`; run 33 on the earlier top: -27.0
   ps): the write slots' old-size registers and the set update register are
@@ -263,7 +266,7 @@ Targets
 | bank global route | no overflow | 0 in the one-region floorplan (`bank_route_26`, 52.82%; `bank_route_28`, 52.60%); the two-strip floorplan diverged over its middle macro pair (4,900 congested edges after ten rounds in `bank_route_25`, 52.82%, and `bank_route_23`, 59.49%) | global route stage, `bank_route_26`, `bank_route_28` | met |
 | bank electrical | no pin over Liberty's or the SDC's slew, capacitance and fanout limits | 0 at SS, TT and FF (210 slew pins at SS in `bank_route_19`) | sign-off, `bank_route_20`, `bank_route_22` | met |
 | bank detailed route, DRC and LVS | no violation | current RTL: 0 violations and 0 antenna violations from the router, drc and lvs not run (`bank_route_31`); frozen RTL: 0 after eight passes, drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) (`bank_route_22`) | router, `bank_route_31`; sign-off, `bank_route_22` | routed clean; drc and lvs to run on run 31 |
-| bank routed timing | no negative slack | current RTL, after the swap ECO, on the flow's extraction: setup -10.4 ps at SS (16 clock-gate enables of the decompressor's line register), hold -0.96 ps at FF (`bank_route_31`, no sign-off run); frozen RTL: setup +3.8 ps, hold +3.7 ps, both modes (`bank_route_22`) | flow, `bank_route_31`; sign-off, `bank_route_22` | open |
+| bank routed timing | no negative slack | current RTL, after the swap ECO: setup -10.4 ps at SS in func (16 clock-gate enables of the decompressor's line register), hold -0.70 ps at FF in both modes (5 scan inputs) (`bank_route_31`); frozen RTL: setup +3.8 ps, hold +3.7 ps, both modes (`bank_route_22`) | sign-off (parasitics, slack), `bank_route_31`; sign-off, `bank_route_22` | open |
 | slice global route | no overflow | 0 | `slice_route_19`, `slice_route_23`, `slice_route_25` | met |
 | slice detailed route, DRC and LVS | no violation | 0 after nine passes (`slice_route_27`); drc and lvs passed on `slice_route_19` and have not run on run 27 | router, `slice_route_27`; sign-off, `slice_route_19` | routed clean; drc and lvs to run again |
 | slice routed timing | no negative slack | setup -47.3 ps at SS (27 endpoints, TNS -0.235 ns), hold met; 1,366 slew pins | sign-off (slack, electrical, clocks, ir), `slice_route_27` | open |
