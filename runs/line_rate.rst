@@ -186,6 +186,15 @@ earlier top, ended the same stage at -27.0 ps. The top's new E2 loads need a
 register stage or an early enable before the slice can close; that is the
 next step for the top.
 
+The old run is now written a cycle after E2 from a register (``c3b4478``).
+The slice on that RTL (``slice_route_36``, same views and threads) no longer
+shows the old-size registers among its worst paths, but it placed at -60.8
+ps on an input path to ``u_wb_out/wb_valid`` (-5.9 ps in run 35), reached
+-136.3 ps at the tree stage, and its global route ended with 283 overflowed
+edges after 30 rounds, 240 of them on M6, where run 35 had converged after
+ten. The gain of the change on global routes is therefore not measured, and
+the top's global route looks close to its limit.
+
 The bank then routed in detail without violations in 1 h 47 min at six
 threads (peak 38.5 GB, 1,299,166 um of wire, no antenna violation), the
 first routed bank since the frozen RTL (``runs/l2c_bank_route_31.png``). On

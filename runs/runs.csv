@@ -106,3 +106,4 @@ slice_synth_35,1 synthesis,,,,,not run,,,46594,"line-rate change with 8 replay e
 bank_route_31,"6 final, after the swap ECO","-10.4 routed after the swap ECO (flow extraction, 16 endpoints); -35.2 routed before it; -13.4 global route stage end; -16.3 clock stage; -37.9 placement",-0.125 routed after the swap ECO; -1.43 before it; -0.073 global route stage end; -2.26 placement,"-0.96 FF routed after the swap ECO (TNS -0.002 ns); -2.0 before it; +9.4 global route stage end (9700 hold buffers, 4.7%)",0,"0 after detailed route (1 h 47 min, six threads, peak 38.5 GB); 0 antenna violations",12285 + 11236 macros,52.78,79037,"line-rate RTL (6647681: shared line buffers, store-and-read, grant in the message's lookup), outline 217.296 x 213.84 um, eight threads; every port register within 25 ps of the mean flop at the clock stage; swap ECO 334 threshold swaps, no cell added or moved; scan 18,381 flops on 8 chains; not signed off"
 slice_place_34,3 placement,-24.1 placement,-0.205 placement,,,not run,,,50737 at synthesis,"line-rate RTL (6647681) on bank_route_31's placed views, four threads; worst path from the tag macros through E2 into the update register u1_way"
 slice_route_35,5_1 global route,"-96.9 global route after repair (-71.7 after the setup pass, before hold repair); -189.2 before; -85.4 tree stage",-5.21 global route after the setup pass (1232 endpoints),+12.6 global route after repair; -26.6 before; +14.7 tree stage,0,not run,,,50737 at synthesis,"line-rate RTL (6647681) on bank_route_31's tree views, four threads; worst endpoints in the tag pipeline: the write slots' old-size registers ws_old_size and the update register u1_way, from the tag macros through E2; top flops 472.0 to 572.1 ps (100.2 ps) and tag macro clock pins 472.0 to 540.3 ps at SS at the tree stage"
+slice_route_36,"5_1 global route, failed (283 overflow after 30 rounds, 240 on M6)",-139.6 tree stage after repair; -136.3 tree stage report; -60.8 placement,-7.48 tree stage after repair,+20.3 tree stage,283,not run,,,,"c3b4478 (a write hit's old run written a cycle after E2) on bank_route_31's tree views, four threads; the old-size registers left the worst paths, and an input path to u_wb_out/wb_valid led from placement on; global route diverged where run 35 converged"

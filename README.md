@@ -313,8 +313,10 @@ Open, with what limits each:
   ps of setup after repair (`slice_route_35`), where the earlier top read
   -27.0 ps: the tag pipeline's new loads at E2 (the write slots' old run and
   the set update register) come from the tag macros through E2's
-  forwarding and decision. The old run is now written a cycle after E2;
-  the set update path stays.
+  forwarding and decision. The old run is now written a cycle after E2
+  (`c3b4478`); the slice on that RTL (`slice_route_36`) did not reach the end
+  of global route, which left 283 overflowed edges, mostly on M6, so the
+  gain is not measured, and the set update path stays.
 - Bank timing. The routed bank of the line-rate RTL (`bank_route_31`)
   reads -10.4 ps of setup and -0.96 ps of hold after the swap ECO on the
   flow's extraction. Its worst endpoints are the enables of the line
