@@ -20,8 +20,8 @@ is in `runs/l2c_bank_route_31.png`, and that of the frozen RTL (run
 Status
 ------
 
-The design is **not signed off**. The bank's RTL, synthesis and floorplan
-have changed since its last routed layout:
+The design is **not signed off**. Both levels have the RTL of the line-rate
+change; the bank is routed on it, and the slice has reached global route:
 
 - The bank runs fills and write merges as an overlapped line pipeline
   (doc/spec.rst, *Line pipeline*, *Compressor*; review rows R36 to R52).
@@ -72,9 +72,8 @@ have changed since its last routed layout:
   loaded from the tag macros through E2, with the E2 outcome as the enable
   of all 24 write-capable slots' registers (runs/line_rate.rst).
 - The bank is synthesized flat with its flops' inverters in front of D.
-  Sign-off's equivalence and gate-level checks need a routed database, so
-  the flat netlist has only been through the flow's own checks and the scan
-  stitching so far. On the tree views of the one-region bank of the
+  Sign-off's equivalence and gate-level checks have not run on the flat
+  netlist; run 31's routed database is the first they can take. On the tree views of the one-region bank of the
   earlier RTL the slice routes globally without overflow at -27.0 ps of
   setup and +14.7 ps of hold after repair (`slice_route_33`,
   runs/slice_route.rst).
