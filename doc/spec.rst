@@ -1264,7 +1264,7 @@ Top
 ~~~
 
 The trunk runs from the port straight down the column channel on M7 to the
-split point at y = 379.5 um, halfway between the north tap and the south
+split point at y = 385.2 um, halfway between the north tap and the south
 tap. From there one branch goes up the channel on M7 and along the south
 edge of the north band on M6 to the clock pins of ``u_bank0`` and
 ``u_bank1``, and the other goes down the channel on M7 and along the row
@@ -1277,7 +1277,7 @@ Trunk and branches are routed with a non-default rule of 0.16 um width and
 0.072 um spacing on M6 and M7. The kit allows only the widths of its width
 table on these layers (0.032 um, then 0.16 um), and the wide wire takes
 about five M7 tracks of the 11.952 um channel. Repeaters are ``BUFx24`` in
-SLVT, at the points below and at most 110 um apart, fixed before placement
+SLVT, at the points below, 89 to 137 um apart, fixed before placement
 so that the legalizer cannot move them off the line. The bank pins then see
 36 to 42 ps of clock slew at TT.
 
@@ -1291,25 +1291,25 @@ so that the legalizer cannot move them off the line. The bank pins then see
      - north edge, middle
      - trunk to the trunk repeater
    * - trunk repeater
-     - column channel, y = 478 um
+     - column channel, y = 486.7 um
      - trunk to the split point
    * - split point
-     - column channel, y = 379.5 um
+     - column channel, y = 385.2 um
      - north branch, south branch
    * - north tap
-     - column channel at the north band, y = 486 um
+     - column channel at the north band, y = 494.8 um
      - west and east arms along the north band
    * - south tap
-     - column channel in the row channel, y = 273.2 um
+     - column channel in the row channel, y = 275.8 um
      - west and east arms along the row channel, trunk extension
    * - arm ends
      - beside each bank clock pin
      - the bank pin, and for the north arms the north band's local trees
    * - extension repeater
-     - column channel, y = 168 um
+     - column channel, y = 139.0 um
      - trunk end
    * - trunk end
-     - column channel at the south band, y = 55 um
+     - column channel at the south band, y = 47.1 um
      - the south band's local tree
 
 The top's own sinks hang from local trees. The north band has two, its west
@@ -1595,13 +1595,13 @@ areas:
      - 212.976 x 209.52 um (die 217.296 x 213.84 um)
    * - north band
      - 45 um
-     - 77.76 um
+     - 86.4 um
    * - south band
      - 35 um
-     - 60.48 um
+     - 51.84 um
    * - west and east bands
      -
-     - 16.656 um
+     - 16.608 um
    * - channels
      - at most 12 um
      - 11.952 um between the columns, 10.8 um between the rows
@@ -1653,9 +1653,19 @@ without violations (``slice_route_19``), and its sign-off run passes the
 routing and drc checks. With the RTL frozen at commit ``fbd01f5`` this
 outline is the slice's locked goal: 484.176 x 581.04 um, 281,326 um2, an
 aspect of 1.20. The banks have since grown to 217.296 x 213.84 um, so the
-side bands are now 16.656 um and the north band 77.76 um (*Measured
-sizes*). On the banks' tree views the slice places and routes globally
-without overflow in this outline (``slice_route_32``).
+side bands are now 16.608 um (*Measured sizes*).
+
+The bands share what the banks leave of the height, 138.24 um. Every wire
+of the north band that runs between its west and east halves passes the
+east end of the tag macro row, where the macros block M2 to M4 over the
+top 33.6 um of the band and only M6 crosses them. In the placement of
+``slice_route_38`` about 2,070 nets that lie wholly in the north band cross
+that point, and about 1,770 cross the middle of the south band. The south
+band is therefore 51.84 um, a multiple of 8.64 um that keeps the rows' and
+the M6 tracks' phase, and the north band 86.4 um. A split of 60.48 um and
+77.76 um overflows at the end of the macro row in global route
+(``slice_place_37``, ``slice_route_36``), and the present one routes
+globally without overflow (``slice_route_38``).
 
 Verification
 ------------

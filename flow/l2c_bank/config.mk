@@ -43,7 +43,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # placement with about 12,285 um2 of cells besides the eight data macros' 11,236 um2, and needs
 # 44,375 um2 at the starting utilization of 53%. The core is the rows' height times the sites'
 # width, 776 rows and 3,944 sites, 44,622 um2. Four such banks with the channels of 11.952 and
-# 10.8 um and the 60.48 um south band leave side bands of 16.656 um and a north band of 77.76 um
+# 10.8 um and the 51.84 um south band leave side bands of 16.608 um and a north band of 86.4 um
 # in the slice's fixed outline of 484.176 x 581.04 um. The height and the 2.16 um margin are on
 # the common grid of rows and M4 tracks, and the width on that of sites and M3 tracks. Without a
 # margin the edge rails lose their vias to the die boundary.

@@ -81,7 +81,11 @@ repair_scan_hold BUFx2_ASAP7_75t_L $::env(HOLD_SLACK_MARGIN) 10
 # the delay of a BUFx2 for the area, so they are freed for this pass only.
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
+# Only the bound (RSZ-0060) may end the pass, and any other error stops the stage.
 if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
   puts "hold repair stopped: $message"
 }
 set_dont_use $hold_cells

@@ -33,10 +33,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(BANK_VIEWS)/l2c_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(BANK_VIEWS)/l2c_bank_fast.lib
 
-# Outline from the bank's 203.904 x 205.2 um. Up, a 60.48 um south band, two bank rows with a
-# 10.8 um channel and a 95.04 um north band, sized for the horizontal wiring of each band. Across,
-# two banks with an 11.952 um channel and a 30 um band at each side, which brings the aspect to
-# 1.20. With a 2.16 um margin that is 484.176 x 581.04 um.
+# Outline fixed at RTL freeze, with a 2.16 um margin. Around the 217.296 x 213.84 um banks
+# (floorplan.tcl), up a 51.84 um south band, two bank rows with a 10.8 um channel and an 86.4 um
+# north band, and across two banks with an 11.952 um channel and a 16.608 um band at each side.
 export DIE_AREA = 0 0 484.176 581.04
 export CORE_AREA = 2.16 2.16 482.016 578.88
 export MACRO_PLACEMENT_TCL = $(L2C_ROOT)/flow/l2c_slice/floorplan.tcl
@@ -102,6 +101,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(L2C_ROOT)/flow/l2c_slice/route.tcl
 # (route.tcl passes the switch on to the incremental routes).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
+# Antennas are repaired after detailed routing only. Where overflow is left, the stock repair after
+# global routing leaves the database without routes, and the stage stops on EST-0005.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(L2C_ROOT)/flow/l2c_slice/route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(L2C_ROOT)/flow/l2c_slice/detail_route.tcl
 

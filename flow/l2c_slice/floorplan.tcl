@@ -4,7 +4,9 @@ source $::env(L2C_ROOT)/flow/lib/floorplan.tcl
 
 lassign [core_box] left bottom right top
 # The south band is a multiple of 8.64 um, so the banks keep the rows' and the M6 tracks' phase.
-set south_band 60.48
+# The north band takes the rest of the height, since all of its wiring crosses the east end of the
+# tag macro row, where only M6 passes over the macros' 33.6 um.
+set south_band 51.84
 set row_channel 10.8
 set column_channel 11.952
 

@@ -41,7 +41,12 @@ global_route -start_incremental
 repair_timing_helper -setup -max_iterations 600 -repair_tns 10
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
+# Only the bound (RSZ-0060) may end the pass. Any other error, such as a failed incremental
+# route, is raised again, since it leaves the database without routes for what follows.
 if {[catch {repair_timing_helper -hold -max_buffer_percent 6} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
   puts "hold repair stopped: $message"
 }
 set_dont_use $hold_cells
