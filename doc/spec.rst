@@ -1123,17 +1123,18 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is about 350 um wide and 430 um tall. The four banks stand two by
+The slice is 484.176 um wide and 581.04 um tall. The four banks stand two by
 two in the middle, ``u_bank0`` and ``u_bank1`` in the north row and
 ``u_bank2`` and ``u_bank3`` in the south row, west first, with channels of at
 most 12 um between them. All four are placed unmirrored so that their pins
 face the same way. Channels hold only repeaters and clock buffers of the top.
 
-A north band of about 45 um holds the request and response registers along
+The north band holds the request and response registers along
 the north edge, the nine tag and state macros, the tag pipeline and the
 response merge. The tag macros stand in facing pairs, pins towards each
-other, to one side of the middle of the band. A south band of about 35 um
-holds the fill and writeback registers and the test ports. The outline is
+other, to one side of the middle of the band. The south band holds the
+fill and writeback registers and the test ports (heights in *Measured
+sizes*). The outline is
 fixed at RTL freeze from the measured bank area.
 
 This follows the data flow. Each bank has its command, write data, return
