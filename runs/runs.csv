@@ -108,5 +108,6 @@ slice_place_34,3 placement,-24.1 placement,-0.205 placement,,,not run,,,50737 at
 slice_route_35,5_1 global route,"-96.9 global route after repair (-71.7 after the setup pass, before hold repair); -189.2 before; -85.4 tree stage",-5.21 global route after the setup pass (1232 endpoints),+12.6 global route after repair; -26.6 before; +14.7 tree stage,0,not run,,,50737 at synthesis,"line-rate RTL (6647681) on bank_route_31's tree views, four threads; worst endpoints in the tag pipeline: the write slots' old-size registers ws_old_size and the update register u1_way, from the tag macros through E2; top flops 472.0 to 572.1 ps (100.2 ps) and tag macro clock pins 472.0 to 540.3 ps at SS at the tree stage"
 slice_route_36,"5_1 global route, failed (283 overflow after 30 rounds, 240 on M6)",-139.6 tree stage after repair; -136.3 tree stage report; -60.8 placement,-7.48 tree stage after repair,+20.3 tree stage,283,not run,,,,"c3b4478 (a write hit's old run written a cycle after E2) on bank_route_31's tree views, four threads; the old-size registers left the worst paths, and an input path to u_wb_out/wb_valid led from placement on; global route diverged where run 35 converged"
 slice_place_37,3 placement; global route of the placement in a session of its own (stopped after 15 rounds),-15.2 placement,,-11.6 placement (ideal clock),"47 after 5 rounds, 58 after 10, 110 after 15",not run,,,,"0722b45 at eight threads on the placed views of bank_route_32; south band 60.48 um and north band 77.76 um; overflow at the east end of the tag macro row (x 148 to 170 um), most at the state macro's lower east corner; tree stage not usable on placed views (bank insertion read as 1353 ps)"
-slice_route_38,5_1 global route,-116.2 global route after repair; -281.6 before; -102.9 tree stage; -27.6 placement,-12.7 global route after repair,+15.0 global route after repair; -21.9 before; +15.0 tree stage (6838 hold and 1321 scan-input buffers),"0 after 28 rounds (3 after 5, 10 and 15 rounds); 0 after 3 rounds for the placement alone",not run,,,,"flow of a3b234e (south band 51.84 um, north band 86.4 um, antenna repair after detailed routing only) at eight threads on the tree views of bank_route_32; stage 57 min, 4.85 GB"
+slice_route_38,6 final,-180.3 extracted (flow); -116.2 global route after repair; -281.6 before; -102.9 tree stage; -27.6 placement,-48.4 extracted (flow); -12.7 global route after repair,-11.7 FF extracted (flow); +15.0 global route after repair; -21.9 before; +15.0 tree stage (6838 hold and 1321 scan-input buffers),"0 after 28 rounds (3 after 5, 10 and 15 rounds); 0 after 3 rounds for the placement alone","0 after detailed route (1 h 07 min at six threads, 12.7 GB); 0 antenna violations",,,,"flow of a3b234e (south band 51.84 um, north band 86.4 um, antenna repair after detailed routing only) at eight threads on the tree views of bank_route_32; stage 57 min, 4.85 GB; 8201 hold buffers (6.6% of cell area), SLVT 15.7%; picture runs/l2c_slice_route_38.png"
 bank_route_32,"6 final, after the swap ECO, and routed views","-10.4 routed after the swap ECO (flow extraction, 16 endpoints); -13.4 global route stage end",-0.125 routed after the swap ECO,-1.0 routed after the swap ECO; +9.4 global route stage end,0,"0 after the router's passes, 0 antenna violations",,,,"bank_route_31 built again in an empty build folder from the sources of 0722b45 (eight threads, detailed route at six): the same figures at every stage and the same 334 threshold swaps; detailed route 1 h 44 min, 38.0 GB; its placed, tree and routed views feed slice_place_37, slice_route_38 and slice_route_39"
+slice_route_39,"5_1 global route; detailed route started, not finished",-222.8 global route after repair; -301.5 before; -128.8 tree stage; -55.8 placement,-7.07 global route after repair,+15.0 global route after repair (504 buffers); -47.9 before; +15.0 tree stage (6570 hold and 1140 scan-input buffers),"0 after 25 rounds (2, 1, 3, 3, 1 after 5 to 25 rounds)",not finished,,,,"flow of a3b234e at eight threads on the routed views of bank_route_32, in that bank's build folder, as make signoff builds it; stage 50 min, 4.88 GB; top flops 452.4 to 538.1 ps at SS on global routes"

@@ -7,21 +7,43 @@ under a slice top (`l2c_slice`) that holds tags for up to 256 KB of
 base-delta-immediate compressed lines. It is written in SystemVerilog for
 ASAP7 at 943 ps, with 41 SRAM macros, and implemented with OpenROAD.
 
-![l2c_slice after routing](runs/l2c_slice_route.png)
+![l2c_slice after routing](runs/l2c_slice_route_38.png)
 
-The slice after detailed routing (run `slice_route_27`): the four banks
+The slice of the line-rate RTL after detailed routing on the bank's tree
+views (run `slice_route_38`): the four banks
 `u_bank0` to `u_bank3` in two rows, the top's logic in the north and south
 bands with the nine tag macros in the west half of the north band, and the
 column and row channels between the banks, which hold only repeaters and
-clock buffers. The routed bank of the current RTL (run `bank_route_31`)
-is in `runs/l2c_bank_route_31.png`, and that of the frozen RTL (run
-`bank_route_22`) in `runs/l2c_bank_route.png`.
+clock buffers. The slice of the frozen RTL (run `slice_route_27`) is in
+`runs/l2c_slice_route.png`. The routed bank of the current RTL (run
+`bank_route_31`) is in `runs/l2c_bank_route_31.png`, and that of the
+frozen RTL (run `bank_route_22`) in `runs/l2c_bank_route.png`.
 
 Status
 ------
 
 The design is **not signed off**. Both levels have the RTL of the line-rate
 change; the bank is routed on it, and the slice has reached global route:
+
+- `make signoff` from a clean checkout of `0722b45` stopped in the slice's
+  global route stage on EST-0005. That global route ended with overflow at
+  the east end of the tag macro row, and the stock antenna repair after it
+  then left the database without routes. The slice now repairs antennas
+  after detailed routing only, and its south and north bands are 51.84 and
+  86.4 um instead of 60.48 and 77.76 um (doc/spec.rst, *Slice outline*;
+  runs/slice_route.rst, *Runs 37 and 38*). On the bank's tree views the
+  slice's global route then ends without overflow, after 28 of its 30
+  rounds, at -116.2 ps of setup and +15.0 ps of hold after repair, and it
+  routes in detail without violations in 1 h 07 min, reading -180.3 ps of
+  setup and -11.7 ps of hold on the flow's extraction (`slice_route_38`,
+  flow of `a3b234e`). On the routed views of `bank_route_32`, the inputs
+  that `make signoff` gives it, the slice's global route ends without
+  overflow after 25 rounds, at -222.8 ps of setup and +15.0 ps of hold after
+  repair (`slice_route_39`); its detailed route has not run to its end.
+  `make signoff` has not yet run to its end on this commit, so neither level
+  has a sign-off run of the line-rate RTL; `runs/signoff.csv` still holds
+  the figures of `bank_route_20` and `slice_route_19`, against which
+  sign-off's record check compares.
 
 - The bank runs fills and write merges as an overlapped line pipeline
   (doc/spec.rst, *Line pipeline*, *Compressor*; review rows R36 to R52).
@@ -266,7 +288,7 @@ Targets
 | bank electrical | no pin over Liberty's or the SDC's slew, capacitance and fanout limits | 0 at SS, TT and FF (210 slew pins at SS in `bank_route_19`) | sign-off, `bank_route_20`, `bank_route_22` | met |
 | bank detailed route, DRC and LVS | no violation | current RTL: 0 violations and 0 antenna violations from the router, drc and lvs not run (`bank_route_31`); frozen RTL: 0 after eight passes, drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) (`bank_route_22`) | router, `bank_route_31`; sign-off, `bank_route_22` | routed clean; drc and lvs to run on run 31 |
 | bank routed timing | no negative slack | current RTL, after the swap ECO: setup -10.4 ps at SS in func (16 clock-gate enables of the decompressor's line register), hold -0.70 ps at FF in both modes (5 scan inputs) (`bank_route_31`); frozen RTL: setup +3.8 ps, hold +3.7 ps, both modes (`bank_route_22`) | sign-off (parasitics, slack), `bank_route_31`; sign-off, `bank_route_22` | open |
-| slice global route | no overflow | 0 | `slice_route_19`, `slice_route_23`, `slice_route_25` | met |
+| slice global route | no overflow | current RTL: 0 after 28 rounds on the bank's tree views with bands of 51.84 and 86.4 um (`slice_route_38`), 283 overflowed cells with 60.48 and 77.76 um (`slice_route_36`); frozen RTL: 0 | global route stage, `slice_route_38`; `slice_route_19`, `slice_route_25` | met on tree views, margin small |
 | slice detailed route, DRC and LVS | no violation | 0 after nine passes (`slice_route_27`); drc and lvs passed on `slice_route_19` and have not run on run 27 | router, `slice_route_27`; sign-off, `slice_route_19` | routed clean; drc and lvs to run again |
 | slice routed timing | no negative slack | setup -47.3 ps at SS (27 endpoints, TNS -0.235 ns), hold met; 1,366 slew pins | sign-off (slack, electrical, clocks, ir), `slice_route_27` | open |
 | flat timing across the hierarchy | no negative slack | setup -133.5 ps at SS (31 endpoints across the boundary); hold -2.1 ps at FF; shift mode met | `make flat-sta`, `bank_route_20` with `slice_route_27` | open |
@@ -313,9 +335,10 @@ Open, with what limits each:
   -27.0 ps: the tag pipeline's new loads at E2 (the write slots' old run and
   the set update register) come from the tag macros through E2's
   forwarding and decision. The old run is now written a cycle after E2
-  (`c3b4478`); the slice on that RTL (`slice_route_36`) did not reach the end
-  of global route, which left 283 overflowed edges, mostly on M6, so the
-  gain is not measured, and the set update path stays.
+  (`c3b4478`). With the bands of 51.84 and 86.4 um the slice on that RTL
+  reads -116.2 ps after repair on global routes (`slice_route_38`); what the
+  bands and the RTL change each cost or gained is not separated, and the set
+  update path stays.
 - Bank timing. The routed bank of the line-rate RTL (`bank_route_31`)
   reads -10.4 ps of setup and -0.96 ps of hold after the swap ECO on the
   flow's extraction. Its worst endpoints are the enables of the line
@@ -323,6 +346,10 @@ Open, with what limits each:
   itself, reached from the read claim register through the rotation that
   reads and writes share. A rotation of its own for each side cost 4,400
   cells and took the bank over 53% (runs/bank_timing_trials.rst).
+- `make signoff` to its end. The slice's global route converges with little
+  margin: three cells at the state macro's corner stayed overflowed for 25
+  of its 28 rounds (`slice_route_38`). Where overflow is left, the stage now
+  ends and detailed routing gets the rest.
 - Sign-off at both levels, and the slice's layout on the routed bank. On
   `bank_route_31` the clock stage put every port register within 25 ps of
   the mean flop and the swap ECO moved no clock buffer, and its stages carry
