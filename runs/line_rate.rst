@@ -224,7 +224,29 @@ reads the same setup and a smaller hold miss:
          fail hold/shift/FF: -0.000696 ns (at least 0), u_merge.wdata_q_data[345]$_DFF_P_/QN to u_merge.wdata_q_data[364]$_DFF_P_/SI; 5 of 40049 endpoints miss, by 0.001605 ns in all
 
 The other checks of sign-off (drc, lvs, equivalence, gate simulation and the
-rest) were not run on it. ``bank_route_29``, the layout of ``d07490c`` that gave
+rest) were not run on it.
+
+``bank_route_32`` is the same bank built again from an empty build folder
+with the sources of ``0722b45``, at the same thread counts. Every stage gives
+run 31's figures, and the ECO makes the same 334 swaps. A sign-off run of
+its parasitics, slack, clocks, electrical, routing and antenna checks gave:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   FAIL  slack        33 of 36 items passed (setup -0.010415 ns at SS, hold -0.000696 ns at FF, as above)
+   PASS  routing      6 of 6 items passed
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 60.892 ps (at most 60), u_merge.g_write_slot[4].g_group[0].group_q[67]$_DFF_P_/CLK; 10 of 18381 pins over
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 33 pins over; worst wire35920/A 0.5425 ns (at most 0.32), u_comp.u_c1_gate.u_icg_clone26/SE 0.5418 ns (at most 0.32)
+   N/A   antenna      the kit has no antenna rules
+
+The port registers are within 23.7 ps of the mean register at SS (2,257
+registers, limit 47.15 ps), which passes. The slew misses are the
+scan-enable net of the compressor's clone clock gates and 10 clock pins of
+write slot 4's group registers. drc, lvs, equivalence, gate simulation and
+the other checks were not run. ``bank_route_29``, the layout of ``d07490c`` that gave
 the views above, reached global route (placement -17.9 ps, clock stage -20.4
 ps and +9.8 ps of hold with 8,367 hold buffers) and was stopped there for
 the layout of the changed RTL.

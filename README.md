@@ -40,6 +40,13 @@ change; the bank is routed on it, and the slice has reached global route:
   that `make signoff` gives it, the slice's global route ends without
   overflow after 25 rounds, at -222.8 ps of setup and +15.0 ps of hold after
   repair (`slice_route_39`); its detailed route has not run to its end.
+  The bank of this commit, built again from an empty folder
+  (`bank_route_32`), gives run 31's figures at every stage. A sign-off run
+  of its parasitics, slack, clocks, electrical, routing and antenna checks
+  passes parasitics and routing, and fails slack (setup -10.4 ps, hold
+  -0.70 ps), clocks (TT clock slew 60.9 ps on 10 pins; port registers within
+  23.7 ps of the mean, which passes) and electrical (33 slew pins at SS, the
+  worst on a scan-enable wire to the compressor's clone clock gates).
   `make signoff` has not yet run to its end on this commit, so neither level
   has a sign-off run of the line-rate RTL; `runs/signoff.csv` still holds
   the figures of `bank_route_20` and `slice_route_19`, against which
@@ -285,7 +292,7 @@ Targets
 | bank clock insertion and skew | 350 ps, 80 ps | registers 202.4 to 303.4 ps from the bank pin at SS, 101.1 ps over the bank's sinks (89.8 ps at FF) on sign-off extraction; sign-off's own skew figure 81.0 ps | `make clock-report`, `bank_route_20` with `slice_route_27` | insertion met, skew open |
 | slice clock insertion and skew | 595 ps, 80 ps in a level, 100 ps across | top flops 393.9 to 485.8 ps, tag macros 427.8 to 437.7 ps, bank registers up to 524.6 ps from the port at SS; 91.9 ps over the top's flops; cross-boundary pairs -88.7 to +60 ps at SS, -75.1 to +60 ps at FF | `make clock-report`, `slice_route_27` with `bank_route_20` | insertion and cross-boundary met, skew open |
 | bank global route | no overflow | 0 in the one-region floorplan (`bank_route_26`, 52.82%; `bank_route_28`, 52.60%); the two-strip floorplan diverged over its middle macro pair (4,900 congested edges after ten rounds in `bank_route_25`, 52.82%, and `bank_route_23`, 59.49%) | global route stage, `bank_route_26`, `bank_route_28` | met |
-| bank electrical | no pin over Liberty's or the SDC's slew, capacitance and fanout limits | 0 at SS, TT and FF (210 slew pins at SS in `bank_route_19`) | sign-off, `bank_route_20`, `bank_route_22` | met |
+| bank electrical | no pin over Liberty's or the SDC's slew, capacitance and fanout limits | current RTL: 33 slew pins at SS, 42 at FF, worst 542.5 ps at SS on the scan-enable wire to the compressor's clone clock gates (`bank_route_32`); frozen RTL: 0 at SS, TT and FF | sign-off (electrical), `bank_route_32`; sign-off, `bank_route_22` | open |
 | bank detailed route, DRC and LVS | no violation | current RTL: 0 violations and 0 antenna violations from the router, drc and lvs not run (`bank_route_31`); frozen RTL: 0 after eight passes, drc and lvs pass (no LVS deck for ASAP7: metal and vias traced to the cells' pins, no device extracted) (`bank_route_22`) | router, `bank_route_31`; sign-off, `bank_route_22` | routed clean; drc and lvs to run on run 31 |
 | bank routed timing | no negative slack | current RTL, after the swap ECO: setup -10.4 ps at SS in func (16 clock-gate enables of the decompressor's line register), hold -0.70 ps at FF in both modes (5 scan inputs) (`bank_route_31`); frozen RTL: setup +3.8 ps, hold +3.7 ps, both modes (`bank_route_22`) | sign-off (parasitics, slack), `bank_route_31`; sign-off, `bank_route_22` | open |
 | slice global route | no overflow | current RTL: 0 after 28 rounds on the bank's tree views with bands of 51.84 and 86.4 um (`slice_route_38`), 283 overflowed cells with 60.48 and 77.76 um (`slice_route_36`); frozen RTL: 0 | global route stage, `slice_route_38`; `slice_route_19`, `slice_route_25` | met on tree views, margin small |
@@ -293,7 +300,7 @@ Targets
 | slice routed timing | no negative slack | setup -47.3 ps at SS (27 endpoints, TNS -0.235 ns), hold met; 1,366 slew pins | sign-off (slack, electrical, clocks, ir), `slice_route_27` | open |
 | flat timing across the hierarchy | no negative slack | setup -133.5 ps at SS (31 endpoints across the boundary); hold -2.1 ps at FF; shift mode met | `make flat-sta`, `bank_route_20` with `slice_route_27` | open |
 | IR drop | 0.5% in a bank, 2.5% in the top, 3% flat | bank 0.31% VDD, 0.31% VSS (`bank_route_20`); top 1.60%, 1.65% (`slice_route_27`); flat 1.90%, 1.96% | sign-off, `make ir-sum` | met |
-| bank clocks | 60 ps clock slew, port skew | 51.1 ps at TT; port skew 31.8 ps | sign-off, `bank_route_20` | met |
+| bank clocks | 60 ps clock slew, port skew | current RTL: 60.9 ps at TT on 10 of 18,381 clock pins (write slot 4's group registers), port registers within 23.7 ps of the mean at SS (`bank_route_32`); frozen RTL: 51.1 ps, 31.8 ps | sign-off (clocks), `bank_route_32`; `bank_route_20` | port skew met, slew open by 0.9 ps |
 | slice clocks | 60 ps clock slew, port skew | 58.7 ps at TT; port registers within 33.3 ps of the mean at SS (47.15 ps) | sign-off (slack, electrical, clocks, ir), `slice_route_27` | met |
 
 Closed and open
@@ -352,9 +359,10 @@ Open, with what limits each:
   ends and detailed routing gets the rest.
 - Sign-off at both levels, and the slice's layout on the routed bank. On
   `bank_route_31` the clock stage put every port register within 25 ps of
-  the mean flop and the swap ECO moved no clock buffer, and its stages carry
-  the macros' 10% check derate, but neither has been through a sign-off
-  run yet.
+  the mean flop and the swap ECO moved no clock buffer, and sign-off's
+  clocks check on the same database (`bank_route_32`) puts them within
+  23.7 ps at SS. Its stages carry the macros' 10% check derate. No full
+  sign-off run of either level of the line-rate RTL has been made.
 - Bank clock tree. Slack is met, but only with useful skew and hold repair
   around the tree's spread: sign-off's skew figure is 81.0 ps on run 20
   against the specification's 80 ps. The builder's leaf buffers take their input 169.6
