@@ -24,7 +24,9 @@ bench, which added R56 and R57. The line-rate change (the grant in the message's
 lookup, a read miss that ends at its store and shared line buffers) was
 reviewed in the same way before its RTL, which added R58 to
 R66. The tag pipeline model found R58 and R59 again as deadlocks of the plan
-as first written. Every fix below is part of *Mainsheet-L2C specification*,
+as first written. The early release of a write's slot and the compressor that
+follows the merge were reviewed in the same way before their RTL, which added
+R67 to R72, and the testbench found R73 in their first RTL. Every fix below is part of *Mainsheet-L2C specification*,
 and each finding is covered by a testbench run (``+test=NAME``), a Murphi
 model or a layout run.
 
@@ -728,6 +730,69 @@ model or a layout run.
        command and the ranges.
      - ``make bank-test`` (store-and-read in every slot), ``+test=lines``,
        ``+test=random``
+   * - R67
+     - A burst of read misses to one bank. A fill's slot is taken at the
+       miss and taken again about 32 cycles later, and six slots serve
+       fills, so the bank takes one fill every 5.3 cycles. The replay entry
+       allows one every 4.5. Neither change touches these bounds.
+     - serious
+     - None in this revision. The fill rate stays open with its measured
+       figure, and *Line buffers in flight* gives the loop and what a trial
+       with an eighth slot reached and cost.
+     - ``+test=lines`` (fails, listed)
+   * - R68
+     - The plan kept the old residencies and rates in its table and text,
+       said that a line is in one stage at a time and that compression
+       starts after the second beat, and gave two release cycles.
+     - moderate
+     - The table and text give the traced cycles of the new RTL, and every
+       section states one release cycle and the new start of compression.
+     - ``+test=lines``
+   * - R69
+     - A growing write's store done freed its slot on arrival and again at
+       its lookup. A write that took the slot in between lost it to a third
+       write, which overwrote its bytes. A write miss had no release point.
+     - moderate
+     - A write's slot is released once, in the cycle after its last message
+       (write done, or store done for a grow or a write miss) arrives.
+     - ``+test=partial``, ``+test=conflict``
+   * - R70
+     - With compression off, a raw merged line that became ready at its
+       first chunk could be written in place from a half-merged buffer, and
+       a raw growing write could send write grow at its first chunk.
+     - moderate
+     - A raw merged line is written, or sends write grow, after its last
+       chunk, and a raw fill sends fill size after its second beat. Only a
+       line that goes through the compressor is ready early.
+     - ``+test=config``, ``+test=encodings``
+   * - R71
+     - If the compressor's stages held their contents while no chunk came,
+       the last line of a burst would never be packed, and its write would
+       never be answered.
+     - moderate
+     - Each stage has a valid bit and moves on while the image register is
+       free. The feed passes no chunk in a cycle in which the next chunk is
+       not yet in the buffer.
+     - ``make comp-test``, ``+test=workload``
+   * - R72
+     - The write response count dropped when a response left the queue,
+       while the plan held the entry until the port, so three responses in
+       the staging and port registers held entries without being counted.
+     - minor
+     - The count and the queue entry both end when the response moves into
+       the staging register.
+     - ``+test=backpressure``
+   * - R73
+     - A write accepted in the cycle of a release takes the slot at once and
+       reaches E1 two cycles later, before the last message of the write
+       before it. That message then retired with the new write's ID and
+       dirty bits, and a read miss offered the slot would overwrite the fill
+       context that the message reads.
+     - serious
+     - The slot's context stays busy until the message's lookup. A write
+       that takes the slot waits in the replay FIFO until then, and a read
+       miss is not offered the slot. A slot waiter is woken by that lookup.
+     - ``+test=config``, ``+test=workload``, ``+test=reset``
 
 R19 to R22 are the counterexamples that the Murphi models found in the plan
 as first written. Their sizes, what they leave out and their runs are in

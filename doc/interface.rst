@@ -545,9 +545,9 @@ line at pointer ``p`` is segment ``(p+j) mod 32`` of the set.
      - reads and decompresses the line
      - one beat on ``wb_*`` for each set bit of ``cmd_dirty``, lowest sector first
 
-When the second fill beat (half 1) of a slot has arrived, the bank
-compresses the slot's line (``fill_raw`` forces encoding 0) and sends a fill
-size message. The slot holds the line's encoded image until a store. This work does not
+The bank compresses a slot's line as its fill beats arrive, half 0 first
+(``fill_raw`` forces encoding 0), and sends a fill size message once both
+are in and the line is compressed. The slot holds the line's encoded image until a store. This work does not
 pass through the command queue. A bank never waits for the top inside an
 operation, and every message needs no answer before the bank goes on. At
 most one message is outstanding for each slot, so the top can queue every

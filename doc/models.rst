@@ -116,7 +116,9 @@ Lines of three segments are left out to keep the run under five minutes.
 The in-place write and its write done are one event, as in the bank's write
 stage. The bank's single image register is not modelled, so every fitting
 write in flight can wait at once. The loaded run starts from one line of two
-segments only.
+segments only. Since no buffer is ever reused here, the early release of a
+write's buffer, the buffer's context and the count of write responses are
+checked in the tag pipeline model only.
 
 Tag pipeline model
 ------------------
@@ -143,13 +145,23 @@ buffer of a bank does in the slice. A write takes the lowest free write buffer
 at acceptance. A read miss at E2 takes buffer 2 if it is free, else the
 higher free write buffer while both write buffers are free. Otherwise it
 waits as a slot waiter, at the head of its line's waiters and at the tail of
-the slot waiters. Store done of a read miss's buffer reaches the message
-registers, one a cycle, and the buffer is freed at the following edge, after
-that cycle's E2. A write's buffer is freed when the write retires at E2.
+the slot waiters. A buffer is freed at the edge after its last message
+reaches the message registers, after that cycle's E2. That message is store
+done for a read miss, and write done, or store done for a growing write or a
+write miss. The bank frees at most one buffer a cycle.
+
+The messages of a write name its buffer. At E2 such a message takes the
+write's line and request from the buffer's context, and the write retires
+there. The write fills the context at its own E2, when it hits or misses. By
+the time the message reaches E2 its buffer may already belong to a later
+write, but that write cannot pass the message, because E1 takes bank
+messages first. A read miss writes no context, since its fill size message
+names its line. A retired write's response waits in a queue of two entries
+and leaves at any later cycle, and a write is accepted only while fewer than
+two writes are accepted and not yet answered.
 
 Every release wakes the oldest slot waiter. A miss that decided to wait at
-E2 in the cycle of a store done release saw the buffer busy, so it is woken
-as well. A woken slot waiter that then waits for its line or an MSHR passes
+E2 in the cycle of a release saw the buffer busy, so it is woken as well. A woken slot waiter that then waits for its line or an MSHR passes
 the wake to the next oldest one. One that finds no buffer again goes back to
 the tail.
 
@@ -168,6 +180,8 @@ the tail.
      - 1
    * - line buffers
      - 3, two write buffers and one for read misses only
+   * - write responses queued
+     - 2, one for each write buffer, as the slice's 24 are for its 24 write slots
    * - forwarded updates
      - 2
 
@@ -180,10 +194,12 @@ must find the version of the last write accepted before it.
 Checks: at E2 the forwarded row must equal the set's true state, the segments
 of the valid lines and the free count must add up to the set, requests to one
 line pass the lookup in acceptance order, reads return the right version, every
-message must match the line's lock state, every busy buffer has exactly one
+message must match the line's lock state, a write's message must find in its
+buffer's context the write that the bank worked for (its ID and line), the
+write response queue never overflows, every busy buffer has exactly one
 owner, a write and a read miss never take one buffer at the same edge, and
-every request must be answered (a rumur liveness property, since the clock
-rule is always enabled).
+every request must be answered with its response gone from the queue (a
+rumur liveness property, since the clock rule is always enabled).
 
 The model leaves out ways and their pinning, segment positions and the
 eviction window (all three are in the message model), the bank's command
@@ -191,19 +207,34 @@ queue and memory ordering. The sequencer's window steps (SCAN, WINDOW,
 VICTIM, EVICT) and the FETCH of a replacement are folded into the one STORE
 step, which is safe here because nothing else changes the set while E2 is
 held. The ``req_ready`` throttle is replaced by accepting a write only while a
-write buffer is free before the edge, and writes may hold both write buffers.
-A bank sends at most one store done a cycle, so the input stage's second
-release port is only used by a write's retirement.
+write buffer is free before the edge and fewer than two writes are
+unanswered, and writes may hold both write buffers. Writes cover the whole
+line, so the dirty sectors in a context come down to the line's dirty bit,
+and a wrong context shows up as a wrong ID or line.
 
-Two rules are never exercised at these sizes. The passing of a slot wake
+The latency of the message path is not modelled. A message can enter E1 at
+the first edge after it arrives, and a write can take the freed buffer at
+that same edge and enter E1 at the next one. In the slice such a write
+reaches the lookup at least four cycles after the release, and the message
+holds the lookup's first input from the second cycle after it arrives. The
+model shows that the order of the lookup is enough, but not these cycle
+counts. Nor does it check that the bank has finished with a buffer when it
+sends the message, because the bank is one operation per line here.
+
+Three rules are never exercised at these sizes. The passing of a slot wake
 needs a woken waiter to find the MSHR taken, and with two lines the only
 other line is held by the waiter itself or is valid. Removing the pass
-(``PASS_WAKE`` at 0) leaves both checked runs with the same state counts,
-and an error placed on the pass was never reached with four requests. The
+(``PASS_WAKE`` at 0) leaves both checked runs with the same state counts
+(499,327 and 7,198,463), and an error placed on the pass was never reached
+with four requests when the buffers were still freed at retirement. The
 wake at a write's release is not needed either. With ``WRITE_WAKE`` at 0 the
-three- and four-request runs still find no error, because a slot waiter
-only waits while buffer 2 holds a fill, and that fill's store done wakes it.
-Both rules stay in the specification and in the model.
+three- and four-request runs still find no error (499,599 and 7,207,203
+states), because a slot waiter only waits while buffer 2 holds a fill, and
+that fill's store done wakes it. The same holds for the time of that wake.
+With ``WAKE_AT_RELEASE`` at 0 the write's release frees its buffer but the
+slot waiter is woken by the write's retirement at the lookup, as the plan
+first had it, and both runs pass (499,823 and 7,212,799 states). Every rule
+stays in the specification and in the model.
 
 Runs
 ----

@@ -282,9 +282,10 @@ every 4 cycles while it has lines to work on.
 Line pipeline
 ~~~~~~~~~~~~~
 
-Whole-line work in a bank goes through three stages, and each holds a line
-for 16/LANES cycles. While one line is in a stage, the line behind it is in
-the stage before, so consecutive fills and merges overlap.
+Whole-line work in a bank goes through three stages, and each takes
+16/LANES cycles a line. Consecutive fills and merges overlap, and the
+compressor follows a merge or a fill one chunk behind, so one line can be in
+the merge and compress stages at once.
 
 #. Merge. A write hit leaves the command queue like a read, reads its line
    from the array (E4 and E5), and in E6 one chunk per cycle goes into the
@@ -296,10 +297,16 @@ the stage before, so consecutive fills and merges overlap.
    per cycle through the buffers' read port. Every code is tested on every
    word as the lanes see it, so when the last chunk has passed the
    compressor knows which codes fit, picks the code and packs the line's
-   image into the image register. Filled lines (after their second beat)
-   and merged lines (after their last chunk) wait for the compressor in the
-   order they became ready, and a line can follow the previous one's last
-   chunk at once. A raw line (``raw`` set) skips this stage with code 0.
+   image into the image register. A filled line is ready for the
+   compressor once its first beat is in its buffer, and a merged line once
+   its first chunk is. Lines wait in the order they became ready, and a line
+   can follow the previous one's last chunk at once. The feed then runs one
+   chunk behind the merge or the second fill beat, and in a cycle in which
+   the next chunk is not yet in the buffer it passes none. Each stage of the
+   compressor has a valid bit, so the chunks already inside go on. A raw
+   line (``raw`` set) skips this stage with code 0. A raw merged line is
+   written in place, or sends write grow, once its last chunk is in its
+   buffer, and a raw fill sends fill size after its second beat.
 #. Write. A merged line that keeps or shrinks its size is written in place
    and sends write done in the cycle of its array write, from the image
    register, or for code 0 from its buffer. A zero line writes nothing and
@@ -426,7 +433,8 @@ Each bank has seven slots, and the top hands them out. Slots 0 to 5 take
 writes and read misses, and slot 6 takes read misses only. A write takes the
 lowest free slot of 0 to 5 when it is accepted. A read miss takes slot 6 when
 it is free, and otherwise the highest free slot of 0 to 5 while at least two
-of them are free. Failing both, it waits as a slot waiter. Reads alone
+of them are free, counting a slot whose write context is still busy
+(*Write hit*) as taken. Failing both, it waits as a slot waiter. Reads alone
 therefore always leave one of slots 0 to 5 free, so ``req_ready`` never falls
 for them, and a write and a read miss never take the same slot at one edge.
 A slot waiter waits only while slot 6 holds a fill, and a fill's store
@@ -439,9 +447,8 @@ slots 0 to 5 is counted against the two that the offer leaves free.
 The figures below come from the bench's line-rate run (``+test=lines``) at
 ``LANES`` = 4, with a fabric that answers in the cycle after it samples a
 line read, in the middle of a burst of 96 fills and of 120 write hits to one
-bank. The steps of a fill were traced with a replay queue of 16 entries, where
-a slot was taken again after 34 to 35 cycles. The times in the table are those
-of the built queue of 8, from the measured rates.
+bank. The cycles were traced by a probe build of the bench, which printed
+the slice's events and was not kept.
 
 .. list-table::
    :header-rows: 1
@@ -454,54 +461,68 @@ of the built queue of 8, from the measured rates.
      - Allows
    * - slot, write hit
      - request accepted (E0)
-     - write response staged in the response merge
-     - about 30 cycles
+     - one cycle after its write done reaches the top
+     - 24 cycles
      - slots 0 to 5
-     - one write every 5.0 cycles
+     - one write every 4 cycles, the bank's own pace
    * - slot, read miss
      - miss lookup (E2)
      - one cycle after its store done reaches the top
-     - about 33 cycles
+     - 29 to 35 cycles, 31.4 on average
      - slot 6 and five of slots 0 to 5
-     - one fill every 5.5 cycles
+     - one fill every 5.2 cycles
    * - MSHR
      - miss lookup (E2)
      - store step of the grant
-     - about 26 cycles
+     - about 23 cycles
      - 8 a slice
-     - one fill every 3.3 cycles
+     - one fill every 2.9 cycles
    * - replay entry, read miss
      - request accepted (E0)
      - store step of the grant
-     - about 28 cycles
+     - about 25 cycles, more for a read that waits for a slot
      - 8 a slice, two of them kept free for ``req_ready``
-     - one fill every 4.7 cycles
+     - one fill every 4.2 cycles
 
-A read miss's slot is taken at the miss, and 21 cycles later the bank sends
-fill size: 8 from the miss to the first beat in the bank and about 13 to the
-compressor's result and the image back in the slot. The store step follows
-five cycles later, and the slot is free about five cycles after that. The
-MSHR and replay entry times follow from the same trace. A write
-hit spends 7 cycles reaching its merge, 5 in the merge and the adder stage
-behind it, 8 to the compressor's result and 1 in its in-place write, and is
-free again when its response has been staged.
+A write hit's beat is in its slot in the cycle after acceptance. Its command
+reaches the bank three cycles later and its merge five cycles after that.
+The compressor follows the merge one chunk behind and, when it is free, has
+the code eight cycles after the merge's first chunk. The in-place write and
+write done come one to three cycles later, as the array allows. The slot is
+free in the next cycle and taken again two cycles after that, about 22
+cycles after acceptance when the bank is idle. In a burst the merge and the compressor take one line
+every 4 cycles, so six slots are just enough, and the write hits come at
+the bank's own rate.
+
+A read miss's slot is taken at the miss. Its first fill beat reaches the
+bank 7 cycles later, the compressor starts two cycles after that and has the
+code 7 cycles later, and the image is back and fill size sent two cycles
+after the code. The message reaches its lookup four cycles later, the store
+step follows, the store done comes back five cycles after that, and the slot
+is free one cycle later, 29 cycles after the miss. A slot waiter then needs
+two to six cycles to take it. Most of this loop is the fabric's round trip
+and the registers on the long wires between the top and the banks, not
+work.
 
 A fill takes three lookups: the miss, the fill size with its run search, and
 the store step. A write hit takes two, its request and write done. So the
 lookup allows one fill every 3 cycles, and a fill that finds no slot costs
 one more lookup when it is woken.
 
-The line-rate run measures 5.48 cycles a line for back-to-back fills of codes
-3 to 5 (5.40 for code 0) and 5.03 for back-to-back write hits, so
-``bench_bank_line_lane_cycles`` is 21.92 at ``LANES`` = 4, against 16. With a
-replay queue of 16 entries the fills came at 5.75, and the top had 52,240
-cells at synthesis against its limit of 48,000, so the queue keeps its 8. The
-slots bound both. One line every 4 cycles needs about nine slots for fills
-and eight for writes at these residencies. Ten shared slots a bank would
-need a bank of about 222 x 220 um to start at 53%, and the slice's north
-band would then be too low for the top's routing (review row R61). The bank
-is 217.296 x 213.84 um, 1.296 um wider than before, for the masks of slots
-4 and 5 (*Floorplan*).
+The line-rate run measures 5.25 cycles a line for back-to-back fills of
+codes 3 to 5 (5.22 for code 0) and 4.00 for back-to-back write hits, so
+``bench_bank_line_lane_cycles`` is 21.02 at ``LANES`` = 4, against 16. The
+fills stay bound by their slots. At a loop of about 31 cycles one fill every
+4 cycles needs eight slots that fills can use, and two replay entries more.
+Trials on branches that were not kept measured what that takes. With an
+eighth slot that takes read misses only, fill size sent in the pack cycle
+and read misses that leave the replay queue at their miss, the sustained
+fills came at 4.00 cycles a line and the 16-line phases at 4.40 (17.60 in
+the figure). The extra slot adds about 610 um2 at synthesis, which would
+start the bank at about 54.3% in its outline, and the fixed slice outline
+leaves no room for a larger bank (*Slice outline*). With seven slots the
+same two changes made the fills slower (5.32 and 5.40), because the read
+misses that they let in found no slot and their retries took lookups.
 
 Operations
 ----------
@@ -570,10 +591,10 @@ per MSHR. The tag pipeline passes the MSHR index, slot and flags along
 with the line read into the memory queue, and ``l2c_wb_out`` writes the
 entry as the read leaves the slice. The second beat of the line frees the
 entry, and the MSHR itself is released later by the grant of the line. The slice pulses
-``fill_credit`` for each beat passed on. When half 1 has arrived, the bank
-compresses the line, keeps it in the slot and sends a fill size message with
-the slot, encoding and size. This work does not pass through the command
-queue of the bank.
+``fill_credit`` for each beat passed on. The bank compresses the line as its
+beats arrive, keeps the image in the slot and then sends a fill size message
+with the slot, encoding and size. This work does not pass through the
+command queue of the bank.
 
 Grant and store
 ~~~~~~~~~~~~~~~
@@ -602,8 +623,9 @@ of a read miss only frees its slot. It takes no lookup, and the slot is free
 when the message reaches the top.
 
 A write grow or a write miss keeps its line locked from the grant to store
-done. Its store done takes a lookup as before, unlocks the line, frees the
-slot and, for a miss, the MSHR, and retires the write. A zero line needs no
+done. Its store done frees the slot when it reaches the top, as *Write hit*
+describes, and then takes a lookup, which unlocks the line, frees the MSHR
+for a miss and retires the write. A zero line needs no
 segments. Its grant only writes the tag, and its store writes nothing.
 
 Write hit
@@ -627,7 +649,19 @@ Three cases follow.
 
 The write marks dirty every sector in which its mask has a bit set. It
 retires when the line is written and the tag shows its new pointer, encoding
-and dirty bits, and only then does the top send the response. A growing
+and dirty bits, and only then does the top send the response.
+
+A write's slot goes back to the input stage once, in the cycle after the
+write's last message reaches the top: write done for a write that keeps or
+shrinks its size, and store done for a growing write or a write miss. The
+bank is done with the slot by then, since write done leaves in the cycle of
+the in-place write and store done in that of the store's array write. The
+message then takes its lookup, which retires the write and reads the
+write's line, ID, dirty sectors, way and MSHR from the slot's context in the
+top. Until that lookup the context is busy. A read miss is not offered the
+slot, and a write that takes it (its beat can reach the bank's buffer at
+once) waits in the replay queue's FIFO and does not enter E1. A write's line,
+ID and dirty sectors are written into the context as the write enters E1. A growing
 write's response can leave before the write-backs of the lines evicted for its
 run have left the slice. A write with an empty mask is legal. It is handled the same way and marks nothing dirty.
 
@@ -761,8 +795,9 @@ step sends the read to the bank.
    * - slot waiter
      - a read miss that finds slot 6 of its bank busy and fewer than two of
        slots 0 to 5 free
-     - any slot release in that bank, a write's retirement or a read miss's
-       store done, which wakes the oldest slot waiter of the bank
+     - a read miss's store done reaching the top, or the lookup of a write's
+       write done or store done, in that bank, which wakes the oldest slot
+       waiter of the bank
 
 The condition is checked again when the request enters the replay queue. An
 event that happens between the lookup and the entry would otherwise be lost,
@@ -770,21 +805,28 @@ and the request would not wake. This is done by reading the line locks,
 waiter lists, MSHR count and busy slots at E2 as they stand, after every
 earlier event, rather than at E1. Most releases are themselves a step at E2,
 so they come either before the decision, which then sees the slot free, or
-after the request is already waiting. A read miss's store done frees its slot
-outside the lookup, so a slot waiter that decides to wait in the cycle of
-such a release is woken at once.
+after the request is already waiting. A read miss's store done frees its
+slot outside the lookup, so a slot waiter that decides to wait in the cycle
+of such a release, or of a write message's lookup, is woken at once.
 
 Request flow control
 ~~~~~~~~~~~~~~~~~~~~
 
 ``req_ready`` is a register ANDed with ``rst_n``. Because it is a register,
 requests already between the port and the lookup, and the one accepted at
-the edge where it falls, still arrive. It therefore falls while the free
-MSHRs, the free replay entries, or the free slots among slots 0 to 5 of any
-bank are fewer than the requests that can still reach the lookup, counting
-one more while a read miss may take one of those slots in the current
-cycle. A request that still finds
-no room takes a replay entry kept spare for it. No request is dropped.
+the edge where it falls, still arrive. It therefore falls while any of these
+is short of the requests that can still arrive: the free MSHRs, the free
+replay entries, the free slots among slots 0 to 5 of any bank (counting one
+more while a read miss may take one of those slots in the current cycle),
+and the room for write responses. The response merge queues each write's
+response in one of 24 entries from the write's retirement until the
+response moves on into the staging register, and a write's slot can be
+free long before then. The input stage therefore counts the writes that it
+has accepted and whose responses have not yet left the queue, and keeps that
+count within 24. Configuration and reserved responses wait in a queue of
+their own, whose room ``req_ready`` counts as well. A request that
+still finds no room takes a replay entry kept spare for it. No request is
+dropped.
 
 Memory and response order
 ~~~~~~~~~~~~~~~~~~~~~~~~~

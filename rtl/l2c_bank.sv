@@ -106,6 +106,10 @@ module l2c_bank
   logic                  merge_grant;
   logic                  merge_last;
   logic [SLOT_W-1:0]     merge_last_slot;
+  logic                  merge_written;
+  logic [3:0]            merge_written_chunk;
+  logic                  fill_written;
+  logic                  fill_written_half;
   logic                  fill_done;
   logic [SLOT_W-1:0]     fill_done_slot;
   logic                  fill_done_raw;
@@ -177,6 +181,10 @@ module l2c_bank
     .merge_grant    (merge_grant),
     .merge_last     (merge_last),
     .merge_last_slot (merge_last_slot),
+    .merge_written  (merge_written),
+    .merge_written_chunk (merge_written_chunk),
+    .fill_written   (fill_written),
+    .fill_written_half (fill_written_half),
     .fill_done      (fill_done),
     .fill_done_slot (fill_done_slot),
     .fill_done_raw  (fill_done_raw),
@@ -307,6 +315,10 @@ module l2c_bank
     .merge_grant     (merge_grant),
     .merge_last      (merge_last),
     .merge_last_slot (merge_last_slot),
+    .merge_written   (merge_written),
+    .merge_written_chunk (merge_written_chunk),
+    .fill_written    (fill_written),
+    .fill_written_half (fill_written_half),
     .image_write     (image_write),
     .image_slot      (image_slot),
     .image           (image),

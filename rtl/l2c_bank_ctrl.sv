@@ -65,6 +65,10 @@ module l2c_bank_ctrl
   input  logic                  merge_grant,
   input  logic                  merge_last,
   input  logic [SLOT_W-1:0]     merge_last_slot,
+  input  logic                  merge_written,
+  input  logic [3:0]            merge_written_chunk,
+  input  logic                  fill_written,
+  input  logic                  fill_written_half,
   input  logic                  fill_done,
   input  logic [SLOT_W-1:0]     fill_done_slot,
   input  logic                  fill_done_raw,
@@ -621,13 +625,14 @@ module l2c_bank_ctrl
 
   assign merge_raw = slot_raw[merge_last_slot];
   assign merge_old_size = slot_old_size[merge_last_slot];
-  assign ready_fill = fill_done && !fill_done_raw;
-  assign ready_merge = merge_last && !merge_raw;
+  assign ready_fill = fill_written && !fill_written_half && !fill_done_raw;
+  assign ready_merge = merge_written && merge_written_chunk == 4'd0 && !merge_raw;
 
-  // A fill beat holds the merge path, so a fill and a merge never become
-  // ready in the same cycle. A line goes straight to an idle feed.
+  // A line is ready once its first beat or chunk is in its buffer. A fill
+  // beat holds the merge path, so a fill and a merge never become ready in
+  // the same cycle. A line goes straight to an idle feed.
   assign ready_new = ready_fill || ready_merge;
-  assign ready_new_slot = fill_done ? fill_done_slot : merge_last_slot;
+  assign ready_new_slot = fill_written ? fill_done_slot : merge_last_slot;
   assign ready_bypass = ready_take && ready_count == 3'd0 && ready_new;
   assign ready_push = ready_new && !ready_bypass;
 
@@ -661,7 +666,40 @@ module l2c_bank_ctrl
   logic [3:0]        feed_chunk_next;
   logic              feed_end;
 
-  assign chunk_valid = feed_valid && !comp_hold;
+  // The feed runs behind the line that is still being written, so it waits
+  // for a chunk of that line that its merge or second fill beat has not yet
+  // put into the buffer. These registers name that line and its next chunk.
+  logic              fill_open;
+  logic [SLOT_W-1:0] fill_open_slot;
+  logic              merge_open;
+  logic [SLOT_W-1:0] merge_open_slot;
+  logic [3:0]        merge_open_chunk;
+  logic              feed_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_open <= 1'b0;
+      merge_open <= 1'b0;
+    end else begin
+      if (fill_written)
+        fill_open <= !fill_written_half;
+      if (merge_written)
+        merge_open <= merge_written_chunk != 4'(CHUNKS - 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_written)
+      fill_open_slot <= fill_done_slot;
+    if (merge_written) begin
+      merge_open_slot <= merge_last_slot;
+      merge_open_chunk <= merge_written_chunk + 4'd1;
+    end
+  end
+
+  assign feed_wait = (fill_open && feed_slot == fill_open_slot && feed_chunk >= 4'(HALF_CHUNKS))
+                  || (merge_open && feed_slot == merge_open_slot && feed_chunk >= merge_open_chunk);
+  assign chunk_valid = feed_valid && !comp_hold && !feed_wait;
   assign chunk_first = feed_chunk == 4'd0;
   assign chunk_last = feed_chunk == 4'(CHUNKS - 1);
   assign chunk_slot = feed_slot;

@@ -39,6 +39,10 @@ module l2c_merge
   output logic                  merge_grant,
   output logic                  merge_last,
   output logic [SLOT_W-1:0]     merge_last_slot,
+  output logic                  merge_written,
+  output logic [3:0]            merge_written_chunk,
+  output logic                  fill_written,
+  output logic                  fill_written_half,
 
   // compressed image written back whole
   input  logic                  image_write,
@@ -126,6 +130,8 @@ module l2c_merge
   assign fill_done = fill_q_valid && fill_q_half;
   assign fill_done_slot = fill_q_slot;
   assign fill_done_raw = fill_q_raw;
+  assign fill_written = fill_q_valid;
+  assign fill_written_half = fill_q_half;
 
   // fills, images and merges share one path
   logic merge_write;
@@ -144,6 +150,8 @@ module l2c_merge
   assign merge_grant = !merge_q_valid || merge_write;
   assign merge_last = merge_write && merge_q_chunk == 4'(CHUNKS - 1);
   assign merge_last_slot = merge_q_slot;
+  assign merge_written = merge_write;
+  assign merge_written_chunk = merge_q_chunk;
 
   always_ff @(posedge clk) begin
     if (!rst_n)

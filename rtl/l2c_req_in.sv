@@ -53,12 +53,12 @@ module l2c_req_in
   input  logic                          offer_take,
   input  logic [1:0]                    offer_take_bank,
 
-  // slots handed back: a write's after retirement, a read miss's at store done
-  input  logic                          slot_release,
-  input  logic [1:0]                    slot_release_bank,
-  input  logic [SLOT_W-1:0]             slot_release_slot,
-  input  logic [BANKS-1:0]              fill_release,
-  input  logic [BANKS-1:0][SLOT_W-1:0]  fill_release_slot,
+  // slots handed back at their last message, the slots whose context is
+  // still in use, and write responses sent
+  input  logic [BANKS-1:0]              slot_release,
+  input  logic [BANKS-1:0][SLOT_W-1:0]  slot_release_slot,
+  input  logic [BANKS-1:0][SLOTS-1:0]   slot_context_busy,
+  input  logic                          write_sent,
 
   // configuration registers
   output logic                          cfg_write,
@@ -172,10 +172,8 @@ module l2c_req_in
       busy_kept[b] = slot_busy[b];
       if (in_write && in_bank == 2'(b))
         busy_kept[b] = busy_kept[b] | SLOTS'(1) << slot_next[b];
-      if (slot_release && slot_release_bank == 2'(b))
-        busy_kept[b] = busy_kept[b] & ~(SLOTS'(1) << slot_release_slot);
-      if (fill_release[b])
-        busy_kept[b] = busy_kept[b] & ~(SLOTS'(1) << fill_release_slot[b]);
+      if (slot_release[b])
+        busy_kept[b] = busy_kept[b] & ~(SLOTS'(1) << slot_release_slot[b]);
       busy_taken[b] = busy_kept[b] | SLOTS'(1) << offer_slot[b];
       take_here[b] = offer_take && offer_take_bank == 2'(b);
     end
@@ -201,7 +199,8 @@ module l2c_req_in
   // Offer for a read miss: slot 6 if free, else the highest free slot of 0
   // to 5 while two of them stay free for writes. A write accepted at this
   // edge takes a slot in the offer's cycle, so it counts against the two, and
-  // req_ready then needs to count only the offer of the current cycle.
+  // req_ready then needs to count only the offer of the current cycle. A slot
+  // whose context the tag pipeline still reads is busy for the offer only.
   logic [BANKS-1:0] write_coming;
 
   always_comb begin
@@ -220,16 +219,20 @@ module l2c_req_in
     logic [SLOT_W-1:0] taken_high;
     logic              kept_valid;
     logic              taken_valid;
+    logic [SLOTS-1:0]  kept_busy;
+    logic [SLOTS-1:0]  taken_busy;
 
     always_comb begin
-      kept_read_free = !busy_kept[b][READ_SLOT];
-      kept_two = write_slots_free(busy_kept[b]) >= 3'd2;
-      kept_three = write_slots_free(busy_kept[b]) >= 3'd3;
-      kept_high = kept_read_free ? SLOT_W'(READ_SLOT) : highest_write_slot(busy_kept[b]);
-      taken_read_free = !busy_taken[b][READ_SLOT];
-      taken_two = write_slots_free(busy_taken[b]) >= 3'd2;
-      taken_three = write_slots_free(busy_taken[b]) >= 3'd3;
-      taken_high = taken_read_free ? SLOT_W'(READ_SLOT) : highest_write_slot(busy_taken[b]);
+      kept_busy = busy_kept[b] | slot_context_busy[b];
+      taken_busy = busy_taken[b] | slot_context_busy[b];
+      kept_read_free = !kept_busy[READ_SLOT];
+      kept_two = write_slots_free(kept_busy) >= 3'd2;
+      kept_three = write_slots_free(kept_busy) >= 3'd3;
+      kept_high = kept_read_free ? SLOT_W'(READ_SLOT) : highest_write_slot(kept_busy);
+      taken_read_free = !taken_busy[READ_SLOT];
+      taken_two = write_slots_free(taken_busy) >= 3'd2;
+      taken_three = write_slots_free(taken_busy) >= 3'd3;
+      taken_high = taken_read_free ? SLOT_W'(READ_SLOT) : highest_write_slot(taken_busy);
       kept_valid = kept_read_free || (write_coming[b] ? kept_three : kept_two);
       taken_valid = taken_read_free || (write_coming[b] ? taken_three : taken_two);
     end
@@ -280,13 +283,28 @@ module l2c_req_in
   logic [1:0] next_bank;
   logic       room;
 
+  // A write's slot comes back at its write done or store done, and its
+  // response can then still wait for rsp_ready, so the write queue of the
+  // response merge bounds the writes that are accepted and not yet answered.
+  localparam int WRITE_RESPONSES = BANKS * WRITE_SLOTS;
+
+  logic [4:0] writes_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || reset)
+      writes_open <= '0;
+    else
+      writes_open <= writes_open + 5'(next_write) - 5'(write_sent);
+  end
+
   always_comb begin
     next_data_op = accept && (req_op == OP_READ || req_op == OP_WRITE);
     next_write = accept && req_op == OP_WRITE;
     next_cfg = accept && !next_data_op;
     next_bank = req_addr[10:9];
     room = 5'(table_free) >= 5'd1 + 5'(in_data_op) + 5'(next_data_op)
-        && cfg_free >= 3'd1 + 3'(in_cfg) + 3'(next_cfg);
+        && cfg_free >= 3'd1 + 3'(in_cfg) + 3'(next_cfg)
+        && writes_open + 5'(next_write) < 5'(WRITE_RESPONSES);
     for (int b = 0; b < BANKS; b++) begin
       if (slot_free[b] < 3'd1 + 3'(in_write && in_bank == 2'(b)) + 3'(next_write && next_bank == 2'(b))
                        + 3'(offer_valid[b] && offer_slot[b] != SLOT_W'(READ_SLOT)))

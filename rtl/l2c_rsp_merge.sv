@@ -30,11 +30,7 @@ module l2c_rsp_merge
   // write retirements
   input  logic                          write_push,
   input  logic [ID_W-1:0]               write_id,
-  input  logic [1:0]                    write_bank,
-  input  logic [SLOT_W-1:0]             write_slot,
-  output logic                          slot_release,
-  output logic [1:0]                    slot_release_bank,
-  output logic [SLOT_W-1:0]             slot_release_slot,
+  output logic                          write_sent,
 
   // slice port
   output logic                          rsp_valid,
@@ -92,7 +88,6 @@ module l2c_rsp_merge
 
   // write retirement queue, one entry per write slot of the slice
   logic [ID_W-1:0] write_entry_id [WRITE_DEPTH];
-  logic [SLOT_W+1:0]      write_entry_slot [WRITE_DEPTH];
   logic [WRITE_PTR_W-1:0] write_head;
   logic [WRITE_PTR_W-1:0] write_tail;
   logic [WRITE_PTR_W:0]   write_count;
@@ -119,11 +114,11 @@ module l2c_rsp_merge
   for (genvar i = 0; i < WRITE_DEPTH; i++) begin : g_write_entry
     logic            entry_clk;
     logic [ID_W-1:0] id_q;
-    logic [SLOT_W+1:0] slot_q;
 
     // The tag pipeline's push arrives too late for a gate enable, so the entry
     // at the tail loads every cycle unless the queue is full. A push never
-    // finds the queue full, because every entry holds a write slot.
+    // finds the queue full, because the input stage accepts no more writes
+    // than the queue holds until their responses have left it.
     l2c_clock_gate u_gate (
       .clk       (clk),
       .enable    (write_tail == WRITE_PTR_W'(i) && write_count != (WRITE_PTR_W + 1)'(WRITE_DEPTH)),
@@ -131,17 +126,13 @@ module l2c_rsp_merge
       .gated_clk (entry_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge entry_clk)
       id_q <= write_id;
-      slot_q <= {write_bank, write_slot};
-    end
 
     assign write_entry_id[i] = id_q;
-    assign write_entry_slot[i] = slot_q;
   end
 
-  // Staging register of the top's responses. A write slot is handed back as
-  // soon as its identifier has left the queue.
+  // staging register of the top's responses
   logic              top_valid;
   logic [ID_W-1:0]   top_id;
   logic [63:0]       top_data;
@@ -153,9 +144,7 @@ module l2c_rsp_merge
     top_load = !top_valid || top_taken;
     cfg_pop = top_load && cfg_count != 2'd0 && (prefer_cfg || write_count == '0);
     write_pop = top_load && write_count != '0 && !cfg_pop;
-    slot_release = write_pop;
-    slot_release_bank = write_entry_slot[write_head][SLOT_W+1:SLOT_W];
-    slot_release_slot = write_entry_slot[write_head][SLOT_W-1:0];
+    write_sent = write_pop;
     cfg_free = 3'(CFG_DEPTH) - 3'(cfg_count);
   end
 

@@ -190,15 +190,14 @@ module l2c_slice
   logic                 wdata_half;
   logic [BEAT_W-1:0]    wdata_data;
   logic [MASK_W-1:0]    wdata_mask;
-  logic                 slot_release;
-  logic [1:0]           slot_release_bank;
-  logic [SLOT_W-1:0]    slot_release_slot;
+  logic [BANKS-1:0]     slot_release;
+  logic [BANKS-1:0][SLOT_W-1:0] slot_release_slot;
+  logic [BANKS-1:0][SLOTS-1:0]  slot_context_busy;
+  logic                 write_sent;
   logic [BANKS-1:0]     offer_valid;
   logic [BANKS-1:0][SLOT_W-1:0] offer_slot;
   logic                 offer_take;
   logic [1:0]           offer_take_bank;
-  logic [BANKS-1:0]     fill_release;
-  logic [BANKS-1:0][SLOT_W-1:0] fill_release_slot;
   logic                 cfg_write;
   logic [8:0]           cfg_offset;
   logic [63:0]          cfg_write_data;
@@ -238,10 +237,9 @@ module l2c_slice
     .offer_take        (offer_take),
     .offer_take_bank   (offer_take_bank),
     .slot_release      (slot_release),
-    .slot_release_bank (slot_release_bank),
     .slot_release_slot (slot_release_slot),
-    .fill_release      (fill_release),
-    .fill_release_slot (fill_release_slot),
+    .slot_context_busy (slot_context_busy),
+    .write_sent        (write_sent),
     .cfg_write         (cfg_write),
     .cfg_offset        (cfg_offset),
     .cfg_write_data    (cfg_write_data),
@@ -327,8 +325,6 @@ module l2c_slice
   logic                          wbq_merge;
   logic                          write_push;
   logic [ID_W-1:0]               write_id;
-  logic [1:0]                    write_bank;
-  logic [SLOT_W-1:0]             write_slot;
 
   l2c_tag_pipe u_tag_pipe (
     .clk                (clk),
@@ -348,9 +344,8 @@ module l2c_slice
     .offer_take         (offer_take),
     .offer_take_bank    (offer_take_bank),
     .slot_release       (slot_release),
-    .slot_release_bank  (slot_release_bank),
-    .fill_release       (fill_release),
-    .fill_release_slot  (fill_release_slot),
+    .slot_release_slot  (slot_release_slot),
+    .slot_context_busy  (slot_context_busy),
     .msg_valid          (msg_valid),
     .msg_kind           (msg_kind),
     .msg_slot           (msg_slot),
@@ -396,9 +391,7 @@ module l2c_slice
     .wbq_raw            (wbq_raw),
     .wbq_merge          (wbq_merge),
     .write_push         (write_push),
-    .write_id           (write_id),
-    .write_bank         (write_bank),
-    .write_slot         (write_slot)
+    .write_id           (write_id)
   );
 
   // bank commands
@@ -472,11 +465,7 @@ module l2c_slice
     .cfg_free          (cfg_free),
     .write_push        (write_push),
     .write_id          (write_id),
-    .write_bank        (write_bank),
-    .write_slot        (write_slot),
-    .slot_release      (slot_release),
-    .slot_release_bank (slot_release_bank),
-    .slot_release_slot (slot_release_slot),
+    .write_sent        (write_sent),
     .rsp_valid         (rsp_valid),
     .rsp_ready         (rsp_ready),
     .rsp_data          (rsp_data),

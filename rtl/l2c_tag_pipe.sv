@@ -37,10 +37,9 @@ module l2c_tag_pipe
   input  logic [BANKS-1:0][SLOT_W-1:0]          offer_slot,
   output logic                                  offer_take,
   output logic [1:0]                            offer_take_bank,
-  input  logic                                  slot_release,
-  input  logic [1:0]                            slot_release_bank,
-  output logic [BANKS-1:0]                      fill_release,
-  output logic [BANKS-1:0][SLOT_W-1:0]          fill_release_slot,
+  output logic [BANKS-1:0]                      slot_release,
+  output logic [BANKS-1:0][SLOT_W-1:0]          slot_release_slot,
+  output logic [BANKS-1:0][SLOTS-1:0]           slot_context_busy,
 
   // bank messages
   input  logic [BANKS-1:0]                      msg_valid,
@@ -100,9 +99,7 @@ module l2c_tag_pipe
 
   // write retirement
   output logic                                  write_push,
-  output logic [ID_W-1:0]                       write_id,
-  output logic [1:0]                            write_bank,
-  output logic [SLOT_W-1:0]                     write_slot
+  output logic [ID_W-1:0]                       write_id
 );
 
   localparam int ENTRIES = 8;
@@ -253,6 +250,7 @@ module l2c_tag_pipe
   logic [39:6]                        rt_addr [ENTRIES];
   logic [ID_W-1:0]                    rt_id [ENTRIES];
   logic [SLOT_W-1:0]                  rt_slot [ENTRIES];
+  logic [3:0]                         rt_dirty [ENTRIES];
   logic [ENTRIES-1:0][ENTRIES-1:0]    rt_order;
   logic [ENTRIES-1:0][ENTRIES-1:0]    rt_older;
   logic [ENTRIES-1:0][2:0]            rt_state;
@@ -394,12 +392,20 @@ module l2c_tag_pipe
   logic [39:6]       entry_addr;
   logic [ID_W-1:0]   entry_id;
   logic [SLOT_W-1:0] entry_slot;
+  logic [3:0]        entry_dirty;
   logic              entry_slot_wake;
 
   logic              cand_message;
   logic              cand_woken;
   logic              cand_fifo;
   logic              cand_new;
+  logic [CONTEXTS-1:0] context_busy;
+  logic [BANKS-1:0]  fill_release;
+  logic [BANKS-1:0][SLOT_W-1:0] fill_release_slot;
+  logic              context_release;
+  logic [1:0]        context_release_bank;
+  logic [ENTRIES-1:0] entry_held;
+  logic              new_held;
   logic              take_message;
   logic              take_woken;
   logic              take_fifo;
@@ -411,8 +417,17 @@ module l2c_tag_pipe
   logic [39:6]       sel_addr;
   logic [ID_W-1:0]   sel_id;
   logic [SLOT_W-1:0] sel_slot;
+  logic [3:0]        sel_dirty;
   logic [6:0]        hold_index;
   logic [6:0]        next_index;
+
+  // A write stays out of E1 while its slot's context still belongs to the
+  // write before it, whose last message has arrived but not yet passed.
+  always_comb begin
+    new_held = new_write && context_busy[{new_addr[10:9], new_slot}];
+    for (int i = 0; i < ENTRIES; i++)
+      entry_held[i] = rt_write[i] && context_busy[{rt_addr[i][10:9], rt_slot[i]}];
+  end
 
   always_comb begin
     message_ready = mq_pending & ~mq_sleep;
@@ -431,8 +446,8 @@ module l2c_tag_pipe
     // gates the final choice of the read index and the removal from its source.
     cand_message = pay_valid;
     cand_woken = !cand_message && rt_woken != '0;
-    cand_fifo = !cand_message && !cand_woken && fifo_count != '0;
-    cand_new = !cand_message && !cand_woken && fifo_count == '0 && new_valid;
+    cand_fifo = !cand_message && !cand_woken && fifo_count != '0 && (fifo_hot & entry_held) == '0;
+    cand_new = !cand_message && !cand_woken && fifo_count == '0 && new_valid && !new_held;
     take_message = load_e1 && cand_message;
     take_woken = load_e1 && cand_woken;
     take_fifo = load_e1 && cand_fifo;
@@ -446,12 +461,14 @@ module l2c_tag_pipe
     entry_addr = '0;
     entry_id = '0;
     entry_slot = '0;
+    entry_dirty = '0;
     entry_slot_wake = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       entry_write = entry_write | (entry_hot[i] & rt_write[i]);
       entry_addr = entry_addr | ({34{entry_hot[i]}} & rt_addr[i]);
       entry_id = entry_id | ({ID_W{entry_hot[i]}} & rt_id[i]);
       entry_slot = entry_slot | ({SLOT_W{entry_hot[i]}} & rt_slot[i]);
+      entry_dirty = entry_dirty | ({4{entry_hot[i]}} & rt_dirty[i]);
       entry_slot_wake = entry_slot_wake | (entry_hot[i] & rt_slot_wake[i]);
     end
     if (cand_new) begin
@@ -459,11 +476,13 @@ module l2c_tag_pipe
       sel_addr = new_addr;
       sel_id = new_id;
       sel_slot = new_slot;
+      sel_dirty = new_dirty;
     end else begin
       sel_write = entry_write;
       sel_addr = entry_addr;
       sel_id = entry_id;
       sel_slot = entry_slot;
+      sel_dirty = entry_dirty;
     end
     if (cand_message) begin
       sel_addr = {pay_line, 1'b0};
@@ -1369,8 +1388,6 @@ module l2c_tag_pipe
 
     write_push = out_write_done || (out_store_done && write_slot_message);
     write_id = ws_id[message_write];
-    write_bank = e1_bank;
-    write_slot = e1_slot;
   end
 
   // The memory queue stands at the far edge of the slice, so its pushes leave
@@ -1478,7 +1495,7 @@ module l2c_tag_pipe
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      release_write[b] = slot_release && slot_release_bank == 2'(b);
+      release_write[b] = context_release && context_release_bank == 2'(b);
       slot_pass[b] = request_step && e1_slot_wake && e1_bank == 2'(b) && !offer_take && !out_wait_slot;
       wake_one[b] = 2'(release_write[b]) + 2'(fill_release[b]) + 2'(slot_pass_late[b]) == 2'd1;
       wake_all[b] = 2'(release_write[b]) + 2'(fill_release[b]) + 2'(slot_pass_late[b]) >= 2'd2;
@@ -1620,25 +1637,31 @@ module l2c_tag_pipe
     logic [39:6]     addr_q;
     logic [ID_W-1:0] id_q;
     logic [SLOT_W-1:0] slot_q;
+    logic [3:0]      dirty_q;
 
     always_ff @(posedge entry_clk) begin
       write_q <= new_write;
       addr_q <= new_addr;
       id_q <= new_id;
       slot_q <= new_slot;
+      dirty_q <= new_dirty;
     end
 
     assign rt_write[i] = write_q;
     assign rt_addr[i] = addr_q;
     assign rt_id[i] = id_q;
     assign rt_slot[i] = slot_q;
+    assign rt_dirty[i] = dirty_q;
   end
 
   // Line buffer contexts
 
-  logic [4:0] new_write_index;
+  // A write's line, ID and dirty sectors enter its slot's context as the
+  // write enters E1, which it does only once the context is free, so the
+  // message of the write before it has read them.
+  logic [4:0] context_index;
 
-  assign new_write_index = {new_addr[10:9], new_slot};
+  assign context_index = {sel_addr[10:9], sel_slot};
 
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_write_slot
     if (i % 8 < WRITE_SLOTS) begin : g_used
@@ -1646,7 +1669,7 @@ module l2c_tag_pipe
 
       l2c_clock_gate u_gate (
         .clk       (clk),
-        .enable    (new_valid && new_write && new_write_index == 5'(i)),
+        .enable    (e1_load && sel_write && context_index == 5'(i)),
         .scan_en   (scan_en),
         .gated_clk (slot_clk)
       );
@@ -1656,9 +1679,9 @@ module l2c_tag_pipe
       logic [3:0]      dirty_q;
 
       always_ff @(posedge slot_clk) begin
-        line_q <= new_addr[39:7];
-        id_q <= new_id;
-        dirty_q <= new_dirty;
+        line_q <= sel_addr[39:7];
+        id_q <= sel_id;
+        dirty_q <= sel_dirty;
       end
 
       assign ws_line[i] = line_q;
@@ -1751,23 +1774,48 @@ module l2c_tag_pipe
 
   logic [4:0]       slot_set [CONTEXTS];
   logic [BANKS-1:0] fill_done;
+  logic [BANKS-1:0] write_done;
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++)
       slot_set[i] = fs_busy[i] ? fs_set[i] : ws_line[i][15:11];
-    for (int b = 0; b < BANKS; b++)
+    for (int b = 0; b < BANKS; b++) begin
       fill_done[b] = msg_valid[b] && msg_kind[b] == MSG_STORE_DONE && fs_busy[8 * b + 32'(msg_slot[b])];
+      write_done[b] = msg_valid[b] && (msg_kind[b] == MSG_STORE_DONE || msg_kind[b] == MSG_WRITE_DONE)
+                   && !fs_busy[8 * b + 32'(msg_slot[b])];
+    end
   end
 
-  // A read miss's store done does not enter the lookup. Its slot is handed
-  // back to the input stage from this register, in the cycle after the
-  // message arrives.
+  // A slot goes back to the input stage from these registers in the cycle
+  // after its last message arrives: a read miss's store done, which takes no
+  // lookup, or a write's write done or store done, which goes on to its
+  // lookup. Until that lookup the write's context stays busy, which keeps
+  // the slot from read misses and its next write out of E1.
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       fill_release <= '0;
-    else
+      slot_release <= '0;
+      context_release <= 1'b0;
+      context_busy <= '0;
+    end else begin
       fill_release <= fill_done;
+      slot_release <= fill_done | write_done;
+      context_release <= write_push;
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (write_done[i / 8] && msg_slot[i / 8] == SLOT_W'(i % 8))
+          context_busy[i] <= 1'b1;
+        else if (write_push && message_write == 5'(i))
+          context_busy[i] <= 1'b0;
+      end
+    end
     fill_release_slot <= msg_slot;
+    slot_release_slot <= msg_slot;
+    context_release_bank <= e1_bank;
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      slot_context_busy[b] = context_busy[8 * b +: SLOTS];
   end
 
   always_ff @(posedge clk) begin
