@@ -9,14 +9,15 @@ lookup stage, its forwarding and its tables, and treats the bank and the fabric
 as operations that end after any delay. Both live in ``model/murphi`` and are
 run by ``make model``, which is not part of CI.
 
-Each model has constants that switch off one rule at a time, so that the specification
-as first written can be checked next to the corrected one. ``make model``
-checks the corrected models, which must report no error, and then each plan
-variant, which must fail with its counterexample. The message model is checked
-three times, as written, from a set with one line loaded (``LOADED``) and with
-the bank writing in queue order (``LATE_WRITE`` at 0). The tag pipeline model
-is checked with three and with four requests. No run is kept as a known miss,
-because the specification as it stands passes every checked run.
+Each model has constants that switch off one rule at a time, so that the
+specification as first written can be checked next to the corrected one.
+``make model`` checks the corrected models, which must report no error, and
+then each plan variant, which must fail with its counterexample. The message
+model is checked three times, as written, from a set with one line loaded
+(``LOADED``) and with the bank writing in queue order (``LATE_WRITE`` at 0).
+The tag pipeline model is checked with three and with four requests. No run
+is kept as a known miss, because the specification as it stands passes every
+checked run.
 
 Message model
 -------------
@@ -124,12 +125,15 @@ Tag pipeline model
 ------------------
 
 ``l2c_pipeline.m`` has one rule per clock edge. A request is taken into the
-input register, and the lookup slot goes to a bank message first, then a woken
-replay, then a woken grant, then the input register. At E1 the slot reads the
-tag and state row. At E2 it takes the latest of the last two updates over the
-RAM read data, compares, and writes its update, which reaches the RAM one cycle
-later. The line locks, waiter lists, replay queue, MSHR count and busy bits of
-the line buffers are flops and are read at E2 as they stand.
+input register, at most one a cycle. At the next edge the lookup slot goes to
+a bank message first, then a woken replay, then a woken grant, then the head
+of the replay queue's FIFO, and only while the FIFO is empty to the request
+in the input register. A request that does not enter E1 at that edge joins
+the tail of the FIFO. At E1 the slot reads the tag and state row. At E2 it
+takes the latest of the last two updates over the RAM read data, compares,
+and writes its update, which reaches the RAM one cycle later. The line
+locks, waiter lists, replay queue, MSHR count, and the busy bits and
+contexts of the line buffers are flops and are read at E2 as they stand.
 
 A fill size or write grow message that finds room at its E2 holds E2 for one
 STORE step in the next cycle, which makes the grant's update. The operation
@@ -146,24 +150,38 @@ at acceptance. A read miss at E2 takes buffer 2 if it is free, else the
 higher free write buffer while both write buffers are free. Otherwise it
 waits as a slot waiter, at the head of its line's waiters and at the tail of
 the slot waiters. A buffer is freed at the edge after its last message
-reaches the message registers, after that cycle's E2. That message is store
-done for a read miss, and write done, or store done for a growing write or a
-write miss. The bank frees at most one buffer a cycle.
+reaches the message registers, after that cycle's E2. For a read miss that
+message is store done. For a write it is write done, or store done for a
+growing write or a write miss. The bank frees at most one buffer a cycle.
 
-The messages of a write name its buffer. At E2 such a message takes the
-write's line and request from the buffer's context, and the write retires
-there. The write fills the context at its own E2, when it hits or misses. By
-the time the message reaches E2 its buffer may already belong to a later
-write, but that write cannot pass the message, because E1 takes bank
-messages first. A read miss writes no context, since its fill size message
-names its line. A retired write's response waits in a queue of two entries
-and leaves at any later cycle, and a write is accepted only while fewer than
-two writes are accepted and not yet answered.
+The messages of a write name its buffer, and at its lookup such a message
+takes the write's line and request from the buffer's context. A write fills
+the context as it enters E1, and fills it again with the same values when it
+comes back from a replay. The context is busy from the arrival of the
+write's last message until that message's lookup. While it is busy, a read
+miss counts the buffer as taken, both as an offer and among the two write
+buffers that must be free. A write can take the buffer at once, but it does
+not enter E1 until the context is free. It waits in the FIFO, and every
+request behind it waits as well.
 
-Every release wakes the oldest slot waiter. A miss that decided to wait at
-E2 in the cycle of a release saw the buffer busy, so it is woken as well. A woken slot waiter that then waits for its line or an MSHR passes
-the wake to the next oldest one. One that finds no buffer again goes back to
-the tail.
+A write's write done or store done can wait any number of cycles on its way
+to E1 while requests pass it, as it can behind the message arbiter and the
+payload register of the slice. The slice tells a write's message from a
+fill's by the buffer's fill state when the payload register is loaded, and
+the model makes the same test as the message enters E1. A read miss writes
+no context, since its fill size message names its line. Every other message
+enters E1 at the first edge after it arrives.
+
+A retired write's response waits in a queue of two entries and leaves at any
+later cycle. A write is accepted only while fewer than two writes are
+accepted and not yet answered.
+
+A read miss's store done wakes the oldest slot waiter at the edge that frees
+its buffer. A miss that decided to wait at E2 in that cycle saw the buffer
+busy, so it is woken as well. The lookup of a write's write done or store
+done also wakes the oldest slot waiter. A woken slot waiter that then waits
+for its line or an MSHR passes the wake to the next oldest one. One that
+finds no buffer again goes back to the tail.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +193,7 @@ the tail.
    * - segments
      - 4, kept as a count of free segments
    * - requests
-     - 3, or 4 in the second run, reads and whole-line writes
+     - 3, or 4 in the second run and in one plan variant, reads and whole-line writes
    * - MSHRs
      - 1
    * - line buffers
@@ -191,15 +209,21 @@ store-and-read per buffer that ends in store done. Data are kept as
 versions: each write gives its line a new version at acceptance, and a read
 must find the version of the last write accepted before it.
 
-Checks: at E2 the forwarded row must equal the set's true state, the segments
-of the valid lines and the free count must add up to the set, requests to one
-line pass the lookup in acceptance order, reads return the right version, every
-message must match the line's lock state, a write's message must find in its
-buffer's context the write that the bank worked for (its ID and line), the
-write response queue never overflows, every busy buffer has exactly one
-owner, a write and a read miss never take one buffer at the same edge, and
-every request must be answered with its response gone from the queue (a
-rumur liveness property, since the clock rule is always enabled).
+Checks:
+
+* At E2 the forwarded row must equal the set's true state, and the segments
+  of the valid lines and the free count must add up to the set.
+* Requests to one line pass the lookup in acceptance order, and reads return
+  the right version.
+* Every message must match the line's lock state.
+* A write's message must find in its buffer's context the write that the
+  bank worked for (its ID and line), and it must not find a read miss's fill
+  in its buffer as it enters E1.
+* Every busy buffer has exactly one owner, and a write and a read miss never
+  take one buffer at the same edge.
+* The write response queue never overflows.
+* Every request must be answered with its response gone from the queue (a
+  rumur liveness property, since the clock rule is always enabled).
 
 The model leaves out ways and their pinning, segment positions and the
 eviction window (all three are in the message model), the bank's command
@@ -208,41 +232,53 @@ VICTIM, EVICT) and the FETCH of a replacement are folded into the one STORE
 step, which is safe here because nothing else changes the set while E2 is
 held. The ``req_ready`` throttle is replaced by accepting a write only while a
 write buffer is free before the edge and fewer than two writes are
-unanswered, and writes may hold both write buffers. Writes cover the whole
-line, so the dirty sectors in a context come down to the line's dirty bit,
-and a wrong context shows up as a wrong ID or line.
+unanswered, and writes may hold both write buffers. Replay entries are not
+counted. Writes cover the whole line, so the dirty sectors in a context come
+down to the line's dirty bit, and a wrong context shows up as a wrong ID or
+line.
 
-The latency of the message path is not modelled. A message can enter E1 at
-the first edge after it arrives, and a write can take the freed buffer at
-that same edge and enter E1 at the next one. In the slice such a write
-reaches the lookup at least four cycles after the release, and the message
-holds the lookup's first input from the second cycle after it arrives. The
-model shows that the order of the lookup is enough, but not these cycle
-counts. Nor does it check that the bank has finished with a buffer when it
-sends the message, because the bank is one operation per line here.
+The timing around a released buffer is looser than in the slice. A write's
+last message may wait for any number of cycles before E1, where the slice's
+arbiter and payload register take at least three cycles and serve the
+pending messages in turn. Messages keep their order of arrival here. A read
+miss takes its buffer from the busy bits and contexts as they stand at E2,
+where the slice offers one from a register that is a cycle old. A miss that
+decides to wait just after a write message's lookup has therefore seen the
+context as it now stands, and the wake at once that the slice needs for
+that case does not arise in the model. A held write enters E1 at the edge of
+the message's lookup, one cycle before the slice lets it, which is safe
+because the lookup reads the context before that edge. Nor does the model
+check that the bank has finished with a buffer when it sends the message,
+because the bank is one operation per line here.
 
-Three rules are never exercised at these sizes. The passing of a slot wake
-needs a woken waiter to find the MSHR taken, and with two lines the only
-other line is held by the waiter itself or is valid. Removing the pass
+Some rules are not needed at these sizes. The passing of a slot wake needs
+a woken waiter to find the MSHR taken, and with two lines the only other
+line is held by the waiter itself or is valid. Removing the pass
 (``PASS_WAKE`` at 0) leaves both checked runs with the same state counts
-(499,327 and 7,198,463), and an error placed on the pass was never reached
-with four requests when the buffers were still freed at retirement. The
-wake at a write's release is not needed either. With ``WRITE_WAKE`` at 0 the
-three- and four-request runs still find no error (499,599 and 7,207,203
-states), because a slot waiter only waits while buffer 2 holds a fill, and
-that fill's store done wakes it. The same holds for the time of that wake.
-With ``WAKE_AT_RELEASE`` at 0 the write's release frees its buffer but the
-slot waiter is woken by the write's retirement at the lookup, as the plan
-first had it, and both runs pass (499,823 and 7,212,799 states). Every rule
-stays in the specification and in the model.
+(691,981 and 10,723,163), and an error placed on the pass is never reached
+with four requests. The wake by a write's message is not needed either.
+With ``WRITE_WAKE`` at 0 the three- and four-request runs still find no
+error (691,757 and 10,717,887 states), because a slot waiter only waits
+while buffer 2 holds a fill, and that fill's store done wakes it. For the
+same reason the time of that wake does not matter. With ``WAKE_AT_LOOKUP``
+at 0 the write's release wakes the waiter while the context is still busy,
+and both runs pass (694,343 and 10,808,983 states). Every rule stays in the
+specification and in the model.
+
+Two more settings put back earlier forms of the plan, and both pass with
+three and four requests. With ``EARLY_RELEASE`` at 0 a write's buffer is
+freed at its message's lookup, so no context is ever busy (516,213 and
+7,718,731 states). With ``CONTEXT_AT_E1`` at 0 the context is written at the
+write's own lookup, and the hold keeps that safe as well (691,981 and
+10,723,163 states).
 
 Runs
 ----
 
 The corrected models run on 4 threads and the plan variants on one, where
 the search is breadth first and the counterexample is the same shortest one
-every time. The figures are from one ``make model`` run of the models as
-committed.
+every time. The figures are from one ``make model`` run on a machine with 15
+cores, and the times are those that rumur reports for the search.
 
 .. list-table::
    :header-rows: 1
@@ -253,66 +289,79 @@ committed.
      - Result
    * - message
      - 1,229,971
-     - 11 s
+     - 10 s
      - no error
    * - message, line X loaded
      - 889,129
-     - 8 s
+     - 7 s
      - no error
    * - message, writes in queue order
      - 1,173,307
-     - 10 s
+     - 9 s
      - no error
    * - tag pipeline
-     - 378,877
-     - 3 s
+     - 691,981
+     - 6 s
      - no error
    * - tag pipeline, four requests
-     - 5,434,043
-     - 79 s
+     - 10,723,163
+     - 123 s
      - no error
    * - message, no release on grow
      - 402,042
-     - 12 s
+     - 11 s
      - deadlock
    * - message, wake by own line only
      - 417,959
-     - 13 s
+     - 11 s
      - deadlock
    * - message, command behind store-and-read runs first
      - 10,623
      - under 1 s
      - line read from segments that it does not own
    * - tag pipeline, one forwarded update
-     - 18,983
+     - 21,491
      - under 1 s
      - stale row at E2
    * - tag pipeline, no release on grow
-     - 369,399
-     - 8 s
+     - 664,949
+     - 12 s
      - a request is never answered
    * - tag pipeline, wake by own line only
-     - 380,077
-     - 10 s
+     - 663,819
+     - 13 s
      - a request is never answered
    * - tag pipeline, waiting miss does not hold its line
-     - 156,369
+     - 183,279
      - 1 s
      - line order broken
    * - tag pipeline, no slot wake in the cycle of a release
-     - 379,527
-     - 7 s
+     - 692,923
+     - 11 s
      - a request is never answered
    * - tag pipeline, every buffer takes writes
-     - 412,787
+     - 719,845
+     - 11 s
+     - a request is never answered
+   * - tag pipeline, every buffer takes writes, write messages wake nobody
+     - 693,485
+     - 12 s
+     - a request is never answered
+   * - tag pipeline, write enters E1 while its buffer's context is busy
+     - 67,111
+     - under 1 s
+     - write message finds another write's ID or line
+   * - tag pipeline, read miss offered a buffer whose context is busy, four requests
+     - 3,353,804
+     - 39 s
+     - write message finds a read miss's fill in its buffer
+   * - tag pipeline, no count of write responses
+     - 679,489
      - 7 s
-     - a request is never answered
-   * - tag pipeline, every buffer takes writes, write release wakes nobody
-     - 403,979
-     - 8 s
-     - a request is never answered
+     - write response queue overflow
 
-A whole ``make model`` took 316 s, most of it the compilation of the
+A whole ``make model`` took 387 s. The searches took about 280 s of that,
+most of it the four-request run, and the rest went to compiling the
 generated C. Two probes of the message model, run once and not kept, showed
 that its runs reach a write hit of a line queued behind its store-and-read
 and a store into the same segments, after a window eviction, queued behind a
@@ -322,9 +371,13 @@ past ten minutes and was cut to the sizes above. Rumur's liveness check is
 used only in the tag pipeline model, because on the message model it did not
 finish.
 
+The probes of the tag pipeline model whose state counts this document
+quotes were run once, on 2 to 4 threads with the same rumur and compiler
+settings, and are not part of ``make model``.
+
 The tag pipeline model was not run with five requests, to keep every run
 under five minutes (from three to four requests its state count grew
-fourteen times).
+fifteen times).
 
 With the in-place write as a late event, neither message run finds an error.
 A bank that sends write done as the write leaves the queue and writes the
@@ -342,13 +395,15 @@ write done leaves the bank.
 Findings
 --------
 
-Each finding below was first shown by a counterexample of the specification as first written
-and then passes with the rule added. Addresses in the test sequences are for
-set 0 (``addr[15:9]`` = 0). Line X is ``0x00000_0000``, line Y is
-``0x00001_0000`` and line Z is ``0x00002_0000``, which are in three
-different super-blocks of that set. The last two subsections are rules of
-the specification that the models show to be needed: with either one
-switched off, a model fails.
+Each finding in the table was first shown by a counterexample of the
+specification as first written and then passes with the rule added.
+Addresses in the test sequences are for set 0 (``addr[15:9]`` = 0). Line X
+is ``0x00000_0000``, line Y is ``0x00001_0000`` and line Z is
+``0x00002_0000``, which are in three different super-blocks of that set. In
+the tag pipeline model X is line 0 and Y is line 1. The subsections from
+*Store-and-read order* on are rules of the specification that the models
+show to be needed, since with any one of them switched off a model fails.
+The last three of these came with the early release of a write's buffer.
 
 .. list-table::
    :header-rows: 1
@@ -377,14 +432,16 @@ Growing line
 
 In the message model a write miss to X leaves a line of one segment in an
 otherwise empty set, a second write to X makes it need four segments, and a
-read of X waits behind it. The first specification searched for a free run and then for a
-window of unlocked lines, but X itself is locked, so every window of four
-covers its own segment and no grant is possible. The pipeline model shows the
-same with a line of two segments growing to three. In the
-slice the same happens when the locked lines fill the set, for example six
-lines of four segments growing together. The fix releases the old segments
-when the write grow message arrives, and the line's data are safe in the write
-buffer until the store.
+read of X waits behind it. The first specification searched for a free run
+and then for a window of unlocked lines, but X itself is locked, so every
+window of four covers its own segment and no grant is possible. The pipeline
+model shows the same with a line of two segments that grows to three while
+two segments are free (``pipeline-grow``). A read miss fills Y with two
+segments, a write to Y keeps that size, and a second write to Y makes it
+need three. In the slice the same happens when the locked lines fill the
+set, for example six lines of four segments growing together. The fix
+releases the old segments when the write grow message arrives, and the
+line's data are safe in the write buffer until the store.
 
 Test: write 16 lines of set 0 (four super-blocks of four lines) with data that
 compress to two segments each (code 4), so that the set is full. Then send 16
@@ -395,15 +452,17 @@ read back its last data.
 Waiters never woken
 ~~~~~~~~~~~~~~~~~~~
 
-The first specification woke replays only by the unlock of their own line. A miss that waits
-for an MSHR, for an unpinned way or for a window has no line lock to wait on, so
-nothing wakes it. In the message model a write miss to X is filled with one
-segment and granted, and a read miss to Y then gets a fill of four segments
-while X waits for its store. Every window of four covers X's locked segment,
-so the grant waits. The store done unlocks X, but the grant is never retried.
-In the pipeline model the only MSHR is taken by a write miss to one line, a write
-miss to the other line waits for it, and when the store done releases the MSHR
-the waiting miss stays asleep.
+The first specification woke replays only by the unlock of their own line. A
+miss that waits for an MSHR, for an unpinned way or for a window has no line
+lock to wait on, so nothing wakes it. In the message model a write miss to X
+is filled with one segment and granted, and a read miss to Y then gets a fill
+of four segments while X waits for its store. Every window of four covers X's
+locked segment, so the grant waits. The store done unlocks X, but the grant
+is never retried. In the pipeline model (``pipeline-wake``) a write miss to X
+is filled with three segments and stored. A write miss to Y takes the MSHR
+after X's store done, is filled with four segments, and its grant evicts X.
+A read of X then misses while Y holds the only MSHR, and Y's store done
+releases the MSHR without waking it.
 
 Test: send eight read misses to different lines with the fills held back by
 the fabric, then a ninth read miss to X. Release the fills one at a time. The
@@ -416,14 +475,14 @@ Overtaken waiting miss
 
 A miss that waits in the replay queue for an MSHR or a way is not a waiter of
 its line, so a later request to the same line finds the line free. In the
-pipeline model a read of Y waits for the MSHR, a second read of Y is already
-in E1 when the STORE step of a read miss frees the MSHR, reaches E2 first and
-takes the MSHR ahead of the older read. If the waiting request is a write and
-the later one a read, the read misses and returns memory data without the
-write. The fix parks the waiting miss at the head of its line's waiter list,
-so the line is held until it passes. The message model has the same rule, but
-with three requests and two MSHRs it cannot reach the case, which needs a
-fourth request.
+pipeline model (``pipeline-hold``) a read of Y waits for the MSHR, a second
+read of Y is already in E1 when the STORE step of a read miss frees the
+MSHR, reaches E2 first and takes the MSHR ahead of the older read. If the
+waiting request is a write and the later one a read, the read misses and
+returns memory data without the write. The fix parks the waiting miss at the
+head of its line's waiter list, so the line is held until it passes. The
+message model has the same rule, but with three requests and two MSHRs it
+cannot reach the case, which needs a fourth request.
 
 Test: fill the eight MSHRs with read misses whose fills are held, then send a
 write to X and, on the next cycle, a read of X. Release one fill. The read must
@@ -435,9 +494,11 @@ Forwarding depth
 The tag RAM is written one cycle after the update is made at E2, and its read
 data were taken one cycle before E2, so the update of the previous cycle and
 the one before it are both missing from the read data. With only the last
-update forwarded, a request that follows two back-to-back updates to its set
-sees a row without the older one. This confirms the specification's two forwarded
-updates.
+update forwarded (``pipeline-forward``), a request that reaches E2 two
+cycles after an update to its set sees a row without it. In the pipeline
+model a read of X waits behind a read miss to X, is woken by the miss's
+STORE step and reaches E2 two cycles after that step's update. This confirms
+the specification's two forwarded updates.
 
 Test: a read miss to X with a write to X and a read of X right behind it, then
 let the fill return, so that the STORE step and the two woken waiters pass
@@ -452,12 +513,12 @@ only a read miss's store done woke the slot waiters. Both runs below have
 three buffers that all take writes (``WRITE_SLOTS`` at 3) and fail with a
 request that is never answered.
 
-With the wake at a write's release missing as well
-(``pipeline-first-slots``), a read of X is accepted, then a write of X and a
-write of Y, which take buffers 0 and 1. The read reaches E2 with one free
-buffer and waits, the write of X waits behind it for X, and the write of Y
-misses, is granted and retires. Its release wakes nobody, so the read stays
-asleep with two buffers free.
+With the wake by a write's message missing as well
+(``pipeline-first-slots``), a read of X is accepted, then two writes of Y,
+which take buffers 0 and 1. The read reaches E2 with one free buffer and
+waits. The first write of Y misses and the second waits behind it for Y.
+Both writes retire, and their lookups wake nobody, so the read stays asleep
+with every buffer free.
 
 With that wake in place (``pipeline-no-read-slot``), a read of Y is accepted,
 then two writes of Y, which take buffers 0 and 1. The read reaches E2 with
@@ -496,27 +557,109 @@ the fill or of the write ahead of it.
 Slot wake in the cycle of a release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A read miss reads the busy bits at E2, and store done of a read miss's buffer
-frees it at the edge after that cycle, so a miss that decides to wait in the
-cycle of the release saw the buffer busy. With ``SAME_WAKE`` at 0 the release
-wakes only the slot waiters from earlier cycles. In the pipeline model a read
-miss to Y takes buffer 2, is filled with four segments and answered at its
-STORE step. A read of X follows and, while it is in E2, a write to X takes
-buffer 0 and Y's store done reaches the message registers. The read finds
-buffer 2 busy and only one write buffer free, so it waits, and the write
-waits behind it for X. Buffer 2 is freed at that edge, but nothing wakes the
-read and no other buffer will be released.
+A read miss reads the busy bits at E2, and a read miss's buffer is freed at
+the edge after the cycle in which its store done arrives, so a miss that
+decides to wait in the cycle of the release saw the buffer busy. With
+``SAME_WAKE`` at 0 the release wakes only the slot waiters from earlier
+cycles (``pipeline-same-cycle``). In the pipeline model a read miss to X
+takes buffer 2, is filled with four segments and is answered at its STORE
+step. A read of Y follows, and a write to Y takes buffer 0 while the read is
+in E1. The read of Y is in E2 when X's store done reaches the message
+registers. It finds buffer 2 busy and only one write buffer free, so it
+waits, and the write waits behind it for Y. Buffer 2 is freed at that edge,
+but nothing wakes the read and no other buffer will be released.
 
 Test: hold a write hit to one line in its bank, then send a read miss to
 another line and let its store done arrive within a cycle of a second read
 miss's lookup, in every relative timing from two cycles before to two cycles
 after. The second read must be answered.
 
+Write held while its buffer's context is busy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write's buffer is free from the edge after its write done or store done
+arrives, but the message's lookup still reads the write's line and ID from
+the buffer's context. With ``CONTEXT_HOLD`` at 0 (``pipeline-context``) a
+write that takes the buffer enters E1 at once and writes its context there,
+and the model fails in 15 steps. A write miss to X takes buffer 0, is filled
+with one segment and stored. Its store done arrives and frees buffer 0 at
+the edge where the message enters E1. A second write to X is accepted at
+that edge, takes buffer 0 and enters E1 right behind the message, writing
+its context. The store done's lookup in the next cycle finds the second write
+there ("write message finds another write's ID or line"), so the first write
+would be answered with the second one's ID and its dirty sectors would be
+taken from the second write. The message did not have to wait on its way to
+E1 for this.
+
+A probe with the context written at the write's own lookup instead
+(``CONTEXT_AT_E1`` at 0) and no hold fails as well (184,867 states, run
+once). There the write done of a write hit to X frees buffer 0 but waits on
+its way to E1, a write miss to Y takes buffer 0, passes the message into E1
+and writes the context at its lookup, and the write done's lookup then finds
+Y. With the hold, both places of the context write pass.
+
+Test: a write miss to X, then a stream of full-line writes to Y and Z with
+distinct IDs that goes on past X's store done, so that a write takes slot 0
+of the bank in the first cycle in which it is free again. Repeat with write
+hits in the other three banks whose write done messages arrive in the same
+cycles as X's store done, so that it waits behind them on its way to the
+lookup. Every response must carry the ID of its own write, and X, Y and Z
+must read back their own data, also after they are evicted.
+
+Read miss in a buffer whose context is busy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read miss takes its buffer at its own E2, and nothing orders that step
+behind the message of the write that freed the buffer. With
+``CONTEXT_OFFER`` at 0 (``pipeline-read-context``) a read miss may take a
+write buffer whose context is busy, and the four-request run fails in 23
+steps. A read miss to X takes buffer 2, and a write to X takes buffer 0 and
+waits in the FIFO behind X's fill size. X is filled with one segment, and
+its STORE step answers the read while buffer 2 waits for its store done. The
+write hits X, and a second write to X takes buffer 1. The first write's
+write done frees buffer 0 and retires the write, and the second write hits X.
+Its write done frees buffer 1 but waits on its way to E1. A read miss to Y
+reaches E2, finds buffer 2 busy and both write buffers free, and takes
+buffer 1. As the write done heads for E1, buffer 1 holds Y's fill ("write
+message finds a read miss's fill in its buffer"). The slice would take the
+write done for a message of the fill and update Y's tag with the write's
+size, and a store done taken that way would never answer its write. The
+three-request run finds no error (701,169 states), because a read miss only
+gets a released write buffer when that write holds buffer 1 and buffer 0 is
+free again, which takes another write.
+
+Test: keep a read miss's fill in slot 6 of bank 0 between its store step and
+its store done, and let a write hit in slot 5 send write done while at least
+one of slots 0 to 4 is free. Send a read miss to another line of bank 0 so
+that it reaches the lookup from the cycle in which the write done arrives to
+four cycles later, with write done messages of the other banks arriving in
+the same cycles. The write's response must carry its own ID, the read's line
+must read back the fill's data, and the written line its own.
+
+Room for write responses
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write's response waits in the response merge from the write's retirement
+until it leaves the port, and its buffer can be taken again long before
+then. With ``RESPONSE_COUNT`` at 0 writes are held back only by free buffers
+(``pipeline-responses``), and the model fails in 28 steps. A write miss to X
+takes buffer 0, and a second write to X takes buffer 1 and waits in the FIFO
+behind X's store done. That store done frees buffer 0 and retires the first
+write, and a third write to X takes buffer 0. The second and the third write
+then hit and retire in turn while no response leaves the port, so the third
+response finds the queue of two full ("write response queue overflow").
+With the count, the third write is not accepted until the first response has
+left.
+
+Test: hold ``rsp_ready`` low and send full-line write hits to all four banks
+until ``req_ready`` falls. No more than 24 writes may be accepted. When
+``rsp_ready`` rises, each write must be answered once.
+
 Decisions
 ---------
 
-The specification left these points open. The models take the choice given here, and
-the RTL should take the same one or have it checked.
+The specification left these points open. The models take the choice given
+here, and the RTL should take the same one or have it checked.
 
 * A line whose eviction is in flight is not locked. Its segments are freed and
   its tag cleared when the eviction is issued. The bank's in-order queue keeps
@@ -547,3 +690,22 @@ the RTL should take the same one or have it checked.
   means that every window covers a locked line. The message model takes the
   first free run and then the first clear window from segment 0.
 * A victim way is any unpinned way, an unused way first.
+* The bank frees at most one buffer a cycle, because its message queue sends
+  one message a cycle.
+* A request that does not enter E1 in the cycle after its acceptance waits in
+  the FIFO, and the input register takes the next request. While the FIFO
+  holds a request, every new request joins its tail, and a held write at the
+  head holds back every request behind it, reads of other lines included.
+* A write's context is busy from the arrival of its last message. The slice
+  marks it busy at the edge after the arrival, which is also the first edge
+  at which the buffer can be taken, so the two come to the same.
+* A write that enters E1 again from a replay writes its context again, with
+  the same line and ID.
+* A read miss writes no context, since its fill size message names its line.
+  A write's message is told from a fill's by whether a read miss holds the
+  buffer as the message heads for E1, as the slice's payload register does.
+  With read misses kept off busy contexts, a write's buffer cannot hold a
+  fill before the write's message has passed, so this test cannot go wrong.
+* The write response queue has two entries, one for each write buffer, as the
+  slice's 24 entries are one for each write slot. A response leaves at any
+  later cycle.

@@ -291,7 +291,11 @@ the merge and compress stages at once.
    from the array (E4 and E5), and in E6 one chunk per cycle goes into the
    decompressor's operand registers. In E7 the chunk is added up into the
    merge register, and the write's line buffer takes it under the write's
-   masked bytes in the next cycle. Reads and
+   masked bytes in the next cycle. Fill beats, images coming back from the
+   compressor and merge chunks share one write path into the buffers, one
+   transfer a cycle. A fill beat goes first and an image next, and a merge
+   chunk waits in the merge register meanwhile, so a merge can stop in
+   mid-line for a cycle or two. Reads and
    evictions share E6 and E7 and hold each for 8/LANES cycles a beat.
 #. Compress. The controller feeds the compressor one chunk of a line buffer
    per cycle through the buffers' read port. Every code is tested on every
@@ -806,8 +810,10 @@ waiter lists, MSHR count and busy slots at E2 as they stand, after every
 earlier event, rather than at E1. Most releases are themselves a step at E2,
 so they come either before the decision, which then sees the slot free, or
 after the request is already waiting. A read miss's store done frees its
-slot outside the lookup, so a slot waiter that decides to wait in the cycle
-of such a release, or of a write message's lookup, is woken at once.
+slot outside the lookup, and the offer that a request sees at E2 is a cycle
+old. Both releases, the store done and a write message's lookup, therefore
+wake the slot waiters from a register in the next cycle, and a slot waiter
+that decides to wait in that cycle is woken at once.
 
 Request flow control
 ~~~~~~~~~~~~~~~~~~~~
@@ -888,6 +894,19 @@ one forwarded update instead of two confirms the forwarding depth.
   line as the head waiter.
 * With one forwarded update, a request that follows two back-to-back updates
   to its set sees a stale row.
+
+The early release of a write's slot (*Write hit*) was checked in the tag
+pipeline model before it was built. Each of its three rules fails when it is
+set back.
+
+* Without the hold out of E1, a write that takes the freed slot enters E1
+  right behind the old write's message and writes its context first, so
+  that message retires with the new write's ID.
+* With the slot offered to a read miss while its context is busy, the read
+  miss's fill context is in the slot before the old write's message reaches
+  E1, and that message is taken for a fill's.
+* Without the count of unanswered writes, three writes retire while no
+  response leaves and overflow a response queue of two entries.
 
 The models also fixed points that the plan left open, and the rules above
 follow them: an evicted line is not locked, the memory queue reserves one

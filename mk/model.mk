@@ -14,8 +14,10 @@ MODEL_CHECK := \
   l2c_pipeline:l2c_pipeline:: \
   pipeline-four:l2c_pipeline:REQUESTS=4:
 
-# Each plan variant sets one or two rules back to the plan as first written
-# and must fail with the given message (a grep pattern, dots for spaces).
+# Each plan variant sets one or two rules back to the plan as first written,
+# or leaves one out, and must fail with the given message (a grep pattern,
+# dots for spaces and apostrophes). pipeline-read-context needs four
+# requests.
 MODEL_PLAN := \
   message-grow:l2c_message:GROW_RELEASE=0:deadlock \
   message-wake:l2c_message:SET_WAKE=0:deadlock \
@@ -26,7 +28,10 @@ MODEL_PLAN := \
   pipeline-hold:l2c_pipeline:HOLD_REPLAY=0:order \
   pipeline-same-cycle:l2c_pipeline:SAME_WAKE=0:answered \
   pipeline-no-read-slot:l2c_pipeline:WRITE_SLOTS=3:answered \
-  pipeline-first-slots:l2c_pipeline:WRITE_SLOTS=3,WRITE_WAKE=0:answered
+  pipeline-first-slots:l2c_pipeline:WRITE_SLOTS=3,WRITE_WAKE=0:answered \
+  pipeline-context:l2c_pipeline:CONTEXT_HOLD=0:another.write \
+  pipeline-read-context:l2c_pipeline:REQUESTS=4,CONTEXT_OFFER=0:read.miss.s.fill \
+  pipeline-responses:l2c_pipeline:RESPONSE_COUNT=0:response.queue.overflow
 
 # Copy model $$model to $$name.m with $$settings applied, then build and run
 # it on $$threads threads, leaving its exit status in $$status.
@@ -73,8 +78,8 @@ model-check: model-tool
 
 # Variants run on one thread, where the search is breadth first
 # and gives the same shortest counterexample every time. On four threads
-# pipeline-hold can stop first at a stale read hit, which comes from the
-# same fault.
+# pipeline-hold can stop first at a read miss that returns stale data,
+# which comes from the same fault.
 model-plan: model-tool
 	@for entry in $(MODEL_PLAN); do \
 	  IFS=: read name model settings expect <<< "$$entry"; \

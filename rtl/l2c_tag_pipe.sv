@@ -1656,11 +1656,14 @@ module l2c_tag_pipe
 
   // Line buffer contexts
 
-  // A write's line, ID and dirty sectors enter its slot's context as the
-  // write enters E1, which it does only once the context is free, so the
-  // message of the write before it has read them.
+  // A write's line, ID and dirty sectors enter its slot's context while the
+  // write is the candidate for E1, which it is only once the context is free,
+  // so the message of the write before it has read them. A candidate that
+  // waits for E1 to move writes the same values again.
+  logic       context_write;
   logic [4:0] context_index;
 
+  assign context_write = (cand_woken || cand_fifo || cand_new) && sel_write;
   assign context_index = {sel_addr[10:9], sel_slot};
 
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_write_slot
@@ -1669,7 +1672,7 @@ module l2c_tag_pipe
 
       l2c_clock_gate u_gate (
         .clk       (clk),
-        .enable    (e1_load && sel_write && context_index == 5'(i)),
+        .enable    (context_write && context_index == 5'(i)),
         .scan_en   (scan_en),
         .gated_clk (slot_clk)
       );

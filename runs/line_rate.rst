@@ -250,3 +250,103 @@ the other checks were not run. ``bank_route_29``, the layout of ``d07490c`` that
 the views above, reached global route (placement -17.9 ps, clock stage -20.4
 ps and +9.8 ps of hold with 8,367 hold buffers) and was stopped there for
 the layout of the changed RTL.
+
+Write slots back at their last message, and a compressor that follows
+----------------------------------------------------------------------
+
+A probe build of the bench traced one write hit and one fill in the middle
+of their bursts on the RTL of ``0722b45`` (the probe was not kept, and the
+bench was unchanged). A write hit's slot came back five cycles after its
+write done reached the top, once the response had been staged, and its line
+waited for the compressor until its last merged chunk was in the buffer. A
+fill's line waited for its second beat in the same way.
+
+.. code-block:: text
+
+   write hit, cycles from the beat in its slot (W)
+     W+2 command at the bank   W+8 merge, chunk 0   W+13 compressor, chunk 0
+     W+20 code   W+22 write done   W+27 slot released   W+30 next beat in the slot
+   fill, cycles from the miss lookup (T)
+     T+7 first beat   T+10 compressor, chunk 0   T+17 code   T+19 fill size
+     T+23 its lookup   T+28 store done   T+29 slot released   T+33 taken again
+
+Two changes followed (*Mainsheet-L2C specification*, *Write hit* and *Line
+pipeline*; review rows R67 to R73). A write's slot now goes back in the
+cycle after its last message arrives, with its context busy until that
+message's lookup, and the compressor takes a line at its first chunk or
+first beat and follows one chunk behind. The first RTL of the early release
+wrote the new write's ID over the old one's: a write accepted in the cycle
+of the release reached E1 two cycles later, before the old message's lookup
+(``+test=config``, ``+test=workload``, ``+test=reset`` and ``+test=conflict``
+failed on it, review row R73). Releasing at the message's lookup instead
+kept every run passing but gave write hits at 4.53 cycles a line, so the
+built RTL keeps the early release and holds the new write out of E1 until
+the context is free.
+
+Bench runs of the line-rate test (``+test=lines``), all twelve runs passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Fills, 96 lines
+     - Write hits, 120 lines
+     - Figure
+   * - ``0722b45``, before
+     - 5.48 (codes 3 to 5), 5.40 (code 0)
+     - 5.03
+     - 21.92
+   * - compressor that follows, alone
+     - 5.25
+     - 4.53
+     - 21.02
+   * - and the release at the message's lookup
+     - 5.25
+     - 4.53
+     - 21.02
+   * - and the release at the message's arrival (built)
+     - 5.25 (codes 3 to 5), 5.22 (code 0)
+     - 4.00
+     - 21.02
+
+Write hits now come at the bank's own pace of one line every 4 cycles, and
+their slot is taken again after exactly 24 cycles in the burst. The fills
+are still bound by their slots, taken again after 29 to 35 cycles (31.4 on
+average, 53 loops traced), against the 24 that six slots allow at 4 cycles
+a line. ``random_set`` with seed 16, which the test command does not run,
+stops in the bench's own line generator ("no line of encoding 8 after 200
+draws") on this RTL and passes on the earlier one. The generator draws from
+the stream that the requests share, so its draws follow the slice's timing.
+This is a weakness of the bench, not of the RTL, and it is not mended here.
+
+Trials for the fills, on branches that were not kept, all with both changes
+above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Fills, 96 lines
+     - Fills, 16 lines
+     - Figure
+   * - seven slots, read misses that leave the replay queue at their miss
+     - 5.57
+     -
+     - 22.29
+   * - seven slots, that and fill size sent in the pack cycle
+     - 5.40
+     -
+     - 21.59
+   * - eight slots (6 and 7 for read misses only), fill size in the pack
+       cycle, read misses that leave the replay queue at their miss
+     - 4.00
+     - 4.40
+     - 17.60
+
+With seven slots the extra read misses found no slot and their retries took
+lookups, so the fills came slower. The eight-slot trial passed the line-rate
+run but failed most of the other runs, since it carried an earlier form of
+the early release. Its bank synthesized to 81,892 cells and 23,059.3 um2
+against 79,029 and 22,447.6 um2, so the slot costs about 610 um2, which
+would start the bank at about 54.3% in its outline. The fixed slice outline
+leaves no room for a larger bank, so the fill rate stays open.

@@ -7,6 +7,10 @@ const
   MSHRS : 1;
   SLOTS : 3;
 
+  -- write responses that the response merge can queue, as many as the write
+  -- buffers (24 for 4 banks of 6 in the slice)
+  RESPONSES : 2;
+
   -- buffers 0 to WRITE_SLOTS-1 take writes and read misses, the rest read
   -- misses only
   WRITE_SLOTS : 2;
@@ -20,6 +24,20 @@ const
   HOLD_REPLAY : 1;
   SAME_WAKE : 1;
   WRITE_WAKE : 1;
+  CONTEXT_HOLD : 1;
+  CONTEXT_OFFER : 1;
+  RESPONSE_COUNT : 1;
+
+  -- 1: a write's buffer is freed at the edge after its last message
+  -- arrives; 0: at that message's lookup
+  EARLY_RELEASE : 1;
+
+  -- 1: a write fills its buffer's context as it enters E1; 0: at its lookup
+  CONTEXT_AT_E1 : 1;
+
+  -- 1: the lookup of a write's last message wakes a slot waiter; 0: the
+  -- release of its buffer does
+  WAKE_AT_LOOKUP : 1;
 
   -- Slot wakes that the specification requires but that these sizes never
   -- need: with PASS_WAKE at 0 the runs pass with the same state counts.
@@ -50,11 +68,15 @@ type
   SlotKind : enum { Empty, Lookup, BankMessage, Store };
   MsgKind : enum { FillSize, WriteDone, WriteGrow, StoreDone };
 
+  -- A fill size names its line. The messages of a write name its buffer,
+  -- and owner is the write that the bank worked for, kept for the checks.
   Stage : record
     kind : SlotKind;
     req : Req;
     msg : MsgKind;
     line : Line;
+    slot : Slot;
+    owner : Req;
     size : Size;
     read : Row;
   end;
@@ -62,7 +84,16 @@ type
   Message : record
     kind : MsgKind;
     line : Line;
+    slot : Slot;
+    owner : Req;
     size : Size;
+    ready : boolean;
+  end;
+
+  -- context of a write buffer in the top
+  Context : record
+    line : Line;
+    req : Req;
   end;
 
   ReqState : enum { Unissued, Input, LineWait, MshrWait, SlotWait, InFlight, BankWait, Done };
@@ -111,14 +142,20 @@ var
   mshrs : 0..MSHRS;
   busy : array [Slot] of boolean;
   storing : array [Slot] of boolean;
-  releasing : array [Slot] of boolean;
+  context : array [Slot] of Context;
+  contextBusy : array [Slot] of boolean;
+  released : SlotOrNone;
+  releasedWrite : boolean;
   taken : SlotOrNone;
   replay : array [Req] of Req;
   replays : ReqCount;
+  fifo : array [Req] of Req;
+  fifoCount : ReqCount;
   slotWaiter : array [Req] of Req;
   slotWaiters : ReqCount;
   msg : array [0..3] of Message;
   msgs : 0..4;
+  responses : 0..RESPONSES;
   bank : array [Line] of BankOp;
   golden : array [Line] of Version;
   cached : array [Line] of Version;
@@ -127,14 +164,26 @@ var
 
 -- queues
 
-procedure SendMsg(kind : MsgKind; a : Line; n : Size);
+procedure SendFill(a : Line; n : Size);
+begin
+  assert msgs < 4 "message queue overflow";
+  msg[msgs].kind := FillSize;
+  msg[msgs].line := a;
+  msg[msgs].size := n;
+  msg[msgs].ready := true;
+  msgs := msgs + 1;
+end;
+
+procedure SendWrite(kind : MsgKind; r : Req; n : Size);
 begin
   assert msgs < 4 "message queue overflow";
   msg[msgs].kind := kind;
-  msg[msgs].line := a;
+  msg[msgs].slot := req[r].slot;
+  msg[msgs].owner := r;
   if kind != StoreDone then
     msg[msgs].size := n;
   endif;
+  msg[msgs].ready := kind = WriteGrow | EARLY_RELEASE = 0;
   msgs := msgs + 1;
 end;
 
@@ -147,6 +196,23 @@ begin
   end;
   msgs := msgs - 1;
   undefine msg[msgs];
+end;
+
+procedure PushFifo(r : Req);
+begin
+  fifo[fifoCount] := r;
+  fifoCount := fifoCount + 1;
+end;
+
+procedure PopFifo();
+begin
+  for i := 0 to REQUESTS - 2 do
+    if i + 1 < fifoCount then
+      fifo[i] := fifo[i + 1];
+    endif;
+  end;
+  fifoCount := fifoCount - 1;
+  undefine fifo[fifoCount];
 end;
 
 procedure PushReplay(r : Req);
@@ -236,12 +302,19 @@ end;
 
 -- line buffers of the bank
 
+-- A read miss counts a buffer as taken while its context is busy, even
+-- though a write can already have taken it.
+function OfferBusy(s : Slot) : boolean;
+begin
+  return busy[s] | (CONTEXT_OFFER = 1 & contextBusy[s]);
+end;
+
 function FreeWriteSlots() : 0..SLOTS;
 var n : 0..SLOTS;
 begin
   n := 0;
   for s : Slot do
-    if s < WRITE_SLOTS & !busy[s] then
+    if s < WRITE_SLOTS & !OfferBusy(s) then
       n := n + 1;
     endif;
   end;
@@ -255,11 +328,33 @@ var h : SlotOrNone;
 begin
   h := SLOTS;
   for s : Slot do
-    if !busy[s] & (s >= WRITE_SLOTS | FreeWriteSlots() >= 2) then
+    if !OfferBusy(s) & (s >= WRITE_SLOTS | FreeWriteSlots() >= 2) then
       h := s;
     endif;
   end;
   return h;
+end;
+
+-- a read miss holds the buffer, from its take at E2 to its release
+function FillIn(s : Slot) : boolean;
+begin
+  if storing[s] then
+    return true;
+  endif;
+  for r : Req do
+    if req[r].state != Unissued & req[r].state != Done & !isundefined(req[r].slot) then
+      if req[r].op = Read & req[r].slot = s then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+-- a write whose buffer's context still belongs to the write before it
+function Held(r : Req) : boolean;
+begin
+  return CONTEXT_HOLD = 1 & req[r].op = Write & contextBusy[req[r].slot];
 end;
 
 procedure DropSlotWaiter(r : Req);
@@ -315,14 +410,43 @@ begin
   endif;
 end;
 
--- a write retires and frees its line buffer
-procedure Retire(r : Req);
+-- The write leaves its buffer's context, and its response joins the queue.
+procedure Retire(r : Req; s : Slot);
 begin
-  busy[req[r].slot] := false;
+  if EARLY_RELEASE = 0 then
+    busy[s] := false;
+  endif;
+  undefine context[s];
+  contextBusy[s] := false;
   Finish(r);
-  if WRITE_WAKE = 1 then
+  if responses = RESPONSES then
+    error "write response queue overflow";
+  endif;
+  responses := responses + 1;
+  if WRITE_WAKE = 1 & (WAKE_AT_LOOKUP = 1 | EARLY_RELEASE = 0) then
     WakeOldest(REQUESTS);
   endif;
+end;
+
+procedure WriteContext(r : Req);
+begin
+  context[req[r].slot].line := req[r].line;
+  context[req[r].slot].req := r;
+end;
+
+-- writes accepted whose responses have not left the port
+function Unanswered() : 0..REQUESTS;
+var n : 0..REQUESTS;
+begin
+  n := responses;
+  for r : Req do
+    if req[r].state != Unissued & req[r].state != Done then
+      if req[r].op = Write then
+        n := n + 1;
+      endif;
+    endif;
+  end;
+  return n;
 end;
 
 -- lookup of a request at E2, on the forwarded row
@@ -357,6 +481,9 @@ begin
       Finish(r);
       WakeHead(a);
     else
+      if CONTEXT_AT_E1 = 0 then
+        WriteContext(r);
+      endif;
       cached[a] := req[r].version;
       lock[a].locked := true;
       lock[a].owner := r;
@@ -393,6 +520,8 @@ begin
     req[r].slot := offer;
     busy[offer] := true;
     taken := offer;
+  elsif CONTEXT_AT_E1 = 0 then
+    WriteContext(r);
   endif;
 
   assert passed[a] <= r "line order broken";
@@ -483,10 +612,29 @@ begin
 end;
 
 -- A grant that finds room holds E2 for its STORE step in the next cycle.
-procedure MessageAtE2(k : MsgKind; a : Line; n : Size; var row : Row; var hold : boolean);
-var r : Req; released : Row;
+procedure MessageAtE2(var m : Stage; var row : Row; var hold : boolean);
+var r : Req; a : Line; n : Size; k : MsgKind; cleared : Row;
 begin
-  r := lock[a].owner;
+  k := m.msg;
+  if k = FillSize then
+    a := m.line;
+    r := lock[a].owner;
+  else
+    -- A write's message takes its line and ID from the buffer's context,
+    -- which the next write in the freed buffer must not have written yet.
+    if isundefined(context[m.slot].req) then
+      error "write message finds no context";
+    endif;
+    r := context[m.slot].req;
+    a := context[m.slot].line;
+    if r != m.owner | req[r].line != a then
+      error "write message finds another write's ID or line";
+    endif;
+    m.line := a;
+  endif;
+  if k != StoreDone then
+    n := m.size;
+  endif;
   switch k
   case FillSize:
     if !lock[a].locked | !lock[a].miss | row.valid[a] then
@@ -501,15 +649,15 @@ begin
     if !lock[a].locked | lock[a].miss then
       error "write grow in an unexpected state";
     endif;
-    released := row;
+    cleared := row;
     if GROW_RELEASE = 1 then
-      released.free := released.free + released.size[a];
-      released.size[a] := 0;
+      cleared.free := cleared.free + cleared.size[a];
+      cleared.size[a] := 0;
     endif;
-    if Fits(a, n, released) then
+    if Fits(a, n, cleared) then
       hold := true;
     else
-      row := released;
+      row := cleared;
       Wait(a, n);
     endif;
   case WriteDone:
@@ -519,7 +667,7 @@ begin
     row.free := row.free + row.size[a] - n;
     row.size[a] := n;
     row.dirty[a] := true;
-    Retire(r);
+    Retire(r, m.slot);
     Unlock(a);
   case StoreDone:
     if !lock[a].locked | req[r].op != Write then
@@ -529,7 +677,7 @@ begin
       mshrs := mshrs - 1;
       WakeMshrs();
     endif;
-    Retire(r);
+    Retire(r, m.slot);
     Unlock(a);
   endswitch;
 end;
@@ -584,24 +732,34 @@ begin
   for s : Slot do
     busy[s] := false;
     storing[s] := false;
-    releasing[s] := false;
   end;
+  undefine context;
+  for s : Slot do
+    contextBusy[s] := false;
+  end;
+  released := SLOTS;
+  undefine releasedWrite;
+  responses := 0;
   taken := SLOTS;
   undefine replay;
   replays := 0;
+  undefine fifo;
+  fifoCount := 0;
   undefine slotWaiter;
   slotWaiters := 0;
   undefine msg;
   msgs := 0;
 end;
 
--- A write is accepted only with a free write buffer of its bank (req_ready).
--- It takes the lowest one free before the edge, where a read miss at E2 may
--- take another one (taken).
+-- A write is accepted only with a free write buffer of its bank and room
+-- for its response (req_ready). It takes the lowest buffer free before the
+-- edge, where a read miss at E2 may take another one (taken).
 ruleset a : Line; op : Op do
   rule "request"
     issued < REQUESTS & input = REQUESTS
-    & (op = Read | exists s : Slot do s < WRITE_SLOTS & (!busy[s] | s = taken) end)
+    & (op = Read
+       | (exists s : Slot do s < WRITE_SLOTS & (!busy[s] | s = taken) end
+          & (RESPONSE_COUNT = 0 | Unanswered() < RESPONSES)))
   ==>
   var r : Req; w : SlotOrNone;
   begin
@@ -631,52 +789,88 @@ ruleset a : Line; op : Op do
   end;
 end;
 
--- bank or fabric ends an operation; n is the compressed size
+-- The write's last message has reached the top. Its buffer is free at the
+-- next edge, and its context is busy until the message's lookup.
+procedure ReleaseWrite(r : Req);
+begin
+  if EARLY_RELEASE = 1 then
+    released := req[r].slot;
+    releasedWrite := true;
+    contextBusy[req[r].slot] := true;
+    undefine req[r].slot;
+  endif;
+end;
+
+-- Bank or fabric ends an operation; n is the compressed size. Only one
+-- message a cycle can free a buffer.
 ruleset a : Line; n : Size do
   rule "bank"
     bank[a].kind != BankIdle & msgs < 4
     & (bank[a].kind = BankStore ? n = 0 : n > 0)
+    & (released = SLOTS | EARLY_RELEASE = 0 | bank[a].kind = BankFill
+       | (bank[a].kind = BankWrite & n > bank[a].old))
   ==>
+  var r : Req;
   begin
+    r := bank[a].req;
     switch bank[a].kind
     case BankFill:
-      if req[bank[a].req].op = Read then
+      if req[r].op = Read then
         cached[a] := memory[a];
       else
-        cached[a] := req[bank[a].req].version;
+        cached[a] := req[r].version;
       endif;
-      SendMsg(FillSize, a, n);
+      SendFill(a, n);
     case BankWrite:
       if n <= bank[a].old then
-        SendMsg(WriteDone, a, n);
+        SendWrite(WriteDone, r, n);
+        ReleaseWrite(r);
       else
-        SendMsg(WriteGrow, a, n);
+        SendWrite(WriteGrow, r, n);
       endif;
     case BankStore:
-      SendMsg(StoreDone, a, 0);
+      SendWrite(StoreDone, r, 0);
+      ReleaseWrite(r);
     endswitch;
     undefine bank[a];
     bank[a].kind := BankIdle;
   end;
 end;
 
--- Store done of a read miss's buffer reaches the message registers, one a
--- cycle, and frees the buffer at the next edge.
+-- Store done of a read miss's buffer reaches the message registers and
+-- frees the buffer at the next edge.
 ruleset s : Slot do
   rule "bank store done"
-    storing[s] & !exists t : Slot do releasing[t] end
+    storing[s] & released = SLOTS
   ==>
   begin
     storing[s] := false;
-    releasing[s] := true;
+    released := s;
+    releasedWrite := false;
   end;
+end;
+
+-- A write's last message can wait behind the message arbiter of the slice
+-- while requests pass it into E1.
+rule "write message ready"
+  msgs > 0 & !msg[0].ready
+==>
+begin
+  msg[0].ready := true;
+end;
+
+rule "write response leaves"
+  responses > 0
+==>
+begin
+  responses := responses - 1;
 end;
 
 rule "clock"
   true
 ==>
 var row : Row; made : boolean; hold : boolean; next : Stage; r : Req; parked : ReqCount;
-    passing : boolean; released : boolean;
+    passing : boolean;
 begin
   -- E2: compare and update on the forwarded row, or the held STORE step
   made := false;
@@ -711,7 +905,7 @@ begin
         WakeOldest(REQUESTS);
       endif;
     else
-      MessageAtE2(e2.msg, e2.line, e2.size, row, hold);
+      MessageAtE2(e2, row, hold);
     endif;
     if !hold then
       made := true;
@@ -719,36 +913,48 @@ begin
     endif;
   endif;
 
-  -- A buffer released at the message registers wakes the oldest slot
-  -- waiter. It is free only after this edge, so a miss that waited at E2 in
-  -- this cycle saw it busy and is woken too.
-  released := false;
-  for s : Slot do
-    if releasing[s] then
-      busy[s] := false;
-      releasing[s] := false;
+  -- A read miss's buffer released at the message registers wakes the
+  -- oldest slot waiter. It is free only after this edge, so a miss that
+  -- waited at E2 in this cycle saw it busy and is woken too. A write's
+  -- buffer wakes its waiter at the message's lookup instead, once the
+  -- context is free.
+  if released != SLOTS then
+    busy[released] := false;
+    if !releasedWrite | (WRITE_WAKE = 1 & WAKE_AT_LOOKUP = 0) then
       WakeOldest(parked);
-      released := true;
+      if SAME_WAKE = 1 & parked != REQUESTS then
+        if req[parked].state = SlotWait & !req[parked].woken then
+          WakeSlotWaiter(parked);
+        endif;
+      endif;
     endif;
-  end;
-  if released & SAME_WAKE = 1 & parked != REQUESTS then
-    if req[parked].state = SlotWait & !req[parked].woken then
-      WakeSlotWaiter(parked);
-    endif;
+    released := SLOTS;
+    undefine releasedWrite;
   endif;
 
   -- E1: bank messages, woken replays, woken grants, new requests
   undefine next;
   next.kind := Empty;
   if !hold | e1.kind = Empty then
-    if msgs > 0 then
+    if msgs > 0 & msg[0].ready then
       next.kind := BankMessage;
       next.msg := msg[0].kind;
-      next.line := msg[0].line;
+      if msg[0].kind = FillSize then
+        next.line := msg[0].line;
+      else
+        next.slot := msg[0].slot;
+        next.owner := msg[0].owner;
+      endif;
       if msg[0].kind != StoreDone then
         next.size := msg[0].size;
       endif;
       PopMsg();
+
+      -- The slice tells a write's message from a fill's by the buffer's
+      -- fill state as the message heads for E1.
+      if (next.msg = WriteDone | next.msg = StoreDone) & FillIn(next.slot) then
+        error "write message finds a read miss's fill in its buffer";
+      endif;
     elsif replays > 0 then
       next.kind := Lookup;
       next.req := replay[0];
@@ -763,11 +969,26 @@ begin
           next.size := lock[a].need;
         endif;
       end;
-      if next.kind = Empty & input != REQUESTS then
-        next.kind := Lookup;
-        next.req := input;
-        req[input].state := InFlight;
-        input := REQUESTS;
+      if next.kind = Empty & fifoCount > 0 then
+        if !Held(fifo[0]) then
+          next.kind := Lookup;
+          next.req := fifo[0];
+          req[fifo[0]].state := InFlight;
+          PopFifo();
+        endif;
+      elsif next.kind = Empty & input != REQUESTS then
+        if !Held(input) then
+          next.kind := Lookup;
+          next.req := input;
+          req[input].state := InFlight;
+          input := REQUESTS;
+        endif;
+      endif;
+    endif;
+
+    if next.kind = Lookup & CONTEXT_AT_E1 = 1 then
+      if req[next.req].op = Write then
+        WriteContext(next.req);
       endif;
     endif;
 
@@ -775,10 +996,19 @@ begin
     if next.kind = BankMessage & next.msg = FillSize & lock[next.line].window then
       if !lock[next.line].miss then
         next.msg := WriteGrow;
+        next.slot := req[lock[next.line].owner].slot;
+        next.owner := lock[next.line].owner;
       endif;
       lock[next.line].window := false;
       lock[next.line].windowWoken := false;
     endif;
+  endif;
+
+  -- A new request that does not enter E1 waits in the FIFO, behind any
+  -- request already there.
+  if input != REQUESTS then
+    PushFifo(input);
+    input := REQUESTS;
   endif;
 
   -- pipeline registers and RAM write port; the held E2 keeps its row
@@ -830,7 +1060,7 @@ function SlotsOk() : boolean;
 var n : 0..REQUESTS + 2;
 begin
   for s : Slot do
-    n := (storing[s] ? 1 : 0) + (releasing[s] ? 1 : 0);
+    n := (storing[s] ? 1 : 0) + (released = s ? 1 : 0);
     for r : Req do
       if req[r].state != Unissued & req[r].state != Done & !isundefined(req[r].slot) then
         if req[r].slot = s then
@@ -868,4 +1098,4 @@ invariant "MSHRs match the misses"
   mshrs = (lock[0].locked & lock[0].miss ? 1 : 0) + (lock[1].locked & lock[1].miss ? 1 : 0);
 
 liveness "every request is answered"
-  issued = REQUESTS & forall r : Req do req[r].state = Done end;
+  issued = REQUESTS & responses = 0 & forall r : Req do req[r].state = Done end;
