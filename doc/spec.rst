@@ -829,7 +829,9 @@ response in one of 24 entries from the write's retirement until the
 response moves on into the staging register, and a write's slot can be
 free long before then. The input stage therefore counts the writes that it
 has accepted and whose responses have not yet left the queue, and keeps that
-count within 24. Configuration and reserved responses wait in a queue of
+count within 24. With ``rsp_ready`` held low, the slice therefore takes 27
+writes: 24 in the queue, one in the staging register and two in the port's
+response and skid registers. Configuration and reserved responses wait in a queue of
 their own, whose room ``req_ready`` counts as well. A request that
 still finds no room takes a replay entry kept spare for it. No request is
 dropped.

@@ -2150,14 +2150,12 @@ module l2c_tb;
     wait_idle();
   endtask
 
-  // Write hits to every bank while the crossbar takes no response. A write
-  // slot is handed back only when its response is staged, and behind the
-  // staging register the port holds two more, so the slice can take at most
-  // BANKS * WRITE_SLOTS + 3 writes before the port stops. req_ready keeps a
-  // slot free in every bank but the one last written, so at most 21 of the
-  // 24 slots end up holding retired writes. Each bank gets eight writes over
-  // two lines with random masks, so the read-back checks that the writes of
-  // a line took effect in order.
+  // Write hits to every bank while the crossbar takes no response. The slice
+  // holds the responses of at most BANKS * WRITE_SLOTS writes in its write
+  // queue, and behind the queue the staging register and the port hold three
+  // more, so it can take at most that many plus 3 before the port stops. Each
+  // bank gets eight writes over two lines with random masks, so the read-back
+  // checks that the writes of a line took effect in order.
   task automatic stalled_writes_case();
     logic [39:0] lines_of [BANKS][2];
     logic [39:0] addr;
@@ -2222,6 +2220,82 @@ module l2c_tb;
     wait_idle();
   endtask
 
+  // Rounds that fill the write response queue while the crossbar takes no
+  // response, and then release the port. A full queue holds 24 writes behind
+  // the 3 response registers. Ahead of round r, writes answered at once bring
+  // the writes since the first round to r modulo 24, so every round fills the
+  // queue one entry further on than the last, and 24 rounds fill it with its
+  // head at every entry, wherever it started. The 32 lines are incompressible
+  // and every write keeps their size, so no write waits for a grant.
+  task automatic full_write_queue_case();
+    logic [39:0] lines_of [32];
+    logic [39:0] addr;
+    logic [MASK_W-1:0] mask;
+    beat_t data;
+    longint accepted_before;
+    longint accepted_last;
+    int writes;
+    int ahead;
+    int quiet;
+    latency_min = 4;
+    latency_max = 20;
+    for (int n = 0; n < 32; n++) begin
+      lines_of[n] = source.data_addr(24'h6e000, 12 + n % 8, n / 8, 0);
+      fabric.preset_line(lines_of[n][39:7], source.make_line(ENC_RAW));
+      pending.read(lines_of[n]);
+    end
+    wait_idle();
+
+    writes = 0;
+    for (int round = 0; round < 24; round++) begin
+      // answered writes ahead of the round
+      rsp_ready_percent = 100;
+      ahead = ((round - writes) % 24 + 24) % 24;
+      for (int n = 0; n < ahead; n++) begin
+        addr = lines_of[(28 + n) % 32] | 40'(source.below(2)) << 6;
+        keeping_write(addr, mask, data);
+        pending.write(addr, mask, data);
+        writes++;
+      end
+      wait_idle();
+
+      // one write more than the port can take, to every bank in turn
+      rsp_ready_percent = 0;
+      for (int n = 0; n < 28; n++) begin
+        addr = lines_of[n] | 40'(source.below(2)) << 6;
+        keeping_write(addr, mask, data);
+        pending.write(addr, mask, data);
+        writes++;
+      end
+
+      // The port has stopped when nothing is taken for 100 cycles, which
+      // leaves the last write taken ample time to retire into the queue. The
+      // queue then stays full for 40 cycles more before the port is released.
+      quiet = 0;
+      accepted_before = accepted_count;
+      accepted_last = accepted_count;
+      while (quiet < 100 && (pending.items.size() > 0 || offering)) begin
+        @(negedge clk);
+        quiet = accepted_count == accepted_last ? quiet + 1 : 0;
+        accepted_last = accepted_count;
+      end
+      if (accepted_count - accepted_before != BANKS * WRITE_SLOTS + 3)
+        fail($sformatf("%0d writes taken with the response port stalled in round %0d, expected the %0d entries of the write queue and 3 response registers",
+                       accepted_count - accepted_before, round, BANKS * WRITE_SLOTS));
+      settle(40);
+
+      rsp_ready_percent = 100;
+      wait_idle();
+    end
+    $display("full write queue: 24 rounds, each one entry further on");
+
+    foreach (lines_of[n]) begin
+      pending.read(lines_of[n]);
+      pending.read(lines_of[n] | 40'h40);
+    end
+    wait_idle();
+  endtask
+
   task automatic test_backpressure();
     int tags [$];
     int sets [$];
@@ -2243,6 +2317,7 @@ module l2c_tb;
     wait_idle();
     rsp_ready_percent = 50;
     read_back();
+    full_write_queue_case();
     drain();
   endtask
 
@@ -2423,11 +2498,177 @@ module l2c_tb;
     check_lines(addr, encoding);
   endtask
 
+  // A line whose half 1 repeats one small value, which every code takes as
+  // an immediate, so half 0 alone sets its code. With tail set, words 0 to 3
+  // hold that value too, and a write of small values to words 4 to 7
+  // shrinks the line.
+  function automatic line_t split_line(input logic [3:0] encoding, input logic [63:0] value, input bit tail);
+    line_t line;
+    line_t candidate;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      candidate = encoding == ENC_REP8 ? {16{value}} : source.candidate_line(encoding);
+      line = {{8{value}}, candidate[511:256], tail ? {4{value}} : candidate[255:0]};
+      if (best_encoding(line, 0) == encoding)
+        return line;
+    end
+    fail($sformatf("bench found no line of code %0d with half 1 at %h", encoding, value));
+    return line;
+  endfunction
+
+  // A partial write to one half that keeps (0), shrinks (1) or grows (2)
+  // the line. A shrinking write covers words 4 to 7 of a line made with tail
+  // set. The bytes outside the mask are zero, so a chunk that the compressor
+  // took from the buffer before its merge still looks compressible.
+  function automatic void sized_write(input line_t image, input logic half, input int change,
+                                      output logic [MASK_W-1:0] mask, output beat_t data);
+    line_t merged;
+    int old_size;
+    int new_size;
+    old_size = enc_segments(best_encoding(image, 0));
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      mask = change == 1 ? {32'hffff_ffff, 32'(source.next())} : source.write_mask();
+      data = half_of(image, half);
+      for (int word = 0; word < 8; word++)
+        case (change)
+          0: data[64*word +: 64] = data[64*word +: 64] + 64'(source.range(1, 40));
+          1: if (word >= 4)
+               data[64*word +: 64] = source.small_value(1);
+          default: data[64*word +: 64] = source.next();
+        endcase
+      for (int b = 0; b < MASK_W; b++)
+        if (!mask[b])
+          data[8*b +: 8] = 8'h00;
+      merged = merge_beat(image, half, mask, data);
+      new_size = enc_segments(best_encoding(merged, 0));
+      if (merged != image && (change == 0 ? new_size == old_size : change == 1 ? new_size < old_size : new_size > old_size))
+        return;
+    end
+    fail($sformatf("bench found no partial write of change %0d to a line of code %0d", change,
+                   best_encoding(image, 0)));
+  endfunction
+
+  // Write hits to resident lines of bank 3, each paired with a read miss in
+  // the same bank. Fill beats and images going back take the line buffers'
+  // shared path ahead of a merge, so a merge can stop between two chunks
+  // while the compressor follows it one chunk behind. A read miss offered
+  // right behind its write has its fill beats take that path just as the
+  // merge would write its third chunk. The others go one cycle ahead of the
+  // write or two behind, and the pairs are spaced by 0 to 20 cycles, so the
+  // fill beats and images of one pair also land on every chunk of later
+  // merges.
+  // Even pairs write half 0 whole and make each code in turn, and odd pairs
+  // write part of a half and keep, shrink or grow the line.
+  task automatic stalled_merges();
+    logic [3:0] codes [9] = '{ENC_ZERO, ENC_REP8, ENC_B8D1, ENC_B8D2, ENC_B8D4, ENC_B4D1, ENC_B4D2, ENC_B2D1, ENC_RAW};
+    logic [3:0] keep_codes [8] = '{ENC_REP8, ENC_B8D1, ENC_B8D2, ENC_B8D4, ENC_B4D1, ENC_B4D2, ENC_B2D1, ENC_RAW};
+    logic [3:0] shrink_codes [6] = '{ENC_B8D2, ENC_B4D1, ENC_B8D4, ENC_B4D2, ENC_B2D1, ENC_RAW};
+    logic [3:0] grow_codes [8] = '{ENC_ZERO, ENC_REP8, ENC_B8D1, ENC_B8D2, ENC_B4D1, ENC_B8D4, ENC_B4D2, ENC_B2D1};
+    int offsets [8] = '{1, 1, 1, -1, 1, 1, 1, 2};
+    int gaps [11] = '{0, 16, 4, 14, 8, 18, 2, 12, 10, 20, 6};
+    logic [39:0] resident [64];
+    logic [39:0] missing [64];
+    logic [3:0] target [64];
+    logic [63:0] value [64];
+    logic [3:0] start_code;
+    logic [39:0] addr;
+    logic [MASK_W-1:0] mask;
+    beat_t data;
+    line_t image;
+    int pair;
+    int change;
+    int offset;
+    bit [8:0] merged_codes;
+    bit [8:0] fill_codes;
+
+    // lines 0 and 1 of a super-block in every set of bank 3 come in first
+    for (int n = 0; n < 64; n++) begin
+      pair = n / 2;
+      change = pair % 3;
+      resident[n] = source.data_addr(24'h67000, 4 * (n % 32) + 3, n / 32, 0);
+      missing[n] = source.data_addr(24'h67000, 4 * (n % 32) + 3, 2 + n / 32, n % 2);
+      fabric.preset_line(missing[n][39:7], source.make_line(codes[(n + n / 9) % 9]));
+      target[n] = codes[pair % 9];
+      if (n % 2 == 0)
+        start_code = codes[(pair + 4 + pair / 9) % 9];
+      else if (change == 0)
+        start_code = keep_codes[pair / 3 % 8];
+      else if (change == 1)
+        start_code = shrink_codes[pair / 3 % 6];
+      else
+        start_code = grow_codes[pair / 3 % 8];
+      do
+        value[n] = source.small_value(1);
+      while (value[n] == '0);
+      if (start_code == ENC_ZERO || (n % 2 == 0 && target[n] == ENC_ZERO))
+        value[n] = '0;
+      fabric.preset_line(resident[n][39:7], split_line(start_code, value[n], n % 2 == 1 && change == 1));
+      throttle(8);
+      pending.read(resident[n]);
+    end
+    start_phase();
+
+    // pairs
+    merged_codes = '0;
+    fill_codes = '0;
+    for (int n = 0; n < 64; n++) begin
+      pair = n / 2;
+      change = pair % 3;
+      if (n % 2 == 0) begin
+        addr = resident[n];
+        mask = '1;
+        image = split_line(target[n], value[n], 0);
+        data = image[511:0];
+      end else begin
+        addr = resident[n] | (pair % 4 == 3 && change != 1 ? 40'h40 : 40'h0);
+        sized_write(current_line(addr[39:7]), addr[6], change, mask, data);
+      end
+      image = merge_beat(current_line(addr[39:7]), addr[6], mask, data);
+      merged_codes[best_encoding(image, 0)] = 1'b1;
+      fill_codes[best_encoding(current_line(missing[n][39:7]), 0)] = 1'b1;
+
+      // the read miss one cycle ahead, one behind or two behind
+      offset = offsets[n % 8];
+      if (offset < 0)
+        pending.read(missing[n]);
+      pending.write(addr, mask, data);
+      if (offset > 1)
+        wait_offered();
+      if (offset > 0)
+        pending.read(missing[n]);
+      wait_offered();
+      settle(gaps[n % 11]);
+    end
+    wait_idle();
+    if (merged_codes != '1 || fill_codes != '1)
+      fail($sformatf("write hits among fills made lines of codes %b and filled codes %b, not all nine",
+                     merged_codes, fill_codes));
+
+    // read back, and no line fetched twice
+    foreach (resident[n]) begin
+      throttle(8);
+      pending.read(resident[n]);
+      pending.read(resident[n] ^ 40'h40);
+      pending.read(missing[n]);
+      pending.read(missing[n] ^ 40'h40);
+    end
+    wait_idle(8000);
+    foreach (resident[n]) begin
+      if (line_reads[resident[n][39:7]] != 1)
+        fail($sformatf("line %h read from memory %0d times", {resident[n][39:7], 7'b0},
+                       line_reads[resident[n][39:7]]));
+      if (line_reads[missing[n][39:7]] != 1)
+        fail($sformatf("line %h read from memory %0d times", {missing[n][39:7], 7'b0},
+                       line_reads[missing[n][39:7]]));
+    end
+    $display("lines: 64 write hits among 64 fills in bank 3");
+  endtask
+
   // Line rate of one bank for each encoding. In bank 1, sixteen lines come in
   // as back-to-back fills, then take back-to-back full-mask writes of their
   // own data, so no line changes size. The long phases follow in banks 2, 0
-  // and 3. The fabric answers every line read at once, and no line is
-  // evicted, so only the slice sets the pace.
+  // and 3, and a last phase mixes write hits and read misses in bank 3. The
+  // fabric answers every line read at once, and no line is evicted, so only
+  // the slice sets the pace.
   task automatic test_lines();
     logic [3:0] encodings [9] = '{ENC_ZERO, ENC_REP8, ENC_B8D1, ENC_B8D2, ENC_B8D4, ENC_B4D1, ENC_B4D2, ENC_B2D1, ENC_RAW};
     logic [3:0] fill_codes [4] = '{ENC_RAW, ENC_B8D1, ENC_B8D2, ENC_B8D4};
@@ -2494,6 +2735,9 @@ module l2c_tb;
       if (rate > worst)
         worst = rate;
     end
+
+    // write hits among fills in bank 3
+    stalled_merges();
 
     if (memory_writes != 0)
       fail($sformatf("%0d sector writes to memory, where no line should have been evicted", memory_writes));
