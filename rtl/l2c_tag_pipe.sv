@@ -315,6 +315,7 @@ module l2c_tag_pipe
   logic [39:6]       e1_addr;
   logic [ID_W-1:0]   e1_id;
   logic [SLOT_W-1:0] e1_slot;
+  logic [3:0]        e1_dirty;
   logic [1:0]        e1_kind;
   logic [3:0]        e1_enc;
   logic [1:0]        e1_way;
@@ -404,7 +405,7 @@ module l2c_tag_pipe
   logic [BANKS-1:0][SLOT_W-1:0] fill_release_slot;
   logic              context_release;
   logic [1:0]        context_release_bank;
-  logic [ENTRIES-1:0] entry_held;
+  logic              head_held;
   logic              new_held;
   logic              take_message;
   logic              take_woken;
@@ -425,8 +426,7 @@ module l2c_tag_pipe
   // write before it, whose last message has arrived but not yet passed.
   always_comb begin
     new_held = new_write && context_busy[{new_addr[10:9], new_slot}];
-    for (int i = 0; i < ENTRIES; i++)
-      entry_held[i] = rt_write[i] && context_busy[{rt_addr[i][10:9], rt_slot[i]}];
+    head_held = rt_write[fifo_pick] && context_busy[{rt_addr[fifo_pick][10:9], rt_slot[fifo_pick]}];
   end
 
   always_comb begin
@@ -446,7 +446,7 @@ module l2c_tag_pipe
     // gates the final choice of the read index and the removal from its source.
     cand_message = pay_valid;
     cand_woken = !cand_message && rt_woken != '0;
-    cand_fifo = !cand_message && !cand_woken && fifo_count != '0 && (fifo_hot & entry_held) == '0;
+    cand_fifo = !cand_message && !cand_woken && fifo_count != '0 && !head_held;
     cand_new = !cand_message && !cand_woken && fifo_count == '0 && new_valid && !new_held;
     take_message = load_e1 && cand_message;
     take_woken = load_e1 && cand_woken;
@@ -585,6 +585,7 @@ module l2c_tag_pipe
     e1_bank_hot <= BANKS'(1) << sel_addr[10:9];
     e1_id <= sel_id;
     e1_slot <= sel_slot;
+    e1_dirty <= sel_dirty;
     e1_kind <= pay_kind;
     e1_enc <= pay_enc;
     e1_way <= pay_way;
@@ -744,11 +745,14 @@ module l2c_tag_pipe
   // Line and set matches against the MSHRs and the write slots are compared
   // on the address entering E1, so the E2 decision starts from registers. An
   // MSHR written at the last edge took the line of the request just ahead, so
-  // its match is the registered compare of the two addresses. A write slot
-  // rewritten after the compare cannot be issued before this request has left
-  // E2, so its stale match is always masked by the issued bit. A free MSHR
-  // loads at every edge, and its match is masked by its busy bit.
+  // its match is the registered compare of the two addresses. A write's slot
+  // context loads from E1 while the write is there, so a request that enters
+  // E1 behind it compares with the E1 address instead. A context rewritten
+  // after the compare cannot be issued before this request has left E2, so
+  // its stale match is always masked by the issued bit. A free MSHR loads at
+  // every edge, and its match is masked by its busy bit.
   logic              e1_load;
+  logic              context_load;
   logic [MSHRS-1:0]  mshr_written;
   logic [MSHRS-1:0]  mshr_line_early;
   logic [MSHRS-1:0]  mshr_set_early;
@@ -783,7 +787,10 @@ module l2c_tag_pipe
     ahead_line_same <= !e1_load || sel_addr[39:7] == e1_addr[39:7];
     ahead_set_same <= !e1_load || sel_addr[15:9] == e1_addr[15:9];
     for (int i = 0; i < CONTEXTS; i++) begin
-      if (e1_load) begin
+      if (e1_load && context_load && {e1_bank, e1_slot} == 5'(i)) begin
+        slot_line_match[i] <= sel_addr[39:7] == e1_addr[39:7];
+        slot_set_match[i] <= sel_addr[15:9] == e1_addr[15:9];
+      end else if (e1_load) begin
         slot_line_match[i] <= ws_line[i] == sel_addr[39:7];
         slot_set_match[i] <= ws_line[i][15:9] == sel_addr[15:9];
       end
@@ -1656,15 +1663,10 @@ module l2c_tag_pipe
 
   // Line buffer contexts
 
-  // A write's line, ID and dirty sectors enter its slot's context while the
-  // write is the candidate for E1, which it is only once the context is free,
-  // so the message of the write before it has read them. A candidate that
-  // waits for E1 to move writes the same values again.
-  logic       context_write;
-  logic [4:0] context_index;
-
-  assign context_write = (cand_woken || cand_fifo || cand_new) && sel_write;
-  assign context_index = {sel_addr[10:9], sel_slot};
+  // A write's line, ID and dirty sectors enter its slot's context from the
+  // E1 registers while the write is at E1. It got there only once the context
+  // was free, so the message of the write before it has read them.
+  assign context_load = e1_valid && !e1_message && e1_write;
 
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_write_slot
     if (i % 8 < WRITE_SLOTS) begin : g_used
@@ -1672,7 +1674,7 @@ module l2c_tag_pipe
 
       l2c_clock_gate u_gate (
         .clk       (clk),
-        .enable    (context_write && context_index == 5'(i)),
+        .enable    (context_load && {e1_bank, e1_slot} == 5'(i)),
         .scan_en   (scan_en),
         .gated_clk (slot_clk)
       );
@@ -1682,9 +1684,9 @@ module l2c_tag_pipe
       logic [3:0]      dirty_q;
 
       always_ff @(posedge slot_clk) begin
-        line_q <= sel_addr[39:7];
-        id_q <= sel_id;
-        dirty_q <= sel_dirty;
+        line_q <= e1_addr[39:7];
+        id_q <= e1_id;
+        dirty_q <= e1_dirty;
       end
 
       assign ws_line[i] = line_q;

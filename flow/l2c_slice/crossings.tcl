@@ -71,6 +71,9 @@ proc crossing_feed {net feeds} {
   set feed_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   [$feed findITerm A] connect $net
   [$feed findITerm Y] connect $feed_net
+  # global_connect skips a do-not-touch cell, and after the flag no pin of it can be connected
+  [$feed findITerm VDD] connect [[ord::get_db_block] findNet VDD]
+  [$feed findITerm VSS] connect [[ord::get_db_block] findNet VSS]
   # repair_timing takes out buffers that it sees no use for, and this one would go first
   $feed setDoNotTouch 1
   dict set feed_of [$net getName] $feed_net
