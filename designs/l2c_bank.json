@@ -62,7 +62,8 @@
       "+test=waiting_miss",
       "+test=config",
       "+test=backpressure",
-      "+test=reset"
+      "+test=reset",
+      "+test=lines"
     ],
     "instance": "dut.u_bank0"
   },

@@ -1644,8 +1644,11 @@ synthesized flat, with its select copies kept as modules and the flops'
 inverters in front of D (runs/bank_size.rst). With the shared line buffers
 and store-and-read it has 79,037 cells at synthesis (run ``bank_place_30``)
 against the size limit of 100,500, one and a half times the planned 67,000.
-The top has 46,594 cells at synthesis, buffers and ties aside, against its
-limit of 48,000 (run ``slice_synth_35``). The floorplans follow the measured
+The top has 46,594 cells at synthesis on the placed views of the bank,
+buffers and ties aside (run ``slice_synth_35``), and 48,023 on its routed
+views (``slice_route_39``), against its limit of 48,000. The slot contexts,
+busy bits and response count of the early slot release take it to 48,499
+on the routed views. The floorplans follow the measured
 areas:
 
 .. list-table::

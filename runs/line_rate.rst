@@ -350,3 +350,39 @@ the early release. Its bank synthesized to 81,892 cells and 23,059.3 um2
 against 79,029 and 22,447.6 um2, so the slot costs about 610 um2, which
 would start the bank at about 54.3% in its outline. The fixed slice outline
 leaves no room for a larger bank, so the fill rate stays open.
+
+The changed bank (RTL of ``a198c2c``) was placed, given its tree and
+routed globally in a build folder of its own at eight threads
+(``bank_route_33``). It starts at 52.83% and routes globally without
+overflow, but its timing is worse than run 31's on global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``bank_route_31``
+     - ``bank_route_33``
+   * - placement
+     - -37.9 ps, TNS -2.26 ns
+     - -72.3 ps, TNS -21.8 ns
+   * - clock stage
+     - -16.3 ps, +0.7 ps of hold
+     - -12.9 ps, +9.9 ps of hold (7,405 hold buffers)
+   * - global route, after repair
+     - -13.4 ps, TNS -0.073 ns
+     - -63.1 ps, TNS -8.23 ns, +7.8 ps of hold (10,188 hold buffers)
+
+The worst paths of run 33 run as in run 31, from the read claim register
+through the rotation into the decompressor's line register, but the claim
+register now reaches the rotation's select copies through a BUFx2 that
+placement put far from them (176.8 ps):
+
+.. code-block:: text
+
+   u_ctrl.rotate_read_busy$_SDFF_PP0_/QN      73.4  396.2
+   place26289/Y (BUFx2_ASAP7_75t_SL)          176.8  600.7
+   u_rotate.g_group[14].u_select/_06_/Y         19.7  660.2
+   ...
+   u_decomp.delta_q[13][8]$_DFF_P_/D                 1258.2   slack -63.1
+
+Run 33 was stopped at global route and was not routed in detail.

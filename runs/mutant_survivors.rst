@@ -334,3 +334,40 @@ allow and answers each exactly once. Without the spare slot in the
 It passes on the RTL, and slice mutant 10 still survives it, for the reason
 above. Bank control mutants are 18 of 20 (17 before, bank 107 of the
 earlier run no longer drawn), slice control mutants 20 of 20.
+
+Survivors after the early slot release
+--------------------------------------
+
+On the RTL of the early slot release, ``signoff run --only
+lock,design,bench,mutants,coverage`` first left two new survivors. Each now
+has a case in the bench that fails on a scratch copy with the mutant written
+in and passes on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Case that catches it now
+   * - bank 17
+     - ``merge_open`` cleared after chunk 1 of a merge instead of chunk 3,
+       so the compressor's feed could read chunks 2 and 3 before the merge
+       wrote them
+     - ``+test=lines`` ends with 64 write hits among 64 fills in bank 3,
+       whose fill beats and image write-backs stop merges in mid-line while
+       the feed follows them. The scratch copy read 18 lines back wrong. The
+       bank's bench now runs ``+test=lines`` too, since its list of runs had
+       no such case.
+   * - slice 10
+     - the write queue's entry gate ignores a full queue at entry 8
+     - With slots back at their last message the write queue can be full.
+       ``+test=backpressure`` now fills it with the response port stalled
+       in 24 rounds, each one entry further on, and checks that 27 writes
+       are taken each time. On the scratch copy the oldest write was never
+       answered and the newest one's ID came twice.
+
+The survivors left are those of the table above under their new numbers:
+bank 10 (``msg_size``, unconnected at the slice), bank 100 (no bypass into
+the compressor feed), bank 109 (``place_direct`` never set) and slice 6 (one
+byte gate's clock inverted). Bank mutants are 29 of 30 and 18 of 20 in
+control logic, slice mutants 29 of 30 and 20 of 20.

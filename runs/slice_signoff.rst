@@ -221,3 +221,64 @@ north band needs. With it the worst bank terminal drops 7.8 mV on VDD and
 6.3 mV on VSS, against 12.1 and 10.4 mV. These are figures of the trial on
 run 19's placement; the grid has not been through a slice run, drc or a
 sign-off ir check.
+
+make signoff on the line-rate RTL
+---------------------------------
+
+``make signoff`` ran on a checkout of ``d1cbdcb`` (RTL of ``0722b45``), with
+the build folder that already held the bank of ``bank_route_32`` and the
+slice of ``slice_route_39`` through global route, both stamped from the same
+sources, so its flow went on from the slice's detailed route. That route
+ended without violations (1 h 15 min at six threads, 12.8 GB peak, no
+antenna violation), the final stage wrote the GDS, and the sign-off runs and
+the project's own checks followed.
+
+Bank (``bank_route_32``), SIGNOFF FAIL with 23 checks passed, among them
+drc, lvs, equiv, gatesim (22 of 22), bench, coverage, mutants, routing,
+grid, ir, power and sdc:
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS -0.010415 ns, 16 of 40049 endpoints; hold/*/FF -0.000696 ns, 5 endpoints
+   OPEN  electrical   slew/func/SS 33 pins over, worst 0.5425 ns at u_comp.u_c1_gate.u_icg_clone26/SE
+   OPEN  clocks       slew/func/TT 60.892 ps, 10 of 18381 pins
+   FAIL  rtl          17958 of 18351 registers' next states differ from the RTL
+   FAIL  record       10 figures differ from runs/signoff.csv (bank_route_20)
+   figures: ir_drop_pct 0.29, clock_skew_ns 0.0588, port_skew_ns 0.0237, power_mw 61.5
+
+The rtl check pairs the final netlist's registers with the RTL's by name and
+value. The flat bank stores every register inverted, in a DFFHQN with the
+inverter in front of D, so every pair and every output differed. A run of
+``--only rtl`` on the same database, with every register of the bank under
+``[[retimed]]``, passed (6 of 6 items, 2,192 of 3,525 points on 20,000
+random cycles); that setting is now in signoff/l2c_bank.toml.
+
+Slice (``slice_route_39``):
+
+.. code-block:: text
+
+   FAIL  size         48023 cells (at most 48000), buffers and ties aside
+   FAIL  grid         90 supply pins on no net: feed_cmd_op_1_/VDD, feed_wdata_half/VDD and 88 more
+   OPEN  electrical   slew/func/SS 1741 pins over, worst 1.385 ns at cross_u_bank2_ret_data_194_/A
+   FAIL  slack        setup/func/SS -0.19102 ns, u_bank2/ret_valid to u_rsp_merge/g_lane[3].u_lane/grant[3], 1465 of 27020 endpoints
+                      setup/func/TT -0.030517 ns, 89 endpoints; output_setup/func/SS -0.015709 ns, rst_n to req_ready
+   ERROR ir           the current of feed_cmd_op_1_ and 44 more cannot be counted, no supply net
+   FAIL  rtl          2222 of 10232 registers' next states differ from the RTL (2221 without a partner)
+   PASS  lvs, equiv, gatesim (24 of 24), bench, coverage, mutants, clocks, routing, sdc, parasitics, corners
+
+Hold is met at every corner in both modes. The 45 feed buffers are the
+bank inputs' own drivers that flow/l2c_slice/crossings.tcl adds beside a
+source net that also feeds the top's logic. The script marks them
+do-not-touch, global_connect skips such cells, and once the flag is set no
+pin of the cell can be connected (ODB-0369, seen on the final database). The
+script now ties their supply pins before it sets the flag, and no slice
+layout has run with it.
+
+The project's own checks on these outputs:
+
+.. code-block:: text
+
+   flat timing: func slow setup -185.0 ps (1602 endpoints, 239 across the boundary); func fast hold -0.7 ps (20); shift met
+   clock report: insertion within 595 ps (bank registers up to 567.5 ps at SS); cross-boundary pairs -80 to +60 ps at SS;
+                 skew 118.2 ps over the top's sinks and 83.3 ps over a bank's sinks at SS (at most 80)
+   cell mix: SLVT 9.6% in the bank, 14.1% in the top; hold buffers 4.72% and 6.66% of cell area: PASS
