@@ -85,7 +85,7 @@ Targets
 | line and branch coverage | 90% each | slice 99.90%, 99.88%; bank 100%, 100% | the same runs | met |
 | mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 20 of 20; bank 29 of 30, 18 of 20 (survivors in runs/mutant_survivors.rst) | the same runs | met |
 | bench on netlists from random starts | all pass | bank 22 of 22, slice 24 of 24 | sign-off, `bank_route_32`, `slice_route_39` | met |
-| scan shift through every chain | every chain shifts | bank 8 chains (18,381 flops); slice: SCANSLICE | `make scan-sim-bank scan-sim-slice`, `bank_route_32`, `slice_route_39` | SCANSTATE |
+| scan shift through every chain | every chain shifts | bank 8 chains (18,381 flops), slice 40 chains (83,822 flops with the banks') | `make scan-sim-bank scan-sim-slice`, `bank_route_32`, `slice_route_39` | met |
 | bank cells at synthesis | plan 67,000, size limit 100,500 | 79,029 (71,979 buffers and ties aside) | sign-off (size), `bank_route_32` | within the limit, over the plan |
 | top cells at synthesis | plan 16,000, size limit 48,000 | 48,023 buffers and ties aside; 48,499 with this commit's RTL on the same views | sign-off (size), `slice_route_39`; `signoff run --only size`, this commit | open |
 | bank starting utilization | 53% | 52.78% (`bank_route_32`), 52.83% with this commit's RTL (`bank_route_33`) | placement | met |
