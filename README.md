@@ -21,11 +21,14 @@ Status
 
 The design is **not signed off** at either level.
 
-Two commits carry the figures below. The bench, coverage and mutant figures
-come from the RTL of this commit. The layout and sign-off figures come from
+Two RTL versions carry the figures below. The bench, coverage and mutant
+figures come from the present RTL, last changed in `bd2c008`, in a local
+clean-clone run of the test command at `5df6114` (12 of 12 steps, 21 min,
+empty HOME) and `signoff run --only lock,design,bench,mutants,coverage` at
+both levels on the same RTL. The layout and sign-off figures come from
 `make signoff` on a checkout of `d1cbdcb`, whose RTL is that of `0722b45`:
 the bank `bank_route_32` and the slice `slice_route_39` on its routed views.
-The RTL of this commit changes both levels and has no layout yet, apart
+The present RTL changes both levels and has no layout yet, apart
 from a probe of the bank to global route (`bank_route_33`).
 
 - `make signoff` now runs its flow to its end at both levels. The slice's
@@ -36,10 +39,11 @@ from a probe of the bank to global route (`bank_route_33`).
   them drc, lvs, equiv, gatesim (22 of 22), bench, coverage, mutants,
   routing, grid, ir (0.29%), power, sdc and exceptions. Open: slack (setup
   -10.4 ps at SS, hold -0.70 ps at FF), clocks (60.9 ps of clock slew at TT
-  on 10 pins) and electrical (33 slew pins at SS). Failed: rtl, whose
-  register-by-register compare found every register inverted, since the
-  flat synthesis stores each register inverted in a DFFHQN; with those
-  registers listed under `[[retimed]]` (this commit) the check passes on
+  on 10 pins) and electrical (33 slew pins at SS). Failed: rtl, in which
+  17,958 of 18,351 registers and every output differed, since the flat
+  synthesis stores each register inverted in a DFFHQN and the check pairs
+  registers by name and value; with those
+  registers listed under `[[retimed]]` (signoff/l2c_bank.toml) the check passes on
   the same database, 2,192 of its 3,525 points on random cycles. And
   record, because runs/signoff.csv still holds the figures of
   `bank_route_20`.
@@ -50,7 +54,7 @@ from a probe of the bank to global route (`bank_route_33`).
   The top has 48,023 cells at synthesis against 48,000. 45 feed buffers
   that the crossing script adds are on no supply net, since global_connect
   skips do-not-touch cells, which fails grid and stops ir; the script now
-  ties them (this commit), and no slice layout has run with it. equiv,
+  ties them, and no slice layout has run with it. equiv,
   gatesim (24 of 24), bench, coverage, mutants and parasitics pass.
   The rtl check fails: 2,221 registers of the RTL find no partner in the
   final netlist, 1,024 of them the response lanes' data registers, and 30
@@ -64,10 +68,10 @@ from a probe of the bank to global route (`bank_route_33`).
   a line (5.03 before), and fills at 5.25 (5.48), so
   `bench_bank_line_lane_cycles` is 21.02 against 16. The fills stay bound by
   their slots: a fill's slot is taken again after 29 to 35 cycles, where six
-  slots at 4 cycles a line allow 24. An eighth slot would take the fills to
-  4.00, but it needs about 610 um2 more than the bank's outline holds at 53%
+  slots at 4 cycles a line allow 24. An eighth slot took the fills to 4.00 in
+  a trial (4.40 in the 16-line phases, 17.60), but it needs about 610 um2 more than the bank's outline holds at 53%
   (runs/line_rate.rst).
-- The bank of this commit's RTL places at -72.3 ps and reads -63.1 ps of
+- The bank of the present RTL places at -72.3 ps and reads -63.1 ps of
   setup after repair on global routes (`bank_route_33`), against -13.4 ps
   for `bank_route_31`. Its worst paths run as before from the read claim
   register through the rotation into the decompressor's line register,
@@ -78,17 +82,17 @@ Targets
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| hit data throughput, reads over four banks | at least 64 bytes per cycle | 64.00 | bench `+test=workload`, this commit | met |
-| read hit latency without contention | at most 11 cycles | 11 | bench `+test=workload`, this commit | met, no cycle to spare |
-| bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 21.02 (fills 5.25 and write hits 4.00 cycles a line at `LANES` = 4) | bench `+test=lines`, this commit | open |
-| bench runs on RTL | all pass | slice 15 of 15 items, bank 15 of 15 items | `signoff run --only lock,design,bench,mutants,coverage`, this commit | met |
+| hit data throughput, reads over four banks | at least 64 bytes per cycle | 64.00 | bench `+test=workload`, present RTL | met |
+| read hit latency without contention | at most 11 cycles | 11 | bench `+test=workload`, present RTL | met, no cycle to spare |
+| bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 21.02 (fills 5.25 and write hits 4.00 cycles a line at `LANES` = 4) | bench `+test=lines`, present RTL | open |
+| bench runs on RTL | all pass | slice 15 of 15 items, bank 15 of 15 items | `signoff run --only lock,design,bench,mutants,coverage`, present RTL | met |
 | line and branch coverage | 90% each | slice 99.90%, 99.88%; bank 100%, 100% | the same runs | met |
 | mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 20 of 20; bank 29 of 30, 18 of 20 (survivors in runs/mutant_survivors.rst) | the same runs | met |
 | bench on netlists from random starts | all pass | bank 22 of 22, slice 24 of 24 | sign-off, `bank_route_32`, `slice_route_39` | met |
 | scan shift through every chain | every chain shifts | bank 8 chains (18,381 flops), slice 40 chains (83,822 flops with the banks') | `make scan-sim-bank scan-sim-slice`, `bank_route_32`, `slice_route_39` | met |
 | bank cells at synthesis | plan 67,000, size limit 100,500 | 79,029 (71,979 buffers and ties aside) | sign-off (size), `bank_route_32` | within the limit, over the plan |
-| top cells at synthesis | plan 16,000, size limit 48,000 | 48,023 buffers and ties aside; 48,499 with this commit's RTL on the same views | sign-off (size), `slice_route_39`; `signoff run --only size`, this commit | open |
-| bank starting utilization | 53% | 52.78% (`bank_route_32`), 52.83% with this commit's RTL (`bank_route_33`) | placement | met |
+| top cells at synthesis | plan 16,000, size limit 48,000 | 48,023 buffers and ties aside; 48,499 with the present RTL on the same views | sign-off (size), `slice_route_39`; `signoff run --only size`, present RTL | open |
+| bank starting utilization | 53% | 52.78% (`bank_route_32`), 52.83% with the present RTL (`bank_route_33`) | placement | met |
 | channels between banks | at most 12 um, repeaters and clock buffers only | 11.952 and 10.8 um | floorplan | met |
 | slice outline aspect | about 1.2 | 1.20 (484.176 x 581.04 um, 281,326 um2), locked at RTL freeze | floorplan | met |
 | SLVT share | at most 28% of cells per level | bank 9.6%, top 14.1% | `make cell-mix`, `bank_route_32`, `slice_route_39` | met |
@@ -100,7 +104,7 @@ Targets
 | bank routed timing | no negative slack | setup -10.4 ps at SS in func (16 enables of the line register's clone clock gates), hold -0.70 ps at FF in both modes (5 scan inputs) | sign-off (slack), `bank_route_32` | open |
 | bank electrical | no pin over the slew, capacitance and fanout limits | 33 slew pins at SS (32 at TT, 42 at FF), worst 542.5 ps on the scan enable of the compressor's clone clock gates | sign-off (electrical), `bank_route_32` | open |
 | bank clocks | 60 ps clock slew, port skew | 60.9 ps at TT on 10 of 18,381 pins; port registers within 23.7 ps of the mean at SS | sign-off (clocks), `bank_route_32` | port skew met, slew open by 0.9 ps |
-| bank equivalence and RTL match | proved | equiv passes; rtl passes with every register under `[[retimed]]`, 2,192 of 3,525 points on random cycles | sign-off, `bank_route_32`; `signoff run --only rtl` on it with this commit's configuration | met, partly by random cycles |
+| bank equivalence and RTL match | proved | equiv passes; rtl passes with every register under `[[retimed]]`, 2,192 of 3,525 points on random cycles | sign-off, `bank_route_32`; `signoff run --only rtl` on it with the present configuration | met, partly by random cycles |
 | slice global route | no overflow | 0 after 25 rounds (3 cells at the state macro's corner stayed overflowed in most rounds) | global route stage, `slice_route_39` | met, margin small |
 | slice detailed route, DRC and LVS | no violation | router 0, lvs pass; drc: SLICEDRC | router and sign-off, `slice_route_39` | SLICEDRCSTATE |
 | slice routed timing | no negative slack | setup -191.0 ps at SS (1,465 endpoints), -30.5 ps at TT, -15.7 ps from `rst_n` to `req_ready`; hold met at every corner | sign-off (slack), `slice_route_39` | open |
@@ -132,21 +136,21 @@ Open, with what limits each:
   bank's outline at 53%, and the fixed slice outline leaves no room for a
   larger bank.
 - Bank timing: setup -10.4 ps at SS on `bank_route_32`, and -63.1 ps on
-  global routes for this commit's RTL (`bank_route_33`), both on the read
+  global routes for the present RTL (`bank_route_33`), both on the read
   claim and the rotation into the decompressor's line register; hold -0.70
   ps at FF; TT clock slew 60.9 ps on write slot 4's group registers; 33
   slew pins on the scan enable of the compressor's clone clock gates.
 - Slice timing: -191.0 ps at SS on the response lanes' grants behind the
   banks' return data, whose crossing repeaters also carry most of the 1,741
   slew pins; -15.7 ps from `rst_n` to `req_ready`.
-- Top size: 48,023 cells at synthesis, 48,499 with this commit's RTL,
+- Top size: 48,023 cells at synthesis, 48,499 with the present RTL,
   against 48,000.
 - Slice grid and IR: the feed buffers' supply pins, mended in the crossing
   script and not yet laid out.
 - Sign-off record: runs/signoff.csv still holds the figures of
   `bank_route_20` and `slice_route_19`; a whole sign-off run with `--record`
   on the next layout renews it.
-- Layout of this commit's RTL at both levels, and one sign-off of both
+- Layout of the present RTL at both levels, and one sign-off of both
   levels on it.
 - Hand-off views: the slice's LEF and Liberty, the final netlists and SPEF
   as hand-off views, a standalone SDC with numeric port delays and the
@@ -154,7 +158,7 @@ Open, with what limits each:
 
 Noticed and not mended: `+test=random_set +seed=16`, which the test command
 does not run, stops in the bench's own line generator ("no line of
-encoding 8 after 200 draws") on this commit's RTL. The generator draws from
+encoding 8 after 200 draws") on the present RTL. The generator draws from
 the stream that the requests share, so its draws follow the slice's timing.
 
 Using it
