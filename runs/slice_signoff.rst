@@ -264,7 +264,10 @@ Slice (``slice_route_39``):
                       setup/func/TT -0.030517 ns, 89 endpoints; output_setup/func/SS -0.015709 ns, rst_n to req_ready
    ERROR ir           the current of feed_cmd_op_1_ and 44 more cannot be counted, no supply net
    FAIL  rtl          2222 of 10232 registers' next states differ from the RTL (2221 without a partner)
-   PASS  lvs, equiv, gatesim (24 of 24), bench, coverage, mutants, clocks, routing, sdc, parasitics, corners
+   PASS  drc (579 of the die's 2891 windows drawn, 63 min), lvs, equiv, gatesim (24 of 24), bench, coverage,
+         mutants, clocks, routing, sdc, parasitics, corners
+   OPEN  levels (bank_route_32's run is SIGNOFF FAIL), goals (bench_bank_line_lane_cycles 21.9 on this RTL)
+   SIGNOFF FAIL l2c_slice (not signed off): 21 passed; failed: size, rtl, grid, ir, slack, record; open: electrical, levels, goals
 
 Hold is met at every corner in both modes. The 45 feed buffers are the
 bank inputs' own drivers that flow/l2c_slice/crossings.tcl adds beside a

@@ -31,10 +31,14 @@ the bank `bank_route_32` and the slice `slice_route_39` on its routed views.
 The present RTL changes both levels and has no layout yet, apart
 from a probe of the bank to global route (`bank_route_33`).
 
-- `make signoff` now runs its flow to its end at both levels. The slice's
-  global route ends without overflow after 25 rounds and its detailed route
-  without violations (1 h 15 min at six threads, 12.8 GB). The sign-off runs
-  and the project's own checks follow; their verdicts are below.
+- `make signoff` runs to its end. On `d1cbdcb` its flow reached the GDS of
+  both levels: the slice's global route ended without overflow after 25
+  rounds and its detailed route without violations (1 h 15 min at six
+  threads, 12.8 GB). Every sign-off check and every check of the project's
+  own then reported, and make ended with an error, since neither level
+  passes. The flow's stages up to the slice's global route came from the
+  same build folder, stamped from the same sources, and were not run again
+  (runs/slice_signoff.rst, *make signoff on the line-rate RTL*).
 - Bank sign-off (`bank_route_32`): SIGNOFF FAIL with 23 checks passed, among
   them drc, lvs, equiv, gatesim (22 of 22), bench, coverage, mutants,
   routing, grid, ir (0.29%), power, sdc and exceptions. Open: slack (setup
@@ -58,8 +62,10 @@ from a probe of the bank to global route (`bank_route_33`).
   gatesim (24 of 24), bench, coverage, mutants and parasitics pass.
   The rtl check fails: 2,221 registers of the RTL find no partner in the
   final netlist, 1,024 of them the response lanes' data registers, and 30
-  are undecided. lvs, routing, clocks, sdc, exceptions, corners and macros
-  pass.
+  are undecided. drc, lvs, routing, clocks, sdc, exceptions, corners and
+  macros pass. The run ends in SIGNOFF FAIL with 21 checks passed; failed:
+  size, rtl, grid, ir, slack and record; open: electrical, levels (the
+  bank's run is not a pass) and goals (the line rate).
 - Line rate. A write's line buffer now goes back to the top in the cycle
   after its last message arrives, and the compressor follows a merge or a
   fill one chunk behind (doc/spec.rst, *Write hit*, *Line pipeline*, *Line
@@ -106,12 +112,12 @@ Targets
 | bank clocks | 60 ps clock slew, port skew | 60.9 ps at TT on 10 of 18,381 pins; port registers within 23.7 ps of the mean at SS | sign-off (clocks), `bank_route_32` | port skew met, slew open by 0.9 ps |
 | bank equivalence and RTL match | proved | equiv passes; rtl passes with every register under `[[retimed]]`, 2,192 of 3,525 points on random cycles | sign-off, `bank_route_32`; `signoff run --only rtl` on it with the present configuration | met, partly by random cycles |
 | slice global route | no overflow | 0 after 25 rounds (3 cells at the state macro's corner stayed overflowed in most rounds) | global route stage, `slice_route_39` | met, margin small |
-| slice detailed route, DRC and LVS | no violation | router 0, lvs pass; drc: SLICEDRC | router and sign-off, `slice_route_39` | SLICEDRCSTATE |
+| slice detailed route, DRC and LVS | no violation | router 0, drc pass (on the 579 of the die's 2,891 windows that sign-off drew), lvs pass | router and sign-off, `slice_route_39` | met |
 | slice routed timing | no negative slack | setup -191.0 ps at SS (1,465 endpoints), -30.5 ps at TT, -15.7 ps from `rst_n` to `req_ready`; hold met at every corner | sign-off (slack), `slice_route_39` | open |
 | slice electrical | no pin over the limits | 1,741 slew pins at SS (1,328 at TT, 1,278 at FF), worst 1.385 ns on a crossing repeater of the banks' return data | sign-off (electrical), `slice_route_39` | open |
 | slice power grid | every supply pin on its net | 90 pins of 45 feed buffers on no net | sign-off (grid), `slice_route_39` | open, script mended, not re-run |
 | flat timing across the hierarchy | no negative slack | setup -185.0 ps at SS (1,602 endpoints, 239 across the boundary); hold -0.7 ps at FF (20 endpoints, the bank's own miss); shift mode met | `make flat-sta`, `bank_route_32` with `slice_route_39` | open |
-| IR drop | 0.5% in a bank, 2.5% in the top, 3% flat | bank 0.29%; top not measured (ir stopped on the feed buffers) | sign-off, `bank_route_32`, `slice_route_39` | bank met, top open |
+| IR drop | 0.5% in a bank, 2.5% in the top, 3% flat | bank 0.29%; top and flat sum not measured (the slice's ir check stopped on the feed buffers) | sign-off, `bank_route_32`, `slice_route_39`; `make ir-sum` | bank met, top and flat open |
 
 Closed and open
 ---------------
