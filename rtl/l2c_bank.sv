@@ -89,10 +89,10 @@ module l2c_bank
   logic [2:0]            ram_size;
   logic                  array_load;
   logic                  line_load;
-  logic                  rotate_write_state;
-  logic                  rotate_read_busy;
-  logic [1:0]            rotate_write_amount;
-  logic [1:0]            rotate_read_amount;
+  logic [SEG_W/16-1:0]   rotate_write_state;
+  logic [SEG_W/16-1:0]   rotate_read_busy;
+  logic [SEG_W/16-1:0][1:0] rotate_write_amount;
+  logic [SEG_W/16-1:0][1:0] rotate_read_amount;
   logic                  write_image;
   logic [SLOTS-1:0]      store_select_next;
   logic [3:0]            line_enc_next;

@@ -44,10 +44,10 @@ module l2c_bank_ctrl
   output logic [2:0]            ram_size,
   output logic                  array_load,
   output logic                  line_load,
-  output logic                  rotate_write_state,
-  output logic                  rotate_read_busy,
-  output logic [1:0]            rotate_write_amount,
-  output logic [1:0]            rotate_read_amount,
+  output logic [SEG_W/16-1:0]   rotate_write_state,
+  output logic [SEG_W/16-1:0]   rotate_read_busy,
+  output logic [SEG_W/16-1:0][1:0] rotate_write_amount,
+  output logic [SEG_W/16-1:0][1:0] rotate_read_amount,
   output logic                  write_image,
   output logic [SLOTS-1:0]      store_select_next,
 
@@ -386,10 +386,6 @@ module l2c_bank_ctrl
   assign write_go = write_valid && !read_busy_q;
   assign array_load = e5_load;
   assign line_load = e5_move;
-  assign rotate_write_state = write_valid;
-  assign rotate_read_busy = read_busy_q;
-  assign rotate_write_amount = write_amount;
-  assign rotate_read_amount = e5_ptr;
 
   // chunk selection at the line register
   logic [1:0] sector;
@@ -577,11 +573,15 @@ module l2c_bank_ctrl
   assign e4_valid_next = read_access || (e4_valid && !e5_load);
   assign e5_valid_next = e5_load || (e5_valid && !e5_move);
 
+  logic read_busy_next;
+
+  assign read_busy_next = e5_valid_next && (e4_valid_next || !(valid_next && !end_next));
+
   always_ff @(posedge clk) begin
     if (rst)
       read_busy_q <= 1'b0;
     else
-      read_busy_q <= e5_valid_next && (e4_valid_next || !(valid_next && !end_next));
+      read_busy_q <= read_busy_next;
   end
 
   // write slot records
@@ -883,6 +883,58 @@ module l2c_bank_ctrl
       write_image <= 1'b0;
       write_amount <= 2'd0 - head.ptr[1:0] + (swap[head_slot] ? 2'd2 : 2'd0);
     end
+  end
+
+  // Each group of the rotation takes its select inputs from copies of its
+  // own, loaded with the registers that they copy, so that placement can put
+  // them beside that group's select. From one register each, the selects'
+  // inputs spread over the whole bank and held its worst paths.
+  logic       write_amount_load;
+  logic [1:0] write_amount_next;
+
+  always_comb begin
+    write_amount_load = 1'b1;
+    write_amount_next = 2'd0 - head.ptr[1:0] + (swap[head_slot] ? 2'd2 : 2'd0);
+    if (write_take && place_any)
+      write_amount_next = 2'd0 - slot_ptr[place_pick][1:0] + (!place_image[place_pick] && swap[place_pick] ? 2'd2 : 2'd0);
+    else if (place_direct)
+      write_amount_next = 2'd0 - slot_ptr[comp_done_slot][1:0] + (!done_image && swap[comp_done_slot] ? 2'd2 : 2'd0);
+    else if (!store_take)
+      write_amount_load = 1'b0;
+  end
+
+  for (genvar group = 0; group < SEG_W / 16; group++) begin : g_rotate_copy
+    (* keep *)
+    logic       busy_q;
+    (* keep *)
+    logic       write_q;
+    (* keep *)
+    logic [1:0] write_amount_q;
+    (* keep *)
+    logic [1:0] read_amount_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        busy_q <= 1'b0;
+        write_q <= 1'b0;
+      end else begin
+        busy_q <= read_busy_next;
+        if (write_take)
+          write_q <= place_any || store_take || place_direct;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_amount_load)
+        write_amount_q <= write_amount_next;
+      if (e5_load)
+        read_amount_q <= e4_ptr;
+    end
+
+    assign rotate_read_busy[group] = busy_q;
+    assign rotate_write_state[group] = write_q;
+    assign rotate_write_amount[group] = write_amount_q;
+    assign rotate_read_amount[group] = read_amount_q;
   end
 
   // The line buffers keep a copy of the store select for every word of their

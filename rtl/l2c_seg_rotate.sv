@@ -3,10 +3,10 @@
 module l2c_seg_rotate
   import l2c_pkg::*;
 (
-  input  logic                  write_state,
-  input  logic                  read_busy,
-  input  logic [1:0]            write_amount,
-  input  logic [1:0]            read_amount,
+  input  logic [SEG_W/16-1:0]   write_state,
+  input  logic [SEG_W/16-1:0]   read_busy,
+  input  logic [SEG_W/16-1:0][1:0] write_amount,
+  input  logic [SEG_W/16-1:0][1:0] read_amount,
 
   // read side
   input  logic [SEG_W-1:0]      read_column [4],
@@ -31,10 +31,10 @@ module l2c_seg_rotate
     logic [GROUP_W-1:0]  rotated [4];
 
     l2c_rotate_select u_select (
-      .write_state  (write_state),
-      .read_busy    (read_busy),
-      .write_amount (write_amount),
-      .read_amount  (read_amount),
+      .write_state  (write_state[group]),
+      .read_busy    (read_busy[group]),
+      .write_amount (write_amount[group]),
+      .read_amount  (read_amount[group]),
       .write        (write),
       .amount       (amount)
     );

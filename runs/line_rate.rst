@@ -386,3 +386,39 @@ placement put far from them (176.8 ps):
    u_decomp.delta_q[13][8]$_DFF_P_/D                 1258.2   slack -63.1
 
 Run 33 was stopped at global route and was not routed in detail.
+
+Copies of the rotation's select inputs
+--------------------------------------
+
+The rotation decodes its select again for every 16 bits of a segment, in 16
+kept select modules that lie wherever their muxes are. Their inputs, the
+read claim, the write register's valid bit and the two rotation amounts,
+each came from one register, whose net spread over the whole bank. Two
+trials at eight threads, in build folders of their own, on the RTL of
+``9b65a53``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placement
+     - Worst start
+   * - ``bank_route_33``
+     - none
+     - -72.3 ps, TNS -21.8 ns
+     - ``write_image``, and on global routes ``rotate_read_busy``
+   * - ``bank_place_34``
+     - one copy of the read claim for each group
+     - -95.6 ps, TNS -17.0 ns
+     - ``rotate_write_state``, 548 endpoints
+   * - ``bank_route_35``
+     - one copy of all four select inputs for each group
+     - -16.3 ps, TNS -0.70 ns
+     - ``read_busy_q`` (the controller's own claim), 88 endpoints
+
+With the read claim copied alone, the next select input took its place as
+the worst start. With all four copied, the placement's worst path is 56 ps
+better than run 33's and 21.6 ps better than run 31's, and the bank still
+starts at 52.83%. The copies are 96 flops. Run 34 was stopped at the clock
+stage.

@@ -368,6 +368,7 @@ in and passes on the RTL.
 
 The survivors left are those of the table above under their new numbers:
 bank 10 (``msg_size``, unconnected at the slice), bank 100 (no bypass into
-the compressor feed), bank 109 (``place_direct`` never set) and slice 6 (one
-byte gate's clock inverted). Bank mutants are 29 of 30 and 18 of 20 in
+the compressor feed) and slice 6 (one byte gate's clock inverted). Bank 109
+(``place_direct`` never set) was drawn until the copies of the rotation's
+select inputs, and is no longer. Bank mutants are 29 of 30 and 19 of 20 in
 control logic, slice mutants 29 of 30 and 20 of 20.

@@ -22,14 +22,16 @@ Status
 The design is **not signed off** at either level.
 
 Two RTL versions carry the figures below. The bench, coverage and mutant
-figures come from the present RTL, last changed in `bd2c008`, in a local
-clean-clone run of the test command at `5df6114` (12 of 12 steps, 21 min,
-empty HOME) and `signoff run --only lock,design,bench,mutants,coverage` at
-both levels on the same RTL. The layout and sign-off figures come from
+figures come from the present RTL, last changed in the commit that copies
+the rotation's select inputs, in `signoff run --only
+lock,design,bench,mutants,coverage` at both levels on it and a local
+clean-clone run of the test command (12 of 12 steps, empty HOME) on the
+commit before it. The layout and sign-off figures come from
 `make signoff` on a checkout of `d1cbdcb`, whose RTL is that of `0722b45`:
 the bank `bank_route_32` and the slice `slice_route_39` on its routed views.
 The present RTL changes both levels and has no layout yet, apart
-from a probe of the bank to global route (`bank_route_33`).
+from probes of the bank: `bank_route_33` to global route, and `bank_route_35`,
+with the copies of the rotation's select inputs, to placement.
 
 - `make signoff` runs to its end. On `d1cbdcb` its flow reached the GDS of
   both levels: the slice's global route ended without overflow after 25
@@ -77,11 +79,15 @@ from a probe of the bank to global route (`bank_route_33`).
   slots at 4 cycles a line allow 24. An eighth slot took the fills to 4.00 in
   a trial (4.40 in the 16-line phases, 17.60), but it needs about 610 um2 more than the bank's outline holds at 53%
   (runs/line_rate.rst).
-- The bank of the present RTL places at -72.3 ps and reads -63.1 ps of
-  setup after repair on global routes (`bank_route_33`), against -13.4 ps
-  for `bank_route_31`. Its worst paths run as before from the read claim
-  register through the rotation into the decompressor's line register,
-  now through a weak placement buffer.
+- Bank timing of the present RTL. Each of the rotation's 16 select groups
+  now takes the read claim, the write register's valid bit and both
+  rotation amounts from copies of its own (96 flops), since from one
+  register each those nets spread over the whole bank. The bank then
+  places at -16.3 ps (TNS -0.70 ns, `bank_route_35`), against -72.3 ps
+  without the copies (`bank_route_33`, which read -63.1 ps after repair on
+  global routes) and -37.9 ps for `bank_route_31`. Its clock stage and
+  global route had not ended at this record (runs/line_rate.rst, *Copies
+  of the rotation's select inputs*).
 
 Targets
 -------
@@ -93,12 +99,12 @@ Targets
 | bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 21.02 (fills 5.25 and write hits 4.00 cycles a line at `LANES` = 4) | bench `+test=lines`, present RTL | open |
 | bench runs on RTL | all pass | slice 15 of 15 items, bank 15 of 15 items | `signoff run --only lock,design,bench,mutants,coverage`, present RTL | met |
 | line and branch coverage | 90% each | slice 99.90%, 99.88%; bank 100%, 100% | the same runs | met |
-| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 20 of 20; bank 29 of 30, 18 of 20 (survivors in runs/mutant_survivors.rst) | the same runs | met |
+| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 20 of 20; bank 29 of 30, 19 of 20 (survivors in runs/mutant_survivors.rst) | the same runs | met |
 | bench on netlists from random starts | all pass | bank 22 of 22, slice 24 of 24 | sign-off, `bank_route_32`, `slice_route_39` | met |
 | scan shift through every chain | every chain shifts | bank 8 chains (18,381 flops), slice 40 chains (83,822 flops with the banks') | `make scan-sim-bank scan-sim-slice`, `bank_route_32`, `slice_route_39` | met |
 | bank cells at synthesis | plan 67,000, size limit 100,500 | 79,029 (71,979 buffers and ties aside) | sign-off (size), `bank_route_32` | within the limit, over the plan |
 | top cells at synthesis | plan 16,000, size limit 48,000 | 48,023 buffers and ties aside; 48,499 with the present RTL on the same views | sign-off (size), `slice_route_39`; `signoff run --only size`, present RTL | open |
-| bank starting utilization | 53% | 52.78% (`bank_route_32`), 52.83% with the present RTL (`bank_route_33`) | placement | met |
+| bank starting utilization | 53% | 52.78% (`bank_route_32`), 52.83% with the present RTL (`bank_route_35`) | placement | met |
 | channels between banks | at most 12 um, repeaters and clock buffers only | 11.952 and 10.8 um | floorplan | met |
 | slice outline aspect | about 1.2 | 1.20 (484.176 x 581.04 um, 281,326 um2), locked at RTL freeze | floorplan | met |
 | SLVT share | at most 28% of cells per level | bank 9.6%, top 14.1% | `make cell-mix`, `bank_route_32`, `slice_route_39` | met |
@@ -141,9 +147,10 @@ Open, with what limits each:
   runs/line_rate.rst). One more slot for read misses does not fit the
   bank's outline at 53%, and the fixed slice outline leaves no room for a
   larger bank.
-- Bank timing: setup -10.4 ps at SS on `bank_route_32`, and -63.1 ps on
-  global routes for the present RTL (`bank_route_33`), both on the read
-  claim and the rotation into the decompressor's line register; hold -0.70
+- Bank timing: setup -10.4 ps at SS on `bank_route_32`, on the read claim
+  and the rotation into the decompressor's line register; the present RTL
+  with its copies of the select inputs places at -16.3 ps
+  (`bank_route_35`) and has not been routed; hold -0.70
   ps at FF; TT clock slew 60.9 ps on write slot 4's group registers; 33
   slew pins on the scan enable of the compressor's clone clock gates.
 - Slice timing: -191.0 ps at SS on the response lanes' grants behind the
