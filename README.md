@@ -22,11 +22,10 @@ Status
 The design is **not signed off** at either level.
 
 Two RTL versions carry the figures below. The bench, coverage and mutant
-figures come from the present RTL, last changed in the commit that copies
-the rotation's select inputs, in `signoff run --only
-lock,design,bench,mutants,coverage` at both levels on it and a local
-clean-clone run of the test command (12 of 12 steps, empty HOME) on the
-commit before it. The layout and sign-off figures come from
+figures come from the present RTL, last changed in `a4dda84`, in `signoff
+run --only lock,design,bench,mutants,coverage` at both levels on it and in
+a local clean-clone run of the test command at `a4dda84` (12 of 12 steps,
+16 min, empty HOME). The layout and sign-off figures come from
 `make signoff` on a checkout of `d1cbdcb`, whose RTL is that of `0722b45`:
 the bank `bank_route_32` and the slice `slice_route_39` on its routed views.
 The present RTL changes both levels and has no layout yet, apart
