@@ -421,4 +421,25 @@ With the read claim copied alone, the next select input took its place as
 the worst start. With all four copied, the placement's worst path is 56 ps
 better than run 33's and 21.6 ps better than run 31's, and the bank still
 starts at 52.83%. The copies are 96 flops. Run 34 was stopped at the clock
-stage.
+stage. Run 35 went on to global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``bank_route_31``
+     - ``bank_route_33``
+     - ``bank_route_35``
+   * - clock stage
+     - -16.3 ps, +0.7 ps of hold
+     - -12.9 ps, +9.9 ps of hold
+     - -18.7 ps (TNS -1.05 ns), +7.6 ps of hold
+   * - global route, after repair
+     - -13.4 ps (TNS -0.073 ns), +9.4 ps of hold
+     - -63.1 ps (TNS -8.23 ns), +7.8 ps of hold
+     - -16.3 ps (TNS -0.55 ns), +1.2 ps of hold, 9,534 hold buffers (4.6%)
+
+Its global route ends without overflow (1,488,738 um). The worst paths left
+start at the controller's own write valid register, which still feeds the
+write's handshake, and end in the decompressor's line register. Run 35 was
+not routed in detail.

@@ -29,8 +29,8 @@ a local clean-clone run of the test command at `a4dda84` (12 of 12 steps,
 `make signoff` on a checkout of `d1cbdcb`, whose RTL is that of `0722b45`:
 the bank `bank_route_32` and the slice `slice_route_39` on its routed views.
 The present RTL changes both levels and has no layout yet, apart
-from probes of the bank: `bank_route_33` to global route, and `bank_route_35`,
-with the copies of the rotation's select inputs, to placement.
+from probes of the bank to global route: `bank_route_33`, and
+`bank_route_35` with the copies of the rotation's select inputs.
 
 - `make signoff` runs to its end. On `d1cbdcb` its flow reached the GDS of
   both levels: the slice's global route ended without overflow after 25
@@ -82,11 +82,11 @@ with the copies of the rotation's select inputs, to placement.
   now takes the read claim, the write register's valid bit and both
   rotation amounts from copies of its own (96 flops), since from one
   register each those nets spread over the whole bank. The bank then
-  places at -16.3 ps (TNS -0.70 ns, `bank_route_35`), against -72.3 ps
-  without the copies (`bank_route_33`, which read -63.1 ps after repair on
-  global routes) and -37.9 ps for `bank_route_31`. Its clock stage and
-  global route had not ended at this record (runs/line_rate.rst, *Copies
-  of the rotation's select inputs*).
+  places at -16.3 ps (TNS -0.70 ns) and reads -16.3 ps (TNS -0.55 ns) and
+  +1.2 ps of hold after repair on global routes, without overflow
+  (`bank_route_35`). Without the copies the same RTL read -63.1 ps there
+  (`bank_route_33`), and `bank_route_31` -13.4 ps. Run 35 was not routed in
+  detail (runs/line_rate.rst, *Copies of the rotation's select inputs*).
 
 Targets
 -------
@@ -148,8 +148,8 @@ Open, with what limits each:
   larger bank.
 - Bank timing: setup -10.4 ps at SS on `bank_route_32`, on the read claim
   and the rotation into the decompressor's line register; the present RTL
-  with its copies of the select inputs places at -16.3 ps
-  (`bank_route_35`) and has not been routed; hold -0.70
+  with its copies of the select inputs reads -16.3 ps on global routes
+  (`bank_route_35`) and has not been routed in detail; hold -0.70
   ps at FF; TT clock slew 60.9 ps on write slot 4's group registers; 33
   slew pins on the scan enable of the compressor's clone clock gates.
 - Slice timing: -191.0 ps at SS on the response lanes' grants behind the
