@@ -903,38 +903,32 @@ module l2c_bank_ctrl
       write_amount_load = 1'b0;
   end
 
+  // Next values of the copied registers, each computed once. The copies are
+  // kept modules: flops with equal inputs in a flat netlist are merged back
+  // into one, which undid copies written as plain registers.
+  logic       rotate_busy_d;
+  logic       rotate_write_d;
+  logic [1:0] rotate_write_amount_d;
+  logic [1:0] rotate_read_amount_d;
+
+  assign rotate_busy_d = !rst && read_busy_next;
+  assign rotate_write_d = !rst && (write_take ? (place_any || store_take || place_direct) : write_valid);
+  assign rotate_write_amount_d = write_amount_load ? write_amount_next : write_amount;
+  assign rotate_read_amount_d = e5_load ? e4_ptr : e5_ptr[1:0];
+
   for (genvar group = 0; group < SEG_W / 16; group++) begin : g_rotate_copy
-    (* keep *)
-    logic       busy_q;
-    (* keep *)
-    logic       write_q;
-    (* keep *)
-    logic [1:0] write_amount_q;
-    (* keep *)
-    logic [1:0] read_amount_q;
+    logic [5:0] copy_q;
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        busy_q <= 1'b0;
-        write_q <= 1'b0;
-      end else begin
-        busy_q <= read_busy_next;
-        if (write_take)
-          write_q <= place_any || store_take || place_direct;
-      end
-    end
+    l2c_select_copy #(.WIDTH(6)) u_copy (
+      .clk (clk),
+      .d   ({rotate_busy_d, rotate_write_d, rotate_write_amount_d, rotate_read_amount_d}),
+      .q   (copy_q)
+    );
 
-    always_ff @(posedge clk) begin
-      if (write_amount_load)
-        write_amount_q <= write_amount_next;
-      if (e5_load)
-        read_amount_q <= e4_ptr;
-    end
-
-    assign rotate_read_busy[group] = busy_q;
-    assign rotate_write_state[group] = write_q;
-    assign rotate_write_amount[group] = write_amount_q;
-    assign rotate_read_amount[group] = read_amount_q;
+    assign rotate_read_busy[group] = copy_q[5];
+    assign rotate_write_state[group] = copy_q[4];
+    assign rotate_write_amount[group] = copy_q[3:2];
+    assign rotate_read_amount[group] = copy_q[1:0];
   end
 
   // The line buffers keep a copy of the store select for every word of their

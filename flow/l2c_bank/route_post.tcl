@@ -16,18 +16,21 @@ report_worst_slack -min -digits 1
 # their slew. After the gates were cloned, one of them reached 211 clock-gate and flop SE pins
 # across the bank, and sign-off read 2.48 ns at SS on run 17 (908 pins over 320 ps, 777 of them
 # gate SE pins). The case analysis is lifted while slew and fanout are repaired.
-unset_case_analysis [get_ports scan_en]
 # Slew is repaired to 20% under the limit. On the scaled estimates the 210 pins above read 1.07
 # times lower than sign-off's extraction on average and 1.24 at most.
-set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : ""}]
-set ::env(SLEW_MARGIN) 20
-repair_design_helper
-if {$slew_margin eq ""} {
-  unset ::env(SLEW_MARGIN)
-} else {
-  set ::env(SLEW_MARGIN) $slew_margin
+proc repair_slew_with_scan {} {
+  unset_case_analysis [get_ports scan_en]
+  set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : ""}]
+  set ::env(SLEW_MARGIN) 20
+  repair_design_helper
+  if {$slew_margin eq ""} {
+    unset ::env(SLEW_MARGIN)
+  } else {
+    set ::env(SLEW_MARGIN) $slew_margin
+  }
+  set_case_analysis 0 [get_ports scan_en]
 }
-set_case_analysis 0 [get_ports scan_en]
+repair_slew_with_scan
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -59,6 +62,11 @@ report_worst_slack -max -digits 1
 if {[catch {repair_timing_helper -hold -max_buffer_percent 4 -max_iterations 1500} message]} {
   puts "hold repair stopped: $message"
 }
+# The setup repair sizes clock-gate clones up, whose SE pins then load the scan-enable nets again:
+# bank_route_35 read 322.9 ps at three clone SE pins after it, and bank_route_32 was signed off
+# with 33 pins over the 320 ps limit, the worst 542.5 ps on the compressor clones' scan enable.
+# So slew is repaired once more on the final cells, still with the case analysis lifted.
+repair_slew_with_scan
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
