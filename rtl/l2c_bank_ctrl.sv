@@ -254,6 +254,8 @@ module l2c_bank_ctrl
   logic                  write_go;
   logic                  write_take;
   logic                  write_store;
+  logic                  write_told;
+  logic                  store_early;
   logic [SLOT_W-1:0]     write_slot;
   logic [4:0]            write_set;
   logic [4:0]            write_ptr;
@@ -294,6 +296,9 @@ module l2c_bank_ctrl
   logic drop;
   logic read_access;
 
+  // image of the head's slot not yet back in its buffer
+  logic image_behind;
+
   // A store and read stays at the head after its store, as a read.
   logic head_store_read;
   logic head_stored;
@@ -315,7 +320,7 @@ module l2c_bank_ctrl
   assign issue_evict = head_go && head_evict && ram_free;
   assign issue_write = head_go && head_write && ram_free;
   assign store_empty = head_go && head_store && enc_segments(head.enc) == 3'd0;
-  assign store_take = head_go && head_store && enc_segments(head.enc) != 3'd0;
+  assign store_take = head_go && head_store && enc_segments(head.enc) != 3'd0 && !image_behind;
   assign drop = head_go && !head_read && !head_evict && !head_write && !head_store;
   assign pop = issue_read || issue_evict || issue_write || ((store_empty || store_take) && !head_store_read) || drop;
   assign read_access = issue_read || issue_evict || issue_write;
@@ -747,17 +752,17 @@ module l2c_bank_ctrl
   logic       done_back;
   logic       done_place;
   logic       back_valid;
-  logic [1:0] back_kind;
-  logic [3:0] back_enc;
 
   assign done_fill = slot_fill[comp_done_slot];
   assign done_image = comp_done_enc >= ENC_REP8 && comp_done_enc <= ENC_B2D1;
   assign done_size = enc_segments(comp_done_enc);
   assign done_old_size = slot_old_size[comp_done_slot];
 
-  // A fill or a growing merge sends its message once the image is back in
-  // its buffer, where the store will read it. A merge that keeps or shrinks
-  // its size is written in place, and a zero line writes nothing.
+  // A fill or a growing merge sends its message in the pack cycle, while its
+  // image still goes back to its buffer. The store comes back through the top
+  // and the command queue many cycles later, and it is held at the queue head
+  // while its slot's image has not yet been written back. A merge that keeps
+  // or shrinks its size is written in place, and a zero line writes nothing.
   always_comb begin
     done_message = 1'b0;
     done_kind = MSG_FILL_SIZE;
@@ -767,14 +772,14 @@ module l2c_bank_ctrl
       if (done_fill) begin
         done_kind = MSG_FILL_SIZE;
         done_back = done_image;
-        done_message = !done_image;
+        done_message = 1'b1;
       end else if (done_size == 3'd0) begin
         done_kind = MSG_WRITE_DONE;
         done_message = 1'b1;
       end else if (done_size > done_old_size) begin
         done_kind = MSG_WRITE_GROW;
         done_back = done_image;
-        done_message = !done_image;
+        done_message = 1'b1;
       end else begin
         done_place = 1'b1;
       end
@@ -790,14 +795,8 @@ module l2c_bank_ctrl
       back_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (done_back) begin
-      back_kind <= done_kind;
-      back_enc <= comp_done_enc;
-    end
-  end
-
   assign image_write = back_valid;
+  assign image_behind = back_valid && image_slot == head_slot;
   assign image_release = image_grant || (write_go && write_image);
 
   // merges waiting to be written in place; a raw merge skips the compressor
@@ -847,6 +846,12 @@ module l2c_bank_ctrl
   // array write register; merges in place go before a store at the head
   assign write_take = !write_valid || write_go;
 
+  // A store whose array write is certain in the next cycle sends store done
+  // as it takes the write register. The top hands the slot to a new line no
+  // sooner than that message arrives, and the line's first beat reaches the
+  // buffer at least five cycles later.
+  assign store_early = store_take && !read_busy_next;
+
   always_ff @(posedge clk) begin
     if (rst)
       write_valid <= 1'b0;
@@ -875,6 +880,7 @@ module l2c_bank_ctrl
       write_amount <= 2'd0 - slot_ptr[comp_done_slot][1:0] + (!done_image && swap[comp_done_slot] ? 2'd2 : 2'd0);
     end else if (store_take) begin
       write_store <= 1'b1;
+      write_told <= store_early;
       write_slot <= head_slot;
       write_set <= head.set;
       write_ptr <= head.ptr;
@@ -975,15 +981,15 @@ module l2c_bank_ctrl
         post_kind[slot] = done_kind;
         post_enc[slot] = comp_done_enc;
       end
-      if (image_grant && image_slot == SLOT_W'(slot)) begin
-        post[slot] = 1'b1;
-        post_kind[slot] = back_kind;
-        post_enc[slot] = back_enc;
-      end
-      if (write_go && write_slot == SLOT_W'(slot)) begin
+      if (write_go && !(write_store && write_told) && write_slot == SLOT_W'(slot)) begin
         post[slot] = 1'b1;
         post_kind[slot] = write_store ? MSG_STORE_DONE : MSG_WRITE_DONE;
         post_enc[slot] = write_enc;
+      end
+      if (store_early && head_slot == SLOT_W'(slot)) begin
+        post[slot] = 1'b1;
+        post_kind[slot] = MSG_STORE_DONE;
+        post_enc[slot] = head.enc;
       end
       if (store_empty && head_slot == SLOT_W'(slot)) begin
         post[slot] = 1'b1;

@@ -53,10 +53,15 @@ module l2c_req_in
   input  logic                          offer_take,
   input  logic [1:0]                    offer_take_bank,
 
-  // slots handed back at their last message, the slots whose context is
-  // still in use, and write responses sent
+  // slots handed back at their last message (a read miss's store done hands
+  // its slot back to writes only), read miss slots handed back to read misses
+  // at their store step, the slots whose context is still in use, and write
+  // responses sent
   input  logic [BANKS-1:0]              slot_release,
   input  logic [BANKS-1:0][SLOT_W-1:0]  slot_release_slot,
+  input  logic [BANKS-1:0]              slot_release_fill,
+  input  logic [BANKS-1:0]              slot_store_release,
+  input  logic [BANKS-1:0][SLOT_W-1:0]  slot_store_release_slot,
   input  logic [BANKS-1:0][SLOTS-1:0]   slot_context_busy,
   input  logic                          write_sent,
 
@@ -151,18 +156,23 @@ module l2c_req_in
     write_slots_free = count;
   endfunction
 
+  // A slot is busy while a write or a read miss holds it. A read miss's slot
+  // is storing from its store step to its store done, while the bank may
+  // still read the image from it. Read misses can take a storing slot, since
+  // their line read waits in the memory queue until the store done, but a
+  // write beat would overwrite the image at once.
   logic [BANKS-1:0][SLOTS-1:0]   slot_busy;
+  logic [BANKS-1:0][SLOTS-1:0]   slot_storing;
   logic [BANKS-1:0][SLOTS-1:0]   busy_kept;
   logic [BANKS-1:0][SLOTS-1:0]   busy_taken;
-  logic [BANKS-1:0][SLOT_W-1:0]  slot_next;
+  logic [BANKS-1:0][SLOTS-1:0]   storing_kept;
+  logic [BANKS-1:0][SLOTS-1:0]   write_held;
   logic [BANKS-1:0][2:0]         slot_free;
   logic [BANKS-1:0]              take_here;
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      slot_next[b] = lowest_write_slot(slot_busy[b]);
-      slot_free[b] = write_slots_free(slot_busy[b]);
-    end
+    for (int b = 0; b < BANKS; b++)
+      slot_free[b] = write_slots_free(slot_busy[b] | slot_storing[b]);
   end
 
   // Next busy state without and with the take of the bank's offer. The take
@@ -170,10 +180,17 @@ module l2c_req_in
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       busy_kept[b] = slot_busy[b];
+      storing_kept[b] = slot_storing[b];
       if (in_write && in_bank == 2'(b))
-        busy_kept[b] = busy_kept[b] | SLOTS'(1) << slot_next[b];
-      if (slot_release[b])
+        busy_kept[b] = busy_kept[b] | SLOTS'(1) << wdata_slot;
+      if (slot_release[b] && !slot_release_fill[b])
         busy_kept[b] = busy_kept[b] & ~(SLOTS'(1) << slot_release_slot[b]);
+      if (slot_release[b] && slot_release_fill[b])
+        storing_kept[b] = storing_kept[b] & ~(SLOTS'(1) << slot_release_slot[b]);
+      if (slot_store_release[b]) begin
+        busy_kept[b] = busy_kept[b] & ~(SLOTS'(1) << slot_store_release_slot[b]);
+        storing_kept[b] = storing_kept[b] | SLOTS'(1) << slot_store_release_slot[b];
+      end
       busy_taken[b] = busy_kept[b] | SLOTS'(1) << offer_slot[b];
       take_here[b] = offer_take && offer_take_bank == 2'(b);
     end
@@ -181,27 +198,66 @@ module l2c_req_in
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (reset)
+      if (reset) begin
         slot_busy[b] <= '0;
-      else
+        slot_storing[b] <= '0;
+      end else begin
         slot_busy[b] <= take_here[b] ? busy_taken[b] : busy_kept[b];
+        slot_storing[b] <= storing_kept[b];
+      end
     end
   end
 
-  // The slot of an accepted write is picked from the next busy state, so the
-  // bank pins leave a register. A take never changes the lowest free slot,
-  // because an offer into slots 0 to 5 leaves two of them free besides the
-  // slot of the write in the input register.
-  always_ff @(posedge data_clk) begin
-    wdata_slot <= lowest_write_slot(busy_kept[req_addr[10:9]]);
+  // The slot of an accepted write is picked from the next state, so the bank
+  // pins leave a register. It never takes the slot offered to read misses: an
+  // offer of a free slot leaves two others free, and a storing slot that is
+  // offered can reach its store done in the cycle of its take.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      write_held[b] = busy_kept[b] | storing_kept[b] | (offer_valid[b] ? SLOTS'(1) << offer_slot[b] : '0);
   end
 
-  // Offer for a read miss: slot 6 if free, else the highest free slot of 0
-  // to 5 while two of them stay free for writes. A write accepted at this
-  // edge takes a slot in the offer's cycle, so it counts against the two, and
-  // req_ready then needs to count only the offer of the current cycle. A slot
-  // whose context the tag pipeline still reads is busy for the offer only.
+  always_ff @(posedge data_clk) begin
+    wdata_slot <= lowest_write_slot(write_held[req_addr[10:9]]);
+  end
+
+  // Offer for a read miss: slot 6 if free or storing, else the highest
+  // storing slot of 0 to 5, else the highest free one while two of them stay
+  // free for writes. A storing slot is no write's to take, so its offer
+  // leaves the free count as it is. A write accepted at this edge takes a
+  // slot in the offer's cycle, so it counts against the two, and req_ready
+  // then needs to count only a free slot offered in the current cycle. A
+  // slot whose context the tag pipeline still reads is busy for the offer
+  // only.
+  function automatic logic [SLOT_W-1:0] highest_storing_slot(input logic [SLOTS-1:0] open_slots);
+    logic [SLOT_W-1:0] pick;
+    pick = '0;
+    for (int s = 0; s < WRITE_SLOTS; s++) begin
+      if (open_slots[s])
+        pick = SLOT_W'(s);
+    end
+    highest_storing_slot = pick;
+  endfunction
+
+  // offer from a next busy state: valid, free, slot
+  function automatic logic [SLOT_W+1:0] pick_offer(input logic [SLOTS-1:0] busy, input logic [SLOTS-1:0] storing,
+                                                   input logic [SLOTS-1:0] context_busy, input logic coming);
+    logic [SLOTS-1:0] open_slots;
+    logic [SLOTS-1:0] held;
+    logic             enough;
+    open_slots = ~busy & ~context_busy;
+    held = busy | storing | context_busy;
+    enough = write_slots_free(held) >= (coming ? 3'd3 : 3'd2);
+    if (open_slots[READ_SLOT])
+      pick_offer = {1'b1, 1'b0, SLOT_W'(READ_SLOT)};
+    else if ((open_slots & storing & SLOTS'((1 << WRITE_SLOTS) - 1)) != '0)
+      pick_offer = {1'b1, 1'b0, highest_storing_slot(open_slots & storing)};
+    else
+      pick_offer = {enough, 1'b1, highest_write_slot(held)};
+  endfunction
+
   logic [BANKS-1:0] write_coming;
+  logic [BANKS-1:0] offer_free;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++)
@@ -209,41 +265,27 @@ module l2c_req_in
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_offer
-    logic              kept_read_free;
-    logic              kept_two;
-    logic              kept_three;
-    logic [SLOT_W-1:0] kept_high;
-    logic              taken_read_free;
-    logic              taken_two;
-    logic              taken_three;
-    logic [SLOT_W-1:0] taken_high;
     logic              kept_valid;
+    logic              kept_free;
+    logic [SLOT_W-1:0] kept_slot;
     logic              taken_valid;
-    logic [SLOTS-1:0]  kept_busy;
-    logic [SLOTS-1:0]  taken_busy;
+    logic              taken_free;
+    logic [SLOT_W-1:0] taken_slot;
 
     always_comb begin
-      kept_busy = busy_kept[b] | slot_context_busy[b];
-      taken_busy = busy_taken[b] | slot_context_busy[b];
-      kept_read_free = !kept_busy[READ_SLOT];
-      kept_two = write_slots_free(kept_busy) >= 3'd2;
-      kept_three = write_slots_free(kept_busy) >= 3'd3;
-      kept_high = kept_read_free ? SLOT_W'(READ_SLOT) : highest_write_slot(kept_busy);
-      taken_read_free = !taken_busy[READ_SLOT];
-      taken_two = write_slots_free(taken_busy) >= 3'd2;
-      taken_three = write_slots_free(taken_busy) >= 3'd3;
-      taken_high = taken_read_free ? SLOT_W'(READ_SLOT) : highest_write_slot(taken_busy);
-      kept_valid = kept_read_free || (write_coming[b] ? kept_three : kept_two);
-      taken_valid = taken_read_free || (write_coming[b] ? taken_three : taken_two);
+      {kept_valid, kept_free, kept_slot} = pick_offer(busy_kept[b], storing_kept[b], slot_context_busy[b], write_coming[b]);
+      {taken_valid, taken_free, taken_slot} = pick_offer(busy_taken[b], storing_kept[b], slot_context_busy[b], write_coming[b]);
     end
 
     always_ff @(posedge clk) begin
       if (reset) begin
         offer_valid[b] <= 1'b0;
+        offer_free[b] <= 1'b0;
         offer_slot[b] <= SLOT_W'(READ_SLOT);
       end else begin
         offer_valid[b] <= take_here[b] ? taken_valid : kept_valid;
-        offer_slot[b] <= take_here[b] ? taken_high : kept_high;
+        offer_free[b] <= take_here[b] ? taken_free : kept_free;
+        offer_slot[b] <= take_here[b] ? taken_slot : kept_slot;
       end
     end
   end
@@ -307,7 +349,7 @@ module l2c_req_in
         && writes_open + 5'(next_write) < 5'(WRITE_RESPONSES);
     for (int b = 0; b < BANKS; b++) begin
       if (slot_free[b] < 3'd1 + 3'(in_write && in_bank == 2'(b)) + 3'(next_write && next_bank == 2'(b))
-                       + 3'(offer_valid[b] && offer_slot[b] != SLOT_W'(READ_SLOT)))
+                       + 3'(offer_valid[b] && offer_free[b]))
         room = 1'b0;
     end
   end

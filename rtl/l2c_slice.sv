@@ -192,6 +192,9 @@ module l2c_slice
   logic [MASK_W-1:0]    wdata_mask;
   logic [BANKS-1:0]     slot_release;
   logic [BANKS-1:0][SLOT_W-1:0] slot_release_slot;
+  logic [BANKS-1:0]     slot_release_fill;
+  logic [BANKS-1:0]     slot_store_release;
+  logic [BANKS-1:0][SLOT_W-1:0] slot_store_release_slot;
   logic [BANKS-1:0][SLOTS-1:0]  slot_context_busy;
   logic                 write_sent;
   logic [BANKS-1:0]     offer_valid;
@@ -238,6 +241,9 @@ module l2c_slice
     .offer_take_bank   (offer_take_bank),
     .slot_release      (slot_release),
     .slot_release_slot (slot_release_slot),
+    .slot_release_fill (slot_release_fill),
+    .slot_store_release (slot_store_release),
+    .slot_store_release_slot (slot_store_release_slot),
     .slot_context_busy (slot_context_busy),
     .write_sent        (write_sent),
     .cfg_write         (cfg_write),
@@ -271,6 +277,8 @@ module l2c_slice
   logic                       mshr_alloc;
   logic [39:7]                mshr_alloc_line;
   logic [1:0]                 mshr_alloc_way;
+  logic [ID_W-1:0]            mshr_alloc_id;
+  logic                       mshr_alloc_half;
   logic [2:0]                 mshr_alloc_index;
   logic                       mshr_any_free;
   logic                       mshr_release;
@@ -278,6 +286,8 @@ module l2c_slice
   logic [MSHRS-1:0]           mshr_busy;
   logic [39:7]                mshr_line [MSHRS];
   logic [1:0]                 mshr_way [MSHRS];
+  logic [ID_W-1:0]            mshr_id [MSHRS];
+  logic                       mshr_half [MSHRS];
 
   l2c_mshr u_mshr (
     .clk           (clk),
@@ -286,13 +296,17 @@ module l2c_slice
     .alloc         (mshr_alloc),
     .alloc_line    (mshr_alloc_line),
     .alloc_way     (mshr_alloc_way),
+    .alloc_id      (mshr_alloc_id),
+    .alloc_half    (mshr_alloc_half),
     .alloc_index   (mshr_alloc_index),
     .any_free      (mshr_any_free),
     .release_entry (mshr_release),
     .release_index (mshr_release_index),
     .busy          (mshr_busy),
     .line          (mshr_line),
-    .way           (mshr_way)
+    .way           (mshr_way),
+    .id            (mshr_id),
+    .half          (mshr_half)
   );
 
   // tag pipeline
@@ -345,6 +359,9 @@ module l2c_slice
     .offer_take_bank    (offer_take_bank),
     .slot_release       (slot_release),
     .slot_release_slot  (slot_release_slot),
+    .slot_release_fill  (slot_release_fill),
+    .slot_store_release (slot_store_release),
+    .slot_store_release_slot (slot_store_release_slot),
     .slot_context_busy  (slot_context_busy),
     .msg_valid          (msg_valid),
     .msg_kind           (msg_kind),
@@ -360,6 +377,8 @@ module l2c_slice
     .mshr_alloc         (mshr_alloc),
     .mshr_alloc_line    (mshr_alloc_line),
     .mshr_alloc_way     (mshr_alloc_way),
+    .mshr_alloc_id      (mshr_alloc_id),
+    .mshr_alloc_half    (mshr_alloc_half),
     .mshr_alloc_index   (mshr_alloc_index),
     .mshr_any_free      (mshr_any_free),
     .mshr_release       (mshr_release),
@@ -367,6 +386,8 @@ module l2c_slice
     .mshr_busy          (mshr_busy),
     .mshr_line          (mshr_line),
     .mshr_way           (mshr_way),
+    .mshr_id            (mshr_id),
+    .mshr_half          (mshr_half),
     .credit_ok          (credit_ok),
     .cmd_issue          (issue),
     .cmd_bank           (issue_bank),
@@ -531,6 +552,11 @@ module l2c_slice
     .push_raw       (wbq_raw),
     .push_merge     (wbq_merge),
     .room           (wbq_space),
+    .msg_valid      (msg_valid),
+    .msg_kind       (msg_kind),
+    .msg_slot       (msg_slot),
+    .slot_store_release (slot_store_release),
+    .slot_store_release_slot (slot_store_release_slot),
     .bank_wb_valid  (bank_wb_valid),
     .bank_wb_ready  (bank_wb_ready),
     .bank_wb_addr   (bank_wb_addr),

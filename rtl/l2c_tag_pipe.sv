@@ -39,6 +39,9 @@ module l2c_tag_pipe
   output logic [1:0]                            offer_take_bank,
   output logic [BANKS-1:0]                      slot_release,
   output logic [BANKS-1:0][SLOT_W-1:0]          slot_release_slot,
+  output logic [BANKS-1:0]                      slot_release_fill,
+  output logic [BANKS-1:0]                      slot_store_release,
+  output logic [BANKS-1:0][SLOT_W-1:0]          slot_store_release_slot,
   output logic [BANKS-1:0][SLOTS-1:0]           slot_context_busy,
 
   // bank messages
@@ -62,6 +65,8 @@ module l2c_tag_pipe
   output logic                                  mshr_alloc,
   output logic [39:7]                           mshr_alloc_line,
   output logic [1:0]                            mshr_alloc_way,
+  output logic [ID_W-1:0]                       mshr_alloc_id,
+  output logic                                  mshr_alloc_half,
   input  logic [2:0]                            mshr_alloc_index,
   input  logic                                  mshr_any_free,
   output logic                                  mshr_release,
@@ -69,6 +74,8 @@ module l2c_tag_pipe
   input  logic [MSHRS-1:0]                      mshr_busy,
   input  logic [39:7]                           mshr_line [MSHRS],
   input  logic [1:0]                            mshr_way [MSHRS],
+  input  logic [ID_W-1:0]                       mshr_id [MSHRS],
+  input  logic                                  mshr_half [MSHRS],
 
   // bank commands
   input  logic [BANKS-1:0]                      credit_ok,
@@ -279,7 +286,6 @@ module l2c_tag_pipe
   logic [CONTEXTS-1:0][1:0]           fs_way;
   logic [CONTEXTS-1:0][2:0]           fs_mshr;
   logic [CONTEXTS-1:0][4:0]           fs_set;
-  logic [CONTEXTS-1:0][ENTRY_W-1:0]   fs_entry;
 
   // pending bank messages, one per slot at 8 * bank + slot, where a grant
   // without a window also sleeps
@@ -341,7 +347,6 @@ module l2c_tag_pipe
   logic [2:0]        sq_mshr;
   logic [SLOT_W-1:0] sq_fill_slot;
   logic              sq_read;
-  logic [ENTRY_W-1:0] sq_entry;
   logic [2:0]        sq_read_mshr;
   logic              sq_raw;
   logic              sq_merge;
@@ -1054,7 +1059,6 @@ module l2c_tag_pipe
     sq_merge <= mshr_alloc_merge;
     sq_replace <= !e1_message;
     sq_read <= e1_message && e1_fill;
-    sq_entry <= fs_entry[message_write];
     sq_read_mshr <= fs_mshr[message_write];
   end
 
@@ -1177,6 +1181,27 @@ module l2c_tag_pipe
       sq_update_state = {plru_touch(cur_state[34:32], sq_target_way), cur_state[31:0]};
     end
     sq_sleep = sq_state == SQ_WINDOW && !window_found;
+  end
+
+  // A read miss's slot goes back to read misses as the sequencer enters its
+  // store step. No lookup, and so no take of the slot, comes before the
+  // store step has sent the store, and from there the store needs nothing
+  // but a command credit.
+  logic              store_read_next;
+  logic [1:0]        store_read_bank;
+  logic [SLOT_W-1:0] store_read_slot;
+
+  always_comb begin
+    store_read_next = 1'b0;
+    store_read_bank = sq_bank;
+    store_read_slot = sq_slot;
+    if (sq_state == SQ_IDLE && sq_start_grant && run_found && e1_message && e1_fill) begin
+      store_read_next = 1'b1;
+      store_read_bank = e1_bank;
+      store_read_slot = e1_slot;
+    end
+    if (sq_state == SQ_EVICT && (sq_pending == '0 || (evict_step && victim_left == '0)) && !sq_replace && sq_read)
+      store_read_next = 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -1365,13 +1390,15 @@ module l2c_tag_pipe
       cmd_enc = sq_enc;
       cmd_line = sq_line;
       cmd_slot = sq_slot;
-      cmd_id = rt_id[sq_entry];
-      cmd_half = rt_addr[sq_entry][6];
+      cmd_id = mshr_id[sq_read_mshr];
+      cmd_half = mshr_half[sq_read_mshr];
     end
 
     mshr_alloc = out_miss;
     mshr_alloc_line = e1_line_copy[COPY_MSHR];
     mshr_alloc_way = miss_way;
+    mshr_alloc_id = e1_id;
+    mshr_alloc_half = e1_addr[6];
     mshr_alloc_slot = e1_write ? e1_slot : fill_slot_index;
     mshr_alloc_merge = e1_write;
     mshr_alloc_raw = raw;
@@ -1475,11 +1502,12 @@ module l2c_tag_pipe
     wake_set = sq_busy ? sq_set : e1_set;
     wake_mshr = mshr_release;
 
-    // A request leaves the table once it has passed the lookup for good, and
-    // a read miss at the store step of its fill.
-    pass_valid = out_read_hit || out_write_hit || (out_miss && e1_write) || store_read_go;
+    // A request leaves the table once it has passed the lookup for good. A
+    // read miss leaves at its miss, and its MSHR keeps the ID and half for
+    // the store and read.
+    pass_valid = out_read_hit || out_write_hit || out_miss;
     pass_locks = out_write_hit || out_miss;
-    pass_entry = store_read_go ? sq_entry : e1_entry;
+    pass_entry = e1_entry;
     pass_owner = out_miss ? OWNER_W'(mshr_alloc_index) : {1'b1, e1_bank, e1_slot};
     pass_mask = pass_valid ? (ENTRIES'(1) << pass_entry) : '0;
   end
@@ -1770,7 +1798,6 @@ module l2c_tag_pipe
         fs_way[i] <= miss_way;
         fs_mshr[i] <= mshr_alloc_index;
         fs_set[i] <= e1_set[6:2];
-        fs_entry[i] <= e1_entry;
       end
     end
   end
@@ -1785,26 +1812,32 @@ module l2c_tag_pipe
     for (int i = 0; i < CONTEXTS; i++)
       slot_set[i] = fs_busy[i] ? fs_set[i] : ws_line[i][15:11];
     for (int b = 0; b < BANKS; b++) begin
-      fill_done[b] = msg_valid[b] && msg_kind[b] == MSG_STORE_DONE && fs_busy[8 * b + 32'(msg_slot[b])];
+      fill_done[b] = msg_valid[b] && msg_kind[b] == MSG_STORE_DONE
+                  && !ws_issued[8 * b + 32'(msg_slot[b])] && !ws_miss[8 * b + 32'(msg_slot[b])];
       write_done[b] = msg_valid[b] && (msg_kind[b] == MSG_STORE_DONE || msg_kind[b] == MSG_WRITE_DONE)
-                   && !fs_busy[8 * b + 32'(msg_slot[b])];
+                   && !fill_done[b];
     end
   end
 
-  // A slot goes back to the input stage from these registers in the cycle
-  // after its last message arrives: a read miss's store done, which takes no
-  // lookup, or a write's write done or store done, which goes on to its
-  // lookup. Until that lookup the write's context stays busy, which keeps
-  // the slot from read misses and its next write out of E1.
+  // A write's slot goes back to the input stage from these registers in the
+  // cycle after its write done or store done arrives, and that message goes
+  // on to its lookup. Until that lookup the write's context stays busy, which
+  // keeps the slot from read misses and its next write out of E1. A read
+  // miss's slot goes back to read misses in the cycle after its store step,
+  // and its store done, which takes no lookup, hands it back to writes and
+  // lets the memory queue send the next line read into it.
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_release <= '0;
       slot_release <= '0;
+      slot_release_fill <= '0;
       context_release <= 1'b0;
       context_busy <= '0;
     end else begin
-      fill_release <= fill_done;
+      for (int b = 0; b < BANKS; b++)
+        fill_release[b] <= store_read_next && store_read_bank == 2'(b);
       slot_release <= fill_done | write_done;
+      slot_release_fill <= fill_done;
       context_release <= write_push;
       for (int i = 0; i < CONTEXTS; i++) begin
         if (write_done[i / 8] && msg_slot[i / 8] == SLOT_W'(i % 8))
@@ -1813,7 +1846,8 @@ module l2c_tag_pipe
           context_busy[i] <= 1'b0;
       end
     end
-    fill_release_slot <= msg_slot;
+    for (int b = 0; b < BANKS; b++)
+      fill_release_slot[b] <= store_read_slot;
     slot_release_slot <= msg_slot;
     context_release_bank <= e1_bank;
   end
@@ -1821,6 +1855,8 @@ module l2c_tag_pipe
   always_comb begin
     for (int b = 0; b < BANKS; b++)
       slot_context_busy[b] = context_busy[8 * b +: SLOTS];
+    slot_store_release = fill_release;
+    slot_store_release_slot = fill_release_slot;
   end
 
   always_ff @(posedge clk) begin

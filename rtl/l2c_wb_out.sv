@@ -26,6 +26,14 @@ module l2c_wb_out
   input  logic                          push_merge,
   output logic [2:0]                    room,
 
+  // read miss slots from their store step to their store done, which is
+  // taken from the bank message ports
+  input  logic [BANKS-1:0]              slot_store_release,
+  input  logic [BANKS-1:0][SLOT_W-1:0]  slot_store_release_slot,
+  input  logic [BANKS-1:0]              msg_valid,
+  input  logic [BANKS-1:0][1:0]         msg_kind,
+  input  logic [BANKS-1:0][SLOT_W-1:0]  msg_slot,
+
   // eviction beats from the banks
   input  logic [BANKS-1:0]              bank_wb_valid,
   output logic [BANKS-1:0]              bank_wb_ready,
@@ -127,9 +135,32 @@ module l2c_wb_out
   logic        send;
   logic        pop;
 
+  // A read miss can take a slot whose previous line the bank has not yet
+  // stored, so its line read waits at the head until that store done. The
+  // store only waits for commands that the bank had before it, and their
+  // writebacks stand ahead of the read, so the wait always ends. A write's
+  // store done finds its slot clear and changes nothing.
+  logic [BANKS-1:0][SLOTS-1:0] storing;
+  logic                        head_storing;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (queue_reset) begin
+        storing[b] <= '0;
+      end else begin
+        if (msg_valid[b] && msg_kind[b] == MSG_STORE_DONE)
+          storing[b][msg_slot[b]] <= 1'b0;
+        if (slot_store_release[b])
+          storing[b][slot_store_release_slot[b]] <= 1'b1;
+      end
+    end
+  end
+
+  assign head_storing = storing[head_line[10:9]][head_fill[FILL_W-4 -: SLOT_W]];
+
   always_comb begin
     head_valid = count != 4'd0;
-    send_read = head_valid && !head_evict && credits != 3'd0;
+    send_read = head_valid && !head_evict && credits != 3'd0 && !head_storing;
     take_beat = (bank_wb_valid & bank_wb_ready) != '0;
     send = send_read || take_beat;
     pop = send_read || (take_beat && head_beats == head_taken + 3'd1);
