@@ -10,8 +10,6 @@ module l2c_mshr
   input  logic                          alloc,
   input  logic [39:7]                   alloc_line,
   input  logic [1:0]                    alloc_way,
-  input  logic [ID_W-1:0]               alloc_id,
-  input  logic                          alloc_half,
   output logic [2:0]                    alloc_index,
   output logic                          any_free,
   input  logic                          release_entry,
@@ -20,11 +18,7 @@ module l2c_mshr
   // table contents, for line locks and pinned ways
   output logic [MSHRS-1:0]              busy,
   output logic [39:7]                   line [MSHRS],
-  output logic [1:0]                    way [MSHRS],
-
-  // ID and half of a read miss, for its store and read
-  output logic [ID_W-1:0]               id [MSHRS],
-  output logic                          half [MSHRS]
+  output logic [1:0]                    way [MSHRS]
 );
 
   // entry state
@@ -45,8 +39,6 @@ module l2c_mshr
     logic        entry_clk;
     logic [39:7] line_q;
     logic [1:0]  way_q;
-    logic [ID_W-1:0] id_q;
-    logic        half_q;
 
     // A free entry loads at every edge, so the gate runs from its busy bit
     // rather than from the miss decision. The lock compares qualify line and
@@ -62,14 +54,10 @@ module l2c_mshr
     always_ff @(posedge entry_clk) begin
       line_q <= alloc_line;
       way_q <= alloc_way;
-      id_q <= alloc_id;
-      half_q <= alloc_half;
     end
 
     assign line[m] = line_q;
     assign way[m] = way_q;
-    assign id[m] = id_q;
-    assign half[m] = half_q;
   end
 
   // Both come straight from the busy bits, so a miss decided in the cycle

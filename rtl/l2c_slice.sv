@@ -277,8 +277,6 @@ module l2c_slice
   logic                       mshr_alloc;
   logic [39:7]                mshr_alloc_line;
   logic [1:0]                 mshr_alloc_way;
-  logic [ID_W-1:0]            mshr_alloc_id;
-  logic                       mshr_alloc_half;
   logic [2:0]                 mshr_alloc_index;
   logic                       mshr_any_free;
   logic                       mshr_release;
@@ -286,8 +284,6 @@ module l2c_slice
   logic [MSHRS-1:0]           mshr_busy;
   logic [39:7]                mshr_line [MSHRS];
   logic [1:0]                 mshr_way [MSHRS];
-  logic [ID_W-1:0]            mshr_id [MSHRS];
-  logic                       mshr_half [MSHRS];
 
   l2c_mshr u_mshr (
     .clk           (clk),
@@ -296,17 +292,13 @@ module l2c_slice
     .alloc         (mshr_alloc),
     .alloc_line    (mshr_alloc_line),
     .alloc_way     (mshr_alloc_way),
-    .alloc_id      (mshr_alloc_id),
-    .alloc_half    (mshr_alloc_half),
     .alloc_index   (mshr_alloc_index),
     .any_free      (mshr_any_free),
     .release_entry (mshr_release),
     .release_index (mshr_release_index),
     .busy          (mshr_busy),
     .line          (mshr_line),
-    .way           (mshr_way),
-    .id            (mshr_id),
-    .half          (mshr_half)
+    .way           (mshr_way)
   );
 
   // tag pipeline
@@ -377,8 +369,6 @@ module l2c_slice
     .mshr_alloc         (mshr_alloc),
     .mshr_alloc_line    (mshr_alloc_line),
     .mshr_alloc_way     (mshr_alloc_way),
-    .mshr_alloc_id      (mshr_alloc_id),
-    .mshr_alloc_half    (mshr_alloc_half),
     .mshr_alloc_index   (mshr_alloc_index),
     .mshr_any_free      (mshr_any_free),
     .mshr_release       (mshr_release),
@@ -386,8 +376,6 @@ module l2c_slice
     .mshr_busy          (mshr_busy),
     .mshr_line          (mshr_line),
     .mshr_way           (mshr_way),
-    .mshr_id            (mshr_id),
-    .mshr_half          (mshr_half),
     .credit_ok          (credit_ok),
     .cmd_issue          (issue),
     .cmd_bank           (issue_bank),

@@ -65,8 +65,6 @@ module l2c_tag_pipe
   output logic                                  mshr_alloc,
   output logic [39:7]                           mshr_alloc_line,
   output logic [1:0]                            mshr_alloc_way,
-  output logic [ID_W-1:0]                       mshr_alloc_id,
-  output logic                                  mshr_alloc_half,
   input  logic [2:0]                            mshr_alloc_index,
   input  logic                                  mshr_any_free,
   output logic                                  mshr_release,
@@ -74,8 +72,6 @@ module l2c_tag_pipe
   input  logic [MSHRS-1:0]                      mshr_busy,
   input  logic [39:7]                           mshr_line [MSHRS],
   input  logic [1:0]                            mshr_way [MSHRS],
-  input  logic [ID_W-1:0]                       mshr_id [MSHRS],
-  input  logic                                  mshr_half [MSHRS],
 
   // bank commands
   input  logic [BANKS-1:0]                      credit_ok,
@@ -286,6 +282,7 @@ module l2c_tag_pipe
   logic [CONTEXTS-1:0][1:0]           fs_way;
   logic [CONTEXTS-1:0][2:0]           fs_mshr;
   logic [CONTEXTS-1:0][4:0]           fs_set;
+  logic [CONTEXTS-1:0][ENTRY_W-1:0]   fs_entry;
 
   // pending bank messages, one per slot at 8 * bank + slot, where a grant
   // without a window also sleeps
@@ -347,6 +344,7 @@ module l2c_tag_pipe
   logic [2:0]        sq_mshr;
   logic [SLOT_W-1:0] sq_fill_slot;
   logic              sq_read;
+  logic [ENTRY_W-1:0] sq_entry;
   logic [2:0]        sq_read_mshr;
   logic              sq_raw;
   logic              sq_merge;
@@ -1059,6 +1057,7 @@ module l2c_tag_pipe
     sq_merge <= mshr_alloc_merge;
     sq_replace <= !e1_message;
     sq_read <= e1_message && e1_fill;
+    sq_entry <= fs_entry[message_write];
     sq_read_mshr <= fs_mshr[message_write];
   end
 
@@ -1390,15 +1389,13 @@ module l2c_tag_pipe
       cmd_enc = sq_enc;
       cmd_line = sq_line;
       cmd_slot = sq_slot;
-      cmd_id = mshr_id[sq_read_mshr];
-      cmd_half = mshr_half[sq_read_mshr];
+      cmd_id = rt_id[sq_entry];
+      cmd_half = rt_addr[sq_entry][6];
     end
 
     mshr_alloc = out_miss;
     mshr_alloc_line = e1_line_copy[COPY_MSHR];
     mshr_alloc_way = miss_way;
-    mshr_alloc_id = e1_id;
-    mshr_alloc_half = e1_addr[6];
     mshr_alloc_slot = e1_write ? e1_slot : fill_slot_index;
     mshr_alloc_merge = e1_write;
     mshr_alloc_raw = raw;
@@ -1502,12 +1499,11 @@ module l2c_tag_pipe
     wake_set = sq_busy ? sq_set : e1_set;
     wake_mshr = mshr_release;
 
-    // A request leaves the table once it has passed the lookup for good. A
-    // read miss leaves at its miss, and its MSHR keeps the ID and half for
-    // the store and read.
-    pass_valid = out_read_hit || out_write_hit || out_miss;
+    // A request leaves the table once it has passed the lookup for good, and
+    // a read miss at the store step of its fill.
+    pass_valid = out_read_hit || out_write_hit || (out_miss && e1_write) || store_read_go;
     pass_locks = out_write_hit || out_miss;
-    pass_entry = e1_entry;
+    pass_entry = store_read_go ? sq_entry : e1_entry;
     pass_owner = out_miss ? OWNER_W'(mshr_alloc_index) : {1'b1, e1_bank, e1_slot};
     pass_mask = pass_valid ? (ENTRIES'(1) << pass_entry) : '0;
   end
@@ -1798,6 +1794,7 @@ module l2c_tag_pipe
         fs_way[i] <= miss_way;
         fs_mshr[i] <= mshr_alloc_index;
         fs_set[i] <= e1_set[6:2];
+        fs_entry[i] <= e1_entry;
       end
     end
   end
@@ -1823,9 +1820,9 @@ module l2c_tag_pipe
   // cycle after its write done or store done arrives, and that message goes
   // on to its lookup. Until that lookup the write's context stays busy, which
   // keeps the slot from read misses and its next write out of E1. A read
-  // miss's slot goes back to read misses in the cycle after its store step,
-  // and its store done, which takes no lookup, hands it back to writes and
-  // lets the memory queue send the next line read into it.
+  // miss's slot goes back to read misses as its store step begins, and its
+  // store done, which takes no lookup, hands it back to writes and lets the
+  // memory queue send the next line read into it.
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_release <= '0;
