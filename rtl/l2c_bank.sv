@@ -46,6 +46,8 @@ module l2c_bank
   input  logic [BEAT_W-1:0]    fill_data,
   input  logic                 fill_raw,
   input  logic                 fill_merge,
+  output logic                 fill_free,
+  output logic [SLOT_W-1:0]    fill_free_slot,
 
   // writeback beats of evictions
   output logic                 wb_valid,
@@ -157,6 +159,8 @@ module l2c_bank
     .msg_slot       (msg_slot),
     .msg_enc        (msg_enc),
     .msg_size       (msg_size),
+    .fill_free      (fill_free),
+    .fill_free_slot (fill_free_slot),
     .ram_access     (ram_access),
     .ram_write      (ram_write),
     .ram_set        (ram_set),

@@ -36,6 +36,10 @@ module l2c_bank_ctrl
   output logic [3:0]            msg_enc,
   output logic [2:0]            msg_size,
 
+  // a stored slot, toward the memory queue
+  output logic                  fill_free,
+  output logic [SLOT_W-1:0]     fill_free_slot,
+
   // array access
   output logic                  ram_access,
   output logic                  ram_write,
@@ -1042,6 +1046,17 @@ module l2c_bank_ctrl
       msg_enc <= waiting[offer_pick] ? waiting_enc[offer_pick] : post_enc[offer_pick];
       msg_size <= enc_segments(waiting[offer_pick] ? waiting_enc[offer_pick] : post_enc[offer_pick]);
     end
+  end
+
+  // A stored slot is announced on a register of its own beside the fill
+  // pins, in the cycle of its store done's post. The memory queue sends the
+  // next line read into the slot from it, and it waits for no other message.
+  always_ff @(posedge clk) begin
+    if (rst)
+      fill_free <= 1'b0;
+    else
+      fill_free <= store_early || store_empty || (write_go && write_store && !write_told);
+    fill_free_slot <= write_go && write_store ? write_slot : head_slot;
   end
 
 endmodule

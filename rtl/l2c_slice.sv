@@ -494,6 +494,8 @@ module l2c_slice
   logic [BEAT_W-1:0]              bank_fill_data;
   logic [BANKS-1:0]               bank_fill_raw;
   logic [BANKS-1:0]               bank_fill_merge;
+  logic [BANKS-1:0]               bank_fill_free;
+  logic [BANKS-1:0][SLOT_W-1:0]   bank_fill_free_slot;
 
   l2c_fill_in u_fill_in (
     .clk             (clk),
@@ -540,11 +542,10 @@ module l2c_slice
     .push_raw       (wbq_raw),
     .push_merge     (wbq_merge),
     .room           (wbq_space),
-    .msg_valid      (msg_valid),
-    .msg_kind       (msg_kind),
-    .msg_slot       (msg_slot),
     .slot_store_release (slot_store_release),
     .slot_store_release_slot (slot_store_release_slot),
+    .bank_fill_free (bank_fill_free),
+    .bank_fill_free_slot (bank_fill_free_slot),
     .bank_wb_valid  (bank_wb_valid),
     .bank_wb_ready  (bank_wb_ready),
     .bank_wb_addr   (bank_wb_addr),
@@ -604,6 +605,8 @@ module l2c_slice
     .fill_data   (bank_fill_data),
     .fill_raw    (bank_fill_raw[0]),
     .fill_merge  (bank_fill_merge[0]),
+    .fill_free   (bank_fill_free[0]),
+    .fill_free_slot (bank_fill_free_slot[0]),
     .wb_valid    (bank_wb_valid[0]),
     .wb_ready    (bank_wb_ready[0]),
     .wb_addr     (bank_wb_addr[0]),
@@ -649,6 +652,8 @@ module l2c_slice
     .fill_data   (bank_fill_data),
     .fill_raw    (bank_fill_raw[1]),
     .fill_merge  (bank_fill_merge[1]),
+    .fill_free   (bank_fill_free[1]),
+    .fill_free_slot (bank_fill_free_slot[1]),
     .wb_valid    (bank_wb_valid[1]),
     .wb_ready    (bank_wb_ready[1]),
     .wb_addr     (bank_wb_addr[1]),
@@ -694,6 +699,8 @@ module l2c_slice
     .fill_data   (bank_fill_data),
     .fill_raw    (bank_fill_raw[2]),
     .fill_merge  (bank_fill_merge[2]),
+    .fill_free   (bank_fill_free[2]),
+    .fill_free_slot (bank_fill_free_slot[2]),
     .wb_valid    (bank_wb_valid[2]),
     .wb_ready    (bank_wb_ready[2]),
     .wb_addr     (bank_wb_addr[2]),
@@ -739,6 +746,8 @@ module l2c_slice
     .fill_data   (bank_fill_data),
     .fill_raw    (bank_fill_raw[3]),
     .fill_merge  (bank_fill_merge[3]),
+    .fill_free   (bank_fill_free[3]),
+    .fill_free_slot (bank_fill_free_slot[3]),
     .wb_valid    (bank_wb_valid[3]),
     .wb_ready    (bank_wb_ready[3]),
     .wb_addr     (bank_wb_addr[3]),

@@ -26,13 +26,11 @@ module l2c_wb_out
   input  logic                          push_merge,
   output logic [2:0]                    room,
 
-  // read miss slots from their store step to their store done, which is
-  // taken from the bank message ports
+  // read miss slots from their store step to their store in the bank
   input  logic [BANKS-1:0]              slot_store_release,
   input  logic [BANKS-1:0][SLOT_W-1:0]  slot_store_release_slot,
-  input  logic [BANKS-1:0]              msg_valid,
-  input  logic [BANKS-1:0][1:0]         msg_kind,
-  input  logic [BANKS-1:0][SLOT_W-1:0]  msg_slot,
+  input  logic [BANKS-1:0]              bank_fill_free,
+  input  logic [BANKS-1:0][SLOT_W-1:0]  bank_fill_free_slot,
 
   // eviction beats from the banks
   input  logic [BANKS-1:0]              bank_wb_valid,
@@ -136,10 +134,10 @@ module l2c_wb_out
   logic        pop;
 
   // A read miss can take a slot whose previous line the bank has not yet
-  // stored, so its line read waits at the head until that store done. The
-  // store only waits for commands that the bank had before it, and their
-  // writebacks stand ahead of the read, so the wait always ends. A write's
-  // store done finds its slot clear and changes nothing.
+  // stored, so its line read waits at the head until the bank reports that
+  // store. The store only waits for commands that the bank had before it,
+  // and their writebacks stand ahead of the read, so the wait always ends.
+  // A write's store finds its slot clear and changes nothing.
   logic [BANKS-1:0][SLOTS-1:0] storing;
   logic                        head_storing;
 
@@ -148,8 +146,8 @@ module l2c_wb_out
       if (queue_reset) begin
         storing[b] <= '0;
       end else begin
-        if (msg_valid[b] && msg_kind[b] == MSG_STORE_DONE)
-          storing[b][msg_slot[b]] <= 1'b0;
+        if (bank_fill_free[b])
+          storing[b][bank_fill_free_slot[b]] <= 1'b0;
         if (slot_store_release[b])
           storing[b][slot_store_release_slot[b]] <= 1'b1;
       end
