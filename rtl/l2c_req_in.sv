@@ -221,39 +221,26 @@ module l2c_req_in
     wdata_slot <= lowest_write_slot(write_held[req_addr[10:9]]);
   end
 
-  // Offer for a read miss: slot 6 if free or storing, else the highest
-  // storing slot of 0 to 5, else the highest free one while two of them stay
-  // free for writes. A storing slot is no write's to take, so its offer
-  // leaves the free count as it is. A write accepted at this edge takes a
-  // slot in the offer's cycle, so it counts against the two, and req_ready
-  // then needs to count only a free slot offered in the current cycle. A
-  // slot whose context the tag pipeline still reads is busy for the offer
-  // only.
-  function automatic logic [SLOT_W-1:0] highest_storing_slot(input logic [SLOTS-1:0] open_slots);
-    logic [SLOT_W-1:0] pick;
-    pick = '0;
-    for (int s = 0; s < WRITE_SLOTS; s++) begin
-      if (open_slots[s])
-        pick = SLOT_W'(s);
-    end
-    highest_storing_slot = pick;
-  endfunction
-
-  // offer from a next busy state: valid, free, slot
+  // Offer for a read miss: slot 6 if it is neither busy nor its context in
+  // use, else the highest such slot of 0 to 5. A storing slot is no write's
+  // to take, so it can always be offered, and a free one only while two of
+  // them stay free for writes. A write accepted at this edge takes a slot in
+  // the offer's cycle, so it counts against the two, and req_ready then
+  // needs to count only a free slot offered in the current cycle.
   function automatic logic [SLOT_W+1:0] pick_offer(input logic [SLOTS-1:0] busy, input logic [SLOTS-1:0] storing,
                                                    input logic [SLOTS-1:0] context_busy, input logic coming);
-    logic [SLOTS-1:0] open_slots;
-    logic [SLOTS-1:0] held;
-    logic             enough;
-    open_slots = ~busy & ~context_busy;
+    logic [SLOTS-1:0]  held;
+    logic [SLOT_W-1:0] high;
+    logic              enough;
     held = busy | storing | context_busy;
+    high = highest_write_slot(busy | context_busy);
     enough = write_slots_free(held) >= (coming ? 3'd3 : 3'd2);
-    if (open_slots[READ_SLOT])
+    if (!busy[READ_SLOT])
       pick_offer = {1'b1, 1'b0, SLOT_W'(READ_SLOT)};
-    else if ((open_slots & storing & SLOTS'((1 << WRITE_SLOTS) - 1)) != '0)
-      pick_offer = {1'b1, 1'b0, highest_storing_slot(open_slots & storing)};
+    else if (storing[high])
+      pick_offer = {!busy[high] && !context_busy[high], 1'b0, high};
     else
-      pick_offer = {enough, 1'b1, highest_write_slot(held)};
+      pick_offer = {enough, 1'b1, high};
   endfunction
 
   logic [BANKS-1:0] write_coming;

@@ -268,7 +268,8 @@ module l2c_tag_pipe
   logic [ENTRY_W:0]                   fifo_count;
 
   // Line buffer contexts at 8 * bank + slot. A slot holds a write (ws_*, slots
-  // 0 to 5) or the fill of a read miss (fs_*, fs_busy set).
+  // 0 to 5, ws_issued or ws_miss set) or else the fill of a read miss (fs_*).
+  // A slot with a message always holds one of them.
   logic [39:7]                        ws_line [CONTEXTS];
   logic [ID_W-1:0]                    ws_id [CONTEXTS];
   logic [3:0]                         ws_dirty [CONTEXTS];
@@ -278,11 +279,11 @@ module l2c_tag_pipe
   logic [CONTEXTS-1:0][2:0]           ws_mshr;
   logic [CONTEXTS-1:0][4:0]           ws_old_ptr;
   logic [CONTEXTS-1:0][2:0]           ws_old_size;
-  logic [CONTEXTS-1:0]                fs_busy;
+  logic [CONTEXTS-1:0]                fs_held;
   logic [CONTEXTS-1:0][1:0]           fs_way;
   logic [CONTEXTS-1:0][2:0]           fs_mshr;
   logic [CONTEXTS-1:0][4:0]           fs_set;
-  logic [CONTEXTS-1:0][ENTRY_W-1:0]   fs_entry;
+  logic [ENTRY_W-1:0]                 mshr_entry [MSHRS];
 
   // pending bank messages, one per slot at 8 * bank + slot, where a grant
   // without a window also sleeps
@@ -405,7 +406,7 @@ module l2c_tag_pipe
   logic              cand_new;
   logic [CONTEXTS-1:0] context_busy;
   logic [BANKS-1:0]  fill_release;
-  logic [BANKS-1:0][SLOT_W-1:0] fill_release_slot;
+  logic [SLOT_W-1:0] fill_release_slot;
   logic              context_release;
   logic [1:0]        context_release_bank;
   logic              head_held;
@@ -561,14 +562,14 @@ module l2c_tag_pipe
   );
 
   always_ff @(posedge pay_clk) begin
-    pay_line <= fs_busy[message_pick] ? mshr_line[fs_mshr[message_pick]] : ws_line[message_pick];
+    pay_line <= fs_held[message_pick] ? mshr_line[fs_mshr[message_pick]] : ws_line[message_pick];
     pay_slot <= message_slot;
-    pay_fill <= fs_busy[message_pick];
-    pay_way <= fs_busy[message_pick] ? fs_way[message_pick] : ws_way[message_pick];
+    pay_fill <= fs_held[message_pick];
+    pay_way <= fs_held[message_pick] ? fs_way[message_pick] : ws_way[message_pick];
     pay_kind <= mq_kind[message_pick];
     pay_enc <= mq_enc[message_pick];
     pay_old_ptr <= ws_old_ptr[message_pick];
-    pay_old_size <= fs_busy[message_pick] ? 3'd0 : ws_old_size[message_pick];
+    pay_old_size <= fs_held[message_pick] ? 3'd0 : ws_old_size[message_pick];
   end
 
   logic e1_clk;
@@ -1057,7 +1058,7 @@ module l2c_tag_pipe
     sq_merge <= mshr_alloc_merge;
     sq_replace <= !e1_message;
     sq_read <= e1_message && e1_fill;
-    sq_entry <= fs_entry[message_write];
+    sq_entry <= mshr_entry[fs_mshr[message_write]];
     sq_read_mshr <= fs_mshr[message_write];
   end
 
@@ -1744,16 +1745,10 @@ module l2c_tag_pipe
         if (out_store_done && message_miss)
           ws_miss[i] <= 1'b0;
       end
-      if (reset || i % 8 >= SLOTS) begin
-        fs_busy[i] <= 1'b0;
-      end else begin
-        if (offer_take && take_index == 5'(i))
-          fs_busy[i] <= 1'b1;
-        if (fill_release[i / 8] && fill_release_slot[i / 8] == SLOT_W'(i % 8))
-          fs_busy[i] <= 1'b0;
-      end
     end
   end
+
+  assign fs_held = ~(ws_issued | ws_miss);
 
   // A write hit's line stays locked until its write done or write grow, so
   // its run is kept here for the grow's search. The grow clears the size,
@@ -1794,8 +1789,15 @@ module l2c_tag_pipe
         fs_way[i] <= miss_way;
         fs_mshr[i] <= mshr_alloc_index;
         fs_set[i] <= e1_set[6:2];
-        fs_entry[i] <= e1_entry;
       end
+    end
+  end
+
+  // request table entry of a read miss, by MSHR
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MSHRS; m++) begin
+      if (offer_take && mshr_alloc_index == 3'(m))
+        mshr_entry[m] <= e1_entry;
     end
   end
 
@@ -1807,10 +1809,9 @@ module l2c_tag_pipe
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++)
-      slot_set[i] = fs_busy[i] ? fs_set[i] : ws_line[i][15:11];
+      slot_set[i] = fs_held[i] ? fs_set[i] : ws_line[i][15:11];
     for (int b = 0; b < BANKS; b++) begin
-      fill_done[b] = msg_valid[b] && msg_kind[b] == MSG_STORE_DONE
-                  && !ws_issued[8 * b + 32'(msg_slot[b])] && !ws_miss[8 * b + 32'(msg_slot[b])];
+      fill_done[b] = msg_valid[b] && msg_kind[b] == MSG_STORE_DONE && fs_held[8 * b + 32'(msg_slot[b])];
       write_done[b] = msg_valid[b] && (msg_kind[b] == MSG_STORE_DONE || msg_kind[b] == MSG_WRITE_DONE)
                    && !fill_done[b];
     end
@@ -1843,8 +1844,7 @@ module l2c_tag_pipe
           context_busy[i] <= 1'b0;
       end
     end
-    for (int b = 0; b < BANKS; b++)
-      fill_release_slot[b] <= store_read_slot;
+    fill_release_slot <= store_read_slot;
     slot_release_slot <= msg_slot;
     context_release_bank <= e1_bank;
   end
@@ -1853,7 +1853,8 @@ module l2c_tag_pipe
     for (int b = 0; b < BANKS; b++)
       slot_context_busy[b] = context_busy[8 * b +: SLOTS];
     slot_store_release = fill_release;
-    slot_store_release_slot = fill_release_slot;
+    for (int b = 0; b < BANKS; b++)
+      slot_store_release_slot[b] = fill_release_slot;
   end
 
   always_ff @(posedge clk) begin
