@@ -850,11 +850,13 @@ module l2c_bank_ctrl
   // array write register; merges in place go before a store at the head
   assign write_take = !write_valid || write_go;
 
-  // A store whose array write is certain in the next cycle sends store done
-  // as it takes the write register. The top hands the slot to a new line no
-  // sooner than that message arrives, and the line's first beat reaches the
-  // buffer at least five cycles later.
-  assign store_early = store_take && !read_busy_next;
+  // A store whose array write is certain within two cycles sends store done
+  // as it takes the write register: either no read claims the rotation in the
+  // next cycle, or the only read ahead is in E4 and moves on through the
+  // empty E5 and E6. The top hands the slot to a new line no sooner than
+  // that message arrives, and the line's first beat reaches the buffer at
+  // least five cycles later.
+  assign store_early = store_take && (!read_busy_next || (!e5_valid && !e6_valid));
 
   always_ff @(posedge clk) begin
     if (rst)
