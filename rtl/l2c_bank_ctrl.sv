@@ -1007,11 +1007,23 @@ module l2c_bank_ctrl
 
   assign offer = waiting | post;
 
+  // Store done goes last, because the top only hands the slot back to writes
+  // with it, while a fill size or a write message starts the top's next step.
+  logic [SLOTS-1:0] offer_first;
+
   always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++)
+      offer_first[slot] = offer[slot] && (waiting[slot] ? waiting_kind[slot] : post_kind[slot]) != MSG_STORE_DONE;
     offer_pick = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       if (offer[slot])
         offer_pick = SLOT_W'(slot);
+    end
+    if (offer_first != '0) begin
+      for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+        if (offer_first[slot])
+          offer_pick = SLOT_W'(slot);
+      end
     end
   end
 
