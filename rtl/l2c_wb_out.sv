@@ -138,23 +138,27 @@ module l2c_wb_out
   // store. The store only waits for commands that the bank had before it,
   // and their writebacks stand ahead of the read, so the wait always ends.
   // A write's store finds its slot clear and changes nothing.
-  logic [BANKS-1:0][SLOTS-1:0] storing;
-  logic                        head_storing;
+  logic [BANKS*SLOTS-1:0] storing;
+  logic                   head_storing;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (queue_reset) begin
-        storing[b] <= '0;
-      end else begin
-        if (bank_fill_free[b])
-          storing[b][bank_fill_free_slot[b]] <= 1'b0;
-        if (slot_store_release[b])
-          storing[b][slot_store_release_slot[b]] <= 1'b1;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (queue_reset || (bank_fill_free[b] && bank_fill_free_slot[b] == SLOT_W'(s)))
+          storing[b * SLOTS + s] <= 1'b0;
+        else if (slot_store_release[b] && slot_store_release_slot[b] == SLOT_W'(s))
+          storing[b * SLOTS + s] <= 1'b1;
       end
     end
   end
 
-  assign head_storing = storing[head_line[10:9]][head_fill[FILL_W-4 -: SLOT_W]];
+  always_comb begin
+    head_storing = 1'b0;
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < SLOTS; s++)
+        if (head_line[10:9] == 2'(b) && head_fill[FILL_W-4 -: SLOT_W] == SLOT_W'(s))
+          head_storing = storing[b * SLOTS + s];
+  end
 
   always_comb begin
     head_valid = count != 4'd0;

@@ -85,6 +85,8 @@ module l2c_bank_tb;
     .fill_data   (fill_data),
     .fill_raw    (fill_raw),
     .fill_merge  (fill_merge),
+    .fill_free   (),
+    .fill_free_slot (),
     .wb_valid    (wb_valid),
     .wb_ready    (1'b1),
     .wb_addr     (wb_addr),
