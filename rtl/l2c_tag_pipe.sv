@@ -1188,7 +1188,6 @@ module l2c_tag_pipe
   // store step has sent the store, and from there the store needs nothing
   // but a command credit.
   logic              store_read_next;
-  logic              store_read_late;
   logic [1:0]        store_read_bank;
   logic [SLOT_W-1:0] store_read_slot;
 
@@ -1201,8 +1200,7 @@ module l2c_tag_pipe
       store_read_bank = e1_bank;
       store_read_slot = e1_slot;
     end
-    store_read_late = sq_state == SQ_EVICT && (sq_pending == '0 || (evict_step && victim_left == '0)) && !sq_replace && sq_read;
-    if (store_read_late)
+    if (sq_state == SQ_EVICT && (sq_pending == '0 || (evict_step && victim_left == '0)) && !sq_replace && sq_read)
       store_read_next = 1'b1;
   end
 
@@ -1521,7 +1519,6 @@ module l2c_tag_pipe
   logic [BANKS-1:0]               release_write;
   logic [BANKS-1:0]               slot_pass;
   logic [BANKS-1:0]               slot_pass_late;
-  logic [BANKS-1:0]               fill_wake;
   logic [BANKS-1:0]               wake_one;
   logic [BANKS-1:0]               wake_all;
   logic [BANKS-1:0][ENTRIES-1:0]  slot_waiters;
@@ -1532,8 +1529,8 @@ module l2c_tag_pipe
     for (int b = 0; b < BANKS; b++) begin
       release_write[b] = context_release && context_release_bank == 2'(b);
       slot_pass[b] = request_step && e1_slot_wake && e1_bank == 2'(b) && !offer_take && !out_wait_slot;
-      wake_one[b] = 2'(release_write[b]) + 2'(fill_wake[b]) + 2'(slot_pass_late[b]) == 2'd1;
-      wake_all[b] = 2'(release_write[b]) + 2'(fill_wake[b]) + 2'(slot_pass_late[b]) >= 2'd2;
+      wake_one[b] = 2'(release_write[b]) + 2'(fill_release[b]) + 2'(slot_pass_late[b]) == 2'd1;
+      wake_all[b] = 2'(release_write[b]) + 2'(fill_release[b]) + 2'(slot_pass_late[b]) >= 2'd2;
       slot_waiters[b] = '0;
       for (int i = 0; i < ENTRIES; i++)
         if (rt_valid[i] && rt_state[i] == ST_SLOT && rt_addr[i][10:9] == 2'(b))
@@ -1549,22 +1546,11 @@ module l2c_tag_pipe
     slot_retry = out_wait_slot && (release_write[e1_bank] || fill_release[e1_bank]);
   end
 
-  // A read miss's slot comes back at the store step, which for a fill size
-  // with a free run follows its lookup at once. Its oldest slot waiter is
-  // woken as the message enters E1, so it reaches the lookup just as the
-  // offer shows the slot. A fill size that finds no run wakes it for nothing,
-  // and the waiter is woken again as the store step that follows the
-  // evictions begins.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       slot_pass_late <= '0;
-      fill_wake <= '0;
-    end else begin
+    else
       slot_pass_late <= slot_pass;
-      for (int b = 0; b < BANKS; b++)
-        fill_wake[b] <= (take_message && pay_fill && pay_line[10:9] == 2'(b))
-                     || (store_read_late && sq_bank == 2'(b));
-    end
   end
 
   // Request table
