@@ -210,11 +210,12 @@ module l2c_req_in
 
   // The slot of an accepted write is picked from the next state, so the bank
   // pins leave a register. It never takes the slot offered to read misses: an
-  // offer of a free slot leaves two others free, and a storing slot that is
-  // offered can reach its store done in the cycle of its take.
+  // offer of a free slot leaves two others free, and a storing slot stays
+  // held for writes in the cycle of its store done, in which a read miss can
+  // still take it.
   always_comb begin
     for (int b = 0; b < BANKS; b++)
-      write_held[b] = busy_kept[b] | storing_kept[b] | (offer_valid[b] ? SLOTS'(1) << offer_slot[b] : '0);
+      write_held[b] = busy_kept[b] | storing_kept[b] | slot_storing[b];
   end
 
   always_ff @(posedge data_clk) begin
