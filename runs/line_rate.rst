@@ -420,7 +420,7 @@ trials at eight threads, in build folders of their own, on the RTL of
 With the read claim copied alone, the next select input took its place as
 the worst start. With all four copied, the placement's worst path is 56 ps
 better than run 33's and 21.6 ps better than run 31's, and the bank still
-starts at 52.83%. The copies are 96 flops. Run 34 was stopped at the clock
+starts at 52.83%. Run 34 was stopped at the clock
 stage. Run 35 went on to global route:
 
 .. list-table::
@@ -443,3 +443,15 @@ Its global route ends without overflow (1,488,738 um). The worst paths left
 start at the controller's own write valid register, which still feeds the
 write's handshake, and end in the decompressor's line register. Run 35 was
 not routed in detail.
+
+The netlists of runs 34 and 35 did not hold the copies. The copies were plain
+registers with the same inputs as the register that they copy, and the flat
+synthesis merged them back into one flop per input: in run 35's synthesized
+netlist every group's copy wires are driven by six flops, among them
+``u_ctrl.write_valid`` and ``u_ctrl.read_busy_q``, and the worst path at
+global route runs from ``u_ctrl.write_valid`` through four buffers (fanout
+16) into the groups' selects. The gain of run 35 over run 33 therefore does
+not come from copies, and this record does not separate its cause. Since
+``062bfa6`` each group's copy is an ``l2c_select_copy`` instance, a kept
+module loaded from next values computed once, and the synthesized netlist
+of ``bank_route_36`` holds 16 such instances of six flops each.

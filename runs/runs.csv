@@ -112,5 +112,5 @@ slice_route_38,6 final,-180.3 extracted (flow); -116.2 global route after repair
 bank_route_32,"6 final, after the swap ECO, and routed views","-10.4 routed after the swap ECO (flow extraction, 16 endpoints); -13.4 global route stage end",-0.125 routed after the swap ECO,-1.0 routed after the swap ECO; +9.4 global route stage end,0,"0 after the router's passes, 0 antenna violations",,,,"bank_route_31 built again in an empty build folder from the sources of 0722b45 (eight threads, detailed route at six): the same figures at every stage and the same 334 threshold swaps; detailed route 1 h 44 min, 38.0 GB; its placed, tree and routed views feed slice_place_37, slice_route_38 and slice_route_39"
 slice_route_39,"6 final, then make signoff to its sign-off runs",-222.8 global route after repair; -301.5 before; -128.8 tree stage; -55.8 placement,-7.07 global route after repair,+15.0 global route after repair (504 buffers); -47.9 before; +15.0 tree stage (6570 hold and 1140 scan-input buffers),"0 after 25 rounds (2, 1, 3, 3, 1 after 5 to 25 rounds)","0 after the router's passes (1 h 15 min at six threads, 12.8 GB), 0 antenna violations; sign-off drc in progress at this record",,,,"flow of a3b234e at eight threads on the routed views of bank_route_32, in that bank's build folder, as make signoff builds it (make signoff from a worktree of d1cbdcb); global route stage 50 min, 4.88 GB; top flops 452.4 to 538.1 ps at SS on global routes; sign-off: setup -191.0 ps at SS (1,465 endpoints), -30.5 ps at TT, hold met; 1,741 slew pins at SS; 90 feed-buffer supply pins on no net; picture runs/l2c_slice_route_39.png"
 bank_route_33,5_1 global route (stopped there),-63.1 global route after repair (TNS -8.23); -12.9 tree stage; -72.3 placement,-8.23 global route after repair; -0.31 tree stage; -21.8 placement,"+7.8 global route after repair (10,188 hold buffers, 4.9%); +9.9 tree stage (7,405 hold buffers)",0,not run,,52.83 start,,"the bank of a198c2c (a write slot back at its last message, compressor that follows the merge) in its own build folder at eight threads, as a probe of the changed bank; worst paths from the read claim register rotate_read_busy through a 176.8 ps BUFx2 and the rotation into the decompressor's line register (delta_q), 50 ps worse than bank_route_31 at the same stage"
-bank_place_34,3 placement (stopped in the clock stage),-95.6 placement,-17.0 placement,,,not run,,52.83 start,,"the RTL of 9b65a53 with one copy of the read claim for each of the rotation's 16 select groups, eight threads, own build folder; worst start rotate_write_state, 548 endpoints into the decompressor's line register"
-bank_route_35,5_1 global route (stopped there),-16.3 global route after repair; -18.7 tree stage; -16.3 placement,-0.55 global route after repair; -1.05 tree stage; -0.70 placement,"+1.2 global route after repair (9,534 hold buffers, 4.6%); +7.6 tree stage",0,not run,,52.83 start,,"the RTL of 9b65a53 with one copy of each rotation select input (read claim, write valid, write and read amounts) for each of the 16 select groups, 96 flops, eight threads, own build folder; worst start read_busy_q, 88 endpoints"
+bank_place_34,3 placement (stopped in the clock stage),-95.6 placement,-17.0 placement,,,not run,,52.83 start,,"the RTL of 9b65a53 with one copy of the read claim for each of the rotation's 16 select groups (plain flops, merged back by the flat synthesis), eight threads, own build folder; worst start rotate_write_state, 548 endpoints into the decompressor's line register"
+bank_route_35,5_1 global route (stopped there),-16.3 global route after repair; -18.7 tree stage; -16.3 placement,-0.55 global route after repair; -1.05 tree stage; -0.70 placement,"+1.2 global route after repair (9,534 hold buffers, 4.6%); +7.6 tree stage",0,not run,,52.83 start,,"the RTL of 9b65a53 with one copy of each rotation select input (read claim, write valid, write and read amounts) for each of the 16 select groups, written as 96 plain flops that the flat synthesis merged back into six, eight threads, own build folder; worst start read_busy_q, 88 endpoints"
