@@ -742,15 +742,11 @@ module l2c_tag_pipe
     end
   end
 
-  // Line and set matches against the MSHRs and the write slots are compared
-  // on the address entering E1, so the E2 decision starts from registers. An
-  // MSHR written at the last edge took the line of the request just ahead, so
-  // its match is the registered compare of the two addresses. A write's slot
-  // context loads from E1 while the write is there, so a request that enters
-  // E1 behind it compares with the E1 address instead. A context rewritten
-  // after the compare cannot be issued before this request has left E2, so
-  // its stale match is always masked by the issued bit. A free MSHR loads at
-  // every edge, and its match is masked by its busy bit.
+  // Line and set matches against the MSHRs are compared on the address
+  // entering E1, so the E2 decision starts from registers. An MSHR written at
+  // the last edge took the line of the request just ahead, so its match is the
+  // registered compare of the two addresses. A free MSHR loads at every edge,
+  // and its match is masked by its busy bit.
   logic              e1_load;
   logic              context_load;
   logic [MSHRS-1:0]  mshr_written;
@@ -760,8 +756,6 @@ module l2c_tag_pipe
   logic [MSHRS-1:0]  mshr_set_match;
   logic              ahead_line_same;
   logic              ahead_set_same;
-  logic [CONTEXTS-1:0] slot_line_match;
-  logic [CONTEXTS-1:0] slot_set_match;
 
   always_comb begin
     e1_load = load_e1 && sel_valid;
@@ -786,14 +780,30 @@ module l2c_tag_pipe
     end
     ahead_line_same <= !e1_load || sel_addr[39:7] == e1_addr[39:7];
     ahead_set_same <= !e1_load || sel_addr[15:9] == e1_addr[15:9];
-    for (int i = 0; i < CONTEXTS; i++) begin
-      if (e1_load && context_load && {e1_bank, e1_slot} == 5'(i)) begin
-        slot_line_match[i] <= sel_addr[39:7] == e1_addr[39:7];
-        slot_set_match[i] <= sel_addr[15:9] == e1_addr[15:9];
-      end else if (e1_load) begin
-        slot_line_match[i] <= ws_line[i] == sel_addr[39:7];
-        slot_set_match[i] <= ws_line[i][15:9] == sel_addr[15:9];
+  end
+
+  // The write slots are compared at E2, from the E1 address and the six
+  // contexts of its bank, since a write slot's line always carries its own
+  // bank. Only the write at E1 loads a context, and its own slot is not
+  // issued, so the compare sees every context as a compare at E1 would.
+  logic [39:7]                  bank_line [WRITE_SLOTS];
+  logic [WRITE_SLOTS-1:0][1:0]  bank_way;
+  logic [WRITE_SLOTS-1:0]       bank_issued;
+  logic [WRITE_SLOTS-1:0]       slot_line_match;
+  logic [WRITE_SLOTS-1:0]       slot_set_match;
+
+  always_comb begin
+    for (int s = 0; s < WRITE_SLOTS; s++) begin
+      bank_line[s] = '0;
+      bank_way[s] = '0;
+      bank_issued[s] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        bank_line[s] = bank_line[s] | ({33{e1_bank_hot[b]}} & ws_line[8 * b + s]);
+        bank_way[s] = bank_way[s] | ({2{e1_bank_hot[b]}} & ws_way[8 * b + s]);
+        bank_issued[s] = bank_issued[s] | (e1_bank_hot[b] & ws_issued[8 * b + s]);
       end
+      slot_set_match[s] = bank_line[s][15:11] == e1_addr[15:11];
+      slot_line_match[s] = slot_set_match[s] && {bank_line[s][39:16], bank_line[s][8:7]} == {e1_addr[39:16], e1_addr[8:7]};
     end
   end
 
@@ -818,16 +828,14 @@ module l2c_tag_pipe
         locked_lines[{mshr_way[m], mshr_line[m][8:7]}] = 1'b1;
       end
     end
-    // A write slot's line always carries its own bank, so the compares made
-    // at E1 already select the slots of the set's bank.
-    for (int i = 0; i < CONTEXTS; i++) begin
-      if (ws_issued[i] && slot_line_match[i]) begin
+    for (int s = 0; s < WRITE_SLOTS; s++) begin
+      if (bank_issued[s] && slot_line_match[s]) begin
         locked = 1'b1;
-        lock_owner = {1'b1, 5'(i)};
+        lock_owner = {1'b1, e1_bank, 3'(s)};
       end
-      if (ws_issued[i] && slot_set_match[i]) begin
-        pinned[ws_way[i]] = 1'b1;
-        locked_lines[{ws_way[i], ws_line[i][8:7]}] = 1'b1;
+      if (bank_issued[s] && slot_set_match[s]) begin
+        pinned[bank_way[s]] = 1'b1;
+        locked_lines[{bank_way[s], bank_line[s][8:7]}] = 1'b1;
       end
     end
   end
