@@ -86,17 +86,24 @@ module l2c_cfg
     assign window_mask[i] = mask_q;
   end
 
-  // reads
+  // Reads. The window registers are selected by a decoded offset and an
+  // AND-OR, which maps to a third of the cells of a mux tree.
+  logic [WINDOWS-1:0] read_base;
+  logic [WINDOWS-1:0] read_mask;
+  logic [39:7]        window_read;
+
   always_comb begin
+    window_read = '0;
+    for (int i = 0; i < WINDOWS; i++) begin
+      read_base[i] = read_offset == {4'b0001, 4'(i), 1'b0};
+      read_mask[i] = read_offset == {4'b0001, 4'(i), 1'b1};
+      window_read = window_read | ({33{read_base[i]}} & window_base[i]) | ({33{read_mask[i]}} & window_mask[i]);
+    end
     read_data = '0;
+    read_data[39:7] = window_read;
     if (read_offset == 9'h000) begin
       read_data[0] = compress;
       read_data[31:16] = window_enable;
-    end else if (read_offset[8:5] == 4'b0001) begin
-      if (read_offset[0])
-        read_data[39:7] = window_mask[read_offset[4:1]];
-      else
-        read_data[39:7] = window_base[read_offset[4:1]];
     end
   end
 
