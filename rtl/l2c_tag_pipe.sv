@@ -1673,7 +1673,9 @@ module l2c_tag_pipe
 
   // A write's line, ID and dirty sectors enter its slot's context from the
   // E1 registers while the write is at E1. It got there only once the context
-  // was free, so the message of the write before it has read them.
+  // was free, so the message of the write before it has read them. Its way
+  // and MSHR load at the same edges, and the last load is the one at its hit
+  // or miss, because the write leaves E1 there. A hit's way is its miss way.
   assign context_load = e1_valid && !e1_message && e1_write;
 
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_write_slot
@@ -1690,20 +1692,28 @@ module l2c_tag_pipe
       logic [39:7]     line_q;
       logic [ID_W-1:0] id_q;
       logic [3:0]      dirty_q;
+      logic [1:0]      way_q;
+      logic [2:0]      mshr_q;
 
       always_ff @(posedge slot_clk) begin
         line_q <= e1_addr[39:7];
         id_q <= e1_id;
         dirty_q <= e1_dirty;
+        way_q <= miss_way;
+        mshr_q <= mshr_alloc_index;
       end
 
       assign ws_line[i] = line_q;
       assign ws_id[i] = id_q;
       assign ws_dirty[i] = dirty_q;
+      assign ws_way[i] = way_q;
+      assign ws_mshr[i] = mshr_q;
     end else begin : g_unused
       assign ws_line[i] = '0;
       assign ws_id[i] = '0;
       assign ws_dirty[i] = '0;
+      assign ws_way[i] = '0;
+      assign ws_mshr[i] = '0;
     end
   end
 
@@ -1765,14 +1775,6 @@ module l2c_tag_pipe
       if (i % 8 < WRITE_SLOTS && old_run_load && old_run_index == 5'(i)) begin
         ws_old_ptr[i] <= old_run_ptr;
         ws_old_size[i] <= enc_segments(old_run_enc);
-      end
-      if (i % 8 < WRITE_SLOTS && message_write == 5'(i)) begin
-        if (out_write_hit)
-          ws_way[i] <= hit_way;
-        if (out_miss && e1_write) begin
-          ws_way[i] <= miss_way;
-          ws_mshr[i] <= mshr_alloc_index;
-        end
       end
       if (i % 8 < SLOTS && offer_take && take_index == 5'(i)) begin
         fs_way[i] <= miss_way;
