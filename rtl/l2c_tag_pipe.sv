@@ -966,7 +966,6 @@ module l2c_tag_pipe
   // update of one way and the state word
   logic                  upd_way_write;
   logic [1:0]            upd_way_index;
-  logic [WAY_W-1:0]      upd_way;
   logic                  upd_state_write;
   logic [STATE_W-1:0]    upd_state;
   logic [3:0]            old_enc;
@@ -981,7 +980,6 @@ module l2c_tag_pipe
     old_enc = line_enc(cur_way[e1_way], e1_line);
     old_ptr = line_ptr(cur_way[e1_way], e1_line);
     old_dirty = line_dirty(cur_way[e1_way], e1_line);
-    upd_way = set_line(cur_way[e1_way], e1_line, 1'b1, old_dirty | message_dirty, e1_enc, old_ptr);
 
     if (out_read_hit || out_write_hit || (out_miss && block_hit)) begin
       upd_state[34:32] = plru_touch(cur_state[34:32], hit_way);
@@ -992,7 +990,6 @@ module l2c_tag_pipe
     if (out_miss && !block_hit && victim_empty) begin
       upd_way_write = 1'b1;
       upd_way_index = victim_way;
-      upd_way = {{(WAY_W - TAG_W){1'b0}}, e1_addr[39:16]};
       upd_state[34:32] = plru_touch(cur_state[34:32], victim_way);
       upd_state_write = 1'b1;
     end
@@ -1001,7 +998,6 @@ module l2c_tag_pipe
     // none while it waits for a run, so that it never blocks a window.
     if (out_write_grow) begin
       upd_way_write = 1'b1;
-      upd_way = set_line(cur_way[e1_way], e1_line, 1'b1, old_dirty, ENC_ZERO, old_ptr);
       upd_state[31:0] = cur_state[31:0] & ~tail_mask(old_ptr, 3'd0, enc_segments(old_enc));
       upd_state_write = 1'b1;
     end
@@ -1159,7 +1155,6 @@ module l2c_tag_pipe
   // the sequencer's update of the set
   logic               sq_update;
   logic [1:0]         sq_update_way;
-  logic [WAY_W-1:0]   sq_update_data;
   logic [STATE_W-1:0] sq_update_state;
   logic               sq_sleep;
   logic [4:0]         step_ptr;
@@ -1172,19 +1167,63 @@ module l2c_tag_pipe
     step_segs = tail_mask(step_ptr, 3'd0, step_size);
     sq_update = evict_step || store_go || read_go;
     sq_update_way = sq_target_way;
-    sq_update_data = set_line(cur_way[sq_target_way], sq_target_line, 1'b1, sq_dirty, sq_enc, sq_ptr);
     sq_update_state = {sq_read ? plru_touch(cur_state[34:32], sq_target_way) : cur_state[34:32],
                        cur_state[31:0] | step_segs};
     if (sq_state == SQ_EVICT) begin
       sq_update_way = victim_way_index;
-      sq_update_data = set_line(cur_way[victim_way_index], victim_pick[1:0], 1'b0, 4'd0, 4'd0, 5'd0);
       sq_update_state = {cur_state[34:32], cur_state[31:0] & ~step_segs};
     end
     if (sq_state == SQ_FINAL) begin
-      sq_update_data = {{(WAY_W - TAG_W){1'b0}}, sq_line[39:16]};
       sq_update_state = {plru_touch(cur_state[34:32], sq_target_way), cur_state[31:0]};
     end
     sq_sleep = sq_state == SQ_WINDOW && !window_found;
+  end
+
+  // The way that an update edits is chosen from registers: the E2 operation's
+  // way, or the sequencer's victim or target. The forwarded set then passes
+  // one way select, shared by the E2 and the sequencer updates. An edit is
+  // written only with its update, so a grow is told by its kind alone.
+  logic [1:0]       edit_way_index;
+  logic [1:0]       edit_line;
+  logic             edit_valid;
+  logic [3:0]       edit_dirty;
+  logic [3:0]       edit_enc;
+  logic [4:0]       edit_ptr;
+  logic             edit_tag_only;
+  logic [WAY_W-1:0] edit_way;
+  logic [WAY_W-1:0] u1_way_next;
+
+  always_comb begin
+    if (!sq_busy) begin
+      edit_way_index = e1_way;
+      edit_line = e1_line;
+      edit_valid = 1'b1;
+      edit_dirty = e1_message && e1_kind == MSG_WRITE_GROW ? old_dirty : old_dirty | message_dirty;
+      edit_enc = e1_message && e1_kind == MSG_WRITE_GROW ? ENC_ZERO : e1_enc;
+      edit_ptr = old_ptr;
+      edit_tag_only = out_miss && !block_hit && victim_empty;
+    end else if (sq_state == SQ_EVICT) begin
+      edit_way_index = victim_way_index;
+      edit_line = victim_pick[1:0];
+      edit_valid = 1'b0;
+      edit_dirty = 4'd0;
+      edit_enc = 4'd0;
+      edit_ptr = 5'd0;
+      edit_tag_only = 1'b0;
+    end else begin
+      edit_way_index = sq_target_way;
+      edit_line = sq_target_line;
+      edit_valid = 1'b1;
+      edit_dirty = sq_dirty;
+      edit_enc = sq_enc;
+      edit_ptr = sq_ptr;
+      edit_tag_only = sq_state == SQ_FINAL;
+    end
+    edit_way = cur_way[edit_way_index];
+    if (edit_tag_only)
+      u1_way_next = {{(WAY_W - TAG_W){1'b0}}, sq_busy ? sq_line[39:16] : e1_addr[39:16]};
+    else
+      u1_way_next = set_line(edit_way, edit_line, edit_valid, edit_dirty, edit_enc, edit_ptr);
   end
 
   always_ff @(posedge clk) begin
@@ -1289,13 +1328,13 @@ module l2c_tag_pipe
     end else if (sq_update) begin
       u1_set <= sq_set;
       u1_way_hot <= u1_hot_next;
-      u1_way <= sq_update_data;
+      u1_way <= u1_way_next;
       u1_state_write <= 1'b1;
       u1_state <= sq_update_state;
     end else begin
       u1_set <= e1_set;
       u1_way_hot <= u1_hot_next;
-      u1_way <= upd_way;
+      u1_way <= u1_way_next;
       u1_state_write <= upd_state_write;
       u1_state <= upd_state;
     end
@@ -1363,9 +1402,9 @@ module l2c_tag_pipe
     if (sq_state == SQ_EVICT) begin
       cmd_op = CMD_EVICT;
       cmd_ptr = line_ptrs[victim_pick];
-      cmd_enc = line_enc(cur_way[victim_way_index], victim_pick[1:0]);
+      cmd_enc = line_enc(edit_way, victim_pick[1:0]);
       cmd_dirty = victim_dirty;
-      cmd_line = {way_tag(cur_way[victim_way_index]), sq_set, victim_pick[1:0]};
+      cmd_line = {way_tag(edit_way), sq_set, victim_pick[1:0]};
     end
     if (sq_state == SQ_STORE) begin
       cmd_op = sq_read ? CMD_STORE_READ : CMD_STORE;
