@@ -557,15 +557,58 @@ module l2c_tag_pipe
     .gated_clk (pay_clk)
   );
 
+  // The picked slot's fields are selected by a decoded pick and an AND-OR,
+  // which maps to far fewer cells than a select tree on the encoded pick.
+  logic [31:0]       pick_hot;
+  logic              pick_fill;
+  logic [39:7]       pick_line;
+  logic [1:0]        pick_write_way;
+  logic [1:0]        pick_fill_way;
+  logic [2:0]        pick_mshr;
+  logic [1:0]        pick_kind;
+  logic [3:0]        pick_enc;
+  logic [4:0]        pick_old_ptr;
+  logic [2:0]        pick_old_size;
+  logic [MSHRS-1:0]  pick_mshr_hot;
+  logic [39:7]       pick_mshr_line;
+
+  always_comb begin
+    pick_hot = 32'(1) << message_pick;
+    pick_fill = 1'b0;
+    pick_line = '0;
+    pick_write_way = '0;
+    pick_fill_way = '0;
+    pick_mshr = '0;
+    pick_kind = '0;
+    pick_enc = '0;
+    pick_old_ptr = '0;
+    pick_old_size = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      pick_fill = pick_fill | (pick_hot[i] & fs_busy[i]);
+      pick_line = pick_line | ({33{pick_hot[i]}} & ws_line[i]);
+      pick_write_way = pick_write_way | ({2{pick_hot[i]}} & ws_way[i]);
+      pick_fill_way = pick_fill_way | ({2{pick_hot[i]}} & fs_way[i]);
+      pick_mshr = pick_mshr | ({3{pick_hot[i]}} & fs_mshr[i]);
+      pick_kind = pick_kind | ({2{pick_hot[i]}} & mq_kind[i]);
+      pick_enc = pick_enc | ({4{pick_hot[i]}} & mq_enc[i]);
+      pick_old_ptr = pick_old_ptr | ({5{pick_hot[i]}} & ws_old_ptr[i]);
+      pick_old_size = pick_old_size | ({3{pick_hot[i]}} & ws_old_size[i]);
+    end
+    pick_mshr_hot = MSHRS'(1) << pick_mshr;
+    pick_mshr_line = '0;
+    for (int m = 0; m < MSHRS; m++)
+      pick_mshr_line = pick_mshr_line | ({33{pick_mshr_hot[m]}} & mshr_line[m]);
+  end
+
   always_ff @(posedge pay_clk) begin
-    pay_line <= fs_busy[message_pick] ? mshr_line[fs_mshr[message_pick]] : ws_line[message_pick];
+    pay_line <= pick_fill ? pick_mshr_line : pick_line;
     pay_slot <= message_slot;
-    pay_fill <= fs_busy[message_pick];
-    pay_way <= fs_busy[message_pick] ? fs_way[message_pick] : ws_way[message_pick];
-    pay_kind <= mq_kind[message_pick];
-    pay_enc <= mq_enc[message_pick];
-    pay_old_ptr <= ws_old_ptr[message_pick];
-    pay_old_size <= fs_busy[message_pick] ? 3'd0 : ws_old_size[message_pick];
+    pay_fill <= pick_fill;
+    pay_way <= pick_fill ? pick_fill_way : pick_write_way;
+    pay_kind <= pick_kind;
+    pay_enc <= pick_enc;
+    pay_old_ptr <= pick_old_ptr;
+    pay_old_size <= pick_fill ? 3'd0 : pick_old_size;
   end
 
   logic e1_clk;
