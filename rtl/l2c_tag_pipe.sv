@@ -992,6 +992,32 @@ module l2c_tag_pipe
   logic [3:0]   message_dirty;
   logic         message_miss;
   logic [2:0]   message_mshr;
+  logic [31:0]  message_hot;
+  logic [3:0]   slot_dirty;
+  logic         slot_miss;
+  logic [2:0]   slot_mshr;
+  logic [ID_W-1:0] slot_id;
+  logic [2:0]   fill_mshr;
+  logic [ENTRY_W-1:0] fill_entry;
+
+  // the E1 slot's contexts, selected by AND-OR on its decoded index
+  always_comb begin
+    message_hot = 32'(1) << {e1_bank, e1_slot};
+    slot_dirty = '0;
+    slot_miss = 1'b0;
+    slot_mshr = '0;
+    slot_id = '0;
+    fill_mshr = '0;
+    fill_entry = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      slot_dirty = slot_dirty | ({4{message_hot[i]}} & ws_dirty[i]);
+      slot_miss = slot_miss | (message_hot[i] & ws_miss[i]);
+      slot_mshr = slot_mshr | ({3{message_hot[i]}} & ws_mshr[i]);
+      slot_id = slot_id | ({ID_W{message_hot[i]}} & ws_id[i]);
+      fill_mshr = fill_mshr | ({3{message_hot[i]}} & fs_mshr[i]);
+      fill_entry = fill_entry | ({ENTRY_W{message_hot[i]}} & fs_entry[i]);
+    end
+  end
 
   always_comb begin
     message_step = advance && e1_message;
@@ -1001,9 +1027,9 @@ module l2c_tag_pipe
     out_store_done = message_step && e1_kind == MSG_STORE_DONE;
     write_slot_message = !e1_fill;
     message_write = {e1_bank, e1_slot};
-    message_dirty = write_slot_message ? ws_dirty[message_write] : 4'd0;
-    message_miss = write_slot_message && ws_miss[message_write];
-    message_mshr = write_slot_message ? ws_mshr[message_write] : fs_mshr[message_write];
+    message_dirty = write_slot_message ? slot_dirty : 4'd0;
+    message_miss = write_slot_message && slot_miss;
+    message_mshr = write_slot_message ? slot_mshr : fill_mshr;
   end
 
   // update of one way and the state word
@@ -1101,8 +1127,8 @@ module l2c_tag_pipe
     sq_merge <= mshr_alloc_merge;
     sq_replace <= !e1_message;
     sq_read <= e1_message && e1_fill;
-    sq_entry <= fs_entry[message_write];
-    sq_read_mshr <= fs_mshr[message_write];
+    sq_entry <= fill_entry;
+    sq_read_mshr <= fill_mshr;
   end
 
   // lines of the set
@@ -1484,7 +1510,7 @@ module l2c_tag_pipe
     queue_merge = sq_busy ? sq_merge : mshr_alloc_merge;
 
     write_push = out_write_done || (out_store_done && write_slot_message);
-    write_id = ws_id[message_write];
+    write_id = slot_id;
   end
 
   // The memory queue stands at the far edge of the slice, so its pushes leave
