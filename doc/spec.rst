@@ -1651,9 +1651,15 @@ against the size limit of 100,500, one and a half times the planned 67,000.
 The top has 46,594 cells at synthesis on the placed views of the bank,
 buffers and ties aside (run ``slice_synth_35``), and 48,023 on its routed
 views (``slice_route_39``), against its limit of 48,000. The slot contexts,
-busy bits and response count of the early slot release take it to 48,499
-on the routed views. The floorplans follow the measured
-areas:
+busy bits and response count of the early slot release took it to 48,499
+on the routed views. Four selects were then rebuilt, and the present RTL
+has 42,474 on the same views (``signoff run --only size``). The write
+slots' lock compares moved to E2, where they only see the six slots of the
+request's own bank (1,839 cells less). The configuration read is a decoded
+AND-OR (1,320), the set update, the sequencer's store and its evict step
+share one way select (1,266), and the payload fields and the slot contexts
+at E1 are selected through decoded picks. The floorplans follow the
+measured areas:
 
 .. list-table::
    :header-rows: 1
