@@ -561,15 +561,58 @@ module l2c_tag_pipe
     .gated_clk (pay_clk)
   );
 
+  // The picked slot's fields are selected by a decoded pick and an AND-OR,
+  // which maps to far fewer cells than a select tree on the encoded pick.
+  logic [31:0]       pick_hot;
+  logic              pick_fill;
+  logic [39:7]       pick_line;
+  logic [1:0]        pick_write_way;
+  logic [1:0]        pick_fill_way;
+  logic [2:0]        pick_mshr;
+  logic [1:0]        pick_kind;
+  logic [3:0]        pick_enc;
+  logic [4:0]        pick_old_ptr;
+  logic [2:0]        pick_old_size;
+  logic [MSHRS-1:0]  pick_mshr_hot;
+  logic [39:7]       pick_mshr_line;
+
+  always_comb begin
+    pick_hot = 32'(1) << message_pick;
+    pick_fill = 1'b0;
+    pick_line = '0;
+    pick_write_way = '0;
+    pick_fill_way = '0;
+    pick_mshr = '0;
+    pick_kind = '0;
+    pick_enc = '0;
+    pick_old_ptr = '0;
+    pick_old_size = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      pick_fill = pick_fill | (pick_hot[i] & fs_held[i]);
+      pick_line = pick_line | ({33{pick_hot[i]}} & ws_line[i]);
+      pick_write_way = pick_write_way | ({2{pick_hot[i]}} & ws_way[i]);
+      pick_fill_way = pick_fill_way | ({2{pick_hot[i]}} & fs_way[i]);
+      pick_mshr = pick_mshr | ({3{pick_hot[i]}} & fs_mshr[i]);
+      pick_kind = pick_kind | ({2{pick_hot[i]}} & mq_kind[i]);
+      pick_enc = pick_enc | ({4{pick_hot[i]}} & mq_enc[i]);
+      pick_old_ptr = pick_old_ptr | ({5{pick_hot[i]}} & ws_old_ptr[i]);
+      pick_old_size = pick_old_size | ({3{pick_hot[i]}} & ws_old_size[i]);
+    end
+    pick_mshr_hot = MSHRS'(1) << pick_mshr;
+    pick_mshr_line = '0;
+    for (int m = 0; m < MSHRS; m++)
+      pick_mshr_line = pick_mshr_line | ({33{pick_mshr_hot[m]}} & mshr_line[m]);
+  end
+
   always_ff @(posedge pay_clk) begin
-    pay_line <= fs_held[message_pick] ? mshr_line[fs_mshr[message_pick]] : ws_line[message_pick];
+    pay_line <= pick_fill ? pick_mshr_line : pick_line;
     pay_slot <= message_slot;
-    pay_fill <= fs_held[message_pick];
-    pay_way <= fs_held[message_pick] ? fs_way[message_pick] : ws_way[message_pick];
-    pay_kind <= mq_kind[message_pick];
-    pay_enc <= mq_enc[message_pick];
-    pay_old_ptr <= ws_old_ptr[message_pick];
-    pay_old_size <= fs_held[message_pick] ? 3'd0 : ws_old_size[message_pick];
+    pay_fill <= pick_fill;
+    pay_way <= pick_fill ? pick_fill_way : pick_write_way;
+    pay_kind <= pick_kind;
+    pay_enc <= pick_enc;
+    pay_old_ptr <= pick_old_ptr;
+    pay_old_size <= pick_fill ? 3'd0 : pick_old_size;
   end
 
   logic e1_clk;
@@ -746,15 +789,11 @@ module l2c_tag_pipe
     end
   end
 
-  // Line and set matches against the MSHRs and the write slots are compared
-  // on the address entering E1, so the E2 decision starts from registers. An
-  // MSHR written at the last edge took the line of the request just ahead, so
-  // its match is the registered compare of the two addresses. A write's slot
-  // context loads from E1 while the write is there, so a request that enters
-  // E1 behind it compares with the E1 address instead. A context rewritten
-  // after the compare cannot be issued before this request has left E2, so
-  // its stale match is always masked by the issued bit. A free MSHR loads at
-  // every edge, and its match is masked by its busy bit.
+  // Line and set matches against the MSHRs are compared on the address
+  // entering E1, so the E2 decision starts from registers. An MSHR written at
+  // the last edge took the line of the request just ahead, so its match is the
+  // registered compare of the two addresses. A free MSHR loads at every edge,
+  // and its match is masked by its busy bit.
   logic              e1_load;
   logic              context_load;
   logic [MSHRS-1:0]  mshr_written;
@@ -764,8 +803,6 @@ module l2c_tag_pipe
   logic [MSHRS-1:0]  mshr_set_match;
   logic              ahead_line_same;
   logic              ahead_set_same;
-  logic [CONTEXTS-1:0] slot_line_match;
-  logic [CONTEXTS-1:0] slot_set_match;
 
   always_comb begin
     e1_load = load_e1 && sel_valid;
@@ -790,14 +827,30 @@ module l2c_tag_pipe
     end
     ahead_line_same <= !e1_load || sel_addr[39:7] == e1_addr[39:7];
     ahead_set_same <= !e1_load || sel_addr[15:9] == e1_addr[15:9];
-    for (int i = 0; i < CONTEXTS; i++) begin
-      if (e1_load && context_load && {e1_bank, e1_slot} == 5'(i)) begin
-        slot_line_match[i] <= sel_addr[39:7] == e1_addr[39:7];
-        slot_set_match[i] <= sel_addr[15:9] == e1_addr[15:9];
-      end else if (e1_load) begin
-        slot_line_match[i] <= ws_line[i] == sel_addr[39:7];
-        slot_set_match[i] <= ws_line[i][15:9] == sel_addr[15:9];
+  end
+
+  // The write slots are compared at E2, from the E1 address and the six
+  // contexts of its bank, since a write slot's line always carries its own
+  // bank. Only the write at E1 loads a context, and its own slot is not
+  // issued, so the compare sees every context as a compare at E1 would.
+  logic [39:7]                  bank_line [WRITE_SLOTS];
+  logic [WRITE_SLOTS-1:0][1:0]  bank_way;
+  logic [WRITE_SLOTS-1:0]       bank_issued;
+  logic [WRITE_SLOTS-1:0]       slot_line_match;
+  logic [WRITE_SLOTS-1:0]       slot_set_match;
+
+  always_comb begin
+    for (int s = 0; s < WRITE_SLOTS; s++) begin
+      bank_line[s] = '0;
+      bank_way[s] = '0;
+      bank_issued[s] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        bank_line[s] = bank_line[s] | ({33{e1_bank_hot[b]}} & ws_line[8 * b + s]);
+        bank_way[s] = bank_way[s] | ({2{e1_bank_hot[b]}} & ws_way[8 * b + s]);
+        bank_issued[s] = bank_issued[s] | (e1_bank_hot[b] & ws_issued[8 * b + s]);
       end
+      slot_set_match[s] = bank_line[s][15:11] == e1_addr[15:11];
+      slot_line_match[s] = slot_set_match[s] && {bank_line[s][39:16], bank_line[s][8:7]} == {e1_addr[39:16], e1_addr[8:7]};
     end
   end
 
@@ -822,16 +875,14 @@ module l2c_tag_pipe
         locked_lines[{mshr_way[m], mshr_line[m][8:7]}] = 1'b1;
       end
     end
-    // A write slot's line always carries its own bank, so the compares made
-    // at E1 already select the slots of the set's bank.
-    for (int i = 0; i < CONTEXTS; i++) begin
-      if (ws_issued[i] && slot_line_match[i]) begin
+    for (int s = 0; s < WRITE_SLOTS; s++) begin
+      if (bank_issued[s] && slot_line_match[s]) begin
         locked = 1'b1;
-        lock_owner = {1'b1, 5'(i)};
+        lock_owner = {1'b1, e1_bank, 3'(s)};
       end
-      if (ws_issued[i] && slot_set_match[i]) begin
-        pinned[ws_way[i]] = 1'b1;
-        locked_lines[{ws_way[i], ws_line[i][8:7]}] = 1'b1;
+      if (bank_issued[s] && slot_set_match[s]) begin
+        pinned[bank_way[s]] = 1'b1;
+        locked_lines[{bank_way[s], bank_line[s][8:7]}] = 1'b1;
       end
     end
   end
@@ -945,6 +996,29 @@ module l2c_tag_pipe
   logic [3:0]   message_dirty;
   logic         message_miss;
   logic [2:0]   message_mshr;
+  logic [31:0]  message_hot;
+  logic [3:0]   slot_dirty;
+  logic         slot_miss;
+  logic [2:0]   slot_mshr;
+  logic [ID_W-1:0] slot_id;
+  logic [2:0]   fill_mshr;
+
+  // the E1 slot's contexts, selected by AND-OR on its decoded index
+  always_comb begin
+    message_hot = 32'(1) << {e1_bank, e1_slot};
+    slot_dirty = '0;
+    slot_miss = 1'b0;
+    slot_mshr = '0;
+    slot_id = '0;
+    fill_mshr = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      slot_dirty = slot_dirty | ({4{message_hot[i]}} & ws_dirty[i]);
+      slot_miss = slot_miss | (message_hot[i] & ws_miss[i]);
+      slot_mshr = slot_mshr | ({3{message_hot[i]}} & ws_mshr[i]);
+      slot_id = slot_id | ({ID_W{message_hot[i]}} & ws_id[i]);
+      fill_mshr = fill_mshr | ({3{message_hot[i]}} & fs_mshr[i]);
+    end
+  end
 
   always_comb begin
     message_step = advance && e1_message;
@@ -954,15 +1028,14 @@ module l2c_tag_pipe
     out_store_done = message_step && e1_kind == MSG_STORE_DONE;
     write_slot_message = !e1_fill;
     message_write = {e1_bank, e1_slot};
-    message_dirty = write_slot_message ? ws_dirty[message_write] : 4'd0;
-    message_miss = write_slot_message && ws_miss[message_write];
-    message_mshr = write_slot_message ? ws_mshr[message_write] : fs_mshr[message_write];
+    message_dirty = write_slot_message ? slot_dirty : 4'd0;
+    message_miss = write_slot_message && slot_miss;
+    message_mshr = write_slot_message ? slot_mshr : fill_mshr;
   end
 
   // update of one way and the state word
   logic                  upd_way_write;
   logic [1:0]            upd_way_index;
-  logic [WAY_W-1:0]      upd_way;
   logic                  upd_state_write;
   logic [STATE_W-1:0]    upd_state;
   logic [3:0]            old_enc;
@@ -977,7 +1050,6 @@ module l2c_tag_pipe
     old_enc = line_enc(cur_way[e1_way], e1_line);
     old_ptr = line_ptr(cur_way[e1_way], e1_line);
     old_dirty = line_dirty(cur_way[e1_way], e1_line);
-    upd_way = set_line(cur_way[e1_way], e1_line, 1'b1, old_dirty | message_dirty, e1_enc, old_ptr);
 
     if (out_read_hit || out_write_hit || (out_miss && block_hit)) begin
       upd_state[34:32] = plru_touch(cur_state[34:32], hit_way);
@@ -988,7 +1060,6 @@ module l2c_tag_pipe
     if (out_miss && !block_hit && victim_empty) begin
       upd_way_write = 1'b1;
       upd_way_index = victim_way;
-      upd_way = {{(WAY_W - TAG_W){1'b0}}, e1_addr[39:16]};
       upd_state[34:32] = plru_touch(cur_state[34:32], victim_way);
       upd_state_write = 1'b1;
     end
@@ -997,7 +1068,6 @@ module l2c_tag_pipe
     // none while it waits for a run, so that it never blocks a window.
     if (out_write_grow) begin
       upd_way_write = 1'b1;
-      upd_way = set_line(cur_way[e1_way], e1_line, 1'b1, old_dirty, ENC_ZERO, old_ptr);
       upd_state[31:0] = cur_state[31:0] & ~tail_mask(old_ptr, 3'd0, enc_segments(old_enc));
       upd_state_write = 1'b1;
     end
@@ -1058,8 +1128,8 @@ module l2c_tag_pipe
     sq_merge <= mshr_alloc_merge;
     sq_replace <= !e1_message;
     sq_read <= e1_message && e1_fill;
-    sq_entry <= mshr_entry[fs_mshr[message_write]];
-    sq_read_mshr <= fs_mshr[message_write];
+    sq_entry <= mshr_entry[fill_mshr];
+    sq_read_mshr <= fill_mshr;
   end
 
   // lines of the set
@@ -1155,7 +1225,6 @@ module l2c_tag_pipe
   // the sequencer's update of the set
   logic               sq_update;
   logic [1:0]         sq_update_way;
-  logic [WAY_W-1:0]   sq_update_data;
   logic [STATE_W-1:0] sq_update_state;
   logic               sq_sleep;
   logic [4:0]         step_ptr;
@@ -1168,16 +1237,13 @@ module l2c_tag_pipe
     step_segs = tail_mask(step_ptr, 3'd0, step_size);
     sq_update = evict_step || store_go || read_go;
     sq_update_way = sq_target_way;
-    sq_update_data = set_line(cur_way[sq_target_way], sq_target_line, 1'b1, sq_dirty, sq_enc, sq_ptr);
     sq_update_state = {sq_read ? plru_touch(cur_state[34:32], sq_target_way) : cur_state[34:32],
                        cur_state[31:0] | step_segs};
     if (sq_state == SQ_EVICT) begin
       sq_update_way = victim_way_index;
-      sq_update_data = set_line(cur_way[victim_way_index], victim_pick[1:0], 1'b0, 4'd0, 4'd0, 5'd0);
       sq_update_state = {cur_state[34:32], cur_state[31:0] & ~step_segs};
     end
     if (sq_state == SQ_FINAL) begin
-      sq_update_data = {{(WAY_W - TAG_W){1'b0}}, sq_line[39:16]};
       sq_update_state = {plru_touch(cur_state[34:32], sq_target_way), cur_state[31:0]};
     end
     sq_sleep = sq_state == SQ_WINDOW && !window_found;
@@ -1202,6 +1268,53 @@ module l2c_tag_pipe
     end
     if (sq_state == SQ_EVICT && (sq_pending == '0 || (evict_step && victim_left == '0)) && !sq_replace && sq_read)
       store_read_next = 1'b1;
+  end
+
+  // The way that an update edits is chosen from registers: the E2 operation's
+  // way, or the sequencer's victim or target. The forwarded set then passes
+  // one way select, shared by the E2 and the sequencer updates. An edit is
+  // written only with its update, so a grow is told by its kind alone.
+  logic [1:0]       edit_way_index;
+  logic [1:0]       edit_line;
+  logic             edit_valid;
+  logic [3:0]       edit_dirty;
+  logic [3:0]       edit_enc;
+  logic [4:0]       edit_ptr;
+  logic             edit_tag_only;
+  logic [WAY_W-1:0] edit_way;
+  logic [WAY_W-1:0] u1_way_next;
+
+  always_comb begin
+    if (!sq_busy) begin
+      edit_way_index = e1_way;
+      edit_line = e1_line;
+      edit_valid = 1'b1;
+      edit_dirty = e1_message && e1_kind == MSG_WRITE_GROW ? old_dirty : old_dirty | message_dirty;
+      edit_enc = e1_message && e1_kind == MSG_WRITE_GROW ? ENC_ZERO : e1_enc;
+      edit_ptr = old_ptr;
+      edit_tag_only = out_miss && !block_hit && victim_empty;
+    end else if (sq_state == SQ_EVICT) begin
+      edit_way_index = victim_way_index;
+      edit_line = victim_pick[1:0];
+      edit_valid = 1'b0;
+      edit_dirty = 4'd0;
+      edit_enc = 4'd0;
+      edit_ptr = 5'd0;
+      edit_tag_only = 1'b0;
+    end else begin
+      edit_way_index = sq_target_way;
+      edit_line = sq_target_line;
+      edit_valid = 1'b1;
+      edit_dirty = sq_dirty;
+      edit_enc = sq_enc;
+      edit_ptr = sq_ptr;
+      edit_tag_only = sq_state == SQ_FINAL;
+    end
+    edit_way = cur_way[edit_way_index];
+    if (edit_tag_only)
+      u1_way_next = {{(WAY_W - TAG_W){1'b0}}, sq_busy ? sq_line[39:16] : e1_addr[39:16]};
+    else
+      u1_way_next = set_line(edit_way, edit_line, edit_valid, edit_dirty, edit_enc, edit_ptr);
   end
 
   always_ff @(posedge clk) begin
@@ -1306,13 +1419,13 @@ module l2c_tag_pipe
     end else if (sq_update) begin
       u1_set <= sq_set;
       u1_way_hot <= u1_hot_next;
-      u1_way <= sq_update_data;
+      u1_way <= u1_way_next;
       u1_state_write <= 1'b1;
       u1_state <= sq_update_state;
     end else begin
       u1_set <= e1_set;
       u1_way_hot <= u1_hot_next;
-      u1_way <= upd_way;
+      u1_way <= u1_way_next;
       u1_state_write <= upd_state_write;
       u1_state <= upd_state;
     end
@@ -1380,9 +1493,9 @@ module l2c_tag_pipe
     if (sq_state == SQ_EVICT) begin
       cmd_op = CMD_EVICT;
       cmd_ptr = line_ptrs[victim_pick];
-      cmd_enc = line_enc(cur_way[victim_way_index], victim_pick[1:0]);
+      cmd_enc = line_enc(edit_way, victim_pick[1:0]);
       cmd_dirty = victim_dirty;
-      cmd_line = {way_tag(cur_way[victim_way_index]), sq_set, victim_pick[1:0]};
+      cmd_line = {way_tag(edit_way), sq_set, victim_pick[1:0]};
     end
     if (sq_state == SQ_STORE) begin
       cmd_op = sq_read ? CMD_STORE_READ : CMD_STORE;
@@ -1419,7 +1532,7 @@ module l2c_tag_pipe
     queue_merge = sq_busy ? sq_merge : mshr_alloc_merge;
 
     write_push = out_write_done || (out_store_done && write_slot_message);
-    write_id = ws_id[message_write];
+    write_id = slot_id;
   end
 
   // The memory queue stands at the far edge of the slice, so its pushes leave
@@ -1690,7 +1803,9 @@ module l2c_tag_pipe
 
   // A write's line, ID and dirty sectors enter its slot's context from the
   // E1 registers while the write is at E1. It got there only once the context
-  // was free, so the message of the write before it has read them.
+  // was free, so the message of the write before it has read them. Its way
+  // and MSHR load at the same edges, and the last load is the one at its hit
+  // or miss, because the write leaves E1 there. A hit's way is its miss way.
   assign context_load = e1_valid && !e1_message && e1_write;
 
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_write_slot
@@ -1707,20 +1822,28 @@ module l2c_tag_pipe
       logic [39:7]     line_q;
       logic [ID_W-1:0] id_q;
       logic [3:0]      dirty_q;
+      logic [1:0]      way_q;
+      logic [2:0]      mshr_q;
 
       always_ff @(posedge slot_clk) begin
         line_q <= e1_addr[39:7];
         id_q <= e1_id;
         dirty_q <= e1_dirty;
+        way_q <= miss_way;
+        mshr_q <= mshr_alloc_index;
       end
 
       assign ws_line[i] = line_q;
       assign ws_id[i] = id_q;
       assign ws_dirty[i] = dirty_q;
+      assign ws_way[i] = way_q;
+      assign ws_mshr[i] = mshr_q;
     end else begin : g_unused
       assign ws_line[i] = '0;
       assign ws_id[i] = '0;
       assign ws_dirty[i] = '0;
+      assign ws_way[i] = '0;
+      assign ws_mshr[i] = '0;
     end
   end
 
@@ -1776,14 +1899,6 @@ module l2c_tag_pipe
       if (i % 8 < WRITE_SLOTS && old_run_load && old_run_index == 5'(i)) begin
         ws_old_ptr[i] <= old_run_ptr;
         ws_old_size[i] <= enc_segments(old_run_enc);
-      end
-      if (i % 8 < WRITE_SLOTS && message_write == 5'(i)) begin
-        if (out_write_hit)
-          ws_way[i] <= hit_way;
-        if (out_miss && e1_write) begin
-          ws_way[i] <= miss_way;
-          ws_mshr[i] <= mshr_alloc_index;
-        end
       end
       if (i % 8 < SLOTS && offer_take && take_index == 5'(i)) begin
         fs_way[i] <= miss_way;
