@@ -987,52 +987,88 @@ module l2c_bank_ctrl
         post_kind[slot] = done_kind;
         post_enc[slot] = comp_done_enc;
       end
-      if (write_go && !(write_store && write_told) && write_slot == SLOT_W'(slot)) begin
+      if (write_go && !write_store && write_slot == SLOT_W'(slot)) begin
         post[slot] = 1'b1;
-        post_kind[slot] = write_store ? MSG_STORE_DONE : MSG_WRITE_DONE;
+        post_kind[slot] = MSG_WRITE_DONE;
         post_enc[slot] = write_enc;
-      end
-      if (store_early && head_slot == SLOT_W'(slot)) begin
-        post[slot] = 1'b1;
-        post_kind[slot] = MSG_STORE_DONE;
-        post_enc[slot] = head.enc;
-      end
-      if (store_empty && head_slot == SLOT_W'(slot)) begin
-        post[slot] = 1'b1;
-        post_kind[slot] = MSG_STORE_DONE;
-        post_enc[slot] = head.enc;
       end
     end
   end
 
+  // Store dones wait in a bit of their own for each slot, beside the slot's
+  // entry, because a read miss's slot can get its next line's fill size while
+  // the old line's store done still waits. At most one store done is posted
+  // in a cycle, since each needs the write register or the queue head.
+  logic              done_post;
+  logic [SLOT_W-1:0] done_post_slot;
+  logic [3:0]        done_post_enc;
+  logic [SLOTS-1:0]  done_post_hot;
+  logic [SLOTS-1:0]  done_held;
+  logic [3:0]        done_held_enc [SLOTS];
+  logic [SLOTS-1:0]  done_ready;
+  logic [SLOT_W-1:0] done_turn;
+  logic [SLOT_W-1:0] done_pick;
+  logic [3:0]        done_pick_enc;
+  logic              send_done;
+  logic              send_other;
+
+  assign done_post = store_early || store_empty || (write_go && write_store && !write_told);
+  assign done_post_slot = write_go && write_store ? write_slot : head_slot;
+  assign done_post_enc = write_go && write_store ? write_enc : head.enc;
+  assign done_post_hot = done_post ? SLOTS'(1) << done_post_slot : '0;
+  assign done_ready = done_held | done_post_hot;
   assign offer = waiting | post;
 
-  // Store done goes last, because the top only hands the slot back to writes
-  // with it, while a fill size or a write message starts the top's next step.
+  // Store done goes after every other message, because the top only hands
+  // the slot back to writes with it, while a fill size or a write message
+  // starts the top's next step. A slot's other message waits behind its own
+  // store done, and as soon as one does, store dones go first until it
+  // leaves. Store dones take turns from done_turn, so a waiting one is passed
+  // by at most one store done of each other slot.
   logic [SLOTS-1:0] offer_first;
+  logic [SLOTS-1:0] offer_behind;
+  logic [SLOTS-1:0] done_after_turn;
 
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++)
-      offer_first[slot] = offer[slot] && (waiting[slot] ? waiting_kind[slot] : post_kind[slot]) != MSG_STORE_DONE;
+    offer_first = offer & ~done_ready;
+    offer_behind = offer & done_ready;
+    send_done = done_ready != '0 && (offer_behind != '0 || offer_first == '0);
+    send_other = !send_done && offer_first != '0;
+
     offer_pick = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (offer[slot])
+      if (offer_first[slot])
         offer_pick = SLOT_W'(slot);
     end
-    if (offer_first != '0) begin
+
+    for (int slot = 0; slot < SLOTS; slot++)
+      done_after_turn[slot] = done_ready[slot] && SLOT_W'(slot) >= done_turn;
+    done_pick = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (done_ready[slot])
+        done_pick = SLOT_W'(slot);
+    end
+    if (done_after_turn != '0) begin
       for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-        if (offer_first[slot])
-          offer_pick = SLOT_W'(slot);
+        if (done_after_turn[slot])
+          done_pick = SLOT_W'(slot);
       end
     end
+    done_pick_enc = done_held[done_pick] ? done_held_enc[done_pick] : done_post_enc;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       waiting <= '0;
+      done_held <= '0;
+      done_turn <= '0;
     end else begin
-      for (int slot = 0; slot < SLOTS; slot++)
-        waiting[slot] <= offer[slot] && offer_pick != SLOT_W'(slot);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        waiting[slot] <= offer[slot] && !(send_other && offer_pick == SLOT_W'(slot));
+        done_held[slot] <= done_ready[slot] && !(send_done && done_pick == SLOT_W'(slot));
+      end
+      if (send_done)
+        done_turn <= done_pick + SLOT_W'(1);
     end
   end
 
@@ -1042,19 +1078,40 @@ module l2c_bank_ctrl
         waiting_kind[slot] <= post_kind[slot];
         waiting_enc[slot] <= post_enc[slot];
       end
+      if (done_post_hot[slot])
+        done_held_enc[slot] <= done_post_enc;
     end
   end
+
+`ifndef SYNTHESIS
+  // a post must find its entry empty
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (post[slot] && waiting[slot])
+          $error("l2c_bank_ctrl: message of slot %0d posted while the slot's last message still waits", slot);
+        if (done_post_hot[slot] && done_held[slot])
+          $error("l2c_bank_ctrl: store done of slot %0d posted while its last store done still waits", slot);
+      end
+    end
+  end
+`endif
 
   // message register
   always_ff @(posedge clk) begin
     if (rst)
       msg_valid <= 1'b0;
     else
-      msg_valid <= offer != '0;
+      msg_valid <= send_done || send_other;
   end
 
   always_ff @(posedge clk) begin
-    if (offer != '0) begin
+    if (send_done) begin
+      msg_slot <= done_pick;
+      msg_kind <= MSG_STORE_DONE;
+      msg_enc <= done_pick_enc;
+      msg_size <= enc_segments(done_pick_enc);
+    end else if (send_other) begin
       msg_slot <= offer_pick;
       msg_kind <= waiting[offer_pick] ? waiting_kind[offer_pick] : post_kind[offer_pick];
       msg_enc <= waiting[offer_pick] ? waiting_enc[offer_pick] : post_enc[offer_pick];
@@ -1063,14 +1120,15 @@ module l2c_bank_ctrl
   end
 
   // A stored slot is announced on a register of its own beside the fill
-  // pins, in the cycle of its store done's post. The memory queue sends the
-  // next line read into the slot from it, and it waits for no other message.
+  // pins, in the cycle after its store done's post. The memory queue sends
+  // the next line read into the slot from it, and it waits for no other
+  // message.
   always_ff @(posedge clk) begin
     if (rst)
       fill_free <= 1'b0;
     else
-      fill_free <= store_early || store_empty || (write_go && write_store && !write_told);
-    fill_free_slot <= write_go && write_store ? write_slot : head_slot;
+      fill_free <= done_post;
+    fill_free_slot <= done_post_slot;
   end
 
 endmodule
