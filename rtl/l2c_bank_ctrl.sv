@@ -799,8 +799,11 @@ module l2c_bank_ctrl
       back_valid <= 1'b0;
   end
 
+  // Only a store of codes 2 to 8 has an image to wait for. A store of no
+  // segments (code 1) writes nothing, so it posts store done as it is taken
+  // at the queue head, and a raw store reads the fill beats themselves.
   assign image_write = back_valid;
-  assign image_behind = back_valid && image_slot == head_slot;
+  assign image_behind = back_valid && image_slot == head_slot && head.enc >= ENC_REP8 && head.enc <= ENC_B2D1;
   assign image_release = image_grant || (write_go && write_image);
 
   // merges waiting to be written in place; a raw merge skips the compressor
