@@ -850,7 +850,9 @@ module l2c_bank_ctrl
     end
   end
 
-  // array write register; merges in place go before a store at the head
+  // Array write register. Merges in place go before a store at the head, but
+  // a store that holds the register is written before any merge that became
+  // pending after it, so an early store done stays within its two cycles.
   assign write_take = !write_valid || write_go;
 
   // A store whose array write is certain within two cycles sends store done
@@ -867,6 +869,20 @@ module l2c_bank_ctrl
     else if (write_take)
       write_valid <= place_any || store_take || place_direct;
   end
+
+`ifndef SYNTHESIS
+  // a store told early is written in the cycle after its take or the next
+  logic told_waited;
+
+  always_ff @(posedge clk) begin
+    if (rst || !(write_valid && write_store && write_told))
+      told_waited <= 1'b0;
+    else
+      told_waited <= !write_go;
+    if (!rst && told_waited && write_valid && write_store && write_told && !write_go)
+      $error("l2c_bank_ctrl: store of slot %0d told early is not written within two cycles", write_slot);
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (write_take && place_any) begin
