@@ -1141,13 +1141,12 @@ module l2c_bank_ctrl
   // A stored slot is announced on a register of its own beside the fill
   // pins, in the cycle after its store done's post. The memory queue sends
   // the next line read into the slot from it, and it waits for no other
-  // message.
-  always_ff @(posedge clk) begin
-    if (rst)
-      fill_free <= 1'b0;
-    else
-      fill_free <= done_post;
-    fill_free_slot <= done_post_slot;
-  end
+  // message. The four flops are a kept module, so that synthesis does not
+  // merge them into other registers and placement can put them at the pins.
+  l2c_select_copy #(.WIDTH(1 + SLOT_W)) u_fill_free (
+    .clk (clk),
+    .d   ({!rst && done_post, done_post_slot}),
+    .q   ({fill_free, fill_free_slot})
+  );
 
 endmodule
