@@ -128,6 +128,7 @@ module l2c_bank
   logic                  comp_done;
   logic [SLOT_W-1:0]     comp_done_slot;
   logic [3:0]            comp_done_enc;
+  logic [3:0]            comp_message_enc;
   logic [SLOT_W-1:0]     image_slot;
   logic                  image_release;
   logic                  ret_push;
@@ -205,6 +206,7 @@ module l2c_bank
     .comp_done      (comp_done),
     .comp_done_slot (comp_done_slot),
     .comp_done_enc  (comp_done_enc),
+    .comp_message_enc (comp_message_enc),
     .image_slot     (image_slot),
     .image_release  (image_release),
     .ret_push       (ret_push),
@@ -348,6 +350,7 @@ module l2c_bank
     .done          (comp_done),
     .done_slot     (comp_done_slot),
     .done_enc      (comp_done_enc),
+    .done_message_enc (comp_message_enc),
     .image_valid   (image_valid),
     .image_slot    (image_slot),
     .image         (image),

@@ -91,6 +91,7 @@ module l2c_bank_ctrl
   input  logic                  comp_done,
   input  logic [SLOT_W-1:0]     comp_done_slot,
   input  logic [3:0]            comp_done_enc,
+  input  logic [3:0]            comp_message_enc,
   input  logic [SLOT_W-1:0]     image_slot,
   output logic                  image_release,
 
@@ -1004,7 +1005,7 @@ module l2c_bank_ctrl
       if (done_message && comp_done_slot == SLOT_W'(slot)) begin
         post[slot] = 1'b1;
         post_kind[slot] = done_kind;
-        post_enc[slot] = comp_done_enc;
+        post_enc[slot] = comp_message_enc;
       end
       if (write_go && !write_store && write_slot == SLOT_W'(slot)) begin
         post[slot] = 1'b1;

@@ -22,6 +22,7 @@ module l2c_comp
   output logic                  done,
   output logic [SLOT_W-1:0]     done_slot,
   output logic [3:0]            done_enc,
+  output logic [3:0]            done_message_enc,
   output logic                  image_valid,
   output logic [SLOT_W-1:0]     image_slot,
   output logic [8*74-1:0]       image,
@@ -443,5 +444,46 @@ module l2c_comp
       done_slot <= line_slot;
     end
   end
+
+  // The message takes its code from a second copy of the choice, so that
+  // the choice above drives only the image select and its own register. The
+  // copy is built as an AND-OR of first-fit terms, and its flops are a kept
+  // module that placement can put by the message queue.
+  logic [7:0] first_fit;
+  logic [3:0] message_choice;
+
+  always_comb begin
+    first_fit[0] = zero_q;
+    first_fit[1] = !zero_q && repeat_q;
+    first_fit[2] = !zero_q && !repeat_q && code_fits[0];
+    first_fit[3] = !zero_q && !repeat_q && !code_fits[0] && code_fits[1];
+    first_fit[4] = !zero_q && !repeat_q && !code_fits[0] && !code_fits[1] && code_fits[3];
+    first_fit[5] = !zero_q && !repeat_q && !code_fits[0] && !code_fits[1] && !code_fits[3] && code_fits[2];
+    first_fit[6] = !zero_q && !repeat_q && !code_fits[0] && !code_fits[1] && !code_fits[3] && !code_fits[2]
+                && code_fits[4];
+    first_fit[7] = !zero_q && !repeat_q && !code_fits[0] && !code_fits[1] && !code_fits[3] && !code_fits[2]
+                && !code_fits[4] && code_fits[5];
+    message_choice = ({4{first_fit[0]}} & ENC_ZERO)
+                   | ({4{first_fit[1]}} & ENC_REP8)
+                   | ({4{first_fit[2]}} & ENC_B8D1)
+                   | ({4{first_fit[3]}} & ENC_B8D2)
+                   | ({4{first_fit[4]}} & ENC_B4D1)
+                   | ({4{first_fit[5]}} & ENC_B8D4)
+                   | ({4{first_fit[6]}} & ENC_B4D2)
+                   | ({4{first_fit[7]}} & ENC_B2D1);
+  end
+
+  l2c_select_copy #(.WIDTH(4)) u_message_enc (
+    .clk (clk),
+    .d   (pack ? message_choice : done_message_enc),
+    .q   (done_message_enc)
+  );
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && done && done_message_enc != done_enc)
+      $error("l2c_comp: message code %0d differs from the image code %0d", done_message_enc, done_enc);
+  end
+`endif
 
 endmodule
