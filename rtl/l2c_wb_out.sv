@@ -277,10 +277,20 @@ module l2c_wb_out
   end
 
   // The bank ready is registered from the next state of the head, so it
-  // reaches the far banks from a register and equals the old decode.
+  // reaches the far banks from a register and equals the old decode. It is
+  // low in the cycle after a beat that leaves the placeholder at the head,
+  // so the sector writes of one line leave two cycles apart even when their
+  // beats queued up behind a waiting line read. Two placeholders in a row
+  // never hold the same line, since a line is read again between two
+  // evictions.
+  logic beat_follows;
+
+  assign beat_follows = take_beat && !pop;
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++)
-      bank_wb_ready[b] <= count_next != 4'd0 && next_evict && next_bank == 2'(b) && credits_next != 3'd0;
+      bank_wb_ready[b] <= count_next != 4'd0 && next_evict && next_bank == 2'(b) && credits_next != 3'd0
+                       && !beat_follows;
   end
 
   // beats already taken for the placeholder at the head
@@ -383,6 +393,19 @@ module l2c_wb_out
                                        | ({SLICE_W{beat_select[n][2]}} & bank_wb_data[2][n * SLICE_W +: SLICE_W])
                                        | ({SLICE_W{beat_select[n][3]}} & bank_wb_data[3][n * SLICE_W +: SLICE_W]);
   end
+
+`ifndef SYNTHESIS
+  // sector writes of one line two cycles apart at the port
+  logic        last_write;
+  logic [39:7] last_line;
+
+  always_ff @(posedge clk) begin
+    last_write <= wb_valid && wb_op == WB_WRITE;
+    last_line <= wb_addr[39:7];
+    if (rst_n && !reset && last_write && wb_valid && wb_op == WB_WRITE && wb_addr[39:7] == last_line)
+      $error("l2c_wb_out: sector writes of line %h in consecutive cycles", {last_line, 7'd0});
+  end
+`endif
 
   // A line read is entered in the fill unit's table from the port registers,
   // one edge after it leaves, which is before any fill can come back.
