@@ -139,17 +139,31 @@ module l2c_wb_out
   // and their writebacks stand ahead of the read, so the wait always ends.
   // A write's store finds its slot clear and changes nothing.
   logic [BANKS*SLOTS-1:0] storing;
+  logic [BANKS*SLOTS-1:0] storing_next;
   logic                   head_storing;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int s = 0; s < SLOTS; s++) begin
+        storing_next[b * SLOTS + s] = storing[b * SLOTS + s];
         if (queue_reset || (bank_fill_free[b] && bank_fill_free_slot[b] == SLOT_W'(s)))
-          storing[b * SLOTS + s] <= 1'b0;
+          storing_next[b * SLOTS + s] = 1'b0;
         else if (slot_store_release[b] && slot_store_release_slot[b] == SLOT_W'(s))
-          storing[b * SLOTS + s] <= 1'b1;
+          storing_next[b * SLOTS + s] = 1'b1;
       end
     end
+  end
+
+  // Each bank's storing bits are a kept module of their own, so that the
+  // slice placement can put them in the south band right under that bank's
+  // fill pins. The clear from fill_free then has only the vertical leg to
+  // cross in its cycle.
+  for (genvar b = 0; b < BANKS; b++) begin : g_storing
+    l2c_select_copy #(.WIDTH(SLOTS)) u_storing (
+      .clk (clk),
+      .d   (storing_next[b * SLOTS +: SLOTS]),
+      .q   (storing[b * SLOTS +: SLOTS])
+    );
   end
 
   always_comb begin
