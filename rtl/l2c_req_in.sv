@@ -335,6 +335,10 @@ module l2c_req_in
     room = 5'(table_free) >= 5'd1 + 5'(in_data_op) + 5'(next_data_op)
         && cfg_free >= 3'd1 + 3'(in_cfg) + 3'(next_cfg)
         && writes_open + 5'(next_write) < 5'(WRITE_RESPONSES);
+    // The count needs no guard for a slot whose store done cleared its
+    // storing bit at the last edge. The offer register loads from the same
+    // next state as the storing bits, so a read miss that takes such a slot
+    // in this cycle takes it as a free offer, and that offer is counted.
     for (int b = 0; b < BANKS; b++) begin
       if (slot_free[b] < 3'd1 + 3'(in_write && in_bank == 2'(b)) + 3'(next_write && next_bank == 2'(b))
                        + 3'(offer_valid[b] && offer_free[b]))
@@ -348,5 +352,17 @@ module l2c_req_in
     else
       ready_q <= room && init_ready;
   end
+
+`ifndef SYNTHESIS
+  // a write's slot is neither busy, storing nor taken by a read miss
+  always_ff @(posedge clk) begin
+    if (rst_n && !reset && in_write) begin
+      if (slot_busy[in_bank][wdata_slot] || slot_storing[in_bank][wdata_slot])
+        $error("l2c_req_in: write to bank %0d took slot %0d, which is held", in_bank, wdata_slot);
+      if (take_here[in_bank] && offer_slot[in_bank] == wdata_slot)
+        $error("l2c_req_in: write to bank %0d took slot %0d, which a read miss takes", in_bank, wdata_slot);
+    end
+  end
+`endif
 
 endmodule
