@@ -875,7 +875,7 @@ module l2c_bank_ctrl
   // a store told early is written in the cycle after its take or the next
   logic told_waited;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst || !(write_valid && write_store && write_told))
       told_waited <= 1'b0;
     else
@@ -1105,7 +1105,7 @@ module l2c_bank_ctrl
 
 `ifndef SYNTHESIS
   // a post must find its entry empty
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (post[slot] && waiting[slot])

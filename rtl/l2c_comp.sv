@@ -480,7 +480,7 @@ module l2c_comp
   );
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst && done && done_message_enc != done_enc)
       $error("l2c_comp: message code %0d differs from the image code %0d", done_message_enc, done_enc);
   end

@@ -355,7 +355,7 @@ module l2c_req_in
 
 `ifndef SYNTHESIS
   // a write's slot is neither busy, storing nor taken by a read miss
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && !reset && in_write) begin
       if (slot_busy[in_bank][wdata_slot] || slot_storing[in_bank][wdata_slot])
         $error("l2c_req_in: write to bank %0d took slot %0d, which is held", in_bank, wdata_slot);

@@ -413,7 +413,7 @@ module l2c_wb_out
   logic        last_write;
   logic [39:7] last_line;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     last_write <= wb_valid && wb_op == WB_WRITE;
     last_line <= wb_addr[39:7];
     if (rst_n && !reset && last_write && wb_valid && wb_op == WB_WRITE && wb_addr[39:7] == last_line)
