@@ -445,50 +445,24 @@ module l2c_comp
     end
   end
 
-  // The message takes its code from a second copy of the choice, fed from
-  // kept copies of the line's flags, so that the choice above drives only the
-  // image select and its own register. Built on the same flops, the two
-  // choices were merged into one by synthesis.
-  logic [7:0] flags_next;
-  logic [7:0] flags;
-  logic       flag_zero;
-  logic       flag_repeat;
-  logic [5:0] flag_fits;
-
-  always_comb begin
-    flags_next = flags;
-    if (advance2) begin
-      flags_next[0] = zero_line;
-      flags_next[1] = repeat_line;
-      for (int code = 0; code < CODES; code++)
-        flags_next[2 + code] = line_fits[code];
-    end
-  end
-
-  l2c_select_copy #(.WIDTH(8)) u_flags (
-    .clk (clk),
-    .d   (flags_next),
-    .q   (flags)
-  );
-
-  assign flag_zero = flags[0];
-  assign flag_repeat = flags[1];
-  assign flag_fits = flags[7:2];
-
+  // The message takes its code from a second copy of the choice, so that
+  // the choice above drives only the image select and its own register. The
+  // copy is built as an AND-OR of first-fit terms, and its flops are a kept
+  // module that placement can put by the message queue.
   logic [7:0] first_fit;
   logic [3:0] message_choice;
 
   always_comb begin
-    first_fit[0] = flag_zero;
-    first_fit[1] = !flag_zero && flag_repeat;
-    first_fit[2] = !flag_zero && !flag_repeat && flag_fits[0];
-    first_fit[3] = !flag_zero && !flag_repeat && !flag_fits[0] && flag_fits[1];
-    first_fit[4] = !flag_zero && !flag_repeat && !flag_fits[0] && !flag_fits[1] && flag_fits[3];
-    first_fit[5] = !flag_zero && !flag_repeat && !flag_fits[0] && !flag_fits[1] && !flag_fits[3] && flag_fits[2];
-    first_fit[6] = !flag_zero && !flag_repeat && !flag_fits[0] && !flag_fits[1] && !flag_fits[3] && !flag_fits[2]
-                && flag_fits[4];
-    first_fit[7] = !flag_zero && !flag_repeat && !flag_fits[0] && !flag_fits[1] && !flag_fits[3] && !flag_fits[2]
-                && !flag_fits[4] && flag_fits[5];
+    first_fit[0] = zero_q;
+    first_fit[1] = !zero_q && repeat_q;
+    first_fit[2] = !zero_q && !repeat_q && code_fits[0];
+    first_fit[3] = !zero_q && !repeat_q && !code_fits[0] && code_fits[1];
+    first_fit[4] = !zero_q && !repeat_q && !code_fits[0] && !code_fits[1] && code_fits[3];
+    first_fit[5] = !zero_q && !repeat_q && !code_fits[0] && !code_fits[1] && !code_fits[3] && code_fits[2];
+    first_fit[6] = !zero_q && !repeat_q && !code_fits[0] && !code_fits[1] && !code_fits[3] && !code_fits[2]
+                && code_fits[4];
+    first_fit[7] = !zero_q && !repeat_q && !code_fits[0] && !code_fits[1] && !code_fits[3] && !code_fits[2]
+                && !code_fits[4] && code_fits[5];
     message_choice = ({4{first_fit[0]}} & ENC_ZERO)
                    | ({4{first_fit[1]}} & ENC_REP8)
                    | ({4{first_fit[2]}} & ENC_B8D1)
