@@ -63,7 +63,8 @@
       "+test=config",
       "+test=backpressure",
       "+test=reset",
-      "+test=lines"
+      "+test=lines",
+      "+test=hand_over"
     ]
   },
   "spec": "doc/spec.rst",

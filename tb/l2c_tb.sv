@@ -2746,6 +2746,201 @@ module l2c_tb;
     $display("FIGURE bank_line_lane_cycles %0.2f", worst * LANES);
   endtask
 
+  // A read miss hands its slot to the next read miss of its bank at its store
+  // step, and the next line read waits for the bank's report of the store.
+  // Here the store-and-read of line A sits at the head of bank 0's command
+  // queue behind read hits that the stalled crossbar keeps in the array
+  // pipeline, and line B misses into the same slot while the fabric answers
+  // at once. B's beats reach the slot seven cycles after the report, so a
+  // report sent before the array write is certain lets them overwrite A's
+  // image, and the read of A then returns B's bytes. Two passes put two to
+  // nine hits ahead of the store.
+  task automatic stalled_store_case();
+    logic [3:0] codes [4] = '{ENC_B8D1, ENC_RAW, ENC_B4D2, ENC_REP8};
+    logic [39:0] hit;
+    logic [39:0] line_a [16];
+    logic [39:0] line_b [16];
+    latency_min = 0;
+    latency_max = 0;
+    credit_delay_max = 0;
+    out_of_order = 0;
+    hit = source.data_addr(24'h7a000, 0, 0, 0);
+    pending.read(hit);
+    wait_idle();
+
+    for (int round = 0; round < 16; round++) begin
+      line_a[round] = source.data_addr(24'h7a100 + round / 8, 4 * (1 + round % 8), round % 4, round % 2);
+      line_b[round] = source.data_addr(24'h7a200 + round / 8, 4 * (9 + round % 8), round % 4, 0);
+      fabric.preset_line(line_a[round][39:7], source.make_line(codes[round % 4]));
+      fabric.preset_line(line_b[round][39:7], source.make_line(codes[(round + 1 + round / 8) % 4]));
+      rsp_ready_percent = 0;
+      for (int n = 0; n < 2 + round % 8; n++)
+        pending.read(hit | 40'(n % 2) << 6);
+      pending.read(line_a[round]);
+      wait_offered();
+      settle(40);
+      pending.read(line_b[round]);
+      wait_offered();
+      settle(60);
+      rsp_ready_percent = 100;
+      wait_idle();
+    end
+
+    for (int round = 0; round < 16; round++) begin
+      pending.read(line_a[round] ^ 40'h40);
+      pending.read(line_b[round] ^ 40'h40);
+    end
+    wait_idle();
+    for (int round = 0; round < 16; round++)
+      if (line_reads[line_a[round][39:7]] != 1 || line_reads[line_b[round][39:7]] != 1)
+        fail($sformatf("round %0d of the stalled store read its lines %0d and %0d times from memory", round,
+                       line_reads[line_a[round][39:7]], line_reads[line_b[round][39:7]]));
+    out_of_order = 1;
+    credit_delay_max = 2;
+  endtask
+
+  // A fill sends its fill size in the pack cycle, while its image still goes
+  // back to the slot, and fill beats of the same bank hold that write-back
+  // off. Each round misses line A of bank 2, then four read misses and a
+  // write miss of the bank one cycle later than in the round before, so that
+  // their beats arrive at every distance from A's pack cycle. With four fill
+  // credits the fabric sends at most four beats in a row, so the image is
+  // back four cycles after the pack at the latest, and A's store takes seven
+  // cycles or more to come back through the top. A store that went ahead of
+  // the image would write A's raw beats under A's code.
+  task automatic image_back_case();
+    logic [3:0] codes [6] = '{ENC_B8D1, ENC_B8D2, ENC_B4D1, ENC_B8D4, ENC_B4D2, ENC_B2D1};
+    logic [39:0] line_a [$];
+    logic [39:0] others [$];
+    logic [39:0] addr;
+    latency_min = 2;
+    latency_max = 2;
+    credit_delay_max = 0;
+    out_of_order = 0;
+
+    for (int round = 0; round < 16; round++) begin
+      addr = source.data_addr(24'h7b000 + round / 4, 4 * round + 2, round % 4, 0);
+      fabric.preset_line(addr[39:7], source.make_line(codes[round % 6]));
+      line_a.push_back(addr);
+      pending.read(addr);
+      wait_offered();
+      settle(round);
+      for (int n = 0; n < 5; n++) begin
+        addr = source.data_addr(24'h7b100 + round / 4, 4 * (16 + 3 * n + round % 3) + 2, round % 4, n % 2);
+        fabric.preset_line(addr[39:7], source.make_line(codes[(round + n + 1) % 6]));
+        others.push_back(addr);
+        if (n == 4)
+          pending.write(addr, '1, source.beat());
+        else
+          pending.read(addr);
+      end
+      wait_idle();
+    end
+
+    foreach (line_a[k]) begin
+      throttle(8);
+      pending.read(line_a[k]);
+      pending.read(line_a[k] ^ 40'h40);
+    end
+    foreach (others[k]) begin
+      throttle(8);
+      pending.read(others[k]);
+      pending.read(others[k] ^ 40'h40);
+    end
+    wait_idle();
+    out_of_order = 1;
+    credit_delay_max = 2;
+  endtask
+
+  // a miss whose line read has left, with the fabric's delay set for it
+  task automatic timed_miss(input logic [39:0] addr, input int latency, input bit write);
+    latency_min = latency;
+    latency_max = latency;
+    if (write)
+      pending.write(addr, '1, source.beat());
+    else
+      pending.read(addr);
+    while (!line_reads.exists(addr[39:7]))
+      @(negedge clk);
+  endtask
+
+  // A read miss can take a slot whose old line is still being stored in the
+  // very cycle in which that slot's store done arrives, and a write accepted
+  // at that edge must then pick another slot. In bank 1, four slow read
+  // misses hold slots 6 to 3, a short read miss holds slot 2, and read miss
+  // A takes slot 1. A write miss takes slot 0, and a second write miss takes
+  // slot 2 once the short miss has left. When that write's store done
+  // arrives, slot 2 is the bank's only free slot, and its context stays busy
+  // for a few cycles, so the offer to read misses falls on slot 1 while A is
+  // being stored. A read miss, a write hit that takes slot 0 and a second
+  // write hit then arrive back to back, so that the read miss takes slot 1
+  // at E2 in the cycle of A's store done and the second write hit is accepted
+  // at that edge. Each round moves the second write miss and the three
+  // requests one cycle later against A's store, over seven cycles. A write
+  // that shares slot 1 with the read miss spoils one of the two, and the
+  // read miss then gets a wrong line or no response at all.
+  task automatic storing_write_case();
+    logic [39:0] resident [2];
+    logic [39:0] missed [9];
+    logic [39:0] addr;
+    int index;
+    credit_delay_max = 0;
+    out_of_order = 1;
+    latency_min = 2;
+    latency_max = 2;
+    foreach (resident[k]) begin
+      resident[k] = source.data_addr(24'h7d000, 4 * (28 + k) + 1, 0, 0);
+      fabric.preset_line(resident[k][39:7], source.make_line(ENC_RAW));
+      pending.read(resident[k]);
+    end
+    wait_idle();
+
+    for (int round = 0; round < 7; round++) begin
+      foreach (missed[n]) begin
+        index = 9 * round + n;
+        missed[n] = source.data_addr(24'h7d100 + index / 128, 4 * (index % 32) + 1, index / 32 % 4, 0);
+        fabric.preset_line(missed[n][39:7], source.make_line(ENC_B8D2));
+      end
+
+      // slots 6 to 3, then 2, 1 and 0, then slot 2 again
+      for (int n = 0; n < 4; n++)
+        timed_miss(missed[n], 150, 0);
+      timed_miss(missed[4], 0, 0);
+      timed_miss(missed[5], 40, 0);
+      timed_miss(missed[6], 10, 1);
+      timed_miss(missed[7], 12 + round, 1);
+
+      // the read miss and two write hits, back to back
+      latency_min = 2;
+      latency_max = 2;
+      settle(34 + round);
+      pending.read(missed[8]);
+      pending.write(resident[0], '1, source.beat());
+      pending.write(resident[1], '1, source.beat());
+      wait_idle();
+
+      foreach (missed[n]) begin
+        pending.read(missed[n]);
+        pending.read(missed[n] ^ 40'h40);
+      end
+      wait_idle();
+    end
+
+    foreach (resident[k]) begin
+      pending.read(resident[k]);
+      pending.read(resident[k] ^ 40'h40);
+    end
+    wait_idle();
+    credit_delay_max = 2;
+  endtask
+
+  task automatic test_hand_over();
+    storing_write_case();
+    stalled_store_case();
+    image_back_case();
+    drain();
+  endtask
+
   // run control
   initial begin : main
     logic [63:0] seed_arg;
@@ -2783,6 +2978,7 @@ module l2c_tb;
       "backpressure": test_backpressure();
       "reset": test_reset();
       "lines": test_lines();
+      "hand_over": test_hand_over();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
