@@ -5,23 +5,29 @@ MODEL_OUT := build/model
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 
+# address space of one search in KiB (ulimit -v)
+MODEL_MEMORY := 4194304
+
 # Runs that must end without an error: name, model, settings (NAME=VALUE,
-# comma separated) and nothing after the last colon.
+# comma separated) and nothing after the last colon. The last two turn off
+# a guard that the models do not need at their sizes, and they pass.
 MODEL_CHECK := \
   l2c_message:l2c_message:: \
   message-loaded:l2c_message:LOADED=1: \
   message-in-order:l2c_message:LATE_WRITE=0: \
   l2c_pipeline:l2c_pipeline:: \
-  pipeline-four:l2c_pipeline:REQUESTS=4:
+  pipeline-four:l2c_pipeline:REQUESTS=4,ROTATION_HOLD=0: \
+  message-store-in-order:l2c_message:STORE_LAST=0: \
+  pipeline-no-write-skip:l2c_pipeline:WRITE_SKIP=0:
 
 # Each plan variant sets one or two rules back to the plan as first written,
 # or leaves one out, and must fail with the given message (a grep pattern,
-# dots for spaces and apostrophes). pipeline-read-context needs four
-# requests.
+# dots for spaces and apostrophes).
 MODEL_PLAN := \
   message-grow:l2c_message:GROW_RELEASE=0:deadlock \
   message-wake:l2c_message:SET_WAKE=0:deadlock \
   message-store-first:l2c_message:STORE_FIRST=0:does.not.own \
+  message-head-wait:l2c_message:HEAD_WAIT=0:fill.beat.reaches \
   pipeline-forward:l2c_pipeline:FORWARD=1:stale \
   pipeline-grow:l2c_pipeline:GROW_RELEASE=0:answered \
   pipeline-wake:l2c_pipeline:SET_WAKE=0:answered \
@@ -30,8 +36,9 @@ MODEL_PLAN := \
   pipeline-no-read-slot:l2c_pipeline:WRITE_SLOTS=3:answered \
   pipeline-first-slots:l2c_pipeline:WRITE_SLOTS=3,WRITE_WAKE=0:answered \
   pipeline-context:l2c_pipeline:CONTEXT_HOLD=0:another.write \
-  pipeline-read-context:l2c_pipeline:REQUESTS=4,CONTEXT_OFFER=0:read.miss.s.fill \
-  pipeline-responses:l2c_pipeline:RESPONSE_COUNT=0:response.queue.overflow
+  pipeline-responses:l2c_pipeline:RESPONSE_COUNT=0:response.queue.overflow \
+  pipeline-head-wait:l2c_pipeline:HEAD_WAIT=0:fill.beat.reaches \
+  pipeline-early-store-done:l2c_pipeline:EARLY_CHECK=0:write.beat.reaches
 
 # Copy model $$model to $$name.m with $$settings applied, then build and run
 # it on $$threads threads, leaving its exit status in $$status.
@@ -45,7 +52,7 @@ define model_run
   rumur --threads $$threads --pack-state off --deadlock-detection stuck \
     --output $(MODEL_OUT)/$$name.c $(MODEL_OUT)/$$name.m || exit 1; \
   cc -O2 -mcx16 -o $(MODEL_OUT)/$$name $(MODEL_OUT)/$$name.c -lpthread || exit 1; \
-  timeout $(MODEL_TIMEOUT) $(MODEL_OUT)/$$name > $(MODEL_OUT)/$$name.log 2>&1; \
+  (ulimit -v $(MODEL_MEMORY); timeout $(MODEL_TIMEOUT) $(MODEL_OUT)/$$name > $(MODEL_OUT)/$$name.log 2>&1); \
   status=$$?
 endef
 

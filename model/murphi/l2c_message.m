@@ -9,8 +9,10 @@ const
   REQUESTS : 3;
   MSHRS : 2;
   CMD_DEPTH : 6;
-  MSG_DEPTH : 4;
   MEM_DEPTH : 8;
+
+  -- line buffers of the bank, one for each request
+  SLOTS : 3;
 
   -- corrections, each set to 0 in turn by make model-plan
   GROW_RELEASE : 1;
@@ -29,6 +31,14 @@ const
   -- requests reach a write that is passed by a later write or eviction
   LOADED : 0;
 
+  -- 1: a line read waits at the memory queue head while the old line of its
+  -- buffer is still to be stored; 0: it leaves at once
+  HEAD_WAIT : 1;
+
+  -- 1: the bank sends store done after every other message; 0: in buffer
+  -- order with the others
+  STORE_LAST : 1;
+
 type
   Seg : 0..SEGS-1;
   Size : 0..SEGS;
@@ -39,6 +49,8 @@ type
   Line : 0..TAGS*LINES-1;
   Req : 0..REQUESTS-1;
   ReqCount : 0..REQUESTS;
+  Slot : 0..SLOTS-1;
+  SlotOrNone : 0..SLOTS;
   Sector : 0..SECTORS-1;
   Bit : 0..1;
   Data : array [Sector] of Bit;
@@ -76,6 +88,7 @@ type
     miss : boolean;
     woken : boolean;
     need : Size;
+    slot : Slot;
   end;
 
   BankSlot : record
@@ -95,14 +108,13 @@ type
     line : Line;
     ptr : Seg;
     size : Size;
-    slot : Req;
+    owner : Req;
     dirty : Mask;
   end;
 
   MsgKind : enum { FillSize, WriteDone, WriteGrow, StoreDone };
   Message : record
     kind : MsgKind;
-    slot : Req;
     size : Size;
   end;
 
@@ -113,7 +125,7 @@ type
     sector : Sector;
     data : Bit;
     ready : boolean;
-    slot : Req;
+    owner : Req;
   end;
 
 var
@@ -127,12 +139,16 @@ var
   golden : array [Line] of Data;
   mem : array [Line] of Data;
   image : array [Seg] of SegImage;
-  slot : array [Req] of BankSlot;
+  slot : array [Slot] of BankSlot;
   inplace : array [Req] of boolean;
+  busy : array [Slot] of boolean;
+  storing : array [Slot] of boolean;
+  memStoring : array [Slot] of boolean;
+  storeQueued : array [Slot] of boolean;
   cmd : array [0..CMD_DEPTH-1] of Command;
   cmds : 0..CMD_DEPTH;
-  msg : array [0..MSG_DEPTH-1] of Message;
-  msgs : 0..MSG_DEPTH;
+  msg : array [Slot] of Message;
+  posted : array [Slot] of boolean;
   memq : array [0..MEM_DEPTH-1] of MemEntry;
   mems : 0..MEM_DEPTH;
 
@@ -260,10 +276,13 @@ begin
   endif;
   cmd[cmds].size := size;
   if op != CmdEvict then
-    cmd[cmds].slot := r;
+    cmd[cmds].owner := r;
   endif;
   if op = CmdEvict then
     cmd[cmds].dirty := dirty;
+  endif;
+  if op = CmdStore | op = CmdStoreRead then
+    storeQueued[req[r].slot] := true;
   endif;
   cmds := cmds + 1;
 end;
@@ -277,24 +296,43 @@ begin
   cmds := cmds - 1;
 end;
 
-procedure SendMsg(kind : MsgKind; r : Req; size : Size);
+-- The bank's message queue has one entry for each buffer.
+procedure SendMsg(kind : MsgKind; s : Slot; size : Size);
 begin
-  assert msgs < MSG_DEPTH "message queue overflow";
-  msg[msgs].kind := kind;
-  msg[msgs].slot := r;
-  if kind != StoreDone then
-    msg[msgs].size := size;
+  if posted[s] then
+    error "second message for one buffer in the bank's message queue";
   endif;
-  msgs := msgs + 1;
+  posted[s] := true;
+  msg[s].kind := kind;
+  if kind != StoreDone then
+    msg[s].size := size;
+  endif;
 end;
 
-procedure PopMsg();
+-- message sent next: the lowest buffer, passing over store done
+function NextMsg() : SlotOrNone;
+var first : SlotOrNone; any : SlotOrNone;
 begin
-  for i := 0 to MSG_DEPTH - 2 do
-    msg[i] := msg[i + 1];
+  first := SLOTS;
+  any := SLOTS;
+  for s : Slot do
+    if posted[s] & any = SLOTS then
+      any := s;
+    endif;
+    if posted[s] & first = SLOTS & (msg[s].kind != StoreDone | STORE_LAST = 0) then
+      first := s;
+    endif;
   end;
-  undefine msg[MSG_DEPTH - 1];
-  msgs := msgs - 1;
+  if first != SLOTS then
+    return first;
+  endif;
+  return any;
+end;
+
+procedure PopMsg(s : Slot);
+begin
+  posted[s] := false;
+  undefine msg[s];
 end;
 
 procedure SendMem(op : MemOp; a : Line; s : Sector; r : Req);
@@ -306,7 +344,7 @@ begin
     memq[mems].sector := s;
     memq[mems].ready := false;
   else
-    memq[mems].slot := r;
+    memq[mems].owner := r;
     memq[mems].ready := true;
   endif;
   mems := mems + 1;
@@ -443,7 +481,32 @@ procedure Finish(r : Req);
 begin
   undefine req[r];
   req[r].state := Done;
-  undefine slot[r];
+end;
+
+-- A write takes the lowest buffer that is neither busy nor storing, a read
+-- miss the highest one that is not busy. With a buffer for each request
+-- neither has to wait.
+function WriteSlot() : SlotOrNone;
+begin
+  for s : Slot do
+    if !busy[s] & !storing[s] then
+      return s;
+    endif;
+  end;
+  return SLOTS;
+end;
+
+function ReadSlot() : Slot;
+var h : SlotOrNone;
+begin
+  h := SLOTS;
+  for s : Slot do
+    if !busy[s] then
+      h := s;
+    endif;
+  end;
+  assert h != SLOTS "read miss finds no buffer";
+  return h;
 end;
 
 -- a lookup that misses with no way for its super-block takes victim v
@@ -534,6 +597,10 @@ begin
     lock[a].locked := true;
     q.state := Missing;
     q.miss := true;
+    if q.op = Read then
+      q.slot := ReadSlot();
+      busy[q.slot] := true;
+    endif;
     SendMem(MemRead, a, 0, r);
   end;
 end;
@@ -588,12 +655,17 @@ begin
 
     -- A read miss ends here: its line is unlocked before the bank's array
     -- write, which relies on every later command queuing behind the store.
+    -- Its buffer goes back to read misses at once, and the memory queue
+    -- holds a line read into it until the bank has stored the old line.
     if req[r].op = Read then
       req[r].state := Answering;
       req[r].miss := false;
       mshrs := mshrs - 1;
       WakeMshr();
       SendCmd(CmdStoreRead, a, p, n, r, req[r].mask);
+      busy[req[r].slot] := false;
+      storing[req[r].slot] := true;
+      memStoring[req[r].slot] := true;
       Unlock(a);
     else
       req[r].state := Storing;
@@ -639,8 +711,15 @@ begin
   for r : Req do
     undefine req[r];
     req[r].state := Unissued;
-    undefine slot[r];
     inplace[r] := false;
+  end;
+  undefine slot;
+  for s : Slot do
+    busy[s] := false;
+    storing[s] := false;
+    memStoring[s] := false;
+    storeQueued[s] := false;
+    posted[s] := false;
   end;
   issued := 0;
   mshrs := 0;
@@ -648,7 +727,6 @@ begin
   undefine cmd;
   cmds := 0;
   undefine msg;
-  msgs := 0;
   undefine memq;
   mems := 0;
 
@@ -675,7 +753,7 @@ end;
 -- a new request: a write flips the sectors of its mask
 ruleset a : Line; kind : 0..2; v : Way do
   rule "request"
-    issued < REQUESTS & VictimOk(a, false, v)
+    issued < REQUESTS & VictimOk(a, false, v) & (kind = 0 | WriteSlot() != SLOTS)
   ==>
   var r : Req;
   begin
@@ -692,11 +770,16 @@ ruleset a : Line; kind : 0..2; v : Way do
         end;
       else
         q.op := Write;
+        q.slot := WriteSlot();
+        busy[q.slot] := true;
+        if storeQueued[q.slot] then
+          error "write beat reaches a buffer before its old line is stored";
+        endif;
         for s : Sector do
           q.mask[s] := kind = 2 | s = 0;
           if q.mask[s] then
             golden[a][s] := 1 - golden[a][s];
-            slot[r].data[s] := golden[a][s];
+            slot[q.slot].data[s] := golden[a][s];
           endif;
         end;
       endif;
@@ -743,26 +826,51 @@ ruleset r : Req; p : Seg do
   end;
 end;
 
+-- The top finds a message's request by its buffer: the write or read miss
+-- that holds it, or for a store done in a storing buffer the read miss that
+-- stores from it.
+function Holder(b : Slot; stored : boolean) : ReqCount;
+begin
+  for r : Req do
+    if req[r].state != Unissued & req[r].state != Done & !isundefined(req[r].slot) then
+      if req[r].slot = b & (req[r].state = Answering | req[r].state = Freeing) = stored then
+        return r;
+      endif;
+    endif;
+  end;
+  return REQUESTS;
+end;
+
+function MsgOwner(b : Slot) : ReqCount;
+begin
+  return Holder(b, msg[b].kind = StoreDone & storing[b]);
+end;
+
 -- bank message at the top
 ruleset p : Seg do
   rule "message"
-    msgs > 0
-    & (msg[0].kind = WriteDone | msg[0].kind = StoreDone
+    NextMsg() != SLOTS
+    & (msg[NextMsg()].kind = WriteDone | msg[NextMsg()].kind = StoreDone
+       | MsgOwner(NextMsg()) = REQUESTS
        ? p = 0
-       : AllocChoice(p, msg[0].size, req[msg[0].slot].line,
-                     msg[0].kind = WriteGrow & GROW_RELEASE = 1))
+       : AllocChoice(p, msg[NextMsg()].size, req[MsgOwner(NextMsg())].line,
+                     msg[NextMsg()].kind = WriteGrow & GROW_RELEASE = 1))
   ==>
-  var r : Req; a : Line; w : WayOrNone;
+  var r : ReqCount; a : Line; w : WayOrNone; b : Slot;
   begin
-    r := msg[0].slot;
+    b := NextMsg();
+    r := MsgOwner(b);
+    if r = REQUESTS then
+      error "message for a buffer that no request holds";
+    endif;
     a := req[r].line;
     w := WayOf(a);
-    switch msg[0].kind
+    switch msg[b].kind
     case FillSize:
       if req[r].state != Missing then
         error "fill size in an unexpected state";
       endif;
-      Allocate(r, msg[0].size, p, false);
+      Allocate(r, msg[b].size, p, false);
     case WriteGrow:
       if req[r].state != Writing then
         error "write grow in an unexpected state";
@@ -776,17 +884,17 @@ ruleset p : Seg do
           undefine l.ptr;
         end;
       endif;
-      Allocate(r, msg[0].size, p, false);
+      Allocate(r, msg[b].size, p, false);
     case WriteDone:
       if req[r].state != Writing then
         error "write done in an unexpected state";
       endif;
       alias l : way[w].line[IndexOf(a)] do
-        assert msg[0].size <= l.size "write done with a larger line";
+        assert msg[b].size <= l.size "write done with a larger line";
         if l.size > 0 then
-          Release((l.ptr + msg[0].size) % SEGS, l.size - msg[0].size);
+          Release((l.ptr + msg[b].size) % SEGS, l.size - msg[b].size);
         endif;
-        l.size := msg[0].size;
+        l.size := msg[b].size;
         if l.size = 0 then
           undefine l.ptr;
         endif;
@@ -794,10 +902,15 @@ ruleset p : Seg do
           l.dirty[s] := l.dirty[s] | req[r].mask[s];
         end;
       end;
+      busy[b] := false;
       Finish(r);
       Unlock(a);
     case StoreDone:
-      if req[r].state = Freeing then
+      if storing[b] then
+        if req[r].state != Freeing then
+          error "store done in an unexpected state";
+        endif;
+        storing[b] := false;
         Finish(r);
       elsif req[r].state != Storing | req[r].op != Write then
         error "store done in an unexpected state";
@@ -807,11 +920,12 @@ ruleset p : Seg do
           mshrs := mshrs - 1;
           WakeMshr();
         endif;
+        busy[b] := false;
         Finish(r);
         Unlock(a);
       endif;
     endswitch;
-    PopMsg();
+    PopMsg(b);
   end;
 end;
 
@@ -828,8 +942,8 @@ begin
     endif;
   endif;
   for s : Sector do
-    if req[cmd[k].slot].mask[s] then
-      d[s] := slot[cmd[k].slot].data[s];
+    if req[cmd[k].owner].mask[s] then
+      d[s] := slot[req[cmd[k].owner].slot].data[s];
     endif;
   end;
   return d;
@@ -841,7 +955,7 @@ begin
   d := m;
   for s : Sector do
     if req[r].op = Write & req[r].mask[s] then
-      d[s] := slot[r].data[s];
+      d[s] := slot[req[r].slot].data[s];
     endif;
   end;
   return d;
@@ -868,17 +982,22 @@ begin
   end;
 end;
 
+-- The store reads the buffer, and the bank is done with it.
 procedure StoreArray(var c : Command);
+var b : Slot;
 begin
-  if isundefined(slot[c.slot].size) | slot[c.slot].size != c.size then
+  b := req[c.owner].slot;
+  if isundefined(slot[req[c.owner].slot].size) | slot[req[c.owner].slot].size != c.size then
     error "store of an empty or mismatched slot";
   endif;
   for j : Seg do
     if j < c.size then
       image[(c.ptr + j) % SEGS].line := c.line;
-      image[(c.ptr + j) % SEGS].data := slot[c.slot].data;
+      image[(c.ptr + j) % SEGS].data := slot[b].data;
     endif;
   end;
+  storeQueued[b] := false;
+  undefine slot[b];
 end;
 
 procedure PopCmdAt(k : 0..1);
@@ -909,7 +1028,7 @@ ruleset k : 0..1; n : Size do
 
     switch c.op
     case CmdRead:
-      r := c.slot;
+      r := c.owner;
       if req[r].state != Reading then
         error "read return in an unexpected state";
       endif;
@@ -918,17 +1037,17 @@ ruleset k : 0..1; n : Size do
       endif;
       Finish(r);
     case CmdWrite:
-      r := c.slot;
+      r := c.owner;
       for s : Sector do
         if req[r].mask[s] then
-          d[s] := slot[r].data[s];
+          d[s] := slot[req[r].slot].data[s];
         endif;
       end;
       if n <= c.size & LATE_WRITE = 1 then
-        slot[r].data := d;
-        slot[r].size := n;
+        slot[req[r].slot].data := d;
+        slot[req[r].slot].size := n;
         if n > 0 then
-          slot[r].ptr := c.ptr;
+          slot[req[r].slot].ptr := c.ptr;
         endif;
         inplace[r] := true;
       elsif n <= c.size then
@@ -938,18 +1057,19 @@ ruleset k : 0..1; n : Size do
             image[(c.ptr + j) % SEGS].data := d;
           endif;
         end;
-        SendMsg(WriteDone, r, n);
+        undefine slot[req[r].slot];
+        SendMsg(WriteDone, req[r].slot, n);
       else
-        slot[r].data := d;
-        slot[r].size := n;
-        SendMsg(WriteGrow, r, n);
+        slot[req[r].slot].data := d;
+        slot[req[r].slot].size := n;
+        SendMsg(WriteGrow, req[r].slot, n);
       endif;
     case CmdStore:
-      r := c.slot;
+      r := c.owner;
       StoreArray(c);
-      SendMsg(StoreDone, r, 0);
+      SendMsg(StoreDone, req[r].slot, 0);
     case CmdStoreRead:
-      r := c.slot;
+      r := c.owner;
       if req[r].state != Answering then
         error "store-and-read in an unexpected state";
       endif;
@@ -959,7 +1079,8 @@ ruleset k : 0..1; n : Size do
         error "read returned stale data";
       endif;
       req[r].state := Freeing;
-      SendMsg(StoreDone, r, 0);
+      SendMsg(StoreDone, req[r].slot, 0);
+      memStoring[req[r].slot] := false;
     case CmdEvict:
       for s : Sector do
         if c.dirty[s] then
@@ -1000,18 +1121,18 @@ ruleset r : Req do
       error "in-place write in an unexpected state";
     endif;
     for j : Seg do
-      if j < slot[r].size then
-        alias e : image[(slot[r].ptr + j) % SEGS] do
+      if j < slot[req[r].slot].size then
+        alias e : image[(slot[req[r].slot].ptr + j) % SEGS] do
           if isundefined(e.line) | e.line != a then
             error "in-place write over segments that its line does not own";
           endif;
-          e.data := slot[r].data;
+          e.data := slot[req[r].slot].data;
         end;
       endif;
     end;
-    SendMsg(WriteDone, r, slot[r].size);
+    SendMsg(WriteDone, req[r].slot, slot[req[r].slot].size);
     inplace[r] := false;
-    undefine slot[r];
+    undefine slot[req[r].slot];
   end;
 end;
 
@@ -1024,28 +1145,43 @@ begin
   PopMem();
 end;
 
--- The oldest memory read leaves, and its fill reaches the slot and is
+-- The oldest memory read leaves, and its fill reaches the buffer and is
 -- compressed to n segments. The fabric answers a read with the memory
 -- data at the time the read leaves, so the fill's own delay adds nothing.
+-- A line read waits at the head while its buffer's old line is still to be
+-- stored (fill_free not yet seen). The fill size of the new line is posted
+-- at least 15 cycles after fill_free, and the store done posted with
+-- fill_free has left the bank by then, so the fill waits for that too.
+function ReadBuffer() : Slot;
+begin
+  return req[memq[0].owner].slot;
+end;
+
 ruleset n : Size do
   rule "memory read and fill"
     mems > 0 & memq[0].op = MemRead
-    & SizeOk(FillImage(memq[0].slot, mem[memq[0].line]), n)
+    & (HEAD_WAIT = 0 | !memStoring[ReadBuffer()])
+    & !(posted[ReadBuffer()] & msg[ReadBuffer()].kind = StoreDone)
+    & SizeOk(FillImage(memq[0].owner, mem[memq[0].line]), n)
   ==>
-  var d : Data; r : Req;
+  var d : Data; r : Req; b : Slot;
   begin
-    r := memq[0].slot;
+    r := memq[0].owner;
+    b := req[r].slot;
     if req[r].state != Missing then
-      error "fill for a slot that expects none";
+      error "fill for a buffer that expects none";
+    endif;
+    if storeQueued[b] then
+      error "fill beat reaches a buffer before its old line is stored";
     endif;
     d := FillImage(r, mem[memq[0].line]);
     PopMem();
     if d != req[r].expect then
       error "fill carries stale memory data";
     endif;
-    slot[r].data := d;
-    slot[r].size := n;
-    SendMsg(FillSize, r, n);
+    slot[b].data := d;
+    slot[b].size := n;
+    SendMsg(FillSize, b, n);
   end;
 end;
 
@@ -1092,7 +1228,8 @@ end;
 
 function Quiet() : boolean;
 begin
-  return issued = REQUESTS & cmds = 0 & msgs = 0 & mems = 0
+  return issued = REQUESTS & cmds = 0 & mems = 0
+    & forall s : Slot do !posted[s] end
     & forall r : Req do req[r].state = Done & !inplace[r] end;
 end;
 
@@ -1150,3 +1287,87 @@ invariant "locked line has a way"
 invariant "MSHRs match the misses" MshrsOk();
 
 invariant "data at rest" DataAtRest();
+
+function BuffersOk() : boolean;
+var holders : 0..REQUESTS; storers : 0..REQUESTS;
+begin
+  for b : Slot do
+    holders := 0;
+    storers := 0;
+    for r : Req do
+      if req[r].state != Unissued & req[r].state != Done & !isundefined(req[r].slot) then
+        if req[r].slot = b then
+          if req[r].state = Answering | req[r].state = Freeing then
+            storers := storers + 1;
+          else
+            holders := holders + 1;
+          endif;
+        endif;
+      endif;
+    end;
+    if holders > 1 | (holders = 1) != busy[b] | storers > 1 | (storers = 1) != storing[b] then
+      return false;
+    endif;
+  end;
+  return true;
+end;
+
+invariant "every busy or storing buffer has one request" BuffersOk();
+
+-- Each request that waits for the bank or the fabric has exactly one
+-- command, memory read, in-place write or message on its way, so a lost
+-- message or a second one breaks the count.
+function Coming(r : Req) : 0..CMD_DEPTH + MEM_DEPTH + 2;
+var n : 0..CMD_DEPTH + MEM_DEPTH + 2;
+begin
+  n := 0;
+  for i := 0 to CMD_DEPTH - 1 do
+    if i < cmds then
+      if cmd[i].op != CmdEvict then
+        if cmd[i].owner = r then
+          n := n + 1;
+        endif;
+      endif;
+    endif;
+  end;
+  for i := 0 to MEM_DEPTH - 1 do
+    if i < mems then
+      if memq[i].op = MemRead then
+        if memq[i].owner = r then
+          n := n + 1;
+        endif;
+      endif;
+    endif;
+  end;
+  if inplace[r] then
+    n := n + 1;
+  endif;
+  if !isundefined(req[r].slot) then
+    if posted[req[r].slot] then
+      if MsgOwner(req[r].slot) = r then
+        n := n + 1;
+      endif;
+    endif;
+  endif;
+  return n;
+end;
+
+function MessagesOk() : boolean;
+begin
+  for r : Req do
+    switch req[r].state
+    case Reading, Missing, Writing, Storing, Answering, Freeing:
+      if Coming(r) != 1 then
+        return false;
+      endif;
+    case Unissued, Done:
+    else
+      if Coming(r) != 0 then
+        return false;
+      endif;
+    endswitch;
+  end;
+  return true;
+end;
+
+invariant "one command or message on its way for each waiting request" MessagesOk();

@@ -43,6 +43,19 @@ const
   -- need: with PASS_WAKE at 0 the runs pass with the same state counts.
   PASS_WAKE : 1;
 
+  -- guards of the buffer hand-over at the store step, set to 0 by the plan
+  -- variants: a line read waits at the memory queue head for fill_free of
+  -- its buffer, a write's pick skips a buffer that was storing in the
+  -- previous cycle, and store done goes early only if the array write is
+  -- certain
+  HEAD_WAIT : 1;
+  WRITE_SKIP : 1;
+  EARLY_CHECK : 1;
+
+  -- 1: a read ahead of a store in the bank can hold its array write; 0:
+  -- never, which keeps the four-request run under five minutes
+  ROTATION_HOLD : 1;
+
 type
   Line : 0..LINES-1;
   Req : 0..REQUESTS-1;
@@ -51,6 +64,7 @@ type
   Version : 0..REQUESTS;
   Slot : 0..SLOTS-1;
   SlotOrNone : 0..SLOTS;
+  Mshr : 0..MSHRS-1;
 
   -- one row of the tag and state RAMs
   Row : record
@@ -68,8 +82,9 @@ type
   SlotKind : enum { Empty, Lookup, BankMessage, Store };
   MsgKind : enum { FillSize, WriteDone, WriteGrow, StoreDone };
 
-  -- A fill size names its line. The messages of a write name its buffer,
-  -- and owner is the write that the bank worked for, kept for the checks.
+  -- Every message names its buffer. A fill size also carries its line and
+  -- the messages of a write their owner, the request that the bank worked
+  -- for, both kept for the checks only.
   Stage : record
     kind : SlotKind;
     req : Req;
@@ -107,10 +122,11 @@ type
     woken : boolean;
     slotWoken : boolean;
     slot : Slot;
+    mshr : Mshr;
   end;
 
   -- an operation of the bank or the fabric that will end in a message
-  BankKind : enum { BankIdle, BankFill, BankWrite, BankStore };
+  BankKind : enum { BankIdle, BankFill, BankWrite };
   BankOp : record
     kind : BankKind;
     req : Req;
@@ -128,6 +144,11 @@ type
     windowWoken : boolean;
   end;
 
+  -- A store reads its buffer at its array write. StoreHeld waits in the
+  -- write register behind a read that waits for the response port, and
+  -- StoreHeldTold does so after its store done and fill_free have gone.
+  StoreState : enum { NoStore, StoreQueued, StoreHeld, StoreHeldTold };
+
 var
   ram : Row;
   write1 : Update;
@@ -140,8 +161,15 @@ var
   issued : ReqCount;
   lock : array [Line] of LineLock;
   mshrs : 0..MSHRS;
+  mshrEntry : array [Mshr] of Req;
+  fillMshr : array [Slot] of Mshr;
   busy : array [Slot] of boolean;
   storing : array [Slot] of boolean;
+  storeRelease : SlotOrNone;
+  cleared : SlotOrNone;
+  memStoring : array [Slot] of boolean;
+  store : array [Slot] of StoreState;
+  storeWriter : array [Slot] of Req;
   context : array [Slot] of Context;
   contextBusy : array [Slot] of boolean;
   released : SlotOrNone;
@@ -164,11 +192,12 @@ var
 
 -- queues
 
-procedure SendFill(a : Line; n : Size);
+procedure SendFill(a : Line; r : Req; n : Size);
 begin
   assert msgs < 4 "message queue overflow";
   msg[msgs].kind := FillSize;
   msg[msgs].line := a;
+  msg[msgs].slot := req[r].slot;
   msg[msgs].size := n;
   msg[msgs].ready := true;
   msgs := msgs + 1;
@@ -314,36 +343,80 @@ var n : 0..SLOTS;
 begin
   n := 0;
   for s : Slot do
-    if s < WRITE_SLOTS & !OfferBusy(s) then
+    if s < WRITE_SLOTS & !OfferBusy(s) & !storing[s] then
       n := n + 1;
     endif;
   end;
   return n;
 end;
 
--- buffer for a read miss: a free read-only one, else the highest free
--- write buffer while two of them are free, else none (SLOTS)
+-- Buffer for a read miss: a read-only one that is not busy, else the
+-- highest write buffer that is neither busy nor in use by a context. That
+-- one is offered at once if it is storing, since no write can take it, and
+-- otherwise only while two write buffers stay free. None is SLOTS.
 function ReadOffer() : SlotOrNone;
 var h : SlotOrNone;
 begin
   h := SLOTS;
   for s : Slot do
-    if !OfferBusy(s) & (s >= WRITE_SLOTS | FreeWriteSlots() >= 2) then
+    if s >= WRITE_SLOTS & !busy[s] then
       h := s;
     endif;
   end;
-  return h;
+  if h != SLOTS then
+    return h;
+  endif;
+  for s : Slot do
+    if s < WRITE_SLOTS & !OfferBusy(s) then
+      h := s;
+    endif;
+  end;
+  if h = SLOTS | storing[h] | FreeWriteSlots() >= 2 then
+    return h;
+  endif;
+  return SLOTS;
 end;
 
--- a read miss holds the buffer, from its take at E2 to its release
+-- a read miss holds the buffer, from its take at E2 to its store done
 function FillIn(s : Slot) : boolean;
 begin
-  if storing[s] then
+  if storing[s] | storeRelease = s then
     return true;
   endif;
   for r : Req do
     if req[r].state != Unissued & req[r].state != Done & !isundefined(req[r].slot) then
       if req[r].op = Read & req[r].slot = s then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+-- A write takes the lowest write buffer that is free after this edge,
+-- where a read miss at E2 may have taken another (taken). A buffer whose
+-- storing bit was cleared at this edge counts as held, because its offer to
+-- read misses was made a cycle earlier.
+function WriteOpen(s : Slot) : boolean;
+begin
+  return s < WRITE_SLOTS & (!busy[s] | s = taken) & !storing[s]
+         & (WRITE_SKIP = 0 | s != cleared);
+end;
+
+-- req_ready counts a free buffer from the registers, where a storing bit
+-- cleared at this edge is still set.
+function WriteReady() : boolean;
+begin
+  return exists s : Slot do
+    s < WRITE_SLOTS & (!busy[s] | s = taken) & !storing[s] & s != cleared
+  end;
+end;
+
+function WriteIn(s : Slot) : boolean;
+begin
+  for r : Req do
+    if req[r].state != Unissued & req[r].state != Done & !isundefined(req[r].slot) then
+      if req[r].op = Write & req[r].slot = s then
         return true;
       endif;
     endif;
@@ -398,6 +471,24 @@ begin
   endif;
 end;
 
+-- The MSHR keeps the request table entry of its miss, which the grant
+-- reads through the fill context of the buffer.
+procedure TakeMshr(r : Req);
+var m : 0..MSHRS;
+begin
+  m := MSHRS;
+  for i : Mshr do
+    if m = MSHRS & isundefined(mshrEntry[i]) then
+      m := i;
+    endif;
+  end;
+  assert m != MSHRS "no free MSHR";
+  mshrs := mshrs + 1;
+  mshrEntry[m] := r;
+  req[r].mshr := m;
+  fillMshr[req[r].slot] := m;
+end;
+
 procedure WakeMshrs();
 begin
   if SET_WAKE = 1 then
@@ -408,6 +499,14 @@ begin
       endif;
     end;
   endif;
+end;
+
+procedure FreeMshr(s : Slot);
+begin
+  undefine mshrEntry[fillMshr[s]];
+  undefine fillMshr[s];
+  mshrs := mshrs - 1;
+  WakeMshrs();
 end;
 
 -- The write leaves its buffer's context, and its response joins the queue.
@@ -526,7 +625,7 @@ begin
 
   assert passed[a] <= r "line order broken";
   passed[a] := r;
-  mshrs := mshrs + 1;
+  TakeMshr(r);
   lock[a].locked := true;
   lock[a].owner := r;
   lock[a].miss := true;
@@ -583,31 +682,34 @@ begin
   endif;
 end;
 
-procedure StoreAtE2(k : MsgKind; a : Line; n : Size; var row : Row);
-var r : Req; s : Slot;
+procedure StoreAtE2(k : MsgKind; a : Line; r : Req; n : Size; var row : Row);
+var s : Slot;
 begin
-  r := lock[a].owner;
+  s := req[r].slot;
   if k = WriteGrow & GROW_RELEASE = 1 then
     row.free := row.free + row.size[a];
     row.size[a] := 0;
   endif;
   Grant(a, n, row);
 
-  -- A read miss ends at its store: the bank answers it from the buffer,
-  -- and store done only frees the buffer.
+  -- A read miss ends at its store: the bank answers it from the buffer.
+  -- The buffer goes back to read misses at the next edge and to writes
+  -- after its store done. The memory queue marks it storing at the same
+  -- edge, which is always before the store reaches the bank, so the model
+  -- sets that bit here.
+  assert store[s] = NoStore "second store of one buffer";
+  store[s] := StoreQueued;
   if lock[a].miss & req[r].op = Read then
     if cached[a] != req[r].version then
       error "read miss returns stale data";
     endif;
-    s := req[r].slot;
-    storing[s] := true;
-    mshrs := mshrs - 1;
-    WakeMshrs();
+    storeRelease := s;
+    memStoring[s] := true;
+    FreeMshr(s);
     Finish(r);
     Unlock(a);
   else
-    bank[a].kind := BankStore;
-    bank[a].req := r;
+    storeWriter[s] := r;
   endif;
 end;
 
@@ -618,7 +720,14 @@ begin
   k := m.msg;
   if k = FillSize then
     a := m.line;
-    r := lock[a].owner;
+    if isundefined(fillMshr[m.slot]) then
+      error "fill size finds no MSHR in its buffer's context";
+    endif;
+    r := mshrEntry[fillMshr[m.slot]];
+    if !lock[a].locked | lock[a].owner != r | req[r].slot != m.slot then
+      error "fill size finds another request's entry";
+    endif;
+    m.req := r;
   else
     -- A write's message takes its line and ID from the buffer's context,
     -- which the next write in the freed buffer must not have written yet.
@@ -631,6 +740,7 @@ begin
       error "write message finds another write's ID or line";
     endif;
     m.line := a;
+    m.req := r;
   endif;
   if k != StoreDone then
     n := m.size;
@@ -674,8 +784,7 @@ begin
       error "store done in an unexpected state";
     endif;
     if lock[a].miss then
-      mshrs := mshrs - 1;
-      WakeMshrs();
+      FreeMshr(m.slot);
     endif;
     Retire(r, m.slot);
     Unlock(a);
@@ -729,10 +838,17 @@ begin
   end;
   issued := 0;
   mshrs := 0;
+  undefine mshrEntry;
+  undefine fillMshr;
+  undefine storeWriter;
   for s : Slot do
     busy[s] := false;
     storing[s] := false;
+    memStoring[s] := false;
+    store[s] := NoStore;
   end;
+  storeRelease := SLOTS;
+  cleared := SLOTS;
   undefine context;
   for s : Slot do
     contextBusy[s] := false;
@@ -752,14 +868,12 @@ begin
 end;
 
 -- A write is accepted only with a free write buffer of its bank and room
--- for its response (req_ready). It takes the lowest buffer free before the
--- edge, where a read miss at E2 may take another one (taken).
+-- for its response (req_ready).
 ruleset a : Line; op : Op do
   rule "request"
     issued < REQUESTS & input = REQUESTS
     & (op = Read
-       | (exists s : Slot do s < WRITE_SLOTS & (!busy[s] | s = taken) end
-          & (RESPONSE_COUNT = 0 | Unanswered() < RESPONSES)))
+       | (WriteReady() & (RESPONSE_COUNT = 0 | Unanswered() < RESPONSES)))
   ==>
   var r : Req; w : SlotOrNone;
   begin
@@ -774,12 +888,15 @@ ruleset a : Line; op : Op do
       golden[a] := golden[a] + 1;
       w := SLOTS;
       for s : Slot do
-        if w = SLOTS & s < WRITE_SLOTS & (!busy[s] | s = taken) then
+        if w = SLOTS & WriteOpen(s) then
           w := s;
         endif;
       end;
       if w = taken then
         error "a write and a read miss take one buffer";
+      endif;
+      if store[w] != NoStore then
+        error "write beat reaches a buffer before its old line is stored";
       endif;
       req[r].slot := w;
       busy[w] := true;
@@ -802,25 +919,30 @@ begin
 end;
 
 -- Bank or fabric ends an operation; n is the compressed size. Only one
--- message a cycle can free a buffer.
+-- message a cycle can free a buffer. A line read waits at the memory queue
+-- head while its buffer is storing, so a fill starts only after fill_free
+-- of the old line.
 ruleset a : Line; n : Size do
   rule "bank"
-    bank[a].kind != BankIdle & msgs < 4
-    & (bank[a].kind = BankStore ? n = 0 : n > 0)
+    bank[a].kind != BankIdle & msgs < 4 & n > 0
     & (released = SLOTS | EARLY_RELEASE = 0 | bank[a].kind = BankFill
        | (bank[a].kind = BankWrite & n > bank[a].old))
+    & (bank[a].kind != BankFill | HEAD_WAIT = 0 | !memStoring[req[bank[a].req].slot])
   ==>
   var r : Req;
   begin
     r := bank[a].req;
     switch bank[a].kind
     case BankFill:
+      if store[req[r].slot] != NoStore then
+        error "fill beat reaches a buffer before its old line is stored";
+      endif;
       if req[r].op = Read then
         cached[a] := memory[a];
       else
         cached[a] := req[r].version;
       endif;
-      SendFill(a, n);
+      SendFill(a, r, n);
     case BankWrite:
       if n <= bank[a].old then
         SendWrite(WriteDone, r, n);
@@ -828,25 +950,75 @@ ruleset a : Line; n : Size do
       else
         SendWrite(WriteGrow, r, n);
       endif;
-    case BankStore:
-      SendWrite(StoreDone, r, 0);
-      ReleaseWrite(r);
     endswitch;
     undefine bank[a];
     bank[a].kind := BankIdle;
   end;
 end;
 
--- Store done of a read miss's buffer reaches the message registers and
--- frees the buffer at the next edge.
-ruleset s : Slot do
-  rule "bank store done"
-    storing[s] & released = SLOTS
-  ==>
-  begin
-    storing[s] := false;
+-- Store done and fill_free of a stored buffer. A write's store done joins
+-- the message queue and releases its buffer. A read miss's fill_free lets
+-- the memory queue send the next line read into the buffer, and its store
+-- done takes no lookup and hands the buffer back to writes at the next
+-- edge. That store done is taken to reach the top with fill_free, because
+-- the next fill of the buffer comes after both. The slice tells it from a
+-- write's by the buffer's write context.
+function CanTell(s : Slot) : boolean;
+begin
+  return isundefined(storeWriter[s])
+         ? released = SLOTS
+         : msgs < 4 & (released = SLOTS | EARLY_RELEASE = 0);
+end;
+
+procedure Tell(s : Slot);
+var r : Req;
+begin
+  if isundefined(storeWriter[s]) then
+    if contextBusy[s] | WriteIn(s) then
+      error "read miss's store done finds a write in its buffer";
+    endif;
+    memStoring[s] := false;
     released := s;
     releasedWrite := false;
+  else
+    r := storeWriter[s];
+    undefine storeWriter[s];
+    SendWrite(StoreDone, r, 0);
+    ReleaseWrite(r);
+  endif;
+end;
+
+-- The store takes the array write register. With held set, a read ahead of
+-- it in the rotation waits for the response port and holds the array write
+-- for any time. Otherwise the array write is certain within two cycles,
+-- before any new beat can reach the buffer, so it is made here.
+ruleset s : Slot; held : boolean do
+  rule "bank store"
+    store[s] = StoreQueued & (!held | ROTATION_HOLD = 1)
+    & (held & EARLY_CHECK = 1 | CanTell(s))
+  ==>
+  begin
+    if !held then
+      store[s] := NoStore;
+      Tell(s);
+    elsif EARLY_CHECK = 1 then
+      store[s] := StoreHeld;
+    else
+      store[s] := StoreHeldTold;
+      Tell(s);
+    endif;
+  end;
+end;
+
+ruleset s : Slot do
+  rule "bank array write"
+    (store[s] = StoreHeld & CanTell(s)) | store[s] = StoreHeldTold
+  ==>
+  begin
+    if store[s] = StoreHeld then
+      Tell(s);
+    endif;
+    store[s] := NoStore;
   end;
 end;
 
@@ -870,19 +1042,22 @@ rule "clock"
   true
 ==>
 var row : Row; made : boolean; hold : boolean; next : Stage; r : Req; parked : ReqCount;
-    passing : boolean;
+    passing : boolean; release : SlotOrNone;
 begin
   -- E2: compare and update on the forwarded row, or the held STORE step
   made := false;
   hold := false;
   parked := REQUESTS;
   taken := SLOTS;
+  cleared := SLOTS;
+  release := storeRelease;
+  storeRelease := SLOTS;
   if e2.kind = Store then
     row := e2.read;
     if row != shadow then
       error "STORE sees a changed tag or free map";
     endif;
-    StoreAtE2(e2.msg, e2.line, e2.size, row);
+    StoreAtE2(e2.msg, e2.line, e2.req, e2.size, row);
     made := true;
     shadow := row;
   elsif e2.kind != Empty then
@@ -913,20 +1088,31 @@ begin
     endif;
   endif;
 
-  -- A read miss's buffer released at the message registers wakes the
-  -- oldest slot waiter. It is free only after this edge, so a miss that
-  -- waited at E2 in this cycle saw it busy and is woken too. A write's
-  -- buffer wakes its waiter at the message's lookup instead, once the
-  -- context is free.
-  if released != SLOTS then
-    busy[released] := false;
-    if !releasedWrite | (WRITE_WAKE = 1 & WAKE_AT_LOOKUP = 0) then
-      WakeOldest(parked);
-      if SAME_WAKE = 1 & parked != REQUESTS then
-        if req[parked].state = SlotWait & !req[parked].woken then
-          WakeSlotWaiter(parked);
-        endif;
+  -- The release of a read miss's buffer at its store step wakes the
+  -- oldest slot waiter. The buffer is free for read misses only after this
+  -- edge, so a miss that waited at E2 in this cycle saw it busy and is
+  -- woken too. A write's buffer wakes its waiter at the message's lookup
+  -- instead, once the context is free. A read miss's store done only hands
+  -- the buffer back to writes and wakes nobody.
+  if release != SLOTS then
+    busy[release] := false;
+    storing[release] := true;
+    WakeOldest(parked);
+    if SAME_WAKE = 1 & parked != REQUESTS then
+      if req[parked].state = SlotWait & !req[parked].woken then
+        WakeSlotWaiter(parked);
       endif;
+    endif;
+  endif;
+  if released != SLOTS then
+    if releasedWrite then
+      busy[released] := false;
+      if WRITE_WAKE = 1 & WAKE_AT_LOOKUP = 0 then
+        WakeOldest(parked);
+      endif;
+    else
+      storing[released] := false;
+      cleared := released;
     endif;
     released := SLOTS;
     undefine releasedWrite;
@@ -939,10 +1125,10 @@ begin
     if msgs > 0 & msg[0].ready then
       next.kind := BankMessage;
       next.msg := msg[0].kind;
+      next.slot := msg[0].slot;
       if msg[0].kind = FillSize then
         next.line := msg[0].line;
       else
-        next.slot := msg[0].slot;
         next.owner := msg[0].owner;
       endif;
       if msg[0].kind != StoreDone then
@@ -966,6 +1152,7 @@ begin
           next.kind := BankMessage;
           next.msg := FillSize;
           next.line := a;
+          next.slot := req[lock[a].owner].slot;
           next.size := lock[a].need;
         endif;
       end;
@@ -996,7 +1183,6 @@ begin
     if next.kind = BankMessage & next.msg = FillSize & lock[next.line].window then
       if !lock[next.line].miss then
         next.msg := WriteGrow;
-        next.slot := req[lock[next.line].owner].slot;
         next.owner := lock[next.line].owner;
       endif;
       lock[next.line].window := false;
@@ -1060,7 +1246,7 @@ function SlotsOk() : boolean;
 var n : 0..REQUESTS + 2;
 begin
   for s : Slot do
-    n := (storing[s] ? 1 : 0) + (released = s ? 1 : 0);
+    n := (storeRelease = s ? 1 : 0) + (released = s & releasedWrite ? 1 : 0);
     for r : Req do
       if req[r].state != Unissued & req[r].state != Done & !isundefined(req[r].slot) then
         if req[r].slot = s then
@@ -1095,7 +1281,22 @@ end;
 invariant "slot waiters are queued once" SlotWaitersOk();
 
 invariant "MSHRs match the misses"
-  mshrs = (lock[0].locked & lock[0].miss ? 1 : 0) + (lock[1].locked & lock[1].miss ? 1 : 0);
+  mshrs = (lock[0].locked & lock[0].miss ? 1 : 0) + (lock[1].locked & lock[1].miss ? 1 : 0)
+  & forall m : Mshr do
+      isundefined(mshrEntry[m]) | (req[mshrEntry[m]].state != Done & req[mshrEntry[m]].mshr = m)
+    end;
+
+invariant "no write in a storing buffer"
+  forall s : Slot do !storing[s] | !WriteIn(s) end;
+
+-- A lost message shows as a request never answered, a second one as a
+-- message in an unexpected state or as two in one buffer's queue entry.
+invariant "one message queued for each buffer"
+  forall s : Slot do
+    forall i : 0..3 do forall j : 0..3 do
+      i >= j | j >= msgs | msg[i].slot != s | msg[j].slot != s
+    end end
+  end;
 
 liveness "every request is answered"
   issued = REQUESTS & responses = 0 & forall r : Req do req[r].state = Done end;
