@@ -17,7 +17,9 @@ model is checked three times, as written, from a set with one line loaded
 (``LOADED``) and with the bank writing in queue order (``LATE_WRITE`` at 0).
 The tag pipeline model is checked with three and with four requests. No run
 is kept as a known miss, because the specification as it stands passes every
-checked run.
+checked run. Two guards of the buffer hand-over at the store step can be
+turned off without an error at the models' sizes, and their variants are
+checked runs that pass (see *Guards that the models do not reach*).
 
 Message model
 -------------
@@ -44,6 +46,8 @@ memory queue and the fabric's memory.
      - 3, reads and writes (a write to sector 0 or to both sectors)
    * - MSHRs
      - 2
+   * - line buffers
+     - 3, one for each request
    * - line sizes
      - 0, 1, 2 and 4 segments, chosen freely by the compressor
 
@@ -80,9 +84,31 @@ unlock, so a later read, write or eviction of the line, or a store into its
 segments after an eviction, queues behind the store-and-read. The bank runs
 store-and-read as the store followed at once by a read of the same segments,
 which must return the value that the read expects, and then sends store
-done. At the top that store done only frees the slot. A write miss and a
-growing write keep their store command, and their store done retires the
-write, unlocks the line and, for a miss, releases the MSHR.
+done. A write miss and a growing write keep their store command, and their
+store done retires the write, unlocks the line and, for a miss, releases the
+MSHR.
+
+The bank has three line buffers, one for each request, so no request waits
+for one. A write takes the lowest buffer that is neither busy nor storing
+when it is accepted, and a read miss takes the highest buffer that is not
+busy at its miss, which can be one that is still storing. At the grant of a
+read miss its buffer stops being busy and becomes storing, and the memory
+queue marks it storing as well. The bank clears the memory queue's mark
+(``fill_free``) as it runs the store-and-read, and the top clears its own
+when the store done arrives. Only then can a write take the buffer. A line
+read at the head of the memory queue waits while the mark of its buffer is
+set, and everything behind it waits too. Messages name only their buffer.
+For a store done in a storing buffer the top takes it as the read miss's,
+and otherwise as a message of the request that holds the buffer.
+
+The bank's message queue has one entry for each buffer. The top takes the
+message of the lowest buffer first, but passes over a store done while any
+other message waits. A message posted into an entry that is still full is
+an error. In the slice the next fill size of a buffer is posted at least 15
+cycles after its ``fill_free``, and in that time the store done posted with
+``fill_free`` is passed only by the few messages of the other buffers. The
+model takes that bound as given and lets the fill of a buffer arrive only
+after that store done has left the bank.
 
 A read of the fabric leaves the memory queue in order, and its fill arrives
 with the memory data at that time, is merged with a write miss's bytes,
@@ -103,6 +129,13 @@ Checks:
   writeback beat of an eviction fills the memory queue entry that the top
   reserved for that line and sector, and a memory read leaves only after the
   writebacks issued before it;
+* buffers: no fill beat and no write beat reaches a buffer while a store of
+  its old line is still queued in the bank, every busy buffer is held by one
+  request and every storing buffer by one read miss that stores from it;
+* messages: every request that waits for the bank or the fabric has exactly
+  one command, memory read, in-place write or message on its way, so a lost
+  message or a second one is caught in the state where it happens, and no
+  message is posted over another one of the same buffer;
 * deadlock: with every request issued, a state with no enabled rule that is
   not at rest is reported (rumur's ``stuck`` detection, with an idle rule
   enabled only at rest).
@@ -110,16 +143,19 @@ Checks:
 The model leaves out credits (bank command credits, memory credits, fill
 credits), the response port, configuration packets and the uncompressible
 windows (they only change the size, which is free here), more than one set and
-more than one bank, and the line buffer count (each request has its own).
+more than one bank, slot waiters and the offer rules (each request has a
+buffer of its own here), and the early store done.
 Each super-block has one line, so a way eviction never drops more than one line
 and two lines of one super-block never pin a way together.
 Lines of three segments are left out to keep the run under five minutes.
 The in-place write and its write done are one event, as in the bank's write
 stage. The bank's single image register is not modelled, so every fitting
 write in flight can wait at once. The loaded run starts from one line of two
-segments only. Since no buffer is ever reused here, the early release of a
-write's buffer, the buffer's context and the count of write responses are
-checked in the tag pipeline model only.
+segments only. A buffer is reused here only after a store, so the early
+release of a write's buffer, the buffer's context, the count of write
+responses, the early store done and a write's pick of a buffer are checked in
+the tag pipeline model only. The bound on how long store done waits is
+assumed, not checked.
 
 Tag pipeline model
 ------------------
@@ -141,18 +177,40 @@ in E1 stays there and moves to E2 after the STORE step, reading the RAM in
 that cycle, and an empty E1 can be loaded during the hold. At the STORE step
 of a read miss the read is answered from its buffer (its version is checked),
 the MSHR is released, the line is unlocked and the request is done. The
-buffer stays busy until store done, which does not pass the lookup.
+buffer goes back to read misses at the next edge, where its busy bit clears
+and its storing bit sets. The storing bit clears at the edge after the read
+miss's store done reaches the top, which does not pass the lookup, and only
+from then on can a write take the buffer.
+
+Each MSHR keeps the request of its miss, and each buffer's fill context
+keeps the MSHR. A fill size finds its request through the two, as the slice
+finds the request table entry, and that request must hold the line's lock.
 
 The bank has three line buffers. Buffers 0 and 1 are write buffers, which
 take writes and read misses, and buffer 2 takes read misses only, as the last
-buffer of a bank does in the slice. A write takes the lowest free write buffer
-at acceptance. A read miss at E2 takes buffer 2 if it is free, else the
-higher free write buffer while both write buffers are free. Otherwise it
-waits as a slot waiter, at the head of its line's waiters and at the tail of
-the slot waiters. A buffer is freed at the edge after its last message
-reaches the message registers, after that cycle's E2. For a read miss that
-message is store done. For a write it is write done, or store done for a
-growing write or a write miss. The bank frees at most one buffer a cycle.
+buffer of a bank does in the slice. A write takes the lowest write buffer
+that is neither busy nor storing at acceptance, and it skips a buffer whose
+storing bit cleared at that edge. A read miss at E2 takes buffer 2 if it is
+not busy, storing or not. Otherwise it takes the highest write buffer that
+is neither busy nor in use by a context, at once if that buffer is storing
+and else only while both write buffers are free. Failing both, it waits as
+a slot waiter, at the head of its line's waiters and at the tail of the
+slot waiters. A write's buffer is freed at the edge after its last message
+(write done, or store done for a growing write or a write miss) reaches the
+message registers, after that cycle's E2. The bank frees at most one buffer
+a cycle.
+
+The bank's store of a buffer is queued at the STORE step, and the buffer
+holds its old line until the store's array write. The store takes the array
+write register at any later time. If no read ahead of it waits for the
+response port, the array write is certain within two cycles, before any new
+beat can reach the buffer, and the model makes it at once, together with
+store done and ``fill_free``. Otherwise the store waits in the register for
+any time, and store done and ``fill_free`` go with its array write. A read
+miss's fill waits until ``fill_free`` of its buffer, which stands for the
+line read held at the head of the memory queue. A read miss's store done is
+taken to reach the top with ``fill_free``, because in the slice the next
+fill of the buffer comes after both.
 
 The messages of a write name its buffer, and at its lookup such a message
 takes the write's line and request from the buffer's context. A write fills
@@ -169,19 +227,21 @@ to E1 while requests pass it, as it can behind the message arbiter and the
 payload register of the slice. The slice tells a write's message from a
 fill's by the buffer's fill state when the payload register is loaded, and
 the model makes the same test as the message enters E1. A read miss writes
-no context, since its fill size message names its line. Every other message
-enters E1 at the first edge after it arrives.
+no write context, since its fill size finds the request through the
+buffer's MSHR. Every other message enters E1 at the first edge after it
+arrives.
 
 A retired write's response waits in a queue of two entries and leaves at any
 later cycle. A write is accepted only while fewer than two writes are
 accepted and not yet answered.
 
-A read miss's store done wakes the oldest slot waiter at the edge that frees
-its buffer. A miss that decided to wait at E2 in that cycle saw the buffer
-busy, so it is woken as well. The lookup of a write's write done or store
-done also wakes the oldest slot waiter. A woken slot waiter that then waits
-for its line or an MSHR passes the wake to the next oldest one. One that
-finds no buffer again goes back to the tail.
+The STORE step of a read miss wakes the oldest slot waiter at the edge that
+frees its buffer for read misses. A miss that decided to wait at E2 in that
+cycle saw the buffer busy, so it is woken as well. The lookup of a write's
+write done or store done also wakes the oldest slot waiter, and a read
+miss's store done wakes nobody. A woken slot waiter that then waits for its
+line or an MSHR passes the wake to the next oldest one. One that finds no
+buffer again goes back to the tail.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +253,7 @@ finds no buffer again goes back to the tail.
    * - segments
      - 4, kept as a count of free segments
    * - requests
-     - 3, or 4 in the second run and in one plan variant, reads and whole-line writes
+     - 3, or 4 in the second run, reads and whole-line writes
    * - MSHRs
      - 1
    * - line buffers
@@ -203,9 +263,9 @@ finds no buffer again goes back to the tail.
    * - forwarded updates
      - 2
 
-The bank and the fabric are one pending operation per line (a fill, a write or
-a store) that ends in its message after any number of cycles, and one pending
-store-and-read per buffer that ends in store done. Data are kept as
+The bank and the fabric are one pending operation per line (a fill or a
+write) that ends in its message after any number of cycles, and one pending
+store per buffer as above. Data are kept as
 versions: each write gives its line a new version at acceptance, and a read
 must find the version of the last write accepted before it.
 
@@ -221,6 +281,12 @@ Checks:
   in its buffer as it enters E1.
 * Every busy buffer has exactly one owner, and a write and a read miss never
   take one buffer at the same edge.
+* No fill beat and no write beat reaches a buffer while its old line is
+  still to be stored. No write holds a storing buffer, and a read miss's
+  store done never finds a write or a busy context in its buffer.
+* A fill size finds, through its buffer's MSHR, the request that holds the
+  line's lock.
+* The message queue holds at most one message for each buffer.
 * The write response queue never overflows.
 * Every request must be answered with its response gone from the queue (a
   rumur liveness property, since the clock rule is always enabled).
@@ -231,9 +297,9 @@ queue and memory ordering. The sequencer's window steps (SCAN, WINDOW,
 VICTIM, EVICT) and the FETCH of a replacement are folded into the one STORE
 step, which is safe here because nothing else changes the set while E2 is
 held. The ``req_ready`` throttle is replaced by accepting a write only while a
-write buffer is free before the edge and fewer than two writes are
-unanswered, and writes may hold both write buffers. Replay entries are not
-counted. Writes cover the whole line, so the dirty sectors in a context come
+write buffer is free and not storing before the edge, and fewer than two
+writes are unanswered, and writes may hold both write buffers. Replay
+entries are not counted. Writes cover the whole line, so the dirty sectors in a context come
 down to the line's dirty bit, and a wrong context shows up as a wrong ID or
 line.
 
@@ -248,37 +314,45 @@ context as it now stands, and the wake at once that the slice needs for
 that case does not arise in the model. A held write enters E1 at the edge of
 the message's lookup, one cycle before the slice lets it, which is safe
 because the lookup reads the context before that edge. Nor does the model
-check that the bank has finished with a buffer when it sends the message,
-because the bank is one operation per line here.
+check that the bank has finished with a write's buffer when it sends write
+done, because the bank is one operation per line here.
+
+The early store done's condition is a choice of the model (a read ahead
+waits for the response port or it does not), not the occupancy of E4 to E6
+in the bank, and its margin of two cycles against the five before a new beat
+can arrive is assumed. The memory queue is left out apart from the wait at
+its head, so the wait holds back only the fill itself, and with one MSHR
+there is only one line read at a time. The four-request run leaves out the
+held store (``ROTATION_HOLD`` at 0) to stay under five minutes, so the held
+store and the early store done are checked with three requests only.
 
 Some rules are not needed at these sizes. The passing of a slot wake needs
 a woken waiter to find the MSHR taken, and with two lines the only other
-line is held by the waiter itself or is valid. Removing the pass
-(``PASS_WAKE`` at 0) leaves both checked runs with the same state counts
-(691,981 and 10,723,163), and an error placed on the pass is never reached
-with four requests. The wake by a write's message is not needed either.
-With ``WRITE_WAKE`` at 0 the three- and four-request runs still find no
-error (691,757 and 10,717,887 states), because a slot waiter only waits
-while buffer 2 holds a fill, and that fill's store done wakes it. For the
-same reason the time of that wake does not matter. With ``WAKE_AT_LOOKUP``
-at 0 the write's release wakes the waiter while the context is still busy,
-and both runs pass (694,343 and 10,808,983 states). Every rule stays in the
-specification and in the model.
+line is held by the waiter itself or is valid. The wake by a write's message
+is not needed either, because a slot waiter only waits while buffer 2 holds
+a fill between its miss and its STORE step, and that step wakes it. For the
+same reason the time of that wake does not matter. With ``PASS_WAKE``,
+``WRITE_WAKE`` or ``WAKE_AT_LOOKUP`` at 0 the three-request run finds no
+error with the same state count as the model as written (1,055,469). Every
+rule stays in the specification and in the model.
 
-Two more settings put back earlier forms of the plan, and both pass with
-three and four requests. With ``EARLY_RELEASE`` at 0 a write's buffer is
-freed at its message's lookup, so no context is ever busy (516,213 and
-7,718,731 states). With ``CONTEXT_AT_E1`` at 0 the context is written at the
-write's own lookup, and the hold keeps that safe as well (691,981 and
-10,723,163 states).
+Two more settings put back earlier forms of the plan. With ``EARLY_RELEASE``
+at 0 a write's buffer is freed at its message's lookup, so no context is
+ever busy (810,893 states). With ``CONTEXT_AT_E1`` at 0 the context is
+written at the write's own lookup, and the hold keeps that safe as well
+(1,055,469 states). Both pass with three requests. These five probes were
+run once with four requests before the buffer hand-over at the store step
+and have not been repeated with it.
 
 Runs
 ----
 
-The corrected models run on 4 threads and the plan variants on one, where
-the search is breadth first and the counterexample is the same shortest one
-every time. The figures are from one ``make model`` run on a machine with 15
-cores, and the times are those that rumur reports for the search.
+The checked runs use 4 threads and the plan variants one, where the search
+is breadth first and the counterexample is the same shortest one every
+time. The figures are from one ``make model`` run on a machine with 15
+cores that was shared with a bank route, and the times are those that rumur
+reports for the search. Every search is limited to 4 GB of address space
+(``MODEL_MEMORY``).
 
 .. list-table::
    :header-rows: 1
@@ -288,81 +362,100 @@ cores, and the times are those that rumur reports for the search.
      - Time
      - Result
    * - message
-     - 1,229,971
-     - 10 s
+     - 2,101,471
+     - 28 s
      - no error
    * - message, line X loaded
-     - 889,129
-     - 7 s
+     - 1,310,501
+     - 17 s
      - no error
    * - message, writes in queue order
-     - 1,173,307
-     - 9 s
+     - 1,974,343
+     - 27 s
      - no error
    * - tag pipeline
-     - 691,981
-     - 6 s
+     - 1,055,469
+     - 14 s
      - no error
-   * - tag pipeline, four requests
-     - 10,723,163
-     - 123 s
+   * - tag pipeline, four requests, no held store
+     - 13,039,025
+     - 222 s
+     - no error
+   * - message, store done in buffer order
+     - 2,223,487
+     - 28 s
+     - no error
+   * - tag pipeline, write pick without the skip
+     - 1,055,469
+     - 14 s
      - no error
    * - message, no release on grow
-     - 402,042
-     - 11 s
+     - 464,760
+     - 22 s
      - deadlock
    * - message, wake by own line only
-     - 417,959
-     - 11 s
+     - 443,834
+     - 21 s
      - deadlock
    * - message, command behind store-and-read runs first
-     - 10,623
-     - under 1 s
+     - 10,795
+     - 1 s
      - line read from segments that it does not own
+   * - message, line read not held at the queue head
+     - 10,767
+     - 1 s
+     - fill beat reaches a buffer before its old line is stored
    * - tag pipeline, one forwarded update
-     - 21,491
-     - under 1 s
+     - 21,820
+     - 1 s
      - stale row at E2
    * - tag pipeline, no release on grow
-     - 664,949
-     - 12 s
+     - 1,002,297
+     - 35 s
      - a request is never answered
    * - tag pipeline, wake by own line only
-     - 663,819
-     - 13 s
+     - 1,019,891
+     - 38 s
      - a request is never answered
    * - tag pipeline, waiting miss does not hold its line
-     - 183,279
-     - 1 s
+     - 269,819
+     - 5 s
      - line order broken
    * - tag pipeline, no slot wake in the cycle of a release
-     - 692,923
-     - 11 s
+     - 1,061,209
+     - 32 s
      - a request is never answered
    * - tag pipeline, every buffer takes writes
-     - 719,845
-     - 11 s
+     - 1,089,113
+     - 33 s
      - a request is never answered
    * - tag pipeline, every buffer takes writes, write messages wake nobody
-     - 693,485
-     - 12 s
+     - 1,057,317
+     - 32 s
      - a request is never answered
    * - tag pipeline, write enters E1 while its buffer's context is busy
-     - 67,111
-     - under 1 s
+     - 83,495
+     - 2 s
      - write message finds another write's ID or line
-   * - tag pipeline, read miss offered a buffer whose context is busy, four requests
-     - 3,353,804
-     - 39 s
-     - write message finds a read miss's fill in its buffer
    * - tag pipeline, no count of write responses
-     - 679,489
-     - 7 s
+     - 1,006,588
+     - 22 s
      - write response queue overflow
+   * - tag pipeline, line read not held at the queue head
+     - 29,576
+     - under 1 s
+     - fill beat reaches a buffer before its old line is stored
+   * - tag pipeline, store done always early
+     - 25,022
+     - under 1 s
+     - write beat reaches a buffer before its old line is stored
 
-A whole ``make model`` took 387 s. The searches took about 280 s of that,
-most of it the four-request run, and the rest went to compiling the
-generated C. Two probes of the message model, run once and not kept, showed
+A whole ``make model`` took 741 s. The searches took about 600 s of that,
+222 s of it the four-request run, and the rest went to compiling the
+generated C. With the held store left in, the four-request run took 282 s
+for 16,824,487 states, most of it in the liveness check after the search,
+which is too close to the limit of five minutes. Two probes of the message
+model, run once and not kept, showed
 that its runs reach a write hit of a line queued behind its store-and-read
 and a store into the same segments, after a window eviction, queued behind a
 store-and-read. A message model with two lines per super-block, two lines
@@ -373,11 +466,15 @@ finish.
 
 The probes of the tag pipeline model whose state counts this document
 quotes were run once, on 2 to 4 threads with the same rumur and compiler
-settings, and are not part of ``make model``.
+settings, and are not part of ``make model``. One of them gives the model a
+second MSHR, so that two read misses hold buffers at once and a storing
+write buffer is offered again. With three requests it finds no error
+(2,503,475 states, 41 s on 3 threads), and with ``WRITE_SKIP`` or
+``CONTEXT_OFFER`` at 0 the count stays the same.
 
 The tag pipeline model was not run with five requests, to keep every run
-under five minutes (from three to four requests its state count grew
-fifteen times).
+under five minutes (from three to four requests, with the held store left
+out of both, its state count grew about sixteen times).
 
 With the in-place write as a late event, neither message run finds an error.
 A bank that sends write done as the write leaves the queue and writes the
@@ -402,8 +499,15 @@ is ``0x00000_0000``, line Y is ``0x00001_0000`` and line Z is
 ``0x00002_0000``, which are in three different super-blocks of that set. In
 the tag pipeline model X is line 0 and Y is line 1. The subsections from
 *Store-and-read order* on are rules of the specification that the models
-show to be needed, since with any one of them switched off a model fails.
-The last three of these came with the early release of a write's buffer.
+show to be needed, since with any one of them switched off a model fails,
+except the read miss's offer of a buffer whose context is busy, which the
+models no longer reach. Three of these came with the early release of a write's buffer, and
+*Line read held at the memory queue head* and *Store done sent early* with
+the hand-over of a read miss's buffer at its store step. The traces in the
+subsections before those two were taken before the hand-over, except the
+one of *Slot wake in the cycle of a release*. Every variant that is still
+in ``make model`` fails with the same message, and the table in *Runs*
+gives its state count as the models stand.
 
 .. list-table::
    :header-rows: 1
@@ -557,17 +661,18 @@ the fill or of the write ahead of it.
 Slot wake in the cycle of a release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A read miss reads the busy bits at E2, and a read miss's buffer is freed at
-the edge after the cycle in which its store done arrives, so a miss that
-decides to wait in the cycle of the release saw the buffer busy. With
+A read miss reads the busy bits at E2, and a read miss's buffer is freed
+for read misses at the edge after the cycle of its STORE step, so a miss
+that decides to wait in the cycle of the release saw the buffer busy. With
 ``SAME_WAKE`` at 0 the release wakes only the slot waiters from earlier
-cycles (``pipeline-same-cycle``). In the pipeline model a read miss to X
-takes buffer 2, is filled with four segments and is answered at its STORE
-step. A read of Y follows, and a write to Y takes buffer 0 while the read is
-in E1. The read of Y is in E2 when X's store done reaches the message
-registers. It finds buffer 2 busy and only one write buffer free, so it
-waits, and the write waits behind it for Y. Buffer 2 is freed at that edge,
-but nothing wakes the read and no other buffer will be released.
+cycles (``pipeline-same-cycle``, 16 steps). In the pipeline model a read
+miss to Y takes buffer 2 and is filled with one segment. A read of X
+follows, and a write to X takes buffer 0 while the read waits to enter E1.
+The read of X is in E2 in the cycle after Y's STORE step. It finds buffer 2
+busy and only one write buffer free, so it waits, and the write waits behind
+it for X. Buffer 2 is freed at that edge, but nothing wakes the read and no
+other buffer will be released. Before the hand-over at the store step the
+same case came with the read miss's store done, which freed its buffer.
 
 Test: hold a write hit to one line in its bank, then send a read miss to
 another line and let its store done arrive within a cycle of a second read
@@ -626,7 +731,9 @@ write done for a message of the fill and update Y's tag with the write's
 size, and a store done taken that way would never answer its write. The
 three-request run finds no error (701,169 states), because a read miss only
 gets a released write buffer when that write holds buffer 1 and buffer 0 is
-free again, which takes another write.
+free again, which takes another write. These runs are from the model before
+the hand-over at the store step. With it, the four-request run finds no
+error either (see *Guards that the models do not reach*).
 
 Test: keep a read miss's fill in slot 6 of bank 0 between its store step and
 its store done, and let a write hit in slot 5 send write done while at least
@@ -655,6 +762,85 @@ Test: hold ``rsp_ready`` low and send full-line write hits to all four banks
 until ``req_ready`` falls. No more than 24 writes may be accepted. When
 ``rsp_ready`` rises, each write must be answered once.
 
+Line read held at the memory queue head
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read miss can take a buffer whose old line the bank has not yet stored,
+because the buffer goes back to read misses at the old line's STORE step.
+Its line read therefore waits at the head of the memory queue until the
+bank's ``fill_free`` for that buffer. With ``HEAD_WAIT`` at 0 the read leaves
+at once, and both models fail with "fill beat reaches a buffer before its
+old line is stored". In the message model (``message-head-wait``, 5 steps) a
+read miss to X is filled with a zero line and granted, which queues its
+store-and-read and hands its buffer to read misses. A read miss to Y takes
+the same buffer, and its fill arrives before the bank has run X's
+store-and-read. In the pipeline model (``pipeline-head-wait``, 13 steps) a
+read of X takes buffer 2 and a read of Y waits for the only MSHR. X is
+filled with one segment, and its STORE step frees the MSHR and hands
+buffer 2 back. The read of Y misses, takes buffer 2 and is filled while X's
+store is still queued in the bank.
+
+Test: hold ``rsp_ready`` low with read hits of bank 0 queued ahead of a
+read miss's store-and-read, send the next read miss of bank 0 so that it
+takes the same slot, and let the fabric answer its line read at once. The
+line read must not leave before ``fill_free`` of that slot, and both reads
+must return their own data.
+
+Store done sent early
+~~~~~~~~~~~~~~~~~~~~~
+
+A store sends store done and ``fill_free`` as it takes the array write
+register only when its array write is certain within two cycles. With
+``EARLY_CHECK`` at 0 (``pipeline-early-store-done``) every store sends them
+at once, and the model fails in 12 steps with "write beat reaches a buffer
+before its old line is stored". A write miss to X takes buffer 0, is filled
+with one segment and stored. The store takes the write register behind a
+read that waits for the response port, and its store done frees buffer 0.
+A second write to X takes buffer 0, and its beat reaches the buffer before
+the store has read it.
+
+Test: queue read hits of bank 0 whose responses are held by ``rsp_ready``,
+then let a write miss's store reach the head of the bank's command queue
+behind them. Store done and ``fill_free`` must not come before the array
+write, and a write accepted into the freed slot must leave the stored line
+intact.
+
+Guards that the models do not reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two guards of the hand-over can be turned off without any run finding an
+error. Both runs are kept in ``make model`` as checked runs, so that a later
+model that reaches the case shows it.
+
+A write's pick skips a buffer that was storing in the previous cycle
+(``pipeline-no-write-skip``, ``WRITE_SKIP`` at 0). The state count is the
+same as with the skip (1,055,469), so the case never arises. It needs a
+storing buffer offered to a read miss while a higher write buffer is free
+but has a busy context, and every write buffer below the storing one busy.
+A read miss only takes a write buffer as the highest one free while two are
+free, so the storing buffer is never buffer 0, and with two write buffers
+the free one above it does not exist. That takes three write buffers and
+about seven requests, more than this model can search. Here the model is
+too small. The slice, with six write slots, can reach the case, so the
+guard stays.
+
+Store done goes after every other message in the bank's message queue
+(``message-store-in-order``, ``STORE_LAST`` at 0). The run passes (see
+*Runs*). The order serves throughput, because the top needs a read miss's
+store done only to hand the buffer back to writes. No rule of the protocol
+depends on it, so the guard is not needed for correctness, and the model is
+not too abstract for it.
+
+A third rule of the early release is no longer reached either. With
+``CONTEXT_OFFER`` at 0 the four-request run (with ``ROTATION_HOLD`` at 0)
+finds no error, with the same 13,039,025 states as the run as written, so
+a read miss is never offered a buffer whose context is busy. Buffer 2 now
+goes back to read misses at the STORE step, and with one MSHR a read miss
+takes a write buffer only in the cycle right after a STORE step. The plan
+variant ``pipeline-read-context`` was therefore dropped from ``make model``,
+and the rule stays in the specification and in the model. The run took
+234 s on 4 threads and was run once.
+
 Decisions
 ---------
 
@@ -674,7 +860,7 @@ here, and the RTL should take the same one or have it checked.
 * The MSHR of a write miss is held until the store done of the fill. A read
   miss releases its MSHR at its STORE step.
 * A read miss is not replayed. The bank answers it in store-and-read, and
-  its store done only frees the buffer.
+  its store done only hands the buffer back to writes.
 * A slot waiter that is woken and finds no buffer again goes back to the tail
   of the slot waiters. A woken waiter that finds a buffer takes it and does
   not pass the wake on.
@@ -701,11 +887,14 @@ here, and the RTL should take the same one or have it checked.
   at which the buffer can be taken, so the two come to the same.
 * A write that enters E1 again from a replay writes its context again, with
   the same line and ID.
-* A read miss writes no context, since its fill size message names its line.
-  A write's message is told from a fill's by whether a read miss holds the
+* A read miss writes no write context. A write's message is told from a fill's by whether a read miss holds the
   buffer as the message heads for E1, as the slice's payload register does.
-  With read misses kept off busy contexts, a write's buffer cannot hold a
-  fill before the write's message has passed, so this test cannot go wrong.
+  With read misses kept off busy contexts and writes kept off storing
+  buffers, a write's buffer cannot hold a fill before the write's message
+  has passed, so this test cannot go wrong.
+* The memory queue marks a buffer storing at the same edge as the input
+  stage, one cycle after the STORE step, which is always before the store
+  reaches the bank. The models set the mark at the STORE step.
 * The write response queue has two entries, one for each write buffer, as the
   slice's 24 entries are one for each write slot. A response leaves at any
   later cycle.
