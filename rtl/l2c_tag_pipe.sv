@@ -1679,17 +1679,21 @@ module l2c_tag_pipe
         .gated_clk (slot_clk)
       );
 
-      logic [39:7]     line_q;
+      logic [39:11]    line_q;
+      logic [8:7]      offset_q;
       logic [ID_W-1:0] id_q;
       logic [3:0]      dirty_q;
 
       always_ff @(posedge slot_clk) begin
-        line_q <= e1_addr[39:7];
+        line_q <= e1_addr[39:11];
+        offset_q <= e1_addr[8:7];
         id_q <= e1_id;
         dirty_q <= e1_dirty;
       end
 
-      assign ws_line[i] = line_q;
+      // Only a write of this bank loads the context, so the bank bits of the
+      // line are those of the context and are not stored.
+      assign ws_line[i] = {line_q, 2'(i / 8), offset_q};
       assign ws_id[i] = id_q;
       assign ws_dirty[i] = dirty_q;
     end else begin : g_unused
