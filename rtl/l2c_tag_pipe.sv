@@ -258,6 +258,19 @@ module l2c_tag_pipe
   logic [ENTRIES-1:0]                 rt_woken;
   logic [ENTRIES-1:0]                 rt_slot_wake;
 
+  // An entry is never ordered behind itself nor younger than itself, so the
+  // diagonals read as zero and their flops, which would hold zero once
+  // loaded, drop out.
+  logic [ENTRIES-1:0][ENTRIES-1:0]    order_rows;
+  logic [ENTRIES-1:0][ENTRIES-1:0]    older_rows;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      order_rows[i] = rt_order[i] & ~(ENTRIES'(1) << i);
+      older_rows[i] = rt_older[i] & ~(ENTRIES'(1) << i);
+    end
+  end
+
   // new requests not yet looked up, in acceptance order
   logic [ENTRIES-1:0][ENTRY_W-1:0]    fifo_entry;
   logic [ENTRY_W-1:0]                 fifo_head;
@@ -881,7 +894,7 @@ module l2c_tag_pipe
       hit_ptr = hit_ptr | ({5{hit_hot[w]}} & way_ptr[w]);
     end
 
-    order_wait = rt_order[e1_entry] != '0;
+    order_wait = order_rows[e1_entry] != '0;
     fill_free = 1'b0;
     fill_slot_index = '0;
     for (int b = 0; b < BANKS; b++) begin
@@ -1515,7 +1528,7 @@ module l2c_tag_pipe
       wake_slot[i] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
         if (slot_waiters[b][i])
-          wake_slot[i] = wake_all[b] || (wake_one[b] && (rt_older[i] & slot_waiters[b]) == '0);
+          wake_slot[i] = wake_all[b] || (wake_one[b] && (older_rows[i] & slot_waiters[b]) == '0);
       end
     end
     slot_retry = out_wait_slot && (release_write[e1_bank] || fill_release[e1_bank]);
@@ -1537,7 +1550,7 @@ module l2c_tag_pipe
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       new_order[i] = rt_valid[i] && rt_addr[i][39:7] == new_addr[39:7] && !pass_mask[i];
-      order_last[i] = pass_valid && rt_state[i] == ST_ORDER && rt_order[i] == ENTRIES'(1) << pass_entry;
+      order_last[i] = pass_valid && rt_state[i] == ST_ORDER && order_rows[i] == ENTRIES'(1) << pass_entry;
       // the read miss that passes at its store step is itself locked on the MSHR it frees
       wake[i] = rt_valid[i] && !pass_mask[i]
              && ((rt_state[i] == ST_LOCK && wake_owner_valid && rt_owner[i] == wake_owner)
