@@ -24,7 +24,10 @@ module l2c_rsp_merge
   // configuration and reserved responses
   input  logic                          cfg_push,
   input  logic [ID_W-1:0]               cfg_id,
+  // unimplemented bits are dropped
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]                   cfg_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [2:0]                    cfg_free,
 
   // write retirements
@@ -40,16 +43,26 @@ module l2c_rsp_merge
 );
 
   localparam int CFG_DEPTH = 2;
+
+  // Configuration registers implement bit 0 and bits 39 to 7 at most, and a
+  // reserved operation answers zero, so only these bits are queued and
+  // staged. Flops for the others would hold zero once loaded.
+  localparam int CFG_W = 34;
+
+  function automatic logic [63:0] cfg_unpack(input logic [CFG_W-1:0] bits);
+    cfg_unpack = {24'd0, bits[CFG_W-1:1], 6'd0, bits[0]};
+  endfunction
+
   localparam int WRITE_DEPTH = BANKS * WRITE_SLOTS;
   localparam int WRITE_PTR_W = $clog2(WRITE_DEPTH);
 
   // configuration queue
-  logic [ID_W-1:0] cfg_entry_id [CFG_DEPTH];
-  logic [63:0]     cfg_entry_data [CFG_DEPTH];
-  logic            cfg_head;
-  logic            cfg_tail;
-  logic [1:0]      cfg_count;
-  logic            cfg_pop;
+  logic [ID_W-1:0]  cfg_entry_id [CFG_DEPTH];
+  logic [CFG_W-1:0] cfg_entry_data [CFG_DEPTH];
+  logic             cfg_head;
+  logic             cfg_tail;
+  logic [1:0]       cfg_count;
+  logic             cfg_pop;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -66,9 +79,9 @@ module l2c_rsp_merge
   end
 
   for (genvar i = 0; i < CFG_DEPTH; i++) begin : g_cfg_entry
-    logic            entry_clk;
-    logic [ID_W-1:0] id_q;
-    logic [63:0]     data_q;
+    logic             entry_clk;
+    logic [ID_W-1:0]  id_q;
+    logic [CFG_W-1:0] data_q;
 
     l2c_clock_gate u_gate (
       .clk       (clk),
@@ -79,7 +92,7 @@ module l2c_rsp_merge
 
     always_ff @(posedge entry_clk) begin
       id_q <= cfg_id;
-      data_q <= cfg_data;
+      data_q <= {cfg_data[39:7], cfg_data[0]};
     end
 
     assign cfg_entry_id[i] = id_q;
@@ -135,7 +148,7 @@ module l2c_rsp_merge
   // staging register of the top's responses
   logic              top_valid;
   logic [ID_W-1:0]   top_id;
-  logic [63:0]       top_data;
+  logic [CFG_W-1:0]  top_data;
   logic              top_taken;
   logic              top_load;
   logic              prefer_cfg;
@@ -171,7 +184,7 @@ module l2c_rsp_merge
 
   always_ff @(posedge top_clk) begin
     top_id <= cfg_pop ? cfg_entry_id[cfg_head] : write_entry_id[write_head];
-    top_data <= cfg_pop ? cfg_entry_data[cfg_head] : 64'd0;
+    top_data <= cfg_pop ? cfg_entry_data[cfg_head] : '0;
   end
 
   // Round-robin among the four banks and the top. The grant is registered and
@@ -361,7 +374,7 @@ module l2c_rsp_merge
 
   logic [BEAT_W-1:0] top_beat;
 
-  assign top_beat = BEAT_W'(top_data);
+  assign top_beat = BEAT_W'(cfg_unpack(top_data));
 
   for (genvar n = 0; n < DATA_LANES; n++) begin : g_lane
     logic [BANKS-1:0][LANE_W-1:0] lane_ret;
