@@ -54,11 +54,6 @@ what = "unread_input"
 names = ["req_addr[0]", "req_addr[1]", "req_addr[2]"]
 reason = "the interface ignores address bits 2 to 0: data operations use bits 39 to 6 and register accesses bits 11 to 3"
 
-# Synthesis recodes or renames these, so the rtl check finds no partner for them.
-[[retimed]]
-registers = ["cmd_valid", "u_rsp_merge.*.u_lane.grant", "u_tag_pipe.from_u1", "u_tag_pipe.queue_bank", "u_tag_pipe.sq_set", "u_tag_pipe.sq_target_line", "u_tag_pipe.u1_way_hot", "u_tag_pipe.u2_way_here", "u_tag_pipe.ws_way"]
-reason = "Yosys's fsm pass recodes the response lanes' grants and the tag pipe's way and set registers, and u_bank_steer's cmd_valid register goes by its output net in the RTL and by its instance in the netlist"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
