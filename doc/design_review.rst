@@ -26,7 +26,9 @@ reviewed in the same way before its RTL, which added R58 to
 R66. The tag pipeline model found R58 and R59 again as deadlocks of the plan
 as first written. The early release of a write's slot and the compressor that
 follows the merge were reviewed in the same way before their RTL, which added
-R67 to R72, and the testbench found R73 in their first RTL. Every fix below is part of *Mainsheet-L2C specification*,
+R67 to R72, and the testbench found R73 in their first RTL. The hand-over
+of a read miss's slot at its store step was reviewed in the same way before
+its RTL was kept, which added R74 to R83. Every fix below is part of *Mainsheet-L2C specification*,
 and each finding is covered by a testbench run (``+test=NAME``), a Murphi
 model or a layout run.
 
@@ -793,6 +795,92 @@ model or a layout run.
        that takes the slot waits in the replay FIFO until then, and a read
        miss is not offered the slot. A slot waiter is woken by that lookup.
      - ``+test=config``, ``+test=workload``, ``+test=reset``
+   * - R74
+     - A raw fill sends fill size nine or ten cycles after the old line's
+       store done, and up to twelve messages of other slots could pass that
+       store done meanwhile. Two messages of one slot would then meet in the
+       bank's message queue, and one would be lost.
+     - moderate
+     - A store done waits in a bit of its own for each slot, a later message
+       of the slot waits behind it, store dones then go first, and waiting
+       store dones take turns. A post over a waiting entry stops the
+       simulation.
+     - the check in every testbench run, the message model; no testbench
+       case makes a message wait behind its own store done
+   * - R75
+     - A storing slot whose store done arrives in the cycle before a read
+       miss takes it looks free in that cycle, and ``req_ready`` could count
+       it for a write accepted in the next cycle.
+     - moderate
+     - None needed in the RTL. The offer is loaded from the same next state
+       as the storing bits, so such a slot is offered and counted as free
+       from that edge on, and the write pick skips it. A write that takes a
+       busy, storing or offered slot stops the simulation.
+     - ``+test=hand_over``, the check in every testbench run
+   * - R76
+     - While a line read waits at the memory queue head, both sector writes
+       of a dirty eviction behind it are taken into their entries, and they
+       would leave in consecutive cycles after it.
+     - moderate
+     - After a bank's writeback beat leaves from its entry at the head, the
+       queue takes no beat from that bank in the next cycle. Two writes of
+       one line in consecutive cycles stop the simulation.
+     - the check in every testbench run; no testbench case puts a dirty
+       eviction behind a waiting line read
+   * - R77
+     - A store of no segments has no array write, so the plan gave it no
+       point at which to post store done and ``fill_free``, and the memory
+       queue would wait for good.
+     - minor
+     - It posts store done as it leaves the command queue head, and
+       ``fill_free`` follows in the next cycle. Only stores of codes 2 to 8
+       wait for their image.
+     - ``+test=lines`` (code 1 phases), ``+test=encodings``
+   * - R78
+     - The plan gave two relations between store done and ``fill_free``, and
+       an in-place write that became pending after a store could be written
+       first.
+     - minor
+     - ``fill_free`` is high in the cycle after the post, and a store that
+       holds the write register is written before any in-place write that
+       becomes pending after it. An early store done whose array write does
+       not come within two cycles stops the simulation.
+     - ``+test=hand_over``, the tag pipeline model
+   * - R79
+     - ``fill_free`` from a north bank crosses the south row and part of the
+       south band, about 395 to 420 ps against the 400 ps output budget.
+     - minor
+     - Each bank's storing bits are a kept register module of their own
+       (``u_wb_out.g_storing[0].u_storing`` to ``g_storing[3]``), to be placed
+       under that bank's fill pins.
+     - slice layout, not yet run
+   * - R80
+     - The four output flops of ``fill_free`` could be merged into other
+       registers and would then not stand at the south edge.
+     - minor
+     - They are a kept register module (``u_ctrl.u_fill_free``). The bank
+       starts at 52.91% with the change.
+     - bank placement
+   * - R81
+     - The plan counted the top against 48,499 cells.
+     - minor
+     - None needed. The present top is measured with the change.
+     - ``signoff run --only size``
+   * - R82
+     - Fill size in the pack cycle takes its code from the choice that also
+       drives the 592-bit image select, a path that once missed setup.
+     - minor
+     - The message takes its code from kept flops fed by a second choice.
+       Synthesis shares 27 of its 35 gates with the first, so only the flops
+       are separate, and the path has not been timed yet. A simulation check
+       compares the two codes.
+     - bank layout, not yet run
+   * - R83
+     - *Write hit*, *Request flow control* and the slot waiter row still
+       described the old release.
+     - minor
+     - Rewritten with the change.
+     - this specification
 
 R19 to R22 are the counterexamples that the Murphi models found in the plan
 as first written. Their sizes, what they leave out and their runs are in

@@ -480,6 +480,14 @@ stitched.
      - in
      - 1
      - keep the slot's masked write bytes over the fill
+   * - ``fill_free``
+     - out
+     - 1
+     - a store has read its slot, or will write the array within one more cycle; one cycle for each store and store-and-read
+   * - ``fill_free_slot``
+     - out
+     - 3
+     - slot of that store
    * - ``wb_valid``
      - out
      - 1
@@ -514,7 +522,9 @@ misses only. The top hands them out and takes them back, and a slot holds one
 line at a time, from its first beat to its store, in-place write or merge. A write beat on ``wdata_*``
 fills one half of its slot and its mask and clears the mask of the other
 half. A fill beat writes its half of the slot; with ``fill_merge`` it keeps
-every byte whose mask bit is set.
+every byte whose mask bit is set. After a store, the top sends a fill to the
+slot only once it has seen that store's ``fill_free``, and a write beat only
+once it has seen its store done.
 
 Commands
 ~~~~~~~~
@@ -547,8 +557,21 @@ line at pointer ``p`` is segment ``(p+j) mod 32`` of the set.
 
 The bank compresses a slot's line as its fill beats arrive, half 0 first
 (``fill_raw`` forces encoding 0), and sends a fill size message once both
-are in and the line is compressed. The slot holds the line's encoded image until a store. This work does not
-pass through the command queue. A bank never waits for the top inside an
+are in and the code is chosen. The slot holds the line's encoded image until a store. This work does not
+pass through the command queue. A store of codes 2 to 8 waits at the queue
+head while its slot's image is still on its way back from the compressor.
+A bank never waits for the top inside an
 operation, and every message needs no answer before the bank goes on. At
 most one message is outstanding for each slot, so the top can queue every
 message without backpressure.
+
+Store done is posted when the store takes the write register and its array
+write is sure to come within two cycles, and otherwise in the cycle of the
+array write. A store of no segments (code 1) posts it as it leaves the queue
+head. ``fill_free`` with the store's slot is high in the cycle after the
+post. A store that holds the write register is written before any in-place
+write that becomes pending after it, so the array write comes by the cycle
+in which ``fill_free`` is high, or the next. A store done waits in an entry
+of its own for each slot, and a later message of the same slot waits behind
+it. Other messages go ahead of store dones unless one of them waits behind a
+store done, and waiting store dones take turns among the slots.

@@ -315,16 +315,24 @@ the merge and compress stages at once.
    and sends write done in the cycle of its array write, from the image
    register, or for code 0 from its buffer. A zero line writes nothing and
    sends write done at once. A fill sends fill size and a growing write
-   sends write grow once its image is back in its buffer, where the store
-   command finds it later. A store therefore writes the array straight from
-   its buffer, without a compressor pass. A line of code 0 is its own image
+   sends write grow in the pack cycle, while the image goes back to its
+   buffer, where the store command finds it later. A store of codes 2 to 8
+   waits at the command queue head while its slot's image is not yet back.
+   A store therefore writes the array straight from its buffer, without a
+   compressor pass. A line of code 0 is its own image
    and stays in its buffer as it is.
 
 Every message goes through a queue in the bank with one entry per line
-buffer, since a buffer has at most one message outstanding, and the queue
-sends one message per cycle. Several stages can finish in the same cycle,
-such as a store done, a fill size after its image went back and a merge that
-became zero.
+buffer and one store done bit per buffer, and the queue sends one message
+per cycle. Several stages can finish in the same cycle, such as a store
+done, a fill size and a merge that became zero. Store done goes last, since
+the top needs it only to give the slot back to writes, and waiting store
+dones take turns among the buffers. A later message of a buffer whose store
+done still waits stays behind it, and store dones then go first. So a
+buffer never has two messages in the queue, even when a raw fill sends its
+fill size nine cycles after the old line's store done (review row R74).
+The bank reports each store on ``fill_free`` in the cycle after its store
+done is posted.
 
 The array serves reads, evictions, stores and in-place writes in between.
 E5 is the register beside the macros and holds its data through a macro
@@ -452,11 +460,26 @@ bits of all slots and offers each bank's next slot for a read miss from a
 register. A write accepted in the cycle in which a read miss may take one of
 slots 0 to 5 is counted against the two that the offer leaves free.
 
+A read miss's slot goes back to read misses as its store step begins, while
+the bank may still hold the old line in it, and to writes only when its
+store done reaches the top. The input stage keeps a storing bit for each
+slot between the two. A storing slot can be offered to a read miss, since
+no write can take it, and writes also skip a slot whose storing bit cleared
+at the last edge, because a read miss can take that slot from the offer in
+the same cycle. The memory queue keeps a storing bit for each slot as well,
+set by the same release and cleared by the bank's ``fill_free``, and a line
+read for a slot whose bit is set waits at the queue head (*Memory and
+response order*). The new line's first beat then reaches the buffer at
+least seven cycles after ``fill_free``, and the old line's array write comes
+at most one cycle after it.
+
 The figures below come from the bench's line-rate run (``+test=lines``) at
 ``LANES`` = 4, with a fabric that answers in the cycle after it samples a
 line read, in the middle of a burst of 96 fills and of 120 write hits to one
 bank. The cycles were traced by a probe build of the bench, which printed
-the slice's events and was not kept.
+the slice's events and was not kept, on the RTL before the mends of review
+rows R74 to R82. Those mends left the figures at the end of this section as
+they were, and the trace was not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -475,10 +498,11 @@ the slice's events and was not kept.
      - one write every 4 cycles, the bank's own pace
    * - slot, read miss
      - miss lookup (E2)
-     - one cycle after its store done reaches the top
-     - 29 to 35 cycles, 31.4 on average
+     - to read misses as its store step begins, to writes one cycle after
+       its store done reaches the top
+     - 24 cycles
      - slot 6 and five of slots 0 to 5
-     - one fill every 5.2 cycles
+     - one fill every 4.0 cycles
    * - MSHR
      - miss lookup (E2)
      - store step of the grant
@@ -488,9 +512,9 @@ the slice's events and was not kept.
    * - replay entry, read miss
      - request accepted (E0)
      - store step of the grant
-     - about 25 cycles, more for a read that waits for a slot
-     - 8 a slice, two of them kept free for ``req_ready``
-     - one fill every 4.2 cycles
+     - 26 cycles, more for a read that waits for a slot
+     - 8 a slice, the last two for requests still on their way
+     - one fill every 3.3 to 4.3 cycles
 
 A write hit's beat is in its slot in the cycle after acceptance. Its command
 reaches the bank three cycles later and its merge five cycles after that.
@@ -502,35 +526,34 @@ cycles after acceptance when the bank is idle. In a burst the merge and the comp
 every 4 cycles, so six slots are just enough, and the write hits come at
 the bank's own rate.
 
-A read miss's slot is taken at the miss. Its first fill beat reaches the
-bank 7 cycles later, the compressor starts two cycles after that and has the
-code 7 cycles later, and the image is back and fill size sent two cycles
-after the code. The message reaches its lookup four cycles later, the store
-step follows, the store done comes back five cycles after that, and the slot
-is free one cycle later, 29 cycles after the miss. A slot waiter then needs
-two to six cycles to take it. Most of this loop is the fabric's round trip
-and the registers on the long wires between the top and the banks, not
-work.
+A read miss's slot is taken at the miss lookup, cycle 0 of its loop. The
+bank reports the slot's old line stored in cycle 2, the line read is on
+``wb`` in cycle 4, and the two beats are at the bank's fill ports in cycles 7
+and 8. The compressor takes the first chunk in cycle 10, one line behind the
+fill before, picks the code in cycle 17, and fill size is at the bank's
+message port in cycle 18. Its lookup finds a run in cycle 22, the store step
+begins and releases the slot in cycle 23, and the next read miss takes it in
+cycle 24. The bank writes the line two cycles later and reports it in the
+next fill's cycle 2, so that fill's line read does not wait. Most of the
+loop is the fabric's round trip and the registers on the long wires between
+the top and the banks, not work. In the burst the request table holds 7 or
+8 entries and ``req_ready`` is low in 171 of 229 cycles, so the table only
+just keeps up.
 
 A fill takes three lookups: the miss, the fill size with its run search, and
 the store step. A write hit takes two, its request and write done. So the
 lookup allows one fill every 3 cycles, and a fill that finds no slot costs
 one more lookup when it is woken.
 
-The line-rate run measures 5.25 cycles a line for back-to-back fills of
-codes 3 to 5 (5.22 for code 0) and 4.00 for back-to-back write hits, so
-``bench_bank_line_lane_cycles`` is 21.02 at ``LANES`` = 4, against 16. The
-fills stay bound by their slots. At a loop of about 31 cycles one fill every
-4 cycles needs eight slots that fills can use, and two replay entries more.
-Trials on branches that were not kept measured what that takes. With an
-eighth slot that takes read misses only, fill size sent in the pack cycle
-and read misses that leave the replay queue at their miss, the sustained
-fills came at 4.00 cycles a line and the 16-line phases at 4.40 (17.60 in
-the figure). The extra slot adds about 610 um2 at synthesis, which would
-start the bank at about 54.3% in its outline, and the fixed slice outline
-leaves no room for a larger bank (*Slice outline*). With seven slots the
-same two changes made the fills slower (5.32 and 5.40), because the read
-misses that they let in found no slot and their retries took lookups.
+The line-rate run measures 4.00 cycles a line for back-to-back fills and
+write hits of every code it tries, in the 16-line phases and in the
+sustained runs (3.96 for the 24-line write phases of codes 0 and 2 to 8), so
+``bench_bank_line_lane_cycles`` is 16.00 at ``LANES`` = 4, against at most
+16. The margin is nil. The 16-line fill phases reach 4.00 only because store
+done goes last in the bank's message queue, and without that they took 4.07
+cycles a line. Earlier trials on branches that were not kept added an eighth
+slot instead, which came to 4.40 in the 16-line phases and needed about
+610 um2 more than the bank's outline holds at 53%.
 
 Operations
 ----------
@@ -626,9 +649,9 @@ unlocks the line, and retires the read from the replay queue. The bank
 writes the line and then reads it back and returns the half as for a read
 hit. The line can be unlocked before the bank's array write, because every
 later command for that bank queues behind the store, and a write hit's
-in-place write never touches segments that a grant hands out. The store done
-of a read miss only frees its slot. It takes no lookup, and the slot is free
-when the message reaches the top.
+in-place write never touches segments that a grant hands out. The store
+step also gives the read miss's slot back to read misses, and the store done
+gives it back to writes. That store done takes no lookup.
 
 A write grow or a write miss keeps its line locked from the grant to store
 done. Its store done frees the slot when it reaches the top, as *Write hit*
@@ -662,8 +685,10 @@ and dirty bits, and only then does the top send the response.
 A write's slot goes back to the input stage once, in the cycle after the
 write's last message reaches the top: write done for a write that keeps or
 shrinks its size, and store done for a growing write or a write miss. The
-bank is done with the slot by then, since write done leaves in the cycle of
-the in-place write and store done in that of the store's array write. The
+bank is done with the slot by then. Write done leaves in the cycle of the
+in-place write, and store done at most two cycles before the store's array
+write (*Commands* in *Mainsheet-L2C interfaces*), while a write beat
+accepted after the release reaches the buffer three cycles after it. The
 message then takes its lookup, which retires the write and reads the
 write's line, ID, dirty sectors, way and MSHR from the slot's context in the
 top. Until that lookup the context is busy. A read miss is not offered the
@@ -803,9 +828,9 @@ step sends the read to the bank.
    * - slot waiter
      - a read miss that finds slot 6 of its bank busy and fewer than two of
        slots 0 to 5 free
-     - a read miss's store done reaching the top, or the lookup of a write's
-       write done or store done, in that bank, which wakes the oldest slot
-       waiter of the bank
+     - a read miss's store step, or the lookup of a write's write done or
+       store done, in that bank, which wakes the oldest slot waiter of the
+       bank
 
 The condition is checked again when the request enters the replay queue. An
 event that happens between the lookup and the entry would otherwise be lost,
@@ -813,11 +838,10 @@ and the request would not wake. This is done by reading the line locks,
 waiter lists, MSHR count and busy slots at E2 as they stand, after every
 earlier event, rather than at E1. Most releases are themselves a step at E2,
 so they come either before the decision, which then sees the slot free, or
-after the request is already waiting. A read miss's store done frees its
-slot outside the lookup, and the offer that a request sees at E2 is a cycle
-old. Both releases, the store done and a write message's lookup, therefore
-wake the slot waiters from a register in the next cycle, and a slot waiter
-that decides to wait in that cycle is woken at once.
+after the request is already waiting. The offer that a request sees at E2
+is a cycle old, so both releases, a read miss's store step and a write
+message's lookup, wake the slot waiters from a register in the next cycle,
+and a slot waiter that decides to wait in that cycle is woken at once.
 
 Request flow control
 ~~~~~~~~~~~~~~~~~~~~
@@ -826,9 +850,12 @@ Request flow control
 requests already between the port and the lookup, and the one accepted at
 the edge where it falls, still arrive. It therefore falls while any of these
 is short of the requests that can still arrive: the free MSHRs, the free
-replay entries, the free slots among slots 0 to 5 of any bank (counting one
-more while a read miss may take one of those slots in the current cycle),
-and the room for write responses. The response merge queues each write's
+replay entries, the free slots among slots 0 to 5 of any bank (a storing
+slot counts as taken, and one more is counted while a read miss may take a
+free one of those slots in the current cycle), and the room for write
+responses. The offer is loaded from the same next state as the storing
+bits, so a slot whose storing bit clears at an edge is offered and counted
+as free from that edge on. The response merge queues each write's
 response in one of 24 entries from the write's retirement until the
 response moves on into the staging register, and a write's slot can be
 free long before then. The input stage therefore counts the writes that it
@@ -848,7 +875,12 @@ operation when the tag pipeline decides on it (one entry for a line read, one
 for each dirty sector of an eviction) and sends strictly from its head. Memory
 operations thus leave in the order of the tag pipeline, and a read of a line
 cannot overtake the writeback of the same line. Requests leave only with a
-``wb`` credit.
+``wb`` credit. A line read waits at the head while the storing bit of its
+slot is set (*Line buffers in flight*), and everything behind it waits too.
+The writebacks behind it are taken into their entries meanwhile, so after
+a bank's writeback beat has left from its entry at the head, the queue takes
+no beat from that bank in the next cycle. The sector writes of one line
+therefore stay two cycles apart.
 
 The queue holds eight entries and stands at the south edge, far from the
 lookup. It registers its room for zero, one and two more pushes, and the
@@ -874,8 +906,9 @@ back as a store (or store-and-read) through the in-order command queue of
 the bank, after any evictions. A store's array write therefore comes after the array reads of
 every command that the top sent to that bank before it, and a queued read of
 a victim line still finds its old data. Only the in-place write of an
-earlier write hit can come later, as *Line pipeline* explains. A bank has at
-most one message outstanding for each slot, and the top queues all messages
+earlier write hit can come later, as *Line pipeline* explains, and never
+ahead of a store that already holds the write register. A bank has at most
+one message outstanding for each slot, and the top queues all messages
 without backpressure.
 
 Protocol models
@@ -913,6 +946,26 @@ set back.
   E1, and that message is taken for a fill's.
 * Without the count of unanswered writes, three writes retire while no
   response leaves and overflow a response queue of two entries.
+
+The hand-over of a read miss's slot at its store step (*Line buffers in
+flight*) was then added to both models as built. Two of its rules fail when
+they are set back, and two do not.
+
+* Without the wait at the memory queue head, a read miss that takes the slot
+  at the release has its fill beats in the buffer while the old line's store
+  is still queued in the bank (both models).
+* With store done posted early whatever the rotation holds, a write miss's
+  store done frees its slot while its array write waits behind a read, and
+  the next write's beat reaches the buffer first (tag pipeline model).
+* Sending store done in any order among the messages does not fail. It is
+  kept for throughput only.
+* The write pick's skip of a slot whose storing bit just cleared does not
+  fail, because the model is too small for the case (the state count is the
+  same with and without it). The testbench reaches it (``+test=hand_over``).
+
+The offer of a slot whose write context is busy no longer fails when set
+back, since a read miss can no longer take such a slot before its write's
+message, and that variant was dropped. The rule stays in the model.
 
 The models also fixed points that the plan left open, and the rules above
 follow them: an evicted line is not locked, the memory queue reserves one
