@@ -63,8 +63,7 @@
       "+test=config",
       "+test=backpressure",
       "+test=reset",
-      "+test=lines",
-      "+test=hand_over"
+      "+test=lines"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2015,6 +2015,9 @@ module l2c_tb;
       end
     window_waiter_case();
     store_credit_case();
+    storing_write_case();
+    stalled_store_case();
+    image_back_case();
     drain();
   endtask
 
