@@ -46,6 +46,8 @@ module l2c_bank
   input  logic [BEAT_W-1:0]    fill_data,
   input  logic                 fill_raw,
   input  logic                 fill_merge,
+  output logic                 fill_free,
+  output logic [SLOT_W-1:0]    fill_free_slot,
 
   // writeback beats of evictions
   output logic                 wb_valid,
@@ -126,6 +128,7 @@ module l2c_bank
   logic                  comp_done;
   logic [SLOT_W-1:0]     comp_done_slot;
   logic [3:0]            comp_done_enc;
+  logic [3:0]            comp_message_enc;
   logic [SLOT_W-1:0]     image_slot;
   logic                  image_release;
   logic                  ret_push;
@@ -157,6 +160,8 @@ module l2c_bank
     .msg_slot       (msg_slot),
     .msg_enc        (msg_enc),
     .msg_size       (msg_size),
+    .fill_free      (fill_free),
+    .fill_free_slot (fill_free_slot),
     .ram_access     (ram_access),
     .ram_write      (ram_write),
     .ram_set        (ram_set),
@@ -201,6 +206,7 @@ module l2c_bank
     .comp_done      (comp_done),
     .comp_done_slot (comp_done_slot),
     .comp_done_enc  (comp_done_enc),
+    .comp_message_enc (comp_message_enc),
     .image_slot     (image_slot),
     .image_release  (image_release),
     .ret_push       (ret_push),
@@ -344,6 +350,7 @@ module l2c_bank
     .done          (comp_done),
     .done_slot     (comp_done_slot),
     .done_enc      (comp_done_enc),
+    .done_message_enc (comp_message_enc),
     .image_valid   (image_valid),
     .image_slot    (image_slot),
     .image         (image),

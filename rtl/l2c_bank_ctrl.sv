@@ -36,6 +36,10 @@ module l2c_bank_ctrl
   output logic [3:0]            msg_enc,
   output logic [2:0]            msg_size,
 
+  // a stored slot, toward the memory queue
+  output logic                  fill_free,
+  output logic [SLOT_W-1:0]     fill_free_slot,
+
   // array access
   output logic                  ram_access,
   output logic                  ram_write,
@@ -87,6 +91,7 @@ module l2c_bank_ctrl
   input  logic                  comp_done,
   input  logic [SLOT_W-1:0]     comp_done_slot,
   input  logic [3:0]            comp_done_enc,
+  input  logic [3:0]            comp_message_enc,
   input  logic [SLOT_W-1:0]     image_slot,
   output logic                  image_release,
 
@@ -254,6 +259,8 @@ module l2c_bank_ctrl
   logic                  write_go;
   logic                  write_take;
   logic                  write_store;
+  logic                  write_told;
+  logic                  store_early;
   logic [SLOT_W-1:0]     write_slot;
   logic [4:0]            write_set;
   logic [4:0]            write_ptr;
@@ -294,6 +301,9 @@ module l2c_bank_ctrl
   logic drop;
   logic read_access;
 
+  // image of the head's slot not yet back in its buffer
+  logic image_behind;
+
   // A store and read stays at the head after its store, as a read.
   logic head_store_read;
   logic head_stored;
@@ -315,7 +325,7 @@ module l2c_bank_ctrl
   assign issue_evict = head_go && head_evict && ram_free;
   assign issue_write = head_go && head_write && ram_free;
   assign store_empty = head_go && head_store && enc_segments(head.enc) == 3'd0;
-  assign store_take = head_go && head_store && enc_segments(head.enc) != 3'd0;
+  assign store_take = head_go && head_store && enc_segments(head.enc) != 3'd0 && !image_behind;
   assign drop = head_go && !head_read && !head_evict && !head_write && !head_store;
   assign pop = issue_read || issue_evict || issue_write || ((store_empty || store_take) && !head_store_read) || drop;
   assign read_access = issue_read || issue_evict || issue_write;
@@ -747,17 +757,17 @@ module l2c_bank_ctrl
   logic       done_back;
   logic       done_place;
   logic       back_valid;
-  logic [1:0] back_kind;
-  logic [3:0] back_enc;
 
   assign done_fill = slot_fill[comp_done_slot];
   assign done_image = comp_done_enc >= ENC_REP8 && comp_done_enc <= ENC_B2D1;
   assign done_size = enc_segments(comp_done_enc);
   assign done_old_size = slot_old_size[comp_done_slot];
 
-  // A fill or a growing merge sends its message once the image is back in
-  // its buffer, where the store will read it. A merge that keeps or shrinks
-  // its size is written in place, and a zero line writes nothing.
+  // A fill or a growing merge sends its message in the pack cycle, while its
+  // image still goes back to its buffer. The store comes back through the top
+  // and the command queue many cycles later, and it is held at the queue head
+  // while its slot's image has not yet been written back. A merge that keeps
+  // or shrinks its size is written in place, and a zero line writes nothing.
   always_comb begin
     done_message = 1'b0;
     done_kind = MSG_FILL_SIZE;
@@ -767,14 +777,14 @@ module l2c_bank_ctrl
       if (done_fill) begin
         done_kind = MSG_FILL_SIZE;
         done_back = done_image;
-        done_message = !done_image;
+        done_message = 1'b1;
       end else if (done_size == 3'd0) begin
         done_kind = MSG_WRITE_DONE;
         done_message = 1'b1;
       end else if (done_size > done_old_size) begin
         done_kind = MSG_WRITE_GROW;
         done_back = done_image;
-        done_message = !done_image;
+        done_message = 1'b1;
       end else begin
         done_place = 1'b1;
       end
@@ -790,14 +800,11 @@ module l2c_bank_ctrl
       back_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (done_back) begin
-      back_kind <= done_kind;
-      back_enc <= comp_done_enc;
-    end
-  end
-
+  // Only a store of codes 2 to 8 has an image to wait for. A store of no
+  // segments (code 1) writes nothing, so it posts store done as it is taken
+  // at the queue head, and a raw store reads the fill beats themselves.
   assign image_write = back_valid;
+  assign image_behind = back_valid && image_slot == head_slot && head.enc >= ENC_REP8 && head.enc <= ENC_B2D1;
   assign image_release = image_grant || (write_go && write_image);
 
   // merges waiting to be written in place; a raw merge skips the compressor
@@ -844,8 +851,18 @@ module l2c_bank_ctrl
     end
   end
 
-  // array write register; merges in place go before a store at the head
+  // Array write register. Merges in place go before a store at the head, but
+  // a store that holds the register is written before any merge that became
+  // pending after it, so an early store done stays within its two cycles.
   assign write_take = !write_valid || write_go;
+
+  // A store whose array write is certain within two cycles sends store done
+  // as it takes the write register: either no read claims the rotation in the
+  // next cycle, or the only read ahead is in E4 and moves on through the
+  // empty E5 and E6. The top hands the slot to a new line no sooner than
+  // that message arrives, and the line's first beat reaches the buffer at
+  // least five cycles later.
+  assign store_early = store_take && (!read_busy_next || (!e5_valid && !e6_valid));
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -853,6 +870,20 @@ module l2c_bank_ctrl
     else if (write_take)
       write_valid <= place_any || store_take || place_direct;
   end
+
+`ifndef SYNTHESIS
+  // a store told early is written in the cycle after its take or the next
+  logic told_waited;
+
+  always @(posedge clk) begin
+    if (rst || !(write_valid && write_store && write_told))
+      told_waited <= 1'b0;
+    else
+      told_waited <= !write_go;
+    if (!rst && told_waited && write_valid && write_store && write_told && !write_go)
+      $error("l2c_bank_ctrl: store of slot %0d told early is not written within two cycles", write_slot);
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (write_take && place_any) begin
@@ -875,6 +906,7 @@ module l2c_bank_ctrl
       write_amount <= 2'd0 - slot_ptr[comp_done_slot][1:0] + (!done_image && swap[comp_done_slot] ? 2'd2 : 2'd0);
     end else if (store_take) begin
       write_store <= 1'b1;
+      write_told <= store_early;
       write_slot <= head_slot;
       write_set <= head.set;
       write_ptr <= head.ptr;
@@ -973,42 +1005,90 @@ module l2c_bank_ctrl
       if (done_message && comp_done_slot == SLOT_W'(slot)) begin
         post[slot] = 1'b1;
         post_kind[slot] = done_kind;
-        post_enc[slot] = comp_done_enc;
+        post_enc[slot] = comp_message_enc;
       end
-      if (image_grant && image_slot == SLOT_W'(slot)) begin
+      if (write_go && !write_store && write_slot == SLOT_W'(slot)) begin
         post[slot] = 1'b1;
-        post_kind[slot] = back_kind;
-        post_enc[slot] = back_enc;
-      end
-      if (write_go && write_slot == SLOT_W'(slot)) begin
-        post[slot] = 1'b1;
-        post_kind[slot] = write_store ? MSG_STORE_DONE : MSG_WRITE_DONE;
+        post_kind[slot] = MSG_WRITE_DONE;
         post_enc[slot] = write_enc;
-      end
-      if (store_empty && head_slot == SLOT_W'(slot)) begin
-        post[slot] = 1'b1;
-        post_kind[slot] = MSG_STORE_DONE;
-        post_enc[slot] = head.enc;
       end
     end
   end
 
+  // Store dones wait in a bit of their own for each slot, beside the slot's
+  // entry, because a read miss's slot can get its next line's fill size while
+  // the old line's store done still waits. At most one store done is posted
+  // in a cycle, since each needs the write register or the queue head.
+  logic              done_post;
+  logic [SLOT_W-1:0] done_post_slot;
+  logic [3:0]        done_post_enc;
+  logic [SLOTS-1:0]  done_post_hot;
+  logic [SLOTS-1:0]  done_held;
+  logic [3:0]        done_held_enc [SLOTS];
+  logic [SLOTS-1:0]  done_ready;
+  logic [SLOT_W-1:0] done_turn;
+  logic [SLOT_W-1:0] done_pick;
+  logic [3:0]        done_pick_enc;
+  logic              send_done;
+  logic              send_other;
+
+  assign done_post = store_early || store_empty || (write_go && write_store && !write_told);
+  assign done_post_slot = write_go && write_store ? write_slot : head_slot;
+  assign done_post_enc = write_go && write_store ? write_enc : head.enc;
+  assign done_post_hot = done_post ? SLOTS'(1) << done_post_slot : '0;
+  assign done_ready = done_held | done_post_hot;
   assign offer = waiting | post;
 
+  // Store done goes after every other message, because the top only hands
+  // the slot back to writes with it, while a fill size or a write message
+  // starts the top's next step. A slot's other message waits behind its own
+  // store done, and as soon as one does, store dones go first until it
+  // leaves. Store dones take turns from done_turn, so a waiting one is passed
+  // by at most one store done of each other slot.
+  logic [SLOTS-1:0] offer_first;
+  logic [SLOTS-1:0] offer_behind;
+  logic [SLOTS-1:0] done_after_turn;
+
   always_comb begin
+    offer_first = offer & ~done_ready;
+    offer_behind = offer & done_ready;
+    send_done = done_ready != '0 && (offer_behind != '0 || offer_first == '0);
+    send_other = !send_done && offer_first != '0;
+
     offer_pick = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (offer[slot])
+      if (offer_first[slot])
         offer_pick = SLOT_W'(slot);
     end
+
+    for (int slot = 0; slot < SLOTS; slot++)
+      done_after_turn[slot] = done_ready[slot] && SLOT_W'(slot) >= done_turn;
+    done_pick = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (done_ready[slot])
+        done_pick = SLOT_W'(slot);
+    end
+    if (done_after_turn != '0) begin
+      for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+        if (done_after_turn[slot])
+          done_pick = SLOT_W'(slot);
+      end
+    end
+    done_pick_enc = done_held[done_pick] ? done_held_enc[done_pick] : done_post_enc;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       waiting <= '0;
+      done_held <= '0;
+      done_turn <= '0;
     end else begin
-      for (int slot = 0; slot < SLOTS; slot++)
-        waiting[slot] <= offer[slot] && offer_pick != SLOT_W'(slot);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        waiting[slot] <= offer[slot] && !(send_other && offer_pick == SLOT_W'(slot));
+        done_held[slot] <= done_ready[slot] && !(send_done && done_pick == SLOT_W'(slot));
+      end
+      if (send_done)
+        done_turn <= done_pick + SLOT_W'(1);
     end
   end
 
@@ -1018,24 +1098,56 @@ module l2c_bank_ctrl
         waiting_kind[slot] <= post_kind[slot];
         waiting_enc[slot] <= post_enc[slot];
       end
+      if (done_post_hot[slot])
+        done_held_enc[slot] <= done_post_enc;
     end
   end
+
+`ifndef SYNTHESIS
+  // a post must find its entry empty
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (post[slot] && waiting[slot])
+          $error("l2c_bank_ctrl: message of slot %0d posted while the slot's last message still waits", slot);
+        if (done_post_hot[slot] && done_held[slot])
+          $error("l2c_bank_ctrl: store done of slot %0d posted while its last store done still waits", slot);
+      end
+    end
+  end
+`endif
 
   // message register
   always_ff @(posedge clk) begin
     if (rst)
       msg_valid <= 1'b0;
     else
-      msg_valid <= offer != '0;
+      msg_valid <= send_done || send_other;
   end
 
   always_ff @(posedge clk) begin
-    if (offer != '0) begin
+    if (send_done) begin
+      msg_slot <= done_pick;
+      msg_kind <= MSG_STORE_DONE;
+      msg_enc <= done_pick_enc;
+      msg_size <= enc_segments(done_pick_enc);
+    end else if (send_other) begin
       msg_slot <= offer_pick;
       msg_kind <= waiting[offer_pick] ? waiting_kind[offer_pick] : post_kind[offer_pick];
       msg_enc <= waiting[offer_pick] ? waiting_enc[offer_pick] : post_enc[offer_pick];
       msg_size <= enc_segments(waiting[offer_pick] ? waiting_enc[offer_pick] : post_enc[offer_pick]);
     end
   end
+
+  // A stored slot is announced on a register of its own beside the fill
+  // pins, in the cycle after its store done's post. The memory queue sends
+  // the next line read into the slot from it, and it waits for no other
+  // message. The four flops are a kept module, so that synthesis does not
+  // merge them into other registers and placement can put them at the pins.
+  l2c_select_copy #(.WIDTH(1 + SLOT_W)) u_fill_free (
+    .clk (clk),
+    .d   ({!rst && done_post, done_post_slot}),
+    .q   ({fill_free, fill_free_slot})
+  );
 
 endmodule

@@ -192,6 +192,9 @@ module l2c_slice
   logic [MASK_W-1:0]    wdata_mask;
   logic [BANKS-1:0]     slot_release;
   logic [BANKS-1:0][SLOT_W-1:0] slot_release_slot;
+  logic [BANKS-1:0]     slot_release_fill;
+  logic [BANKS-1:0]     slot_store_release;
+  logic [BANKS-1:0][SLOT_W-1:0] slot_store_release_slot;
   logic [BANKS-1:0][SLOTS-1:0]  slot_context_busy;
   logic                 write_sent;
   logic [BANKS-1:0]     offer_valid;
@@ -238,6 +241,9 @@ module l2c_slice
     .offer_take_bank   (offer_take_bank),
     .slot_release      (slot_release),
     .slot_release_slot (slot_release_slot),
+    .slot_release_fill (slot_release_fill),
+    .slot_store_release (slot_store_release),
+    .slot_store_release_slot (slot_store_release_slot),
     .slot_context_busy (slot_context_busy),
     .write_sent        (write_sent),
     .cfg_write         (cfg_write),
@@ -345,6 +351,9 @@ module l2c_slice
     .offer_take_bank    (offer_take_bank),
     .slot_release       (slot_release),
     .slot_release_slot  (slot_release_slot),
+    .slot_release_fill  (slot_release_fill),
+    .slot_store_release (slot_store_release),
+    .slot_store_release_slot (slot_store_release_slot),
     .slot_context_busy  (slot_context_busy),
     .msg_valid          (msg_valid),
     .msg_kind           (msg_kind),
@@ -485,6 +494,8 @@ module l2c_slice
   logic [BEAT_W-1:0]              bank_fill_data;
   logic [BANKS-1:0]               bank_fill_raw;
   logic [BANKS-1:0]               bank_fill_merge;
+  logic [BANKS-1:0]               bank_fill_free;
+  logic [BANKS-1:0][SLOT_W-1:0]   bank_fill_free_slot;
 
   l2c_fill_in u_fill_in (
     .clk             (clk),
@@ -531,6 +542,10 @@ module l2c_slice
     .push_raw       (wbq_raw),
     .push_merge     (wbq_merge),
     .room           (wbq_space),
+    .slot_store_release (slot_store_release),
+    .slot_store_release_slot (slot_store_release_slot),
+    .bank_fill_free (bank_fill_free),
+    .bank_fill_free_slot (bank_fill_free_slot),
     .bank_wb_valid  (bank_wb_valid),
     .bank_wb_ready  (bank_wb_ready),
     .bank_wb_addr   (bank_wb_addr),
@@ -590,6 +605,8 @@ module l2c_slice
     .fill_data   (bank_fill_data),
     .fill_raw    (bank_fill_raw[0]),
     .fill_merge  (bank_fill_merge[0]),
+    .fill_free   (bank_fill_free[0]),
+    .fill_free_slot (bank_fill_free_slot[0]),
     .wb_valid    (bank_wb_valid[0]),
     .wb_ready    (bank_wb_ready[0]),
     .wb_addr     (bank_wb_addr[0]),
@@ -635,6 +652,8 @@ module l2c_slice
     .fill_data   (bank_fill_data),
     .fill_raw    (bank_fill_raw[1]),
     .fill_merge  (bank_fill_merge[1]),
+    .fill_free   (bank_fill_free[1]),
+    .fill_free_slot (bank_fill_free_slot[1]),
     .wb_valid    (bank_wb_valid[1]),
     .wb_ready    (bank_wb_ready[1]),
     .wb_addr     (bank_wb_addr[1]),
@@ -680,6 +699,8 @@ module l2c_slice
     .fill_data   (bank_fill_data),
     .fill_raw    (bank_fill_raw[2]),
     .fill_merge  (bank_fill_merge[2]),
+    .fill_free   (bank_fill_free[2]),
+    .fill_free_slot (bank_fill_free_slot[2]),
     .wb_valid    (bank_wb_valid[2]),
     .wb_ready    (bank_wb_ready[2]),
     .wb_addr     (bank_wb_addr[2]),
@@ -725,6 +746,8 @@ module l2c_slice
     .fill_data   (bank_fill_data),
     .fill_raw    (bank_fill_raw[3]),
     .fill_merge  (bank_fill_merge[3]),
+    .fill_free   (bank_fill_free[3]),
+    .fill_free_slot (bank_fill_free_slot[3]),
     .wb_valid    (bank_wb_valid[3]),
     .wb_ready    (bank_wb_ready[3]),
     .wb_addr     (bank_wb_addr[3]),

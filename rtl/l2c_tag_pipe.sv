@@ -39,6 +39,9 @@ module l2c_tag_pipe
   output logic [1:0]                            offer_take_bank,
   output logic [BANKS-1:0]                      slot_release,
   output logic [BANKS-1:0][SLOT_W-1:0]          slot_release_slot,
+  output logic [BANKS-1:0]                      slot_release_fill,
+  output logic [BANKS-1:0]                      slot_store_release,
+  output logic [BANKS-1:0][SLOT_W-1:0]          slot_store_release_slot,
   output logic [BANKS-1:0][SLOTS-1:0]           slot_context_busy,
 
   // bank messages
@@ -278,7 +281,8 @@ module l2c_tag_pipe
   logic [ENTRY_W:0]                   fifo_count;
 
   // Line buffer contexts at 8 * bank + slot. A slot holds a write (ws_*, slots
-  // 0 to 5) or the fill of a read miss (fs_*, fs_busy set).
+  // 0 to 5, ws_issued or ws_miss set) or else the fill of a read miss (fs_*).
+  // A slot with a message always holds one of them.
   logic [39:7]                        ws_line [CONTEXTS];
   logic [ID_W-1:0]                    ws_id [CONTEXTS];
   logic [3:0]                         ws_dirty [CONTEXTS];
@@ -288,11 +292,11 @@ module l2c_tag_pipe
   logic [CONTEXTS-1:0][2:0]           ws_mshr;
   logic [CONTEXTS-1:0][4:0]           ws_old_ptr;
   logic [CONTEXTS-1:0][2:0]           ws_old_size;
-  logic [CONTEXTS-1:0]                fs_busy;
+  logic [CONTEXTS-1:0]                fs_held;
   logic [CONTEXTS-1:0][1:0]           fs_way;
   logic [CONTEXTS-1:0][2:0]           fs_mshr;
   logic [CONTEXTS-1:0][4:0]           fs_set;
-  logic [CONTEXTS-1:0][ENTRY_W-1:0]   fs_entry;
+  logic [ENTRY_W-1:0]                 mshr_entry [MSHRS];
 
   // pending bank messages, one per slot at 8 * bank + slot, where a grant
   // without a window also sleeps
@@ -415,7 +419,7 @@ module l2c_tag_pipe
   logic              cand_new;
   logic [CONTEXTS-1:0] context_busy;
   logic [BANKS-1:0]  fill_release;
-  logic [BANKS-1:0][SLOT_W-1:0] fill_release_slot;
+  logic [SLOT_W-1:0] fill_release_slot;
   logic              context_release;
   logic [1:0]        context_release_bank;
   logic              head_held;
@@ -597,7 +601,7 @@ module l2c_tag_pipe
     pick_old_ptr = '0;
     pick_old_size = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      pick_fill = pick_fill | (pick_hot[i] & fs_busy[i]);
+      pick_fill = pick_fill | (pick_hot[i] & fs_held[i]);
       pick_line = pick_line | ({33{pick_hot[i]}} & ws_line[i]);
       pick_write_way = pick_write_way | ({2{pick_hot[i]}} & ws_way[i]);
       pick_fill_way = pick_fill_way | ({2{pick_hot[i]}} & fs_way[i]);
@@ -1011,7 +1015,6 @@ module l2c_tag_pipe
   logic [2:0]   slot_mshr;
   logic [ID_W-1:0] slot_id;
   logic [2:0]   fill_mshr;
-  logic [ENTRY_W-1:0] fill_entry;
 
   // the E1 slot's contexts, selected by AND-OR on its decoded index
   always_comb begin
@@ -1021,14 +1024,12 @@ module l2c_tag_pipe
     slot_mshr = '0;
     slot_id = '0;
     fill_mshr = '0;
-    fill_entry = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
       slot_dirty = slot_dirty | ({4{message_hot[i]}} & ws_dirty[i]);
       slot_miss = slot_miss | (message_hot[i] & ws_miss[i]);
       slot_mshr = slot_mshr | ({3{message_hot[i]}} & ws_mshr[i]);
       slot_id = slot_id | ({ID_W{message_hot[i]}} & ws_id[i]);
       fill_mshr = fill_mshr | ({3{message_hot[i]}} & fs_mshr[i]);
-      fill_entry = fill_entry | ({ENTRY_W{message_hot[i]}} & fs_entry[i]);
     end
   end
 
@@ -1140,7 +1141,7 @@ module l2c_tag_pipe
     sq_merge <= mshr_alloc_merge;
     sq_replace <= !e1_message;
     sq_read <= e1_message && e1_fill;
-    sq_entry <= fill_entry;
+    sq_entry <= mshr_entry[fill_mshr];
     sq_read_mshr <= fill_mshr;
   end
 
@@ -1259,6 +1260,27 @@ module l2c_tag_pipe
       sq_update_state = {plru_touch(cur_state[34:32], sq_target_way), cur_state[31:0]};
     end
     sq_sleep = sq_state == SQ_WINDOW && !window_found;
+  end
+
+  // A read miss's slot goes back to read misses as the sequencer enters its
+  // store step. No lookup, and so no take of the slot, comes before the
+  // store step has sent the store, and from there the store needs nothing
+  // but a command credit.
+  logic              store_read_next;
+  logic [1:0]        store_read_bank;
+  logic [SLOT_W-1:0] store_read_slot;
+
+  always_comb begin
+    store_read_next = 1'b0;
+    store_read_bank = sq_bank;
+    store_read_slot = sq_slot;
+    if (sq_state == SQ_IDLE && sq_start_grant && run_found && e1_message && e1_fill) begin
+      store_read_next = 1'b1;
+      store_read_bank = e1_bank;
+      store_read_slot = e1_slot;
+    end
+    if (sq_state == SQ_EVICT && (sq_pending == '0 || (evict_step && victim_left == '0)) && !sq_replace && sq_read)
+      store_read_next = 1'b1;
   end
 
   // The way that an update edits is chosen from registers: the E2 operation's
@@ -1863,16 +1885,10 @@ module l2c_tag_pipe
         if (out_store_done && message_miss)
           ws_miss[i] <= 1'b0;
       end
-      if (reset || i % 8 >= SLOTS) begin
-        fs_busy[i] <= 1'b0;
-      end else begin
-        if (offer_take && take_index == 5'(i))
-          fs_busy[i] <= 1'b1;
-        if (fill_release[i / 8] && fill_release_slot[i / 8] == SLOT_W'(i % 8))
-          fs_busy[i] <= 1'b0;
-      end
     end
   end
+
+  assign fs_held = ~(ws_issued | ws_miss);
 
   // A write hit's line stays locked until its write done or write grow, so
   // its run is kept here for the grow's search. The grow clears the size,
@@ -1905,8 +1921,15 @@ module l2c_tag_pipe
         fs_way[i] <= miss_way;
         fs_mshr[i] <= mshr_alloc_index;
         fs_set[i] <= e1_set[6:2];
-        fs_entry[i] <= e1_entry;
       end
+    end
+  end
+
+  // request table entry of a read miss, by MSHR
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MSHRS; m++) begin
+      if (offer_take && mshr_alloc_index == 3'(m))
+        mshr_entry[m] <= e1_entry;
     end
   end
 
@@ -1918,28 +1941,33 @@ module l2c_tag_pipe
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++)
-      slot_set[i] = fs_busy[i] ? fs_set[i] : ws_line[i][15:11];
+      slot_set[i] = fs_held[i] ? fs_set[i] : ws_line[i][15:11];
     for (int b = 0; b < BANKS; b++) begin
-      fill_done[b] = msg_valid[b] && msg_kind[b] == MSG_STORE_DONE && fs_busy[8 * b + 32'(msg_slot[b])];
+      fill_done[b] = msg_valid[b] && msg_kind[b] == MSG_STORE_DONE && fs_held[8 * b + 32'(msg_slot[b])];
       write_done[b] = msg_valid[b] && (msg_kind[b] == MSG_STORE_DONE || msg_kind[b] == MSG_WRITE_DONE)
-                   && !fs_busy[8 * b + 32'(msg_slot[b])];
+                   && !fill_done[b];
     end
   end
 
-  // A slot goes back to the input stage from these registers in the cycle
-  // after its last message arrives: a read miss's store done, which takes no
-  // lookup, or a write's write done or store done, which goes on to its
-  // lookup. Until that lookup the write's context stays busy, which keeps
-  // the slot from read misses and its next write out of E1.
+  // A write's slot goes back to the input stage from these registers in the
+  // cycle after its write done or store done arrives, and that message goes
+  // on to its lookup. Until that lookup the write's context stays busy, which
+  // keeps the slot from read misses and its next write out of E1. A read
+  // miss's slot goes back to read misses as its store step begins, and its
+  // store done, which takes no lookup, hands it back to writes and lets the
+  // memory queue send the next line read into it.
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_release <= '0;
       slot_release <= '0;
+      slot_release_fill <= '0;
       context_release <= 1'b0;
       context_busy <= '0;
     end else begin
-      fill_release <= fill_done;
+      for (int b = 0; b < BANKS; b++)
+        fill_release[b] <= store_read_next && store_read_bank == 2'(b);
       slot_release <= fill_done | write_done;
+      slot_release_fill <= fill_done;
       context_release <= write_push;
       for (int i = 0; i < CONTEXTS; i++) begin
         if (write_done[i / 8] && msg_slot[i / 8] == SLOT_W'(i % 8))
@@ -1948,7 +1976,7 @@ module l2c_tag_pipe
           context_busy[i] <= 1'b0;
       end
     end
-    fill_release_slot <= msg_slot;
+    fill_release_slot <= store_read_slot;
     slot_release_slot <= msg_slot;
     context_release_bank <= e1_bank;
   end
@@ -1956,6 +1984,9 @@ module l2c_tag_pipe
   always_comb begin
     for (int b = 0; b < BANKS; b++)
       slot_context_busy[b] = context_busy[8 * b +: SLOTS];
+    slot_store_release = fill_release;
+    for (int b = 0; b < BANKS; b++)
+      slot_store_release_slot[b] = fill_release_slot;
   end
 
   always_ff @(posedge clk) begin

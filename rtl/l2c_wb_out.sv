@@ -26,6 +26,12 @@ module l2c_wb_out
   input  logic                          push_merge,
   output logic [2:0]                    room,
 
+  // read miss slots from their store step to their store in the bank
+  input  logic [BANKS-1:0]              slot_store_release,
+  input  logic [BANKS-1:0][SLOT_W-1:0]  slot_store_release_slot,
+  input  logic [BANKS-1:0]              bank_fill_free,
+  input  logic [BANKS-1:0][SLOT_W-1:0]  bank_fill_free_slot,
+
   // eviction beats from the banks
   input  logic [BANKS-1:0]              bank_wb_valid,
   output logic [BANKS-1:0]              bank_wb_ready,
@@ -127,9 +133,50 @@ module l2c_wb_out
   logic        send;
   logic        pop;
 
+  // A read miss can take a slot whose previous line the bank has not yet
+  // stored, so its line read waits at the head until the bank reports that
+  // store. The store only waits for commands that the bank had before it,
+  // and their writebacks stand ahead of the read, so the wait always ends.
+  // A write's store finds its slot clear and changes nothing.
+  logic [BANKS*SLOTS-1:0] storing;
+  logic [BANKS*SLOTS-1:0] storing_next;
+  logic                   head_storing;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        storing_next[b * SLOTS + s] = storing[b * SLOTS + s];
+        if (queue_reset || (bank_fill_free[b] && bank_fill_free_slot[b] == SLOT_W'(s)))
+          storing_next[b * SLOTS + s] = 1'b0;
+        else if (slot_store_release[b] && slot_store_release_slot[b] == SLOT_W'(s))
+          storing_next[b * SLOTS + s] = 1'b1;
+      end
+    end
+  end
+
+  // Each bank's storing bits are a kept module of their own, so that the
+  // slice placement can put them in the south band right under that bank's
+  // fill pins. The clear from fill_free then has only the vertical leg to
+  // cross in its cycle.
+  for (genvar b = 0; b < BANKS; b++) begin : g_storing
+    l2c_select_copy #(.WIDTH(SLOTS)) u_storing (
+      .clk (clk),
+      .d   (storing_next[b * SLOTS +: SLOTS]),
+      .q   (storing[b * SLOTS +: SLOTS])
+    );
+  end
+
+  always_comb begin
+    head_storing = 1'b0;
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < SLOTS; s++)
+        if (head_line[10:9] == 2'(b) && head_fill[FILL_W-4 -: SLOT_W] == SLOT_W'(s))
+          head_storing = storing[b * SLOTS + s];
+  end
+
   always_comb begin
     head_valid = count != 4'd0;
-    send_read = head_valid && !head_evict && credits != 3'd0;
+    send_read = head_valid && !head_evict && credits != 3'd0 && !head_storing;
     take_beat = (bank_wb_valid & bank_wb_ready) != '0;
     send = send_read || take_beat;
     pop = send_read || (take_beat && head_beats == head_taken + 3'd1);
@@ -244,10 +291,20 @@ module l2c_wb_out
   end
 
   // The bank ready is registered from the next state of the head, so it
-  // reaches the far banks from a register and equals the old decode.
+  // reaches the far banks from a register and equals the old decode. It is
+  // low in the cycle after a beat that leaves the placeholder at the head,
+  // so the sector writes of one line leave two cycles apart even when their
+  // beats queued up behind a waiting line read. Two placeholders in a row
+  // never hold the same line, since a line is read again between two
+  // evictions.
+  logic beat_follows;
+
+  assign beat_follows = take_beat && !pop;
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++)
-      bank_wb_ready[b] <= count_next != 4'd0 && next_evict && next_bank == 2'(b) && credits_next != 3'd0;
+      bank_wb_ready[b] <= count_next != 4'd0 && next_evict && next_bank == 2'(b) && credits_next != 3'd0
+                       && !beat_follows;
   end
 
   // beats already taken for the placeholder at the head
@@ -350,6 +407,19 @@ module l2c_wb_out
                                        | ({SLICE_W{beat_select[n][2]}} & bank_wb_data[2][n * SLICE_W +: SLICE_W])
                                        | ({SLICE_W{beat_select[n][3]}} & bank_wb_data[3][n * SLICE_W +: SLICE_W]);
   end
+
+`ifndef SYNTHESIS
+  // sector writes of one line two cycles apart at the port
+  logic        last_write;
+  logic [39:7] last_line;
+
+  always @(posedge clk) begin
+    last_write <= wb_valid && wb_op == WB_WRITE;
+    last_line <= wb_addr[39:7];
+    if (rst_n && !reset && last_write && wb_valid && wb_op == WB_WRITE && wb_addr[39:7] == last_line)
+      $error("l2c_wb_out: sector writes of line %h in consecutive cycles", {last_line, 7'd0});
+  end
+`endif
 
   // A line read is entered in the fill unit's table from the port registers,
   // one edge after it leaves, which is before any fill can come back.
