@@ -243,6 +243,80 @@ if {$route_eco} {
   # of 40 ps), so the swap ECO aims at 5 ps.
   slow_hold_paths 5 25 500
 }
+
+# Slew by flavour. The driver of a pin over 310 ps moves to a faster flavour, which keeps its
+# footprint and wires, unless its own inputs then fall under the hold margin. bank_route_36
+# was signed off with two data pins at 320.1 and 321.1 ps against the 320 ps limit, which the
+# route stage's repair had left at its estimate's margin.
+proc faster_flavour {master_name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master_name]} {
+      return [string range $master_name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc faster_slew_drivers {limit_ps hold_margin_ps} {
+  set_max_transition $limit_ps [current_design]
+  set swaps 0
+  for {set round 0} {$round < 2} {incr round} {
+    set drivers {}
+    foreach name [slew_violators] {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] == 1} {
+        lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      }
+    }
+    set drivers [lsort -unique $drivers]
+    puts "eco: slew round $round, [llength $drivers] drivers of pins over $limit_ps ps"
+    set made 0
+    foreach name $drivers {
+      set cell [get_cells $name]
+      set was [get_property $cell ref_name]
+      set faster [faster_flavour $was]
+      if {$faster eq "" || [[ord::get_db] findMaster $faster] eq "NULL"} {
+        continue
+      }
+      replace_cell $cell $faster
+      annotate_parasitics
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+      set hold [tcl::mathfunc::min {*}[lmap input $inputs {get_property $input slack_min}]]
+      if {$hold < $hold_margin_ps} {
+        replace_cell $cell $was
+        annotate_parasitics
+        continue
+      }
+      incr made
+    }
+    incr swaps $made
+    if {!$made} {
+      break
+    }
+  }
+  puts "eco: $swaps drivers to a faster flavour for slew"
+}
+
+if {!$route_eco} {
+  faster_slew_drivers 310 5
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
