@@ -95,7 +95,7 @@ module l2c_bank
   logic [SEG_W/16-1:0]   rotate_read_busy;
   logic [SEG_W/16-1:0][1:0] rotate_write_amount;
   logic [SEG_W/16-1:0][1:0] rotate_read_amount;
-  logic                  write_image;
+  logic [SEG_W/16-1:0]   rotate_write_image;
   logic [SLOTS-1:0]      store_select_next;
   logic [3:0]            line_enc_next;
   logic [3:0]            decomp_chunk_next;
@@ -173,7 +173,7 @@ module l2c_bank
     .rotate_read_busy    (rotate_read_busy),
     .rotate_write_amount (rotate_write_amount),
     .rotate_read_amount  (rotate_read_amount),
-    .write_image    (write_image),
+    .rotate_write_image  (rotate_write_image),
     .store_select_next (store_select_next),
     .line_enc_next     (line_enc_next),
     .decomp_chunk_next (decomp_chunk_next),
@@ -231,9 +231,20 @@ module l2c_bank
   logic                  image_valid;
   // verilator lint_on UNUSEDSIGNAL
 
-  // an in-place write of codes 2 to 8 comes from the image register, and
-  // every other array write from its line buffer
-  assign write_line = write_image ? {{(LINE_W-8*74){1'b0}}, image} : store_data;
+  // An in-place write of codes 2 to 8 comes from the image register, and
+  // every other array write from its line buffer. Each rotation group selects
+  // its own bits with its own copy of the write register's image bit, since
+  // one select over all 1,024 bits spread a buffer tree over the bank.
+  logic [LINE_W-1:0] image_line;
+
+  assign image_line = {{(LINE_W-8*74){1'b0}}, image};
+
+  for (genvar group = 0; group < SEG_W / 16; group++) begin : g_write_line
+    for (genvar index = 0; index < 4; index++) begin : g_segment
+      assign write_line[SEG_W*index + 16*group +: 16] = rotate_write_image[group]
+        ? image_line[SEG_W*index + 16*group +: 16] : store_data[SEG_W*index + 16*group +: 16];
+    end
+  end
 
   l2c_seg_array u_array (
     .clk          (clk),

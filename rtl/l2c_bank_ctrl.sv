@@ -52,7 +52,7 @@ module l2c_bank_ctrl
   output logic [SEG_W/16-1:0]   rotate_read_busy,
   output logic [SEG_W/16-1:0][1:0] rotate_write_amount,
   output logic [SEG_W/16-1:0][1:0] rotate_read_amount,
-  output logic                  write_image,
+  output logic [SEG_W/16-1:0]   rotate_write_image,
   output logic [SLOTS-1:0]      store_select_next,
 
   // decompressor
@@ -267,6 +267,7 @@ module l2c_bank_ctrl
   logic [2:0]            write_size;
   logic [3:0]            write_enc;
   logic [1:0]            write_amount;
+  logic                  write_image;
   logic [READ_SLOT-1:0]  place_pending;
   logic                  place_any;
   logic [SLOT_W-1:0]     place_pick;
@@ -942,21 +943,33 @@ module l2c_bank_ctrl
   logic       rotate_write_d;
   logic [1:0] rotate_write_amount_d;
   logic [1:0] rotate_read_amount_d;
+  logic       write_image_next;
+  logic       rotate_write_image_d;
+
+  always_comb begin
+    write_image_next = 1'b0;
+    if (write_take && place_any)
+      write_image_next = place_image[place_pick];
+    else if (place_direct)
+      write_image_next = done_image;
+  end
 
   assign rotate_busy_d = !rst && read_busy_next;
   assign rotate_write_d = !rst && (write_take ? (place_any || store_take || place_direct) : write_valid);
   assign rotate_write_amount_d = write_amount_load ? write_amount_next : write_amount;
   assign rotate_read_amount_d = e5_load ? e4_ptr : e5_ptr[1:0];
+  assign rotate_write_image_d = write_amount_load ? write_image_next : write_image;
 
   for (genvar group = 0; group < SEG_W / 16; group++) begin : g_rotate_copy
-    logic [5:0] copy_q;
+    logic [6:0] copy_q;
 
-    l2c_select_copy #(.WIDTH(6)) u_copy (
+    l2c_select_copy #(.WIDTH(7)) u_copy (
       .clk (clk),
-      .d   ({rotate_busy_d, rotate_write_d, rotate_write_amount_d, rotate_read_amount_d}),
+      .d   ({rotate_write_image_d, rotate_busy_d, rotate_write_d, rotate_write_amount_d, rotate_read_amount_d}),
       .q   (copy_q)
     );
 
+    assign rotate_write_image[group] = copy_q[6];
     assign rotate_read_busy[group] = copy_q[5];
     assign rotate_write_state[group] = copy_q[4];
     assign rotate_write_amount[group] = copy_q[3:2];
