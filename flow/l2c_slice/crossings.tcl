@@ -2,15 +2,16 @@
 
 # The north pins of the south row and the south pins of the north row belong to logic in the far
 # band, so their nets cross the near bank row, where the top has only M7. Each such pin gets a
-# repeater in its band at the pin's own x, and the net between them is dont_touch. The crossing
-# then runs straight up or down on M7, and repair cannot pull it sideways to a repeater in a
-# channel. A pin of the near row on the same net and at the same x shares the repeater.
+# repeater in its band at the x where its crossing runs (crossing_x_map), and the net between them
+# is dont_touch. The crossing then runs straight up or down on M7, and repair cannot pull it
+# sideways to a repeater in a channel. A pin of the near row on the same net and at the same x
+# shares the repeater.
 # A bank output that crosses gets a second repeater in the row channel beside its pin, so that the
 # bank drives a stub of a few microns and the repeater the crossing. Driven by the bank itself, the
 # 2,024 crossings of bank outputs in slice_route_19 reached their band repeaters with 0.33 to 0.78
 # ns of slew at SS, against 0.32 ns (sign-off's electrical check). The channel repeaters stand at
 # one of several rows from the edge that their bank's pins are on, those of the south row in the
-# channel's lower half and those of the north row in its upper half.
+# channel's lower half and those of the north row in its upper half, at the crossing's x.
 # Whatever drives a crossing, the band repeater of a bank input or the channel repeater of a bank
 # output, is a BUFx12f. A BUFx4 band repeater took cross_u_bank3_wdata_half's 65.5 fF to 577 ps
 # of slew at SS (slice_route_27). On 250 um of M7 with a neighbour on both adjacent tracks, timed
@@ -33,6 +34,45 @@ proc crossing_pins {} {
     }
   }
   return $pins
+}
+
+# The far row's crossings leave the bank at its pins' pitch of about 0.1 um, and over the pin row
+# they would take 70% of the M7 tracks that the straps leave. Global routing then sent a quarter of
+# them sideways to free M7 over the macro columns, on M2 to M4 in the row channel and along the band
+# edge (cross_u_bank2_ret_valid_net in slice_route_39: 216 um of M7 and 196 um of M2 to M4, 8.1 kohm
+# against 3.5 kohm for the same net of u_bank3). So each bank's crossings go up at x spread by
+# stretch about the middle of its crossing pins, within the bank, and the short jog to the pin lies
+# beside the pin in the row channel.
+proc crossing_x_map {pins stretch margin_um} {
+  set block [ord::get_db_block]
+  set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
+  set spans [dict create]
+  foreach entry $pins {
+    set iterm [lindex $entry 0]
+    set bank [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found x y
+    if {![dict exists $spans $bank]} {
+      dict set spans $bank [list $x $x]
+    }
+    lassign [dict get $spans $bank] low high
+    dict set spans $bank [list [expr {min($low, $x)}] [expr {max($high, $x)}]]
+  }
+  set map [dict create]
+  dict for {bank span} $spans {
+    lassign $span low high
+    set box [[$block findInst $bank] getBBox]
+    dict set map $bank [list [expr {($low + $high) / 2.0}] [expr {[$box xMin] + $margin}] [expr {[$box xMax] - $margin}]]
+    puts [format "crossings: %s pins at x %.2f to %.2f um go up at %.2f to %.2f um" $bank [to_um $low] [to_um $high] \
+      [to_um [expr {max([$box xMin] + $margin, ($low + $high) / 2.0 - $stretch * ($high - $low) / 2.0)}]] \
+      [to_um [expr {min([$box xMax] - $margin, ($low + $high) / 2.0 + $stretch * ($high - $low) / 2.0)}]]]
+  }
+  return [list $map $stretch]
+}
+
+proc crossing_x {x_map iterm x} {
+  lassign $x_map map stretch
+  lassign [dict get $map [[$iterm getInst] getName]] middle left right
+  return [expr {round(max($left, min($right, $middle + $stretch * ($x - $middle))))}]
 }
 
 proc crossing_buffer {cell name x y} {
@@ -80,7 +120,7 @@ proc crossing_feed {net feeds} {
   return $feed_net
 }
 
-proc buffer_bank_crossings {cell driver_cell levels depth_um channel_levels} {
+proc buffer_bank_crossings {cell driver_cell levels depth_um channel_levels stretch output_levels} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [dict get [channel_boxes] column] left south_foot right north_head
@@ -98,17 +138,28 @@ proc buffer_bank_crossings {cell driver_cell levels depth_um channel_levels} {
   set feed_of [dict create]
   set count 0
   set channel_count 0
-  foreach entry [crossing_pins] {
+  set output_index 0
+  set pins [crossing_pins]
+  set x_map [crossing_x_map $pins $stretch 2.0]
+  foreach entry $pins {
     lassign $entry iterm band
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
       continue
     }
-    lassign [$iterm getAvgXY] found x y
-    if {![dict exists $level_of [$net getName]]} {
-      dict set level_of [$net getName] [expr {[dict size $level_of] % $levels}]
+    lassign [$iterm getAvgXY] found pin_x y
+    set x [crossing_x $x_map $iterm $pin_x]
+    # A bank output's band repeater only drives logic of the band, so it stands in the band's first
+    # rows, which keeps the crossing as short as the bank row allows.
+    if {[$iterm isOutputSignal]} {
+      set depth [expr {($output_index % $output_levels) * $row_height}]
+      incr output_index
+    } else {
+      if {![dict exists $level_of [$net getName]]} {
+        dict set level_of [$net getName] [expr {[dict size $level_of] % $levels}]
+      }
+      set depth [expr {[dict get $level_of [$net getName]] * $step}]
     }
-    set depth [expr {[dict get $level_of [$net getName]] * $step}]
     set y [expr {$band eq "north" ? $north_y + $depth : $south_y - $depth}]
     set bank [[$iterm getInst] getName]
     set pin [[$iterm getMTerm] getName]
@@ -144,7 +195,7 @@ proc buffer_bank_crossings {cell driver_cell levels depth_um channel_levels} {
       foreach other [$net getITerms] {
         if {$other ne $iterm && [[$other getInst] getMaster] eq [[$iterm getInst] getMaster]} {
           lassign [$other getAvgXY] found other_x other_y
-          if {abs($other_x - $x) < 2} {
+          if {abs($other_x - $pin_x) < 2} {
             lappend loads $other
           }
         }
