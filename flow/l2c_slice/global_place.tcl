@@ -11,34 +11,6 @@ evict_logic_between_bands
 remove_buffers_between_bands
 remove_bank_net_buffers
 
-# The response merge's arbiter takes ret_valid from all four banks, whose returns reach the north
-# band at about x = 127 um over the west column and 356 um over the east one. Global placement
-# left it beside the response pins at x = 330 um, so u_bank2's ret_valid ran 200 um along the band
-# after its crossing (slice_route_39). The merge's cells outside the data lanes move together so
-# that their middle lies halfway between the two columns' returns.
-set block [ord::get_db_block]
-set return_x {}
-foreach bank [macros_of l2c_bank] {
-  lassign [[$bank findITerm ret_valid] getAvgXY] found x y
-  lappend return_x $x
-}
-set target_x [expr {[tcl::mathop::+ {*}$return_x] / double([llength $return_x])}]
-set arbiter {}
-foreach inst [$block getInsts] {
-  if {[string match u_rsp_merge/* [$inst getName]] && ![string match u_rsp_merge/g_lane* [$inst getName]]} {
-    lappend arbiter $inst
-  }
-}
-set shift [expr {round($target_x - [tcl::mathop::+ {*}[lmap inst $arbiter {lindex [$inst getLocation] 0}]] / double([llength $arbiter]))}]
-set core_left [[$block getCoreArea] xMin]
-set core_right [[$block getCoreArea] xMax]
-foreach inst $arbiter {
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {max($core_left, min($core_right - [[$inst getMaster] getWidth], $x + $shift))}] $y
-}
-puts [format "response merge: %d cells outside the lanes moved by %.1f um, to x = %.1f um" [llength $arbiter] \
-  [to_um $shift] [to_um $target_x]]
-
 source $::env(L2C_ROOT)/flow/l2c_slice/stripes.tcl
 spread_datapath_slices north 6.0 4.0
 spread_datapath_slices south 6.0 4.0
