@@ -7,8 +7,7 @@
 # sideways to a repeater in a channel. A pin of the near row on the same net and at the same x
 # shares the repeater.
 # A bank output that crosses gets a second repeater in the row channel beside its pin, so that the
-# bank drives a stub of a few microns and the repeater the crossing. A bank input gets one there
-# too, which takes the crossing and drives the stub to the pin. Driven by the bank itself, the
+# bank drives a stub of a few microns and the repeater the crossing. Driven by the bank itself, the
 # 2,024 crossings of bank outputs in slice_route_19 reached their band repeaters with 0.33 to 0.78
 # ns of slew at SS, against 0.32 ns (sign-off's electrical check). The channel repeaters stand at
 # one of several rows from the edge that their bank's pins are on, those of the south row in the
@@ -166,33 +165,33 @@ proc buffer_bank_crossings {cell driver_cell levels depth_um channel_levels stre
     set pin [[$iterm getMTerm] getName]
     set name [string map {[ _ ] _} cross_${bank}_$pin]
     set crossing [odb::dbNet_create $block ${name}_net]
-    set index [dict get $channel_index $band]
-    dict incr channel_index $band
-    set row [expr {$index % $channel_levels}]
-    if {$band eq "north"} {
-      set channel_y [expr {round($row_bottom * $dbu) + $row * $row_height}]
-    } else {
-      set channel_y [expr {round($row_top * $dbu) - ($row + 1) * $row_height}]
-    }
-    set stub [odb::dbNet_create $block ${name}_stub]
     if {[$iterm isOutputSignal]} {
+      set buffer [crossing_buffer $cell $name $x $y]
       # bank output: the bank drives a stub to the channel repeater, which drives the crossing,
       # and the band repeater drives the old net
-      set buffer [crossing_buffer $cell $name $x $y]
+      set index [dict get $channel_index $band]
+      dict incr channel_index $band
+      set row [expr {$index % $channel_levels}]
+      if {$band eq "north"} {
+        set channel_y [expr {round($row_bottom * $dbu) + $row * $row_height}]
+      } else {
+        set channel_y [expr {round($row_top * $dbu) - ($row + 1) * $row_height}]
+      }
       set driver [crossing_buffer $driver_cell [string map {[ _ ] _} chan_${bank}_$pin] $x $channel_y]
+      set stub [odb::dbNet_create $block ${name}_stub]
       $iterm disconnect
       $iterm connect $stub
       [$driver findITerm A] connect $stub
       [$driver findITerm Y] connect $crossing
       [$buffer findITerm A] connect $crossing
       [$buffer findITerm Y] connect $net
+      $stub setDoNotTouch 1
+      incr channel_count
     } else {
-      # Bank input: the band repeater drives the crossing, and near-row pins of the same net at the
-      # same x join it. The channel repeater at the crossing's foot drives the stub to the far pin,
-      # so that the jog to the pin is not the far end of the crossing.
+      # bank input: the band repeater drives the crossing, and near-row pins of the same net at the
+      # same x join it
       set buffer [crossing_buffer $driver_cell $name $x $y]
-      set receiver [crossing_buffer $cell [string map {[ _ ] _} chan_${bank}_$pin] $x $channel_y]
-      set loads {}
+      set loads [list $iterm]
       foreach other [$net getITerms] {
         if {$other ne $iterm && [[$other getInst] getMaster] eq [[$iterm getInst] getMaster]} {
           lassign [$other getAvgXY] found other_x other_y
@@ -205,21 +204,15 @@ proc buffer_bank_crossings {cell driver_cell levels depth_um channel_levels stre
         $load disconnect
         $load connect $crossing
       }
-      $iterm disconnect
-      $iterm connect $stub
-      [$receiver findITerm A] connect $crossing
-      [$receiver findITerm Y] connect $stub
       [$buffer findITerm A] connect [crossing_feed $net feed_of]
       [$buffer findITerm Y] connect $crossing
     }
-    $stub setDoNotTouch 1
-    incr channel_count
     $crossing setDoNotTouch 1
     incr count
   }
   puts [format "crossings: %d bank pins buffered at %d heights up to %.2f um into their band" $count $levels \
     [to_um [expr {($levels - 1) * $step}]]]
-  puts "crossings: $channel_count bank pins on stubs to a repeater in the row channel, in $channel_levels rows a side"
+  puts "crossings: $channel_count bank outputs driven from the row channel, in $channel_levels rows a side"
   set feeds 0
   dict for {name source} $feed_of {
     if {[$source getName] ne $name} {
