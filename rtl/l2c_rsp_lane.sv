@@ -1,4 +1,4 @@
-// One lane of response data bits with its own grant, skid flag and clock gates
+// One lane of response data bits with its own grant, skid flag, clock gates and last arbiter stage
 module l2c_rsp_lane
   import l2c_pkg::*;
 #(
@@ -8,8 +8,20 @@ module l2c_rsp_lane
   input  logic                         rst_n,
   input  logic                         reset,
   input  logic                         scan_en,
-  input  logic [BANKS:0]               grant_next,
-  input  logic                         skid_next,
+
+  // arbiter terms, all but ret_valid, rsp_ready and rsp_valid settled early
+  input  logic [BANKS-1:0]             ret_valid,
+  input  logic                         rsp_ready,
+  input  logic                         rsp_valid,
+  input  logic [BANKS:0]               free,
+  input  logic [BANKS:0][BANKS-1:0]    blocked_by,
+  input  logic                         top_waiting,
+  input  logic                         skid_early,
+  input  logic [BANKS:0]               owed_pick_kept,
+  input  logic [BANKS:0]               owed_pick_taken,
+  output logic [BANKS:0]               grant_next,
+  output logic                         skid_next,
+
   input  logic                         hold,
   input  logic [BANKS-1:0][WIDTH-1:0]  ret_data,
   input  logic [WIDTH-1:0]             top_data,
@@ -20,6 +32,23 @@ module l2c_rsp_lane
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic [WIDTH-1:0] in_data;
+
+  // last arbiter stage
+  logic [BANKS:0] waiting_pick;
+  logic           any_waiting;
+  logic           bank_taken;
+  logic [BANKS:0] owed_pick;
+
+  always_comb begin
+    for (int i = 0; i < BANKS; i++)
+      waiting_pick[i] = ret_valid[i] && free[i] && (ret_valid & blocked_by[i]) == '0;
+    waiting_pick[BANKS] = free[BANKS] && (ret_valid & blocked_by[BANKS]) == '0;
+    any_waiting = top_waiting || (ret_valid & ~grant[BANKS-1:0]) != '0;
+    bank_taken = (ret_valid & grant[BANKS-1:0]) != '0;
+    owed_pick = bank_taken ? owed_pick_taken : owed_pick_kept;
+    skid_next = !rsp_ready && (skid_early || rsp_valid && bank_taken);
+    grant_next = skid_next ? '0 : waiting_pick | (any_waiting ? '0 : owed_pick);
+  end
 
   always_ff @(posedge clk) begin
     if (reset)

@@ -183,9 +183,12 @@ module l2c_rsp_merge
   //
   // ret_valid comes over a bank row and is the last input to settle, so the
   // arbiter is written with every term that does not depend on it worked out
-  // first. A bank's ret_valid then passes one AND-OR into its own pick, the
-  // any-waiting flag and the owed select, and one more gate into grant_next.
+  // first, here. A bank's ret_valid then passes one AND-OR into its own pick,
+  // the any-waiting flag and the owed select, and one more gate into
+  // grant_next, in each lane.
   localparam int INPUTS = BANKS + 1;
+  localparam int LANE_W = 32;
+  localparam int DATA_LANES = BEAT_W / LANE_W;
 
   logic [BANKS-1:0][4:0] reads;
   logic [BANKS-1:0][4:0] reads_sent;
@@ -273,22 +276,17 @@ module l2c_rsp_merge
     round_robin = pick;
   endfunction
 
-  // late part, from ret_valid
-  logic [INPUTS-1:0] waiting_pick;
-  logic              any_waiting;
-  logic              bank_taken;
-  logic [INPUTS-1:0] owed_pick;
+  // The last stage, from ret_valid to grant_next, is worked out in every lane
+  // beside the lane's own grant register, so ret_valid fans out to the lanes
+  // instead of grant_next. Lane 0's result loads the registers here; every
+  // lane holds the same grant, since all of them load the same next value.
+  logic bank_taken;
+  logic lane_skid_next [DATA_LANES];
+  logic [INPUTS-1:0] lane_grant_next [DATA_LANES];
 
-  always_comb begin
-    for (int i = 0; i < BANKS; i++)
-      waiting_pick[i] = ret_valid[i] && free[i] && (ret_valid & blocked_by[i]) == '0;
-    waiting_pick[BANKS] = free[BANKS] && (ret_valid & blocked_by[BANKS]) == '0;
-    any_waiting = top_waiting || (ret_valid & ~grant[BANKS-1:0]) != '0;
-    bank_taken = (ret_valid & grant[BANKS-1:0]) != '0;
-    owed_pick = bank_taken ? owed_pick_taken : owed_pick_kept;
-    skid_next = !rsp_ready && (skid_early || rsp_valid && bank_taken);
-    grant_next = skid_next ? '0 : waiting_pick | (any_waiting ? '0 : owed_pick);
-  end
+  assign bank_taken = (ret_valid & grant[BANKS-1:0]) != '0;
+  assign grant_next = lane_grant_next[0];
+  assign skid_next = lane_skid_next[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -398,8 +396,6 @@ module l2c_rsp_merge
   // Data lanes. The grant fans out to every data bit, so each lane of 32 bits
   // keeps its own copy of the grant and of the skid flag beside its registers
   // and clock gates.
-  localparam int LANE_W = 32;
-  localparam int DATA_LANES = BEAT_W / LANE_W;
 
   logic [BEAT_W-1:0] top_beat;
 
@@ -417,8 +413,17 @@ module l2c_rsp_merge
       .rst_n      (rst_n),
       .reset      (reset),
       .scan_en    (scan_en),
-      .grant_next (grant_next),
-      .skid_next  (skid_next),
+      .ret_valid  (ret_valid),
+      .rsp_ready  (rsp_ready),
+      .rsp_valid  (rsp_valid),
+      .free       (free),
+      .blocked_by (blocked_by),
+      .top_waiting (top_waiting),
+      .skid_early (skid_early),
+      .owed_pick_kept (owed_pick_kept),
+      .owed_pick_taken (owed_pick_taken),
+      .grant_next (lane_grant_next[n]),
+      .skid_next  (lane_skid_next[n]),
       .hold       (hold),
       .ret_data   (lane_ret),
       .top_data   (top_beat[n * LANE_W +: LANE_W]),
