@@ -32,9 +32,11 @@ while {[set driver [$net getFirstOutput]] ne "NULL" && ![[$driver getInst] isFix
   set net [[$inst findITerm A] getNet]
 }
 
-# The gate takes rst_n straight from the port's input buffer, whose net then holds only the gate and
-# one buffer for the rest of the reset, and repair leaves that net alone. On an in-session global
-# route of slice_place_40, a BUFx2 that repair had put in front of the gate took 53 ps of the 153.
+# The gate takes rst_n from an input buffer of its own beside the port, and repair leaves that net
+# and the port net alone, while the port's first input buffer keeps the rest of the reset. On an
+# in-session global route of slice_place_40, a BUFx2 that repair had put in front of the gate took
+# 53 ps of the 153. Fed behind one buffer for the rest of the reset instead (slice_place_42 and
+# 43), every other rst_n load had a stage more.
 proc drives_from {net source} {
   while {$net ne "NULL" && $net ne $source} {
     set driver [$net getFirstOutput]
@@ -46,39 +48,33 @@ proc drives_from {net source} {
   return [expr {$net eq $source}]
 }
 
-set reset_net [[[lindex [[[$block findBTerm rst_n] getNet] getITerms] 0] getInst] findITerm Y]
-set input_buffer [$reset_net getInst]
-set reset_net [$reset_net getNet]
+set port_net [[$block findBTerm rst_n] getNet]
+set input_buffer [[lindex [$port_net getITerms] 0] getInst]
 foreach pin [$inst getITerms] {
-  if {[$pin isInputSignal] && [drives_from [$pin getNet] $reset_net]} {
+  if {[$pin isInputSignal] && [drives_from [$pin getNet] $port_net]} {
     set old_net [$pin getNet]
     $pin disconnect
     lassign [$input_buffer getLocation] buffer_x buffer_y
-    set rest_net [odb::dbNet_create $block rst_n_rest]
-    set rest_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] rst_n_rest_buffer]
-    $rest_buffer setLocation $buffer_x $buffer_y
-    $rest_buffer setPlacementStatus PLACED
-    foreach load [$reset_net getITerms] {
-      if {[$load isInputSignal]} {
-        $load disconnect
-        $load connect $rest_net
-      }
-    }
-    [$rest_buffer findITerm A] connect $reset_net
-    [$rest_buffer findITerm Y] connect $rest_net
-    [$rest_buffer findITerm VDD] connect [$block findNet VDD]
-    [$rest_buffer findITerm VSS] connect [$block findNet VSS]
-    $pin connect $reset_net
-    $reset_net setDoNotTouch 1
+    set ready_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] rst_n_ready_buffer]
+    $ready_buffer setLocation $buffer_x $buffer_y
+    $ready_buffer setPlacementStatus PLACED
+    set ready_net [odb::dbNet_create $block rst_n_ready]
+    [$ready_buffer findITerm A] connect $port_net
+    [$ready_buffer findITerm Y] connect $ready_net
+    [$ready_buffer findITerm VDD] connect [$block findNet VDD]
+    [$ready_buffer findITerm VSS] connect [$block findNet VSS]
+    $pin connect $ready_net
+    $ready_net setDoNotTouch 1
+    $port_net setDoNotTouch 1
     # buffers that only fed the gate
-    while {$old_net ne "NULL" && $old_net ne $reset_net && [llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+    while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
       set driver [[$old_net getFirstOutput] getInst]
       set next [[$driver findITerm A] getNet]
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $old_net
       set old_net $next
     }
-    puts "req_ready: [$inst getName]/[[$pin getMTerm] getName] on the input buffer [$input_buffer getName], the rest of rst_n behind rst_n_rest_buffer"
+    puts "req_ready: [$inst getName]/[[$pin getMTerm] getName] on rst_n_ready_buffer beside [$input_buffer getName]"
     break
   }
 }
