@@ -22,7 +22,6 @@ module l2c_rsp_lane
   output logic [BANKS:0]               grant_next,
   output logic                         skid_next,
 
-  input  logic                         hold,
   input  logic [BANKS-1:0][WIDTH-1:0]  ret_data,
   input  logic [WIDTH-1:0]             top_data,
   output logic [WIDTH-1:0]             rsp_data
@@ -68,6 +67,13 @@ module l2c_rsp_lane
         in_data = in_data | ret_data[b];
     end
   end
+
+  // The lane works out its own hold from rsp_ready, which comes late from the
+  // port, so the port fans out to 17 gates and each of them to one lane's
+  // data enables.
+  logic hold;
+
+  assign hold = rsp_valid && !rsp_ready;
 
   // same enables as the identifier registers, from this lane's own copies
   logic main_clk;

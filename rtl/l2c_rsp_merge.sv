@@ -424,7 +424,6 @@ module l2c_rsp_merge
       .owed_pick_taken (owed_pick_taken),
       .grant_next (lane_grant_next[n]),
       .skid_next  (lane_skid_next[n]),
-      .hold       (hold),
       .ret_data   (lane_ret),
       .top_data   (top_beat[n * LANE_W +: LANE_W]),
       .rsp_data   (rsp_data[n * LANE_W +: LANE_W])
