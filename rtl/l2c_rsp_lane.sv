@@ -1,4 +1,4 @@
-// One lane of response data bits with its own grant, skid flag, clock gates and last arbiter stage
+// One lane of response data bits with its own grant, skid flag and clock gates
 module l2c_rsp_lane
   import l2c_pkg::*;
 #(
@@ -8,20 +8,9 @@ module l2c_rsp_lane
   input  logic                         rst_n,
   input  logic                         reset,
   input  logic                         scan_en,
-
-  // arbiter terms, all but ret_valid, rsp_ready and rsp_valid settled early
-  input  logic [BANKS-1:0]             ret_valid,
-  input  logic                         rsp_ready,
-  input  logic                         rsp_valid,
-  input  logic [BANKS:0]               free,
-  input  logic [BANKS:0][BANKS-1:0]    blocked_by,
-  input  logic                         top_waiting,
-  input  logic                         skid_early,
-  input  logic [BANKS:0]               owed_pick_kept,
-  input  logic [BANKS:0]               owed_pick_taken,
-  output logic [BANKS:0]               grant_next,
-  output logic                         skid_next,
-
+  input  logic [BANKS:0]               grant_next,
+  input  logic                         skid_next,
+  input  logic                         hold,
   input  logic [BANKS-1:0][WIDTH-1:0]  ret_data,
   input  logic [WIDTH-1:0]             top_data,
   output logic [WIDTH-1:0]             rsp_data
@@ -31,23 +20,6 @@ module l2c_rsp_lane
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic [WIDTH-1:0] in_data;
-
-  // last arbiter stage
-  logic [BANKS:0] waiting_pick;
-  logic           any_waiting;
-  logic           bank_taken;
-  logic [BANKS:0] owed_pick;
-
-  always_comb begin
-    for (int i = 0; i < BANKS; i++)
-      waiting_pick[i] = ret_valid[i] && free[i] && (ret_valid & blocked_by[i]) == '0;
-    waiting_pick[BANKS] = free[BANKS] && (ret_valid & blocked_by[BANKS]) == '0;
-    any_waiting = top_waiting || (ret_valid & ~grant[BANKS-1:0]) != '0;
-    bank_taken = (ret_valid & grant[BANKS-1:0]) != '0;
-    owed_pick = bank_taken ? owed_pick_taken : owed_pick_kept;
-    skid_next = !rsp_ready && (skid_early || rsp_valid && bank_taken);
-    grant_next = skid_next ? '0 : waiting_pick | (any_waiting ? '0 : owed_pick);
-  end
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -67,13 +39,6 @@ module l2c_rsp_lane
         in_data = in_data | ret_data[b];
     end
   end
-
-  // The lane works out its own hold from rsp_ready, which comes late from the
-  // port, so the port fans out to 17 gates and each of them to one lane's
-  // data enables.
-  logic hold;
-
-  assign hold = rsp_valid && !rsp_ready;
 
   // same enables as the identifier registers, from this lane's own copies
   logic main_clk;

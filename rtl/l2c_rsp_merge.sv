@@ -180,21 +180,14 @@ module l2c_rsp_merge
   // when the skid register will be empty, so a granted beat always has room.
   // With no input waiting, a bank that still owes read returns is granted
   // ahead of its next beat, so an uncontended hit loses no cycle here.
-  //
-  // ret_valid comes over a bank row and is the last input to settle, so the
-  // arbiter is written with every term that does not depend on it worked out
-  // first, here. A bank's ret_valid then passes one AND-OR into its own pick,
-  // the any-waiting flag and the owed select, and one more gate into
-  // grant_next, in each lane.
   localparam int INPUTS = BANKS + 1;
-  localparam int LANE_W = 32;
-  localparam int DATA_LANES = BEAT_W / LANE_W;
 
   logic [BANKS-1:0][4:0] reads;
   logic [BANKS-1:0][4:0] reads_sent;
   logic [BANKS-1:0][4:0] reads_next;
   logic [BANKS-1:0]      owed_kept;
-  logic [BANKS-1:0]      owed_if_taken;
+  logic [BANKS-1:0]      owed_taken;
+  logic [BANKS-1:0]      owed;
   logic [INPUTS-1:0]     grant;
 
   // Both outcomes of a granted return are counted ahead, so ret_valid only
@@ -203,7 +196,8 @@ module l2c_rsp_merge
     for (int b = 0; b < BANKS; b++) begin
       reads_sent[b] = reads[b] + 5'(read_sent[b]);
       owed_kept[b] = reads_sent[b] != 5'd0;
-      owed_if_taken[b] = grant[b] ? reads_sent[b] != 5'd1 : owed_kept[b];
+      owed_taken[b] = reads_sent[b] != 5'd1;
+      owed[b] = ret_valid[b] && grant[b] ? owed_taken[b] : owed_kept[b];
       reads_next[b] = reads_sent[b] - 5'(ret_valid[b] && grant[b]);
     end
   end
@@ -215,45 +209,22 @@ module l2c_rsp_merge
       reads <= reads_next;
   end
 
+  logic [INPUTS-1:0] request;
   logic [INPUTS-1:0] grant_next;
+  logic [INPUTS-1:0] take;
+  logic [INPUTS-1:0] waiting;
   logic [INPUTS-1:0] last;
   logic              skid_valid;
   logic              skid_next;
 
-  // Priority after the last winner: inputs above it in index order, then the
-  // rest from the bottom. ahead[i][j] is set when input j goes before input i.
-  // last is one-hot from reset on, since it loads only a nonzero grant.
-  logic [INPUTS-1:0]              above_last;
-  logic [INPUTS-1:0][INPUTS-1:0]  ahead;
-  logic [INPUTS-1:0][BANKS-1:0]   blocked_by;
-  logic [INPUTS-1:0]              free;
-  logic                           top_waiting;
-  logic                           skid_early;
-
   always_comb begin
-    for (int i = 0; i < INPUTS; i++)
-      above_last[i] = (last & ((INPUTS'(1) << i) - INPUTS'(1))) != '0;
-    for (int i = 0; i < INPUTS; i++) begin
-      for (int j = 0; j < INPUTS; j++)
-        ahead[i][j] = above_last[j] && !above_last[i] || above_last[j] == above_last[i] && j < i;
-    end
-    top_waiting = top_valid && !grant[BANKS];
-    top_taken = top_valid && grant[BANKS];
-    for (int i = 0; i < INPUTS; i++) begin
-      for (int b = 0; b < BANKS; b++)
-        blocked_by[i][b] = ahead[i][b] && !grant[b];
-    end
-    for (int i = 0; i < BANKS; i++)
-      free[i] = !grant[i] && !(top_waiting && ahead[i][BANKS]);
-    free[BANKS] = top_waiting;
-    skid_early = skid_valid || rsp_valid && top_taken;
+    request = {top_valid, ret_valid};
+    take = grant & request;
+    waiting = request & ~grant;
+    top_taken = take[BANKS];
   end
 
-  logic [INPUTS-1:0] owed_pick_kept;
-  logic [INPUTS-1:0] owed_pick_taken;
-
-  assign owed_pick_kept = round_robin({1'b0, owed_kept}, last);
-  assign owed_pick_taken = round_robin({1'b0, owed_if_taken}, last);
+  assign grant_next = skid_next ? '0 : waiting != '0 ? round_robin(waiting, last) : round_robin({1'b0, owed}, last);
 
   function automatic logic [INPUTS-1:0] round_robin(input logic [INPUTS-1:0] req, input logic [INPUTS-1:0] prev);
     logic [INPUTS-1:0] pick;
@@ -275,18 +246,6 @@ module l2c_rsp_merge
     end
     round_robin = pick;
   endfunction
-
-  // The last stage, from ret_valid to grant_next, is worked out in every lane
-  // beside the lane's own grant register, so ret_valid fans out to the lanes
-  // instead of grant_next. Lane 0's result loads the registers here; every
-  // lane holds the same grant, since all of them load the same next value.
-  logic bank_taken;
-  logic lane_skid_next [DATA_LANES];
-  logic [INPUTS-1:0] lane_grant_next [DATA_LANES];
-
-  assign bank_taken = (ret_valid & grant[BANKS-1:0]) != '0;
-  assign grant_next = lane_grant_next[0];
-  assign skid_next = lane_skid_next[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -317,7 +276,7 @@ module l2c_rsp_merge
   logic              in_valid;
 
   always_comb begin
-    in_valid = bank_taken || top_taken;
+    in_valid = take != '0;
     in_id = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (grant[b])
@@ -338,6 +297,7 @@ module l2c_rsp_merge
     main_from_skid = skid_valid && rsp_ready;
     load_main = main_from_skid || (in_valid && (!rsp_valid || rsp_ready));
     load_skid = in_valid && rsp_valid && !rsp_ready;
+    skid_next = load_skid || (skid_valid && !main_from_skid);
     hold = rsp_valid && !rsp_ready;
   end
 
@@ -396,6 +356,8 @@ module l2c_rsp_merge
   // Data lanes. The grant fans out to every data bit, so each lane of 32 bits
   // keeps its own copy of the grant and of the skid flag beside its registers
   // and clock gates.
+  localparam int LANE_W = 32;
+  localparam int DATA_LANES = BEAT_W / LANE_W;
 
   logic [BEAT_W-1:0] top_beat;
 
@@ -413,17 +375,9 @@ module l2c_rsp_merge
       .rst_n      (rst_n),
       .reset      (reset),
       .scan_en    (scan_en),
-      .ret_valid  (ret_valid),
-      .rsp_ready  (rsp_ready),
-      .rsp_valid  (rsp_valid),
-      .free       (free),
-      .blocked_by (blocked_by),
-      .top_waiting (top_waiting),
-      .skid_early (skid_early),
-      .owed_pick_kept (owed_pick_kept),
-      .owed_pick_taken (owed_pick_taken),
-      .grant_next (lane_grant_next[n]),
-      .skid_next  (lane_skid_next[n]),
+      .grant_next (grant_next),
+      .skid_next  (skid_next),
+      .hold       (hold),
       .ret_data   (lane_ret),
       .top_data   (top_beat[n * LANE_W +: LANE_W]),
       .rsp_data   (rsp_data[n * LANE_W +: LANE_W])
