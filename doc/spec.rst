@@ -1751,9 +1751,14 @@ Slice outline
 ~~~~~~~~~~~~~
 
 The top's global routes showed what the bands must carry. Each bank pin that
-faces the far row is reached by a net that crosses the near row straight on
-M7 from a repeater in the band under the pin, so the sideways wiring of those
-nets lies in the bands. Across the middle of the north band that is about
+faces the far row is reached by a net that crosses the near row on M7 from a
+repeater in the band, so the sideways wiring of those nets lies in the bands.
+The far row's pins stand about 0.1 um apart, and crossings that rose straight
+above them asked for about 70% of the M7 tracks that the straps leave over
+the pin row. The global router then pushed a quarter of them onto M2 to M4
+beside the bank (``slice_route_39``, runs/slice_crossings.rst). Each bank's
+crossings therefore rise at positions spread by 1.4 about the middle of its
+pins, and a bank output's repeater stands in the band's first six rows. Across the middle of the north band that is about
 2,400 to 2,900 horizontal segments, and across the south band about 1,760 to
 2,300, against about 2,400 and 1,500 tracks in the bands of the first trial.
 The bands are therefore taller, and side bands of 30 um let the top's repeaters

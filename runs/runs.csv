@@ -114,3 +114,10 @@ slice_route_39,"6 final, then make signoff to its sign-off runs",-222.8 global r
 bank_route_33,5_1 global route (stopped there),-63.1 global route after repair (TNS -8.23); -12.9 tree stage; -72.3 placement,-8.23 global route after repair; -0.31 tree stage; -21.8 placement,"+7.8 global route after repair (10,188 hold buffers, 4.9%); +9.9 tree stage (7,405 hold buffers)",0,not run,,52.83 start,,"the bank of a198c2c (a write slot back at its last message, compressor that follows the merge) in its own build folder at eight threads, as a probe of the changed bank; worst paths from the read claim register rotate_read_busy through a 176.8 ps BUFx2 and the rotation into the decompressor's line register (delta_q), 50 ps worse than bank_route_31 at the same stage"
 bank_place_34,3 placement (stopped in the clock stage),-95.6 placement,-17.0 placement,,,not run,,52.83 start,,"the RTL of 9b65a53 with one copy of the read claim for each of the rotation's 16 select groups (plain flops, merged back by the flat synthesis), eight threads, own build folder; worst start rotate_write_state, 548 endpoints into the decompressor's line register"
 bank_route_35,5_1 global route (stopped there),-16.3 global route after repair; -18.7 tree stage; -16.3 placement,-0.55 global route after repair; -1.05 tree stage; -0.70 placement,"+1.2 global route after repair (9,534 hold buffers, 4.6%); +7.6 tree stage",0,not run,,52.83 start,,"the RTL of 9b65a53 with one copy of each rotation select input (read claim, write valid, write and read amounts) for each of the 16 select groups, written as 96 plain flops that the flat synthesis merged back into six, eight threads, own build folder; worst start read_busy_q, 88 endpoints"
+slice_place_40,"3 placement, then the tree stage",-151.9 placement; -220.9 tree stage after repair,-173.0 placement,"+15.0 tree stage (6,704 hold buffers)",,not run,,,,"flow of e280372 (crossings spread) with the arbiter RTL of 59995a9, on the views of bank_route_32, four threads; runs/slice_crossings.rst"
+slice_place_41,3 placement,"-138.1 placement (own session, ideal clocks)",-63.5 placement,,,not run,,,,"flow and RTL of 062bfa6 on the views of bank_route_32, the baseline of runs 42 to 46; repair starts at -339 ps in the tag pipeline, the fill unit and the input stage"
+slice_place_42,3 placement,-164.7 placement,-155.1 placement,,,not run,,,,flow of add7a2c with the arbiter RTL of 59995a9 (reverted)
+slice_place_43,3 placement,-224.0 placement,-174.5 placement,,,not run,,,,flow and arbiter RTL of 9b250d3 (reverted)
+slice_place_44,3 placement,-264.2 placement,-253.1 placement,,,not run,,,,"flow and arbiter RTL of 76e1eaa (reverted); u_tag_pipe synthesized to 30,763 cells with unchanged RTL"
+slice_place_45,3 placement,-263.5 placement,-259.0 placement,,,not run,,,,flow of 062bfa6 with the arbiter RTL of 76e1eaa (reverted)
+slice_place_46,"3 placement, global route in an own session",-131.5 placement; -181.9 global route without repair,-76.8 placement; -110.2 global route without repair,,0 after 12 extra rounds,not run,,,,"flow of a5736b2 (crossings spread, req_ready gate beside its pin) on the RTL of 062bfa6, merged in 3d8f0a2; 74 crossing-repeater pins over the slew limit, u_bank2 ret_valid crossing 53.2 ps"
