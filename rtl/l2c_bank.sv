@@ -222,7 +222,6 @@ module l2c_bank
   logic [SEG_W-1:0]      write_column [4];
   logic [SEG_W-1:0]      read_column [4];
   logic [LINE_W-1:0]     line;
-  logic [LINE_W-1:0]     write_line;
   logic [LINE_W-1:0]     store_data;
   logic [8*74-1:0]       image;
 
@@ -232,19 +231,11 @@ module l2c_bank
   // verilator lint_on UNUSEDSIGNAL
 
   // An in-place write of codes 2 to 8 comes from the image register, and
-  // every other array write from its line buffer. Each rotation group selects
-  // its own bits with its own copy of the write register's image bit, since
-  // one select over all 1,024 bits spread a buffer tree over the bank.
+  // every other array write from its line buffer. The rotation's groups make
+  // this select, each with its own copy of the write register's image bit.
   logic [LINE_W-1:0] image_line;
 
   assign image_line = {{(LINE_W-8*74){1'b0}}, image};
-
-  for (genvar group = 0; group < SEG_W / 16; group++) begin : g_write_line
-    for (genvar index = 0; index < 4; index++) begin : g_segment
-      assign write_line[SEG_W*index + 16*group +: 16] = rotate_write_image[group]
-        ? image_line[SEG_W*index + 16*group +: 16] : store_data[SEG_W*index + 16*group +: 16];
-    end
-  end
 
   l2c_seg_array u_array (
     .clk          (clk),
@@ -267,7 +258,9 @@ module l2c_bank
     .read_amount  (rotate_read_amount),
     .read_column  (read_column),
     .line         (line),
-    .image        (write_line),
+    .write_image  (rotate_write_image),
+    .image        (image_line),
+    .store_data   (store_data),
     .write_column (write_column)
   );
 

@@ -12,8 +12,10 @@ module l2c_seg_rotate
   input  logic [SEG_W-1:0]      read_column [4],
   output logic [LINE_W-1:0]     line,
 
-  // write side
+  // write side: the image register or the line buffer
+  input  logic [SEG_W/16-1:0]   write_image,
   input  logic [LINE_W-1:0]     image,
+  input  logic [LINE_W-1:0]     store_data,
   output logic [SEG_W-1:0]      write_column [4]
 );
 
@@ -40,8 +42,9 @@ module l2c_seg_rotate
     );
 
     for (genvar index = 0; index < 4; index++) begin : g_source
-      assign source[index] = write ? image[SEG_W*index + GROUP_W*group +: GROUP_W]
-                                   : read_column[index][GROUP_W*group +: GROUP_W];
+      assign source[index] = !write ? read_column[index][GROUP_W*group +: GROUP_W]
+                           : write_image[group] ? image[SEG_W*index + GROUP_W*group +: GROUP_W]
+                           : store_data[SEG_W*index + GROUP_W*group +: GROUP_W];
     end
 
     // two steps of two segments and of one
