@@ -455,3 +455,55 @@ not come from copies, and this record does not separate its cause. Since
 ``062bfa6`` each group's copy is an ``l2c_select_copy`` instance, a kept
 module loaded from next values computed once, and the synthesized netlist
 of ``bank_route_36`` holds 16 such instances of six flops each.
+
+The routed bank with kept copies: ``bank_route_36``
+--------------------------------------------------
+
+Run 36 is the RTL of ``062bfa6`` (kept copies, no slot hand-over yet) with
+the route stage's second slew repair, at eight threads and six for the
+detailed route, in a build folder of its own. Its route ended without
+violations after 1 h 41 min at about 39 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+   * - placement
+     - +0.5 ps
+     - +10.6 ps
+   * - clock stage
+     - +7.8 ps
+     - +9.4 ps, 8,559 hold buffers (4.2%)
+   * - global route, after repair
+     - -4.2 ps
+     - +3.5 ps, 9,681 hold buffers (4.7%), no overflow
+   * - after the swap ECO (482 swaps), flow extraction
+     - +0.6 ps
+     - +2.3 ps
+   * - sign-off, SS / TT / FF
+     - +0.6 / +183.7 / +254.6 ps
+     - +22.8 / +12.5 / +2.3 ps
+
+The second slew repair at global route found 13 pins that the setup and
+hold repairs had pushed over again, and sign-off counted 2 pins over the
+320 ps limit (321.1 and 320.1 ps, data inputs behind one ``BUFx10``)
+instead of run 32's 33. The sign-off run ended in SIGNOFF FAIL with 24
+checks passed, drc, lvs, equiv, rtl (2,192 of 4,101 points on random
+cycles), gatesim (24 of 24), mutants, ir (0.29%) and power among them.
+Setup and hold are met at every corner in both modes, and slack failed
+only because the two pending rows of run 32 had nothing left under them.
+Open: clocks, with 15 clock pins of fill slot 6 at up to 62.6 ps at TT
+against 60 ps, and electrical with the two pins above. The clock pins sit
+behind an ``ICGx4`` clone whose 16 flops spread over 18 x 18 um as routed.
+Its output slew is 46.6 ps at TT and its wire adds up to 16 ps, so the
+clone's span is now 14 um at most. The swap ECO now also moves the driver
+of a pin over 310 ps to a faster flavour. On run 36's sign-off extraction
+a session of our own found 19 pins over 310 ps, nine of them behind that
+``BUFx10``, which the step would move to SLVT. Neither change has run in a
+layout yet.
+
+Run 36 is not the present RTL: the slot hand-over and the image select per
+rotation group came after it. ``bank_route_37`` is the layout of the
+present RTL.
