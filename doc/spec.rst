@@ -1711,8 +1711,10 @@ slots' lock compares moved to E2, where they only see the six slots of the
 request's own bank (1,839 cells less). The configuration read is a decoded
 AND-OR (1,320), the set update, the sequencer's store and its evict step
 share one way select (1,266), and the payload fields and the slot contexts
-at E1 are selected through decoded picks. The floorplans follow the
-measured areas:
+at E1 are selected through decoded picks. With the slot hand-over and the
+rtl check's mends the top has 42,086 cells at synthesis (RTL of
+``ff173e0``) on placed views of a bank with the hand-over, against the limit
+of 48,000. The floorplans follow the measured areas:
 
 .. list-table::
    :header-rows: 1
