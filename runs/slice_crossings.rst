@@ -218,3 +218,18 @@ endpoints in ``slice_route_39``) and the capturing grant registers' early
 clock were not worked on. The specification still describes each far-row
 crossing as rising from a repeater under its pin (*Slice outline*), which no
 longer holds for the spread crossings.
+
+The present RTL at placement
+----------------------------
+
+``slice_place_47`` places the RTL of ``ff173e0`` (the top's rebuilt
+selects, the rtl check's mends and the slot hand-over) with this flow, on
+placed views of a bank with the hand-over, at four threads. Its placement
+reads -126.5 ps and TNS -54.9 ns with ideal clocks. The crossings are no
+longer among the worst paths. Apart from ``rst_n`` into ``u_wb_out``'s
+``wb_valid`` (-126.5 ps), they run from the tag macros' outputs through
+E2's compare and decision, 16 to 24 gates deep, into the set update
+(``from_u1``, ``u1_way``, ``u1_state``, -110 to -120 ps), the input stage's
+slot offer (-111.7 ps), the request table and the fill contexts, and from
+the replay FIFO's head into the tag macros' addresses (-83.9 ps). They are
+the next work on the slice's timing. No clock tree or route has run on it.
