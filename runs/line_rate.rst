@@ -507,3 +507,32 @@ layout yet.
 Run 36 is not the present RTL: the slot hand-over and the image select per
 rotation group came after it. ``bank_route_37`` is the layout of the
 present RTL.
+
+The bank of the present RTL: ``bank_route_37``
+----------------------------------------------
+
+Run 37 is the bank with the slot hand-over, at eight threads in a build
+folder of its own. Its first placement (RTL of ``dac27d1``) read -109.6 ps
+and TNS -34.9 ns. The worst paths started at the write register's image
+bit, which selected the image register or the line buffer for all 1,024
+bits of an array write and reached them through a tree of five buffers
+(455 ps before the first gate of the path). The select now sits in each of
+the rotation's 16 groups, fed by a seventh bit of that group's kept copy
+(``be88a36``, ``ff173e0``). The run was started again from synthesis with
+that RTL and with the clock-gate clones limited to 14 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - RTL of ``dac27d1``
+     - RTL of ``ff173e0``
+   * - setup, TNS
+     - -109.6 ps, -34.9 ns
+     - +14.8 ps, 0
+   * - hold
+     - +10.8 ps
+     - +10.8 ps
+   * - start utilization
+     - 52.91%
+     - 52.91%
