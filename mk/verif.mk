@@ -38,7 +38,7 @@ COMP_LANES ?=
 COMP_THREADS ?= 2
 COMP_ARGS ?=
 COMP_PKG := $(if $(COMP_LANES),$(COMP_OUT)/l2c_pkg.sv,rtl/l2c_pkg.sv)
-COMP_FILES := $(COMP_PKG) rtl/l2c_clock_gate.sv tests/l2c_icg_model.v rtl/l2c_comp.sv tests/l2c_comp_tb.sv
+COMP_FILES := $(COMP_PKG) rtl/l2c_clock_gate.sv rtl/l2c_select_copy.sv tests/l2c_icg_model.v rtl/l2c_comp.sv tests/l2c_comp_tb.sv
 
 .PHONY: comp-test
 

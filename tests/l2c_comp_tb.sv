@@ -24,6 +24,7 @@ module l2c_comp_tb;
   logic                  done;
   logic [SLOT_W-1:0]     done_slot;
   logic [3:0]            done_enc;
+  logic [3:0]            done_message_enc;
   logic                  image_valid;
   logic [SLOT_W-1:0]     image_slot;
   logic [IMAGE_W-1:0]    image;
@@ -42,6 +43,7 @@ module l2c_comp_tb;
     .done          (done),
     .done_slot     (done_slot),
     .done_enc      (done_enc),
+    .done_message_enc (done_message_enc),
     .image_valid   (image_valid),
     .image_slot    (image_slot),
     .image         (image),
@@ -163,6 +165,8 @@ module l2c_comp_tb;
             latency_min = latency;
           if (latency > latency_max)
             latency_max = latency;
+          if (done_message_enc != done_enc)
+            fail($sformatf("case %0d: message code %0d, image code %0d", index, done_message_enc, done_enc));
           if (done_enc != expected_code[index] || done_slot != line.slot)
             fail($sformatf("case %0d: code %0d slot %0d, expected code %0d slot %0d", index, done_enc, done_slot,
                            expected_code[index], line.slot));
