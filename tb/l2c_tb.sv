@@ -2014,6 +2014,7 @@ module l2c_tb;
         wait_idle();
       end
     window_waiter_case();
+    ordered_waiter_case();
     store_credit_case();
     storing_write_case();
     stalled_store_case();
@@ -2120,6 +2121,50 @@ module l2c_tb;
       pending.read(layout[k] | 40'h40);
     end
     pending.read(fill | 40'h40);
+    wait_idle();
+  endtask
+
+  // Three reads of line X in bank 0 wait in order behind X's own read miss,
+  // whose fill is held back for 400 cycles. Waiters cost no lookup slot, so
+  // read hits to the four banks in turn must still stream at one beat a cycle
+  // past them.
+  task automatic ordered_waiter_case();
+    logic [39:0] hits [16];
+    logic [39:0] line;
+    real         rate;
+    latency_min = 4;
+    latency_max = 8;
+    credit_delay_max = 1;
+    for (int n = 0; n < 16; n++) begin
+      hits[n] = source.data_addr(24'h7e000, 113 + n % 4, n / 4, 0);
+      pending.read(hits[n]);
+    end
+    wait_idle();
+
+    line = source.data_addr(24'h7e010, 112, 0, 0);
+    timed_miss(line, 400, 0);
+    latency_min = 4;
+    latency_max = 8;
+    pending.read(line);
+    pending.read(line | 40'h40);
+    pending.read(line);
+    wait_offered();
+    settle(20);
+
+    steady_count = 0;
+    for (int n = 0; n < 64; n++) begin
+      throttle(16);
+      pending.read(hits[n % 16] | 40'(n / 16 % 2) << 6, KIND_STEADY);
+    end
+    wait_offered();
+    settle(40);
+    rate = 64.0 * steady_count / real'(steady_last - steady_first + 1);
+    $display("read hits past ordered waiters: %0d beats at %0.2f bytes a cycle", steady_count, rate);
+    if (steady_count != 64 || rate < 60.0)
+      fail($sformatf("%0d read hits past three ordered waiters came back at %0.2f bytes a cycle", steady_count,
+                     rate));
+    if (!fabric.read_pending(line[39:7]))
+      fail($sformatf("line %h came back from memory before the read hits were done", {line[39:7], 7'b0}));
     wait_idle();
   endtask
 
