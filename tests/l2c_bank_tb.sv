@@ -178,8 +178,12 @@ module l2c_bank_tb;
     wdata_valid = 1'b0;
   endtask
 
-  task automatic fill(input int slot, input logic [LINE_W-1:0] line, input bit raw);
+  task automatic fill(input int slot, input logic [LINE_W-1:0] line, input bit raw, input int gap = 0);
     for (int half = 0; half < 2; half++) begin
+      if (half == 1 && gap > 0) begin
+        fill_valid = 1'b0;
+        repeat (gap) step();
+      end
       fill_valid = 1'b1;
       fill_slot = SLOT_W'(slot);
       fill_half = 1'(half);
@@ -230,8 +234,10 @@ module l2c_bank_tb;
   // A fill lands in the slot, and store and read puts it at set and pointer
   // and returns one half, with a plain read of the other half queued right
   // behind it. Both halves must come back in order, and store done once.
+  // With a gap, the second fill beat comes that many cycles after the first,
+  // and the compressor's feed must wait for it at chunk 4.
   task automatic store_read_case(input int slot, input int kind, input bit raw, input int set, input int ptr,
-                                 input bit half, input int id, input bit reuse);
+                                 input bit half, input int id, input bit reuse, input int gap = 0);
     logic [LINE_W-1:0] line;
     logic [3:0]        enc;
     logic [3:0]        done_enc;
@@ -239,7 +245,7 @@ module l2c_bank_tb;
     line = make_line(kind, id);
     if (reuse)
       old_write(slot);
-    fill(slot, line, raw);
+    fill(slot, line, raw, gap);
     wait_message(MSG_FILL_SIZE, slot, enc);
     send_command(CMD_STORE_READ, set, ptr, enc, slot, id, half);
     send_command(CMD_READ, set, ptr, enc, 0, id + 1, !half);
@@ -250,6 +256,9 @@ module l2c_bank_tb;
     wait_return(id + 1, line[BEAT_W*(!half) +: BEAT_W], at);
     if (reuse)
       $display("slot %0d code %0d set %0d pointer %0d half %0d, after a write", slot, enc, set, ptr, half);
+    else if (gap > 0)
+      $display("slot %0d code %0d set %0d pointer %0d half %0d, second beat %0d cycles late", slot, enc, set, ptr,
+               half, gap);
     else
       $display("slot %0d code %0d set %0d pointer %0d half %0d", slot, enc, set, ptr, half);
   endtask
@@ -308,6 +317,16 @@ module l2c_bank_tb;
         id += 2;
       end
     end
+
+    // fills whose second beat comes late, over the line of another code
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int kind = 2; kind < 4; kind++) begin
+        store_read_case(slot, kind, 1'b0, 28 + slot % 4, (5 * slot + 11 * kind) % 32, 1'(kind % 2), id, 1'b0,
+                        4 + 2 * kind);
+        id += 2;
+      end
+    end
+
     for (int kind = 0; kind < 4; kind++)
       cost_case(kind, joined, split);
 
@@ -317,10 +336,10 @@ module l2c_bank_tb;
                      messages[0].kind, messages[0].slot));
     if (returns.size() != 0)
       fail($sformatf("%0d returns left over", returns.size()));
-    if (credits != SLOTS * 4 * 2 + 4 * 3)
-      fail($sformatf("%0d command credits for %0d commands", credits, SLOTS * 4 * 2 + 4 * 3));
+    if (credits != SLOTS * 6 * 2 + 4 * 3)
+      fail($sformatf("%0d command credits for %0d commands", credits, SLOTS * 6 * 2 + 4 * 3));
     if (errors == 0)
-      $display("PASS store and read: %0d lines in %0d slots, %0d cycles", SLOTS * 4 + 8, SLOTS, cycle);
+      $display("PASS store and read: %0d lines in %0d slots, %0d cycles", SLOTS * 6 + 8, SLOTS, cycle);
     else
       $display("FAIL store and read: %0d errors", errors);
     $finish;
