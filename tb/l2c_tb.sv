@@ -2791,6 +2791,10 @@ module l2c_tb;
       fail($sformatf("%0d sector writes to memory, where no line should have been evicted", memory_writes));
     drain();
 
+    // a bank serves one line every 16/LANES cycles
+    if (worst > 16.0 / LANES)
+      fail($sformatf("the slowest phase took %0.2f cycles a line, where a bank serves one every %0d", worst,
+                     16 / LANES));
     $display("FIGURE bank_line_lane_cycles %0.2f", worst * LANES);
   endtask
 
