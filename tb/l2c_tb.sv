@@ -2125,11 +2125,14 @@ module l2c_tb;
   endtask
 
   // Three reads of line X in bank 0 wait in order behind X's own read miss,
-  // whose fill is held back for 400 cycles. Waiters cost no lookup slot, so
+  // whose fill is held back for 300 cycles. Waiters cost no lookup slot, so
   // read hits to the four banks in turn must still stream at one beat a cycle
-  // past them.
+  // past them. The request table hands out its lowest free entry, so in round
+  // k, k read misses of other lines hold entries 0 to k-1 while X and its
+  // waiters arrive, and the waiters take entries k+1 to k+3.
   task automatic ordered_waiter_case();
     logic [39:0] hits [16];
+    logic [39:0] holders [4];
     logic [39:0] line;
     real         rate;
     latency_min = 4;
@@ -2141,31 +2144,44 @@ module l2c_tb;
     end
     wait_idle();
 
-    line = source.data_addr(24'h7e010, 112, 0, 0);
-    timed_miss(line, 400, 0);
-    latency_min = 4;
-    latency_max = 8;
-    pending.read(line);
-    pending.read(line | 40'h40);
-    pending.read(line);
-    wait_offered();
-    settle(20);
+    for (int round = 0; round < 5; round++) begin
+      latency_min = 100;
+      latency_max = 100;
+      for (int n = 0; n < round; n++) begin
+        holders[n] = source.data_addr(24'h7e100 + round, 117 + n, 0, 0);
+        pending.read(holders[n]);
+      end
+      wait_offered();
+      for (int n = 0; n < round; n++)
+        while (!line_reads.exists(holders[n][39:7]))
+          @(negedge clk);
+      line = source.data_addr(24'h7e010 + round / 4, 112, round % 4, 0);
+      timed_miss(line, 300, 0);
+      latency_min = 4;
+      latency_max = 8;
+      pending.read(line);
+      pending.read(line | 40'h40);
+      pending.read(line);
+      wait_offered();
+      settle(130);
 
-    steady_count = 0;
-    for (int n = 0; n < 64; n++) begin
-      throttle(16);
-      pending.read(hits[n % 16] | 40'(n / 16 % 2) << 6, KIND_STEADY);
+      steady_count = 0;
+      for (int n = 0; n < 64; n++) begin
+        throttle(16);
+        pending.read(hits[n % 16] | 40'(n / 16 % 2) << 6, KIND_STEADY);
+      end
+      wait_offered();
+      settle(40);
+      rate = 64.0 * steady_count / real'(steady_last - steady_first + 1);
+      $display("read hits past ordered waiters, round %0d: %0d beats at %0.2f bytes a cycle", round, steady_count,
+               rate);
+      if (steady_count != 64 || rate < 60.0)
+        fail($sformatf("%0d read hits past three ordered waiters came back at %0.2f bytes a cycle in round %0d",
+                       steady_count, rate, round));
+      if (!fabric.read_pending(line[39:7]))
+        fail($sformatf("line %h came back from memory before the read hits were done", {line[39:7], 7'b0}));
+      wait_idle();
     end
-    wait_offered();
-    settle(40);
-    rate = 64.0 * steady_count / real'(steady_last - steady_first + 1);
-    $display("read hits past ordered waiters: %0d beats at %0.2f bytes a cycle", steady_count, rate);
-    if (steady_count != 64 || rate < 60.0)
-      fail($sformatf("%0d read hits past three ordered waiters came back at %0.2f bytes a cycle", steady_count,
-                     rate));
-    if (!fabric.read_pending(line[39:7]))
-      fail($sformatf("line %h came back from memory before the read hits were done", {line[39:7], 7'b0}));
-    wait_idle();
   endtask
 
   // Read misses of bank 0 among read hits of that bank while the crossbar
