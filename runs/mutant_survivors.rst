@@ -372,3 +372,150 @@ the compressor feed) and slice 6 (one byte gate's clock inverted). Bank 109
 (``place_direct`` never set) was drawn until the copies of the rotation's
 select inputs, and is no longer. Bank mutants are 29 of 30 and 19 of 20 in
 control logic, slice mutants 29 of 30 and 20 of 20.
+
+Survivors of the slot hand-over
+-------------------------------
+
+The RTL of ``610469e`` hands a read miss's slot over at its store step and
+keeps each slot's store done in an entry of its own. On it, ``signoff run
+--only mutants`` passed both bars at both levels but left five new
+survivors: bank 5, 15, 105 and 107, and slice 107. The older ones, bank 100
+(no bypass into the compressor feed) and slice 6 (one byte gate's clock
+inverted), are those of the tables above. As before, we traced each new one
+to its gate in ``mutants/mutated.v`` and wrote it into a scratch copy of the
+RTL. Two of the new ones now have a case in the slice bench. The line rate
+check that catches bank 107 catches bank 100 as well: with no bypass into
+the compressor feed, the 16-line fill phases of ``+test=lines`` now take
+4.13 to 4.33 cycles a line, where the RTL takes 4.00.
+
+Ordered waiters woken by any pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slice mutant 107 (``rtl/l2c_tag_pipe.sv:1691``) drops the compare of
+``order_last`` with the passing entry, and the netlist applies it to entry 6
+of the request table alone. A waiter in ``ST_ORDER`` at entry 6 then wakes
+when any request passes the lookup without a lock, and parks on the passer's
+own lock when it takes one. The woken waiter looks up again, finds its
+predecessor still in ``order_rows`` and goes back to ``ST_ORDER``, so the
+order of its line is kept and only lookup slots are lost. Replays take the
+lookup ahead of new requests, so a stream of read hits loses slots to them.
+
+``+test=waiting_miss`` now runs ``ordered_waiter_case`` after the window
+waiter. A read miss of line X in bank 0 gets a fill latency of 300 cycles,
+and three reads of X wait behind it in order. Then 64 read hits to the four
+banks in turn must come back at one beat a cycle, as the interface states
+for such reads (the case allows down to 60 bytes a cycle). The table hands
+out its lowest free entry, so in round k of five, k read misses of other
+lines hold entries 0 to k-1 while X and its waiters arrive, and the waiters
+take entries k+1 to k+3. The rounds cover entries 1 to 7, whichever the
+draw picks. On the RTL every round came back at 64.00 bytes a cycle. On a
+scratch copy with the change at entry 6, rounds 3 and 4 came back at 42.67:
+
+.. code-block:: text
+
+   ERROR cycle 5261: 64 read hits past three ordered waiters came back at 42.67 bytes a cycle in round 3
+
+A fill whose second beat comes late
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bank mutant 107 (``rtl/l2c_bank_ctrl.sv:689``) inverts the output of the
+``fill_open`` flop, and its hold path as well, so the flop toggles in every
+cycle without a fill beat. The register tells the compressor's feed to wait
+at chunk 4 of a fill until its second beat is in the buffer. The slice sends
+the two beats of a fill back to back (``l2c_fill_in`` passes the fabric's
+beats as they come), so the feed never reaches chunk 4 of a fill before the
+second beat, and no data goes wrong at the slice. With the mutant, though,
+the feed passes no chunk in every other cycle while it reads chunks 4 to 7
+of the slot that took the bank's last fill, and merges into that slot slow
+down too.
+
+``+test=lines`` already measured this, but only as a figure. On a scratch
+copy with the mutant in ``u_bank0`` alone, the sustained write hits of bank
+0 took 4.34 cycles a line instead of 4.00, and ``bench_bank_line_lane_cycles``
+came to 17.38. The run now fails when any of its phases is slower than one
+line every 16/LANES cycles, the bank's line rate (*Mainsheet-L2C
+specification*, *Datapath width*). The RTL measures exactly 4.00 in its
+slowest phases, so the run passes with no margin, as the specification
+notes. On the scratch copy it stops with:
+
+.. code-block:: text
+
+   ERROR cycle 13218: the slowest phase took 4.34 cycles a line, where a bank serves one every 4
+
+At the bank's own port nothing requires the beats to be back to back, and
+the feed is specified to wait for the second one (*Mainsheet-L2C
+specification*, *Line pipeline*). The bank bench (``make bank-test``) now
+also stores and reads back 14 fills, two in each slot, whose second beat
+comes 8 or 10 cycles after the first. It passes on the RTL. On a scratch
+copy with the mutant the compressor chose code 3 instead of 2 for the seven
+lines of the repeated pattern, both halves of each came back wrong, and the
+bench failed with 14 errors such as this one (data cut short):
+
+.. code-block:: text
+
+   FAIL return of ID 58: data 00000000000000000000..., expected 0123456789abce280123456789abce28...
+
+Survivors the ports can't show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - bank 5
+     - bit 3 of the code stuck at 1 in ``msg_size`` of fill size and write
+       messages, so codes 0 to 7 read the sizes of codes 8 to 15
+     - ``msg_size`` is unconnected at the slice, as for bank 10 above. The
+       bank bench checks ``msg_size`` against ``enc_segments(msg_enc)`` on
+       every message and failed on the scratch copy with ``message of
+       slot 0: size 3 for code 0``.
+   * - bank 15
+     - ``done_turn`` reset to 1 instead of 0
+     - Only the first store done after a reset is picked differently, and
+       only when slot 0 and another slot both have one waiting. Slot 0's
+       then goes second. The specification says only that waiting store
+       dones take turns among the slots, so the starting slot is free, and
+       at the slice the order changes only when a slot is given back.
+   * - bank 105
+     - ``send_other`` stuck at 1 in the load of ``msg_enc``
+     - In every cycle without a message, ``msg_enc`` loads slot 0's post
+       encoding, which nothing has posted. In a cycle with a message it is
+       unchanged, and so are ``msg_valid``, ``msg_kind``, ``msg_slot`` and
+       ``msg_size``. The interface defines ``msg_enc`` only with
+       ``msg_valid``, and the top loads it into ``mq_enc`` only then.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - before (``610469e``)
+     - after (``3d4f95d``)
+   * - slice mutants, all modules
+     - 29 of 30 (1 more proved equivalent)
+     - 29 of 30 (1 more proved equivalent)
+   * - slice mutants, control logic
+     - 19 of 20
+     - 20 of 20
+   * - bank mutants, all modules
+     - 28 of 30 (1 more proved equivalent)
+     - 28 of 30 (1 more proved equivalent)
+   * - bank mutants, control logic
+     - 17 of 20
+     - 19 of 20
+
+Both columns are runs of ``signoff run --only mutants`` at each level. The
+bank's survivors after the change are 5, 15 and 105 of the table above, and
+the slice's only survivor is slice 6. The mutants check caught slice 107 in
+``test=waiting_miss`` with the same lines as the scratch copy, and bank 100
+and 107 in ``test=lines``.
+After the change the slice's bench passes (``--only design,bench``, 15 of
+15 items), and so do ``+test=hand_over`` and ``make bank-test``. The
+coverage check passes at both levels, with 99.91% of lines and 99.89% of
+branches at the slice and 100% of both at the bank. Gate simulation was not
+run with the new cases, and we did not compare port traces under bank
+mutants 15 and 105 beyond the bench's own checks.
