@@ -24,10 +24,12 @@ The design is **not signed off** at either level.
 The figures below come from three sources, and the table names the run of
 each.
 
-- The present RTL, last changed in `ff173e0`: bench, coverage and mutant
-  figures from `signoff run --only lock,design,bench,mutants,coverage` at
-  both levels, the top's cell count from `signoff run --only size`, and the
-  rtl check of the slice on a floorplan netlist.
+- The present RTL, last changed in `ff173e0` (the testbench in `ffbf0ef`):
+  bench, coverage and mutant figures from a local clean-clone run of the
+  test command at `ffbf0ef` (empty HOME), whose `signoff run --only
+  lock,design,bench,mutants,coverage` passed at both levels, the top's cell
+  count from `signoff run --only size`, and the rtl check of the slice on a
+  floorplan netlist.
 - `bank_route_36`, the last routed and signed-off bank. Its RTL is that of
   `062bfa6`, with the kept copies of the rotation's select inputs but
   without the slot hand-over below.
@@ -87,8 +89,8 @@ Targets
 | read hit latency without contention | at most 11 cycles | 11 | bench `+test=workload`, present RTL | met, no cycle to spare |
 | bank line rate, back-to-back fills and write hits | at most 16 cycles a line times `LANES` | 16.00 (fills and write hits 4.00 cycles a line at `LANES` = 4) | bench `+test=lines`, present RTL | met, no margin |
 | bench runs on RTL | all pass | slice 15 of 15 items, bank 15 of 15 items | `signoff run --only lock,design,bench,mutants,coverage`, present RTL | met |
-| line and branch coverage | 90% each | @COVERAGE@ | the same runs | met |
-| mutants over all modules, in control logic | 26 of 30, 14 of 20 | @MUTANTS@ (survivors in runs/mutant_survivors.rst) | the same runs | met |
+| line and branch coverage | 90% each | slice 99.91%, 99.89%; bank 100%, 100% | the same runs | met |
+| mutants over all modules, in control logic | 26 of 30, 14 of 20 | slice 29 of 30, 20 of 20; bank 28 of 30, 19 of 20 (survivors in runs/mutant_survivors.rst) | the same runs | met |
 | bench on netlists from random starts | all pass | bank 24 of 24, slice 24 of 24 | sign-off, `bank_route_36`, `slice_route_39` | met |
 | scan shift through every chain | every chain shifts | bank 8 chains (18,381 flops), slice 40 chains (83,822 flops with the banks') | `make scan-sim-bank scan-sim-slice`, `bank_route_32`, `slice_route_39` | met on those runs |
 | bank cells at synthesis | plan 67,000, size limit 100,500 | 79,004 | sign-off (size), `bank_route_36` | within the limit, over the plan |
