@@ -536,3 +536,15 @@ that RTL and with the clock-gate clones limited to 14 um.
    * - start utilization
      - 52.91%
      - 52.91%
+
+With the RTL of ``ff173e0`` the run went on. The clock stage ends at -1.8 ps
+and +9.9 ps of hold with 9,827 hold buffers (4.7%), and its tree spans
+231.9 to 332.4 ps over the bank's sinks, 100.5 ps at its widest at this
+stage. The global route ends without overflow (1,570,635 um). After repair
+it reads -14.4 ps (TNS -26.1 ps) and +9.9 ps of hold with 10,543 hold
+buffers (5.0%). The
+worst path runs from the merge's ``fill_written`` flag to ``u_ctrl.msg_size``,
+the fill size sent in the pack cycle, which review row R82 named. Three
+scan-enable pins of one byte-mask gate's clones still read 355 ps on the
+global routes after the second slew repair. The detailed route started at
+about 06:35 and was still running when this record was written.

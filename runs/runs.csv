@@ -123,3 +123,4 @@ slice_place_45,3 placement,-263.5 placement,-259.0 placement,,,not run,,,,flow o
 slice_place_46,"3 placement, global route in an own session",-131.5 placement; -181.9 global route without repair,-76.8 placement; -110.2 global route without repair,,0 after 12 extra rounds,not run,,,,"flow of a5736b2 (crossings spread, req_ready gate beside its pin) on the RTL of 062bfa6, merged in 3d8f0a2; 74 crossing-repeater pins over the slew limit, u_bank2 ret_valid crossing 53.2 ps"
 bank_route_36,"6 final and ECO, then signoff run","+0.6 sign-off SS (+183.7 TT, +254.6 FF); +0.6 after the swap ECO; -4.2 global route after repair; +7.8 tree stage; +0.5 placement",0.0 sign-off; 0.0 global route after repair,"+2.3 sign-off FF (+22.8 SS, +12.5 TT); +3.5 global route after repair (9,681 hold buffers, 4.7%); +9.4 tree stage (8,559)",0,"0 after the router's passes (1 h 41 min at six threads, about 39 GB); sign-off drc and lvs pass","15,089 cells after ECO",52.90 start,"96,371","RTL of 062bfa6 (kept rotation copies) at eight threads, own build folder; sign-off SIGNOFF FAIL, 24 passed: slack met at every corner in both modes (the rows of run 32 had nothing under them), clocks open (15 pins at up to 62.6 ps at TT), electrical open (2 pins at 321.1 and 320.1 ps); runs/line_rate.rst"
 slice_place_47,3 placement,"-126.5 placement (flow report, ideal clocks)",-54.9 placement,-8.8 placement,,not run,,,"45,899 at synthesis (42,086 buffers and ties aside)","RTL and flow of ff173e0 on placed views of a bank with the slot hand-over (028f254), four threads; worst rst_n into u_wb_out/wb_valid, then the tag macros' reads through E2 into from_u1, u1_way and the slot offer; runs/slice_crossings.rst"
+bank_route_37,"5_2 detailed route (started, not ended at this record)",-14.4 global route after repair; -1.8 tree stage; +14.8 placement (-109.6 on the RTL of dac27d1),-0.026 global route after repair; 0.0 placement,"+9.9 global route after repair (10,543 hold buffers, 5.0%); +9.9 tree stage (9,827)",0,running,"15,475 cells at global route",52.91 start,"98,499","the bank of the present RTL (slot hand-over, image select in the rotation groups, RTL of ff173e0) with clock-gate clones over at most 14 um, eight threads, own build folder; worst at global route u_merge.fill_written to u_ctrl.msg_size (review row R82); runs/line_rate.rst"

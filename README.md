@@ -37,8 +37,8 @@ each.
   signoff` on a checkout of `d1cbdcb` (RTL of `0722b45`) on the routed views
   of `bank_route_32`.
 
-The bank of the present RTL, `bank_route_37`, is in its flow and has no
-routed database yet. No slice layout of the present RTL has run.
+The bank of the present RTL, `bank_route_37`, reached its detailed route
+and has no routed database yet. No slice layout of the present RTL has run.
 
 - Line rate. A read miss's line buffer now goes back to read misses as its
   store step begins, and the next miss's line read waits at the head of the
@@ -63,8 +63,11 @@ routed database yet. No slice layout of the present RTL has run.
 - Bank of the present RTL (`bank_route_37`). With the slot hand-over it
   placed at -109.6 ps, from the write register's image bit through a buffer
   tree over the 1,024-bit image select into the rotation. That select is
-  now made in each rotation group from a copy of its own, and the run
-  started again from synthesis.
+  now made in each rotation group from a copy of its own. Started again,
+  the run places at +14.8 ps and reads -14.4 ps (TNS -26.1 ps) and +9.9 ps
+  of hold on global routes after repair, without overflow, worst from the
+  merge's `fill_written` to the fill size sent in the pack cycle (review
+  row R82). Its detailed route had not ended at this commit.
 - Slice. The last routed slice (`slice_route_39`) missed setup by 191.0 ps
   at SS and had 1,741 slew pins, both mostly on the banks' return crossings,
   which the global router had pushed onto M2 to M4 beside the bank. The
@@ -139,7 +142,9 @@ Open, with what limits each:
 
 - Layout of the present RTL at both levels and one sign-off of both levels
   on it, with `--record` (runs/signoff.csv still holds the figures of
-  `bank_route_20` and `slice_route_19`). `bank_route_37` is in its flow.
+  `bank_route_20` and `slice_route_19`). `bank_route_37` reached its
+  detailed route; on global routes it misses setup by 14.4 ps on the pack
+  cycle's fill size (R82).
 - Bank clock slew at TT (62.6 ps on 15 pins) and 2 slew pins, on
   `bank_route_36`; the flow changes for both have not run in a layout.
 - Slice timing: -191.0 ps at SS on `slice_route_39`; a trial of the present
