@@ -343,9 +343,10 @@ operation in E6 has chunks or beats left. The controller keeps this read
 claim in a register of its own, loaded with the next cycle's state of E4,
 E5 and E6, so that the rotation selects start at a register. The rotation
 decodes its select again for every 16 bits of a segment, and each of these
-16 groups takes the read claim, the write register's valid bit and both
-rotation amounts from copies of its own, which placement can put beside
-it. A pending in-place write holds every command at the queue head and goes
+16 groups takes the read claim, the write register's valid and image bits
+and both rotation amounts from copies of its own, which placement can put
+beside it. The image bit selects, within the group, whether an array write
+comes from the image register or from the line buffer. A pending in-place write holds every command at the queue head and goes
 first, and a store at the head waits for the same condition.
 
 Commands still leave the queue in order, and a read or eviction queued before
